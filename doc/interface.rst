@@ -1,0 +1,585 @@
+======================
+coriander-xcm interface
+======================
+
+coriander-xcm keeps up to 8,192 exchange contexts, each under a 32-bit key,
+and a timer for each of them. Two engines send events (lookup, insert,
+update, delete, arm and disarm a timer), each event gets exactly one
+response on the response port of its engine, and timers that run out leave
+on the timeout port. This document gives what is visible at the pins of the
+block and of its bank partition, and the layout of every SRAM word.
+
+All times are in cycles of ``clk`` unless stated.
+
+Top-level ports
+===============
+
+Every handshake is valid/ready: a transfer happens at a rising edge of
+``clk`` where both are high. A valid, once raised, stays high with stable
+data until the transfer. Ready may change at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz (100 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``tcp_ev_valid``, ``tcp_ev_ready``
+     - in, out
+     - 1, 1
+     - TCP event handshake
+   * - ``tcp_ev_data``
+     - in
+     - 96
+     - TCP event, see `Events`_
+   * - ``rdma_ev_valid``, ``rdma_ev_ready``
+     - in, out
+     - 1, 1
+     - RDMA event handshake
+   * - ``rdma_ev_data``
+     - in
+     - 96
+     - RDMA event
+   * - ``tcp_rsp_valid``, ``tcp_rsp_ready``
+     - out, in
+     - 1, 1
+     - response to TCP events
+   * - ``tcp_rsp_data``
+     - out
+     - 80
+     - see `Responses`_
+   * - ``rdma_rsp_valid``, ``rdma_rsp_ready``
+     - out, in
+     - 1, 1
+     - response to RDMA events
+   * - ``rdma_rsp_data``
+     - out
+     - 80
+     - RDMA response
+   * - ``tmo_valid``, ``tmo_ready``
+     - out, in
+     - 1, 1
+     - timeout handshake
+   * - ``tmo_data``
+     - out
+     - 48
+     - see `Timeouts`_
+   * - ``reg_clk``
+     - in
+     - 1
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register port reset, active low, asynchronous assertion
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1, 1
+     - four-phase register handshake, see `Register port`_
+   * - ``reg_we``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 19, 19
+     - scan chains, see `Scan`_
+
+Events
+======
+
+An event is ``{key[31:0], opcode[3:0], argument[59:0]}``, so ``key`` is
+``ev_data[95:64]``, ``opcode`` is ``ev_data[63:60]`` and ``argument`` is
+``ev_data[59:0]``. Bits of the argument that an opcode does not use are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - code
+     - opcode
+     - effect when the key is present (a hit)
+   * - 0x0
+     - LOOKUP
+     - none; the response carries the record
+   * - 0x1
+     - INSERT
+     - none, answered EXISTS; on a miss the key is added with
+       ``context = argument[28:0]``, timer disarmed, answered OK
+   * - 0x2
+     - UPDATE
+     - ``context = (context & ~argument[57:29]) | (argument[28:0] & argument[57:29])``
+   * - 0x3
+     - DELETE
+     - the record is removed, and its timer with it
+   * - 0x4
+     - ARM
+     - the timer is (re)started with a delay of ``d = argument[13:0]``
+       ticks, see `Timers`_
+   * - 0x5
+     - DISARM
+     - the timer is stopped; a disarmed record is answered OK unchanged
+   * - 0x6 to 0xF
+     - illegal
+     - none, answered ILLEGAL whether the key is present or not
+
+Every opcode other than INSERT answers NOT_FOUND on a miss and changes
+nothing.
+
+Responses
+=========
+
+A response is ``{status[3:0], key[31:0], slice[43:0]}``: ``status`` is
+``rsp_data[79:76]``, ``key`` (the event's key, used as its tag) is
+``rsp_data[75:44]`` and ``slice`` is ``rsp_data[43:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - code
+     - status
+     - meaning
+   * - 0x0
+     - OK
+     - the key was present (or was inserted) and the operation was done
+   * - 0x1
+     - NOT_FOUND
+     - the key is not present; nothing was changed
+   * - 0x2
+     - EXISTS
+     - INSERT of a present key; nothing was changed
+   * - 0x3
+     - FULL
+     - INSERT with both candidate buckets full; nothing was changed
+   * - 0x4
+     - RANGE
+     - ARM refused because the bank's backlog plus ``d`` would pass a full
+       wheel revolution; nothing was changed
+   * - 0xF
+     - ILLEGAL
+     - the opcode is not defined; nothing was changed
+
+The slice is ``{armed, deadline[13:0], context[28:0]}``: ``armed`` is
+bit 43, ``deadline`` bits 42 to 29 and ``context`` bits 28 to 0. It
+holds the record after the operation for OK (for DELETE, the record as it
+was removed), the present record for EXISTS and RANGE, and zero for
+NOT_FOUND, FULL and ILLEGAL. A disarmed record keeps the deadline it last
+had (zero after an insert).
+
+Each response port answers its own engine's events in the order they were
+accepted, one response per event.
+
+Timeouts
+========
+
+A timeout is ``{key[31:0], 2'b00, deadline[13:0]}``: the key of the expired
+exchange in ``tmo_data[47:16]`` and its deadline in ``tmo_data[13:0]``.
+The timer is disarmed when its timeout is generated, and the record stays in
+the table. Timeouts of different banks leave in no fixed order.
+
+Ordering
+========
+
+The block applies events to the table in acceptance order: an event
+accepted in an earlier cycle acts first, and in a cycle in which both ports
+accept, the TCP event acts before the RDMA event. The response of an event,
+on either port, reflects every event accepted before it and none accepted
+after it. This holds when events wait for credits, reorder-buffer entries
+or a stalled response port.
+
+The cases where requests meet on one resource are settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - requests that meet
+     - outcome
+   * - the same key from both ports in one cycle
+     - TCP first, then RDMA (an INSERT on each: TCP is answered OK, RDMA
+       EXISTS)
+   * - the same key from both ports in different cycles
+     - acceptance order, whatever the stalls at issue or at the response
+       ports
+   * - keys that share a bucket
+     - acceptance order; an INSERT that takes the last free way makes a
+       later INSERT of another key on both full buckets answer FULL
+   * - an event on a key and a timeout of that key
+     - the timeout leaves if the bank's list manager expired the record
+       before the event reached it; an ARM or DISARM that reaches the record
+       after the expiry finds it disarmed. A consumer that re-arms can tell
+       a stale timeout by its deadline.
+   * - a response port and the timeout port
+     - independent; no order between them
+   * - register accesses
+     - one at a time, by the four-phase handshake
+   * - a register write and an event
+     - no order is promised; a new tick period applies from the next tick
+
+Timers
+======
+
+A prescaler divides ``clk`` into ticks of ``TICK_PERIOD + 1`` cycles while
+``CONTROL.TICK_EN`` is set, and a 14-bit count of ticks is the time
+(``TICK_COUNT``). Every bank keeps its own time, its pointer time and a
+backlog: a tick adds one to the bank's time, and the bank's list manager
+then steps its pointers, expiring the records due at each step. The backlog
+is the number of ticks the pointers still lag. It holds at most 4,095; a
+tick that arrives at a full backlog is dropped by that bank, which sets its
+bit in ``TICK_LOST``, and that bank's timers then run late by the dropped
+ticks but never early.
+
+An ARM with delay ``d`` on a record in a bank whose time is ``t`` and backlog
+``b`` sets ``deadline = (t + d + 1) mod 16384`` and is refused with RANGE if
+``b + d + 1 > 16383``. With no backlog, any ``d`` up to 16,382 is accepted. The
+record expires when the bank's pointers reach its deadline: never before
+the ``d + 1``-th tick after the ARM took effect, so at least ``d`` whole tick
+periods pass, and without backpressure on ``tmo_ready`` its timeout is
+presented on ``tmo_valid`` before the next tick after that. An ARM of an armed
+record restarts it with the new deadline. DISARM and DELETE of an armed
+record remove the timer, and no timeout for the old deadline leaves
+afterwards unless its expiry had already begun (see `Ordering`_).
+
+A stalled ``tmo_ready`` fills the banks' expiry queues. A bank with a full
+expiry queue stops stepping its pointers and counts ticks in its backlog;
+events, including ARM, DISARM and DELETE, keep being answered.
+
+Register port
+=============
+
+The register port is a four-phase handshake synchronous to ``reg_clk``. The
+master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+stable, the block raises ``reg_ack`` once the access is done (with
+``reg_rdata`` valid for a read), the master lowers ``reg_req``, and the block
+lowers ``reg_ack``. The master must hold its outputs stable from raising
+``reg_req`` until it sees ``reg_ack`` high, and raise ``reg_req`` again only
+after it sees ``reg_ack`` low. ``reg_rdata`` holds the read data from the
+rise of ``reg_ack`` until ``reg_req`` falls. The access itself happens in the
+core domain, so a transfer takes about ten ``reg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - address
+     - name
+     - access
+     - reset value
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x58434D01
+     - block identifier and version
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - bit 0 ``TICK_EN``: the prescaler runs
+   * - 0x0008
+     - ``TICK_PERIOD``
+     - RW
+     - 0x000003E7
+     - bits 15 to 0: cycles per tick minus one
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - bit 0 ``READY``: every bank has cleared its tables and the event
+       ports are open
+   * - 0x0010
+     - ``TICK_LOST``
+     - W1C
+     - 0x00000000
+     - bits 3 to 0: banks w0 to w3, bits 7 to 4: banks e0 to e3; set
+       when the bank dropped a tick
+   * - 0x0014
+     - ``TICK_COUNT``
+     - RO
+     - 0x00000000
+     - bits 13 to 0: ticks since reset, modulo 16384
+   * - 0x0020
+     - ``TCP_EVENTS``
+     - RO
+     - 0
+     - TCP events accepted, modulo 2^32
+   * - 0x0024
+     - ``RDMA_EVENTS``
+     - RO
+     - 0
+     - RDMA events accepted, modulo 2^32
+   * - 0x0028
+     - ``TIMEOUTS``
+     - RO
+     - 0
+     - timeouts transferred, modulo 2^32
+   * - 0x002C
+     - ``FULL_INSERTS``
+     - RO
+     - 0
+     - inserts answered FULL, modulo 2^32
+
+Fields not listed read as zero. Other addresses read as zero and ignore
+writes; every access is acknowledged.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - clears the core: every event and response in flight is dropped, the
+       registers return to their reset values, every bank clears its tag
+       SRAM and both wheels (the table is empty afterwards). The event ports
+       keep ready low from the assertion until the clearing ends, about 265
+       cycles after the release. The response and timeout ports keep valid
+       low. A register access not yet acknowledged waits until the core is
+       out of reset; an acknowledged read keeps its data until ``reg_req``
+       falls.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - clears the register port and the core end of its handshake:
+       ``reg_ack`` falls and any transfer in progress is abandoned (a write
+       may or may not have been done). The core keeps running with its
+       configuration and table. The master must be reset with it.
+
+Both resets may be asserted together, in either order and at any time. An
+event, a register access or a timeout may be transferred in the first cycle
+after the port's ready or valid rises again.
+
+Scan
+====
+
+Scan is full, one set of chains per clock. ``scan_in[2b+c]`` and
+``scan_out[2b+c]`` are chain ``c`` (0 or 1) of bank ``b``, with ``b`` from 0 to 7
+for ``u_bank_w0`` to ``u_bank_w3`` and ``u_bank_e0`` to ``u_bank_e3``; bits 16
+and 17 are the spine's two ``clk`` chains, and bit 18 the ``reg_clk`` chain.
+``scan_en`` shifts; ``scan_mode`` makes the reset synchronizers follow their
+reset pins and holds the clock gates open through their test enable. Scan
+flops invert, so ``scan_out`` may carry the complement of the pattern,
+depending on the chain's length.
+
+Hashing
+=======
+
+Side 0 (west) and side 1 (east) each hash the key with a bijective function
+of 32 bits. With ``<<`` and ``>>`` logical shifts on 32 bits and ``rotl`` a
+left rotation:
+
+.. code-block:: text
+
+   h0(k): a = k ^ (k << 5);  b = rotl(a, 12); c = b ^ (b << 8);  d = rotl(c, 24); h0 = d ^ (d << 15)
+   h1(k): a = k ^ (k << 5);  b = rotl(a, 14); c = b ^ (b >> 13); d = rotl(c, 23); h1 = d ^ (d << 10)
+
+For example ``h0(0x12345678) = 0x421912CE`` and ``h1(0x12345678) = 0xA3656193``.
+On side ``s``, ``h_s[31:30]`` selects the bank (row 0 to 3), ``h_s[29:22]`` the
+bucket and ``h_s[21:0]`` is the quotient kept in the tag. A key lives in at
+most one side. An INSERT that misses goes to the side whose bucket holds
+fewer keys, the west side on a tie, and to the lowest free way there; it is
+answered FULL when both buckets hold four keys.
+
+Bank partition pins
+===================
+
+The eight banks are copies of ``xcm_bank``. Every input goes straight into a
+register and every output comes straight from one. Lane A carries TCP events
+and lane B RDMA events; each lane is seen by the four banks of its side, and
+``lane_x_valid`` is the bank's own valid bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - pin
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, registered in the spine
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan shift enable and the bank's two chains
+   * - ``lane_a_valid``, ``lane_b_valid``
+     - in
+     - 1 each
+     - an op for this bank on the lane
+   * - ``lane_x_op``
+     - in
+     - 3
+     - bank op: the event opcode, with illegal opcodes sent as LOOKUP
+   * - ``lane_x_bucket``
+     - in
+     - 8
+     - ``h_s[29:22]``
+   * - ``lane_x_quot``
+     - in
+     - 22
+     - ``h_s[21:0]``
+   * - ``lane_x_arg``
+     - in
+     - 58
+     - ``argument[57:0]``
+   * - ``lane_x_tag``
+     - in
+     - 4
+     - reorder-buffer entry of the event on its port
+   * - ``lane_b_first``
+     - in
+     - 1
+     - with both lanes valid: the lane B op is the older one and is queued
+       first
+   * - ``cmt_a_valid``, ``cmt_b_valid``
+     - in
+     - 1 each
+     - a commit-bus message for this bank, for an insert from lane A or B
+   * - ``cmt_x_commit``
+     - in
+     - 1
+     - 1 commits the pending insert, 0 releases it
+   * - ``cmt_x_slot``
+     - in
+     - 3
+     - pending-insert slot, as answered
+   * - ``tick``
+     - in
+     - 1
+     - one-cycle tick pulse, the same cycle in every bank
+   * - ``credit``
+     - out
+     - 1
+     - one op has left the bank's queue (one credit returned)
+   * - ``ans_valid``
+     - out
+     - 1
+     - an answer
+   * - ``ans_port``
+     - out
+     - 1
+     - 0 for a lane A op, 1 for lane B
+   * - ``ans_tag``
+     - out
+     - 4
+     - the op's ``lane_x_tag``
+   * - ``ans_status``
+     - out
+     - 2
+     - 0 MISS, 1 HIT, 2 RESERVED (insert miss, slot taken), 3 REFUSED
+       (ARM hit refused for range)
+   * - ``ans_load``
+     - out
+     - 3
+     - valid ways in the bucket as read, 0 to 4
+   * - ``ans_slot``
+     - out
+     - 3
+     - pending-insert slot, with RESERVED
+   * - ``ans_slice``
+     - out
+     - 44
+     - the response slice, with HIT and REFUSED
+   * - ``exp_valid``
+     - out
+     - 1
+     - the expiry queue's head is shown
+   * - ``exp_bucket``, ``exp_quot``, ``exp_deadline``
+     - out
+     - 8, 22, 14
+     - the expired record's bucket, quotient and deadline
+   * - ``exp_take``
+     - in
+     - 1
+     - one-cycle pulse: the head was taken; the spine takes from the same
+       bank again only from the third cycle after a pulse
+   * - ``tick_lost``
+     - out
+     - 1
+     - one-cycle pulse: a tick was dropped at a full backlog
+   * - ``ready``
+     - out
+     - 1
+     - the bank has cleared its tag SRAM and wheels since reset
+
+A bank answers an op that waits for nothing exactly three cycles after the
+edge that registered it: ``lane_x_valid`` registered at edge ``n`` gives
+``ans_valid`` registered at edge ``n + 3``. It accepts two ops in a cycle when
+the spine holds credits for both, answers at most one op per cycle, and
+returns one credit for each op it takes from its queue. It takes up to two
+commit-bus messages in a cycle, and needs no credit for them.
+
+SRAM words
+==========
+
+Each bank has seven single-port SRAMs. A link names a record of the bank as
+``{bucket[7:0], way[1:0]}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - SRAM
+     - address
+     - word
+   * - tag, 256 x 128
+     - bucket
+     - way ``w`` in bits ``32w+31`` to ``32w``: bit 31 valid, bits 30 to 9
+       quotient, bits 8 to 0 zero
+   * - context way 0 to 3, 256 x 64 each
+     - bucket
+     - bits 63 to 35 context, bit 34 armed, bits 33 to 20 deadline, bits 19
+       to 10 previous link, bits 9 to 0 next link
+   * - fine wheel, 256 x 32
+     - deadline[7:0]
+     - bit 20 non-empty, bits 19 to 10 head link, bits 9 to 0 tail link,
+       bits 31 to 21 zero
+   * - coarse wheel, 64 x 28
+     - deadline[13:8]
+     - bit 20 non-empty, bits 19 to 10 head link, bits 9 to 0 tail link,
+       bits 27 to 21 zero
+
+Links of a list's head (previous) and tail (next) are not read. A wheel word
+with non-empty clear ignores its links.

@@ -248,12 +248,26 @@ The cases where requests meet on one resource are settled as follows.
    * - a register write and an event
      - no order is promised; a new tick period applies from the next tick
 
+Latency
+=======
+
+An event that waits for nothing is answered 9 cycles after the edge that
+accepted it (the response is valid from that edge on), the same on every
+bank, against a bound of 13. An event is contended when it waits for a port,
+a credit, a reorder-buffer entry, a bank SRAM cycle, the other lane's op in
+the same bank, or a bucket held by an older event. A lookup accepted one to
+three cycles after an INSERT that reserved the same bucket is answered within
+20 cycles on otherwise idle ports.
+
 Timers
 ======
 
 A prescaler divides ``clk`` into ticks of ``TICK_PERIOD + 1`` cycles while
 ``CONTROL.TICK_EN`` is set, and a 14-bit count of ticks is the time
-(``TICK_COUNT``). Every bank keeps its own time, its pointer time and a
+(``TICK_COUNT``). The prescaler is held while the core is in reset or
+``TICK_EN`` is clear, so the first tick comes ``TICK_PERIOD + 1`` cycles after
+the release or the enable, and a new ``TICK_PERIOD`` applies from the tick
+after the one in progress. Every bank keeps its own time, its pointer time and a
 backlog: a tick adds one to the bank's time, and the bank's list manager
 then steps its pointers, expiring the records due at each step. The backlog
 is the number of ticks the pointers still lag. It holds at most 4,095; a
@@ -266,8 +280,16 @@ An ARM with delay ``d`` on a record in a bank whose time is ``t`` and backlog
 ``b + d + 1 > 16383``. With no backlog, any ``d`` up to 16,382 is accepted. The
 record expires when the bank's pointers reach its deadline: never before
 the ``d + 1``-th tick after the ARM took effect, so at least ``d`` whole tick
-periods pass, and without backpressure on ``tmo_ready`` its timeout is
-presented on ``tmo_valid`` before the next tick after that. An ARM of an armed
+periods pass. Without backpressure on ``tmo_ready``, the timeout of a record
+is presented on ``tmo_valid`` at most 8 + 12n cycles after the tick that
+brings its deadline, where n is the number of other records of the same bank
+that expire or move in a cascade at that tick or are still waiting from
+earlier ticks, while the bank receives no events. Under event load the list
+manager is given at least one SRAM cycle in four, so this can grow up to four
+times. Each pointer step and each record takes the list manager a few
+SRAM cycles, so a bank keeps up with ticks of 8 cycles or more
+(``TICK_PERIOD`` of 7 or more) when few records are due; with shorter ticks,
+or many records due, the backlog grows and timeouts leave late. An ARM of an armed
 record restarts it with the new deadline. DISARM and DELETE of an armed
 record remove the timer, and no timeout for the old deadline leaves
 afterwards unless its expiry had already begun (see `Ordering`_).
@@ -371,9 +393,10 @@ Resets
        SRAM and both wheels (the table is empty afterwards). The event ports
        keep ready low from the assertion until the clearing ends, about 265
        cycles after the release. The response and timeout ports keep valid
-       low. A register access not yet acknowledged waits until the core is
-       out of reset; an acknowledged read keeps its data until ``reg_req``
-       falls.
+       low, and the valid outputs fall as soon as the reset is asserted. A
+       register access not yet acknowledged waits until the core's reset has
+       been released (``STATUS.READY`` then reads 0 until the clearing ends);
+       an acknowledged read keeps its data until ``reg_req`` falls.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - clears the register port and the core end of its handshake:

@@ -1,0 +1,41 @@
+# coriander-xcm build, checks and flow
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+-include murphi/model.mk
+
+# reference model and its generated cases
+model-test:
+	/usr/bin/python3 -m pytest -q tests/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+# sign-off of the sources: lock, design and bench at both levels
+signoff-bank-rtl:
+	$(SIGNOFF) run signoff/xcm_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/xcm_bank.rtl
+
+signoff-top-rtl:
+	$(SIGNOFF) run signoff/xcm.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/xcm.rtl
+
+# constraints and taps before routing
+early-bank: xcm_bank-gplace
+	$(SIGNOFF) run signoff/xcm_bank.toml -j $(SIGNOFF_CORES) --early build/xcm_bank/gplace.odb
+
+early-top: xcm-synth
+	$(SIGNOFF) run signoff/xcm.toml -j $(SIGNOFF_CORES) --early build/xcm/synth.v
+
+# what every landing runs
+ci: model-test cases-check signoff-top-rtl signoff-bank-rtl flow-ci early-bank early-top
+
+.PHONY: model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci

@@ -1,0 +1,95 @@
+{
+ "top": "xcm_bank",
+ "files": [
+  "rtl/xcm_pkg.sv",
+  "rtl/xcm_bank_pkg.sv",
+  "rtl/xcm_clock_gate.sv",
+  "rtl/xcm_sram_tag.sv",
+  "rtl/xcm_sram_ctx.sv",
+  "rtl/xcm_sram_fine.sv",
+  "rtl/xcm_sram_coarse.sv",
+  "rtl/xcm_bank_queue.sv",
+  "rtl/xcm_bank_pending.sv",
+  "rtl/xcm_bank_pipe.sv",
+  "rtl/xcm_bank_lists.sv",
+  "rtl/xcm_bank_expiry.sv",
+  "rtl/xcm_bank.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "xcm_tb",
+  "files": [
+   "rtl/xcm_sync.sv",
+   "rtl/xcm_reset_sync.sv",
+   "rtl/xcm_hash.sv",
+   "rtl/xcm_unhash.sv",
+   "rtl/xcm_ingress.sv",
+   "rtl/xcm_issue.sv",
+   "rtl/xcm_s0.sv",
+   "rtl/xcm_r0.sv",
+   "rtl/xcm_combiner.sv",
+   "rtl/xcm_rob.sv",
+   "rtl/xcm_commit.sv",
+   "rtl/xcm_timeout.sv",
+   "rtl/xcm_prescaler.sv",
+   "rtl/xcm_regs.sv",
+   "rtl/xcm.sv",
+   "tb/xcm_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_bank_w0",
+  "plusargs": [
+   "+test=opcodes",
+   "+test=latency",
+   "+test=peak",
+   "+test=workload",
+   "+test=tables",
+   "+test=backpressure",
+   "+test=timers",
+   "+test=tmostall",
+   "+test=regs",
+   "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=l1",
+   "+test=mixed +seed=2"
+  ]
+ },
+ "spec": "doc/bank.rst",
+ "model": "model/xcm_model.py",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram_256x64",
+  "fakeram7_256x32",
+  "fakeram7_64x28"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config/xcm_bank.mk",
+  "sdc": [
+   "constraints/xcm_bank.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_uncontended_latency_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

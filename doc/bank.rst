@@ -1,0 +1,527 @@
+=====================================
+coriander-xcm bank micro-architecture
+=====================================
+
+A bank partition (``xcm_bank``) holds 256 buckets of four ways and the
+timers of those 1,024 records. Ops arrive on two lanes, wait in an in-order
+queue, and go through a three-stage pipeline that reads the bucket's tag
+word, compares the four ways and reads the hit way's record. Timer changes
+are handed to a list manager, which keeps the timer lists in the same
+context SRAMs and borrows SRAM cycles from the pipeline. Expired records
+leave through a small expiry queue. The pins, the SRAM word layouts and the
+answer codes are given in the interface specification (sections "Bank
+partition pins" and "SRAM words") and are not repeated here.
+
+.. list-table:: Units of the bank
+   :header-rows: 1
+   :widths: 26 74
+
+   * - module
+     - contents
+   * - ``xcm_bank``
+     - pin registers, reset and clearing sweep, SRAM instances
+   * - ``xcm_bank_queue``
+     - op queue with bypass and the registered head key
+   * - ``xcm_bank_pipe``
+     - slot arbiter, tag compare, answer, write-backs, SRAM port selection
+   * - ``xcm_bank_pending``
+     - the eight pending-insert slots and the commit bus
+   * - ``xcm_bank_lists``
+     - bank time, wheel pointers, job queue, list-manager sequencer
+   * - ``xcm_bank_expiry``
+     - expiry queue
+   * - ``xcm_bank_pkg``
+     - record, wheel, tag and job types shared by the units
+
+Every input pin goes into a register and every output pin comes from one.
+The exceptions are ``clk``, ``scan_en`` (it drives the clock gates' test
+enable directly, since a registered shift enable would break the shift) and
+``scan_in``/``scan_out``, which the flow stitches. ``rst_n`` is registered
+once more at the pin, and its register output is the bank's synchronous
+reset.
+
+Slots and the pipeline
+======================
+
+We think of every cycle as an SRAM slot. The owner of slot *x* (the cycle
+between edges *x* and *x+1*) may use the tag SRAM at edge *x+1* and the four
+context SRAMs at edge *x+2*. A slot has exactly one owner, so no two users
+ever meet on an SRAM port. The wheel SRAMs belong to the list manager alone
+and are not part of the slot scheme.
+
+An op that leaves the queue in slot *x* runs as follows. Edge *n* is the
+bank input register, t0+3 in the specification (section "Pipeline and
+latency").
+
+.. list-table:: Op pipeline, uncontended
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge
+     - what happens
+   * - *n*
+     - lane pin registers capture the op
+   * - *n* to *n+1*
+     - the op is the queue head (bypass), the arbiter grants it slot *n*,
+       and the tag SRAM address and enable are driven from the head's
+       bucket
+   * - *n+1*
+     - tag SRAM read. In the following cycle the four ways are compared
+       with the quotient, and the hit way's context SRAM gets its chip
+       enable straight from the compare
+   * - *n+2*
+     - compare result registered (stage 2), hit way's record read. In the
+       following cycle the answer is computed from the record
+   * - *n+3*
+     - answer register, job queued, pending slot filled or freed
+   * - *n+3*, *n+4*
+     - write-back of an UPDATE (context, at *n+4*) or a DELETE (tag word, at
+       *n+3*), both in slot *n+2*
+
+Only the hit way's context SRAM is enabled, and a miss reads no context
+SRAM. The context SRAMs give read data one edge after the read and garbage
+after a cycle without a read, so every read is captured in the cycle right
+after it.
+
+An op is in flight from its slot until the end of the slot two later: in
+slot *x+1* it is in stage 1 and in slot *x+2* in stage 2, where its
+write-back (if any) takes the slot. Its bucket is held for those two slots.
+From slot *x+3* on, an op on the same bucket reads the tag at *x+4* and the
+record at *x+5*, after both write-backs.
+
+Queue and credits
+=================
+
+The spine keeps one credit per queue entry (``QUEUE_DEPTH``, 8) and sends
+at most one op per lane and cycle. The bank returns one credit (pin
+``credit``, registered) for every op it issues, including an op that
+bypasses. The two lane registers count against the credits as well, so the
+ring never holds more than ``QUEUE_DEPTH`` ops. An assertion checks it.
+
+Every valid lane op is written into the ring in the cycle after its pin
+register, the older op first: lane A, unless both lanes are valid and
+``lane_b_first`` is set. The head is the oldest ring entry, or the older
+lane op when the ring is empty. A bypassing op is written as well and
+skipped at once. This keeps the ring writes independent of the issue
+decision, which is the latest signal of the cycle. Each entry takes lane A
+or lane B directly, so the order bit only reaches the write decoders.
+
+The head's op and bucket are needed first thing in the cycle, so the queue
+keeps them in a register that is loaded one cycle ahead. It is computed
+from the first two ring positions after the cycle's writes, and the issue
+decision only picks one of the two. The arbiter gets three candidates for
+the head (that register and both lane registers) with a one-hot select,
+checks all three in parallel and picks the result at the end. The ring's
+read pointer is one-hot for the same reason. The arbiter takes only the
+head, so ops leave in acceptance order and a stalled head blocks the
+queue.
+
+Arbiter
+=======
+
+The slot goes to the first of these that wants it:
+
+#. the write-back of the op in stage 2 (an UPDATE or DELETE that hit),
+#. the list manager, in every fourth slot (a free-running two-bit count
+   of 3),
+#. a commit,
+#. the head op, when no stall rule holds,
+#. the list manager, in any other slot.
+
+An UPDATE or DELETE is not issued in the slot two before the list
+manager's slot while the list manager has work, because its write-back
+would take that slot. The list manager therefore gets at least one slot in
+four while it has work. A commit waits only for write-backs and for the
+list manager's slot.
+
+.. list-table:: Stall rules for the head op
+   :header-rows: 1
+   :widths: 36 64
+
+   * - rule
+     - held bucket or resource
+   * - pending insert
+     - a valid pending-insert slot holds the head's bucket
+   * - op in flight
+     - the op in stage 1 or stage 2 is on the head's bucket
+   * - list-manager lock
+     - one of the seven locks holds the head's bucket (see `Locks`_)
+   * - INSERT
+     - no pending-insert slot is free
+   * - ARM, DISARM, DELETE
+     - the job queue has no entry left after the jobs of the ops in
+       stages 1 and 2
+   * - UPDATE, DELETE
+     - the list manager has work and its slot is two slots ahead
+
+The bucket compares (8 pending slots, 2 stages, 7 locks, for each of the
+three head candidates) start from registers: the head key and lane
+registers, the slot and lock registers and the stage registers. This is
+the longest logic of the bank, together with the issue decision's fanout
+into the tag SRAM address, the queue pointers and the list manager.
+
+Ops and answers
+===============
+
+Both banks of a pair do the same tag read and compare, but only a bank
+that hits changes anything. ``ans_load`` is the number of valid ways as
+read, for every op. ``ans_slice`` is zero for MISS and RESERVED.
+
+.. list-table:: Outcome of each op
+   :header-rows: 1
+   :widths: 12 30 34 24
+
+   * - op
+     - on a hit
+     - answer
+     - on a miss
+   * - LOOKUP
+     - nothing
+     - HIT, the record
+     - MISS
+   * - INSERT
+     - pending slot freed
+     - HIT, the record
+     - RESERVED with the slot, or MISS with load 4
+   * - UPDATE
+     - context merged, written back
+     - HIT, the record after the merge
+     - MISS
+   * - DELETE
+     - valid bit cleared (tag write-back), unlink job if armed
+     - HIT, the record as removed
+     - MISS
+   * - ARM
+     - arm job, or nothing when refused
+     - HIT with armed 1 and the new deadline, or REFUSED with the record
+     - MISS
+   * - DISARM
+     - unlink job if armed
+     - HIT with armed 0 and the old deadline
+     - MISS
+
+The merge of an UPDATE is ``context = (context & ~mask) | (value & mask)``
+with ``value = arg[28:0]`` and ``mask = arg[57:29]``. The pipeline writes
+only the context field of a record. An ARM or DISARM writes nothing in the
+pipeline. Its answer shows the armed bit and deadline that its job will
+write, and the job's bucket lock keeps every later op away until it has.
+
+Bank time and ARM
+-----------------
+
+The bank counts its own time (14 bits) and a backlog (12 bits). A tick
+advances the time and the backlog by one. A tick that finds the backlog at
+4,095 is dropped, the time does not advance and ``tick_lost`` pulses. Every
+pointer step takes one from the backlog, so the pointer time is always the
+bank time minus the backlog.
+
+An ARM in stage 2 reads the time *t* and backlog *b* of that cycle. With
+``d = arg[13:0]`` it is refused when ``b + d + 1 > 16383``, else the new
+deadline is ``T = (t + d + 1) mod 16384``. The list manager keeps
+``16382 - b`` in a register beside the backlog, so the range check is a
+single compare with ``d``. For example, at *t* = 0x5FF with
+*b* = 0, ``d`` = 4 gives *T* = 0x604. Because the pointer time *P* never
+passes the bank time, ``T - P`` lies between ``d + 1`` and 16,383 when the
+job links the record, so the record is never due at once and never more
+than one revolution ahead.
+
+Pending-insert slots
+====================
+
+An INSERT claims the lowest free slot when it issues, and the slot holds
+the insert's bucket from that slot on, which covers the insert's own flight.
+In the answer cycle the slot is filled (a miss with a free way) or freed
+(a hit, or a full bucket).
+
+.. list-table:: Pending-slot states
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - state
+     - holds
+     - leaves on
+   * - free
+     -
+     - an INSERT issue
+   * - claimed
+     - bucket
+     - the answer: reserved or free
+   * - reserved
+     - bucket, lowest free way, tag word with the new way, context
+     - commit message, or release message (free)
+   * - committing
+     - as reserved
+     - a slot grant
+   * - writing
+     - as reserved
+     - free, one cycle after the grant
+
+A commit message sets the slot to committing. The lowest committing slot
+asks for an SRAM slot, ahead of the head op. That choice is registered a
+cycle ahead, once for a grant in the current cycle and once for none. The
+commit writes the stored tag word at the next edge and the record
+``{context, armed 0, deadline 0, links 0}`` of the stored way at the edge
+after, and the pending slot is free from the edge after that. A release frees the slot and touches no SRAM. The commit bus
+can carry two messages a cycle, for two different slots, and needs no
+credit.
+
+The tag word is stored as read because no other op can change it while
+the bucket is held: a DELETE on the bucket waits, and the list manager
+never writes a tag word. Only the valid bit and quotient of each way are
+stored (92 bits), since the other bits of a tag word are zero.
+
+For example, an INSERT registered at edge *n* is answered RESERVED at
+*n+3*. The spine's commit reaches the commit pin register at edge *m*,
+the slot asks from cycle *m+1*, the tag word is written at *m+2* and the
+record at *m+3* when the slot is granted at once, and a LOOKUP on the same
+bucket can issue in slot *m+3*.
+
+List manager
+============
+
+The list manager makes one list change at a time. Its work comes from two
+places: a job queue of four entries, written by ops in their answer cycle
+(arm, unlink) and by the manager itself (pointer step), and the timer state
+(a cascade or a fine-slot walk in progress).
+
+.. list-table:: Work of the list manager
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - work
+     - requested by
+     - steps
+   * - arm
+     - ARM hit, not refused
+     - read the record and both wheel words at its old deadline. If armed,
+       unlink it as below. Then read the wheel word of the new list and
+       its head H, write H with ``prev = R``, write R with armed 1, the new
+       deadline and ``next = H``, and write the wheel word with head R
+   * - unlink
+     - DISARM or DELETE of an armed record
+     - read the record and both wheel words, read the previous record P
+       unless R is a head and the next record N unless R is a tail, write
+       ``P.next = N`` and ``N.prev = P``, write R disarmed, and fix the
+       head or tail of R's list (wheel word or detached registers)
+   * - step
+     - the manager, when the backlog is not zero, the last walk is over
+       and the expiry queue has room
+     - pointer plus one, backlog minus one. When the fine pointer wraps,
+       read the coarse word of the new coarse pointer, write it empty, and
+       make its list the detached list. Then start the walk of the fine
+       slot at the pointer
+   * - move
+     - a non-empty detached list
+     - read the detached head R, make ``R.next`` the detached head (or
+       empty the list when R was the tail), and link R into fine slot
+       ``T[7:0]`` as in an arm
+   * - expiry
+     - a walk in progress, once the detached list is empty and the expiry
+       queue has room
+     - read the fine word at the pointer. If it is empty the walk is over.
+       Else read its head R and R's tag word, make ``R.next`` the head (or
+       empty the slot when R was the tail), push ``{bucket, quotient,
+       deadline}`` to the expiry queue and write R disarmed
+
+The manager picks its next work in this order: an arm or unlink at the
+head of the job queue, a move, an expiry, a step at the head of the job
+queue. A step enters the job queue behind every job already requested, so
+an arm requested before a fine-pointer wrap is linked before the cascade
+reads the coarse slot, and an arm requested after it sees the new
+pointers. When the job queue is empty and the manager idle, a step runs in
+the cycle it is requested and reads the new fine slot at once, so an idle
+bank takes a step every 3 cycles. Arms and unlinks go before moves and expiries because their
+bucket locks hold up the op queue.
+
+A record is linked into fine slot ``T[7:0]`` when ``T[13:8]`` equals the
+coarse pointer and ``T[7:0]`` is above the fine pointer, otherwise into
+coarse slot ``T[13:8]``. A moved record always goes to fine slot
+``T[7:0]``. Records are linked at the head of their list.
+
+Access engine
+-------------
+
+Record reads and writes go through an access engine. It takes up to three
+records at once (the subject R and up to two neighbours, P and N or H),
+and in one slot reads or writes one record per context SRAM. Records on the same way
+go in successive slots. The engine asks for a slot only when no op in
+stage 1 or stage 2 is on one of its buckets, holds its SRAM signals in the
+cycle after the grant (the slot's context edge), and captures read data in
+the cycle after that. A read pass takes three cycles, a write pass two.
+
+The fine and coarse wheel words are read when a job starts, in parallel
+with the record. Under the measurement load an arm (including re-arms)
+takes 14 cycles on average, an unlink 13, a move 11 and an expiry 9.
+
+An expiry that has not yet read its record gives way when an op has queued
+a job meanwhile. Without this, a DISARM answered before the expiry takes
+effect could still be followed by the timeout.
+
+Locks
+-----
+
+.. list-table:: List-manager locks
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - lock
+     - bucket
+     - from
+     - until
+   * - queued job (4)
+     - the record's
+     - the edge the job is queued
+     - the job starts (own lock)
+   * - own (1)
+     - the subject's
+     - job start (arm, unlink) or its read (move, expiry)
+     - the job ends
+   * - neighbour (2)
+     - P, N or H
+     - the read's grant
+     - the write's grant
+
+A job never waits for another job's lock. It waits only for ops in flight
+on the buckets it reads, and those leave within two slots whatever else
+happens. An op waits for locks, which the running job releases as it
+finishes and the queued jobs hand on in order. No wait can therefore close
+a cycle, and the bank cannot deadlock.
+
+Heads and tails without a list field
+------------------------------------
+
+A record has no spare bit that names its list, yet an unlink must know
+whether R's previous and next links are valid. An armed record R with
+deadline T can only be in fine slot ``T[7:0]``, coarse slot ``T[13:8]``
+or the detached list. The arm linked it by T, a move takes it from the
+detached list (cut from coarse slot ``T[13:8]``) into fine slot ``T[7:0]``,
+and nothing changes T while R is linked. Every list has exactly one head
+and one tail, and R is in exactly one list. So R is the head of its list
+exactly when it equals the head of one of those three (a wheel word with
+non-empty set, or the detached registers while valid). If R is the head
+of one of the three, it cannot be in another, since a head is a member of
+its own list. The same holds for tails. The manager reads the fine and
+coarse words in one cycle (they are separate SRAMs) and compares the three
+heads and three tails with R.
+
+Wheel, cascade and walk
+=======================
+
+The pointer time *P* is ``{coarse pointer, fine pointer}``. A step adds
+one to *P* and then expires the fine slot at the new pointer. The fine
+wheel only holds records with ``T[13:8]`` equal to the coarse pointer and
+``T[7:0]`` above the fine pointer, or equal to it during the walk of that
+slot. Every record of coarse slot *c* is due within 256 ticks of the wrap
+into *c*. A record linked there while the coarse pointer was elsewhere is
+due in the coming visit of the pointer, and one linked while the pointer
+was already in *c* (``T[7:0]`` at or below the fine pointer) is exactly
+one revolution ahead.
+
+When the fine pointer wraps into coarse slot *c*, the step reads the
+coarse word and writes it empty in the next cycle, and its list becomes
+the detached list, whose head and tail are registers. Moves take the
+detached head one record at a time. An arm during the cascade sees the new
+pointers and goes straight to the fine wheel, and an unlink of a detached
+record updates the detached registers like a wheel word. Fine slot 0 of
+the new revolution is walked only after the detached list is empty, so a
+record due at ``{c, 0}`` is moved before it is expired.
+
+A walk expires the fine slot at the pointer one record at a time. Every
+record in that slot is due (an assertion checks it), and no arm can add
+one, because a linked deadline is always at least one tick ahead of the
+pointer. The next step is only requested when the walk is over.
+
+A full expiry queue pauses the walk. The backlog then grows, and ticks are
+dropped once it reaches 4,095. Arms, unlinks and moves continue meanwhile,
+so an arm behind a stalled walk never holds its bucket lock for long. A
+timer is never early, because its deadline counts the ticks the bank
+accepted and it expires only when the pointer reaches it. Dropped ticks
+make every timer of the bank late by the number dropped.
+
+Expiry queue
+============
+
+The expiry queue holds ``EXPIRY_DEPTH`` (4) entries of ``{bucket,
+quotient, deadline}`` in a shift register, whose entry 0 drives ``exp_*``.
+An expiry starts only with room in the queue, so it never drops an entry,
+and an assertion checks it. ``exp_take`` is registered at the pin and pops
+the head at the next edge, so the next head shows from the second cycle
+after the pulse. The spine waits until the third cycle before it takes from
+the same bank again.
+
+Reset and clearing
+==================
+
+The registered ``rst_n`` is a synchronous reset of every control flop.
+Data flops (queue entries, slot contents, stage data, record words) have
+none. After the reset ends the bank writes zero into all 256 tag words, all
+256 fine words and the 64 coarse words, one address of each per cycle, and
+raises ``ready`` 256 cycles after the pin register has seen ``rst_n``
+high. Until then the arbiter grants nothing and the list manager stays
+idle. Ticks during the sweep are counted into the backlog. Context words
+are not cleared, because nothing reads a record before a commit writes it.
+
+Clock gates (``xcm_clock_gate``) clock each queue entry, each pending slot's
+contents, the expiry queue and the job queue. Each gate's enable is its
+write enable ORed with the reset, so a synchronous reset reaches the gated
+flops. The gates' test enable is ``scan_en``.
+
+Order and ownership
+===================
+
+These are the arguments the design rests on. The assertions named in
+parentheses check them in simulation.
+
+* One writer per record at a time. An op writes a record only in its
+  write-back, within two slots of its own read, and no other op on the
+  bucket issues meanwhile (two ops in flight on one bucket). A job reads
+  or writes a record only when no op in flight holds its bucket, and from
+  its read to its write the bucket is locked (a job writing a bucket held
+  by an op in flight). A commit writes a way that is free, and the list
+  manager only touches linked records, which are valid, or deleted with
+  their unlink still queued and their bucket locked.
+* Every key's ops in acceptance order. The queue is in order, one op
+  leaves per slot, and an op waits while an older op on its bucket is in
+  flight, pending or has a job outstanding. A key always maps to the same
+  bucket of a bank.
+* Jobs see current links. A job reads every link and wheel word when it
+  runs, never from the op's read. The armed bit and old deadline that the
+  op saw are still current when the job starts, because the op's lock keeps
+  other ops away and an expiry gives way to a queued job (checked when the
+  job reads the record).
+* No record in two lists. Every list change is one job, and a record is
+  unlinked before it is linked again.
+* No overflow: op queue (credits), job queue (issue rule), expiry queue
+  (room check), pending slots (claim at issue). Each has an assertion, and
+  one checks that no two pending slots hold the same bucket.
+
+Figures
+=======
+
+.. list-table:: Measured in a simulation of the bank alone, outside the project testbench
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - uncontended latency, lane pin register to answer register
+     - 3 cycles (every op)
+   * - ``ready`` after ``rst_n`` rises at the pin
+     - 257 cycles
+   * - LOOKUP one cycle behind an INSERT on the same bucket, commit 2 to
+       8 cycles after the answer
+     - up to 18 cycles from its pin
+   * - pointer steps without expiries
+     - one per 3 cycles
+   * - measurement mix, 0.38 ops offered per cycle (1.5 events per cycle),
+       half of them on keys of the other side, tick every 10 cycles
+     - 0.384 answers per cycle, no op held for credit, list manager busy
+       31% of cycles, backlog 0 at the end
+   * - the same at 0.5 ops per cycle (2.0 events per cycle)
+     - 0.493 answers per cycle, 0.4% of ops held for credit, list manager
+       busy 38%
+
+The list manager's capacity is the limit of the bank. With a tick every
+few cycles and many arms it falls behind, the backlog grows, and timers
+leave late (never early). At the default tick period of 1,000 cycles it is
+idle most of the time.

@@ -1,0 +1,218 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, each hunting one kind of failure: ordinary
+operation (N), limits, errors and mode changes (L), and the budgets (B). A
+second reading of the plan against the requirements added the cases S1 to S6.
+Each row gives the failing case, its severity, the fix now in the design (or
+the reason for none) and the test or run of this project that covers it.
+Bench runs are named by their plusargs (for example ``test=review``) and
+described in the verification plan.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - serious
+     - TCP disarms R and RDMA disarms its list neighbour P in one cycle.
+       Either each unlink waits for the other's bucket and the bank
+       deadlocks, or both use links read before the other ran, and R still
+       times out after its disarm was answered.
+     - The list manager makes one list change at a time, in request order,
+       and reads the links itself when the change starts.
+     - @N1@
+   * - N2
+     - serious
+     - The list manager reads neighbour P to unlink R, and an update of P
+       issues a cycle later. Both write the whole word, so either P.next
+       points at R again or the update is lost.
+     - List-manager lock on the neighbour's bucket from its read to its
+       write; the arbiter stalls ops on it.
+     - @N2@
+   * - N3
+     - serious
+     - At time 0x5FF an arm with d = 4 gives T = 0x603 and coarse slot 6.
+       The link finishes after the wrap has cascaded slot 6, so the timer
+       fires a revolution late or is lost.
+     - The wheel is chosen at link time from the list manager's own
+       pointers; pointer steps and cascades are jobs in the same order; the
+       cascade reads and clears the coarse slot in one step.
+     - @N3@
+   * - N4
+     - serious
+     - TCP port stalled with its reorder buffer full; insert K waits at
+       issue; a later RDMA lookup K issues first and misses.
+     - Issue in acceptance order; a younger event passes only when it
+       shares no bucket with any older unissued event of the other port.
+     - @N4@
+   * - N5
+     - moderate
+     - A lookup one to three cycles after an insert on the same bucket
+       waits for the commit and leaves at about t0+16, over 13.
+     - None to the structure: waiting for a bucket held by an older event
+       is contention. The specification defines contention and bounds this
+       case at 20 cycles.
+     - @N5@
+   * - L1
+     - serious
+     - A core reset clears the acknowledge flop and read data after the
+       register side has seen the acknowledge, so the master completes a
+       read of zero and the four phases break.
+     - The core end of the register handshake is reset by ``reg_rst_n``
+       synchronized into ``clk``, not by ``rst_n``.
+     - @L1@
+   * - L2
+     - serious
+     - Gated flops get no clock edge during a synchronous reset, so a
+       pending-insert slot keeps a random valid bucket and the bank stalls
+       for ever.
+     - The domain's reset is ORed into every clock gate's enable.
+     - @L2@
+   * - L3
+     - serious
+     - A bank with one credit gets the TCP and RDMA events of one cycle;
+       both see the credit and issue, and the second op is lost.
+     - The two events of a cycle are credit-checked together.
+     - @L3@
+   * - L4
+     - serious
+     - ``tmo_ready`` held low builds a tick backlog; an arm computes T from
+       the lagging pointer and fires early; a long hold wraps the backlog.
+     - Deadlines come from the bank's own time; the backlog saturates at
+       4,095 and drops further ticks with a sticky status; arms whose
+       backlog plus delay pass a revolution are refused with RANGE.
+     - @L4@
+   * - L5
+     - serious
+     - An arm in flight across a fine wrap links into a coarse slot that
+       was already cascaded.
+     - As N3.
+     - @L5@
+   * - B1
+     - serious as raised
+     - Response and timeout registers, clocked at the partitions'
+       insertion, seemed to miss the 450 and 500 ps output budgets.
+     - None: port budgets count from the mean clock arrival at the port
+       registers, so insertion cancels; the port registers stay in the
+       skew window.
+     - Top-level sign-off timing with the SDC's output delays at SS; the
+       skew script. Not run yet: the top is placed but not routed.
+   * - B2
+     - serious as raised
+     - Partition answer pins seemed to have only 320 ps inside against
+       insertion plus clock-to-output.
+     - None, for the same reason: inside the partition an output needs
+       clock-to-output and a buffer.
+     - Partition port budgets in sign-off timing at SS; flat timing from
+       ``u_bank_e3`` to R0. Not run yet: needs the routed levels.
+   * - B3
+     - moderate
+     - A trunk split at channel 1/2 reached rows 1 and 2 at 54 um and rows
+       0 and 3 at 162 um, about 44 ps of skew.
+     - An H: first split at channel 1/2, second splits at channels 0/1
+       and 2/3, every row tap 162 um from the first split.
+     - Top clock tree report (eight partition clock pins within 10 ps) and
+       the skew script. Not run yet: the top clock tree is later work.
+   * - B4
+     - moderate
+     - A 6 um half strip has 218 M5 and M7 tracks against about 290 wires.
+     - Long runs on M7 over the inner 50 um of each column, turning into
+       the strip through the row channels; M3 used in the strip; lane and
+       answer pins in the south part of the partition edge.
+     - Top global route with all eight partitions, no overflow in the strip
+       or channels. Not run yet.
+   * - B5
+     - minor
+     - The trunk's band leg was planned on M7, which runs only north and
+       south.
+     - Band leg on M6.
+     - Layer check on clock nets. Not run yet.
+   * - B6
+     - minor
+     - Run-time SRAM Liberty copies without internal power still carry
+       128.9 uW of leakage each.
+     - Leakage removed from the copies as well.
+     - The flow's Liberty copy step; partition power report (2.0, 1.2 and
+       0.6 mW per macro) not run yet.
+   * - B7
+     - minor
+     - A reorder-buffer entry with two answer fields and four-way write
+       selects nearly fills the spine's estimate.
+     - One answer field per entry, overwritten with the response after
+       pairing.
+     - First synthesis cell count of the spine: @B7@
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - An RDMA insert K is held at issue by a missing credit, a later TCP
+       lookup K catches up, both issue together, and the banks take lane A
+       first, so the lookup misses.
+     - An order bit with the two lanes tells every bank which op is older;
+       the bank queues the older one first.
+     - @S1@
+   * - S2
+     - serious
+     - TCP update K waits behind another stalled TCP event, and a later
+       RDMA lookup K passes because the rule compared it only with the
+       oldest waiting event.
+     - A younger event passes only when it shares no bucket with any older
+       unissued event of the other port, including those in the ingress and
+       hash registers.
+     - @S2@
+   * - S3
+     - serious
+     - With ``tmo_ready`` low, a pointer step waits for a paused walk, an
+       arm waits behind the step holding its bucket lock, and lookups of
+       that bucket block the bank's queue and then both event ports.
+     - A pointer step or expiry is requested only when the expiry queue has
+       room and the previous walk has finished; waiting ticks stay in the
+       backlog, so arms and unlinks go on.
+     - @S3@
+   * - S4
+     - serious
+     - A disarm of B while the cascade moves A out of the same coarse list
+       updates a list head by T and drops A, or the cascade links B again.
+     - The detached list's head and tail are kept in registers; each move
+       takes the detached head when it starts; unlinks of detached records
+       update the registers.
+     - @S4@
+   * - S5
+     - serious
+     - The top's IR-drop check has no source for the partitions' SRAM and
+       cell current, so the top passes on the spine's current alone.
+     - Sign-off charges a hardened block at the top with its own run's
+       power, which includes the partition's SRAM figures; the partition's
+       Liberty copies carry no SRAM power, so nothing counts twice.
+     - Top IR-drop run with the partition's figure. Not run yet: needs the
+       routed partition.
+   * - S6
+     - serious
+     - After the backlog counter saturates, the bank's pointers stay behind
+       a global tick count, and a long timer expires almost a revolution
+       early.
+     - Each bank computes deadlines from its own time, which stops with
+       its pointers when ticks are dropped.
+     - @S6@

@@ -1,0 +1,324 @@
+==========================
+coriander-xcm specification
+==========================
+
+coriander-xcm is the exchange context manager of an NVMe-over-TCP/RDMA
+offload chip. It keeps the context of up to 8,192 exchanges of one 200G port
+pair, each under a 32-bit key (connection and command tag), and a timer for
+each exchange. The TCP PDU engine and the RDMA engine each send one event per
+cycle at most; each event is looked up in a d-left hash table, applied, and
+answered on its engine's response port. Timers that run out leave on the
+timeout port toward the completion block. The chip has two instances, one
+per port pair.
+
+The block runs at 1.0 GHz in ASAP7, timed at the SS corner (0.63 V,
+100 C). It is one top level, ``xcm``, with the spine logic and eight copies of
+one hardened bank partition, ``xcm_bank``. What is visible at the pins is
+given in the interface specification; the spine and the bank are described
+in the spine and bank micro-architecture documents. This document gives the
+organization, the pipeline and its latency, the floorplan, the clocking and
+the power plan, with the sizes and margins they are derived from.
+
+Organization
+============
+
+The table has two subtables (sides), each of four banks. A bank holds 256
+buckets of four ways, so the table holds 2 x 4 x 256 x 4 = 8,192 records.
+Every key is hashed on each side by a bijective 32-bit function: the top two
+bits pick the bank, the next eight the bucket, and the remaining 22 bits (the
+quotient) are kept in the tag. Because the hash is a bijection, bank, bucket
+and quotient give back the key, which the spine uses for timeouts.
+
+Each event is sent to one bank of each side over the request crossbar. Both
+banks read the bucket's tag word and compare the four ways. A key lives in at
+most one side, so at most one bank hits, and that bank carries out the
+operation. An insert that misses on both sides goes to the bucket that holds
+fewer keys, the west side on a tie. This is the d-left rule, which keeps the
+fullest bucket small: with 8,192 random keys in 2,048 buckets of four, an
+insert fails only near full load.
+
+.. list-table:: Memories of one bank
+   :header-rows: 1
+
+   * - macro
+     - words x bits
+     - contents
+   * - ``fakeram_256x128``
+     - 256 x 128
+     - tag word of a bucket: four ways of valid bit and quotient
+   * - ``fakeram_256x64`` (4)
+     - 256 x 64
+     - one record a word, one macro a way: context, timer state, links
+   * - ``fakeram7_256x32``
+     - 256 x 32
+     - fine-wheel slot: head and tail links, non-empty flag
+   * - ``fakeram7_64x28``
+     - 64 x 28
+     - coarse-wheel slot: head and tail links, non-empty flag
+
+The seven macros of a bank are single-port, so every partial write is a
+read-modify-write, and cascades of the timer wheel compete with lookups for
+the same memories. The block has 56 SRAMs.
+
+Pipeline and latency
+====================
+
+An event accepted at edge t0 moves through the following registers. The bank
+part (t0+3 to t0+6) is identical for every bank, so the two answers of an
+event meet in the combiner in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - where
+   * - t0
+     - ingress register
+     - spine, south center
+   * - t0+1
+     - both hashes registered
+     - spine
+   * - t0+2
+     - issue: credits, reorder-buffer entry, lane select, station S0
+     - spine base
+   * - t0+3
+     - bank input register, after up to 420 um of trunk
+     - bank, spine edge
+   * - t0+4
+     - queue bypass and arbiter, tag SRAM read
+     - bank
+   * - t0+5
+     - 4-way compare registered, hit way's context SRAM read
+     - bank
+   * - t0+6
+     - answer register
+     - bank, spine edge
+   * - t0+7
+     - response station R0
+     - spine base
+   * - t0+8
+     - combiner pairs the answers and writes the reorder buffer
+     - spine
+   * - t0+9
+     - output register
+     - south center
+
+The response of an event that waits for nothing is therefore presented
+9 cycles after it was accepted, against the bound of 13. The four spare
+cycles are the reserve for trunk stations (added for every bank alike) and a
+second combiner cycle.
+
+Contention
+----------
+
+An event is contended when it waits for anything other than its own pipeline
+stages: a ready port, a credit of one of its banks, a reorder-buffer entry, a
+bank SRAM cycle taken by the list manager or by a commit, the other lane's op
+in the same bank, or a bucket held by an older event (a pending insert, an op
+between its tag read and its record write, or a list-manager lock). The
+13-cycle bound applies to uncontended events, and the testbench measures it
+on every bank.
+
+A lookup that reaches its bank while an older insert on the same bucket is
+still pending waits for the insert's commit. The commit leaves the combiner
+at t0+8 of the insert, reaches the bank's commit register one cycle later and
+writes the tag word in the following SRAM cycle, after which the held bucket
+is released. A lookup accepted one to three cycles after such an insert is
+therefore answered at most 20 cycles after its own acceptance, with idle
+ports. The testbench measures this case separately (figure
+``contended_latency_cycles``).
+
+Ordering
+========
+
+Events are applied in acceptance order across both ports, TCP first within a
+cycle. The spine issues in that order; a younger event may pass a waiting
+older one of the other port only when it shares no bucket with any older
+unissued event of that port. When two events issue together to one bank, an
+order bit tells the bank which is older. Inside a bank, ops are taken from
+the queue in order, and an op whose bucket is held by a pending insert, by an
+op in flight or by a list-manager lock waits. Because one key always maps to
+the same bucket of each bank, each key's operations are applied in acceptance
+order.
+
+Inserts reserve the bucket on each side that misses. The combiner decides
+once both answers are in, and sends a commit to the winner and a release to
+any other reserving bank over the commit bus, whatever the state of the
+response port. A stalled response port therefore never holds a bucket.
+
+Timer wheel
+===========
+
+A prescaler makes a tick every ``TICK_PERIOD + 1`` cycles, seen by every bank
+in the same cycle. Each bank keeps its own time, a fine pointer over 256 slots
+and a coarse pointer over 64 slots, and the backlog between them (at most
+4,095 ticks). The fine and coarse wheels together span 16,384 ticks. An ARM
+computes its deadline from the bank's own time, so ticks a bank had to drop
+make its timers late, never early.
+
+The list manager makes one list change at a time: an arm, an unlink, the
+expiry of one record, a pointer step, or the move of one record in a cascade.
+Each fine-wheel wrap moves the next coarse slot's records into the fine wheel
+one job at a time. Expired records leave through a small expiry queue, which
+the spine drains round robin toward the timeout port.
+
+Throughput
+==========
+
+At 1.5 events per cycle each bank receives 1.5 x 2 / 8 = 0.375 ops per cycle,
+and at the peak of 2.0 it receives 0.5. With the measurement mix (40% lookup,
+20% update, 10% insert, 10% delete, 10% arm, 10% disarm) the tag SRAM is read
+by every op (0.375) and written by commits and deletes (0.375 x 0.2 / 2, since
+half of the inserting banks lose), about 0.41 of its cycles. A context SRAM
+serves one way, so it sees the hit reads of about half the ops spread over
+four ways and the write-backs of updates, arms and disarms, about
+0.05 + 0.02 of its cycles, plus the list manager's link updates. The tag SRAM therefore stays below 75%
+at 1.5 events per cycle, which leaves the list manager at least one cycle in
+four.
+
+Clocks, resets and scan
+=======================
+
+``clk`` (1.0 GHz, 100 MHz in scan shift) reaches every flop and SRAM of both
+levels. ``reg_clk`` (100 MHz, asynchronous) clocks only the register port's
+end of the register handshake. The register file lives in the core domain.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The synchronized core reset reaches each bank
+as a registered synchronous reset, so every other flop can be a scan flop
+(ASAP7 has no scan flop with an asynchronous reset). The core end of the
+register handshake is reset by ``reg_rst_n``, not by ``rst_n``, so a core reset
+never breaks a register transfer in progress.
+
+Scan is full, with one set of chains per clock: two chains in each bank, two
+in the spine on ``clk`` and one on ``reg_clk``. Clock gates (``ICGx1`` behind the
+``xcm_clock_gate`` wrapper) gate the op queues, pending-insert slots, reorder
+buffers and register file, with the domain's reset ORed into every enable so
+that a synchronous reset reaches the gated flops.
+
+Floorplan
+=========
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - item
+     - size
+     - from
+   * - partition cell estimate
+     - 22,000 cells, about 2,900 um2
+     - estimate, checked at first synthesis
+   * - partition macros
+     - 4,652 um2
+     - 1,404.5 + 4 x 702.2 + 351.1 + 87.8 um2
+   * - partition core
+     - about 14,300 um2 (150 x 96 um)
+     - (2,900 + 4,652) / 0.53
+   * - channels, spine strip
+     - 12 um
+     - requirement (at most 12 um)
+   * - south band
+     - 30 um
+     - spine cells (15,000, about 2,000 um2) at low density
+   * - die
+     - about 315 x 462 um
+     - 2 x 150 + 12 + margins, 30 + 4 x (96 + 12)
+
+The eight partitions stand in four rows on either side of a north-south
+spine strip. Subtable 0 is the west column (``u_bank_w0`` to ``u_bank_w3``,
+orientation R0) and subtable 1 the east column (``u_bank_e0`` to ``u_bank_e3``,
+orientation MY), so both columns face the strip with the same pin order, and
+row 0 is the south row. The south band holds the spine's logic next to the
+event, response and timeout ports at the center of the south edge, and the
+register block beside the register port at the west end. The floorplan
+document gives the placement of the macros inside the partition and the
+figures of the placed runs.
+
+The strip holds repeaters and the last microns of every crossbar wire. A half
+strip of 6 um has only about 125 M5, 93 M7 and 166 M3 tracks, so the long runs
+of the lanes and answer buses use M7 over the inner 50 um of each column,
+which the partitions leave free (they route on M1 to M6), and each row's wires
+turn into the strip through the channel below that row. A bank's lane and
+answer pins therefore sit in the south part of its spine-facing edge.
+
+Clock tree
+==========
+
+The clock enters at a pin in the southwest corner. The top trunk runs east
+along the band on M6 (157 um to the strip), then north up the strip on M7 to
+the middle of the channel between rows 1 and 2 (252 um). There it splits as an
+H: 108 um north and south to the middles of channels 0/1 and 2/3, then 54 um
+north and south to a tap beside each row, so every row tap is 162 um from the
+first split and 571 um of wire from the pin. Each tap drives the two partition
+clock pins of its row, which sit at mid-height on the spine-facing edges, at
+equal distance.
+
+.. list-table:: Clock budget at SS
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - top trunk, 571 um buffered on M6 and M7
+     - 230 ps
+   * - inside a partition
+     - 200 ps
+   * - insertion delay, corner pin to any flop or SRAM clock pin
+     - 430 ps of the 600 ps cap
+   * - skew across both levels
+     - 100 ps cap
+
+The spine's own flops are delayed to match the partitions' internal
+insertion, and the port registers at the south edge sit in the same skew
+window. Port budgets count from the mean clock arrival at the port registers,
+so insertion delay cancels out of them.
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside the block
+     - left inside at 1 ns with 30 ps uncertainty
+   * - event inputs
+     - 450 ps
+     - 520 ps to the ingress register
+   * - response outputs
+     - 450 ps
+     - 520 ps from the output register
+   * - timeout output
+     - 500 ps
+     - 470 ps from the output register
+   * - register port
+     - 4 ns of the 10 ns ``reg_clk`` period
+     - into synchronizers and held registers
+   * - partition inputs and outputs
+     - 650 ps
+     - 320 ps: each pin goes straight into a register or comes from one
+
+A partition input budget of 650 ps leaves the spine's S0 register, up to
+420 um of buffered trunk (about 230 ps at SS) and the strip repeaters, with
+room for about 100 ps of clock skew between S0 and the bank. The same holds
+for the answer buses into R0. MY keeps every pin at the same height, so both
+orientations see the same budget.
+
+Power
+=====
+
+The partition's grid uses M1 rails with M5 and M6 straps, and its supply pins
+are its M6 straps. The top adds M8 and M9 and reaches the partition pins and
+the spine's own grid through M7. The 3% static drop is split 1% to the
+partition and 2% to the top, since the two drops add. The top is fed from an
+assumed flip-chip array with one VDD and one VSS bump in every 100 um by
+100 um tile; this is an assumption of this specification, not a property of
+the chip.
+
+The SRAM power at 1 GHz is taken from the requirements: 2.0 mW for the
+256x128 macro, 1.2 mW for each 256x64 and 0.6 mW for each smaller macro, so
+8.0 mW per bank and 64 mW for the block. The fakeram Liberty already charges
+each clock edge, so the partition's runs read run-time copies of the SRAM
+Liberty with internal and leakage power removed, and the figures above are
+counted once. These figures are estimates: the fakeram macros are abstract
+views with a single typical timing corner.

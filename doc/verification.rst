@@ -1,0 +1,312 @@
+============
+Verification
+============
+
+The block is verified at its top level by one self-checking testbench,
+``tb/xcm_tb.sv``, against a transaction-level reference model in Python,
+``model/xcm_model.py``. Both were written from the interface specification
+and the plan, not from the RTL. The model applies events in acceptance order
+and predicts every response. A generator, ``model/gen_cases.py``, turns each
+run's scenario into a step file ``tests/cases/RUN.hex``, and the testbench
+replays it against the design. Everything the model cannot know in advance
+(bank time, the cycle a timeout leaves) is checked by the testbench at run
+time against tick counts that it derives from ``TICK_PERIOD`` and the cycle
+count.
+
+The bank partition has no bench of its own. It is tested where it stands, in
+all eight copies, by the top's runs.
+
+Reference model
+===============
+
+The model holds the table as two sides of four banks, each with 256 buckets
+of four ways. Both hashes and their inverses are implemented as the
+specification gives them, so the generator can pick keys that land on a
+chosen bank, bucket and quotient, and keys that share both buckets of another
+key. An INSERT that misses goes to the side whose bucket holds fewer keys,
+the west side on a tie, and to the lowest free way. Every opcode and status
+is modelled, including the slice returned with each status.
+
+Bank time is not visible at the ports, so by default the model leaves the
+deadline of an ARM open and answers RANGE only for ``d = 16383``, which is
+refused at any backlog. The generator can pass a known backlog (4,095 once a
+bank has saturated) or mark an ARM whose backlog is unknown, in which case
+RANGE is accepted as an alternative answer. For the unit tests the model can
+also run timed, with a time, pointer and backlog per bank, expiring records as
+the pointers pass their deadlines and dropping ticks at a full backlog.
+
+``tests/test_model.py`` checks the model with pytest: the hash examples of the
+specification, the inverse hashes on 2,000 random keys, the d-left choice and
+its alternation, FULL, every opcode on a hit and a miss, illegal opcodes, the
+response and timeout layouts, and the timer rules (deadline, wrap, disarm,
+delete, re-arm, RANGE with and without a backlog, saturation and lost ticks).
+To see the tests fail, we ran a copy with the west hash example changed by
+one bit (``0x421912CF``), and ``test_hash_examples`` failed while the other 28
+tests passed.
+
+Step files
+==========
+
+Each line of a step file is one 512-bit step in hexadecimal, and the first
+line is a comment that names the generator. An event step carries a TCP
+event, an RDMA event or both, with the response the model expects for each.
+Control steps set stalls and idle gaps, access registers, apply resets, wait
+for responses or timeouts, calibrate the tick grid and align the next event
+with a tick. The fields are packed by ``Case.add`` in the generator and
+unpacked by ``unpack_event`` and ``run_steps`` in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - bits
+     - field
+   * - 511 to 504
+     - step kind
+   * - 503 to 496
+     - flags (TCP event present, RDMA event present, no random gap before it)
+   * - 495 to 432
+     - two 32-bit parameters of a control step
+   * - 431 to 416
+     - a 16-bit parameter, or the latency class of an event step
+   * - 415 to 320, 315 to 278
+     - TCP event and its expected status, armed bit, context, bank and RANGE flag
+   * - 277 to 182, 177 to 140
+     - RDMA event and its expectation
+
+How the testbench checks
+========================
+
+The testbench samples every handshake at the rising edge and changes its
+inputs at the falling edge. A step with two events is presented only when
+both ready signals are high, so both are accepted in one cycle and the
+acceptance order is the model's order. A single event is held against a low
+ready. Idle gaps between steps and stalls of ``tcp_rsp_ready``,
+``rdma_rsp_ready`` and ``tmo_ready`` are drawn from a seeded generator
+(``+seed=N``), since they do not change the expected responses.
+
+Responses are matched to events per port in order and then checked in global
+acceptance order. Every field is compared: status, key, context and the slice
+rules (zero for NOT_FOUND, FULL and ILLEGAL, the present record for EXISTS and
+RANGE). The deadline of a record is tracked by the testbench from the ARM
+answers it has seen, and the armed bit is checked wherever the timer cannot
+have run out yet, or has already left on the timeout port. A response that no
+event is waiting for, a valid that falls or data that changes before the
+transfer, and an unknown bit on a valid response all fail the run.
+
+Timers are checked in cycles. An ARM accepted at edge ``c`` with delay ``d``
+must not time out before edge ``c + d * (TICK_PERIOD + 1)``, a timeout must
+match an armed timer by key and deadline, and no timer may leave twice. A
+timeout of a timer that was disarmed, deleted or re-armed is accepted only if
+its deadline could have passed before the event that removed it. At the end
+of each drain every timer whose deadline has surely passed must have left.
+
+Runs that need exact tick timing first calibrate a tick grid. The testbench
+sends ``TICK_PERIOD + 2`` ARMs on one key, each a whole number of periods plus
+one cycle after the last, so that together they cover every phase of a tick.
+The deadlines they return fix the edge at which bank time steps for an
+uncontended event, to the cycle. With the grid, the testbench checks that
+every later deadline equals ``t + d + 1`` for a bank time ``t`` between the
+event's acceptance and its response, places events in chosen cycles around a
+fine-wheel wrap, and checks that a timeout is presented by the end of the tick
+after its deadline. It allows 8 cycles for the expiry pipeline and 12 more for
+each other timeout presented since the deadline and for each record that the
+wrap before the deadline moved from the coarse wheel, because the list
+manager handles these one at a time.
+
+Register accesses follow the four-phase handshake from the ``reg_clk``
+side. A monitor checks that ``reg_ack`` rises only while ``reg_req`` is high,
+falls only after ``reg_req`` has fallen, stays low during ``reg_rst_n``, and
+that read data holds from the rise of ``reg_ack`` until ``reg_req`` falls.
+The counters are compared with the testbench's own counts of accepted events,
+transferred timeouts and FULL answers.
+
+During ``rst_n`` the event ready signals must be low from the first edge after
+the assertion, and response and timeout valids from the second. After the
+release both event ports must open within 400 cycles, and the next event is
+already waiting on its port, so it is accepted in the first ready cycle.
+Every run starts with both resets at their minimum length from time 0, and no
+output is judged before the reset has acted.
+
+Runs
+====
+
+The runs are listed in ``tb/runs.txt`` by their plusargs. Cycle counts and
+times are from one RTL run with Verilator 5.046 on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 10 10
+
+   * - run
+     - what it covers
+     - review cases
+     - cycles
+     - seconds
+   * - ``test=opcodes``
+     - every opcode on a hit and a miss from both ports, illegal opcodes 6
+       to 15, unused argument bits, EXISTS, FULL, RANGE at ``d = 16383``,
+       ARM and DISARM of armed and disarmed records, DELETE with the record as
+       removed, re-insert of a deleted key, one short timer, counters
+     -
+     - 2,700
+     - 0.2
+   * - ``test=latency``
+     - uncontended INSERT, LOOKUP, UPDATE, ARM, DISARM, DELETE and illegal
+       events on all 16 pairs of a west and an east bank, with records on
+       either side; a lookup one to three cycles after an insert on its
+       bucket
+     - N5
+     - 5,300
+     - 0.3
+   * - ``test=peak``
+     - 300 cycles of two events a cycle, each cycle's pair on four different
+       banks
+     -
+     - 800
+     - 0.1
+   * - ``test=workload``
+     - 2,800 inserts, then 14,000 events in pairs on uniformly hashed keys
+       (40% LOOKUP, 20% UPDATE, 10% each INSERT, DELETE, ARM and DISARM, ARM
+       delays of 0 to 699 ticks) with ``TICK_PERIOD = 15``, so the fine wheel
+       wraps and cascades during the measurement
+     -
+     - 12,700
+     - 0.8
+   * - ``test=tables``
+     - three pairs of bucket sets filled past capacity with deletes between,
+       so every FULL answer depends on every earlier d-left choice; every
+       pair of opcodes on one key in one cycle and one to three cycles apart
+       in both port orders; two inserts on the last free way; an insert held
+       at issue behind a full reorder buffer or a bank without credits
+     - N4, S1, S2
+     - 5,500
+     - 0.3
+   * - ``test=backpressure``
+     - random events on keys that share buckets with random and held stalls
+       on both response ports and the timeout port; one bank flooded from
+       both ports in every cycle
+     - L3
+     - 3,500
+     - 0.2
+   * - ``test=timers``
+     - arms with ``d`` = 1 to 4 in each of the 12 cycles around a fine wrap on
+       every bank, four banks with three records in the coarse slot being
+       cascaded; the same under full load; disarms during a cascade; two
+       neighbours of one list removed in one cycle; an update of a neighbour
+       in each cycle from two before to six after the disarm
+     - N1, N2, N3, L5, S4
+     - 19,400
+     - 1.0
+   * - ``test=tmostall``
+     - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
+       with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
+       bank and in a bank with no expiries, lookups in the buckets of the
+       waiting expiries, ``TICK_LOST`` and its W1C, the backlog draining, and
+       a later arm of 16,300 ticks
+     - L4, S3, S6
+     - 112,000
+     - 5.0
+   * - ``test=regs``
+     - reset values, field widths, writes to read-only registers, W1C of
+       ``TICK_LOST``, 16 unmapped addresses, a stopped prescaler, a new tick
+       period applied from the next tick, counters under traffic, register
+       accesses between events
+     -
+     - 11,000
+     - 0.4
+   * - ``test=resets``
+     - from a random start state: ``rst_n`` alone in mid-traffic (with
+       stalled ports in one round), ``reg_rst_n`` alone with a write in
+       flight, both together in either order and skewed by 7 cycles, each
+       followed by the first access and the register reset values
+     - L1, L2
+     - 13,700
+     - 0.5
+   * - ``test=l1``
+     - a minimum-length reset in every core cycle from the rise of
+       ``reg_req`` to the fall of ``reg_ack`` (every half ``reg_clk`` cycle
+       for ``reg_rst_n``), for a read and for a write, with ``rst_n`` alone,
+       ``reg_rst_n`` alone and both
+     - L1
+     - 103,000
+     - 3.6
+   * - ``test=mixed``
+     - 2,500 random steps on 48 keys that share buckets, all opcodes,
+       illegal ones included, short timers, idle gaps and random stalls
+     -
+     - 7,300
+     - 0.3
+
+All twelve runs take about 13 seconds. The random start state of
+``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - figure
+     - measured
+     - goal
+     - run
+   * - ``sustained_events_per_cycle``
+     - 1.624
+     - at least 1.5
+     - ``test=workload``
+   * - ``peak_events_per_cycle``
+     - 2.000
+     - at least 2.0
+     - ``test=peak``
+   * - ``uncontended_latency_cycles``
+     - 9
+     - at most 13
+     - ``test=latency``
+   * - ``bank_latency_spread_cycles``
+     - 0
+     - 0
+     - ``test=latency``
+   * - ``contended_latency_cycles``
+     - 17
+     - at most 20 (the plan, section Contention)
+     - ``test=latency``
+
+Latency is counted from the edge that accepts the event to the edge that
+raises its response's valid. ``test=latency`` prints the per-bank table, one
+line per bank instance. A bank's figure is the lowest over its 4 partner
+banks of the worst latency of that pair, and the run fails if a bank is over
+13 cycles, the banks differ, or the contended case is over 20 cycles.
+
+Interpretations
+===============
+
+Where the specification leaves a behaviour open, the testbench accepts
+either outcome or takes the reading below.
+
+- A register access that waits through a core reset may complete before the
+  banks have cleared their tables, so the first ``STATUS`` read after a reset
+  may return 0 or 1.
+- The prescaler may start at the release of ``rst_n`` or after the banks have
+  cleared their tables, and a new ``TICK_PERIOD`` may or may not apply to the
+  tick in progress. Both only change the tick grid, which is calibrated.
+- A response valid may still be high at the first edge after ``rst_n`` is
+  asserted, while its reset passes the synchronizer. That response is not
+  counted as transferred.
+- A timeout is presented by the end of the tick after its deadline when no
+  other list work is pending, with the allowance above. The specification
+  states no bound in cycles, and none for a busy list manager, so the
+  sustained workload and the random runs only print how late timeouts leave.
+- Writes to read-only registers are ignored, and byte addresses that are not
+  register addresses (for example ``0x0001``) count as unmapped.
+
+Not covered
+===========
+
+The testbench does not see bank time, backlogs, queue depths or credits, so
+it fills a bank's queue and pauses a walk only through the ports. Whether the
+L3 case really reached seven queued ops is not observed. Counters are not run
+to their wrap at 2^32. Scan is tested by the project's own scan shift
+simulation, and the four-state reset check of finding L2 by the project's
+Icarus run, not by this testbench.

@@ -1,0 +1,36 @@
+# Top level with eight hardened banks
+DESIGN_NAME = xcm
+DESIGN_JSON = design.json
+SDC_FILE = constraints/xcm.sdc
+SYNTH_BLACKBOXES = xcm_bank
+
+# synthesis
+ABC_CLOCK_PS = 1000
+
+# floorplan
+BAND_HEIGHT = 30
+CHANNEL = 12
+CORE_MARGIN = 1.5
+MACRO_HALO = 1
+PIN_LAYERS = M5 M7
+
+# scan chains, clock:index
+SCAN_CHAINS = clk:16 clk:17 reg_clk:18
+SCAN_NOT_LAST =
+
+# power grid
+STRAP_PITCH = 5.4
+TOP_STRAP_PITCH = 10.8
+
+# routing
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+
+# placement
+# The spine's cells fill the band and the strip, which are a sixth of the
+# core. With the default 512 bins a side (0.6 um) the placer diverged there.
+PLACE_DENSITY = 0.75
+PLACE_BINS = 256
+
+# pictures
+IMAGE_RESOLUTION = 0.25

@@ -1,0 +1,54 @@
+# Shared setup of every OpenROAD stage
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/config.tcl
+set_thread_count $::env(FLOW_THREADS)
+set level_dir $cfg(LEVEL_DIR)
+
+# The platform's Liberty has timing groups on output pins, reported once per cell.
+suppress_message STA 1212
+
+proc read_views {} {
+  global tech_lef cell_lefs sram_lefs slow_libs sram_libs cfg level_dir
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $slow_libs $sram_libs] {
+    read_liberty $lib
+  }
+  if {$cfg(DESIGN_NAME) eq "xcm"} {
+    read_lef build/xcm_bank/xcm_bank.lef
+    read_liberty build/xcm_bank/xcm_bank.lib
+  }
+}
+
+proc load_stage {stage} {
+  global tech_lef cell_lefs sram_lefs slow_libs sram_libs cfg level_dir
+  foreach lib [concat $slow_libs $sram_libs] {
+    read_liberty $lib
+  }
+  if {$cfg(DESIGN_NAME) eq "xcm"} {
+    read_liberty build/xcm_bank/xcm_bank.lib
+  }
+  read_db $level_dir/$stage.odb
+}
+
+# Read the SDC and stop on any warning, so a constraint that matches nothing
+# never passes silently.
+proc read_constraints {} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "reading $::env(SDC_FILE) failed: $message"
+  }
+  set warnings [regexp -all -inline {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $text]
+  if {[llength $warnings] > 0} {
+    utl::error FLW 2 "$::env(SDC_FILE) has [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+}
+
+proc set_layer_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,1149 @@
+#!/usr/bin/env python3
+"""Writes the testbench's step files, tests/cases/RUN.hex, from the reference model.
+
+Each line of a step file is one 512-bit step. An event step carries up to two
+events (TCP first) and the response the model expects for each; control steps
+set stalls, access registers, apply resets and wait for timeouts. The bench
+applies the steps in order, so the acceptance order is the model's order.
+"""
+
+import argparse
+import random
+import zlib
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import xcm_model as xm  # noqa: E402
+
+# step kinds, mirrored in tb/xcm_tb.sv
+EVENT = 0x01
+IDLE = 0x02
+REG_WRITE = 0x03
+REG_READ = 0x04
+QUIET = 0x05
+TMO_STALL = 0x06
+RSP_STALL = 0x07
+DRAIN = 0x08
+CALIBRATE = 0x09
+RESET = 0x0A
+ALIGN = 0x0B
+GAPS = 0x0C
+MEASURE = 0x0D
+LATENCY_REPORT = 0x0E
+RESET_MID = 0x0F
+RESUME = 0x10
+SWEEP = 0x11
+EXPECT_TMO = 0x12
+LATE_CHECK = 0x13
+WAIT = 0x14
+END = 0xFF
+
+# event step flags
+FLAG_TCP = 0x01
+FLAG_RDMA = 0x02
+FLAG_EXACT = 0x04
+
+# measurement tags
+TAG_UNCONTENDED = 1
+TAG_CONTENDED = 2
+
+# expected response flags
+EXP_RANGE_ALT = 0x01
+
+# register read sources
+READ_LITERAL = 0
+READ_TCP_EVENTS = 1
+READ_RDMA_EVENTS = 2
+READ_TIMEOUTS = 3
+READ_FULL_INSERTS = 4
+READ_TICK_COUNT = 5
+READ_EITHER = 7
+READ_FROZEN = 8
+READ_ANY = 9
+
+# registers
+REG_ID = 0x0000
+REG_CONTROL = 0x0004
+REG_TICK_PERIOD = 0x0008
+REG_STATUS = 0x000C
+REG_TICK_LOST = 0x0010
+REG_TICK_COUNT = 0x0014
+REG_TCP_EVENTS = 0x0020
+REG_RDMA_EVENTS = 0x0024
+REG_TIMEOUTS = 0x0028
+REG_FULL_INSERTS = 0x002C
+ID_VALUE = 0x58434D01
+
+RESET_CORE = 1
+RESET_REG = 2
+
+TCP = 0
+RDMA = 1
+
+BIG_DELAY = 12000
+
+
+def pack_expect(answer, flags):
+    armed = answer.armed if answer.status in (xm.ST_OK, xm.ST_EXISTS, xm.ST_RANGE) else 0
+    context = answer.context if answer.status in (xm.ST_OK, xm.ST_EXISTS, xm.ST_RANGE) else 0
+    return (answer.status << 34) | (armed << 33) | (context << 4) | (answer.bank << 1) | flags
+
+
+class Case:
+    def __init__(self, name, seed, title):
+        self.name = name
+        self.title = title
+        self.rng = random.Random(seed)
+        self.model = xm.XcmModel()
+        self.steps = []
+        self.used = set()
+        self.events = [0, 0]
+
+    # keys
+
+    def fresh_key(self):
+        while True:
+            key = self.rng.getrandbits(32)
+            if key not in self.used:
+                self.used.add(key)
+                return key
+
+    def claim(self, key):
+        self.used.add(key)
+        return key
+
+    def key_in_bank(self, bank, bucket=None, prepare=True):
+        """A new key whose insert lands in the given bank (0 to 7), with fillers
+        inserted first where the d-left choice needs them."""
+        side, row = divmod(bank, 4)
+        for _ in range(100000):
+            target_bucket = self.rng.randrange(256) if bucket is None else bucket
+            key = xm.key_at(side, row, target_bucket, self.rng.getrandbits(22))
+            if key in self.used or key in self.model.records:
+                continue
+            west, east = self.model.loads(key)
+            if side == 0 and west <= east and west < 4:
+                return self.claim(key)
+            if side == 1 and west > east and east < 4:
+                return self.claim(key)
+            if side == 1 and prepare and east < 3 and west == east:
+                filler = self.filler_for(key)
+                if filler is not None:
+                    self.single(TCP, filler, xm.OP_INSERT, self.rng.getrandbits(29))
+                    assert self.model.records[filler].side == 0
+                    return self.claim(key)
+        raise RuntimeError("no key found for bank %d" % bank)
+
+    def filler_for(self, key):
+        row, bucket, _ = xm.place(key, 0)
+        for _ in range(20000):
+            filler = xm.key_at(0, row, bucket, self.rng.getrandbits(22))
+            if filler in self.used or filler in self.model.records or filler == key:
+                continue
+            west, east = self.model.loads(filler)
+            if west <= east:
+                return self.claim(filler)
+        return None
+
+    def record_in_bank(self, bank, context=None, bucket=None):
+        key = self.key_in_bank(bank, bucket)
+        self.single(TCP, key, xm.OP_INSERT, self.rng.getrandbits(29) if context is None else context)
+        assert self.model.records[key].bank == bank, (hex(key), bank)
+        return key
+
+    # steps
+
+    def add(self, kind, flags=0, p0=0, p1=0, p2=0, tcp=0, rdma=0, tcp_expect=0, rdma_expect=0):
+        word = (kind << 504) | (flags << 496) | ((p0 & 0xFFFFFFFF) << 464) | ((p1 & 0xFFFFFFFF) << 432)
+        word |= (p2 & 0xFFFF) << 416
+        word |= tcp << 320 | tcp_expect << 278
+        word |= rdma << 182 | rdma_expect << 140
+        self.steps.append(word)
+
+    def event(self, tcp=None, rdma=None, exact=False, tag=0, backlog_possible=False, backlog=None):
+        """One step: a TCP event, an RDMA event or both in one cycle, as
+        (key, opcode, argument). Returns the model's answers."""
+        flags = FLAG_EXACT if exact else 0
+        words = [0, 0]
+        expects = [0, 0]
+        answers = [None, None]
+        for port, item in ((TCP, tcp), (RDMA, rdma)):
+            if item is None:
+                continue
+            key, opcode, argument = item
+            answer = self.model.apply(key, opcode, argument, backlog_possible, backlog)
+            answers[port] = answer
+            words[port] = xm.make_event(key, opcode, argument)
+            expects[port] = pack_expect(answer, EXP_RANGE_ALT if answer.range_possible else 0)
+            flags |= FLAG_TCP if port == TCP else FLAG_RDMA
+            self.events[port] += 1
+        self.add(EVENT, flags, p2=tag, tcp=words[TCP], rdma=words[RDMA],
+                 tcp_expect=expects[TCP], rdma_expect=expects[RDMA])
+        return answers
+
+    def single(self, port, key, opcode, argument=0, **options):
+        item = (key, opcode, argument)
+        answers = self.event(tcp=item if port == TCP else None, rdma=item if port == RDMA else None, **options)
+        return answers[port]
+
+    def pair(self, tcp, rdma, **options):
+        return self.event(tcp=tcp, rdma=rdma, **options)
+
+    def idle(self, cycles):
+        self.add(IDLE, p0=cycles)
+
+    def wait(self, cycles):
+        """Idle cycles counted from the end of the previous step, with stalls still running."""
+        self.add(WAIT, p0=cycles)
+
+    def gaps(self, percent):
+        self.add(GAPS, p0=percent)
+
+    def reg_write(self, address, data):
+        self.add(REG_WRITE, p0=address, p1=data)
+
+    def reg_read(self, address, expect=0, source=READ_LITERAL, alternative=0):
+        self.add(REG_READ, p0=address, p1=expect, p2=source, tcp=alternative)
+
+    def quiet(self, limit=20000):
+        self.add(QUIET, p0=limit)
+
+    def tmo_stall(self, mode, percent=0):
+        """mode 0: ready high, 1: random stalls of the given percent, 2: held low,
+        3: held low for the given number of cycles."""
+        self.add(TMO_STALL, p0=mode, p1=percent)
+
+    def rsp_stall(self, port_mask, mode, percent=0):
+        self.add(RSP_STALL, p0=port_mask, p1=mode, p2=percent)
+
+    def drain(self, limit=60000, count=None, settle=200, due=True):
+        """Wait for timeouts. With due set, every timer whose deadline has surely
+        passed on the global tick count must have run out."""
+        self.add(DRAIN, p0=limit, p1=0xFFFFFFFF if count is None else count, p2=settle | (0 if due else 0x8000))
+
+    def expect_timeout(self, key, wanted=True):
+        self.add(EXPECT_TMO, p0=key, p1=1 if wanted else 0)
+
+    def late_check(self, enabled, slack=0):
+        self.add(LATE_CHECK, p0=1 if enabled else 0, p1=slack)
+
+    def calibrate(self, key, probes):
+        record = self.model.records[key]
+        expect = pack_expect(xm.Response(xm.ST_OK, key, 1, 0, record.context, record.bank), 0)
+        self.add(CALIBRATE, p0=key, p1=probes, tcp_expect=expect)
+        record.armed = 0
+
+    def align(self, tick, offset):
+        """Wait until an event accepted next lands at the given fine-wheel tick
+        (modulo 256) plus an offset in cycles."""
+        self.add(ALIGN, p0=tick, p1=offset & 0xFFFFFFFF)
+
+    def measure(self, what, start):
+        self.add(MEASURE, p0=what, p1=1 if start else 0)
+
+    def latency_report(self):
+        self.add(LATENCY_REPORT)
+
+    def reset(self, which, skew=0):
+        """Resets of minimum length. skew > 0 releases reg_rst_n later, in core cycles."""
+        self.add(RESET, p0=which, p1=skew & 0xFFFFFFFF)
+        if which & RESET_CORE:
+            self.model.reset()
+
+    def reset_mid(self, which, delay, register_write=None):
+        """Assert resets after delay cycles while the following steps run."""
+        address, data = register_write if register_write else (0, 0)
+        self.add(RESET_MID, p0=which, p1=delay, p2=1 if register_write else 0, tcp=(address << 32) | data)
+
+    def resume(self, which):
+        self.add(RESUME, p0=which)
+        if which & RESET_CORE:
+            self.model.reset()
+
+    def sweep(self, mode, data):
+        self.add(SWEEP, p0=mode, p1=data)
+        self.model.reset()
+
+    def end(self):
+        self.add(END)
+
+    def write(self, folder):
+        path = Path(folder) / (self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// Generated by model/gen_cases.py, do not edit: %s\n" % self.title)
+            for word in self.steps:
+                handle.write("%0128x\n" % word)
+        return path
+
+
+# helpers shared by the runs
+
+def update_arg(rng):
+    return xm.update_argument(rng.getrandbits(29), rng.getrandbits(29))
+
+
+def first_access(case):
+    """Registers and one event right after a reset, with the table empty."""
+    key = case.fresh_key()
+    case.single(TCP, key, xm.OP_LOOKUP, exact=True)
+    case.single(RDMA, key, xm.OP_INSERT, 0x1234567, exact=True)
+    case.single(TCP, key, xm.OP_LOOKUP, exact=True)
+    return key
+
+
+RUNS = {}
+
+
+def run(function):
+    RUNS[function.__name__] = function
+    return function
+
+
+# runs
+
+@run
+def opcodes(case):
+    """Every opcode on a hit and a miss, illegal opcodes, counters and a short timer"""
+    rng = case.rng
+    case.reg_read(REG_STATUS, 0, READ_EITHER, 1)
+    case.reg_read(REG_ID, ID_VALUE)
+    first_access(case)
+    case.quiet()
+    case.reg_read(REG_STATUS, 1)
+
+    # misses on both ports, with unused argument bits set
+    absent = case.fresh_key()
+    for opcode in range(16):
+        case.single(TCP, absent, opcode, rng.getrandbits(60))
+        case.single(RDMA, absent, opcode, rng.getrandbits(60))
+
+    # hits, one key a port, then the same key from the other port
+    keys = [case.fresh_key() for _ in range(6)]
+    for n, key in enumerate(keys):
+        port = n % 2
+        case.single(port, key, xm.OP_INSERT, rng.getrandbits(60))
+        case.single(1 - port, key, xm.OP_INSERT, rng.getrandbits(60))
+        case.single(port, key, xm.OP_LOOKUP, rng.getrandbits(60))
+        for mask in (0, 0x1FFFFFFF, 0x1555AAAA, rng.getrandbits(29)):
+            case.single(1 - port, key, xm.OP_UPDATE, (rng.getrandbits(2) << 58) | xm.update_argument(mask, rng.getrandbits(29)))
+        for opcode in range(6, 16):
+            case.single(port, key, opcode, rng.getrandbits(60))
+        case.single(port, key, xm.OP_DISARM)
+        case.single(1 - port, key, xm.OP_ARM, (rng.getrandbits(46) << 14) | 16382)
+        case.single(port, key, xm.OP_LOOKUP)
+        case.single(1 - port, key, xm.OP_ARM, 16383)
+        case.single(port, key, xm.OP_ARM, BIG_DELAY + n)
+        case.single(1 - port, key, xm.OP_DISARM, rng.getrandbits(60))
+        case.single(port, key, xm.OP_DISARM)
+        case.single(port, key, xm.OP_ARM, BIG_DELAY)
+    # delete armed and disarmed records, then everything misses
+    for n, key in enumerate(keys):
+        case.single(n % 2, key, xm.OP_DELETE, rng.getrandbits(60))
+        for opcode in range(6):
+            case.single((n + opcode) % 2, key, opcode, 0)
+        case.single(n % 2, key, xm.OP_DELETE)
+    # a deleted key can come back, timer cleared
+    case.single(TCP, keys[0], xm.OP_INSERT, 0x1FFFFFFF)
+    case.single(RDMA, keys[0], xm.OP_LOOKUP)
+
+    # pairs of opcodes in one cycle on different keys
+    pool = [case.fresh_key() for _ in range(8)]
+    for key in pool:
+        case.single(RDMA, key, xm.OP_INSERT, rng.getrandbits(29))
+    for _ in range(60):
+        a, b = rng.sample(pool, 2)
+        case.pair((a, rng.choice([0, 2, 4, 5, 7]), rng.getrandbits(14) | (1 << 13)),
+                  (b, rng.choice([0, 2, 4, 5, 9]), rng.getrandbits(14) | (1 << 13)))
+
+    # FULL: eight keys share both buckets, a ninth finds both full
+    shared = [case.claim(key) for key in xm.keys_sharing((1, 17), (2, 99), 10, rng.getrandbits(20))]
+    for n, key in enumerate(shared[:8]):
+        case.single(n % 2, key, xm.OP_INSERT, n)
+    case.single(TCP, shared[8], xm.OP_INSERT, 8)
+    case.single(RDMA, shared[9], xm.OP_INSERT, 9)
+    case.single(TCP, shared[8], xm.OP_LOOKUP)
+    case.single(RDMA, shared[3], xm.OP_DELETE)
+    case.single(TCP, shared[8], xm.OP_INSERT, 8)
+    case.single(RDMA, shared[9], xm.OP_INSERT, 9)
+
+    # a short timer runs out, another is removed in time
+    case.quiet()
+    case.reg_write(REG_TICK_PERIOD, 63)
+    case.reg_read(REG_TICK_PERIOD, 63)
+    short = case.fresh_key()
+    removed = case.fresh_key()
+    case.single(TCP, short, xm.OP_INSERT, 0x77)
+    case.single(TCP, removed, xm.OP_INSERT, 0x88)
+    case.single(RDMA, short, xm.OP_ARM, 3)
+    case.single(TCP, removed, xm.OP_ARM, 40)
+    case.single(RDMA, removed, xm.OP_DISARM)
+    case.expect_timeout(short)
+    case.expect_timeout(removed, False)
+    case.drain(limit=3000, count=1)
+    case.single(TCP, short, xm.OP_LOOKUP)
+    case.single(RDMA, short, xm.OP_DISARM)
+
+    # counters
+    case.quiet()
+    case.reg_read(REG_TCP_EVENTS, 0, READ_TCP_EVENTS)
+    case.reg_read(REG_RDMA_EVENTS, 0, READ_RDMA_EVENTS)
+    case.reg_read(REG_TIMEOUTS, 1)
+    case.reg_read(REG_FULL_INSERTS, 0, READ_FULL_INSERTS)
+    assert case.model.full_inserts == 3
+
+
+def key_on_rows(case, west_row, east_row):
+    """A new key whose west hash picks west_row and east hash east_row."""
+    while True:
+        key = xm.key_at(0, west_row, case.rng.randrange(256), case.rng.getrandbits(22))
+        if xm.place(key, 1)[0] == east_row and key not in case.used and case.model.loads(key) == (0, 0):
+            return case.claim(key)
+
+
+@run
+def latency(case):
+    """Uncontended latency on every pair of banks, and a lookup behind an insert on its bucket"""
+    rng = case.rng
+    spacing = 24
+    first_access(case)
+    case.quiet()
+    case.gaps(0)
+    for west_row in range(4):
+        for east_row in range(4):
+            port = (west_row + east_row) % 2
+            west_key = key_on_rows(case, west_row, east_row)
+            east_key = key_on_rows(case, west_row, east_row)
+            absent = key_on_rows(case, west_row, east_row)
+            # the west record makes the east key's insert go east
+            filler = xm.keys_sharing(xm.place(east_key, 0)[:2], xm.place(west_key, 1)[:2], 1, rng.getrandbits(21))[0]
+            case.claim(filler)
+            sequence = [
+                (west_key, xm.OP_INSERT, rng.getrandbits(29)),
+                (filler, xm.OP_INSERT, rng.getrandbits(29)),
+                (east_key, xm.OP_INSERT, rng.getrandbits(29)),
+                (west_key, xm.OP_LOOKUP, 0),
+                (east_key, xm.OP_UPDATE, update_arg(rng)),
+                (absent, xm.OP_LOOKUP, 0),
+                (west_key, xm.OP_ARM, BIG_DELAY),
+                (east_key, xm.OP_ARM, BIG_DELAY),
+                (west_key, xm.OP_DISARM, 0),
+                (east_key, xm.OP_DELETE, 0),
+                (absent, xm.OP_INSERT, rng.getrandbits(29)),
+                (west_key, 0xC, 0),
+            ]
+            for n, item in enumerate(sequence):
+                answer = case.single((port + n) % 2, *item, exact=True, tag=TAG_UNCONTENDED)
+                if item[0] == east_key and item[1] == xm.OP_INSERT:
+                    assert case.model.records[east_key].side == 1
+                case.idle(spacing)
+
+    # a lookup one to three cycles after an insert that reserved its bucket
+    for distance in (1, 2, 3):
+        for same_key in (True, False):
+            key = case.fresh_key()
+            other = xm.keys_sharing(xm.place(key, 0)[:2], xm.place(key, 1)[:2], 1, rng.getrandbits(21))[0]
+            case.claim(other)
+            case.single(TCP, key, xm.OP_INSERT, rng.getrandbits(29), exact=True)
+            if distance > 1:
+                case.idle(distance - 1)
+            case.single(RDMA, key if same_key else other, xm.OP_LOOKUP, exact=True, tag=TAG_CONTENDED)
+            case.idle(spacing)
+    case.quiet()
+    case.latency_report()
+
+
+@run
+def peak(case):
+    """A burst of two events a cycle, each cycle's pair on four different banks"""
+    rng = case.rng
+    pools = {}
+    for west_row in range(4):
+        for east_row in range(4):
+            pools[west_row, east_row] = []
+            for _ in range(6):
+                key = key_on_rows(case, west_row, east_row)
+                case.pair((key, xm.OP_INSERT, rng.getrandbits(29)), (case.fresh_key(), xm.OP_INSERT, rng.getrandbits(29)))
+                pools[west_row, east_row].append(key)
+    case.quiet()
+    case.gaps(0)
+    case.measure(2, True)
+    for n in range(300):
+        items = []
+        for lane in (0, 2):
+            key = rng.choice(pools[(n + lane) % 4, (n + lane + 1) % 4])
+            opcode = rng.choice([xm.OP_LOOKUP, xm.OP_LOOKUP, xm.OP_UPDATE])
+            items.append((key, opcode, update_arg(rng) if opcode == xm.OP_UPDATE else 0))
+        case.pair(items[0], items[1], exact=True)
+    case.measure(2, False)
+    case.quiet()
+
+
+@run
+def workload(case):
+    """Sustained mix on uniformly hashed keys, with cascades running"""
+    rng = case.rng
+    case.reg_write(REG_TICK_PERIOD, 15)
+    present = []
+    for _ in range(1400):
+        items = []
+        for _ in range(2):
+            key = case.fresh_key()
+            items.append((key, xm.OP_INSERT, rng.getrandbits(29)))
+            present.append(key)
+        case.pair(*items)
+    case.quiet()
+    case.calibrate(present[0], 17)
+    case.gaps(0)
+    case.measure(1, True)
+    mix = ([xm.OP_LOOKUP] * 40 + [xm.OP_UPDATE] * 20 + [xm.OP_INSERT] * 10 + [xm.OP_DELETE] * 10
+           + [xm.OP_ARM] * 10 + [xm.OP_DISARM] * 10)
+    for _ in range(7000):
+        items = []
+        for _ in range(2):
+            opcode = rng.choice(mix)
+            if opcode == xm.OP_INSERT:
+                key = case.fresh_key()
+                present.append(key)
+                argument = rng.getrandbits(29)
+            else:
+                index = rng.randrange(len(present))
+                key = present[index]
+                if opcode == xm.OP_DELETE:
+                    present[index] = present[-1]
+                    present.pop()
+                argument = {xm.OP_UPDATE: update_arg(rng), xm.OP_ARM: rng.randrange(700)}.get(opcode, 0)
+            items.append((key, opcode, argument))
+        if items[0][0] == items[1][0] and items[0][1] == xm.OP_DELETE and items[1][1] == xm.OP_DELETE:
+            items[1] = (items[1][0], xm.OP_LOOKUP, 0)
+        case.pair(*items)
+    case.measure(1, False)
+    case.quiet()
+    case.drain(limit=6000)
+
+
+def keys_on_row(case, side, row, count):
+    keys = []
+    while len(keys) < count:
+        key = xm.key_at(side, row, case.rng.randrange(256), case.rng.getrandbits(22))
+        if key not in case.used:
+            keys.append(case.claim(key))
+    return keys
+
+
+def flood(case, keys, cycles, opcode=xm.OP_LOOKUP):
+    """Same-cycle pairs that all go to the banks of the given keys."""
+    for n in range(cycles):
+        case.pair((keys[(2 * n) % len(keys)], opcode, 0), (keys[(2 * n + 1) % len(keys)], opcode, 0), exact=True)
+
+
+def stalled_port_case(case, stall_port, fill, first, behind, probe):
+    """The stalled port's reorder buffer fills, first waits at issue with behind
+    after it, then probe comes on the other port."""
+    rng = case.rng
+    other = 1 - stall_port
+    case.rsp_stall(1 << stall_port, 3, fill * 3 + rng.randrange(20, 60))
+    for _ in range(fill):
+        case.single(stall_port, case.fresh_key(), xm.OP_LOOKUP)
+    case.single(stall_port, *first, exact=True)
+    case.single(stall_port, *behind, exact=True)
+    answer = case.single(other, *probe, exact=True)
+    for _ in range(4):
+        case.single(other, case.fresh_key(), xm.OP_LOOKUP)
+    case.quiet()
+    return answer
+
+
+@run
+def tables(case):
+    """Full buckets, the d-left choice, and requests that meet on one key or bucket"""
+    rng = case.rng
+    first_access(case)
+
+    # four bucket pairs filled past capacity: which inserts answer FULL depends on every d-left choice
+    for round_number in range(3):
+        west = [(rng.randrange(4), rng.randrange(256)) for _ in range(2)]
+        east = [(rng.randrange(4), rng.randrange(256)) for _ in range(2)]
+        groups = [xm.keys_sharing(w, e, 8, rng.getrandbits(20)) for w in west for e in east]
+        keys = [case.claim(k) for group in groups for k in group]
+        rng.shuffle(keys)
+        full = 0
+        for n in range(0, len(keys), 2):
+            answers = case.pair((keys[n], xm.OP_INSERT, n), (keys[n + 1], xm.OP_INSERT, n + 1),
+                                exact=round_number == 0)
+            full += sum(a.status == xm.ST_FULL for a in answers)
+            if n % 8 == 6:
+                victim = rng.choice(list(case.model.records))
+                case.single(rng.randrange(2), victim, xm.OP_DELETE)
+        assert full > 0
+        for key in keys:
+            case.single(rng.randrange(2), key, xm.OP_LOOKUP)
+        for key in list(case.model.records):
+            case.single(rng.randrange(2), key, xm.OP_DELETE)
+    case.quiet()
+
+    # one key from both ports in one cycle, then one to three cycles apart in both port orders
+    opcodes = [xm.OP_LOOKUP, xm.OP_INSERT, xm.OP_UPDATE, xm.OP_DELETE, xm.OP_ARM, xm.OP_DISARM]
+
+    def argument(opcode):
+        return {xm.OP_INSERT: rng.getrandbits(29), xm.OP_UPDATE: update_arg(rng), xm.OP_ARM: BIG_DELAY}.get(opcode, 0)
+
+    for distance in (0, 1, 2, 3):
+        for first_opcode in opcodes:
+            for second_opcode in opcodes:
+                key = case.fresh_key()
+                if rng.random() < 0.7:
+                    case.single(rng.randrange(2), key, xm.OP_INSERT, rng.getrandbits(29))
+                    case.idle(12)
+                first = (key, first_opcode, argument(first_opcode))
+                second = (key, second_opcode, argument(second_opcode))
+                if distance == 0:
+                    case.pair(first, second, exact=True)
+                else:
+                    port = rng.randrange(2)
+                    case.single(port, *first, exact=True)
+                    case.idle(distance - 1)
+                    case.single(1 - port, *second, exact=True)
+                case.single(rng.randrange(2), key, xm.OP_LOOKUP)
+                case.single(rng.randrange(2), key, xm.OP_DELETE)
+    case.quiet()
+
+    # two keys on the last free way of the same two buckets
+    for distance in (0, 1, 2):
+        west = (rng.randrange(4), rng.randrange(256))
+        east = (rng.randrange(4), rng.randrange(256))
+        keys = [case.claim(k) for k in xm.keys_sharing(west, east, 10, rng.getrandbits(20))]
+        for key in keys[:7]:
+            case.single(rng.randrange(2), key, xm.OP_INSERT, 1)
+        case.quiet()
+        a = (keys[7], xm.OP_INSERT, 2)
+        b = (keys[8], xm.OP_INSERT, 3)
+        if distance == 0:
+            answers = case.pair(a, b, exact=True)
+            assert [x.status for x in answers] == [xm.ST_OK, xm.ST_FULL]
+        else:
+            case.single(RDMA, *a, exact=True)
+            case.idle(distance - 1)
+            case.single(TCP, *b, exact=True)
+        case.pair((keys[7], xm.OP_DELETE, 0), (keys[9], xm.OP_INSERT, 4), exact=True)
+        case.pair((keys[8], xm.OP_LOOKUP, 0), (keys[9], xm.OP_LOOKUP, 0), exact=True)
+        for key in keys:
+            case.single(rng.randrange(2), key, xm.OP_DELETE)
+    case.quiet()
+
+    # an insert held at issue by a stalled port or a full bank must not be passed
+    for stall_port in (TCP, RDMA):
+        for fill in (14, 15, 16, 17, 18):
+            key = case.fresh_key()
+            answer = stalled_port_case(case, stall_port, fill, (key, xm.OP_INSERT, 0x5A5A5A5),
+                                       (case.fresh_key(), xm.OP_LOOKUP, 0), (key, xm.OP_LOOKUP, 0))
+            assert answer.status == xm.ST_OK
+    for fill in (15, 16, 17):
+        key = case.fresh_key()
+        case.single(RDMA, key, xm.OP_INSERT, 0x1111111)
+        case.quiet()
+        answer = stalled_port_case(case, TCP, fill, (case.fresh_key(), xm.OP_LOOKUP, 0),
+                                   (key, xm.OP_UPDATE, xm.update_argument(0xFF, 0x22)), (key, xm.OP_LOOKUP, 0))
+        assert answer.context == 0x1111122
+
+    for row in range(4):
+        for side in (0, 1):
+            bank_keys = keys_on_row(case, side, row, 24)
+            key = bank_keys.pop()
+            flood(case, bank_keys, 12)
+            case.single(RDMA, key, xm.OP_INSERT, 0x3C3C3C3, exact=True)
+            case.single(TCP, key, xm.OP_LOOKUP, exact=True)
+            flood(case, bank_keys, 6)
+            case.single(TCP, key, xm.OP_UPDATE, xm.update_argument(0xF, 0x5), exact=True)
+            case.single(RDMA, key, xm.OP_LOOKUP, exact=True)
+            case.single(TCP, key, xm.OP_DELETE, exact=True)
+            case.quiet()
+
+
+def random_traffic(case, keys, steps, pair_share=0.6, arm_range=(0, 60), illegal=0.02):
+    """Random events on a small key set, so keys and buckets meet often."""
+    rng = case.rng
+    opcodes = [xm.OP_LOOKUP] * 4 + [xm.OP_INSERT] * 3 + [xm.OP_UPDATE] * 2 + [xm.OP_DELETE] * 2 + [xm.OP_ARM] * 2 + [xm.OP_DISARM]
+
+    def item():
+        key = rng.choice(keys)
+        opcode = rng.choice(opcodes) if rng.random() > illegal else rng.randrange(6, 16)
+        argument = {xm.OP_INSERT: rng.getrandbits(60), xm.OP_UPDATE: update_arg(rng),
+                    xm.OP_ARM: rng.randint(*arm_range)}.get(opcode, rng.getrandbits(60))
+        return key, opcode, argument
+
+    for _ in range(steps):
+        if rng.random() < pair_share:
+            case.pair(item(), item())
+        else:
+            case.single(rng.randrange(2), *item())
+
+
+def clustered_keys(case, count):
+    """Keys spread over few buckets on both sides."""
+    rng = case.rng
+    west = [(rng.randrange(4), rng.randrange(256)) for _ in range(4)]
+    east = [(rng.randrange(4), rng.randrange(256)) for _ in range(4)]
+    keys = []
+    for n in range(count):
+        if n % 3 == 2:
+            keys.append(case.fresh_key())
+        else:
+            keys.append(case.claim(xm.keys_sharing(rng.choice(west), rng.choice(east), 1, rng.getrandbits(22))[0]))
+    return keys
+
+
+@run
+def backpressure(case):
+    """Response and timeout stalls that fill the reorder buffers, and a flooded bank queue"""
+    rng = case.rng
+    case.reg_write(REG_TICK_PERIOD, 31)
+    first_access(case)
+    keys = clustered_keys(case, 40)
+
+    # random stalls on both response ports and the timeout port
+    case.rsp_stall(1, 1, 60)
+    case.rsp_stall(2, 1, 30)
+    case.tmo_stall(1, 50)
+    case.gaps(10)
+    random_traffic(case, keys, 600)
+    case.quiet()
+
+    # long stretches with one port held low, then both
+    for port_mask in (1, 2, 3):
+        case.rsp_stall(port_mask, 3, 120)
+        random_traffic(case, keys, 60)
+        case.quiet()
+    case.rsp_stall(3, 0)
+    case.tmo_stall(0)
+    case.gaps(0)
+
+    # one bank flooded from both ports in every cycle, stalls off and on
+    for side, row in ((0, 0), (1, 3)):
+        bank_keys = keys_on_row(case, side, row, 16)
+        for key in bank_keys:
+            case.single(rng.randrange(2), key, xm.OP_INSERT, rng.getrandbits(29))
+        case.quiet()
+        flood(case, bank_keys, 40, xm.OP_LOOKUP)
+        for n in range(40):
+            a, b = rng.sample(bank_keys, 2)
+            case.pair((a, xm.OP_UPDATE, update_arg(rng)), (b, rng.choice([xm.OP_LOOKUP, xm.OP_ARM, xm.OP_DISARM]), 500), exact=True)
+        case.rsp_stall(3, 1, 50)
+        flood(case, bank_keys, 40, xm.OP_UPDATE)
+        case.quiet()
+        case.rsp_stall(3, 0)
+    case.quiet()
+    case.drain(limit=4000)
+
+
+ANY_TICK = 0xFFFF
+
+
+@run
+def timers(case):
+    """Arms around fine-wheel wraps, cascades with removals, and list neighbours changed together"""
+    rng = case.rng
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(0)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+    case.late_check(True, 8)
+    case.reg_read(REG_TICK_COUNT, 0, READ_TICK_COUNT)
+    expected = 0
+
+    # arms with d = 1 to 4 in each of the 12 cycles around a wrap, on every bank; banks w0, w2, e0
+    # and e2 also hold three records in the coarse slot that the wrap cascades
+    near = {bank: [case.record_in_bank(bank) for _ in range(3)] for bank in range(8)}
+    coarse = {bank: [case.record_in_bank(bank) for _ in range(3)] for bank in (0, 2, 4, 6)}
+    case.quiet()
+    case.align(200, 2)
+    for bank, keys in coarse.items():
+        for n, key in enumerate(keys):
+            case.single(n % 2, key, xm.OP_ARM, 256 + 20 + n - 200 - 1, exact=True)
+            case.expect_timeout(key)
+            expected += 1
+    case.align(0, -6)
+    for cycle in range(12):
+        items = []
+        for lane in range(2):
+            bank = (cycle + 4 * lane) % 8
+            key = near[bank][(cycle // 8 + lane) % 3]
+            items.append((key, xm.OP_ARM, 1 + (cycle + lane) % 4))
+        case.pair(items[0], items[1], exact=True)
+    for keys in near.values():
+        for key in keys:
+            if case.model.records[key].armed:
+                case.expect_timeout(key)
+                expected += 1
+    case.drain(limit=3000, count=expected)
+
+    # the same under load: random pairs at full rate, arms in the last tick before the wrap
+    pool = [case.fresh_key() for _ in range(64)]
+    for n in range(0, 64, 2):
+        case.pair((pool[n], xm.OP_INSERT, 0), (pool[n + 1], xm.OP_INSERT, 0))
+    targets = [case.record_in_bank(bank) for bank in range(8)]
+    case.quiet()
+    case.gaps(0)
+    case.align(0, -3 * period)
+    for cycle in range(4 * period):
+        items = [(rng.choice(pool), rng.choice([xm.OP_LOOKUP, xm.OP_UPDATE]), update_arg(rng)) for _ in range(2)]
+        if 2 * period <= cycle < 2 * period + 8:
+            bank = cycle - 2 * period
+            items[bank % 2] = (targets[bank], xm.OP_ARM, 1 + bank % 4)
+        case.pair(items[0], items[1], exact=True)
+    for key in targets:
+        case.expect_timeout(key)
+    case.drain(limit=3000, count=8)
+
+    # a coarse slot holds A then B with the same deadline; B is disarmed while the wrap cascades the slot
+    bank = 6
+    pairs = [(case.record_in_bank(bank), case.record_in_bank(bank)) for _ in range(6)]
+    case.quiet()
+    case.align(100, 2)
+    for a, b in pairs:
+        case.pair((a, xm.OP_ARM, 256 + 30 - 100 - 1), (b, xm.OP_ARM, 256 + 30 - 100 - 1), exact=True)
+        case.expect_timeout(a)
+        case.expect_timeout(b, False)
+    case.align(0, -2)
+    for n, (a, b) in enumerate(pairs):
+        case.single(n % 2, b, xm.OP_DISARM, exact=True)
+        case.idle(1)
+    case.drain(limit=3000, count=6)
+    for a, b in pairs:
+        case.single(TCP, a, xm.OP_LOOKUP)
+        case.single(RDMA, b, xm.OP_LOOKUP)
+
+    # four records in one list; TCP removes R and RDMA its neighbour P in the same cycle
+    for variant in range(4):
+        bank = rng.randrange(8)
+        size = 4 if variant % 2 == 0 else 3
+        keys = [case.record_in_bank(bank) for _ in range(size)]
+        case.quiet()
+        case.align(ANY_TICK, 1)
+        for key in keys:
+            case.single(TCP, key, xm.OP_ARM, 40, exact=True)
+        case.idle(rng.randrange(10))
+        neighbour, victim = keys[-3], keys[-2]
+        opcode = xm.OP_DISARM if variant < 2 else xm.OP_DELETE
+        case.pair((victim, opcode, 0), (neighbour, opcode, 0), exact=True)
+        for key in keys:
+            case.expect_timeout(key, key not in (neighbour, victim))
+        case.drain(limit=2000, count=size - 2)
+
+    # an update of P in each cycle from two before to six after its neighbour R is disarmed
+    expected = 0
+    for distance in range(-2, 7):
+        bank = (distance + 2) % 8
+        p, r, n = [case.record_in_bank(bank) for _ in range(3)]
+        case.quiet()
+        case.align(ANY_TICK, 1)
+        for key in (p, r, n):
+            case.single(TCP, key, xm.OP_ARM, 50, exact=True)
+        case.idle(3)
+        update = (p, xm.OP_UPDATE, update_arg(rng))
+        disarm = (r, xm.OP_DISARM, 0)
+        if distance < 0:
+            case.single(RDMA, *update, exact=True)
+            case.idle(-distance - 1)
+            case.single(TCP, *disarm, exact=True)
+        elif distance == 0:
+            case.pair(disarm, update, exact=True)
+        else:
+            case.single(TCP, *disarm, exact=True)
+            case.idle(distance - 1)
+            case.single(RDMA, *update, exact=True)
+        case.single(TCP, p, xm.OP_LOOKUP)
+        case.expect_timeout(p)
+        case.expect_timeout(n)
+        case.expect_timeout(r, False)
+        expected += 2
+    case.drain(limit=3000, count=expected)
+    case.reg_read(REG_TICK_COUNT, 0, READ_TICK_COUNT)
+
+
+@run
+def tmostall(case):
+    """tmo_ready held low for 300 and for 20,000 ticks, backlogs, lost ticks and RANGE"""
+    rng = case.rng
+    stalled_bank = 1
+    free_bank = 6
+    period = 4
+    first_access(case)
+
+    # 300 ticks with bank w1's expiry queue full
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    case.reg_read(REG_TICK_LOST, 0)
+    filling = [case.record_in_bank(stalled_bank) for _ in range(24)]
+    spare = {bank: [case.record_in_bank(bank) for _ in range(4)] for bank in (stalled_bank, free_bank)}
+    case.quiet()
+    case.tmo_stall(3, 300 * period)
+    for key in filling:
+        case.single(TCP, key, xm.OP_ARM, 5)
+        case.expect_timeout(key)
+    case.wait(100 * period)
+    for bank, keys in spare.items():
+        for key, delay in zip(keys, (0, 100, 16000)):
+            answer = case.single(RDMA, key, xm.OP_ARM, delay)
+            assert answer.status == xm.ST_OK
+            case.expect_timeout(key, delay < 16000)
+    case.single(TCP, filling[0], xm.OP_LOOKUP)
+    case.quiet()
+    case.drain(limit=4000)
+    case.reg_read(REG_TICK_LOST, 0)
+    for keys in spare.values():
+        case.single(TCP, keys[2], xm.OP_DISARM)
+
+    # 20,000 ticks: w1 fills its backlog and drops ticks, e2 has no expiries and keeps stepping
+    case.quiet()
+    case.tmo_stall(2)
+    for key in filling:
+        case.single(TCP, key, xm.OP_ARM, 5)
+        case.expect_timeout(key)
+    case.wait(16000 * period)
+    # events keep being answered while the walk waits, including keys in the buckets it has reached
+    for key in filling[:8]:
+        case.single(RDMA, key, xm.OP_LOOKUP)
+        neighbour = xm.keys_sharing(xm.place(key, 0)[:2], (rng.randrange(4), rng.randrange(256)), 1, rng.getrandbits(20))[0]
+        case.single(TCP, case.claim(neighbour), xm.OP_LOOKUP)
+    case.quiet(limit=500)
+    for key, delay in zip(spare[stalled_bank], (0, 100, 16000, 16300)):
+        answer = case.single(RDMA, key, xm.OP_ARM, delay, backlog=xm.BACKLOG_LIMIT)
+        assert answer.status == (xm.ST_RANGE if delay >= 16000 else xm.ST_OK)
+    for key, delay in zip(spare[free_bank], (0, 100, 12000, 16000)):
+        case.single(RDMA, key, xm.OP_ARM, delay, backlog_possible=delay > 12000)
+    case.quiet(limit=500)
+    case.wait(4000 * period)
+    case.reg_read(REG_TICK_LOST, 1 << stalled_bank)
+
+    # stop the ticks so the backlog can drain, then let every timer due in w1 run out
+    case.reg_write(REG_CONTROL, 0)
+    case.tmo_stall(0)
+    case.drain(limit=30000, due=False)
+    case.wait(24000)
+    case.reg_write(REG_TICK_LOST, 0xFF ^ (1 << stalled_bank))
+    case.reg_read(REG_TICK_LOST, 1 << stalled_bank)
+    case.reg_write(REG_TICK_LOST, 1 << stalled_bank)
+    case.reg_read(REG_TICK_LOST, 0)
+    case.reg_write(REG_TICK_PERIOD, 7)
+    case.reg_write(REG_CONTROL, 1)
+    case.wait(200 * 8)
+    for key in spare[stalled_bank][:2]:
+        case.expect_timeout(key)
+    case.drain(limit=4000, due=False)
+
+    # an arm of 16,300 ticks may meet what is left of the backlog, but never runs out early
+    case.single(TCP, spare[stalled_bank][2], xm.OP_ARM, 16300, backlog_possible=True)
+    case.single(RDMA, spare[stalled_bank][1], xm.OP_ARM, 16382, backlog_possible=True)
+    case.wait(2000)
+    case.drain(limit=2000, due=False)
+
+MAPPED = [REG_ID, REG_CONTROL, REG_TICK_PERIOD, REG_STATUS, REG_TICK_LOST, REG_TICK_COUNT,
+          REG_TCP_EVENTS, REG_RDMA_EVENTS, REG_TIMEOUTS, REG_FULL_INSERTS]
+UNMAPPED = [0x0001, 0x0002, 0x0003, 0x0005, 0x0018, 0x001C, 0x0030, 0x0034, 0x0040, 0x0104,
+            0x1004, 0x4008, 0x8000, 0x8004, 0xFFFC, 0xFFFF]
+
+
+def check_reset_values(case, status_ready=True):
+    case.reg_read(REG_ID, ID_VALUE)
+    case.reg_read(REG_CONTROL, 1)
+    case.reg_read(REG_TICK_PERIOD, 0x3E7)
+    if status_ready:
+        case.reg_read(REG_STATUS, 1)
+    else:
+        case.reg_read(REG_STATUS, 0, READ_EITHER, 1)
+    case.reg_read(REG_TICK_LOST, 0)
+    for address, source in ((REG_TCP_EVENTS, READ_TCP_EVENTS), (REG_RDMA_EVENTS, READ_RDMA_EVENTS),
+                            (REG_TIMEOUTS, READ_TIMEOUTS), (REG_FULL_INSERTS, READ_FULL_INSERTS)):
+        case.reg_read(address, 0, source)
+
+
+@run
+def regs(case):
+    """Every register: reset values, field widths, read-only and W1C behaviour, unmapped addresses, counters"""
+    rng = case.rng
+    case.reg_read(REG_TICK_COUNT, 0)
+    check_reset_values(case, status_ready=False)
+    first_access(case)
+    case.quiet()
+    case.reg_read(REG_STATUS, 1)
+
+    # field widths
+    case.reg_write(REG_CONTROL, 0xFFFFFFFE)
+    case.reg_read(REG_CONTROL, 0)
+    case.reg_read(REG_TICK_COUNT, 0, READ_FROZEN)
+    case.wait(3000)
+    case.reg_read(REG_TICK_COUNT, 0, READ_FROZEN)
+    case.reg_write(REG_CONTROL, 0xFFFFFFFF)
+    case.reg_read(REG_CONTROL, 1)
+    case.reg_write(REG_TICK_LOST, 0xFFFFFFFF)
+    case.reg_read(REG_TICK_LOST, 0)
+
+    # read-only registers ignore writes
+    for address, value in ((REG_ID, 0), (REG_STATUS, 0), (REG_TICK_COUNT, 0x3FFF), (REG_TCP_EVENTS, 0x1234),
+                           (REG_RDMA_EVENTS, 0x5678), (REG_TIMEOUTS, 0xFFFFFFFF), (REG_FULL_INSERTS, 7)):
+        case.reg_write(address, value)
+    case.reg_read(REG_ID, ID_VALUE)
+    case.reg_read(REG_STATUS, 1)
+    for address, source in ((REG_TCP_EVENTS, READ_TCP_EVENTS), (REG_RDMA_EVENTS, READ_RDMA_EVENTS),
+                            (REG_TIMEOUTS, READ_TIMEOUTS), (REG_FULL_INSERTS, READ_FULL_INSERTS)):
+        case.reg_read(address, 0, source)
+
+    # unmapped addresses read zero and change nothing
+    for address in UNMAPPED:
+        case.reg_write(address, 0xFFFFFFFF)
+        case.reg_read(address, 0)
+    case.reg_read(REG_CONTROL, 1)
+    case.reg_read(REG_TICK_PERIOD, 0x3E7)
+    case.reg_read(REG_TICK_LOST, 0)
+
+    # a new period applies from the next tick; the calibration checks it
+    case.reg_write(REG_TICK_PERIOD, 11)
+    key = case.record_in_bank(3)
+    case.quiet()
+    case.calibrate(key, 13)
+    case.reg_read(REG_TICK_COUNT, 0, READ_TICK_COUNT)
+    case.late_check(True, 8)
+
+    # counters under traffic, with FULL answers and timeouts
+    shared = [case.claim(k) for k in xm.keys_sharing((2, 200), (3, 3), 10, rng.getrandbits(20))]
+    for n, key in enumerate(shared):
+        case.pair((key, xm.OP_INSERT, n), (case.fresh_key(), xm.OP_LOOKUP, 0))
+    timed = [case.record_in_bank(bank) for bank in range(8)]
+    for n, key in enumerate(timed):
+        case.single(n % 2, key, xm.OP_ARM, 3 + n)
+        case.expect_timeout(key)
+    case.drain(limit=3000, count=8)
+    for address, source in ((REG_TCP_EVENTS, READ_TCP_EVENTS), (REG_RDMA_EVENTS, READ_RDMA_EVENTS),
+                            (REG_TIMEOUTS, READ_TIMEOUTS), (REG_FULL_INSERTS, READ_FULL_INSERTS)):
+        case.reg_read(address, 0, source)
+    case.reg_read(REG_TIMEOUTS, 8)
+    case.reg_read(REG_FULL_INSERTS, 2)
+
+    # register traffic beside event traffic; the list managers are busy, so timeouts may leave late
+    case.late_check(False)
+    keys = clustered_keys(case, 24)
+    for _ in range(6):
+        random_traffic(case, keys, 20, arm_range=(1, 20))
+        address = rng.choice(MAPPED + UNMAPPED)
+        case.reg_read(address, 0, READ_ANY)
+    case.quiet()
+    case.drain(limit=3000)
+    for address, source in ((REG_TCP_EVENTS, READ_TCP_EVENTS), (REG_RDMA_EVENTS, READ_RDMA_EVENTS),
+                            (REG_TIMEOUTS, READ_TIMEOUTS), (REG_FULL_INSERTS, READ_FULL_INSERTS)):
+        case.reg_read(address, 0, source)
+
+    # the period field is 16 bits wide; nothing is timed after this
+    case.reg_write(REG_TICK_PERIOD, 0xFFFFFFFF)
+    case.reg_read(REG_TICK_PERIOD, 0xFFFF)
+    case.reg_write(REG_TICK_PERIOD, 0xABC12345)
+    case.reg_read(REG_TICK_PERIOD, 0x2345)
+    case.reg_write(REG_TICK_PERIOD, 0x3E7)
+    case.reg_read(REG_TICK_PERIOD, 0x3E7)
+
+
+@run
+def resets(case):
+    """Each reset alone and both together at minimum length, in mid-traffic, and the first access after each"""
+    rng = case.rng
+    keys = clustered_keys(case, 32)
+    check_reset_values(case, status_ready=False)
+    first_access(case)
+
+    for round_number in range(3):
+        # core reset alone in mid-traffic, with a stalled response port on the second round
+        case.reg_write(REG_TICK_PERIOD, 15)
+        case.reg_write(REG_CONTROL, 1)
+        before = case.fresh_key()
+        case.single(TCP, before, xm.OP_INSERT, 0x55)
+        case.quiet()
+        if round_number == 1:
+            case.rsp_stall(1, 2)
+            case.tmo_stall(2)
+        case.reset_mid(RESET_CORE, 40 + 17 * round_number)
+        random_traffic(case, keys, 200, arm_range=(0, 3))
+        case.resume(RESET_CORE)
+        case.single(RDMA, before, xm.OP_LOOKUP)
+        first_access(case)
+        check_reset_values(case)
+
+        # register reset alone, with a write in flight and events running on
+        case.reg_write(REG_TICK_PERIOD, 0x100 + round_number)
+        before = case.fresh_key()
+        case.single(TCP, before, xm.OP_INSERT, 0x66)
+        case.reset_mid(RESET_REG, 3 + 4 * round_number, register_write=(REG_TICK_PERIOD, 0x200))
+        random_traffic(case, keys, 60, arm_range=(0, 3))
+        case.resume(RESET_REG)
+        case.single(RDMA, before, xm.OP_LOOKUP)
+        case.reg_read(REG_TICK_PERIOD, 0x100 + round_number, READ_EITHER, 0x200)
+        case.reg_read(REG_STATUS, 1)
+        case.quiet()
+        case.drain(limit=3000)
+
+        # both together, in either order
+        before = case.fresh_key()
+        case.single(TCP, before, xm.OP_INSERT, 0x77)
+        case.reg_write(REG_TICK_PERIOD, 0x300)
+        case.reset_mid(RESET_CORE | RESET_REG, 25 + 9 * round_number, register_write=(REG_CONTROL, 0))
+        random_traffic(case, keys, 200, arm_range=(0, 3))
+        case.resume(RESET_CORE | RESET_REG)
+        case.single(TCP, before, xm.OP_LOOKUP)
+        first_access(case)
+        check_reset_values(case)
+        for skew in (-7, 7):
+            case.reset(RESET_CORE | RESET_REG, skew)
+            first_access(case)
+            check_reset_values(case)
+
+    # each reset alone at a quiet moment, then the first access
+    case.reg_write(REG_TICK_PERIOD, 0x155)
+    case.reset(RESET_REG)
+    case.reg_read(REG_TICK_PERIOD, 0x155)
+    case.reset(RESET_CORE)
+    first_access(case)
+    check_reset_values(case)
+
+
+@run
+def mixed(case):
+    """Random events on keys that share buckets, with stalls, idle gaps and short timers"""
+    case.reg_write(REG_TICK_PERIOD, 7)
+    first_access(case)
+    keys = clustered_keys(case, 48)
+    case.rsp_stall(1, 1, 25)
+    case.rsp_stall(2, 1, 40)
+    case.tmo_stall(1, 30)
+    case.gaps(15)
+    random_traffic(case, keys, 2500, arm_range=(0, 40))
+    case.quiet()
+    case.tmo_stall(0)
+    case.drain(limit=4000)
+
+
+@run
+def l1(case):
+    """Minimum-length resets in every cycle of a register read and of a register write"""
+    for mode in (2, 3, 4, 5, 6, 7):
+        case.sweep(mode, 0x1C3 + mode)
+    first_access(case)
+    check_reset_values(case)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parents[1] / "tests" / "cases"))
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+    for name in names:
+        function = RUNS[name]
+        case = Case(name, zlib.crc32(name.encode()), (function.__doc__ or name).strip().splitlines()[0])
+        function(case)
+        case.end()
+        path = case.write(arguments.out)
+        print("%s: %d steps, %d TCP and %d RDMA events" % (path, len(case.steps), *case.events))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,300 @@
+"""Transaction-level reference model of the exchange context manager.
+
+The model holds the table as two sides of four banks, each bank 256 buckets
+of four ways, and applies events one at a time in acceptance order. Bank time
+is not visible at the ports, so the model leaves the deadline of an ARM open
+unless the caller passes the bank's time and backlog. Timers then advance with
+tick() and expire records in deadline order.
+"""
+
+from dataclasses import dataclass, field
+
+MASK32 = 0xFFFFFFFF
+
+BANKS_PER_SIDE = 4
+BUCKETS = 256
+WAYS = 4
+TIME_MODULUS = 1 << 14
+BACKLOG_LIMIT = 4095
+RANGE_LIMIT = 16383
+
+OP_LOOKUP = 0x0
+OP_INSERT = 0x1
+OP_UPDATE = 0x2
+OP_DELETE = 0x3
+OP_ARM = 0x4
+OP_DISARM = 0x5
+
+ST_OK = 0x0
+ST_NOT_FOUND = 0x1
+ST_EXISTS = 0x2
+ST_FULL = 0x3
+ST_RANGE = 0x4
+ST_ILLEGAL = 0xF
+
+BANK_NAMES = ["u_bank_w0", "u_bank_w1", "u_bank_w2", "u_bank_w3",
+              "u_bank_e0", "u_bank_e1", "u_bank_e2", "u_bank_e3"]
+
+
+# hashes
+
+def rotl(value, amount):
+    return ((value << amount) | (value >> (32 - amount))) & MASK32
+
+
+def rotr(value, amount):
+    return ((value >> amount) | (value << (32 - amount))) & MASK32
+
+
+def undo_xor_shift_left(value, amount):
+    result = value
+    for _ in range(32 // amount + 1):
+        result = (value ^ (result << amount)) & MASK32
+    return result
+
+
+def undo_xor_shift_right(value, amount):
+    result = value
+    for _ in range(32 // amount + 1):
+        result = value ^ (result >> amount)
+    return result
+
+
+def hash0(key):
+    a = (key ^ (key << 5)) & MASK32
+    b = rotl(a, 12)
+    c = (b ^ (b << 8)) & MASK32
+    d = rotl(c, 24)
+    return (d ^ (d << 15)) & MASK32
+
+
+def hash1(key):
+    a = (key ^ (key << 5)) & MASK32
+    b = rotl(a, 14)
+    c = b ^ (b >> 13)
+    d = rotl(c, 23)
+    return (d ^ (d << 10)) & MASK32
+
+
+def unhash0(value):
+    d = undo_xor_shift_left(value, 15)
+    c = rotr(d, 24)
+    b = undo_xor_shift_left(c, 8)
+    a = rotr(b, 12)
+    return undo_xor_shift_left(a, 5)
+
+
+def unhash1(value):
+    d = undo_xor_shift_left(value, 10)
+    c = rotr(d, 23)
+    b = undo_xor_shift_right(c, 13)
+    a = rotr(b, 14)
+    return undo_xor_shift_left(a, 5)
+
+
+HASHES = (hash0, hash1)
+UNHASHES = (unhash0, unhash1)
+
+
+def place(key, side):
+    """Bank row, bucket and quotient of a key on one side."""
+    value = HASHES[side](key)
+    return value >> 30, (value >> 22) & 0xFF, value & 0x3FFFFF
+
+
+def key_at(side, row, bucket, quotient):
+    """The key that lands on the given row, bucket and quotient of a side."""
+    return UNHASHES[side]((row << 30) | (bucket << 22) | quotient)
+
+
+def keys_sharing(west, east, count, first_quotient=0):
+    """Keys whose west (row, bucket) and east (row, bucket) are both given."""
+    found = []
+    quotient = first_quotient
+    while len(found) < count:
+        key = key_at(0, west[0], west[1], quotient)
+        if place(key, 1)[:2] == tuple(east):
+            found.append(key)
+        quotient += 1
+    return found
+
+
+def bank_index(side, row):
+    """Index 0 to 7 in the order w0 to w3, e0 to e3."""
+    return side * BANKS_PER_SIDE + row
+
+
+# events and responses
+
+def make_event(key, opcode, argument=0):
+    return ((key & MASK32) << 64) | ((opcode & 0xF) << 60) | (argument & ((1 << 60) - 1))
+
+
+def update_argument(mask, value):
+    return ((mask & 0x1FFFFFFF) << 29) | (value & 0x1FFFFFFF)
+
+
+@dataclass
+class Response:
+    status: int
+    key: int
+    armed: int = 0
+    deadline: int = 0
+    context: int = 0
+    bank: int = 0
+    deadline_known: bool = True
+    range_possible: bool = False
+
+    @property
+    def slice(self):
+        return (self.armed << 43) | ((self.deadline & 0x3FFF) << 29) | (self.context & 0x1FFFFFFF)
+
+    @property
+    def data(self):
+        return (self.status << 76) | ((self.key & MASK32) << 44) | self.slice
+
+
+@dataclass
+class Record:
+    key: int
+    side: int
+    row: int
+    bucket: int
+    way: int
+    context: int
+    armed: int = 0
+    deadline: int = 0
+    deadline_known: bool = True
+
+    @property
+    def bank(self):
+        return bank_index(self.side, self.row)
+
+
+@dataclass
+class Timeout:
+    key: int
+    deadline: int
+
+    @property
+    def data(self):
+        return ((self.key & MASK32) << 16) | (self.deadline & 0x3FFF)
+
+
+@dataclass
+class XcmModel:
+    ways: list = field(default_factory=lambda: [[[[None] * WAYS for _ in range(BUCKETS)]
+                                                 for _ in range(BANKS_PER_SIDE)] for _ in range(2)])
+    records: dict = field(default_factory=dict)
+    full_inserts: int = 0
+    # bank time, pointer time and backlog, used only when timed is set
+    timed: bool = False
+    time: list = field(default_factory=lambda: [0] * 8)
+    pointer: list = field(default_factory=lambda: [0] * 8)
+    tick_lost: int = 0
+    expiry_stalled: list = field(default_factory=lambda: [False] * 8)
+
+    def reset(self):
+        self.__init__(timed=self.timed)
+
+    def load(self, side, key):
+        row, bucket, _ = place(key, side)
+        return sum(1 for entry in self.ways[side][row][bucket] if entry is not None)
+
+    def loads(self, key):
+        return self.load(0, key), self.load(1, key)
+
+    def free_ways(self, key):
+        return 2 * WAYS - sum(self.loads(key))
+
+    def _answer(self, status, record):
+        return Response(status, record.key, record.armed, record.deadline, record.context,
+                        record.bank, record.deadline_known)
+
+    def apply(self, key, opcode, argument=0, backlog_possible=False, backlog=None):
+        """Apply one event and return its response. An untimed model takes the
+        bank's backlog from the caller, zero unless given; backlog_possible marks
+        an ARM whose backlog the caller does not know, so RANGE is possible."""
+        key &= MASK32
+        if opcode > OP_DISARM:
+            return Response(ST_ILLEGAL, key)
+        record = self.records.get(key)
+        if opcode == OP_INSERT:
+            if record is not None:
+                return self._answer(ST_EXISTS, record)
+            return self._insert(key, argument & 0x1FFFFFFF)
+        if record is None:
+            return Response(ST_NOT_FOUND, key)
+        if opcode == OP_LOOKUP:
+            return self._answer(ST_OK, record)
+        if opcode == OP_UPDATE:
+            mask = (argument >> 29) & 0x1FFFFFFF
+            value = argument & 0x1FFFFFFF
+            record.context = (record.context & ~mask & 0x1FFFFFFF) | (value & mask)
+            return self._answer(ST_OK, record)
+        if opcode == OP_DELETE:
+            self.ways[record.side][record.row][record.bucket][record.way] = None
+            del self.records[key]
+            return self._answer(ST_OK, record)
+        if opcode == OP_ARM:
+            return self._arm(record, argument & 0x3FFF, backlog_possible, backlog)
+        record.armed = 0
+        return self._answer(ST_OK, record)
+
+    def _insert(self, key, context):
+        load0, load1 = self.loads(key)
+        if load0 == WAYS and load1 == WAYS:
+            self.full_inserts += 1
+            return Response(ST_FULL, key)
+        side = 0 if load0 <= load1 else 1
+        row, bucket, _ = place(key, side)
+        entries = self.ways[side][row][bucket]
+        way = entries.index(None)
+        entries[way] = key
+        record = Record(key, side, row, bucket, way, context)
+        self.records[key] = record
+        return self._answer(ST_OK, record)
+
+    def _arm(self, record, delay, backlog_possible, backlog):
+        bank = record.bank
+        if backlog is None:
+            backlog = self.time[bank] - self.pointer[bank] if self.timed else 0
+        if backlog + delay + 1 > RANGE_LIMIT:
+            answer = self._answer(ST_RANGE, record)
+            return answer
+        record.armed = 1
+        if self.timed:
+            record.deadline = (self.time[bank] + delay + 1) % TIME_MODULUS
+            record.deadline_known = True
+        else:
+            record.deadline_known = False
+        answer = self._answer(ST_OK, record)
+        answer.range_possible = backlog_possible
+        return answer
+
+    # timers, for a caller that knows the banks' time
+
+    def tick(self, count=1):
+        """Advance every bank by count ticks and return the timeouts in order."""
+        expired = []
+        for _ in range(count):
+            for bank in range(8):
+                if self.time[bank] - self.pointer[bank] >= BACKLOG_LIMIT:
+                    self.tick_lost |= 1 << bank
+                    continue
+                self.time[bank] += 1
+            expired += self.step_pointers()
+        return expired
+
+    def step_pointers(self):
+        expired = []
+        for bank in range(8):
+            while self.pointer[bank] < self.time[bank] and not self.expiry_stalled[bank]:
+                self.pointer[bank] += 1
+                now = self.pointer[bank] % TIME_MODULUS
+                due = [r for r in self.records.values()
+                       if r.bank == bank and r.armed and r.deadline == now]
+                for record in due:
+                    record.armed = 0
+                    expired.append(Timeout(record.key, record.deadline))
+        return expired

@@ -1,0 +1,84 @@
+// Expiry queue of the bank, a shift register whose entry 0 drives the pins
+module xcm_bank_expiry
+  import xcm_pkg::*;
+  import xcm_bank_pkg::*;
+(
+  input  logic    clk,
+  input  logic    reset,
+  input  logic    scan_en,
+
+  input  logic    push,
+  input  expiry_t push_entry,
+  output logic    room,
+
+  input  logic    take,
+  output logic    head_valid,
+  output expiry_t head
+);
+
+  logic [EXPIRY_DEPTH-1:0] valid;
+  expiry_t [EXPIRY_DEPTH-1:0] entries;
+  logic pop;
+  logic gated_clk;
+
+  assign pop = take & valid[0];
+  assign room = ~valid[EXPIRY_DEPTH-1];
+  assign head_valid = valid[0];
+  assign head = entries[0];
+
+  // valid bits, always a contiguous run from entry 0
+  logic [EXPIRY_DEPTH-1:0] shifted;
+  logic [EXPIRY_DEPTH-1:0] push_slot;
+
+  assign shifted = pop ? (valid >> 1) : valid;
+  assign push_slot = push ? ~shifted & {shifted[EXPIRY_DEPTH-2:0], 1'b1} : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= '0;
+    end
+    else begin
+      valid <= shifted | push_slot;
+    end
+  end
+
+  // entries
+  xcm_clock_gate u_gate (
+    .clk(clk),
+    .enable(push | pop | reset),
+    .test_enable(scan_en),
+    .gclk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < EXPIRY_DEPTH; i++) begin
+      if (push_slot[i]) begin
+        entries[i] <= push_entry;
+      end
+      else if (pop & (i < EXPIRY_DEPTH - 1)) begin
+        entries[i] <= entries[(i + 1) % EXPIRY_DEPTH];
+      end
+    end
+  end
+
+  // Checks start with the first reset, since the flops hold random values
+  // before it.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // The list manager starts an expiry only with room in the queue.
+  always_ff @(posedge clk) begin
+    if (checking & ~reset) begin
+      assert (~push | ~(&shifted))
+        else $error("expiry queue overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,1543 @@
+// Self-checking top-level testbench of xcm, driven by the step files in tests/cases
+//
+// We apply the steps of one run in order, so events are accepted in the model's
+// order, and check every response against the model's expectation in acceptance
+// order. Deadlines and timeouts are checked at run time against tick counts that
+// we derive from TICK_PERIOD, the cycle count and calibration arms.
+
+`timescale 1ns / 1ps
+
+module xcm_tb;
+
+  // step kinds and fields, as written by model/gen_cases.py
+  localparam int EVENT = 8'h01;
+  localparam int IDLE = 8'h02;
+  localparam int REG_WRITE = 8'h03;
+  localparam int REG_READ = 8'h04;
+  localparam int QUIET = 8'h05;
+  localparam int TMO_STALL = 8'h06;
+  localparam int RSP_STALL = 8'h07;
+  localparam int DRAIN = 8'h08;
+  localparam int CALIBRATE = 8'h09;
+  localparam int RESET = 8'h0A;
+  localparam int ALIGN = 8'h0B;
+  localparam int GAPS = 8'h0C;
+  localparam int MEASURE = 8'h0D;
+  localparam int LATENCY_REPORT = 8'h0E;
+  localparam int RESET_MID = 8'h0F;
+  localparam int RESUME = 8'h10;
+  localparam int SWEEP = 8'h11;
+  localparam int EXPECT_TMO = 8'h12;
+  localparam int LATE_CHECK = 8'h13;
+  localparam int WAIT = 8'h14;
+  localparam int END = 8'hFF;
+
+  localparam int MAX_STEPS = 32768;
+  localparam int TCP = 0;
+  localparam int RDMA = 1;
+
+  localparam logic [3:0] OP_INSERT = 4'h1;
+  localparam logic [3:0] OP_DELETE = 4'h3;
+  localparam logic [3:0] OP_ARM = 4'h4;
+  localparam logic [3:0] OP_DISARM = 4'h5;
+  localparam logic [3:0] ST_OK = 4'h0;
+  localparam logic [3:0] ST_NOT_FOUND = 4'h1;
+  localparam logic [3:0] ST_FULL = 4'h3;
+  localparam logic [3:0] ST_RANGE = 4'h4;
+  localparam logic [3:0] ST_ILLEGAL = 4'hF;
+
+  localparam logic [15:0] REG_CONTROL = 16'h0004;
+  localparam logic [15:0] REG_TICK_PERIOD = 16'h0008;
+  localparam logic [31:0] TICK_PERIOD_RESET = 32'h3E7;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int READY_LIMIT = 400;
+  localparam int UNCONTENDED_BOUND = 13;
+  localparam int CONTENDED_BOUND = 20;
+  localparam int BIG_DELAY = 12000;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // clocks and ports
+
+  real period_ns = 1.0;
+  real reg_period_ns = 10.0;
+  real reg_phase_ns = 3.3;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic tcp_ev_valid = 1'b0;
+  logic [95:0] tcp_ev_data = '0;
+  logic rdma_ev_valid = 1'b0;
+  logic [95:0] rdma_ev_data = '0;
+  logic tcp_rsp_ready = 1'b1;
+  logic rdma_rsp_ready = 1'b1;
+  logic tmo_ready = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [18:0] scan_in = '0;
+
+  wire tcp_ev_ready;
+  wire rdma_ev_ready;
+  wire tcp_rsp_valid;
+  wire [79:0] tcp_rsp_data;
+  wire rdma_rsp_valid;
+  wire [79:0] rdma_rsp_data;
+  wire tmo_valid;
+  wire [47:0] tmo_data;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [18:0] scan_out;
+
+  xcm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tcp_ev_valid(tcp_ev_valid),
+    .tcp_ev_ready(tcp_ev_ready),
+    .tcp_ev_data(tcp_ev_data),
+    .rdma_ev_valid(rdma_ev_valid),
+    .rdma_ev_ready(rdma_ev_ready),
+    .rdma_ev_data(rdma_ev_data),
+    .tcp_rsp_valid(tcp_rsp_valid),
+    .tcp_rsp_ready(tcp_rsp_ready),
+    .tcp_rsp_data(tcp_rsp_data),
+    .rdma_rsp_valid(rdma_rsp_valid),
+    .rdma_rsp_ready(rdma_rsp_ready),
+    .rdma_rsp_data(rdma_rsp_data),
+    .tmo_valid(tmo_valid),
+    .tmo_ready(tmo_ready),
+    .tmo_data(tmo_data),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+
+  longint cycle = 0;
+  longint reg_cycle = 0;
+  string test_name = "opcodes";
+  bit verbose = 1'b0;
+  int unsigned seed = 1;
+  logic [511:0] steps [0:MAX_STEPS-1];
+  int errors = 0;
+
+  // random numbers, xorshift64* so every simulator draws the same sequence
+
+  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_word();
+    logic [63:0] product;
+    rng_state = rng_state ^ (rng_state >> 12);
+    rng_state = rng_state ^ (rng_state << 25);
+    rng_state = rng_state ^ (rng_state >> 27);
+    product = rng_state * 64'h2545_F491_4F6C_DD1D;
+    return product[63:32];
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random_word() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  // hashes of the interface specification, section Hashing
+
+  function automatic logic [31:0] hash0(input logic [31:0] key);
+    logic [31:0] a, b, c, d;
+    a = key ^ (key << 5);
+    b = {a[19:0], a[31:20]};
+    c = b ^ (b << 8);
+    d = {c[7:0], c[31:8]};
+    return d ^ (d << 15);
+  endfunction
+
+  function automatic logic [31:0] hash1(input logic [31:0] key);
+    logic [31:0] a, b, c, d;
+    a = key ^ (key << 5);
+    b = {a[17:0], a[31:18]};
+    c = b ^ (b >> 13);
+    d = {c[8:0], c[31:9]};
+    return d ^ (d << 10);
+  endfunction
+
+  // clock and cycle phases
+  //
+  // Every handshake is sampled at the rising edge, with the values from before
+  // the edge, and inputs change at the falling edge (the drive point). Cycle n
+  // runs from edge n to edge n + 1, so a transfer sampled at the end of cycle n
+  // happens at edge n + 1.
+
+  event drive_point;
+  event reg_drive_point;
+  event reg_sample_point;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(reg_phase_ns);
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      sample_core();
+      cycle++;
+      @(negedge clk);
+      tcp_rsp_ready = stall_decision(rsp_mode[TCP], rsp_percent[TCP]);
+      rdma_rsp_ready = stall_decision(rsp_mode[RDMA], rsp_percent[RDMA]);
+      tmo_ready = stall_decision(tmo_mode, tmo_percent);
+      for (int port = 0; port < 2; port++) begin
+        if (rsp_mode[port] == 3) begin
+          rsp_percent[port]--;
+          if (rsp_percent[port] <= 0) rsp_mode[port] = 0;
+        end
+      end
+      if (tmo_mode == 3) begin
+        tmo_percent--;
+        if (tmo_percent <= 0) tmo_mode = 0;
+      end
+      -> drive_point;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge reg_clk);
+      sample_register_port();
+      reg_cycle++;
+      -> reg_sample_point;
+      @(negedge reg_clk);
+      -> reg_drive_point;
+    end
+  end
+
+  task automatic next_cycle();
+    @(drive_point);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(drive_point);
+  endtask
+
+  // events in flight
+
+  typedef struct {
+    logic [31:0] key;
+    logic [3:0] opcode;
+    logic [59:0] argument;
+    logic [3:0] status;
+    logic armed;
+    logic [28:0] context_value;
+    logic [2:0] bank;
+    logic range_alternative;
+    int port;
+    int tag;
+    bit probe;
+    longint accepted;
+    longint presented;
+    logic [79:0] data;
+    bit done;
+    bit dropped;
+  } event_t;
+
+  event_t events[int];
+  int port_queue[2][$];
+  int next_sequence = 0;
+  int next_check = 0;
+  event_t offer[2];
+  bit offer_valid[2];
+  bit offer_taken[2];
+  bit pair_offer = 0;
+  int accepted_count[2];
+  int answered_full = 0;
+
+  // responses and timeouts seen while stalled
+
+  bit rsp_seen[2];
+  longint rsp_first[2];
+  logic [79:0] rsp_held[2];
+  bit tmo_seen = 0;
+  longint tmo_first = 0;
+  logic [47:0] tmo_held = '0;
+  int timeout_count = 0;
+  longint last_tmo_stall = 0;
+
+  // stalls
+
+  int rsp_mode[2];
+  int rsp_percent[2];
+  int tmo_mode = 0;
+  int tmo_percent = 0;
+  int gap_percent = 0;
+
+  // resets as seen by the checks
+
+  bit core_in_reset = 1'b1;
+  longint core_reset_at = 0;
+  longint core_release_at = 0;
+  bit reg_in_reset = 1'b1;
+  bit ready_seen_after_reset = 1'b0;
+  bit core_reset_hit = 1'b0;
+  bit first_reset = 1'b1;
+
+  // latency
+
+  int latency_pair[4][4];
+  int uncontended_worst = -1;
+  int contended_worst = -1;
+  int latency_worst = -1;
+
+  // timer tracking
+
+  typedef struct {
+    logic [31:0] key;
+    int delay;
+    int start;
+    int deadline_count;
+    logic [13:0] deadline;
+    longint accepted;
+    int quantum_min;
+    bit on_grid;
+    bit cancelled;
+    longint cancel_answered;
+    bit consumed;
+    longint timed_out;
+  } arm_t;
+
+  arm_t arms[$];
+  int latest_arm[logic [31:0]];
+  logic [13:0] deadline_of[logic [31:0]];
+
+  typedef struct {
+    logic [31:0] key;
+    logic [13:0] deadline;
+    longint presented;
+    longint transferred;
+  } timeout_t;
+
+  timeout_t unmatched[$];
+  int expect_timeout[logic [31:0]];
+  int seen_timeout[logic [31:0]];
+  int drained = 0;
+
+  int tick_period = 1000;
+  bit tick_enable = 1'b1;
+  int ticks_min = 0;
+  longint tick_min_next = NEVER;
+  bit grid_valid = 1'b0;
+  longint period_settled_at = 0;
+  int pending_period = 1000;
+  longint grid_low = 0;
+  longint grid_high = 0;
+  int grid_base = 0;
+  int grid_period = 1000;
+  bit late_check = 1'b0;
+  longint lateness_worst = -NEVER;
+  longint recent_timeouts[$];
+  localparam int BURST_CYCLES = 12;
+  int late_slack = 0;
+
+  // grid: an uncontended ARM accepted at edge c sees bank time
+  // grid_base + floor((c - g) / grid_period), with g in [grid_low, grid_high]
+  function automatic int grid_tick(longint accepted, longint offset);
+    longint delta;
+    delta = accepted - offset;
+    if (delta >= 0) return grid_base + int'(delta / grid_period);
+    return grid_base + int'((delta - grid_period + 1) / grid_period);
+  endfunction
+
+  function automatic int unwrap(int modulo_value, int estimate);
+    int delta;
+    delta = (modulo_value - estimate) % 16384;
+    if (delta < 0) delta += 16384;
+    if (delta >= 8192) delta -= 16384;
+    return estimate + delta;
+  endfunction
+
+  function automatic int time_estimate(longint at);
+    if (grid_valid) return grid_tick(at, grid_low);
+    return ticks_min;
+  endfunction
+
+  // earliest edge at which an arm can have expired
+  function automatic longint earliest_expiry(arm_t arm);
+    longint bound;
+    bound = arm.accepted + longint'(arm.delay) * arm.quantum_min;
+    if (arm.on_grid && grid_valid) begin
+      longint on_grid;
+      on_grid = grid_low + longint'(arm.deadline_count - grid_base) * grid_period;
+      if (on_grid > bound) bound = on_grid;
+    end
+    return bound;
+  endfunction
+
+  function automatic void period_changed(int new_period);
+    foreach (arms[index]) begin
+      if (!arms[index].consumed && arms[index].quantum_min > new_period) arms[index].quantum_min = new_period;
+    end
+  endfunction
+
+  // core sampling
+
+  function automatic void sample_core();
+    if (tick_enable && !core_in_reset && cycle >= tick_min_next) begin
+      ticks_min++;
+      tick_min_next += tick_period;
+    end
+    sample_event_port(TCP, tcp_ev_valid, tcp_ev_ready);
+    sample_event_port(RDMA, rdma_ev_valid, rdma_ev_ready);
+    if (pair_offer && offer_taken[RDMA] && !offer_taken[TCP]) fail("pair split: RDMA event accepted before TCP event");
+    sample_response_port(TCP, tcp_rsp_valid, tcp_rsp_ready, tcp_rsp_data);
+    sample_response_port(RDMA, rdma_rsp_valid, rdma_rsp_ready, rdma_rsp_data);
+    sample_timeout_port();
+    if (!tmo_ready) last_tmo_stall = cycle;
+    if (!core_in_reset && !ready_seen_after_reset) begin
+      if (tcp_ev_ready && rdma_ev_ready) ready_seen_after_reset = 1'b1;
+      else if (cycle - core_release_at > READY_LIMIT && core_release_at > 0) begin
+        fail($sformatf("event ports not ready %0d cycles after the core reset", READY_LIMIT));
+        ready_seen_after_reset = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void sample_event_port(int port, logic valid, logic ready);
+    // the power-up state needs two edges to see the reset, a later reset none
+    if (core_in_reset && cycle >= core_reset_at + (first_reset ? 2 : 0) && ready !== 1'b0)
+      fail($sformatf("%s event ready is %b during the core reset", port == TCP ? "TCP" : "RDMA", ready));
+    if (valid && ready === 1'b1 && !offer_taken[port]) begin
+      if (!offer_valid[port]) fail("bench: valid without an offer");
+      else if (core_in_reset) fail("event accepted during the core reset");
+      else accept(port);
+    end
+  endfunction
+
+  function automatic void accept(int port);
+    event_t entry;
+    entry = offer[port];
+    entry.accepted = cycle + 1;
+    entry.done = 0;
+    events[next_sequence] = entry;
+    port_queue[port].push_back(next_sequence);
+    next_sequence++;
+    offer_taken[port] = 1'b1;
+    accepted_count[port]++;
+  endfunction
+
+  function automatic void sample_response_port(int port, logic valid, logic ready, logic [79:0] data);
+    if (core_in_reset) begin
+      if (cycle > core_reset_at + 1 && valid !== 1'b0)
+        fail($sformatf("%s response valid is %b during the core reset", port == TCP ? "TCP" : "RDMA", valid));
+      rsp_seen[port] = 1'b0;
+      return;
+    end
+    if (valid === 1'b1) begin
+      if (!rsp_seen[port]) begin
+        rsp_seen[port] = 1'b1;
+        rsp_first[port] = cycle;
+        rsp_held[port] = data;
+      end else if (data !== rsp_held[port]) begin
+        fail($sformatf("%s response changed while stalled: %h to %h", port == TCP ? "TCP" : "RDMA", rsp_held[port], data));
+        rsp_held[port] = data;
+      end
+      if (ready) begin
+        receive(port, data, rsp_first[port]);
+        rsp_seen[port] = 1'b0;
+      end
+    end else begin
+      if (valid !== 1'b0 && cycle > 2) fail("response valid is X");
+      if (rsp_seen[port]) fail($sformatf("%s response valid fell before the transfer", port == TCP ? "TCP" : "RDMA"));
+      rsp_seen[port] = 1'b0;
+    end
+  endfunction
+
+  function automatic void receive(int port, logic [79:0] data, longint presented);
+    int sequence_number;
+    if (port_queue[port].size() == 0) begin
+      fail($sformatf("unexpected %s response %h", port == TCP ? "TCP" : "RDMA", data));
+      return;
+    end
+    sequence_number = port_queue[port].pop_front();
+    events[sequence_number].data = data;
+    events[sequence_number].presented = presented;
+    events[sequence_number].done = 1'b1;
+    check_in_order();
+  endfunction
+
+  function automatic void sample_timeout_port();
+    if (core_in_reset) begin
+      if (cycle > core_reset_at + 1 && tmo_valid !== 1'b0) fail($sformatf("timeout valid is %b during the core reset", tmo_valid));
+      tmo_seen = 1'b0;
+      return;
+    end
+    if (tmo_valid === 1'b1) begin
+      if (!tmo_seen) begin
+        tmo_seen = 1'b1;
+        tmo_first = cycle;
+        tmo_held = tmo_data;
+      end else if (tmo_data !== tmo_held) begin
+        fail($sformatf("timeout changed while stalled: %h to %h", tmo_held, tmo_data));
+        tmo_held = tmo_data;
+      end
+      if (tmo_ready) begin
+        timeout_t entry;
+        entry.key = tmo_data[47:16];
+        entry.deadline = tmo_data[13:0];
+        entry.presented = tmo_first;
+        entry.transferred = cycle + 1;
+        if (tmo_data[15:14] !== 2'b00) fail($sformatf("timeout bits 15:14 not zero: %h", tmo_data));
+        timeout_count++;
+        unmatched.push_back(entry);
+        match_timeouts();
+        tmo_seen = 1'b0;
+      end
+    end else begin
+      if (tmo_valid !== 1'b0 && cycle > 2) fail("timeout valid is X");
+      if (tmo_seen) fail("timeout valid fell before the transfer");
+      tmo_seen = 1'b0;
+    end
+  endfunction
+
+  // response checks, in acceptance order across both ports
+
+  function automatic void check_in_order();
+    while (events.exists(next_check) && events[next_check].done) begin
+      if (!events[next_check].dropped) check_response(events[next_check]);
+      events.delete(next_check);
+      next_check++;
+    end
+  endfunction
+
+  function automatic string describe(event_t entry);
+    return $sformatf("%s key %h opcode %0h argument %h accepted at %0d (model: status %0h, bank %0d)",
+                     entry.port == TCP ? "TCP" : "RDMA", entry.key, entry.opcode, entry.argument, entry.accepted,
+                     entry.status, entry.bank);
+  endfunction
+
+  function automatic void check_response(event_t entry);
+    logic [3:0] status;
+    logic [31:0] key;
+    logic armed;
+    logic [13:0] deadline;
+    logic [28:0] context_value;
+    int latency;
+
+    status = entry.data[79:76];
+    key = entry.data[75:44];
+    armed = entry.data[43];
+    deadline = entry.data[42:29];
+    context_value = entry.data[28:0];
+    latency = int'(entry.presented - entry.accepted);
+    if (verbose) $display("%0d: response %h latency %0d for %s", cycle, entry.data, latency, describe(entry));
+    if (latency > latency_worst) latency_worst = latency;
+    if (entry.tag == 1) begin
+      logic [31:0] west, east;
+      west = hash0(entry.key);
+      east = hash1(entry.key);
+      if (latency > latency_pair[west[31:30]][east[31:30]]) latency_pair[west[31:30]][east[31:30]] = latency;
+      if (latency > uncontended_worst) uncontended_worst = latency;
+    end
+    if (entry.tag == 2 && latency > contended_worst) contended_worst = latency;
+
+    if ($isunknown(entry.data)) begin
+      fail($sformatf("response with unknown bits %h for %s", entry.data, describe(entry)));
+      return;
+    end
+    if (key !== entry.key) fail($sformatf("response key %h for %s", key, describe(entry)));
+    if (status !== entry.status && !(entry.range_alternative && status == ST_RANGE)) begin
+      fail($sformatf("status %0h, expected %0h, for %s", status, entry.status, describe(entry)));
+      return;
+    end
+    if (status == ST_FULL) answered_full++;
+    if (status == ST_NOT_FOUND || status == ST_FULL || status == ST_ILLEGAL) begin
+      if (entry.data[43:0] !== '0) fail($sformatf("slice %h not zero for %s", entry.data[43:0], describe(entry)));
+      return;
+    end
+    if (context_value !== entry.context_value)
+      fail($sformatf("context %h, expected %h, for %s", context_value, entry.context_value, describe(entry)));
+
+    if (entry.opcode == OP_INSERT && status == ST_OK) begin
+      if (armed !== 1'b0 || deadline !== '0) fail($sformatf("inserted record armed %b deadline %h for %s", armed, deadline, describe(entry)));
+      deadline_of[entry.key] = '0;
+      latest_arm.delete(entry.key);
+      return;
+    end
+    if (entry.opcode == OP_ARM && status == ST_OK) begin
+      if (armed !== 1'b1) fail($sformatf("armed bit clear after ARM for %s", describe(entry)));
+      new_arm(entry, deadline);
+      return;
+    end
+
+    // the record as held: deadline from our own tracking, armed bit from the model where the timer cannot have run out
+    if (!deadline_of.exists(entry.key)) fail($sformatf("bench lost the deadline of %s", describe(entry)));
+    else if (deadline !== deadline_of[entry.key])
+      fail($sformatf("deadline %h, expected %h, for %s", deadline, deadline_of[entry.key], describe(entry)));
+    check_armed(entry, armed);
+
+    if (status == ST_OK && (entry.opcode == OP_DISARM || entry.opcode == OP_DELETE)) begin
+      cancel_arm(entry);
+      if (entry.opcode == OP_DELETE) begin
+        deadline_of.delete(entry.key);
+        latest_arm.delete(entry.key);
+      end
+    end
+  endfunction
+
+  function automatic void check_armed(event_t entry, logic armed);
+    bit must_be_set;
+    bit must_be_clear;
+    must_be_set = 1'b0;
+    must_be_clear = 1'b0;
+    if (entry.opcode == OP_DISARM && entry.status == ST_OK) must_be_clear = 1'b1;
+    else if (entry.opcode == OP_ARM && entry.status == ST_OK) begin
+      // refused for range where the model allowed it: the record as it was, from our own tracking
+      if (!latest_arm.exists(entry.key) || arms[latest_arm[entry.key]].cancelled) must_be_clear = 1'b1;
+      else if (!arms[latest_arm[entry.key]].consumed && entry.presented < earliest_expiry(arms[latest_arm[entry.key]]))
+        must_be_set = 1'b1;
+    end
+    else if (!entry.armed) must_be_clear = 1'b1;
+    else if (latest_arm.exists(entry.key)) begin
+      arm_t arm;
+      arm = arms[latest_arm[entry.key]];
+      if (arm.consumed && arm.timed_out <= entry.accepted) must_be_clear = 1'b1;
+      else if (!arm.consumed && entry.presented < earliest_expiry(arm)) must_be_set = 1'b1;
+    end
+    if (must_be_set && armed !== 1'b1) fail($sformatf("armed bit clear before the deadline for %s", describe(entry)));
+    if (must_be_clear && armed !== 1'b0) fail($sformatf("armed bit set for %s", describe(entry)));
+  endfunction
+
+  function automatic void new_arm(event_t entry, logic [13:0] deadline);
+    arm_t arm;
+    int start;
+    int delay;
+    delay = int'(entry.argument[13:0]);
+    start = unwrap(int'(deadline) - delay - 1, time_estimate(entry.accepted));
+    cancel_arm(entry);
+    arm.key = entry.key;
+    arm.delay = delay;
+    arm.start = start;
+    arm.deadline_count = start + delay + 1;
+    arm.deadline = deadline;
+    arm.accepted = entry.accepted;
+    arm.quantum_min = tick_period;
+    arm.on_grid = grid_valid;
+    arm.cancelled = 1'b0;
+    arm.consumed = 1'b0;
+    arm.timed_out = NEVER;
+    if (grid_valid && !entry.probe) begin
+      int low, high;
+      low = grid_tick(entry.accepted, grid_high);
+      high = grid_tick(entry.presented, grid_low);
+      if (start < low || start > high)
+        fail($sformatf("deadline %h gives bank time %0d, outside %0d to %0d from the tick grid, for %s",
+                       deadline, start, low, high, describe(entry)));
+    end
+    arms.push_back(arm);
+    latest_arm[entry.key] = arms.size() - 1;
+    deadline_of[entry.key] = deadline;
+    match_timeouts();
+  endfunction
+
+  function automatic void cancel_arm(event_t entry);
+    if (latest_arm.exists(entry.key)) begin
+      int index;
+      index = latest_arm[entry.key];
+      if (!arms[index].cancelled) begin
+        arms[index].cancelled = 1'b1;
+        arms[index].cancel_answered = entry.presented;
+      end
+    end
+  endfunction
+
+  // timeout checks
+
+  function automatic void match_timeouts();
+    int remaining;
+    remaining = unmatched.size();
+    for (int n = 0; n < remaining; n++) begin
+      timeout_t entry;
+      int found;
+      entry = unmatched.pop_front();
+      found = -1;
+      for (int index = arms.size() - 1; index >= 0; index--) begin
+        if (arms[index].key == entry.key && arms[index].deadline == entry.deadline && !arms[index].consumed
+            && arms[index].accepted < entry.presented) begin
+          found = index;
+          break;
+        end
+      end
+      if (found < 0) unmatched.push_back(entry);
+      else check_timeout(found, entry);
+    end
+  endfunction
+
+  function automatic void check_timeout(int index, timeout_t entry);
+    arm_t arm;
+    int found_index;
+    longint earliest;
+    found_index = index;
+    arm = arms[index];
+    earliest = earliest_expiry(arm);
+    if (entry.presented < earliest)
+      fail($sformatf("timeout of %h deadline %h at %0d, earlier than %0d (armed at %0d with d %0d)",
+                     entry.key, entry.deadline, entry.presented, earliest, arm.accepted, arm.delay));
+    if (arm.cancelled && arm.cancel_answered < earliest)
+      fail($sformatf("timeout of %h deadline %h after its timer was removed at %0d", entry.key, entry.deadline, arm.cancel_answered));
+    if (arm.on_grid && grid_valid && last_tmo_stall < arm.accepted) begin
+      longint due;
+      longint latest;
+      int others;
+      // each other timeout that left since this deadline may have taken the list manager and the port a few cycles
+      due = grid_low + longint'(arm.deadline_count - grid_base) * grid_period;
+      others = 0;
+      foreach (recent_timeouts[index]) if (recent_timeouts[index] >= due && recent_timeouts[index] < entry.presented) others++;
+      // a deadline early in a revolution may also wait for the cascade of the records the wrap moved
+      if (arm.deadline_count % 256 < 16) begin
+        int wrap;
+        wrap = arm.deadline_count - arm.deadline_count % 256;
+        foreach (arms[index]) if (arms[index].start < wrap && arms[index].deadline_count >= wrap
+                                  && arms[index].deadline_count < wrap + 256 && index != found_index) others++;
+      end
+      latest = grid_high + longint'(arm.deadline_count + 1 - grid_base) * grid_period;
+      if (entry.presented - latest > lateness_worst) lateness_worst = entry.presented - latest;
+      if (verbose) $display("%0d: timeout of %h deadline %h, %0d cycles after the next tick, %0d other timeouts",
+                            cycle, entry.key, entry.deadline, entry.presented - latest, others);
+      if (late_check && entry.presented > latest + late_slack + BURST_CYCLES * others)
+        fail($sformatf("timeout of %h deadline %h at %0d, later than %0d with %0d other timeouts",
+                       entry.key, entry.deadline, entry.presented, latest + late_slack + BURST_CYCLES * others, others));
+    end
+    recent_timeouts.push_back(entry.presented);
+    if (recent_timeouts.size() > 64) void'(recent_timeouts.pop_front());
+    arms[index].consumed = 1'b1;
+    arms[index].timed_out = entry.transferred;
+    if (seen_timeout.exists(entry.key)) seen_timeout[entry.key]++;
+    else seen_timeout[entry.key] = 1;
+    drained++;
+  endfunction
+
+  // an arm is due when its deadline has surely passed and nothing removed it
+  function automatic bit arm_due(arm_t arm);
+    if (arm.consumed || arm.cancelled) return 1'b0;
+    if (arm.on_grid && grid_valid)
+      return cycle > grid_high + longint'(arm.deadline_count + 2 - grid_base) * grid_period + late_slack + 64;
+    return ticks_min >= arm.deadline_count + 2;
+  endfunction
+
+  // register port
+
+  bit reg_ack_previous = 1'b0;
+  bit reg_req_previous = 1'b0;
+  logic [31:0] reg_rdata_held = '0;
+  bit reg_read_held = 1'b0;
+
+  function automatic void sample_register_port();
+    if (!reg_rst_n) begin
+      if (reg_cycle > 2 && reg_ack !== 1'b0) fail($sformatf("reg_ack is %b during the register reset", reg_ack));
+      reg_ack_previous = 1'b0;
+      reg_req_previous = reg_req;
+      reg_read_held = 1'b0;
+      return;
+    end
+    if (reg_ack === 1'bx || reg_ack === 1'bz) fail("reg_ack unknown");
+    if (reg_ack && !reg_ack_previous) begin
+      if (!reg_req_previous) fail("reg_ack rose without reg_req");
+      reg_rdata_held = reg_rdata;
+      reg_read_held = !reg_we;
+    end
+    if (!reg_ack && reg_ack_previous && reg_req_previous) fail("reg_ack fell while reg_req was high");
+    if (reg_ack && reg_req_previous && reg_read_held && reg_rdata !== reg_rdata_held)
+      fail($sformatf("reg_rdata changed from %h to %h while acknowledged", reg_rdata_held, reg_rdata));
+    if (!reg_ack) reg_read_held = 1'b0;
+    reg_ack_previous = reg_ack;
+    reg_req_previous = reg_req;
+  endfunction
+
+  // one four-phase access; completed is clear when a register reset abandoned it
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit completed,
+                                 output longint request_core, output longint ack_core);
+    longint start;
+    read_data = '0;
+    completed = 1'b0;
+    @(reg_drive_point);
+    while (!reg_rst_n) @(reg_drive_point);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_core = cycle;
+    start = reg_cycle;
+    ack_core = 0;
+    forever begin
+      @(reg_sample_point);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1) break;
+      if (reg_cycle - start > 2000) begin
+        fail($sformatf("register access to %h not acknowledged", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    ack_core = cycle;
+    @(reg_drive_point);
+    reg_req = 1'b0;
+    start = reg_cycle;
+    forever begin
+      @(reg_sample_point);
+      if (!reg_rst_n) return;
+      if (reg_ack === 1'b0) break;
+      if (reg_cycle - start > 2000) begin
+        fail($sformatf("reg_ack of %h never fell", address));
+        return;
+      end
+    end
+    completed = 1'b1;
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit completed;
+    longint request_core, ack_core;
+    register_access(1'b1, address, data, ignored, completed, request_core, ack_core);
+    if (!completed) fail($sformatf("register write to %h abandoned", address));
+    written(address, data, request_core, ack_core);
+  endtask
+
+  // our view of the prescaler after a write
+  function automatic void written(logic [15:0] address, logic [31:0] data, longint request_core, longint ack_core);
+    if (address == REG_TICK_PERIOD) begin
+      int old_period;
+      old_period = tick_period;
+      tick_period = int'(data[15:0]) + 1;
+      grid_valid = 1'b0;
+      tick_min_next = ack_core + (old_period > tick_period ? old_period : tick_period) + 4;
+      // a period written before the last one took effect may still be counting
+      if (ack_core >= period_settled_at) pending_period = old_period;
+      else if (old_period > pending_period) pending_period = old_period;
+      period_settled_at = ack_core + pending_period + 4;
+      if (tick_period > pending_period) pending_period = tick_period;
+      period_changed(tick_period);
+    end
+    if (address == REG_CONTROL) begin
+      if (data[0] && !tick_enable) begin
+        tick_min_next = ack_core + tick_period + 4;
+        period_settled_at = ack_core + tick_period + 4;
+        period_changed(tick_period);
+      end
+      if (!data[0]) tick_min_next = NEVER;
+      if (data[0] != tick_enable) grid_valid = 1'b0;
+      tick_enable = data[0];
+    end
+  endfunction
+
+  logic [31:0] frozen_value = '0;
+  bit frozen_valid = 1'b0;
+
+  function automatic logic [31:0] bench_value(int source);
+    case (source)
+      1: return accepted_count[TCP];
+      2: return accepted_count[RDMA];
+      3: return timeout_count;
+      4: return answered_full;
+      default: return '0;
+    endcase
+  endfunction
+
+  task automatic register_read_check(logic [15:0] address, logic [31:0] expected, int source, logic [31:0] alternative);
+    logic [31:0] data;
+    bit completed;
+    longint request_core, ack_core;
+    register_access(1'b0, address, '0, data, completed, request_core, ack_core);
+    if (!completed) begin
+      fail($sformatf("register read of %h abandoned", address));
+      return;
+    end
+    case (source)
+      0: if (data !== expected) fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+      1, 2, 3, 4: if (data !== bench_value(source))
+        fail($sformatf("register %h reads %h, expected %h", address, data, bench_value(source)));
+      5: begin
+        int low, high;
+        if (!grid_valid) fail("bench: TICK_COUNT read without a calibrated tick grid");
+        low = grid_tick(request_core, grid_high) - 2;
+        high = grid_tick(ack_core, grid_low) + 2;
+        if (unwrap(int'(data[13:0]), low) > high || data[31:14] !== '0)
+          fail($sformatf("TICK_COUNT reads %h, expected %0d to %0d modulo 16384", data, low, high));
+      end
+      7: if (data !== expected && data !== alternative)
+        fail($sformatf("register %h reads %h, expected %h or %h", address, data, expected, alternative));
+      8: begin
+        if (frozen_valid && data !== frozen_value)
+          fail($sformatf("register %h reads %h, expected %h with the prescaler stopped", address, data, frozen_value));
+        frozen_value = data;
+        frozen_valid = 1'b1;
+      end
+      9: if ($isunknown(data)) fail($sformatf("register %h reads %h", address, data));
+      default: fail("bench: unknown read source");
+    endcase
+  endtask
+
+  // resets
+
+  task automatic apply_core_reset_start();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_at = cycle;
+    core_reset_hit = 1'b1;
+    tcp_ev_valid = 1'b0;
+    rdma_ev_valid = 1'b0;
+    offer_valid[TCP] = 1'b0;
+    offer_valid[RDMA] = 1'b0;
+    pair_offer = 1'b0;
+    forget_core_state();
+  endtask
+
+  function automatic void forget_core_state();
+    match_timeouts();
+    if (unmatched.size() != 0) begin
+      fail($sformatf("%0d timeouts matched no armed timer, first key %h deadline %h",
+                     unmatched.size(), unmatched[0].key, unmatched[0].deadline));
+      unmatched.delete();
+    end
+    port_queue[TCP].delete();
+    port_queue[RDMA].delete();
+    foreach (events[index]) begin
+      if (!events[index].done) begin
+        events[index].done = 1'b1;
+        events[index].dropped = 1'b1;
+      end
+    end
+    check_in_order();
+    events.delete();
+    next_check = next_sequence;
+    arms.delete();
+    latest_arm.delete();
+    deadline_of.delete();
+    accepted_count[TCP] = 0;
+    accepted_count[RDMA] = 0;
+    timeout_count = 0;
+    answered_full = 0;
+    rsp_seen[TCP] = 1'b0;
+    rsp_seen[RDMA] = 1'b0;
+    tmo_seen = 1'b0;
+    tick_period = 1000;
+    tick_enable = 1'b1;
+    ticks_min = 0;
+    tick_min_next = NEVER;
+    grid_valid = 1'b0;
+  endfunction
+
+  task automatic apply_core_reset_end();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    first_reset = 1'b0;
+    core_release_at = cycle;
+    ready_seen_after_reset = 1'b0;
+    // the prescaler may start only once the banks have cleared their tables
+    tick_min_next = cycle + 300 + tick_period;
+    period_settled_at = tick_min_next;
+  endtask
+
+  task automatic core_reset_pulse();
+    next_cycle();
+    apply_core_reset_start();
+    wait_cycles(CORE_RESET_CYCLES);
+    apply_core_reset_end();
+  endtask
+
+  task automatic reg_reset_pulse();
+    @(reg_drive_point);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (REG_RESET_CYCLES) @(reg_drive_point);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // skew > 0 starts the register reset later, skew < 0 the core reset
+  task automatic both_resets(int skew);
+    fork
+      begin
+        if (skew < 0) wait_cycles(-skew);
+        core_reset_pulse();
+      end
+      begin
+        if (skew > 0) wait_cycles(skew);
+        reg_reset_pulse();
+      end
+    join
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!(tcp_ev_ready === 1'b1 && rdma_ev_ready === 1'b1)) begin
+      next_cycle();
+      waited++;
+      if (waited > 2000) begin
+        fail("event ports never opened");
+        return;
+      end
+    end
+  endtask
+
+  // event presentation
+
+  function automatic event_t unpack_event(logic [511:0] step, int port);
+    event_t entry;
+    logic [95:0] data;
+    logic [37:0] expected;
+    data = port == TCP ? step[415:320] : step[277:182];
+    expected = port == TCP ? step[315:278] : step[177:140];
+    entry.key = data[95:64];
+    entry.opcode = data[63:60];
+    entry.argument = data[59:0];
+    entry.status = expected[37:34];
+    entry.armed = expected[33];
+    entry.context_value = expected[32:4];
+    entry.bank = expected[3:1];
+    entry.range_alternative = expected[0];
+    entry.port = port;
+    entry.tag = int'(step[431:416]);
+    entry.probe = 1'b0;
+    entry.presented = 0;
+    entry.data = '0;
+    entry.done = 1'b0;
+    entry.dropped = 1'b0;
+    return entry;
+  endfunction
+
+  function automatic void drive_offer(int port);
+    logic [95:0] data;
+    data = {offer[port].key, offer[port].opcode, offer[port].argument};
+    if (port == TCP) begin
+      tcp_ev_valid = 1'b1;
+      tcp_ev_data = data;
+    end else begin
+      rdma_ev_valid = 1'b1;
+      rdma_ev_data = data;
+    end
+  endfunction
+
+  // present the events of one step and return once all are accepted, or a core reset hit
+  task automatic present(event_t tcp_event, bit has_tcp, event_t rdma_event, bit has_rdma, bit exact);
+    if (!exact) while (gap_percent > 0 && chance(gap_percent)) next_cycle();
+    if (core_reset_hit) return;
+    offer[TCP] = tcp_event;
+    offer[RDMA] = rdma_event;
+    offer_taken[TCP] = !has_tcp;
+    offer_taken[RDMA] = !has_rdma;
+    if (has_tcp && has_rdma) begin
+      // a pair goes out only when both ports are ready, so both are accepted in one cycle
+      while (!(tcp_ev_ready === 1'b1 && rdma_ev_ready === 1'b1)) begin
+        next_cycle();
+        if (core_reset_hit) return;
+      end
+      pair_offer = 1'b1;
+    end
+    offer_valid[TCP] = has_tcp;
+    offer_valid[RDMA] = has_rdma;
+    if (has_tcp) drive_offer(TCP);
+    if (has_rdma) drive_offer(RDMA);
+    while (!(offer_taken[TCP] && offer_taken[RDMA])) begin
+      next_cycle();
+      if (core_reset_hit) return;
+      if (offer_taken[TCP]) tcp_ev_valid = 1'b0;
+      if (offer_taken[RDMA]) rdma_ev_valid = 1'b0;
+    end
+    tcp_ev_valid = 1'b0;
+    rdma_ev_valid = 1'b0;
+    offer_valid[TCP] = 1'b0;
+    offer_valid[RDMA] = 1'b0;
+    pair_offer = 1'b0;
+  endtask
+
+  task automatic event_step(logic [511:0] step);
+    event_t tcp_event, rdma_event;
+    tcp_event = unpack_event(step, TCP);
+    rdma_event = unpack_event(step, RDMA);
+    present(tcp_event, step[496], rdma_event, step[497], step[498]);
+  endtask
+
+  // stall drivers, one decision per cycle
+
+  // mode 0 ready, 1 random stalls of the given percent, 2 held low, 3 held low for the given cycles
+  function automatic logic stall_decision(int mode, int percent);
+    if (mode == 1) return !chance(percent);
+    return mode == 0;
+  endfunction
+
+  // waits
+
+  function automatic int outstanding();
+    return port_queue[TCP].size() + port_queue[RDMA].size();
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (outstanding() != 0 || rsp_seen[TCP] || rsp_seen[RDMA]) begin
+      next_cycle();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d responses missing after %0d cycles", outstanding(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(int limit, int expected, int settle, bit use_due);
+    int waited;
+    bit pending;
+    wait_quiet(limit);
+    waited = 0;
+    forever begin
+      pending = 1'b0;
+      if (expected >= 0) pending = drained < expected;
+      else if (use_due) foreach (arms[index]) if (arm_due(arms[index])) pending = 1'b1;
+      foreach (expect_timeout[key]) if (expect_timeout[key] == 1 && !seen_timeout.exists(key)) pending = 1'b1;
+      if (!pending) break;
+      next_cycle();
+      waited++;
+      if (waited > limit) break;
+    end
+    wait_cycles(settle);
+    match_timeouts();
+    $display("drain at %0d: %0d timeouts matched, %0d unmatched, tick count at least %0d", cycle, drained, unmatched.size(), ticks_min);
+    if (use_due) foreach (arms[index]) if (arm_due(arms[index]))
+      fail($sformatf("timeout of %h deadline %h lost (armed at %0d with d %0d)",
+                     arms[index].key, arms[index].deadline, arms[index].accepted, arms[index].delay));
+    foreach (expect_timeout[key]) begin
+      if (expect_timeout[key] == 1 && !seen_timeout.exists(key)) fail($sformatf("no timeout for %h", key));
+      if (expect_timeout[key] == 0 && seen_timeout.exists(key)) fail($sformatf("timeout for %h, whose timer was removed", key));
+    end
+    if (expected >= 0 && drained != expected) fail($sformatf("%0d timeouts, expected %0d", drained, expected));
+    if (unmatched.size() != 0) begin
+      fail($sformatf("%0d timeouts matched no armed timer, first key %h deadline %h",
+                     unmatched.size(), unmatched[0].key, unmatched[0].deadline));
+      unmatched.delete();
+    end
+    expect_timeout.delete();
+    seen_timeout.delete();
+    drained = 0;
+  endtask
+
+  // calibration: probe ARMs one cycle later in each tick period find the
+  // acceptance edge at which bank time steps
+
+  task automatic calibrate(logic [511:0] step);
+    event_t probe;
+    int probes;
+    longint low, high;
+    int base;
+    bit have_base;
+    longint start_cycle;
+    probe = unpack_event(step, TCP);
+    probe.key = step[495:464];
+    probe.opcode = OP_ARM;
+    probe.argument = 60'(BIG_DELAY);
+    probe.armed = 1'b1;
+    probe.probe = 1'b1;
+    probes = int'(step[463:432]);
+    grid_valid = 1'b0;
+    wait_quiet(2000);
+    // the period written last applies from the tick after the write
+    while (cycle < period_settled_at) next_cycle();
+    start_cycle = cycle;
+    // probes a whole number of periods plus one cycle apart, at least 40 cycles so the list manager is idle
+    for (int n = 0; n < probes; n++) begin
+      present(probe, 1'b1, probe, 1'b0, 1'b1);
+      wait_cycles(tick_period * ((40 + tick_period - 1) / tick_period));
+    end
+    wait_quiet(2000);
+    low = -NEVER;
+    high = NEVER;
+    have_base = 1'b0;
+    base = 0;
+    foreach (arms[index]) begin
+      if (arms[index].key == probe.key && arms[index].accepted >= start_cycle) begin
+        longint accepted;
+        int start;
+        accepted = arms[index].accepted;
+        start = arms[index].start;
+        if (!have_base) begin
+          base = start;
+          have_base = 1'b1;
+        end
+        // start = base + floor((accepted - g) / period)
+        if (accepted - longint'(start - base + 1) * tick_period + 1 > low) low = accepted - longint'(start - base + 1) * tick_period + 1;
+        if (accepted - longint'(start - base) * tick_period < high) high = accepted - longint'(start - base) * tick_period;
+      end
+    end
+    if (!have_base || low > high) begin
+      fail($sformatf("calibration arms do not sit on one tick grid of %0d cycles", tick_period));
+      return;
+    end
+    grid_base = base;
+    grid_low = low;
+    grid_high = high;
+    grid_period = tick_period;
+    grid_valid = 1'b1;
+    foreach (arms[index]) if (!arms[index].consumed) arms[index].on_grid = arms[index].accepted >= start_cycle;
+    $display("tick grid: period %0d cycles, bank time %0d from edge %0d to %0d", grid_period, grid_base, grid_low, grid_high);
+    probe.opcode = OP_DISARM;
+    probe.argument = '0;
+    probe.armed = 1'b0;
+    probe.probe = 1'b0;
+    present(probe, 1'b1, probe, 1'b0, 1'b1);
+    wait_quiet(2000);
+  endtask
+
+  task automatic align(int tick, int offset);
+    longint target;
+    int count;
+    if (!grid_valid) begin
+      fail("bench: ALIGN without a calibrated tick grid");
+      return;
+    end
+    count = grid_tick(cycle + 4, grid_low);
+    // a tick above 255 takes the next tick boundary
+    if (tick < 256) count = count + ((tick - count) % 256 + 256) % 256;
+    target = grid_low + longint'(count - grid_base) * grid_period + offset;
+    while (target <= cycle + 2) begin
+      count += tick < 256 ? 256 : 1;
+      target = grid_low + longint'(count - grid_base) * grid_period + offset;
+    end
+    // an event driven in cycle n is accepted at edge n + 1
+    while (cycle < target - 1) next_cycle();
+  endtask
+
+  // throughput and latency reports
+
+  longint window_start = 0;
+  int window_events = 0;
+
+  task automatic measure(int what, bit start);
+    if (start) begin
+      window_start = cycle;
+      window_events = accepted_count[TCP] + accepted_count[RDMA];
+    end else begin
+      real rate;
+      int count;
+      count = accepted_count[TCP] + accepted_count[RDMA] - window_events;
+      rate = real'(count) / real'(cycle - window_start);
+      if (what == 1) begin
+        $display("FIGURE sustained_events_per_cycle %0.3f", rate);
+        $display("FIGURE cycles %0d", cycle - window_start);
+      end
+      if (what == 2) $display("FIGURE peak_events_per_cycle %0.3f", rate);
+      $display("throughput: %0d events in %0d cycles", count, cycle - window_start);
+    end
+  endtask
+
+  task automatic latency_report();
+    int bank_latency[8];
+    int best, worst;
+    string names[8] = '{"u_bank_w0", "u_bank_w1", "u_bank_w2", "u_bank_w3",
+                        "u_bank_e0", "u_bank_e1", "u_bank_e2", "u_bank_e3"};
+    wait_quiet(2000);
+    for (int bank = 0; bank < 8; bank++) bank_latency[bank] = 1 << 30;
+    for (int west = 0; west < 4; west++) begin
+      for (int east = 0; east < 4; east++) begin
+        if (latency_pair[west][east] < 0) fail($sformatf("no uncontended event on banks w%0d and e%0d", west, east));
+        if (latency_pair[west][east] < bank_latency[west]) bank_latency[west] = latency_pair[west][east];
+        if (latency_pair[west][east] < bank_latency[4 + east]) bank_latency[4 + east] = latency_pair[west][east];
+      end
+    end
+    best = 1 << 30;
+    worst = 0;
+    $display("per-bank uncontended latency, cycles from the accepting edge to the edge raising the response");
+    for (int bank = 0; bank < 8; bank++) begin
+      $display("  %s %0d", names[bank], bank_latency[bank]);
+      if (bank_latency[bank] < best) best = bank_latency[bank];
+      if (bank_latency[bank] > worst) worst = bank_latency[bank];
+    end
+    $display("FIGURE uncontended_latency_cycles %0d", uncontended_worst);
+    $display("FIGURE bank_latency_spread_cycles %0d", worst - best);
+    if (contended_worst >= 0) $display("FIGURE contended_latency_cycles %0d", contended_worst);
+    if (uncontended_worst > UNCONTENDED_BOUND) fail($sformatf("uncontended latency %0d over %0d cycles", uncontended_worst, UNCONTENDED_BOUND));
+    if (worst != best) fail($sformatf("banks answer in %0d to %0d cycles", best, worst));
+    if (contended_worst > CONTENDED_BOUND) fail($sformatf("lookup behind an insert answered after %0d cycles, over %0d", contended_worst, CONTENDED_BOUND));
+  endtask
+
+  // a reset while a register access is in flight, at every core cycle of the access
+
+  task automatic sweep(int mode, logic [31:0] value);
+    bit write;
+    int which;
+    longint request_core, ack_core;
+    logic [31:0] data;
+    bit completed;
+    int span;
+    write = mode[0];
+    which = mode >> 1;
+
+    // length of an undisturbed access in core cycles
+    register_write(REG_TICK_PERIOD, value);
+    begin
+      longint first;
+      first = cycle;
+      register_access(1'b0, REG_TICK_PERIOD, '0, data, completed, request_core, ack_core);
+      span = int'(cycle - request_core) + 2;
+      if (data !== value) fail($sformatf("TICK_PERIOD reads %h, expected %h", data, value));
+    end
+    $display("sweep %0d: %s with %s reset over %0d core cycles", mode, write ? "write" : "read",
+             which == 1 ? "core" : which == 2 ? "register" : "both", span);
+
+    for (int offset = 0; offset < span; offset += (which == 2 ? 5 : 1)) begin
+      bit ack_before;
+      bit core_hit;
+      bit reg_hit;
+      longint reset_cycle;
+      logic [31:0] expect_after;
+      core_hit = which[0];
+      reg_hit = which[1];
+      if (write) register_write(REG_TICK_PERIOD, TICK_PERIOD_RESET);
+      else register_write(REG_TICK_PERIOD, value);
+      fork
+        register_access(write, REG_TICK_PERIOD, value, data, completed, request_core, ack_core);
+        begin
+          longint start;
+          @(reg_drive_point);
+          start = cycle;
+          while (cycle < start + offset) next_cycle();
+          reset_cycle = cycle;
+          if (core_hit && reg_hit) both_resets(0);
+          else if (core_hit) core_reset_pulse();
+          else reg_reset_pulse();
+        end
+      join
+      ack_before = completed && ack_core > 0 && ack_core <= reset_cycle;
+      core_reset_hit = 1'b0;
+      if (core_hit) wait_ready();
+      if (!write && completed) begin
+        if (ack_before && data !== value)
+          fail($sformatf("read acknowledged before the reset at offset %0d returned %h, expected %h", offset, data, value));
+        if (data !== value && !(core_hit && data === TICK_PERIOD_RESET))
+          fail($sformatf("read with reset at offset %0d returned %h", offset, data));
+      end
+      if (!reg_hit && !completed) fail($sformatf("register access lost to a core reset at offset %0d", offset));
+      // after the access the core holds the written value, or its reset value
+      if (write) begin
+        register_access(1'b0, REG_TICK_PERIOD, '0, data, completed, request_core, ack_core);
+        if (data !== value && data !== TICK_PERIOD_RESET)
+          fail($sformatf("TICK_PERIOD reads %h after a write with reset at offset %0d", data, offset));
+        if (!reg_hit && !core_hit && data !== value) fail("write lost");
+      end else begin
+        expect_after = core_hit ? TICK_PERIOD_RESET : value;
+        register_access(1'b0, REG_TICK_PERIOD, '0, data, completed, request_core, ack_core);
+        if (data !== expect_after)
+          fail($sformatf("TICK_PERIOD reads %h after the reset at offset %0d, expected %h", data, offset, expect_after));
+      end
+      if (core_hit) begin
+        tick_period = 1000;
+        tick_enable = 1'b1;
+      end
+    end
+    register_write(REG_TICK_PERIOD, TICK_PERIOD_RESET);
+  endtask
+
+  // mid-traffic resets: the steps after RESET_MID run until the reset hits
+
+  bit mid_active = 1'b0;
+  bit mid_done = 1'b0;
+
+  task automatic reset_mid(int which, int delay, bit with_write, logic [15:0] address, logic [31:0] data);
+    mid_active = 1'b1;
+    mid_done = 1'b0;
+    fork
+      begin
+        if (with_write) begin
+          logic [31:0] ignored;
+          bit completed;
+          longint request_core, ack_core;
+          register_access(1'b1, address, data, ignored, completed, request_core, ack_core);
+          if (!completed && !(which & 2)) fail("register write abandoned without a register reset");
+        end
+      end
+      begin
+        wait_cycles(delay);
+        if ((which & 3) == 3) both_resets(0);
+        else if (which & 1) core_reset_pulse();
+        else reg_reset_pulse();
+        mid_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  // main sequence
+
+  task automatic run_steps();
+    int index;
+    index = 0;
+    forever begin
+      logic [511:0] step;
+      int kind;
+      step = steps[index];
+      kind = int'(step[511:504]);
+      if (core_reset_hit && mid_active && kind != RESUME) begin
+        index++;
+        continue;
+      end
+      case (kind)
+        EVENT: event_step(step);
+        IDLE: begin
+          tcp_ev_valid = 1'b0;
+          rdma_ev_valid = 1'b0;
+          wait_cycles(int'(step[495:464]));
+        end
+        WAIT: wait_cycles(int'(step[495:464]));
+        REG_WRITE: register_write(step[479:464], step[463:432]);
+        REG_READ: register_read_check(step[479:464], step[463:432], int'(step[431:416]), step[351:320]);
+        QUIET: wait_quiet(int'(step[495:464]));
+        TMO_STALL: begin
+          tmo_mode = int'(step[495:464]);
+          tmo_percent = int'(step[463:432]);
+        end
+        RSP_STALL: begin
+          for (int port = 0; port < 2; port++) begin
+            if (step[464 + port]) begin
+              rsp_mode[port] = int'(step[463:432]);
+              rsp_percent[port] = int'(step[431:416]);
+            end
+          end
+        end
+        DRAIN: drain(int'(step[495:464]), step[463:432] == 32'hFFFF_FFFF ? -1 : int'(step[463:432]), int'(step[430:416]), !step[431]);
+        CALIBRATE: calibrate(step);
+        RESET: begin
+          int which;
+          which = int'(step[495:464]);
+          wait_quiet(4000);
+          if ((which & 3) == 3) both_resets(int'(step[463:432]));
+          else if (which & 1) core_reset_pulse();
+          else reg_reset_pulse();
+          core_reset_hit = 1'b0;
+          rsp_mode[TCP] = 0;
+          rsp_mode[RDMA] = 0;
+          tmo_mode = 0;
+        end
+        RESET_MID: reset_mid(int'(step[495:464]), int'(step[463:432]), step[416], step[367:352], step[351:320]);
+        RESUME: begin
+          while (!mid_done) next_cycle();
+          mid_active = 1'b0;
+          core_reset_hit = 1'b0;
+          rsp_mode[TCP] = 0;
+          rsp_mode[RDMA] = 0;
+          tmo_mode = 0;
+        end
+        ALIGN: align(int'(step[495:464]), int'($signed(step[463:432])));
+        GAPS: gap_percent = int'(step[495:464]);
+        MEASURE: measure(int'(step[495:464]), step[432]);
+        LATENCY_REPORT: latency_report();
+        SWEEP: sweep(int'(step[495:464]), step[463:432]);
+        EXPECT_TMO: expect_timeout[step[495:464]] = int'(step[463:432]);
+        LATE_CHECK: begin
+          late_check = step[464];
+          late_slack = int'(step[463:432]);
+        end
+        END: break;
+        default: begin
+          fail($sformatf("bench: unknown step kind %h at step %0d", kind, index));
+          break;
+        end
+      endcase
+      index++;
+    end
+  endtask
+
+  initial begin
+    string path;
+    longint watchdog_cycles;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng_state = rng_state ^ {32'h0, seed};
+    repeat (4) void'(random_word());
+    reg_phase_ns = 2.0 + real'(random_word() % 6000) / 1000.0;
+    for (int west = 0; west < 4; west++) for (int east = 0; east < 4; east++) latency_pair[west][east] = -1;
+    for (int port = 0; port < 2; port++) begin
+      rsp_mode[port] = 0;
+      rsp_percent[port] = 0;
+      accepted_count[port] = 0;
+      offer_valid[port] = 1'b0;
+      offer_taken[port] = 1'b1;
+      rsp_seen[port] = 1'b0;
+      rsp_first[port] = 0;
+      rsp_held[port] = '0;
+    end
+    path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(path, steps);
+    if ($isunknown(steps[0]) || steps[0][511:504] == 8'h00) begin
+      $display("BENCH FAIL: no steps in %s", path);
+      $finish;
+    end
+
+    // both resets at their minimum length from time 0
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(drive_point);
+        apply_core_reset_end();
+      end
+      begin
+        repeat (REG_RESET_CYCLES) @(reg_drive_point);
+        reg_rst_n = 1'b1;
+      end
+    join
+    core_reset_hit = 1'b0;
+
+    run_steps();
+    wait_quiet(4000);
+    match_timeouts();
+    if (unmatched.size() != 0)
+      fail($sformatf("%0d timeouts matched no armed timer, first key %h deadline %h",
+                     unmatched.size(), unmatched[0].key, unmatched[0].deadline));
+    if (lateness_worst > -NEVER)
+      $display("timeouts without backpressure: worst %0d cycles after the tick that follows the deadline", lateness_worst);
+    $display("run %s: %0d TCP and %0d RDMA events since the last core reset, worst latency %0d cycles, %0d cycles",
+             test_name, accepted_count[TCP], accepted_count[RDMA], latency_worst, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    wait (cycle > limit);
+    $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+endmodule

@@ -9,6 +9,13 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 -include murphi/model.mk
 
+# SRAM Liberty copies without power, for sign-off's macro figures
+SRAM_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),build/kit/lib/$(macro).lib)
+build/kit/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/sram_liberty.py
+	$(PYTHON) flow/sram_liberty.py $< $@
+sram-libs: $(SRAM_LIBS)
+
 # reference model and its generated cases
 model-test:
 	/usr/bin/python3 -m pytest -q tests/test_model.py
@@ -29,7 +36,7 @@ signoff-top-rtl:
 	$(SIGNOFF) run signoff/xcm.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/xcm.rtl
 
 # constraints and taps before routing
-early-bank: xcm_bank-gplace
+early-bank: xcm_bank-gplace sram-libs
 	$(SIGNOFF) run signoff/xcm_bank.toml -j $(SIGNOFF_CORES) --early build/xcm_bank/gplace.odb
 
 early-top: xcm-synth
@@ -38,4 +45,4 @@ early-top: xcm-synth
 # what every landing runs
 ci: model-test cases-check signoff-top-rtl signoff-bank-rtl flow-ci early-bank early-top
 
-.PHONY: model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci
+.PHONY: sram-libs model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci

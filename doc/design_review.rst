@@ -31,7 +31,7 @@ First review
        times out after its disarm was answered.
      - The list manager makes one list change at a time, in request order,
        and reads the links itself when the change starts.
-     - @N1@
+     - Bench ``test=timers`` (two neighbours of one list disarmed in one cycle, timeouts for the others only); pipeline Murphi model, and its run with links taken from the op's read, which fails.
    * - N2
      - serious
      - The list manager reads neighbour P to unlink R, and an update of P
@@ -39,7 +39,7 @@ First review
        points at R again or the update is lost.
      - List-manager lock on the neighbour's bucket from its read to its
        write; the arbiter stalls ops on it.
-     - @N2@
+     - Bench ``test=timers`` (an update of the neighbour in each cycle from two before to six after the disarm); pipeline Murphi model, and its run without the neighbour lock, which fails.
    * - N3
      - serious
      - At time 0x5FF an arm with d = 4 gives T = 0x603 and coarse slot 6.
@@ -48,14 +48,14 @@ First review
      - The wheel is chosen at link time from the list manager's own
        pointers; pointer steps and cascades are jobs in the same order; the
        cascade reads and clears the coarse slot in one step.
-     - @N3@
+     - Bench ``test=timers`` (arms with d = 1 to 4 in the 12 cycles around a fine wrap, on every bank, also under full load); pipeline Murphi model, and its run with the wheel chosen by the op, which fails.
    * - N4
      - serious
      - TCP port stalled with its reorder buffer full; insert K waits at
        issue; a later RDMA lookup K issues first and misses.
      - Issue in acceptance order; a younger event passes only when it
        shares no bucket with any older unissued event of the other port.
-     - @N4@
+     - Bench ``test=tables`` (insert held behind a full reorder buffer, and behind a bank without credits); insert Murphi model, and its runs with a free or head-only passing rule, which fail.
    * - N5
      - moderate
      - A lookup one to three cycles after an insert on the same bucket
@@ -63,7 +63,7 @@ First review
      - None to the structure: waiting for a bucket held by an older event
        is contention. The specification defines contention and bounds this
        case at 20 cycles.
-     - @N5@
+     - Bench ``test=latency``: figure ``contended_latency_cycles`` (17 cycles), checked against 20.
    * - L1
      - serious
      - A core reset clears the acknowledge flop and read data after the
@@ -71,20 +71,20 @@ First review
        read of zero and the four phases break.
      - The core end of the register handshake is reset by ``reg_rst_n``
        synchronized into ``clk``, not by ``rst_n``.
-     - @L1@
+     - Bench ``test=l1`` (a minimum-length reset in every core cycle of a read and a write) and ``test=resets``.
    * - L2
      - serious
      - Gated flops get no clock edge during a synchronous reset, so a
        pending-insert slot keeps a random valid bucket and the bank stalls
        for ever.
      - The domain's reset is ORed into every clock gate's enable.
-     - @L2@
+     - Bench ``test=resets`` from a random start state. The four-state Icarus run of the finding is not yet a project script.
    * - L3
      - serious
      - A bank with one credit gets the TCP and RDMA events of one cycle;
        both see the credit and issue, and the second op is lost.
      - The two events of a cycle are credit-checked together.
-     - @L3@
+     - Bench ``test=backpressure`` (one bank flooded from both ports every cycle); insert Murphi model, and its run with credits checked one event at a time, which fails.
    * - L4
      - serious
      - ``tmo_ready`` held low builds a tick backlog; an arm computes T from
@@ -92,13 +92,13 @@ First review
      - Deadlines come from the bank's own time; the backlog saturates at
        4,095 and drops further ticks with a sticky status; arms whose
        backlog plus delay pass a revolution are refused with RANGE.
-     - @L4@
+     - Bench ``test=tmostall`` (``tmo_ready`` low for 300 and 20,000 ticks; arms with d = 0, 100, 16,000 and 16,300).
    * - L5
      - serious
      - An arm in flight across a fine wrap links into a coarse slot that
        was already cascaded.
      - As N3.
-     - @L5@
+     - Bench ``test=timers``, as N3.
    * - B1
      - serious as raised
      - Response and timeout registers, clocked at the partitions'
@@ -151,7 +151,7 @@ First review
        selects nearly fills the spine's estimate.
      - One answer field per entry, overwritten with the response after
        pairing.
-     - First synthesis cell count of the spine: @B7@
+     - First synthesis cell count of the spine: 29,400 cells for the spine (two reorder buffers of about 10,100 cells each, since all eight banks can answer one port in a cycle), against the estimate of 15,000. The finding's fix is in; the estimate is missed.
 
 Second review
 =============
@@ -172,7 +172,7 @@ Second review
        first, so the lookup misses.
      - An order bit with the two lanes tells every bank which op is older;
        the bank queues the older one first.
-     - @S1@
+     - Bench ``test=tables`` (an RDMA insert held at issue by a missing credit, then a TCP lookup of its key issued with it).
    * - S2
      - serious
      - TCP update K waits behind another stalled TCP event, and a later
@@ -181,7 +181,7 @@ Second review
      - A younger event passes only when it shares no bucket with any older
        unissued event of the other port, including those in the ingress and
        hash registers.
-     - @S2@
+     - Bench ``test=tables``; insert Murphi model, and its run with the head-only passing rule, which fails.
    * - S3
      - serious
      - With ``tmo_ready`` low, a pointer step waits for a paused walk, an
@@ -190,7 +190,7 @@ Second review
      - A pointer step or expiry is requested only when the expiry queue has
        room and the previous walk has finished; waiting ticks stay in the
        backlog, so arms and unlinks go on.
-     - @S3@
+     - Bench ``test=tmostall`` (lookups in the buckets of waiting expiries while ``tmo_ready`` stays low); pipeline Murphi model, and its run with a pointer step during a walk, which fails.
    * - S4
      - serious
      - A disarm of B while the cascade moves A out of the same coarse list
@@ -198,7 +198,7 @@ Second review
      - The detached list's head and tail are kept in registers; each move
        takes the detached head when it starts; unlinks of detached records
        update the registers.
-     - @S4@
+     - Bench ``test=timers`` (disarms during a cascade); pipeline Murphi model, and its run without the detached-list registers, which fails.
    * - S5
      - serious
      - The top's IR-drop check has no source for the partitions' SRAM and
@@ -215,4 +215,4 @@ Second review
        early.
      - Each bank computes deadlines from its own time, which stops with
        its pointers when ticks are dropped.
-     - @S6@
+     - Bench ``test=tmostall`` (20,000 stalled ticks, then an arm of 16,300 ticks that must not expire early).

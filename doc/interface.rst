@@ -237,10 +237,13 @@ The cases where requests meet on one resource are settled as follows.
      - acceptance order; an INSERT that takes the last free way makes a
        later INSERT of another key on both full buckets answer FULL
    * - an event on a key and a timeout of that key
-     - the timeout leaves if the bank's list manager expired the record
-       before the event reached it; an ARM or DISARM that reaches the record
-       after the expiry finds it disarmed. A consumer that re-arms can tell
-       a stale timeout by its deadline.
+     - the timeout leaves if the bank's list manager began the record's
+       expiry before the event was applied; an ARM or DISARM applied after
+       the expiry finds the record disarmed. After an ARM, DISARM or DELETE
+       has been answered, at most one timeout with the old deadline may
+       still leave, and only if that deadline had been reached when the
+       event was applied. A consumer that re-arms can tell such a stale
+       timeout by its deadline.
    * - a response port and the timeout port
      - independent; no order between them
    * - register accesses
@@ -291,8 +294,9 @@ SRAM cycles, so a bank keeps up with ticks of 8 cycles or more
 (``TICK_PERIOD`` of 7 or more) when few records are due; with shorter ticks,
 or many records due, the backlog grows and timeouts leave late. An ARM of an armed
 record restarts it with the new deadline. DISARM and DELETE of an armed
-record remove the timer, and no timeout for the old deadline leaves
-afterwards unless its expiry had already begun (see `Ordering`_).
+record remove the timer; a timeout for the old deadline can still leave
+only if its expiry had already begun (see `Ordering`_). The bank's time ``t``
+of an ARM is read when the ARM is applied to the record.
 
 A stalled ``tmo_ready`` fills the banks' expiry queues. A bank with a full
 expiry queue stops stepping its pointers and counts ticks in its backlog;

@@ -140,9 +140,10 @@ full bucket.
 Decisions
 ---------
 
-- The bank serves its queue in order. A stalled head holds the ops behind
-  it, even on another bucket, because the architecture plan (section
-  Insert and ordering) allows no reordering inside a bank.
+- The bank serves its queue in order, and a stalled head holds the ops
+  behind it even on another bucket. The architecture plan (section Insert
+  and ordering) describes no reordering inside a bank, and in-order
+  service is the simplest rule that keeps each bucket in order.
 - An INSERT waits at arbitration while every pending-insert slot is taken,
   because the arbiter cannot know before the tag read whether it will hit.
 - A bank answers an INSERT with MISS only when the bucket is full, and the
@@ -205,8 +206,9 @@ from it.
        W, or a list-manager lock, and gives the cycle to a commit or
        release
    * - list manager
-     - a job queue of three, one job at a time in request order, one SRAM
-       word per micro-op
+     - a job queue of three and one job at a time in request order. A
+       micro-op reads or writes one record word, with a wheel word in the
+       same cycle where it needs one.
    * - timer
      - Ticks raise the time and wait in the backlog. The manager requests
        a pointer step only with a free expiry-queue entry and no walk or
@@ -296,7 +298,8 @@ arbiter gives it, including the one cycle in four. The fine wheel wraps
 once and the coarse wheel not at all, so backlog saturation, TICK_LOST
 and the RANGE answer are not in the model. There is one pending-insert
 slot and one expiry-queue entry. Two ops are enough for every collision
-of two events that the design review lists. THIRD_OP
+of two events that the design review lists. With a third op the search
+had not finished after five minutes and six million states.
 
 Decisions
 ---------
@@ -477,10 +480,11 @@ An INSERT that hits on one side can reserve the bucket on the other. In
 one of the verifier's traces, key K went to the east side because the west
 bucket held one other key. A second INSERT K missed in the west and
 reserved there, while the east hit. Without a release the west bucket
-stayed reserved and a later DELETE K never finished. Bench case: a west bucket with one key, TCP
-INSERT K, then RDMA INSERT K, then RDMA DELETE K, then TCP INSERT J on the
-same west bucket. The answers are OK, EXISTS, OK and OK, and J goes to
-the west side (both buckets then hold one key, so the tie goes west).
+stayed reserved and a later DELETE K never finished. Bench case: with one
+other key in K's west bucket, send TCP INSERT K, then RDMA INSERT K, RDMA
+DELETE K and TCP INSERT J, where J has the same two buckets as K. The
+answers are OK, EXISTS, OK and OK, and K and J both go to the east side,
+which holds fewer keys.
 
 Op served past a pending insert (finding N5)
 ---------------------------------------------
@@ -527,11 +531,11 @@ Start with records 0, 1 and 2 in one fine list. With the record's bucket
 locked only when its job starts, DELETE of record 0 (the head) and an
 INSERT of a new key into the same bucket right behind it let the insert
 reuse the deleted way and commit before the unlink. The unlink then found
-a disarmed record and left the list pointing at it.
-Bench case: arm keys P and Q with the same deadline in one list of one
-bank, DELETE P, and INSERT a new key R into P's bucket in the next cycle.
-R must take P's way, Q must time out once at its deadline, and R must
-never time out.
+a disarmed record and left the list pointing at it. Bench case: arm keys P
+and Q with the same deadline in one list of one bank, DELETE P, and in the
+next cycle INSERT a new key R whose less-loaded bucket is P's. R must be
+answered OK, Q must time out once at its deadline, and R must never time
+out.
 
 Links taken from the op's read (finding N1)
 -------------------------------------------
@@ -575,8 +579,9 @@ Pointer step during a walk
 
 Two ticks arrived in a row while record 2 was due in fine slot 1. A step
 requested before the walk had expired it moved the pointer on and left the
-record in its slot, due again only a revolution later. The design requests a step only after
-the walk and with a free expiry-queue entry. Bench case: arm six keys of
+record in its slot, due again only a revolution later. The design
+requests a step only after the walk and with a free expiry-queue entry.
+Bench case: arm six keys of
 one bank with the same deadline, hold ``tmo_ready`` low from that tick for
 three more ticks, then raise it. All six must time out once, with no
 loss, and the bank's later timers must stay on time.
@@ -594,8 +599,10 @@ or the architecture plan should state.
    older event of the other port that has not issued.
 2. The plan gives each bank eight pending-insert slots but does not say
    what happens when they are all taken. The arbiter must hold an INSERT
-   while no slot is free, and the model shows that this cannot deadlock,
-   because every reservation waits only for answers of older events.
+   while no slot is free. The model finds no deadlock with this rule, and
+   none can arise at full size either, because a reservation waits only
+   for the partner bank's answer to the same event, which never waits for
+   a younger event.
 3. The interface specification (sections Ordering and Timers) lets a
    timeout leave after a DISARM or DELETE if "its expiry had already
    begun", and says in Ordering that it leaves if the list manager expired

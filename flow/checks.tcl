@@ -99,6 +99,7 @@ proc report_metrics {stage wns tns} {
   set dbu [$block getDbUnitsPerMicron]
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
   set cells 0
+  set slvt 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -110,14 +111,18 @@ proc report_metrics {stage wns tns} {
       set cell_area [expr {$cell_area + $area}]
       if {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
         incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+          incr slvt
+        }
       }
     }
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}]
   set handle [open $level_dir/reports/${stage}_metrics.json w]
-  puts $handle [format "{\"stage\": \"%s\", \"wns_ps\": %.1f, \"tns_ps\": %.1f, \"cells\": %d, \"cell_area_um2\": %.1f, \"macro_area_um2\": %.1f, \"core_area_um2\": %.1f, \"utilization_pct\": %.2f}" \
-    $stage $wns $tns $cells $cell_area $macro_area $core_area $utilization]
+  puts $handle [format "{\"stage\": \"%s\", \"wns_ps\": %.1f, \"tns_ps\": %.1f, \"cells\": %d, \"cell_area_um2\": %.1f, \"macro_area_um2\": %.1f, \"core_area_um2\": %.1f, \"utilization_pct\": %.2f, \"slvt_pct\": %.1f}" \
+    $stage $wns $tns $cells $cell_area $macro_area $core_area $utilization $slvt_share]
   close $handle
-  puts [format "metrics: %s %d cells, cells and taps %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
-    $stage $cells $cell_area $macro_area $core_area $utilization]
+  puts [format "metrics: %s %d cells (%.1f%% SLVT), cells and taps %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
+    $stage $cells $slvt_share $cell_area $macro_area $core_area $utilization]
 }

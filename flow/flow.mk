@@ -23,6 +23,9 @@ OPENROAD_TCL := $(COMMON_TCL) $(FLOW_DIR)/load.tcl
 .PHONY: flow-force
 flow-force:
 
+# A stage whose check fails leaves no output behind for make to trust.
+.DELETE_ON_ERROR:
+
 # $(1) level
 define flow_level
 $(1)_DIR := build/$(1)
@@ -95,14 +98,20 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.stamp
 $(1)-place: $$($(1)_DIR)/place.odb
 
 # picture of the placed level
-$$($(1)_DIR)/images/place.png: $$($(1)_DIR)/place.odb $(FLOW_DIR)/image.tcl
+$$($(1)_DIR)/images/place.png: $$($(1)_DIR)/place.odb $(FLOW_DIR)/image.tcl $$($(1)_CONFIG)
 	QT_QPA_PLATFORM=offscreen $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/image.log $(FLOW_DIR)/image.tcl
 $(1)-image: $$($(1)_DIR)/images/place.png
+
+# trial global route of the placed level, for its congestion
+$$($(1)_DIR)/reports/congestion.txt: $$($(1)_DIR)/place.odb $(FLOW_DIR)/congestion.tcl
+	$$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/congestion.log $(FLOW_DIR)/congestion.tcl
+	grep -A12 "Final congestion report" $$($(1)_DIR)/logs/congestion.log > $$@
+$(1)-congestion: $$($(1)_DIR)/reports/congestion.txt
 
 $(1)-check: $$($(1)_DIR)/place.odb
 	$(RUN_PINNED) $(OPENROAD) -python -exit scripts/check_floorplan.py $(1)
 
-.PHONY: $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-image $(1)-check
+.PHONY: $(addprefix $(1)-,$(FLOW_STAGES)) $(1)-image $(1)-congestion $(1)-check
 endef
 
 # The top reads the placed bank's abstract.

@@ -1,7 +1,11 @@
-# Picture of a placed level
+# Pictures of a placed level, supplies and fill hidden
 source $::env(FLOW_DIR)/load.tcl
 read_db $level_dir/place.odb
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-save_image -resolution $cfg(IMAGE_RESOLUTION) $level_dir/images/place.png
+set hidden {-display_option {Nets/Power false} -display_option {Nets/Ground false}
+  -display_option {Instances/Physical/* false}}
+
+# Cells are drawn only where a row is at least a few pixels tall.
+save_image -resolution $cfg(IMAGE_RESOLUTION) {*}$hidden $level_dir/images/place.png
+if {[info exists cfg(IMAGE_DETAIL)]} {
+  save_image -resolution 0.1 -area $cfg(IMAGE_DETAIL) {*}$hidden $level_dir/images/detail.png
+}

@@ -8,7 +8,7 @@ set level_dir $cfg(LEVEL_DIR)
 suppress_message STA 1212
 
 proc read_views {} {
-  global tech_lef cell_lefs sram_lefs slow_libs sram_libs cfg level_dir
+  global tech_lef cell_lefs sram_lefs slow_libs sram_libs cfg
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $sram_lefs] {
     read_lef $lef
@@ -23,7 +23,7 @@ proc read_views {} {
 }
 
 proc load_stage {stage} {
-  global tech_lef cell_lefs sram_lefs slow_libs sram_libs cfg level_dir
+  global slow_libs sram_libs cfg level_dir
   foreach lib [concat $slow_libs $sram_libs] {
     read_liberty $lib
   }

@@ -24,8 +24,9 @@ if {$cfg(DESIGN_NAME) eq "xcm_bank"} {
   add_pdn_connect -grid sram -layers {M4 M5}
 } else {
   # Spine rails and straps between the banks. The banks' M6 straps are
-  # joined by M7 straps over the banks.
-  define_pdn_grid -name core -voltage_domains CORE
+  # joined by M7 straps over the banks. Until the M8 and M9 mesh is added,
+  # the M7 straps are the level's supply pins.
+  define_pdn_grid -name core -voltage_domains CORE -pins M7
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $cfg(STRAP_PITCH) -offset 0.3

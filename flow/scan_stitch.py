@@ -1,8 +1,4 @@
-"""Stitch the scan flops into chains by placed location, one set of chains per clock.
-
-Each chain takes a run of a snake order over the level (bands of 5 um,
-alternating direction), so neighbours in a chain are neighbours on silicon.
-"""
+"""Stitch the scan flops into chains by placed location, one set of chains per clock."""
 import re
 
 import odb
@@ -79,6 +75,8 @@ band = stage.dbu_of(5.0)
 avoid_last = re.compile(config.get("SCAN_NOT_LAST", "") or r"(?!)")
 
 
+# Each chain takes a run of a snake order over 5 um bands, so neighbours in a
+# chain are neighbours on silicon.
 def snake(inst):
     x, y = inst.getLocation()
     row = y // band

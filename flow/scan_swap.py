@@ -1,9 +1,4 @@
-"""Replace every DFFHQN by its scan twin SDFH, with scan enable on scan_en.
-
-The scan input stays open here and is stitched by location after global
-placement. Both cells store D on the same edge and drive it out on QN, so
-the swap keeps the function and the register's name.
-"""
+"""Swap every DFFHQN for its scan twin SDFH, with the scan enable on scan_en."""
 import re
 
 import odb
@@ -34,6 +29,8 @@ for inst in list(block.getInsts()):
     if scan_master is None:
         fail(f"no scan twin for {master_name}")
 
+    # Both cells store D and drive it on QN, so the function and the name
+    # stay. The scan input is left open until the chains are stitched.
     name = inst.getName()
     nets = {pin: inst.findITerm(pin).getNet() for pin in ("CLK", "D", "QN")}
     odb.dbInst.destroy(inst)

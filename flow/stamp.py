@@ -1,7 +1,4 @@
-"""Rewrite a stamp file only when the hash of the given inputs changes.
-
-Usage: stamp.py STAMP [FILE ...] [-- NAME=VALUE ...]
-"""
+"""Rewrite a stamp only when the hash of its inputs changes: stamp.py STAMP FILE... [-- NAME=VALUE...]"""
 import hashlib
 import os
 import sys

@@ -111,11 +111,8 @@ module xcm_bank_lists
   assign tick_accept = tick & ~(&backlog);
 
   // An ARM with delay d is accepted when backlog + d + 1 <= 16383, that is
-  // d <= arm_limit, which is kept in a register beside the backlog.
-  logic [BACKLOG_BITS-1:0] backlog_next;
-
-  assign backlog_next = backlog + BACKLOG_BITS'(tick_accept) - BACKLOG_BITS'(step_now);
-
+  // d <= arm_limit, which is kept in a register beside the backlog. Both
+  // move by one at most, and the step, which is known late, only selects.
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_time <= '0;
@@ -125,8 +122,14 @@ module xcm_bank_lists
     end
     else begin
       bank_time <= bank_time + TIME_BITS'(tick_accept);
-      backlog <= backlog_next;
-      arm_limit <= TIME_BITS'((1 << TIME_BITS) - 2) - TIME_BITS'(backlog_next);
+      if (tick_accept & ~step_now) begin
+        backlog <= backlog + 1'b1;
+        arm_limit <= arm_limit - 1'b1;
+      end
+      else if (step_now & ~tick_accept) begin
+        backlog <= backlog - 1'b1;
+        arm_limit <= arm_limit + 1'b1;
+      end
       tick_lost <= tick & (&backlog);
     end
   end
@@ -225,9 +228,11 @@ module xcm_bank_lists
   end
 
   // With the job queue empty and the manager idle, the step runs at once.
-  assign step_request = step_wanted & ~answer_job & (job_free >= 3'(inflight_jobs) + 3'd2);
-  assign step_direct = step_request & (state == IDLE) & (job_count == '0);
-  assign step_push = step_request & ~step_direct;
+  // The queue then has room for the ops in flight, so only the queued step
+  // checks it.
+  assign step_direct = step_wanted & ~answer_job & (state == IDLE) & (job_count == '0);
+  assign step_push = step_wanted & ~answer_job & (job_count != '0) & (job_free >= 3'(inflight_jobs) + 3'd2);
+  assign step_request = step_direct | step_push;
 
   // access engine: up to three records, one pass per slot, one record per way
 
@@ -800,6 +805,8 @@ module xcm_bank_lists
 
   always_ff @(posedge clk) begin
     if (checking & ~reset) begin
+      assert (arm_limit == TIME_BITS'((1 << TIME_BITS) - 2) - TIME_BITS'(backlog))
+        else $error("ARM limit does not match the backlog");
       assert (~queue_push | (kept < 3'(JOB_DEPTH)))
         else $error("list-manager job queue overflow");
       assert (~((state == UNLINK_DECIDE) & (record.armed != old_armed)))

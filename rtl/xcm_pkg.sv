@@ -9,7 +9,7 @@ package xcm_pkg;
   localparam int LINK_BITS = 10;
 
   // sizing parameter of the bank, 4 to 16
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 12;
 
   localparam int PENDING_SLOTS = 8;
   localparam int ROB_ENTRIES = 16;

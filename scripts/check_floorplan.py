@@ -1,8 +1,4 @@
-"""Hold a placed level and the flow's settings to the floorplan and scan targets.
-
-Run from the project's root:
-    openroad -python -exit scripts/check_floorplan.py LEVEL [--stage gplace|place]
-"""
+"""Hold a placed level and the flow's settings to the floorplan and scan targets."""
 import argparse
 import os
 import re
@@ -139,8 +135,12 @@ if level == "xcm_bank":
     check("pin channels", gaps and min(gaps) >= PIN_CHANNEL_UM * dbu, " ".join(f"{um(gap):.3f}" for gap in gaps))
     east = max(order)
     halo = HALO_UM * dbu
-    intruders = [inst.getName() for inst in cells if overlaps(inst.getBBox(), west, south, east + halo, top + halo)]
-    check("cluster, channels and halo free of cells", not intruders, f"{len(intruders)} cells, first {intruders[:2]}")
+    keepout = (west, south, east + halo, top + halo)
+    rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), *keepout)]
+    check("no rows in cluster, channels and halo", not rows, f"{len(rows)} rows, first {rows[:2]}")
+    if arguments.stage == "place":
+        intruders = [inst.getName() for inst in cells if overlaps(inst.getBBox(), *keepout)]
+        check("cluster, channels and halo free of cells", not intruders, f"{len(intruders)} cells, first {intruders[:2]}")
 
     # pins: all on the spine-facing (east) edge, lanes and answers south, clock at mid-height
     middle = (die.yMin() + die.yMax()) / 2
@@ -180,7 +180,9 @@ else:
               " ".join(f"{um(gap):.3f}" for gap in channels))
         band = banks["u_bank_w0"].getBBox().yMin() - core.yMin()
         check("south band", abs(um(band) - BAND_UM) < 1.0, f"{um(band):.3f} um")
-        intruders = [inst.getName() for inst in cells for bank in banks.values() if overlaps(inst.getBBox(), *bank.getBBox().ll(), *bank.getBBox().ur())]
+        outlines = [bank.getBBox() for bank in banks.values()]
+        outlines = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in outlines]
+        intruders = [inst.getName() for inst in cells for outline in outlines if overlaps(inst.getBBox(), *outline)]
         check("banks free of cells", not intruders, f"{len(intruders)} cells")
 
     centre_x = (die.xMin() + die.xMax()) / 2
@@ -231,6 +233,27 @@ for entry in settings.get("SCAN_CHAINS", "").split():
     chain_settings.setdefault(clock, []).append(int(index))
 check("chain settings", chain_settings == SCAN_CHAINS[level], f"{chain_settings}")
 
+
+
+def buffered_loads(net):
+    """Input pins and ports on a net and behind any buffers that it drives."""
+    pins, ports, pending = [], [], [net]
+    while pending:
+        current = pending.pop()
+        ports.extend(current.getBTerms())
+        for term in current.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            if re.match(r"BUF", inst.getMaster().getName()):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    pending.append(output)
+            else:
+                pins.append(term)
+    return pins, ports
+
+
 seen = set()
 lengths = []
 for clock, indices in SCAN_CHAINS[level].items():
@@ -240,10 +263,11 @@ for clock, indices in SCAN_CHAINS[level].items():
         count = 0
         closed = False
         while net is not None and count <= len(flops):
-            if port_out is not None and port_out.getNet() == net and count > 0:
+            pins, ports = buffered_loads(net)
+            if port_out is not None and port_out in ports and count > 0:
                 closed = True
                 break
-            following = [term.getInst() for term in net.getITerms() if term.getMTerm().getName() == "SI"
+            following = [term.getInst() for term in pins if term.getMTerm().getName() == "SI"
                          and term.getInst().getMaster().getName().startswith("SDFH")]
             if len(following) != 1 or following[0].getName() in seen:
                 break

@@ -16,7 +16,7 @@ PIN_LAYERS = M5 M7
 
 # scan chains, clock:index
 SCAN_CHAINS = clk:16 clk:17 reg_clk:18
-SCAN_NOT_LAST =
+SCAN_NOT_LAST = _sync/meta_reg
 
 # power grid
 STRAP_PITCH = 5.4
@@ -33,4 +33,5 @@ PLACE_DENSITY = 0.75
 PLACE_BINS = 256
 
 # pictures
-IMAGE_RESOLUTION = 0.25
+IMAGE_RESOLUTION = 0.3
+IMAGE_DETAIL = 0 0 316 75

@@ -1,0 +1,265 @@
+=========
+Floorplan
+=========
+
+The bank partition is hardened once and placed eight times at the top, four
+rows on either side of the spine strip. Inside the partition the seven SRAMs
+stand as one cluster on the outer (west) edge, and the logic fills the
+spine-facing side next to the pins. At the top the spine's logic sits in a
+band along the south edge, between the ports and the first row of banks.
+
+Every size below is computed by the flow scripts from the netlist and the
+abstract of the bank, not typed in. The figures are those of run 002 (bank)
+and run 004 (top) in ``runs/``, on the RTL of that day, and will move with
+the RTL.
+
+Bank partition
+==============
+
+Outline
+-------
+
+We size the partition for 53% utilization of standard cells, taps and SRAMs
+over the core, at the first placement with scan flops. The netlist's flops
+are counted at the area of their scan twins, so the swap after the floorplan
+does not move the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - value
+     - from
+   * - standard cells, scan flops counted
+     - 2,859 um2
+     - 19,552 cells of the netlist
+   * - SRAMs
+     - 4,652 um2
+     - 1,404.5 + 4 x 702.2 + 351.1 + 87.8 um2
+   * - taps, estimated
+     - 51 um2
+     - 356 rows x (2 + width / 50 um) x 0.029 um2
+   * - core height
+     - 96.12 um
+     - SRAM cluster (84 um) and 12 um of rows above it, 356 rows of 0.27 um
+   * - core width
+     - 148.50 um
+     - 7,562 um2 / 0.53 / 96.12 um, rounded up to the 54 nm site
+   * - die
+     - 149.58 x 97.20 um
+     - core and 0.54 um on each side
+
+The height is fixed by the cluster, so the utilization only sets the width.
+The 12 um above the cluster lets logic and wires pass over it to the outer
+columns. The measured utilization at the first placement was 52.76% (1,130
+end caps and taps, 33 um2, fewer than estimated because the cluster cuts the
+rows).
+
+SRAM cluster
+------------
+
+Every SRAM has its pins on the west edge of its master, on M4. The cluster
+mirrors each SRAM (MY) so that the pins face the logic, and stacks them in
+four columns from the outer edge inwards:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 16
+
+   * - column
+     - SRAMs, south to north
+     - width
+     - x of west edge
+   * - 1
+     - fine wheel 256x32, coarse wheel 64x28
+     - 14.634 um
+     - 0.540 um
+   * - 2
+     - context ways 0 and 1, 256x64
+     - 16.740 um
+     - 20.174 um
+   * - 3
+     - context ways 2 and 3, 256x64
+     - 16.740 um
+     - 41.914 um
+   * - 4
+     - tag, 256x128
+     - 16.740 um
+     - 63.654 um
+
+Each SRAM is right-aligned in its column, so its pins line up with the
+column's east edge, and a 5 um pin channel (5.02 um after rounding to the
+site) separates the columns. The wheels go outermost because they are
+accessed only by the list manager, once per job, while the tag SRAM is read
+by every op and has the tightest path (tag read and 4-way compare in one
+cycle), so it sits next to the logic. The pins of the outer columns leave on
+M5 and M6 over the inner SRAMs, which block only M1 to M4.
+
+The cluster is 84 um tall and its south edge is 36 nm above the core edge.
+That small step puts every SRAM pin on an M4 track, since the pins lie 60 nm
+above a multiple of the 48 nm pitch. The rows are cut under the cluster, its
+channels and a 2 um halo, and a placement blockage covers the same area
+(81.85 x 86.04 um), so no cell, tap or end cap can stand in a channel. The
+36 um above the coarse wheel in column 1 is given up with the rest.
+
+Pins
+----
+
+All signal pins are on the east edge, which faces the spine in the west
+column. The east column is placed MY, which keeps every pin's height, so
+both columns present the same order from south to north and a row's wires
+turn into the strip at the same heights on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - pins, in order from the south
+     - count
+     - span
+   * - ``ans_*``, ``credit``, ``lane_a_*``, ``lane_b_*``, ``cmt_*``
+     - 262
+     - y 1.54 to 39.27 um
+   * - ``clk``
+     - 1
+     - y 48.60 um, mid-height, on M6
+   * - ``tick``, ``tick_lost``, ``exp_*``, ``ready``, ``rst_n``, ``scan_*``
+     - 55
+     - y 49.60 to 57.52 um
+
+Pins are 0.144 um apart and alternate between M4 and M6, so each layer's
+pins are 0.288 um apart, and each pin sits on a track of its layer. Buses run
+from bit 0 upwards. Lanes and answers take the south part because their long
+runs come up the strip on M7 and turn in through the channel below the row.
+
+Power grid
+----------
+
+The partition routes on M1 to M6 and its grid stays there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - width
+     - pitch
+     - role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on every row boundary, M2 doubling the cells' narrow M1 rails
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - vertical straps, also over the SRAMs, joined to their M4 supply bars
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - horizontal straps, the partition's supply pins
+
+The top reaches the M6 straps from M7. The pitch is the platform's own. The
+static drop against the partition's 1% share has not been computed yet.
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQN (DFFHQx4 is excluded because it has no
+scan twin), and a separate step after the floorplan swaps each for SDFH of the
+same drive and threshold, with its scan enable on ``scan_en``. Both cells
+store D and drive it on QN, so the function and the register names are kept.
+After global placement the flops are stitched by location into the bank's two
+chains (1,756 and 1,755 flops), each a run of a snake order over 5 um bands.
+
+Top level
+=========
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - value
+     - from
+   * - core width
+     - 311.20 um
+     - 2 x 149.58 um of banks and the 12 um strip
+   * - core height
+     - 456.03 um
+     - 30 um band, 4 x 97.2 um of banks, 3 x 12 um channels and 1 um to spare
+   * - die
+     - 314.23 x 459.27 um
+     - core and 1.5 um on each side
+
+Banks are placed on a 0.192 um grid, the common multiple of the M4 (48 nm)
+and M6 (64 nm) track pitches, so the bank pins land on the top's tracks. The
+row pitch is 109.056 um, which leaves channels of 11.856 um, and row 0 starts
+30.06 um above the core edge. ``u_bank_w0`` to ``u_bank_w3`` are at x 1.512 um
+in R0 and ``u_bank_e0`` to ``u_bank_e3`` at x 163.092 um in MY, so the strip
+is 12.0 um wide. Rows are cut under the banks with a 1 um halo.
+
+Ports
+-----
+
+The 410 event, response and timeout pins sit at the centre of the south
+edge, 0.192 um apart on M5 and M7 in turn, in the order TCP events, TCP
+responses, timeouts, RDMA responses, RDMA events (x 117.8 to 196.5 um).
+``clk`` is the southernmost pin of the west edge, on M6 at y 2.6 um, where the
+band's trunk starts. Above it are ``rst_n``, the register port with its clock
+and reset, and the scan pins, 126 in all, up to y 26.8 um, inside the band.
+
+Power grid
+----------
+
+The spine's rows get the same M1 and M2 rails and M5 and M6 straps as the
+partition. M7 straps, 0.544 um wide at a 10.8 um pitch, cross the whole die
+and join the banks' M6 straps and the spine's own through V6 vias at a cut
+pitch of 0.34 x 0.08 um. Until the M8 and M9 mesh is added, the M7 straps are
+the level's supply pins.
+
+Placement
+---------
+
+The spine's cells gather in the middle of the band, next to the ports and the
+strip, with the register block at the west end beside its pins, and the strip
+fills with the lane and answer logic. Global placement runs at a target
+density of 0.75 with 256 bins a side. With the defaults it diverged (run 003).
+
+Placed results
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - figure
+     - bank
+     - top
+   * - cells after placement
+     - 18,882
+     - 31,792
+   * - utilization
+     - 52.75%
+     - 85.5% (banks included)
+   * - worst slack at SS, placed
+     - -9.2 ps
+     - -767.8 ps
+   * - worst slack without ``scan_en``
+     - -9.2 ps
+     - -343.3 ps
+   * - total negative slack
+     - -133 ps
+     - -455,513 ps
+
+Timing is taken after detailed placement at the slow corner with
+``estimate_parasitics -placement``, the constraints' 5% derates and 30 ps of
+setup uncertainty, and ideal clocks. At the top the bank is its slow-corner
+timing view. The top's failing paths are described in run 004.
+
+The pictures are written by ``make xcm_bank-image`` and ``make xcm-image`` to
+``build/xcm_bank/images/place.png``, ``build/xcm/images/place.png`` and, for the
+band, ``build/xcm/images/detail.png``.

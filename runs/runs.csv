@@ -1,0 +1,7 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
+001,2026-12-24,working tree,xcm_bank,synth,,,,,,,20708
+001,2026-12-24,working tree,xcm,synth,,,,,,,36110
+002,2026-12-24,working tree,xcm_bank,gplace,-331.7,-51973.5,,,,2879.1,18835
+002,2026-12-24,working tree,xcm_bank,place,-9.2,-132.5,,,,2876.7,18882
+003,2026-12-24,working tree,xcm,gplace failed,,,,,,,
+004,2026-12-24,working tree,xcm,place,-767.8,-455512.7,,,,4998.3,31792

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 
 include flow/flow.mk
 -include murphi/model.mk
@@ -28,12 +28,13 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
 
-# sign-off of the sources: lock, design and bench at both levels
+# sign-off of the sources: lock, design and bench at both levels, with
+# coverage and mutants at the top, whose bench tests every bank
 signoff-bank-rtl:
 	$(SIGNOFF) run signoff/xcm_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/xcm_bank.rtl
 
 signoff-top-rtl:
-	$(SIGNOFF) run signoff/xcm.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/xcm.rtl
+	$(SIGNOFF) run signoff/xcm.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/xcm.rtl
 
 # constraints and taps before routing
 early-bank: xcm_bank-gplace sram-libs

@@ -58,6 +58,11 @@ if {$timing_mode eq "func"} {
     # scan_mode is a static strap, left free and without a clock so that the
     # flow times both inputs of each reset bypass.
     set_input_delay -clock clk 0 [get_ports scan_en]
+    # scan_en only changes while the clocks run at the 10 ns shift period,
+    # where the shift mode times it. The flow gives it the same ten cycles, so
+    # that repair buffers its net for slew instead of chasing a 1 ns path.
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 # Port budgets count from the mean clock arrival at the registers.

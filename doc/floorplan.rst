@@ -123,15 +123,16 @@ turn into the strip at the same heights on both sides.
      - y 1.54 to 39.27 um
    * - ``clk``
      - 1
-     - y 48.60 um, mid-height, on M6
+     - y 48.60 um, mid-height
    * - ``tick``, ``tick_lost``, ``exp_*``, ``ready``, ``rst_n``, ``scan_*``
      - 55
      - y 49.60 to 57.52 um
 
-Pins are 0.144 um apart and alternate between M4 and M6, so each layer's
-pins are 0.288 um apart, and each pin sits on a track of its layer. Buses run
-from bit 0 upwards. Lanes and answers take the south part because their long
-runs come up the strip on M7 and turn in through the channel below the row.
+Pins are on M4, 0.144 um (three tracks) apart, each on a track. M6 is left
+alone because the partition's M6 straps would block pins there and the top's
+M6 straps in the strip would end against them. Buses run from bit 0 upwards.
+Lanes and answers take the south part because their long runs come up the
+strip on M7 and turn in through the channel below the row.
 
 Power grid
 ----------
@@ -208,9 +209,10 @@ Ports
 The 410 event, response and timeout pins sit at the centre of the south
 edge, 0.192 um apart on M5 and M7 in turn, in the order TCP events, TCP
 responses, timeouts, RDMA responses, RDMA events (x 117.8 to 196.5 um).
-``clk`` is the southernmost pin of the west edge, on M6 at y 2.6 um, where the
+``clk`` is the southernmost pin of the west edge, at y 2.6 um, where the
 band's trunk starts. Above it are ``rst_n``, the register port with its clock
 and reset, and the scan pins, 126 in all, up to y 26.8 um, inside the band.
+The west pins are on M4, 0.192 um apart.
 
 Power grid
 ----------

@@ -19,7 +19,7 @@ given in the interface specification and are not repeated here.
    * - ``xcm``
      - unit and bank instances, reset synchronizers, bank reset registers
    * - ``xcm_ingress``
-     - ingress register, hashes and the two-entry issue queue of one port
+     - hashes and the two event slots of one port
    * - ``xcm_hash``, ``xcm_unhash``
      - the two forward hashes, and the inverse hash of one side
    * - ``xcm_issue``
@@ -29,9 +29,10 @@ given in the interface specification and are not repeated here.
    * - ``xcm_r0``
      - response station R0, the registers of the eight answer buses
    * - ``xcm_combiner``
-     - one combiner unit per answer bus
+     - one combiner unit per answer bus, for same-cycle pairs
    * - ``xcm_rob``
-     - reorder buffer and response register of one port
+     - reorder buffer, commit-bus holding register, staging and response
+       registers of one port
    * - ``xcm_commit``
      - commit-bus registers of the eight banks
    * - ``xcm_timeout``
@@ -58,66 +59,74 @@ reach R0 in the same cycle.
      - register loaded
      - work in the cycle before the edge
    * - t0
-     - ingress register
-     - the handshake (``ev_valid`` and the registered ``ev_ready``)
+     - ingress slot
+     - the handshake (``ev_valid`` and the registered ``ev_ready``), both
+       hashes of the key
    * - t0+1
-     - issue queue entry
-     - both hashes of the key (later if the queue is full)
-   * - t0+2
-     - S0 and the reorder-buffer entry
+     - S0 and the allocation register of the reorder buffer
      - credit check, passing rule, bank selects
-   * - t0+3
+   * - t0+2
      - bank pin register
      - lane wires up the spine strip
-   * - t0+6
+   * - t0+5
      - bank answer register
      - queue, tag read and compare, record read (bank)
-   * - t0+7
+   * - t0+6
      - R0
      - answer wires down the spine strip
+   * - t0+7
+     - answer records of the reorder-buffer entry, commit-bus register
+     - write select by tag; same-cycle pairing and insert decision in the
+       combiner
    * - t0+8
-     - reorder-buffer entry, commit-bus register
-     - pairing, insert decision, write select
+     - staging register
+     - head read of the reorder buffer
    * - t0+9
      - response register
-     - head read of the reorder buffer
+     - pairing of the two answer records, response status and slice
 
 The response register is loaded at t0+9, so the event's response is offered
 nine cycles after it was accepted. The requirement allows 13, and we use none
 of the four spare cycles. Stalls at any stage only add cycles, and are
 contention in the sense of the interface specification.
 
-Ingress and issue queue
-=======================
+Compared with the plan's budget, the hashes are computed in front of the
+ingress slot, so an event can issue in the cycle after its acceptance. That
+cycle pays for a second cycle behind R0: the reorder buffer stores the two
+answers as they come and pairs them only at its head, so neither the issue
+decision nor the pairing has to reach all 16 entries within the cycle in
+which it is made. The issue decision drives only clock gate enables, the
+credit counters, the lane valid bits and a few occupancy counters.
 
-Each port has an ingress register and a queue of two entries that hold the
-event with both hashes. The ingress register is loaded by every transfer, and
-its event moves into the queue at the next edge whenever the queue has room.
-``ev_ready`` is registered and is raised only while the queue and the ingress
-register together hold at most two events after the current edge, so there is
-always a place for one more. In steady flow one event waits at the queue head
-and one sits in the ingress register, and the port takes one event per cycle.
-Once the head stalls, the queue fills, the next event waits in the ingress
-register and ``ev_ready`` falls.
+Ingress slots
+=============
+
+Each port has two event slots, which hold an event with both hashes in
+acceptance order. The hashes are computed from ``ev_data`` on its way in, and
+an accepted event is written into the first slot that is free after the
+edge. Slot 0 is the head. When the head issues, slot 1 moves into slot 0,
+and an event accepted in that cycle takes the slot that the move frees.
+``ev_ready`` is registered and is raised only while at most one event is held
+after the current edge, so there is always a free slot for the next
+transfer. In steady flow the head issues every cycle and the port takes one
+event per cycle. Once the head stalls, slot 1 fills and ``ev_ready`` falls.
+
+The data select of each slot depends only on the registered occupancy, and
+the issue decision reaches the slots through their clock gate enables alone.
 
 Every event carries the number of older events of the other port that are
-still waiting (0 to 3). An event takes the number of events held by the
-other port when it is accepted, less the other port's event of the same
-cycle if it is a TCP event, and the number falls by one at every issue of the
-other port. The oldest of those events are always the ones that count, since
-a port issues in order.
-
-The hashes of the event in the ingress register are computed from it every
-cycle. That event can only be older than the other port's head while it
-waits behind a full queue, and then its hashes are the ones just computed, so
-the passing rule below always compares against known hashes.
+still waiting (0 to 2). An event takes the number of events that the other
+port still holds after the edge, counting the other port's event of the same
+cycle only if it is a TCP event, and the number falls by one at every issue
+of the other port. The oldest of those events are always the ones that
+count, since a port issues in order.
 
 Issue
 =====
 
-One issue decision is made per cycle for the two queue heads. The older head
-is the TCP head when its count of older RDMA events is zero, and the RDMA
-head otherwise.
+One issue decision is made per cycle for the two ingress heads. The older
+head is the TCP head when its count of older RDMA events is zero, and the
+RDMA head otherwise.
 
 * The older head issues when its port has a free reorder-buffer entry and
   both of its banks (``h0[31:30]`` in the west, ``h1[31:30]`` in the east)
@@ -127,8 +136,8 @@ head otherwise.
   one took its own. A bank that both events use therefore needs two credits.
 * If the older head cannot issue, the younger head may pass it. It may do so
   only when it shares no bucket with any older event still waiting on the
-  other port, in its queue or its ingress register. Buckets are compared as
-  the ten bits of bank row and bucket, west with west and east with east.
+  other port, in either slot. Buckets are compared as the ten bits of bank
+  row and bucket, west with west and east with east.
 * An event never passes an older event of its own port.
 
 When both events issue and reach a common bank, ``lane_b_first`` is raised at
@@ -146,12 +155,14 @@ If C shares no bucket with either, it issues at once.
 Credits
 -------
 
-The spine keeps one credit counter per bank, reset to ``QUEUE_DEPTH`` (8).
+The spine keeps one credit counter per bank, reset to ``QUEUE_DEPTH`` (12).
 A counter falls by one for every lane that carries an op to its bank and
 rises by one for every ``credit`` pulse of the bank. The pulses are
 registered in R0 first, so a returned credit is usable two cycles after the
-bank freed the queue entry. A counter never exceeds ``QUEUE_DEPTH`` and never
-goes below zero. Both are checked by assertions.
+bank freed the queue entry. The counts one up, one down and two down are
+formed from the register, and the issue decision only selects among them. A
+counter never exceeds ``QUEUE_DEPTH`` and never goes below zero. Both are
+checked by assertions.
 
 Station S0
 ----------
@@ -160,16 +171,18 @@ S0 registers the four lanes. Each lane carries the op (an illegal opcode is
 sent as LOOKUP), the argument bits 57 to 0 and the reorder-buffer tag once
 for both sides, and bucket and quotient separately for the west and the
 east banks, plus one valid bit per bank. The data registers load every cycle
-from the queue heads, and only the valid bits say whether an op is on the
+from the ingress heads, and only the valid bits say whether an op is on the
 lane.
 
 Reorder buffers and the combiner
 ================================
 
 Each port has a reorder buffer of 16 entries, allocated at issue in order.
-The tag of an op is the index of its entry. Besides the key, an entry has one
-answer field, which holds the first answer to arrive and is then overwritten
-with the response.
+The tag of an op is the index of its entry. The issued event waits one cycle
+in an allocation register and is written into its entry from there, so the
+issue decision drives one clock gate instead of the write enables of every
+entry. Besides the key, an entry has a short record of each bank's answer
+and one slice.
 
 .. list-table::
    :header-rows: 1
@@ -180,66 +193,61 @@ with the response.
      - contents
    * - key, insert and illegal flags
      - 34
-     - written at allocation
-   * - answer status
-     - 3
-     - side and status of the first answer, later the result bits (hit,
-       refused, any side reserved)
-   * - answer slice, upper part
+     - written from the allocation register
+   * - west record, east record
+     - 10 each
+     - row, status, load and slot of the answer of that side
+   * - slice, upper part
      - 15
-     - slice bits 43 to 29 of a hit or refused answer, or the row, load and
-       slot of a first answer without a slice
-   * - answer slice, lower part
+     - slice bits 43 to 29 of a hit or refused answer
+   * - slice, lower part
      - 29
      - ``argument[28:0]`` from allocation, overwritten by a hit or refused
        answer
-   * - pair
-     - 13
-     - written when the entry pairs the answers itself: the commit flags, the
-       side of the first answer, and row and slot of both banks
-   * - state
+   * - answers in
      - 2
-     - free, waiting, one answer, done
+     - the west and the east answer have arrived
    * - messages pending
      - 2
-     - commit or release still to send to the first and the second bank
+     - commit or release still owed to the west and the east bank
 
-A first answer without a slice keeps its bank location in the upper slice
-bits, so the insert context in the lower bits survives until the response.
-Every field group has its own clock gate and is only clocked when written,
-so its flops need no hold mux. Up to eight answers arrive in a cycle, one per
-bank, and they may all belong to one port. Each entry therefore selects its
-inputs from the eight answers by tag with an AND-OR of eight terms. This
-write select is about a quarter of the spine's cells.
+Up to eight answers arrive in a cycle, one per bank, and they may all belong
+to one port. An entry takes them straight from R0: its west record from the
+four west answers by tag, its east record from the four east answers, and
+its slice from whichever answer hit or was refused. A key is in one
+subtable at most, so one slice field is enough, and a first answer without a
+slice leaves the insert context in the lower part untouched. Every field
+group has its own clock gate and is only clocked when written, so its flops
+need no hold mux. These write selects and the entry flops make up most of
+the spine's cells.
 
 Pairing
 -------
 
 R0 feeds eight combiner units, one per bank. A unit compares its answer
-(port and tag) with the four answers of the opposite side in the same
-cycle.
+(port and tag) with the four answers of the opposite side in the same cycle.
+When the partner answer arrives in the same cycle, which is the normal case,
+both units decide the insert at once, and each unit sends the commit or
+release of its own bank if that bank answered RESERVED. The combiner writes
+nothing into the reorder buffer.
 
-* When the partner answer arrives in the same cycle, which is the normal
-  case, both units decide the event at once. The west unit writes the result
-  into the entry and marks it done, and each unit sends the commit or release
-  of its own bank if that bank answered RESERVED.
-* Otherwise the unit sends its answer to the entry. An entry that is still
-  waiting stores it as the first answer. An entry that already holds the
-  first answer pairs the two itself and records the messages still to be
-  sent.
+The reorder buffer decides the pair again from the two records, in the
+staging register for the response and in the commit-bus holding register
+for messages that an entry owes. The decision is the same in all three
+places. For an insert, a hit on either side gives EXISTS. Otherwise the side
+that answered RESERVED with the lower load wins, the west side on equal
+loads. If no side reserved, both buckets were full and the answer is FULL.
+The winner gets a commit, and every other bank that answered RESERVED gets a
+release. For the other opcodes a hit gives OK, a refused arm gives RANGE,
+and no hit gives NOT_FOUND.
 
-A hit or refused answer also writes its slice into the entry, whichever of
-the above applies.
+When the second answer of an entry arrives in a later cycle than the first,
+the combiner has sent nothing for the pair, so the entry owes the messages
+itself. It sets a pending flag for each side that answered RESERVED at the
+edge that stores the second record.
 
-The decision is the same in both places. For an insert, a hit on either
-side gives EXISTS. Otherwise the side that answered RESERVED with the lower
-load wins, the west side on equal loads. If no side reserved, both buckets
-were full and the answer is FULL. The winner gets a commit, and every other
-bank that answered RESERVED gets a release. For the other opcodes a hit
-gives OK, a refused arm gives RANGE, and no hit gives NOT_FOUND.
-
-The entry keeps only the result bits. The status is formed when the entry
-leaves, from the result and the opcode flags:
+The status is formed in the staging register from the pair's result and the
+opcode flags:
 
 .. list-table::
    :header-rows: 1
@@ -264,14 +272,18 @@ leaves, from the result and the opcode flags:
 An illegal opcode is answered ILLEGAL with a zero slice, whatever the banks
 answered. Its ops travelled as LOOKUP, so no bank reserved anything for it.
 
-Response register
------------------
+Staging and response registers
+------------------------------
 
-The head entry is released into the response register when it is done, its
-messages have left, and the register is empty or being read. The register
-then offers the response until ``rsp_ready``. A stalled response port fills
-its reorder buffer, and issue on that port stops once the 16 entries are in
-use. The other port keeps issuing within the passing rule.
+The head entry moves into the staging register once both its answers are
+in, it owes no messages, and the staging register is empty or moving on.
+The staging register forms the status and slice, and the response register
+takes them when it is empty or being read. The response register then
+offers the response until ``rsp_ready``. Both registers are loaded through a
+clock gate, so ``rsp_ready`` and the head's state reach them only through the
+gate enables. A stalled response port fills its reorder buffer, and issue on
+that port stops once the 16 entries are in use. The other port keeps issuing
+within the passing rule.
 
 Commit bus
 ==========
@@ -281,18 +293,24 @@ the response port does, so that a stalled port never holds a bucket. Lane A
 of the commit bus carries the messages of TCP inserts and lane B those of
 RDMA inserts.
 
-A same-cycle pair sends its messages directly. Every bank answers at most
-once per cycle, so each bank receives at most one such message per cycle.
-An entry that paired itself holds up to two messages. Each reorder buffer
-picks its lowest entry with messages pending and offers them on its own lane,
-one to a west bank and one to an east bank. An offer is sent unless a direct
-message takes the same bank and lane in that cycle, in which case it waits.
-The commit-bus registers are loaded at t0+8 for a same-cycle pair, and one
-cycle after the pairing for a pair made in an entry.
+A same-cycle pair sends its messages directly from the combiner, and the
+commit-bus registers are loaded at t0+7. Every bank answers at most once per
+cycle, so each bank receives at most one such message per cycle.
 
-An entry is only released once its messages have left, because a new event
-in the same entry would overwrite the bank locations that the picker still
-reads.
+Each reorder buffer has a holding register for the messages its entries owe.
+While it is empty, it takes both records of the lowest entry with messages
+pending and clears that entry's flags. It decides the insert from the
+records and offers the messages on its own lane, one to a west bank and one
+to an east bank. An offer is sent unless a direct message takes the same
+bank and lane in that cycle, in which case it waits. Since the register is
+only loaded when empty, the lane grant never reaches the entries in the
+cycle it is made. A pair made in an entry therefore reaches the commit-bus
+register three cycles after R0 took its second answer at the earliest, two
+cycles later than a same-cycle pair, and each lane carries at most one such
+pair every second cycle.
+
+An entry is only released once its messages have moved to the holding
+register, which keeps its own copy of the bank locations.
 
 The assertions check that every message goes to a bank slot that answered
 RESERVED and has had no message since, and that no slot reserves twice.
@@ -301,13 +319,13 @@ Latency of a lookup behind an insert
 ====================================
 
 Take an insert I accepted at t0 and a lookup L of the same bucket accepted
-at t0+g, with both events alone in the block. I is answered at t0+6 and
-paired at t0+8, when its commit enters the commit-bus register. The bank
-registers the commit at t0+9 and writes the tag and context words. L reaches
-its bank at t0+g+3, finds the bucket held by I's pending-insert slot and
-waits in the queue until the slot is freed. From there it needs the bank's
-three cycles and the spine's R0, combiner and response cycles like any
-other op.
+at t0+g, with both events alone in the block. I is answered by its banks at
+t0+5 and paired in the combiner in the cycle after R0, so its commit enters
+the commit-bus register at t0+7. The bank registers the commit at t0+8 and
+writes the tag and context words. L reaches its bank at t0+g+2, finds the
+bucket held by I's pending-insert slot and waits in the queue until the slot
+is freed. From there it needs the bank's three cycles and the spine's R0,
+record, staging and response cycles like any other op.
 
 With the present bank the lookup's response register was loaded at the
 following edges, counted from L's own acceptance, in a simulation with both
@@ -326,11 +344,12 @@ events alone in the block:
    * - 3
      - 15
    * - 4
-     - 17
+     - 14
 
-For g = 3 this puts L's answer at the bank pins at t0+15, as if L had
-reached the bank at t0+12, three cycles after the commit. For g = 1 and
-g = 4 it waits two cycles more inside the bank.
+In every case L's response register is loaded at t0+18. L leaves the bank
+queue as if it had been registered at the bank pins at t0+11, three cycles
+after the bank took the commit, so its answer reaches the bank pins at
+t0+14.
 
 This is contention, so the 13-cycle bound does not apply. The bound for
 this case is the one in the interface specification, section Latency.
@@ -430,9 +449,10 @@ falls, and an access that has not been done yet waits until the core is out
 of reset. A register-port reset alone drops the acknowledge and leaves the
 core, its configuration and its table as they are.
 
-Clock gates on the ingress registers, the issue queues, the reorder buffers
-and the configuration registers have their domain's reset ORed into the
-enable, so that they are clocked during a synchronous reset.
+Clock gates on the ingress slots, the reorder buffers (entries, allocation,
+staging and response registers) and the configuration registers have their
+domain's reset ORed into the enable, so that they are clocked during a
+synchronous reset.
 
 Scan
 ====

@@ -5,5 +5,5 @@ load_stage place
 set_routing_layers -signal $cfg(MIN_ROUTING_LAYER)-$cfg(MAX_ROUTING_LAYER) \
   -clock $cfg(MIN_ROUTING_LAYER)-$cfg(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $cfg(MIN_ROUTING_LAYER)-$cfg(MAX_ROUTING_LAYER) 0.25
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 30 -verbose \
   -congestion_report_file $level_dir/reports/congestion.rpt

@@ -95,11 +95,11 @@ start = (die.xMin() + die.xMax()) // 2 - len(south_pins) * pitch // 2
 for number, bterm in enumerate(south_pins):
     place_pin(stage, bterm, vertical[number % len(vertical)], "south", start + number * pitch)
 
-horizontal = ["M4", "M6"]
-position = place_pin(stage, clock, "M6", "west", core.yMin() + stage.dbu_of(1.0))
+horizontal = config["WEST_PIN_LAYERS"].split()
+position = place_pin(stage, clock, horizontal[0], "west", core.yMin() + stage.dbu_of(1.0))
 for number, bterm in enumerate(ordered(west_groups)):
     position += pitch
-    place_pin(stage, bterm, horizontal[number % 2], "west", position)
+    place_pin(stage, bterm, horizontal[number % len(horizontal)], "west", position)
 if position > first_row:
     fail("west pins run past the band")
 print(f"pins: {len(south_pins)} south from x {stage.um(start):.3f} um, "

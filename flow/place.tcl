@@ -15,7 +15,7 @@ repair_tie_fanout -separation 2 [lindex $tie_hi 0]/[lindex $tie_hi 1]
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 
 utl::teeStringBegin

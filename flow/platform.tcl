@@ -35,9 +35,12 @@ set sram_libs [lmap name $sram_names {string cat $lib_dir/$name.lib}]
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH later.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# ABC fills fanout trees with SLVT buffers, which alone push the SLVT share
-# past its 28% cap, so synthesis buffers in LVT and RVT only.
+# SLVT cells have the same area as the others, so ABC's area recovery takes
+# them wherever it likes and the SLVT share passes its 28% cap. Synthesis
+# buffers in LVT and RVT only, and maps with SLVT areas raised by this factor
+# so that SLVT is left to the paths that need its speed.
 set synth_dont_use_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+set synth_slvt_area_factor 1.25
 
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_hi {TIEHIx1_ASAP7_75t_L H}

@@ -48,6 +48,7 @@ FLAG_EXACT = 0x04
 # measurement tags
 TAG_UNCONTENDED = 1
 TAG_CONTENDED = 2
+TAG_PASSING = 3
 
 # expected response flags
 EXP_RANGE_ALT = 0x01
@@ -162,9 +163,10 @@ class Case:
         word |= rdma << 182 | rdma_expect << 140
         self.steps.append(word)
 
-    def event(self, tcp=None, rdma=None, exact=False, tag=0, backlog_possible=False, backlog=None):
+    def event(self, tcp=None, rdma=None, exact=False, tag=0, tags=None, backlog_possible=False, backlog=None):
         """One step: a TCP event, an RDMA event or both in one cycle, as
-        (key, opcode, argument). Returns the model's answers."""
+        (key, opcode, argument). The latency class is tag for both events, or
+        tags=(TCP class, RDMA class). Returns the model's answers."""
         flags = FLAG_EXACT if exact else 0
         words = [0, 0]
         expects = [0, 0]
@@ -179,7 +181,8 @@ class Case:
             expects[port] = pack_expect(answer, EXP_RANGE_ALT if answer.range_possible else 0)
             flags |= FLAG_TCP if port == TCP else FLAG_RDMA
             self.events[port] += 1
-        self.add(EVENT, flags, p2=tag, tcp=words[TCP], rdma=words[RDMA],
+        tcp_tag, rdma_tag = tags if tags else (tag, tag)
+        self.add(EVENT, flags, p2=tcp_tag | rdma_tag << 8, tcp=words[TCP], rdma=words[RDMA],
                  tcp_expect=expects[TCP], rdma_expect=expects[RDMA])
         return answers
 
@@ -555,6 +558,35 @@ def stalled_port_case(case, stall_port, fill, first, behind, probe):
     return answer
 
 
+def passing_case(case, stall_port, fill):
+    """The stalled port holds its head at issue behind a full reorder buffer. The
+    other port's event passes it, and must not wait for the stalled port's younger
+    events on its bucket."""
+    rng = case.rng
+    other = 1 - stall_port
+    key = case.fresh_key()
+    case.single(other, key, xm.OP_INSERT, rng.getrandbits(29))
+    case.quiet()
+    side = rng.randrange(2)
+    row, bucket, _ = xm.place(key, side)
+    sharing = [case.claim(xm.key_at(side, row, bucket, rng.getrandbits(22))) for _ in range(2)]
+    case.rsp_stall(1 << stall_port, 3, fill * 3 + 100)
+    for _ in range(fill):
+        case.single(stall_port, case.fresh_key(), xm.OP_LOOKUP)
+    for _ in range(2):
+        case.single(stall_port, case.fresh_key(), xm.OP_INSERT, rng.getrandbits(29), exact=True)
+    passing = (key, xm.OP_UPDATE, update_arg(rng))
+    # The stalled port's event of the same cycle is younger than a passing TCP event but
+    # older than a passing RDMA event, which then must not share its bucket.
+    beside = (sharing[0] if other == TCP else case.fresh_key(), xm.OP_LOOKUP, 0)
+    if other == TCP:
+        case.pair(passing, beside, exact=True, tags=(TAG_PASSING, 0))
+    else:
+        case.pair(beside, passing, exact=True, tags=(0, TAG_PASSING))
+    case.single(stall_port, sharing[1], xm.OP_INSERT, rng.getrandbits(29), exact=True)
+    case.quiet()
+
+
 @run
 def tables(case):
     """Full buckets, the d-left choice, and requests that meet on one key or bucket"""
@@ -647,6 +679,12 @@ def tables(case):
                                    (key, xm.OP_UPDATE, xm.update_argument(0xFF, 0x22)), (key, xm.OP_LOOKUP, 0))
         assert answer.context == 0x1111122
 
+    # a younger event passes the stalled head of the other port, while a still younger one
+    # waiting behind that head shares its bucket
+    for stall_port in (TCP, RDMA):
+        for fill in (15, 16, 17, 18):
+            passing_case(case, stall_port, fill)
+
     for row in range(4):
         for side in (0, 1):
             bank_keys = keys_on_row(case, side, row, 24)
@@ -659,6 +697,20 @@ def tables(case):
             case.single(RDMA, key, xm.OP_LOOKUP, exact=True)
             case.single(TCP, key, xm.OP_DELETE, exact=True)
             case.quiet()
+
+    # Buckets that differ in one bit share no tag word: with both buckets of eight keys full,
+    # a key in a neighbour bucket on either side is still inserted, in every bank.
+    for row in range(4):
+        west, east = (row, rng.randrange(256)), (row, rng.randrange(256))
+        keys = [case.claim(k) for k in xm.keys_sharing(west, east, 8, rng.getrandbits(20))]
+        for bit in range(8):
+            keys += [case.claim(k) for k in xm.keys_sharing(west, (row, east[1] ^ 1 << bit), 1, rng.getrandbits(20))]
+            keys += [case.claim(k) for k in xm.keys_sharing((row, west[1] ^ 1 << bit), east, 1, rng.getrandbits(20))]
+        for n, key in enumerate(keys):
+            assert case.single(n % 2, key, xm.OP_INSERT, n).status == xm.ST_OK
+        for n, key in enumerate(keys):
+            case.single(n % 2, key, xm.OP_DELETE)
+        case.quiet()
 
 
 def random_traffic(case, keys, steps, pair_share=0.6, arm_range=(0, 60), illegal=0.02):
@@ -738,6 +790,28 @@ def backpressure(case):
 
 
 ANY_TICK = 0xFFFF
+
+
+def detached_case(case, offset):
+    """Five records of each bank in one coarse slot, removed while the wrap moves them"""
+    lists = {bank: [case.record_in_bank(bank) for _ in range(5)] for bank in range(8)}
+    witnesses = [case.record_in_bank(bank) for bank in range(8)]
+    case.quiet()
+    case.align(200, 2)
+    for bank, keys in lists.items():
+        for n, key in enumerate(keys):
+            case.single((bank + n) % 2, key, xm.OP_ARM, 256 + 30 + n - 200 - 1, exact=True)
+            case.expect_timeout(key, False)
+    case.align(0, offset)
+    # tail first, then from the head down
+    for n in (0, 4, 3, 2, 1):
+        for bank in range(0, 8, 2):
+            opcode = xm.OP_DELETE if n == 2 else xm.OP_DISARM
+            case.pair((lists[bank][n], opcode, 0), (lists[bank + 1][n], opcode, 0), exact=True)
+    for bank, key in enumerate(witnesses):
+        case.single(bank % 2, key, xm.OP_ARM, 3)
+        case.expect_timeout(key)
+    case.drain(limit=3000, count=8)
 
 
 @run
@@ -832,6 +906,12 @@ def timers(case):
             case.expect_timeout(key, key not in (neighbour, victim))
         case.drain(limit=2000, count=size - 2)
 
+    # Removals from the list that a wrap has just taken out of the coarse wheel. The first
+    # record goes while it is the list's tail, the next three (one by DELETE) while each is
+    # the head, and the last while it is alone. A short timer armed afterwards in each bank
+    # shows that the cascade has finished.
+    detached_case(case, offset=7)
+
     # an update of P in each cycle from two before to six after its neighbour R is disarmed
     expected = 0
     for distance in range(-2, 7):
@@ -872,8 +952,17 @@ def tmostall(case):
     period = 4
     first_access(case)
 
-    # 300 ticks with bank w1's expiry queue full
+    # A short timer in every bank before the long stall, whose links must leave no trace
+    # in the coarse wheel when the wheel comes round to the same revolution again.
     case.reg_write(REG_TICK_PERIOD, period - 1)
+    early = [case.record_in_bank(bank) for bank in range(8)]
+    case.quiet()
+    for bank, key in enumerate(early):
+        case.single(bank % 2, key, xm.OP_ARM, 2 + bank)
+        case.expect_timeout(key)
+    case.drain(limit=2000, count=8)
+
+    # 300 ticks with bank w1's expiry queue full
     case.reg_read(REG_TICK_LOST, 0)
     filling = [case.record_in_bank(stalled_bank) for _ in range(24)]
     spare = {bank: [case.record_in_bank(bank) for _ in range(4)] for bank in (stalled_bank, free_bank)}
@@ -936,7 +1025,16 @@ def tmostall(case):
     # an arm of 16,300 ticks may meet what is left of the backlog, but never runs out early
     case.single(TCP, spare[stalled_bank][2], xm.OP_ARM, 16300, backlog_possible=True)
     case.single(RDMA, spare[stalled_bank][1], xm.OP_ARM, 16382, backlog_possible=True)
-    case.wait(2000)
+
+    # A deadline in the pointer's own coarse slot but behind the pointer is a whole wheel
+    # revolution ahead, so it must not be taken by the fine wheel within the next 256 ticks.
+    for bank, key in enumerate(early):
+        if bank != stalled_bank:
+            case.single(bank % 2, key, xm.OP_ARM, 16382, backlog_possible=True)
+    case.wait(300 * 8)
+    for bank, key in enumerate(early):
+        if bank != stalled_bank:
+            case.single(TCP, key, xm.OP_LOOKUP)
     case.drain(limit=2000, due=False)
 
 MAPPED = [REG_ID, REG_CONTROL, REG_TICK_PERIOD, REG_STATUS, REG_TICK_LOST, REG_TICK_COUNT,

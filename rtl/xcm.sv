@@ -112,7 +112,7 @@ module xcm import xcm_pkg::*; (
 
   // ingress
   logic [1:0]            accept;
-  logic [1:0][1:0]       held_next;
+  logic [1:0][1:0]       waiting_count;
   logic [1:0][1:0]       older_init;
   logic [1:0]            issue;
   logic [1:0][31:0]      head_key;
@@ -121,14 +121,15 @@ module xcm import xcm_pkg::*; (
   logic [1:0][31:0]      head_hash_west;
   logic [1:0][31:0]      head_hash_east;
   logic [1:0][1:0]       head_older;
-  logic [1:0][2:0]       waiting_valid;
-  logic [1:0][2:0][9:0]  waiting_west_bucket;
-  logic [1:0][2:0][9:0]  waiting_east_bucket;
+  logic [1:0][1:0]       waiting_valid;
+  logic [1:0][1:0][9:0]  waiting_west_bucket;
+  logic [1:0][1:0][9:0]  waiting_east_bucket;
 
   // A TCP event is older than the RDMA event accepted with it, so it counts only the
-  // RDMA events held before, while an RDMA event also counts the TCP event beside it.
-  assign older_init[0] = held_next[1] - {1'b0, accept[1]};
-  assign older_init[1] = held_next[0];
+  // RDMA events still waiting after the edge, while an RDMA event also counts the TCP
+  // event beside it.
+  assign older_init[0] = waiting_count[1] - {1'b0, issue[1]};
+  assign older_init[1] = waiting_count[0] - {1'b0, issue[0]} + {1'b0, accept[0]};
 
   xcm_ingress u_tcp_ingress (
     .clk(clk),
@@ -142,7 +143,7 @@ module xcm import xcm_pkg::*; (
     .other_pop(issue[1]),
     .pop(issue[0]),
     .accept(accept[0]),
-    .held_next(held_next[0]),
+    .count(waiting_count[0]),
     .head_key(head_key[0]),
     .head_opcode(head_opcode[0]),
     .head_arg(head_arg[0]),
@@ -166,7 +167,7 @@ module xcm import xcm_pkg::*; (
     .other_pop(issue[0]),
     .pop(issue[1]),
     .accept(accept[1]),
-    .held_next(held_next[1]),
+    .count(waiting_count[1]),
     .head_key(head_key[1]),
     .head_opcode(head_opcode[1]),
     .head_arg(head_arg[1]),
@@ -234,11 +235,6 @@ module xcm import xcm_pkg::*; (
   logic [7:0][43:0]  ans_slice;
   logic [7:0]        tick_lost;
   logic [1:0][7:0]   write_valid;
-  logic [7:0]        answer_write;
-  logic [7:0]        result_write;
-  logic [7:0][2:0]   write_status;
-  logic [7:0][14:0]  write_upper;
-  logic [7:0]        slice_write;
   logic [7:0]        direct_message;
   logic [7:0]        direct_commit;
 
@@ -271,14 +267,7 @@ module xcm import xcm_pkg::*; (
     .ans_tag(ans_tag),
     .ans_status(ans_status),
     .ans_load(ans_load),
-    .ans_slot(ans_slot),
-    .ans_slice(ans_slice),
     .write_valid(write_valid),
-    .answer_write(answer_write),
-    .result_write(result_write),
-    .write_status(write_status),
-    .write_upper(write_upper),
-    .slice_write(slice_write),
     .direct_message(direct_message),
     .direct_commit(direct_commit)
   );
@@ -307,13 +296,11 @@ module xcm import xcm_pkg::*; (
     .tail(rob_tail[0]),
     .full(rob_full[0]),
     .write_valid(write_valid[0]),
-    .write_tag(ans_tag),
-    .answer_write(answer_write),
-    .result_write(result_write),
-    .write_status(write_status),
-    .write_upper(write_upper),
-    .slice_write(slice_write),
-    .slice(ans_slice),
+    .ans_tag(ans_tag),
+    .ans_status(ans_status),
+    .ans_load(ans_load),
+    .ans_slot(ans_slot),
+    .ans_slice(ans_slice),
     .west_message(west_message[0]),
     .west_commit(west_commit[0]),
     .west_row(west_row[0]),
@@ -341,13 +328,11 @@ module xcm import xcm_pkg::*; (
     .tail(rob_tail[1]),
     .full(rob_full[1]),
     .write_valid(write_valid[1]),
-    .write_tag(ans_tag),
-    .answer_write(answer_write),
-    .result_write(result_write),
-    .write_status(write_status),
-    .write_upper(write_upper),
-    .slice_write(slice_write),
-    .slice(ans_slice),
+    .ans_tag(ans_tag),
+    .ans_status(ans_status),
+    .ans_load(ans_load),
+    .ans_slot(ans_slot),
+    .ans_slice(ans_slice),
     .west_message(west_message[1]),
     .west_commit(west_commit[1]),
     .west_row(west_row[1]),

@@ -1,22 +1,14 @@
-// Combiner units, one per bank answer in R0. When both answers of an event arrive in the
-// same cycle, the two units see each other and decide at once, the west unit writing the
-// result into the reorder buffer and each unit sending its own bank's commit or release.
-// Any other answer goes to its reorder-buffer entry, which stores it as the first answer
-// or pairs it with the stored one itself.
+// Combiner units, one per bank answer in R0. A unit looks for the partner answer of its
+// event among the four answers of the opposite side in the same cycle, which is the normal
+// case, and then decides the insert at once and sends its own bank's commit or release.
+// The reorder buffers take the answers themselves and pair them again for the response.
 module xcm_combiner import xcm_pkg::*; (
   input  logic [7:0]       ans_valid,
   input  logic [7:0]       ans_port,
   input  logic [7:0][3:0]  ans_tag,
   input  logic [7:0][1:0]  ans_status,
   input  logic [7:0][2:0]  ans_load,
-  input  logic [7:0][2:0]  ans_slot,
-  input  logic [7:0][43:0] ans_slice,
   output logic [1:0][7:0]  write_valid,
-  output logic [7:0]       answer_write,
-  output logic [7:0]       result_write,
-  output logic [7:0][2:0]  write_status,
-  output logic [7:0][14:0] write_upper,
-  output logic [7:0]       slice_write,
   output logic [7:0]       direct_message,
   output logic [7:0]       direct_commit
 );
@@ -39,7 +31,6 @@ module xcm_combiner import xcm_pkg::*; (
 
   for (genvar u = 0; u < 8; u++) begin : g_unit
     localparam bit EAST = u >= 4;
-    localparam logic [1:0] ROW = 2'(u % 4);
 
     logic [1:0] other_status;
     logic [2:0] other_load;
@@ -48,7 +39,6 @@ module xcm_combiner import xcm_pkg::*; (
     logic [2:0] west_load;
     logic [2:0] east_load;
     logic       hit;
-    logic       refused;
     logic       west_reserved;
     logic       east_reserved;
     logic       west_wins;
@@ -69,21 +59,12 @@ module xcm_combiner import xcm_pkg::*; (
 
     // the less loaded reserving side wins, west on a tie
     assign hit = (west_status == ANS_HIT) | (east_status == ANS_HIT);
-    assign refused = (west_status == ANS_REFUSED) | (east_status == ANS_REFUSED);
     assign west_reserved = west_status == ANS_RESERVED;
     assign east_reserved = east_status == ANS_RESERVED;
     assign west_wins = west_reserved & (~east_reserved | (west_load <= east_load));
 
     assign write_valid[0][u] = ans_valid[u] & ~ans_port[u];
     assign write_valid[1][u] = ans_valid[u] & ans_port[u];
-    assign answer_write[u] = ans_valid[u] & ~paired_now[u];
-    assign result_write[u] = ~EAST & paired_now[u];
-    assign slice_write[u] = ans_valid[u] & ((ans_status[u] == ANS_HIT) | (ans_status[u] == ANS_REFUSED));
-
-    // A first answer without a slice leaves its bank location and load in the
-    // upper slice bits, which keeps the insert context below them.
-    assign write_status[u] = paired_now[u] ? {hit, refused, west_reserved | east_reserved} : {EAST, ans_status[u]};
-    assign write_upper[u] = slice_write[u] ? ans_slice[u][43:29] : {ROW, ans_load[u], ans_slot[u], 7'd0};
 
     // commit or release of this bank's own reservation
     assign direct_message[u] = paired_now[u] & (ans_status[u] == ANS_RESERVED);

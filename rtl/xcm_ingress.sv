@@ -1,8 +1,8 @@
-// Event ingress of one port: ingress register, hashes and a two-entry issue queue.
-// An accepted event moves from the ingress register into the queue with both hashes as
-// soon as the queue has room, and ready is only raised while the three places together
-// can take one more event. Every event also carries the number of older events still
-// waiting on the other port, which the issue logic needs for its passing rule.
+// Event ingress of one port: two event slots in acceptance order, hashed on the way in.
+// An accepted event is written with both hashes straight into the first slot that is free
+// after the edge, so it can issue in the next cycle, and slot 1 moves to slot 0 as the head
+// issues. Ready is registered and raised only while a slot will be free. Every event also
+// carries the number of older events still waiting on the other port.
 module xcm_ingress import xcm_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,189 +15,124 @@ module xcm_ingress import xcm_pkg::*; (
   input  logic             other_pop,
   input  logic             pop,
   output logic             accept,
-  output logic [1:0]       held_next,
+  output logic [1:0]       count,
   output logic [31:0]      head_key,
   output logic [3:0]       head_opcode,
   output logic [57:0]      head_arg,
   output logic [31:0]      head_hash_west,
   output logic [31:0]      head_hash_east,
   output logic [1:0]       head_older,
-  output logic [2:0]       waiting_valid,
-  output logic [2:0][9:0]  waiting_west_bucket,
-  output logic [2:0][9:0]  waiting_east_bucket
+  output logic [1:0]       waiting_valid,
+  output logic [1:0][9:0]  waiting_west_bucket,
+  output logic [1:0][9:0]  waiting_east_bucket
 );
 
-  logic             ready_q;
-  logic             in_valid;
-  logic             in_clk;
-  logic [31:0]      in_key;
-  logic [3:0]       in_opcode;
-  logic [57:0]      in_arg;
-  logic [1:0]       in_older;
-  logic [1:0]       in_older_next;
-  logic [31:0]      in_hash_west;
-  logic [31:0]      in_hash_east;
-  logic [1:0]       count;
-  logic [1:0]       count_after_pop;
-  logic             move;
-  logic [1:0]       count_next;
-  logic [1:0]       load_in;
-  logic             load_next;
-  logic [1:0][31:0] entry_key;
-  logic [1:0][3:0]  entry_opcode;
-  logic [1:0][57:0] entry_arg;
-  logic [1:0][31:0] entry_hash_west;
-  logic [1:0][31:0] entry_hash_east;
-  logic [1:0][1:0]  entry_older;
+  localparam int SLOTS = 2;
+  localparam int EVENT_BITS = 32 + 4 + 58 + 32 + 32;
+
+  logic                              ready_q;
+  logic [31:0]                       port_hash_west;
+  logic [31:0]                       port_hash_east;
+  logic [EVENT_BITS-1:0]             port_event;
+  logic [1:0]                        count_after_pop;
+  logic [1:0]                        count_next;
+  logic [SLOTS-1:0][EVENT_BITS-1:0]  slot_event;
+  logic [SLOTS-1:0][1:0]             slot_older;
 
   assign ev_ready = ready_q & rst_n;
   assign accept = ev_valid & ev_ready;
 
-  // ingress register, loaded only by a transfer because it may wait for the queue
-  xcm_clock_gate u_in_gate (
-    .clk(clk),
-    .enable(accept | ~rst_n),
-    .test_enable(scan_en),
-    .gclk(in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
-    in_key <= ev_data[95:64];
-    in_opcode <= ev_data[63:60];
-    in_arg <= ev_data[57:0];
-  end
-
   xcm_hash u_hash (
-    .key(in_key),
-    .hash_west(in_hash_west),
-    .hash_east(in_hash_east)
+    .key(ev_data[95:64]),
+    .hash_west(port_hash_west),
+    .hash_east(port_hash_east)
   );
 
-  // occupancy of the queue and the ingress register
+  assign port_event = {ev_data[95:60], ev_data[57:0], port_hash_west, port_hash_east};
+
+  // occupancy
   assign count_after_pop = count - {1'b0, pop};
-  assign move = in_valid & (count_after_pop != 2'd2);
-  assign count_next = count_after_pop + {1'b0, move};
-  assign held_next = count_next + {1'b0, in_valid & ~move} + {1'b0, accept};
+  assign count_next = count_after_pop + {1'b0, accept};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
-      in_valid <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       count <= count_next;
-      in_valid <= accept | (in_valid & ~move);
-      ready_q <= open & (held_next <= 2'd2);
+      ready_q <= open & (count_next < 2'd2);
     end
   end
 
-  // the older count of a waiting event falls with every issue of the other port
-  always_comb begin
-    in_older_next = accept ? older_init : in_older;
-    if (other_pop && !accept && in_older != 2'd0) begin
-      in_older_next = in_older - 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_older <= 2'd0;
-    end else begin
-      in_older <= in_older_next;
-    end
-  end
-
-  // queue, shifting towards entry 0 on pop
-  assign load_in[0] = move & (count_after_pop == 2'd0);
-  assign load_in[1] = move & (count_after_pop == 2'd1);
-  assign load_next = pop & (count == 2'd2);
-
-  for (genvar j = 0; j < 2; j++) begin : g_entry
-    logic        entry_clk;
-    logic [1:0]  older_source;
-    logic [31:0] key_q;
-    logic [3:0]  opcode_q;
-    logic [57:0] arg_q;
-    logic [31:0] hash_west_q;
-    logic [31:0] hash_east_q;
+  // Slot k loads the port while it is the first free slot, and slot 0 loads slot 1 on a
+  // pop. The data select depends only on the registered count, so the issue decision
+  // reaches the slots through the clock gate enables alone.
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic                  slot_clk;
+    logic [EVENT_BITS-1:0] event_q;
+    logic [1:0]            older_source;
+    logic [1:0]            older_next;
 
     xcm_clock_gate u_gate (
       .clk(clk),
-      .enable(load_in[j] | (j == 0 && load_next) | ~rst_n),
+      .enable(pop | ((count == 2'(k)) & ev_valid) | ~rst_n),
       .test_enable(scan_en),
-      .gclk(entry_clk)
+      .gclk(slot_clk)
     );
 
-    if (j == 0) begin : g_head
-      always_ff @(posedge entry_clk) begin
-        if (load_in[0]) begin
-          key_q <= in_key;
-          opcode_q <= in_opcode;
-          arg_q <= in_arg;
-          hash_west_q <= in_hash_west;
-          hash_east_q <= in_hash_east;
-        end else begin
-          key_q <= entry_key[1];
-          opcode_q <= entry_opcode[1];
-          arg_q <= entry_arg[1];
-          hash_west_q <= entry_hash_west[1];
-          hash_east_q <= entry_hash_east[1];
-        end
+    if (k < SLOTS - 1) begin : g_shift
+      logic shift_in;
+
+      assign shift_in = count > 2'(k + 1);
+
+      always_ff @(posedge slot_clk) begin
+        event_q <= shift_in ? slot_event[k + 1] : port_event;
       end
 
-      assign older_source = load_in[0] ? in_older : load_next ? entry_older[1] : entry_older[0];
-    end else begin : g_tail
-      always_ff @(posedge entry_clk) begin
-        key_q <= in_key;
-        opcode_q <= in_opcode;
-        arg_q <= in_arg;
-        hash_west_q <= in_hash_west;
-        hash_east_q <= in_hash_east;
+      assign older_source = pop ? slot_older[k + 1] : slot_older[k];
+    end else begin : g_last
+      always_ff @(posedge slot_clk) begin
+        event_q <= port_event;
       end
 
-      assign older_source = load_in[1] ? in_older : entry_older[1];
+      assign older_source = slot_older[k];
     end
 
-    assign entry_key[j] = key_q;
-    assign entry_opcode[j] = opcode_q;
-    assign entry_arg[j] = arg_q;
-    assign entry_hash_west[j] = hash_west_q;
-    assign entry_hash_east[j] = hash_east_q;
+    assign slot_event[k] = event_q;
+
+    // the older count falls with every issue of the other port
+    always_comb begin
+      if (accept && count_after_pop == 2'(k)) begin
+        older_next = older_init;
+      end else if (other_pop && older_source != 2'd0) begin
+        older_next = older_source - 2'd1;
+      end else begin
+        older_next = older_source;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_older[j] <= 2'd0;
-      end else if (other_pop && older_source != 2'd0) begin
-        entry_older[j] <= older_source - 2'd1;
+        slot_older[k] <= 2'd0;
       end else begin
-        entry_older[j] <= older_source;
+        slot_older[k] <= older_next;
       end
     end
+
+    assign waiting_valid[k] = count > 2'(k);
+    assign waiting_west_bucket[k] = event_q[63:54];
+    assign waiting_east_bucket[k] = event_q[31:22];
   end
 
-  assign head_key = entry_key[0];
-  assign head_opcode = entry_opcode[0];
-  assign head_arg = entry_arg[0];
-  assign head_hash_west = entry_hash_west[0];
-  assign head_hash_east = entry_hash_east[0];
-  assign head_older = entry_older[0];
-
-  // Waiting events in age order for the other port's compares. An event in the ingress
-  // register is older than the other port's head only while it waits behind a full queue.
-  assign waiting_valid[0] = count != 2'd0;
-  assign waiting_valid[1] = count == 2'd2;
-  assign waiting_valid[2] = (count == 2'd2) & in_valid;
-  assign waiting_west_bucket[0] = entry_hash_west[0][31:22];
-  assign waiting_east_bucket[0] = entry_hash_east[0][31:22];
-  assign waiting_west_bucket[1] = entry_hash_west[1][31:22];
-  assign waiting_east_bucket[1] = entry_hash_east[1][31:22];
-  assign waiting_west_bucket[2] = in_hash_west[31:22];
-  assign waiting_east_bucket[2] = in_hash_east[31:22];
+  assign {head_key, head_opcode, head_arg, head_hash_west, head_hash_east} = slot_event[0];
+  assign head_older = slot_older[0];
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(accept && in_valid && !move))
-        else $error("ingress register overwritten");
+      assert (!(accept && count == 2'd2))
+        else $error("ingress slots overwritten");
+      assert (!(pop && count == 2'd0))
+        else $error("issue from an empty ingress");
     end
   end
 

@@ -1,14 +1,14 @@
-// Issue stage: picks which queue heads go to the banks this cycle, in acceptance order,
+// Issue stage: picks which ingress heads go to the banks this cycle, in acceptance order,
 // with one credit counter per bank following the bank's queue. The older head issues when
 // both of its banks hold a credit and its port has a free reorder-buffer entry. The younger
 // head issues with it on the credits left over, or passes a stalled older head when it
-// shares no bucket with any older event still queued on the other port.
+// shares no bucket with any older event still waiting on the other port.
 module xcm_issue import xcm_pkg::*; (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic [1:0][2:0]     waiting_valid,
-  input  logic [1:0][2:0][9:0] waiting_west_bucket,
-  input  logic [1:0][2:0][9:0] waiting_east_bucket,
+  input  logic [1:0][1:0]     waiting_valid,
+  input  logic [1:0][1:0][9:0] waiting_west_bucket,
+  input  logic [1:0][1:0][9:0] waiting_east_bucket,
   input  logic [1:0][1:0]     head_older,
   input  logic [1:0]          rob_full,
   input  logic [7:0]          credit_return,
@@ -21,6 +21,7 @@ module xcm_issue import xcm_pkg::*; (
   localparam logic [3:0] FULL_CREDITS = 4'(QUEUE_DEPTH);
 
   logic [7:0][3:0] credits;
+  logic [7:0][3:0] credits_next;
   logic [7:0]      has_one;
   logic [7:0]      has_two;
   logic [1:0][1:0] west_row;
@@ -28,7 +29,7 @@ module xcm_issue import xcm_pkg::*; (
   logic [1:0]      base_ok;
   logic [1:0]      alone_ok;
   logic [1:0]      shared_ok;
-  logic [1:0][2:0] conflict;
+  logic [1:0][1:0] conflict;
   logic [1:0]      blocked_all;
   logic [1:0]      blocked_rest;
   logic            west_same;
@@ -68,14 +69,14 @@ module xcm_issue import xcm_pkg::*; (
   // bucket compares of each head against the other port's waiting events
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < 2; j++) begin
         conflict[p][j] = waiting_valid[1-p][j]
                        & 2'(j) < head_older[p]
                        & (waiting_west_bucket[1-p][j] == waiting_west_bucket[p][0]
                         | waiting_east_bucket[1-p][j] == waiting_east_bucket[p][0]);
       end
       blocked_all[p] = |conflict[p];
-      blocked_rest[p] = |conflict[p][2:1];
+      blocked_rest[p] = conflict[p][1];
     end
   end
 
@@ -107,13 +108,25 @@ module xcm_issue import xcm_pkg::*; (
     end
   end
 
-  // credit counters
+  // Credit counters. The counts one up and one or two down are formed from the registers,
+  // so the issue decision only selects among them.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      case ({credit_return[b], lane_a_select[b], lane_b_select[b]})
+        3'b100: credits_next[b] = credits[b] + 4'd1;
+        3'b010, 3'b001, 3'b111: credits_next[b] = credits[b] - 4'd1;
+        3'b011: credits_next[b] = credits[b] - 4'd2;
+        default: credits_next[b] = credits[b];
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (!rst_n) begin
         credits[b] <= FULL_CREDITS;
       end else begin
-        credits[b] <= credits[b] + {3'd0, credit_return[b]} - {3'd0, lane_a_select[b]} - {3'd0, lane_b_select[b]};
+        credits[b] <= credits_next[b];
       end
     end
   end

@@ -215,7 +215,7 @@ check("no flop without scan", not plain, f"{len(plain)} DFFHQ*, first {plain[:2]
 
 def buffered_source(net):
     """The net ahead of any buffers that drive this one."""
-    for _ in range(32):
+    for _ in range(256):
         drivers = [term for term in net.getITerms() if term.isOutputSignal()]
         if len(drivers) != 1 or not re.match(r"BUF", drivers[0].getInst().getMaster().getName()):
             return net

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 cpus=${BENCH_CPUS:-10,11}
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 runs=("$@")

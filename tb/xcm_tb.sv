@@ -565,6 +565,9 @@ module xcm_tb;
       if (latency > uncontended_worst) uncontended_worst = latency;
     end
     if (entry.tag == 2 && latency > contended_worst) contended_worst = latency;
+    // passed a stalled older event of the other port, so it waited for nothing
+    if (entry.tag == 3 && latency > UNCONTENDED_BOUND)
+      fail($sformatf("latency %0d over %0d cycles after passing a stalled event for %s", latency, UNCONTENDED_BOUND, describe(entry)));
 
     if ($isunknown(entry.data)) begin
       fail($sformatf("response with unknown bits %h for %s", entry.data, describe(entry)));
@@ -1028,7 +1031,7 @@ module xcm_tb;
     entry.bank = expected[3:1];
     entry.range_alternative = expected[0];
     entry.port = port;
-    entry.tag = int'(step[431:416]);
+    entry.tag = port == TCP ? int'(step[423:416]) : int'(step[431:424]);
     entry.probe = 1'b0;
     entry.presented = 0;
     entry.data = '0;

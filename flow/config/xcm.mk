@@ -13,6 +13,7 @@ CHANNEL = 12
 CORE_MARGIN = 1.5
 MACRO_HALO = 1
 PIN_LAYERS = M5 M7
+WEST_PIN_LAYERS = M4
 
 # scan chains, clock:index
 SCAN_CHAINS = clk:16 clk:17 reg_clk:18

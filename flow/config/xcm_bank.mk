@@ -13,7 +13,9 @@ LOGIC_ABOVE_CLUSTER = 12
 MACRO_CHANNEL = 5
 MACRO_HALO = 2
 CORE_MARGIN = 0.5
-PIN_LAYERS = M4 M6
+# Pins stay on M4, because the partition's M6 straps would block pins on M6
+# and the top's M6 straps in the strip would end against them.
+PIN_LAYERS = M4
 
 # scan chains, clock:index
 SCAN_CHAINS = clk:0 clk:1

@@ -55,8 +55,37 @@ puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
 
-set liberty_args {}
+# Run-time copies of the SLVT Liberty with raised areas, for ABC alone
+file mkdir $out/synth_libs
+set abc_libs {}
 foreach lib $slow_libs {
+  if {![string match *_SLVT_* $lib]} {
+    lappend abc_libs $lib
+    continue
+  }
+  set handle [open $lib rb]
+  set text [read $handle]
+  close $handle
+  if {[string match *.gz $lib]} {
+    set text [zlib gunzip $text]
+  }
+  set copy $out/synth_libs/[file rootname [file tail [string map {.gz {}} $lib]]].lib
+  set scaled {}
+  set start 0
+  foreach {match value} [regexp -all -inline -indices {\marea : ([0-9.]+)} $text] {
+    lassign $value first last
+    append scaled [string range $text $start [expr {$first - 1}]]
+    append scaled [format %.6f [expr {[string range $text $first $last] * $synth_slvt_area_factor}]]
+    set start [expr {$last + 1}]
+  }
+  append scaled [string range $text $start end]
+  set handle [open $copy w]
+  puts -nonewline $handle $scaled
+  close $handle
+  lappend abc_libs $copy
+}
+set liberty_args {}
+foreach lib $abc_libs {
   lappend liberty_args -liberty $lib
 }
 set abc_dont_use $dont_use
@@ -73,6 +102,10 @@ insbuf -buf {*}$min_buffer
 # reports
 tee -o $out/reports/synth_check.txt check
 check -assert -mapped
-tee -o $out/reports/synth_stat.txt stat -top $design {*}$liberty_args {*}[concat {*}[lmap lib $sram_libs {list -liberty $lib}]]
+set stat_args {}
+foreach lib [concat $slow_libs $sram_libs] {
+  lappend stat_args -liberty $lib
+}
+tee -o $out/reports/synth_stat.txt stat -top $design {*}$stat_args
 
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 12
 
 include flow/flow.mk
 -include murphi/model.mk
+include scripts/checks.mk
 
 # SRAM Liberty copies without power, for sign-off's macro figures
 SRAM_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28

@@ -150,8 +150,12 @@ First review
      - A reorder-buffer entry with two answer fields and four-way write
        selects nearly fills the spine's estimate.
      - One answer field per entry, overwritten with the response after
-       pairing.
-     - First synthesis cell count of the spine: 29,400 cells for the spine (two reorder buffers of about 10,100 cells each, since all eight banks can answer one port in a cycle), against the estimate of 15,000. The finding's fix is in; the estimate is missed.
+       pairing. To meet the clock at placement the entry now keeps a 10-bit
+       record of each side's answer and one slice, and the response is
+       formed in a staging register at the head (spine micro-architecture,
+       section Reorder buffers). This change has not had a review of its
+       own; the testbench and the mutants cover it.
+     - First synthesis cell count of the spine: 29,400 cells (two reorder buffers of about 10,100 cells each, since all eight banks can answer one port in a cycle), and 29,672 after the timing changes of run 007, against the estimate of 15,000. The finding's fix is in; the estimate is missed.
 
 Second review
 =============

@@ -9,9 +9,8 @@ spine-facing side next to the pins. At the top the spine's logic sits in a
 band along the south edge, between the ports and the first row of banks.
 
 Every size below is computed by the flow scripts from the netlist and the
-abstract of the bank, not typed in. The figures are those of run 002 (bank)
-and run 004 (top) in ``runs/``, on the RTL of that day, and will move with
-the RTL.
+abstract of the bank, not typed in. The figures are those of run 007 in
+``runs/``, on the RTL of that day, and will move with the RTL.
 
 Bank partition
 ==============
@@ -32,28 +31,28 @@ does not move the figure.
      - value
      - from
    * - standard cells, scan flops counted
-     - 2,859 um2
-     - 19,552 cells of the netlist
+     - 3,172 um2
+     - 21,949 cells of the netlist
    * - SRAMs
      - 4,652 um2
      - 1,404.5 + 4 x 702.2 + 351.1 + 87.8 um2
    * - taps, estimated
-     - 51 um2
+     - 53 um2
      - 356 rows x (2 + width / 50 um) x 0.029 um2
    * - core height
      - 96.12 um
      - SRAM cluster (84 um) and 12 um of rows above it, 356 rows of 0.27 um
    * - core width
-     - 148.50 um
-     - 7,562 um2 / 0.53 / 96.12 um, rounded up to the 54 nm site
+     - 154.66 um
+     - 7,877 um2 / 0.53 / 96.12 um, rounded up to the 54 nm site
    * - die
-     - 149.58 x 97.20 um
+     - 155.74 x 97.20 um
      - core and 0.54 um on each side
 
 The height is fixed by the cluster, so the utilization only sets the width.
 The 12 um above the cluster lets logic and wires pass over it to the outer
-columns. The measured utilization at the first placement was 52.76% (1,130
-end caps and taps, 33 um2, fewer than estimated because the cluster cuts the
+columns. The measured utilization at the first placement was 52.80% (1,149
+end caps and taps, 34 um2, fewer than estimated because the cluster cuts the
 rows).
 
 SRAM cluster
@@ -171,7 +170,7 @@ scan twin), and a separate step after the floorplan swaps each for SDFH of the
 same drive and threshold, with its scan enable on ``scan_en``. Both cells
 store D and drive it on QN, so the function and the register names are kept.
 After global placement the flops are stitched by location into the bank's two
-chains (1,756 and 1,755 flops), each a run of a snake order over 5 um bands.
+chains (1,951 and 1,950 flops), each a run of a snake order over 5 um bands.
 
 Top level
 =========
@@ -187,20 +186,20 @@ Outline
      - value
      - from
    * - core width
-     - 311.20 um
-     - 2 x 149.58 um of banks and the 12 um strip
+     - 323.51 um
+     - 2 x 155.74 um of banks and the 12 um strip
    * - core height
      - 456.03 um
      - 30 um band, 4 x 97.2 um of banks, 3 x 12 um channels and 1 um to spare
    * - die
-     - 314.23 x 459.27 um
+     - 326.54 x 459.27 um
      - core and 1.5 um on each side
 
 Banks are placed on a 0.192 um grid, the common multiple of the M4 (48 nm)
 and M6 (64 nm) track pitches, so the bank pins land on the top's tracks. The
 row pitch is 109.056 um, which leaves channels of 11.856 um, and row 0 starts
 30.06 um above the core edge. ``u_bank_w0`` to ``u_bank_w3`` are at x 1.512 um
-in R0 and ``u_bank_e0`` to ``u_bank_e3`` at x 163.092 um in MY, so the strip
+in R0 and ``u_bank_e0`` to ``u_bank_e3`` at x 169.248 um in MY, so the strip
 is 12.0 um wide. Rows are cut under the banks with a 1 um halo.
 
 Ports
@@ -208,7 +207,7 @@ Ports
 
 The 410 event, response and timeout pins sit at the centre of the south
 edge, 0.192 um apart on M5 and M7 in turn, in the order TCP events, TCP
-responses, timeouts, RDMA responses, RDMA events (x 117.8 to 196.5 um).
+responses, timeouts, RDMA responses, RDMA events (x 123.9 to 202.6 um).
 ``clk`` is the southernmost pin of the west edge, at y 2.6 um, where the
 band's trunk starts. Above it are ``rst_n``, the register port with its clock
 and reset, and the scan pins, 126 in all, up to y 26.8 um, inside the band.
@@ -242,26 +241,87 @@ Placed results
      - bank
      - top
    * - cells after placement
-     - 18,882
-     - 31,792
+     - 21,265
+     - 30,453
    * - utilization
-     - 52.75%
-     - 85.5% (banks included)
+     - 52.84%
+     - 85.4% (banks included)
+   * - SLVT share of cells
+     - 8.7%
+     - 8.2%
    * - worst slack at SS, placed
-     - -9.2 ps
-     - -767.8 ps
-   * - worst slack without ``scan_en``
-     - -9.2 ps
-     - -343.3 ps
+     - +55.3 ps
+     - +0.9 ps
    * - total negative slack
-     - -133 ps
-     - -455,513 ps
+     - 0 ps
+     - 0 ps
+   * - trial global route, usage and overflow
+     - 22.8%, none
+     - not finished
 
 Timing is taken after detailed placement at the slow corner with
 ``estimate_parasitics -placement``, the constraints' 5% derates and 30 ps of
 setup uncertainty, and ideal clocks. At the top the bank is its slow-corner
-timing view. The top's failing paths are described in run 004.
+timing view, so paths inside the banks are not part of the top's figure. The
+spine's near-critical paths run from the ingress and issue logic into the
+reorder buffers (run 006).
 
 The pictures are written by ``make xcm_bank-image`` and ``make xcm-image`` to
 ``build/xcm_bank/images/place.png``, ``build/xcm/images/place.png`` and, for the
 band, ``build/xcm/images/detail.png``.
+
+Running the flow
+================
+
+Each level has one make target a stage, and each stage reads the database of
+the one before. A stage hashes its inputs (files and settings) into a stamp
+and reruns only when that hash changes, so touching a file without changing
+it rebuilds nothing. The top's floorplan waits for the bank's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - target
+     - work
+     - bank
+     - top
+   * - ``LEVEL-synth``
+     - Yosys, hierarchy kept, cell count and SLVT share
+     - 0.9 min
+     - 1.2 min
+   * - ``LEVEL-floorplan``
+     - outline, SRAMs or banks, keep-outs, pins, taps
+     - 0.2 min
+     - 0.7 min
+   * - ``LEVEL-scan``
+     - flop swap to SDFH
+     - under 0.1 min
+     - under 0.1 min
+   * - ``LEVEL-pdn``
+     - power grid
+     - under 0.1 min
+     - under 0.1 min
+   * - ``LEVEL-gplace``
+     - timing-driven global placement, chain stitching, stage checks
+     - 1.8 min
+     - 4 min
+   * - ``LEVEL-place``
+     - repair, detailed placement, stage checks, placed timing
+     - 0.8 min
+     - 2 to 6 min
+   * - ``xcm_bank-abstract``
+     - abstract LEF and slow-corner Liberty
+     - 0.2 min
+     -
+   * - ``LEVEL-image``, ``LEVEL-congestion``, ``LEVEL-check``
+     - pictures, trial global route, floorplan check
+     - 1 min
+     -
+
+``flow-ci`` takes the bank through global placement and runs the floorplan
+check on it, which took 2.6 minutes from a clean checkout. Each stage fails
+on a constraint that matches nothing, an unconstrained endpoint, a macro off
+the grid, outside the core or overlapping another, and a supply pin that is
+not on the grid. Run times are on six cores.
+

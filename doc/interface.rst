@@ -283,16 +283,19 @@ An ARM with delay ``d`` on a record in a bank whose time is ``t`` and backlog
 ``b + d + 1 > 16383``. With no backlog, any ``d`` up to 16,382 is accepted. The
 record expires when the bank's pointers reach its deadline: never before
 the ``d + 1``-th tick after the ARM took effect, so at least ``d`` whole tick
-periods pass. Without backpressure on ``tmo_ready``, the timeout of a record
-is presented on ``tmo_valid`` at most 8 + 12n cycles after the tick that
-brings its deadline, where n is the number of other records of the same bank
-that expire or move in a cascade at that tick or are still waiting from
-earlier ticks, while the bank receives no events. Under event load the list
-manager is given at least one SRAM cycle in four, so this can grow up to four
-times. Each pointer step and each record takes the list manager a few
-SRAM cycles, so a bank keeps up with ticks of 8 cycles or more
-(``TICK_PERIOD`` of 7 or more) when few records are due; with shorter ticks,
-or many records due, the backlog grows and timeouts leave late. An ARM of an armed
+periods pass. Without backpressure on ``tmo_ready``, and while the bank
+receives no events, the timeout of a record is presented on ``tmo_valid`` at
+most 16 + 12n cycles after the tick that brings its deadline (11 cycles when
+n is 0), where n is the number of other records of the same bank that expire
+or move in a cascade at that tick or are still waiting from earlier ticks.
+A bank keeps up with ticks of 8 cycles or more (``TICK_PERIOD`` of 7 or more)
+when few records are due; with shorter ticks, or many records due, the
+backlog grows and timeouts leave later. Under event load the list manager
+gets at least one SRAM cycle in four, and pointer steps also wait behind the
+arm and unlink jobs already queued, so a steady stream of ARM or DISARM
+events to one bank delays its timeouts further (about 1,200 cycles for 60
+re-arms 8 to 14 cycles apart). In every case no timeout leaves before its
+deadline and none is lost or repeated. An ARM of an armed
 record restarts it with the new deadline. DISARM and DELETE of an armed
 record remove the timer; a timeout for the old deadline can still leave
 only if its expiry had already begun (see `Ordering`_). The bank's time ``t``

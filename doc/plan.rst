@@ -64,7 +64,7 @@ Pipeline and latency
 ====================
 
 An event accepted at edge t0 moves through the following registers. The bank
-part (t0+3 to t0+6) is identical for every bank, so the two answers of an
+part (t0+2 to t0+5) is identical for every bank, so the two answers of an
 event meet in the combiner in the same cycle.
 
 .. list-table::
@@ -74,31 +74,32 @@ event meet in the combiner in the same cycle.
      - stage
      - where
    * - t0
-     - ingress register
+     - ingress slot, with both hashes computed in front of it
      - spine, south center
    * - t0+1
-     - both hashes registered
-     - spine
-   * - t0+2
      - issue: credits, reorder-buffer entry, lane select, station S0
      - spine base
-   * - t0+3
+   * - t0+2
      - bank input register, after up to 420 um of trunk
      - bank, spine edge
-   * - t0+4
+   * - t0+3
      - queue bypass and arbiter, tag SRAM read
      - bank
-   * - t0+5
+   * - t0+4
      - 4-way compare registered, hit way's context SRAM read
      - bank
-   * - t0+6
+   * - t0+5
      - answer register
      - bank, spine edge
-   * - t0+7
+   * - t0+6
      - response station R0
      - spine base
+   * - t0+7
+     - the answers' records written into the reorder-buffer entry; same-cycle
+       pairs send their commit or release
+     - spine
    * - t0+8
-     - combiner pairs the answers and writes the reorder buffer
+     - staging register at the reorder-buffer head pairs the two answers
      - spine
    * - t0+9
      - output register
@@ -106,8 +107,10 @@ event meet in the combiner in the same cycle.
 
 The response of an event that waits for nothing is therefore presented
 9 cycles after it was accepted, against the bound of 13. The four spare
-cycles are the reserve for trunk stations (added for every bank alike) and a
-second combiner cycle.
+cycles are the reserve for trunk stations (added for every bank alike). The
+hash moved in front of the ingress register and the pairing was split over
+two cycles behind R0 to meet the clock at placement (run 007), which kept
+the total at 9.
 
 Contention
 ----------
@@ -121,8 +124,8 @@ between its tag read and its record write, or a list-manager lock). The
 on every bank.
 
 A lookup that reaches its bank while an older insert on the same bucket is
-still pending waits for the insert's commit. The commit leaves the combiner
-at t0+8 of the insert, reaches the bank's commit register one cycle later and
+still pending waits for the insert's commit. The commit leaves the spine
+at t0+7 of the insert, reaches the bank's commit register one cycle later and
 writes the tag word in the following SRAM cycle, after which the held bucket
 is released. A lookup accepted one to three cycles after such an insert is
 therefore answered at most 20 cycles after its own acceptance, with idle

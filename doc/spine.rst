@@ -90,9 +90,10 @@ nine cycles after it was accepted. The requirement allows 13, and we use none
 of the four spare cycles. Stalls at any stage only add cycles, and are
 contention in the sense of the interface specification.
 
-Compared with the plan's budget, the hashes are computed in front of the
-ingress slot, so an event can issue in the cycle after its acceptance. That
-cycle pays for a second cycle behind R0: the reorder buffer stores the two
+Compared with the budget in the specification (section Pipeline and
+latency), the hashes are computed in front of the ingress slot, so an event
+can issue in the cycle after its acceptance. That cycle pays for a second
+cycle behind R0: the reorder buffer stores the two
 answers as they come and pairs them only at its head, so neither the issue
 decision nor the pairing has to reach all 16 entries within the cycle in
 which it is made. The issue decision drives only clock gate enables, the

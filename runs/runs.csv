@@ -5,3 +5,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 002,2026-12-24,working tree,xcm_bank,place,-9.2,-132.5,,,,2876.7,18882
 003,2026-12-24,working tree,xcm,gplace failed,,,,,,,
 004,2026-12-24,working tree,xcm,place,-767.8,-455512.7,,,,4998.3,31792
+006,2026-12-24,working tree,xcm_bank,place,-8.2,-99.4,,,,3174.6,21119
+006,2026-12-24,working tree,xcm,place,-82.8,-29229.6,,,,5019.3,32019
+006,2026-12-24,working tree,xcm,place,-68.8,-37926.8,,,,5021.0,31999
+007,2026-12-24,working tree,xcm_bank,place,55.3,0.0,,0,,3202.0,21265
+007,2026-12-24,working tree,xcm,place,0.9,0.0,,,,4931.7,30453

@@ -12,7 +12,6 @@ import random
 import re
 import sys
 import time
-from pathlib import Path
 
 from netlist_sim import BUILD, ROOT, CheckFailed, cell_library, export, main_guard, simulate, sram_models, verdict
 
@@ -150,6 +149,7 @@ module xstate_tb;
   integer errors = 0;
   integer released = 0;
   integer open_cycle = -1;
+  integer known = -1;
   integer tcp_sent = 0;
   integer rdma_sent = 0;
   integer tcp_got = 0;
@@ -163,7 +163,7 @@ module xstate_tb;
       if (errors <= 20)
         $display("XERR cycle %0d: %0s", cycle, text);
       if (errors == 50) begin
-        $display("XSTATE open %0d responses %0d errors %0d cycles %0d", open_cycle, tcp_got + rdma_got, errors, cycle);
+        $display("XSTATE known %0d open %0d responses %0d errors %0d cycles %0d", known, open_cycle, tcp_got + rdma_got, errors, cycle);
         $finish;
       end
     end
@@ -189,6 +189,8 @@ module xstate_tb;
     cycle = cycle + 1;
     if (rst_n && released == 0)
       released = cycle;
+    if (known < 0 && ^{tcp_ev_ready, rdma_ev_ready, tcp_rsp_valid, rdma_rsp_valid, tmo_valid} !== 1'bx)
+      known = cycle;
     if (rst_n) begin
       if (^{tcp_ev_ready, rdma_ev_ready, tcp_rsp_valid, rdma_rsp_valid, tmo_valid} === 1'bx)
         error($sformatf("unknown control output: tcp_ev_ready %b rdma_ev_ready %b tcp_rsp_valid %b rdma_rsp_valid %b tmo_valid %b",
@@ -298,7 +300,7 @@ module xstate_tb;
   initial begin
     wait (tcp_got == EVENTS && rdma_got == EVENTS && registers_done);
     repeat (20) @(posedge clk);
-    $display("XSTATE open %0d responses %0d errors %0d cycles %0d", open_cycle, tcp_got + rdma_got, errors, cycle);
+    $display("XSTATE known %0d open %0d responses %0d errors %0d cycles %0d", known, open_cycle, tcp_got + rdma_got, errors, cycle);
     $finish;
   end
 
@@ -306,7 +308,7 @@ module xstate_tb;
     #(@WATCHDOG@);
     error($sformatf("watchdog: %0d of %0d TCP and %0d of %0d RDMA responses, registers %0d",
                     tcp_got, EVENTS, rdma_got, EVENTS, registers_done));
-    $display("XSTATE open %0d responses %0d errors %0d cycles %0d", open_cycle, tcp_got + rdma_got, errors, cycle);
+    $display("XSTATE known %0d open %0d responses %0d errors %0d cycles %0d", known, open_cycle, tcp_got + rdma_got, errors, cycle);
     $finish;
   end
 endmodule
@@ -365,6 +367,7 @@ module xstate_tb;
   integer errors = 0;
   integer released = 0;
   integer open_cycle = -1;
+  integer known = -1;
   integer credits = 0;
   integer answers = 0;
   integer expected_answers = 0;
@@ -377,7 +380,7 @@ module xstate_tb;
       if (errors <= 20)
         $display("XERR cycle %0d: %0s", cycle, text);
       if (errors == 50) begin
-        $display("XSTATE open %0d responses %0d errors %0d cycles %0d", open_cycle, answers, errors, cycle);
+        $display("XSTATE known %0d open %0d responses %0d errors %0d cycles %0d", known, open_cycle, answers, errors, cycle);
         $finish;
       end
     end
@@ -394,6 +397,8 @@ module xstate_tb;
     cycle = cycle + 1;
     if (rst_n && released == 0)
       released = cycle;
+    if (known < 0 && ^{credit, ans_valid, exp_valid, tick_lost, ready} !== 1'bx)
+      known = cycle;
     if (rst_n) begin
       if (^{credit, ans_valid, exp_valid, tick_lost, ready} === 1'bx)
         error($sformatf("unknown control output: credit %b ans_valid %b exp_valid %b tick_lost %b ready %b",
@@ -468,14 +473,14 @@ module xstate_tb;
     repeat (20) @(negedge clk);
     if (credits != 2 * BUCKETS)
       error($sformatf("%0d credits returned for %0d ops", credits, 2 * BUCKETS));
-    $display("XSTATE open %0d responses %0d errors %0d cycles %0d", open_cycle, answers, errors, cycle);
+    $display("XSTATE known %0d open %0d responses %0d errors %0d cycles %0d", known, open_cycle, answers, errors, cycle);
     $finish;
   end
 
   initial begin
     #(@WATCHDOG@);
     error("watchdog");
-    $display("XSTATE open %0d responses %0d errors %0d cycles %0d", open_cycle, answers, errors, cycle);
+    $display("XSTATE known %0d open %0d responses %0d errors %0d cycles %0d", known, open_cycle, answers, errors, cycle);
     $finish;
   end
 endmodule
@@ -521,13 +526,14 @@ def check():
     summary = [line for line in lines if line.startswith("XSTATE ")]
     if len(summary) != 1:
         raise CheckFailed(f"no summary line in {folder}/xstate_sim.log")
-    figures = dict(zip(summary[0].split()[1::2], (int(value) for value in summary[0].split()[2::2])))
+    fields = summary[0].split()[1:]
+    figures = {name: int(value) for name, value in zip(fields[0::2], fields[1::2])}
     for line in errors:
         print(line)
     problems = figures["errors"]
     if figures["responses"] != total:
         problems += 1
-    detail = (f"ports open {figures['open']} cycles after reset, {figures['responses']} of {total} answers, "
+    detail = (f"outputs known from cycle {figures['known']}, ports open {figures['open']} cycles after reset, {figures['responses']} of {total} answers, "
               f"{figures['errors']} errors, {figures['cycles']} cycles, "
               f"compile {compile_seconds:.0f} s, run {run_seconds:.0f} s, total {time.time() - started:.0f} s")
     if errors:

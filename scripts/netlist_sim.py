@@ -9,7 +9,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "checks"
-LEVELS = ("xcm_bank", "xcm")
 CPU = os.environ.get("CHECK_CPUS", "8")
 OPENROAD = os.environ.get("OPENROAD", "openroad")
 

@@ -1,18 +1,17 @@
 """Scan shift simulation through every chain of a placed level's netlist.
 
-We write the netlist and the chain order from the placed database, then shift a
-random pattern into every chain at once with scan_en and scan_mode high, and
-expect each scan_out to return it after exactly as many clocks as its chain
+We write the netlist and the chain order from the placed database, then shift
+random bits into every chain at once with scan_en and scan_mode high, and
+expect each scan_out to return them after exactly as many clocks as its chain
 has flops, inverted when the chain has an odd number of inverting stages. At
 the top the banks' chains run through the bank's own placed netlist.
 """
 import argparse
 import random
 import re
-import sys
 import time
 
-from netlist_sim import BUILD, ROOT, CheckFailed, cell_library, export, main_guard, simulate, sram_models, verdict
+from netlist_sim import BUILD, CheckFailed, cell_library, export, main_guard, simulate, sram_models, verdict
 
 PATTERN_BITS = 64
 PERIOD_NS = 10
@@ -139,6 +138,11 @@ def check():
     missing = sorted(set(chains["scan_flops"]) - set(on_chains))
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain (first {missing[0]})")
+    if banks is not None:
+        inside = [element for chain in banks["chains"].values() for element in chain.get("elements", [])]
+        outside = sorted(set(banks["scan_flops"]) - set(inside))
+        if outside:
+            problems.append(f"{len(outside)} scan flops of the bank on no chain (first {outside[0]})")
     if len(on_chains) != len(set(on_chains)):
         problems.append("a scan flop is on two chains")
     for index, (flops, _) in sorted(order.items()):
@@ -147,13 +151,15 @@ def check():
         if not flops:
             problems.append(f"chain {index} has no flops")
 
-    # Stimulus: a random pattern per chain, then zeros
+    # Random bits into every chain for the whole run, so that the functional
+    # enables of the clock gates toggle too and only the test enable keeps them open.
     longest = max(len(flops) for flops, _ in order.values())
     cycles = longest + PATTERN_BITS + 2
-    patterns = {index: [random.Random(index).randint(0, 1) for _ in range(PATTERN_BITS)] for index in order}
+    draw = random.Random(len(order))
+    patterns = {index: [draw.getrandbits(1) for _ in range(cycles)] for index in order}
     with open(folder / "scan_stimulus.hex", "w") as handle:
         for cycle in range(cycles):
-            word = sum(patterns[index][cycle] << index for index in order if cycle < PATTERN_BITS)
+            word = sum(patterns[index][cycle] << index for index in order)
             handle.write(f"{word:x}\n")
     harness(folder, level, port_map, count, cycles)
 
@@ -164,28 +170,31 @@ def check():
         match = re.fullmatch(r"SCAN (\d+) ([01xz]+)", line.strip())
         if match:
             samples[int(match.group(1))] = match.group(2)[::-1]
-    if "SCAN END" not in (line.strip() for line in lines) or len(samples) != cycles - 1:
+    if "SCAN END" not in (line.strip() for line in lines) or sorted(samples) != list(range(1, cycles)):
         raise CheckFailed(f"simulation printed {len(samples)} of {cycles - 1} cycles, see {folder}/scan_sim.log")
 
-    # After cycle k the last flop of a chain of length L holds stimulus k - L.
+    # After cycle k the last flop of a chain of length L holds stimulus bit k - L.
     report = []
     for index, (flops, inversions) in sorted(order.items()):
         length = len(flops)
         invert = (length + inversions) % 2
-        expected = "".join(str(bit ^ invert) for bit in patterns[index])
-        seen = "".join(samples.get(cycle, "x" * count)[index] for cycle in range(length, length + PATTERN_BITS))
-        trace = "".join(samples[cycle][index] for cycle in sorted(samples))
-        found = trace.find(expected)
+        trace = "".join(samples[cycle][index] for cycle in range(1, cycles))
+        expected = "".join(str(bit ^ invert) for bit in patterns[index][:cycles - length])
+        seen = trace[length - 1:]
+        found = trace.find(expected[:PATTERN_BITS])
         report.append(f"chain {index}: {length} flops, {'inverted' if invert else 'not inverted'}, "
                       f"pattern seen after {found + 1 if found >= 0 else 'never'}")
         if seen == expected:
             continue
-        if "x" in seen or "z" in seen:
-            problems.append(f"chain {index}: scan_out unknown after {length} shifts ({seen[:16]}...)")
-        elif found >= 0:
+        first = next(position for position, (bit, want) in enumerate(zip(seen, expected)) if bit != want)
+        if seen[first] in "xz":
+            problems.append(f"chain {index}: scan_out unknown {first} cycles after the chain filled")
+        elif found >= 0 and found + 1 != length:
             problems.append(f"chain {index}: pattern after {found + 1} shifts, expected {length}")
+        elif found >= 0:
+            problems.append(f"chain {index}: pattern arrives but is wrong {first} cycles later")
         else:
-            inverse = "".join("1" if bit == "0" else "0" for bit in expected)
+            inverse = "".join("1" if bit == "0" else "0" for bit in expected[:PATTERN_BITS])
             wrong = trace.find(inverse)
             problems.append(f"chain {index}: " + (f"pattern inverted after {wrong + 1} shifts" if wrong >= 0
                                                   else "pattern never seen, the chain does not shift"))

@@ -10,39 +10,61 @@ level `xcm` with eight copies of the hardened partition `xcm_bank`.
 
 ![Top level after placement](doc/images/xcm_place.png)
 
-The top level after placement: the eight bank partitions in two columns about
-the spine strip, the spine's logic in the south band.
+The top level after placement (run 007): the eight bank partitions in two
+columns about the spine strip, the spine's logic in the south band
+(`doc/images/xcm_band_place.png` shows the band, `xcm_bank_place.png` the
+partition).
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the reference model,
 the testbench, the Murphi models, the constraints of both modes and the flow
 through placement are in. Clock trees, routing, GDS and the full sign-off run
-are not done yet. Figures below come from commit @COMMIT@ unless a row names
-another run.
+are not done yet. Figures below come from the runs of commit bd295d7 (bench, coverage and
+mutants from its `make ci`; placement from run 007 in `runs/`).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained throughput, uniform keys, cascades running | at least 1.5 events/cycle | @SUSTAINED@ | bench `test=workload` |
+| sustained throughput, uniform keys, cascades running | at least 1.5 events/cycle | 1.636 | bench `test=workload` |
 | peak throughput | at least 2.0 events/cycle | 2.000 | bench `test=peak` |
-| uncontended latency, worst bank | at most 13 cycles | @LATENCY@ | bench `test=latency` |
+| uncontended latency, worst bank | at most 13 cycles | 9 cycles | bench `test=latency` |
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
-| lookup behind an insert on its bucket | at most 20 cycles | @CONTENDED@ | bench `test=latency` |
-| line and branch coverage | at least 90% | @COVERAGE@ | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | @MUTANTS@ | signoff mutants |
-| bank cells | about 22,000 (queue depth set to 12) | @BANKCELLS@ | flow synthesis, run 010 |
-| spine cells | about 15,000 | @SPINECELLS@ (not met) | flow synthesis |
-| bank placed worst slack, SS | no worse than -50 ps | @BANKWNS@ | `make xcm_bank-place` |
-| top placed worst slack, SS | no worse than -50 ps | @TOPWNS@ | `make xcm-place` |
-| partition utilization | 53% at first placement | @BANKUTIL@ | `make xcm_bank-place` |
-| die | about 315 x 462 um | @DIE@ | `make xcm-floorplan` |
+| lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
+| line and branch coverage | at least 90% | lines 99.8%, branches 99.8% | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (4 survivors, see below) | signoff mutants |
+| bank cells | about 22,000 (queue depth set to 12) | 21,949 | flow synthesis, run 010 |
+| spine cells | about 15,000 | 29,664 (not met) | flow synthesis |
+| bank placed worst slack, SS | no worse than -50 ps | +55.3 ps (run 007) | `make xcm_bank-place` |
+| top placed worst slack, SS | no worse than -50 ps | +0.9 ps (run 007) | `make xcm-place` |
+| partition utilization | 53% at first placement | 52.8% | `make xcm_bank-place` |
+| die | about 315 x 462 um | 326.5 x 459.3 um (run 007) | `make xcm-floorplan` |
 | setup and hold with OCV, SS and FF | met | not run | needs routing |
-| SLVT share | at most 28% of cells | @SLVT@ at synthesis | flow synthesis |
+| SLVT share | at most 28% of cells | 8.4% at synthesis | flow synthesis |
 | core skew, insertion delay | 100 ps, 600 ps | not run | needs clock trees |
 | static IR drop | 1% partition, 2% top | not run | needs routing |
 
-What is open stands in `signoff/pending` with its figure, and `runs/` keeps
-the record of each run that decided something.
+The spine is about twice its 15,000-cell estimate: the two reorder buffers
+take about 10,800 cells each, because all eight banks can answer one port in
+the same cycle. The function was kept as the plan gives it. The die is wider
+than the plan's 315 um because the bank's outline came out at 155.7 um from
+53% utilization of the measured cells.
+
+Four mutants survive. Two are argued unreachable at any output in the
+verification plan (a tag bit loaded only with its valid bit, and a step
+request that only delays pointer steps within the specified rate). Two are
+in spine code changed late and still want a test: the load bit of one east
+answer record of the TCP reorder buffer (visible only when an insert's two
+answers arrive in different cycles) and bit 0 of the RDMA older-event count
+(it only delays an event already waiting). Not checked by any test: the
+timeout lateness under a steady stream of ARM or DISARM events to one bank,
+for which the interface specification gives a measured figure, not a bound.
+
+Placement timing has no clock tree or routing in it, and the placed top
+reads the bank as a timing view. Clock trees, routing, GDS, the full
+sign-off run and flat timing are the next work; the scan shift and
+four-state netlist checks (`make netlist-checks`) passed on the placed
+databases of both levels (see the checks document). `runs/` keeps the record
+of each run that decided something.
 
 ## Layout of the repository
 
@@ -78,5 +100,6 @@ the placed bank to the floorplan and scan targets. `.ci/run` installs what it
 uses and calls it.
 
 Other targets: `make model` (Murphi, about ten minutes, outside CI),
+`make netlist-checks` (scan shift and four-state runs, about 25 minutes),
 `make xcm_bank-place`, `make xcm_bank-abstract`, `make xcm-place`,
 `make cases`.

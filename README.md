@@ -63,8 +63,8 @@ Placement timing has no clock tree or routing in it, and the placed top
 reads the bank as a timing view. Clock trees, routing, GDS, the full
 sign-off run and flat timing are the next work; the scan shift and
 four-state netlist checks (`make netlist-checks`) passed on the placed
-databases of both levels (see the checks document). `runs/` keeps the record
-of each run that decided something.
+databases of both levels (see the checks document). What is open stands in `signoff/pending` with its figure, and `runs/` keeps
+the record of each run that decided something.
 
 ## Layout of the repository
 

@@ -323,5 +323,7 @@ The SRAM power at 1 GHz is taken from the requirements: 2.0 mW for the
 8.0 mW per bank and 64 mW for the block. The fakeram Liberty already charges
 each clock edge, so the partition's runs read run-time copies of the SRAM
 Liberty with internal and leakage power removed, and the figures above are
-counted once. These figures are estimates: the fakeram macros are abstract
+counted once. At the top, each bank is charged with its own sign-off run's
+power, which holds its SRAM figures, cells and clock, so the top's drop sees
+the partitions' current once. These figures are estimates: the fakeram macros are abstract
 views with a single typical timing corner.

@@ -369,3 +369,12 @@ is covered by the op in flight (an expiry does not start its access), then by
 the queued job (an expiry that has not read the record gives way) or by the
 expiry's own lock (the op waits), so nothing can disarm the record in
 between.
+
+Planned for the routed levels
+=============================
+
+The top's static IR-drop run must show each bank charged with its own
+sign-off run's power (SRAMs, cells and clock), and the partition's power
+report must show 2.0, 1.2 and 0.6 mW per SRAM with no internal or leakage
+power from the SRAM Liberty copies (review cases B6 and S5). Neither level is
+routed yet, so neither has run.

@@ -9,8 +9,8 @@ spine-facing side next to the pins. At the top the spine's logic sits in a
 band along the south edge, between the ports and the first row of banks.
 
 Every size below is computed by the flow scripts from the netlist and the
-abstract of the bank, not typed in. The figures are those of run 007 in
-``runs/``, on the RTL of that day, and will move with the RTL.
+abstract of the bank, not typed in. The figures are those of runs 007 (bank) and
+008 (top) in ``runs/``, on the RTL of that day, and will move with the RTL.
 
 Bank partition
 ==============
@@ -202,6 +202,11 @@ row pitch is 109.056 um, which leaves channels of 11.856 um, and row 0 starts
 in R0 and ``u_bank_e0`` to ``u_bank_e3`` at x 169.248 um in MY, so the strip
 is 12.0 um wide. Rows are cut under the banks with a 1 um halo.
 
+Soft placement blockages cover the strip and the three row channels. They
+keep the spine's logic in the band during global placement but let repair
+put repeaters there, so the strip and channels stay free for the crossbar
+wires (run 008).
+
 Ports
 -----
 
@@ -225,10 +230,10 @@ the level's supply pins.
 Placement
 ---------
 
-The spine's cells gather in the middle of the band, next to the ports and the
-strip, with the register block at the west end beside its pins, and the strip
-fills with the lane and answer logic. Global placement runs at a target
-density of 0.75 with 256 bins a side. With the defaults it diverged (run 003).
+The spine's cells fill the band from about x 50 to 280 um, centred on the
+ports, with the register block at the west end beside its pins. Only
+repeaters stand in the strip. Global placement runs at a target density of
+0.75 with 256 bins a side. With the defaults it diverged (run 003).
 
 Placed results
 ==============
@@ -242,29 +247,29 @@ Placed results
      - top
    * - cells after placement
      - 21,265
-     - 30,453
+     - 29,977
    * - utilization
      - 52.84%
      - 85.4% (banks included)
    * - SLVT share of cells
      - 8.7%
-     - 8.2%
+     - 8.3%
    * - worst slack at SS, placed
      - +55.3 ps
-     - +0.9 ps
+     - -2.2 ps
    * - total negative slack
      - 0 ps
-     - 0 ps
+     - -2.2 ps
    * - trial global route, usage and overflow
      - 22.8%, none
-     - not finished
+     - 25.4%, 141,491 (mostly M3 over the banks' inner parts)
 
 Timing is taken after detailed placement at the slow corner with
 ``estimate_parasitics -placement``, the constraints' 5% derates and 30 ps of
 setup uncertainty, and ideal clocks. At the top the bank is its slow-corner
 timing view, so paths inside the banks are not part of the top's figure. The
 spine's near-critical paths run from the ingress and issue logic into the
-reorder buffers (run 006).
+reorder buffers (run 006). The top's routing congestion is open (run 008).
 
 The pictures are written by ``make xcm_bank-image`` and ``make xcm-image`` to
 ``build/xcm_bank/images/place.png``, ``build/xcm/images/place.png`` and, for the
@@ -309,7 +314,7 @@ it rebuilds nothing. The top's floorplan waits for the bank's abstract.
    * - ``LEVEL-place``
      - repair, detailed placement, stage checks, placed timing
      - 0.8 min
-     - 2 to 6 min
+     - 3 to 6 min
    * - ``xcm_bank-abstract``
      - abstract LEF and slow-corner Liberty
      - 0.2 min
@@ -317,7 +322,7 @@ it rebuilds nothing. The top's floorplan waits for the bank's abstract.
    * - ``LEVEL-image``, ``LEVEL-congestion``, ``LEVEL-check``
      - pictures, trial global route, floorplan check
      - 1 min
-     -
+     - 3 min
 
 ``flow-ci`` takes the bank through global placement and runs the floorplan
 check on it, which took 2.6 minutes from a clean checkout. Each stage fails

@@ -63,6 +63,18 @@ for box in keepouts:
     odb.dbBlockage_create(block, *box)
 cut_rows(stage, keepouts)
 
+# The strip and the row channels carry the crossbar wires, so the spine's
+# logic is kept in the band. The blockages are soft: global placement keeps
+# out, while repair may still put repeaters there.
+west = banks["w", 0].getBBox()
+east = banks["e", 0].getBBox()
+strip = (west.xMax(), west.yMin(), east.xMin(), core.yMax())
+odb.dbBlockage_create(block, *strip).setSoft()
+for row in range(3):
+    low = banks["w", row].getBBox().yMax()
+    high = banks["w", row + 1].getBBox().yMin()
+    odb.dbBlockage_create(block, core.xMin(), low, core.xMax(), high).setSoft()
+
 # Event, response and timeout ports at the centre of the south edge, the
 # register port, resets and scan on the west edge, the clock at its south end.
 south_groups = [r"tcp_ev_.*", r"tcp_rsp_.*", r"tmo_.*", r"rdma_rsp_.*", r"rdma_ev_.*"]

@@ -9,4 +9,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 006,2026-12-24,working tree,xcm,place,-82.8,-29229.6,,,,5019.3,32019
 006,2026-12-24,working tree,xcm,place,-68.8,-37926.8,,,,5021.0,31999
 007,2026-12-24,working tree,xcm_bank,place,55.3,0.0,,0,,3202.0,21265
-007,2026-12-24,working tree,xcm,place,0.9,0.0,,,,4931.7,30453
+007,2026-12-24,working tree,xcm,place,0.9,0.0,,438016,,4931.7,30453
+008,2026-12-24,working tree,xcm,place,-2.2,-2.2,,141491,,4871.1,29977

@@ -21,7 +21,7 @@ The design is **not signed off**. The RTL of both levels, the reference model,
 the testbench, the Murphi models, the constraints of both modes and the flow
 through placement are in. Clock trees, routing, GDS and the full sign-off run
 are not done yet. Figures below come from the runs of commit bd295d7 (bench, coverage and
-mutants from its `make ci`; placement from run 007 in `runs/`).
+mutants from its `make ci`; placement from runs 007 and 008 in `runs/`).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -35,9 +35,10 @@ mutants from its `make ci`; placement from run 007 in `runs/`).
 | bank cells | about 22,000 (queue depth set to 12) | 21,949 | flow synthesis, run 010 |
 | spine cells | about 15,000 | 29,664 (not met) | flow synthesis |
 | bank placed worst slack, SS | no worse than -50 ps | +55.3 ps (run 007) | `make xcm_bank-place` |
-| top placed worst slack, SS | no worse than -50 ps | +0.9 ps (run 007) | `make xcm-place` |
+| top placed worst slack, SS | no worse than -50 ps | -2.2 ps (run 008) | `make xcm-place` |
 | partition utilization | 53% at first placement | 52.8% | `make xcm_bank-place` |
 | die | about 315 x 462 um | 326.5 x 459.3 um (run 007) | `make xcm-floorplan` |
+| top trial global route | no overflow in strip and channels | 141,491 overflow (run 008, not met) | `make xcm-congestion` |
 | setup and hold with OCV, SS and FF | met | not run | needs routing |
 | SLVT share | at most 28% of cells | 8.4% at synthesis | flow synthesis |
 | core skew, insertion delay | 100 ps, 600 ps | not run | needs clock trees |

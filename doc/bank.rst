@@ -446,8 +446,8 @@ quotient, deadline}`` in a shift register, whose entry 0 drives ``exp_*``.
 An expiry starts only with room in the queue, so it never drops an entry,
 and an assertion checks it. ``exp_take`` is registered at the pin and pops
 the head at the next edge, so the next head shows from the second cycle
-after the pulse. The spine waits until the third cycle before it takes from
-the same bank again.
+after the pulse. The spine registers the head once more and
+waits until the fourth cycle before it takes from the same bank again.
 
 Reset and clearing
 ==================

@@ -285,7 +285,7 @@ record expires when the bank's pointers reach its deadline: never before
 the ``d + 1``-th tick after the ARM took effect, so at least ``d`` whole tick
 periods pass. Without backpressure on ``tmo_ready``, and while the bank
 receives no events, the timeout of a record is presented on ``tmo_valid`` at
-most 16 + 12n cycles after the tick that brings its deadline (11 cycles when
+most 16 + 12n cycles after the tick that brings its deadline (12 cycles when
 n is 0), where n is the number of other records of the same bank that expire
 or move in a cascade at that tick or are still waiting from earlier ticks.
 A bank keeps up with ticks of 8 cycles or more (``TICK_PERIOD`` of 7 or more)
@@ -564,7 +564,7 @@ and lane B RDMA events; each lane is seen by the four banks of its side, and
      - in
      - 1
      - one-cycle pulse: the head was taken; the spine takes from the same
-       bank again only from the third cycle after a pulse
+       bank again only from the fourth cycle after a pulse
    * - ``tick_lost``
      - out
      - 1

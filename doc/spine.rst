@@ -358,10 +358,14 @@ this case is the one in the interface specification, section Latency.
 Timeouts
 ========
 
-The timeout unit takes the heads of the eight expiry queues round robin,
-starting after the bank it took last. A take is a one-cycle ``exp_take``
-pulse, and that bank is skipped in the two cycles after the pulse so that its
-next head is valid when it is taken again. The taken head goes into a holding
+The timeout unit registers the heads of the eight expiry queues as they
+arrive and takes them round robin, starting after the bank it took last.
+The head register sits next to the arbiter because the wire from the
+northern banks alone takes about a third of the cycle, which left too little
+time for the pick and the head select (run 016). A take is a one-cycle
+``exp_take`` pulse, and that bank is skipped in the three cycles after the
+pulse so that its next head has passed the head register when it is taken
+again. The taken head goes into a holding
 register. From there the inverse hash of its side recovers the key from
 ``{row, bucket, quotient}``, and the timeout register is loaded with
 ``{key, 2'b00, deadline}``.

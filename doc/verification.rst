@@ -368,7 +368,7 @@ either outcome or takes the reading below.
 - A timeout is presented by the end of the tick after its deadline when no
   other list work is pending, with the allowance above. The specification
   states 8 + 12n cycles after the tick, but an idle bank of the design takes
-  11 cycles from the prescaler's tick pulse to ``tmo_valid``, so the bench
+  12 cycles from the prescaler's tick pulse to ``tmo_valid``, so the bench
   keeps its looser reading. The sustained workload and the random runs only
   print how late timeouts leave.
 - An event that passes a stalled older event of the other port, on buckets

@@ -1,7 +1,8 @@
-// Timeout path: takes the eight banks' expiry heads round robin, recovers each key by
-// the inverse hash of its side, and drives the timeout port from an output register.
-// A bank is not taken again until the third cycle after its take pulse, when its new
-// head is shown. A head is only taken while the holding register is sure to be free.
+// Timeout path: registers the eight banks' expiry heads, takes them round robin, recovers
+// each key by the inverse hash of its side, and drives the timeout port from an output
+// register. A bank is not taken again until the fourth cycle after its take pulse, when
+// its new head has passed the head register. A head is only taken while the holding
+// register is sure to be free.
 module xcm_timeout import xcm_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,6 +17,10 @@ module xcm_timeout import xcm_pkg::*; (
   output logic             tmo_done
 );
 
+  logic [7:0]       head_valid;
+  logic [7:0][7:0]  head_bucket;
+  logic [7:0][21:0] head_quot;
+  logic [7:0][13:0] head_deadline;
   logic [7:0][1:0] cooldown;
   logic [7:0]      eligible;
   logic [2:0]      next_bank;
@@ -33,10 +38,27 @@ module xcm_timeout import xcm_pkg::*; (
   logic            out_load;
   logic [31:0]     key;
 
+  // The heads are registered next to the arbiter: from the far banks the
+  // wire alone takes a third of the cycle, which left too little for the
+  // pick and the head select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+    end else begin
+      head_valid <= exp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bucket <= exp_bucket;
+    head_quot <= exp_quot;
+    head_deadline <= exp_deadline;
+  end
+
   // round robin from the bank after the last one taken
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      eligible[b] = exp_valid[b] & (cooldown[b] == 2'd0);
+      eligible[b] = head_valid[b] & (cooldown[b] == 2'd0);
     end
   end
 
@@ -66,7 +88,7 @@ module xcm_timeout import xcm_pkg::*; (
       exp_take <= take ? pick : 8'd0;
       for (int b = 0; b < 8; b++) begin
         if (take && pick[b]) begin
-          cooldown[b] <= 2'd2;
+          cooldown[b] <= 2'd3;
         end else if (cooldown[b] != 2'd0) begin
           cooldown[b] <= cooldown[b] - 2'd1;
         end
@@ -90,9 +112,9 @@ module xcm_timeout import xcm_pkg::*; (
   always_ff @(posedge clk) begin
     if (take) begin
       held_bank <= picked_bank;
-      held_bucket <= exp_bucket[picked_bank];
-      held_quot <= exp_quot[picked_bank];
-      held_deadline <= exp_deadline[picked_bank];
+      held_bucket <= head_bucket[picked_bank];
+      held_quot <= head_quot[picked_bank];
+      held_deadline <= head_deadline[picked_bank];
     end
   end
 

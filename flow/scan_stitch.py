@@ -54,6 +54,25 @@ def output_net(inst):
     return net
 
 
+# Synthesis drives each scan output from a tie cell through a buffer. The
+# chain's last flop takes the tie's place at that buffer, so that the port
+# keeps a buffer of its own where the flop's output also feeds logic.
+def port_buffer(bterm):
+    net = bterm.getNet()
+    drivers = [] if net is None else [term for term in net.getITerms() if term.isOutputSignal()]
+    if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        fail(f"port {bterm.getName()} is not driven by a buffer alone")
+    buffer = drivers[0].getInst()
+    tie_net = buffer.findITerm("A").getNet()
+    buffer.findITerm("A").disconnect()
+    if tie_net is not None and not any(term.isInputSignal() for term in tie_net.getITerms()):
+        for term in list(tie_net.getITerms()):
+            if term.getInst().getMaster().getName().startswith("TIE"):
+                odb.dbInst.destroy(term.getInst())
+        odb.dbNet.destroy(tie_net)
+    return buffer
+
+
 # Scan flops by clock
 by_clock = {}
 for inst in block.getInsts():
@@ -104,18 +123,7 @@ for clock, indices in chains.items():
         out_port = block.findBTerm(f"scan_out[{index}]")
         if out_port is None:
             fail(f"no port scan_out[{index}]")
-        old = out_port.getNet()
-        if old is not None:
-            out_port.disconnect()
-            loads = [term for term in old.getITerms() if term.isInputSignal()]
-            if not loads and not list(old.getBTerms()):
-                drivers = [term.getInst() for term in old.getITerms()]
-                for inst in drivers:
-                    if inst.getMaster().getName().startswith(("TIE", "BUF")) and len(
-                            [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]) == 1:
-                        odb.dbInst.destroy(inst)
-                odb.dbNet.destroy(old)
-        out_port.connect(previous)
+        port_buffer(out_port).findITerm("A").connect(previous)
         print(f"scan: chain {index} on {clock}: {len(chain)} flops, "
               f"{chain[0].getName()} to {chain[-1].getName()}")
 

@@ -17,6 +17,10 @@ build/kit/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/sram_liber
 	$(PYTHON) flow/sram_liberty.py $< $@
 sram-libs: $(SRAM_LIBS)
 
+# bump sources of the top's power grid for sign-off, kept in signoff/
+power-sources: build/xcm/pdn.odb
+	$(OPENROAD) -python -exit flow/bumps.py $< signoff/xcm.power.toml
+
 # reference model and its generated cases
 model-test:
 	/usr/bin/python3 -m pytest -q tests/test_model.py
@@ -70,4 +74,4 @@ handoff: flow-all
 # what every landing runs
 ci: model-test cases-check signoff-top-rtl signoff-bank-rtl flow-ci early-bank early-top
 
-.PHONY: signoff handoff sram-libs model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci
+.PHONY: signoff handoff power-sources sram-libs model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci

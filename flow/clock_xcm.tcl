@@ -251,3 +251,36 @@ proc add_delay_stage {iterm name} {
   set output [place_clock_buffer $name $cfg(CLOCK_DELAY_BUFFER) [to_microns $x] [to_microns $y] $input_net]
   $iterm connect $output
 }
+
+# Feeds clock gates from a net through a tree of buffers, each at the middle
+# of the gates below it, split by x into CLOCK_GATE_FANOUT parts down to
+# groups of at most CLOCK_GATE_GROUP gates
+proc gate_feed_tree {iterms net name} {
+  global cfg gate_feed_buffers
+  set places {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend places [list $iterm $x]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $places]
+  set output [place_clock_buffer $name $cfg(CLOCK_GATE_BUFFER) [to_microns [expr {$sum_x / $count}]] \
+    [to_microns [expr {$sum_y / $count}]] $net]
+  lappend gate_feed_buffers $name
+  if {$count <= $cfg(CLOCK_GATE_GROUP)} {
+    foreach iterm $iterms {
+      $iterm connect $output
+    }
+    return
+  }
+  set sorted [lmap place [lsort -integer -index 1 $places] {lindex $place 0}]
+  set parts $cfg(CLOCK_GATE_FANOUT)
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$count * $part / $parts}]
+    set last [expr {$count * ($part + 1) / $parts - 1}]
+    gate_feed_tree [lrange $sorted $first $last] $output ${name}_$part
+  }
+}

@@ -70,13 +70,21 @@ foreach iterm $bank_pins {
 }
 puts "clock: trunk of [llength $trunk_buffers] $cfg(CLOCK_TRUNK_BUFFER)"
 
-# The spine's sinks in the band hang on a root in the band, fed from the
-# trunk's corner. Those that placement put in the strip above the band hang on
-# a root at the first split. Delay stages go ahead of both roots after the tree.
+# The spine's registers in the band hang on a root in the band, fed from the
+# trunk's corner. Those that placement put north of the band hang on a root
+# at the first split. Delay stages go ahead of both roots after the tree.
+# The clock gates stay off the clock until the tree is built: on one net
+# with the registers, the tree builder put them on a tree of their own at the
+# leaves' depth, and their registers arrived up to 900 ps (run 014).
 set band_top [expr {[to_microns [[$block getCoreArea] yMin]] + $cfg(BAND_HEIGHT)}]
 set band_sinks {}
 set strip_sinks {}
+set gate_pins {}
 foreach iterm $spine_sinks {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins $iterm
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   if {[to_microns $y] < $band_top} {
     lappend band_sinks $iterm
@@ -131,6 +139,16 @@ clock_tree_synthesis -clk_nets [join [concat [lmap root $spine_roots {string cat
 detailed_placement
 estimate_parasitics -placement
 report_cts
+
+# The gates hang on a feed tree of their own from the trunk's corner, which
+# reaches them well ahead of the registers' tree. Its root joins the spine
+# roots, so each gate is delayed below like any other branch.
+set gate_feed_buffers {}
+gate_feed_tree $gate_pins $corner_net clk_spine_gates
+lappend spine_roots clk_spine_gates
+detailed_placement
+puts [format "clock: %d clock gates on a feed tree of %d %s" [llength $gate_pins] \
+  [llength $gate_feed_buffers] $cfg(CLOCK_GATE_BUFFER)]
 
 # balance the spine against the banks
 read_built_constraints

@@ -7,37 +7,32 @@ set_layer_parasitics
 set_routing_layers -signal $cfg(MIN_ROUTING_LAYER)-$cfg(MAX_ROUTING_LAYER)
 set_dont_use [concat $dont_use_cells $synth_dont_use_cells]
 
-# Global placement leaves some of the spine's logic in the strip and row
-# channels, whose soft blockages it treats as full but may overflow, and
-# legalization would add more (run 011: about 2,800 cells beside rows 0 and
-# 1). A fence region below the banks now holds every cell of the netlist, so
-# legalization brings them into the band, while the repeaters that repair and
-# the clock tree add later stay free to use the strip and channels.
-proc fence_below_macros {name halo_um} {
+# Global placement treats the soft blockages over the strip and the row
+# channels as full, but still leaves some of the spine's logic in them. In the
+# strip those cells take the crossbar's tracks (run 011), and fencing every
+# cell into the band instead put all the spine's wiring there and tripled the
+# overflow (run 013). So the strip alone is closed by a hard blockage for one
+# legalization, which moves its cells into the band and the row channels, and
+# opened again for the repeaters that repair adds.
+proc clear_strip {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set top [$core yMax]
+  set west [[$block findInst u_bank_w0] getBBox]
+  set east [[$block findInst u_bank_e0] getBBox]
+  set strip [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [[$block getCoreArea] yMax]]
+  set inside 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set top [expr {min($top, [[$inst getBBox] yMin])}]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin] && [$box yMax] > [$west yMin]} {
+      incr inside
     }
   }
-  set halo [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [expr {$top - $halo}]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    $group addInst $inst
-    odb::dbIntProperty_create $inst fenced 1
-    incr count
-  }
-  puts [format "place: %d cells fenced below y %.3f um" $count [expr {($top - $halo) / double([$block getDbUnitsPerMicron])}]]
-}
-if {[info exists cfg(PLACE_FENCE)]} {
-  fence_below_macros $cfg(PLACE_FENCE) $cfg(MACRO_HALO)
   detailed_placement
+  odb::dbBlockage_destroy $strip
+  puts "place: $inside cells moved out of the strip"
+}
+if {[info exists cfg(PLACE_CLEAR_STRIP)]} {
+  clear_strip
 }
 
 estimate_parasitics -placement

@@ -10,8 +10,8 @@ set_routing_layers -signal $cfg(MIN_ROUTING_LAYER)-[$guard_layer getName] \
   -clock $cfg(MIN_CLOCK_LAYER)-$cfg(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment [$guard_layer getName] 1.0
 
-# With the spine's logic fenced into the band, the top's global route still
-# overflows (run 013), so that the stage would stop. Until the floorplan
+# The top's global route still overflows after the strip was cleared of the
+# spine's logic (run 016), so that the stage would stop. Until the floorplan
 # gives the crossbar the tracks it needs, the top's global route accepts
 # congestion after GROUTE_ITERATIONS rounds, and what is left is reported in
 # the stage's congestion reports and in signoff/pending.

@@ -1,5 +1,5 @@
 # Top level with the spine and the eight bank partitions as macros
-include = ["signoff/xcm.limits.toml", "signoff/xcm.timing.toml"]
+include = ["signoff/xcm.limits.toml", "signoff/xcm.timing.toml", "signoff/xcm.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -44,9 +44,9 @@ GROUTE_ITERATIONS = 15
 # core. With the default 512 bins a side (0.6 um) the placer diverged there.
 PLACE_DENSITY = 0.75
 PLACE_BINS = 256
-# fence region below the banks for every cell of the netlist
-PLACE_FENCE = spine_band
-# how far legalization may move a cell, x and y in um: into the fence, and
+# the strip is closed to the netlist's cells for their first legalization
+PLACE_CLEAR_STRIP = 1
+# how far legalization may move a cell, x and y in um: out of the strip, and
 # from over a bank to the nearest row
 DPL_MAX_DISPLACEMENT = 200 200
 
@@ -61,6 +61,10 @@ CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CLOCK_CLUSTER_SIZE = 20
+# feed tree of the spine's clock gates
+CLOCK_GATE_BUFFER = BUFx12_ASAP7_75t_L
+CLOCK_GATE_GROUP = 12
+CLOCK_GATE_FANOUT = 4
 CLOCK_CLUSTER_DIAMETER = 30
 HOLD_MARGIN = 10
 # Mean clock arrival at the bank's registers and SRAM clock pins from its

@@ -28,6 +28,10 @@ proc place_clock_buffer {name master_name x y input_net} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output
+  # global_connect leaves out dont_touch cells, as the trunk and delay stages are
+  foreach pin {VDD VSS} {
+    [$inst findITerm $pin] connect [$block findNet $pin]
+  }
   return $output
 }
 

@@ -5,15 +5,15 @@ xcm_bank,bench_cycles,8555
 xcm_bank,bench_peak_events_per_cycle,2
 xcm_bank,bench_sustained_events_per_cycle,1.636
 xcm_bank,bench_uncontended_latency_cycles,9
-xcm_bank,cell_area_um2,3693.58
+xcm_bank,cell_area_um2,3692.6
 xcm_bank,core_area_um2,14865.5
 xcm_bank,die_area_um2,15137.5
 xcm_bank,excepted_endpoints,4
 xcm_bank,exceptions,4
-xcm_bank,hold_slack_ns,0.00406
+xcm_bank,hold_slack_ns,0.007654
 xcm_bank,period_ns,1
-xcm_bank,power_mw,13.8166
-xcm_bank,setup_slack_ns,0.015136
+xcm_bank,power_mw,13.8165
+xcm_bank,setup_slack_ns,0.007926
 xcm_bank,synth_cells,21949
 xcm_bank,timed_endpoints,16776
-xcm_bank,wire_length_um,210297
+xcm_bank,wire_length_um,210257

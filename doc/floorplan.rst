@@ -208,9 +208,13 @@ in R0 and ``u_bank_e0`` to ``u_bank_e3`` at x 169.248 um in MY, so the strip
 is 12.0 um wide. Rows are cut under the banks with a 1 um halo.
 
 Soft placement blockages cover the strip and the three row channels. They
-keep the spine's logic in the band during global placement but let repair
-put repeaters there, so the strip and channels stay free for the crossbar
-wires (run 008).
+keep most of the spine's logic in the band during global placement but let
+repair put repeaters there (run 008). Global placement still leaves about
+1,400 cells in the strip, so a hard blockage closes the strip for the first
+legalization, which moves them into the band and the channels beside rows 0
+and 1, and is then removed for repair. Fencing every cell into the band
+instead left the band with all the spine's wiring, and a trial global route
+overflowed three times as much (runs 013 and 016).
 
 Ports
 -----
@@ -237,7 +241,8 @@ Placement
 
 The spine's cells fill the band from about x 50 to 280 um, centred on the
 ports, with the register block at the west end beside its pins. Only
-repeaters stand in the strip. Global placement runs at a target density of
+repeaters stand in the strip, and about 2,500 logic cells in the channels
+above rows 0 and 1. Global placement runs at a target density of
 0.75 with 256 bins a side. With the defaults it diverged (run 003).
 
 Placed results

@@ -273,7 +273,12 @@ equal distance.
 
 The spine's own flops are delayed to match the partitions' internal
 insertion, and the port registers at the south edge sit in the same skew
-window. Port budgets count from the mean clock arrival at the port registers,
+window. The spine's registers hang on a root in the band, fed from the
+trunk where it turns into the strip, and on a second root at the first split
+for the few north of the band. Its 171 clock gates have a feed tree of their
+own from the same point, so that a gate and the tree behind it can still be
+delayed to the target. Delay stages (BUFx4) ahead of each gate and each root
+bring the registers to the banks' mean arrival, about 526 ps at SS. Port budgets count from the mean clock arrival at the port registers,
 so insertion delay cancels out of them.
 
 Port budgets

@@ -15,6 +15,16 @@ set_global_routing_layer_adjustment [$guard_layer getName] 1.0
 # gives the crossbar the tracks it needs, the top's global route accepts
 # congestion after GROUTE_ITERATIONS rounds, and what is left is reported in
 # the stage's congestion reports and in signoff/pending.
+# While overflow is left, the router drops the non-default rules of a few
+# clock nets and starts its rounds again, which on the top went on for over
+# half an hour without an end (run 016). The clock nets route with the
+# default rule from the start.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 rename global_route grt_global_route
 proc global_route {args} {
   global cfg

@@ -24,3 +24,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 014,2026-12-24,10729f7,xcm,place (on bank views from run 013),-62.1,-2596.5,,,,5229.3,31848
 015,2026-12-24,efd87ce,xcm_bank,groute (repair margins),27.3,0.0,14.6,0,,3727.0,27364
 015,2026-12-24,efd87ce,xcm_bank,final (routed; extracted parasitics),25.5,0.0,4.1,,0,,
+016,2026-12-24,7f4946c,xcm_bank,groute,33.3,0.0,14.6,0,,3726.0,27353
+016,2026-12-24,7f4946c,xcm_bank,final (routed; extracted parasitics),22.5,0.0,7.7,,0,,
+016,2026-12-24,2251245,xcm,place (strip cleared; timeout heads registered),-4.5,-7.7,,,,4934.8,30328
+016,2026-12-24,fa85234,xcm,cts (gate feed tree),-44.3,-425.5,9.5,,,5723.4,38714

@@ -37,7 +37,7 @@ MAX_ROUTING_LAYER = M7
 # straight runs up the 12 um strip, where tracks are scarce (run 011).
 ROUTE_ADJUSTMENT = M2 0.25 M3 0.15 M4 0.15 M5 0.1 M6 0.1 M7 0.1
 # rip-up rounds of the global route, which then accepts what overflow is left
-GROUTE_ITERATIONS = 15
+GROUTE_ITERATIONS = 5
 
 # placement
 # The spine's cells fill the band and the strip, which are a sixth of the

@@ -36,6 +36,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/groute_congestion_timing.rpt
 
+# The stage's timing is read before antenna repair. On the congested top the
+# router had no routes left to estimate from at the end of the stage
+# (EST-0005, run 016), so then it routes once more.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  if {![string match *EST-0005* $message]} {
+    error $message
+  }
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+}
+lassign [report_stage_timing groute] wns tns hold
+
 # antennas on the guides
 repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
@@ -43,8 +55,6 @@ check_antennas -report_file $level_dir/reports/groute_antennas.txt
 
 global_connect
 check_supplies
-estimate_parasitics -global_routing
-lassign [report_stage_timing groute] wns tns hold
 report_metrics groute $wns $tns $hold
 
 write_guides $level_dir/route.guide

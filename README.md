@@ -10,40 +10,37 @@ level `xcm` with eight copies of the hardened partition `xcm_bank`.
 
 ![Top level after placement](doc/images/xcm_place.png)
 
-The top level after placement (run 007): the eight bank partitions in two
-columns about the spine strip, the spine's logic in the south band
-(`doc/images/xcm_band_place.png` shows the band, `xcm_bank_place.png` the
-placed partition). `doc/images/xcm_bank_final.png` shows the routed bank
-partition of run 014; run 015, whose figures the status gives, was
-not drawn.
+The top level after placement (run 016): the eight bank partitions in two
+columns about the spine strip, the spine's logic in the south band, which
+`doc/images/xcm_band_place.png` shows in detail. `doc/images/xcm_bank_final.png`
+shows the routed bank partition of run 016.
 
 ## Status
 
 The design is **not signed off**. The bank partition `xcm_bank` is routed to
-GDS with its abstract and timing views, and its full `signoff run` has run;
-the top level is placed and has a clock tree, but is not routed, so there is
-no top GDS, no top sign-off run and no flat timing on extracted parasitics.
-Figures below come from the runs named in each row (records in `runs/`,
-commits in `runs/runs.csv`); bench, coverage and mutant figures are those of
-`make ci` and of the bank's sign-off run at commit d486c57.
+GDS with its abstract and timing views and passes its full sign-off run. The
+top level has its clock tree and was in global routing when these figures
+were taken, so there is no top GDS, no top sign-off run and no flat timing on
+extracted parasitics yet. Figures come from the runs named in each row
+(records in `runs/`, commits in `runs/runs.csv`); bench, coverage and mutant
+figures are those of the top's `signoff run --only
+lock,design,bench,coverage,mutants` at commit 9856b39, which `make ci`
+also passed in a clean clone.
 
-**RTL freeze.** The RTL of both levels is frozen at commit 5fe888e. The bank
-partition's outline is 155.74 x 97.20 um (53% utilization of standard cells,
-taps and SRAMs at the first placement with scan flops), which makes the top's
-die 326.54 x 459.27 um, 0.1500 mm2. From here on an RTL change needs a reason
-from a report, a review finding or a failing test. None was made since.
+**RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
+bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
+cells, taps and SRAMs at the first placement with scan flops), which makes
+the top's die 326.54 x 459.27 um, 0.1500 mm2. One change was made since,
+with its reason from a report: the timeout unit registers the banks' expiry
+heads before its round-robin pick (commit 2251245), because the placed top's
+20 worst paths ran from the northern banks through the pick in one cycle
+(-199.2 ps, run 016). The bench passes unchanged.
 
 **Bank sign-off** (`signoff run signoff/xcm_bank.toml --record` on the
-routed bank of run 015, commit e243ded): 25 checks pass, among them slack,
-routing, drc, lvs, equiv, gatesim, ir, power, bench, coverage and mutants.
-The one failing item is `scan_out[0]`, which meets logic with no port
-buffer; it stands in `signoff/pending`, and with that list the bank's
-verdict is OPEN (the full run still reported FAIL on three rows of run 014
-that no longer had anything under them; they were removed and
-`--only slack,electrical` confirmed it). The figures are in
-`runs/signoff.csv`. The project's scan shift and four-state checks pass on
-the routed netlist of run 014 (`make CHECK_STAGE=final scan-check-bank
-xstate-check-bank`); they were not run again on run 015's.
+routed bank of run 016, commit fa85234): **SIGNOFF PASS**, 27 checks
+passed, nothing open. The figures are in `runs/signoff.csv`. The project's
+scan shift and four-state checks pass on the same routed netlist (`make
+CHECK_STAGE=final scan-check-bank xstate-check-bank`).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -55,17 +52,18 @@ xstate-check-bank`); they were not run again on run 015's.
 | line and branch coverage | at least 90% | lines 99.8%, branches 99.8% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (2 survivors, argued unreachable) | signoff mutants |
 | bank cells | about 22,000 (queue depth set to 12) | 21,949 | flow synthesis, run 010 |
-| spine cells | about 15,000 | 29,664 (not met) | flow synthesis |
-| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +25.5 ps, hold +4.1 ps (flow); sign-off slack passes | run 015, bank sign-off |
-| bank routing and DRC | no violation | 0 router violations; sign-off routing, drc and lvs pass | run 015 |
-| bank slew at SS | at most 320 ps | met (run 014 had 2 pins over) | run 015, bank sign-off |
-| top placed worst slack, SS | no worse than -50 ps | -62.1 ps on the bank views of run 013 (run 014), not met | `make xcm-place` |
-| partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | runs 014, 015 |
-| die | about 315 x 462 um | 326.5 x 459.3 um (run 007) | `make xcm-floorplan` |
-| top global route | no overflow in strip and channels | trial of the fenced top 36,347 overflow (run 013), not met | trial global route |
-| SLVT share | at most 28% of cells | 7.1% in the routed bank | run 014 |
-| clock skew across both levels | at most 100 ps | bank alone 57 ps (run 013); top spine registers 469 to 900 ps against bank pins at 324 ps plus 202 ps (run 014), not met | CTS reports |
-| clock insertion | at most 600 ps | trunk 324 ps plus 145 to 216 ps inside a bank (its view); spine registers up to 900 ps (run 014), not met | CTS reports |
+| spine cells | about 15,000 | 30,257, not met | flow synthesis, run 016 |
+| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps (flow); sign-off passes | run 016, bank sign-off |
+| bank routing, DRC, LVS | no violation | 0 router violations; sign-off routing, drc and lvs pass | run 016 |
+| bank slew at SS | at most 320 ps | met | run 016, bank sign-off |
+| top placed worst slack, SS | no worse than -50 ps | -4.5 ps | run 016, `make xcm-place` |
+| top after the clock tree, SS setup and FF hold | met | setup -44.3 ps, hold +9.5 ps (placement parasitics) | run 016, `make xcm-cts` |
+| partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
+| die | about 315 x 462 um | 326.5 x 459.3 um | `make xcm-floorplan` |
+| top global route | no overflow in strip and channels | 17,719 after 5 rounds, not met | run 016, first global route stage |
+| SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.6% at the top after the tree | run 016 |
+| clock skew across both levels | at most 100 ps | 65.4 ps at SS with the bank's registers taken at pin arrival + 202 ps (top tree report); bank alone 57 ps (run 013); not measured flat on extracted parasitics | run 016, CTS report |
+| clock insertion | at most 600 ps | bank pins 324 ps plus 210 to 267 ps inside a bank, spine registers 503 to 569 ps at SS (placement parasitics) | run 016, CTS report |
 | static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top not run | bank sign-off |
 
 The spine is about twice its 15,000-cell estimate: the two reorder buffers
@@ -74,42 +72,35 @@ the same cycle. The function was kept as the plan gives it. The die is wider
 than the plan's 315 um because the bank's outline came out at 155.7 um from
 53% utilization of the measured cells.
 
-What was done to the layout since the last status (runs 013 and 014):
+What was done to the layout in run 016:
 
-- Bank clock tree: SRAM clock pins and clock gates come off the clock
-  before the tree is built; gates and SRAM buffers then join the tree where
-  their registers arrive with the rest. Mean insertion 290 -> 236 ps,
-  spread 105 -> 57 ps (run 013).
-- Bank floorplan: stacked SRAMs keep a 0.528 um gap, which removed the last
-  three router violations at the SRAM corners; the bank then routed to zero
-  violations, and extraction, GDS and views of all three corners follow
-  (run 014). `make xcm_bank-gds xcm_bank-abstract` builds it.
-- Top: every netlist cell is fenced into the band below the banks after
-  global placement, clock trunk buffers are fixed on free sites, and the
-  bank clock pins get ideal latency 0 before the top's tree, so the banks'
-  clock tree paths do not count twice. The trunk then reaches the eight
-  bank pins within 0.1 ps at 324 ps (SS).
+- Bank: the scan stitch keeps the synthesized buffer on each scan output,
+  which closed the last sign-off item (`scan_out[0]` without a port buffer).
+- Top placement: the strip is closed by a hard blockage for the first
+  legalization only, instead of fencing every cell into the band. A trial
+  global route overflowed by 4,658 instead of 36,347.
+- Timeout unit: the expiry heads are registered next to the arbiter (RTL
+  change above); the placed top went from -199.2 to -4.5 ps.
+- Top clock: the spine's 171 clock gates hang on a feed tree of their own
+  from the trunk, so that every gated branch can be delayed to the banks'
+  target. Spine registers now arrive at 503 to 569 ps at SS, against 469 to
+  900 ps in run 014, and the bank pins at 324 ps.
+- Top global route: the router's own recovery (dropping non-default rules
+  and starting its rounds again) did not end on the top, so the top's nets
+  route with the default rule and 5 rounds. The first complete stage
+  repaired setup to -65.1 ps and then stopped on its last estimate
+  (EST-0005); the stage now reads its timing before antenna repair.
 
 Open, each with its figure in `signoff/pending`:
 
-- The bank's `scan_out[0]` has no port buffer. Run 014's routed bank
-  missed setup by 9.7 ps and hold by 0.2 ps; a threshold-swap ECO broke two
-  routed nets and was taken out, and repair margins at global route closed
-  both in run 015.
-- The top's spine clock: the clock gates of the reorder buffers sit at the
-  leaves of the spine's tree, so 104 of 172 gated branches arrive late (up
-  to 900 ps against 526 ps). The bank's remedy (gates fed from the root)
-  is the next step; the top was not routed with this tree.
-- The fenced top overflows more in a trial global route (36,347 against
-  10,366 with logic in the strip): the band carries all the spine's wiring,
-  and the repeaters that repair puts in the strip meet the crossbar at row
-  0. The floorplan needs more room for the band or fewer wires at the
-  strip's foot.
-- Not run: the top's detailed route, GDS and sign-off; flat timing across
-  both levels on extracted parasitics (`make layout-checks`, run only on
-  placed databases); the scan shift and four-state checks on final netlists
-  (`make netlist-checks` passed on placed netlists); the top's IR run with
-  the bump sources of `flow/bumps.py`.
+- The top's global route overflows by 17,719 after 5 rounds with the clock
+  tree and 5,533 hold buffers in (M6 6,086, M7 4,197, M3 2,786, M5 2,777),
+  and its setup after repair at global route was -65.1 ps. Its detailed
+  route, GDS and sign-off run have not completed.
+- Not run: flat timing across both levels on extracted parasitics and the
+  flat skew check (`make layout-checks`), the scan shift and four-state
+  checks of the top's final netlist, the top's IR run with the bump sources
+  of `signoff/xcm.power.toml`.
 - Not checked by any test: the timeout lateness under a steady stream of
   ARM or DISARM events to one bank, for which the interface specification
   gives a measured figure, not a bound.

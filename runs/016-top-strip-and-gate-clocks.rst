@@ -146,3 +146,35 @@ its 15 rounds, the router dropped the non-default rule of a few clock nets
 and started its rounds again, three times in 35 minutes. It was stopped.
 The top's clock nets now route with the default rule, and the rounds are
 cut to 5 (``GROUTE_ITERATIONS``).
+
+The stage was run again with these settings. The first global route left
+17,719 of overflow after its 5 rounds::
+
+  M3   1126292   332968   29.56%   1 /  7 /  2786
+  M5    851592   194967   22.89%   1 /  5 /  2777
+  M6    614952   129759   21.10%   5 /  1 /  6086
+  M7   1573648   245261   15.59%   1 /  5 /  4197
+  Total                                    17719
+
+against 4,658 in the trial without the clock tree, its 541 delay stages and
+5,533 hold buffers. Repair on the global route's parasitics took setup from
+-224.7 ps to -65.1 ps (1,121 cells resized, 162 buffers), but the stage's
+last incremental route put detours back, and the stage ended at -114.4 ps
+of setup at SS (TNS -1,834 ps) and -4.1 ps of hold at FF, 41,702 cells. The
+first complete stage had stopped at its last estimate with EST-0005 after
+antenna repair; the stage now reads its timing before that repair.
+
+The worst setup paths start at the RDMA event inputs, where hold repair at
+the clock stage had put four buffers (about 220 ps) between the port and the
+hash, and a few end in the timeout unit::
+
+  Startpoint: rdma_ev_data[65] (input port clocked by clk)
+  Endpoint: u_rdma_ingress/head_hash_east[30]_reg
+                      450.0 1010.3 v input external delay
+                 72.8    0.0 1048.1 v hold12657/A (BUFx2_ASAP7_75t_R)
+     3   12.5   77.6   56.8 1186.8 v hold11958/Y (BUFx2_ASAP7_75t_R)
+                                     -114.4   slack (VIOLATED)
+
+Detailed routing was started on this database with the overflow left, as
+the first full pass asks for a routed top however dirty; its result follows
+below if it finished within the session.

@@ -28,3 +28,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 016,2026-12-24,7f4946c,xcm_bank,final (routed; extracted parasitics),22.5,0.0,7.7,,0,,
 016,2026-12-24,2251245,xcm,place (strip cleared; timeout heads registered),-4.5,-7.7,,,,4934.8,30328
 016,2026-12-24,fa85234,xcm,cts (gate feed tree),-44.3,-425.5,9.5,,,5723.4,38714
+016,2026-12-24,dd19f3b,xcm,groute (5 rounds; repair at global route),-114.4,-1834.0,-4.1,17719,,6005.1,41702

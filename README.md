@@ -19,8 +19,8 @@ shows the routed bank partition of run 016.
 
 The design is **not signed off**. The bank partition `xcm_bank` is routed to
 GDS with its abstract and timing views and passes its full sign-off run. The
-top level has its clock tree and was in global routing when these figures
-were taken, so there is no top GDS, no top sign-off run and no flat timing on
+top level is globally routed with overflow left and was in detailed
+routing when these figures were taken, so there is no top GDS, no top sign-off run and no flat timing on
 extracted parasitics yet. Figures come from the runs named in each row
 (records in `runs/`, commits in `runs/runs.csv`); bench, coverage and mutant
 figures are those of the top's `signoff run --only
@@ -58,9 +58,10 @@ CHECK_STAGE=final scan-check-bank xstate-check-bank`).
 | bank slew at SS | at most 320 ps | met | run 016, bank sign-off |
 | top placed worst slack, SS | no worse than -50 ps | -4.5 ps | run 016, `make xcm-place` |
 | top after the clock tree, SS setup and FF hold | met | setup -44.3 ps, hold +9.5 ps (placement parasitics) | run 016, `make xcm-cts` |
+| top after global route, SS setup and FF hold | met | setup -114.4 ps, hold -4.1 ps (global-route parasitics), not met | run 016, `make xcm-groute` |
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
 | die | about 315 x 462 um | 326.5 x 459.3 um | `make xcm-floorplan` |
-| top global route | no overflow in strip and channels | 17,719 after 5 rounds, not met | run 016, first global route stage |
+| top global route | no overflow in strip and channels | 17,719 after 5 rounds, not met | run 016, `make xcm-groute` |
 | SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.6% at the top after the tree | run 016 |
 | clock skew across both levels | at most 100 ps | 65.4 ps at SS with the bank's registers taken at pin arrival + 202 ps (top tree report); bank alone 57 ps (run 013); not measured flat on extracted parasitics | run 016, CTS report |
 | clock insertion | at most 600 ps | bank pins 324 ps plus 210 to 267 ps inside a bank, spine registers 503 to 569 ps at SS (placement parasitics) | run 016, CTS report |
@@ -88,15 +89,17 @@ What was done to the layout in run 016:
 - Top global route: the router's own recovery (dropping non-default rules
   and starting its rounds again) did not end on the top, so the top's nets
   route with the default rule and 5 rounds. The first complete stage
-  repaired setup to -65.1 ps and then stopped on its last estimate
-  (EST-0005); the stage now reads its timing before antenna repair.
+  stopped on its last estimate (EST-0005) after antenna repair; the stage
+  now reads its timing before that repair.
 
 Open, each with its figure in `signoff/pending`:
 
 - The top's global route overflows by 17,719 after 5 rounds with the clock
-  tree and 5,533 hold buffers in (M6 6,086, M7 4,197, M3 2,786, M5 2,777),
-  and its setup after repair at global route was -65.1 ps. Its detailed
-  route, GDS and sign-off run have not completed.
+  tree and 5,533 hold buffers in (M6 6,086, M7 4,197, M3 2,786, M5 2,777).
+  Setup at the end of global route is -114.4 ps, mostly on the RDMA event
+  inputs, where hold repair put about 220 ps of buffers ahead of the hash,
+  and hold -4.1 ps at FF. Detailed routing was started on it as a first,
+  dirty pass; the top's GDS and sign-off run have not completed.
 - Not run: flat timing across both levels on extracted parasitics and the
   flat skew check (`make layout-checks`), the scan shift and four-state
   checks of the top's final netlist, the top's IR run with the bump sources

@@ -149,5 +149,5 @@ uses and calls it.
 Other targets: `make model` (Murphi, about ten minutes, outside CI),
 `make netlist-checks` (scan shift and four-state runs, about 25 minutes),
 `make xcm_bank-gds`, `make xcm_bank-abstract` (the routed bank and its
-views, about two hours on 6 cores), `make xcm_bank-image-final`,
+views, about two hours on 6 cores), `make xcm_bank-image-final`, `make power-sources` (the top's bump sources in `signoff/xcm.power.toml`, from its power grid),
 `make xcm-place`, `make cases`.

@@ -220,3 +220,54 @@ Second review
      - Each bank computes deadlines from its own time, which stops with
        its pointers when ticks are dropped.
      - Bench ``test=tmostall`` (20,000 stalled ticks, then an arm of 16,300 ticks that must not expire early).
+
+Changes after the review
+========================
+
+Changes to the plan made after the review, each worked through the same
+way against the requirements and the plan, with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - The spine synthesized to 30,257 cells against its 15,000-cell
+       estimate and grew to 41,702 cells (6,005 um2) with its clock tree
+       and hold repair. In the 30 um band the global route of the top
+       overflowed by 3,399 horizontally in the band alone (17,719 in all,
+       run 016).
+     - The band is 45 um: the spine's cells then take about 42% of its
+       rows. The die grows to 326.5 x 474.1 um (+3.2%), and the trunk up
+       the strip to 267 um (586 um from the pin), which puts the latest
+       bank register about 4 to 9 ps later, against a margin of about
+       9 ps under the 600 ps insertion cap. A taller band adds no track in
+       the strip or over the banks, where most of the overflow is.
+     - Run 017: band overflow 2 instead of 3,399 at the first global
+       route; insertion and skew across both levels from the top's clock
+       tree report and the flat clock check.
+   * - C2
+     - serious
+     - All 262 lane, answer and commit pins and 55 other pins of each
+       row-0 bank lie on the strip's edges within 60 um of the band, and
+       their wires reach the band only down the 12 um strip, which has
+       about 640 vertical tracks: the wires of row 0 alone fill it. With
+       the bank's abstract blocking M2 to M6 over its whole outline, the
+       first global route of the 45 um band still overflowed by 8,378,
+       most of it in the strip's lowest 20 um and over the row-0 banks
+       beside it (run 017).
+     - The bank's abstract keeps its own M6 shapes instead of a blockage
+       over the whole outline, so the top routes on the M6 tracks the bank
+       leaves free (about half of them over its logic, few over its SRAMs)
+       and spreads the crossbar onto the M7 tracks over the banks. The
+       vertical layers hold back less capacity in global routing. The
+       bank itself is unchanged.
+     - Run 017: 4,109 overflow at the first global route instead of
+       10,348 with the blocked abstract and the same settings; sign-off's
+       drc on the merged top GDS checks the top's M6 against the bank's.

@@ -194,16 +194,17 @@ Outline
      - 323.51 um
      - 2 x 155.74 um of banks and the 12 um strip
    * - core height
-     - 456.03 um
-     - 30 um band, 4 x 97.2 um of banks, 3 x 12 um channels and 1 um to spare
+     - 470.88 um
+     - 45 um band, 4 x 97.2 um of banks, 3 x 12 um channels and 1 um to spare
    * - die
-     - 326.54 x 459.27 um
+     - 326.54 x 474.12 um
      - core and 1.5 um on each side
 
 Banks are placed on a 0.192 um grid, the common multiple of the M4 (48 nm)
 and M6 (64 nm) track pitches, so the bank pins land on the top's tracks. The
 row pitch is 109.056 um, which leaves channels of 11.856 um, and row 0 starts
-30.06 um above the core edge. ``u_bank_w0`` to ``u_bank_w3`` are at x 1.512 um
+45.036 um above the core edge (30.06 um up to run 016; review table,
+change C1). ``u_bank_w0`` to ``u_bank_w3`` are at x 1.512 um
 in R0 and ``u_bank_e0`` to ``u_bank_e3`` at x 169.248 um in MY, so the strip
 is 12.0 um wide. Rows are cut under the banks with a 1 um halo.
 
@@ -243,7 +244,11 @@ The spine's cells fill the band from about x 50 to 280 um, centred on the
 ports, with the register block at the west end beside its pins. Only
 repeaters stand in the strip, and about 2,500 logic cells in the channels
 above rows 0 and 1. Global placement runs at a target density of
-0.75 with 256 bins a side. With the defaults it diverged (run 003).
+0.60 with 256 bins a side. With the defaults it diverged (run 003).
+
+The bank's abstract blocks M1 to M5 over its whole outline but gives its M6
+shape by shape (merged by ``write_abstract_lef``), so the top routes on the
+M6 tracks between them (review table, change C2).
 
 Placed results
 ==============

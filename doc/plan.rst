@@ -222,11 +222,13 @@ Floorplan
      - 12 um
      - requirement (at most 12 um)
    * - south band
-     - 30 um
-     - spine cells (15,000, about 2,000 um2) at low density
+     - 45 um
+     - measured spine (41,700 cells, 6,000 um2 after the clock tree and
+       hold repair) at about 42% of the band's rows; first planned at 30 um
+       for the 15,000-cell estimate (see the review table, change C1)
    * - die
-     - about 315 x 462 um
-     - 2 x 150 + 12 + margins, 30 + 4 x (96 + 12)
+     - 326.5 x 474.1 um
+     - 2 x 155.7 + 12 + margins, 45 + 4 x 97.2 + 3 x 12 + margins
 
 The eight partitions stand in four rows on either side of a north-south
 spine strip. Subtable 0 is the west column (``u_bank_w0`` to ``u_bank_w3``,
@@ -242,7 +244,10 @@ The strip holds repeaters and the last microns of every crossbar wire. A half
 strip of 6 um has only about 125 M5, 93 M7 and 166 M3 tracks, so the long runs
 of the lanes and answer buses use M7 over the inner 50 um of each column,
 which the partitions leave free (they route on M1 to M6), and each row's wires
-turn into the strip through the channel below that row. A bank's lane and
+turn into the strip through the channel below that row. The top also routes
+on the M6 tracks that a partition leaves free, which its abstract shows
+shape by shape (review table, change C2): the wires of a row-0 bank alone
+fill the strip's vertical tracks at its foot. A bank's lane and
 answer pins therefore sit in the south part of its spine-facing edge.
 
 Clock tree
@@ -250,10 +255,10 @@ Clock tree
 
 The clock enters at a pin in the southwest corner. The top trunk runs east
 along the band on M6 (157 um to the strip), then north up the strip on M7 to
-the middle of the channel between rows 1 and 2 (252 um). There it splits as an
+the middle of the channel between rows 1 and 2 (267 um). There it splits as an
 H: 108 um north and south to the middles of channels 0/1 and 2/3, then 54 um
 north and south to a tap beside each row, so every row tap is 162 um from the
-first split and 571 um of wire from the pin. Each tap drives the two partition
+first split and 586 um of wire from the pin. Each tap drives the two partition
 clock pins of its row, which sit at mid-height on the spine-facing edges, at
 equal distance.
 
@@ -262,7 +267,7 @@ equal distance.
 
    * - part
      - budget
-   * - top trunk, 571 um buffered on M6 and M7
+   * - top trunk, 586 um buffered on M6 and M7
      - 230 ps
    * - inside a partition
      - 200 ps

@@ -23,16 +23,38 @@ global_route -congestion_iterations 50 -verbose \
 # Repair on global-route parasitics, with margins: on the routed bank,
 # extraction took up to 10 ps of setup and 0.2 ps more than the hold margin,
 # and put two pins 54 and 71 ps over the slew limit (run 014).
-estimate_parasitics -global_routing
+# A level can repair on placement parasitics instead
+# (GROUTE_REPAIR_PARASITICS = placement): on the congested top, each buffer
+# that repair inserted made the router reroute the overflow, and repair_design
+# did not finish (run 017). The stage's timing is read on the global route.
+# The router then follows repair's changes from an incremental session opened
+# before it; opened after repair, the session's end crashed on the nets that
+# repair had added (run 017).
+if {[info exists cfg(GROUTE_REPAIR_PARASITICS)]} {
+  set repair_parasitics $cfg(GROUTE_REPAIR_PARASITICS)
+} else {
+  set repair_parasitics global_routing
+}
+if {$repair_parasitics eq "placement"} {
+  global_route -start_incremental
+}
+estimate_parasitics -$repair_parasitics
 repair_design -slew_margin 25 -cap_margin 10
-global_route -start_incremental
+if {$repair_parasitics ne "placement"} {
+  global_route -start_incremental
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/groute_congestion_design.rpt
 
-estimate_parasitics -global_routing
+if {$repair_parasitics eq "placement"} {
+  global_route -start_incremental
+}
+estimate_parasitics -$repair_parasitics
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin [expr {$cfg(HOLD_MARGIN) + 5}] -max_buffer_percent 20
-global_route -start_incremental
+if {$repair_parasitics ne "placement"} {
+  global_route -start_incremental
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/groute_congestion_timing.rpt
 

@@ -25,15 +25,22 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The router keeps the last round count it was given for the reroutes that
+# repair asks for after each change, and an incremental call without one sets
+# 50. With the first route's 20 rounds on the congested top, every repeater
+# that repair_design inserted rerouted the whole overflow 20 times, and the
+# repair had not finished one net in 30 minutes (run 017). Repair and the
+# incremental routes therefore get GROUTE_REPAIR_ITERATIONS rounds.
 rename global_route grt_global_route
 proc global_route {args} {
   global cfg
-  if {"-start_incremental" in $args || "-end_incremental" in $args} {
-    return [grt_global_route {*}$args -allow_congestion]
-  }
   set index [lsearch $args -congestion_iterations]
   if {$index >= 0} {
     set args [lreplace $args $index [expr {$index + 1}]]
   }
+  if {"-start_incremental" in $args || "-end_incremental" in $args} {
+    return [grt_global_route {*}$args -allow_congestion -congestion_iterations $cfg(GROUTE_REPAIR_ITERATIONS)]
+  }
   grt_global_route {*}$args -allow_congestion -congestion_iterations $cfg(GROUTE_ITERATIONS)
+  grt::set_congestion_iterations $cfg(GROUTE_REPAIR_ITERATIONS)
 }

@@ -19,7 +19,8 @@ CLUSTER_HEIGHT_UM = 84.0
 STACK_GAP_ROUNDING_UM = 0.048
 HALO_UM = 1.0
 CHANNEL_MAX_UM = 12.0
-BAND_UM = 30.0
+# the band as the plan gives it after change C1 of the design review table
+BAND_UM = 45.0
 TOP_LAYERS = {"xcm_bank": "M6", "xcm": "M7"}
 SCAN_CHAINS = {"xcm_bank": {"clk": [0, 1]}, "xcm": {"clk": [16, 17], "reg_clk": [18]}}
 SRAM_COLUMNS = [("fakeram7_256x32", "fakeram7_64x28"), ("fakeram_256x64",), ("fakeram_256x64",), ("fakeram_256x128",)]
@@ -77,10 +78,18 @@ cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 locked = limits.get("routing", {}).get("top_layer")
 check("routing layer setting", settings.get("MAX_ROUTING_LAYER") == TOP_LAYERS[level] == locked,
       f"flow {settings.get('MAX_ROUTING_LAYER')}, plan {TOP_LAYERS[level]}, limits {locked}")
+# signal pins up to the level's top routing layer, supply pins up to its
+# supply layer (the top's bump mesh is on M9)
 top_number = int(TOP_LAYERS[level][1:])
+supply_layer = limits.get("routing", {}).get("top_supply_layer", TOP_LAYERS[level])
+supply_number = int(supply_layer[1:])
 high_pins = [bterm.getName() for bterm in block.getBTerms() for pin in bterm.getBPins()
-             for box in pin.getBoxes() if int(box.getTechLayer().getName()[1:]) > top_number]
-check("pin layers", not high_pins, f"{len(high_pins)} above {TOP_LAYERS[level]}" if high_pins else "")
+             for box in pin.getBoxes()
+             if int(box.getTechLayer().getName()[1:]) >
+             (supply_number if bterm.getSigType() in ("POWER", "GROUND") else top_number)]
+check("pin layers", not high_pins,
+      f"{len(high_pins)} above {TOP_LAYERS[level]} (signals) or {supply_layer} (supplies), first {high_pins[:2]}"
+      if high_pins else "")
 if level == "xcm_bank":
     high_straps = [f"{net.getName()} on {wire.getTechLayer().getName()}" for net in block.getNets() if net.isSpecial()
                    for swire in net.getSWires() for wire in swire.getWires()

@@ -8,7 +8,9 @@ SYNTH_BLACKBOXES = xcm_bank
 ABC_CLOCK_PS = 1000
 
 # floorplan
-BAND_HEIGHT = 30
+# The band holds the spine's 41,700 cells after the clock tree and repair
+# (6,000 um2) at about 42% of its rows; at 30 um it overflowed (run 017).
+BAND_HEIGHT = 45
 CHANNEL = 12
 CORE_MARGIN = 1.5
 MACRO_HALO = 1
@@ -33,16 +35,24 @@ MESH_OFFSET = 4
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 # Capacity held back for detailed routing, by layer. M2 keeps the usual
-# quarter for pin access in the band. The others mostly carry the crossbar's
-# straight runs up the 12 um strip, where tracks are scarce (run 011).
-ROUTE_ADJUSTMENT = M2 0.25 M3 0.15 M4 0.15 M5 0.1 M6 0.1 M7 0.1
-# rip-up rounds of the global route, which then accepts what overflow is left
-GROUTE_ITERATIONS = 5
+# quarter for pin access in the band and M4 and M6 their share for the turns
+# in the channels. The vertical layers carry the crossbar's straight runs down
+# the strip and over the banks, which need few spare tracks; at the strip's
+# foot the wires of the row-0 banks alone fill its tracks (run 017).
+ROUTE_ADJUSTMENT = M2 0.25 M3 0.05 M4 0.15 M5 0.05 M6 0.1 M7 0.0
+# rip-up rounds of the global route, which then accepts what overflow is
+# left, and the rounds of each reroute during repair
+GROUTE_ITERATIONS = 20
+GROUTE_REPAIR_ITERATIONS = 2
+# repair in the global-route stage works on placement parasitics (run 017)
+GROUTE_REPAIR_PARASITICS = placement
 
 # placement
-# The spine's cells fill the band and the strip, which are a sixth of the
-# core. With the default 512 bins a side (0.6 um) the placer diverged there.
-PLACE_DENSITY = 0.75
+# The spine's cells fill the band and the channels. With the default 512 bins
+# a side (0.6 um) the placer diverged there (run 003). At a target density of
+# 0.60 the band's first global route overflowed by 32 against 49 at 0.75
+# (run 017).
+PLACE_DENSITY = 0.60
 PLACE_BINS = 256
 # the strip is closed to the netlist's cells for their first legalization
 PLACE_CLEAR_STRIP = 1
@@ -77,7 +87,6 @@ BANK_CLOCK_INSERTION = 202
 IMAGE_RESOLUTION = 0.3
 IMAGE_DETAIL = 0 0 316 75
 
-# detailed route and fill; the top's first route is bounded in time while its
-# global route still overflows
-ROUTE_ITERATIONS = 10
+# detailed route and fill, with the router's usual number of iterations
+ROUTE_ITERATIONS = 64
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -29,3 +29,14 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 016,2026-12-24,2251245,xcm,place (strip cleared; timeout heads registered),-4.5,-7.7,,,,4934.8,30328
 016,2026-12-24,fa85234,xcm,cts (gate feed tree),-44.3,-425.5,9.5,,,5723.4,38714
 016,2026-12-24,dd19f3b,xcm,groute (5 rounds; repair at global route),-114.4,-1834.0,-4.1,17719,,6005.1,41702
+017,2026-12-25,working tree,xcm,groute trial (run-016 clock-tree database; 10 rounds),,,,11850,,,
+017,2026-12-25,working tree,xcm,cts (band 45 um; density 0.75),-16.5,-69.9,9.3,,,5760.7,38164
+017,2026-12-25,working tree,xcm,groute first route (band 45 um; density 0.75; 10 rounds),,,,9921,,,
+017,2026-12-25,working tree,xcm,groute first route (band 45 um; density 0.60; 10 rounds),,,,8378,,,
+017,2026-12-25,working tree,xcm,cts (band 60 um; density 0.65),-31.8,-372.2,-10.5,,,5959.1,38921
+017,2026-12-25,working tree,xcm,groute first route (band 60 um; density 0.65; 10 rounds),,,,8695,,,
+017,2026-12-25,working tree,xcm,groute first route (band 45 um; vertical layers relaxed; 20 rounds),,,,10348,,,
+017,2026-12-25,working tree,xcm,groute first route (band 45 um; bank M6 open; 10 rounds),,,,4937,,,
+017,2026-12-25,74713a6,xcm,place (band 45 um; density 0.60),-28.9,-113.4,,,,5058.9,30742
+017,2026-12-25,74713a6,xcm,cts,-83.1,-1279.0,9.4,,,5808.5,38561
+017,2026-12-25,74713a6,xcm,groute (bank M6 open; 20 rounds; repair on placement parasitics),-504.6,-72022.3,-6.0,4109,,6132.3,42813

@@ -10,37 +10,42 @@ level `xcm` with eight copies of the hardened partition `xcm_bank`.
 
 ![Top level after placement](doc/images/xcm_place.png)
 
-The top level after placement (run 016): the eight bank partitions in two
-columns about the spine strip, the spine's logic in the south band, which
-`doc/images/xcm_band_place.png` shows in detail. `doc/images/xcm_bank_final.png`
-shows the routed bank partition of run 016.
+The top level after placement (run 017): the eight bank partitions in two
+columns about the spine strip, each with the M6 shapes that its abstract
+blocks (the top routes on M6 between them), and the spine's logic in the
+45 um south band, which `doc/images/xcm_band_place.png` shows in detail.
+`doc/images/xcm_bank_final.png` shows the routed bank partition of run 016.
 
 ## Status
 
 The design is **not signed off**. The bank partition `xcm_bank` is routed to
 GDS with its abstract and timing views and passes its full sign-off run. The
-top level is globally routed with overflow left and was in detailed
-routing when these figures were taken, so there is no top GDS, no top sign-off run and no flat timing on
-extracted parasitics yet. Figures come from the runs named in each row
-(records in `runs/`, commits in `runs/runs.csv`); bench, coverage and mutant
-figures are those of the top's `signoff run --only
-lock,design,bench,coverage,mutants` at commit 9856b39, which `make ci`
-also passed in a clean clone.
+top level has a new floorplan (run 017: a 45 um band, and the bank's
+abstract open on M6) and is globally routed with 4,109 of overflow left; its
+detailed route was running when these figures were taken, so there is no
+top GDS, no top sign-off run and no flat timing on extracted parasitics yet.
+Figures come from the runs named in each row (records in `runs/`, commits in
+`runs/runs.csv`); bench, coverage and mutant figures are those of the top's
+`signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
+passed in a clean clone at commit 74713a6.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
-cells, taps and SRAMs at the first placement with scan flops), which makes
-the top's die 326.54 x 459.27 um, 0.1500 mm2. One change was made since,
-with its reason from a report: the timeout unit registers the banks' expiry
-heads before its round-robin pick (commit 2251245), because the placed top's
-20 worst paths ran from the northern banks through the pick in one cycle
-(-199.2 ps, run 016). The bench passes unchanged.
+cells, taps and SRAMs at the first placement with scan flops). With the
+45 um band of run 017 the top's die is 326.54 x 474.12 um, 0.1548 mm2
+(326.54 x 459.27 um with the first 30 um band). One RTL change was made
+since, with its reason from a report: the timeout unit registers the banks'
+expiry heads before its round-robin pick (commit 2251245), because the
+placed top's 20 worst paths ran from the northern banks through the pick in
+one cycle (-199.2 ps, run 016). The bench passes unchanged.
 
 **Bank sign-off** (`signoff run signoff/xcm_bank.toml --record` on the
 routed bank of run 016, commit fa85234): **SIGNOFF PASS**, 27 checks
 passed, nothing open. The figures are in `runs/signoff.csv`. The project's
 scan shift and four-state checks pass on the same routed netlist (`make
-CHECK_STAGE=final scan-check-bank xstate-check-bank`).
+CHECK_STAGE=final scan-check-bank xstate-check-bank`). Run 017 changed only
+the bank's abstract LEF (its M6 shapes instead of one blockage); its
+database, GDS and Liberty views are the same.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -50,60 +55,59 @@ CHECK_STAGE=final scan-check-bank xstate-check-bank`).
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
 | lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
 | line and branch coverage | at least 90% | lines 99.8%, branches 99.8% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (2 survivors, argued unreachable) | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed by the run) | signoff mutants, `make ci` at 74713a6 |
 | bank cells | about 22,000 (queue depth set to 12) | 21,949 | flow synthesis, run 010 |
 | spine cells | about 15,000 | 30,257, not met | flow synthesis, run 016 |
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps (flow); sign-off passes | run 016, bank sign-off |
 | bank routing, DRC, LVS | no violation | 0 router violations; sign-off routing, drc and lvs pass | run 016 |
 | bank slew at SS | at most 320 ps | met | run 016, bank sign-off |
-| top placed worst slack, SS | no worse than -50 ps | -4.5 ps | run 016, `make xcm-place` |
-| top after the clock tree, SS setup and FF hold | met | setup -44.3 ps, hold +9.5 ps (placement parasitics) | run 016, `make xcm-cts` |
-| top after global route, SS setup and FF hold | met | setup -114.4 ps, hold -4.1 ps (global-route parasitics), not met | run 016, `make xcm-groute` |
+| top placed worst slack, SS | no worse than -50 ps | -28.9 ps | run 017, `make xcm-place` |
+| top after the clock tree, SS setup and FF hold | met | setup -83.1 ps, hold +9.4 ps (placement parasitics), not met | run 017, `make xcm-cts` |
+| top after global route, SS setup and FF hold | met | setup -504.6 ps, hold -6.0 ps (global-route parasitics), not met | run 017, `make xcm-groute` |
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
-| die | about 315 x 462 um | 326.5 x 459.3 um | `make xcm-floorplan` |
-| top global route | no overflow in strip and channels | 17,719 after 5 rounds, not met | run 016, `make xcm-groute` |
-| SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.6% at the top after the tree | run 016 |
-| clock skew across both levels | at most 100 ps | 65.4 ps at SS with the bank's registers taken at pin arrival + 202 ps (top tree report); bank alone 57 ps (run 013); not measured flat on extracted parasitics | run 016, CTS report |
-| clock insertion | at most 600 ps | bank pins 324 ps plus 210 to 267 ps inside a bank, spine registers 503 to 569 ps at SS (placement parasitics) | run 016, CTS report |
+| die | about 315 x 462 um | 326.5 x 474.1 um | run 017, `make xcm-floorplan` |
+| top global route | no overflow in strip and channels | 4,109 after 20 rounds, at the strip's foot, not met | run 017, `make xcm-groute` |
+| SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.8% at the top after global route | runs 016 and 017 |
+| clock skew across both levels | at most 100 ps | 61.9 ps at SS with the bank's registers taken at pin arrival + 202 ps (top tree report); bank alone 57 ps (run 013); not measured flat on extracted parasitics | run 017, CTS report |
+| clock insertion | at most 600 ps | bank pins 328 ps plus 210 to 267 ps inside a bank, spine registers 506 to 567 ps at SS (placement parasitics) | run 017, CTS report |
 | static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top not run | bank sign-off |
 
 The spine is about twice its 15,000-cell estimate: the two reorder buffers
 take about 10,800 cells each, because all eight banks can answer one port in
 the same cycle. The function was kept as the plan gives it. The die is wider
-than the plan's 315 um because the bank's outline came out at 155.7 um from
-53% utilization of the measured cells.
+than the plan's first 315 um because the bank's outline came out at
+155.7 um from 53% utilization of the measured cells, and taller because the
+band was raised to 45 um for the measured spine.
 
-What was done to the layout in run 016:
+What was done to the layout in run 017 (record in `runs/`):
 
-- Bank: the scan stitch keeps the synthesized buffer on each scan output,
-  which closed the last sign-off item (`scan_out[0]` without a port buffer).
-- Top placement: the strip is closed by a hard blockage for the first
-  legalization only, instead of fencing every cell into the band. A trial
-  global route overflowed by 4,658 instead of 36,347.
-- Timeout unit: the expiry heads are registered next to the arbiter (RTL
-  change above); the placed top went from -199.2 to -4.5 ps.
-- Top clock: the spine's 171 clock gates hang on a feed tree of their own
-  from the trunk, so that every gated branch can be delayed to the banks'
-  target. Spine registers now arrive at 503 to 569 ps at SS, against 469 to
-  900 ps in run 014, and the bank pins at 324 ps.
-- Top global route: the router's own recovery (dropping non-default rules
-  and starting its rounds again) did not end on the top, so the top's nets
-  route with the default rule and 5 rounds. The first complete stage
-  stopped on its last estimate (EST-0005) after antenna repair; the stage
-  now reads its timing before that repair.
+- Top floorplan: the band is 45 um instead of 30 um, placement density 0.60
+  (design review table, change C1). The band's own overflow fell from 3,399
+  to 32 at the first global route.
+- Bank abstract: M1 to M5 stay blocked over the bank, but its M6 is given
+  shape by shape, so the top routes between the bank's M6 shapes (change
+  C2). With the vertical layers holding back less capacity and 20 rounds,
+  the first global route overflowed by 4,109 instead of 17,719 (run 016,
+  5 rounds) and 10,348 with the blocked abstract.
+- Top groute stage: repair works on placement parasitics inside an
+  incremental session, since on the congested global route each repeater
+  made the router reroute the overflow and repair did not finish a net in
+  30 minutes.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's global route overflows by 17,719 after 5 rounds with the clock
-  tree and 5,533 hold buffers in (M6 6,086, M7 4,197, M3 2,786, M5 2,777).
-  Setup at the end of global route is -114.4 ps, mostly on the RDMA event
-  inputs, where hold repair put about 220 ps of buffers ahead of the hash,
-  and hold -4.1 ps at FF. Detailed routing was started on it as a first,
-  dirty pass; the top's GDS and sign-off run have not completed.
-- Not run: flat timing across both levels on extracted parasitics and the
-  flat skew check (`make layout-checks`), the scan shift and four-state
-  checks of the top's final netlist, the top's IR run with the bump sources
-  of `signoff/xcm.power.toml`.
+- Top global route: 4,109 of overflow left, at the strip's foot and where
+  the strip crosses channel 0/1. Setup at its end is -504.6 ps at SS (TNS
+  -72 ns) and hold -6.0 ps at FF. The worst paths are in the timeout unit
+  and the row-0 answer registers, half of which stand north of row 0, with
+  wires that detour around the foot (slews up to 1.66 ns); the stage's
+  repair worked on placement parasitics and did not see the detours. Its
+  hold repair inserted 4,062 buffers against a clock estimate that differs
+  from the tree's (probably most of them not needed).
+- The top's detailed route was running; no top GDS, no top sign-off run,
+  no flat timing or flat skew on extracted parasitics (`make
+  layout-checks`), no scan shift or four-state check of the top's final
+  netlist, no top IR run with the bump sources of `signoff/xcm.power.toml`.
 - Not checked by any test: the timeout lateness under a steady stream of
   ARM or DISARM events to one bank, for which the interface specification
   gives a measured figure, not a bound.

@@ -268,25 +268,41 @@ the round-robin pick to the held head, and their wires are long: of the
                 615.8  201.9 1765.4 v u_timeout/_2273_/D (OR4x2_ASAP7_75t_SL)
                             -504.6   slack (VIOLATED)
 
-Slews reach 1.66 ns at SS on the global route (823 lines of slew and
-capacitance misses in the stage's electrical report), nearly all in the
-timeout unit, the row-0 answer registers (``u_r0``) and repeaters between
-them. Half of the timeout unit and of ``u_r0`` stood north of row 0 after
-placement (1,171 and 555 cells in run 016), so their nets cross the row-0
+Slews reach 1.66 ns at SS on the global route. The stage's electrical
+report lists 818 slew misses: 340 in the two reorder buffers, 137 in the
+response station R0 (``u_r0``, the registers of the banks' answer buses),
+120 in the timeout unit, 153 on top-level repeaters and 68 elsewhere. A large part of the timeout unit and of R0 stands north of row 0 after
+placement (818 of 2,235 and 337 of 1,094 cells in run 017), so their nets cross the row-0
 banks where the route detours around the strip's foot, and the repair on
 placement parasitics saw the Steiner lengths, not the detours. Hold repair
 at this stage inserted a further 4,062 buffers: the placement estimate in
 the groute stage uses the platform's clock wire resistance (51 ohm/um)
 instead of the M5 value (19 ohm/um) that the clock stage sets, so the
 clock arrivals it compares differ from the tree's: -77.6 ps of hold at the
-start of its hold repair against +9.4 ps after the tree. Most of these
-buffers probably fix misses that the tree's own estimate did not show; that
-was not checked. These are known faults of this run, not fixed in it:
+start of its hold repair against +9.4 ps after the tree. Read on the
+clock-tree database, the two estimates give:
 
-- the timeout unit and the row-0 answer registers belong in the band at
+.. list-table::
+   :header-rows: 1
+
+   * - placement estimate
+     - setup, SS
+     - hold, FF
+   * - platform clock wire (as the groute stage)
+     - -146.1 ps
+     - -24.5 ps
+   * - clock wire on M5 (as the clock stage)
+     - -83.1 ps
+     - +4.5 ps
+
+so much of this hold repair answered misses of the estimate, not of the
+tree. These are known faults of this run, not fixed in it:
+
+- the timeout unit and R0 belong in the band at
   the first legalization, as the strip's cells are moved there;
 - the groute stage's placement estimate needs the clock wire setting of the
-  clock stage;
+  clock stage (``flow/route_xcm.tcl`` sets it since the commit after this
+  run's global route; no groute stage has run with it yet);
 - repair on the global route's own parasitics needs a global route without
   the foot's overflow.
 

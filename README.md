@@ -99,11 +99,13 @@ Open, each with its figure in `signoff/pending`:
 - Top global route: 4,109 of overflow left, at the strip's foot and where
   the strip crosses channel 0/1. Setup at its end is -504.6 ps at SS (TNS
   -72 ns) and hold -6.0 ps at FF. The worst paths are in the timeout unit
-  and the row-0 answer registers, half of which stand north of row 0, with
+  and the response station R0 (the registers of the banks' answer buses),
+  a third to a half of which stand north of row 0, with
   wires that detour around the foot (slews up to 1.66 ns); the stage's
   repair worked on placement parasitics and did not see the detours. Its
-  hold repair inserted 4,062 buffers against a clock estimate that differs
-  from the tree's (probably most of them not needed).
+  hold repair inserted 4,062 buffers against a clock wire estimate that
+  differs from the tree's (on the clock-tree database it reads hold
+  -24.5 ps at FF where the tree's own estimate reads +4.5 ps).
 - The top's detailed route was running; no top GDS, no top sign-off run,
   no flat timing or flat skew on extracted parasitics (`make
   layout-checks`), no scan shift or four-state check of the top's final

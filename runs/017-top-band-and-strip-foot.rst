@@ -312,3 +312,18 @@ Detailed route
 The detailed route started on 12 threads (``ROUTE_ITERATIONS`` = 64); its
 first pass stood at 56,431 violations at 60% after 14 minutes. It had not
 finished when this record was written.
+
+Its first pass ended with 118,392 violations after 26 minutes (run 016's
+route had over 150,000 at 80% of its first pass).
+
+Next
+====
+
+- Run the groute stage again with the clock wires on M5 in its estimate,
+  and compare its hold buffers with this run's 4,062.
+- The overflow left is where the row-0 banks' lane and answer wires come
+  down the strip's foot. The stations that take them (R0, S0) and the
+  timeout unit's head registers should stand at the foot, and what is left
+  should be judged at global route before the next detailed route.
+- Repair on the global route's own parasitics once the foot routes without
+  detours.

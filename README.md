@@ -27,7 +27,8 @@ top GDS, no top sign-off run and no flat timing on extracted parasitics yet.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
-passed in a clean clone at commit 74713a6.
+passed in a clean clone at commit fcf23b3 (later commits change only
+documents and records).
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
@@ -55,7 +56,7 @@ database, GDS and Liberty views are the same.
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
 | lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
 | line and branch coverage | at least 90% | lines 99.8%, branches 99.8% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed by the run) | signoff mutants, `make ci` at 74713a6 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed by the run) | signoff mutants, `make ci` at fcf23b3 |
 | bank cells | about 22,000 (queue depth set to 12) | 21,949 | flow synthesis, run 010 |
 | spine cells | about 15,000 | 30,257, not met | flow synthesis, run 016 |
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps (flow); sign-off passes | run 016, bank sign-off |

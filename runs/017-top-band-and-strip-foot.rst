@@ -313,8 +313,31 @@ The detailed route started on 12 threads (``ROUTE_ITERATIONS`` = 64); its
 first pass stood at 56,431 violations at 60% after 14 minutes. It had not
 finished when this record was written.
 
-Its first pass ended with 118,392 violations after 26 minutes (run 016's
-route had over 150,000 at 80% of its first pass).
+Its passes ended with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+   * - 0
+     - 118,392
+     - 26
+   * - 1
+     - 76,600
+     - 31
+   * - 2
+     - 73,591
+     - 22
+
+(run 016's route had over 150,000 at 80% of its first pass). The route was
+not converging, and at about 25 minutes a pass its 64 passes would have
+taken a day, so it was stopped after its third pass. The global route's
+overflow at the strip's foot has to go before the next detailed route. A
+detailed route of the same global route bounded at 4 passes, for a first,
+dirty top GDS, was started afterwards outside the flow's stages; its result
+is not part of this record.
 
 Next
 ====

@@ -22,8 +22,9 @@ The design is **not signed off**. The bank partition `xcm_bank` is routed to
 GDS with its abstract and timing views and passes its full sign-off run. The
 top level has a new floorplan (run 017: a 45 um band, and the bank's
 abstract open on M6) and is globally routed with 4,109 of overflow left; its
-detailed route was running when these figures were taken, so there is no
-top GDS, no top sign-off run and no flat timing on extracted parasitics yet.
+detailed route did not converge (73,591 violations after three passes) and
+was stopped, so there is no top GDS, no top sign-off run and no flat timing
+on extracted parasitics yet.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
@@ -107,7 +108,9 @@ Open, each with its figure in `signoff/pending`:
   hold repair inserted 4,062 buffers against a clock wire estimate that
   differs from the tree's (on the clock-tree database it reads hold
   -24.5 ps at FF where the tree's own estimate reads +4.5 ps).
-- The top's detailed route was running; no top GDS, no top sign-off run,
+- The top's detailed route did not converge on this global route (118,392,
+  76,600 and 73,591 violations after its first three passes) and was
+  stopped; no top GDS, no top sign-off run,
   no flat timing or flat skew on extracted parasitics (`make
   layout-checks`), no scan shift or four-state check of the top's final
   netlist, no top IR run with the bump sources of `signoff/xcm.power.toml`.

@@ -309,11 +309,8 @@ tree. These are known faults of this run, not fixed in it:
 Detailed route
 ==============
 
-The detailed route started on 12 threads (``ROUTE_ITERATIONS`` = 64); its
-first pass stood at 56,431 violations at 60% after 14 minutes. It had not
-finished when this record was written.
-
-Its passes ended with:
+The detailed route ran on 12 threads (``ROUTE_ITERATIONS`` = 64). Its
+passes ended with:
 
 .. list-table::
    :header-rows: 1

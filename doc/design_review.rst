@@ -271,3 +271,20 @@ way against the requirements and the plan, with its failing case.
      - Run 017: 4,109 overflow at the first global route instead of
        10,348 with the blocked abstract and the same settings; sign-off's
        drc on the merged top GDS checks the top's M6 against the bank's.
+   * - C3
+     - serious
+     - With C1 and C2, the first global route still overflowed by 4,109,
+       most of it horizontally over the row-0 banks in their lowest 3 to
+       13 um beside the strip, where the banks leave no horizontal
+       capacity: the lowest lane and answer pins of row 0 stand right at
+       the strip's foot, whose tracks are full, and turn sideways over the
+       bank. Closing the row channels to the spine's logic instead
+       (all stations in the band) overflowed by 57,526 in the band under
+       the strip (run 018).
+     - A 12 um channel between the band and row 0, kept free of the
+       spine's logic like the row channels (``BAND_CHANNEL``): the wires
+       from the strip's foot and the lowest row-0 pins spread in it before
+       they drop into the band. The die grows to 326.5 x 486.3 um (+2.6%).
+     - Run 018: 2,482 overflow at the first global route instead of
+       4,109 with the same settings; the foot's tile 567 horizontal
+       instead of 1,226.

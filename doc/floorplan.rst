@@ -194,26 +194,29 @@ Outline
      - 323.51 um
      - 2 x 155.74 um of banks and the 12 um strip
    * - core height
-     - 470.88 um
-     - 45 um band, 4 x 97.2 um of banks, 3 x 12 um channels and 1 um to spare
+     - 483.03 um
+     - 45 um band, the 12 um channel under row 0, 4 x 97.2 um of banks,
+       3 x 12 um channels and 1 um to spare
    * - die
-     - 326.54 x 474.12 um
+     - 326.54 x 486.27 um
      - core and 1.5 um on each side
 
 Banks are placed on a 0.192 um grid, the common multiple of the M4 (48 nm)
 and M6 (64 nm) track pitches, so the bank pins land on the top's tracks. The
 row pitch is 109.056 um, which leaves channels of 11.856 um, and row 0 starts
-45.036 um above the core edge (30.06 um up to run 016; review table,
-change C1). ``u_bank_w0`` to ``u_bank_w3`` are at x 1.512 um
+57.132 um above the core edge: the 45 um band and the 12 um channel under
+row 0 (30.06 um up to run 016, 45.036 um in run 017; review table, changes
+C1 and C3). ``u_bank_w0`` to ``u_bank_w3`` are at x 1.512 um
 in R0 and ``u_bank_e0`` to ``u_bank_e3`` at x 169.248 um in MY, so the strip
 is 12.0 um wide. Rows are cut under the banks with a 1 um halo.
 
-Soft placement blockages cover the strip and the three row channels. They
+Soft placement blockages cover the strip, the channel under row 0 and the
+three row channels. They
 keep most of the spine's logic in the band during global placement but let
 repair put repeaters there (run 008). Global placement still leaves about
-1,400 cells in the strip, so a hard blockage closes the strip for the first
-legalization, which moves them into the band and the channels beside rows 0
-and 1, and is then removed for repair. Fencing every cell into the band
+1,400 cells in the strip, so a hard blockage closes the strip and the
+channel under row 0 for the first legalization, which moves them into the
+band and the row channels, and is then removed for repair. Fencing every cell into the band
 instead left the band with all the spine's wiring, and a trial global route
 overflowed three times as much (runs 013 and 016).
 

@@ -226,9 +226,13 @@ Floorplan
      - measured spine (41,700 cells, 6,000 um2 after the clock tree and
        hold repair) at about 42% of the band's rows; first planned at 30 um
        for the 15,000-cell estimate (see the review table, change C1)
+   * - channel under row 0
+     - 12 um
+     - free of the spine's logic, so that the wires from the strip's foot
+       spread before they drop into the band (review table, change C3)
    * - die
-     - 326.5 x 474.1 um
-     - 2 x 155.7 + 12 + margins, 45 + 4 x 97.2 + 3 x 12 + margins
+     - 326.5 x 486.3 um
+     - 2 x 155.7 + 12 + margins, 45 + 12 + 4 x 97.2 + 3 x 12 + margins
 
 The eight partitions stand in four rows on either side of a north-south
 spine strip. Subtable 0 is the west column (``u_bank_w0`` to ``u_bank_w3``,

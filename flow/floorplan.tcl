@@ -73,7 +73,11 @@ if {$cfg(DESIGN_NAME) eq "xcm_bank"} {
   set core_width [snap_up [expr {2 * $bank_width + $cfg(CHANNEL)}] $site_width]
   # One more micron keeps the north row inside the core once the banks are
   # moved onto the pin track grid.
-  set core_height [snap_up [expr {$cfg(BAND_HEIGHT) + 4 * $bank_height + 3 * $cfg(CHANNEL) + 1.0}] $row_height]
+  set band_channel 0
+  if {[info exists cfg(BAND_CHANNEL)]} {
+    set band_channel $cfg(BAND_CHANNEL)
+  }
+  set core_height [snap_up [expr {$cfg(BAND_HEIGHT) + $band_channel + 4 * $bank_height + 3 * $cfg(CHANNEL) + 1.0}] $row_height]
   puts [format "floorplan: bank %.3f x %.3f um, core %.3f x %.3f um" $bank_width $bank_height $core_width $core_height]
 }
 

@@ -26,6 +26,9 @@ master = banks["w", 0].getMaster()
 width, height = master.getWidth(), master.getHeight()
 channel = stage.dbu_of(float(config["CHANNEL"]))
 band = stage.dbu_of(float(config["BAND_HEIGHT"]))
+# A channel along the top of the band, under row 0, kept free of the spine's
+# logic like the row channels (run 018)
+band_channel = stage.dbu_of(float(config.get("BAND_CHANNEL", "0")))
 halo = stage.dbu_of(float(config["MACRO_HALO"]))
 
 # Bank pins are on the M4 and M6 tracks of the bank, so each bank sits on a
@@ -38,7 +41,7 @@ for layer in ("M4", "M6"):
         a, b = b, a % b
     step = step * pitch // a
 row_pitch = (height + channel) // step * step
-first_row = -(-(core.yMin() + band) // step) * step
+first_row = -(-(core.yMin() + band + band_channel) // step) * step
 east_x = core.xMin() + width + channel
 
 keepouts = []
@@ -70,6 +73,8 @@ west = banks["w", 0].getBBox()
 east = banks["e", 0].getBBox()
 strip = (west.xMax(), west.yMin(), east.xMin(), core.yMax())
 odb.dbBlockage_create(block, *strip).setSoft()
+if band_channel:
+    odb.dbBlockage_create(block, core.xMin(), core.yMin() + band, core.xMax(), first_row).setSoft()
 for row in range(3):
     low = banks["w", row].getBBox().yMax()
     high = banks["w", row + 1].getBBox().yMin()

@@ -15,10 +15,18 @@ set_dont_use [concat $dont_use_cells $synth_dont_use_cells]
 # legalization, which moves its cells into the band and the row channels, and
 # opened again for the repeaters that repair adds.
 proc clear_strip {} {
+  global cfg
   set block [ord::get_db_block]
   set west [[$block findInst u_bank_w0] getBBox]
   set east [[$block findInst u_bank_e0] getBBox]
   set strip [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [[$block getCoreArea] yMax]]
+  # the channel under row 0 (BAND_CHANNEL) is cleared with the strip
+  set core [$block getCoreArea]
+  set band_top [expr {[$core yMin] + round($cfg(BAND_HEIGHT) * [$block getDbUnitsPerMicron])}]
+  set foot {}
+  if {[$west yMin] > $band_top} {
+    set foot [odb::dbBlockage_create $block [$core xMin] $band_top [$core xMax] [$west yMin]]
+  }
   set inside 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -29,6 +37,9 @@ proc clear_strip {} {
   }
   detailed_placement
   odb::dbBlockage_destroy $strip
+  if {$foot ne {}} {
+    odb::dbBlockage_destroy $foot
+  }
   puts "place: $inside cells moved out of the strip"
 }
 if {[info exists cfg(PLACE_CLEAR_STRIP)]} {

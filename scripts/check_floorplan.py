@@ -19,8 +19,9 @@ CLUSTER_HEIGHT_UM = 84.0
 STACK_GAP_ROUNDING_UM = 0.048
 HALO_UM = 1.0
 CHANNEL_MAX_UM = 12.0
-# the band as the plan gives it after change C1 of the design review table
-BAND_UM = 45.0
+# the band and the channel under row 0 as the plan gives them after changes
+# C1 and C3 of the design review table
+BAND_UM = 45.0 + 12.0
 TOP_LAYERS = {"xcm_bank": "M6", "xcm": "M7"}
 SCAN_CHAINS = {"xcm_bank": {"clk": [0, 1]}, "xcm": {"clk": [16, 17], "reg_clk": [18]}}
 SRAM_COLUMNS = [("fakeram7_256x32", "fakeram7_64x28"), ("fakeram_256x64",), ("fakeram_256x64",), ("fakeram_256x128",)]

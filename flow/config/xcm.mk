@@ -11,6 +11,11 @@ ABC_CLOCK_PS = 1000
 # The band holds the spine's 41,700 cells after the clock tree and repair
 # (6,000 um2) at about 42% of its rows; at 30 um it overflowed (run 017).
 BAND_HEIGHT = 45
+# A 12 um channel between the band and row 0, free of the spine's logic: the
+# row-0 banks' lowest pins stand next to the strip's foot, where run 017's
+# global route overflowed horizontally over the banks, which have no
+# horizontal capacity there (run 018)
+BAND_CHANNEL = 12
 CHANNEL = 12
 CORE_MARGIN = 1.5
 MACRO_HALO = 1

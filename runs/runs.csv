@@ -40,3 +40,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 017,2026-12-25,74713a6,xcm,place (band 45 um; density 0.60),-28.9,-113.4,,,,5058.9,30742
 017,2026-12-25,74713a6,xcm,cts,-83.1,-1279.0,9.4,,,5808.5,38561
 017,2026-12-25,74713a6,xcm,groute (bank M6 open; 20 rounds; repair on placement parasitics),-504.6,-72022.3,-6.0,4109,,6132.3,42813
+018,2026-12-25,74713a6,xcm,droute bounded at 3 passes on run 017's global route (scratch script),,,,,73591,,
+018,2026-12-25,74713a6,xcm,final of the bounded route (fillers left out of area and cells),-644.0,-145685.6,-13.5,,73591,6132.3,42813
+018,2026-12-25,working tree,xcm,place (trial G: spine logic closed out of the row channels),-1.8,-3.8,,,,5437.2,32514
+018,2026-12-25,working tree,xcm,cts (trial G),-0.7,-0.7,8.6,,,6197.5,40516
+018,2026-12-25,working tree,xcm,groute first route (trial G; 20 rounds),,,,57526,,,
+018,2026-12-25,c72babd,xcm,place (channel under row 0),13.5,0.0,,,,5050.9,30583
+018,2026-12-25,c72babd,xcm,cts (channel under row 0),-10.7,-105.1,9.7,,,5800.2,38482
+018,2026-12-25,c72babd,xcm,groute (channel under row 0; 20 rounds; repair on placement parasitics),-247.0,-74364.3,-114.5,2482,,6022.9,41355

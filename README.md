@@ -20,22 +20,26 @@ blocks (the top routes on M6 between them), and the spine's logic in the
 
 The design is **not signed off**. The bank partition `xcm_bank` is routed to
 GDS with its abstract and timing views and passes its full sign-off run. The
-top level has a new floorplan (run 017: a 45 um band, and the bank's
-abstract open on M6) and is globally routed with 4,109 of overflow left; its
-detailed route did not converge (73,591 violations after three passes) and
-was stopped, so there is no top GDS, no top sign-off run and no flat timing
-on extracted parasitics yet.
+top level has reached a first GDS, a dirty one: run 017's global route (4,109
+of overflow left) taken through a detailed route bounded at three passes,
+which left 73,591 router violations (run 018, a scratch script beside the
+flow's stages). The whole `signoff run signoff/xcm.toml` ran on that GDS (commit
+19ebd96): SIGNOFF FAIL, with 21 checks passed and nine failed, each failure now
+listed with its figure in `signoff/pending`. The flow's floorplan has since gained a 12 um
+channel under row 0 (change C3), with which the top's first global route
+overflows by 2,482 instead of 4,109; the top has not been routed on it.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
-passed in a clean clone at commit fcf23b3 (later commits change only
-documents and records).
+passed in a clean clone at commit fcf23b3 (CI of this session's commits:
+see below).
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
 cells, taps and SRAMs at the first placement with scan flops). With the
-45 um band of run 017 the top's die is 326.54 x 474.12 um, 0.1548 mm2
-(326.54 x 459.27 um with the first 30 um band). One RTL change was made
+45 um band and the 12 um channel under row 0 (run 018) the top's die is
+326.54 x 486.27 um, 0.1588 mm2 (326.54 x 459.27 um with the first 30 um
+band, 326.54 x 474.12 um in run 017; the first GDS has the latter). One RTL change was made
 since, with its reason from a report: the timeout unit registers the banks'
 expiry heads before its round-robin pick (commit 2251245), because the
 placed top's 20 worst paths ran from the northern banks through the pick in
@@ -63,16 +67,18 @@ database, GDS and Liberty views are the same.
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps (flow); sign-off passes | run 016, bank sign-off |
 | bank routing, DRC, LVS | no violation | 0 router violations; sign-off routing, drc and lvs pass | run 016 |
 | bank slew at SS | at most 320 ps | met | run 016, bank sign-off |
-| top placed worst slack, SS | no worse than -50 ps | -28.9 ps | run 017, `make xcm-place` |
-| top after the clock tree, SS setup and FF hold | met | setup -83.1 ps, hold +9.4 ps (placement parasitics), not met | run 017, `make xcm-cts` |
-| top after global route, SS setup and FF hold | met | setup -504.6 ps, hold -6.0 ps (global-route parasitics), not met | run 017, `make xcm-groute` |
+| top placed worst slack, SS | no worse than -50 ps | +13.5 ps | run 018, `make xcm-place` |
+| top after the clock tree, SS setup and FF hold | met | setup -10.7 ps, hold +9.7 ps (placement parasitics), not met | run 018, `make xcm-cts` |
+| top after global route, SS setup and FF hold | met | setup -247.0 ps, hold -114.5 ps (global-route parasitics), not met | run 018, `make xcm-groute` |
+| top, first GDS, SS setup and FF hold on extracted parasitics | met | setup -644.0 ps, hold -13.5 ps (sign-off slack), not met | run 018, first GDS |
+| top routing, DRC, LVS | no violation | 73,591 router violations, 499 shorts (sign-off lvs); sign-off drc fails 18 of 21 rule items | run 018, first GDS |
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
-| die | about 315 x 462 um | 326.5 x 474.1 um | run 017, `make xcm-floorplan` |
-| top global route | no overflow in strip and channels | 4,109 after 20 rounds, at the strip's foot, not met | run 017, `make xcm-groute` |
-| SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.8% at the top after global route | runs 016 and 017 |
-| clock skew across both levels | at most 100 ps | 61.9 ps at SS with the bank's registers taken at pin arrival + 202 ps (top tree report); bank alone 57 ps (run 013); not measured flat on extracted parasitics | run 017, CTS report |
-| clock insertion | at most 600 ps | bank pins 328 ps plus 210 to 267 ps inside a bank, spine registers 506 to 567 ps at SS (placement parasitics) | run 017, CTS report |
-| static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top not run | bank sign-off |
+| die | about 315 x 462 um | 326.5 x 486.3 um | run 018, `make xcm-floorplan` |
+| top global route | no overflow in strip and channels | 2,482 after 20 rounds, at the strip's foot and its crossing with channel 0/1, not met | run 018, `make xcm-groute` |
+| SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.8% at the top's first GDS (6.8% over both levels) | run 016; run 018, `make metrics-top` |
+| clock skew across both levels | at most 100 ps | 101.5 ps at SS, flat on the first GDS's extracted parasitics, not met; 54.6 ps by the tree report of the new floorplan | run 018, `make clock-skew`; run 018 CTS report |
+| clock insertion | at most 600 ps | 623.5 ps at SS at a timeout-unit register, flat on the first GDS, not met; bank pins 331 ps at SS on the new floorplan | run 018, `make clock-skew` |
+| static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 3.96% VDD, 3.12% VSS on the first GDS, not met | bank sign-off; run 018 top sign-off |
 
 The spine is about twice its 15,000-cell estimate: the two reorder buffers
 take about 10,800 cells each, because all eight banks can answer one port in
@@ -81,39 +87,52 @@ than the plan's first 315 um because the bank's outline came out at
 155.7 um from 53% utilization of the measured cells, and taller because the
 band was raised to 45 um for the measured spine.
 
-What was done to the layout in run 017 (record in `runs/`):
+What was done to the layout in run 018 (record in `runs/`; run 017 gave
+the 45 um band and the bank's abstract open on M6, changes C1 and C2):
 
-- Top floorplan: the band is 45 um instead of 30 um, placement density 0.60
-  (design review table, change C1). The band's own overflow fell from 3,399
-  to 32 at the first global route.
-- Bank abstract: M1 to M5 stay blocked over the bank, but its M6 is given
-  shape by shape, so the top routes between the bank's M6 shapes (change
-  C2). With the vertical layers holding back less capacity and 20 rounds,
-  the first global route overflowed by 4,109 instead of 17,719 (run 016,
-  5 rounds) and 10,348 with the blocked abstract.
-- Top groute stage: repair works on placement parasitics inside an
-  incremental session, since on the congested global route each repeater
-  made the router reroute the overflow and repair did not finish a net in
-  30 minutes.
+- First top GDS and sign-off run: run 017's global route through a
+  detailed route bounded at three passes (118,392, 76,600 and 73,591
+  violations), filler cells, the final stage and the GDS merge, on the
+  flow's scripts beside a scratch driver. The image is
+  `doc/images/xcm_final.png`.
+- Where the strip's tracks go: at its foot, 636 nets cross it, 255 of the
+  row-0 banks and 371 of the spine's own, which join the band to the
+  timeout unit, R0, S0 and commit cells that global placement put in the
+  row channels. The router's overflow lay mostly over the row-0 banks'
+  lowest 13 um beside the strip, where the banks leave no horizontal
+  capacity.
+- Closing the row channels to the spine's logic (all stations in the band)
+  overflowed by 57,526 in the band under the strip and was dropped.
+- A 12 um channel under row 0, free of the spine's logic (change C3): the
+  first global route overflows by 2,482 instead of 4,109.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top global route: 4,109 of overflow left, at the strip's foot and where
-  the strip crosses channel 0/1. Setup at its end is -504.6 ps at SS (TNS
-  -72 ns) and hold -6.0 ps at FF. The worst paths are in the timeout unit
-  and the response station R0 (the registers of the banks' answer buses),
-  a third to a half of which stand north of row 0, with
-  wires that detour around the foot (slews up to 1.66 ns); the stage's
-  repair worked on placement parasitics and did not see the detours. Its
-  hold repair inserted 4,062 buffers against a clock wire estimate that
-  differs from the tree's (on the clock-tree database it reads hold
-  -24.5 ps at FF where the tree's own estimate reads +4.5 ps).
-- The top's detailed route did not converge on this global route (118,392,
-  76,600 and 73,591 violations after its first three passes) and was
-  stopped; no top GDS, no top sign-off run,
-  no flat timing or flat skew on extracted parasitics (`make
-  layout-checks`), no scan shift or four-state check of the top's final
-  netlist, no top IR run with the bump sources of `signoff/xcm.power.toml`.
+- Top global route: 2,482 of overflow left, at the strip's foot and where
+  the strip crosses channel 0/1. At its end setup is -247.0 ps at SS (TNS
+  -74 ns) and hold -114.5 ps at FF on the global route's parasitics: the
+  stage repairs on placement parasitics (the global route is too congested
+  for repair on its own), and the global route's clock wires to the
+  timeout unit are longer than the estimate's.
+- Top detailed route: it has not converged on any global route yet; the
+  first GDS keeps 73,591 router violations. Its sign-off run fails
+  routing, LVS (499 shorts), DRC (18 of 21 rule items), slack (setup -644.0 ps at SS, hold
+  -13.5 ps at FF), electrical (1,105 slew misses), clocks (clock slew at
+  TT), crossings, IR (3.96% against 2%) and record (no recorded figures for
+  the top yet), all listed with figures in
+  `signoff/pending`.
+- Reset crossings: each reset synchronizer ANDs its pin into its output,
+  so sign-off sees the raw reset reach every register and clock-gate enable
+  of the domain. A multiplexer on `scan_mode` instead fails the bench's
+  `test=resets` run with random initial values (the bench holds the reset
+  from time 0, so the synchronizer's stages see no edge before the first
+  clock); the change is not landed.
+- Flat checks on the first GDS (`make layout-checks`): flat timing fails
+  with the sign-off figures, and its count of drivers without parasitics
+  (3,855) mixes nets that cross a bank's edge and outputs without a load
+  with real gaps; skew 101.5 ps and insertion 623.5 ps, over 100 and 600
+  ps. SLVT share and clock slew pass. Scan shift (19 chains, 37,262 flops)
+  and the four-state check pass on the first GDS's netlist.
 - Not checked by any test: the timeout lateness under a steady stream of
   ARM or DISARM events to one bank, for which the interface specification
   gives a measured figure, not a bound.
@@ -121,7 +140,7 @@ Open, each with its figure in `signoff/pending`:
 `make signoff` builds both levels to GDS, runs the command on each and the
 project's own checks; `make handoff` collects GDS, LEF, Liberty, netlist,
 SPEF and SDC of both levels. Neither has completed, since the top does not
-reach GDS yet.
+reach GDS within the flow's stages yet.
 
 ## Layout of the repository
 

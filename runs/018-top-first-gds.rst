@@ -179,6 +179,15 @@ inserted 4,062 buffers and read -6.0 ps. Neither estimate is the global
 route's; hold has to be repaired on the global route's parasitics, which
 needs a global route the router does not keep rerouting.
 
+The same count of the strip's nets on this global route: just above the
+channel under row 0 (61 um) 665 nets cross the strip, 395 of the row-0
+banks and about 255 of the spine's own (u_timeout 103, R0 85, commit 21,
+repeaters 37); beside row 1 (170 um) 657, of which 430 are bank nets of
+rows 1 to 3. The spine's cells in the row channels still send their nets
+down the strip; closing all channels to them moved the overflow into the
+band (trial G), so the next step is to place them where their nets can
+reach the band over the banks on M7.
+
 A detailed route of this global route was started on 8 threads as a probe
 of convergence; its first pass had not ended when this record was
 written.
@@ -265,7 +274,16 @@ antenna, rebuilt, faults).
      - error: ``runs/signoff.csv`` has no row for the top
 
 Each failing check now has a row in ``signoff/pending`` with these
-figures; the run was not repeated with them. The IR run confirms how
+figures; the run was not repeated with them.
+
+The IR drop is spread over the whole top, not local to the banks: the
+average drop on VDD is 18.0 mV (2.6%), and the least-dropped cell terminal
+still sees 6.1 mV (0.9%). Each net's 15 bumps carry about 12 mA each at
+the run's 126 mW. The M8 and M9 straps are 1.6 um wide at a 20 um pitch
+per net pair, and the deck allows 2.0 um, so a denser top mesh is the next
+step; it was not tried in this run.
+
+The IR run confirms how
 sign-off charges a hardened block: with its own run's power (13.82 mW,
 SRAMs included), while the partition's run-time SRAM Liberty copies carry
 no power, so nothing counts twice.

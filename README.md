@@ -31,8 +31,8 @@ overflows by 2,482 instead of 4,109; the top has not been routed on it.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
-passed in a clean clone at commit fcf23b3 (CI of this session's commits:
-see below).
+passed in a clean clone at commit 22f28f2 (about 12 minutes on 7 cores;
+later commits change only documents and records).
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard

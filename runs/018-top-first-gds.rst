@@ -315,7 +315,7 @@ Project checks on the first GDS
      - result
    * - flat timing (``scripts/flat_timing.py``, func and shift, SS and FF)
      - fail: setup -644.0 ps at SS and -244.1 ps at FF, hold -11.7 ps at
-       SS and -16.9 ps at FF; 3,855 drivers counted without parasitics
+       SS and -16.9 ps at FF (below for the parasitics)
    * - clock skew (``scripts/clock_skew.py``)
      - fail: insertion 623.5 ps at SS at ``u_timeout/head_quot[42]_reg``
        against 600 ps, skew 101.5 ps against 100 ps
@@ -331,9 +331,20 @@ Project checks on the first GDS
 The flat hold at FF (-16.9 ps, from a register of a bank's expiry unit to
 a timeout unit register) is 3.4 ps worse than sign-off's (-13.5 ps), which times the
 banks through their Liberty views.
-The 3,855 drivers without parasitics are 1,656 nets that cross a bank's
-edge, which the top's and the bank's SPEF annotate in two parts, and 2,199
-drivers inside the banks whose outputs have no load (SRAM read bits the
-bank does not use, and the tree's dummy clock loads). The script counts
-them all as missing; it does not yet tell them apart from a real gap, and
-this weakness is listed in ``signoff/pending``.
+The first flat run counted 3,855 drivers without parasitics and failed on
+them. They are 2,199 drivers inside the banks whose outputs have no load
+(SRAM read bits the bank does not use, and the tree's dummy clock loads)
+and 1,656 nets that cross a bank's edge: the top's SPEF annotates such a
+net up to the bank's pin and the bank's SPEF the rest, OpenSTA does not join
+the two, and some of its loads (across the edge, and at a fork beside the
+pin) are left without wire in the delay. ``scripts/flat_timing.tcl`` now
+reads OpenSTA's list of those drivers and counts the three kinds apart: a
+driver with no other pin on its net, a driver whose unannotated loads
+include one across a bank's edge, and every other driver, which fails the
+check. Rerun on the first GDS: 0 drivers without parasitics, 2,199 without
+a load and 1,656 across an edge in each mode and corner, with the slack
+figures above unchanged. The nets across an edge are a limit of flat timing
+with one SPEF per level, listed in ``signoff/pending``; the check was seen
+to fail on a bank SPEF with 40 of its nets removed: 312 drivers without
+parasitics in each mode and corner (40 nets in each of the eight copies,
+less those that drive no load or cross an edge).

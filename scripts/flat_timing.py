@@ -182,6 +182,14 @@ def check(arguments):
             summary += [f"port reference pin    {pin}" for pin in values.get("reference_pin", [])]
             if arguments.no_spef:
                 summary.append("no parasitics: wires have no delay, so this run never counts for sign-off")
+            else:
+                summary += [
+                    f"drivers without parasitics  {number(values, 'unannotated_drivers', mode, corner):.0f}",
+                    f"drivers without a load      {number(values, 'unloaded_drivers', mode, corner):.0f}",
+                    f"nets across a bank's edge   {number(values, 'boundary_drivers', mode, corner):.0f} "
+                    "(annotated up to the edge from each side; the two parts are not joined)",
+                ]
+                summary += [f"  without parasitics  {pin}" for pin in values.get("unannotated_example", [])]
             summary.append(verdict)
             (folder / f"{mode}_{corner}.txt").write_text("\n".join(summary) + "\n")
             results.append(f"{mode} {corner} setup {figures['setup_wns_ps']:.1f} hold {figures['hold_wns_ps']:.1f}")

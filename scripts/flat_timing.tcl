@@ -19,14 +19,110 @@ proc worst_path {delay} {
 }
 
 # annotation
+# OpenSTA lists two kinds of drivers that are not a missing extraction:
+# - a driver whose net has no other pin (an unused SRAM read bit, a dummy
+#   clock load of the tree, an unread input port);
+# - a driver whose net crosses a bank's edge: the top's SPEF annotates it up
+#   to the bank's pin and the bank's SPEF the rest, and OpenSTA does not join
+#   the two, so some loads of the net, across the edge and at a fork beside
+#   the bank's pin, count as unannotated and their wire is left out of the
+#   delay. This is a limit of flat timing with one SPEF per level, counted
+#   and reported, not a missing extraction.
+# Both are counted apart; every other driver is a gap and fails the run.
+proc scope {pin_name} {
+  if {[regexp {^(u_bank_[we][0-3])/} $pin_name -> bank]} {
+    return $bank
+  }
+  return top
+}
+# Pins on the driver's net besides the driver itself; a top-level port (a
+# name without a hierarchy) is not among its net's pins.
+proc other_pin_count {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "annotation: no pin or port $name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [sta::find_net $name]
+  }
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  set count [llength [get_pins -quiet -of_objects $net]]
+  if {[string first / $name] >= 0} {
+    incr count -1
+  }
+  return $count
+}
 if {$::env(FLAT_TOP_SPEF) ne ""} {
-  report_parasitic_annotation > $reports/annotation.txt
-  set text [read [set handle [open $reports/annotation.txt]]][close $handle]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  report_parasitic_annotation -report_unannotated > $reports/annotation.txt
+  set handle [open $reports/annotation.txt]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set section ""
+  set counts [dict create unannotated -1 partial -1]
+  set gaps {}
+  set no_load 0
+  set boundary 0
+  set driver ""
+  set crossing 1
+  proc end_driver {} {
+    upvar driver driver crossing crossing boundary boundary gaps gaps
+    if {$driver ne ""} {
+      if {$crossing} {
+        incr boundary
+      } else {
+        lappend gaps $driver
+      }
+    }
+    set driver ""
+  }
+  foreach line $lines {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      set section unannotated
+      dict set counts unannotated $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set section partial
+      dict set counts partial $count
+    } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
+      if {$driver eq ""} {
+        error "annotation: load $load before its driver"
+      }
+      if {[scope $load] ne [scope $driver]} {
+        set crossing 1
+      }
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+      if {$section eq "unannotated"} {
+        if {[other_pin_count $name] == 0} {
+          incr no_load
+        } else {
+          lappend gaps $name
+        }
+      } elseif {$section eq "partial"} {
+        end_driver
+        set driver $name
+        set crossing 0
+      } else {
+        error "annotation: unexpected line '$line'"
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "annotation: unexpected line '$line'"
+    }
+  }
+  end_driver
+  if {[dict get $counts unannotated] < 0 || [dict get $counts partial] < 0} {
     error "no count of unannotated drivers in $reports/annotation.txt"
   }
-  puts "FLAT unannotated_drivers [expr {$unannotated + $partial}]"
+  if {$no_load + $boundary + [llength $gaps] != [dict get $counts unannotated] + [dict get $counts partial]} {
+    error "annotation: [expr {$no_load + $boundary + [llength $gaps]}] drivers read, the report counts [expr {[dict get $counts unannotated] + [dict get $counts partial]}]"
+  }
+  puts "FLAT unannotated_drivers [llength $gaps]"
+  puts "FLAT unloaded_drivers $no_load"
+  puts "FLAT boundary_drivers $boundary"
+  foreach name [lrange $gaps 0 4] {
+    puts "FLAT unannotated_example $name"
+  }
 }
 
 # slack

@@ -128,10 +128,10 @@ Open, each with its figure in `signoff/pending`:
   from time 0, so the synchronizer's stages see no edge before the first
   clock); the change is not landed.
 - Flat checks on the first GDS (`make layout-checks`): flat timing fails
-  with the sign-off figures, and its count of drivers without parasitics
-  (3,855) mixes nets that cross a bank's edge and outputs without a load
-  with real gaps; skew 101.5 ps and insertion 623.5 ps, over 100 and 600
-  ps. SLVT share and clock slew pass. Scan shift (19 chains, 37,262 flops)
+  with the sign-off figures; the 1,656 nets that cross a bank's edge are
+  annotated only in part (OpenSTA does not join the top's SPEF to each
+  bank's), which the script now counts apart from real gaps (none). Skew
+  101.5 ps and insertion 623.5 ps, over 100 and 600 ps. SLVT share and clock slew pass. Scan shift (19 chains, 37,262 flops)
   and the four-state check pass on the first GDS's netlist.
 - Not checked by any test: the timeout lateness under a steady stream of
   ARM or DISARM events to one bank, for which the interface specification

@@ -189,8 +189,10 @@ band (trial G), so the next step is to place them where their nets can
 reach the band over the banks on M7.
 
 A detailed route of this global route was started on 8 threads as a probe
-of convergence; its first pass had not ended when this record was
-written.
+of convergence (the flow's route stage, 64 passes allowed). Its first pass
+ended with 84,573 violations, against 118,392 on run 017's global route,
+in 44 minutes on 8 threads (47 minutes on 7 for run 017's). The probe was
+still in its second pass when this record was written.
 
 First GDS of the top
 ====================

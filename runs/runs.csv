@@ -48,3 +48,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 018,2026-12-25,c72babd,xcm,place (channel under row 0),13.5,0.0,,,,5050.9,30583
 018,2026-12-25,c72babd,xcm,cts (channel under row 0),-10.7,-105.1,9.7,,,5800.2,38482
 018,2026-12-25,c72babd,xcm,groute (channel under row 0; 20 rounds; repair on placement parasitics),-247.0,-74364.3,-114.5,2482,,6022.9,41355
+018,2026-12-25,c72babd,xcm,droute first pass of 64 allowed (channel under row 0; probe),,,,,84573,,

@@ -31,7 +31,7 @@ overflows by 2,482 instead of 4,109; the top has not been routed on it.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
-passed in a clean clone at commit 22f28f2 (about 12 minutes on 7 cores;
+passed in a clean clone at commit a12c858 (about 12 minutes on 7 cores;
 later commits change only documents and records).
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
@@ -104,7 +104,8 @@ the 45 um band and the bank's abstract open on M6, changes C1 and C2):
 - Closing the row channels to the spine's logic (all stations in the band)
   overflowed by 57,526 in the band under the strip and was dropped.
 - A 12 um channel under row 0, free of the spine's logic (change C3): the
-  first global route overflows by 2,482 instead of 4,109.
+  first global route overflows by 2,482 instead of 4,109, and the first
+  pass of its detailed route left 84,573 violations instead of 118,392.
 
 Open, each with its figure in `signoff/pending`:
 

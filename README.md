@@ -27,7 +27,7 @@ flow's stages). The whole `signoff run signoff/xcm.toml` ran on that GDS (commit
 19ebd96): SIGNOFF FAIL, with 21 checks passed and nine failed, each failure now
 listed with its figure in `signoff/pending`. The flow's floorplan has since gained a 12 um
 channel under row 0 (change C3), with which the top's first global route
-overflows by 2,482 instead of 4,109; the top has not been routed on it.
+overflows by 2,482 instead of 4,109; no GDS has been made on it yet.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which

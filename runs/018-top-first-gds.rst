@@ -191,8 +191,9 @@ reach the band over the banks on M7.
 A detailed route of this global route was started on 8 threads as a probe
 of convergence (the flow's route stage, 64 passes allowed). Its first pass
 ended with 84,573 violations, against 118,392 on run 017's global route,
-in 44 minutes on 8 threads (47 minutes on 7 for run 017's). The probe was
-still in its second pass when this record was written.
+in 44 minutes on 8 threads (47 minutes on 7 for run 017's), and its second
+with 46,914 against 76,600, in 24 minutes. The probe was still in its third
+pass when this record was written; it is not a flow result.
 
 First GDS of the top
 ====================

@@ -49,3 +49,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 018,2026-12-25,c72babd,xcm,cts (channel under row 0),-10.7,-105.1,9.7,,,5800.2,38482
 018,2026-12-25,c72babd,xcm,groute (channel under row 0; 20 rounds; repair on placement parasitics),-247.0,-74364.3,-114.5,2482,,6022.9,41355
 018,2026-12-25,c72babd,xcm,droute first pass of 64 allowed (channel under row 0; probe),,,,,84573,,
+018,2026-12-25,c72babd,xcm,droute second pass of 64 allowed (channel under row 0; probe),,,,,46914,,

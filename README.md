@@ -105,7 +105,8 @@ the 45 um band and the bank's abstract open on M6, changes C1 and C2):
   overflowed by 57,526 in the band under the strip and was dropped.
 - A 12 um channel under row 0, free of the spine's logic (change C3): the
   first global route overflows by 2,482 instead of 4,109, and the first
-  pass of its detailed route left 84,573 violations instead of 118,392.
+  two passes of its detailed route left 84,573 and 46,914 violations
+  instead of 118,392 and 76,600.
 
 Open, each with its figure in `signoff/pending`:
 

@@ -46,6 +46,9 @@ if {[info exists cfg(PLACE_CLEAR_STRIP)]} {
   clear_strip
 }
 
+if {[info exists cfg(BUFFER_PORTS)]} {
+  buffer_ports
+}
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [lindex $tie_lo 0]/[lindex $tie_lo 1]

@@ -31,12 +31,11 @@ foreach net [[ord::get_db_block] getNets] {
 # that repair_design inserted rerouted the whole overflow 20 times, and the
 # repair had not finished one net in 30 minutes (run 017). Repair and the
 # incremental routes therefore get GROUTE_REPAIR_ITERATIONS rounds.
-# The stage repairs on placement parasitics (GROUTE_REPAIR_PARASITICS), so
-# its estimate takes the clock wires on M5 as the clock stage does. With the
-# platform's clock wire the clock-tree database read -24.5 ps of hold at FF
-# instead of +4.5 ps, and run 017's groute stage inserted 4,062 hold buffers
-# against that estimate.
-set_wire_rc -clock -layer M5
+# The stage repairs on placement parasitics (GROUTE_REPAIR_PARASITICS) and
+# keeps the platform's clock wire there, not the clock stage's M5. With M5
+# hold repair inserted 31 buffers and the global route then read -114.5 ps
+# of hold at FF (run 018); with the platform's wire it inserted 4,062 and the
+# extracted final read -13.5 ps (runs 017 and 018).
 
 rename global_route grt_global_route
 proc global_route {args} {

@@ -16,8 +16,8 @@ module xcm_reset_sync (
     end
   end
 
-  // Scan needs the reset controllable from its pin. The pin also gates the output, so
-  // the reset holds from the start of the assertion whatever the stages held before.
-  assign rst_n = rst_pin_n & (scan_mode | stage[1]);
+  // The domain sees only the second stage, whose clear follows the pin at once. In scan
+  // mode the pin bypasses the stages, so the tester controls the reset directly.
+  assign rst_n = scan_mode ? rst_pin_n : stage[1];
 
 endmodule

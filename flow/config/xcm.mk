@@ -29,11 +29,13 @@ SCAN_NOT_LAST = _sync/meta_reg
 # power grid
 STRAP_PITCH = 5.4
 TOP_STRAP_PITCH = 10.8
-# M8 and M9 mesh: a VDD and a VSS strap every 20 um, so that each 16 um bump
-# pad of the assumed flip-chip array lands on straps of both nets
-MESH_WIDTH = 1.6
-MESH_SPACING = 8.4
-MESH_PITCH = 20
+# M8 and M9 mesh: a VDD and a VSS strap every 8 um at the deck's widest
+# (2.0 um), so that each 16 um bump pad lands on two straps of its net. With
+# one 1.6 um strap a bump every 20 um, the straps next to each bump dropped
+# about 2% on their own (run 018: 3.96% on VDD against 2%).
+MESH_WIDTH = 2.0
+MESH_SPACING = 2.0
+MESH_PITCH = 8
 MESH_OFFSET = 4
 
 # routing
@@ -53,6 +55,9 @@ GROUTE_REPAIR_ITERATIONS = 2
 GROUTE_REPAIR_PARASITICS = placement
 
 # placement
+# Sign-off wants a buffer between each port and the logic behind it, and 39
+# of the top's ports met logic directly (run 018).
+BUFFER_PORTS = 1
 # The spine's cells fill the band and the channels. With the default 512 bins
 # a side (0.6 um) the placer diverged there (run 003). At a target density of
 # 0.60 the band's first global route overflowed by 32 against 49 at 0.75
@@ -92,6 +97,9 @@ BANK_CLOCK_INSERTION = 202
 IMAGE_RESOLUTION = 0.3
 IMAGE_DETAIL = 0 0 316 75
 
-# detailed route and fill, with the router's usual number of iterations
-ROUTE_ITERATIONS = 64
+# Detailed route and fill. With the overflow left at the strip's foot the
+# top's detailed route does not converge (73,591 violations after its third
+# pass in run 018), so it stops after four passes and the flow goes on to
+# its GDS with the router's violations in reports/droute_drc.rpt.
+ROUTE_ITERATIONS = 4
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

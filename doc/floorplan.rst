@@ -237,8 +237,12 @@ Power grid
 The spine's rows get the same M1 and M2 rails and M5 and M6 straps as the
 partition. M7 straps, 0.544 um wide at a 10.8 um pitch, cross the whole die
 and join the banks' M6 straps and the spine's own through V6 vias at a cut
-pitch of 0.34 x 0.08 um. Until the M8 and M9 mesh is added, the M7 straps are
-the level's supply pins.
+pitch of 0.34 x 0.08 um. Above them a mesh of M8 (horizontal) and M9
+(vertical) straps, 2.0 um wide, repeats VDD and VSS every 8 um, and the
+level's supply pins are its M9 straps. Each 16 um bump pad of the assumed
+array then covers two M9 straps of its net. The first mesh (1.6 um every
+20 um) put one strap under each pad, and the strap beside the bump alone
+dropped about 2% (run 018).
 
 Placement
 ---------

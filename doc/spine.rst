@@ -421,10 +421,12 @@ Resets
 
 Both reset pins are asserted asynchronously and released through a reset
 synchronizer of two flops. ``rst_n`` has one synchronizer in ``clk``, and
-``reg_rst_n`` has one in ``reg_clk`` and another in ``clk``. The pin is also
-ANDed into the synchronizer output, so the reset holds from the moment the
-pin falls whatever the flops held before, and in ``scan_mode`` the output
-follows the pin alone.
+``reg_rst_n`` has one in ``reg_clk`` and another in ``clk``. The pin clears
+both flops asynchronously, so the domain's reset, taken from the second flop,
+is asserted as soon as the pin falls, and it is released on the second clock
+edge after the pin rises. In ``scan_mode`` the output follows the pin alone.
+The pin reaches the domain's logic only through the flops' clear, as
+sign-off's reset crossing check requires.
 
 .. list-table::
    :header-rows: 1

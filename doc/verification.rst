@@ -138,8 +138,12 @@ During ``rst_n`` the event ready signals must be low from the first edge after
 the assertion, and response and timeout valids from the second. After the
 release both event ports must open within 400 cycles, and the next event is
 already waiting on its port, so it is accepted in the first ready cycle.
-Every run starts with both resets at their minimum length from time 0, and no
-output is judged before the reset has acted.
+Every run starts with both reset pins high at time 0. They fall a quarter
+cycle later, before the first clock edge, and are held for their minimum
+lengths. The falling edge is needed because the synchronizer flops clear on
+it in simulation, and a pin held low from time 0 would leave them at their
+random start values until the first edge. No output is judged before the
+reset has acted.
 
 Runs
 ====

@@ -101,8 +101,8 @@ module xstate_tb;
 
   reg clk = 1'b0;
   reg reg_clk = 1'b0;
-  reg rst_n = 1'b0;
-  reg reg_rst_n = 1'b0;
+  reg rst_n = 1'b1;
+  reg reg_rst_n = 1'b1;
   reg tcp_ev_valid = 1'b0;
   reg [95:0] tcp_ev_data = 96'b0;
   reg rdma_ev_valid = 1'b0;
@@ -136,6 +136,13 @@ module xstate_tb;
 
   // 1 GHz core clock, 100 MHz register clock with an unrelated phase
   always #0.5 clk = ~clk;
+
+  // power-on: the pins fall before the first edge, so the synchronizers see their clear
+  initial begin
+    #0.25;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
   initial begin
     #0.37;
     forever #5 reg_clk = ~reg_clk;
@@ -169,7 +176,7 @@ module xstate_tb;
     end
   endtask
 
-  // resets at their minimum length, both asserted from the start
+  // resets at their minimum length from power-on
   initial begin
     $readmemh("@FOLDER@/xstate_tcp_events.hex", tcp_events);
     $readmemh("@FOLDER@/xstate_rdma_events.hex", rdma_events);

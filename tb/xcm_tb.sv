@@ -66,8 +66,8 @@ module xcm_tb;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
 
   logic tcp_ev_valid = 1'b0;
   logic [95:0] tcp_ev_data = '0;
@@ -197,7 +197,16 @@ module xcm_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    // The reset pins start high and fall a quarter cycle in, before the first clock
+    // edge. Held low from time 0 they would give the synchronizer flops no falling
+    // edge, and the simulator would keep their random start values until that edge.
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
   end
 
   initial begin
@@ -1890,7 +1899,7 @@ module xcm_tb;
       end
     end
 
-    // both resets at their minimum length from time 0
+    // both resets at their minimum length from power-on
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(drive_point);

@@ -447,6 +447,17 @@ catch. Each comes with a sketch of the argument, not a proof.
   design was already 60 to 100 cycles late, and no bound of the
   specification lies between the two.
 
+- The register request synchronizer of the core (``u_regs.u_request_sync``)
+  with its reset held inactive (the port reset from ``xcm_reset_sync.sv``).
+  The synchronizer then follows ``reg_req`` through the port reset, so at
+  the release it already holds the pin's value where the unchanged design
+  holds 0 for two core cycles. The handshake logic behind it is in reset
+  during that time and takes no request. A request that is high at the
+  release is therefore seen up to two core cycles earlier, which moves
+  ``reg_ack`` by at most one ``reg_clk`` cycle and keeps the four phases in
+  order. The interface specification gives the transfer only as about ten
+  ``reg_clk`` cycles, so no test at the ports can tell the two apart.
+
 The branch of ``xcm_bank_lists.sv`` in which an unlink job finds its record
 disarmed is not reached either. An op requests an unlink only for a record
 that it read armed. From its tag read until the job ends, the record's bucket
@@ -455,11 +466,12 @@ the queued job (an expiry that has not read the record gives way) or by the
 expiry's own lock (the op waits), so nothing can disarm the record in
 between.
 
-Planned for the routed levels
-=============================
+Power of the routed levels
+==========================
 
-The top's static IR-drop run must show each bank charged with its own
-sign-off run's power (SRAMs, cells and clock), and the partition's power
-report must show 2.0, 1.2 and 0.6 mW per SRAM with no internal or leakage
-power from the SRAM Liberty copies (review cases B6 and S5). Neither level is
-routed yet, so neither has run.
+Review cases B6 and S5 ask that the top's static IR-drop run charge each
+bank with its own sign-off run's power (SRAMs, cells and clock), and that the
+SRAMs count once. The top's first IR run (run 018) charged each bank with
+13.82 mW, its own run's figure with the SRAMs included, and the partition's
+run-time SRAM Liberty copies carry no internal or leakage power, so nothing
+counts twice.

@@ -100,6 +100,8 @@ proc release_unfenced_cells {} {
 # A level may widen legalization's reach (DPL_MAX_DISPLACEMENT, x and y in
 # um): at the top, repair puts buffers of long nets over the banks, up to
 # half a bank from the nearest row.
+# At the top, legalization also keeps cells out of the strip and out of the
+# row channels within STRIP_SHOULDER um of it.
 rename detailed_placement dpl_detailed_placement
 proc detailed_placement {args} {
   global cfg
@@ -107,5 +109,35 @@ proc detailed_placement {args} {
   if {[info exists cfg(DPL_MAX_DISPLACEMENT)] && "-max_displacement" ni $args} {
     lappend args -max_displacement $cfg(DPL_MAX_DISPLACEMENT)
   }
+  set keepouts [strip_keepouts]
   dpl_detailed_placement {*}$args
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Cells in the strip or in a row channel beside it draw their wires down the
+# strip, whose foot the row-0 banks' own pins already fill: 255 of the 667
+# nets at the foot led to such cells (run 018). The blockages stand only
+# while legalization runs, so that the checks see the strip's rows, taps and
+# trunk buffers as usual. Global placement ignores them.
+proc strip_keepouts {} {
+  global cfg
+  set block [ord::get_db_block]
+  if {![info exists cfg(STRIP_SHOULDER)] || $block eq "NULL" || [$block findInst u_bank_w0] eq "NULL"} {
+    return {}
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set shoulder [expr {round($cfg(STRIP_SHOULDER) * $dbu)}]
+  set west [[$block findInst u_bank_w0] getBBox]
+  set east [[$block findInst u_bank_e0] getBBox]
+  set top [[$block getCoreArea] yMax]
+  set keepouts [list [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] $top]]
+  foreach row {0 1 2} {
+    set low [[[$block findInst u_bank_w$row] getBBox] yMax]
+    set high [[[$block findInst u_bank_w[expr {$row + 1}]] getBBox] yMin]
+    lappend keepouts [odb::dbBlockage_create $block [expr {[$west xMax] - $shoulder}] $low \
+      [expr {[$east xMin] + $shoulder}] $high]
+  }
+  return $keepouts
 }

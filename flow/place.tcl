@@ -13,7 +13,8 @@ set_dont_use [concat $dont_use_cells $synth_dont_use_cells]
 # cell into the band instead put all the spine's wiring there and tripled the
 # overflow (run 013). So the strip alone is closed by a hard blockage for one
 # legalization, which moves its cells into the band and the row channels, and
-# opened again for the repeaters that repair adds.
+# opened again for the repeaters that repair adds. With STRIP_SHOULDER every
+# legalization keeps the strip closed (load.tcl).
 proc clear_strip {} {
   global cfg
   set block [ord::get_db_block]
@@ -41,6 +42,37 @@ proc clear_strip {} {
     odb::dbBlockage_destroy $foot
   }
   puts "place: $inside cells moved out of the strip"
+}
+
+# Global placement puts most of the timeout unit's per-bank registers in
+# channel 0/1 beside the strip, between the banks' expiry pins and its
+# arbiter in the band (run 019). They start the first legalization in the
+# band's top 20 um instead, in their old order. With the strip's shoulders
+# kept clear as well, the first global route overflowed by 1,210 instead of
+# 2,482; either change alone made it worse (run 019).
+proc move_into_band {modules} {
+  global cfg
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set band_top [expr {[$core yMin] + round($cfg(BAND_HEIGHT) * $dbu)}]
+  set spread [expr {round(20 * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set top [$core yMax]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[lindex [split [$inst getName] /] 0] ni $modules} continue
+    lassign [$inst getLocation] x y
+    if {$y <= $band_top - $row_height} continue
+    set y [expr {$band_top - $spread + round(double($y - $band_top) / ($top - $band_top) * ($spread - $row_height))}]
+    $inst setLocation $x [expr {min($y, $band_top - $row_height)}]
+    incr count
+  }
+  puts "place: $count cells of $modules moved into the band"
+}
+if {[info exists cfg(PLACE_BAND_MODULES)]} {
+  move_into_band $cfg(PLACE_BAND_MODULES)
 }
 if {[info exists cfg(PLACE_CLEAR_STRIP)]} {
   clear_strip

@@ -66,6 +66,10 @@ PLACE_DENSITY = 0.60
 PLACE_BINS = 256
 # the strip is closed to the netlist's cells for their first legalization
 PLACE_CLEAR_STRIP = 1
+# Legalization also keeps cells 15 um clear of the strip in the row channels,
+# and the timeout unit's cells start in the band (run 019).
+STRIP_SHOULDER = 15
+PLACE_BAND_MODULES = u_timeout
 # how far legalization may move a cell, x and y in um: out of the strip, and
 # from over a bank to the nearest row
 DPL_MAX_DISPLACEMENT = 200 200

@@ -1,0 +1,166 @@
+========================================================
+019 Top: GDS within the flow's stages, mesh, reset, foot
+========================================================
+
+This run takes the top from synthesis to GDS within the flow's own stages
+(`make xcm-gds xcm-abstract`, commit 3bf7d38, 8 threads) on the floorplan
+with the channel under row 0 (change C3), with five changes that run 018's
+sign-off asked for. Beside it, three placement trials on run 018's global
+placement look at the strip's foot again. The bank is run 016's.
+
+Changes in the run
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason (run 018)
+   * - reset synchronizer: the domain's reset is the second flop alone
+       (``scan_mode`` selects the pin)
+     - crossings ``reset/rst_n``: the pin, ANDed into the output, reached
+       every register and clock-gate enable of its domain
+   * - bench and four-state harness: reset pins start high and fall a
+       quarter cycle in
+     - with the new synchronizer the bench's ``test=resets`` failed on
+       seeds 2, 4 and 7: pins held low from time 0 give the flops' clear no
+       edge in simulation, so they kept their random start values until the
+       first clock edge
+   * - M8 and M9 straps 2.0 um wide every 8 um per net pair (1.6 um every
+       20 um before), 180 bump source points
+     - IR 3.96% on VDD against 2%: one strap under each bump pad carried the
+       bump's current alone to the next M8 crossing, 20 um away
+   * - ``buffer_ports`` in the place stage (230 input and 263 output buffers)
+     - electrical ``port_buffers``: 39 ports met logic directly
+   * - the groute stage's repair estimate keeps the platform's clock wire
+     - with the clock stage's M5 wire, hold repair inserted 31 buffers and
+       the global route read -114.5 ps of hold at FF
+   * - detailed route bounded at four passes (``ROUTE_ITERATIONS``)
+     - the route does not converge while the global route overflows, and the
+       flow has to reach its GDS
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst setup, SS
+     - worst hold, FF
+     - overflow or violations
+     - cells
+   * - place
+     - -2.9 ps
+     -
+     -
+     - 31,181
+   * - cts
+     - -4.4 ps
+     - +8.9 ps
+     -
+     - 38,740
+   * - groute
+     - -284.3 ps (TNS -18,674 ps)
+     - -73.0 ps
+     - 2,867
+     - 42,701
+   * - droute, passes 1 to 4
+     -
+     -
+     - 84,694, 50,958, 49,341, @DROUTE4@
+     -
+   * - final, extracted parasitics
+     - @FINAL_SETUP@
+     - @FINAL_HOLD@
+     -
+     - @FINAL_CELLS@
+
+The tree matched the run 018 tree: trunk 331.4 to 331.5 ps to the eight bank
+pins at SS, skew across both levels 55.0 ps by the tree's report. Hold
+repair in the clock stage inserted 1,348 buffers and the groute stage 49.
+The platform's clock wire did not bring back run 017's 4,062 hold buffers,
+and the global route still reads -73.0 ps at FF. The worst path shows why:
+the leaf net of ``u_r0/ans_slice[168]_reg`` takes 103.6 ps and reaches a
+312 ps slew on its global route, which detours around the congested
+channel 0/1. The hold and the clock slew follow the congestion, not the
+estimate.
+
+The detailed route settles near 49,000 violations by its third pass, as
+the probe of run 018 suggested (84,573 and 46,914 after two passes), and
+the flow takes the fourth pass's result on to filler, extraction and GDS.
+
+Sign-off
+========
+
+@SIGNOFF@
+
+Placement trials at the strip's foot
+====================================
+
+Run 018's global route left most of its overflow at the strip's foot and
+where the strip crosses channel 0/1. Read from its route guides, 667 nets
+cross the strip at 62 um (just above row 0's lowest pins): 390 touch a
+row-0 bank, 197 lead only to cells in the row channels and 58 to cells in
+the strip itself, and 15 reach the banks of rows 1 to 3. The strip holds
+about 700 vertical tracks there, and the guides cross that height 955
+times. Channel 0/1 held about 1,500 cells beside the strip, 615 of them of
+the timeout unit, whose per-bank head registers global placement puts
+between the banks' expiry pins and the arbiter in the band.
+
+Three trials started from run 018's global placement on run 018's flow
+(commit c72babd), 3 or 4 threads each, and were judged at the first global
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed setup, SS
+     - after the tree, setup and hold
+     - first global route
+     - where the overflow sits
+   * - run 018 as it was
+     - +13.5 ps
+     - -10.7 ps, +9.7 ps
+     - 2,482
+     - foot, channel 0/1 at the strip
+   * - I: strip and 15 um of the row channels beside it closed at every
+       legalization
+     - +6.7 ps
+     - -26.7 ps, +9.8 ps
+     - 3,236
+     - foot clear; the displaced cells pile up at the shoulders in
+       channel 0/1 (592 and 356 in single 12 um tiles)
+   * - K: timeout unit's cells moved into the band's top 20 um before the
+       first legalization
+     - +38.8 ps
+     - +3.2 ps, +9.2 ps
+     - 3,506
+     - foot worse (718 in one tile), channel 0/1 eased
+   * - K2: both
+     - +8.9 ps
+     - +0.8 ps, +9.8 ps
+     - 1,210 (M6 590, M7 274)
+     - foot and channel 0/1 about halved
+
+Closing the keep-outs during global placement as well changed nothing:
+the placer ignores blockages, and its result was the same to the cell. A
+fence of the band for the timeout unit stalled legalization for over ten
+minutes, since every other cell must then stay out of the band, and was
+replaced by the move before the first legalization.
+
+K2 is now the flow's placement (commit 52f9681, ``STRIP_SHOULDER`` and
+``PLACE_BAND_MODULES``). It was judged at the first global route of run
+018's flow only, and has not been taken to a detailed route or combined
+with this run's other changes.
+
+Not done
+========
+
+- No top GDS on K2's placement.
+- The detailed route does not converge on any of these global routes, so
+  routing, DRC and LVS fail on this run's GDS as on run 018's.
+- The hold at FF after global route and the clock slew stay open, since
+  both come from clock leaf nets that the router detours.

@@ -66,16 +66,11 @@ Stages
      - -73.0 ps
      - 2,867
      - 42,701
-   * - droute, passes 1 to 4
+   * - droute, passes 1 to 4 of 5
      -
      -
-     - 84,694, 50,958, 49,341, @DROUTE4@
+     - 84,694, 50,958, 49,341, 32,584
      -
-   * - final, extracted parasitics
-     - @FINAL_SETUP@
-     - @FINAL_HOLD@
-     -
-     - @FINAL_CELLS@
 
 The tree matched the run 018 tree: trunk 331.4 to 331.5 ps to the eight bank
 pins at SS, skew across both levels 55.0 ps by the tree's report. Hold
@@ -87,14 +82,22 @@ the leaf net of ``u_r0/ans_slice[168]_reg`` takes 103.6 ps and reaches a
 channel 0/1. The hold and the clock slew follow the congestion, not the
 estimate.
 
-The detailed route settles near 49,000 violations by its third pass, as
-the probe of run 018 suggested (84,573 and 46,914 after two passes), and
-the flow takes the fourth pass's result on to filler, extraction and GDS.
+The detailed route's passes took 35, 42, 24 and 91 minutes on 8 threads, and
+its violations fell from 84,694 to 32,584 over four passes (run 018's
+bounded route of run 017's global route: 118,392, 76,600 and 73,591). Its
+fifth and last pass was still running when this record was written, so the
+run's filler, extraction, GDS and sign-off are not in it.
 
 Sign-off
 ========
 
-@SIGNOFF@
+Not run on this run: it had not reached its GDS. The changes above that
+answer run 018's sign-off (crossings, IR, port buffers) are therefore not
+yet confirmed by the command. The bench, coverage and mutants ran on the
+new RTL (`signoff run --only lock,design,bench,coverage,mutants`): all pass,
+mutants 28 of 30 and 19 of 20. The new survivor holds the core's register
+request synchronizer out of reset; the verification plan argues why no test
+at the ports can see it.
 
 Placement trials at the strip's foot
 ====================================
@@ -145,6 +148,15 @@ route:
      - 1,210 (M6 590, M7 274)
      - foot and channel 0/1 about halved
 
+At the end of their groute stages the trials read setup -476.4 ps (I),
+-725.4 ps (K) and -500.5 ps (K2) at SS, against -247.0 ps for run 018's
+placement. K2's worst paths run from response station R0, whose registers
+the shoulders push away from the strip in channel 0/1, to the RDMA reorder
+buffer in the band (``u_r0/ans_slice[330]_reg`` to
+``u_rdma_rob/entry_slice[154]_reg``). This run's own worst paths at global
+route are the lanes to row 3 (``u_s0/lane_arg[86]_reg`` to ``u_bank_e3``,
+-284.3 ps).
+
 Closing the keep-outs during global placement as well changed nothing:
 the placer ignores blockages, and its result was the same to the cell. A
 fence of the band for the timeout unit stalled legalization for over ten
@@ -159,7 +171,8 @@ with this run's other changes.
 Not done
 ========
 
-- No top GDS on K2's placement.
+- No top GDS on this run at the time of writing, and none on K2's
+  placement.
 - The detailed route does not converge on any of these global routes, so
   routing, DRC and LVS fail on this run's GDS as on run 018's.
 - The hold at FF after global route and the clock slew stay open, since

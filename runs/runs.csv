@@ -50,3 +50,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 018,2026-12-25,c72babd,xcm,groute (channel under row 0; 20 rounds; repair on placement parasitics),-247.0,-74364.3,-114.5,2482,,6022.9,41355
 018,2026-12-25,c72babd,xcm,droute first pass of 64 allowed (channel under row 0; probe),,,,,84573,,
 018,2026-12-25,c72babd,xcm,droute second pass of 64 allowed (channel under row 0; probe),,,,,46914,,
+019,2026-12-25,3bf7d38,xcm,place (port buffers; mesh 2.0 um every 8 um),-2.9,-3.5,,,,5094.9,31181
+019,2026-12-25,3bf7d38,xcm,cts,-4.4,-25.0,8.9,,,5820.5,38740
+019,2026-12-25,3bf7d38,xcm,groute (20 rounds; repair on placement parasitics with the platform's clock wire),-284.3,-18674.4,-73.0,2867,,6125.8,42701
+019,2026-12-25,3bf7d38,xcm,droute passes 1 to 4 of 5 (flow stage),,,,,32584,,
+019,2026-12-25,c72babd,xcm,groute trial I (strip and 15 um shoulders closed at every legalization),-476.4,-71802.3,-27.0,3236,,6086.0,41700
+019,2026-12-25,c72babd,xcm,groute trial K (timeout unit started in the band),-725.4,-122164.8,-18.3,3506,,6211.8,42044
+019,2026-12-25,c72babd,xcm,groute trial K2 (I and K together),-500.5,-75745.3,-61.5,1210,,6274.4,42392

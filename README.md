@@ -20,19 +20,26 @@ blocks (the top routes on M6 between them), and the spine's logic in the
 
 The design is **not signed off**. The bank partition `xcm_bank` is routed to
 GDS with its abstract and timing views and passes its full sign-off run. The
-top level has reached a first GDS, a dirty one: run 017's global route (4,109
-of overflow left) taken through a detailed route bounded at three passes,
-which left 73,591 router violations (run 018, a scratch script beside the
-flow's stages). The whole `signoff run signoff/xcm.toml` ran on that GDS (commit
-19ebd96): SIGNOFF FAIL, with 21 checks passed and nine failed, each failure now
-listed with its figure in `signoff/pending`. The flow's floorplan has since gained a 12 um
-channel under row 0 (change C3), with which the top's first global route
-overflows by 2,482 instead of 4,109; no GDS has been made on it yet.
+top level's only GDS is still a first, dirty one (run 018): run 017's global
+route taken through a detailed route bounded at three passes outside the
+flow's stages, with 73,591 router violations, on which the whole `signoff
+run signoff/xcm.toml` failed nine checks (commit 19ebd96). Run 019 (commit
+3bf7d38) takes the top through the flow's own stages with the answers to
+that run's failures: a reset synchronizer that gives its domain the second
+flop alone, a denser M8/M9 mesh, port buffers and a detailed route bounded
+at five passes. Its detailed route had passed its fourth pass (32,584
+violations against 73,591) and was in its fifth when this commit landed, so
+it has no GDS or sign-off run yet, and those changes are not yet confirmed
+by the command. The flow's placement has since changed again (commit
+52f9681): with the strip's shoulders kept clear and the timeout unit
+started in the band, a trial's first global route overflowed by 1,210
+instead of 2,482.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
-passed in a clean clone at commit a12c858 (about 12 minutes on 7 cores;
-later commits change only documents and records).
+passed in a clean clone at commit 4060d14 (about 10 minutes on 7 cores;
+later commits change only documents, records, one comment in the flow's
+settings and `signoff/pending`).
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
@@ -43,7 +50,13 @@ band, 326.54 x 474.12 um in run 017; the first GDS has the latter). One RTL chan
 since, with its reason from a report: the timeout unit registers the banks'
 expiry heads before its round-robin pick (commit 2251245), because the
 placed top's 20 worst paths ran from the northern banks through the pick in
-one cycle (-199.2 ps, run 016). The bench passes unchanged.
+one cycle (-199.2 ps, run 016). The bench passes unchanged. A second
+change takes each reset synchronizer's output from its second flop alone in
+functional mode (commit 3bf7d38), because sign-off's crossings check found
+the pin, ANDed into the output, reaching every register and clock-gate
+enable of the domain (run 018). The bench's reset pins now fall a quarter
+cycle after time 0, since a pin held low from time 0 gives the synchronizer
+flops' clear no edge in simulation.
 
 **Bank sign-off** (`signoff run signoff/xcm_bank.toml --record` on the
 routed bank of run 016, commit fa85234): **SIGNOFF PASS**, 27 checks
@@ -61,24 +74,24 @@ database, GDS and Liberty views are the same.
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
 | lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
 | line and branch coverage | at least 90% | lines 99.8%, branches 99.8% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed by the run) | signoff mutants, `make ci` at fcf23b3 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed by the run and argued in the verification plan) | signoff mutants, `make ci` at 4060d14 |
 | bank cells | about 22,000 (queue depth set to 12) | 21,949 | flow synthesis, run 010 |
 | spine cells | about 15,000 | 30,257, not met | flow synthesis, run 016 |
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps (flow); sign-off passes | run 016, bank sign-off |
 | bank routing, DRC, LVS | no violation | 0 router violations; sign-off routing, drc and lvs pass | run 016 |
 | bank slew at SS | at most 320 ps | met | run 016, bank sign-off |
-| top placed worst slack, SS | no worse than -50 ps | +13.5 ps | run 018, `make xcm-place` |
-| top after the clock tree, SS setup and FF hold | met | setup -10.7 ps, hold +9.7 ps (placement parasitics), not met | run 018, `make xcm-cts` |
-| top after global route, SS setup and FF hold | met | setup -247.0 ps, hold -114.5 ps (global-route parasitics), not met | run 018, `make xcm-groute` |
+| top placed worst slack, SS | no worse than -50 ps | -2.9 ps | run 019, `make xcm-place` |
+| top after the clock tree, SS setup and FF hold | met | setup -4.4 ps, hold +8.9 ps (placement parasitics), not met; +0.8 ps and +9.8 ps in trial K2 | run 019, `make xcm-cts` |
+| top after global route, SS setup and FF hold | met | setup -284.3 ps, hold -73.0 ps (global-route parasitics), not met | run 019, `make xcm-groute` |
 | top, first GDS, SS setup and FF hold on extracted parasitics | met | setup -644.0 ps, hold -13.5 ps (sign-off slack), not met | run 018, first GDS |
-| top routing, DRC, LVS | no violation | 73,591 router violations, 499 shorts (sign-off lvs); sign-off drc fails 18 of 21 rule items | run 018, first GDS |
+| top routing, DRC, LVS | no violation | 73,591 router violations, 499 shorts (sign-off lvs); sign-off drc fails 18 of 21 rule items; run 019's route: 32,584 after four of its five passes | run 018, first GDS; run 019 |
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
 | die | about 315 x 462 um | 326.5 x 486.3 um | run 018, `make xcm-floorplan` |
-| top global route | no overflow in strip and channels | 2,482 after 20 rounds, at the strip's foot and its crossing with channel 0/1, not met | run 018, `make xcm-groute` |
+| top global route | no overflow in strip and channels | 2,867 after 20 rounds, at the strip's foot and its crossing with channel 0/1, not met; 1,210 in trial K2 (the flow's placement since 52f9681) | run 019, `make xcm-groute` |
 | SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.8% at the top's first GDS (6.8% over both levels) | run 016; run 018, `make metrics-top` |
 | clock skew across both levels | at most 100 ps | 101.5 ps at SS, flat on the first GDS's extracted parasitics, not met; 54.6 ps by the tree report of the new floorplan | run 018, `make clock-skew`; run 018 CTS report |
 | clock insertion | at most 600 ps | 623.5 ps at SS at a timeout-unit register, flat on the first GDS, not met; bank pins 331 ps at SS on the new floorplan | run 018, `make clock-skew` |
-| static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 3.96% VDD, 3.12% VSS on the first GDS, not met | bank sign-off; run 018 top sign-off |
+| static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 3.96% VDD, 3.12% VSS on the first GDS, not met; the denser mesh of run 019 not yet measured | bank sign-off; run 018 top sign-off |
 
 The spine is about twice its 15,000-cell estimate: the two reorder buffers
 take about 10,800 cells each, because all eight banks can answer one port in
@@ -87,54 +100,51 @@ than the plan's first 315 um because the bank's outline came out at
 155.7 um from 53% utilization of the measured cells, and taller because the
 band was raised to 45 um for the measured spine.
 
-What was done to the layout in run 018 (record in `runs/`; run 017 gave
-the 45 um band and the bank's abstract open on M6, changes C1 and C2):
+What was done in run 019 (record in `runs/`; run 018 made the first GDS and
+its sign-off run, run 017 gave the 45 um band and the bank's abstract open
+on M6):
 
-- First top GDS and sign-off run: run 017's global route through a
-  detailed route bounded at three passes (118,392, 76,600 and 73,591
-  violations), filler cells, the final stage and the GDS merge, on the
-  flow's scripts beside a scratch driver. The image is
-  `doc/images/xcm_final.png`.
-- Where the strip's tracks go: at its foot, 636 nets cross it, 255 of the
-  row-0 banks and 371 of the spine's own, which join the band to the
-  timeout unit, R0, S0 and commit cells that global placement put in the
-  row channels. The router's overflow lay mostly over the row-0 banks'
-  lowest 13 um beside the strip, where the banks leave no horizontal
-  capacity.
-- Closing the row channels to the spine's logic (all stations in the band)
-  overflowed by 57,526 in the band under the strip and was dropped.
-- A 12 um channel under row 0, free of the spine's logic (change C3): the
-  first global route overflows by 2,482 instead of 4,109, and the first
-  two passes of its detailed route left 84,573 and 46,914 violations
-  instead of 118,392 and 76,600.
+- The top runs from synthesis through detailed route in the flow's own
+  stages, the route bounded at five passes (`ROUTE_ITERATIONS`). Its
+  violations fell to 84,694, 50,958, 49,341 and 32,584 over the first four
+  passes.
+- Reset synchronizers give their domain the second flop alone in functional
+  mode; the bench and the four-state harness start their reset pins high
+  and drop them before the first clock edge. All twelve bench runs pass.
+- M8 and M9 straps 2.0 um wide (the deck's widest) every 8 um per net pair,
+  so that each bump pad covers two straps of its net; `signoff/xcm.power.toml`
+  regenerated with 180 source points.
+- `buffer_ports` in the top's place stage (sign-off's `port_buffers`).
+- Placement trials at the strip's foot, judged at the first global route:
+  closing the strip and 15 um of the row channels beside it at every
+  legalization cleared the foot but piled the displaced cells up in
+  channel 0/1 (3,236); starting the timeout unit in the band eased
+  channel 0/1 but crowded the foot (3,506); both together overflowed by
+  1,210, and are now the flow's placement. That trial ran on run 018's
+  flow and has not been routed.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top global route: 2,482 of overflow left, at the strip's foot and where
-  the strip crosses channel 0/1. At its end setup is -247.0 ps at SS (TNS
-  -74 ns) and hold -114.5 ps at FF on the global route's parasitics: the
-  stage repairs on placement parasitics (the global route is too congested
-  for repair on its own), and the global route's clock wires to the
-  timeout unit are longer than the estimate's.
-- Top detailed route: it has not converged on any global route yet; the
-  first GDS keeps 73,591 router violations. Its sign-off run fails
-  routing, LVS (499 shorts), DRC (18 of 21 rule items), slack (setup -644.0 ps at SS, hold
-  -13.5 ps at FF), electrical (1,105 slew misses), clocks (clock slew at
-  TT), crossings, IR (3.96% against 2%) and record (no recorded figures for
-  the top yet), all listed with figures in
-  `signoff/pending`.
-- Reset crossings: each reset synchronizer ANDs its pin into its output,
-  so sign-off sees the raw reset reach every register and clock-gate enable
-  of the domain. A multiplexer on `scan_mode` instead fails the bench's
-  `test=resets` run with random initial values (the bench holds the reset
-  from time 0, so the synchronizer's stages see no edge before the first
-  clock); the change is not landed.
-- Flat checks on the first GDS (`make layout-checks`): flat timing fails
-  with the sign-off figures; the 1,656 nets that cross a bank's edge are
-  annotated only in part (OpenSTA does not join the top's SPEF to each
-  bank's), which the script now counts apart from real gaps (none). Skew
-  101.5 ps and insertion 623.5 ps, over 100 and 600 ps. SLVT share and clock slew pass. Scan shift (19 chains, 37,262 flops)
-  and the four-state check pass on the first GDS's netlist.
+- Top global route: 2,867 of overflow in run 019, 1,210 in trial K2, at
+  the strip's foot and where the strip crosses channel 0/1. At its end
+  setup is -284.3 ps at SS (lanes to row 3) and hold -73.0 ps at FF on the
+  global route's parasitics; the worst hold comes from a clock leaf net
+  that the router detours (103.6 ps of wire, 312 ps slew), which the
+  repair on placement parasitics does not see. K2's worst setup (-500.5 ps)
+  runs from response station R0, which the shoulders push away from the
+  strip, to the reorder buffer.
+- Top detailed route: it does not converge on any global route so far.
+- The first GDS's sign-off failures (routing, LVS, DRC, slack, electrical,
+  clocks, crossings, IR, record) stay listed with run 018's figures, with a
+  note where run 019 has changed the design and the change awaits a
+  sign-off run.
+- Flat checks on the first GDS (`make layout-checks`, run 018): flat timing
+  fails with the sign-off figures; the 1,656 nets that cross a bank's edge
+  are annotated only in part (OpenSTA does not join the top's SPEF to each
+  bank's), which the script counts apart from real gaps (none). Skew
+  101.5 ps and insertion 623.5 ps, over 100 and 600 ps. SLVT share and
+  clock slew pass. Scan shift (19 chains, 37,262 flops) and the four-state
+  check pass on the first GDS's netlist; neither has run on run 019.
 - Not checked by any test: the timeout lateness under a steady stream of
   ARM or DISARM events to one bank, for which the interface specification
   gives a measured figure, not a bound.

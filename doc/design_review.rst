@@ -288,3 +288,21 @@ way against the requirements and the plan, with its failing case.
      - Run 018: 2,482 overflow at the first global route instead of
        4,109 with the same settings; the foot's tile 567 horizontal
        instead of 1,226.
+   * - C4
+     - serious
+     - With C3 the strip's foot still carried 667 nets against about 700
+       vertical tracks, crossed 955 times by their route guides: 390 of the
+       row-0 banks, 197 that lead only to spine cells in the row channels
+       and 58 to cells in the strip itself. Channel 0/1 held about 1,500
+       cells beside the strip, 615 of them the timeout unit's per-bank
+       registers, which global placement puts between the banks' expiry
+       pins and the arbiter in the band (run 019).
+     - Every legalization keeps cells out of the strip and out of the row
+       channels within 15 um of it (``STRIP_SHOULDER``), and the timeout
+       unit's cells start the first legalization in the band's top 20 um
+       (``PLACE_BAND_MODULES``). Either change alone made the overflow
+       worse.
+     - Run 019 trial K2 on run 018's flow: 1,210 overflow at the first
+       global route instead of 2,482. Not yet taken to a detailed route;
+       its worst setup at global route (-500.5 ps) is response station R0,
+       which the shoulders push away from the strip.

@@ -241,17 +241,22 @@ pitch of 0.34 x 0.08 um. Above them a mesh of M8 (horizontal) and M9
 (vertical) straps, 2.0 um wide, repeats VDD and VSS every 8 um, and the
 level's supply pins are its M9 straps. Each 16 um bump pad of the assumed
 array then covers two M9 straps of its net. The first mesh (1.6 um every
-20 um) put one strap under each pad, and the strap beside the bump alone
-dropped about 2% (run 018).
+20 um) put one strap under each pad, which carried the bump's current alone
+to the next M8 crossing 10 um away, and sign-off read 3.96% of drop on it
+(run 018). The new mesh has not been measured yet.
 
 Placement
 ---------
 
 The spine's cells fill the band from about x 50 to 280 um, centred on the
-ports, with the register block at the west end beside its pins. Only
-repeaters stand in the strip, and about 2,500 logic cells in the channels
-above rows 0 and 1. Global placement runs at a target density of
-0.60 with 256 bins a side. With the defaults it diverged (run 003).
+ports, with the register block at the west end beside its pins. Global
+placement runs at a target density of 0.60 with 256 bins a side. With the
+defaults it diverged (run 003). It leaves about 2,500 cells in the row
+channels, most of them in channel 0/1 beside the strip, and legalization
+then keeps every cell out of the strip and out of the channels within
+15 um of it. The timeout unit's cells start their first legalization in
+the band's top 20 um, since global placement puts its per-bank registers
+in channel 0/1 (review table, change C4).
 
 The bank's abstract blocks M1 to M5 over its whole outline but gives its M6
 shape by shape (merged by ``write_abstract_lef``), so the top routes on the

@@ -157,6 +157,23 @@ buffer in the band (``u_r0/ans_slice[330]_reg`` to
 route are the lanes to row 3 (``u_s0/lane_arg[86]_reg`` to ``u_bank_e3``,
 -284.3 ps).
 
+Overflow by 12 um tile (horizontal/vertical) from ``scripts/congestion_map.py``
+on each first global route, for the columns from x 132 um to 204 um (the
+strip is the column at 156 um) and the rows at channel 0/1 (144 to 180 um)
+and at the strip's foot (48 to 72 um):
+
+.. code-block:: text
+
+   y um        run 018                     run 019                     trial K2
+        144    156    168    180     144    156    168    180     132    144    156    168    180
+   180  34/0   .      48/0   .       44/0   1/0    93/0   .       2/0    .      .      8/0    .
+   168  71/9   1/3    51/2   .       89/5   2/3    80/33  .       10/9   3/0    0/1    12/0   8/7
+   156  6/1    10/1   60/2   .       62/6   42/0   85/35  .       84/0   2/0    0/2    11/0   55/0
+   144  95/110 29/16  103/75 0/2     111/93 30/15  199/152 0/13   28/20  1/0    .      1/0    23/20
+   72   54/0   .      45/0   .       56/0   .      45/0   1/0     .      27/0   1/0    23/0   .
+   60   252/31 32/45  233/23 .       318/43 36/35  243/37 3/0     .      112/18 10/95  106/10 .
+   48   8/29   2/30   11/23  .       9/35   1/13   11/14  .       .      6/17   5/72   5/16   .
+
 Closing the keep-outs during global placement as well changed nothing:
 the placer ignores blockages, and its result was the same to the cell. A
 fence of the band for the timeout unit stalled legalization for over ten

@@ -303,6 +303,8 @@ way against the requirements and the plan, with its failing case.
        (``PLACE_BAND_MODULES``). Either change alone made the overflow
        worse.
      - Run 019 trial K2 on run 018's flow: 1,210 overflow at the first
-       global route instead of 2,482. Not yet taken to a detailed route;
+       global route instead of 2,482; trial L on the whole flow of commit
+       52f9681: 2,092 instead of run 019's 2,867. Not yet taken to a
+       detailed route;
        its worst setup at global route (-500.5 ps) is response station R0,
        which the shoulders push away from the strip.

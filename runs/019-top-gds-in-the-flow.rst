@@ -181,15 +181,20 @@ minutes, since every other cell must then stay out of the band, and was
 replaced by the move before the first legalization.
 
 K2 is now the flow's placement (commit 52f9681, ``STRIP_SHOULDER`` and
-``PLACE_BAND_MODULES``). It was judged at the first global route of run
-018's flow only, and has not been taken to a detailed route or combined
-with this run's other changes.
+``PLACE_BAND_MODULES``). Run on the whole flow of that commit (trial L,
+with this run's RTL, port buffers and mesh, 6 threads), it placed at
++16.1 ps, met hold after the tree (-4.8 ps setup, +8.9 ps hold) and its
+first global route overflowed by 2,092 (M6 1,021, M7 639), against 2,867
+for this run without it and 1,210 for K2 on run 018's flow. The 493 port
+buffers and the hold buffers of this run's flow account for the part of
+the difference that we could name; the rest was not traced. Trial L was
+stopped after its first global route and has not been routed.
 
 Not done
 ========
 
-- No top GDS on this run at the time of writing, and none on K2's
-  placement.
+- No top GDS on this run at the time of writing, and none on the K2
+  placement (trial L reached its first global route only).
 - The detailed route does not converge on any of these global routes, so
   routing, DRC and LVS fail on this run's GDS as on run 018's.
 - The hold at FF after global route and the clock slew stay open, since

@@ -57,3 +57,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 019,2026-12-25,c72babd,xcm,groute trial I (strip and 15 um shoulders closed at every legalization),-476.4,-71802.3,-27.0,3236,,6086.0,41700
 019,2026-12-25,c72babd,xcm,groute trial K (timeout unit started in the band),-725.4,-122164.8,-18.3,3506,,6211.8,42044
 019,2026-12-25,c72babd,xcm,groute trial K2 (I and K together),-500.5,-75745.3,-61.5,1210,,6274.4,42392
+019,2026-12-25,52f9681,xcm,place trial L (flow with strip shoulders and timeout unit in the band),16.1,0.0,,,,5307.7,32134
+019,2026-12-25,52f9681,xcm,cts trial L,-4.8,-11.2,8.9,,,6033.8,39664
+019,2026-12-25,52f9681,xcm,groute trial L (first global route only),,,,2092,,,

@@ -32,8 +32,9 @@ violations against 73,591) and was in its fifth when this commit landed, so
 it has no GDS or sign-off run yet, and those changes are not yet confirmed
 by the command. The flow's placement has since changed again (commit
 52f9681): with the strip's shoulders kept clear and the timeout unit
-started in the band, a trial's first global route overflowed by 1,210
-instead of 2,482.
+started in the band, the first global route of that commit's whole flow
+overflowed by 2,092 instead of run 019's 2,867 (1,210 in a trial on run
+018's flow).
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
@@ -87,7 +88,7 @@ database, GDS and Liberty views are the same.
 | top routing, DRC, LVS | no violation | 73,591 router violations, 499 shorts (sign-off lvs); sign-off drc fails 18 of 21 rule items; run 019's route: 32,584 after four of its five passes | run 018, first GDS; run 019 |
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
 | die | about 315 x 462 um | 326.5 x 486.3 um | run 018, `make xcm-floorplan` |
-| top global route | no overflow in strip and channels | 2,867 after 20 rounds, at the strip's foot and its crossing with channel 0/1, not met; 1,210 in trial K2 (the flow's placement since 52f9681) | run 019, `make xcm-groute` |
+| top global route | no overflow in strip and channels | 2,867 after 20 rounds, at the strip's foot and its crossing with channel 0/1, not met; 2,092 with the flow's placement since 52f9681 (trial L), 1,210 in trial K2 on run 018's flow | run 019, `make xcm-groute` |
 | SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.8% at the top's first GDS (6.8% over both levels) | run 016; run 018, `make metrics-top` |
 | clock skew across both levels | at most 100 ps | 101.5 ps at SS, flat on the first GDS's extracted parasitics, not met; 54.6 ps by the tree report of the new floorplan | run 018, `make clock-skew`; run 018 CTS report |
 | clock insertion | at most 600 ps | 623.5 ps at SS at a timeout-unit register, flat on the first GDS, not met; bank pins 331 ps at SS on the new floorplan | run 018, `make clock-skew` |
@@ -125,7 +126,8 @@ on M6):
 
 Open, each with its figure in `signoff/pending`:
 
-- Top global route: 2,867 of overflow in run 019, 1,210 in trial K2, at
+- Top global route: 2,867 of overflow in run 019, 2,092 with the K2
+  placement on the current flow (trial L), 1,210 in trial K2, at
   the strip's foot and where the strip crosses channel 0/1. At its end
   setup is -284.3 ps at SS (lanes to row 3) and hold -73.0 ps at FF on the
   global route's parasitics; the worst hold comes from a clock leaf net

@@ -185,9 +185,9 @@ K2 is now the flow's placement (commit 52f9681, ``STRIP_SHOULDER`` and
 with this run's RTL, port buffers and mesh, 6 threads), it placed at
 +16.1 ps, met hold after the tree (-4.8 ps setup, +8.9 ps hold) and its
 first global route overflowed by 2,092 (M6 1,021, M7 639), against 2,867
-for this run without it and 1,210 for K2 on run 018's flow. The 493 port
-buffers and the hold buffers of this run's flow account for the part of
-the difference that we could name; the rest was not traced. Trial L was
+for this run without it and 1,210 for K2 on run 018's flow. The gap to K2
+was not traced; the two flows differ in the 493 port buffers, the reset
+synchronizers' RTL and the groute stage's repair estimate. Trial L was
 stopped after its first global route and has not been routed.
 
 Not done

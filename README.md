@@ -47,8 +47,8 @@ bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
 cells, taps and SRAMs at the first placement with scan flops). With the
 45 um band and the 12 um channel under row 0 (run 018) the top's die is
 326.54 x 486.27 um, 0.1588 mm2 (326.54 x 459.27 um with the first 30 um
-band, 326.54 x 474.12 um in run 017; the first GDS has the latter). One RTL change was made
-since, with its reason from a report: the timeout unit registers the banks'
+band, 326.54 x 474.12 um in run 017; the first GDS has the latter). Two RTL changes were made
+since, each with its reason from a report. The timeout unit registers the banks'
 expiry heads before its round-robin pick (commit 2251245), because the
 placed top's 20 worst paths ran from the northern banks through the pick in
 one cycle (-199.2 ps, run 016). The bench passes unchanged. A second

@@ -38,9 +38,8 @@ overflowed by 2,092 instead of run 019's 2,867 (1,210 in a trial on run
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
-passed in a clean clone at commit 4060d14 (about 10 minutes on 7 cores;
-later commits change only documents, records, one comment in the flow's
-settings and `signoff/pending`).
+passed in a clean clone at commit fc650fc (about 10 minutes on 7 cores;
+the later commits change only this README).
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
@@ -75,7 +74,7 @@ database, GDS and Liberty views are the same.
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
 | lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
 | line and branch coverage | at least 90% | lines 99.8%, branches 99.8% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed by the run and argued in the verification plan) | signoff mutants, `make ci` at 4060d14 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed by the run and argued in the verification plan) | signoff mutants, `make ci` at fc650fc |
 | bank cells | about 22,000 (queue depth set to 12) | 21,949 | flow synthesis, run 010 |
 | spine cells | about 15,000 | 30,257, not met | flow synthesis, run 016 |
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps (flow); sign-off passes | run 016, bank sign-off |

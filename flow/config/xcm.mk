@@ -102,9 +102,9 @@ IMAGE_RESOLUTION = 0.3
 IMAGE_DETAIL = 0 0 316 75
 
 # Detailed route and fill. With the overflow left at the strip's foot the
-# top's detailed route does not converge (73,591 violations after its third
-# pass in run 018), so it stops after iteration 4 (its fifth pass; the first
-# four took over three hours on 8 threads in run 019) and the flow goes on to its GDS with
-# the router's violations in reports/droute_drc.rpt.
-ROUTE_ITERATIONS = 4
+# top's detailed route does not converge, so it stops after iteration 2 (its
+# third pass) and the flow goes on to its GDS with the router's violations in
+# reports/droute_drc.rpt. Five passes took over four hours on 8 threads and
+# still left 28,520 violations at 80% of the last (run 019).
+ROUTE_ITERATIONS = 2
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

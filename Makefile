@@ -52,10 +52,12 @@ early-top: xcm-synth
 # each level, then the project's own checks of the final netlists. Every part
 # runs, and the target fails if any part failed.
 SIGNOFF_LEVELS := xcm_bank xcm
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: flow-all sram-libs
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) netlist-checks layout-checks CHECK_STAGE=final || status=1; \
 	exit $$status

@@ -81,8 +81,98 @@ if {[info exists cfg(PLACE_CLEAR_STRIP)]} {
 if {[info exists cfg(BUFFER_PORTS)]} {
   buffer_ports
 }
+
+# Row 0's pins above FIRST_ROW_SPLIT um are reached from channel 0/1, down the
+# strip, through a buffer there. From the band, all of row 0's wires climbed
+# the strip's foot, about 390 nets against its 700 vertical tracks (run 019).
+proc row0_upper_entry {split buffer} {
+  global cfg
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west [[$block findInst u_bank_w0] getBBox]
+  set east [[$block findInst u_bank_e0] getBBox]
+  set above [[$block findInst u_bank_w1] getBBox]
+  set channel_y [expr {([$west yMax] + [$above yMin]) / 2.0 / $dbu}]
+  set offset [expr {$cfg(STRIP_SHOULDER) + 2.0}]
+  set limit [expr {[$west yMin] + round($split * $dbu)}]
+  set nets {}
+  foreach bank {u_bank_w0 u_bank_e0} {
+    foreach iterm [[$block findInst $bank] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      set box [$iterm getBBox]
+      if {([$box yMin] + [$box yMax]) / 2 <= $limit} continue
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  set count 0
+  foreach net $nets {
+    set bank_pins {}
+    set other_pins {}
+    set driver ""
+    set side w
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $name
+      }
+      if {[[$iterm getInst] getName] in {u_bank_w0 u_bank_e0}} {
+        lappend bank_pins $name
+        if {[[$iterm getInst] getName] eq "u_bank_e0" && [llength $bank_pins] == 1} {
+          set side e
+        }
+      } elseif {![$iterm isOutputSignal]} {
+        lappend other_pins $name
+      }
+    }
+    if {$side eq "w"} {
+      set x [expr {[$west xMax] / double($dbu) - $offset}]
+    } else {
+      set x [expr {[$east xMin] / double($dbu) + $offset}]
+    }
+    if {$driver in $bank_pins} {
+      if {[llength $other_pins] == 0 || [llength [$net getBTerms]] > 0} continue
+      set loads $other_pins
+    } else {
+      set loads $bank_pins
+    }
+    set load_pins {}
+    foreach name $loads {
+      lappend load_pins [sta::find_pin $name]
+    }
+    insert_buffer -load_pins $load_pins -buffer_cell $buffer -location [list $x $channel_y] \
+      -buffer_name row0_entry
+    incr count
+  }
+  puts "place: $count of row 0's upper nets enter from channel 0/1"
+}
+if {[info exists cfg(FIRST_ROW_SPLIT)]} {
+  row0_upper_entry $cfg(FIRST_ROW_SPLIT) $cfg(FIRST_ROW_BUFFER)
+}
 estimate_parasitics -placement
 repair_design
+
+# Repair's repeaters for the rows' long nets land beside the strip, where
+# legalization piled about 600 a side into 18 um of channel 0/1 (trial L).
+# Padded, they spread along the channels.
+proc pad_channel_cells {sites} {
+  set block [ord::get_db_block]
+  set low [[[$block findInst u_bank_w0] getBBox] yMin]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[lindex [$inst getLocation] 1] >= $low} {
+      dpl::set_padding_inst $inst $sites $sites
+      incr count
+    }
+  }
+  puts "place: $count channel cells padded by $sites sites"
+}
+if {[info exists cfg(CHANNEL_PADDING)]} {
+  pad_channel_cells $cfg(CHANNEL_PADDING)
+}
 repair_tie_fanout -separation 2 [lindex $tie_lo 0]/[lindex $tie_lo 1]
 repair_tie_fanout -separation 2 [lindex $tie_hi 0]/[lindex $tie_hi 1]
 

@@ -70,6 +70,9 @@ PLACE_CLEAR_STRIP = 1
 # and the timeout unit's cells start in the band (run 019).
 STRIP_SHOULDER = 15
 PLACE_BAND_MODULES = u_timeout
+CHANNEL_PADDING = 20
+FIRST_ROW_SPLIT = 24
+FIRST_ROW_BUFFER = BUFx6f_ASAP7_75t_R
 # how far legalization may move a cell, x and y in um: out of the strip, and
 # from over a bank to the nearest row
 DPL_MAX_DISPLACEMENT = 200 200

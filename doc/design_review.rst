@@ -308,3 +308,23 @@ way against the requirements and the plan, with its failing case.
        detailed route;
        its worst setup at global route (-500.5 ps) is response station R0,
        which the shoulders push away from the strip.
+   * - C5
+     - serious
+     - With C4 the first global route still overflowed by 2,092 (trial L),
+       in two places. All of row 0's wires climb the strip's foot from the
+       band, about 390 nets against its 700 vertical tracks. In channel 0/1,
+       legalization piled about 600 repeaters a side into the 18 um of
+       channel next to each shoulder, and their wires overflowed there.
+     - Row 0's pins more than 24 um above the bank's south edge are reached
+       from channel 0/1 through a buffer placed there, and their wires run
+       down the strip (``FIRST_ROW_SPLIT``, 259 nets). Cells in the row
+       channels are padded by 20 sites for their legalization after repair,
+       which spreads the repeaters over about 50 um of channel on either
+       side (``CHANNEL_PADDING``).
+     - Run 020 trials on the whole flow: 844 overflow at the first global
+       route with the padding alone (trial M) and 472 with both (trial N),
+       against 2,092; the strip's foot is clear, and what is left lies in
+       channel 0/1 beside the shoulders. At the end of trial N's groute
+       stage setup read -1161.8 ps at SS, on lane nets whose drivers the
+       padding moved up to 57 um from the strip and whose global routes run
+       on M2 and M3.

@@ -258,6 +258,14 @@ then keeps every cell out of the strip and out of the channels within
 the band's top 20 um, since global placement puts its per-bank registers
 in channel 0/1 (review table, change C4).
 
+Row 0's upper pins, more than 24 um above the bank's south edge, are
+reached from channel 0/1. Placement puts a buffer there on each of their 259
+nets, whose wire then runs down the strip to the pin, so the strip's foot
+carries only the lower part of row 0's wires. After repair, the cells in the
+row channels are padded by 20 sites for their legalization, which spreads
+the repeaters of the rows' long nets over about 50 um of channel on either
+side instead of piling them against the shoulders (review table, change C5).
+
 The bank's abstract blocks M1 to M5 over its whole outline but gives its M6
 shape by shape (merged by ``write_abstract_lef``), so the top routes on the
 M6 tracks between them (review table, change C2).

@@ -60,3 +60,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 019,2026-12-25,52f9681,xcm,place trial L (flow with strip shoulders and timeout unit in the band),16.1,0.0,,,,5307.7,32134
 019,2026-12-25,52f9681,xcm,cts trial L,-4.8,-11.2,8.9,,,6033.8,39664
 019,2026-12-25,52f9681,xcm,groute trial L (first global route only),,,,2092,,,
+020,2026-12-25,a8f2bfa,xcm,place (strip shoulders; timeout unit started in the band),16.1,0.0,,,,5307.7,32134
+020,2026-12-25,a8f2bfa,xcm,cts,-4.8,-11.2,8.9,,,6033.8,39664
+020,2026-12-25,a8f2bfa,xcm,groute (20 rounds; repair on placement parasitics),-408.1,-25923.2,-15.5,2092,,6417.0,44253
+020,2026-12-25,a8f2bfa,xcm,droute bounded at 3 passes (flow stage),,,,,69310,,
+020,2026-12-25,a8f2bfa,xcm,final (extracted parasitics; sign-off cell area without fillers),-253.0,-50848.1,-13.7,,69310,6256.4,
+020,2026-12-25,5b8ab80,xcm,groute trial M (channel cells padded 20 sites; first global route only),,,,844,,,
+020,2026-12-25,5b8ab80,xcm,place trial N (M and row 0's upper pins from channel 0/1),-23.5,-24.2,,,,5353.6,32427
+020,2026-12-25,5b8ab80,xcm,cts trial N,-5.9,-19.1,8.9,,,6081.6,39921
+020,2026-12-25,5b8ab80,xcm,groute trial N,-1161.8,-195470.1,-34.3,472,,6728.5,45587

@@ -8,38 +8,34 @@ per cycle; every event is answered in order on its engine's response port,
 and expired timers leave on the timeout port. ASAP7, 1.0 GHz at SS, one top
 level `xcm` with eight copies of the hardened partition `xcm_bank`.
 
-![Top level after placement](doc/images/xcm_place.png)
+![Top level after detailed routing](doc/images/xcm_route.png)
 
-The top level after placement (run 017): the eight bank partitions in two
-columns about the spine strip, each with the M6 shapes that its abstract
-blocks (the top routes on M6 between them), and the spine's logic in the
-45 um south band, which `doc/images/xcm_band_place.png` shows in detail.
-`doc/images/xcm_bank_final.png` shows the routed bank partition of run 016.
+The top level after its bounded detailed route (run 020): the eight bank
+partitions in two columns about the spine strip, the spine's logic in the
+45 um south band, and the crossbar's M7 wires (pink) over the inner parts
+of rows 0 and 1. `doc/images/xcm_place.png` shows the placed top of run 017
+and `doc/images/xcm_bank_final.png` the routed bank partition of run 016.
 
 ## Status
 
 The design is **not signed off**. The bank partition `xcm_bank` is routed to
 GDS with its abstract and timing views and passes its full sign-off run. The
-top level's only GDS is still a first, dirty one (run 018): run 017's global
-route taken through a detailed route bounded at three passes outside the
-flow's stages, with 73,591 router violations, on which the whole `signoff
-run signoff/xcm.toml` failed nine checks (commit 19ebd96). Run 019 (commit
-3bf7d38) takes the top through the flow's own stages with the answers to
-that run's failures: a reset synchronizer that gives its domain the second
-flop alone, a denser M8/M9 mesh, port buffers and a detailed route bounded
-at five passes. Its detailed route had passed its fourth pass (32,584
-violations against 73,591) and was in its fifth when this commit landed, so
-it has no GDS or sign-off run yet, and those changes are not yet confirmed
-by the command. The flow's placement has since changed again (commit
-52f9681): with the strip's shoulders kept clear and the timeout unit
-started in the band, the first global route of that commit's whole flow
-overflowed by 2,092 instead of run 019's 2,867 (1,210 in a trial on run
-018's flow).
+top level reaches GDS within the flow's own stages (run 020, commit
+a8f2bfa), but with its detailed route bounded at three passes and 69,310
+router violations left, since its global route still overflows. On that GDS
+`make signoff` ran both levels' sign-off with `--record`: the bank passes,
+and the top passes 20 checks, among them crossings, IR drop (1.39% on VDD,
+1.56% on VSS) and port buffers, which failed on the first GDS of run 018.
+Routing, DRC, LVS, slack, clock slew and electrical stay open at the top.
+`make handoff` collected the views of both levels. Since then the flow's
+placement has changed once more (change C5, commit 71944fd): row 0's upper
+pins are reached from channel 0/1 and the row channels' cells are padded,
+which brought the first global route's overflow from 2,092 to 472 in a
+trial but put setup at global route at -1,161.8 ps. C5 has not been routed
+yet.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
-`signoff run --only lock,design,bench,coverage,mutants` in `make ci`, which
-passed in a clean clone at commit fc650fc (about 10 minutes on 7 cores;
-the later commits change only this README).
+`signoff run --only lock,design,bench,coverage,mutants` in `make ci`.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
@@ -64,7 +60,9 @@ passed, nothing open. The figures are in `runs/signoff.csv`. The project's
 scan shift and four-state checks pass on the same routed netlist (`make
 CHECK_STAGE=final scan-check-bank xstate-check-bank`). Run 017 changed only
 the bank's abstract LEF (its M6 shapes instead of one blockage); its
-database, GDS and Liberty views are the same.
+database, GDS and Liberty views are the same. Run 020's `make signoff`
+passed it again (26 checks, at commit a8f2bfa) and recorded the same
+figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -80,18 +78,18 @@ database, GDS and Liberty views are the same.
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps (flow); sign-off passes | run 016, bank sign-off |
 | bank routing, DRC, LVS | no violation | 0 router violations; sign-off routing, drc and lvs pass | run 016 |
 | bank slew at SS | at most 320 ps | met | run 016, bank sign-off |
-| top placed worst slack, SS | no worse than -50 ps | -2.9 ps | run 019, `make xcm-place` |
-| top after the clock tree, SS setup and FF hold | met | setup -4.4 ps, hold +8.9 ps (placement parasitics), not met; +0.8 ps and +9.8 ps in trial K2 | run 019, `make xcm-cts` |
-| top after global route, SS setup and FF hold | met | setup -284.3 ps, hold -73.0 ps (global-route parasitics), not met | run 019, `make xcm-groute` |
-| top, first GDS, SS setup and FF hold on extracted parasitics | met | setup -644.0 ps, hold -13.5 ps (sign-off slack), not met | run 018, first GDS |
-| top routing, DRC, LVS | no violation | 73,591 router violations, 499 shorts (sign-off lvs); sign-off drc fails 18 of 21 rule items; run 019's route: 32,584 after four of its five passes | run 018, first GDS; run 019 |
+| top placed worst slack, SS | no worse than -50 ps | +16.1 ps; -23.5 ps with change C5 (trial N) | run 020, `make xcm-place` |
+| top after the clock tree, SS setup and FF hold | met | setup -4.8 ps, hold +8.9 ps (placement parasitics), not met | run 020, `make xcm-cts` |
+| top after global route, SS setup and FF hold | met | setup -408.1 ps, hold -15.5 ps (global-route parasitics), not met; -1,161.8 ps and -34.3 ps with change C5 (trial N) | run 020, `make xcm-groute` |
+| top GDS, SS setup and FF hold on extracted parasitics | met | setup -253.0 ps, hold -13.7 ps (sign-off slack), not met | run 020, top sign-off |
+| top routing, DRC, LVS | no violation | 69,310 router violations after three passes, 527 shorts (sign-off lvs); sign-off drc fails 17 of 20 rule items, not met | run 020, top sign-off |
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
 | die | about 315 x 462 um | 326.5 x 486.3 um | run 018, `make xcm-floorplan` |
-| top global route | no overflow in strip and channels | 2,867 after 20 rounds, at the strip's foot and its crossing with channel 0/1, not met; 2,092 with the flow's placement since 52f9681 (trial L), 1,210 in trial K2 on run 018's flow | run 019, `make xcm-groute` |
-| SLVT share | at most 28% of cells | 4.3% in the routed bank, 6.8% at the top's first GDS (6.8% over both levels) | run 016; run 018, `make metrics-top` |
-| clock skew across both levels | at most 100 ps | 101.5 ps at SS, flat on the first GDS's extracted parasitics, not met; 54.6 ps by the tree report of the new floorplan | run 018, `make clock-skew`; run 018 CTS report |
-| clock insertion | at most 600 ps | 623.5 ps at SS at a timeout-unit register, flat on the first GDS, not met; bank pins 331 ps at SS on the new floorplan | run 018, `make clock-skew` |
-| static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 3.96% VDD, 3.12% VSS on the first GDS, not met; the denser mesh of run 019 not yet measured | bank sign-off; run 018 top sign-off |
+| top global route | no overflow in strip and channels | 2,092 after 20 rounds, at the strip's foot and in channel 0/1, not met; 472 with change C5 (trial N), in channel 0/1 beside the strip | run 020, `make xcm-groute` |
+| SLVT share | at most 28% of cells | 6.79% in the routed bank, 5.92% at the top (6.65% over both levels) | run 020, `metrics.py` |
+| clock skew across both levels | at most 100 ps | 126.1 ps at SS and 141.1 ps at FF, flat on extracted parasitics, not met (response station R0's clock leaf wires detour around channel 0/1) | run 020, `clock_skew.py` |
+| clock insertion | at most 600 ps | 647.7 ps at SS at an R0 register, flat on extracted parasitics, not met; bank clock pins 331.4 ps at SS from the tree | run 020, `clock_skew.py` |
+| static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 1.39% VDD, 1.56% VSS | bank sign-off; run 020 top sign-off |
 
 The spine is about twice its 15,000-cell estimate: the two reorder buffers
 take about 10,800 cells each, because all eight banks can answer one port in
@@ -100,60 +98,52 @@ than the plan's first 315 um because the bank's outline came out at
 155.7 um from 53% utilization of the measured cells, and taller because the
 band was raised to 45 um for the measured spine.
 
-What was done in run 019 (record in `runs/`; run 018 made the first GDS and
-its sign-off run, run 017 gave the 45 um band and the bank's abstract open
-on M6):
+What was done in run 020 (record in `runs/`; run 019 brought the reset,
+mesh and port-buffer fixes, run 018 made the first GDS):
 
-- The top runs from synthesis through detailed route in the flow's own
-  stages, the route bounded at five passes (`ROUTE_ITERATIONS`). Its
-  violations fell to 84,694, 50,958, 49,341 and 32,584 over the first four
-  passes.
-- Reset synchronizers give their domain the second flop alone in functional
-  mode; the bench and the four-state harness start their reset pins high
-  and drop them before the first clock edge. All twelve bench runs pass.
-- M8 and M9 straps 2.0 um wide (the deck's widest) every 8 um per net pair,
-  so that each bump pad covers two straps of its net; `signoff/xcm.power.toml`
-  regenerated with 180 source points.
-- `buffer_ports` in the top's place stage (sign-off's `port_buffers`).
-- Placement trials at the strip's foot, judged at the first global route:
-  closing the strip and 15 um of the row channels beside it at every
-  legalization cleared the foot but piled the displaced cells up in
-  channel 0/1 (3,236); starting the timeout unit in the band eased
-  channel 0/1 but crowded the foot (3,506); both together overflowed by
-  1,210, and are now the flow's placement. That trial ran on run 018's
-  flow and has not been routed.
+- The top ran from synthesis to GDS and views in the flow's stages, the
+  detailed route bounded at three passes (`ROUTE_ITERATIONS`, 100,056,
+  71,100 and 69,310 violations, 1 h 39 min on 8 threads).
+- `make signoff SIGNOFF_FLAGS=--record` ran both levels' sign-off; the
+  figures of both are in `runs/signoff.csv`. Its last step, the project's
+  netlist and layout checks, was run by hand on the same databases, since
+  the run's clone reused run 016's bank through make's `-o` flags, which a
+  recursive make does not inherit. `make handoff` completed.
+- Placement trials at the first global route: padding the row channels'
+  cells spread the repeaters that legalization had piled against the
+  strip's shoulders (844 instead of 2,092), and reaching row 0's upper pins
+  from channel 0/1 cleared the strip's foot (472). Both are now the flow's
+  placement (change C5), with setup at global route at -1,161.8 ps.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top global route: 2,867 of overflow in run 019, 2,092 with the K2
-  placement on the current flow (trial L), 1,210 in trial K2, at
-  the strip's foot and where the strip crosses channel 0/1. At its end
-  setup is -284.3 ps at SS (lanes to row 3) and hold -73.0 ps at FF on the
-  global route's parasitics; the worst hold comes from a clock leaf net
-  that the router detours (103.6 ps of wire, 312 ps slew), which the
-  repair on placement parasitics does not see. K2's worst setup (-500.5 ps)
-  runs from response station R0, which the shoulders push away from the
-  strip, to the reorder buffer.
-- Top detailed route: it does not converge on any global route so far.
-- The first GDS's sign-off failures (routing, LVS, DRC, slack, electrical,
-  clocks, crossings, IR, record) stay listed with run 018's figures, with a
-  note where run 019 has changed the design and the change awaits a
-  sign-off run.
-- Flat checks on the first GDS (`make layout-checks`, run 018): flat timing
-  fails with the sign-off figures; the 1,656 nets that cross a bank's edge
-  are annotated only in part (OpenSTA does not join the top's SPEF to each
-  bank's), which the script counts apart from real gaps (none). Skew
-  101.5 ps and insertion 623.5 ps, over 100 and 600 ps. SLVT share and
-  clock slew pass. Scan shift (19 chains, 37,262 flops) and the four-state
-  check pass on the first GDS's netlist; neither has run on run 019.
+- Top global route: 2,092 of overflow in run 020, 472 with change C5 (trial
+  N), left in channel 0/1 beside the strip's shoulders. C5's timing at
+  global route (-1,161.8 ps) comes from lane nets whose drivers the padding
+  moved up to 57 um from the strip and whose global routes run long on M2
+  and M3; it has not been routed.
+- Top detailed route: it does not converge on any global route so far, so
+  routing, DRC and LVS fail on run 020's GDS (69,310 router violations,
+  527 shorts).
+- Top timing on run 020's GDS: setup -253.0 ps at SS (lanes from S0 to
+  row 3), hold -13.7 ps at FF, 953 pins over the slew limit at SS, clock
+  slew 257 ps at TT on R0's registers.
+- Flat checks on run 020's GDS: flat timing fails (setup -250.2 ps, hold
+  -93.0 ps at FF, R0 clocked 133 ps after the banks); the 1,650 nets that
+  cross a bank's edge are annotated only in part (OpenSTA does not join the
+  top's SPEF to each bank's). Skew 126.1 ps at SS and 141.1 ps at FF, and
+  insertion 647.7 ps, over 100 and 600 ps. SLVT share passes. Scan shift
+  (19 chains, 37,262 flops at the top) and the four-state checks pass on
+  run 020's netlists of both levels.
+- `make signoff` has not run from a clean checkout; run 020 reused run
+  016's bank.
 - Not checked by any test: the timeout lateness under a steady stream of
   ARM or DISARM events to one bank, for which the interface specification
   gives a measured figure, not a bound.
 
 `make signoff` builds both levels to GDS, runs the command on each and the
 project's own checks; `make handoff` collects GDS, LEF, Liberty, netlist,
-SPEF and SDC of both levels. Neither has completed, since the top does not
-reach GDS within the flow's stages yet.
+SPEF and SDC of both levels.
 
 ## Layout of the repository
 

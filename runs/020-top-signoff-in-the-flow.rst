@@ -191,7 +191,39 @@ bank pin):
 
 A third trial (O) repeated N's groute stage with its repair on global-route
 parasitics instead of placement parasitics; it had not finished the stage
-after 80 minutes, and was stopped.
+after 80 minutes, and was stopped. A fourth (P) ran the whole flow with the
+padding halved to 10 sites: its first global route overflowed by 1,411 and
+its groute stage ended at -1,724.5 ps, so less padding brings back the
+congestion and with it longer detours. P's worst path runs from bank w1's
+``ans_status[0]`` through repeaters whose wires, short on placement
+parasitics, take 78 and 93 fF on the global route (1.28 ns of slew at the
+bank pin). The setup misses at global route follow the router's detours,
+which the repair on placement parasitics does not see.
+
+Where the detailed route fails
+==============================
+
+The overflow of the global route is not where the detailed route leaves its
+violations. Of the 39,770 violations listed in this run's
+``droute_drc.rpt``, 37,275 lie in the band between x 96 and 240 um, under
+and beside the strip, mostly shorts and end-of-line spacing on M2 and M3
+and cut spacing of V3 and V4 next to the supply straps. By 24 um tile
+(after global route, standard-cell area over tile area and signal pins):
+
+.. code-block:: text
+
+   x um        72       96       120      144      168      192      216      240      264
+   y 24-48     54%      55%      55%      75%      65%      46%      50%      33%      0%
+               6,084    7,393    9,421    11,249   7,401    9,117    8,238    4,342    0
+   y 0-24      64%      60%      68%      65%      70%      61%      61%      74%      1%
+               6,922    8,349    10,680   10,687   8,945    10,559   9,172    7,432    123
+
+Global placement centres the spine on the ports, so the band's logic fills
+x 72 to 264 um at 55 to 75% and leaves the band's outer 60 um on either
+side almost empty; the tile with 11,777 violations holds 11,249 signal pins.
+The global route's capacity model does not see this pin density. Trial N's
+first detailed pass left 98,789 violations, against 100,056 here, although
+its global route overflowed four times less.
 
 Not done
 ========
@@ -200,4 +232,8 @@ Not done
   on this run's GDS.
 - `make signoff` has not run from a clean checkout; this run reused run
   016's bank.
-- Change C5 has not been taken through the flow's detailed route here.
+- Change C5 has not been taken through the flow's detailed route here; its
+  route (trial N's stages, 6 threads) was in its second pass at the time of
+  writing.
+- The band's pin density under the strip, where the detailed route fails,
+  has not been addressed.

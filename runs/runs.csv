@@ -69,3 +69,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 020,2026-12-25,5b8ab80,xcm,place trial N (M and row 0's upper pins from channel 0/1),-23.5,-24.2,,,,5353.6,32427
 020,2026-12-25,5b8ab80,xcm,cts trial N,-5.9,-19.1,8.9,,,6081.6,39921
 020,2026-12-25,5b8ab80,xcm,groute trial N,-1161.8,-195470.1,-34.3,472,,6728.5,45587
+020,2026-12-25,71944fd,xcm,place trial P (C5 with channel padding 10 sites),0.7,0.0,,,,5353.3,32426
+020,2026-12-25,71944fd,xcm,cts trial P,-30.5,-699.1,9.3,,,6083.1,39967
+020,2026-12-25,71944fd,xcm,groute trial P,-1724.5,-209466.2,-34.5,1411,,6621.6,45091
+020,2026-12-25,71944fd,xcm,droute trial N first pass of three (flow stage; 6 threads),,,,,98789,,

@@ -121,10 +121,15 @@ Open, each with its figure in `signoff/pending`:
   N), left in channel 0/1 beside the strip's shoulders. C5's timing at
   global route (-1,161.8 ps) comes from lane nets whose drivers the padding
   moved up to 57 um from the strip and whose global routes run long on M2
-  and M3; it has not been routed.
+  and M3 (with the padding halved, trial P: 1,411 overflow and
+  -1,724.5 ps).
 - Top detailed route: it does not converge on any global route so far, so
   routing, DRC and LVS fail on run 020's GDS (69,310 router violations,
-  527 shorts).
+  527 shorts). Most of its violations (37,275 of the 39,770 in its report)
+  lie in the band under and beside the strip, where global placement packs
+  the spine's logic at 55 to 75% of the area around the ports and leaves
+  the band's outer 60 um on either side almost empty. With C5 the first
+  detailed pass left about as many (98,789 against 100,056).
 - Top timing on run 020's GDS: setup -253.0 ps at SS (lanes from S0 to
   row 3), hold -13.7 ps at FF, 953 pins over the slew limit at SS, clock
   slew 257 ps at TT on R0's registers.

@@ -35,7 +35,9 @@ trial but put setup at global route at -1,161.8 ps. C5 has not been routed
 yet.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
-`signoff run --only lock,design,bench,coverage,mutants` in `make ci`.
+`signoff run --only lock,design,bench,coverage,mutants` in `make ci`,
+which passed in a clean clone at commit b30e39c (about 10 minutes on 6
+cores; later commits change only this README).
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard

@@ -114,3 +114,9 @@ max = 13
 [[goal]]
 figure = "bench_bank_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: banks of 155.74 x 97.20 um at 53% utilization,
+# 12 um strip and channels, 45 um band; die 326.54 x 486.27 um
+[[goal]]
+figure = "die_area_um2"
+max = 159000

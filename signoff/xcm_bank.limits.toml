@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# partition outline at RTL freeze, 155.74 x 97.20 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15140

@@ -227,22 +227,23 @@ Flat timing, clock skew and cell metrics
 ========================================
 
 Sign-off times each level alone, and the top sees a bank only through its
-Liberty view. Three scripts read the final layouts of both levels and
+Liberty view. Four scripts read the final layouts of both levels and
 measure what that leaves out: setup and hold across the bank boundary, the
+delay outside each bank instance against the bank's port budgets, the
 clock's insertion delay and skew from the ``clk`` pin to every sink of both
 levels, and the SLVT share, partition utilization and clock-pin slew.
 
 The flat scripts run OpenSTA (``sta``) on the top's netlist
 (``build/xcm/final.v``) with the bank's netlist (``build/xcm_bank/final.v``)
-as the module behind all eight instances, and link ``xcm``. The top's SPEF
-is read for the top, and the bank's SPEF once for each instance with
-``read_spef -path u_bank_XX``. ASAP7 has one set of extraction rules, so
-one SPEF serves both corners. The session then sets ``clock_tree_built``,
-reads ``constraints/xcm.sdc`` in the mode named by ``SIGNOFF_MODE`` and
-propagates every clock. The top's SPEF is read once more after the SDC,
-because OpenSTA times a ``set_load`` that follows a SPEF wrongly until the
-SPEF is read again. Libraries are the platform's SS or FF cells with the
-typical SRAM views, as in the flow.
+as the module behind all eight instances, and link ``xcm``. The parasitics of
+both levels come from one flat SPEF that ``scripts/spef_join.py`` writes from
+the top's and the bank's SPEF (see Joined parasitics below). ASAP7 has one set
+of extraction rules, so one SPEF serves both corners. The session then sets
+``clock_tree_built``, reads ``constraints/xcm.sdc`` in the mode named by
+``SIGNOFF_MODE`` and propagates every clock. The SPEF is read once more after
+the SDC, because OpenSTA times a ``set_load`` that follows a SPEF wrongly
+until the SPEF is read again. Libraries are the platform's SS or FF cells with
+the typical SRAM views, as in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +254,9 @@ typical SRAM views, as in the flow.
    * - ``flat-timing``
      - ``scripts/flat_timing.py``: four sessions, modes ``func`` and
        ``shift`` at SS and FF
+   * - ``port-budgets``
+     - ``scripts/port_budgets.py``: four sessions, the same modes and
+       corners
    * - ``clock-skew``
      - ``scripts/clock_skew.py``: two sessions, ``func`` at SS and FF
    * - ``metrics-bank``
@@ -261,18 +265,65 @@ typical SRAM views, as in the flow.
      - ``scripts/metrics.py xcm`` on ``build/xcm/final.odb``, with the
        bank's database for the share of both levels
    * - ``layout-checks``
-     - all four
+     - all five
 
 Every tool is pinned to ``FLAT_CPUS`` (cores 1 and 2 by default) and runs
-``FLAT_THREADS`` threads (2). One flat session held about 2.5 GB at
-placement. Each script prints one line, ``flat-timing xcm: PASS ...``,
+``FLAT_THREADS`` threads (2). One flat session held about 2.5 GB at placement
+and 3.3 to 3.6 GB with the joined parasitics. ``FLAT_OUTPUT`` (or
+``--output``) moves the joined SPEF, logs and reports from ``build/checks/``
+to another folder. Each script ends with one line,
+``flat-timing xcm: PASS ...``, ``port-budgets xcm: ...``,
 ``clock-skew xcm: ...`` or ``metrics LEVEL: ...``, and exits with 1 on a
-failure. A missing netlist, SPEF or database, a tool that exits with an
-error or runs past its time-out, a session that stops before its last
-figure, and any line in a session's output that the script does not expect
-all fail. A warning from ``read_spef`` or ``read_sdc`` therefore fails the
-run. The sessions' logs and reports are kept under ``build/checks/flat/``,
-``build/checks/skew/`` and ``build/checks/metrics/``.
+failure. A missing netlist, SPEF or database, a tool that exits with an error
+or runs past its time-out, a session that stops before its last figure, and
+any line in a session's output that the script does not expect all fail. A
+warning from ``read_spef`` or ``read_sdc`` therefore fails the run. The
+sessions' logs and reports are kept under ``build/checks/flat/``,
+``build/checks/budgets/``, ``build/checks/skew/`` and
+``build/checks/metrics/``.
+
+Joined parasitics
+-----------------
+
+The top is extracted with each bank as a block, so the top's SPEF ends a net
+that enters a bank at the instance's pin (``*45061:ans_load[0]``), while the
+bank's SPEF starts the same net at its port (``ans_load[0]``). In run 020,
+1,650 nets of the top cross a bank's edge in this way, at 2,544 pins. Read
+as separate files, the two halves are not joined, and OpenSTA leaves the wire
+of those nets out. ``scripts/spef_join.py`` therefore writes one SPEF of
+``xcm`` that contains:
+
+- the top's name map, ports and nets as they are;
+- for each instance, the bank's name map under the instance's path
+  (``u_bank_e0/u_queue\/net1696``) and every net of the bank under those
+  names. A bank index becomes the instance's number followed by the bank's
+  index, padded past the top's largest, so no two names share an index;
+- each crossing net as one network: the top's part, and behind every bank pin
+  on it the bank's net of that port. The port node is taken as the top's pin
+  node, and the ground caps at the two nodes are added, as are the totals.
+
+The bank's flat names hold an unescaped divider (``u_queue/net1696``), so the
+join escapes it before it adds the instance's path. Coupling caps are kept as
+the files give them. Each file lists a coupling cap under both of its nets,
+and ``read_spef`` without ``-keep_capacitive_coupling`` grounds it at the node
+of the net that lists it, so a joined net keeps exactly the coupling of its
+two parts. Coupling between a top wire and a bank wire is in neither file.
+
+The join fails on anything that it cannot read or join: an unknown header
+line or section (``*R_NET``, ``*INDUC``, triplet values), a line that does
+not parse, an index missing from a name map, different units or delimiters in
+the two files, a bank port without a pin in the top or a pin that is no port,
+a port whose net has no resistor at the port on either side, a bank net that
+reaches two ports, and a file that ends inside a net. It writes
+``joined/xcm.spef`` and a summary (``joined/xcm.json``) under the output
+folder. The flat scripts run it again when the summary names other inputs or
+when either SPEF or the script is newer. For run 020 it takes 19 s and writes
+630 MB.
+
+Each flat session finds the nets across a bank's edge from the outside of
+every bank pin, counts each once by its highest net, and checks that none of
+their drivers is listed by ``report_parasitic_annotation``. The count must
+equal the number of nets that the join reports.
 
 Flat timing
 -----------
@@ -280,16 +331,16 @@ Flat timing
 Each mode and corner writes ``build/checks/flat/MODE_CORNER.txt`` with the
 worst setup slack, setup TNS, the number of violating endpoints, the worst
 path, the same for hold, and a last line ``PASS`` or ``FAIL``. Setup here
-means every late check (setup, recovery, clock gating and
-``set_max_delay``), and hold every early one. A run passes when no slack is
-negative, every driver has parasitics (``report_parasitic_annotation``),
-and ``check_setup`` finds no unclocked register and no unconstrained
-endpoint. An endpoint that ``check_setup`` lists but that has a setup slack
-lacks only a hold check, by the SDC's own exceptions, and is counted apart.
-In shift mode these are the two reset-bypass paths (``bank_rst_n[0]_reg/D``
-and ``u_regs/u_request_sync/meta_reg/D``), whose ``set_max_delay`` has no
-minimum. The full path reports are ``MODE_CORNER/setup.txt`` and
-``hold.txt``.
+means every late check (setup, recovery, clock gating and ``set_max_delay``),
+and hold every early one. A run passes when no slack is negative, every driver
+has parasitics (``report_parasitic_annotation``), every net across a bank's
+edge is fully annotated, and ``check_setup`` finds no unclocked register and
+no unconstrained endpoint. An endpoint that ``check_setup`` lists but that has
+a setup slack lacks only a hold check, by the SDC's own exceptions, and is
+counted apart. In shift mode these are the two reset-bypass paths
+(``bank_rst_n[0]_reg/D`` and ``u_regs/u_request_sync/meta_reg/D``), whose
+``set_max_delay`` has no minimum. The full path reports are
+``MODE_CORNER/setup.txt`` and ``hold.txt``.
 
 Three things do not fit a flat session of the top's constraints, and the
 scripts handle them as follows:
@@ -309,6 +360,75 @@ scripts handle them as follows:
   pins of the scan flops. The gates' own ``SE`` pins are then free and the
   clock passes them as in functional mode. Those pins are unconstrained on
   purpose and are counted apart in the summary.
+
+Port budgets
+------------
+
+The bank's SDC gives every spine-facing pin a budget outside the bank, which
+counts from the mean clock arrival at the bank's registers. The bank meets
+its side in its own sign-off. ``scripts/port_budgets.py`` measures the other
+side in the flat session, at every pin of all eight instances, so that both
+columns (``u_bank_wN`` in R0 and ``u_bank_eN`` in MY) are covered:
+
+- An input's figure is the latest arrival at the bank's first cell behind the
+  pin, less the mean clock arrival of that instance's registers. When the pin
+  fans out inside the bank, the nearest cell is taken.
+- An output's figure is the capture edge less the setup uncertainty, plus the
+  instance's mean clock arrival, less the required time at the bank's driver
+  of the pin for the loads outside the bank. That is the delay from the pin
+  to the capturing register including its setup time, counted from the mean.
+
+The mean is the SDC's own measure (``at_mean_arrival``): each register's
+latency midway between early and late, without the SRAMs. Arrivals carry the
+SDC's derates, as in the flat timing. The uncertainty is left out because the
+bank's sign-off charges it to the port's own check. Both figures count the
+short wire between the pin and the bank's cell as outside, which errs on the
+safe side. OpenSTA has no query for a clock's uncertainty, so the script reads
+it and the capture edge from the report of the worst setup path into a
+``clk`` register.
+
+The budgets are read from ``constraints/xcm_bank.sdc`` itself. The file is
+evaluated in a Tcl interpreter of its own, in which ``get_ports`` returns its
+patterns and ``set_input_delay``, ``set_output_delay`` and ``set_false_path``
+are recorded, and the last ``-max`` value that matches a pin is its budget. A
+pin whose setup the SDC declares false in the mode (the scan pins in
+``func``) is listed without a figure, and the ``shift`` sessions time it.
+``clk`` and ``scan_en`` have no budget. The pins are reported in groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - pins
+   * - lanes
+     - ``lane_*``
+   * - commit bus
+     - ``cmt_*``
+   * - answers
+     - ``ans_*``
+   * - credits
+     - ``credit``
+   * - expiry
+     - ``exp_*``
+   * - tick
+     - ``tick``, ``tick_lost``
+   * - reset
+     - ``rst_n``, ``ready``
+   * - scan
+     - ``scan_in*``, ``scan_out*``
+
+Each mode and corner writes ``budgets/MODE_CORNER.txt``. For every instance
+it gives the mean clock arrival, and for each group and direction the number
+of pins, the budget, the worst figure, the margin and the worst pin with the
+cell that gave it. The run fails when any pin is over its budget, or when a
+pin with a budget has no timed path. ``--budget GROUP=PS`` sets a tighter
+budget for one group (a looser one is refused), and ``--modes`` and
+``--corners`` pick the sessions.
+
+Not covered: the ``-min 0`` side of the budgets, whose paths the flat hold
+check times, and the bank's own assumptions at its pins (a ``BUFx2`` driver
+and a 5 fF load) against the real wire of the top.
 
 Clock insertion and skew
 ------------------------
@@ -364,6 +484,22 @@ limit (``--max-clock-slew`` overrides it). A limit on clock paths would also
 need the slew at every pin of the tree (buffers, gates and muxes) at each
 corner and mode, which this script does not read yet.
 
+Band density
+------------
+
+``band_density.py`` holds the top's band to the density that the kit has
+routed clean. ``tile_density.tcl`` sums cell area (fillers left out) and the
+signal and clock pins of standard cells in 24 um tiles, on the routed bank of
+run 016 over its whole core and on the top's band, from the core's south edge
+to row 0. Tiles that a macro or the core's edge cuts below 90% are left out.
+The check fails when the band's worst tile has more pins or a larger cell
+share than the bank's worst, 8,917 pins and 61.3%. ``make band-density``
+runs it on ``FLAT_STAGE`` (``--stage`` or ``--top-db`` by hand), and the
+tiles are written to ``build/signscripts/density/``. On run 020's routed top
+it fails (12,327 pins and 74.9% in the tiles at x 145.5 and 169.5 um, y
+1.6 um), and it passes on run 023's trial Q after global route (7,693 pins,
+54.9%).
+
 Runs before routing
 -------------------
 
@@ -398,6 +534,126 @@ below only show that the scripts run.
    * - ``metrics-top``
      - PASS: SLVT 8.29% (2,486 of 29,977), both levels 8.61%
      - 50 s
+
+Routed layouts of run 020
+-------------------------
+
+Flat timing and port budgets were run on the routed databases of run 020
+(``final.v`` and ``final.spef`` of both levels), pinned to one core with one
+thread. With the crossing nets joined, their wire inside the bank and the
+bank's input pins load the top's drivers, so boundary paths are slower. The
+setup paths into the banks' input registers get worse, and the hold paths
+from the banks' answer registers into R0 get better:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - mode, corner
+     - setup, separate SPEF files
+     - setup, joined
+     - hold, separate SPEF files
+     - hold, joined
+   * - func SS
+     - -250.2 ps (644 endpoints)
+     - -397.6 ps (1,102)
+     - -76.4 ps (29)
+     - -11.2 ps (11)
+   * - func FF
+     - 115.3 ps
+     - 105.3 ps
+     - -93.0 ps (76)
+     - -27.8 ps (59)
+   * - shift SS
+     - 284.2 ps
+     - 284.2 ps
+     - -76.4 ps (29)
+     - -11.2 ps (11)
+   * - shift FF
+     - 556.7 ps
+     - 556.7 ps
+     - -93.0 ps (76)
+     - -27.8 ps (59)
+
+The worst setup path at func SS runs from ``u_s0/lane_b_valid[1]_reg`` to
+``u_bank_w1/lane_b_valid_q_reg``. The top drives that 71 fF lane wire with an
+``INVx1`` (1,153 ps of slew), and the wire reaches the bank's first cell 228 ps
+after the inverter's output. The worst hold paths are
+``u_timeout/head_deadline[3]_reg`` to ``u_tcp_rob/entry_slice[326]_reg/SI``
+(SS, -11.2 ps) and ``u_bank_w3/u_pipe/ans_slice[18]_reg`` to
+``u_r0/ans_slice[150]_reg`` (FF, -27.8 ps). Every run found 1,650 nets across a
+bank's edge, all fully annotated, and 2,200 drivers without a load.
+
+Port budgets pass in ``func`` at FF and fail elsewhere. At func SS, 583 pins
+on seven instances are over, and only ``u_bank_w0`` is within its budgets.
+The worst group of each instance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 14 34
+
+   * - instance
+     - group
+     - worst, budget 650 ps
+     - margin
+     - pin
+   * - ``u_bank_w0``
+     - reset, input
+     - 502.9 ps
+     - 147.1 ps
+     - ``rst_n``
+   * - ``u_bank_w1``
+     - commit bus, input
+     - 988.6 ps
+     - -338.6 ps
+     - ``cmt_b_commit``
+   * - ``u_bank_w2``
+     - lanes, input
+     - 870.8 ps
+     - -220.8 ps
+     - ``lane_b_quot[8]``
+   * - ``u_bank_w3``
+     - lanes, input
+     - 908.0 ps
+     - -258.0 ps
+     - ``lane_a_arg[51]``
+   * - ``u_bank_e0``
+     - reset, output
+     - 690.0 ps
+     - -40.0 ps
+     - ``ready``
+   * - ``u_bank_e1``
+     - expiry, output
+     - 773.0 ps
+     - -123.0 ps
+     - ``exp_deadline[8]``
+   * - ``u_bank_e2``
+     - lanes, input
+     - 834.1 ps
+     - -184.1 ps
+     - ``lane_a_arg[51]``
+   * - ``u_bank_e3``
+     - commit bus, input
+     - 980.3 ps
+     - -330.3 ps
+     - ``cmt_b_slot[2]``
+
+At func FF the tightest pins are the lanes of ``u_bank_w3`` (635.7 ps) and
+``u_bank_e3`` (635.0 ps). In ``shift`` every spine pin is far inside its
+2,000 ps, but 32 scan pins on all eight instances are over, the worst
+``u_bank_w3/scan_in[0]`` with 3,082.7 ps at SS and 3,013.2 ps at FF. That pin
+is fed straight from the top's ``scan_in[7]``, whose own input delay is
+already 2,000 ps, so the two budgets cannot both hold on such a chain.
+
+The clock script reads the same joined SPEF. Its figures on run 020 are
+unchanged (SS insertion 647.7 ps, skew 126.1 ps at SS and 141.1 ps at FF),
+except the spread of the bank clock pins at SS, which goes from 11.6 to
+11.9 ps, because the first cell behind each pin now carries the bank's part of
+the clock net.
+
+The join took 19 s. The four flat timing sessions took 15.5 minutes, about
+3.8 minutes each with 3.3 GB. The four port budget sessions took 32 minutes
+while another job shared the core, of which 16 minutes were CPU time.
 
 Bad inputs
 ----------
@@ -435,11 +691,43 @@ in ``build/signscripts/bad/``, not kept):
    * - ``metrics.py xcm_bank --db build/xcm/place.odb --no-spef``
      - ``FAIL ... build/xcm/place.odb holds xcm, not xcm_bank``
 
-Once the final stage has run, ``--top-spef build/xcm_bank/final.spef`` gives
-the same kind of fault with the project's own files.
+The first two rows predate the joined SPEF. A SPEF of the bank given as the
+top's now stops in the join (``spef-join: FAIL final.spef has no instance of
+xcm_bank``). The join and the port budgets were run on edited copies of run
+020's files (scratch files outside the repository, not kept):
 
-Not covered: a pass of the flat timing script, because the top has no clock
-tree yet, and the reading of real hierarchical SPEF files. The clock script's
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - command
+     - verdict
+   * - ``spef_join.py`` with the top's SPEF cut at 100 MB
+     - ``FAIL top_truncated.spef line 3437645: the file ends with '1'
+       instead of *END``
+   * - ``spef_join.py`` with the line ``*I *45063:cmt_b_valid I *D
+       xcm_bank`` deleted from the top's SPEF
+     - ``FAIL u_bank_e2: 1 ports of xcm_bank have no pin in
+       top_pin_missing.spef, first cmt_b_valid``
+   * - ``flat_timing.py --top-spef`` with that copy
+     - ``FAIL python3 exited with 1: spef-join: FAIL u_bank_e2: 1 ports of
+       xcm_bank have no pin in top_pin_missing.spef, first cmt_b_valid``
+   * - ``spef_join.py`` with the value removed from one resistor of the
+       bank's ``ans_load[0]`` net
+     - ``FAIL bank_unparsed.spef line 239723: unparsed line '4 *507:10
+       ans_load[0]' in net *507``
+   * - ``port_budgets.py --modes func --corners FF --budget answers=400``
+       (func FF passes with the SDC's budgets)
+     - ``FAIL func FF: 20 pins over their budget on 4 instances, worst
+       u_bank_w3/ans_load[1] 549.3 ps against 400``
+   * - ``port_budgets.py --budget answers=700``
+     - ``FAIL --budget answers=700 is looser than the SDC's 650 ps``, after
+       the first session, since the budgets come from the session
+   * - ``port_budgets.py --budget wires=300``
+     - ``FAIL --budget wires=300: no pin group wires``
+
+Not covered: a pass of the flat timing script, which still fails on run 020
+(see above). The clock script's
 passing branch was run once, with ``--max-insertion 100000 --max-skew
 100000``. Crosstalk is not
 analysed, and the clock skew figures are taken at the rising edge only,

@@ -23,7 +23,8 @@ netlist-checks: scan-check-bank scan-check-top xstate-check-bank xstate-check-to
 
 .PHONY: scan-check-bank scan-check-top xstate-check-bank xstate-check-top netlist-checks
 
-# Flat timing, clock skew and cell metrics of the final layouts
+# Flat timing, port budgets, clock skew, cell metrics and band density of
+# the final layouts
 # A stage other than final has no SPEF, so those runs read no parasitics and
 # never count for sign-off.
 FLAT_STAGE ?= final
@@ -36,10 +37,13 @@ else
 FLAT_OPTIONS := --stage $(FLAT_STAGE) --no-spef
 endif
 FLAT_DBS := build/xcm/$(FLAT_STAGE).odb build/xcm_bank/$(FLAT_STAGE).odb
-FLAT_SOURCES := scripts/flat_timing.py scripts/flat_load.tcl scripts/netlist_export.py
+FLAT_SOURCES := scripts/flat_timing.py scripts/flat_load.tcl scripts/spef_join.py scripts/netlist_export.py
 
 flat-timing: $(FLAT_DBS) scripts/flat_timing.tcl $(FLAT_SOURCES)
 	$(FLAT_RUN) scripts/flat_timing.py $(FLAT_OPTIONS)
+
+port-budgets: $(FLAT_DBS) scripts/port_budgets.py scripts/port_budgets.tcl constraints/xcm_bank.sdc $(FLAT_SOURCES)
+	$(FLAT_RUN) scripts/port_budgets.py $(FLAT_OPTIONS)
 
 clock-skew: $(FLAT_DBS) scripts/clock_skew.py scripts/clock_skew.tcl $(FLAT_SOURCES)
 	$(FLAT_RUN) scripts/clock_skew.py $(FLAT_OPTIONS)
@@ -50,6 +54,9 @@ metrics-bank: build/xcm_bank/$(FLAT_STAGE).odb scripts/metrics.py scripts/metric
 metrics-top: $(FLAT_DBS) build/xcm_bank/xcm_bank_slow.lib scripts/metrics.py scripts/metrics.tcl
 	$(FLAT_RUN) scripts/metrics.py xcm $(FLAT_OPTIONS)
 
-layout-checks: flat-timing clock-skew metrics-bank metrics-top
+band-density: build/xcm/$(FLAT_STAGE).odb build/xcm_bank/final.odb scripts/band_density.py scripts/tile_density.tcl
+	$(PYTHON) scripts/band_density.py --stage $(FLAT_STAGE) --cpus $(FLAT_CPUS)
 
-.PHONY: flat-timing clock-skew metrics-bank metrics-top layout-checks
+layout-checks: flat-timing port-budgets clock-skew metrics-bank metrics-top band-density
+
+.PHONY: flat-timing port-budgets clock-skew metrics-bank metrics-top band-density layout-checks

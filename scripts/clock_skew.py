@@ -2,8 +2,9 @@
 import argparse
 import math
 import sys
+from pathlib import Path
 
-from flat_timing import BANKS, BUILD, ROOT, CheckFailed, add_input_options, inputs, session
+from flat_timing import BANKS, ROOT, CheckFailed, add_input_options, inputs, session
 
 CORNERS = ("SS", "FF")
 SRAMS_PER_BANK = 7
@@ -37,7 +38,7 @@ def spread(rows, port):
 
 
 def measure(corner, files, arguments):
-    folder = BUILD / "checks" / "skew"
+    folder = Path(arguments.output) / "skew"
     values = session(ROOT / "scripts" / "clock_skew.tcl", files, "func", corner, folder, arguments)
     try:
         port = float(values["port_arrival_ps"][0])
@@ -108,7 +109,7 @@ def measure(corner, files, arguments):
     if arguments.no_spef:
         summary.append("no parasitics: wires have no delay, so this run never counts for sign-off")
     summary.append("FAIL " + "; ".join(problems) if problems else "PASS")
-    (BUILD / "checks" / "skew" / f"func_{corner}.txt").write_text("\n".join(summary) + "\n")
+    (folder / f"func_{corner}.txt").write_text("\n".join(summary) + "\n")
     figures = f"{corner} insertion {latest:.1f} skew {skew:.1f} bank pins {bank_spread:.1f}"
     return figures, [f"{corner} {problem}" for problem in problems]
 

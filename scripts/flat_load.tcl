@@ -23,12 +23,9 @@ if {[llength $bank_names] != 8} {
   error "expected eight instances of xcm_bank, found [llength $bank_names]"
 }
 
-# parasitics, the top's own and one copy of the bank's for each instance
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach bank $bank_names {
-    read_spef -path $bank $::env(FLAT_BANK_SPEF)
-  }
+# parasitics of both levels, joined at the banks' pins by scripts/spef_join.py
+if {$::env(FLAT_SPEF) ne ""} {
+  read_spef $::env(FLAT_SPEF)
 }
 
 # constraints on the routed design
@@ -36,10 +33,10 @@ set ::clock_tree_built 1
 read_sdc constraints/xcm.sdc
 set_propagated_clock [all_clocks]
 
-# The SDC's set_load comes after the top's SPEF, and OpenSTA times such a load
+# The SDC's set_load comes after the SPEF, and OpenSTA times such a load
 # wrongly until the SPEF is read again.
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
+if {$::env(FLAT_SPEF) ne ""} {
+  read_spef $::env(FLAT_SPEF)
 }
 
 # The bank's own constraints double the derate on the SRAMs, whose view is

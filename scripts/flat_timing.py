@@ -1,5 +1,6 @@
 """Flat setup and hold of the top with all eight banks, one sta session per mode and corner."""
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -28,6 +29,8 @@ def add_input_options(parser):
     parser.add_argument("--bank-spef", help="default build/xcm_bank/final.spef")
     parser.add_argument("--no-spef", action="store_true",
                         help="read no parasitics and estimate none; such a run never counts for sign-off")
+    parser.add_argument("--output", default=os.environ.get("FLAT_OUTPUT", str(BUILD / "checks")),
+                        help="folder for the joined SPEF, logs and reports (default build/checks)")
     parser.add_argument("--cpus", default=os.environ.get("FLAT_CPUS", "1-2"), help="cores for taskset")
     parser.add_argument("--threads", default=os.environ.get("FLAT_THREADS", "2"))
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
@@ -66,7 +69,39 @@ def inputs(arguments):
     for path in files.values():
         if path is not None and not path.is_file():
             raise CheckFailed(f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path} is missing")
+    files["spef"] = None
+    files["join"] = None
+    if not arguments.no_spef:
+        files["spef"], files["join"] = joined_spef(files, arguments)
     return files
+
+
+def joined_spef(files, arguments):
+    """The flat SPEF from scripts/spef_join.py, made again unless its summary names the same inputs."""
+    folder = Path(arguments.output) / "joined"
+    folder.mkdir(parents=True, exist_ok=True)
+    spef = folder / "xcm.spef"
+    summary = folder / "xcm.json"
+    script = ROOT / "scripts" / "spef_join.py"
+    sources = [files["top_spef"], files["bank_spef"], script]
+    if spef.is_file() and summary.is_file():
+        try:
+            record = json.loads(summary.read_text())
+        except ValueError:
+            record = {}
+        newest = max(path.stat().st_mtime for path in sources)
+        same = (record.get("top") == str(files["top_spef"].resolve())
+                and record.get("bank") == str(files["bank_spef"].resolve()))
+        if same and spef.stat().st_mtime > newest and summary.stat().st_mtime > newest:
+            return spef, record
+    summary.unlink(missing_ok=True)
+    command = [sys.executable, script, "--top", files["top_spef"], "--bank", files["bank_spef"], "--output", spef]
+    for bank in BANKS:
+        command += ["--instance", bank]
+    run(command, folder / "xcm.log", arguments.timeout, arguments.cpus)
+    if not summary.is_file():
+        raise CheckFailed(f"spef_join.py wrote no summary, see {folder / 'xcm.log'}")
+    return spef, json.loads(summary.read_text())
 
 
 def export(level, stage, cpus):
@@ -101,8 +136,7 @@ def session(script, files, mode, corner, folder, arguments):
         "FLAT_REPORTS": str(reports),
         "FLAT_TOP_NETLIST": str(files["top_netlist"]),
         "FLAT_BANK_NETLIST": str(files["bank_netlist"]),
-        "FLAT_TOP_SPEF": str(files["top_spef"] or ""),
-        "FLAT_BANK_SPEF": str(files["bank_spef"] or ""),
+        "FLAT_SPEF": str(files["spef"] or ""),
     }
     seconds = run(["sta", "-no_init", "-no_splash", "-exit", script], log, arguments.timeout, arguments.cpus, env)
     values = {}
@@ -134,7 +168,7 @@ def field(values, key, mode, corner):
 
 def check(arguments):
     files = inputs(arguments)
-    folder = BUILD / "checks" / "flat"
+    folder = Path(arguments.output) / "flat"
     parasitics = "no parasitics" if arguments.no_spef else "extracted parasitics"
     results = []
     problems = []
@@ -159,6 +193,13 @@ def check(arguments):
                 unannotated = number(values, "unannotated_drivers", mode, corner)
                 if unannotated > 0:
                     failures.append(f"{unannotated:.0f} drivers without parasitics")
+                crossing = number(values, "crossing_nets", mode, corner)
+                crossing_open = number(values, "crossing_unannotated", mode, corner)
+                if crossing_open > 0:
+                    failures.append(f"{crossing_open:.0f} nets across a bank's edge without full parasitics")
+                if crossing != files["join"]["crossing_nets"]:
+                    failures.append(f"{crossing:.0f} nets across a bank's edge, "
+                                    f"{files['join']['crossing_nets']} joined in the SPEF")
             verdict = "FAIL " + ", ".join(failures) if failures else "PASS"
             summary = [
                 f"flat timing of xcm with eight xcm_bank instances, mode {mode}, corner {corner}, {parasitics}",
@@ -186,10 +227,12 @@ def check(arguments):
                 summary += [
                     f"drivers without parasitics  {number(values, 'unannotated_drivers', mode, corner):.0f}",
                     f"drivers without a load      {number(values, 'unloaded_drivers', mode, corner):.0f}",
-                    f"nets across a bank's edge   {number(values, 'boundary_drivers', mode, corner):.0f} "
-                    "(annotated up to the edge from each side; the two parts are not joined)",
+                    f"nets across a bank's edge   {number(values, 'crossing_nets', mode, corner):.0f}, "
+                    f"{number(values, 'crossing_unannotated', mode, corner):.0f} without full parasitics "
+                    f"({files['join']['crossing_nets']} joined at {files['join']['bank_pins']} bank pins)",
                 ]
                 summary += [f"  without parasitics  {pin}" for pin in values.get("unannotated_example", [])]
+                summary += [f"  crossing, open      {net}" for net in values.get("crossing_example", [])]
             summary.append(verdict)
             (folder / f"{mode}_{corner}.txt").write_text("\n".join(summary) + "\n")
             results.append(f"{mode} {corner} setup {figures['setup_wns_ps']:.1f} hold {figures['hold_wns_ps']:.1f}")

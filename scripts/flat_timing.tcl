@@ -19,24 +19,12 @@ proc worst_path {delay} {
 }
 
 # annotation
-# OpenSTA lists two kinds of drivers that are not a missing extraction:
-# - a driver whose net has no other pin (an unused SRAM read bit, a dummy
-#   clock load of the tree, an unread input port);
-# - a driver whose net crosses a bank's edge: the top's SPEF annotates it up
-#   to the bank's pin and the bank's SPEF the rest, and OpenSTA does not join
-#   the two, so some loads of the net, across the edge and at a fork beside
-#   the bank's pin, count as unannotated and their wire is left out of the
-#   delay. This is a limit of flat timing with one SPEF per level, counted
-#   and reported, not a missing extraction.
-# Both are counted apart; every other driver is a gap and fails the run.
-proc scope {pin_name} {
-  if {[regexp {^(u_bank_[we][0-3])/} $pin_name -> bank]} {
-    return $bank
-  }
-  return top
-}
-# Pins on the driver's net besides the driver itself; a top-level port (a
-# name without a hierarchy) is not among its net's pins.
+# A driver whose net has no other pin (an unused SRAM read bit, a dummy clock
+# load of the tree, an unread input port) has no parasitics and is counted
+# apart. Every other driver that OpenSTA lists is a gap and fails the run.
+
+# Pins besides the driver on its net. A top-level port (a name without a
+# hierarchy) is not among its net's pins.
 proc other_pin_count {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -55,29 +43,16 @@ proc other_pin_count {name} {
   }
   return $count
 }
-if {$::env(FLAT_TOP_SPEF) ne ""} {
+if {$::env(FLAT_SPEF) ne ""} {
   report_parasitic_annotation -report_unannotated > $reports/annotation.txt
   set handle [open $reports/annotation.txt]
   set lines [split [read $handle] "\n"]
   close $handle
   set section ""
   set counts [dict create unannotated -1 partial -1]
+  set listed [dict create]
   set gaps {}
   set no_load 0
-  set boundary 0
-  set driver ""
-  set crossing 1
-  proc end_driver {} {
-    upvar driver driver crossing crossing boundary boundary gaps gaps
-    if {$driver ne ""} {
-      if {$crossing} {
-        incr boundary
-      } else {
-        lappend gaps $driver
-      }
-    }
-    set driver ""
-  }
   foreach line $lines {
     if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
       set section unannotated
@@ -85,44 +60,72 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
     } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
       set section partial
       dict set counts partial $count
-    } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
-      if {$driver eq ""} {
-        error "annotation: load $load before its driver"
-      }
-      if {[scope $load] ne [scope $driver]} {
-        set crossing 1
-      }
-    } elseif {[regexp {^ (\S+)$} $line -> name]} {
-      if {$section eq "unannotated"} {
-        if {[other_pin_count $name] == 0} {
-          incr no_load
-        } else {
-          lappend gaps $name
-        }
-      } elseif {$section eq "partial"} {
-        end_driver
-        set driver $name
-        set crossing 0
+    } elseif {[regexp {^  (\S+)$} $line] && $section eq "partial"} {
+      continue
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+      dict set listed $name 1
+      if {$section eq "unannotated" && [other_pin_count $name] == 0} {
+        incr no_load
       } else {
-        error "annotation: unexpected line '$line'"
+        lappend gaps $name
       }
     } elseif {[string trim $line] ne ""} {
       error "annotation: unexpected line '$line'"
     }
   }
-  end_driver
   if {[dict get $counts unannotated] < 0 || [dict get $counts partial] < 0} {
     error "no count of unannotated drivers in $reports/annotation.txt"
   }
-  if {$no_load + $boundary + [llength $gaps] != [dict get $counts unannotated] + [dict get $counts partial]} {
-    error "annotation: [expr {$no_load + $boundary + [llength $gaps]}] drivers read, the report counts [expr {[dict get $counts unannotated] + [dict get $counts partial]}]"
+  if {$no_load + [llength $gaps] != [dict get $counts unannotated] + [dict get $counts partial]} {
+    error "annotation: [expr {$no_load + [llength $gaps]}] drivers read, the report counts [expr {[dict get $counts unannotated] + [dict get $counts partial]}]"
   }
   puts "FLAT unannotated_drivers [llength $gaps]"
   puts "FLAT unloaded_drivers $no_load"
-  puts "FLAT boundary_drivers $boundary"
   foreach name [lrange $gaps 0 4] {
     puts "FLAT unannotated_example $name"
   }
+
+  # nets across a bank's edge
+  # Each is found from the outside of a bank pin and counted once, by its
+  # highest net. It passes when none of its drivers is listed above.
+  set crossing [dict create]
+  foreach bank $bank_names {
+    foreach pin [get_pins $bank/*] {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} {
+        error "annotation: bank pin [get_full_name $pin] has no net outside"
+      }
+      set top [$net highest_connected_net]
+      dict set crossing [get_full_name $top] $top
+    }
+  }
+  set crossing_open 0
+  dict for {name net} $crossing {
+    set drivers 0
+    set open 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_driver] && ([$pin is_leaf] || [$pin is_top_level_port])} {
+        incr drivers
+        if {[dict exists $listed [get_full_name $pin]]} {
+          set open 1
+        }
+      }
+    }
+    $pins finish
+    if {$drivers == 0} {
+      error "annotation: crossing net $name has no driver"
+    }
+    if {$open} {
+      incr crossing_open
+      if {$crossing_open <= 5} {
+        puts "FLAT crossing_example $name"
+      }
+    }
+  }
+  puts "FLAT crossing_nets [dict size $crossing]"
+  puts "FLAT crossing_unannotated $crossing_open"
 }
 
 # slack

@@ -153,8 +153,8 @@ First review
        pairing. To meet the clock at placement the entry now keeps a 10-bit
        record of each side's answer and one slice, and the response is
        formed in a staging register at the head (spine micro-architecture,
-       section Reorder buffers). This change has not had a review of its
-       own; the testbench and the mutants cover it.
+       section Reorder buffers). This change has had a review of its own,
+       in section Review of the reorder buffer below.
      - First synthesis cell count of the spine: 29,400 cells (two reorder buffers of about 10,100 cells each, since all eight banks can answer one port in a cycle), and 29,672 after the timing changes of run 007, against the estimate of 15,000. The finding's fix is in; the estimate is missed.
 
 Second review
@@ -328,3 +328,174 @@ way against the requirements and the plan, with its failing case.
        stage setup read -1161.8 ps at SS, on lane nets whose drivers the
        padding moved up to 57 um from the strip and whose global routes run
        on M2 and M3.
+   * - C6
+     - serious
+     - With C5 the detailed route still did not converge: 37,275 of run
+       020's 39,770 router violations lay in the band between x 96 and
+       240 um, where global placement packed the spine at 55 to 75% of the
+       area and up to 12,327 signal pins in a 24 um tile, against 61% and
+       8,917 pins in the routed bank's densest tile. The band's global route
+       was clean there with reserves of 5% on M3 and M5.
+     - Global placement at a target density of 0.33 instead of 0.60
+       (``PLACE_DENSITY``), so that the spine covers the band's whole width;
+       R0's cells start their first legalization in the band like the
+       timeout unit's, and the core reset synchronizer at the strip's foot;
+       the band keeps a quarter of its tracks from the global route on M2
+       to M6, as the bank does, through obstructions that stand only while
+       it runs (``BAND_ROUTE_RESERVE``). Regions for the reorder buffers
+       were tried first and failed in global placement.
+     - Run 023: the band's worst tile after global route 7,693 pins at 55%
+       (``scripts/band_density.py`` passes), first global route 290 with
+       the reserve (trial R) and 323 without (trial Q), setup at the end of
+       global route -599.0 ps (trial Q), again on the lanes. The detailed
+       route's first pass is in the run record.
+
+Review of the reorder buffer
+============================
+
+The reorder buffer as built for run 007 (row B7) was reviewed on its own
+against the interface specification and the spine micro-architecture. The
+review covered ordering, the pairing of answers that arrive in different
+cycles, allocation and release of entries, the full buffer and credits, long
+stalls of the response port, core resets in mid-traffic, the staging
+register, wrap-around of the entry index and the 16-entry limit. It found no
+functional fault and one minor delay (R10). Every row is covered by the
+bench run ``test=reorder``, which passes. For each suspected fault a copy of
+the RTL with that fault put in was built and run, and the row names the runs
+that fail on it. Eight answers for one port in one cycle, the widest write
+into the entries, is reached by no run (five at most).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - none
+     - An entry keeps its answer flags from its last use until the
+       allocation register writes it, a cycle after issue. With the buffer
+       empty, an event issued in cycle c takes the head entry, which in
+       cycle c+1 still shows both answers in. If the head could leave then,
+       the previous response would go out again for the new event.
+     - None needed. The head leaves only while a written entry is
+       outstanding, and entries are written in order, so the oldest written
+       entry is the head.
+     - ``test=reorder`` (40 single events 15 cycles apart after every entry
+       has been used), passes. With the head gated by the entry count
+       instead, it fails, and so do ten of the twelve other runs.
+   * - R2
+     - none
+     - Pairs of lookups keep six ops queued in banks w0 and e0, then one
+       insert a cycle goes out on w0 or e0. Its other answer comes six
+       cycles before the one from the busy bank. The combiner sends nothing
+       for such a pair, so the entry must set its pending flags when the
+       second record is stored, and the head must wait for them. With one
+       such pair done every cycle, up to nine entries owe messages at once
+       and the lowest index wraps past older entries.
+     - None needed.
+     - ``test=reorder``, passes: inserts of both ports split this way, then
+       every bucket filled until FULL, a delete and a second insert of each
+       key. A copy that never sets the pending flags hangs in it and in ten
+       other runs. A copy whose head leaves before its messages are taken
+       fails it, ``test=peak``, ``test=workload``, ``test=timers`` and
+       ``test=tmostall``.
+   * - R3
+     - none
+     - For a split pair the holding register decides the insert from the two
+       stored records: loads 2 and 2 go west, 3 and 2 east, a full bucket
+       (MISS, load 4) loses to any reservation, and a hit on one side gives
+       EXISTS and a release to the other. A wrong comparison commits the key
+       to the wrong side, which shows only in later FULL answers.
+     - None needed.
+     - ``test=reorder``, passes: 14 load cases (0 to 4 on each side, key
+       present or not) with either answer late, and each bucket then filled
+       by inserts that can only go to it. A copy in which a tie goes east
+       fails it, ``test=opcodes also=rob_east``, ``test=tables``,
+       ``test=tmostall`` and ``test=mixed``.
+   * - R4
+     - none
+     - ``tcp_rsp_ready`` is held low with 0, 6 or 14 TCP lookups waiting. A
+       TCP insert K is split (its west answer late), then the RDMA port
+       sends a lookup of K, an insert and an update on K's buckets. If the
+       holding register waited for the response port or the head, K's
+       commit or release would stay in the buffer, and the RDMA events would
+       wait in the bank for the TCP port.
+     - None needed. The holding register takes owed messages whatever the
+       head and the response port do.
+     - ``test=reorder``, passes: it waits for the other port's responses
+       while the insert's port stays stalled (both ways round), and fails
+       after 2,000 cycles. A copy that loads the holding register only while
+       the response register can move fails it and passes every other run.
+   * - R5
+     - none
+     - A split pair's message is offered to a bank in the cycle in which a
+       same-cycle pair of the same port sends its own message to that bank
+       on the same lane. The offer must wait a cycle, not be lost.
+     - None needed.
+     - ``test=reorder``, passes, and it reaches the case in two cycles. A
+       copy that drops the waiting offer hangs in it, ``test=peak``,
+       ``test=workload`` and ``test=timers``.
+   * - R6
+     - none
+     - A split INSERT whose first answer is RESERVED and second HIT must
+       answer EXISTS with the record, so the later slice must overwrite the
+       insert context. With HIT first and RESERVED second the slice must
+       stay. A late REFUSED answer gives RANGE with the record.
+     - None needed.
+     - ``test=reorder``, passes: every opcode and an ARM with d = 16383 on
+       split pairs, with the hit on the late and on the early side. Copies
+       that take the slice from the first answer only, or from a RESERVED
+       answer as well, fail every run.
+   * - R7
+     - none
+     - The head moves into a staging register that a stalled response
+       register still holds, with ``rsp_ready`` low in random cycles. A
+       release that does not wait for the staging register overwrites it and
+       loses a response.
+     - None needed.
+     - ``test=reorder`` with random stalls of 50% on both ports while entries
+       owe messages, passes. A copy without the wait fails it,
+       ``test=tables``, ``test=backpressure also=older_odd`` and
+       ``test=mixed``. ``test=peak`` still takes 2.000 events a cycle, so the
+       staging cycle adds no bubble.
+   * - R8
+     - none
+     - ``rst_n`` is asserted in cycle 4, 6 and so on to 30 of a stream of
+       split pairs, in every second round with the TCP port held low. The
+       holding register, the pending flags and the staging and response
+       registers hold work for the old table. Any that survives the reset
+       sends a message to a cleared pending-insert slot or a response that
+       no event is waiting for.
+     - None needed.
+     - ``test=reorder``, passes: the same keys and buckets again after each
+       reset. Copies without the reset of the holding register, of the
+       pending flags or of the staging register fail it, and of the other
+       runs only ``test=resets`` fails, from its random start state.
+   * - R9
+     - none
+     - With its port stalled, the 16th entry is allocated while the head
+       still owes messages. Issue on that port must stop until an entry
+       leaves, and no entry may be written twice.
+     - None needed.
+     - ``test=reorder`` (14 lookups, three pairs of lookups and the split
+       insert fill all 18 places of the stalled port), passes, as do
+       ``test=tables`` and ``older_odd``. A copy that never reports the
+       buffer full overflows in it and in ten other runs.
+   * - R10
+     - minor
+     - The holding register takes the lowest entry index that owes
+       messages, not the oldest entry. After the index wraps, an older entry
+       at a high index waits behind younger ones, and while it is the head
+       its port waits too. In ``test=reorder`` one entry waited 33 cycles for
+       its messages with nine entries owing. A copy that takes the oldest
+       owing entry first waited 22 cycles at most in the same run.
+     - None yet: the RTL is frozen, and the finding stays open. The fix is
+       to take the oldest owing entry first, counted from the head. Order
+       and responses are not affected, only how long a bucket stays held.
+     - ``test=reorder`` reaches the case and passes. The specification gives
+       no bound for an event that waits for a bucket held by an older
+       insert in this case, so no run can fail on it.

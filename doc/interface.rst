@@ -290,11 +290,8 @@ n is 0), where n is the number of other records of the same bank that expire
 or move in a cascade at that tick or are still waiting from earlier ticks.
 A bank keeps up with ticks of 8 cycles or more (``TICK_PERIOD`` of 7 or more)
 when few records are due; with shorter ticks, or many records due, the
-backlog grows and timeouts leave later. Under event load the list manager
-gets at least one SRAM cycle in four, and pointer steps also wait behind the
-arm and unlink jobs already queued, so a steady stream of ARM or DISARM
-events to one bank delays its timeouts further (about 1,200 cycles for 60
-re-arms 8 to 14 cycles apart). In every case no timeout leaves before its
+backlog grows and timeouts leave later. Timer events delay timeouts further,
+as given below. In every case no timeout leaves before its
 deadline and none is lost or repeated. An ARM of an armed
 record restarts it with the new deadline. DISARM and DELETE of an armed
 record remove the timer; a timeout for the old deadline can still leave
@@ -304,6 +301,53 @@ of an ARM is read when the ARM is applied to the record.
 A stalled ``tmo_ready`` fills the banks' expiry queues. A bank with a full
 expiry queue stops stepping its pointers and counts ticks in its backlog;
 events, including ARM, DISARM and DELETE, keep being answered.
+
+ARM, DISARM and DELETE events share the bank's list manager with the wheel.
+The manager takes an arm or unlink job ahead of the moves and expiries that
+wait, and a pointer step joins its job queue behind the jobs already there, so
+the wheel gets the cycles that the jobs leave. A timer job is an ARM that is
+not refused, or a DISARM or DELETE of an armed record. Any other ARM, DISARM
+or DELETE that the bank takes (the bank of a key's other side takes each one
+too) can hold a pointer step back by a cycle, and counts as 1/42 of a job. A
+job takes at most 42 cycles (a re-arm of a record with both neighbours into a
+non-empty list, all on one way, with every SRAM pass waiting for the manager's
+reserved slot, and an expiry that it interrupts), a move or an expiry at most
+23 and a pointer step 5. An op in flight on a bucket that the manager is about
+to read in its reserved slot defers that read by four cycles, which these
+figures leave out.
+
+While a bank receives at most one timer job in 84 cycles, its ticks are at
+least 10 cycles apart and ``tmo_ready`` is high, every timeout of the bank is
+presented at most 250 + 46n cycles after the tick that brings its deadline.
+Here n is the number of other records of the bank that expire or move in a
+cascade from the last time the bank had no wheel work owed until this
+timeout. At that rate the jobs take at most half of the manager, so the
+wheel's work ahead of the timeout (a step and n + 1 records, after up to two
+jobs) takes at most twice its length, and 22 cycles more cover the tick and
+timeout pipelines, a wrap and the other banks at the timeout port. The bound
+is 22 + 2(5 + 2 x 42 + 23(n + 1)), rounded up.
+
+Above that rate the bound grows as 1/(1 - 42/I) for one job every I cycles,
+and none is left once 42/I + 5/P reaches 1 for ticks of P cycles (one job in
+61 cycles with ticks of 16 cycles). A steady stream of long jobs then delays
+the bank's timeouts for as long as it lasts. When jobs come faster than the
+manager finishes them, its job queue fills and the bank holds ARM, DISARM and
+DELETE ops at its queue head, which backs up the spine's credits and the
+event ports. No pointer step can enter the job queue meanwhile, so the wheel
+stops until the stream ends, and ticks are dropped once the backlog holds
+4,095.
+
+The sustained workload at 1.5 events per cycle gives each bank about one
+timer job in 40 cycles, and a west bank one in 34 because inserts that tie go
+west. That is above the rate of the bound and above the manager's capacity
+for the longest jobs, so the design gives no bound at the workload's rate.
+With the workload's own mix of jobs the manager keeps up, and the latest
+timeout of ``test=workload`` leaves about 2,200 cycles after its tick, behind
+a cascade. ``test=tmobound`` holds every timeout to the bound with one timer
+job in 84 cycles to one bank, alone and with lookups and updates in half of
+the bank's cycles. ``test=tmoload`` applies the same check at a west bank's
+workload rate and fails, with timeouts up to about 900 cycles after their
+tick.
 
 Register port
 =============

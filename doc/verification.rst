@@ -283,9 +283,45 @@ and a combined run counts both parts.
      -
      - 7,600
      - 0.4
+   * - ``test=tmobound``
+     - one timer job every 84 cycles to bank w1, mostly re-arms of a record
+       with both neighbours into the same coarse list, all on way 0, and a
+       disarm now and then; 23 records in groups of one to four due at one
+       tick, the first group moved by a cascade; every timeout held to 250 +
+       46n cycles after its tick. Run twice, the second time with a lookup
+       or an update to the bank in every second cycle
+     -
+     - 26,800
+     - 0.9
+   * - ``test=tmoload``
+     - the same at one timer job every 34 cycles, a west bank's rate in the
+       sustained workload, with a lookup or an update in every third cycle.
+       Fails, since the design gives no bound at that rate: timeouts leave
+       up to 897 cycles after their tick, where the bound allows 250 to 572
+     -
+     - 7,600
+     - 0.3
+   * - ``test=reorder``
+     - inserts on prepared bucket loads whose two answers reach the reorder
+       buffer in different cycles, because banks w0 and e0 are kept busy,
+       from one port and then from both (the last with random stalls of 50%
+       on both response ports), up to nine entries owing messages at once;
+       the same keys with every other opcode, a delete and a second insert,
+       then every bucket filled until FULL; split inserts whose commit or
+       release is owed while their own port is held low, with events on
+       their buckets from the other port that must be answered meanwhile
+       (step ``PORT_QUIET``); a core reset in every second cycle of a stream
+       of split pairs; single events on entries left from earlier use
+     - R1 to R10
+     - 10,900
+     - 0.4
 
 All twelve runs take about 13 seconds. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
+
+``test=tmobound``, ``test=tmoload`` and ``test=reorder`` run in ``tb/run.sh``
+only, since sign-off takes twelve runs at most. ``test=tmoload`` is an open
+miss until the list manager gives the wheel a share at the workload's rate.
 
 Figures
 =======
@@ -399,12 +435,21 @@ late. Scan is tested by the project's own scan shift simulation, and the
 four-state reset check of finding L2 by the project's Icarus run, not by
 this testbench.
 
-The bound for timeouts under event load (four times 8 + 12n cycles, in the
-specification, section Timers) is not checked. It does not count the list
-changes that events request, and the design lets the pointer steps of a bank
-wait behind them as long as they keep its job queue full. In a stream of 60
-re-arms to one bank, 8 to 14 cycles apart, we saw that bank's timeouts leave
-about 1,200 cycles after their tick.
+The testbench does not see which pairs of ``test=reorder`` come apart, how
+many entries owe messages at once or whether an owed message waits for a
+direct one. We counted these once with a copy of the reorder buffer that
+prints them: about 1,300 split pairs on each port, up to nine entries owing
+messages, owed entries above the wrap of the index in 115 cycles, and an
+owed message held back by a direct one in one cycle on each port. No run
+writes answers for one port into the entries from all eight banks in one
+cycle. The most seen is five.
+
+The bound for timeouts under timer jobs (specification, section Timers) is
+checked from the earliest edge of the deadline's tick on the calibrated grid.
+The testbench cannot see when a bank last had no wheel work owed, so it
+counts n over the 24 ticks up to the deadline: the other records of the bank
+that have left, and those that a wrap in those ticks moved. The two runs
+space their groups of records far enough apart for that window.
 
 Mutants answered by the built-in tests
 ======================================

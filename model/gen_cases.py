@@ -38,6 +38,8 @@ SWEEP = 0x11
 EXPECT_TMO = 0x12
 LATE_CHECK = 0x13
 WAIT = 0x14
+PORT_QUIET = 0x15
+LATE_BOUND = 0x1C
 END = 0xFF
 
 # event step flags
@@ -213,6 +215,10 @@ class Case:
     def quiet(self, limit=20000):
         self.add(QUIET, p0=limit)
 
+    def port_quiet(self, port, limit=2000):
+        """Wait for the responses of one port only; the other port may stay stalled."""
+        self.add(PORT_QUIET, p0=limit, p1=port)
+
     def tmo_stall(self, mode, percent=0):
         """mode 0: ready high, 1: random stalls of the given percent, 2: held low,
         3: held low for the given number of cycles."""
@@ -231,6 +237,12 @@ class Case:
 
     def late_check(self, enabled, slack=0):
         self.add(LATE_CHECK, p0=1 if enabled else 0, p1=slack)
+
+    def late_bound(self, enabled, base=0, step=0, window=0):
+        """Hold every timeout to base + step * n cycles after the tick of its deadline,
+        with n the other records of its bank that left or moved in the window ticks
+        before it."""
+        self.add(LATE_BOUND, p0=(1 if enabled else 0) | window << 8, p1=base, p2=step)
 
     def calibrate(self, key, probes):
         record = self.model.records[key]
@@ -1226,6 +1238,356 @@ def l1(case):
         case.sweep(mode, 0x1C3 + mode)
     first_access(case)
     check_reset_values(case)
+
+
+# reorder buffer: pairs whose two answers come apart
+
+# bucket loads (west, east) before the insert, and whether its key is already present
+APART_LOADS = [(0, 0, False), (1, 0, False), (0, 1, False), (2, 2, False), (3, 2, False), (2, 3, False),
+               (3, 3, False), (4, 1, False), (1, 4, False), (4, 4, False), (0, 0, True), (1, 0, True),
+               (3, 2, True), (2, 3, True)]
+APART_OPS = [xm.OP_LOOKUP, xm.OP_UPDATE, xm.OP_ARM, xm.OP_ARM, xm.OP_DISARM, 0xA, xm.OP_INSERT]
+BUSY_ROW = 0
+
+
+def fresh_bucket(case, taken, side, row):
+    while True:
+        place = (row, case.rng.randrange(256))
+        if (side, place) not in taken:
+            taken.add((side, place))
+            return place
+
+
+def shared_key(case, west, east):
+    """A new key on the given west and east (row, bucket)."""
+    while True:
+        key = xm.keys_sharing(west, east, 1, case.rng.getrandbits(20))[0]
+        if key not in case.used:
+            assert xm.place(key, 0)[:2] == west and xm.place(key, 1)[:2] == east
+            return case.claim(key)
+
+
+def prepared_key(case, sinks, west, east, loads):
+    """Fills the west bucket with keys whose east bucket is full and the east bucket with
+    keys whose west bucket is full, then returns a new key on both buckets, inserted
+    first when it is to be present."""
+    full_west, full_east = sinks
+    west_load, east_load, present = loads
+    for _ in range(west_load):
+        key = shared_key(case, west, full_east)
+        assert case.single(TCP, key, xm.OP_INSERT, case.rng.getrandbits(29)).status == xm.ST_OK
+        assert case.model.records[key].side == 0
+    for _ in range(east_load):
+        key = shared_key(case, full_west, east)
+        assert case.single(RDMA, key, xm.OP_INSERT, case.rng.getrandbits(29)).status == xm.ST_OK
+        assert case.model.records[key].side == 1
+    key = shared_key(case, west, east)
+    if present:
+        case.single(TCP, key, xm.OP_INSERT, case.rng.getrandbits(29))
+    return key
+
+
+def apart_buckets(case, taken, busy_side, other_row):
+    """A fresh bucket pair whose bank on busy_side is on the busy row."""
+    if busy_side == 0:
+        return fresh_bucket(case, taken, 0, BUSY_ROW), fresh_bucket(case, taken, 1, other_row)
+    return fresh_bucket(case, taken, 0, other_row), fresh_bucket(case, taken, 1, BUSY_ROW)
+
+
+def companion(case, busy_side):
+    """An absent key whose bank on busy_side is on the busy row and whose other bank is not."""
+    other_row = 1 + case.rng.randrange(3)
+    if busy_side == 0:
+        return key_on_rows(case, BUSY_ROW, other_row)
+    return key_on_rows(case, other_row, BUSY_ROW)
+
+
+def apart_stream(case, lanes, backlog=6):
+    """Lookups from both ports fill the queues of banks w0 and e0, then one event a port
+    goes out in every cycle. lanes[port][n] is the event of cycle n, or None for a lookup
+    that keeps the busy bank of the other side fed. Event n of a port has its bank on the
+    busy row on side n % 2 for TCP and (n + 1) % 2 for RDMA, so one of its two answers
+    comes late and each busy bank gets one op a cycle."""
+    for _ in range(backlog):
+        case.pair((key_on_rows(case, BUSY_ROW, BUSY_ROW), xm.OP_LOOKUP, 0),
+                  (key_on_rows(case, BUSY_ROW, BUSY_ROW), xm.OP_LOOKUP, 0), exact=True)
+    for n in range(max(len(lanes[TCP]), len(lanes[RDMA]))):
+        items = []
+        for port in (TCP, RDMA):
+            item = lanes[port][n] if n < len(lanes[port]) else None
+            if item is None:
+                item = (companion(case, (n + port) % 2), xm.OP_LOOKUP, 0)
+            items.append(item)
+        case.pair(*items, exact=True)
+
+
+def fill_probes(case, sinks, west, east):
+    """Inserts that can only go to one of the two buckets until each answers FULL, so any
+    key that went to the wrong side shows as a FULL answer in the wrong place."""
+    full_west, full_east = sinks
+    for make in (lambda: shared_key(case, west, full_east), lambda: shared_key(case, full_west, east)):
+        for _ in range(6):
+            if case.single(case.rng.randrange(2), make(), xm.OP_INSERT, case.rng.getrandbits(29)).status == xm.ST_FULL:
+                break
+        else:
+            raise AssertionError("bucket never full")
+
+
+def apart_batch(case, taken, sinks, ports, count=28):
+    """Inserts on prepared bucket loads whose answers come apart, then other opcodes, a
+    delete and a second insert of the same keys in the same cycles, and probes of every
+    bucket."""
+    rng = case.rng
+    keys = {port: [] for port in ports}
+    buckets = {port: [] for port in ports}
+    for n in range(count):
+        for port in ports:
+            west, east = apart_buckets(case, taken, (n + port) % 2, 1 + (n + port) % 3)
+            loads = APART_LOADS[(n // 2 + 5 * port) % len(APART_LOADS)]
+            keys[port].append(prepared_key(case, sinks, west, east, loads))
+            buckets[port].append((west, east))
+    case.quiet()
+
+    def lanes(choose):
+        return [[choose(port, n, key) for n, key in enumerate(keys[port])] if port in ports else []
+                for port in (TCP, RDMA)]
+
+    def argument(opcode):
+        if opcode == xm.OP_INSERT:
+            return rng.getrandbits(29)
+        if opcode == xm.OP_UPDATE:
+            return update_arg(rng)
+        if opcode == xm.OP_ARM:
+            return rng.choice([16383, BIG_DELAY])
+        return rng.getrandbits(60)
+
+    apart_stream(case, lanes(lambda port, n, key: (key, xm.OP_INSERT, rng.getrandbits(29))))
+    case.quiet()
+    for round_number in range(2):
+        def other_opcode(port, n, key):
+            opcode = APART_OPS[(n // 2 + 3 * port + round_number) % len(APART_OPS)]
+            return key, opcode, argument(opcode)
+        apart_stream(case, lanes(other_opcode))
+        case.quiet()
+    for opcode in (xm.OP_DELETE, xm.OP_INSERT, xm.OP_LOOKUP):
+        apart_stream(case, lanes(lambda port, n, key: (key, opcode, argument(opcode))))
+        case.quiet()
+    for port in ports:
+        for west, east in buckets[port]:
+            fill_probes(case, sinks, west, east)
+    case.quiet()
+
+
+def owed_case(case, taken, sinks, stall_port, fill, present):
+    """An insert whose answers come apart while its own response port is held low, with
+    events on its buckets from the other port that must be answered meanwhile."""
+    rng = case.rng
+    other = 1 - stall_port
+    full_west, full_east = sinks
+    west, east = apart_buckets(case, taken, 0, 1 + rng.randrange(3))
+    key = prepared_key(case, sinks, west, east, (1, 0, True) if present else (1, 1, False))
+    case.quiet()
+    case.rsp_stall(1 << stall_port, 2)
+    for _ in range(fill):
+        case.single(stall_port, case.fresh_key(), xm.OP_LOOKUP)
+    for _ in range(3):
+        case.pair((key_on_rows(case, BUSY_ROW, BUSY_ROW), xm.OP_LOOKUP, 0),
+                  (key_on_rows(case, BUSY_ROW, BUSY_ROW), xm.OP_LOOKUP, 0), exact=True)
+    case.single(stall_port, key, xm.OP_INSERT, rng.getrandbits(29), exact=True)
+    case.single(other, key, xm.OP_LOOKUP, exact=True)
+    case.single(other, shared_key(case, west, east), xm.OP_INSERT, rng.getrandbits(29), exact=True)
+    case.single(other, shared_key(case, west, full_east), xm.OP_INSERT, rng.getrandbits(29))
+    case.single(other, key, xm.OP_UPDATE, update_arg(rng))
+    case.single(other, shared_key(case, full_west, east), xm.OP_INSERT, rng.getrandbits(29))
+    case.single(other, key, xm.OP_LOOKUP)
+    case.port_quiet(other)
+    case.rsp_stall(1 << stall_port, 0)
+    case.quiet()
+
+
+def reset_while_owed(case, taken, delay, stalled):
+    """A core reset in mid-stream while pairs made in the reorder buffer still owe their
+    messages, then the same keys and buckets again."""
+    rng = case.rng
+    keys = [[], []]
+    for n in range(6):
+        for port in (TCP, RDMA):
+            west, east = apart_buckets(case, taken, (n + port) % 2, 1 + (n + port) % 3)
+            keys[port].append(shared_key(case, west, east))
+
+    def inserts():
+        return [[(key, xm.OP_INSERT, rng.getrandbits(29)) for key in keys[port]] for port in (TCP, RDMA)]
+
+    if stalled:
+        case.rsp_stall(1, 2)
+    case.reset_mid(RESET_CORE, delay)
+    apart_stream(case, inserts(), backlog=3)
+    for _ in range(4):
+        case.single(RDMA, case.fresh_key(), xm.OP_LOOKUP)
+    case.resume(RESET_CORE)
+    first_access(case)
+    apart_stream(case, inserts(), backlog=3)
+    for port in (TCP, RDMA):
+        for key in keys[port]:
+            case.single(1 - port, key, xm.OP_LOOKUP)
+    case.quiet()
+
+
+@run
+def reorder(case):
+    """Reorder buffer: pairs made in the entries, owed messages under a stalled port, resets while owed"""
+    rng = case.rng
+    taken = set()
+    first_access(case)
+    case.quiet()
+
+    # one full bucket a side, the sinks that steer a key to its other bucket
+    full_west = fresh_bucket(case, taken, 0, 3)
+    full_east = fresh_bucket(case, taken, 1, 3)
+    for n, key in enumerate(xm.keys_sharing(full_west, full_east, 8, rng.getrandbits(20))):
+        case.single(n % 2, case.claim(key), xm.OP_INSERT, rng.getrandbits(29))
+    sinks = (full_west, full_east)
+    case.quiet()
+
+    # one port late, then both, the last with random stalls on both response ports
+    apart_batch(case, taken, sinks, (TCP,))
+    apart_batch(case, taken, sinks, (RDMA,))
+    case.rsp_stall(3, 1, 50)
+    apart_batch(case, taken, sinks, (TCP, RDMA))
+    case.rsp_stall(3, 0)
+
+    # commits and releases owed while the insert's own port is held low
+    for stall_port in (TCP, RDMA):
+        for fill in (0, 6, 14):
+            for present in (False, True):
+                owed_case(case, taken, sinks, stall_port, fill, present)
+
+    # core resets at every second cycle of a stream of split pairs
+    for round_number in range(14):
+        reset_while_owed(case, taken, 4 + 2 * round_number, round_number % 2 == 1)
+
+    # single events on entries whose flags are left from their last use
+    present = case.fresh_key()
+    case.single(RDMA, present, xm.OP_INSERT, rng.getrandbits(29))
+    case.quiet()
+    for n in range(40):
+        case.single(n % 2, present if n % 4 < 2 else case.fresh_key(), xm.OP_LOOKUP, exact=True)
+        case.idle(14)
+    case.quiet()
+
+
+# timeout lateness under a stream of timer jobs to one bank
+
+# the bound of the interface specification, section Timers
+BOUND_BASE = 250
+BOUND_STEP = 46
+BOUND_SPACING = 84
+BOUND_WINDOW = 24
+
+# timer jobs of a west bank in the sustained workload
+LOAD_SPACING = 34
+
+# Re-arms aim at fine tick 128 of a coarse slot far ahead when the stream starts at
+# fine tick 200, so the list they share keeps one tail however the time moves.
+LIST_DELAY = 7863
+
+
+class TimerStream:
+    """Timer jobs to one bank, exactly spacing cycles apart, with a lookup or an update
+    of another record of the bank every load_every cycles between them (none when zero).
+    The default job re-arms the chain record next to the list's tail, which has both
+    neighbours, at the head of the same list. Every chain record is alone on way 0 of
+    its bucket, so each neighbour takes its own SRAM pass."""
+
+    def __init__(self, case, bank, spacing, load_every=0):
+        self.case = case
+        self.spacing = spacing
+        self.load_every = load_every
+        buckets = case.rng.sample(range(256), 12)
+        self.chain = [case.record_in_bank(bank, bucket=bucket) for bucket in buckets]
+        self.others = [case.record_in_bank(bank) for _ in range(16)] if load_every else []
+        self.turn = 0
+        self.jobs = 0
+        self.cycles = 0
+        self.period = 1
+        case.quiet()
+        for key in self.chain:
+            case.single(TCP, key, xm.OP_ARM, LIST_DELAY)
+        case.quiet()
+
+    def start(self, period):
+        """At fine tick 200: the first re-arm makes the chain's first record the tail."""
+        self.period = period
+        self.cycles = 0
+        self.job(self.chain[0])
+
+    def ticks(self, jobs):
+        return jobs * self.spacing // self.period
+
+    def job(self, key=None, opcode=xm.OP_ARM, delay=None):
+        case = self.case
+        if key is None:
+            key = self.chain[1 + self.turn % (len(self.chain) - 1)]
+            self.turn += 1
+        if delay is None:
+            delay = LIST_DELAY - self.cycles // self.period
+        case.single(self.jobs % 2, key, opcode, delay, exact=True)
+        self.jobs += 1
+
+        gap = self.spacing - 1
+        while self.load_every and gap >= self.load_every:
+            case.idle(self.load_every - 1)
+            opcode = case.rng.choice([xm.OP_LOOKUP, xm.OP_UPDATE])
+            case.single(self.jobs % 2, case.rng.choice(self.others), opcode, update_arg(case.rng), exact=True)
+            gap -= self.load_every
+        if gap:
+            case.idle(gap)
+        self.cycles += self.spacing
+
+
+def lateness_run(case, spacing, load_every, rounds):
+    """Groups of one to four records due at one tick, armed as jobs of the stream, with
+    re-arms and a disarm of the chain between groups. The first group is due just after
+    a fine-wheel wrap, so the cascade moves it first."""
+    bank = 1
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+    stream = TimerStream(case, bank, spacing, load_every)
+    groups = [[case.record_in_bank(bank) for _ in range(4 if number == 0 else 1 + number % 4)]
+              for number in range(rounds)]
+    case.quiet()
+
+    case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
+    case.align(200, 2)
+    stream.start(period)
+    for number, group in enumerate(groups):
+        lead = 60 if number == 0 else 20
+        for n, key in enumerate(group):
+            stream.job(key, xm.OP_ARM, max(1, lead - stream.ticks(n)))
+            case.expect_timeout(key)
+        for n in range(12):
+            if n == 5:
+                stream.job(stream.chain[1 + (stream.turn + 3) % (len(stream.chain) - 1)], xm.OP_DISARM, 0)
+            else:
+                stream.job()
+    case.drain(limit=20000, count=sum(len(group) for group in groups))
+    case.late_bound(False)
+
+
+@run
+def tmobound(case):
+    """Timeout lateness with one timer job to a bank every 84 cycles, alone and under load"""
+    lateness_run(case, BOUND_SPACING, 0, 8)
+    lateness_run(case, BOUND_SPACING, 2, 8)
+
+
+@run
+def tmoload(case):
+    """Timeout lateness with timer jobs to a bank at the sustained workload's rate"""
+    lateness_run(case, LOAD_SPACING, 3, 6)
 
 
 def main():

@@ -30,6 +30,8 @@ module xcm_tb;
   localparam int EXPECT_TMO = 8'h12;
   localparam int LATE_CHECK = 8'h13;
   localparam int WAIT = 8'h14;
+  localparam int PORT_QUIET = 8'h15;
+  localparam int LATE_BOUND = 8'h1C;
   localparam int END = 8'hFF;
 
   localparam int MAX_STEPS = 32768;
@@ -686,6 +688,7 @@ module xcm_tb;
                        deadline, start, low, high, describe(entry)));
     end
     arms.push_back(arm);
+    record_bank[entry.key] = entry.bank;
     latest_arm[entry.key] = arms.size() - 1;
     deadline_of[entry.key] = deadline;
     match_timeouts();
@@ -759,6 +762,7 @@ module xcm_tb;
         fail($sformatf("timeout of %h deadline %h at %0d, later than %0d with %0d other timeouts",
                        entry.key, entry.deadline, entry.presented, latest + late_slack + BURST_CYCLES * others, others));
     end
+    if (bound_check) check_bound(index, entry);
     recent_timeouts.push_back(entry.presented);
     if (recent_timeouts.size() > 64) void'(recent_timeouts.pop_front());
     arms[index].consumed = 1'b1;
@@ -774,6 +778,82 @@ module xcm_tb;
     if (arm.on_grid && grid_valid)
       return cycle > grid_high + longint'(arm.deadline_count + 2 - grid_base) * grid_period + late_slack + 64;
     return ticks_min >= arm.deadline_count + 2;
+  endfunction
+
+  // lateness bound under timer jobs
+  //
+  // A timeout must be presented within bound_base + bound_step * n cycles of the
+  // earliest edge of its deadline's tick, where n counts the other records of its
+  // bank that left before it with a deadline in the bound_window ticks up to its own,
+  // and the records of its bank, itself included, that a wrap in those ticks moved
+  // from the coarse wheel.
+
+  logic [2:0] record_bank[logic [31:0]];
+  bit bound_check = 1'b0;
+  int bound_base = 0;
+  int bound_step = 0;
+  int bound_window = 0;
+  int bound_checked = 0;
+  longint bound_worst = -NEVER;
+  int bound_worst_others = 0;
+  longint bound_margin = NEVER;
+
+  function automatic void check_bound(int index, timeout_t entry);
+    arm_t arm;
+    longint due;
+    longint wrap_due;
+    longint limit;
+    int wrap;
+    int others;
+    int bank;
+    arm = arms[index];
+    if (!arm.on_grid || !grid_valid || last_tmo_stall >= arm.accepted) return;
+    bank = record_bank[arm.key];
+    due = grid_low + longint'(arm.deadline_count - grid_base) * grid_period;
+    wrap = arm.deadline_count - arm.deadline_count % 256;
+    wrap_due = grid_low + longint'(wrap - grid_base) * grid_period;
+    others = 0;
+    foreach (arms[other]) begin
+      arm_t record;
+      record = arms[other];
+      if (record_bank[record.key] != bank) continue;
+      if (other != index && record.consumed && record.deadline_count <= arm.deadline_count
+          && record.deadline_count >= arm.deadline_count - bound_window) others++;
+      if (arm.deadline_count - wrap <= bound_window && record.start < wrap && record.deadline_count >= wrap
+          && record.deadline_count < wrap + 256 && !(record.cancelled && record.cancel_answered < wrap_due)) others++;
+    end
+    limit = due + bound_base + longint'(bound_step) * others;
+    bound_checked++;
+    if (entry.presented - due > bound_worst) begin
+      bound_worst = entry.presented - due;
+      bound_worst_others = others;
+    end
+    if (limit - entry.presented < bound_margin) bound_margin = limit - entry.presented;
+    if (verbose) $display("%0d: timeout of %h deadline %h, %0d cycles after its tick with n = %0d, bound %0d",
+                          cycle, entry.key, entry.deadline, entry.presented - due, others, limit - due);
+    if (entry.presented > limit)
+      fail($sformatf("timeout of %h deadline %h at %0d, %0d cycles after its tick, over the bound of %0d with n = %0d",
+                     entry.key, entry.deadline, entry.presented, entry.presented - due, limit - due, others));
+  endfunction
+
+  function automatic void late_bound(bit enable, int window, int base, int step);
+    if (enable) begin
+      bound_check = 1'b1;
+      bound_base = base;
+      bound_step = step;
+      bound_window = window;
+      bound_checked = 0;
+      bound_worst = -NEVER;
+      bound_margin = NEVER;
+      return;
+    end
+    bound_check = 1'b0;
+    if (bound_checked == 0) begin
+      fail("no timeout was held to the lateness bound");
+      return;
+    end
+    $display("lateness bound %0d + %0d n: %0d timeouts, worst %0d cycles after the tick with n = %0d, least margin %0d cycles",
+             bound_base, bound_step, bound_checked, bound_worst, bound_worst_others, bound_margin);
   endfunction
 
   // register port
@@ -1137,6 +1217,21 @@ module xcm_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("%0d responses missing after %0d cycles", outstanding(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // one port only, while the other may stay stalled
+  task automatic wait_port_quiet(int port, int limit);
+    int waited;
+    waited = 0;
+    while (port_queue[port].size() != 0 || rsp_seen[port]) begin
+      next_cycle();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d %s responses missing after %0d cycles", port_queue[port].size(),
+                       port == TCP ? "TCP" : "RDMA", limit));
         return;
       end
     end
@@ -1751,6 +1846,7 @@ module xcm_tb;
         REG_WRITE: register_write(step[479:464], step[463:432]);
         REG_READ: register_read_check(step[479:464], step[463:432], int'(step[431:416]), step[351:320]);
         QUIET: wait_quiet(int'(step[495:464]));
+        PORT_QUIET: wait_port_quiet(int'(step[463:432]), int'(step[495:464]));
         TMO_STALL: begin
           tmo_mode = int'(step[495:464]);
           tmo_percent = int'(step[463:432]);
@@ -1796,6 +1892,7 @@ module xcm_tb;
           late_check = step[464];
           late_slack = int'(step[463:432]);
         end
+        LATE_BOUND: late_bound(step[464], int'(step[479:472]), int'(step[463:432]), int'(step[431:416]));
         END: break;
         default: begin
           fail($sformatf("bench: unknown step kind %h at step %0d", kind, index));

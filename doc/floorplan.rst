@@ -248,15 +248,22 @@ to the next M8 crossing 10 um away, and sign-off read 3.96% of drop on it
 Placement
 ---------
 
-The spine's cells fill the band from about x 50 to 280 um, centred on the
-ports, with the register block at the west end beside its pins. Global
-placement runs at a target density of 0.60 with 256 bins a side. With the
-defaults it diverged (run 003). It leaves about 2,500 cells in the row
-channels, most of them in channel 0/1 beside the strip, and legalization
+The spine's cells fill the band over its whole width. Global placement
+runs at a target density of 0.33 with 256 bins a side, which spreads the
+spine at 23 to 37% of the band's area. At 0.60 it packed the spine around
+the south ports at 53 to 56% and left the band's outer 60 um on each side
+empty, and the detailed route failed there (run 020, trials in run 023). Each
+reorder buffer then lies on its port's side (TCP west, RDMA east) and the
+register block at the west end beside its pins. The band is held to the
+routed bank's densest 24 um tile, 8,917 signal pins at 61% of the area, by
+``scripts/band_density.py``. With the defaults the placer diverged (run
+003). It leaves about 2,500 cells in the row channels, and legalization
 then keeps every cell out of the strip and out of the channels within
-15 um of it. The timeout unit's cells start their first legalization in
-the band's top 20 um, since global placement puts its per-bank registers
-in channel 0/1 (review table, change C4).
+15 um of it. The timeout unit's and response station R0's cells start their
+first legalization in the band's top 20 um, since global placement puts
+their per-bank registers in the row channels (review table, change C4; for
+R0, 105 of its 480 registers in run 020). The core reset synchronizer
+starts at the strip's foot, the middle of the registers it resets.
 
 Row 0's upper pins, more than 24 um above the bank's south edge, are
 reached from channel 0/1. Placement puts a buffer there on each of their 259
@@ -362,6 +369,10 @@ it rebuilds nothing. The top's floorplan waits for the bank's abstract.
      - detailed route, filler cells
      - about 60 min
      -
+   * - ``LEVEL-eco``
+     - extraction and timing of the routed level; repair and a detailed route of the changed nets where it fails
+     - 1.4 min clean, one thread
+     - reports only
    * - ``LEVEL-final``, ``LEVEL-gds``
      - DEF, netlist, extraction and final timing, merged GDS
      -
@@ -381,3 +392,46 @@ on a constraint that matches nothing, an unconstrained endpoint, a macro off
 the grid, outside the core or overlapping another, and a supply pin that is
 not on the grid. Run times are on six cores.
 
+Timing ECO
+----------
+
+The ``eco`` stage lies between the detailed route and the final stage, which
+reads its ``eco.odb``. It extracts the routed level with the final stage's
+rules and times both corners. A level with no endpoint under its target slack
+and no pin over a slew or load limit gets ``route.odb`` copied unchanged, so
+a clean level costs one extraction (1.4 minutes for the bank on one thread).
+
+Otherwise a second session reads ``route.odb`` again with that SPEF. This is
+because extraction rewrites the wires and drops the router's patches (on the
+routed bank it halved the wire data), and an extracted database must not be
+routed or written out. The session removes the fillers and repairs under an
+incremental global route with the global-route stage's margins (slew 25%,
+load 10%, setup 15 ps, hold ``HOLD_MARGIN`` plus 5 ps). Every cell that kept
+its master is locked during legalization, so only new and resized cells move.
+The nets whose pins changed or moved lose their wires, and the detailed
+route (bounded by ``ROUTE_ITERATIONS``) routes them around the existing
+wires. Its first three passes visit the whole level however few nets are
+open (about 35 CPU minutes each on the bank), and only the later passes
+reroute other nets, near the violations that are left. If the router stops
+with DRT-1231 (a pin without an access point) on a net that the ECO did not
+change, that net's wires are removed too and the route runs once more.
+Antennas are repaired as in the route stage, the fillers go back, and the
+stage extracts once more for its reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - default
+     - meaning
+   * - ``ECO``
+     - 1
+     - 0 keeps the extraction and the reports but never repairs (the top, whose detailed route does not converge yet)
+   * - ``ECO_SETUP_SLACK``, ``ECO_HOLD_SLACK``
+     - 0
+     - setup and hold slack in ps under which an endpoint counts as failing
+
+``reports/eco_summary.txt`` lists timing and violations before and after,
+the cells added, resized, removed and moved, the nets routed again and the
+router's remaining violations. The timing reports of the routed level are
+``eco_before_*.txt``, those after the ECO ``eco_*.txt``.

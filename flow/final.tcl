@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, then extraction and final timing
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
-load_corners route
+load_corners eco
 read_built_constraints
 
 # Extraction drops the router's patches, so the outputs are written first.

@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 
 FLOW_LEVELS := xcm_bank xcm
-FLOW_STAGES := synth floorplan scan pdn gplace place cts groute route final
+FLOW_STAGES := synth floorplan scan pdn gplace place cts groute route eco final
 
 RUN_PINNED = taskset -c $(FLOW_CPUS)
 STAMP = $(PYTHON) $(FLOW_DIR)/stamp.py
@@ -121,8 +121,19 @@ $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.stamp
 	$$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/route.log $(FLOW_DIR)/droute.tcl
 $(1)-route: $$($(1)_DIR)/route.odb
 
+# timing ECO: the check pass extracts and judges, and copies a clean level;
+# the repair pass runs only where the check pass left no eco.odb
+$$($(1)_DIR)/eco.stamp: $$($(1)_DIR)/route.odb flow-force
+	@$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_LIB_DEPS) $(FLOW_DIR)/eco.tcl $$(wildcard $(FLOW_DIR)/route_$(1).tcl) \
+	  $(FLOW_DIR)/checks.tcl $$($(1)_CONFIG) $(OPENROAD_TCL)
+$$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.stamp
+	rm -f $$@
+	ECO_PASS=check $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/eco_check.log $(FLOW_DIR)/eco.tcl
+	test -f $$@ || ECO_PASS=repair $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/eco.log $(FLOW_DIR)/eco.tcl
+$(1)-eco: $$($(1)_DIR)/eco.odb
+
 # extraction, final timing, netlist and DEF
-$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/route.odb flow-force
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/eco.odb flow-force
 	@$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_LIB_DEPS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/checks.tcl $$($(1)_CONFIG) $(OPENROAD_TCL)
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.stamp
 	$$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/final.log $(FLOW_DIR)/final.tcl

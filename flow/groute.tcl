@@ -79,5 +79,12 @@ global_connect
 check_supplies
 report_metrics groute $wns $tns $hold
 
+# obstructions that a level set for the global route alone
+if {[info exists route_obstructions]} {
+  foreach obstruction $route_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 write_guides $level_dir/route.guide
 write_db $level_dir/groute.odb

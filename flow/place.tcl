@@ -74,6 +74,32 @@ proc move_into_band {modules} {
 if {[info exists cfg(PLACE_BAND_MODULES)]} {
   move_into_band $cfg(PLACE_BAND_MODULES)
 }
+# The core's reset synchronizer drives every register of the spine and the
+# banks' reset registers. Global placement leaves it beside its pin at the
+# west end, 200 um from rdma_ev_ready's gate, which missed its output budget
+# by 31.5 ps through the reset's buffer tree (run 020). It starts legalization
+# at the strip's foot instead; its input is an asynchronous reset.
+proc move_cells {module x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $module/* [$inst getName]]} {
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 51 "place: no cells of $module"
+  }
+  puts "place: $count cells of $module moved to ($x, $y)"
+}
+if {[info exists cfg(PLACE_MODULE_AT)]} {
+  foreach {module x y} $cfg(PLACE_MODULE_AT) {
+    move_cells $module $x $y
+  }
+}
+
 if {[info exists cfg(PLACE_CLEAR_STRIP)]} {
   clear_strip
 }

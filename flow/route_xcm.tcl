@@ -10,6 +10,45 @@ set_routing_layers -signal $cfg(MIN_ROUTING_LAYER)-[$guard_layer getName] \
   -clock $cfg(MIN_CLOCK_LAYER)-$cfg(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment [$guard_layer getName] 1.0
 
+# The band gets the bank's reserve of a quarter of its tracks on M2 to M6,
+# since its cells and pins are held to the routed bank's density per tile.
+# The layer-wide reserves suit the crossbar's straight runs in the strip and
+# over the banks, and with them the band's global route was clean where the
+# detailed route failed (run 020). The router's region adjustment cannot
+# give it: it took nearly every track from the region's first and last rows
+# of gcells and wrapped empty M7 edges to 65,535 tracks (GRT-0114, run 023).
+# So obstructions on a share of the band's tracks stand while the global
+# route runs (BAND_ROUTE_RESERVE: a layer and how many tracks apart), and
+# groute.tcl removes them before the guides are written.
+set route_obstructions {}
+if {[info exists cfg(BAND_ROUTE_RESERVE)]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band_low [$core yMin]
+  set band_high [expr {[$core yMin] + round($cfg(BAND_HEIGHT) * [$block getDbUnitsPerMicron])}]
+  foreach {name every} $cfg(BAND_ROUTE_RESERVE) {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    set half [expr {[$layer getWidth] / 2}]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set count 0
+    foreach track $tracks {
+      if {$vertical && ($track < [$core xMin] || $track > [$core xMax])} continue
+      if {!$vertical && ($track < $band_low || $track > $band_high)} continue
+      if {[incr count] % $every} continue
+      if {$vertical} {
+        lappend route_obstructions [odb::dbObstruction_create $block $layer \
+          [expr {$track - $half}] $band_low [expr {$track + $half}] $band_high]
+      } else {
+        lappend route_obstructions [odb::dbObstruction_create $block $layer \
+          [$core xMin] [expr {$track - $half}] [$core xMax] [expr {$track + $half}]]
+      }
+    }
+  }
+  puts "route: [llength $route_obstructions] band tracks held back for the global route"
+}
+
 # The top's global route still overflows after the strip was cleared of the
 # spine's logic (run 016), so that the stage would stop. Until the floorplan
 # gives the crossbar the tracks it needs, the top's global route accepts

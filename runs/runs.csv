@@ -73,3 +73,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 020,2026-12-25,71944fd,xcm,cts trial P,-30.5,-699.1,9.3,,,6083.1,39967
 020,2026-12-25,71944fd,xcm,groute trial P,-1724.5,-209466.2,-34.5,1411,,6621.6,45091
 020,2026-12-25,71944fd,xcm,droute trial N first pass of three (flow stage; 6 threads),,,,,98789,,
+023,2026-12-26,4a5d54a,xcm,gplace trial (regions for the reorder buffers; placer stopped at 1400 iterations with region overflow 0.97),,,,,,,
+023,2026-12-26,4a5d54a,xcm,place trial Q (density 0.33; R0 in the band; reset synchronizer at the strip's foot),-18.1,-30.8,,,,5545.4,33828
+023,2026-12-26,4a5d54a,xcm,cts trial Q,-46.5,-830.2,9.9,,,6283.2,41378
+023,2026-12-26,4a5d54a,xcm,groute trial Q with region adjustments (stopped: the band's tracks nearly all removed and M7 wrapped by GRT-0114),,,,,,,
+023,2026-12-26,4a5d54a,xcm,groute trial Q,-599.0,-147284.6,-27.4,323,,6803.9,46057
+023,2026-12-26,4a5d54a,xcm,groute trial R (Q with the band's reserve by obstructions),-660.6,-138569.7,-12.7,290,,6803.9,46057

@@ -47,6 +47,11 @@ MAX_ROUTING_LAYER = M7
 # the strip and over the banks, which need few spare tracks; at the strip's
 # foot the wires of the row-0 banks alone fill its tracks (run 017).
 ROUTE_ADJUSTMENT = M2 0.25 M3 0.05 M4 0.15 M5 0.05 M6 0.1 M7 0.0
+# The band's reserve is raised to the bank's quarter of the tracks by an
+# obstruction on every 16th track of M3, M5 and M6 and every 32nd of M4,
+# each of which takes the router about four tracks (2.7 on M6); M2 has its
+# quarter already (run 023).
+BAND_ROUTE_RESERVE = M3 16 M4 32 M5 16 M6 16
 # rip-up rounds of the global route, which then accepts what overflow is
 # left, and the rounds of each reroute during repair
 GROUTE_ITERATIONS = 20
@@ -59,17 +64,29 @@ GROUTE_REPAIR_PARASITICS = placement
 # of the top's ports met logic directly (run 018).
 BUFFER_PORTS = 1
 # The spine's cells fill the band and the channels. With the default 512 bins
-# a side (0.6 um) the placer diverged there (run 003). At a target density of
-# 0.60 the band's first global route overflowed by 32 against 49 at 0.75
-# (run 017).
-PLACE_DENSITY = 0.60
+# a side (0.6 um) the placer diverged there (run 003).
 PLACE_BINS = 256
+# At a target density of 0.60 the placer packed the spine around the south
+# ports at 53 to 56% of the area (75% after repair and the tree), where the
+# detailed route failed, and left the band's outer 60 um on each side empty
+# (run 020). At 0.33 it spreads the spine over the band's whole width at 23
+# to 37% and at most 6,200 signal pins a 24 um tile, which after run 020's
+# growth to the routed design (1.27 times the pins) stays under the routed
+# bank's densest tile (8,917 pins at 61%). Each reorder buffer keeps to its
+# port's side of the band (run 023).
+PLACE_DENSITY = 0.33
 # the strip is closed to the netlist's cells for their first legalization
 PLACE_CLEAR_STRIP = 1
 # Legalization also keeps cells 15 um clear of the strip in the row channels,
 # and the timeout unit's cells start in the band (run 019).
 STRIP_SHOULDER = 15
-PLACE_BAND_MODULES = u_timeout
+# Response station R0 starts there too. Global placement left 105 of its 480
+# registers in the row channels up to row 3, whose clock leaves then
+# detoured around channel 0/1 (run 020: 257 ps of clock slew at R0's
+# registers, 647.7 ps insertion).
+PLACE_BAND_MODULES = u_timeout u_r0
+# the core's reset synchronizer at the strip's foot, x and y in um
+PLACE_MODULE_AT = u_core_reset_sync 160 40
 CHANNEL_PADDING = 20
 FIRST_ROW_SPLIT = 24
 FIRST_ROW_BUFFER = BUFx6f_ASAP7_75t_R
@@ -111,3 +128,9 @@ IMAGE_DETAIL = 0 0 316 75
 # still left 28,520 violations at 80% of the last (run 019).
 ROUTE_ITERATIONS = 2
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# timing ECO
+# The top's ECO stage extracts and reports only. A repair needs a detailed
+# route of the level, whose first three passes visit the whole die (about 35
+# CPU minutes each on the bank alone), on a route that does not converge yet.
+ECO = 0

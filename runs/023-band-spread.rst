@@ -1,0 +1,156 @@
+==========================================================
+023 Top: the spine spread over the band, the band's reserve
+==========================================================
+
+Run 020's detailed route failed in the band: 37,275 of the 39,770
+violations in its report lay between x 96 and 240 um, where global
+placement had packed the spine around the south ports. This run measures
+what density the kit routes clean, spreads the band to it, moves response
+station R0 and the core reset synchronizer out of the places where run 020
+found them, and gives the band the bank's routing reserve. It is trial Q
+of the flow on 6 threads, from placement on (bank of run 016, as in run
+020), and trial R, which adds the band's reserve to Q's global route.
+
+Density the kit routes clean
+============================
+
+``scripts/band_density.py`` counts cell area and signal pins in 24 um
+tiles (``scripts/tile_density.tcl``), on the routed bank of run 016 and on
+the top's band below row 0, and fails where the band's worst full tile is
+over the bank's:
+
+.. code-block:: text
+
+   figure                         bank limit   band worst  tile (x, y um)
+   signal pins per tile             8917.000    12327.000  (145.5, 1.6)  OVER
+   cell area share                     0.613        0.749  (169.5, 1.6)  OVER
+   band density: FAIL (26 full band tiles, 9 bank tiles)
+
+That is run 020's routed top; its global placement was already over the
+bank's pins (9,749 in a tile at 56%), and repair, the tree and hold
+buffers added 27% more pins and 34% more area by the end.
+
+Regions for the units
+=====================
+
+Each reorder buffer was first given a region of its own on its port's side
+of the band (``odb::dbRegion_create``, type EXCLUSIVE, x 24 to 126 um and 200
+to 302 um), for global placement only. The placer counts every fixed
+instance of the die, the eight banks included, as lying inside each region,
+so the regions' free area came out negative and their target density with
+it:
+
+.. code-block:: text
+
+   [INFO GPL-0019] Utilization:                    -1.372 %
+   [WARNING GPL-0302] Target density 0.4500 is too low for the available free area.
+   [INFO GPL-0023] Placement target density:      -0.0100
+        1400 |   0.9700 |  4.248092e+05 |   +0.00% |  6.20e+13 |  (band_u_tcp_rob)
+
+The regions' overflow stayed at 0.97 to 1.02 for 1,400 iterations and the
+run was stopped. Regions were dropped.
+
+Target density
+==============
+
+Global placement alone at a lower target density (trials on Q's floorplan,
+24 um tiles of the band, cell share / signal pins, first tile row):
+
+.. code-block:: text
+
+   run 020, 0.60   74:0.56/ 6159  98:0.52/ 7992 122:0.53/ 9077 146:0.53/ 9230 170:0.56/ 7045 194:0.50/ 9749 218:0.53/ 8888 242:0.56/ 5378 266:0.00/ 5
+   0.40             2:0.22/ 3278  26:0.37/ 3342  50:0.38/ 4686  74:0.37/ 5854  98:0.36/ 6346 122:0.36/ 6538 146:0.36/ 6257 ... 290:0.28/ 2688 314:0.07/ 311
+   0.33             2:0.32/ 3989  26:0.37/ 3858  50:0.34/ 4700  74:0.32/ 5750  98:0.33/ 6029 122:0.33/ 5739 146:0.33/ 5435 ... 290:0.36/ 4413 314:0.34/ 1489
+
+At 0.33 the spine covers the band's whole width, and its worst tile (6,200
+pins) leaves room for run 020's growth of 27% under the bank's 8,917. Each
+reorder buffer keeps to its port's side without a region (TCP x 39 to 150
+um, RDMA 214 to 306 um), and the register block stays at the west end. The
+issue logic sits at x 30 to 49 um, west of the TCP reorder buffer, as in
+run 020 (x 87 to 93 um), since the placer pulls it toward both ingress
+units' slots. ``PLACE_DENSITY`` is now 0.33.
+
+R0 and the reset synchronizer
+=============================
+
+Global placement left 105 of R0's 480 registers in the row channels up to
+row 3 (run 020), and their clock leaves detoured around channel 0/1. R0's
+cells now start their first legalization in the band's top 20 um, with the
+timeout unit's (``PLACE_BAND_MODULES``). The core reset synchronizer sat at
+the west end beside its pin, 200 um from ``rdma_ev_ready``'s gate; it now
+starts legalization at the strip's foot (``PLACE_MODULE_AT``). Its input is
+an asynchronous reset under a 1 ns bound.
+
+The band's reserve
+==================
+
+The band first had the bank's reserve of a quarter on every layer through
+``set_global_routing_region_adjustment``. The router's resource table then
+showed M7 with more tracks than it has and every layer of the band nearly
+empty:
+
+.. code-block:: text
+
+   [WARNING GRT-0114] Underflow in reduce: cap, reducedCap: 0, 65535
+   M2         Horizontal    1449577        920491          36.50%
+   M3         Vertical      1814482       1519331          16.27%
+   M7         Vertical      2845853       3252764          -14.30%
+
+The router reduces the region's first and last rows and columns of gcells
+by its partial-tile formula, which removes nearly all of their tracks, and
+an M7 edge with no track wraps to 65,535. The band's reserve is therefore
+held back by obstructions on every 16th track of M3, M5 and M6 and every
+32nd of M4 while the global route runs (``BAND_ROUTE_RESERVE``), which
+``groute.tcl`` removes before the guides are written. Each obstruction
+takes the router about four tracks (2.7 on M6). With the layer reserves the
+band keeps about three quarters of its tracks, as in the bank:
+
+.. code-block:: text
+
+   layer   band tracks taken (trial)   band reserve with the layer's
+   M2      none (0.25 already)          25%
+   M3      26%                          30%
+   M4      13%                          26%
+   M5      26%                          30%
+   M6      17%                          25%
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 020
+     - trial N (C5)
+     - Q
+   * - place, SS setup
+     - +16.1 ps
+     - -23.5 ps
+     - -18.1 ps
+   * - cts, SS setup / FF hold
+     - -4.8 / +8.9 ps
+     - -5.9 / +8.9 ps
+     - -46.5 / +9.9 ps
+   * - first global route, overflow
+     - 2,092
+     - 472
+     - 323
+   * - groute, SS setup / FF hold
+     - -408.1 / -15.5 ps
+     - -1,161.8 / -34.3 ps
+     - -599.0 / -27.4 ps
+   * - cells after groute
+     - 44,253
+     - 45,587
+     - 46,057
+   * - band's worst tile after groute (pins, cell share)
+     - 12,327, 75%
+     -
+     - 7,693, 55%
+
+Q's band passes the density check at the end of global route. Its setup
+misses are the lanes again: ``u_s0/lane_arg[23]_reg`` to ``u_bank_e1``
+ends in a BUFx2 that drives 84 fF of global-route wire up to row 1, with
+2.27 ns of slew at the bank pin (-599.0 ps). Repair on placement parasitics
+does not see those wires, which is the case for planned lane repeaters.

@@ -48,6 +48,17 @@ early-bank: xcm_bank-gplace sram-libs
 early-top: xcm-synth
 	$(SIGNOFF) run signoff/xcm.toml -j $(SIGNOFF_CORES) --early build/xcm/synth.v
 
+# Bench runs beyond the twelve that sign-off's bench takes. test=tmoload
+# fails (timeout lateness at the workload's rate, listed in signoff/pending),
+# so the landing check runs the other two and make signoff runs all three.
+BENCH_EXTRA_CPUS ?= 0
+BENCH_EXTRA := +test=reorder +test=tmobound
+bench-extra:
+	BENCH_CPUS=$(BENCH_EXTRA_CPUS) BENCH_OUT=build/bench_extra tb/run.sh $(BENCH_EXTRA)
+
+bench-extra-all:
+	BENCH_CPUS=$(BENCH_EXTRA_CPUS) BENCH_OUT=build/bench_extra tb/run.sh $(BENCH_EXTRA) +test=tmoload
+
 # Full sign-off: both levels from a clean checkout to GDS, the command at
 # each level, then the project's own checks of the final netlists. Every part
 # runs, and the target fails if any part failed.
@@ -59,21 +70,43 @@ signoff: flow-all sram-libs
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) netlist-checks layout-checks CHECK_STAGE=final || status=1; \
+	$(MAKE) netlist-checks layout-checks bench-extra-all CHECK_STAGE=final || status=1; \
 	exit $$status
 
-# hand-off views of both levels
+# hand-off views of both levels, pin order, flat timing and an index
 HANDOFF_DIR := build/handoff
+# Flat timing reports as scripts/flat_timing.py writes them (its --output,
+# build/checks by default). They are copied when present, and must then be
+# newer than both levels' SPEF, so that no stale report is handed off.
+HANDOFF_FLAT_DIR ?= build/checks/flat
+HANDOFF_FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 handoff: flow-all
 	rm -rf $(HANDOFF_DIR)
 	for level in $(SIGNOFF_LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level && \
-	  cp build/$$level/final.gds build/$$level/$$level.lef build/$$level/$${level}_*.lib \
+	  cp build/$$level/final.gds build/$$level/$$level.lef $(foreach corner,$(VIEW_CORNERS),build/$$level/$${level}_$(corner).lib) \
 	    build/$$level/final.v build/$$level/final.spef constraints/$$level.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
 	done
-	@echo "hand-off views in $(HANDOFF_DIR)"
+	$(RUN_PINNED) $(OPENROAD) -python -exit scripts/pin_order.py --top build/xcm/final.odb \
+	  --bank build/xcm_bank/final.odb --output $(HANDOFF_DIR)/pin_order
+	if [ -d $(HANDOFF_FLAT_DIR) ]; then \
+	  mkdir -p $(HANDOFF_DIR)/flat_timing && \
+	  for session in $(HANDOFF_FLAT_SESSIONS); do \
+	    summary=$(HANDOFF_FLAT_DIR)/$$session.txt; \
+	    if ! [ $$summary -nt build/xcm/final.spef -a $$summary -nt build/xcm_bank/final.spef ]; then \
+	      echo "handoff: $$summary is missing or older than the SPEF it should time"; exit 1; \
+	    fi; \
+	    cp $$summary $(HANDOFF_DIR)/flat_timing/ && \
+	    cp $(HANDOFF_FLAT_DIR)/$$session/setup.txt $(HANDOFF_DIR)/flat_timing/$${session}_setup.txt && \
+	    cp $(HANDOFF_FLAT_DIR)/$$session/hold.txt $(HANDOFF_DIR)/flat_timing/$${session}_hold.txt || exit 1; \
+	  done; \
+	else \
+	  echo "handoff: no flat timing reports in $(HANDOFF_FLAT_DIR), make flat-timing writes them"; \
+	fi
+	$(PYTHON) scripts/handoff_index.py $(HANDOFF_DIR)
+	@echo "hand-off in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/index.txt"
 
 # what every landing runs
-ci: model-test cases-check signoff-top-rtl signoff-bank-rtl flow-ci early-bank early-top
+ci: model-test cases-check bench-extra signoff-top-rtl signoff-bank-rtl flow-ci early-bank early-top
 
-.PHONY: signoff handoff power-sources sram-libs model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci
+.PHONY: bench-extra bench-extra-all signoff handoff power-sources sram-libs model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci

@@ -156,7 +156,7 @@ SPEF and SDC of both levels.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), spine and bank micro-architecture, floorplan, verification plan, Murphi models, review table |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`, pin order in `pin_order/`), spine and bank micro-architecture, floorplan, verification plan, Murphi models, review table |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/`, `model/`, `tests/` | testbench, SRAM and cell models, Python reference model, generated cases |
 | `murphi/` | the insert-protocol and bank-pipeline models |

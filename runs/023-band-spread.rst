@@ -114,6 +114,13 @@ band keeps about three quarters of its tracks, as in the bank:
    M5      26%                          30%
    M6      17%                          25%
 
+Trial Q's placed band, x 0 to 316 um and y 0 to 75 um (``make xcm-image``,
+``doc/images/xcm_band_place.png``): the spine covers the band's width, and
+the two denser wedges under the strip are R0's and the timeout unit's cells
+after their start in the band's top 20 um.
+
+.. image:: ../doc/images/xcm_band_place.png
+
 Results
 =======
 
@@ -148,9 +155,40 @@ Results
      - 12,327, 75%
      -
      - 7,693, 55%
+   * - first detailed-route pass, violations
+     - 100,056
+     - 98,789 (run 022)
+     - 45,571 (trial R)
+
+Q and R repair on placement parasitics, as the flow does, and so end with
+the same cells; only their global routes differ.
+
+Trial R was taken on to the detailed route (6 threads). Its first pass
+left 45,571 violations against 100,056 in run 020 and 98,789 with C5 alone
+(run 022), in 42.7 minutes. The router's table shows where the gain came
+from, most of all on M3 and M4 (run 022 / trial R):
+
+.. code-block:: text
+
+   Viol/Layer        M2             M3             M4            M5
+   Short        10018 / 4524    7961 / 2066    3324 / 931    1314 / 365
+   eolKeepOut   18663 / 13233   9729 / 3075    9494 / 2564   2670 / 339
+   Metal Spc     2439 / 1309    4844 / 2349    1227 / 525     936 / 439
+   CutSpcTbl     V3 2673 / 810  V4 1617 / 400
 
 Q's band passes the density check at the end of global route. Its setup
 misses are the lanes again: ``u_s0/lane_arg[23]_reg`` to ``u_bank_e1``
 ends in a BUFx2 that drives 84 fF of global-route wire up to row 1, with
 2.27 ns of slew at the bank pin (-599.0 ps). Repair on placement parasitics
 does not see those wires, which is the case for planned lane repeaters.
+
+R's worst path is R0's ``ans_slot`` field into the RDMA reorder buffer's
+entries at the band's east end (-660.6 ps): five repeaters in a row each
+drive 46 to 55 fF of global-route wire, with up to 630 ps of slew.
+
+A third trial (S) repeated R's groute stage with its repair on
+global-route parasitics (``GROUTE_REPAIR_PARASITICS = global_routing``).
+With 290 of overflow left its first global route took 15.5 minutes, but
+``repair_design`` then printed no progress beyond its first line (42,514
+nets to check) in 30 minutes, as in run 020's trial O, and it was stopped.
+Planned repeaters on the lanes and answer fields have not been built.

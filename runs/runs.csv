@@ -74,8 +74,17 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 020,2026-12-25,71944fd,xcm,groute trial P,-1724.5,-209466.2,-34.5,1411,,6621.6,45091
 020,2026-12-25,71944fd,xcm,droute trial N first pass of three (flow stage; 6 threads),,,,,98789,,
 023,2026-12-26,4a5d54a,xcm,gplace trial (regions for the reorder buffers; placer stopped at 1400 iterations with region overflow 0.97),,,,,,,
-023,2026-12-26,4a5d54a,xcm,place trial Q (density 0.33; R0 in the band; reset synchronizer at the strip's foot),-18.1,-30.8,,,,5545.4,33828
-023,2026-12-26,4a5d54a,xcm,cts trial Q,-46.5,-830.2,9.9,,,6283.2,41378
-023,2026-12-26,4a5d54a,xcm,groute trial Q with region adjustments (stopped: the band's tracks nearly all removed and M7 wrapped by GRT-0114),,,,,,,
-023,2026-12-26,4a5d54a,xcm,groute trial Q,-599.0,-147284.6,-27.4,323,,6803.9,46057
-023,2026-12-26,4a5d54a,xcm,groute trial R (Q with the band's reserve by obstructions),-660.6,-138569.7,-12.7,290,,6803.9,46057
+023,2026-12-26,facc155,xcm,place trial Q (density 0.33; R0 in the band; reset synchronizer at the strip's foot),-18.1,-30.8,,,,5545.4,33828
+023,2026-12-26,facc155,xcm,cts trial Q,-46.5,-830.2,9.9,,,6283.2,41378
+023,2026-12-26,facc155,xcm,groute trial Q with region adjustments (stopped: the band's tracks nearly all removed and M7 wrapped by GRT-0114),,,,,,,
+023,2026-12-26,facc155,xcm,groute trial Q (without the band's reserve),-599.0,-147284.6,-27.4,323,,6803.9,46057
+023,2026-12-26,facc155,xcm,groute trial R (Q with the band's reserve by obstructions),-660.6,-138569.7,-12.7,290,,6803.9,46057
+023,2026-12-26,facc155,xcm,groute trial S (R with repair on global-route parasitics; stopped after 30 minutes of repair without progress),,,,290,,,
+022,2026-12-26,4a5d54a,xcm_bank,place (clean checkout; make signoff),6.6,0.0,,,,3194.0,21188
+022,2026-12-26,4a5d54a,xcm_bank,groute,33.3,0.0,14.6,,,3726.0,27353
+022,2026-12-26,4a5d54a,xcm_bank,final (extracted),22.5,0.0,7.7,,0,,
+022,2026-12-26,4a5d54a,xcm,place (clean checkout; make signoff),-23.5,-24.2,,,,5353.6,32427
+022,2026-12-26,4a5d54a,xcm,cts,-5.9,-19.1,8.9,,,6081.6,39921
+022,2026-12-26,4a5d54a,xcm,groute,-1161.8,-195470.1,-34.3,472,,6728.5,45587
+022,2026-12-26,4a5d54a,xcm,droute bounded at 3 passes (98789 then 69817),,,,,69691,,
+022,2026-12-26,4a5d54a,xcm,final (extracted parasitics; flow's timing),-928.1,-252095.8,-21.2,,69691,,

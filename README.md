@@ -20,24 +20,28 @@ and `doc/images/xcm_bank_final.png` the routed bank partition of run 016.
 
 The design is **not signed off**. The bank partition `xcm_bank` is routed to
 GDS with its abstract and timing views and passes its full sign-off run. The
-top level reaches GDS within the flow's own stages (run 020, commit
-a8f2bfa), but with its detailed route bounded at three passes and 69,310
-router violations left, since its global route still overflows. On that GDS
-`make signoff` ran both levels' sign-off with `--record`: the bank passes,
-and the top passes 20 checks, among them crossings, IR drop (1.39% on VDD,
-1.56% on VSS) and port buffers, which failed on the first GDS of run 018.
-Routing, DRC, LVS, slack, clock slew and electrical stay open at the top.
-`make handoff` collected the views of both levels. Since then the flow's
-placement has changed once more (change C5, commit 71944fd): row 0's upper
-pins are reached from channel 0/1 and the row channels' cells are padded,
-which brought the first global route's overflow from 2,092 to 472 in a
-trial but put setup at global route at -1,161.8 ps. C5 has not been routed
-yet.
+top level reaches GDS within the flow's own stages, but its detailed route
+does not converge and is bounded at three passes, so routing, DRC, LVS,
+slack, clock slew and electrical stay open at the top. `make signoff` has
+now run from a clean checkout (run 022, commit 4a5d54a), with nothing
+carried over: it rebuilt the bank identical to run 016 and took the top with
+change C5 to GDS with 69,691 router violations left. Its sign-off gave
+SIGNOFF PASS for the bank (27 checks) and 22 passed checks for the top,
+with routing, DRC, LVS, slack (-928.1 ps setup at SS), clock slew and
+electrical open.
+The latest placement (change C6, commit facc155, run 023) spreads the
+spine's logic over the band's whole width and gives the band the bank's
+routing reserve; its band passes the project's density check after global
+route and its first global route overflows by 290, but its setup at global
+route is -599.0 to -660.6 ps on the crossbar's lanes, and its detailed
+route has run only its first pass, which left 45,571 violations against
+100,056 in run 020.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`,
-which passed in a clean clone at commit b30e39c (about 10 minutes on 6
-cores; later commits change only this README).
+which passed in a clean clone at commit 56a851e (about 20 minutes on 6
+cores; later commits change only records, `signoff/pending` and this
+README).
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
@@ -63,8 +67,9 @@ scan shift and four-state checks pass on the same routed netlist (`make
 CHECK_STAGE=final scan-check-bank xstate-check-bank`). Run 017 changed only
 the bank's abstract LEF (its M6 shapes instead of one blockage); its
 database, GDS and Liberty views are the same. Run 020's `make signoff`
-passed it again (26 checks, at commit a8f2bfa) and recorded the same
-figures.
+passed it again (26 checks, at commit a8f2bfa), and run 022 rebuilt it from
+a clean checkout (commit 4a5d54a) and passed it with 27 checks, recording
+the same figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -80,18 +85,22 @@ figures.
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps (flow); sign-off passes | run 016, bank sign-off |
 | bank routing, DRC, LVS | no violation | 0 router violations; sign-off routing, drc and lvs pass | run 016 |
 | bank slew at SS | at most 320 ps | met | run 016, bank sign-off |
-| top placed worst slack, SS | no worse than -50 ps | +16.1 ps; -23.5 ps with change C5 (trial N) | run 020, `make xcm-place` |
-| top after the clock tree, SS setup and FF hold | met | setup -4.8 ps, hold +8.9 ps (placement parasitics), not met | run 020, `make xcm-cts` |
-| top after global route, SS setup and FF hold | met | setup -408.1 ps, hold -15.5 ps (global-route parasitics), not met; -1,161.8 ps and -34.3 ps with change C5 (trial N) | run 020, `make xcm-groute` |
-| top GDS, SS setup and FF hold on extracted parasitics | met | setup -253.0 ps, hold -13.7 ps (sign-off slack), not met | run 020, top sign-off |
-| top routing, DRC, LVS | no violation | 69,310 router violations after three passes, 527 shorts (sign-off lvs); sign-off drc fails 17 of 20 rule items, not met | run 020, top sign-off |
+| top placed worst slack, SS | no worse than -50 ps | -18.1 ps with change C6 (trial Q); +16.1 ps in run 020 | run 023, `make xcm-place` |
+| top after the clock tree, SS setup and FF hold | met | setup -46.5 ps, hold +9.9 ps (placement parasitics), not met; -4.8 ps and +8.9 ps in run 020 | run 023 trial Q, `make xcm-cts` |
+| top after global route, SS setup and FF hold | met | setup -599.0 ps, hold -27.4 ps with C6 (trial Q), -660.6 ps and -12.7 ps with the band's reserve (trial R), not met; -1,161.8 ps with C5 alone (run 022) | run 023, `make xcm-groute` |
+| top GDS, SS setup and FF hold on extracted parasitics | met | setup -928.1 ps, hold -21.2 ps with C5 (flow's final stage), not met; run 020's sign-off read -253.0 ps and -13.7 ps | run 022 |
+| top routing, DRC, LVS | no violation | 69,691 router violations after three passes with C5, not met; first detailed pass 45,571 with C6 (100,056 in run 020) | run 022; run 023 trial R |
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
 | die | about 315 x 462 um | 326.5 x 486.3 um | run 018, `make xcm-floorplan` |
-| top global route | no overflow in strip and channels | 2,092 after 20 rounds, at the strip's foot and in channel 0/1, not met; 472 with change C5 (trial N), in channel 0/1 beside the strip | run 020, `make xcm-groute` |
+| top global route | no overflow in strip and channels | 290 with C6 and the band's reserve (trial R), 323 without (trial Q), mostly in the strip at channel 0/1, not met; 472 with C5, 2,092 in run 020 | run 023, `make xcm-groute` |
 | SLVT share | at most 28% of cells | 6.79% in the routed bank, 5.92% at the top (6.65% over both levels) | run 020, `metrics.py` |
 | clock skew across both levels | at most 100 ps | 126.1 ps at SS and 141.1 ps at FF, flat on extracted parasitics, not met (response station R0's clock leaf wires detour around channel 0/1) | run 020, `clock_skew.py` |
 | clock insertion | at most 600 ps | 647.7 ps at SS at an R0 register, flat on extracted parasitics, not met; bank clock pins 331.4 ps at SS from the tree | run 020, `clock_skew.py` |
 | static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 1.39% VDD, 1.56% VSS | bank sign-off; run 020 top sign-off |
+| band density, worst 24 um tile | at most the routed bank's (8,917 signal pins, 61% cell area) | 7,693 pins, 55% after global route with C6, met; 12,327 and 75% on run 020's routed top | run 023 trial Q, `band_density.py` |
+| flat timing, joined parasitics | met at SS and FF | setup -397.6 ps at SS, hold -27.8 ps at FF, not met | run 020's GDS, `flat_timing.py` |
+| partition port budgets, all eight instances | 650 ps outside (func), 2,000 ps (shift) | 583 pins over at SS in func, 32 scan pins over in shift, not met | run 020's GDS, `port_budgets.py` |
+| timeout lateness | a bound | 250 + 46n cycles up to one timer job per 84 cycles a bank; none at the workload's one per 34 cycles, not met | bench `test=tmobound`, `test=tmoload` |
 
 The spine is about twice its 15,000-cell estimate: the two reorder buffers
 take about 10,800 cells each, because all eight banks can answer one port in
@@ -100,53 +109,68 @@ than the plan's first 315 um because the bank's outline came out at
 155.7 um from 53% utilization of the measured cells, and taller because the
 band was raised to 45 um for the measured spine.
 
-What was done in run 020 (record in `runs/`; run 019 brought the reset,
-mesh and port-buffer fixes, run 018 made the first GDS):
+What was done in runs 022 and 023 (records in `runs/`):
 
-- The top ran from synthesis to GDS and views in the flow's stages, the
-  detailed route bounded at three passes (`ROUTE_ITERATIONS`, 100,056,
-  71,100 and 69,310 violations, 1 h 39 min on 8 threads).
-- `make signoff SIGNOFF_FLAGS=--record` ran both levels' sign-off; the
-  figures of both are in `runs/signoff.csv`. Its last step, the project's
-  netlist and layout checks, was run by hand on the same databases, since
-  the run's clone reused run 016's bank through make's `-o` flags, which a
-  recursive make does not inherit. `make handoff` completed.
-- Placement trials at the first global route: padding the row channels'
-  cells spread the repeaters that legalization had piled against the
-  strip's shoulders (844 instead of 2,092), and reaching row 0's upper pins
-  from channel 0/1 cleared the strip's foot (472). Both are now the flow's
-  placement (change C5), with setup at global route at -1,161.8 ps.
+- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+  4a5d54a on 8 threads. Every stage repeated an earlier run's figures to the
+  digit: the bank run 016's (0 router violations, +22.5 ps and +7.7 ps),
+  the top trial N's up to global route and run 021's first detailed pass
+  (98,789). Detailed route 98,789, 69,817 and 69,691 violations in
+  1 h 39 min; final on extracted parasitics -928.1 ps setup at SS and
+  -21.2 ps hold at FF. Sign-off: bank SIGNOFF PASS, top 22 checks passed
+  and six open; the figures are in `runs/signoff.csv`. The project's
+  netlist and layout checks followed from the same make (see the run's
+  record for how far they got).
+- Band density: the routed bank's densest 24 um tile holds 8,917 signal
+  pins at 61% cell area, and run 020's band held 12,327 at 75%. Global
+  placement at a target density of 0.33 instead of 0.60 spreads the spine
+  over the whole band (7,693 pins at 55% after global route), with each
+  reorder buffer on its port's side. Regions for the reorder buffers failed
+  in the placer (it counts the banks inside every region), and the router's
+  region adjustment removed nearly all tracks of the band's edge rows, so
+  the band's reserve is held by obstructions that stand only during the
+  global route. R0's cells and the core reset synchronizer now start their
+  legalization in the band (change C6).
+- Project checks: flat timing reads one SPEF joined at the 1,650 crossing
+  nets (`scripts/spef_join.py`), a port-budget check covers all eight bank
+  instances (`scripts/port_budgets.py`), and `scripts/band_density.py`
+  holds the band to the bank's density; all three fail on run 020's GDS.
+- An `eco` stage between route and final: it copies a clean level
+  unchanged and otherwise repairs with an incremental route.
+- A review of the reorder buffer's restructured entry found no functional
+  fault and one minor delay (R10), with a new bench run (`test=reorder`).
+  Timeout lateness is bounded at 250 + 46n cycles up to one timer job per
+  84 cycles per bank (`test=tmobound`); the sustained workload gives the
+  west banks one per 34 cycles, where no bound holds (`test=tmoload` fails).
+- Hand-off: the pin order of both levels, an index in `make handoff`, and
+  the integration notes (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Top global route: 2,092 of overflow in run 020, 472 with change C5 (trial
-  N), left in channel 0/1 beside the strip's shoulders. C5's timing at
-  global route (-1,161.8 ps) comes from lane nets whose drivers the padding
-  moved up to 57 um from the strip and whose global routes run long on M2
-  and M3 (with the padding halved, trial P: 1,411 overflow and
-  -1,724.5 ps).
-- Top detailed route: it does not converge on any global route so far, so
-  routing, DRC and LVS fail on run 020's GDS (69,310 router violations,
-  527 shorts). Most of its violations (37,275 of the 39,770 in its report)
-  lie in the band under and beside the strip, where global placement packs
-  the spine's logic at 55 to 75% of the area around the ports and leaves
-  the band's outer 60 um on either side almost empty. With C5 the first
-  detailed pass left about as many (98,789 against 100,056).
-- Top timing on run 020's GDS: setup -253.0 ps at SS (lanes from S0 to
-  row 3), hold -13.7 ps at FF, 953 pins over the slew limit at SS, clock
-  slew 257 ps at TT on R0's registers.
-- Flat checks on run 020's GDS: flat timing fails (setup -250.2 ps, hold
-  -93.0 ps at FF, R0 clocked 133 ps after the banks); the 1,650 nets that
-  cross a bank's edge are annotated only in part (OpenSTA does not join the
-  top's SPEF to each bank's). Skew 126.1 ps at SS and 141.1 ps at FF, and
-  insertion 647.7 ps, over 100 and 600 ps. SLVT share passes. Scan shift
-  (19 chains, 37,262 flops at the top) and the four-state checks pass on
-  run 020's netlists of both levels.
-- `make signoff` has not run from a clean checkout; run 020 reused run
-  016's bank.
-- Not checked by any test: the timeout lateness under a steady stream of
-  ARM or DISARM events to one bank, for which the interface specification
-  gives a measured figure, not a bound.
+- Top detailed route: it does not converge. With C5 (runs 020 and 022)
+  about 70,000 router violations are left after three passes, most of them
+  in the band. With C6 the band passes the density check; its first detailed pass left 45,571 violations against 100,056 in run 020,
+  and its later passes had not finished at this record.
+- Top timing: the crossbar's lanes from S0 and R0's answer fields into the
+  reorder buffers end in repeaters that drive 46 to 84 fF of global-route
+  wire (setup -599.0 ps at global route with C6). Repair on global-route
+  parasitics made no progress in 30 minutes. Planned lane and answer
+  repeaters at fixed stations have not been built.
+- Top after the full route (run 022, C5): setup -928.1 ps at SS and hold
+  -21.2 ps at FF on extracted parasitics; routing, DRC and LVS fail.
+- Flat timing with the joined parasitics on run 020's GDS: setup -397.6 ps
+  at SS, hold -27.8 ps at FF; 583 spine-facing bank pins over their 650 ps
+  budget at SS, and 32 scan pins over 2,000 ps in shift, since a chain that
+  enters a bank straight from a `scan_in` port already spends the top's
+  2,000 ps. Skew 126.1 ps at SS and 141.1 ps at FF and insertion 647.7 ps
+  (run 020), over 100 and 600 ps.
+- The `eco` stage's repair path has not been seen to finish; the top's ECO
+  only reports until its route converges.
+- Timeout lateness at the sustained workload's rate (`test=tmoload` fails;
+  a fix changes the bank's list manager and needs a design review first).
+- Unchanged: spine 30,257 cells against 15,000; trunk 331 ps against the
+  plan's 230 ps; the bank's inside 202 ps against 200 ps; the reorder
+  buffer's commit order (review row R10).
 
 `make signoff` builds both levels to GDS, runs the command on each and the
 project's own checks; `make handoff` collects GDS, LEF, Liberty, netlist,
@@ -178,7 +202,9 @@ here.
     make ci
 
 It runs the model's unit tests, regenerates the bench cases and compares them
-with the committed ones, runs `signoff run --only lock,design,bench` on both
+with the committed ones, runs the bench runs beyond sign-off's twelve that
+pass (`make bench-extra`: `test=reorder`, `test=tmobound`; `test=tmoload`
+fails as listed and runs in `make signoff`), runs `signoff run --only lock,design,bench` on both
 levels (with coverage and mutants at the top, whose bench tests every bank),
 takes the bank through global placement with the flow's checks, runs
 `signoff run --early` on the placed bank and on the top's netlist, and holds
@@ -189,4 +215,7 @@ Other targets: `make model` (Murphi, about ten minutes, outside CI),
 `make netlist-checks` (scan shift and four-state runs, about 25 minutes),
 `make xcm_bank-gds`, `make xcm_bank-abstract` (the routed bank and its
 views, about two hours on 6 cores), `make xcm_bank-image-final`, `make power-sources` (the top's bump sources in `signoff/xcm.power.toml`, from its power grid),
-`make xcm-place`, `make cases`.
+`make xcm-place`, `make cases`, `make layout-checks` (flat timing on the
+joined SPEF, port budgets, skew and insertion, cell metrics and band density
+of the final layouts), `make handoff` (views, pin order, flat timing reports
+and an index in `build/handoff`).

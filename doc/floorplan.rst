@@ -288,30 +288,31 @@ Placed results
      - bank
      - top
    * - cells after placement
-     - 21,265
-     - 29,977
+     - 21,188 (run 022)
+     - 33,828 (run 023, trial Q)
    * - utilization
-     - 52.84%
-     - 85.4% (banks included)
+     - 52.78%
+     - 81.0% (banks included)
    * - SLVT share of cells
      - 8.7%
-     - 8.3%
+     - 7.5%
    * - worst slack at SS, placed
-     - +55.3 ps
-     - -2.2 ps
+     - +6.6 ps
+     - -18.1 ps
    * - total negative slack
      - 0 ps
-     - -2.2 ps
-   * - trial global route, usage and overflow
-     - 22.8%, none
-     - 25.4%, 141,491 (mostly M3 over the banks' inner parts)
+     - -30.8 ps
+   * - first global route, usage and overflow
+     - 24.3%, none (run 022)
+     - 20.8%, 290 (run 023, trial R)
 
 Timing is taken after detailed placement at the slow corner with
 ``estimate_parasitics -placement``, the constraints' 5% derates and 30 ps of
 setup uncertainty, and ideal clocks. At the top the bank is its slow-corner
-timing view, so paths inside the banks are not part of the top's figure. The
-spine's near-critical paths run from the ingress and issue logic into the
-reorder buffers (run 006). The top's routing congestion is open (run 008).
+timing view, so paths inside the banks are not part of the top's figure.
+The top's worst placed path runs from the core reset synchronizer to
+``rdma_rsp_valid`` (-18.1 ps with ideal clocks). From the global route on,
+the crossbar's lanes from S0 and R0's answer fields lead (run 023).
 
 The pictures are written by ``make xcm_bank-image`` and ``make xcm-image`` to
 ``build/xcm_bank/images/place.png``, ``build/xcm/images/place.png`` and, for the

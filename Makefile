@@ -61,7 +61,8 @@ bench-extra-all:
 
 # Full sign-off: both levels from a clean checkout to GDS, the command at
 # each level, then the project's own checks of the final netlists. Every part
-# runs, and the target fails if any part failed.
+# runs, and the target fails if any part failed. The checks run with -k,
+# since a failed flat timing check stopped the rest in run 022.
 SIGNOFF_LEVELS := xcm_bank xcm
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -70,7 +71,7 @@ signoff: flow-all sram-libs
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) netlist-checks layout-checks bench-extra-all CHECK_STAGE=final || status=1; \
+	$(MAKE) -k netlist-checks layout-checks bench-extra-all CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # hand-off views of both levels, pin order, flat timing and an index

@@ -39,7 +39,7 @@ route has run only its first pass, which left 45,571 violations against
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`,
-which passed in a clean clone at commit 56a851e (about 20 minutes on 6
+which passed in a clean clone at commit 1a298fc (about 20 minutes on 8
 cores; later commits change only records, `signoff/pending` and this
 README).
 
@@ -93,9 +93,9 @@ the same figures.
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
 | die | about 315 x 462 um | 326.5 x 486.3 um | run 018, `make xcm-floorplan` |
 | top global route | no overflow in strip and channels | 290 with C6 and the band's reserve (trial R), 323 without (trial Q), mostly in the strip at channel 0/1, not met; 472 with C5, 2,092 in run 020 | run 023, `make xcm-groute` |
-| SLVT share | at most 28% of cells | 6.79% in the routed bank, 5.92% at the top (6.65% over both levels) | run 020, `metrics.py` |
-| clock skew across both levels | at most 100 ps | 126.1 ps at SS and 141.1 ps at FF, flat on extracted parasitics, not met (response station R0's clock leaf wires detour around channel 0/1) | run 020, `clock_skew.py` |
-| clock insertion | at most 600 ps | 647.7 ps at SS at an R0 register, flat on extracted parasitics, not met; bank clock pins 331.4 ps at SS from the tree | run 020, `clock_skew.py` |
+| SLVT share | at most 28% of cells | 6.79% in the routed bank, 6.44% at the top (6.73% over both levels) | run 022, `metrics.py` |
+| clock skew across both levels | at most 100 ps | 146.6 ps at SS and 147.3 ps at FF, flat on extracted parasitics, not met (response station R0's clock leaf wires detour around channel 0/1) | run 022, `clock_skew.py` |
+| clock insertion | at most 600 ps | 666.4 ps at SS at an R0 register, flat on extracted parasitics, not met; bank clock pins 331.4 ps at SS from the tree | run 022, `clock_skew.py` |
 | static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 1.39% VDD, 1.56% VSS | bank sign-off; run 020 top sign-off |
 | band density, worst 24 um tile | at most the routed bank's (8,917 signal pins, 61% cell area) | 7,693 pins, 55% after global route with C6, met; 12,327 and 75% on run 020's routed top | run 023 trial Q, `band_density.py` |
 | flat timing, joined parasitics | met at SS and FF | setup -397.6 ps at SS, hold -27.8 ps at FF, not met | run 020's GDS, `flat_timing.py` |
@@ -162,8 +162,9 @@ Open, each with its figure in `signoff/pending`:
   at SS, hold -27.8 ps at FF; 583 spine-facing bank pins over their 650 ps
   budget at SS, and 32 scan pins over 2,000 ps in shift, since a chain that
   enters a bank straight from a `scan_in` port already spends the top's
-  2,000 ps. Skew 126.1 ps at SS and 141.1 ps at FF and insertion 647.7 ps
-  (run 020), over 100 and 600 ps.
+  2,000 ps. Skew 146.6 ps at SS and 147.3 ps at FF and insertion 666.4 ps
+  (run 022, C5), over 100 and 600 ps; scan shift and four-state pass on
+  run 022's netlists.
 - The `eco` stage's repair path has not been seen to finish; the top's ECO
   only reports until its route converges.
 - Timeout lateness at the sustained workload's rate (`test=tmoload` fails;

@@ -79,7 +79,10 @@ cells now start their first legalization in the band's top 20 um, with the
 timeout unit's (``PLACE_BAND_MODULES``). The core reset synchronizer sat at
 the west end beside its pin, 200 um from ``rdma_ev_ready``'s gate; it now
 starts legalization at the strip's foot (``PLACE_MODULE_AT``). Its input is
-an asynchronous reset under a 1 ns bound.
+an asynchronous reset under a 1 ns bound. After the tree, on placement
+parasitics, ``rdma_ev_ready`` has +56.3 ps of its output budget left in
+trial R against +27.8 ps in run 020, whose routed top then missed it by
+31.5 ps; the routed figure of C6 is not known yet.
 
 The band's reserve
 ==================
@@ -192,3 +195,7 @@ With 290 of overflow left its first global route took 15.5 minutes, but
 ``repair_design`` then printed no progress beyond its first line (42,514
 nets to check) in 30 minutes, as in run 020's trial O, and it was stopped.
 Planned repeaters on the lanes and answer fields have not been built.
+
+Not run: trial R's later detailed-route passes had not finished when this
+record was written, so C6 has no GDS, sign-off, flat timing or skew figures
+yet, and trial Q was not routed.

@@ -347,9 +347,9 @@ way against the requirements and the plan, with its failing case.
      - Run 023: the band's worst tile after global route 7,693 pins at 55%
        (``scripts/band_density.py`` passes), first global route 290 with
        the reserve (trial R) and 323 without (trial Q), setup at the end of
-       global route -599.0 ps (trial Q), again on the lanes. The first
-       detailed-route pass left 45,571 violations against 100,056 in run
-       020 (trial R); the later passes were not finished.
+       global route -599.0 ps (trial Q), again on the lanes. The detailed
+       route's three passes left 45,571, 16,916 and 15,866 violations
+       against run 022's 98,789, 69,817 and 69,691 (trial R).
 
 Review of the reorder buffer
 ============================

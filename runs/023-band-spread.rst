@@ -158,17 +158,19 @@ Results
      - 12,327, 75%
      -
      - 7,693, 55%
-   * - first detailed-route pass, violations
-     - 100,056
-     - 98,789 (run 022)
-     - 45,571 (trial R)
+   * - detailed-route passes 1 to 3, violations
+     - 100,056, 71,100, 69,310
+     - 98,789, 69,817, 69,691 (run 022)
+     - 45,571, 16,916, 15,866 (trial R)
 
 Q and R repair on placement parasitics, as the flow does, and so end with
 the same cells; only their global routes differ.
 
-Trial R was taken on to the detailed route (6 threads). Its first pass
-left 45,571 violations against 100,056 in run 020 and 98,789 with C5 alone
-(run 022), in 42.7 minutes. The router's table shows where the gain came
+Trial R was taken on to the detailed route (6 threads). Its three passes
+left 45,571, 16,916 and 15,866 violations, against 69,691 after run 022's
+third pass with C5 alone, in 1 h 48 min; after the third pass the router
+still left 5,001 end-of-line keep-outs and 1,380 shorts on M2 and 1,575
+keep-outs and 822 shorts on M3. The router's table shows where the gain came
 from, most of all on M3 and M4 (run 022 / trial R):
 
 .. code-block:: text
@@ -196,6 +198,6 @@ With 290 of overflow left its first global route took 15.5 minutes, but
 nets to check) in 30 minutes, as in run 020's trial O, and it was stopped.
 Planned repeaters on the lanes and answer fields have not been built.
 
-Not run: trial R's later detailed-route passes had not finished when this
-record was written, so C6 has no GDS, sign-off, flat timing or skew figures
-yet, and trial Q was not routed.
+Not run: trial R's antenna rounds, fill, GDS and views had not finished
+when this record was written, so C6 has no sign-off, flat timing or skew
+figures yet, and trial Q was not routed.

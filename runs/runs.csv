@@ -88,3 +88,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 022,2026-12-26,4a5d54a,xcm,groute,-1161.8,-195470.1,-34.3,472,,6728.5,45587
 022,2026-12-26,4a5d54a,xcm,droute bounded at 3 passes (98789 then 69817),,,,,69691,,
 022,2026-12-26,4a5d54a,xcm,final (extracted parasitics; flow's timing),-928.1,-252095.8,-21.2,,69691,,
+023,2026-12-26,facc155,xcm,droute trial R bounded at 3 passes (45571 then 16916; 6 threads),,,,,15866,,

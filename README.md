@@ -33,9 +33,10 @@ The latest placement (change C6, commit facc155, run 023) spreads the
 spine's logic over the band's whole width and gives the band the bank's
 routing reserve; its band passes the project's density check after global
 route and its first global route overflows by 290, but its setup at global
-route is -599.0 to -660.6 ps on the crossbar's lanes, and its detailed
-route has run only its first pass, which left 45,571 violations against
-100,056 in run 020.
+route is -599.0 to -660.6 ps on the crossbar's lanes. Its bounded detailed
+route left 15,866 violations after three passes against 69,691 with C5
+(45,571 after the first pass against 100,056 in run 020); it has no GDS or
+sign-off yet.
 Figures come from the runs named in each row (records in `runs/`, commits in
 `runs/runs.csv`); bench, coverage and mutant figures are those of the top's
 `signoff run --only lock,design,bench,coverage,mutants` in `make ci`,
@@ -89,7 +90,7 @@ the same figures.
 | top after the clock tree, SS setup and FF hold | met | setup -46.5 ps, hold +9.9 ps (placement parasitics), not met; -4.8 ps and +8.9 ps in run 020 | run 023 trial Q, `make xcm-cts` |
 | top after global route, SS setup and FF hold | met | setup -599.0 ps, hold -27.4 ps with C6 (trial Q), -660.6 ps and -12.7 ps with the band's reserve (trial R), not met; -1,161.8 ps with C5 alone (run 022) | run 023, `make xcm-groute` |
 | top GDS, SS setup and FF hold on extracted parasitics | met | setup -928.1 ps, hold -21.2 ps with C5 (flow's final stage), not met; run 020's sign-off read -253.0 ps and -13.7 ps | run 022 |
-| top routing, DRC, LVS | no violation | 69,691 router violations after three passes with C5, not met; first detailed pass 45,571 with C6 (100,056 in run 020) | run 022; run 023 trial R |
+| top routing, DRC, LVS | no violation | 69,691 router violations after three passes with C5, not met; 15,866 after three passes with C6 (trial R) | run 022; run 023 trial R |
 | partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
 | die | about 315 x 462 um | 326.5 x 486.3 um | run 018, `make xcm-floorplan` |
 | top global route | no overflow in strip and channels | 290 with C6 and the band's reserve (trial R), 323 without (trial Q), mostly in the strip at channel 0/1, not met; 472 with C5, 2,092 in run 020 | run 023, `make xcm-groute` |
@@ -149,8 +150,8 @@ Open, each with its figure in `signoff/pending`:
 
 - Top detailed route: it does not converge. With C5 (runs 020 and 022)
   about 70,000 router violations are left after three passes, most of them
-  in the band. With C6 the band passes the density check; its first detailed pass left 45,571 violations against 100,056 in run 020,
-  and its later passes had not finished at this record.
+  in the band. With C6 the band passes the density check; its detailed route left 45,571, 16,916 and 15,866 violations after three
+  passes, against 98,789, 69,817 and 69,691 with C5 (run 022).
 - Top timing: the crossbar's lanes from S0 and R0's answer fields into the
   reorder buffers end in repeaters that drive 46 to 84 fF of global-route
   wire (setup -599.0 ps at global route with C6). Repair on global-route

@@ -92,7 +92,7 @@ record at *x+5*, after both write-backs.
 Queue and credits
 =================
 
-The spine keeps one credit per queue entry (``QUEUE_DEPTH``, 8) and sends
+The spine keeps one credit per queue entry (``QUEUE_DEPTH``, 12) and sends
 at most one op per lane and cycle. The bank returns one credit (pin
 ``credit``, registered) for every op it issues, including an op that
 bypasses. The two lane registers count against the credits as well, so the

@@ -149,34 +149,31 @@ simulated.
 Results
 =======
 
-Runs on the placed databases of the current flow (chains stitched after
-global placement, detailed placement done), one core each:
+Both checks run in ``make signoff`` on the routed netlists. They pass on
+the routed levels of runs 018, 020 and 022:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 15 15
+   :widths: 22 58 20
 
    * - check
      - result
-     - compile
      - run
    * - ``scan-check-bank``
-     - PASS: 2 chains of 1,951 and 1,950 flops, 2,016 shift cycles
-     - 2 s
-     - 48 s
+     - PASS: 2 chains, 3,901 flops
+     - 022 (also 016 and 020)
    * - ``scan-check-top``
-     - PASS: 19 chains, 36,902 flops (the two spine ``clk`` chains 2,846 each, the ``reg_clk`` chain 2), 2,911 shift cycles
-     - 21 s
-     - 927 s
+     - PASS: 19 chains, 37,262 flops, longest 3,026, every chain shifts
+     - 022 (longest chain from 018 and 020)
    * - ``xstate-check-bank``
-     - PASS: outputs known from cycle 3, ``ready`` 257 cycles after the
-       release, 512 of 512 answers, 3,101 cycles
-     - 3 s
-     - 10 s
+     - PASS: outputs known from cycle 3, 512 answers
+     - 020 (passes in 022)
    * - ``xstate-check-top``
-     - PASS: outputs known from cycle 1, ports open 262 cycles after the release, 4,096 of 4,096 answers, two register reads, 2,854 cycles
-     - 17 s
-     - 217 s
+     - PASS: outputs known from cycle 1, ports open 262 cycles after the
+       release, 4,096 of 4,096 answers
+     - 018 (passes in 020 and 022)
+
+The two scan shift runs took 16 minutes together in run 022.
 
 The top runs take several minutes, so they belong to ``make signoff`` and
 stay out of CI. A top simulation holds about 1.1 GB, and its compile up to
@@ -497,19 +494,21 @@ share than the bank's worst, 8,917 pins and 61.3%. ``make band-density``
 runs it on ``FLAT_STAGE`` (``--stage`` or ``--top-db`` by hand), and the
 tiles are written to ``build/signscripts/density/``. On run 020's routed top
 it fails (12,327 pins and 74.9% in the tiles at x 145.5 and 169.5 um, y
-1.6 um), and it passes on run 023's trial Q after global route (7,693 pins,
-54.9%).
+1.6 um), as it does on run 022's (12,326 pins and 74.9%), and it passes on
+run 023's trial Q after global route (7,693 pins, 54.9%). It has not run on
+a routed top with change C6.
 
 Runs before routing
 -------------------
 
-Until the routed databases exist, the scripts run on the placed ones with
+Before a level is routed, the scripts can run on its placed database with
 ``--stage place --no-spef`` (``make ... FLAT_STAGE=place``). The netlists are
 then written from ``build/LEVEL/place.odb`` into ``build/signscripts/``, no
 parasitics are read or estimated, and every summary and verdict says
 ``no parasitics``. Such a run never counts for sign-off. Without a clock tree
 the top's ``clk`` net drives every sink directly, so the timing figures
-below only show that the scripts run.
+below, on the placed databases of runs 007 (bank) and 008 (top), only show
+that the scripts run.
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +654,35 @@ The join took 19 s. The four flat timing sessions took 15.5 minutes, about
 3.8 minutes each with 3.3 GB. The four port budget sessions took 32 minutes
 while another job shared the core, of which 16 minutes were CPU time.
 
+Routed layouts of run 022
+-------------------------
+
+Run 022 rebuilt both levels from a clean checkout with change C5, and its
+``make signoff`` ran flat timing with the scripts of that commit, which did
+not yet join the crossing nets. The rest was run by hand on the same
+databases, with the joined SPEF for the clock script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``flat-timing``, separate SPEF files
+     - FAIL: setup -493.1 ps at SS, hold -86.3 ps at SS and -99.4 ps at FF
+   * - ``clock-skew``
+     - FAIL: insertion 666.4 ps at SS at ``u_r0/ans_slice[173]_reg``, skew
+       146.6 ps at SS and 147.3 ps at FF, bank clock pins within 14.6 ps at
+       SS and 12.0 ps at FF
+   * - ``metrics-bank``, ``metrics-top``
+     - PASS: SLVT 6.79% in the bank, 6.44% at the top and 6.73% over both
+       levels, bank utilization 56.36%, clock slew 99.2 ps and 297.1 ps
+   * - ``band-density``
+     - FAIL: 12,326 signal pins and 74.9% in the worst tile
+
+Flat timing with the joined SPEF and the port budgets were not run on
+run 022's databases.
+
 Bad inputs
 ----------
 
@@ -726,8 +754,8 @@ xcm_bank``). The join and the port budgets were run on edited copies of run
    * - ``port_budgets.py --budget wires=300``
      - ``FAIL --budget wires=300: no pin group wires``
 
-Not covered: a pass of the flat timing script, which still fails on run 020
-(see above). The clock script's
+Not covered: a pass of the flat timing script, which fails on runs 020
+and 022 (see above). The clock script's
 passing branch was run once, with ``--max-insertion 100000 --max-skew
 100000``. Crosstalk is not
 analysed, and the clock skew figures are taken at the rising edge only,

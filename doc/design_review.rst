@@ -78,7 +78,7 @@ First review
        pending-insert slot keeps a random valid bucket and the bank stalls
        for ever.
      - The domain's reset is ORed into every clock gate's enable.
-     - Bench ``test=resets`` from a random start state. The four-state Icarus run of the finding is not yet a project script.
+     - Bench ``test=resets`` from a random start state. The project's four-state Icarus run (``scripts/four_state.py``) from all-unknown state inserts into every bucket of every bank and passes on the routed netlists: 4,096 of 4,096 answers at the top (runs 018 and 020), and again in run 022.
    * - L3
      - serious
      - A bank with one credit gets the TCP and RDMA events of one cycle;
@@ -107,15 +107,23 @@ First review
        registers, so insertion cancels; the port registers stay in the
        skew window.
      - Top-level sign-off timing with the SDC's output delays at SS; the
-       skew script. Not run yet: the top is placed but not routed.
+       skew script. In run 022's sign-off the worst output path is
+       ``rdma_ev_ready`` from the core reset synchronizer (-56.4 ps at SS,
+       -31.5 ps in run 020). The skew script fails at 146.6 ps at SS
+       (run 022), with R0's registers the latest sinks.
    * - B2
      - serious as raised
      - Partition answer pins seemed to have only 320 ps inside against
        insertion plus clock-to-output.
      - None, for the same reason: inside the partition an output needs
        clock-to-output and a buffer.
-     - Partition port budgets in sign-off timing at SS; flat timing from
-       ``u_bank_e3`` to R0. Not run yet: needs the routed levels.
+     - Partition port budgets in sign-off timing at SS, which the bank
+       passes (runs 016 and 022); flat timing from ``u_bank_e3`` to R0.
+       On run 020's GDS, flat timing with joined parasitics misses hold by
+       27.8 ps at FF from bank w3's answer registers to R0, and
+       ``port_budgets.py`` finds 583 spine-facing pins over 650 ps at SS
+       (worst ``u_bank_w1/cmt_b_commit``, 988.6 ps). Neither was run on
+       run 022's databases.
    * - B3
      - moderate
      - A trunk split at channel 1/2 reached rows 1 and 2 at 54 um and rows
@@ -123,7 +131,9 @@ First review
      - An H: first split at channel 1/2, second splits at channels 0/1
        and 2/3, every row tap 162 um from the first split.
      - Top clock tree report (eight partition clock pins within 10 ps) and
-       the skew script. Not run yet: the top clock tree is later work.
+       the skew script. The tree puts the eight pins within 0.1 ps of each
+       other at 331.4 ps at SS (run 018). Flat on extracted parasitics they
+       are within 14.6 ps at SS and 12.0 ps at FF (run 022), over 10 ps.
    * - B4
      - moderate
      - A 6 um half strip has 218 M5 and M7 tracks against about 290 wires.
@@ -131,20 +141,23 @@ First review
        the strip through the row channels; M3 used in the strip; lane and
        answer pins in the south part of the partition edge.
      - Top global route with all eight partitions, no overflow in the strip
-       or channels. Not run yet.
+       or channels. Not met: the first global route overflows by 472 with
+       change C5 (runs 020 and 022) and by 290 with change C6 (run 023,
+       trial R), mostly in the strip and beside it at channel 0/1.
    * - B5
      - minor
      - The trunk's band leg was planned on M7, which runs only north and
        south.
      - Band leg on M6.
-     - Layer check on clock nets. Not run yet.
+     - Layer check on clock nets. Not run.
    * - B6
      - minor
      - Run-time SRAM Liberty copies without internal power still carry
        128.9 uW of leakage each.
      - Leakage removed from the copies as well.
-     - The flow's Liberty copy step; partition power report (2.0, 1.2 and
-       0.6 mW per macro) not run yet.
+     - The flow's Liberty copy step. Sign-off gives the bank 13.82 mW with
+       its SRAMs included (run 018; 13.8165 mW recorded in run 022). A power
+       report per macro has not been run.
    * - B7
      - minor
      - A reorder-buffer entry with two answer fields and four-way write
@@ -155,7 +168,7 @@ First review
        formed in a staging register at the head (spine micro-architecture,
        section Reorder buffers). This change has had a review of its own,
        in section Review of the reorder buffer below.
-     - First synthesis cell count of the spine: 29,400 cells (two reorder buffers of about 10,100 cells each, since all eight banks can answer one port in a cycle), and 29,672 after the timing changes of run 007, against the estimate of 15,000. The finding's fix is in; the estimate is missed.
+     - Cell count of the spine at synthesis: 30,257 cells (run 016) against the estimate of 15,000, with two reorder buffers of about 10,800 cells each, since eight banks can answer one port in a cycle. The finding's fix is in, and the estimate is missed.
 
 Second review
 =============
@@ -210,8 +223,10 @@ Second review
      - Sign-off charges a hardened block at the top with its own run's
        power, which includes the partition's SRAM figures; the partition's
        Liberty copies carry no SRAM power, so nothing counts twice.
-     - Top IR-drop run with the partition's figure. Not run yet: needs the
-       routed partition.
+     - Top IR-drop run with the partition's figure. Run 018 charged each
+       bank with its own run's 13.82 mW. With the denser mesh, the top's ir
+       check passes at 1.3869% on VDD and 1.5614% on VSS against 2%
+       (run 020), and again in run 022.
    * - S6
      - serious
      - After the backlog counter saturates, the bank's pointers stay behind
@@ -249,9 +264,10 @@ way against the requirements and the plan, with its failing case.
        bank register about 4 to 9 ps later, against a margin of about
        9 ps under the 600 ps insertion cap. A taller band adds no track in
        the strip or over the banks, where most of the overflow is.
-     - Run 017: band overflow 2 instead of 3,399 at the first global
-       route; insertion and skew across both levels from the top's clock
-       tree report and the flat clock check.
+     - Run 017: band overflow 32 instead of 3,399 at the first global
+       route (45 um, density 0.60). The flat clock check on run 022's
+       layout reads 666.4 ps of insertion at an R0 register and 146.6 ps of
+       skew at SS, over both caps.
    * - C2
      - serious
      - All 262 lane, answer and commit pins and 55 other pins of each
@@ -304,10 +320,11 @@ way against the requirements and the plan, with its failing case.
        worse.
      - Run 019 trial K2 on run 018's flow: 1,210 overflow at the first
        global route instead of 2,482; trial L on the whole flow of commit
-       52f9681: 2,092 instead of run 019's 2,867. Not yet taken to a
-       detailed route;
-       its worst setup at global route (-500.5 ps) is response station R0,
-       which the shoulders push away from the strip.
+       52f9681: 2,092 instead of run 019's 2,867. Its worst setup at
+       global route in K2 (-500.5 ps) is response station R0, which the
+       shoulders push away from the strip. Run 020 took C4 to GDS: the
+       detailed route, bounded at three passes, left 69,310 violations,
+       and setup read -253.0 ps at SS on extracted parasitics.
    * - C5
      - serious
      - With C4 the first global route still overflowed by 2,092 (trial L),
@@ -327,7 +344,9 @@ way against the requirements and the plan, with its failing case.
        channel 0/1 beside the shoulders. At the end of trial N's groute
        stage setup read -1161.8 ps at SS, on lane nets whose drivers the
        padding moved up to 57 um from the strip and whose global routes run
-       on M2 and M3.
+       on M2 and M3. Run 022 took C5 to GDS from a clean checkout: 69,691
+       violations after three passes, setup -928.1 ps at SS and hold
+       -21.2 ps at FF on extracted parasitics.
    * - C6
      - serious
      - With C5 the detailed route still did not converge: 37,275 of run
@@ -349,7 +368,10 @@ way against the requirements and the plan, with its failing case.
        the reserve (trial R) and 323 without (trial Q), setup at the end of
        global route -599.0 ps (trial Q), again on the lanes. The detailed
        route's three passes left 45,571, 16,916 and 15,866 violations
-       against run 022's 98,789, 69,817 and 69,691 (trial R).
+       against run 022's 98,789, 69,817 and 69,691 (trial R). Trial R's
+       GDS (run 023) reads -639.9 ps of setup at SS, 380 LVS shorts and 13
+       failing DRC rules (17 with C5), with its router violations now at
+       the strip's foot inside the band.
 
 Review of the reorder buffer
 ============================

@@ -9,8 +9,8 @@ spine-facing side next to the pins. At the top the spine's logic sits in a
 band along the south edge, between the ports and the first row of banks.
 
 Every size below is computed by the flow scripts from the netlist and the
-abstract of the bank, not typed in. The figures are those of runs 007 (bank) and
-008 (top) in ``runs/``, on the RTL of that day, and will move with the RTL.
+abstract of the bank, not typed in. The sizes are those of the frozen RTL,
+and every placed or measured figure names the run in ``runs/`` that gave it.
 
 Bank partition
 ==============
@@ -164,8 +164,9 @@ The partition routes on M1 to M6 and its grid stays there:
      - 5.4 um
      - horizontal straps, the partition's supply pins
 
-The top reaches the M6 straps from M7. The pitch is the platform's own. The
-static drop against the partition's 1% share has not been computed yet.
+The top reaches the M6 straps from M7. The pitch is the platform's own.
+Sign-off's ir check passes on the routed bank against the partition's 1%
+share (run 016, and again from a clean checkout in run 022).
 
 Scan
 ----
@@ -240,10 +241,70 @@ and join the banks' M6 straps and the spine's own through V6 vias at a cut
 pitch of 0.34 x 0.08 um. Above them a mesh of M8 (horizontal) and M9
 (vertical) straps, 2.0 um wide, repeats VDD and VSS every 8 um, and the
 level's supply pins are its M9 straps. Each 16 um bump pad of the assumed
-array then covers two M9 straps of its net. The first mesh (1.6 um every
-20 um) put one strap under each pad, which carried the bump's current alone
-to the next M8 crossing 10 um away, and sign-off read 3.96% of drop on it
-(run 018). The new mesh has not been measured yet.
+array then covers two M9 straps of its net, and the bumps give 180 source
+points in all (run 019). The first mesh (1.6 um every 20 um) put one strap
+under each pad, which carried the bump's current alone to the next M8
+crossing 20 um away, and sign-off read 3.96% of drop on VDD and 3.12% on VSS
+(run 018). With the new mesh, sign-off of run 020 read 1.3869% on VDD
+(9.71 mV, at ``u_bank_e1``) and 1.5614% on VSS (10.9 mV, at ``u_bank_e2``)
+against the top's 2%, and run 022's clean sign-off passed the same check.
+
+Clock tree
+----------
+
+The top's trunk follows the plan: east along the band from the clock pin
+at the southwest corner, up the strip on M7 to channel 1/2, then north and
+south to channels 0/1 and 2/3 and to one tap beside each row. As built it
+is a chain of BUFx16f buffers, eight of them between the pin and each bank
+clock pin. On trial R's extracted layout (run 023) the path to
+``u_bank_w3`` reads, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - at (x, y) um
+     - arrival at its output
+   * - ``clk_root``
+     - 2, 2
+     - 29.0 ps
+   * - ``clk_band_1``, ``clk_band_2``
+     - 82, 2 and 163, 2
+     - 60.9 and 101.3 ps
+   * - ``clk_strip_1`` to ``clk_strip_3``
+     - 163, 92 to 163, 271
+     - 147.7, 199.6 and 248.5 ps
+   * - ``clk_north_1``
+     - 163, 380
+     - 305.5 ps
+   * - ``clk_tap3_1``
+     - 163, 434
+     - 339.2 ps
+   * - ``u_bank_w3/clk``
+     -
+     - 340.7 ps
+
+Each stage drives 54 to 109 um of M6 or M7 and the next buffer, and costs
+23 to 57 ps with input slews of 17 to 48 ps. The 595 um from the pin to a
+row tap therefore take eight stages at about 41 ps, 331 ps in all when the
+tree balances the eight pins (331.8 to 331.9 ps after the tree in run 024),
+against the plan's 230 ps, which assumed about six stages. Longer stages
+would save delay but push the trunk's slew toward sign-off's 60 ps clock
+slew limit, so we keep the buffers where they are and take the 331 ps.
+
+Inside the bank the tree has four levels of BUFx12 and BUFx8 (root fanout
+15, then 4, 14 and 20 at the leaves) to 3,908 clock pins. The routed bank
+(run 016, identical in run 022) puts them at 206.6 to 262.9 ps from the
+port, 232.3 ps on average, of which 31.6 ps is the view's port transition.
+That leaves about 200 ps and 50 ps a level from the pin, against the
+plan's 200 ps.
+
+A bank's flops and SRAMs are thus clocked about 534 ps after the top's
+clock pin, 66 ps inside the 600 ps insertion limit. The spine's registers
+are delayed to the same mean (535.6 ps at SS after the tree in run 024),
+but their latest stand at 594.4 ps, only 5.6 ps inside the limit against
+the 30 ps margin that we want, and after the route of trial R the latest
+clock pin read 622.2 ps (``u_rdma_ingress/head_hash_west[30]_reg``).
 
 Placement
 ---------
@@ -293,18 +354,18 @@ Placed results
    * - utilization
      - 52.78%
      - 81.0% (banks included)
-   * - SLVT share of cells
-     - 8.7%
-     - 7.5%
+   * - SLVT share of cells, routed (run 022)
+     - 6.79%
+     - 6.44% (6.73% over both levels)
    * - worst slack at SS, placed
      - +6.6 ps
      - -18.1 ps
    * - total negative slack
      - 0 ps
      - -30.8 ps
-   * - first global route, usage and overflow
-     - 24.3%, none (run 022)
-     - 20.8%, 290 (run 023, trial R)
+   * - first global route, overflow
+     - none (run 016, repeated in run 022)
+     - 290 (run 023, trial R)
 
 Timing is taken after detailed placement at the slow corner with
 ``estimate_parasitics -placement``, the constraints' 5% derates and 30 ps of
@@ -391,7 +452,9 @@ it rebuilds nothing. The top's floorplan waits for the bank's abstract.
 check on it, which took 2.6 minutes from a clean checkout. Each stage fails
 on a constraint that matches nothing, an unconstrained endpoint, a macro off
 the grid, outside the core or overlapping another, and a supply pin that is
-not on the grid. Run times are on six cores.
+not on the grid. Run times are on six cores. On 8 threads the top took
+66 minutes from synthesis to the end of global route and 1 h 39 min for its
+detailed route bounded at three passes (run 022).
 
 Timing ECO
 ----------

@@ -1,6 +1,6 @@
-==========================
+===========================
 coriander-xcm specification
-==========================
+===========================
 
 coriander-xcm is the exchange context manager of an NVMe-over-TCP/RDMA
 offload chip. It keeps the context of up to 8,192 exchanges of one 200G port
@@ -209,9 +209,13 @@ Floorplan
    * - item
      - size
      - from
-   * - partition cell estimate
+   * - partition cells
      - 22,000 cells, about 2,900 um2
-     - estimate, checked at first synthesis
+     - estimate; 21,949 cells at synthesis with ``QUEUE_DEPTH`` of 12
+       (run 010)
+   * - spine cells
+     - 30,257 cells
+     - synthesis (run 016), against the estimate of 15,000 (see below)
    * - partition macros
      - 4,652 um2
      - 1,404.5 + 4 x 702.2 + 351.1 + 87.8 um2
@@ -223,8 +227,8 @@ Floorplan
      - requirement (at most 12 um)
    * - south band
      - 45 um
-     - measured spine (41,700 cells, 6,000 um2 after the clock tree and
-       hold repair) at about 42% of the band's rows; first planned at 30 um
+     - measured spine (41,702 cells, 6,005 um2 at global route in
+       run 016) at about 42% of the band's rows; first planned at 30 um
        for the 15,000-cell estimate (see the review table, change C1)
    * - channel under row 0
      - 12 um
@@ -233,6 +237,15 @@ Floorplan
    * - die
      - 326.5 x 486.3 um
      - 2 x 155.7 + 12 + margins, 45 + 12 + 4 x 97.2 + 3 x 12 + margins
+
+The spine is about twice its estimate because of the two reorder buffers,
+which take about 10,800 cells each. All eight banks can answer one port in
+the same cycle, so every entry keeps a record of each side's answer that any
+of the four banks of that side can write, and the pair is formed in a
+staging register at the buffer's head (spine micro-architecture, section
+Reorder buffers and the combiner). The function was kept as planned, and the
+band was sized for the measured spine. At the same stage the spine of
+run 022 holds 45,587 cells and 6,728.5 um2.
 
 The eight partitions stand in four rows on either side of a north-south
 spine strip. Subtable 0 is the west column (``u_bank_w0`` to ``u_bank_w3``,
@@ -287,8 +300,17 @@ trunk where it turns into the strip, and on a second root at the first split
 for the few north of the band. Its 171 clock gates have a feed tree of their
 own from the same point, so that a gate and the tree behind it can still be
 delayed to the target. Delay stages (BUFx4) ahead of each gate and each root
-bring the registers to the banks' mean arrival, about 526 ps at SS. Port budgets count from the mean clock arrival at the port registers,
-so insertion delay cancels out of them.
+bring the registers to the banks' mean arrival, which is the trunk's delay
+to the bank pins plus the bank's own 202 ps (run 013). Port budgets count
+from the mean clock arrival at the port registers, so insertion delay
+cancels out of them.
+
+As built, the trunk takes 331.4 ps at SS to the eight bank clock pins,
+which arrive within 0.1 ps of each other (run 018), so the margin under the
+600 ps cap is far smaller than planned. On run 022's layout the flat clock
+check reads 666.4 ps of insertion at SS at an R0 register and 146.6 ps of
+skew at SS (147.3 ps at FF), both over their caps, because R0's clock leaf
+wires detour around channel 0/1.
 
 Port budgets
 ============
@@ -319,7 +341,10 @@ A partition input budget of 650 ps leaves the spine's S0 register, up to
 420 um of buffered trunk (about 230 ps at SS) and the strip repeaters, with
 room for about 100 ps of clock skew between S0 and the bank. The same holds
 for the answer buses into R0. MY keeps every pin at the same height, so both
-orientations see the same budget.
+orientations see the same budget. The routed top of run 020 does not
+meet it: at SS, 583 spine-facing pins on seven of the eight instances are
+over 650 ps (lanes, commit bus and expiry), the worst
+``u_bank_w1/cmt_b_commit`` at 988.6 ps.
 
 Power
 =====

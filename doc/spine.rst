@@ -220,7 +220,8 @@ subtable at most, so one slice field is enough, and a first answer without a
 slice leaves the insert context in the lower part untouched. Every field
 group has its own clock gate and is only clocked when written, so its flops
 need no hold mux. These write selects and the entry flops make up most of
-the spine's cells.
+the spine's cells: each reorder buffer takes about 10,800 of the spine's
+30,257 cells at synthesis (run 016).
 
 Pairing
 -------

@@ -389,6 +389,9 @@ commit 4de82eb (2026-12-24; the RTL and bench are those of the freeze):
 The same run gives a spread of 0 cycles between banks and 17 cycles in the
 contended case. Its 104 TCP and 103 RDMA events since the last core reset
 saw a worst latency of 19 cycles, which includes the contended case.
+Run 022's sign-off of commit 4a5d54a, with the two RTL changes made after
+the freeze, recorded the same figures (9 cycles on the worst bank, a
+spread of 0 and 17 cycles in the contended case).
 
 Interpretations
 ===============
@@ -519,4 +522,5 @@ bank with its own sign-off run's power (SRAMs, cells and clock), and that the
 SRAMs count once. The top's first IR run (run 018) charged each bank with
 13.82 mW, its own run's figure with the SRAMs included, and the partition's
 run-time SRAM Liberty copies carry no internal or leakage power, so nothing
-counts twice.
+counts twice. Run 022's sign-off recorded 13.8165 mW for the bank and
+127.836 mW for the top, and the top's IR check passes in runs 020 and 022.

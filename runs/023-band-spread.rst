@@ -198,6 +198,72 @@ With 290 of overflow left its first global route took 15.5 minutes, but
 nets to check) in 30 minutes, as in run 020's trial O, and it was stopped.
 Planned repeaters on the lanes and answer fields have not been built.
 
-Not run: trial R's antenna rounds, fill, GDS and views had not finished
-when this record was written, so C6 has no sign-off, flat timing or skew
-figures yet, and trial Q was not routed.
+Trial R to GDS and sign-off
+===========================
+
+Trial R then went through antenna repair (no violation), fill, the final
+extraction, GDS and its views, 3 h 45 min after the start of its route
+stage. The flow's final timing reads -639.9 ps at SS and -2.4 ps of hold
+at FF. Its sign-off (``signoff run signoff/xcm.toml``, 7 cores, own output
+folder) against run 022 with C5 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 022 (C5)
+     - trial R (C6)
+   * - routing, rule items passed
+     - 4 of 42
+     - 4 of 35 (M2 keep-outs 5,001, M3 1,575, M4 1,464, M2 shorts 1,384)
+   * - LVS shorts
+     - 523
+     - 380
+   * - DRC, rule items failing
+     - 17 (M4.S.2 3,140, M5.S.2 1,294, M4.AUX.3 676)
+     - 13 (M4.S.2 582, M4.AUX.3 212, M4.S.1 174)
+   * - setup at SS, endpoints missing
+     - -928.1 ps, 2,306 of 13,930
+     - -639.9 ps, 893 of 13,930
+   * - hold at FF
+     - -21.2 ps, 46 endpoints
+     - -2.4 ps, 5 endpoints
+   * - clock slew at TT
+     - 293.14 ps at ``u_r0/ans_slice[173]_reg``
+     - 137.25 ps at ``u_rdma_ingress/head_hash_west[30]_reg``, 84 pins over 60 ps
+   * - slew pins over 320 ps at SS
+     - 1,194 (worst 2.035 ns)
+     - 585 (worst 1.26 ns at ``u_r0/wire24140/A``)
+
+``rdma_ev_ready`` no longer misses, and port skew misses by 2.3 ps at SS
+(7 of 916 port registers over 50 ps). The bank's level check fails because
+trial R reused run 016's bank without a run of its own on that GDS. The
+router's violations now lie almost all at the strip's foot inside the band
+(x 90 to 200 um, y 10 to 40 um), where the bank's answer nets come down to
+R0 and cross the reorder buffers' inner ends.
+
+The setup misses fall into two groups (SS, 896 endpoints):
+
+.. code-block:: text
+
+   worst     count  endpoint group
+   -639.9       80  u_rdma_rob/entry_east   (R0's ans_slot into the entries)
+   -625.5       79  u_tcp_rob/entry_east
+   -573.0        7  u_commit/cmt_a_slot
+   -466.5      157  u_bank_w3/lane_*         (S0's lanes up to row 3)
+   -465.4      140  u_bank_e3/lane_*
+   -431.5      129  u_bank_w2/lane_*
+   -327.4       19  u_r0/tick_lost
+
+The first group is a fault of the flow, not of the band. Timing-driven
+global placement keeps the repeaters of its virtual repair where R0's
+registers stood then, up the strip and in channel 0/1, and the flow moves
+R0 into the band afterwards (``PLACE_BAND_MODULES``). Its repeaters stay
+behind: ``ans_slot[22]`` runs from R0 at (182, 41) um through repeaters at
+(185, 159), (205, 271), (224, 157) and (183, 40) to the reorder buffer at
+(281, 39), about 460 um of wire for 100 um of distance. The lanes end in
+repeaters in channel 0/1 that drive 127 fF of wire up to row 3, with 1.9 ns
+of slew at the bank pin. Run 025 takes up both.
+
+Trial Q was not routed; flat timing, skew and the project's other checks
+were not run on trial R.

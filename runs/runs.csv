@@ -89,3 +89,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 022,2026-12-26,4a5d54a,xcm,droute bounded at 3 passes (98789 then 69817),,,,,69691,,
 022,2026-12-26,4a5d54a,xcm,final (extracted parasitics; flow's timing),-928.1,-252095.8,-21.2,,69691,,
 023,2026-12-26,facc155,xcm,droute trial R bounded at 3 passes (45571 then 16916; 6 threads),,,,,15866,,
+023,2026-12-26,facc155,xcm,final trial R (extracted parasitics; flow's timing; sign-off: setup -639.9 ps at SS; 380 LVS shorts),-639.9,-130340.5,-2.4,,15866,,

@@ -13,8 +13,9 @@ level `xcm` with eight copies of the hardened partition `xcm_bank`.
 The top level after its bounded detailed route (run 020): the eight bank
 partitions in two columns about the spine strip, the spine's logic in the
 45 um south band, and the crossbar's M7 wires (pink) over the inner parts
-of rows 0 and 1. `doc/images/xcm_place.png` shows the placed top of run 017
-and `doc/images/xcm_bank_final.png` the routed bank partition of run 016.
+of rows 0 and 1. `doc/images/xcm_place.png` shows the placed top of run 017,
+`doc/images/xcm_band_place.png` the placed band of run 023 (trial Q) and
+`doc/images/xcm_bank_final.png` the routed bank partition of run 016.
 
 ## Status
 
@@ -91,16 +92,16 @@ the same figures.
 | top after global route, SS setup and FF hold | met | setup -599.0 ps, hold -27.4 ps with C6 (trial Q), -660.6 ps and -12.7 ps with the band's reserve (trial R), not met; -1,161.8 ps with C5 alone (run 022) | run 023, `make xcm-groute` |
 | top GDS, SS setup and FF hold on extracted parasitics | met | setup -928.1 ps, hold -21.2 ps with C5 (flow's final stage), not met; run 020's sign-off read -253.0 ps and -13.7 ps | run 022 |
 | top routing, DRC, LVS | no violation | 69,691 router violations after three passes with C5, not met; 15,866 after three passes with C6 (trial R) | run 022; run 023 trial R |
-| partition utilization | 53% at first placement | 52.8% placed, 56.4% after the tree and repair | run 016 |
-| die | about 315 x 462 um | 326.5 x 486.3 um | run 018, `make xcm-floorplan` |
+| partition utilization | 53% at first placement | 52.8% placed, 56.36% on the routed bank | runs 014 and 022, `metrics.py` |
+| die | 159,000 um2 (outline at RTL freeze) | 326.54 x 486.27 um, 158,786 um2 | run 022, sign-off goals |
 | top global route | no overflow in strip and channels | 290 with C6 and the band's reserve (trial R), 323 without (trial Q), mostly in the strip at channel 0/1, not met; 472 with C5, 2,092 in run 020 | run 023, `make xcm-groute` |
 | SLVT share | at most 28% of cells | 6.79% in the routed bank, 6.44% at the top (6.73% over both levels) | run 022, `metrics.py` |
 | clock skew across both levels | at most 100 ps | 146.6 ps at SS and 147.3 ps at FF, flat on extracted parasitics, not met (response station R0's clock leaf wires detour around channel 0/1) | run 022, `clock_skew.py` |
-| clock insertion | at most 600 ps | 666.4 ps at SS at an R0 register, flat on extracted parasitics, not met; bank clock pins 331.4 ps at SS from the tree | run 022, `clock_skew.py` |
-| static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 1.39% VDD, 1.56% VSS | bank sign-off; run 020 top sign-off |
-| band density, worst 24 um tile | at most the routed bank's (8,917 signal pins, 61% cell area) | 7,693 pins, 55% after global route with C6, met; 12,327 and 75% on run 020's routed top | run 023 trial Q, `band_density.py` |
-| flat timing, joined parasitics | met at SS and FF | setup -397.6 ps at SS, hold -27.8 ps at FF, not met | run 020's GDS, `flat_timing.py` |
-| partition port budgets, all eight instances | 650 ps outside (func), 2,000 ps (shift) | 583 pins over at SS in func, 32 scan pins over in shift, not met | run 020's GDS, `port_budgets.py` |
+| clock insertion | at most 600 ps | 666.4 ps at SS at an R0 register, flat on extracted parasitics, not met; bank clock pins 331.4 ps at SS from the tree (run 018) | run 022, `clock_skew.py` |
+| static IR drop | 1% partition, 2% top | bank: sign-off ir passes; top: 1.39% VDD (9.71 mV), 1.56% VSS (10.9 mV) in run 020, and ir passes again in run 022 | bank sign-off; runs 020 and 022 top sign-off |
+| band density, worst 24 um tile | at most the routed bank's (8,917 signal pins, 61% cell area) | 7,693 pins, 55% after global route with C6, met; 12,327 and 75% on run 020's routed top, 12,326 and 74.9% on run 022's | run 023 trial Q, `band_density.py` |
+| flat timing, joined parasitics | met at SS and FF | setup -397.6 ps at SS, hold -27.8 ps at FF, not met; not run joined on run 022's GDS, where the separate SPEF files give setup -493.1 ps at SS and hold -99.4 ps at FF | run 020's GDS, `flat_timing.py`; run 022 |
+| partition port budgets, all eight instances | 650 ps outside (func), 2,000 ps (shift) | 583 pins over at SS in func, 32 scan pins over in shift, not met; not run on run 022's GDS | run 020's GDS, `port_budgets.py` |
 | timeout lateness | a bound | 250 + 46n cycles up to one timer job per 84 cycles a bank; none at the workload's one per 34 cycles, not met | bench `test=tmobound`, `test=tmoload` |
 
 The spine is about twice its 15,000-cell estimate: the two reorder buffers

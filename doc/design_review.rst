@@ -372,6 +372,23 @@ way against the requirements and the plan, with its failing case.
        GDS (run 023) reads -639.9 ps of setup at SS, 380 LVS shorts and 13
        failing DRC rules (17 with C5), with its router violations now at
        the strip's foot inside the band.
+   * - C7
+     - serious
+     - Trial R's GDS missed setup by 639.9 ps on R0's answer slots into the
+       reorder buffers. Timing-driven global placement keeps its repeaters
+       where a unit's cells stood while it ran, and the flow then moved
+       R0's cells into the band and left the repeaters up the strip, so
+       ``ans_slot[22]`` ran about 460 um for 100 um of distance. S0's and
+       the commit unit's last output inverters stood beside row 3.
+     - Global placement's repeaters on every net of a moved unit are
+       removed before legalization, and repair buffers the nets again; S0
+       and the commit unit start in the band with the timeout unit and R0
+       (``stations.tcl``, ``PLACE_BAND_MODULES``). Planned repeater
+       stations on the lanes were tried in three variants and are not used.
+     - Run 025, trial W: placed worst slack -2.6 ps (-18.1 ps before),
+       setup at the end of global route -209.7 ps against -660.6 ps, hold
+       -0.1 ps at FF, 13% less global-route wire; first global route
+       overflow 517 against 290. Not yet routed.
 
 Review of the reorder buffer
 ============================

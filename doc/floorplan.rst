@@ -323,8 +323,27 @@ then keeps every cell out of the strip and out of the channels within
 15 um of it. The timeout unit's and response station R0's cells start their
 first legalization in the band's top 20 um, since global placement puts
 their per-bank registers in the row channels (review table, change C4; for
-R0, 105 of its 480 registers in run 020). The core reset synchronizer
-starts at the strip's foot, the middle of the registers it resets.
+R0, 105 of its 480 registers in run 020). S0 and the commit unit follow,
+since global placement leaves the last inverters of their lane and commit
+outputs beside row 3. The core reset synchronizer starts at the strip's
+foot, the middle of the registers it resets.
+
+Timing-driven global placement keeps the repeaters of its virtual repair
+where the cells of their nets stood while it ran. When a unit's cells then
+move into the band, those repeaters would stay behind in the strip and the
+channels, and a net would climb the strip and come back (R0's answer slots
+in run 023, -639.9 ps at SS). So every repeater of global placement on a
+moved unit's nets is removed before legalization, and repair buffers the
+nets again from where their cells stand. In run 025 (trial W) the placed
+worst slack went from -18.1 to -2.6 ps, and setup at the end of global
+route from -660.6 to -209.7 ps with 13% less wire.
+
+``stations.tcl`` can also put planned repeater stations on the banks'
+spine-facing nets (``STATION_PINS``), a chain of them beside the strip at
+its foot and at each row channel, about 110 um apart. The top does not use
+them: in three trials of run 025 the crossing at channel 0/1 overflowed
+more, the lanes detoured round it, and setup at global route came out
+between -529.4 and -690.7 ps.
 
 Row 0's upper pins, more than 24 um above the bank's south edge, are
 reached from channel 0/1. Placement puts a buffer there on each of their 259

@@ -92,7 +92,7 @@ $(1)-gplace: $$($(1)_DIR)/gplace.odb
 
 # detailed placement and placed timing
 $$($(1)_DIR)/place.stamp: $$($(1)_DIR)/gplace.odb flow-force
-	@$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_LIB_DEPS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/checks.tcl \
+	@$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_LIB_DEPS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stations.tcl $(FLOW_DIR)/checks.tcl \
 	  $$($(1)_CONFIG) $(OPENROAD_TCL)
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.stamp
 	$$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/place.log $(FLOW_DIR)/place.tcl

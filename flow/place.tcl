@@ -1,6 +1,7 @@
 # Electrical repair and detailed placement
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/stations.tcl
 load_stage gplace
 read_constraints
 set_layer_parasitics
@@ -100,6 +101,19 @@ if {[info exists cfg(PLACE_MODULE_AT)]} {
   }
 }
 
+set moved {}
+if {[info exists cfg(PLACE_BAND_MODULES)]} {
+  lappend moved {*}$cfg(PLACE_BAND_MODULES)
+}
+if {[info exists cfg(PLACE_MODULE_AT)]} {
+  foreach {module x y} $cfg(PLACE_MODULE_AT) {
+    lappend moved $module
+  }
+}
+if {[llength $moved] > 0} {
+  remove_moved_repair_buffers $moved
+}
+
 if {[info exists cfg(PLACE_CLEAR_STRIP)]} {
   clear_strip
 }
@@ -135,6 +149,13 @@ proc row0_upper_entry {split buffer} {
   }
   set count 0
   foreach net $nets {
+    set planned 0
+    foreach iterm [$net getITerms] {
+      if {[is_station [$iterm getInst]]} {
+        set planned 1
+      }
+    }
+    if {$planned} continue
     set bank_pins {}
     set other_pins {}
     set driver ""
@@ -174,6 +195,10 @@ proc row0_upper_entry {split buffer} {
   }
   puts "place: $count of row 0's upper nets enter from channel 0/1"
 }
+if {[info exists cfg(STATION_PINS)]} {
+  lane_stations $cfg(STATION_PINS)
+}
+
 if {[info exists cfg(FIRST_ROW_SPLIT)]} {
   row0_upper_entry $cfg(FIRST_ROW_SPLIT) $cfg(FIRST_ROW_BUFFER)
 }
@@ -189,6 +214,7 @@ proc pad_channel_cells {sites} {
   set count 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[is_station $inst]} continue
     if {[lindex [$inst getLocation] 1] >= $low} {
       dpl::set_padding_inst $inst $sites $sites
       incr count

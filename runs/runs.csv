@@ -90,3 +90,20 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 022,2026-12-26,4a5d54a,xcm,final (extracted parasitics; flow's timing),-928.1,-252095.8,-21.2,,69691,,
 023,2026-12-26,facc155,xcm,droute trial R bounded at 3 passes (45571 then 16916; 6 threads),,,,,15866,,
 023,2026-12-26,facc155,xcm,final trial R (extracted parasitics; flow's timing; sign-off: setup -639.9 ps at SS; 380 LVS shorts),-639.9,-130340.5,-2.4,,15866,,
+024,2026-12-26,a2ef4a4,xcm_bank,place (clean checkout; make signoff; release run),6.6,0.0,,,,3194.0,21188
+024,2026-12-26,a2ef4a4,xcm_bank,groute,33.3,0.0,14.6,,,3726.0,27353
+024,2026-12-26,a2ef4a4,xcm_bank,final (extracted; sign-off SIGNOFF PASS),22.5,0.0,7.7,,0,,
+024,2026-12-26,a2ef4a4,xcm,place (clean checkout; change C6),-18.1,-30.8,,,,5545.4,33828
+024,2026-12-26,a2ef4a4,xcm,cts,-46.5,-830.2,9.9,,,6283.2,41378
+024,2026-12-26,a2ef4a4,xcm,groute,-660.6,-138569.7,-12.7,290,,6803.9,46057
+024,2026-12-26,a2ef4a4,xcm,droute bounded at 3 passes (45571 then 16916),,,,,15866,,
+024,2026-12-26,a2ef4a4,xcm,final (extracted parasitics; flow's timing),-639.9,-130340.5,-2.4,,15866,,
+025,2026-12-26,working tree,xcm,place trial T (stranded repeaters removed; S0 and commit in the band; stations on 1211 nets),-1.4,-1.6,,,,5648.4,33355
+025,2026-12-26,working tree,xcm,groute trial T,-690.7,-71698.7,-37.0,756,,6652.6,44456
+025,2026-12-26,working tree,xcm,place trial U (stations on the 363 lane; commit; tick and expiry acknowledge nets),-1.4,-1.6,,,,5723.9,33174
+025,2026-12-26,working tree,xcm,groute trial U,-529.4,-46335.4,-2.0,631,,6772.1,44529
+025,2026-12-26,working tree,xcm,place trial V (U with one track a slot),-1.4,-1.6,,,,5725.1,33186
+025,2026-12-26,working tree,xcm,groute trial V,-615.5,-41034.8,-5.2,564,,6780.4,44561
+025,2026-12-26,working tree,xcm,place trial W (stranded repeaters removed; S0 and commit in the band; no stations),-2.6,-5.2,,,,5598.9,31943
+025,2026-12-26,working tree,xcm,cts trial W,-45.9,-416.5,9.8,,,6323.1,39343
+025,2026-12-26,working tree,xcm,groute trial W,-209.7,-15619.2,-0.1,517,,6678.5,43408

@@ -83,8 +83,11 @@ STRIP_SHOULDER = 15
 # Response station R0 starts there too. Global placement left 105 of its 480
 # registers in the row channels up to row 3, whose clock leaves then
 # detoured around channel 0/1 (run 020: 257 ps of clock slew at R0's
-# registers, 647.7 ps insertion).
-PLACE_BAND_MODULES = u_timeout u_r0
+# registers, 647.7 ps insertion). S0 and the commit unit follow: global
+# placement leaves the last inverters of their lane and commit outputs
+# beside row 3, 30 and 150 cells (run 025). Global placement's repeaters on
+# the moved units' nets are removed (stations.tcl).
+PLACE_BAND_MODULES = u_timeout u_r0 u_s0 u_commit
 # the core's reset synchronizer at the strip's foot, x and y in um
 PLACE_MODULE_AT = u_core_reset_sync 160 40
 CHANNEL_PADDING = 20

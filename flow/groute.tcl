@@ -46,6 +46,13 @@ if {$repair_parasitics ne "placement"} {
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/groute_congestion_design.rpt
 
+# Timing repair can see the global route's wires even where electrical
+# repair cannot afford them (GROUTE_TIMING_PARASITICS): at the top, the
+# lanes' repeaters placed on placement parasitics drive 45 fF of routed wire
+# each (run 025).
+if {[info exists cfg(GROUTE_TIMING_PARASITICS)]} {
+  set repair_parasitics $cfg(GROUTE_TIMING_PARASITICS)
+}
 if {$repair_parasitics eq "placement"} {
   global_route -start_incremental
 }

@@ -8,8 +8,10 @@ slots into the reorder buffers, and the lanes from S0 up to rows 2 and 3.
 Trials T, U, V and W start from run 023's global placement (change C6, the
 band's reserve) and run placement, clock tree and global route on 6
 threads, cores 0 to 5. None was taken to a detailed route. W, the fix of
-the stranded repeaters without stations, is the flow from commit on
-(change C7).
+the stranded repeaters without stations, is the flow from commit eceee19
+on (change C7). Trial X adds timing repair on the global route's
+parasitics to W, and trial E tries the ``eco`` stage's repair path on run
+024's routed bank.
 
 Stranded repeaters
 ==================
@@ -184,3 +186,55 @@ y 96 to 168 um), where row 0's 255 upper nets come down the strip from
 channel 0/1 and the lanes climb it from the foot. W's setup is not yet within 50 ps of its placed figure, and its
 overflow is not zero, so W was not taken to a detailed route.
 
+
+Timing repair on the global route's parasitics
+==============================================
+
+W's lanes end in repeaters that repair placed on placement parasitics, and
+each drives about 45 fF of global-route wire. Trial X repeats W's
+global-route stage with its timing repair on the global route's parasitics
+(``GROUTE_TIMING_PARASITICS = global_routing``) and electrical repair on
+placement parasitics as before, since ``repair_design`` on the global route
+did not finish in run 020 (trial O) or run 023 (trial S). Setup repair then
+took the lanes from -217.6 to -59.1 ps in its own estimate, 617 violating
+endpoints down to 4 (``banks_ready_reg``), with 251 buffers and 390 cells
+resized:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | Cloned | WNS      | Viol | Worst
+   0*   |       0 |       0 |        0 |      0 | -217.570 |  617 | banks_ready_reg/D
+   final|       7 |     390 |      251 |     22 |  -59.079 |    4 | banks_ready_reg/D
+
+Hold repair on the same parasitics found 2,001 endpoints under its target
+and had not finished its first iteration after 30 minutes, when this record
+was written; the stage's own timing, after the router has followed the
+repair, is therefore not known, and the setting is not in the top's
+configuration.
+
+The ECO stage on the bank
+=========================
+
+The ``eco`` stage's repair path had not been seen to finish. Trial E ran it
+on run 024's routed bank with a hold target of 20 ps (``ECO_HOLD_SLACK``),
+so that the clean bank has something to repair: 1,756 endpoints under the
+target at FF. Repair added 481 hold buffers and routed 955 nets again. The
+router stopped on DRT-1231 (a pin without an access point) on one net that
+the ECO had not touched; the stage removed that net's wire and routed
+again, as written, and then went through antenna check, fill and the new
+extraction in 40 minutes on 6 threads:
+
+.. code-block:: text
+
+   eco:                                  before      after
+   eco: worst setup slack, ps              22.5       22.4
+   eco: worst hold slack, ps                7.7       13.4
+   eco: hold endpoints under target        1756       1295
+   eco: nets routed again for DRT-1231                   1
+   eco: route violations                               289
+
+The path works end to end, but the incremental route did not converge: it
+stayed at 289 violations from pass to pass (210 metal spacing, 36
+end-of-line keep-outs, 31 shorts), in the bank's logic (x 80 to 140 um).
+Hold buffers on 1,756 endpoints are far more than an ECO should add; the
+stage has not been tried on a small repair.

@@ -119,7 +119,9 @@ of global route improved from -660.6 to -209.7 ps with 13% less wire, but
 the first global route overflows by 517 instead of 290, and C7 has not been
 routed. Planned repeater stations on the lanes were tried in three variants
 and made the crossing at channel 0/1 overflow more; the flow keeps them as
-an option that the top does not use.
+an option that the top does not use. Timing repair on the global route's
+parasitics (trial X) took the lanes from -217.6 to -59.1 ps in its own
+estimate, but its hold repair had not finished when this was written.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -132,8 +134,10 @@ Open, each with its figure in `signoff/pending`:
   within 0.9 ps of the 600 ps limit instead of 30 ps, clock slew and port
   skew at the RDMA ingress registers; the trunk takes 331 ps against the
   plan's 230 ps (derived in the floorplan document).
-- The `eco` stage's repair path on a routed level; the top's ECO only
-  reports until its route converges.
+- The `eco` stage: its repair path now runs to the end on the bank (481
+  hold buffers, one DRT-1231 recovered), but its incremental route stayed
+  at 289 violations (run 025, trial E); the top's ECO only reports until
+  its route converges.
 - Timeout lateness at the sustained workload's rate (`test=tmoload` fails;
   a fix changes the bank's list manager and needs a design review first).
 - The reorder buffer's commit order (review row R10), the spine's size.

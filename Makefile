@@ -81,6 +81,7 @@ HANDOFF_DIR := build/handoff
 # newer than both levels' SPEF, so that no stale report is handed off.
 HANDOFF_FLAT_DIR ?= build/checks/flat
 HANDOFF_FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+HANDOFF_BUDGET_DIR ?= build/checks/budgets
 handoff: flow-all
 	rm -rf $(HANDOFF_DIR)
 	for level in $(SIGNOFF_LEVELS); do \
@@ -103,6 +104,18 @@ handoff: flow-all
 	  done; \
 	else \
 	  echo "handoff: no flat timing reports in $(HANDOFF_FLAT_DIR), make flat-timing writes them"; \
+	fi
+	if [ -d $(HANDOFF_BUDGET_DIR) ]; then \
+	  mkdir -p $(HANDOFF_DIR)/port_budgets && \
+	  for session in $(HANDOFF_FLAT_SESSIONS); do \
+	    table=$(HANDOFF_BUDGET_DIR)/$$session.txt; \
+	    if ! [ $$table -nt build/xcm/final.spef -a $$table -nt build/xcm_bank/final.spef ]; then \
+	      echo "handoff: $$table is missing or older than the SPEF it should time"; exit 1; \
+	    fi; \
+	    cp $$table $(HANDOFF_DIR)/port_budgets/ || exit 1; \
+	  done; \
+	else \
+	  echo "handoff: no port budget tables in $(HANDOFF_BUDGET_DIR), make port-budgets writes them"; \
 	fi
 	$(PYTHON) scripts/handoff_index.py $(HANDOFF_DIR)
 	@echo "hand-off in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/index.txt"

@@ -361,8 +361,8 @@ line per bank instance. A bank's figure is the lowest over its 4 partner
 banks of the worst latency of that pair, and the run fails if a bank is over
 13 cycles, the banks differ, or the contended case is over 20 cycles.
 
-Per-bank latency, from ``test=latency`` in ``signoff run --only bench`` at
-commit 4de82eb (2026-12-24; the RTL and bench are those of the freeze):
+Per-bank latency, from ``test=latency`` in the top's sign-off of the
+release, run 024 at commit a2ef4a4:
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +389,8 @@ commit 4de82eb (2026-12-24; the RTL and bench are those of the freeze):
 The same run gives a spread of 0 cycles between banks and 17 cycles in the
 contended case. Its 104 TCP and 103 RDMA events since the last core reset
 saw a worst latency of 19 cycles, which includes the contended case.
-Run 022's sign-off of commit 4a5d54a, with the two RTL changes made after
-the freeze, recorded the same figures (9 cycles on the worst bank, a
-spread of 0 and 17 cycles in the contended case).
+The bench at commit 4de82eb (the RTL of the freeze) and run 022's sign-off
+of commit 4a5d54a gave the same figures.
 
 Interpretations
 ===============

@@ -38,6 +38,12 @@ def expected(folder):
                 files[f"flat_timing/{session}.txt"] = f"flat timing of both levels, summary, {where}"
                 files[f"flat_timing/{session}_setup.txt"] = f"flat timing, worst setup paths, {where}"
                 files[f"flat_timing/{session}_hold.txt"] = f"flat timing, worst hold paths, {where}"
+    if (folder / "port_budgets").is_dir():
+        for mode in MODES:
+            for corner in CORNERS:
+                where = f"mode {mode} at {CORNER_NAMES[corner]}"
+                files[f"port_budgets/{mode}_{corner}.txt"] = (
+                    f"port budgets of the eight bank instances by pin group, the bank's budget against the top's delay outside it, {where}")
     return files
 
 
@@ -76,6 +82,8 @@ def main():
     lines = ["# coriander-xcm hand-off, one line for each file. Written by scripts/handoff_index.py."]
     if not (folder / "flat_timing").is_dir():
         lines.append("# No flat timing reports: make flat-timing writes them, and make handoff copies them when present.")
+    if not (folder / "port_budgets").is_dir():
+        lines.append("# No port budget tables: make port-budgets writes them, and make handoff copies them when present.")
     lines += [name.ljust(width) + description for name, description in files.items()]
     (folder / INDEX).write_text("\n".join(lines) + "\n")
     print(f"handoff_index: {len(files)} files listed in {folder / INDEX}")

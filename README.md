@@ -39,21 +39,25 @@ the one command, 8 threads on cores 7 to 14).
   compared, sign-off figures recorded). It came out identical to runs 016
   and 022: 0 router violations, setup +22.5 ps at SS and hold +7.7 ps at FF
   on extracted parasitics.
-- Not signed off: the top. Its sign-off passes 22 checks and leaves
+- Not signed off: the top. Its sign-off passes 23 checks and leaves
   routing, DRC, LVS, slack, clocks and electrical open, each listed with
   its best figure and cause in `signoff/pending`. The cause of most of
   them is the detailed route, bounded at three passes, which leaves 15,866
   violations at the strip's foot inside the band, and a setup miss of
   -639.9 ps at SS that run 025 traced to repeaters stranded by the flow.
-- The project's own checks from the same make: scan shift and four-state
-  pass on both levels; flat timing on the joined parasitics, port budgets,
-  skew and insertion fail (table below); `test=tmoload` fails as listed.
-- Not run: the detailed route beyond three passes, an ECO repair of the
-  top, and any sign-off of the change that followed the release (C7).
+- The project's own checks from the same make: scan shift, four-state,
+  cell metrics and band density pass; flat timing on the joined
+  parasitics and the port budgets fail, and the clock script fails on the
+  spread of the bank clock pins while skew and insertion meet their limits
+  (table below); `test=tmoload` fails as listed.
+- Not run: a `--release` sign-off against the recorded figures, the
+  detailed route beyond three passes, an ECO repair of the top, and any
+  sign-off of the change that followed the release (C7). `make handoff`
+  was run on the release's databases afterwards.
 - The release run was started with `SIGNOFF_FLAGS="--record --release"`,
   which the command refuses in one run. Its sign-off step was therefore run
   again by hand with `--record` alone, in the same clone on the same
-  databases, exactly as `make signoff` runs it.
+  databases, as `make signoff` runs it.
 
 **RTL freeze.** The RTL of both levels was frozen at commit 5fe888e. The
 bank partition's outline is 155.74 x 97.20 um (53% utilization of standard
@@ -187,5 +191,5 @@ Other targets: `make model` (Murphi, about ten minutes, outside CI),
 views, about two hours on 6 cores), `make xcm_bank-image-final`, `make power-sources` (the top's bump sources in `signoff/xcm.power.toml`, from its power grid),
 `make xcm-place`, `make cases`, `make layout-checks` (flat timing on the
 joined SPEF, port budgets, skew and insertion, cell metrics and band density
-of the final layouts), `make handoff` (views, pin order, flat timing reports
-and an index in `build/handoff`).
+of the final layouts), `make handoff` (views, pin order, flat timing reports,
+port budget tables and an index in `build/handoff`).

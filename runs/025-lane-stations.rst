@@ -22,7 +22,7 @@ global placement. The flow then moves R0's and the timeout unit's cells
 into the band (``PLACE_BAND_MODULES``), but not those repeaters. In trial R
 the slot field ``ans_slot[22]`` ran from R0 at (182, 41) um through
 repeaters at (185, 159), (205, 271), (224, 157) and (183, 40) to the RDMA
-reorder buffer at (281, 39), and each of them drove 46 to 57 fF:
+reorder buffer at (281, 39), and most of them drove 46 to 57 fF:
 
 .. code-block:: text
 

@@ -27,7 +27,8 @@ below come from run 024, `make signoff` from a clean checkout of commit
 a2ef4a4, the release run (records in `runs/`, stage figures in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Bench, coverage
 and mutant figures are those of `make ci`, which passed in a clean clone
-at commit 1a298fc and again at the commit that recorded run 024.
+at commit 458f457 (11 minutes on 7 cores); the later commits change the
+hand-off target, records and documents.
 
 ### Release 1.0
 

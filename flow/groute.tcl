@@ -46,21 +46,29 @@ if {$repair_parasitics ne "placement"} {
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/groute_congestion_design.rpt
 
-# Timing repair can see the global route's wires even where electrical
+# Setup repair can see the global route's wires even where electrical
 # repair cannot afford them (GROUTE_TIMING_PARASITICS): at the top, the
 # lanes' repeaters placed on placement parasitics drive 45 fF of routed wire
-# each (run 025).
+# each. Hold repair then stays on placement parasitics, since on the global
+# route it did not finish its first iteration in 30 minutes (run 025).
+set setup_parasitics $repair_parasitics
 if {[info exists cfg(GROUTE_TIMING_PARASITICS)]} {
-  set repair_parasitics $cfg(GROUTE_TIMING_PARASITICS)
+  set setup_parasitics $cfg(GROUTE_TIMING_PARASITICS)
 }
-if {$repair_parasitics eq "placement"} {
+if {$setup_parasitics eq "placement"} {
   global_route -start_incremental
 }
-estimate_parasitics -$repair_parasitics
+estimate_parasitics -$setup_parasitics
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin [expr {$cfg(HOLD_MARGIN) + 5}] -max_buffer_percent 20
-if {$repair_parasitics ne "placement"} {
+if {$setup_parasitics eq $repair_parasitics} {
+  repair_timing -hold -hold_margin [expr {$cfg(HOLD_MARGIN) + 5}] -max_buffer_percent 20
+  if {$setup_parasitics ne "placement"} {
+    global_route -start_incremental
+  }
+} else {
   global_route -start_incremental
+  estimate_parasitics -$repair_parasitics
+  repair_timing -hold -hold_margin [expr {$cfg(HOLD_MARGIN) + 5}] -max_buffer_percent 20
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/groute_congestion_timing.rpt

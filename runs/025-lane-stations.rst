@@ -207,10 +207,10 @@ resized:
    final|       7 |     390 |      251 |     22 |  -59.079 |    4 | banks_ready_reg/D
 
 Hold repair on the same parasitics found 2,001 endpoints under its target
-and had not finished its first iteration after 30 minutes, when this record
-was written; the stage's own timing, after the router has followed the
-repair, is therefore not known, and the setting is not in the top's
-configuration.
+and, running on one thread, had not finished its first iteration after
+about 30 minutes; trial X was stopped there. The stage's own timing, after
+the router has followed the repair, is therefore not known, and the
+setting is not in the top's configuration.
 
 The ECO stage on the bank
 =========================

@@ -126,7 +126,8 @@ routed. Planned repeater stations on the lanes were tried in three variants
 and made the crossing at channel 0/1 overflow more; the flow keeps them as
 an option that the top does not use. Timing repair on the global route's
 parasitics (trial X) took the lanes from -217.6 to -59.1 ps in its own
-estimate, but its hold repair had not finished when this was written.
+estimate, but its hold repair on the same parasitics had not finished its
+first iteration after about 30 minutes and was stopped.
 
 Open, each with its figure in `signoff/pending`:
 

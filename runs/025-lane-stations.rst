@@ -238,3 +238,33 @@ stayed at 289 violations from pass to pass (210 metal spacing, 36
 end-of-line keep-outs, 31 shorts), in the bank's logic (x 80 to 140 um).
 Hold buffers on 1,756 endpoints are far more than an ECO should add; the
 stage has not been tried on a small repair.
+
+Trial Y keeps setup repair on the global route's parasitics and puts hold
+repair back on placement parasitics (``groute.tcl`` now does so when
+``GROUTE_TIMING_PARASITICS`` differs from ``GROUTE_REPAIR_PARASITICS``).
+Hold repair then inserted 2,806 buffers in a few minutes, and the stage
+ended at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial W
+     - trial Y
+   * - groute, SS setup / TNS
+     - -209.7 ps / -15.6 ns
+     - -112.1 ps / -1.5 ns
+   * - groute, FF hold
+     - -0.1 ps
+     - -0.1 ps
+   * - cells after groute
+     - 43,408
+     - 43,643
+
+The worst paths are still lanes (``u_s0/lane_tag[6]_reg`` to
+``u_bank_e2``, ``u_bank_w1`` and ``u_bank_w2``, -103.5 to -112.1 ps),
+followed by ``u_bank_e0`` to ``banks_ready_reg`` (-76.5 ps). The top's
+configuration sets ``GROUTE_TIMING_PARASITICS = global_routing`` from this
+run on. Setup is still 110 ps from its placed figure and the first global
+route overflows by 517, so Y was not routed either.
+

@@ -109,3 +109,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 025,2026-12-26,working tree,xcm,groute trial W,-209.7,-15619.2,-0.1,517,,6678.5,43408
 025,2026-12-26,working tree,xcm,groute trial X (W with timing repair on global-route parasitics; setup repair -217.6 to -59.1 ps in its estimate; hold repair unfinished),,,,517,,,
 025,2026-12-26,working tree,xcm_bank,eco trial E (run 024's bank; hold target 20 ps; 481 buffers; DRT-1231 retried on one net),22.4,0.0,13.4,,289,,
+025,2026-12-26,working tree,xcm,groute trial Y (W with setup repair on global-route parasitics and hold repair on placement parasitics),-112.1,-1548.7,-0.1,517,,6712.1,43643

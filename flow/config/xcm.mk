@@ -56,8 +56,11 @@ BAND_ROUTE_RESERVE = M3 16 M4 32 M5 16 M6 16
 # left, and the rounds of each reroute during repair
 GROUTE_ITERATIONS = 20
 GROUTE_REPAIR_ITERATIONS = 2
-# repair in the global-route stage works on placement parasitics (run 017)
+# repair in the global-route stage works on placement parasitics (run 017),
+# except setup repair, which sees the route's detours on the lanes (run 025,
+# trial Y: -112.1 ps at SS against -209.7 ps)
 GROUTE_REPAIR_PARASITICS = placement
+GROUTE_TIMING_PARASITICS = global_routing
 
 # placement
 # Sign-off wants a buffer between each port and the logic behind it, and 39

@@ -92,7 +92,7 @@ flops' clear no edge in simulation.
 | bank routing, DRC, LVS, slew | no violation | 0 router violations; sign-off routing, drc, lvs and electrical pass | run 024 |
 | top placed worst slack, SS | no worse than -50 ps | -18.1 ps; -2.6 ps with change C7 | run 024; run 025 trial W |
 | top after the clock tree, SS setup and FF hold | met | setup -46.5 ps, hold +9.9 ps, not met; -45.9 ps and +9.8 ps with C7 | run 024; run 025 trial W |
-| top after global route, SS setup and FF hold | met | setup -660.6 ps, hold -12.7 ps, not met; -209.7 ps and -0.1 ps with C7 | run 024; run 025 trial W |
+| top after global route, SS setup and FF hold | met | setup -660.6 ps, hold -12.7 ps, not met; -112.1 ps and -0.1 ps with C7 and setup repair on the global route | run 024; run 025 trial Y |
 | top GDS, setup at SS and hold at FF on extracted parasitics | met | setup -639.9 ps (893 of 13,930 endpoints), hold -2.4 ps, not met | run 024 sign-off |
 | top routing, DRC, LVS | no violation | 15,866 router violations after three passes; 380 LVS shorts; 13 DRC rules fail (M4.S.2 582), not met | run 024 sign-off |
 | top global route | no overflow in strip and channels | 290, mostly in the strip at channel 0/1, not met; 517 with C7 | run 024; run 025 trial W |
@@ -124,17 +124,17 @@ of global route improved from -660.6 to -209.7 ps with 13% less wire, but
 the first global route overflows by 517 instead of 290, and C7 has not been
 routed. Planned repeater stations on the lanes were tried in three variants
 and made the crossing at channel 0/1 overflow more; the flow keeps them as
-an option that the top does not use. Timing repair on the global route's
-parasitics (trial X) took the lanes from -217.6 to -59.1 ps in its own
-estimate, but its hold repair on the same parasitics had not finished its
-first iteration after about 30 minutes and was stopped.
+an option that the top does not use. With setup repair on the global route's
+parasitics and hold repair on placement parasitics (trial Y, now the top's
+setting) the stage ends at -112.1 ps at SS; hold repair on the global route
+(trial X) did not finish its first iteration in 30 minutes.
 
 Open, each with its figure in `signoff/pending`:
 
 - Top detailed route: it does not converge and is bounded at three passes
   (15,866 violations left, at the strip's foot inside the band).
-- Top timing: the lanes from S0 to rows 2 and 3 (-209.7 ps at global
-  route with C7) and the answer fields into the reorder buffers; hold,
+- Top timing: the lanes from S0 to rows 1 to 3 (-112.1 ps at global
+  route in trial Y) and the answer fields into the reorder buffers; hold,
   slew and capacitance after the route.
 - Clock: the eight bank clock pins 18.2 ps apart (plan 10 ps), insertion
   within 0.9 ps of the 600 ps limit instead of 30 ps, clock slew and port

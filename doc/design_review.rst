@@ -388,7 +388,8 @@ way against the requirements and the plan, with its failing case.
      - Run 025, trial W: placed worst slack -2.6 ps (-18.1 ps before),
        setup at the end of global route -209.7 ps against -660.6 ps, hold
        -0.1 ps at FF, 13% less global-route wire; first global route
-       overflow 517 against 290. Not yet routed.
+       overflow 517 against 290. With setup repair on the global route's
+       parasitics (trial Y) -112.1 ps at SS. Not yet routed.
 
 Review of the reorder buffer
 ============================

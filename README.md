@@ -27,8 +27,9 @@ below come from run 024, `make signoff` from a clean checkout of commit
 a2ef4a4, the release run (records in `runs/`, stage figures in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Bench, coverage
 and mutant figures are those of `make ci`, which passed in a clean clone
-at commit 458f457 (11 minutes on 7 cores); the later commits change the
-hand-off target, records and documents.
+at commit 458f457 (11 minutes on 7 cores) and again at 55e6478; the later
+commits change the top's global-route repair setting, records and
+documents.
 
 ### Release 1.0
 

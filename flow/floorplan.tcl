@@ -64,6 +64,11 @@ if {$cfg(DESIGN_NAME) eq "xcm_bank"} {
   set core_width [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization / $core_height}]
   set core_width [snap_up $core_width $site_width]
   puts [format "floorplan: core %.3f x %.3f um, %d rows, about %d taps" $core_width $core_height $rows [expr {int($taps)}]]
+  if {[info exists cfg(CORE_WIDTH)]} {
+    puts [format "floorplan: core width held at %.3f um (%.1f%% utilization)" $cfg(CORE_WIDTH) \
+      [expr {100.0 * $utilization * $core_width / $cfg(CORE_WIDTH)}]]
+    set core_width $cfg(CORE_WIDTH)
+  }
 } else {
   # Die from the bank outline: two columns about the spine strip, four rows
   # with channels between them, and the south band.

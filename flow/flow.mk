@@ -11,6 +11,8 @@ YOSYS ?= yosys
 
 FLOW_LEVELS := xcm_bank xcm
 FLOW_STAGES := synth floorplan scan pdn gplace place cts groute route eco final
+# the top places its reorder buffers' entry registers in bit columns
+GPLACE_DEPS_xcm := $(FLOW_DIR)/datapath.tcl
 
 RUN_PINNED = taskset -c $(FLOW_CPUS)
 STAMP = $(PYTHON) $(FLOW_DIR)/stamp.py
@@ -81,7 +83,7 @@ $(1)-pdn: $$($(1)_DIR)/pdn.odb
 
 # global placement, scan stitching and the stage checks
 $$($(1)_DIR)/gplace.stamp: $$($(1)_DIR)/pdn.odb flow-force
-	@$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_LIB_DEPS) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/gplace_check.tcl $(FLOW_DIR)/checks.tcl \
+	@$(STAMP) $$@ $$< $$($(1)_SDC) $$($(1)_LIB_DEPS) $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/gplace_check.tcl $$(GPLACE_DEPS_$(1)) $(FLOW_DIR)/checks.tcl \
 	  $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/odbutil.py $$($(1)_CONFIG) $(OPENROAD_TCL)
 $$($(1)_DIR)/gplace.odb: $$($(1)_DIR)/gplace.stamp
 	$$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/gplace.log $(FLOW_DIR)/gplace.tcl

@@ -203,7 +203,11 @@ if {[info exists cfg(FIRST_ROW_SPLIT)]} {
   row0_upper_entry $cfg(FIRST_ROW_SPLIT) $cfg(FIRST_ROW_BUFFER)
 }
 estimate_parasitics -placement
-repair_design
+set wire_args {}
+if {[info exists cfg(MAX_WIRE_LENGTH)]} {
+  set wire_args [list -max_wire_length $cfg(MAX_WIRE_LENGTH)]
+}
+repair_design {*}$wire_args
 
 # Repair's repeaters for the rows' long nets land beside the strip, where
 # legalization piled about 600 a side into 18 um of channel 0/1 (trial L).

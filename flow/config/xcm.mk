@@ -78,6 +78,14 @@ PLACE_BINS = 256
 # bank's densest tile (8,917 pins at 61%). Each reorder buffer keeps to its
 # port's side of the band (run 023).
 PLACE_DENSITY = 0.33
+# Bit-sliced reorder buffers (flow/datapath.tcl) are left off. Their entry
+# registers in bit columns took the band's worst M4 demand from 0.63 to 0.53
+# and the first global route's overflow from 517 to 450, but the first
+# detailed-route pass was no better where it was stopped (trial Z, run 026).
+# DATAPATH_UNITS = u_tcp_rob 124 10 u_rdma_rob 202 316
+# DATAPATH_ENTRIES = 16
+# DATAPATH_FIELDS = entry_slice 44 entry_west 10 entry_east 10 entry_key 32
+# DATAPATH_SINGLES = g_entry.has_west g_entry.has_east g_entry.illegal_q g_entry.insert_q west_pending east_pending head
 # the strip is closed to the netlist's cells for their first legalization
 PLACE_CLEAR_STRIP = 1
 # Legalization also keeps cells 15 um clear of the strip in the row channels,

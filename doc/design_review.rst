@@ -390,6 +390,29 @@ way against the requirements and the plan, with its failing case.
        -0.1 ps at FF, 13% less global-route wire; first global route
        overflow 517 against 290. With setup repair on the global route's
        parasitics (trial Y) -112.1 ps at SS. Not yet routed.
+   * - C8
+     - serious
+     - The interface specification gave no bound for timeouts under a
+       stream of timer jobs, only a measured figure. Against the bound of
+       250 + 46n cycles that held at one timer job per 84 cycles,
+       ``test=tmoload`` (one job per 34 cycles, a west bank's rate in the
+       sustained workload) presented a timeout 897 cycles after its tick,
+       and ``test=workload`` one about 2,150 cycles after. Steps rode in the
+       job queue, moves and expiries waited for every queued job, and most
+       arms went through a cascade.
+     - The list manager's change reviewed below: jobs and the wheel take
+       turns by a signed credit, steps are wheel work held only by an arm
+       due at the next pointer, an expiry gives way only to a job on its
+       record applied before the record fell due, a pass locks its buckets
+       before its access, arms due 1 to 255 ticks ahead go to the fine
+       wheel, and steps into slots known to be empty take no cycle. The
+       bound is 280 + 48n cycles at any job rate.
+     - ``test=tmobound``, ``tmoload``, ``tmoflood``, ``tmowindow``,
+       ``tmohold``, ``tmostarve``, ``tmocascade`` and ``workload`` (1.669
+       events per cycle) pass against 280 + 48n. On the RTL before the
+       change ``tmoload``, ``tmoflood``, ``tmostarve`` and ``workload`` fail
+       against the same bound. The pipeline model checks the new rules
+       (see the models document). The bank was closed again (run 026).
 
 Review of the reorder buffer
 ============================
@@ -540,3 +563,152 @@ into the entries, is reached by no run (five at most).
      - ``test=reorder`` reaches the case and passes. The specification gives
        no bound for an event that waits for a bucket held by an older
        insert in this case, so no run can fail on it.
+
+Review of the list manager change
+=================================
+
+The list manager's change for timeout lateness (row C8) was reviewed before
+it entered the RTL, from the interface specification, the bank
+micro-architecture, the change's description and a prototype, by a
+reviewer who had no part in it. The review worked concrete cases through the
+prototype by hand and on the bench. It found no timeout that left early, was
+lost or repeated, and no deadlock, but the stated bound failed in four ways
+(T1 to T4). The change was revised and reviewed a second time by another
+reviewer (T7 to T11). Each fault that the bench can show has a run of its
+own, listed in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - serious
+     - A lookup stream at one op per cycle to one bank, every fourth op on
+       the bucket of a record that is due, keeps that bucket in flight at
+       every reserved slot of the list manager. The expiry's read waited
+       737 reserved slots, and the timeout left 2,960 cycles after its tick
+       with n = 0, while no timer job could run. The RTL before the change
+       fails the same way.
+     - A pass takes the lock of each bucket it is about to read in the
+       cycle before it enters its access (a move's own lock in IDLE, an
+       expiry's in EXPIRE_HEAD, the neighbour locks in UNLINK_DECIDE and
+       LINK_WAIT), so no new op on it issues and the pass misses at most
+       one reserved slot. An assertion checks that no pass waits past its
+       second reserved slot.
+     - ``test=tmostarve`` (the stream in all four alignments) passes, with
+       timeouts 13 to 16 cycles after their tick. It fails on the RTL
+       before the change and on the first version of the change (2,960 to
+       2,964 cycles).
+   * - T2
+     - moderate
+     - The step check is registered, so in the cycle in which the due arm
+       finishes it still holds the step, and the next queued job starts
+       although the wheel has credit. The step then waits for six jobs, not
+       five (204 cycles, not 170). The same one-cycle gap opened after a
+       fast step taken in IDLE (34 of bank w0's 87 job starts in
+       ``test=workload``).
+     - The running arm leaves the step check in its last write cycle, and
+       the wheel's turn ignores the pause after a step and a fast step in
+       progress, so no job starts while a step is owed and the wheel has
+       credit. The assertion written for this follows from the start
+       condition itself and cannot fail, so the bench run below is the
+       check.
+     - ``test=tmohold`` passes (worst 105 and 144 cycles after the tick
+       with n = 1, bound 328). It fails against
+       the first version's bound of 110 + 44n on the first version (117
+       cycles with n = 0) and on the RTL before the change (173 cycles).
+   * - T3
+     - moderate
+     - The first version's bound excused two cases by adding four to n (an
+       arm still queued when the pointer reaches the tick before its
+       deadline, and a job on a record that is due), which the testbench
+       cannot see, so a legal run failed its check. A stream of DISARMs of
+       due records ahead of a timeout could also hold the walk without
+       limit.
+     - An expiry gives way only to a job on its record whose op was applied
+       before the record fell due; later jobs find the record disarmed, as
+       the specification's Ordering section allows. Both cases then come
+       from at most five jobs and fit in the bound's constant term, and the
+       bound has no exception.
+     - ``test=tmohold`` (re-arms ahead of a due arm, and DISARMs of due
+       records around their tick behind a full job queue) passes. The
+       pipeline model's run without the claim fails.
+   * - T4
+     - moderate
+     - Wheel work once started runs to its end, and the unsigned credit
+       never repaid the overrun, so a 15-cycle job bought the wheel up to 22
+       cycles and jobs got about one turn in 37 cycles during a cascade,
+       below a west bank's one timer job in 34 cycles.
+     - The credit is signed (7 bits, -23 to 63): the jobs get the overrun
+       back before the wheel's next turn.
+     - A scratch cascade of 120 records under one short job every 8 cycles
+       gave jobs 1,633 cycles to the wheel's 1,631 (1,119 to 1,631 before).
+       ``test=tmocascade`` (104 records) passes and reports the job rate;
+       the specification gives the share, not a rate, so no run asserts a
+       floor.
+   * - T5
+     - minor
+     - The bound's text counted records in n, the testbench moves and
+       expiries, so eleven records that move and then expire gave about 680
+       cycles against 550 by the text.
+     - n counts moves and expiries, the timeout's own move included.
+     - The bound runs above.
+   * - T6
+     - minor
+     - The depth of the step check left out the ARM target adder in front
+       of it, and two sentences of the text were wrong.
+     - Text corrected. The bank's placed timing is in run 026.
+     - Run 026, bank placement and sign-off.
+   * - T7
+     - moderate
+     - The testbench counted as moved every record armed before a wrap and
+       due in the next revolution. Arms due 1 to 255 ticks ahead now go
+       straight to the fine wheel, so twelve records armed at fine tick 250
+       with a delay of 10 were checked with n = 11 instead of 0, and a
+       timeout up to 528 cycles over the bound would have passed.
+     - The testbench counts a record as moved only when its delay is at
+       least 256 less the 24-tick window. A record moved behind a longer
+       backlog is then left out, and its timeouts fail the check rather
+       than pass a looser one.
+     - Every bound run passes with the tighter count; the reviewer's case
+       gives n = 0 for the first timeout (47 cycles, bound 280). Not yet
+       run against an RTL copy that delays the expiry.
+   * - T8
+     - minor
+     - n is defined from the last time the bank owed no wheel work, which
+       cannot be seen at the pins. The testbench counts it over the 24
+       ticks before the deadline instead, which fails a legal run whose
+       cascade keeps the wheel busy longer than that.
+     - None in the RTL. The interface specification states the
+       testbench's window as the way the bound is checked.
+     - Open: no run keeps the wheel busy for more than 24 ticks with
+       the bound check on.
+   * - T9
+     - minor
+     - "The deadline had been reached" can mean the bank's time or its
+       pointer. With a backlog of three, a DISARM applied at bank time T of
+       a record due at T is answered and the timeout still leaves.
+     - The specification says the bank's time, which is what the RTL and
+       the testbench use.
+     - ``test=tmohold``.
+   * - T10
+     - minor
+     - The RTL's assertion that no record expires before a job applied
+       ahead of its deadline compares over a 4,096-tick window, so a record
+       armed 16,000 ticks ahead and disarmed 10 ticks later would read as
+       reached, and an early expiry of it would not be flagged.
+     - None yet. The give-way logic itself is exact across the wrap.
+     - Open.
+   * - T11
+     - minor
+     - The worked example for n = 0 cannot happen as written (at most two
+       jobs are queued behind a job that starts after an idle manager); the
+       reachable worst case is 260 cycles, and the idle-start job is 43
+       cycles, not 44.
+     - None needed: both figures are conservative, so the bound stands.
+     - By the state sequences.

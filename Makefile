@@ -48,16 +48,12 @@ early-bank: xcm_bank-gplace sram-libs
 early-top: xcm-synth
 	$(SIGNOFF) run signoff/xcm.toml -j $(SIGNOFF_CORES) --early build/xcm/synth.v
 
-# Bench runs beyond the twelve that sign-off's bench takes. test=tmoload
-# fails (timeout lateness at the workload's rate, listed in signoff/pending),
-# so the landing check runs the other two and make signoff runs all three.
+# Bench runs beyond the twelve that sign-off's bench takes, run by every
+# landing and by make signoff
 BENCH_EXTRA_CPUS ?= 0
-BENCH_EXTRA := +test=reorder +test=tmobound
+BENCH_EXTRA := +test=reorder +test=tmobound +test=tmoload +test=tmoflood +test=tmowindow +test=tmohold +test=tmostarve +test=tmocascade
 bench-extra:
 	BENCH_CPUS=$(BENCH_EXTRA_CPUS) BENCH_OUT=build/bench_extra tb/run.sh $(BENCH_EXTRA)
-
-bench-extra-all:
-	BENCH_CPUS=$(BENCH_EXTRA_CPUS) BENCH_OUT=build/bench_extra tb/run.sh $(BENCH_EXTRA) +test=tmoload
 
 # Full sign-off: both levels from a clean checkout to GDS, the command at
 # each level, then the project's own checks of the final netlists. Every part
@@ -71,7 +67,7 @@ signoff: flow-all sram-libs
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) -k netlist-checks layout-checks bench-extra-all CHECK_STAGE=final || status=1; \
+	$(MAKE) -k netlist-checks layout-checks bench-extra CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # hand-off views of both levels, pin order, flat timing and an index
@@ -123,4 +119,4 @@ handoff: flow-all
 # what every landing runs
 ci: model-test cases-check bench-extra signoff-top-rtl signoff-bank-rtl flow-ci early-bank early-top
 
-.PHONY: bench-extra bench-extra-all signoff handoff power-sources sram-libs model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci
+.PHONY: bench-extra signoff handoff power-sources sram-libs model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci

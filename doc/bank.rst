@@ -220,10 +220,13 @@ An ARM in stage 2 reads the time *t* and backlog *b* of that cycle. With
 deadline is ``T = (t + d + 1) mod 16384``. The list manager keeps
 ``16382 - b`` in a register beside the backlog, so the range check is a
 single compare with ``d``. For example, at *t* = 0x5FF with
-*b* = 0, ``d`` = 4 gives *T* = 0x604. Because the pointer time *P* never
-passes the bank time, ``T - P`` lies between ``d + 1`` and 16,383 when the
-job links the record, so the record is never due at once and never more
-than one revolution ahead.
+*b* = 0, ``d`` = 4 gives *T* = 0x604. The pointer time *P* is ``t - b`` at
+the ARM and only grows, so ``T - P`` is at most ``b + d + 1``, which is
+16,383 or less. Pointer steps may pass a queued arm, so *P* can move closer
+to *T* before the job links the record, but no step reaches an arm's
+deadline while the arm waits (see `List manager`_). When the job links the
+record, ``T - P`` therefore lies between 1 and 16,383, so the record is
+never due at once and never more than one revolution ahead.
 
 Pending-insert slots
 ====================
@@ -281,8 +284,9 @@ List manager
 
 The list manager makes one list change at a time. Its work comes from two
 places: a job queue of four entries, written by ops in their answer cycle
-(arm, unlink) and by the manager itself (pointer step), and the timer state
-(a cascade or a fine-slot walk in progress).
+(arm, unlink), and the wheel, which owes a pointer step for every tick in the
+backlog, a cascade while the detached list is not empty, and a fine-slot walk
+in progress.
 
 .. list-table:: Work of the list manager
    :header-rows: 1
@@ -304,12 +308,13 @@ places: a job queue of four entries, written by ops in their answer cycle
        ``P.next = N`` and ``N.prev = P``, write R disarmed, and fix the
        head or tail of R's list (wheel word or detached registers)
    * - step
-     - the manager, when the backlog is not zero, the last walk is over
-       and the expiry queue has room
+     - the backlog, once the last walk and cascade are over, the expiry
+       queue has room and no arm due at the next pointer is queued or
+       running
      - pointer plus one, backlog minus one. When the fine pointer wraps,
        read the coarse word of the new coarse pointer, write it empty, and
        make its list the detached list. Then start the walk of the fine
-       slot at the pointer
+       slot at the pointer, unless the slot is known to be empty
    * - move
      - a non-empty detached list
      - read the detached head R, make ``R.next`` the detached head (or
@@ -323,19 +328,49 @@ places: a job queue of four entries, written by ops in their answer cycle
        empty the slot when R was the tail), push ``{bucket, quotient,
        deadline}`` to the expiry queue and write R disarmed
 
-The manager picks its next work in this order: an arm or unlink at the
-head of the job queue, a move, an expiry, a step at the head of the job
-queue. A step enters the job queue behind every job already requested, so
-an arm requested before a fine-pointer wrap is linked before the cascade
-reads the coarse slot, and an arm requested after it sees the new
-pointers. When the job queue is empty and the manager idle, a step runs in
-the cycle it is requested and reads the new fine slot at once, so an idle
-bank takes a step every 3 cycles. Arms and unlinks go before moves and expiries because their
-bucket locks hold up the op queue.
+Jobs and the wheel take turns. While the wheel owes work, a signed credit
+(``credit``, seven bits) goes up by one in each cycle that the manager spends
+on a job, up to 63, and down by one in each cycle of a wheel turn. When the
+manager is idle, the wheel goes first if the credit is above zero and it has
+work that it can start. Otherwise the job at the head of the queue goes
+first, and the wheel takes every cycle that no job wants. Work once started
+runs to its end, so a turn can take the credit below zero by the rest of its
+unit (at most 23 cycles), and the jobs get those cycles back before the
+wheel's next turn. Wheel work that starts with no job waiting is not a turn
+and is charged only down to zero. The credit is dropped when the wheel owes
+nothing. For example, a re-arm of 30 cycles followed by a queued unlink lets
+the wheel run moves and expiries for at least 30 cycles before the unlink
+starts, if the wheel has that much work. If the last of them is a move that
+starts at a credit of 2 and takes 24 cycles, the credit ends at -22, and the
+jobs run for at least 23 cycles before the wheel goes first again. Among its
+own work the wheel takes moves first, then expiries, then steps, so fine slot
+0 of a new revolution is walked only after the cascade, and a step only after
+the walk.
 
-A record is linked into fine slot ``T[7:0]`` when ``T[13:8]`` equals the
-coarse pointer and ``T[7:0]`` is above the fine pointer, otherwise into
-coarse slot ``T[13:8]``. A moved record always goes to fine slot
+A step may pass queued jobs, except an arm whose deadline is the next
+pointer. That arm must be linked before the pointer reaches its deadline. A
+registered check (``step_clash``) compares the deadlines of the queued arms,
+of the arm being queued and of the arm running with the pointer plus one, and
+holds the step while one matches. The running arm leaves the check in its
+last write cycle, so the flag is already clear when the manager is back in
+IDLE. An arm still in the op pipeline cannot match, because its deadline lies
+after the bank time, which lies after the pointer while the backlog is above
+zero. Because the check is registered, it does not see the pointer of a step
+until the cycle after, and no step is taken in that cycle (``stepped``). That
+cycle and the cycle of a fast step (see `Wheel, cascade and walk`_) can mask
+a step that is owed. The wheel's turn ignores both, so while the wheel has
+credit no job starts in them, and the step follows one cycle later.
+
+An arm's record is linked into fine slot ``T[7:0]`` when ``T`` lies 1 to 255
+ticks after the pointer, otherwise into coarse slot ``T[13:8]``. Every fine
+slot is walked once in 256 ticks, so the first walk of ``T[7:0]`` after the
+link comes at ``T``. A deadline exactly 256 ticks ahead goes to the coarse
+wheel, since its fine slot would be the one at the pointer, whose walk may
+still be waiting, and it would expire a revolution early. The distance to
+the pointer is registered (``near``). During a job the pointer moves only by
+steps into slots known to be empty, which never wrap, so a fine link still
+lies 1 to 255 ticks ahead and a coarse slot chosen 256 or more ticks ahead
+has not been cascaded yet. A moved record always goes to fine slot
 ``T[7:0]``. Records are linked at the head of their list.
 
 Access engine
@@ -350,12 +385,37 @@ cycle after the grant (the slot's context edge), and captures read data in
 the cycle after that. A read pass takes three cycles, a write pass two.
 
 The fine and coarse wheel words are read when a job starts, in parallel
-with the record. Under the measurement load an arm (including re-arms)
-takes 14 cycles on average, an unlink 13, a move 11 and an expiry 9.
+with the record. The wheel word of the new list is read in the last cycle
+before LINK_WAIT, which is UNLINK_DECIDE, MOVE_DECIDE or the unlink's last
+write pass. Only after an UNLINK_WRITE that writes a wheel word itself does
+the manager spend a cycle in LINK_START first. The write passes take their
+words from the records read, which stay in place until the passes are over,
+so no second copy of the records is kept.
 
-An expiry that has not yet read its record gives way when an op has queued
-a job meanwhile. Without this, a DISARM answered before the expiry takes
-effect could still be followed by the timeout.
+A pass locks the buckets it reads before it waits for a slot (see
+`Locks`_), so it misses at most one reserved slot. With every pass granted
+as late as that allows, a job takes at most 42 cycles (a re-arm of a record
+with both neighbours into a non-empty list, all on one way), a move 24, an
+expiry 13 and a step 2. A job that starts right after the manager had no
+work can take 44, since an UPDATE or DELETE issued two slots earlier may
+write back in its first reserved slot.
+
+An expiry that has not read its record yet gives way when a job whose op was
+applied before the record fell due is queued on the same record
+(``claimed``). Without this, a DISARM answered before the deadline could
+still be followed by the timeout. Each job entry keeps the bank time at which
+its op was applied (``applied``, 14 bits), and the walk compares it with the
+pointer, which is the walked record's deadline. A job pushed after the walk
+has picked its record was applied at or after that deadline, so only the
+queue is checked. After giving way the expiry releases its lock and keeps the
+credit, and the walk waits until a job has left the queue. A job applied at
+or after the deadline does not stop the expiry. The timeout then leaves, and
+the job finds the record disarmed. An unlink then ends after reading the
+record, and an arm links it as a new one. This limits the giving way after
+any tick to the four jobs that were queued or in flight when the tick came.
+Jobs on other records do not stop the expiry either, because it changes only
+its own record and the head of its slot, and every job finds the heads by
+comparing with the wheel words it reads when it starts.
 
 Locks
 -----
@@ -374,18 +434,34 @@ Locks
      - the job starts (own lock)
    * - own (1)
      - the subject's
-     - job start (arm, unlink) or its read (move, expiry)
-     - the job ends
+     - job start (arm, unlink), or the start of the read pass (move,
+       expiry)
+     - the end of the last write pass, or an expiry giving way
    * - neighbour (2)
      - P, N or H
-     - the read's grant
+     - the start of the read pass
      - the write's grant
 
-A job never waits for another job's lock. It waits only for ops in flight
-on the buckets it reads, and those leave within two slots whatever else
-happens. An op waits for locks, which the running job releases as it
-finishes and the queued jobs hand on in order. No wait can therefore close
-a cycle, and the bank cannot deadlock.
+A pass takes its locks in the cycle before it enters ACCESS, not at its
+grant. An op on the same bucket that issued before then stays in flight for
+at most two more slots, and no later one issues, so the pass is granted by
+the first reserved slot after those two slots. With the lock taken at the
+grant, a stream of ops on the bucket would keep the manager from asking for
+its slot for as long as the stream lasted.
+
+The own lock ends one cycle after the last SRAM write has been driven, like
+the neighbour locks, so an op issued in the next slot reads after the write.
+
+A job never waits for another job's lock. It waits only for ops in flight on
+the buckets it reads, which leave within two slots whatever else happens,
+and for the wheel's turns, which end when the credit reaches zero or the
+wheel's work is done. The wheel waits for ops in flight, for its reserved
+slot, which no op can take while the manager has work, and for room in the
+expiry queue (steps and expiries). After an expiry has given way, the walk
+also waits for the next job to leave the queue, which then holds at least the
+claiming job. An op waits for locks, which the running unit releases as it
+finishes and the queued jobs hand on in order. No wait can therefore close a
+cycle, and the bank cannot deadlock.
 
 Heads and tails without a list field
 ------------------------------------
@@ -408,14 +484,13 @@ Wheel, cascade and walk
 =======================
 
 The pointer time *P* is ``{coarse pointer, fine pointer}``. A step adds
-one to *P* and then expires the fine slot at the new pointer. The fine
-wheel only holds records with ``T[13:8]`` equal to the coarse pointer and
-``T[7:0]`` above the fine pointer, or equal to it during the walk of that
-slot. Every record of coarse slot *c* is due within 256 ticks of the wrap
-into *c*. A record linked there while the coarse pointer was elsewhere is
-due in the coming visit of the pointer, and one linked while the pointer
-was already in *c* (``T[7:0]`` at or below the fine pointer) is exactly
-one revolution ahead.
+one to *P* and then expires the fine slot at the new pointer. The fine wheel
+only holds records due 1 to 255 ticks after *P*, and records due at *P*
+during the walk of its slot. Every record of coarse slot *c* is due within
+256 ticks of the wrap into *c*. A record linked there while the coarse
+pointer was elsewhere is due in the coming visit of the pointer. One linked
+while the pointer was already in *c* is at least 256 ticks ahead, which is
+the next revolution.
 
 When the fine pointer wraps into coarse slot *c*, the step reads the
 coarse word and writes it empty in the next cycle, and its list becomes
@@ -429,7 +504,17 @@ record due at ``{c, 0}`` is moved before it is expired.
 A walk expires the fine slot at the pointer one record at a time. Every
 record in that slot is due (an assertion checks it), and no arm can add
 one, because a linked deadline is always at least one tick ahead of the
-pointer. The next step is only requested when the walk is over.
+pointer. The next step is only taken when the walk is over.
+
+The manager reads the fine word one slot ahead of the pointer in cycles that
+leave the fine SRAM free (ACCESS, ACCESS_WAIT, LINK_WAIT and EXPIRE_HEAD) and
+keeps a flag (``ahead_empty``) while that slot is empty. A step into a slot
+known to be empty is only a count. It takes no cycle of the manager and may
+run beside a job, even one that starts in the same cycle. Any fine write or
+step clears the flag, and a wrap always takes the full step, which reads the
+coarse word. The read-ahead is never captured into the wheel word that jobs
+and walks use. Because of ``stepped``, the pointer advances at most once in
+two cycles.
 
 A full expiry queue pauses the walk. The backlog then grows, and ticks are
 dropped once it reaches 4,095. Arms, unlinks and moves continue meanwhile,
@@ -476,10 +561,10 @@ parentheses check them in simulation.
   write-back, within two slots of its own read, and no other op on the
   bucket issues meanwhile (two ops in flight on one bucket). A job reads
   or writes a record only when no op in flight holds its bucket, and from
-  its read to its write the bucket is locked (a job writing a bucket held
-  by an op in flight). A commit writes a way that is free, and the list
-  manager only touches linked records, which are valid, or deleted with
-  their unlink still queued and their bucket locked.
+  the start of its read pass to its write the bucket is locked (a job
+  writing a bucket held by an op in flight). A commit writes a way that is
+  free, and the list manager only touches linked records, which are valid,
+  or deleted with their unlink still queued and their bucket locked.
 * Every key's ops in acceptance order. The queue is in order, one op
   leaves per slot, and an op waits while an older op on its bucket is in
   flight, pending or has a job outstanding. A key always maps to the same
@@ -487,8 +572,16 @@ parentheses check them in simulation.
 * Jobs see current links. A job reads every link and wheel word when it
   runs, never from the op's read. The armed bit and old deadline that the
   op saw are still current when the job starts, because the op's lock keeps
-  other ops away and an expiry gives way to a queued job (checked when the
-  job reads the record).
+  other ops away and an expiry gives way to a job queued on its record,
+  unless the op was applied after the record fell due. The expiry may then
+  disarm the record first (record changed its timer state before its job).
+* No arm is passed by the pointer. A step waits while an arm due at the
+  next pointer is queued or running, so every deadline is 1 to 16,383 ticks
+  after the pointer when its record is linked (record linked at the
+  pointer).
+* No pass waits without limit. A pass locks its buckets before it asks for
+  a slot, so it is granted by its second reserved slot at the latest (pass
+  waited past its second reserved slot).
 * No record in two lists. Every list change is one job, and a record is
   unlinked before it is linked again.
 * No overflow: op queue (credits), job queue (issue rule), expiry queue
@@ -511,8 +604,6 @@ Figures
    * - LOOKUP one cycle behind an INSERT on the same bucket, commit 2 to
        8 cycles after the answer
      - up to 18 cycles from its pin
-   * - pointer steps without expiries
-     - one per 3 cycles
    * - measurement mix, 0.38 ops offered per cycle (1.5 events per cycle),
        half of them on keys of the other side, tick every 10 cycles
      - 0.384 answers per cycle, no op held for credit, list manager busy
@@ -521,7 +612,12 @@ Figures
      - 0.493 answers per cycle, 0.4% of ops held for credit, list manager
        busy 38%
 
-The list manager's capacity is the limit of the bank. With a tick every
-few cycles and many arms it falls behind, the backlog grows, and timers
-leave late (never early). At the default tick period of 1,000 cycles it is
-idle most of the time.
+The two rows of the measurement mix were taken with the list manager that
+queued its pointer steps behind the jobs, and have not been measured again
+since the turns were added.
+
+The list manager's capacity is the limit of the bank. When jobs come faster
+than it takes them, the bank holds ARM, DISARM and DELETE ops at its queue
+head. When the wheel owes more than its turns cover, the backlog grows and
+timers leave late (never early). At the default tick period of 1,000 cycles
+the manager is idle most of the time.

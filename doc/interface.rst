@@ -1,6 +1,6 @@
-======================
+=======================
 coriander-xcm interface
-======================
+=======================
 
 coriander-xcm keeps up to 8,192 exchange contexts, each under a 32-bit key,
 and a timer for each of them. Two engines send events (lookup, insert,
@@ -238,12 +238,13 @@ The cases where requests meet on one resource are settled as follows.
        later INSERT of another key on both full buckets answer FULL
    * - an event on a key and a timeout of that key
      - the timeout leaves if the bank's list manager began the record's
-       expiry before the event was applied; an ARM or DISARM applied after
-       the expiry finds the record disarmed. After an ARM, DISARM or DELETE
-       has been answered, at most one timeout with the old deadline may
-       still leave, and only if that deadline had been reached when the
-       event was applied. A consumer that re-arms can tell such a stale
-       timeout by its deadline.
+       expiry before the event was applied, and may leave if the deadline
+       had been reached when the event was applied; an ARM or DISARM
+       applied after the expiry finds the record disarmed. After an ARM,
+       DISARM or DELETE has been answered, at most one timeout with the
+       old deadline may still leave, and only if that deadline had been
+       reached when the event was applied. A consumer that re-arms can
+       tell such a stale timeout by its deadline.
    * - a response port and the timeout port
      - independent; no order between them
    * - register accesses
@@ -295,59 +296,88 @@ as given below. In every case no timeout leaves before its
 deadline and none is lost or repeated. An ARM of an armed
 record restarts it with the new deadline. DISARM and DELETE of an armed
 record remove the timer; a timeout for the old deadline can still leave
-only if its expiry had already begun (see `Ordering`_). The bank's time ``t``
-of an ARM is read when the ARM is applied to the record.
+only if that deadline had been reached when the event was applied (see
+`Ordering`_). The bank's time ``t`` of an ARM is read when the ARM is
+applied to the record.
 
 A stalled ``tmo_ready`` fills the banks' expiry queues. A bank with a full
 expiry queue stops stepping its pointers and counts ticks in its backlog;
 events, including ARM, DISARM and DELETE, keep being answered.
 
-ARM, DISARM and DELETE events share the bank's list manager with the wheel.
-The manager takes an arm or unlink job ahead of the moves and expiries that
-wait, and a pointer step joins its job queue behind the jobs already there, so
-the wheel gets the cycles that the jobs leave. A timer job is an ARM that is
-not refused, or a DISARM or DELETE of an armed record. Any other ARM, DISARM
-or DELETE that the bank takes (the bank of a key's other side takes each one
-too) can hold a pointer step back by a cycle, and counts as 1/42 of a job. A
-job takes at most 42 cycles (a re-arm of a record with both neighbours into a
-non-empty list, all on one way, with every SRAM pass waiting for the manager's
-reserved slot, and an expiry that it interrupts), a move or an expiry at most
-23 and a pointer step 5. An op in flight on a bucket that the manager is about
-to read in its reserved slot defers that read by four cycles, which these
-figures leave out.
+ARM, DISARM and DELETE events share the bank's list manager with the wheel. A
+timer job is an ARM that is not refused, or a DISARM or DELETE of an armed
+record. The wheel's work is the pointer steps, the moves of a cascade and the
+expiries. Jobs and the wheel take turns. While the wheel owes work, the
+cycles taken by jobs less those taken by the wheel are counted, and the wheel
+goes ahead of waiting jobs while the count is above zero. Work once started
+runs to its end, and the jobs get any overrun back before the wheel's next
+turn. A job takes at most 42 cycles (a re-arm of a record with both
+neighbours into a non-empty list, all on one way, with every SRAM pass
+granted as late as the bank's slots allow), or 44 when it starts right after
+the manager was idle. A move takes at most 24 cycles, an expiry 13 and a
+pointer step 2, or none when the manager already knows the next fine slot to
+be empty.
 
-While a bank receives at most one timer job in 84 cycles, its ticks are at
-least 10 cycles apart and ``tmo_ready`` is high, every timeout of the bank is
-presented at most 250 + 46n cycles after the tick that brings its deadline.
-Here n is the number of other records of the bank that expire or move in a
-cascade from the last time the bank had no wheel work owed until this
-timeout. At that rate the jobs take at most half of the manager, so the
-wheel's work ahead of the timeout (a step and n + 1 records, after up to two
-jobs) takes at most twice its length, and 22 cycles more cover the tick and
-timeout pipelines, a wrap and the other banks at the timeout port. The bound
-is 22 + 2(5 + 2 x 42 + 23(n + 1)), rounded up.
+While its ticks are at least 8 cycles apart and ``tmo_ready`` is high, every
+timeout of a bank is presented at most 280 + 48n cycles after the tick that
+brings its deadline, however many timer jobs the bank receives. Here n is the
+number of moves and expiries in the bank from the last time it owed no wheel
+work until this timeout. It counts the expiries of the bank's other records
+and every move, this record's own included, so a record that moves and then
+expires counts twice.
 
-Above that rate the bound grows as 1/(1 - 42/I) for one job every I cycles,
-and none is left once 42/I + 5/P reaches 1 for ticks of P cycles (one job in
-61 cycles with ticks of 16 cycles). A steady stream of long jobs then delays
-the bank's timeouts for as long as it lasts. When jobs come faster than the
-manager finishes them, its job queue fills and the bank holds ARM, DISARM and
-DELETE ops at its queue head, which backs up the spine's credits and the
-event ports. No pointer step can enter the job queue meanwhile, so the wheel
-stops until the stream ends, and ticks are dropped once the backlog holds
-4,095.
+The bound is derived as follows, counting from the cycle in which the bank
+accepts the tick that brings deadline T.
+
+* Only jobs whose events were applied before that tick can hold up the
+  wheel's work up to T. An ARM due at a pointer value up to T holds the step
+  to that value, and a job on a record due by T makes its expiry give way if
+  the event came before the deadline. At most four such jobs are queued or
+  in flight, and one more may be running with up to 43 cycles left, so
+  they take 43 + 4 x 42 = 211 cycles. The walk gives way at most once for
+  each of the four, 3 cycles each.
+* The wheel's own work is the step into T and one earlier step (2 cycles
+  each), the n moves and expiries (24 cycles at most each) and the timeout's
+  expiry (13), so W = 17 + 24n. Further steps for earlier ticks are covered
+  by the tick spacing, since each costs at most 4 cycles with the jobs
+  beside it and its tick came at least 8 cycles earlier.
+* Every other job starts only when the count is at zero or below. The
+  five jobs above leave the wheel at least 51 cycles in hand (the count's
+  limit of 63, less the 12 cycles of giving way). Beyond those the jobs
+  take at most as many cycles as the wheel, plus one last job of 44 cycles.
+* 22 cycles cover the tick and timeout pipelines, a wrap and the other banks
+  at the timeout port.
+
+When W is above 51 cycles this gives 22 + 211 + 12 + W + (W - 51) + 44 =
+272 + 48n, which is rounded up to 280 + 48n. For n = 0 the wheel's work fits
+in the cycles in hand, and the sum is 22 + 211 + 12 + 17 = 262 cycles. That
+case is the job under way and the step into T, after which the walk gives
+way in turn to four long jobs on records due at T ahead of this one, and then
+the expiry. Without jobs that hold the wheel the bound is 166 + 48n.
+
+Jobs get every cycle that the wheel does not owe, and at least half of the
+manager while the wheel owes work and a job waits, less one overrun of at
+most 23 cycles. With ticks of 16 cycles and few records due, a bank takes one
+job of 42 cycles every 48 cycles. When timer jobs come faster than the
+manager takes them, its job queue fills and the bank holds ARM, DISARM and
+DELETE ops at its queue head, which backs up the spine's credits and then the
+event ports. The wheel keeps its turns, so timeouts stay within the bound.
+With ticks closer than 8 cycles, or more records due than the wheel's half of
+the manager can take, the backlog grows and timeouts leave later, never
+early.
 
 The sustained workload at 1.5 events per cycle gives each bank about one
 timer job in 40 cycles, and a west bank one in 34 because inserts that tie go
-west. That is above the rate of the bound and above the manager's capacity
-for the longest jobs, so the design gives no bound at the workload's rate.
-With the workload's own mix of jobs the manager keeps up, and the latest
-timeout of ``test=workload`` leaves about 2,200 cycles after its tick, behind
-a cascade. ``test=tmobound`` holds every timeout to the bound with one timer
-job in 84 cycles to one bank, alone and with lookups and updates in half of
-the bank's cycles. ``test=tmoload`` applies the same check at a west bank's
-workload rate and fails, with timeouts up to about 900 cycles after their
-tick.
+west. The latest timeout of ``test=workload`` leaves 406 cycles after the
+tick that brings its deadline, behind a cascade, within the bound. During a
+cascade of 104 records, ``test=tmocascade`` sees the bank take one short ARM
+in about 28 cycles, against one in about 14 cycles without the cascade.
+``test=tmobound`` holds every timeout to the bound with one timer job in 84
+cycles to one bank, mostly re-arms of a record with both neighbours, alone
+and with a lookup or an update in every second cycle. ``test=tmoload`` does
+the same with one job in 34 cycles, a west bank's workload rate, and a lookup
+or an update in every third cycle, and ``test=tmoflood`` with one job in 12
+cycles, faster than the manager takes them.
 
 Register port
 =============

@@ -163,9 +163,20 @@ The model is one bank with three records in two buckets. Records 0 and 2
 are ways 0 and 1 of bucket 0, and record 1 is way 0 of bucket 1, so the
 middle record of a list has both neighbours in the other bucket. The
 bucket rule cannot hide the neighbour cases then. Time runs from 0 to 3
-without wrapping. The fine wheel has two slots and the coarse wheel two,
-so a deadline ``T`` belongs to fine slot ``T mod 2`` while ``T div 2`` equals
-the revolution of the pointers, and to coarse slot ``T div 2`` before that.
+without wrapping. The fine wheel has two slots and the coarse wheel two.
+
+An ARM whose deadline ``T`` lies 1 to ``FINE_WINDOW`` ticks after the
+pointer ``P`` is linked into fine slot ``T mod 2``, and any other into
+coarse slot ``T div 2``. A cascade moves the records of coarse slot
+``T div 2`` into fine slot ``T mod 2``. At full size the window of 1 to
+255 ticks stops one tick short of a fine revolution, so that a fine link
+never lands in the slot at the pointer, whose walk may still be waiting.
+With two fine slots the same rule gives a window of one tick
+(``FINE_WINDOW`` = 1). A deadline one tick ahead goes to the other fine
+slot, even across a coarse boundary (``P`` = 1, ``T`` = 2), and one two or
+three ticks ahead goes to the coarse wheel. A window of two ticks is the
+model's full revolution.
+
 Two start states are checked:
 
 - records 0, 1 and 2 armed with deadline 1, linked in that order in fine
@@ -178,7 +189,8 @@ Every rule is one clock cycle. In a cycle the environment may queue one
 op, raise a tick, deliver a commit or release, and take the head of the
 expiry queue, and the list manager may do its next micro-op or wait. A
 waiting list manager stands for every cycle that the op pipeline takes
-from it.
+from it. A pointer step takes effect at the end of its cycle, so every op
+and micro-op of that cycle still sees the old pointer.
 
 .. list-table::
    :header-rows: 1
@@ -199,30 +211,34 @@ from it.
    * - stage W
      - answer and write-back. An UPDATE writes the whole record word from
        its own read, and a DELETE writes the tag. ARM, and DISARM or DELETE
-       of an armed record, request a job. The ARM deadline is the bank's
-       time plus ``d + 1``.
+       of an armed record, queue a job. The op is applied here, so the
+       job keeps the bank's time of this cycle, and the ARM deadline is
+       that time plus ``d + 1``.
    * - arbiter
      - stalls an op whose bucket has a pending insert, an op in stage C or
        W, or a list-manager lock, and gives the cycle to a commit or
        release
+   * - job queue
+     - two entries, which two ops cannot overflow, holding ARM and unlink
+       jobs with the time at which their op was applied
+   * - wheel
+     - owes work while the pointer lags the time, a walk is pending or the
+       detached list is not empty. Its units are moves, expiries and
+       steps, in that order.
    * - list manager
-     - a job queue of three and one job at a time in request order. A
-       micro-op reads or writes one record word, with a wheel word in the
+     - one unit at a time, a job or a unit of the wheel, chosen by turns.
+       A micro-op reads or writes one record word, with a wheel word in the
        same cycle where it needs one.
-   * - timer
-     - Ticks raise the time and wait in the backlog. The manager requests
-       a pointer step only with a free expiry-queue entry and no walk or
-       cascade under way, and then one move or expiry job at a time.
    * - expiry queue
      - one entry, taken by the environment at any time
 
-The jobs run these micro-ops, each in its own cycle:
+The units run these micro-ops, each in its own cycle:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - job
+   * - unit
      - micro-ops
    * - unlink
      - Read the record and compare it with the heads and tails of its fine
@@ -231,25 +247,71 @@ The jobs run these micro-ops, each in its own cycle:
        with the head and tail updates.
    * - arm
      - The unlink steps if the record is armed. Choose fine or coarse from
-       the manager's own pointers and read that wheel word. Read and write
+       the manager's own pointer and read that wheel word. Read and write
        the tail record, then write the record and the wheel word.
-   * - step
-     - Advance the pointer. At a fine wrap, read and clear the next coarse
-       word into the detached head and tail registers.
+   * - slow step
+     - One cycle. The pointer advances and the walk of the new slot is
+       pending. At a fine wrap, the next coarse word is read and cleared
+       into the detached head and tail registers.
+   * - fast step
+     - No cycle of the manager. The pointer advances into a slot known to
+       be empty, with no walk, beside any unit and beside a job that starts
+       in the same cycle. A wrap is never fast.
    * - move
-     - Take the detached head when the job starts and lock its bucket. Read
-       it, advance the detached head and link it at the tail of its fine
-       slot as an arm does.
+     - Take the detached head when the unit starts and lock its bucket.
+       Read it, advance the detached head and link it at the tail of its
+       fine slot as an arm does.
    * - expiry
-     - Take the head of the due fine slot when the job starts and lock its
-       bucket. Read it, then write it disarmed, advance the slot head and
-       push it to the expiry queue.
+     - Take the head of the fine slot at the pointer when the unit starts
+       and lock its bucket. If a queued job on that record was applied
+       before the pointer, which is the record's deadline, give way without
+       reading and release the lock. Else read it, then write it disarmed,
+       advance the slot head and push it to the expiry queue.
 
-A job locks the bucket of its own record from its request (ARM, DISARM,
-DELETE) or from its start (move, expiry) until it finishes, and the
-bucket of a neighbour from the cycle it reads the neighbour until it
-writes it back. The arbiter sees a lock set in the same cycle. A micro-op
-that reads a record waits while an op on that bucket is in stage C or W.
+Locks follow the buckets that the manager is about to read. A job locks
+the bucket of its own record from its request (ARM, DISARM, DELETE) until
+it finishes, and a move or expiry from its start, which stands for the
+RTL's IDLE and EXPIRE_HEAD cycles. A neighbour's bucket (the previous, the
+next or the tail record of the new list) is locked from the micro-op that
+finds the neighbour, one cycle before its read, until it is written back.
+The arbiter sees a lock set in the same cycle. A micro-op that reads a
+record waits while an op on that bucket is in stage C or W, so every
+read waits only for ops that issued before its lock.
+
+Jobs and the wheel take turns by a signed credit. While the wheel owes
+work, it goes up by one for every micro-op of a job, up to 3, and down by
+one for every micro-op of a wheel unit that started ahead of a waiting job.
+A unit that started with no job waiting is charged only while the credit
+is above zero. The credit is cleared when the wheel owes nothing. When the
+manager is free, the job at the head of the queue starts unless the
+credit is above zero and the wheel has a move, a walk or an owed step.
+In that case the wheel starts its unit, or the job waits for one cycle if
+the step is held only by the pause after the last step or is being taken
+fast. A unit once started runs to its end, so a turn can take the credit
+below zero, and the jobs earn it back before the wheel goes ahead of them
+again. An expiry that gives way keeps the credit, and the walk waits until
+a job has left the queue.
+
+The RTL counts cycles and holds the credit at 63, above its longest job of
+42 cycles. The model counts micro-ops, because its waits have no bound,
+and holds the credit at 3 to keep the state count down, which still gives
+the wheel at least one unit after every job. A turn that starts at 1
+ends at -4 at worst, after the four micro-ops of a move that follow its
+start.
+
+A step needs a backlog, no walk or cascade under way, room in the expiry
+queue and two registers clear. The first is set when, in the cycle before,
+a queued ARM, an ARM queued in that cycle or the ARM under way was due at
+the pointer plus one. The ARM under way is left out in the cycle in which
+it links its record. The second is set in the cycle after every step,
+because the first was computed against the pointer before that step.
+
+The model reads fine slot 1 ahead in every cycle in which the manager is
+busy and the pointer is even (0 or 2). If the slot is empty and no fine
+word is written and no step is taken in that cycle, the slot is known to
+be empty until the next fine write or step. The RTL reads ahead in four
+states of the sequencer, and the model counts every busy cycle as one of
+them.
 
 What it checks
 --------------
@@ -261,45 +323,82 @@ What it checks
    * - property
      - check
    * - list shape
-     - Whenever no job is active, every list runs from its head to its
+     - Whenever no unit is under way, every list runs from its head to its
        tail with consistent previous and next links, every armed record is
-       in exactly one list that fits its deadline, and no disarmed record
-       is in a list.
+       in exactly one list, and no disarmed record is in a list. A record
+       in fine slot ``s`` has ``T mod 2 = s`` and ``T`` not before ``P``,
+       and ``T = P`` only while the walk is pending. A record in coarse
+       slot ``c`` has ``T div 2 = c`` with ``c`` after the coarse pointer,
+       and a detached record has ``T div 2`` equal to the coarse pointer.
    * - data
      - every valid record holds the context of its last UPDATE or commit
    * - half-written records
      - no op reads, and no commit writes, a record that a job has read and
        not yet written back
    * - expiry
-     - a record leaves only while armed and never before its deadline, and
-       a disarmed or deleted record never leaves, except for the one
-       timeout allowed in `Findings for the specification`_
+     - A record leaves only while armed and never before its deadline. It
+       leaves with the deadline of its last ARM, or with an older deadline
+       that had been reached when a later ARM, DISARM or DELETE of the
+       record was applied, and then at most once. This is the rule of the
+       interface specification, section Ordering.
+   * - waits
+     - no op issues on a bucket whose record a pass of the list manager is
+       waiting to read, so a pass waits only for the ops in flight when it
+       asked for its read
+   * - arm link
+     - no ARM job links its record at or behind the pointer
+   * - turns
+     - While the wheel has a move, a walk or an owed step, two jobs never
+       start one after the other without a wheel unit between them, unless
+       the first started with the credit below zero. The credit never
+       goes below -4.
    * - every armed record leaves
-     - once the time and the pointers reach 3 and all is idle, no record is
+     - once the time and the pointer reach 3 and all is idle, no record is
        armed in the reference
    * - deadlock
-     - ops and jobs all finish and the pointers catch up with the time
+     - ops, jobs and wheel work all finish and the pointer catches up with
+       the time
 
 Its covers show that the model reaches an unlink of a middle record and of
 a record in the detached list, an op reading a neighbour while its
 neighbour is unlinked, an op held by a neighbour lock, a job waiting for
 an op in flight, a restart of an armed record, an ARM linked into the
-coarse wheel, a cascade that moves a record behind another, an INSERT
-committed into a way freed by DELETE, ticks waiting in the backlog, a
-full expiry queue holding the walk, and the old deadline leaving after a
-DISARM, DELETE or ARM.
+coarse wheel, an ARM linked into the fine wheel across a coarse boundary,
+a cascade that moves a record behind another, an INSERT committed into a
+way freed by DELETE, ticks waiting in the backlog, a full expiry queue
+holding the walk, the wheel going ahead of a waiting job, a turn taking
+the credit below zero, a job held while the step pauses, an expiry giving
+way to a job on its record, an old deadline leaving after an event
+applied once it was due, a step held by an arm due at the next pointer,
+and a fast step beside a job.
 
 What it leaves out
 ------------------
 
 The SRAM ports are not arbitrated. Every record access is one word in one
 cycle, and the list manager's freedom to wait covers any share that the
-arbiter gives it, including the one cycle in four. The fine wheel wraps
-once and the coarse wheel not at all, so backlog saturation, TICK_LOST
-and the RANGE answer are not in the model. There is one pending-insert
-slot and one expiry-queue entry. Two ops are enough for every collision
-of two events that the design review lists. With a third op the search
-had not finished after five minutes and six million states.
+arbiter gives it, including the one cycle in four. The micro-ops are
+those of one record access each, so the RTL's shorter sequences (the
+wheel word read one state earlier, no DONE cycle, the write words taken
+from the records read, the previous and next records read in one access)
+are not in the model. The fine wheel wraps once and the coarse wheel not
+at all, so backlog saturation, TICK_LOST and the RANGE answer are not in
+the model. There is one pending-insert slot and one expiry-queue entry.
+
+The model counts no cycles, so it does not check the bound of 280 + 48n
+cycles on lateness. With two ops a job stream ends after two jobs, so no
+run can show a wheel starved by jobs or a pass starved by ops. The model
+checks the bounded forms of both rules instead: a wheel with work waits
+for at most one job beyond an overrun, and a pass waits only for the ops
+in flight when it asked for its read. Two parts of the list manager act on
+lateness only, and the model reaches them without showing what they
+prevent. The job held while the step pauses is reached, but with the
+turn taken from the wheel's readiness alone no job
+passes the wheel at this size. The signed credit goes below zero, but
+repaying the overrun only moves cycles between jobs and the wheel. Two
+ops are enough for every collision of two events that the design review
+lists. With the earlier list manager a third op had not finished after
+five minutes and six million states, and this model is larger.
 
 Decisions
 ---------
@@ -307,24 +406,30 @@ Decisions
 - An op is in flight on its bucket from its tag read to the end of its
   write-back stage, both included, so ops on one bucket enter the pipeline
   at least three cycles apart.
-- The ARM deadline is taken from the bank's time in stage W, the cycle
-  that requests the job, and in that cycle the op's job request is queued
-  ahead of the manager's own timer request. The link then always finds
-  the deadline later than its pointers.
+- The ARM deadline and the time at which an op is applied are both taken
+  from the bank's time in stage W, the cycle that queues the job. While
+  the backlog is above zero that time lies after the pointer, so the
+  deadline lies at least two ticks after it, and an ARM in the pipeline
+  can never be due at the next pointer. An ARM queued in the same cycle
+  as a step is checked in the next cycle, which the pause after every
+  step allows.
+- The expiry takes its claim from the queue when it starts, and a job
+  queued later never claims. Such a job was applied at a time at or after
+  the pointer, which is the record's deadline, so the specification lets
+  the timeout leave. The model checks this rather than assumes it.
 - The unlink finds out whether its record is a head or a tail by
   comparing it with the heads and tails of the fine word at ``T[7:0]``, the
   coarse word at ``T[13:8]`` and the detached registers, because the record
   word has no spare bit to say which list holds it.
 - An expiry does not rewrite the next record, because the previous link of
   a head is not read.
-- The manager requests one of its own jobs at a time, and a walk ends
-  when its expiry job removes the tail or finds the slot empty.
+- A walk ends when its expiry removes the tail or finds the slot empty.
 
 Results
 =======
 
 These are the figures of one ``make model`` run on this host, with two
-verifier threads per run.
+verifier threads per run, pinned with ``MURPHI_PIN="taskset -c 11,12"``.
 
 .. list-table::
    :header-rows: 1
@@ -338,83 +443,200 @@ verifier threads per run.
    * - ``murphi-insert``
      - 1,793,803
      - 5,542,520
-     - 55
+     - 39
      - no error
    * - ``murphi-pipeline``
-     - 346,419
-     - 1,540,003
-     - 117
+     - 731,938
+     - 3,071,214
+     - 173
      - no error
    * - ``murphi-insert-head-only-pass``
-     - 76,226
-     - 112,452
+     - 75,625
+     - 111,437
      - 1
      - order error
    * - ``murphi-insert-free-pass``
-     - 31,841
-     - 33,896
+     - 32,102
+     - 34,238
      - 0
      - order error
    * - ``murphi-insert-single-credit``
-     - 2,237
-     - 2,231
+     - 2,066
+     - 2,060
      - 0
      - queue overflow
    * - ``murphi-insert-late-commit``
      - 1,486,680
      - 4,435,225
-     - 43
+     - 33
      - RDMA liveness
    * - ``murphi-insert-no-release``
      - 1,784,960
      - 5,514,810
-     - 88
+     - 46
      - liveness
    * - ``murphi-insert-no-bucket-stall``
-     - 1,041,172
-     - 2,840,179
-     - 12
+     - 1,019,960
+     - 2,771,329
+     - 9
      - wrong response
    * - ``murphi-insert-no-slot-stall``
-     - 290,860
-     - 584,198
-     - 2
+     - 290,703
+     - 583,888
+     - 1
      - slot overflow
    * - ``murphi-pipeline-no-neighbour-lock``
-     - 81,923
-     - 297,649
+     - 134,391
+     - 456,667
      - 3
      - half-written read
    * - ``murphi-pipeline-late-own-lock``
-     - 93,906
-     - 309,804
+     - 150,244
+     - 485,405
      - 3
      - list shape
    * - ``murphi-pipeline-links-from-op``
-     - 209,657
-     - 889,260
+     - 490,620
+     - 1,984,013
      - 13
      - list shape
    * - ``murphi-pipeline-wheel-at-op``
-     - 175,590
-     - 740,453
-     - 11
+     - 211,731
+     - 815,792
+     - 5
      - list shape
    * - ``murphi-pipeline-no-detached-registers``
-     - 154,000
-     - 643,762
+     - 319,707
+     - 1,257,696
      - 8
      - list shape
    * - ``murphi-pipeline-step-during-walk``
-     - 10,401
-     - 17,752
+     - 10,904
+     - 21,244
      - 0
      - list shape
+   * - ``murphi-pipeline-step-past-due-arm``
+     - 197,534
+     - 746,806
+     - 4
+     - list shape
+   * - ``murphi-pipeline-back-to-back-steps``
+     - 612,325
+     - 2,501,233
+     - 16
+     - arm linked at the pointer
+   * - ``murphi-pipeline-no-expiry-claim``
+     - 383,596
+     - 1,542,854
+     - 9
+     - old deadline after an earlier event
+   * - ``murphi-pipeline-lock-at-grant``
+     - 2,613
+     - 3,321
+     - 0
+     - op ahead of a waiting pass
+   * - ``murphi-pipeline-full-fine-window``
+     - 316,909
+     - 1,240,096
+     - 7
+     - early expiry
+   * - ``murphi-pipeline-no-turns``
+     - 120,370
+     - 443,517
+     - 3
+     - wheel passed twice
 
 The seconds are the verifier's own count, which includes the liveness
-pass. The whole target takes about ten minutes. Neither full model
+pass. The whole target took 9 minutes 10 seconds. Neither full model
 found an error with every rule in place. Each run with a rule removed
 fails with the error listed, so each rule is needed at the size modelled.
+The pipeline model leaves about two minutes below the limit of 300
+seconds.
+
+.. list-table:: Rules of the pipeline model and their runs
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - constant
+     - rule
+     - run with the rule removed
+   * - ``NEIGHBOUR_LOCK``
+     - a job locks a neighbour's bucket from the cycle before its read to
+       its write
+     - ``no-neighbour-lock``
+   * - ``OWN_LOCK_AT_REQUEST``
+     - a queued job locks its record's bucket
+     - ``late-own-lock``
+   * - ``LINKS_AT_START``
+     - a job reads the links when it starts
+     - ``links-from-op``
+   * - ``WHEEL_AT_LINK``
+     - an ARM chooses its wheel when it links
+     - ``wheel-at-op``
+   * - ``DETACHED_REGISTERS``
+     - an unlink of a detached record updates the detached registers
+     - ``no-detached-registers``
+   * - ``STEP_AFTER_WALK``
+     - a step, fast or slow, waits for the walk
+     - ``step-during-walk``
+   * - ``STEP_CHECK``
+     - a step waits while a queued, pushed or running ARM is due at the
+       next pointer
+     - ``step-past-due-arm``
+   * - ``STEP_SPACING``
+     - no step in the cycle after a step
+     - ``back-to-back-steps``
+   * - ``EXPIRY_CLAIM``
+     - an expiry gives way to a job on its record applied before its
+       deadline (1), to no job (0) or to any job on its record (2)
+     - ``no-expiry-claim`` (0)
+   * - ``EARLY_LOCK``
+     - a pass locks the buckets it is about to read in the cycle before
+       its read, not at the read
+     - ``lock-at-grant``
+   * - ``FINE_WINDOW``
+     - fine links lie 1 tick ahead (2 in the failing run)
+     - ``full-fine-window``
+   * - ``TURNS``
+     - the wheel goes ahead of waiting jobs while it has credit
+     - ``no-turns``
+
+We also ran these variants by hand, with the same flags and pinning:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 10 24
+
+   * - variant
+     - states
+     - seconds
+     - result
+   * - expiry gives way to any job on its record (``EXPIRY_CLAIM`` = 2)
+     - 730,424
+     - 171
+     - no error
+   * - locks taken at the read, with the wait check removed
+     - 753,902
+     - 179
+     - no error
+   * - a stricter expiry check, with no old deadline after an answer
+     - 56,589
+     - 1
+     - old deadline after an earlier event
+   * - turn taken from the wheel's readiness, without the job held while
+       the step pauses
+     - 731,978
+     - 20
+     - no error, but its cover is not reached
+
+The first two show that neither rule is needed for safety. Giving way to
+a job applied after the deadline only makes the timeout later (or lets
+the job remove it), and the earlier lock only bounds the wait of a pass.
+The third shows that the design relies on the allowance of the
+specification. Its trace is a DELETE of record 0 applied at time 1 in the
+cycle in which the walk of slot 1 picked record 0. The job of the DELETE
+does not claim the record, and the timeout with deadline 1 leaves after
+the DELETE has been answered.
 
 Counterexamples and bench cases
 ===============================
@@ -517,12 +739,12 @@ Start with records 0, 1 and 2 in one fine list. DELETE of record 0 (the
 head) starts its unlink, which reads record 1 to clear its previous link.
 An UPDATE of record 1 issued in that cycle read the record the job held,
 and its write-back would restore the old link or the job's write would
-lose the update. The design locks the neighbour's bucket from its read to
-its write-back. Bench case, as in N2: three keys of one bank armed with
-the same delay, the middle one in another bucket, with an UPDATE of a
-neighbour in each cycle from two before to six after the DELETE or
-DISARM. The updated contexts must read back, and the other two records
-must time out once each at their deadline.
+lose the update. The design locks the neighbour's bucket from the cycle
+before its read to its write-back. Bench case, as in N2: three keys of
+one bank armed with the same delay, the middle one in another bucket,
+with an UPDATE of a neighbour in each cycle from two before to six after
+the DELETE or DISARM. The updated contexts must read back, and the other
+two records must time out once each at their deadline.
 
 Own lock taken at job start
 ---------------------------
@@ -552,15 +774,16 @@ in one cycle. A must time out once at its new deadline and B never.
 Wheel chosen at the op (findings N3 and L5)
 -------------------------------------------
 
-With the wheel chosen from the pointers at the op's write-back, an ARM
-with a deadline in the next revolution was answered while the pointer step
-of the wrap was already queued. The step cascaded the coarse slot, and the
-ARM then linked into that coarse slot behind it, a full revolution late.
-The design chooses the wheel when the job links. Bench case, as in N3 and
-L5: with the tick one short of a fine wrap, arm keys with delays 0 to 4 in
-each of the twelve cycles around the wrap, once with the next coarse slot
-empty and once with three records in it. Every timeout must arrive within
-one tick of its deadline.
+Start with record 2 due at 1 in fine slot 1 and records 0 and 1 in coarse
+slot 1. After the walk of slot 1, an ARM of record 2 with deadline 3
+reached stage W at pointer 1 and chose the coarse wheel (two ticks ahead).
+The step to 2, a wrap, ran in the same cycle and cascaded coarse slot 1.
+The ARM then linked into that slot behind the cascade, a full revolution
+late. Chosen at the link, from pointer 2, the record goes to fine slot 1.
+Bench case, as in N3 and L5: with the tick one short of a fine wrap, arm
+keys with delays 0 to 4 in each of the twelve cycles around the wrap,
+once with the next coarse slot empty and once with three records in it.
+Every timeout must arrive within one tick of its deadline.
 
 Detached list without registers
 -------------------------------
@@ -577,14 +800,101 @@ time out once at its deadline and the removed one never.
 Pointer step during a walk
 --------------------------
 
-Two ticks arrived in a row while record 2 was due in fine slot 1. A step
-requested before the walk had expired it moved the pointer on and left the
-record in its slot, due again only a revolution later. The design
-requests a step only after the walk and with a free expiry-queue entry.
-Bench case: arm six keys of
-one bank with the same deadline, hold ``tmo_ready`` low from that tick for
-three more ticks, then raise it. All six must time out once, with no
-loss, and the bank's later timers must stay on time.
+Start with records 0, 1 and 2 due at 1 in fine slot 1. Two ticks arrived,
+and the second step was taken while the walk of slot 1 was still pending.
+The pointer moved on and left the three records in their slot, due again
+only a revolution later. The design steps only after the walk and cascade,
+and with a free expiry-queue entry, and this holds for fast steps as well.
+Bench case: arm six keys of one bank with the same deadline, hold
+``tmo_ready`` low from that tick for three more ticks, then raise it. All
+six must time out once, with no loss, and the bank's later timers must
+stay on time.
+
+Step past the running arm
+-------------------------
+
+Start with record 2 alone in fine slot 1, due at 1. ARM of record 2 with
+delay 0 (deadline 1) unlinked it, which left slot 1 empty, and the
+read-ahead marked the slot empty. A tick arrived while the job ran.
+Without the step check, a fast step moved the pointer to 1 in the cycle
+in which the job linked record 2 back into slot 1, so the slot was never
+walked and the record was left a revolution late. The check holds the
+step while the ARM under way is due at the next pointer, up to the cycle
+in which it links. Bench case: a key alone in its fine slot, due at the
+next tick, is armed again with delay 0 and a tick arrives during its job.
+It must time out once, at its new deadline.
+
+Fast step followed by a wrap
+----------------------------
+
+Start with record 2 due at 1 in fine slot 1 and records 0 and 1 in coarse
+slot 1. ARM of record 2 with delay 1 (deadline 2) unlinked it from slot 1,
+which the read-ahead then knew to be empty, and linked it into coarse
+slot 1. An ARM of record 1 with deadline 2 was queued meanwhile, and two
+ticks arrived. A fast step to 1 ran beside the last micro-op of the first
+job. Without the pause after a step, the wrap step to 2 followed in the
+next cycle, ahead of the queued ARM because the wheel had credit, and
+passed it, since the registered check had compared its deadline with
+pointer 1. The cascade took record 1 into the detached list, and its ARM
+then linked it into coarse slot 1 with deadline 2 at pointer 2. Bench
+case: at a full-size pointer of ``{c, 254}`` with fine slot 255 known to
+be empty and a backlog of two, an ARM due at ``{c + 1, 0}`` is queued
+behind a job. It must time out once, at its deadline.
+
+Expiry without the claim
+------------------------
+
+Start with record 2 due at 1 in fine slot 1 and records 0 and 1 in coarse
+slot 1. DELETE of record 1 and DELETE of record 2 were both answered at
+time 0. A tick arrived while the unlink of record 1 ran, so the wheel had
+earned credit by its end. It stepped to 1 ahead of the queued unlink of
+record 2 and walked slot 1. The walk picked record 2, whose job had been
+applied at time 0, before its deadline of 1. Without the claim the expiry
+read record 2 and sent its timeout after the DELETE had been answered,
+which the specification forbids. The design lets the expiry give way to
+that job. Bench case: DELETE and DISARM of the head of the slot due at the
+next tick, in each cycle from two before the tick to six after it, behind
+a long re-arm of another record of the bank so that the tick arrives
+while the job waits. Every event answered before the tick must stop the
+timeout. An event answered at or after the tick may be followed by the
+timeout with the old deadline, once.
+
+Lock taken at the read
+----------------------
+
+Start with records 0, 1 and 2 due at 1 in fine slot 1. A tick arrived,
+and an UPDATE of record 0 was queued in the cycle of the step to 1. In the
+next cycle the walk picked record 0. With the lock taken only at the read,
+the UPDATE issued in that same cycle on bucket 0, and the expiry's read
+then had to wait for it. A steady stream of ops on that bucket repeats this
+without end, which is the starvation of review finding T1 (``test=tmostarve``). No other check fails without the earlier lock, so the
+lock is needed for lateness, not for safety. The design locks the bucket
+in the cycle before the read, so the read waits only for the ops already
+in flight. Bench case: ``test=tmostarve``, a lookup stream at one op per
+cycle to one bank in which every fourth op hits the bucket of a record
+due at the next tick. The timeout must leave within the bound.
+
+Fine window of a full revolution
+--------------------------------
+
+Start with record 2 due at 1 in fine slot 1. An ARM of record 2 with
+delay 0, answered at time 2 (deadline 3), queued its job in the cycle of
+the step to 1, which left the walk of slot 1 pending. The job had no credit
+to wait for, so it ran first and, with a window of two ticks, linked the
+record into slot 1, the slot at the pointer. The walk then expired it at
+1, two ticks early. Bench case: a storm of ARMs with deadlines 248 to 262
+ticks after the pointer on one bank, with ticks 4 cycles apart. No timeout
+may come before its deadline.
+
+Jobs without turns
+------------------
+
+Start with record 2 due at 1 in fine slot 1. DELETE of record 2, then
+DELETE of record 1 together with a tick. The step to 1 was ready, but
+both unlinks ran before it. Two ops give no longer wait, so the model
+shows the second job passing the wheel, not the starvation that a steady
+job stream brings. Bench case: the ``test=tmoload`` stream at one job in
+12 cycles to one bank, which fails without the turns.
 
 Findings for the specification
 ==============================
@@ -603,23 +913,25 @@ or the architecture plan should state.
    none can arise at full size either, because a reservation waits only
    for the partner bank's answer to the same event, which never waits for
    a younger event.
-3. The interface specification (sections Ordering and Timers) lets a
-   timeout leave after a DISARM or DELETE if "its expiry had already
-   begun", and says in Ordering that it leaves if the list manager expired
-   the record "before the event reached it". The model shows a DISARM that
-   reads the record armed, is answered OK, and is still followed by the old
-   timeout, because the expiry job of that slot was requested first. We
-   propose this rule: after an ARM, DISARM or DELETE of a key, at most one
-   timeout of that key with the old deadline may still leave, and its
-   deadline is not later than the bank's time when the event was answered.
-   The reference model and the bench should accept exactly that.
+3. The interface specification (section Ordering) lets an old deadline
+   leave once after an ARM, DISARM or DELETE has been answered, only if
+   that deadline had been reached when the event was applied. The model
+   checks exactly this rule, and the bank uses it. An expiry gives way
+   only to a job whose op was applied before the record fell due, so a
+   DELETE applied in the cycle of the deadline's step is answered and
+   then followed by the timeout. With a stricter check that allows no old
+   deadline after the answer the model fails in that case (see `Results`_). Giving way to
+   jobs applied later is not needed for the rule, and the model passes
+   with and without it.
 4. The interface specification (section Timers) computes the deadline
-   from "a bank whose time is t" without saying in which cycle. The model
-   takes the bank's time in the cycle in which the ARM hands its job to
-   the list manager, and queues the op's job ahead of a timer job
-   requested in the same cycle. The link then never meets a deadline that
-   its pointers have passed. The RTL should do the same, and the
-   specification should name that cycle.
+   from "a bank whose time is t" and reads ``t`` "when the ARM is applied
+   to the record". The model takes that time in the cycle in which the op
+   queues its job, for the deadline and for the claim alike. An ARM still
+   in the pipeline is then never due at the next pointer, so the step
+   check needs only the queued, the pushed and the running ARMs, and a
+   job queued after the walk picked its record never needs to claim it.
+   The RTL does the same (``job.applied`` and ``target`` come from
+   ``bank_time`` in one cycle).
 5. Because the record word has no spare bit, an unlink must compare its
    record with the heads and tails of its fine word, its coarse word and
    the detached registers to know which list it leaves. The interface
@@ -630,3 +942,18 @@ or the architecture plan should state.
    write-back in stage W can meet the context read of the next op in
    stage C on the same macro. The plan does not say which one waits. The
    RTL has to stall one of them, and the latency bound must allow for it.
+7. The step check of the list manager needs all of its parts. The ARM
+   under way must be compared as well as the queued and pushed ones,
+   because a fast step can run beside its link, and no step may follow
+   a step in the next cycle, because the check is registered. No
+   testbench run fails without the pause, and the model gives a case for
+   each (sections `Step past the running arm`_ and
+   `Fast step followed by a wrap`_). The ARM under way may leave the check
+   in the cycle in which it links, as the RTL does.
+8. A pass of the list manager must lock the buckets it is about to read
+   before it waits for its slot. The lock protects no data that the
+   later lock does not, but without it an op stream on one bucket can
+   hold a pass for as long as the stream lasts (section
+   `Lock taken at the read`_). The bound on lateness depends on it, and
+   the RTL checks it with the assertion that no pass waits past its
+   second reserved slot.

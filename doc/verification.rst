@@ -148,8 +148,8 @@ reset has acted.
 Runs
 ====
 
-The runs are listed in ``tb/runs.txt`` by their plusargs, and the same
-twelve are given to sign-off, which allows no more. A built-in test either
+The runs are listed in ``tb/runs.txt`` by their plusargs. Sign-off takes the
+first twelve, which is as many as it allows. A built-in test either
 runs alone (``+test=rob_east``, handy for debugging) or follows the steps of
 another run, named with ``+also=NAME``. In the second case the testbench
 first finishes and checks the steps as usual. It then holds ``rst_n`` low
@@ -183,7 +183,7 @@ and a combined run counts both parts.
        can only go to the east bucket show which side won.
      -
      - 23,900
-     - 1.0
+     - 0.8
    * - ``test=latency``
      - uncontended INSERT, LOOKUP, UPDATE, ARM, DISARM, DELETE and illegal
        events on all 16 pairs of a west and an east bank, with records on
@@ -191,21 +191,22 @@ and a combined run counts both parts.
        bucket
      - N5
      - 5,300
-     - 0.3
+     - 0.2
    * - ``test=peak``
      - 300 cycles of two events a cycle, each cycle's pair on four different
        banks
      -
      - 800
-     - 0.1
+     - < 0.1
    * - ``test=workload``
      - 2,800 inserts, then 14,000 events in pairs on uniformly hashed keys
        (40% LOOKUP, 20% UPDATE, 10% each INSERT, DELETE, ARM and DISARM, ARM
        delays of 0 to 699 ticks) with ``TICK_PERIOD = 15``, so the fine wheel
-       wraps and cascades during the measurement
+       wraps and cascades during the measurement, every timeout held to the
+       bound under timer jobs
      -
-     - 12,900
-     - 0.9
+     - 12,200
+     - 0.5
    * - ``test=tables``
      - three pairs of bucket sets filled past capacity with deletes between,
        so every FULL answer depends on every earlier d-left choice; every
@@ -217,7 +218,7 @@ and a combined run counts both parts.
        into the eight buckets that differ in one bit from a full bucket
      - N4, S1, S2
      - 7,600
-     - 0.5
+     - 0.3
    * - ``test=backpressure also=older_odd``
      - random events on keys that share buckets with random and held stalls
        on both response ports and the timeout port; one bank flooded from
@@ -228,8 +229,8 @@ and a combined run counts both parts.
        behind the head. Each port passes in turn, with 16 to 19 events
        filling the stalled port.
      - L3, N4
-     - 6,100
-     - 0.3
+     - 6,000
+     - 0.2
    * - ``test=timers``
      - arms with ``d`` = 1 to 4 in each of the 12 cycles around a fine wrap on
        every bank, four banks with three records in the coarse slot being
@@ -240,7 +241,7 @@ and a combined run counts both parts.
        in each cycle from two before to six after the disarm
      - N1, N2, N3, L5, S4
      - 23,400
-     - 1.2
+     - 0.8
    * - ``test=tmostall``
      - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
        with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
@@ -252,14 +253,14 @@ and a combined run counts both parts.
        in the pointer's own coarse slot but behind the pointer
      - L4, S3, S6
      - 113,000
-     - 4.5
+     - 3.5
    * - ``test=regs``
      - reset values, field widths, writes to read-only registers, W1C of
        ``TICK_LOST``, 16 unmapped addresses, a stopped prescaler, a new tick
        period applied from the next tick, counters under traffic, register
        accesses between events
      -
-     - 11,000
+     - 10,900
      - 0.4
    * - ``test=resets``
      - from a random start state: ``rst_n`` alone in mid-traffic (with
@@ -268,7 +269,7 @@ and a combined run counts both parts.
        followed by the first access and the register reset values
      - L1, L2
      - 13,700
-     - 0.6
+     - 0.5
    * - ``test=l1``
      - a minimum-length reset in every core cycle from the rise of
        ``reg_req`` to the fall of ``reg_ack`` (every half ``reg_clk`` cycle
@@ -276,31 +277,95 @@ and a combined run counts both parts.
        ``reg_rst_n`` alone and both
      - L1
      - 103,000
-     - 4.5
+     - 3.3
    * - ``test=mixed``
      - 2,500 random steps on 48 keys that share buckets, all opcodes,
        illegal ones included, short timers, idle gaps and random stalls
      -
-     - 7,600
-     - 0.4
+     - 7,200
+     - 0.3
    * - ``test=tmobound``
      - one timer job every 84 cycles to bank w1, mostly re-arms of a record
        with both neighbours into the same coarse list, all on way 0, and a
        disarm now and then; 23 records in groups of one to four due at one
-       tick, the first group moved by a cascade; every timeout held to 250 +
-       46n cycles after its tick. Run twice, the second time with a lookup
-       or an update to the bank in every second cycle
+       tick, the first group moved by a cascade; every timeout held to the
+       bound. Run twice, the second time with a lookup or an update to the
+       bank in every second cycle
      -
      - 26,800
      - 0.9
    * - ``test=tmoload``
      - the same at one timer job every 34 cycles, a west bank's rate in the
        sustained workload, with a lookup or an update in every third cycle.
-       Fails, since the design gives no bound at that rate: timeouts leave
-       up to 897 cycles after their tick, where the bound allows 250 to 572
+       Jobs take most of the manager's cycles at this rate. A list manager
+       that queued its pointer steps behind the jobs failed this run with
+       timeouts up to 897 cycles after their tick
      -
-     - 7,600
+     - 7,400
      - 0.3
+   * - ``test=tmoflood``
+     - the same at one timer job every 12 cycles, faster than the list
+       manager takes them, so the job queue stays full, the bank holds timer
+       ops at its queue head and the event ports back up (worst event
+       latency 168 cycles). The wheel then gets cycles only through its
+       turns, which ``test=tmoload`` does not show, since its stream runs
+       below the manager's capacity
+     -
+     - 6,500
+     - 0.2
+   * - ``test=tmowindow``
+     - ticks of 8 cycles; ``tmo_ready`` held low while six records of bank
+       w3 are due in one slot, so the walk of the slot at the pointer waits
+       and the backlog grows by one every tick; meanwhile 86 arms whose
+       delays fall by about 3 ticks per arm, so that each is due about 256
+       ticks after the pointer. An arm linked into the waiting slot would
+       expire a revolution early, which the testbench fails as a timeout
+       before its deadline
+     -
+     - 5,900
+     - 0.2
+   * - ``test=tmohold``
+     - ticks of 64 cycles and an ARM of delay 0 to bank w1 that is fourth in
+       the job queue, behind re-arms, when its tick comes. Then ticks of 16
+       cycles and six rounds of three records due at one tick behind six
+       queued re-arms. The head of each three is disarmed between 12 cycles
+       before and 20 cycles after its tick, and three ARMs of delay 0 follow
+       just before the next ticks, each behind one more re-arm. Every
+       timeout is held to the bound, and a disarmed head may or may not time
+       out. This covers the two cases that the review of the list manager's
+       turns found outside the bound, an arm due at the next pointer held in
+       the queue and expiries that give way to queued jobs. A list manager
+       whose bound of 110 + 44n left both cases out failed it (117 cycles
+       after the tick with n = 0). Against 280 + 48n every list manager we
+       ran passes, the one of commit 7b0c59b with 1 cycle to spare
+     -
+     - 14,100
+     - 0.4
+   * - ``test=tmostarve``
+     - lookups to bank w1 at one op a cycle, 1,500 pairs, with every fourth
+       op on the bucket of a record that falls due four ticks into the
+       stream; run in each of the four alignments of those ops to the list
+       manager's reserved slot, with the timeout held to the bound. The
+       review of the list manager's turns found that an expiry which locks
+       its bucket only at its grant can wait for as long as such a stream
+       lasts. The list manager of commit 7b0c59b fails two alignments (2,961
+       and 2,964 cycles after the tick with n = 0), and one that took its
+       locks at the grant fails the other two (2,960 and 2,961 cycles)
+     -
+     - 20,900
+     - 0.7
+   * - ``test=tmocascade``
+     - 104 records of bank w1 due 2 to 22 ticks after a fine wrap, so that
+       the wrap moves all of them and the window of the check holds the
+       whole cascade; 60 ARMs of new records back to back with nothing to
+       cascade, then 80 during the cascade, each window printed as a
+       throughput line; every timeout held to the bound. The review of the
+       list manager's turns found that jobs got less than half of the
+       manager during a cascade. The run prints the ARM rate but does not
+       check it, and no list manager we ran fails it
+     -
+     - 17,100
+     - 0.6
    * - ``test=reorder``
      - inserts on prepared bucket loads whose two answers reach the reorder
        buffer in different cycles, because banks w0 and e0 are kept busy,
@@ -316,12 +381,14 @@ and a combined run counts both parts.
      - 10,900
      - 0.4
 
-All twelve runs take about 13 seconds. The random start state of
+All twenty runs take about 15 seconds. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
-``test=tmobound``, ``test=tmoload`` and ``test=reorder`` run in ``tb/run.sh``
-only, since sign-off takes twelve runs at most. ``test=tmoload`` is an open
-miss until the list manager gives the wheel a share at the workload's rate.
+The last eight runs (``test=tmobound``, ``test=tmoload``, ``test=tmoflood``,
+``test=tmowindow``, ``test=tmohold``, ``test=tmostarve``,
+``test=tmocascade`` and ``test=reorder``) are run by ``tb/run.sh`` and by
+``make bench-extra`` on every landing, since sign-off takes twelve runs at
+most.
 
 Figures
 =======
@@ -335,7 +402,7 @@ Figures
      - goal
      - run
    * - ``sustained_events_per_cycle``
-     - 1.636
+     - 1.669
      - at least 1.5
      - ``test=workload``
    * - ``peak_events_per_cycle``
@@ -354,6 +421,117 @@ Figures
      - 17
      - at most 20 (the plan, section Contention)
      - ``test=latency``
+
+Timeouts under timer jobs are held to 280 + 48n cycles after their tick
+(specification, section Timers). The generator hands the bound to the
+testbench in each run that checks it (``BOUND_BASE`` = 280, ``BOUND_STEP`` =
+48 and ``BOUND_WINDOW`` = 24 ticks in ``model/gen_cases.py``). Each run
+prints its worst timeout and the least margin to the bound over all its
+timeouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 18 14 14 14
+
+   * - run
+     - timeouts
+     - worst, cycles after the tick
+     - n of the worst
+     - its bound
+     - least margin
+   * - ``test=tmobound``, alone
+     - 23
+     - 62
+     - 3
+     - 424
+     - 267
+   * - ``test=tmobound``, with load
+     - 23
+     - 62
+     - 2
+     - 376
+     - 266
+   * - ``test=tmoload``
+     - 16
+     - 82
+     - 5
+     - 520
+     - 251
+   * - ``test=tmoflood``
+     - 16
+     - 69
+     - 7
+     - 616
+     - 259
+   * - ``test=tmohold``, ticks of 64 cycles
+     - 2
+     - 105
+     - 1
+     - 328
+     - 183
+   * - ``test=tmohold``, ticks of 16 cycles
+     - 34
+     - 144
+     - 1
+     - 328
+     - 144
+   * - ``test=tmostarve``, four alignments
+     - 4
+     - 16
+     - 0
+     - 280
+     - 264
+   * - ``test=tmocascade``
+     - 104
+     - 3,269
+     - 207
+     - 10,216
+     - 2,575
+   * - ``test=workload``
+     - 373
+     - 406
+     - 31
+     - 1,768
+     - 253
+
+``test=tmowindow`` stalls ``tmo_ready``, so its timeouts are not held to the
+bound. Counted from the tick after the deadline, as the testbench does for
+timeouts without backpressure, the latest timeout of ``test=workload`` is 390
+cycles late. In the second part of ``test=tmohold``, 34 timeouts leave where
+30 must, so four of the six disarmed heads time out. On the list manager of
+commit 7b0c59b none of them does.
+
+The list manager of commit 7b0c59b, which queued its pointer steps behind
+the jobs, fails four of these runs against the same bound. Its latest
+timeouts leave 897 cycles after their tick in ``test=tmoload``, 1,661 cycles
+in ``test=tmoflood`` and 2,964 cycles in ``test=tmostarve``, the last two
+with n = 0. ``test=workload`` stops at its error limit, with timeouts up to
+1,930 cycles after their tick by then.
+
+``test=tmocascade`` prints how long its two windows of ARMs to bank w1 take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - ``test=tmocascade``
+     - commit 7b0c59b
+     - list manager with turns
+   * - 60 ARMs with nothing to cascade
+     - 934 cycles
+     - 854 cycles
+   * - 80 ARMs during the cascade of 104 records
+     - 1,254 cycles
+     - 2,206 cycles
+   * - latest timeout, after its tick
+     - 3,796 cycles
+     - 3,269 cycles
+
+With turns the bank takes one ARM in 27.6 cycles during the cascade, about
+half its rate without one. The list manager of commit 7b0c59b runs the ARMs
+first and leaves the cascade to wait. A list manager whose credit stopped at
+zero, so that the wheel's overruns were never repaid, took 2,266 cycles for
+the 80 ARMs, so the run hardly tells that fault apart.
 
 Latency is counted from the edge that accepts the event to the edge that
 raises its response's valid. ``test=latency`` prints the per-bank table, one
@@ -390,7 +568,8 @@ The same run gives a spread of 0 cycles between banks and 17 cycles in the
 contended case. Its 104 TCP and 103 RDMA events since the last core reset
 saw a worst latency of 19 cycles, which includes the contended case.
 The bench at commit 4de82eb (the RTL of the freeze) and run 022's sign-off
-of commit 4a5d54a gave the same figures.
+of commit 4a5d54a gave the same figures, and so does the bench on the list
+manager with turns.
 
 Interpretations
 ===============
@@ -411,8 +590,9 @@ either outcome or takes the reading below.
   other list work is pending, with the allowance above. The specification
   states 8 + 12n cycles after the tick, but an idle bank of the design takes
   12 cycles from the prescaler's tick pulse to ``tmo_valid``, so the bench
-  keeps its looser reading. The sustained workload and the random runs only
-  print how late timeouts leave.
+  keeps its looser reading. The random runs only print how late timeouts
+  leave, while ``test=workload`` also holds them to the bound under timer
+  jobs.
 - An event that passes a stalled older event of the other port, on buckets
   that no older waiting event uses, waits for nothing in the sense of the
   specification, section Latency, and is held to the bound of 13 cycles.
@@ -448,10 +628,33 @@ cycle. The most seen is five.
 
 The bound for timeouts under timer jobs (specification, section Timers) is
 checked from the earliest edge of the deadline's tick on the calibrated grid.
-The testbench cannot see when a bank last had no wheel work owed, so it
-counts n over the 24 ticks up to the deadline: the other records of the bank
-that have left, and those that a wrap in those ticks moved. The two runs
-space their groups of records far enough apart for that window.
+The testbench cannot see when a bank last owed no wheel work, so it counts n
+over the 24 ticks up to the deadline. It counts the other records of the
+bank that have left with a deadline in those ticks. When a fine wrap lies in
+them, it also counts as moved every record of the bank armed before the wrap
+with a deadline in the new revolution at least 232 ticks (256 less the
+window) after its ARM. A cascade or backlog that keeps the wheel busy for
+longer than 24 ticks has moves and expiries before the window, which the
+specification's n includes and the testbench does not, and a record that
+moved with a shorter delay behind a long backlog is left out as well. The
+check can then fail a legal sequence, though never pass a late timeout.
+``test=tmocascade`` keeps its deadlines within 24 ticks of the wrap for this
+reason, and ``test=tmobound``, ``test=tmoload`` and
+``test=tmoflood`` space their groups of records far enough apart. The
+window can also count more than the specification's n, namely records that
+left before the wheel last caught up and records armed 232 to 255 ticks
+ahead that went straight into the fine wheel. The check is looser than the
+specification there. In ``test=workload`` the records are not spaced, so
+its n is only an approximation.
+
+No run puts a claimed expiry behind a full queue of 42-cycle jobs, which is
+the worst case of the bound, and the least margin of any run is 144 cycles.
+The job and unit lengths behind the bound come from an enumeration of grant
+slots over the list manager's state sequences, not from a formal check of
+the RTL.
+
+No run is known to reach the ``stepped`` guard of the list manager, which
+needs two steps in successive cycles with an arm due at the second pointer.
 
 Mutants answered by the built-in tests
 ======================================
@@ -479,21 +682,6 @@ catch. Each comes with a sketch of the argument, not a proof.
   while ``ans_valid`` is low. R0 copies the tag beside the valid bit, and the
   combiner and the reorder buffer use the copy only together with it (the
   same-cycle pairing and the entry write), so no port sees the change.
-- ``step_queued`` inverted in the list manager's idle cycles that start no
-  job (``xcm_bank_lists.sv``, the ``if (idle_job)`` branch). The flag only
-  gates the request of a pointer step. While a step is queued, the head of
-  the job queue is an op's job or the step itself, and the mutated branch is
-  not taken or the step runs, so the change can neither add a step nor lose
-  one. It only postpones a step request, by one cycle when the manager is
-  idle and for as long as jobs follow each other without an idle cycle.
-  Bank time, deadlines and the order of events stay the same, and timeouts
-  leave later. A bank that works off a backlog steps every four cycles
-  instead of every three, so it still keeps up with ticks of 8 cycles, which
-  is the only rate the specification gives. Under a stream of ARM and DISARM events we saw the
-  change delay timeouts by up to about 150 cycles, where the unchanged
-  design was already 60 to 100 cycles late, and no bound of the
-  specification lies between the two.
-
 - The register request synchronizer of the core (``u_regs.u_request_sync``)
   with its reset held inactive (the port reset from ``xcm_reset_sync.sv``).
   The synchronizer then follows ``reg_req`` through the port reset, so at
@@ -505,13 +693,16 @@ catch. Each comes with a sketch of the argument, not a proof.
   order. The interface specification gives the transfer only as about ten
   ``reg_clk`` cycles, so no test at the ports can tell the two apart.
 
-The branch of ``xcm_bank_lists.sv`` in which an unlink job finds its record
-disarmed is not reached either. An op requests an unlink only for a record
-that it read armed. From its tag read until the job ends, the record's bucket
-is covered by the op in flight (an expiry does not start its access), then by
-the queued job (an expiry that has not read the record gives way) or by the
-expiry's own lock (the op waits), so nothing can disarm the record in
-between.
+The mutation check is to be run again on the list manager with turns, since
+its results for the earlier list manager no longer apply.
+
+An op requests an unlink only for a record that it read armed, so the branch
+of ``xcm_bank_lists.sv`` in which an unlink job finds its record disarmed
+needs an expiry in between. That happens only when the op was applied at or
+after the record's deadline, because an expiry gives way to a job queued
+before it. Four disarmed heads time out in ``test=tmohold``, but the
+testbench cannot see whether any of their DISARMs had queued a job before
+the expiry, so the branch may or may not be reached.
 
 Power of the routed levels
 ==========================

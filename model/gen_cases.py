@@ -512,6 +512,7 @@ def workload(case):
     case.calibrate(present[0], 17)
     case.gaps(0)
     case.measure(1, True)
+    case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
     mix = ([xm.OP_LOOKUP] * 40 + [xm.OP_UPDATE] * 20 + [xm.OP_INSERT] * 10 + [xm.OP_DELETE] * 10
            + [xm.OP_ARM] * 10 + [xm.OP_DISARM] * 10)
     for _ in range(7000):
@@ -536,6 +537,7 @@ def workload(case):
     case.measure(1, False)
     case.quiet()
     case.drain(limit=6000)
+    case.late_bound(False)
 
 
 def keys_on_row(case, side, row, count):
@@ -1479,13 +1481,15 @@ def reorder(case):
 # timeout lateness under a stream of timer jobs to one bank
 
 # the bound of the interface specification, section Timers
-BOUND_BASE = 250
-BOUND_STEP = 46
+BOUND_BASE = 280
+BOUND_STEP = 48
 BOUND_SPACING = 84
 BOUND_WINDOW = 24
 
 # timer jobs of a west bank in the sustained workload
 LOAD_SPACING = 34
+# jobs faster than the list manager takes its longest ones (34 cycles)
+FLOOD_SPACING = 12
 
 # Re-arms aim at fine tick 128 of a coarse slot far ahead when the stream starts at
 # fine tick 200, so the list they share keeps one tail however the time moves.
@@ -1588,6 +1592,244 @@ def tmobound(case):
 def tmoload(case):
     """Timeout lateness with timer jobs to a bank at the sustained workload's rate"""
     lateness_run(case, LOAD_SPACING, 3, 6)
+
+
+@run
+def tmowindow(case):
+    """Arms due about 256 ticks after the pointer while the walk of the slot at the pointer waits on tmo_ready"""
+    rng = case.rng
+    period = 8
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    bank = 3
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+    due = [case.record_in_bank(bank) for _ in range(6)]
+    arms = [case.record_in_bank(bank) for _ in range(90)]
+    case.quiet()
+
+    # Six records due in one slot fill the expiry queue, so that the walk of the slot
+    # at the pointer waits while the backlog grows by a tick every tick. An arm with
+    # delay d at backlog b is due b + d + 1 ticks after the pointer, 256 for
+    # d = 255 - b, which must not put it in the slot that waits.
+    case.align(ANY_TICK, 1)
+    for n, key in enumerate(due):
+        case.single(n % 2, key, xm.OP_ARM, 2, exact=True)
+        case.expect_timeout(key)
+    case.tmo_stall(3, 300 * period)
+    case.idle(3 * period - len(due))
+    for n, key in enumerate(arms):
+        delay = 255 - 3 * n + rng.randrange(-2, 3)
+        if delay < 0:
+            break
+        case.single(n % 2, key, xm.OP_ARM, delay, exact=True)
+        case.expect_timeout(key)
+        case.idle(3 * period - 1)
+    case.drain(limit=20000)
+
+
+@run
+def tmoflood(case):
+    """Timeout lateness with a timer job to a bank every 12 cycles, faster than its list manager takes them"""
+    lateness_run(case, FLOOD_SPACING, 3, 6)
+
+
+# lookups that keep the list manager from a due record
+
+STARVE_BANK = 1
+STARVE_BUCKET = 77
+STARVE_PAIRS = 1500
+
+
+def starve_stream(case, bucket, shift, start=20):
+    """Lookup pairs that all land in west bank STARVE_BANK, so that it issues one op a
+    cycle, with every fourth op on the given bucket and the others on buckets that do
+    not repeat within eight ops. From op number start the issue slots move by shift
+    cycles, since an op on the bucket of the op two before it waits one slot and an op
+    on the bucket of the op just before it waits two."""
+    side, row = divmod(STARVE_BANK, 4)
+    fillers = [number for number in range(256) if number != bucket]
+    buckets = []
+    for position in range(2 * STARVE_PAIRS):
+        if position % 4 == 0:
+            buckets.append(bucket)
+        else:
+            buckets.append(fillers[(position - position // 4 - 1) % len(fillers)])
+    if shift & 1:
+        buckets[start + 3] = buckets[start + 1]
+    if shift & 2:
+        buckets[start + 7] = buckets[start + 6]
+
+    for number in range(STARVE_PAIRS):
+        items = []
+        for target in buckets[2 * number:2 * number + 2]:
+            key = xm.key_at(side, row, target, case.rng.getrandbits(22))
+            while key in case.model.records:
+                key = xm.key_at(side, row, target, case.rng.getrandbits(22))
+            items.append((key, xm.OP_LOOKUP, 0))
+        case.pair(items[0], items[1], exact=True)
+
+
+@run
+def tmostarve(case):
+    """Lookups at one op a cycle to bank w1, every fourth on the bucket of a due record, in each of four issue alignments"""
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+    record = case.record_in_bank(STARVE_BANK, bucket=STARVE_BUCKET)
+    case.quiet()
+
+    # The ARM is due four ticks after it, while the stream is running. The manager's
+    # reserved slot is every fourth cycle, so the four shifts put the ops on the record's
+    # bucket in each phase of it.
+    for shift in range(4):
+        case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
+        case.align(20, 2)
+        case.single(TCP, record, xm.OP_ARM, 3, exact=True)
+        case.expect_timeout(record)
+        starve_stream(case, STARVE_BUCKET, shift)
+        case.drain(limit=40000, count=1)
+        case.late_bound(False)
+
+
+# timer ops behind a full job queue
+
+HOLD_ROUNDS = 6
+HOLD_DISARM_OFFSETS = (-12, -4, 0, 4, 10, 20)
+
+
+@run
+def tmohold(case):
+    """Arms due at the next pointer and disarms of due records, queued behind a full job queue of re-arms"""
+    bank = 1
+    period = 64
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+    stream = TimerStream(case, bank, 1)
+    due = case.record_in_bank(bank)
+    other = case.record_in_bank(bank)
+    case.quiet()
+
+    # an ARM of delay 0 fourth in the job queue when its tick arrives
+    case.align(90, 2)
+    stream.start(period)
+    case.single(TCP, other, xm.OP_ARM, 9, exact=True)
+    case.expect_timeout(other)
+    case.quiet()
+    case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
+    case.align(100, -14)
+    for _ in range(4):
+        stream.job()
+    case.single(TCP, due, xm.OP_ARM, 0, exact=True)
+    case.expect_timeout(due)
+    for _ in range(3):
+        stream.job()
+    case.drain(limit=20000, count=2)
+    case.late_bound(False)
+
+    # storm at ticks of 16 cycles
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    case.calibrate(probe, period + 1)
+    groups = [[case.record_in_bank(bank) for _ in range(3)] for _ in range(HOLD_ROUNDS)]
+    storms = [[case.record_in_bank(bank) for _ in range(3)] for _ in range(HOLD_ROUNDS)]
+    case.quiet()
+
+    # Each round arms three records due six ticks later, so the last one armed is the
+    # head of their slot, then queues six re-arms, which keep the job queue full past
+    # that tick. The head is disarmed around its tick, and three ARMs of delay 0 follow
+    # just before the next ticks, each behind one more re-arm. Whether the disarmed head
+    # still times out depends on when its expiry began, so the run expects neither.
+    case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
+    for number, (group, storm) in enumerate(zip(groups, storms)):
+        first = 16 + 40 * number
+        case.quiet()
+        case.align(first, 1)
+        for n, key in enumerate(group):
+            case.single(n % 2, key, xm.OP_ARM, 5, exact=True)
+        for key in group[:-1]:
+            case.expect_timeout(key)
+        for _ in range(6):
+            stream.job()
+
+        case.align(first + 6, HOLD_DISARM_OFFSETS[number])
+        case.single(number % 2, group[-1], xm.OP_DISARM, exact=True)
+        for n, key in enumerate(storm):
+            case.align(first + 8 + n, -2 - (number + n) % 3)
+            stream.job()
+            case.single((number + n) % 2, key, xm.OP_ARM, 0, exact=True)
+            case.expect_timeout(key)
+    case.drain(limit=20000)
+    case.late_bound(False)
+
+
+# a long cascade under a stream of short ARMs
+
+CASCADE_BANK = 1
+CASCADE_RECORDS = 104
+CASCADE_SPACING = 24
+SHORT_DELAY = 10000
+SHORT_FILL = 20
+SHORT_ALONE = 60
+SHORT_CASCADE = 80
+
+
+def short_arms(case, keys):
+    """ARMs of records not armed yet, back to back, into a coarse slot far ahead."""
+    for n, key in enumerate(keys):
+        case.single(n % 2, key, xm.OP_ARM, SHORT_DELAY, exact=True)
+
+
+@run
+def tmocascade(case):
+    """A cascade of 104 records in one bank under a stream of short ARMs to that bank, with the ARM rate during the cascade"""
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+    cascade = [case.record_in_bank(CASCADE_BANK) for _ in range(CASCADE_RECORDS)]
+    alone = [case.record_in_bank(CASCADE_BANK) for _ in range(SHORT_FILL + SHORT_ALONE)]
+    during = [case.record_in_bank(CASCADE_BANK) for _ in range(SHORT_FILL + SHORT_CASCADE)]
+    case.quiet()
+
+    # Deadlines in ticks 2 to 22 of the revolution after the next, so every record goes
+    # to the coarse wheel whatever the rule for a deadline 256 ticks ahead, and the
+    # testbench counts the whole cascade in n. The ARMs are spaced past the manager's
+    # time for each, so the tick they see is known here.
+    case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
+    case.align(20, 2)
+    cycles = 0
+    for n, key in enumerate(cascade):
+        tick = 20 + cycles // period
+        case.single(n % 2, key, xm.OP_ARM, 512 + 2 + n % 21 - tick - 1, exact=True)
+        case.expect_timeout(key)
+        case.idle(CASCADE_SPACING - 1)
+        cycles += CASCADE_SPACING
+
+    # Short ARMs while the wheel owes only steps. Measure kind 3 has no FIGURE name, so
+    # the testbench prints only its throughput line for each window.
+    case.align(80, -SHORT_FILL)
+    short_arms(case, alone[:SHORT_FILL])
+    case.measure(3, True)
+    short_arms(case, alone[SHORT_FILL:])
+    case.measure(3, False)
+    case.quiet()
+
+    # The first ARMs fill the op and job queues at one a cycle, so the measurement
+    # starts at the wrap. The stream is short enough to end before the cascade does.
+    case.align(0, -SHORT_FILL)
+    short_arms(case, during[:SHORT_FILL])
+    case.measure(3, True)
+    short_arms(case, during[SHORT_FILL:])
+    case.measure(3, False)
+    case.quiet()
+    case.drain(limit=20000, count=CASCADE_RECORDS)
+    case.late_bound(False)
 
 
 def main():

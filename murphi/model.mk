@@ -28,7 +28,13 @@ MURPHI_FAIL := \
 	murphi-pipeline-links-from-op \
 	murphi-pipeline-wheel-at-op \
 	murphi-pipeline-no-detached-registers \
-	murphi-pipeline-step-during-walk
+	murphi-pipeline-step-during-walk \
+	murphi-pipeline-step-past-due-arm \
+	murphi-pipeline-back-to-back-steps \
+	murphi-pipeline-no-expiry-claim \
+	murphi-pipeline-lock-at-grant \
+	murphi-pipeline-full-fine-window \
+	murphi-pipeline-no-turns
 
 murphi-insert-head-only-pass: MURPHI_MODEL := insert
 murphi-insert-head-only-pass: MURPHI_RULE := PASS_RULE 1
@@ -81,6 +87,30 @@ murphi-pipeline-no-detached-registers: MURPHI_EXPECT := invariant "lists are wel
 murphi-pipeline-step-during-walk: MURPHI_MODEL := pipeline
 murphi-pipeline-step-during-walk: MURPHI_RULE := STEP_AFTER_WALK 0
 murphi-pipeline-step-during-walk: MURPHI_EXPECT := invariant "lists are well formed between jobs" failed
+
+murphi-pipeline-step-past-due-arm: MURPHI_MODEL := pipeline
+murphi-pipeline-step-past-due-arm: MURPHI_RULE := STEP_CHECK 0
+murphi-pipeline-step-past-due-arm: MURPHI_EXPECT := invariant "lists are well formed between jobs" failed
+
+murphi-pipeline-back-to-back-steps: MURPHI_MODEL := pipeline
+murphi-pipeline-back-to-back-steps: MURPHI_RULE := STEP_SPACING 0
+murphi-pipeline-back-to-back-steps: MURPHI_EXPECT := arm linked at or behind the pointer
+
+murphi-pipeline-no-expiry-claim: MURPHI_MODEL := pipeline
+murphi-pipeline-no-expiry-claim: MURPHI_RULE := EXPIRY_CLAIM 0
+murphi-pipeline-no-expiry-claim: MURPHI_EXPECT := old deadline expired after an event applied before it
+
+murphi-pipeline-lock-at-grant: MURPHI_MODEL := pipeline
+murphi-pipeline-lock-at-grant: MURPHI_RULE := EARLY_LOCK 0
+murphi-pipeline-lock-at-grant: MURPHI_EXPECT := op issued on a bucket that a waiting pass reads
+
+murphi-pipeline-full-fine-window: MURPHI_MODEL := pipeline
+murphi-pipeline-full-fine-window: MURPHI_RULE := FINE_WINDOW 2
+murphi-pipeline-full-fine-window: MURPHI_EXPECT := record expired before its deadline
+
+murphi-pipeline-no-turns: MURPHI_MODEL := pipeline
+murphi-pipeline-no-turns: MURPHI_RULE := TURNS 0
+murphi-pipeline-no-turns: MURPHI_EXPECT := wheel waits behind two jobs in a row
 
 # one run at a time, since each verifier takes two threads
 model:

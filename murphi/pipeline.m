@@ -2,10 +2,10 @@
 
 -- Records 0 and 2 are ways 0 and 1 of bucket 0 and record 1 is way 0 of
 -- bucket 1, so a record in the middle of a list has its neighbours in the
--- other bucket. Time runs from 0 to TMAX
--- without wrapping. The fine wheel has two slots and the coarse wheel two,
--- so deadline T sits in fine slot T mod 2 while T div 2 equals the fine
--- revolution of the pointers, and in coarse slot T div 2 before that.
+-- other bucket. Time runs from 0 to TMAX without wrapping. The fine wheel
+-- has two slots and the coarse wheel two. An arm due 1 to FINE_WINDOW ticks
+-- after the pointer is linked into fine slot T mod 2, any other into coarse
+-- slot T div 2, and a cascade moves coarse slot T div 2 to fine slot T mod 2.
 
 -- Every rule is one clock cycle. Within a cycle the list manager's
 -- micro-op comes first, then the write-back stage, the context read and
@@ -18,9 +18,15 @@ const
   BUCKETS : 2;
   OPS : 2;
   QUEUE_DEPTH : 2;
-  JOBS : 3;
+  JOBS : 2;
   TMAX : 3;
   CHOICES : 16;
+  -- The credit counts micro-ops, not cycles, since the model's waits have no
+  -- bound. The RTL holds it at 63, and any top of 1 or more still repays a
+  -- job with a wheel unit. A turn that starts at 1 ends at -4 at worst, after
+  -- the four micro-ops of a move that follow its start.
+  CREDIT_TOP : 3;
+  CREDIT_LOW : -4;
 
   -- design rules, each cleared by one failing run
   NEIGHBOUR_LOCK : 1;
@@ -29,6 +35,16 @@ const
   WHEEL_AT_LINK : 1;
   DETACHED_REGISTERS : 1;
   STEP_AFTER_WALK : 1;
+  STEP_CHECK : 1;
+  STEP_SPACING : 1;
+  -- An expiry gives way to a job on its record applied before the deadline
+  -- (1), to no job (0) or to any job on its record (2).
+  EXPIRY_CLAIM : 1;
+  EARLY_LOCK : 1;
+  TURNS : 1;
+  -- With two fine slots a window of one tick plays the part of 255 ticks in
+  -- 256 slots: a fine link never lands in the slot at the pointer.
+  FINE_WINDOW : 1;
 
 type
   rec_t : 0..RECORDS-1;
@@ -45,7 +61,6 @@ type
   list_kind_t : enum { L_NONE, L_FINE, L_COARSE, L_DETACHED };
   step_t : enum { S_READ_R, S_READ_P, S_WRITE_P, S_READ_N, S_WRITE_N, S_WRITE_R,
                   S_READ_L, S_WRITE_L, S_LINK_R, S_EXPIRE_R };
-  phase_t : enum { IDLE, CASCADE, WALK };
   commit_choice_t : enum { C_NONE, C_COMMIT, C_RELEASE };
 
   -- context SRAM word of a record, with NIL for a link that is not read
@@ -84,6 +99,7 @@ type
     prev : link_t;
     next : link_t;
     list : list_kind_t;
+    applied : time_t;
   end;
 
   manager_t : record
@@ -125,20 +141,37 @@ var
   -- list manager
   now : time_t;
   pointer : time_t;
-  phase : phase_t;
+  walk_pending : boolean;
   detached : wheel_t;
   jcount : 0..JOBS;
   jobs : array [0..JOBS-1] of job_t;
-  timer_job_out : boolean;
   lm : manager_t;
   expiry_full : boolean;
-  expiry_rec : rec_t;
+
+  -- turns, step check, read-ahead and claim
+  credit : CREDIT_LOW..CREDIT_TOP;
+  turn : boolean;
+  passed : boolean;
+  step_clash : boolean;
+  stepped : boolean;
+  ahead_empty : boolean;
+  claimed : boolean;
+  yielded : boolean;
+
+  -- events of the current cycle, all false between cycles
+  clash_now : boolean;
+  step_now : boolean;
+  slow_step : boolean;
+  fine_written : boolean;
+  job_started : boolean;
+  wheel_started : boolean;
 
   -- reference state for the checks
   ref_armed : array [rec_t] of boolean;
   ref_deadline : array [rec_t] of time_t;
   ref_ctx : array [rec_t] of ctx_t;
-  expiry_race : array [rec_t] of boolean;
+  stale_valid : array [rec_t] of boolean;
+  stale_deadline : array [rec_t] of time_t;
 
 -- geometry
 function bucket_of(r : rec_t) : bucket_t;
@@ -167,6 +200,7 @@ begin
   switch kind
   case L_FINE:
     fine[slot] := w;
+    fine_written := true;
   case L_COARSE:
     coarse[slot] := w;
   else
@@ -188,9 +222,40 @@ begin
        | (stage_w.valid & bucket_of(stage_w.op.rec) = b);
 end;
 
+-- neighbour that the manager is waiting to read
+function neighbour_wanted() : link_t;
+begin
+  if !lm.active then
+    return NIL;
+  endif;
+  switch lm.step
+  case S_READ_P:
+    return lm.prev;
+  case S_READ_N:
+    return lm.next;
+  case S_READ_L:
+    return lm.last;
+  else
+    return NIL;
+  endswitch;
+end;
+
+-- A pass locks the buckets it is about to read from the cycle before its
+-- read, so that no op issued while it waits can hold it up again.
+function own_locked() : boolean;
+begin
+  if !lm.active | isundefined(lm.rec) then
+    return false;
+  endif;
+  if lm.job.kind = J_MOVE | lm.job.kind = J_EXPIRE then
+    return EARLY_LOCK = 1 | lm.own_open;
+  endif;
+  return true;
+end;
+
 function manager_locks(b : bucket_t) : boolean;
 begin
-  if lm.active & !isundefined(lm.rec) then
+  if own_locked() then
     if bucket_of(lm.rec) = b then
       return true;
     endif;
@@ -200,10 +265,15 @@ begin
       return true;
     endif;
   endif;
+  if NEIGHBOUR_LOCK = 1 & EARLY_LOCK = 1 & neighbour_wanted() != NIL then
+    if bucket_of(neighbour_wanted()) = b then
+      return true;
+    endif;
+  endif;
   if OWN_LOCK_AT_REQUEST = 1 then
     for i : 0..JOBS-1 do
       if i < jcount then
-        if (jobs[i].kind = J_ARM | jobs[i].kind = J_UNLINK) & bucket_of(jobs[i].rec) = b then
+        if bucket_of(jobs[i].rec) = b then
           return true;
         endif;
       endif;
@@ -244,7 +314,7 @@ end;
 -- the wheel a deadline belongs to, from the manager's own pointers
 procedure choose_list(deadline : time_t; var kind : list_kind_t; var slot : slot_t);
 begin
-  if deadline / 2 = pointer / 2 then
+  if deadline > pointer & deadline - pointer <= FINE_WINDOW then
     kind := L_FINE;
     slot := deadline % 2;
   else
@@ -255,18 +325,93 @@ end;
 
 procedure finish_job();
 begin
-  if lm.job.kind = J_EXPIRE | lm.job.kind = J_MOVE | lm.job.kind = J_STEP then
-    timer_job_out := false;
-  endif;
-  if lm.job.kind = J_EXPIRE then
-    for r : rec_t do
-      expiry_race[r] := false;
-    endfor;
-  endif;
   undefine lm;
   lm.active := false;
   lm.own_open := false;
   lm.neighbour := NIL;
+  claimed := false;
+  turn := false;
+end;
+
+-- wheel work
+function move_ready() : boolean;
+begin
+  return detached.nonempty;
+end;
+
+function walk_ready() : boolean;
+begin
+  return walk_pending & !detached.nonempty & !expiry_full & !yielded;
+end;
+
+function step_possible() : boolean;
+begin
+  return pointer < now & !detached.nonempty & !expiry_full
+       & (STEP_AFTER_WALK = 0 | !walk_pending);
+end;
+
+function step_owed() : boolean;
+begin
+  return step_possible() & (STEP_CHECK = 0 | !step_clash);
+end;
+
+function step_ready() : boolean;
+begin
+  return step_owed() & (STEP_SPACING = 0 | !stepped);
+end;
+
+-- a step into a slot known to be empty takes no manager cycle and no turn
+function wheel_ready() : boolean;
+begin
+  return move_ready() | walk_ready() | (step_ready() & !ahead_empty);
+end;
+
+function wheel_owes() : boolean;
+begin
+  return pointer < now | walk_pending | detached.nonempty;
+end;
+
+-- wheel work that only a pause of one cycle keeps from starting
+function wheel_work() : boolean;
+begin
+  return move_ready() | walk_ready() | step_owed();
+end;
+
+-- The wheel's turn holds the jobs while it has credit and work, even in a
+-- cycle where the step waits for the last step or is taken fast.
+function wheel_turn() : boolean;
+begin
+  return TURNS = 1 & credit > 0 & wheel_work();
+end;
+
+-- queued or running arm due at the next pointer
+function arm_due_next(linking : boolean) : boolean;
+begin
+  if lm.active & !linking & lm.job.kind = J_ARM & lm.job.deadline = pointer + 1 then
+    return true;
+  endif;
+  for i : 0..JOBS-1 do
+    if i < jcount then
+      if jobs[i].kind = J_ARM & jobs[i].deadline = pointer + 1 then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A queued job claims the record that the walk picks when its op was
+-- applied before the record fell due, which is at the pointer.
+function claims(r : rec_t) : boolean;
+begin
+  for i : 0..JOBS-1 do
+    if i < jcount then
+      if jobs[i].rec = r & (EXPIRY_CLAIM = 2 | jobs[i].applied < pointer) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- link the record held in lm.word at the tail of lm.target
@@ -287,10 +432,13 @@ end;
 function manager_blocked() : boolean;
 begin
   if !lm.active then
-    return jcount = 0;
+    return !(jcount > 0 & !wheel_turn()) & !wheel_ready();
   endif;
   switch lm.step
   case S_READ_R:
+    if lm.job.kind = J_EXPIRE & claimed then
+      return false;
+    endif;
     return in_flight(bucket_of(lm.rec));
   case S_EXPIRE_R:
     return in_flight(bucket_of(lm.rec));
@@ -305,53 +453,66 @@ begin
   endswitch;
 end;
 
-procedure start_job();
+-- Jobs and the wheel take turns. The job at the head of the queue starts
+-- unless it is the wheel's turn, and the wheel takes every cycle that no job
+-- wants.
+procedure start_work();
 var j : job_t;
 var s : slot_t;
 begin
-  j := jobs[0];
-  pop_job();
   lm.active := true;
-  lm.job := j;
   lm.own_open := false;
   lm.neighbour := NIL;
 
-  switch j.kind
-  case J_STEP:
-    pointer := pointer + 1;
-    if pointer % 2 = 0 & coarse[pointer / 2].nonempty then
-      detached := coarse[pointer / 2];
-      clear_wheel(coarse[pointer / 2]);
-      phase := CASCADE;
-    else
-      phase := WALK;
+  -- job of an op
+  if jcount > 0 & !wheel_turn() then
+    if passed & wheel_work() then
+      error "wheel waits behind two jobs in a row";
     endif;
-    finish_job();
-  case J_EXPIRE:
+    passed := wheel_work() & credit >= 0;
+    job_started := true;
+    yielded := false;
+    j := jobs[0];
+    pop_job();
+    lm.job := j;
+    lm.rec := j.rec;
+    lm.step := S_READ_R;
+    return;
+  endif;
+
+  cover "wheel goes ahead of a waiting job" jcount > 0;
+  passed := false;
+  wheel_started := true;
+  turn := jcount > 0;
+  undefine lm.job;
+
+  -- move, then expiry, then step
+  if move_ready() then
+    lm.job.kind := J_MOVE;
+    if detached.head = NIL then
+      error "detached list without a head";
+    endif;
+    lm.rec := detached.head;
+    lm.step := S_READ_R;
+  elsif walk_ready() & (STEP_AFTER_WALK = 1 | !step_ready() | ahead_empty) then
+    lm.job.kind := J_EXPIRE;
     s := pointer % 2;
     if !fine[s].nonempty then
-      phase := IDLE;
+      walk_pending := false;
       finish_job();
     elsif fine[s].head = NIL then
       error "fine list without a head";
     else
       lm.rec := fine[s].head;
       lm.step := S_READ_R;
-    endif;
-  case J_MOVE:
-    if !detached.nonempty then
-      phase := WALK;
-      finish_job();
-    elsif detached.head = NIL then
-      error "detached list without a head";
-    else
-      lm.rec := detached.head;
-      lm.step := S_READ_R;
+      claimed := EXPIRY_CLAIM != 0 & claims(lm.rec);
     endif;
   else
-    lm.rec := j.rec;
-    lm.step := S_READ_R;
-  endswitch;
+    lm.job.kind := J_STEP;
+    step_now := true;
+    slow_step := true;
+    finish_job();
+  endif;
 end;
 
 -- unlink bookkeeping after reading the record itself
@@ -430,6 +591,7 @@ begin
       endif;
       if k = L_FINE then
         fine[lm.word.deadline % 2] := w;
+        fine_written := true;
       elsif k = L_COARSE then
         coarse[lm.word.deadline / 2] := w;
       else
@@ -475,24 +637,26 @@ begin
   endif;
   if ref_armed[lm.rec] & ref_deadline[lm.rec] = lm.word.deadline then
     ref_armed[lm.rec] := false;
-  elsif !expiry_race[lm.rec] then
-    error "disarmed or deleted record expired";
+  elsif stale_valid[lm.rec] & stale_deadline[lm.rec] = lm.word.deadline then
+    cover "old deadline leaves after an event applied once it was due" true;
+    stale_valid[lm.rec] := false;
+    undefine stale_deadline[lm.rec];
   else
-    cover "old deadline leaves after a DISARM, DELETE or ARM" true;
+    error "old deadline expired after an event applied before it";
   endif;
 
   if fine[s].tail = lm.rec then
     clear_wheel(fine[s]);
-    phase := IDLE;
+    walk_pending := false;
   else
     fine[s].head := lm.word.next;
   endif;
+  fine_written := true;
   lm.word.armed := false;
   lm.word.prev := NIL;
   lm.word.next := NIL;
   words[lm.rec] := lm.word;
   expiry_full := true;
-  expiry_rec := lm.rec;
   finish_job();
 end;
 
@@ -500,7 +664,16 @@ procedure manager_step();
 var w : wheel_t;
 begin
   if !lm.active then
-    start_job();
+    start_work();
+    return;
+  endif;
+
+  -- An expiry gives way before its read to a job that claims its record.
+  -- It keeps the credit, and the walk waits until a job has left the queue.
+  if lm.step = S_READ_R & lm.job.kind = J_EXPIRE & claimed then
+    cover "expiry gives way to a job on its record" true;
+    yielded := true;
+    finish_job();
     return;
   endif;
 
@@ -583,6 +756,9 @@ begin
     lm.step := S_LINK_R;
 
   case S_LINK_R:
+    if lm.job.kind = J_ARM & lm.job.deadline <= pointer then
+      error "arm linked at or behind the pointer";
+    endif;
     w := list_word(lm.target, lm.target_slot);
     if w.nonempty then
       w.tail := lm.rec;
@@ -593,6 +769,8 @@ begin
     endif;
     set_list_word(lm.target, lm.target_slot, w);
     cover "ARM links into the coarse wheel" lm.job.kind = J_ARM & lm.target = L_COARSE;
+    cover "ARM links into the fine wheel across a coarse boundary"
+      lm.job.kind = J_ARM & lm.target = L_FINE & lm.job.deadline / 2 != pointer / 2;
     cover "cascade moves a record behind another" lm.job.kind = J_MOVE & lm.last != NIL;
     lm.word.armed := true;
     lm.word.prev := lm.last;
@@ -600,21 +778,6 @@ begin
     words[lm.rec] := lm.word;
     finish_job();
   endswitch;
-end;
-
-function expiry_under_way() : boolean;
-begin
-  if lm.active & lm.job.kind = J_EXPIRE then
-    return true;
-  endif;
-  for i : 0..JOBS-1 do
-    if i < jcount then
-      if jobs[i].kind = J_EXPIRE then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
 end;
 
 -- write-back stage with answer, record write and job request
@@ -627,6 +790,7 @@ begin
   undefine j;
   j.rec := op.rec;
   j.list := L_NONE;
+  j.applied := now;
 
   if op.kind = INSERT then
     if stage_w.hit then
@@ -636,9 +800,10 @@ begin
     j.prev := stage_w.word.prev;
     j.next := stage_w.word.next;
 
-    -- an expiry already requested may still send the old deadline
-    if op.kind != UPDATE & expiry_under_way() then
-      expiry_race[op.rec] := true;
+    -- a deadline already reached may still leave once after the answer
+    if op.kind != UPDATE & ref_armed[op.rec] & ref_deadline[op.rec] <= now then
+      stale_valid[op.rec] := true;
+      stale_deadline[op.rec] := ref_deadline[op.rec];
     endif;
 
     switch op.kind
@@ -665,12 +830,15 @@ begin
       ref_deadline[op.rec] := deadline;
       j.kind := J_ARM;
       j.deadline := deadline;
-      if deadline / 2 = pointer / 2 then
+      if deadline > pointer & deadline - pointer <= FINE_WINDOW then
         j.list := L_FINE;
       else
         j.list := L_COARSE;
       endif;
       push_job(j);
+      if deadline = pointer + 1 then
+        clash_now := true;
+      endif;
     endswitch;
   endif;
   undefine stage_w;
@@ -712,12 +880,36 @@ begin
   return in_flight(b) | manager_locks(b);
 end;
 
+-- A pass waits only for the ops in flight when it asks for its read. The
+-- run without neighbour locks checks the half-written read instead, so the
+-- neighbour reads are left out of this check there.
+function pass_waits_on(b : bucket_t) : boolean;
+begin
+  if !lm.active | claimed then
+    return false;
+  endif;
+  if lm.step = S_READ_R & !isundefined(lm.rec) then
+    if bucket_of(lm.rec) = b then
+      return true;
+    endif;
+  endif;
+  if NEIGHBOUR_LOCK = 1 & neighbour_wanted() != NIL then
+    if bucket_of(neighbour_wanted()) = b then
+      return true;
+    endif;
+  endif;
+  return false;
+end;
+
 -- arbitration and tag read
 procedure arbitrate();
 var op : op_t;
 var free : link_t;
 begin
   op := queue[0];
+  if pass_waits_on(bucket_of(op.rec)) then
+    error "op issued on a bucket that a waiting pass reads";
+  endif;
   for i : 0..QUEUE_DEPTH-1 do
     if i + 1 < qcount then
       queue[i] := queue[i + 1];
@@ -754,6 +946,8 @@ begin
       error "commit writes a record that a job has half written";
     endif;
     tag_valid[pending_rec] := true;
+    stale_valid[pending_rec] := false;
+    undefine stale_deadline[pending_rec];
     words[pending_rec].ctx := pending_id;
     words[pending_rec].armed := false;
     words[pending_rec].deadline := 0;
@@ -828,36 +1022,6 @@ begin
   return true;
 end;
 
--- timer requests, one job at a time and a step only after the walk
-procedure request_timer_job();
-var j : job_t;
-begin
-  if timer_job_out then
-    return;
-  endif;
-  undefine j;
-  switch phase
-  case CASCADE:
-    j.kind := J_MOVE;
-  case WALK:
-    if expiry_full then
-      return;
-    endif;
-    if STEP_AFTER_WALK = 0 & pointer < now then
-      j.kind := J_STEP;
-    else
-      j.kind := J_EXPIRE;
-    endif;
-  else
-    if pointer = now | expiry_full then
-      return;
-    endif;
-    j.kind := J_STEP;
-  endswitch;
-  push_job(j);
-  timer_job_out := true;
-end;
-
 -- list checks
 function list_ok(kind : list_kind_t; slot : slot_t; var seen : array [rec_t] of 0..2) : boolean;
 var w : wheel_t;
@@ -885,7 +1049,10 @@ begin
       endif;
       switch kind
       case L_FINE:
-        if words[cursor].deadline % 2 != slot | words[cursor].deadline / 2 != pointer / 2 then
+        if words[cursor].deadline % 2 != slot | words[cursor].deadline < pointer then
+          return false;
+        endif;
+        if words[cursor].deadline = pointer & !walk_pending then
           return false;
         endif;
       case L_COARSE:
@@ -942,8 +1109,8 @@ end;
 function quiet() : boolean;
 begin
   return ops_left = 0 & qcount = 0 & !stage_c.valid & !stage_w.valid
-       & !pending_valid & jcount = 0 & !lm.active & phase = IDLE
-       & pointer = now & now = TMAX;
+       & !pending_valid & jcount = 0 & !lm.active & !walk_pending
+       & !detached.nonempty & pointer = now & now = TMAX;
 end;
 
 -- start states with three records in one fine list, or with a two-record
@@ -967,7 +1134,6 @@ ruleset config : config_t do
     undefine jobs;
     undefine lm;
     undefine ref_deadline;
-    undefine expiry_rec;
     undefine pending_rec;
     undefine pending_id;
     ops_left := OPS;
@@ -978,15 +1144,29 @@ ruleset config : config_t do
     pending_answered := false;
     now := 0;
     pointer := 0;
-    phase := IDLE;
+    walk_pending := false;
     jcount := 0;
-    timer_job_out := false;
     lm.active := false;
     lm.own_open := false;
     lm.neighbour := NIL;
     expiry_full := false;
+    credit := 0;
+    turn := false;
+    passed := false;
+    step_clash := false;
+    stepped := false;
+    ahead_empty := false;
+    claimed := false;
+    yielded := false;
+    clash_now := false;
+    step_now := false;
+    slow_step := false;
+    fine_written := false;
+    job_started := false;
+    wheel_started := false;
+    undefine stale_deadline;
     for r : rec_t do
-      expiry_race[r] := false;
+      stale_valid[r] := false;
     endfor;
     for r : rec_t do
       tag_valid[r] := true;
@@ -1025,6 +1205,14 @@ ruleset config : config_t do
   end;
 end;
 
+-- The fine slot after the pointer is read while the manager is busy, and
+-- a wrap is never read ahead.
+function read_ahead_empty() : boolean;
+begin
+  return lm.active & pointer % 2 = 0 & pointer < TMAX
+       & !fine[(pointer + 1) % 2].nonempty;
+end;
+
 -- one clock cycle
 ruleset arrive : choice_t; tick : boolean; go : boolean; commit : commit_choice_t; take : boolean do
   rule "cycle"
@@ -1036,17 +1224,38 @@ ruleset arrive : choice_t; tick : boolean; go : boolean; commit : commit_choice_
   ==>
   var op : op_t;
   var stall : boolean;
+  var owed : boolean;
+  var job_busy : boolean;
+  var wheel_busy : boolean;
+  var turned : boolean;
+  var looked : boolean;
   begin
     cover "job waits for an op in flight" lm.active & manager_blocked();
     cover "op waits for a neighbour lock"
       qcount > 0 & lm.neighbour != NIL & bucket_of(lm.neighbour) = bucket_of(queue[0].rec)
       & !in_flight(bucket_of(queue[0].rec));
     cover "ticks wait in the backlog" now > pointer + 1;
-    cover "full expiry queue holds the walk" phase = WALK & expiry_full & !timer_job_out;
+    cover "full expiry queue holds the walk" walk_pending & expiry_full & !lm.active;
+    cover "step held by an arm due at the next pointer"
+      step_clash & pointer < now & !walk_pending & !detached.nonempty & !expiry_full & !stepped;
+    cover "job held while the step pauses" !lm.active & jcount > 0 & wheel_turn() & !wheel_ready();
+    cover "turn overruns its credit" credit < 0;
+
+    -- registered state that steers the cycle
+    owed := wheel_owes();
+    job_busy := lm.active & (lm.job.kind = J_ARM | lm.job.kind = J_UNLINK);
+    wheel_busy := lm.active & !job_busy;
+    turned := turn;
+    clash_now := arm_due_next(go & lm.active & lm.step = S_LINK_R);
+    looked := read_ahead_empty();
+    if ahead_empty & step_ready() then
+      step_now := true;
+    endif;
 
     if go then
       manager_step();
     endif;
+    cover "step into an empty slot beside a job" step_now & !slow_step & (job_busy | job_started);
 
     -- the arbiter sees the ops in both later stages and this cycle's locks
     stall := true;
@@ -1072,14 +1281,54 @@ ruleset arrive : choice_t; tick : boolean; go : boolean; commit : commit_choice_
       arbitrate();
     endif;
 
-    request_timer_job();
+    -- the pointer moves at the end of the cycle, and only a slow step walks
+    if step_now then
+      pointer := pointer + 1;
+      if slow_step then
+        walk_pending := true;
+        if pointer % 2 = 0 & coarse[pointer / 2].nonempty then
+          detached := coarse[pointer / 2];
+          clear_wheel(coarse[pointer / 2]);
+        endif;
+      endif;
+    endif;
+
+    -- credit for the turns, one per micro-op
+    if TURNS = 1 & go then
+      if !owed then
+        credit := 0;
+      elsif job_busy | job_started then
+        if credit < CREDIT_TOP then
+          credit := credit + 1;
+        endif;
+      elsif (wheel_busy | wheel_started) & (credit > 0 | (wheel_busy & turned)) then
+        if credit = CREDIT_LOW then
+          error "credit below the longest overrun";
+        endif;
+        credit := credit - 1;
+      endif;
+    endif;
+
+    step_clash := clash_now;
+    stepped := step_now;
+    if step_now | fine_written then
+      ahead_empty := false;
+    elsif looked then
+      ahead_empty := true;
+    endif;
+
+    clash_now := false;
+    step_now := false;
+    slow_step := false;
+    fine_written := false;
+    job_started := false;
+    wheel_started := false;
 
     if tick then
       now := now + 1;
     endif;
     if take then
       expiry_full := false;
-      undefine expiry_rec;
     endif;
     if arrive != 0 then
       op := choice_op(arrive);
@@ -1087,6 +1336,17 @@ ruleset arrive : choice_t; tick : boolean; go : boolean; commit : commit_choice_
       queue[qcount] := op;
       qcount := qcount + 1;
       ops_left := ops_left - 1;
+    endif;
+
+    -- Registers that no decision of the next cycle reads are cleared, which
+    -- keeps the state count down and changes no behaviour.
+    if !wheel_owes() then
+      credit := 0;
+      passed := false;
+    endif;
+    if !step_possible() then
+      step_clash := false;
+      stepped := false;
     endif;
   end;
 end;

@@ -224,8 +224,6 @@ module xcm_bank
   logic [LOCKS-1:0] lock_valid;
   logic [LOCKS-1:0][BUCKET_BITS-1:0] lock_bucket;
   logic [2:0] job_free;
-  logic [1:0] inflight_jobs;
-  logic answer_job;
   logic [1:0] inflight_valid;
   logic [1:0][BUCKET_BITS-1:0] inflight_bucket;
   logic job_push;
@@ -283,8 +281,6 @@ module xcm_bank
     .lock_valid(lock_valid),
     .lock_bucket(lock_bucket),
     .job_free(job_free),
-    .inflight_jobs(inflight_jobs),
-    .answer_job(answer_job),
     .inflight_valid(inflight_valid),
     .inflight_bucket(inflight_bucket),
     .job_push(job_push),
@@ -336,8 +332,6 @@ module xcm_bank
     .job_push(job_push),
     .job_in(job),
     .job_free(job_free),
-    .inflight_jobs(inflight_jobs),
-    .answer_job(answer_job),
     .inflight_valid(inflight_valid),
     .inflight_bucket(inflight_bucket),
     .lock_valid(lock_valid),

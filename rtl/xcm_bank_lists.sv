@@ -1,9 +1,12 @@
 // Timer list manager of the bank.
 // It keeps the bank time, the wheel pointers and the backlog, and makes one
 // list change at a time: an arm or unlink handed over by an op, a pointer step,
-// the move of one record of a cascade, or the expiry of one record. Record
-// reads and writes go through an access engine that waits for an SRAM slot of
-// the op pipeline; the wheel SRAMs belong to the list manager alone.
+// the move of one record of a cascade, or the expiry of one record. Jobs and
+// the wheel take turns: while the wheel owes work, a signed credit counts the
+// cycles the jobs have used less those the wheel has used, so the wheel's
+// overruns are repaid. Record reads and writes go through an access engine that
+// waits for an SRAM slot of the op pipeline; the wheel SRAMs belong to the list
+// manager alone.
 module xcm_bank_lists
   import xcm_pkg::*;
   import xcm_bank_pkg::*;
@@ -23,8 +26,6 @@ module xcm_bank_lists
   input  logic                              job_push,
   input  job_t                              job_in,
   output logic [2:0]                        job_free,
-  input  logic [1:0]                        inflight_jobs,
-  input  logic                              answer_job,
   input  logic [1:0]                        inflight_valid,
   input  logic [1:0][BUCKET_BITS-1:0]       inflight_bucket,
   output logic [LOCKS-1:0]                  lock_valid,
@@ -62,6 +63,7 @@ module xcm_bank_lists
 );
 
   localparam int ENTRIES = 3;
+  localparam int CREDIT_BITS = 7;
 
   typedef enum logic [4:0] {
     IDLE,
@@ -76,8 +78,7 @@ module xcm_bank_lists
     MOVE_DECIDE,
     EXPIRE_HEAD,
     EXPIRE_DECIDE,
-    STEP_WAIT,
-    DONE
+    STEP_WAIT
   } state_t;
 
   typedef enum logic [1:0] {
@@ -92,16 +93,20 @@ module xcm_bank_lists
   link_t subject;
   logic [TIME_BITS-1:0] old_deadline;
   logic old_armed;
+  logic old_reached;
   logic [TIME_BITS-1:0] target;
 
   // wheel pointers and detached cascade list
   logic [TIME_BITS-1:0] pointer;
+  logic [TIME_BITS-1:0] pointer_next;
   logic detached_valid;
   link_t detached_head;
   link_t detached_tail;
   logic walk_pending;
-  logic step_queued;
   logic [BACKLOG_BITS-1:0] backlog;
+  logic ticks_owed;
+
+  assign pointer_next = pointer + 1'b1;
 
   // bank time and backlog
 
@@ -111,12 +116,14 @@ module xcm_bank_lists
   assign tick_accept = tick & ~(&backlog);
 
   // An ARM with delay d is accepted when backlog + d + 1 <= 16383, that is
-  // d <= arm_limit, which is kept in a register beside the backlog. Both
-  // move by one at most, and the step, which is known late, only selects.
+  // d <= arm_limit, which is kept in a register beside the backlog, and so is
+  // a flag for a backlog above zero. All move by one at most, and the step,
+  // which is known late, only selects.
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_time <= '0;
       backlog <= '0;
+      ticks_owed <= 1'b0;
       arm_limit <= TIME_BITS'((1 << TIME_BITS) - 2);
       tick_lost <= 1'b0;
     end
@@ -124,10 +131,12 @@ module xcm_bank_lists
       bank_time <= bank_time + TIME_BITS'(tick_accept);
       if (tick_accept & ~step_now) begin
         backlog <= backlog + 1'b1;
+        ticks_owed <= 1'b1;
         arm_limit <= arm_limit - 1'b1;
       end
       else if (step_now & ~tick_accept) begin
         backlog <= backlog - 1'b1;
+        ticks_owed <= (backlog != BACKLOG_BITS'(1));
         arm_limit <= arm_limit + 1'b1;
       end
       tick_lost <= tick & (&backlog);
@@ -139,35 +148,23 @@ module xcm_bank_lists
   job_t [JOB_DEPTH-1:0] jobs;
   logic [2:0] job_count;
   logic job_pop;
-  logic step_push;
-  logic queue_push;
-  job_t queue_entry;
   logic [2:0] kept;
-  logic [JOB_DEPTH-1:0] op_job;
-  logic op_job_queued;
-  logic head_op_job;
-  logic head_step;
+  logic head_job;
   logic jobs_clk;
 
-  assign queue_push = job_push | step_push;
-  assign queue_entry = job_push ? job_in : {JOB_STEP, ($bits(job_t) - 2)'(0)};
   assign kept = job_pop ? job_count - 1'b1 : job_count;
   assign job_free = 3'(JOB_DEPTH) - job_count;
+  assign head_job = (job_count != '0);
 
   for (genvar i = 0; i < JOB_DEPTH; i++) begin : g_job_lock
-    assign op_job[i] = (3'(i) < job_count) & ((jobs[i].kind == JOB_ARM) | (jobs[i].kind == JOB_UNLINK));
-    assign lock_valid[ENTRIES+i] = op_job[i];
+    assign lock_valid[ENTRIES+i] = (3'(i) < job_count);
     assign lock_bucket[ENTRIES+i] = jobs[i].record.bucket;
   end
-
-  assign op_job_queued = |op_job;
-  assign head_op_job = op_job[0];
-  assign head_step = (job_count != 0) & (jobs[0].kind == JOB_STEP);
 
   logic [2:0] count_pushed;
   logic [2:0] count_popped;
 
-  assign count_pushed = job_count + 3'(queue_push);
+  assign count_pushed = job_count + 3'(job_push);
   assign count_popped = count_pushed - 1'b1;
 
   always_ff @(posedge clk) begin
@@ -181,7 +178,7 @@ module xcm_bank_lists
 
   xcm_clock_gate u_jobs_gate (
     .clk(clk),
-    .enable(queue_push | job_pop | reset),
+    .enable(job_push | job_pop | reset),
     .test_enable(scan_en),
     .gclk(jobs_clk)
   );
@@ -192,47 +189,21 @@ module xcm_bank_lists
     for (int i = 0; i < JOB_DEPTH; i++) begin
       logic push_here;
       logic push_below;
-      push_here = queue_push & (3'(i) == job_count);
-      push_below = queue_push & (3'(i + 1) == job_count);
+      push_here = job_push & (3'(i) == job_count);
+      push_below = job_push & (3'(i + 1) == job_count);
       if (job_pop) begin
         if (push_below) begin
-          jobs[i] <= queue_entry;
+          jobs[i] <= job_in;
         end
         else if (i < JOB_DEPTH - 1) begin
           jobs[i] <= jobs[(i + 1) % JOB_DEPTH];
         end
       end
       else if (push_here) begin
-        jobs[i] <= queue_entry;
+        jobs[i] <= job_in;
       end
     end
   end
-
-  // A step is queued behind the jobs already requested, once the previous
-  // walk is over. It leaves one entry for an op that issues now and waits
-  // while the op in its answer cycle may queue a job. The slow part of the
-  // condition is registered, which is safe because only a step already in
-  // the queue can make it false.
-  logic step_wanted;
-  logic step_request;
-  logic step_direct;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      step_wanted <= 1'b0;
-    end
-    else begin
-      step_wanted <= ready & (backlog != '0) & ~step_queued & ~step_request & ~walk_pending & ~detached_valid
-                   & expiry_room;
-    end
-  end
-
-  // With the job queue empty and the manager idle, the step runs at once.
-  // The queue then has room for the ops in flight, so only the queued step
-  // checks it.
-  assign step_direct = step_wanted & ~answer_job & (state == IDLE) & (job_count == '0);
-  assign step_push = step_wanted & ~answer_job & (job_count != '0) & (job_free >= 3'(inflight_jobs) + 3'd2);
-  assign step_request = step_direct | step_push;
 
   // access engine: up to three records, one pass per slot, one record per way
 
@@ -241,7 +212,8 @@ module xcm_bank_lists
   logic access_writes;
   logic access_tag;
   link_t [ENTRIES-1:0] access_record;
-  record_t [ENTRIES-1:0] access_data;
+  record_t [ENTRIES-1:0] write_word;
+  logic writing_link;
   state_t access_return;
   record_t [ENTRIES-1:0] words;
   logic [QUOT_BITS-1:0] expiry_quot;
@@ -273,11 +245,7 @@ module xcm_bank_lists
     end
   end
 
-  // An expiry that has not read its record yet gives way to a job that an op
-  // has requested, so a disarm answered before the expiry takes effect wins.
   logic abort;
-
-  assign abort = (state == ACCESS) & (work == WORK_EXPIRE) & (access_return == EXPIRE_DECIDE) & op_job_queued;
 
   assign request = (state == ACCESS) & ~inflight_clash & ~abort;
   assign tag_read = access_tag & select[0];
@@ -288,12 +256,12 @@ module xcm_bank_lists
       ctx_enable[w] = 1'b0;
       ctx_write[w] = access_writes;
       ctx_bucket[w] = access_record[0].bucket;
-      ctx_data[w] = access_data[0];
+      ctx_data[w] = write_word[0];
       for (int k = ENTRIES - 1; k >= 0; k--) begin
         if (access_selected[k] & (access_record[k].way == WAY_BITS'(w))) begin
           ctx_enable[w] = (state == ACCESS_HOLD);
           ctx_bucket[w] = access_record[k].bucket;
-          ctx_data[w] = access_data[k];
+          ctx_data[w] = write_word[k];
         end
       end
     end
@@ -313,6 +281,7 @@ module xcm_bank_lists
   wheel_t coarse_word;
   logic fine_capture;
   logic coarse_capture;
+  logic prefetch;
 
   assign fine_now = fine_read_data[$bits(wheel_t)-1:0];
   assign coarse_now = coarse_read_data[$bits(wheel_t)-1:0];
@@ -323,7 +292,7 @@ module xcm_bank_lists
       coarse_capture <= 1'b0;
     end
     else begin
-      fine_capture <= fine_enable & ~fine_write;
+      fine_capture <= fine_enable & ~fine_write & ~prefetch;
       coarse_capture <= coarse_enable & ~coarse_write;
     end
   end
@@ -336,6 +305,108 @@ module xcm_bank_lists
       coarse_word <= coarse_now;
     end
   end
+
+  // pointer steps
+
+  // The fine word one slot ahead of the pointer is read in cycles that leave
+  // the fine SRAM free. While that slot is known to be empty, a step into it
+  // is only a count and runs beside any other work. A fine write or a step
+  // makes the knowledge stale. A wrap always takes the slow step, which reads
+  // the coarse word.
+  logic prefetched;
+  logic ahead_empty;
+
+  assign prefetch = ready & ~ahead_empty & (pointer_next[7:0] != 8'd0)
+                  & ((state == ACCESS) | (state == ACCESS_WAIT) | (state == LINK_WAIT) | (state == EXPIRE_HEAD));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetched <= 1'b0;
+      ahead_empty <= 1'b0;
+    end
+    else begin
+      prefetched <= prefetch;
+      ahead_empty <= ~step_now & ~fine_write & (ahead_empty | (prefetched & ~fine_now.nonempty));
+    end
+  end
+
+  // A step may pass queued jobs, but not an arm that is due at the next
+  // pointer, since the arm must be linked before the pointer reaches its
+  // deadline. The check covers the queue, the arm being queued and the arm
+  // running. An arm still in the pipeline is never due there, because its
+  // deadline lies after the bank time, which lies after the pointer. The
+  // check is registered, so no step follows a step in the next cycle.
+  logic clash_now;
+  logic step_clash;
+  logic stepped;
+  logic step_base;
+  logic step_ready;
+  logic finishing;
+
+  // The running arm drops out in its last write cycle, so that the flag is
+  // clear when the manager is back in IDLE and the step can go first.
+  assign finishing = (state == ACCESS_HOLD) & access_writes & (access_pending == '0) & (access_return == IDLE);
+
+  always_comb begin
+    clash_now = job_push & (job_in.kind == JOB_ARM) & (job_in.target == pointer_next);
+    clash_now |= (state != IDLE) & ~finishing & (work == WORK_ARM) & (target == pointer_next);
+    for (int i = 0; i < JOB_DEPTH; i++) begin
+      clash_now |= (3'(i) < job_count) & (jobs[i].kind == JOB_ARM) & (jobs[i].target == pointer_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_clash <= 1'b0;
+      stepped <= 1'b0;
+    end
+    else begin
+      step_clash <= clash_now;
+      stepped <= step_now;
+    end
+  end
+
+  assign step_base = ready & ticks_owed & ~walk_pending & ~detached_valid & expiry_room & ~step_clash;
+  assign step_ready = step_base & ~stepped;
+
+  // An expiry that has not read its record yet gives way to a job queued on
+  // that record by an op applied before the record fell due, so a disarm
+  // answered before the deadline wins. A job applied later loses to the
+  // expiry and finds the record disarmed. The walked record is due at the
+  // pointer, and every job pushed from here on is applied at a bank time at or
+  // after it, so only the queue is checked. After giving way the walk waits
+  // until a job has left the queue.
+  logic [JOB_DEPTH-1:0] early;
+  logic [TIME_BITS-1:0] reached_age;
+  logic claimed_now;
+  logic claimed;
+  logic yielded;
+
+  always_comb begin
+    claimed_now = 1'b0;
+    for (int i = 0; i < JOB_DEPTH; i++) begin
+      logic [TIME_BITS-1:0] age;
+      age = jobs[i].applied - pointer;
+      early[i] = age[TIME_BITS-1];
+      claimed_now |= (3'(i) < job_count) & early[i] & (jobs[i].record == fine_now.head);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      claimed <= 1'b0;
+      yielded <= 1'b0;
+    end
+    else begin
+      if (state == EXPIRE_HEAD) begin
+        claimed <= claimed_now;
+      end
+      yielded <= ~job_pop & (yielded | abort);
+    end
+  end
+
+  assign abort = (state == ACCESS) & (work == WORK_EXPIRE) & (access_return == EXPIRE_DECIDE) & claimed;
+  assign reached_age = jobs[0].applied - jobs[0].deadline;
 
   // list positions of the subject
 
@@ -380,10 +451,22 @@ module xcm_bank_lists
   assign is_tail = tail_fine | tail_coarse | tail_detached;
 
   // A moved record goes to the fine wheel. An armed one goes there when its
-  // deadline falls in the current fine revolution, else to the coarse wheel.
+  // deadline lies within the 255 ticks after the pointer, else to the coarse
+  // wheel. A deadline 256 ticks ahead would land in the slot at the pointer,
+  // whose walk may still be waiting. The distance is registered: the arm's
+  // deadline is loaded when the job starts, and the steps since then stay
+  // within one coarse slot, which leaves the choice valid.
+  logic [TIME_BITS-1:0] distance;
+  logic near;
+
+  assign distance = target - pointer - 1'b1;
+
+  always_ff @(posedge clk) begin
+    near <= (distance < TIME_BITS'(255));
+  end
+
   assign link_deadline = (work == WORK_MOVE) ? record.deadline : target;
-  assign to_fine = (work == WORK_MOVE)
-                 | ((link_deadline[13:8] == pointer[13:8]) & (link_deadline[7:0] > pointer[7:0]));
+  assign to_fine = (work == WORK_MOVE) | near;
   assign link_now_nonempty = link_fine ? fine_now.nonempty : coarse_now.nonempty;
   assign link_now_head = link_fine ? fine_now.head : coarse_now.head;
   assign link_word = link_fine ? fine_word : coarse_word;
@@ -431,22 +514,96 @@ module xcm_bank_lists
     expired.tail = fine_word.tail;
   end
 
-  // wheel SRAM ports
+  // The write passes take their words from the records read, which stay put
+  // until the passes are over.
+  assign write_word[0] = writing_link ? subject_linked : subject_disarmed;
+  assign write_word[1] = writing_link ? head_updated : previous_updated;
+  assign write_word[2] = next_updated;
+
+  // choice of work
 
   logic idle_job;
   logic idle_move;
   logic idle_walk;
   logic idle_step;
-  logic [TIME_BITS-1:0] pointer_next;
+  logic fast_step;
+  logic walk_ready;
+  logic wheel_owed;
+  logic wheel_ready;
+  logic wheel_turn;
+  logic wheel_first;
 
-  assign idle_job = (state == IDLE) & ready & head_op_job;
-  assign idle_move = (state == IDLE) & ready & ~head_op_job & detached_valid;
-  assign idle_walk = (state == IDLE) & ready & ~head_op_job & ~detached_valid & walk_pending & expiry_room;
-  assign idle_step = (state == IDLE) & ready & ~head_op_job & ~detached_valid & ~walk_pending
-                   & (head_step | step_direct);
-  assign pointer_next = pointer + 1'b1;
-  assign step_now = idle_step;
-  assign job_pop = idle_job | (idle_step & head_step);
+  assign walk_ready = walk_pending & ~detached_valid & expiry_room & ~yielded;
+  assign wheel_owed = ticks_owed | walk_pending | detached_valid;
+  assign wheel_ready = detached_valid | walk_ready | (step_ready & ~ahead_empty);
+  assign wheel_first = ~head_job | wheel_turn;
+
+  assign idle_job = (state == IDLE) & ready & head_job & ~wheel_turn;
+  assign idle_move = (state == IDLE) & ready & detached_valid & wheel_first;
+  assign idle_walk = (state == IDLE) & ready & walk_ready & wheel_first;
+  assign idle_step = (state == IDLE) & step_ready & ~ahead_empty & wheel_first;
+  assign fast_step = step_ready & ahead_empty;
+  assign step_now = idle_step | fast_step;
+  assign job_pop = idle_job;
+
+  // Turns. While the wheel owes work, each cycle of a job adds one to a signed
+  // credit (held at 63) and each cycle of the wheel's turn takes one off, and
+  // the wheel goes ahead of a waiting job while the credit is above zero. Work
+  // once started runs to its end, and the credit goes below zero by the
+  // overrun of a turn, which the jobs get back before the next turn. Wheel
+  // work that started with no job waiting is charged only down to zero. The
+  // credit is dropped when the wheel owes nothing.
+  //
+  // A job is also held while the wheel has credit and a step is owed that is
+  // masked only by the last step (stepped) or is being taken as a fast step,
+  // since the job would otherwise start in the one cycle the step waits.
+  logic signed [CREDIT_BITS-1:0] credit;
+  logic credit_left;
+  logic turn;
+  logic job_cycle;
+  logic wheel_cycle;
+  logic at_most;
+
+  assign wheel_turn = credit_left & (detached_valid | walk_ready | step_base);
+  assign job_cycle = idle_job | ((state != IDLE) & ((work == WORK_ARM) | (work == WORK_UNLINK)));
+  assign wheel_cycle = idle_move | idle_walk | idle_step | ((state != IDLE) & ((work == WORK_MOVE) | (work == WORK_EXPIRE)));
+  assign at_most = (credit == CREDIT_BITS'(63));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn <= 1'b0;
+    end
+    else if (idle_move | idle_walk | idle_step) begin
+      turn <= head_job;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | ~wheel_owed) begin
+      credit <= '0;
+      credit_left <= 1'b0;
+    end
+    else if (job_cycle & ~at_most) begin
+      credit <= credit + 1'b1;
+      credit_left <= ~credit[CREDIT_BITS-1];
+    end
+    else if (wheel_cycle & (credit_left | ((state != IDLE) & turn))) begin
+      credit <= credit - 1'b1;
+      credit_left <= ~credit[CREDIT_BITS-1] & (credit[CREDIT_BITS-2:1] != '0);
+    end
+  end
+
+  // The wheel word of the new list is read in the last cycle before
+  // LINK_WAIT, or in LINK_START after an UNLINK_WRITE, which writes a wheel
+  // word itself in that cycle.
+  logic link_read;
+
+  assign link_read = (state == LINK_START)
+                   | (state == MOVE_DECIDE)
+                   | ((state == UNLINK_DECIDE) & ~record.armed & (work == WORK_ARM))
+                   | ((state == ACCESS_HOLD) & access_writes & (access_pending == '0) & (access_return == LINK_START));
+
+  // wheel SRAM ports
 
   always_comb begin
     fine_enable = 1'b0;
@@ -491,12 +648,6 @@ module xcm_bank_lists
         coarse_address = old_deadline[13:8];
         coarse_write_data = 28'(coarse_unlinked);
       end
-      LINK_START: begin
-        fine_enable = to_fine;
-        fine_address = link_deadline[7:0];
-        coarse_enable = ~to_fine;
-        coarse_address = link_deadline[13:8];
-      end
       LINK_WRITE: begin
         fine_enable = link_fine;
         fine_write = 1'b1;
@@ -515,13 +666,23 @@ module xcm_bank_lists
       default: begin
       end
     endcase
+    if (link_read) begin
+      fine_enable = to_fine;
+      fine_address = link_deadline[7:0];
+      coarse_enable = ~to_fine;
+      coarse_address = link_deadline[13:8];
+    end
+    if (prefetch) begin
+      fine_enable = 1'b1;
+      fine_address = pointer_next[7:0];
+    end
   end
 
   // expiry
   assign expiry_push = (state == EXPIRE_DECIDE);
   assign expiry_entry = {subject.bucket, expiry_quot, record.deadline};
 
-  assign busy = (state != IDLE) | op_job_queued | detached_valid | (walk_pending & expiry_room) | head_step;
+  assign busy = (state != IDLE) | head_job | wheel_ready;
 
   // sequencer
 
@@ -532,7 +693,6 @@ module xcm_bank_lists
       pointer <= '0;
       detached_valid <= 1'b0;
       walk_pending <= 1'b0;
-      step_queued <= 1'b0;
       access_pending <= '0;
       access_selected <= '0;
       access_writes <= 1'b0;
@@ -542,8 +702,13 @@ module xcm_bank_lists
       link_fine <= 1'b0;
     end
     else begin
-      if (step_push) begin
-        step_queued <= 1'b1;
+      if (fast_step) begin
+        pointer <= pointer_next;
+      end
+
+      if (link_read) begin
+        link_fine <= to_fine;
+        target <= link_deadline;
       end
 
       case (state)
@@ -558,6 +723,7 @@ module xcm_bank_lists
             subject <= jobs[0].record;
             old_armed <= jobs[0].armed;
             old_deadline <= jobs[0].deadline;
+            old_reached <= (reached_age < TIME_BITS'(4096));
             target <= jobs[0].target;
             lock_held[0] <= 1'b1;
             lock_held_bucket[0] <= jobs[0].record.bucket;
@@ -571,6 +737,8 @@ module xcm_bank_lists
           else if (idle_move) begin
             work <= WORK_MOVE;
             subject <= detached_head;
+            lock_held[0] <= 1'b1;
+            lock_held_bucket[0] <= detached_head.bucket;
             access_pending <= 3'b001;
             access_writes <= 1'b0;
             access_tag <= 1'b0;
@@ -579,11 +747,12 @@ module xcm_bank_lists
             state <= ACCESS;
           end
           else if (idle_walk) begin
+            work <= WORK_EXPIRE;
             state <= EXPIRE_HEAD;
           end
           else if (idle_step) begin
+            work <= WORK_EXPIRE;
             pointer <= pointer_next;
-            step_queued <= 1'b0;
             walk_pending <= 1'b1;
             if (pointer_next[7:0] == 8'd0) begin
               state <= STEP_WAIT;
@@ -604,17 +773,14 @@ module xcm_bank_lists
 
         ACCESS: begin
           if (abort) begin
+            lock_held[0] <= 1'b0;
             state <= IDLE;
           end
           else if (grant) begin
             access_selected <= select;
             access_pending <= access_pending & ~select;
-            for (int k = 0; k < ENTRIES; k++) begin
-              if (select[k] & ~access_writes) begin
-                lock_held[k] <= 1'b1;
-                lock_held_bucket[k] <= access_record[k].bucket;
-              end
-              if (select[k] & access_writes & (k != 0)) begin
+            for (int k = 1; k < ENTRIES; k++) begin
+              if (select[k] & access_writes) begin
                 lock_held[k] <= 1'b0;
               end
             end
@@ -632,7 +798,13 @@ module xcm_bank_lists
           else if (access_pending != '0) begin
             state <= ACCESS;
           end
+          else if (access_return == LINK_START) begin
+            state <= LINK_WAIT;
+          end
           else begin
+            if (access_return == IDLE) begin
+              lock_held[0] <= 1'b0;
+            end
             state <= access_return;
           end
         end
@@ -654,10 +826,11 @@ module xcm_bank_lists
         // arm and unlink: find the neighbours
         UNLINK_DECIDE: begin
           if (~record.armed & (work == WORK_ARM)) begin
-            state <= LINK_START;
+            state <= LINK_WAIT;
           end
           else if (~record.armed) begin
-            state <= DONE;
+            lock_held[0] <= 1'b0;
+            state <= IDLE;
           end
           else if (~(|head_now) | ~(|tail_now)) begin
             access_pending <= {~(|tail_now), ~(|head_now), 1'b0};
@@ -665,6 +838,10 @@ module xcm_bank_lists
             access_tag <= 1'b0;
             access_record[1] <= record.prev;
             access_record[2] <= record.next;
+            lock_held[1] <= ~(|head_now);
+            lock_held_bucket[1] <= record.prev.bucket;
+            lock_held[2] <= ~(|tail_now);
+            lock_held_bucket[2] <= record.next.bucket;
             access_return <= UNLINK_WRITE;
             state <= ACCESS;
           end
@@ -690,14 +867,12 @@ module xcm_bank_lists
           access_record[0] <= subject;
           access_record[1] <= record.prev;
           access_record[2] <= record.next;
-          access_data[0] <= subject_disarmed;
-          access_data[1] <= previous_updated;
-          access_data[2] <= next_updated;
+          writing_link <= 1'b0;
           if (work == WORK_ARM) begin
             access_return <= LINK_START;
           end
           else begin
-            access_return <= DONE;
+            access_return <= IDLE;
           end
           if ((work == WORK_ARM) & is_head & is_tail) begin
             state <= LINK_START;
@@ -707,10 +882,8 @@ module xcm_bank_lists
           end
         end
 
-        // arm and move: read the wheel word of the new list
+        // arm after an UNLINK_WRITE: the wheel word of the new list
         LINK_START: begin
-          link_fine <= to_fine;
-          target <= link_deadline;
           state <= LINK_WAIT;
         end
 
@@ -720,6 +893,8 @@ module xcm_bank_lists
             access_writes <= 1'b0;
             access_tag <= 1'b0;
             access_record[1] <= link_now_head;
+            lock_held[1] <= 1'b1;
+            lock_held_bucket[1] <= link_now_head.bucket;
             access_return <= LINK_WRITE;
             state <= ACCESS;
           end
@@ -735,9 +910,8 @@ module xcm_bank_lists
           access_tag <= 1'b0;
           access_record[0] <= subject;
           access_record[1] <= link_word.head;
-          access_data[0] <= subject_linked;
-          access_data[1] <= head_updated;
-          access_return <= DONE;
+          writing_link <= 1'b1;
+          access_return <= IDLE;
           state <= ACCESS;
         end
 
@@ -747,7 +921,7 @@ module xcm_bank_lists
             detached_valid <= 1'b0;
           end
           detached_head <= record.next;
-          state <= LINK_START;
+          state <= LINK_WAIT;
         end
 
         // walk: take the head of the fine slot at the pointer
@@ -759,6 +933,8 @@ module xcm_bank_lists
           else begin
             work <= WORK_EXPIRE;
             subject <= fine_now.head;
+            lock_held[0] <= 1'b1;
+            lock_held_bucket[0] <= fine_now.head.bucket;
             access_pending <= 3'b001;
             access_writes <= 1'b0;
             access_tag <= 1'b1;
@@ -772,14 +948,9 @@ module xcm_bank_lists
           access_pending <= 3'b001;
           access_writes <= 1'b1;
           access_tag <= 1'b0;
-          access_data[0] <= subject_disarmed;
-          access_return <= DONE;
+          writing_link <= 1'b0;
+          access_return <= IDLE;
           state <= ACCESS;
-        end
-
-        DONE: begin
-          lock_held[0] <= 1'b0;
-          state <= IDLE;
         end
 
         default: begin
@@ -803,18 +974,41 @@ module xcm_bank_lists
 
   // checks
 
+  logic [2:0] access_wait;
+
+  always_ff @(posedge clk) begin
+    if ((state != ACCESS) | grant) begin
+      access_wait <= '0;
+    end
+    else begin
+      access_wait <= access_wait + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checking & ~reset) begin
       assert (arm_limit == TIME_BITS'((1 << TIME_BITS) - 2) - TIME_BITS'(backlog))
         else $error("ARM limit does not match the backlog");
-      assert (~queue_push | (kept < 3'(JOB_DEPTH)))
+      assert (ticks_owed == (backlog != '0))
+        else $error("backlog flag does not match the backlog");
+      assert (credit_left == (credit > 0))
+        else $error("credit flag does not match the credit");
+      assert (credit > -CREDIT_BITS'(24))
+        else $error("credit %0d below the longest overrun", credit);
+      assert (~job_push | (kept < 3'(JOB_DEPTH)))
         else $error("list-manager job queue overflow");
-      assert (~((state == UNLINK_DECIDE) & (record.armed != old_armed)))
+      assert (~((state == UNLINK_DECIDE) & (record.armed != old_armed) & ~(old_armed & old_reached)))
         else $error("record %0d.%0d changed its timer state before its job", subject.bucket, subject.way);
+      assert (~((state == ACCESS) & ~grant & ~abort & (access_wait == 3'd5)))
+        else $error("list-manager pass waited past its second reserved slot");
+      assert (~(idle_job & credit_left & step_base))
+        else $error("job started while the wheel had credit and a step was owed");
       assert (~((state == UNLINK_DECIDE) & record.armed & (record.deadline != old_deadline)))
         else $error("record %0d.%0d changed its deadline before its job", subject.bucket, subject.way);
       assert (~((state == EXPIRE_DECIDE) & (~record.armed | (record.deadline != pointer))))
         else $error("record %0d.%0d in the fine slot at the pointer is not due", subject.bucket, subject.way);
+      assert (~((state == LINK_WRITE) & (work == WORK_ARM) & (target == pointer)))
+        else $error("record %0d.%0d linked at the pointer", subject.bucket, subject.way);
       assert (~((state == MOVE_DECIDE) & (~record.armed | (record.deadline[13:8] != pointer[13:8]))))
         else $error("record %0d.%0d of the cascade belongs to another coarse slot", subject.bucket, subject.way);
     end

@@ -53,8 +53,6 @@ module xcm_bank_pipe
   input  logic [LOCKS-1:0]                  lock_valid,
   input  logic [LOCKS-1:0][BUCKET_BITS-1:0] lock_bucket,
   input  logic [2:0]                        job_free,
-  output logic [1:0]                        inflight_jobs,
-  output logic                              answer_job,
   output logic [1:0]                        inflight_valid,
   output logic [1:0][BUCKET_BITS-1:0]       inflight_bucket,
   output logic                              job_push,
@@ -135,6 +133,9 @@ module xcm_bank_pipe
   assign write_back = write_update | write_delete;
 
   // buckets in flight
+  logic [1:0] inflight_jobs;
+  logic answer_job;
+
   assign inflight_valid = {s2_valid, s1_is_op};
   assign inflight_bucket = {s2_op.bucket, s1_op.bucket};
   assign inflight_jobs = 2'(s1_is_op & may_request_job(s1_op.op)) + 2'(answer_job);
@@ -437,6 +438,7 @@ module xcm_bank_pipe
     job.armed = found.armed;
     job.deadline = found.deadline;
     job.target = target;
+    job.applied = bank_time;
   end
 
   // answer register

@@ -50,17 +50,18 @@ package xcm_bank_pkg;
   typedef enum logic [1:0] {
     JOB_NONE,
     JOB_ARM,
-    JOB_UNLINK,
-    JOB_STEP
+    JOB_UNLINK
   } job_kind_t;
 
-  // list-manager request; armed and deadline are the record as the op read it
+  // list-manager request; armed and deadline are the record as the op read it,
+  // applied is the bank time when the op read it
   typedef struct packed {
     job_kind_t kind;
     link_t record;
     logic armed;
     logic [TIME_BITS-1:0] deadline;
     logic [TIME_BITS-1:0] target;
+    logic [TIME_BITS-1:0] applied;
   } job_t;
 
   typedef struct packed {

@@ -786,7 +786,11 @@ module xcm_tb;
   // earliest edge of its deadline's tick, where n counts the other records of its
   // bank that left before it with a deadline in the bound_window ticks up to its own,
   // and the records of its bank, itself included, that a wrap in those ticks moved
-  // from the coarse wheel.
+  // from the coarse wheel. An arm goes to the coarse wheel only when its deadline lies
+  // 256 ticks or more after the bank's pointer, which trails the bank time of the ARM
+  // by the backlog, so a record counts as moved when its delay reaches 256 less the
+  // window. A record that moved with a shorter delay behind a longer backlog is left
+  // out, and its timeouts then fail the check rather than pass a looser one.
 
   logic [2:0] record_bank[logic [31:0]];
   bit bound_check = 1'b0;
@@ -820,7 +824,8 @@ module xcm_tb;
       if (other != index && record.consumed && record.deadline_count <= arm.deadline_count
           && record.deadline_count >= arm.deadline_count - bound_window) others++;
       if (arm.deadline_count - wrap <= bound_window && record.start < wrap && record.deadline_count >= wrap
-          && record.deadline_count < wrap + 256 && !(record.cancelled && record.cancel_answered < wrap_due)) others++;
+          && record.deadline_count < wrap + 256 && record.deadline_count - record.start >= 256 - bound_window
+          && !(record.cancelled && record.cancel_answered < wrap_due)) others++;
     end
     limit = due + bound_base + longint'(bound_step) * others;
     bound_checked++;

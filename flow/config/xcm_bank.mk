@@ -9,6 +9,9 @@ ABC_CLOCK_PS = 1000
 
 # floorplan
 CORE_UTILIZATION = 0.53
+# The outline of the RTL freeze, around which the top is built: the list
+# manager's change took about 110 cells out of the bank (run 026).
+CORE_WIDTH = 154.656
 LOGIC_ABOVE_CLUSTER = 12
 MACRO_CHANNEL = 5
 # gap between SRAMs stacked in a column, in um: abutted, three wires to pins

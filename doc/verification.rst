@@ -236,12 +236,14 @@ and a combined run counts both parts.
        every bank, four banks with three records in the coarse slot being
        cascaded; the same under full load; disarms during a cascade; in
        every bank, removals from the list that a wrap has just taken out of
-       the coarse wheel (its tail, its head and its last record); two
-       neighbours of one list removed in one cycle; an update of a neighbour
-       in each cycle from two before to six after the disarm
+       the coarse wheel (its head once the first record has moved, then its
+       tail and the rest); two neighbours of one list removed in one cycle;
+       an update of a neighbour in each cycle from two before to six after
+       the disarm. Then the steps of ``tmoclaim`` and ``tmoshare`` (see
+       `Mutants of the list manager with turns`_)
      - N1, N2, N3, L5, S4
-     - 23,400
-     - 0.8
+     - 115,200
+     - 3.9
    * - ``test=tmostall``
      - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
        with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
@@ -381,7 +383,7 @@ and a combined run counts both parts.
      - 10,900
      - 0.4
 
-All twenty runs take about 15 seconds. The random start state of
+All twenty runs take about 18 seconds. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
 The last eight runs (``test=tmobound``, ``test=tmoload``, ``test=tmoflood``,
@@ -682,6 +684,28 @@ catch. Each comes with a sketch of the argument, not a proof.
   while ``ans_valid`` is low. R0 copies the tag beside the valid bit, and the
   combiner and the reorder buffer use the copy only together with it (the
   same-cycle pairing and the entry write), so no port sees the change.
+- A finishing ARM kept in the step check for one more cycle (``finishing``
+  true outside ``ACCESS_HOLD`` in ``xcm_bank_lists.sv``). In every other
+  state the term is false anyway, so the only change is in the last write
+  cycle of an ARM that is due at the next pointer. The step it held is then
+  masked in the first ``IDLE`` cycle, and the job at the queue head can start
+  there even while the wheel has credit. The timeout at that pointer leaves
+  up to one job (44 cycles) later. When four jobs from before the tick are
+  queued, that job is one of them and the bound of 280 + 48n already counts
+  it. With fewer, it takes the place of one that the bound counts. The
+  specification says nothing more exact about when a timeout leaves, so no
+  test at the ports can tell the two apart. Every lateness figure of the
+  twenty runs is the same on both designs.
+- Job entry 3 written with the new job in a cycle that leaves it outside the
+  queue (mutants 105 and 106, one unrolled copy of ``push_below`` or
+  ``push_here`` in ``xcm_bank_lists.sv``). With a pop the queue ends the cycle
+  with at most three jobs whenever the push would not have written entry 3
+  anyway, and without a pop a push finds at most three jobs, since the issue
+  rule keeps the queue from overflowing. Entry 3 is read only through
+  ``3 < job_count`` (locks, the step check and the claim check) and by the
+  shift after a pop from a full queue, and the push that makes the queue
+  full always writes it. So no job and no lock changes, and the two designs
+  are equivalent.
 - The register request synchronizer of the core (``u_regs.u_request_sync``)
   with its reset held inactive (the port reset from ``xcm_reset_sync.sv``).
   The synchronizer then follows ``reg_req`` through the port reset, so at
@@ -693,8 +717,142 @@ catch. Each comes with a sketch of the argument, not a proof.
   order. The interface specification gives the transfer only as about ten
   ``reg_clk`` cycles, so no test at the ports can tell the two apart.
 
-The mutation check is to be run again on the list manager with turns, since
-its results for the earlier list manager no longer apply.
+Mutants of the list manager with turns
+======================================
+
+Sign-off's mutation check on the list manager with turns (CI run 027) left
+seven survivors in ``xcm_bank_lists.sv`` besides the two above. The check
+changes one signal in one bank instance and judges it against the twelve
+sign-off runs. Where the change sits in a loop, it changes one unrolled copy,
+which we read from the check's netlist (``mutated.v``). Its netlist has no
+assertions, so only the testbench's checks at the ports count. We made each
+change by hand in a copy of the RTL, in the same instance and copy, and ran
+every run of ``tb/runs.txt`` with ``+verilator+noassert``. All twenty passed
+on every survivor, so none was caught by a run outside the twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 44 36
+
+   * - mutant
+     - bank
+     - change
+     - caught now by
+   * - 29
+     - ``u_bank_e2``
+     - ``finishing`` true outside ``ACCESS_HOLD`` instead of in it
+     - nothing, see `Mutants that no test can reach`_
+   * - 95
+     - ``u_bank_w0``
+     - ``tail_detached`` loaded with 0 in ``UNLINK_DECIDE``
+     - ``test=timers``, removals from the detached list
+   * - 97
+     - ``u_bank_e1``
+     - ``claimed_now`` ignores job entry 3
+     - ``test=timers``, steps of ``tmoclaim``
+   * - 98
+     - ``u_bank_w3``
+     - ``detached_head`` kept in ``UNLINK_WRITE``
+     - ``test=timers``, removals from the detached list
+   * - 102
+     - ``u_bank_e2``
+     - ``credit_left`` stuck at 1, so the wheel always goes first
+     - ``test=timers``, steps of ``tmoshare``
+   * - 105
+     - ``u_bank_w2``
+     - job entry 3 takes the new job whenever a push meets a pop
+     - nothing, see `Mutants that no test can reach`_
+   * - 106
+     - ``u_bank_e2``
+     - job entry 3 takes the new job at every push without a pop
+     - nothing, see `Mutants that no test can reach`_
+
+Mutants 95 and 98 showed that ``test=timers`` no longer reached the coarse
+wheel. It armed its cascade records 76 to 89 ticks ahead, which the earlier
+list manager put in the coarse slot of the next revolution. The list manager
+with turns links every deadline 1 to 255 ticks after its pointer into the
+fine wheel, so those records never reached a cascade, and neither did the
+removals from the detached list nor the three coarse records of the N3 and
+L5 cases. The run now arms them at fine tick 20, 266 ticks or more ahead.
+Its removals also changed order. The wrap moves the detached head at once,
+and the moves then take turns with the removals, so most removals of a head
+would find it already moved. The removal of record 3, which is the head
+once the wrap has moved record 4, now comes first and the tail second. With
+mutant 95 the unlinked tail stays the detached tail, and the short timer
+armed afterwards in bank w0 never leaves. With mutant 98 the disarmed head
+stays the detached head, is moved back into the fine wheel, and times out
+after its DISARM was answered.
+
+The two new cases run alone (``+test=tmoclaim``, ``+test=tmoshare``) and at the
+end of ``test=timers``, since ``+also`` takes only the built-in tests. Both
+cover every bank, because the mutation check draws its instance at random.
+
+* ``tmoclaim``: in each bank, a record alone in its fine slot is armed 5
+  ticks ahead. Four re-arms with both neighbours and then its DISARM come 20
+  cycles before the tick that brings the deadline, so the DISARM is the last
+  of four queued jobs while the first re-arm runs through the tick. The
+  wheel then has credit, the walk reaches the record before any queued job
+  starts, and it must give way. No timeout may leave. With mutant 97 the
+  timeout leaves 22 cycles after the DISARM was answered.
+* ``tmoshare``: each bank in turn holds 150 records in the coarse slot of one
+  wrap and gets 12 ARMs 4 cycles after it. The last of them is answered once
+  eight jobs have started. With at least half of the manager for the jobs,
+  less one overrun of 23 cycles, and jobs of 44 cycles at most, the
+  specification allows 2 x 7 x 44 + 23 = 639 cycles, and the step waits at
+  most 800 for the responses. The worst event latency of the case is 213
+  cycles on the unchanged design. Mutant 102 runs the 150 moves first and
+  leaves eight ARMs of bank e2 unanswered after 800 cycles (3,512 cycles at
+  worst). Each bank gets its own wrap, because with all eight held at once
+  the reorder buffers stall the ports, and the wait for the responses then
+  starts only after the cascades.
+
+.. list-table:: Runs on the unchanged RTL and on each mutant, port checks only
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - RTL
+     - runs that fail
+     - first error
+   * - unchanged
+     - none
+     -
+   * - mutant 29
+     - none
+     -
+   * - mutant 95
+     - ``test=timers``
+     - timeout of 0c8030d2 deadline 0807 lost (armed at 33787 with d 3)
+   * - mutant 97
+     - ``test=timers``, ``test=tmoclaim``
+     - timeout of d8d36918 deadline 0e6a after its timer was removed at 60025
+   * - mutant 98
+     - ``test=timers``
+     - timeout of 8ca3e709 deadline 0822 after its timer was removed at 33777
+   * - mutant 102
+     - ``test=timers``, ``test=tmoshare``
+     - 8 responses missing after 800 cycles
+   * - mutant 105
+     - none
+     -
+   * - mutant 106
+     - none
+     -
+
+With assertions on, mutant 102 stops every run right after reset (``credit
+flag does not match the credit``). The mutation check has not been run again
+on the new step files.
+
+Applied to every job entry rather than entry 3, mutants 105 and 106 are not
+equivalent. The second loses queued jobs whenever a job is pushed behind
+another, and fails ``test=workload``, ``test=timers`` and ``test=tmostall``.
+The first needs a push in the cycle of a pop with two or more jobs queued.
+That cycle usually follows a write pass, whose SRAM slot no op can have used
+to push a job, so it comes only after a step of an idle manager, which takes
+no slot. A monitor in a copy of the RTL saw it twice in ``test=workload``
+(banks w1 and w3). Four ARMs to an idle bank at one op a cycle, swept over
+every cycle of a tick at tick periods of 16 and 18 cycles, reached it once
+in each bank. We did not keep that case, since the change as the check
+applies it cannot fail.
 
 An op requests an unlink only for a record that it read armed, so the branch
 of ``xcm_bank_lists.sv`` in which an unlink job finds its record disarmed

@@ -811,14 +811,17 @@ def detached_case(case, offset):
     lists = {bank: [case.record_in_bank(bank) for _ in range(5)] for bank in range(8)}
     witnesses = [case.record_in_bank(bank) for bank in range(8)]
     case.quiet()
-    case.align(200, 2)
+    # A deadline less than 256 ticks after the pointer is linked straight into the fine
+    # wheel, so the ARMs go early in the revolution to reach the coarse slot.
+    case.align(20, 2)
     for bank, keys in lists.items():
         for n, key in enumerate(keys):
-            case.single((bank + n) % 2, key, xm.OP_ARM, 256 + 30 + n - 200 - 1, exact=True)
+            case.single((bank + n) % 2, key, xm.OP_ARM, 256 + 30 + n - 20 - 1, exact=True)
             case.expect_timeout(key, False)
     case.align(0, offset)
-    # tail first, then from the head down
-    for n in (0, 4, 3, 2, 1):
+    # The wrap moves the head (record 4) at once. Record 3, the head after that move,
+    # goes first, then the tail, then the rest.
+    for n in (3, 0, 4, 2, 1):
         for bank in range(0, 8, 2):
             opcode = xm.OP_DELETE if n == 2 else xm.OP_DISARM
             case.pair((lists[bank][n], opcode, 0), (lists[bank + 1][n], opcode, 0), exact=True)
@@ -846,10 +849,10 @@ def timers(case):
     near = {bank: [case.record_in_bank(bank) for _ in range(3)] for bank in range(8)}
     coarse = {bank: [case.record_in_bank(bank) for _ in range(3)] for bank in (0, 2, 4, 6)}
     case.quiet()
-    case.align(200, 2)
+    case.align(20, 2)
     for bank, keys in coarse.items():
         for n, key in enumerate(keys):
-            case.single(n % 2, key, xm.OP_ARM, 256 + 20 + n - 200 - 1, exact=True)
+            case.single(n % 2, key, xm.OP_ARM, 256 + 20 + n - 20 - 1, exact=True)
             case.expect_timeout(key)
             expected += 1
     case.align(0, -6)
@@ -889,9 +892,9 @@ def timers(case):
     bank = 6
     pairs = [(case.record_in_bank(bank), case.record_in_bank(bank)) for _ in range(6)]
     case.quiet()
-    case.align(100, 2)
+    case.align(20, 2)
     for a, b in pairs:
-        case.pair((a, xm.OP_ARM, 256 + 30 - 100 - 1), (b, xm.OP_ARM, 256 + 30 - 100 - 1), exact=True)
+        case.pair((a, xm.OP_ARM, 256 + 30 - 20 - 1), (b, xm.OP_ARM, 256 + 30 - 20 - 1), exact=True)
         case.expect_timeout(a)
         case.expect_timeout(b, False)
     case.align(0, -2)
@@ -920,10 +923,10 @@ def timers(case):
             case.expect_timeout(key, key not in (neighbour, victim))
         case.drain(limit=2000, count=size - 2)
 
-    # Removals from the list that a wrap has just taken out of the coarse wheel. The first
-    # record goes while it is the list's tail, the next three (one by DELETE) while each is
-    # the head, and the last while it is alone. A short timer armed afterwards in each bank
-    # shows that the cascade has finished.
+    # Removals from the list that a wrap has just taken out of the coarse wheel: its head
+    # once the wrap has moved the first record, then its tail, then the rest (one by
+    # DELETE) wherever the moves have left them. A short timer armed afterwards in each
+    # bank shows that the cascade has finished.
     detached_case(case, offset=7)
 
     # an update of P in each cycle from two before to six after its neighbour R is disarmed
@@ -955,6 +958,12 @@ def timers(case):
         expected += 2
     case.drain(limit=3000, count=expected)
     case.reg_read(REG_TICK_COUNT, 0, READ_TICK_COUNT)
+
+    # The two list-manager cases below also run alone. They come last here because sign-off
+    # takes this run and +also takes only the built-in tests.
+    case.late_check(False)
+    tmoclaim(case)
+    tmoshare(case)
 
 
 @run
@@ -1830,6 +1839,99 @@ def tmocascade(case):
     case.quiet()
     case.drain(limit=20000, count=CASCADE_RECORDS)
     case.late_bound(False)
+
+
+# an expiry that gives way to a DISARM queued before the deadline
+
+CLAIM_DELAY = 5
+CLAIM_LEAD = 20
+
+
+@run
+def tmoclaim(case):
+    """A DISARM answered before its record falls due, whose job is last in a full job queue when the walk reaches the record, in every bank"""
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+
+    # The record is alone in its slot and so the head the walk takes. Its DISARM comes
+    # CLAIM_LEAD cycles before the tick that brings the deadline, behind four re-arms, so
+    # it is the last of four queued jobs. The first re-arm is still running at the tick
+    # and gives the wheel credit, so the walk reaches the record before any queued job
+    # starts and must give way to the last entry of the queue.
+    for bank in range(8):
+        stream = TimerStream(case, bank, 1)
+        record = case.record_in_bank(bank)
+        case.quiet()
+        case.align(90, 2)
+        stream.start(period)
+        case.quiet()
+        case.align(100, 1)
+        case.single(bank % 2, record, xm.OP_ARM, CLAIM_DELAY, exact=True)
+        case.expect_timeout(record, False)
+        case.align(100 + CLAIM_DELAY + 1, -CLAIM_LEAD)
+        for _ in range(4):
+            stream.job()
+        case.single(1 - bank % 2, record, xm.OP_DISARM, exact=True)
+        case.quiet()
+        case.align(120, 0)
+        case.drain(limit=2000)
+        case.single(TCP, record, xm.OP_LOOKUP)
+
+
+# the jobs' share of the list manager during a cascade, bank by bank
+
+SHARE_RECORDS = 150
+SHARE_ARMS = 12
+SHARE_START = 10
+SHARE_LIMIT = 800
+
+
+@run
+def tmoshare(case):
+    """Twelve ARMs to a bank at the fine wrap that cascades 150 of its records, answered while the cascade runs, in each bank in turn"""
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+    cascade = [[case.record_in_bank(bank) for _ in range(SHARE_RECORDS)] for bank in range(8)]
+    arms = [[case.record_in_bank(bank) for _ in range(SHARE_ARMS)] for bank in range(8)]
+    case.quiet()
+
+    # Bank b's records are due 40 ticks into the revolution b + 2 after this one, at
+    # least 256 ticks ahead, so they all wait in the coarse slot of that wrap. The tick
+    # at each ARM is estimated from one cycle per event, which is never late, so a
+    # deadline can only move later, and stays in its revolution.
+    case.align(SHARE_START, 2)
+    sent = 0
+    for n in range(SHARE_RECORDS):
+        for bank in range(8):
+            tick = SHARE_START + sent // period
+            deadline = 256 * (bank + 2) + 40
+            case.single((bank + n) % 2, cascade[bank][n], xm.OP_ARM, deadline - tick - 1, exact=True)
+            case.expect_timeout(cascade[bank][n])
+            sent += 1
+    case.quiet()
+    case.align(0, 0)
+
+    # Twelve ARMs to the bank just after its wrap, within its credits and the reorder
+    # buffers, so all are accepted at once. Four fill the job queue and the rest wait in
+    # the op queue, so the last is answered once eight jobs have started. With at least
+    # half of the manager for the jobs, less one overrun of 23 cycles, and jobs of 44
+    # cycles at most, that takes 2 x 7 x 44 + 23 = 639 cycles from the first job, and
+    # SHARE_LIMIT adds the events' pipeline. A manager that ran the 150 moves first
+    # would hold the ARMs for over 2,000 cycles.
+    for bank in range(8):
+        case.align(100, 0)
+        case.align(0, 4)
+        for n, key in enumerate(arms[bank]):
+            case.single(n % 2, key, xm.OP_ARM, 100, exact=True)
+            case.expect_timeout(key)
+        case.quiet(limit=SHARE_LIMIT)
+    case.drain(limit=40000, count=8 * (SHARE_RECORDS + SHARE_ARMS))
 
 
 def main():

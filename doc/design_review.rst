@@ -684,8 +684,9 @@ own, listed in the verification plan.
        cannot be seen at the pins. The testbench counts it over the 24
        ticks before the deadline instead, which fails a legal run whose
        cascade keeps the wheel busy longer than that.
-     - None in the RTL. The interface specification states the
-       testbench's window as the way the bound is checked.
+     - None in the RTL. The verification plan states how the testbench
+       counts n over the 24 ticks up to the deadline and where that count
+       differs from the specification's.
      - Open: no run keeps the wheel busy for more than 24 ticks with
        the bound check on.
    * - T9

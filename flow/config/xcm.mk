@@ -98,6 +98,13 @@ STRIP_SHOULDER = 15
 # placement leaves the last inverters of their lane and commit outputs
 # beside row 3, 30 and 150 cells (run 025). Global placement's repeaters on
 # the moved units' nets are removed (stations.tcl).
+# Repair buffers every net longer than this, um. A lane from S0 to row 3
+# drove about 450 um of routed wire from one inverter in the band, because
+# its estimated slew and load stayed under their limits at placement (run
+# 026, trial Y: 681.7 ps of wire delay on lane_arg[20]). With the bound the
+# first global route overflowed by 357 instead of 517 and ended its stage at
+# -96.2 ps instead of -112.1 ps (trial M).
+MAX_WIRE_LENGTH = 150
 PLACE_BAND_MODULES = u_timeout u_r0 u_s0 u_commit
 # the core's reset synchronizer at the strip's foot, x and y in um
 PLACE_MODULE_AT = u_core_reset_sync 160 40
@@ -135,12 +142,13 @@ BANK_CLOCK_INSERTION = 202
 IMAGE_RESOLUTION = 0.3
 IMAGE_DETAIL = 0 0 316 75
 
-# Detailed route and fill. With the overflow left at the strip's foot the
-# top's detailed route does not converge, so it stops after iteration 2 (its
-# third pass) and the flow goes on to its GDS with the router's violations in
-# reports/droute_drc.rpt. Five passes took over four hours on 8 threads and
-# still left 28,520 violations at 80% of the last (run 019).
-ROUTE_ITERATIONS = 2
+# Detailed route and fill. The router runs to its 24th iteration (25
+# passes). On trial Y's placement it left 282 violations after seven passes
+# and 37 after 25, all M6 shorts against the banks' supply shapes at the
+# strip's foot and the channel 0/1 crossing, where the global route
+# overflowed on M6 (run 026, trial Y2). The flow then goes on to its GDS with
+# those left in reports/droute_drc.rpt.
+ROUTE_ITERATIONS = 24
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # timing ECO

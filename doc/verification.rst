@@ -720,8 +720,9 @@ catch. Each comes with a sketch of the argument, not a proof.
 Mutants of the list manager with turns
 ======================================
 
-Sign-off's mutation check on the list manager with turns (CI run 027) left
-seven survivors in ``xcm_bank_lists.sv`` besides the two above. The check
+Sign-off's mutation check on the list manager with turns (``make ci`` in a
+clean clone of commit 636f38d) left seven survivors in ``xcm_bank_lists.sv``
+besides the two above. The check
 changes one signal in one bank instance and judges it against the twelve
 sign-off runs. Where the change sits in a loop, it changes one unrolled copy,
 which we read from the check's netlist (``mutated.v``). Its netlist has no
@@ -839,8 +840,9 @@ cover every bank, because the mutation check draws its instance at random.
      -
 
 With assertions on, mutant 102 stops every run right after reset (``credit
-flag does not match the credit``). The mutation check has not been run again
-on the new step files.
+flag does not match the credit``). Sign-off's mutation check, run again in a
+clean clone of commit 97797f3, caught 27 of 30 mutants and 18 of 20 control
+mutants, and its survivors were 21 and 31 (above), 29, 105 and 106.
 
 Applied to every job entry rather than entry 3, mutants 105 and 106 are not
 equivalent. The second loses queued jobs whenever a job is pushed behind

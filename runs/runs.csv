@@ -110,3 +110,16 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 025,2026-12-26,working tree,xcm,groute trial X (W with timing repair on global-route parasitics; setup repair -217.6 to -59.1 ps in its estimate; hold repair unfinished),,,,517,,,
 025,2026-12-26,working tree,xcm_bank,eco trial E (run 024's bank; hold target 20 ps; 481 buffers; DRT-1231 retried on one net),22.4,0.0,13.4,,289,,
 025,2026-12-26,working tree,xcm,groute trial Y (W with setup repair on global-route parasitics and hold repair on placement parasitics),-112.1,-1548.7,-0.1,517,,6712.1,43643
+026,2026-12-26,working tree,xcm,route trial Y2 (trial Y's global route; detailed route to iteration 24; 282 violations after seven passes),,,,,37,,
+026,2026-12-26,working tree,xcm,final trial Y (detailed route to iteration 6; extracted),-101.5,-4681.9,-7.5,,282,,
+026,2026-12-26,working tree,xcm,eco trial E (repair pass on trial Y's route; stopped in its incremental route),-80.1,,15.0,,,,
+026,2026-12-26,working tree,xcm,place trial Z (reorder buffers' registers in bit columns),-0.7,-0.7,,,,5623.3,31508
+026,2026-12-26,working tree,xcm,cts trial Z,-43.3,-96.2,9.9,,,6337.7,38973
+026,2026-12-26,working tree,xcm,groute trial Z (detailed route stopped at 20% of its first pass),-92.8,-1404.6,3.0,450,,6743.5,43671
+026,2026-12-26,working tree,xcm,place trial M (MAX_WIRE_LENGTH 150),-1.4,-1.4,,,,5826.7,32635
+026,2026-12-26,working tree,xcm,cts trial M,-14.5,-103.1,-24.8,,,6539.5,40018
+026,2026-12-26,working tree,xcm,groute trial M,-96.2,-1507.8,-18.8,357,,6901.9,44041
+026,2026-12-26,97797f3,xcm_bank,place (change C8; core width held at 154.656 um),80.9,0.0,,,,3168.5,21104
+026,2026-12-26,97797f3,xcm_bank,cts,15.1,0.0,9.6,,,3581.6,25817
+026,2026-12-26,97797f3,xcm_bank,groute,24.2,0.0,14.7,,,3677.4,27087
+026,2026-12-26,97797f3,xcm_bank,final (extracted),28.5,0.0,5.2,,0,,

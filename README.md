@@ -15,21 +15,26 @@ passes: the eight bank partitions in two columns about the spine strip, the
 spine's logic in the 45 um band along the south edge, and the crossbar's M7
 wires (pink) over the banks. `doc/images/xcm_band_final.png` shows the band,
 `doc/images/xcm_band_place.png` the placed band of run 023 and
-`doc/images/xcm_bank_final.png` the routed bank partition.
+`doc/images/xcm_bank_final.png` the routed bank partition of run 026.
+`doc/images/xcm_route_trial_y2.png` is the top's detailed route after 25
+passes in run 026 (trial Y2, 37 violations left).
 
 ## Status
 
 The design is **not signed off**. The bank partition `xcm_bank` is signed
-off (SIGNOFF PASS); the top level `xcm` is routed to GDS but its detailed
-route does not converge, so routing, DRC, LVS, slack, clocks and
-electrical stay open there. Unless a row names another run, the figures
-below come from run 024, `make signoff` from a clean checkout of commit
-a2ef4a4, the release run (records in `runs/`, stage figures in
-`runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Bench, coverage
-and mutant figures are those of `make ci`, which passed in a clean clone
-at commit 458f457 (11 minutes on 7 cores) and again at 55e6478; the later
-commits change the top's global-route repair setting, records and
-documents.
+off (SIGNOFF PASS) on its changed list manager (change C8, run 026); the
+top level `xcm` is routed to GDS only on the bank of release 1.0, and its
+detailed route leaves violations, so routing, DRC, LVS, slack, clocks and
+electrical stay open there. The top has not been rebuilt on the changed
+bank. Unless a row names another run, the top's figures below come from
+run 024, `make signoff` from a clean checkout of commit a2ef4a4, the
+release run, and the bank's from run 026, the bank rebuilt by the flow at
+commit 97797f3 and signed off there (records in `runs/`, stage figures in
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`, the bank's from
+run 026 and the top's from run 024). Bench, coverage
+and mutant figures are those of the sign-off runs of `make ci` at commit
+97797f3, run in a clean clone; the later commits change the top's flow
+settings, records and documents.
 
 ### Release 1.0
 
@@ -52,10 +57,15 @@ the one command, 8 threads on cores 7 to 14).
   parasitics and the port budgets fail, and the clock script fails on the
   spread of the bank clock pins while skew and insertion meet their limits
   (table below); `test=tmoload` fails as listed.
-- Not run: a `--release` sign-off against the recorded figures, the
-  detailed route beyond three passes, an ECO repair of the top, and any
-  sign-off of the change that followed the release (C7). `make handoff`
-  was run on the release's databases afterwards.
+- Not run in the release run: a `--release` sign-off against the recorded
+  figures, the detailed route beyond three passes, an ECO repair of the
+  top, and any sign-off of the changes that followed the release (C7, C8).
+  `make handoff` was run on the release's databases afterwards, and a
+  `--release` sign-off of the release's bank, with the locked limits
+  compared, passed with 29 checks (run 026).
+- The bank's list manager changed after the release (C8), so release
+  1.0's bank is not the bank of the current commit. A new release run from
+  a clean checkout has not been made.
 - The release run was started with `SIGNOFF_FLAGS="--record --release"`,
   which the command refuses in one run. Its sign-off step was therefore run
   again by hand with `--record` alone, in the same clone on the same
@@ -80,24 +90,24 @@ flops' clear no edge in simulation.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained throughput, uniform keys, cascades running | at least 1.5 events/cycle | 1.636 | bench `test=workload` |
+| sustained throughput, uniform keys, cascades running | at least 1.5 events/cycle | 1.669 | bench `test=workload` |
 | peak throughput | at least 2.0 events/cycle | 2.000 | bench `test=peak` |
 | uncontended latency, worst bank | at most 13 cycles | 9 cycles on every bank (table in the verification plan) | bench `test=latency` |
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
 | lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
 | line and branch coverage | at least 90% | lines 99.8%, branches 99.8% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed by the run and argued in the verification plan) | signoff mutants |
-| bank cells | about 22,000 (queue depth set to 12) | 21,949 | flow synthesis, run 010 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors listed by the run and argued in the verification plan) | signoff mutants |
+| bank cells | about 22,000 (queue depth set to 12) | 21,836 | sign-off, run 026 |
 | spine cells | about 15,000 | 30,257, not met | flow synthesis, run 016 |
-| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +22.5 ps, hold +7.7 ps; sign-off passes | run 024 |
-| bank routing, DRC, LVS, slew | no violation | 0 router violations; sign-off routing, drc, lvs and electrical pass | run 024 |
+| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +28.5 ps, hold +5.2 ps (+11.6 ps and +5.2 ps in sign-off); sign-off passes with 28 checks | run 026 |
+| bank routing, DRC, LVS, slew | no violation | 0 router violations; sign-off routing, drc, lvs and electrical pass | run 026 |
 | top placed worst slack, SS | no worse than -50 ps | -18.1 ps; -2.6 ps with change C7 | run 024; run 025 trial W |
 | top after the clock tree, SS setup and FF hold | met | setup -46.5 ps, hold +9.9 ps, not met; -45.9 ps and +9.8 ps with C7 | run 024; run 025 trial W |
-| top after global route, SS setup and FF hold | met | setup -660.6 ps, hold -12.7 ps, not met; -112.1 ps and -0.1 ps with C7 and setup repair on the global route | run 024; run 025 trial Y |
+| top after global route, SS setup and FF hold | met | setup -660.6 ps, hold -12.7 ps, not met; -112.1 ps and -0.1 ps with C7 and setup repair on the global route; -96.2 ps and -18.8 ps with the wire-length bound | run 024; run 025 trial Y; run 026 trial M |
 | top GDS, setup at SS and hold at FF on extracted parasitics | met | setup -639.9 ps (893 of 13,930 endpoints), hold -2.4 ps, not met | run 024 sign-off |
-| top routing, DRC, LVS | no violation | 15,866 router violations after three passes; 380 LVS shorts; 13 DRC rules fail (M4.S.2 582), not met | run 024 sign-off |
-| top global route | no overflow in strip and channels | 290, mostly in the strip at channel 0/1, not met; 517 with C7 | run 024; run 025 trial W |
-| partition utilization | 53% at first placement | 52.8% placed, 56.36% on the routed bank | run 024, `metrics.py` |
+| top routing, DRC, LVS | no violation | 15,866 router violations after three passes; 380 LVS shorts; 13 DRC rules fail (M4.S.2 582), not met; 37 router violations after 25 passes with C7 | run 024 sign-off; run 026 trial Y2 |
+| top global route | no overflow in strip and channels | 290, mostly in the strip at channel 0/1, not met; 517 with C7; 357 with the wire-length bound | run 024; run 025 trial W; run 026 trial M |
+| partition utilization | 53% at first placement | 52.6% placed, 56.0% after global route (the flow's stage metrics) | run 026 |
 | die | 159,000 um2 (outline at RTL freeze) | 326.54 x 486.27 um, 158,786 um2 | run 024, sign-off goals |
 | SLVT share | at most 28% of cells | 6.79% in the routed bank, 5.66% at the top, 6.60% over both levels | run 024, `metrics.py` |
 | clock skew across both levels | at most 100 ps | 80.5 ps at SS and 82.1 ps at FF, flat on extracted parasitics; the eight bank clock pins within 18.2 ps at SS against the plan's 10 ps, not met | run 024, `clock_skew.py` |
@@ -107,7 +117,7 @@ flops' clear no edge in simulation.
 | band density, worst 24 um tile | at most the routed bank's (8,917 signal pins, 61% cell area) | 7,693 pins, 54.9%, met | run 024, `band_density.py` |
 | flat timing, joined parasitics | met at SS and FF | setup -710.1 ps at SS and -228.1 ps at FF, hold -2.4 ps at FF, not met | run 024, `flat_timing.py` |
 | partition port budgets, all eight instances | 650 ps outside (func), 2,000 ps (shift) | 980 pins over at SS on all eight instances (worst `u_bank_w3/lane_a_bucket[3]`, 1,205.9 ps), 178 at FF, 32 scan pins in shift, not met | run 024, `port_budgets.py` |
-| timeout lateness | a bound | 250 + 46n cycles up to one timer job per 84 cycles a bank; none at the workload's one per 34 cycles, not met | bench `test=tmobound`, `test=tmoload` |
+| timeout lateness | a bound | 280 + 48n cycles after the deadline's tick at any rate of timer jobs (change C8); met in every bound run, least margin 144 cycles | bench `test=tmobound`, `tmoload`, `tmoflood`, `tmohold`, `tmostarve`, `tmocascade`, `workload` |
 
 The spine is about twice its 15,000-cell estimate: the two reorder buffers
 take about 10,800 cells each, because all eight banks can answer one port in
@@ -130,23 +140,39 @@ parasitics and hold repair on placement parasitics (trial Y, now the top's
 setting) the stage ends at -112.1 ps at SS; hold repair on the global route
 (trial X) did not finish its first iteration in 30 minutes.
 
+Run 026 took C7 with setup repair on the global route (trial Y) through
+the detailed route without the bound: 282 violations after seven passes and
+37 after 25 (2 h 9 min on 8 threads), all M6 shorts against the banks'
+supply shapes at the strip's foot and the channel 0/1 crossing, where the
+global route overflows on M6. The flow now runs the router to that point
+(`ROUTE_ITERATIONS` 24). Trial Y's worst setup after the route, -101.5 ps at
+SS, is a lane that one inverter in the band drove over 450 um; the ECO on
+the routed database could not buffer it, so placement's repair now bounds
+wire length at 150 um, which also took the first global route's overflow
+from 517 to 357 (trial M). Change C8 rewrote the bank's list manager, so
+that timeouts leave within 280 + 48n cycles of their tick at any rate of
+timer jobs, after two reviews (rows T1 to T11 of the review table); the
+bank was closed again on it and signed off.
+
 Open, each with its figure in `signoff/pending`:
 
-- Top detailed route: it does not converge and is bounded at three passes
-  (15,866 violations left, at the strip's foot inside the band).
-- Top timing: the lanes from S0 to rows 1 to 3 (-112.1 ps at global
-  route in trial Y) and the answer fields into the reorder buffers; hold,
-  slew and capacitance after the route.
-- Clock: the eight bank clock pins 18.2 ps apart (plan 10 ps), insertion
-  within 0.9 ps of the 600 ps limit instead of 30 ps, clock slew and port
-  skew at the RDMA ingress registers; the trunk takes 331 ps against the
-  plan's 230 ps (derived in the floorplan document).
-- The `eco` stage: its repair path now runs to the end on the bank (481
-  hold buffers, one DRT-1231 recovered), but its incremental route stayed
-  at 289 violations (run 025, trial E); the top's ECO only reports until
-  its route converges.
-- Timeout lateness at the sustained workload's rate (`test=tmoload` fails;
-  a fix changes the bank's list manager and needs a design review first).
+- Top on the changed bank: not rebuilt. Its detailed route leaves 37
+  violations after 25 passes on trial Y's placement (M6 shorts at the
+  banks' edges beside the strip, where the global route overflows), and
+  the placement with the wire-length bound has not been routed.
+- Top timing: the lanes from S0 to rows 2 and 3 (-96.2 ps at global route
+  in trial M, -101.5 ps after the route in trial Y); hold, slew and
+  capacitance after the route.
+- Clock: the eight bank clock pins 22.8 ps apart on trial Y's parasitics
+  (plan 10 ps), from detours of the south half of the H beside the
+  overflow; insertion within 0.9 ps of the 600 ps limit instead of 30 ps
+  (run 024); clock slew and port skew at the RDMA ingress registers; the
+  trunk takes 331 ps against the plan's 230 ps (derived in the floorplan
+  document).
+- The `eco` stage: its repair path runs to the end on the bank, but its
+  incremental route stayed at 289 violations (run 025, trial E); on the
+  routed top it fixes hold and slew but cannot buffer the lanes (run 026,
+  trial E), and the top keeps ECO = 0.
 - The reorder buffer's commit order (review row R10), the spine's size.
 
 `make signoff` builds both levels to GDS, runs the command on each and the
@@ -179,9 +205,10 @@ here.
     make ci
 
 It runs the model's unit tests, regenerates the bench cases and compares them
-with the committed ones, runs the bench runs beyond sign-off's twelve that
-pass (`make bench-extra`: `test=reorder`, `test=tmobound`; `test=tmoload`
-fails as listed and runs in `make signoff`), runs `signoff run --only lock,design,bench` on both
+with the committed ones, runs the bench runs beyond sign-off's twelve
+(`make bench-extra`: `test=reorder` and the timeout runs `tmobound`,
+`tmoload`, `tmoflood`, `tmowindow`, `tmohold`, `tmostarve` and
+`tmocascade`), runs `signoff run --only lock,design,bench` on both
 levels (with coverage and mutants at the top, whose bench tests every bank),
 takes the bank through global placement with the flow's checks, runs
 `signoff run --early` on the placed bank and on the top's netlist, and holds

@@ -205,7 +205,7 @@ states in 173 s, and each of its 13 runs with a rule removed fails with
 its own error (models document).
 
 The bank closed again
---------------------
+---------------------
 
 The bank was rebuilt by the flow from synthesis on the new RTL, with its
 core width held at the outline of the freeze (``CORE_WIDTH`` 154.656 um,

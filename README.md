@@ -56,7 +56,7 @@ the one command, 8 threads on cores 7 to 14).
   cell metrics and band density pass; flat timing on the joined
   parasitics and the port budgets fail, and the clock script fails on the
   spread of the bank clock pins while skew and insertion meet their limits
-  (table below); `test=tmoload` fails as listed.
+  (table below); `test=tmoload` failed on the release's RTL.
 - Not run in the release run: a `--release` sign-off against the recorded
   figures, the detailed route beyond three passes, an ECO repair of the
   top, and any sign-off of the changes that followed the release (C7, C8).
@@ -173,6 +173,10 @@ Open, each with its figure in `signoff/pending`:
   incremental route stayed at 289 violations (run 025, trial E); on the
   routed top it fixes hold and slew but cannot buffer the lanes (run 026,
   trial E), and the top keeps ECO = 0.
+- The testbench counts the timeout bound's n over the 24 ticks up to the
+  deadline, and one RTL assertion on expiries compares over 4,096 ticks
+  (review rows T8 and T10); no run reaches the list manager's `stepped`
+  guard.
 - The reorder buffer's commit order (review row R10), the spine's size.
 
 `make signoff` builds both levels to GDS, runs the command on each and the

@@ -569,12 +569,12 @@ Review of the list manager change
 
 The list manager's change for timeout lateness (row C8) was reviewed before
 it entered the RTL, from the interface specification, the bank
-micro-architecture, the change's description and a prototype, by a
-reviewer who had no part in it. The review worked concrete cases through the
-prototype by hand and on the bench. It found no timeout that left early, was
-lost or repeated, and no deadlock, but the stated bound failed in four ways
-(T1 to T4). The change was revised and reviewed a second time by another
-reviewer (T7 to T11). Each fault that the bench can show has a run of its
+micro-architecture, the change's description and a prototype, apart from
+its design. The review worked concrete cases through the prototype by hand
+and on the bench. It found no timeout that left early, was lost or
+repeated, and no deadlock, but the stated bound failed in four ways (T1 to
+T4). The change was revised and reviewed a second time, again apart from
+its design (T7 to T11). Each fault that the bench can show has a run of its
 own, listed in the verification plan.
 
 .. list-table::

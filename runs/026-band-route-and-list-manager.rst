@@ -6,7 +6,7 @@ This run takes the top's detailed route past the three passes that bounded
 it, on change C7 with setup repair on the global route (trial Y of run
 025), and changes the bank's list manager so that timeouts have a bound at
 any rate of timer jobs (change C8). The bank was closed again on the new
-RTL. The top was not rebuilt on the new bank. The top trials ran on 8
+RTL, and the top was started on it (trial B). The top trials ran on 8
 threads on cores 0 to 7 unless a row says otherwise, the bank on 3 threads
 on cores 8 to 10.
 
@@ -118,8 +118,8 @@ the H is the slower one: 4.2 ps more wire from the split, 3.8 ps more in
 7 um on M5, detours beside the overflow) against the north's 111 um on M7,
 and about 11.5 ps more in the tap buffers it drives.
 
-ECO on the routed top (trial E)
-===============================
+ECO on the routed top (trials E and Y2)
+=======================================
 
 The ``eco`` stage's repair pass on trial Y's seven-pass route (3 threads,
 cores 8 to 10): ``repair_design`` buffered 471 nets for 539 slew
@@ -128,8 +128,28 @@ sizing, and could not buffer the lane nets (RSZ-0075, makeBufferedNet
 failed on ``u_s0/lane_arg[20]``, ``[25]``, ``[1]`` and ``[10]``); hold
 repair put in 422 buffers and took hold from -7.2 to +15.0 ps. The ECO
 then had 2,033 nets to route again, and it was stopped in its first
-detailed-route pass (6,126 violations at 30%), since a repair of the
-lanes has to come before the route.
+detailed-route pass (6,126 violations at 30%) to free the cores.
+
+The same repair pass on trial Y2's route of 25 passes (8 threads, cores 0
+to 7) ran to its end in 1 h 25 min:
+
+.. code-block:: text
+
+   eco summary, trial Y2             before      after
+   worst setup slack, ps              -101.4      -77.2
+   worst hold slack, ps                 -7.6        6.9
+   setup endpoints under target          160        111
+   pins over the slew limit              200         84
+   cells added / resized                 763 / 262
+   nets routed again                    2024
+   route violations                       37         10
+
+Its incremental route went 20,102, 2,352, 1,490, 156, 31 and 25 in its
+first passes and ended with 10 violations, all on M8 at the channel 0/1
+crossing: the top's global-route settings open the layer above M7 at zero
+capacity as a guard, the incremental global route put guides there when it
+overflowed, and the ECO's detailed route, unlike the flow's own, was not
+held to M7. Hold at FF is met after it; setup is still the lanes.
 
 Lanes buffered at placement (trial M)
 =====================================
@@ -157,6 +177,17 @@ the lanes from S0 to row 3, now through repeaters, whose global routes carry
 
 The flow now uses the bound (``MAX_WIRE_LENGTH`` 150) for its lower
 overflow and setup; M was not taken to a detailed route.
+
+The top on the changed bank (trial B)
+=====================================
+
+With the bank of change C8 and the flow of commit 724b04f (the wire-length
+bound and 24 router iterations), in the bank's clone on 8 threads on
+cores 8 to 14, the top placed at -3.2 ps, ended the tree at -17.9 ps at SS
+and -25.4 ps of hold at FF, and its first global route overflowed by 294
+(M6 195, M7 85, M4 7) with 1,076,252 um of wire. The global-route stage
+ended at -100.5 ps at SS (TNS -1.44 ns) and -14.7 ps at FF. Its detailed
+route's first pass left 32,909 violations (trial Y2: 34,970). The route was still running when this record was written.
 
 The list manager (change C8)
 ============================
@@ -258,5 +289,7 @@ unobservable at the ports.
 Not run
 =======
 
-The top on the new bank; sign-off of the top; the ECO on a converged top
-route; the top's clock balance.
+The top on the changed bank past its detailed route (trial B was still
+routing when this record was written), its extraction, GDS and sign-off;
+flat timing, port budgets and the clock script on any top of this run; a
+balance of the top's clock; a detailed route of trial M.

@@ -152,14 +152,19 @@ wire length at 150 um, which also took the first global route's overflow
 from 517 to 357 (trial M). Change C8 rewrote the bank's list manager, so
 that timeouts leave within 280 + 48n cycles of their tick at any rate of
 timer jobs, after two reviews (rows T1 to T11 of the review table); the
-bank was closed again on it and signed off.
+bank was closed again on it and signed off. The `eco` stage's repair pass
+on trial Y2's routed top met hold (-7.6 to +6.9 ps at FF), took setup from
+-101.4 to -77.2 ps and left 10 route violations, all on M8, where its
+detailed route was not held to M7. On the changed bank the top's first
+global route overflows by 294 (trial B, whose detailed route was still
+running at this commit).
 
 Open, each with its figure in `signoff/pending`:
 
-- Top on the changed bank: not rebuilt. Its detailed route leaves 37
-  violations after 25 passes on trial Y's placement (M6 shorts at the
-  banks' edges beside the strip, where the global route overflows), and
-  the placement with the wire-length bound has not been routed.
+- Top on the changed bank: not yet through its detailed route (trial B,
+  first global route overflow 294). On trial Y's placement the detailed
+  route leaves 37 violations after 25 passes (M6 shorts at the banks'
+  edges beside the strip, where the global route overflows).
 - Top timing: the lanes from S0 to rows 2 and 3 (-96.2 ps at global route
   in trial M, -101.5 ps after the route in trial Y); hold, slew and
   capacitance after the route.
@@ -169,10 +174,9 @@ Open, each with its figure in `signoff/pending`:
   (run 024); clock slew and port skew at the RDMA ingress registers; the
   trunk takes 331 ps against the plan's 230 ps (derived in the floorplan
   document).
-- The `eco` stage: its repair path runs to the end on the bank, but its
-  incremental route stayed at 289 violations (run 025, trial E); on the
-  routed top it fixes hold and slew but cannot buffer the lanes (run 026,
-  trial E), and the top keeps ECO = 0.
+- The `eco` stage: on trial Y2's routed top it meets hold and leaves
+  -77.2 ps of setup on the lanes, which it cannot buffer (RSZ-0075), and
+  10 route violations on M8 (run 026); the top keeps ECO = 0.
 - The testbench counts the timeout bound's n over the 24 ticks up to the
   deadline, and one RTL assertion on expiries compares over 4,096 ticks
   (review rows T8 and T10); no run reaches the list manager's `stepped`

@@ -33,8 +33,9 @@ commit 97797f3 and signed off there (records in `runs/`, stage figures in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`, the bank's from
 run 026 and the top's from run 024). Bench, coverage
 and mutant figures are those of the sign-off runs of `make ci` at commit
-97797f3, run in a clean clone; the later commits change the top's flow
-settings, records and documents.
+97797f3, run in a clean clone; `make ci` passed whole in a clean clone at
+commit ba31241 (33 minutes on 3 cores), and the later commits change
+records, documents and the top's flow.
 
 ### Release 1.0
 

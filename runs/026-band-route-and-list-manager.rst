@@ -187,7 +187,8 @@ cores 8 to 14, the top placed at -3.2 ps, ended the tree at -17.9 ps at SS
 and -25.4 ps of hold at FF, and its first global route overflowed by 294
 (M6 195, M7 85, M4 7) with 1,076,252 um of wire. The global-route stage
 ended at -100.5 ps at SS (TNS -1.44 ns) and -14.7 ps at FF. Its detailed
-route's first pass left 32,909 violations (trial Y2: 34,970). The route was still running when this record was written.
+route's first pass left 32,909 violations (trial Y2: 34,970). The route
+was stopped in its second pass, to leave memory for the ECO trial.
 
 The list manager (change C8)
 ============================
@@ -289,7 +290,7 @@ unobservable at the ports.
 Not run
 =======
 
-The top on the changed bank past its detailed route (trial B was still
-routing when this record was written), its extraction, GDS and sign-off;
+The top on the changed bank past its first detailed-route pass (trial B),
+its extraction, GDS and sign-off;
 flat timing, port budgets and the clock script on any top of this run; a
 balance of the top's clock; a detailed route of trial M.

@@ -157,13 +157,13 @@ bank was closed again on it and signed off. The `eco` stage's repair pass
 on trial Y2's routed top met hold (-7.6 to +6.9 ps at FF), took setup from
 -101.4 to -77.2 ps and left 10 route violations, all on M8, where its
 detailed route was not held to M7. On the changed bank the top's first
-global route overflows by 294 (trial B, whose detailed route was still
-running at this commit).
+global route overflows by 294 and its first detailed-route pass leaves
+32,909 violations (trial B, stopped in its second pass).
 
 Open, each with its figure in `signoff/pending`:
 
 - Top on the changed bank: not yet through its detailed route (trial B,
-  first global route overflow 294). On trial Y's placement the detailed
+  first global route overflow 294, stopped in its second pass). On trial Y's placement the detailed
   route leaves 37 violations after 25 passes (M6 shorts at the banks'
   edges beside the strip, where the global route overflows).
 - Top timing: the lanes from S0 to rows 2 and 3 (-96.2 ps at global route

@@ -151,6 +151,15 @@ capacity as a guard, the incremental global route put guides there when it
 overflowed, and the ECO's detailed route, unlike the flow's own, was not
 held to M7. Hold at FF is met after it; setup is still the lanes.
 
+Run again with its detailed route held to M2 to M7 (``set_routing_layers``
+as in the route stage), the same repair went 19,661, 3,390, 2,232, 801, 735,
+693, 665, 647, 612 and 601 in its first ten passes, far above the first
+run's 25 there, because the nets whose guides lay on M8 now had to find room
+on M6 and M7 beside the overflow. It was stopped at its eleventh pass for
+this record. The ECO's incremental global route itself has to keep off the
+guard layer; the flow's ``eco.tcl`` is unchanged and the top keeps
+``ECO = 0``.
+
 Lanes buffered at placement (trial M)
 =====================================
 

@@ -127,3 +127,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 026,2026-12-26,724b04f,xcm,place trial B (the top on the changed bank; the flow of commit 724b04f),-3.2,-11.6,,,,5821.1,32981
 026,2026-12-26,724b04f,xcm,cts trial B,-17.9,-229.2,-25.4,,,6533.5,40353
 026,2026-12-26,724b04f,xcm,groute trial B (detailed route stopped in its second pass; first pass 32909 violations),-100.5,-1437.1,-14.7,294,,6932.3,44710
+026,2026-12-26,working tree,xcm,eco trial Y2 again with its detailed route held to M7 (stopped after ten passes),,,,,601,,

@@ -51,7 +51,8 @@ early-top: xcm-synth
 # Bench runs beyond the twelve that sign-off's bench takes, run by every
 # landing and by make signoff
 BENCH_EXTRA_CPUS ?= 0
-BENCH_EXTRA := +test=reorder +test=tmobound +test=tmoload +test=tmoflood +test=tmowindow +test=tmohold +test=tmostarve +test=tmocascade +test=tmofar +test=tmoguard +test=tmolong
+BENCH_EXTRA := +test=reorder +test=tmobound +test=tmoload +test=tmoflood +test=tmowindow +test=tmohold +test=tmostarve +test=tmocascade +test=tmofar +test=tmoguard +test=tmolong \
+  +test=tmorearm +test=regskew +test=resetedge
 bench-extra:
 	BENCH_CPUS=$(BENCH_EXTRA_CPUS) BENCH_OUT=build/bench_extra tb/run.sh $(BENCH_EXTRA)
 

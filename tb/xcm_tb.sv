@@ -212,9 +212,18 @@ module xcm_tb;
     reg_rst_n = 1'b0;
   end
 
+  // reg_stretch_ns lengthens one low phase of reg_clk, which moves its phase against clk
+  real reg_stretch_ns = 0.0;
+
   initial begin
     #(reg_phase_ns);
-    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+      if (!reg_clk && reg_stretch_ns > 0.0) begin
+        #(reg_stretch_ns);
+        reg_stretch_ns = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -236,6 +245,7 @@ module xcm_tb;
         tmo_percent--;
         if (tmo_percent <= 0) tmo_mode = 0;
       end
+      if (withdraw_pending) withdraw_offers();
       -> drive_point;
     end
   end
@@ -275,6 +285,7 @@ module xcm_tb;
     bit probe;
     longint accepted;
     longint presented;
+    longint answered;
     logic [79:0] data;
     bit done;
     bit dropped;
@@ -320,7 +331,15 @@ module xcm_tb;
   bit reg_in_reset = 1'b1;
   bit ready_seen_after_reset = 1'b0;
   bit core_reset_hit = 1'b0;
-  bit first_reset = 1'b1;
+  longint reg_reset_at = 0;
+
+  // The port outputs may follow a reset only from the second or third edge after its
+  // assertion, so up to the third edge the ports work as usual, transfers included, and
+  // core_in_reset is set only after that edge's sample.
+  localparam int RESET_EDGES = 3;
+  bit core_reset_falling = 1'b0;
+  bit hold_offers = 1'b0;
+  bit withdraw_pending = 1'b0;
 
   // latency
 
@@ -359,6 +378,11 @@ module xcm_tb;
   } timeout_t;
 
   timeout_t unmatched[$];
+
+  // responses and timeouts as transferred, for the built-in runs that look back at them
+  bit logging = 1'b0;
+  event_t answer_log[$];
+  timeout_t timeout_log[$];
   int expect_timeout[logic [31:0]];
   int seen_timeout[logic [31:0]];
   int drained = 0;
@@ -429,11 +453,13 @@ module xcm_tb;
     end
     sample_event_port(TCP, tcp_ev_valid, tcp_ev_ready);
     sample_event_port(RDMA, rdma_ev_valid, rdma_ev_ready);
-    if (pair_offer && offer_taken[RDMA] && !offer_taken[TCP]) fail("pair split: RDMA event accepted before TCP event");
+    if (pair_offer && offer_taken[RDMA] && !offer_taken[TCP] && !core_reset_falling)
+      fail("pair split: RDMA event accepted before TCP event");
     sample_response_port(TCP, tcp_rsp_valid, tcp_rsp_ready, tcp_rsp_data);
     sample_response_port(RDMA, rdma_rsp_valid, rdma_rsp_ready, rdma_rsp_data);
     sample_timeout_port();
     if (!tmo_ready) last_tmo_stall = cycle;
+    if (core_reset_falling) reset_falling_edge();
     if (!core_in_reset && !ready_seen_after_reset) begin
       if (tcp_ev_ready && rdma_ev_ready) ready_seen_after_reset = 1'b1;
       else if (cycle - core_release_at > READY_LIMIT && core_release_at > 0) begin
@@ -443,9 +469,36 @@ module xcm_tb;
     end
   endfunction
 
+  // an output that has fallen after a core reset stays low, and all are low after the last edge
+  logic [4:0] reset_outputs_low;
+  int reset_lost = 0;
+  int reset_taken_late = 0;
+
+  function automatic void reset_falling_edge();
+    logic [4:0] outputs;
+    string names[5] = '{"tcp_ev_ready", "rdma_ev_ready", "tcp_rsp_valid", "rdma_rsp_valid", "tmo_valid"};
+    outputs = {tmo_valid, rdma_rsp_valid, tcp_rsp_valid, rdma_ev_ready, tcp_ev_ready};
+    for (int n = 0; n < 5; n++) begin
+      if (reset_outputs_low[n] && outputs[n] !== 1'b0) fail($sformatf("%s rose again during the core reset", names[n]));
+      if (outputs[n] === 1'b0) reset_outputs_low[n] = 1'b1;
+    end
+    if (cycle < core_reset_at + RESET_EDGES - 1) return;
+    reset_lost = 0;
+    reset_taken_late = 0;
+    foreach (events[index]) begin
+      if (events[index].done) continue;
+      reset_lost++;
+      if (events[index].accepted > core_reset_at) reset_taken_late++;
+    end
+    core_reset_falling = 1'b0;
+    core_in_reset = 1'b1;
+    withdraw_pending = 1'b1;
+    forget_core_state();
+  endfunction
+
   function automatic void sample_event_port(int port, logic valid, logic ready);
-    // the power-up state needs two edges to see the reset, a later reset none
-    if (core_in_reset && cycle >= core_reset_at + (first_reset ? 2 : 0) && ready !== 1'b0)
+    // low from the fourth edge after the assertion, at power-up as well
+    if (core_in_reset && cycle >= core_reset_at + RESET_EDGES && ready !== 1'b0)
       fail($sformatf("%s event ready is %b during the core reset", port == TCP ? "TCP" : "RDMA", ready));
     if (valid && ready === 1'b1 && !offer_taken[port]) begin
       if (!offer_valid[port]) fail("bench: valid without an offer");
@@ -468,7 +521,7 @@ module xcm_tb;
 
   function automatic void sample_response_port(int port, logic valid, logic ready, logic [79:0] data);
     if (core_in_reset) begin
-      if (cycle > core_reset_at + 1 && valid !== 1'b0)
+      if (cycle >= core_reset_at + RESET_EDGES && valid !== 1'b0)
         fail($sformatf("%s response valid is %b during the core reset", port == TCP ? "TCP" : "RDMA", valid));
       rsp_seen[port] = 1'b0;
       return;
@@ -488,7 +541,9 @@ module xcm_tb;
       end
     end else begin
       if (valid !== 1'b0 && cycle > 2) fail("response valid is X");
-      if (rsp_seen[port]) fail($sformatf("%s response valid fell before the transfer", port == TCP ? "TCP" : "RDMA"));
+      // a core reset may take back a response that was not transferred
+      if (rsp_seen[port] && !core_reset_falling)
+        fail($sformatf("%s response valid fell before the transfer", port == TCP ? "TCP" : "RDMA"));
       rsp_seen[port] = 1'b0;
     end
   endfunction
@@ -504,13 +559,15 @@ module xcm_tb;
     last_transfer[port] = cycle;
     events[sequence_number].data = data;
     events[sequence_number].presented = presented;
+    events[sequence_number].answered = cycle + 1;
     events[sequence_number].done = 1'b1;
+    if (logging) answer_log.push_back(events[sequence_number]);
     check_in_order();
   endfunction
 
   function automatic void sample_timeout_port();
     if (core_in_reset) begin
-      if (cycle > core_reset_at + 1 && tmo_valid !== 1'b0) fail($sformatf("timeout valid is %b during the core reset", tmo_valid));
+      if (cycle >= core_reset_at + RESET_EDGES && tmo_valid !== 1'b0) fail($sformatf("timeout valid is %b during the core reset", tmo_valid));
       tmo_seen = 1'b0;
       return;
     end
@@ -531,13 +588,14 @@ module xcm_tb;
         entry.transferred = cycle + 1;
         if (tmo_data[15:14] !== 2'b00) fail($sformatf("timeout bits 15:14 not zero: %h", tmo_data));
         timeout_count++;
+        if (logging) timeout_log.push_back(entry);
         unmatched.push_back(entry);
         match_timeouts();
         tmo_seen = 1'b0;
       end
     end else begin
       if (tmo_valid !== 1'b0 && cycle > 2) fail("timeout valid is X");
-      if (tmo_seen) fail("timeout valid fell before the transfer");
+      if (tmo_seen && !core_reset_falling) fail("timeout valid fell before the transfer");
       tmo_seen = 1'b0;
     end
   endfunction
@@ -944,7 +1002,8 @@ module xcm_tb;
 
   function automatic void sample_register_port();
     if (!reg_rst_n) begin
-      if (reg_cycle > 2 && reg_ack !== 1'b0) fail($sformatf("reg_ack is %b during the register reset", reg_ack));
+      if (reg_cycle >= reg_reset_at + RESET_EDGES && reg_ack !== 1'b0)
+        fail($sformatf("reg_ack is %b during the register reset", reg_ack));
       reg_ack_previous = 1'b0;
       reg_req_previous = reg_req;
       reg_read_held = 1'b0;
@@ -964,6 +1023,35 @@ module xcm_tb;
     reg_req_previous = reg_req;
   endfunction
 
+  // Wire lags of the master's outputs: each one reaches its pin this long after the
+  // reg_clk edge that launched it, and until then the pin holds its previous value.
+  bit lagged = 1'b0;
+  real req_lag_ns = 0.0;
+  real we_lag_ns = 0.0;
+  real addr_lag_ns = 0.0;
+  real wdata_lag_ns = 0.0;
+
+  task automatic drive_request_lagged(bit write, logic [15:0] address, logic [31:0] data);
+    fork
+      begin
+        #(we_lag_ns);
+        reg_we = write;
+      end
+      begin
+        #(addr_lag_ns);
+        reg_addr = address;
+      end
+      begin
+        #(wdata_lag_ns);
+        reg_wdata = data;
+      end
+      begin
+        #(req_lag_ns);
+        reg_req = 1'b1;
+      end
+    join
+  endtask
+
   // one four-phase access; completed is clear when a register reset abandoned it
   task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data, output bit completed,
@@ -973,11 +1061,15 @@ module xcm_tb;
     completed = 1'b0;
     @(reg_drive_point);
     while (!reg_rst_n) @(reg_drive_point);
-    reg_we = write;
-    reg_addr = address;
-    reg_wdata = data;
-    reg_req = 1'b1;
     request_core = cycle;
+    if (lagged) begin
+      drive_request_lagged(write, address, data);
+    end else begin
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      reg_req = 1'b1;
+    end
     start = reg_cycle;
     ack_core = 0;
     forever begin
@@ -996,6 +1088,7 @@ module xcm_tb;
     read_data = reg_rdata;
     ack_core = cycle;
     @(reg_drive_point);
+    if (lagged) #(req_lag_ns);
     reg_req = 1'b0;
     start = reg_cycle;
     forever begin
@@ -1095,18 +1188,25 @@ module xcm_tb;
 
   // resets
 
+  // Events in flight are forgotten after the last edge at which the ports may still
+  // transfer. With hold_offers clear the offers are withdrawn at once.
   task automatic apply_core_reset_start();
     rst_n = 1'b0;
-    core_in_reset = 1'b1;
     core_reset_at = cycle;
     core_reset_hit = 1'b1;
+    core_reset_falling = 1'b1;
+    reset_outputs_low = '0;
+    if (!hold_offers) withdraw_offers();
+  endtask
+
+  function automatic void withdraw_offers();
     tcp_ev_valid = 1'b0;
     rdma_ev_valid = 1'b0;
     offer_valid[TCP] = 1'b0;
     offer_valid[RDMA] = 1'b0;
     pair_offer = 1'b0;
-    forget_core_state();
-  endtask
+    withdraw_pending = 1'b0;
+  endfunction
 
   function automatic void forget_core_state();
     match_timeouts();
@@ -1146,7 +1246,6 @@ module xcm_tb;
   task automatic apply_core_reset_end();
     rst_n = 1'b1;
     core_in_reset = 1'b0;
-    first_reset = 1'b0;
     core_release_at = cycle;
     ready_seen_after_reset = 1'b0;
     // the prescaler may start only once the banks have cleared their tables
@@ -1164,6 +1263,7 @@ module xcm_tb;
   task automatic reg_reset_pulse();
     @(reg_drive_point);
     reg_rst_n = 1'b0;
+    reg_reset_at = reg_cycle;
     reg_req = 1'b0;
     repeat (REG_RESET_CYCLES) @(reg_drive_point);
     reg_rst_n = 1'b1;
@@ -1254,9 +1354,10 @@ module xcm_tb;
     offer_valid[RDMA] = has_rdma;
     if (has_tcp) drive_offer(TCP);
     if (has_rdma) drive_offer(RDMA);
+    // held offers stay up while the ports may still take them after a core reset
     while (!(offer_taken[TCP] && offer_taken[RDMA])) begin
       next_cycle();
-      if (core_reset_hit) return;
+      if (core_reset_hit && (!hold_offers || core_in_reset)) return;
       if (offer_taken[TCP]) tcp_ev_valid = 1'b0;
       if (offer_taken[RDMA]) rdma_ev_valid = 1'b0;
     end
@@ -1597,8 +1698,8 @@ module xcm_tb;
 
   // built-in runs
   //
-  // rob_east and older_odd make their events here rather than read a step file. We keep
-  // the table rules they need (the d-left choice, FULL, and the LOOKUP and INSERT answers)
+  // The built-in runs make their events here rather than read a step file. We keep the
+  // table rules they need (the d-left choice, FULL, and the LOOKUP and INSERT answers)
   // in a small model of bucket loads, updated as each event is made, which is also the
   // order of acceptance.
 
@@ -1649,6 +1750,15 @@ module xcm_tb;
     logic [31:0] hash;
     hash = side == 0 ? hash0(key) : hash1(key);
     return hash[31:22];
+  endfunction
+
+  // after a core reset, the table is empty
+  function automatic void clear_table_model();
+    table_context.delete();
+    foreach (table_load[side, bucket]) begin
+      table_load[side][bucket] = 0;
+      bucket_used[side][bucket] = 1'b0;
+    end
   endfunction
 
   function automatic bit claim(logic [31:0] key);
@@ -1900,6 +2010,380 @@ module xcm_tb;
     $display("older_odd: 8 passing inserts, worst %0d cycles after the response before them on their port", own_port_worst);
   endtask
 
+  // a stale timeout against a re-armed timer
+  //
+  // One record K is armed at bank time 0 with d = 2, so its timeout (K, 3) is presented
+  // at tick 3 and waits while tmo_ready is low. ARMs of K then come a ticks after that
+  // deadline, with no backlog, and each is refused with RANGE when a + d + 1 passes
+  // 16,383. An ARM that is taken gives K a deadline that the waiting timeout must not
+  // carry, since the run ends long before the bank time comes round to it again.
+
+  localparam int REARM_PERIOD = 50;
+  localparam int RANGE_LIMIT = 16383;
+  localparam int EXPIRY_LEAD = 6;
+  localparam int ARM_LEAD = 15;
+
+  task automatic rearm_round(int age, bit reinsert, int first_delay, int count);
+    logic [31:0] key;
+    longint presented;
+    longint deadline_tick;
+    int rearm_time;
+    int stale_count;
+    logic [13:0] old_deadline;
+    bit armed_now;
+
+    key = fresh_key();
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, REARM_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+
+    // armed at bank time 0, then the ticks start with tmo_ready low
+    single(TCP, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    single(RDMA, key, OP_ARM, 60'd2, 0, 1'b1);
+    wait_quiet(2000);
+    if (answer_log.size() != 2 || answer_log[1].data[79:76] !== ST_OK || answer_log[1].data[42:29] !== 14'd3)
+      fail($sformatf("ARM of %h with d 2 at bank time 0 not answered OK with deadline 3", key));
+    tmo_mode = 2;
+    next_cycle();
+    register_write(REG_CONTROL, 1);
+    while (!tmo_seen) begin
+      next_cycle();
+      if (cycle > core_release_at + 20000) begin
+        fail($sformatf("no timeout of %h presented", key));
+        return;
+      end
+    end
+    presented = tmo_first;
+    if (tmo_held !== {key, 16'd3}) fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 16'd3}));
+
+    // Tick 3 came 1 to 12 cycles before the timeout is presented, and an ARM takes its
+    // bank time somewhere between its acceptance and its answer about 9 cycles later.
+    // ARM_LEAD puts that window 10 to 36 cycles into the tick, so the bank time is known.
+    deadline_tick = presented - EXPIRY_LEAD;
+    rearm_time = 3 + age;
+    old_deadline = 14'd3;
+    if (reinsert) begin
+      logic [9:0] west;
+      while (cycle < deadline_tick + REARM_PERIOD + ARM_LEAD - 1) next_cycle();
+      single(TCP, key, OP_DELETE, '0, 0, 1'b1);
+      west = place(key, 0);
+      table_context.delete(key);
+      table_load[0][west]--;
+      single(RDMA, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
+      old_deadline = '0;
+    end
+    armed_now = 1'b0;
+    for (int n = 0; n < count; n++) begin
+      event_t entry;
+      int delay;
+      delay = first_delay - n;
+      while (cycle < deadline_tick + longint'(rearm_time - 3) * REARM_PERIOD + ARM_LEAD + 6 * n - 1) next_cycle();
+      entry = make_event(n % 2, key, OP_ARM, 60'(delay), 0);
+      if (age + delay + 1 > RANGE_LIMIT) entry.status = ST_RANGE;
+      else armed_now = 1'b1;
+      if (n % 2 == TCP) present(entry, 1'b1, entry, 1'b0, 1'b1);
+      else present(entry, 1'b0, entry, 1'b1, 1'b1);
+    end
+    begin
+      event_t entry;
+      entry = make_event(TCP, key, OP_LOOKUP, '0, 0);
+      entry.armed = armed_now;
+      present(entry, 1'b1, entry, 1'b0, 1'b1);
+    end
+    wait_quiet(2000);
+    tmo_mode = 0;
+    wait_cycles(200);
+
+    // every ARM answer against the rule, then the timeouts against the ARMs taken
+    foreach (answer_log[index]) begin
+      event_t answer;
+      int delay;
+      logic [3:0] expected;
+      answer = answer_log[index];
+      if (answer.opcode != OP_ARM || answer.accepted < presented) continue;
+      delay = int'(answer.argument[13:0]);
+      expected = age + delay + 1 > RANGE_LIMIT ? ST_RANGE : ST_OK;
+      if (answer.data[79:76] !== expected)
+        fail($sformatf("ARM of %h with d %0d at bank time %0d (a = %0d) answered %h, expected %h",
+                       key, delay, rearm_time, age, answer.data[79:76], expected));
+      if (answer.data[79:76] === ST_RANGE && (answer.data[43] !== 1'b0 || answer.data[42:29] !== old_deadline))
+        fail($sformatf("RANGE answer %h of %h does not carry the record as it was", answer.data, key));
+      if (answer.data[79:76] !== ST_OK) continue;
+      if (answer.data[42:29] !== 14'((rearm_time + delay + 1) % 16384))
+        fail($sformatf("ARM of %h with d %0d at bank time %0d answered deadline %h, expected %h",
+                       key, delay, rearm_time, answer.data[42:29], 14'((rearm_time + delay + 1) % 16384)));
+      foreach (timeout_log[other])
+        if (timeout_log[other].key == key && timeout_log[other].deadline == answer.data[42:29]
+            && timeout_log[other].transferred > answer.answered)
+          fail($sformatf("timeout of %h deadline %h transferred at %0d, after an ARM answered at %0d gave that deadline %0d ticks ahead",
+                         key, timeout_log[other].deadline, timeout_log[other].transferred, answer.answered, delay + 1));
+    end
+    stale_count = 0;
+    foreach (timeout_log[index]) begin
+      if (timeout_log[index].key == key && timeout_log[index].deadline == 14'd3) stale_count++;
+      else fail($sformatf("timeout of %h deadline %h, expected only %h deadline 3", timeout_log[index].key,
+                          timeout_log[index].deadline, key));
+    end
+    if (stale_count != 1) fail($sformatf("timeout of %h deadline 3 transferred %0d times, expected once", key, stale_count));
+    begin
+      string how;
+      how = reinsert ? " after DELETE and INSERT" : "";
+      $display("tmorearm: ARMs of d %0d down to %0d at bank time %0d (a = %0d)%s, timeout presented at %0d",
+               first_delay, first_delay - count + 1, rearm_time, age, how, presented);
+    end
+    logging = 1'b0;
+
+    core_reset_pulse();
+    core_reset_hit = 1'b0;
+    wait_ready();
+    clear_table_model();
+  endtask
+
+  task automatic tmorearm();
+    wait_ready();
+    rearm_round(1, 1'b0, RANGE_LIMIT - 1, 1);
+    rearm_round(2, 1'b1, RANGE_LIMIT - 2, 1);
+    rearm_round(1, 1'b0, RANGE_LIMIT - 2, 1);
+    rearm_round(2, 1'b1, RANGE_LIMIT - 3, 1);
+    rearm_round(40, 1'b0, RANGE_LIMIT - 40, 2);
+    rearm_round(40, 1'b1, RANGE_LIMIT - 40, 2);
+  endtask
+
+  // register fields that reach their pins after the request
+  //
+  // Every field of a transfer comes from the same reg_clk edge as reg_req, with its own
+  // wire lag of up to 4 ns, so the pins show the previous transfer's fields until then.
+  // Each lag set runs a sequence in which no transfer repeats the fields before it, at
+  // eight phases of reg_clk against clk.
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_TICK_LOST = 16'h0010;
+  localparam logic [15:0] REG_TICK_COUNT = 16'h0014;
+  localparam logic [31:0] ID_VALUE = 32'h5843_4D01;
+  localparam int SKEW_PHASES = 8;
+  localparam real SKEW_STEP_NS = 0.125;
+  localparam int LAG_SETS = 6;
+
+  real skew_shift_ns = 0.0;
+
+  task automatic skew_read(logic [15:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    bit completed;
+    longint request_core, ack_core;
+    register_access(1'b0, address, '0, data, completed, request_core, ack_core);
+    if (!completed || data !== expected)
+      fail($sformatf("register %h reads %h, expected %h, with lags req %0.1f we %0.1f addr %0.1f wdata %0.1f ns, reg_clk moved %0.3f ns",
+                     address, data, expected, req_lag_ns, we_lag_ns, addr_lag_ns, wdata_lag_ns, skew_shift_ns));
+  endtask
+
+  task automatic regskew();
+    real lags[LAG_SETS][4] = '{'{0.0, 2.5, 2.5, 2.5}, '{0.0, 3.0, 3.0, 3.0}, '{0.0, 4.0, 4.0, 4.0},
+                               '{4.0, 0.0, 0.0, 0.0}, '{0.0, 4.0, 2.5, 3.0}, '{2.5, 0.0, 4.0, 3.0}};
+    for (int phase = 0; phase < SKEW_PHASES; phase++) begin
+      if (phase > 0) begin
+        reg_stretch_ns = SKEW_STEP_NS;
+        skew_shift_ns += SKEW_STEP_NS;
+        repeat (2) @(reg_drive_point);
+      end
+      for (int set = 0; set < LAG_SETS; set++) begin
+        logic [31:0] period;
+        period = 32'h2000 + 32'(phase) * 32'h0101 + 32'(set) * 32'h0010;
+        req_lag_ns = lags[set][0];
+        we_lag_ns = lags[set][1];
+        addr_lag_ns = lags[set][2];
+        wdata_lag_ns = lags[set][3];
+        lagged = 1'b1;
+        skew_read(REG_ID, ID_VALUE);
+        register_write(REG_TICK_PERIOD, 32'h0417);
+        skew_read(REG_TICK_PERIOD, 32'h0417);
+        register_write(REG_CONTROL, 0);
+        skew_read(REG_TICK_PERIOD, 32'h0417);
+        register_write(REG_TICK_LOST, 32'hFF);
+        skew_read(REG_CONTROL, 0);
+        register_write(REG_TICK_PERIOD, period);
+        skew_read(REG_TICK_LOST, 0);
+        register_write(REG_CONTROL, 1);
+        skew_read(REG_TICK_PERIOD, period);
+        skew_read(REG_CONTROL, 1);
+        lagged = 1'b0;
+      end
+    end
+    register_write(REG_TICK_PERIOD, TICK_PERIOD_RESET);
+    $display("regskew: %0d lag sets at %0d phases of reg_clk, %0.3f ns apart", LAG_SETS, SKEW_PHASES, SKEW_STEP_NS);
+  endtask
+
+  // port outputs change only just after a rising edge of their own clock
+
+  localparam real EDGE_WINDOW_NS = 0.1;
+  bit edge_check = 1'b0;
+  realtime clk_edge_at = 0.0;
+  realtime reg_clk_edge_at = 0.0;
+
+  always @(posedge clk) clk_edge_at = $realtime;
+  always @(posedge reg_clk) reg_clk_edge_at = $realtime;
+
+  function automatic void edge_change(string name, realtime edge_at, string clock);
+    if (edge_check && $realtime - edge_at > EDGE_WINDOW_NS)
+      fail($sformatf("%s changed %0.3f ns after the rising edge of %s", name, $realtime - edge_at, clock));
+  endfunction
+
+  always @(tcp_ev_ready) edge_change("tcp_ev_ready", clk_edge_at, "clk");
+  always @(rdma_ev_ready) edge_change("rdma_ev_ready", clk_edge_at, "clk");
+  always @(tcp_rsp_valid) edge_change("tcp_rsp_valid", clk_edge_at, "clk");
+  always @(rdma_rsp_valid) edge_change("rdma_rsp_valid", clk_edge_at, "clk");
+  always @(tmo_valid) edge_change("tmo_valid", clk_edge_at, "clk");
+  always @(reg_ack) edge_change("reg_ack", reg_clk_edge_at, "reg_clk");
+
+  // each reset alone at points inside a cycle of its clock, in mid-traffic
+  //
+  // Lookups, inserts and ARMs of d 0 or 1 keep both response ports and the timeout port
+  // busy. The offers stay up through a core reset until its last edge, so an event may
+  // still be taken at an edge where ready was high, and is then lost with the rest.
+
+  localparam int LOOKUP_KEYS = 24;
+  localparam int TIMER_KEYS = 48;
+  localparam int TRIGGER_LIMIT = 2000;
+
+  logic [31:0] traffic_lookups[$];
+  logic [31:0] traffic_timers[$];
+  bit traffic_stop = 1'b0;
+  bit traffic_done = 1'b1;
+
+  task automatic traffic_table();
+    traffic_lookups.delete();
+    traffic_timers.delete();
+    for (int n = 0; n < LOOKUP_KEYS; n++) traffic_lookups.push_back(fresh_key());
+    for (int n = 0; n < TIMER_KEYS; n++) traffic_timers.push_back(fresh_key());
+    foreach (traffic_lookups[n]) single(n % 2, traffic_lookups[n], OP_INSERT, 60'(random_word()), 0, 1'b0);
+    foreach (traffic_timers[n]) single(n % 2, traffic_timers[n], OP_INSERT, 60'(random_word()), 0, 1'b0);
+    wait_quiet(2000);
+  endtask
+
+  // Each timer key is armed again only after about 380 events, well after its timeout.
+  task automatic traffic();
+    int turn;
+    turn = 0;
+    traffic_done = 1'b0;
+    while (!traffic_stop && !core_reset_hit) begin
+      int choice;
+      choice = int'(random_word() % 8);
+      if (choice < 6) begin
+        pair(traffic_lookups[random_word() % LOOKUP_KEYS], OP_LOOKUP, traffic_lookups[random_word() % LOOKUP_KEYS], OP_LOOKUP, 1'b1);
+      end else if (choice < 7) begin
+        single(turn % 2, traffic_timers[turn % TIMER_KEYS], OP_ARM, 60'(random_word() % 2), 0, 1'b1);
+        turn++;
+      end else begin
+        single(int'(random_word() % 2), fresh_key(), OP_INSERT, 60'(random_word()), 0, 1'b1);
+      end
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  function automatic logic [4:0] core_outputs();
+    return {tmo_valid, rdma_rsp_valid, tcp_rsp_valid, rdma_ev_ready, tcp_ev_ready};
+  endfunction
+
+  task automatic core_reset_at_offset(real offset_ns);
+    logic [4:0] outputs;
+    longint assert_cycle;
+    register_write(REG_TICK_PERIOD, 15);
+    traffic_table();
+    traffic_stop = 1'b0;
+    fork
+      traffic();
+    join_none
+    wait_cycles(100 + int'(random_word() % 50));
+
+    // a moment with a timeout, a response and both event ports up
+    for (int n = 0; n < TRIGGER_LIMIT; n++) begin
+      @(posedge clk);
+      #(offset_ns);
+      outputs = core_outputs();
+      if (outputs[4] === 1'b1 && (outputs[3] === 1'b1 || outputs[2] === 1'b1) && outputs[1:0] === 2'b11) break;
+    end
+    assert_cycle = cycle;
+    apply_core_reset_start();
+    repeat (CORE_RESET_CYCLES) @(drive_point);
+    while (!traffic_done) @(drive_point);
+    apply_core_reset_end();
+    core_reset_hit = 1'b0;
+    $display("resetedge: rst_n fell %0.1f ns after edge %0d with outputs %b (tmo, rdma rsp, tcp rsp, rdma ev, tcp ev), %0d events lost, %0d taken after it",
+             offset_ns, assert_cycle, outputs, reset_lost, reset_taken_late);
+
+    // the block works again
+    wait_ready();
+    clear_table_model();
+    begin
+      logic [31:0] key;
+      key = fresh_key();
+      single(TCP, key, OP_LOOKUP, '0, 0, 1'b1);
+      single(RDMA, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
+      single(TCP, key, OP_LOOKUP, '0, 0, 1'b1);
+      wait_quiet(2000);
+    end
+  endtask
+
+  task automatic reg_reset_at_offset(real offset_ns, bit acknowledged);
+    logic [31:0] data;
+    bit completed;
+    bit access_done;
+    longint request_core, ack_core;
+    logic ack_seen;
+    access_done = 1'b0;
+    fork
+      begin
+        register_access(1'b0, REG_TICK_PERIOD, '0, data, completed, request_core, ack_core);
+        access_done = 1'b1;
+      end
+    join_none
+
+    // a reg_clk edge with reg_ack high, or with the request still waiting for it
+    if (acknowledged) begin
+      do @(reg_sample_point); while (reg_ack !== 1'b1);
+    end else begin
+      @(reg_sample_point);
+    end
+    #(offset_ns);
+    ack_seen = reg_ack;
+    reg_rst_n = 1'b0;
+    reg_reset_at = reg_cycle;
+    reg_req = 1'b0;
+    repeat (REG_RESET_CYCLES) @(reg_drive_point);
+    reg_rst_n = 1'b1;
+    while (!access_done) @(reg_drive_point);
+    $display("resetedge: reg_rst_n fell %0.1f ns after a reg_clk edge with reg_ack %b", offset_ns, ack_seen);
+
+    // the register port works again, and the core kept its configuration
+    register_read_check(REG_ID, ID_VALUE, 0, 0);
+    register_read_check(REG_TICK_PERIOD, 15, 0, 0);
+    register_write(REG_CONTROL, 1);
+    register_read_check(REG_CONTROL, 1, 0, 0);
+  endtask
+
+  task automatic resetedge();
+    real offsets[3] = '{0.2, 0.5, 0.8};
+    wait_ready();
+    edge_check = 1'b1;
+    hold_offers = 1'b1;
+    for (int round = 0; round < 6; round++) core_reset_at_offset(offsets[round % 3]);
+
+    // register resets beside event traffic, which must run on undisturbed
+    register_write(REG_TICK_PERIOD, 15);
+    traffic_table();
+    traffic_stop = 1'b0;
+    fork
+      traffic();
+    join_none
+    for (int round = 0; round < 6; round++) reg_reset_at_offset(offsets[round % 3] * reg_period_ns, round < 3);
+    traffic_stop = 1'b1;
+    while (!traffic_done) next_cycle();
+    wait_quiet(2000);
+    hold_offers = 1'b0;
+  endtask
+
   // main sequence
 
   task automatic run_steps();
@@ -1984,12 +2468,17 @@ module xcm_tb;
   endtask
 
   function automatic bit built_in(string name);
-    return name == "rob_east" || name == "older_odd";
+    return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge";
   endfunction
 
   task automatic run_built_in(string name);
-    if (name == "rob_east") rob_east();
-    else older_odd();
+    case (name)
+      "rob_east": rob_east();
+      "older_odd": older_odd();
+      "tmorearm": tmorearm();
+      "regskew": regskew();
+      default: resetedge();
+    endcase
   endtask
 
   task automatic close_run(string name);
@@ -2032,11 +2521,7 @@ module xcm_tb;
     recent_timeouts.delete();
     drained = 0;
     key_used.delete();
-    table_context.delete();
-    foreach (table_load[side, bucket]) begin
-      table_load[side][bucket] = 0;
-      bucket_used[side][bucket] = 1'b0;
-    end
+    clear_table_model();
     rng_state = start_state;
   endtask
 

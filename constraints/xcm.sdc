@@ -66,9 +66,21 @@ if {$timing_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
 } elseif {$timing_mode eq "shift"} {
-    # Shift mode: every scan flop takes its scan input, the clock gates are
-    # held open and the reset pins bypass their synchronizers.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: every scan flop takes its scan input and the reset pins
+    # bypass their synchronizers. The constant goes on the scan flops' SE pins
+    # and not on scan_en, because OpenSTA passes no clock edge through an ICG
+    # whose SE is held at 1, which would leave every gated flop untimed. The
+    # gates' SE stays on scan_en, which is timed as an input below. Before the
+    # flops are swapped for scan flops there is no SE pin to hold.
+    set shift_enable_pins {}
+    foreach register [all_registers -cells] {
+        if {[string match SDF* [get_property $register ref_name]]} {
+            lappend shift_enable_pins [get_pins -of_objects $register -filter "lib_pin_name == SE"]
+        }
+    }
+    if {[llength $shift_enable_pins]} {
+        set_case_analysis 1 $shift_enable_pins
+    }
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     # scan_mode is a static strap, left free and without a clock so that the
@@ -89,6 +101,13 @@ set register_outside [at_mean_arrival reg_clk]
 # other ports, so that its hold check does not charge it the clock tree.
 if {$timing_mode eq "flow"} {
     set_input_delay {*}$core_outside 0 [get_ports scan_en]
+}
+
+# In shift mode scan_en reaches only the clock gates' SE pins, and the tester
+# drives it like the scan inputs.
+if {$timing_mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
 
 # event, response and timeout ports
@@ -122,13 +141,16 @@ set_output_delay {*}$register_outside -max $register_budget [get_ports reg_ack]
 set_output_delay {*}$register_outside -min 0 [get_ports reg_ack]
 
 # register port request and fields
-# reg_req enters a two-flop synchronizer in clk, and the master holds reg_we,
-# reg_addr and reg_wdata stable from the request until it sees the
-# acknowledge, which the core raises only after the synchronized request. No
-# reg_clk flop samples these ports, so they have no input delay and no hold
-# check, and each path is held to one core period with the clock latency left
-# out.
-set register_fields [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+# reg_req enters a two-flop synchronizer in clk. No reg_clk flop samples the
+# request or the fields, so they have no input delay and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_req]
+
+# The master launches reg_we, reg_addr and reg_wdata with reg_req and holds
+# them until it sees the acknowledge, and each may reach its pin up to 4 ns
+# after the request. The core uses them at the sixth clk edge after the first
+# that saw reg_req, so at least 6 ns after the request reached its pin. With
+# 1 ns inside, a field is settled 1 ns before that edge.
+set register_fields [get_ports {reg_we reg_addr* reg_wdata*}]
 set_max_delay 1000 -ignore_clock_latency -from $register_fields
 
 # register port read data
@@ -146,18 +168,23 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # asynchronous resets
-# rst_n and reg_rst_n are asserted at any time and released through two-flop
-# synchronizers in their domains, so they have no input delay and no removal
-# check, and each path is held to one core period with the clock latency left
-# out. In shift mode the same bound covers the path around the synchronizers.
+# rst_n and reg_rst_n are asserted at any time. Each clears the first two
+# flops of its synchronizer at once, and its domain takes the reset from two
+# more flops behind them, so assertion and release both reach the domain at a
+# clock edge. The pins therefore have no input delay and no removal check, and
+# each path is held to one core period with the clock latency left out. In
+# shift mode the same bound covers the path around the synchronizers.
 set reset_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 
-# A reset pin forces the port handshakes low without a clock, through the clear
-# of its synchronizer or, with scan_mode high, around it. Nothing outside
-# samples them then, because the neighbouring blocks are reset with this one,
-# so these paths are not timed.
-set_false_path -from $reset_inputs -to [all_outputs]
+# With scan_mode high the reset pins also reach the port handshakes around
+# their synchronizers. The tester holds both resets steady while it shifts
+# and watches only scan_out, so in shift mode, and in the flow, which leaves
+# scan_mode free, these paths are not timed. In the functional mode no reset
+# pin reaches an output.
+if {$timing_mode ne "func"} {
+    set_false_path -from $reset_inputs -to [all_outputs]
+}
 
 # scan chains
 # Chain 18 is clocked by reg_clk, every other chain by clk.

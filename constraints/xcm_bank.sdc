@@ -50,9 +50,21 @@ if {$timing_mode eq "func"} {
     # gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$timing_mode eq "shift"} {
-    # Shift mode: every scan flop takes its scan input and the clock gates are
-    # held open.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: every scan flop takes its scan input. The constant goes on
+    # the scan flops' SE pins and not on scan_en, because OpenSTA passes no
+    # clock edge through an ICG whose SE is held at 1, which would leave every
+    # gated flop untimed. The gates' SE stays on scan_en, which is timed as an
+    # input below. Before the flops are swapped for scan flops there is no SE
+    # pin to hold.
+    set shift_enable_pins {}
+    foreach register [all_registers -cells] {
+        if {[string match SDF* [get_property $register ref_name]]} {
+            lappend shift_enable_pins [get_pins -of_objects $register -filter "lib_pin_name == SE"]
+        }
+    }
+    if {[llength $shift_enable_pins]} {
+        set_case_analysis 1 $shift_enable_pins
+    }
 } else {
     # scan_en only changes while the clocks run at the 10 ns shift period,
     # where the shift mode times it. The flow gives it the same ten cycles, so
@@ -69,6 +81,13 @@ set outside [at_mean_arrival clk]
 # other ports, so that its hold check does not charge it the clock tree.
 if {$timing_mode eq "flow"} {
     set_input_delay {*}$outside 0 [get_ports scan_en]
+}
+
+# In shift mode scan_en reaches only the clock gates' SE pins, and the tester
+# drives it like the scan inputs.
+if {$timing_mode eq "shift"} {
+    set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 
 # spine-facing pins

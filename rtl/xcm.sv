@@ -98,6 +98,7 @@ module xcm import xcm_pkg::*; (
   logic [7:0][21:0] exp_quot;
   logic [7:0][13:0] exp_deadline;
   logic [7:0]       exp_take;
+  logic [7:0]       exp_left;
   logic [7:0]       bank_tick_lost;
   logic [7:0]       bank_ready;
   logic             banks_ready;
@@ -388,6 +389,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot),
     .exp_deadline(exp_deadline),
     .exp_take(exp_take),
+    .exp_left(exp_left),
     .tmo_valid(tmo_valid),
     .tmo_ready(tmo_ready),
     .tmo_data(tmo_data),
@@ -484,6 +486,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot[0]),
     .exp_deadline(exp_deadline[0]),
     .exp_take(exp_take[0]),
+    .exp_left(exp_left[0]),
     .tick_lost(bank_tick_lost[0]),
     .ready(bank_ready[0])
   );
@@ -527,6 +530,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot[1]),
     .exp_deadline(exp_deadline[1]),
     .exp_take(exp_take[1]),
+    .exp_left(exp_left[1]),
     .tick_lost(bank_tick_lost[1]),
     .ready(bank_ready[1])
   );
@@ -570,6 +574,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot[2]),
     .exp_deadline(exp_deadline[2]),
     .exp_take(exp_take[2]),
+    .exp_left(exp_left[2]),
     .tick_lost(bank_tick_lost[2]),
     .ready(bank_ready[2])
   );
@@ -613,6 +618,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot[3]),
     .exp_deadline(exp_deadline[3]),
     .exp_take(exp_take[3]),
+    .exp_left(exp_left[3]),
     .tick_lost(bank_tick_lost[3]),
     .ready(bank_ready[3])
   );
@@ -656,6 +662,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot[4]),
     .exp_deadline(exp_deadline[4]),
     .exp_take(exp_take[4]),
+    .exp_left(exp_left[4]),
     .tick_lost(bank_tick_lost[4]),
     .ready(bank_ready[4])
   );
@@ -699,6 +706,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot[5]),
     .exp_deadline(exp_deadline[5]),
     .exp_take(exp_take[5]),
+    .exp_left(exp_left[5]),
     .tick_lost(bank_tick_lost[5]),
     .ready(bank_ready[5])
   );
@@ -742,6 +750,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot[6]),
     .exp_deadline(exp_deadline[6]),
     .exp_take(exp_take[6]),
+    .exp_left(exp_left[6]),
     .tick_lost(bank_tick_lost[6]),
     .ready(bank_ready[6])
   );
@@ -785,6 +794,7 @@ module xcm import xcm_pkg::*; (
     .exp_quot(exp_quot[7]),
     .exp_deadline(exp_deadline[7]),
     .exp_take(exp_take[7]),
+    .exp_left(exp_left[7]),
     .tick_lost(bank_tick_lost[7]),
     .ready(bank_ready[7])
   );

@@ -54,6 +54,7 @@ module xcm_bank
   output logic [QUOT_BITS-1:0]   exp_quot,
   output logic [TIME_BITS-1:0]   exp_deadline,
   input  logic                   exp_take,
+  input  logic                   exp_left,
 
   output logic                   tick_lost,
   output logic                   ready
@@ -86,6 +87,7 @@ module xcm_bank
   logic [SLOT_BITS-1:0] cmt_b_slot_q;
   logic tick_q;
   logic exp_take_q;
+  logic exp_left_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -96,6 +98,7 @@ module xcm_bank
       cmt_b_valid_q <= 1'b0;
       tick_q <= 1'b0;
       exp_take_q <= 1'b0;
+      exp_left_q <= 1'b0;
     end
     else begin
       lane_a_valid_q <= lane_a_valid;
@@ -105,6 +108,7 @@ module xcm_bank
       cmt_b_valid_q <= cmt_b_valid;
       tick_q <= tick;
       exp_take_q <= exp_take;
+      exp_left_q <= exp_left;
     end
   end
 
@@ -230,6 +234,10 @@ module xcm_bank
   job_t job;
   logic [TIME_BITS-1:0] bank_time;
   logic [TIME_BITS-1:0] arm_limit;
+  logic waiting;
+  logic [TIME_BITS-1:0] waiting_deadline;
+  logic [TIME_BITS-1:0] wait_limit;
+  logic wait_block;
 
   logic tag_enable;
   logic tag_write;
@@ -287,6 +295,8 @@ module xcm_bank
     .job(job),
     .bank_time(bank_time),
     .arm_limit(arm_limit),
+    .wait_limit(wait_limit),
+    .wait_block(wait_block),
     .tag_enable(tag_enable),
     .tag_write(tag_write),
     .tag_address(tag_address),
@@ -329,6 +339,10 @@ module xcm_bank
     .tick_lost(tick_lost),
     .bank_time(bank_time),
     .arm_limit(arm_limit),
+    .waiting(waiting),
+    .waiting_deadline(waiting_deadline),
+    .wait_limit(wait_limit),
+    .wait_block(wait_block),
     .job_push(job_push),
     .job_in(job),
     .job_free(job_free),
@@ -373,7 +387,10 @@ module xcm_bank
     .room(expiry_room),
     .take(exp_take_q),
     .head_valid(exp_valid),
-    .head(expiry_head)
+    .head(expiry_head),
+    .left(exp_left_q),
+    .waiting(waiting),
+    .waiting_deadline(waiting_deadline)
   );
 
   assign exp_bucket = expiry_head.bucket;

@@ -1,4 +1,5 @@
-// Expiry queue of the bank, a shift register whose entry 0 drives the pins
+// Expiry queue of the bank, a shift register whose entry 0 drives the pins, and the
+// deadlines of the timeouts that the spine has taken but not yet sent out
 module xcm_bank_expiry
   import xcm_pkg::*;
   import xcm_bank_pkg::*;
@@ -13,8 +14,14 @@ module xcm_bank_expiry
 
   input  logic    take,
   output logic    head_valid,
-  output expiry_t head
+  output expiry_t head,
+
+  input  logic                 left,
+  output logic                 waiting,
+  output logic [TIME_BITS-1:0] waiting_deadline
 );
+
+  localparam int SENT_DEPTH = 3;
 
   logic [EXPIRY_DEPTH-1:0] valid;
   expiry_t [EXPIRY_DEPTH-1:0] entries;
@@ -61,6 +68,49 @@ module xcm_bank_expiry
     end
   end
 
+  // Timeouts taken by the spine stay here until the port has sent them. The
+  // spine holds at most two, and its notice of a transfer comes three cycles
+  // after the take at the earliest, so three entries are enough.
+  logic [SENT_DEPTH-1:0] sent_valid;
+  logic [SENT_DEPTH-1:0][TIME_BITS-1:0] sent_deadline;
+  logic [SENT_DEPTH-1:0] sent_kept;
+  logic [SENT_DEPTH-1:0] sent_slot;
+  logic sent_gated_clk;
+
+  assign sent_kept = left ? (sent_valid >> 1) : sent_valid;
+  assign sent_slot = pop ? ~sent_kept & {sent_kept[SENT_DEPTH-2:0], 1'b1} : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_valid <= '0;
+    end
+    else begin
+      sent_valid <= sent_kept | sent_slot;
+    end
+  end
+
+  xcm_clock_gate u_sent_gate (
+    .clk(clk),
+    .enable(pop | left | reset),
+    .test_enable(scan_en),
+    .gclk(sent_gated_clk)
+  );
+
+  always_ff @(posedge sent_gated_clk) begin
+    for (int i = 0; i < SENT_DEPTH; i++) begin
+      if (sent_slot[i]) begin
+        sent_deadline[i] <= entries[0].deadline;
+      end
+      else if (left & (i < SENT_DEPTH - 1)) begin
+        sent_deadline[i] <= sent_deadline[(i + 1) % SENT_DEPTH];
+      end
+    end
+  end
+
+  // oldest timeout not yet sent
+  assign waiting = sent_valid[0] | valid[0];
+  assign waiting_deadline = sent_valid[0] ? sent_deadline[0] : entries[0].deadline;
+
   // Checks start with the first reset, since the flops hold random values
   // before it.
   logic checking;
@@ -78,6 +128,10 @@ module xcm_bank_expiry
     if (checking & ~reset) begin
       assert (~push | ~(&shifted))
         else $error("expiry queue overflow");
+      assert (~pop | ~(&sent_kept))
+        else $error("sent timeout list overflow");
+      assert (~left | sent_valid[0])
+        else $error("timeout sent that the bank had not handed over");
     end
   end
 

@@ -21,6 +21,10 @@ module xcm_bank_lists
   output logic                              tick_lost,
   output logic [TIME_BITS-1:0]              bank_time,
   output logic [TIME_BITS-1:0]              arm_limit,
+  input  logic                              waiting,
+  input  logic [TIME_BITS-1:0]              waiting_deadline,
+  output logic [TIME_BITS-1:0]              wait_limit,
+  output logic                              wait_block,
 
   // jobs from the op pipeline
   input  logic                              job_push,
@@ -139,6 +143,28 @@ module xcm_bank_lists
         arm_limit <= arm_limit + 1'b1;
       end
       tick_lost <= tick & (&backlog);
+    end
+  end
+
+  // An ARM must not give a deadline that a timeout of the bank still waiting
+  // at the port carries, so d + 1 plus the age of the oldest waiting deadline
+  // must stay below 16384. The age is taken at the new bank time, and a push
+  // is seen a cycle late, which is safe because an ARM of that record waits
+  // for the expiry's record write. Once the age reaches 16383 it can no
+  // longer be told from a young one, so every ARM is refused until no
+  // timeout waits.
+  logic [TIME_BITS-1:0] wait_age;
+
+  assign wait_age = bank_time + TIME_BITS'(tick_accept) - waiting_deadline;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_limit <= TIME_BITS'((1 << TIME_BITS) - 1);
+      wait_block <= 1'b0;
+    end
+    else begin
+      wait_limit <= waiting ? TIME_BITS'((1 << TIME_BITS) - 2) - wait_age : TIME_BITS'((1 << TIME_BITS) - 1);
+      wait_block <= waiting & (wait_block | (&wait_age));
     end
   end
 

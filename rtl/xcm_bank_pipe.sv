@@ -59,6 +59,8 @@ module xcm_bank_pipe
   output job_t                              job,
   input  logic [TIME_BITS-1:0]              bank_time,
   input  logic [TIME_BITS-1:0]              arm_limit,
+  input  logic [TIME_BITS-1:0]              wait_limit,
+  input  logic                              wait_block,
 
   // SRAMs
   output logic                              tag_enable,
@@ -365,7 +367,7 @@ module xcm_bank_pipe
 
   assign delay = s2_op.arg[TIME_BITS-1:0];
   assign target = bank_time + delay + 1'b1;
-  assign refused = (delay > arm_limit);
+  assign refused = (delay > arm_limit) | (delay > wait_limit) | wait_block;
 
   // outcome
   logic is_insert;

@@ -77,6 +77,18 @@ module xcm_commit import xcm_pkg::*; (
   end
 
   // slots that answered RESERVED and have had no message yet, for the checks only
+  // Checks start with the first reset, since the flops hold random values
+  // before it.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_check
     logic [7:0] reserved;
     logic [7:0] reserving;
@@ -105,7 +117,7 @@ module xcm_commit import xcm_pkg::*; (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checking & rst_n) begin
         assert ((messaged & ~(reserved | reserving)) == '0)
           else $error("commit-bus message to bank %0d for a slot it did not reserve", b);
         assert ((reserving & reserved) == '0)

@@ -127,8 +127,20 @@ module xcm_ingress import xcm_pkg::*; (
   assign {head_key, head_opcode, head_arg, head_hash_west, head_hash_east} = slot_event[0];
   assign head_older = slot_older[0];
 
+  // Checks start with the first reset, since the flops hold random values
+  // before it.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking & rst_n) begin
       assert (!(accept && count == 2'd2))
         else $error("ingress slots overwritten");
       assert (!(pop && count == 2'd0))

@@ -131,8 +131,20 @@ module xcm_issue import xcm_pkg::*; (
     end
   end
 
+  // Checks start with the first reset, since the flops hold random values
+  // before it.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking & rst_n) begin
       for (int b = 0; b < 8; b++) begin
         assert (credits[b] <= FULL_CREDITS)
           else $error("credit counter of bank %0d above the queue depth", b);

@@ -1,7 +1,8 @@
 // Register block in the core clock domain. The request arrives through a synchronizer,
-// the access is done in one cycle once the core is out of reset, and an acknowledge flop
-// and a read-data hold register answer it. That end of the handshake is reset by the
-// register-port reset alone, so a core reset cannot break a transfer already acknowledged.
+// the access is done in one cycle once the fields have settled and the core is out of
+// reset, and an acknowledge flop and a read-data hold register answer it. That end of the
+// handshake is reset by the register-port reset alone, so a core reset cannot break a
+// transfer already acknowledged.
 module xcm_regs import xcm_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,6 +38,7 @@ module xcm_regs import xcm_pkg::*; (
   localparam logic [31:0] BLOCK_ID = 32'h58434D01;
 
   logic        request;
+  logic [3:0]  settle;
   logic        access;
   logic        write;
   logic        config_write;
@@ -60,7 +62,19 @@ module xcm_regs import xcm_pkg::*; (
     .q(request)
   );
 
-  assign access = request & ~ack & rst_n;
+  // The master launches the fields with reg_req, but each may reach its pin up
+  // to 4 ns later. The access waits four cycles after the synchronized
+  // request, so it is made at the sixth edge after the first that saw
+  // reg_req, at least 6 ns after that pin rose.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[2:0], request} & {4{request}};
+    end
+  end
+
+  assign access = settle[3] & request & ~ack & rst_n;
   assign write = access & reg_we;
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module xcm_reset_sync (
 );
 
   logic [1:0] stage;
+  logic [1:0] settled;
 
   always_ff @(posedge clk or negedge rst_pin_n) begin
     if (!rst_pin_n) begin
@@ -16,8 +17,15 @@ module xcm_reset_sync (
     end
   end
 
-  // The domain sees only the second stage, whose clear follows the pin at once. In scan
-  // mode the pin bypasses the stages, so the tester controls the reset directly.
-  assign rst_n = scan_mode ? rst_pin_n : stage[1];
+  // The stages clear at once, but the domain takes its reset from two plain
+  // flops behind them. The asynchronous edge then stops at the first of
+  // these, and every flop, clock gate and port handshake of the domain sees
+  // the reset change just after a clock edge. In scan mode the pin bypasses
+  // all four, so the tester controls the reset directly.
+  always_ff @(posedge clk) begin
+    settled <= {settled[0], stage[1]};
+  end
+
+  assign rst_n = scan_mode ? rst_pin_n : settled[1];
 
 endmodule

@@ -123,6 +123,18 @@ module xcm_rob import xcm_pkg::*; (
     end
   end
 
+  // Checks start with the first reset, since the flops hold random values
+  // before it.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < ROB_ENTRIES; i++) begin : g_entry
     logic [7:0]  hit;
     logic [7:0]  hit_slice;
@@ -287,7 +299,7 @@ module xcm_rob import xcm_pkg::*; (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checking & rst_n) begin
         assert (!allocated || !busy)
           else $error("reorder buffer overflow");
         assert (!(west_arrive || east_arrive) || busy)
@@ -483,7 +495,7 @@ module xcm_rob import xcm_pkg::*; (
   assign full_insert = stage_move & (status_out == ST_FULL);
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking & rst_n) begin
       assert (!(alloc && full))
         else $error("reorder buffer overflow");
     end

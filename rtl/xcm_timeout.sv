@@ -11,6 +11,7 @@ module xcm_timeout import xcm_pkg::*; (
   input  logic [7:0][21:0] exp_quot,
   input  logic [7:0][13:0] exp_deadline,
   output logic [7:0]       exp_take,
+  output logic [7:0]       exp_left,
   output logic             tmo_valid,
   input  logic             tmo_ready,
   output logic [47:0]      tmo_data,
@@ -35,6 +36,7 @@ module xcm_timeout import xcm_pkg::*; (
   logic [21:0]     held_quot;
   logic [13:0]     held_deadline;
   logic            out_valid;
+  logic [2:0]      out_bank;
   logic            out_load;
   logic [31:0]     key;
 
@@ -138,10 +140,21 @@ module xcm_timeout import xcm_pkg::*; (
   always_ff @(posedge clk) begin
     if (out_load) begin
       tmo_data <= {key, 2'b00, held_deadline};
+      out_bank <= held_bank;
     end
   end
 
   assign tmo_valid = out_valid & rst_n;
   assign tmo_done = tmo_valid & tmo_ready;
+
+  // Each bank keeps the deadlines of its timeouts until they have left the
+  // port, and limits its ARM delays by the oldest of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_left <= '0;
+    end else begin
+      exp_left <= tmo_done ? 8'(1) << out_bank : 8'd0;
+    end
+  end
 
 endmodule

@@ -46,22 +46,6 @@ set sram_cells [get_lib_cells [lmap name $sram_names {string cat */ $name}]]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
-# shift mode every flop behind a clock gate would be left untimed. Hold 1 on
-# the scan flops' SE pins instead of on scan_en, which leaves the gates'
-# SE free and lets the clock through them as in functional mode.
-if {$timing_mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set shift_pins {}
-  foreach register [all_registers -cells] {
-    if {[string match SDF* [get_property $register ref_name]]} {
-      lappend shift_pins [get_pins [get_full_name $register]/SE]
-    }
-  }
-  set_case_analysis 1 $shift_pins
-  puts "FLAT shift_enable_pins [llength $shift_pins]"
-}
-
 # Port budgets count from a register that the SDC picks near the mean
 # arrival, here of the flat design with the banks' flops and the SRAMs.
 foreach label [array names ::clock_arrival::chosen] {

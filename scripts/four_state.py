@@ -364,7 +364,7 @@ module xstate_tb;
     .ans_valid(ans_valid), .ans_port(ans_port), .ans_tag(ans_tag), .ans_status(ans_status), .ans_load(ans_load),
     .ans_slot(ans_slot), .ans_slice(ans_slice),
     .exp_valid(exp_valid), .exp_bucket(exp_bucket), .exp_quot(exp_quot), .exp_deadline(exp_deadline),
-    .exp_take(1'b0), .tick_lost(tick_lost), .ready(ready)
+    .exp_take(1'b0), .exp_left(1'b0), .tick_lost(tick_lost), .ready(ready)
   );
 
   always #0.5 clk = ~clk;

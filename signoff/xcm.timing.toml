@@ -30,14 +30,14 @@ reason = "the core's acknowledge flop, returned to reg_clk for reg_ack"
 [[crossing]]
 scheme = "qualified"
 from = ["reg_we", "reg_addr", "reg_wdata"]
-reason = "held stable by the master from the request until it sees the acknowledge, and used by the core only after the synchronized request"
+reason = "held stable by the master from the request until it sees the acknowledge, settled within 4 ns of the request at the pins and 1 ns inside, and used by the core at the sixth clk edge after the first that saw the request"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a two-flop synchronizer in each domain"
+reason = "asynchronous assertion into the first two flops of each domain's synchronizer, which the domain sees through two more flops, so that both edges reach it at a clock edge"
 
 [[crossing]]
 scheme = "other"

@@ -16,8 +16,9 @@ from netlist_sim import BUILD, CheckFailed, cell_library, export, main_guard, si
 PATTERN_BITS = 64
 PERIOD_NS = 10
 
-# The first flop of a synchronizer, by its register name in xcm_sync
-SYNC_FIRST_STAGE = re.compile(r"(^|/)meta_reg$")
+# The first flop of a synchronizer, by its register name in xcm_sync and
+# xcm_reset_sync
+SYNC_FIRST_STAGE = re.compile(r"(^|/)(meta_reg|settled_reg.?.0.?.)$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("level", choices=["xcm_bank", "xcm"])

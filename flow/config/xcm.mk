@@ -24,7 +24,7 @@ WEST_PIN_LAYERS = M4
 
 # scan chains, clock:index
 SCAN_CHAINS = clk:16 clk:17 reg_clk:18
-SCAN_NOT_LAST = _sync/meta_reg
+SCAN_NOT_LAST = _sync/(meta_reg|settled_reg.?.0)
 
 # power grid
 STRAP_PITCH = 5.4

@@ -219,7 +219,20 @@ An ARM in stage 2 reads the time *t* and backlog *b* of that cycle. With
 ``d = arg[13:0]`` it is refused when ``b + d + 1 > 16383``, else the new
 deadline is ``T = (t + d + 1) mod 16384``. The list manager keeps
 ``16382 - b`` in a register beside the backlog, so the range check is a
-single compare with ``d``. For example, at *t* = 0x5FF with
+single compare with ``d``.
+
+A second compare keeps *T* off the deadlines of the bank's timeouts that
+have not yet left the block. If the oldest of them has deadline *D* and
+age ``a = t - D``, the ARM is also refused when ``a + d + 1 > 16383``. Every
+waiting deadline lies between *D* and *t*, and *T* lies after *t* and at most
+16,383 ticks after *D*, so *T* equals none of them modulo 16,384. The list
+manager keeps ``16382 - a`` in a register too, computed each cycle from the
+next bank time and the oldest waiting deadline. Because the age can no
+longer be told once it reaches 16,383, a sticky flag then refuses every ARM
+until no timeout waits. The oldest deadline comes from the expiry queue (see
+`Expiry queue`_) a cycle late after a push, which is safe because an ARM of
+the expired record waits behind the expiry's bucket lock until the record is
+written. For example, at *t* = 0x5FF with
 *b* = 0, ``d`` = 4 gives *T* = 0x604. The pointer time *P* is ``t - b`` at
 the ARM and only grows, so ``T - P`` is at most ``b + d + 1``, which is
 16,383 or less. Pointer steps may pass a queued arm, so *P* can move closer
@@ -533,6 +546,15 @@ and an assertion checks it. ``exp_take`` is registered at the pin and pops
 the head at the next edge, so the next head shows from the second cycle
 after the pulse. The spine registers the head once more and
 waits until the fourth cycle before it takes from the same bank again.
+
+A popped entry's deadline moves to a list of up to three timeouts that the
+spine holds but has not sent. The spine pulses ``exp_left`` when the bank's
+oldest of them is transferred on the timeout port, and the list drops its
+head at the second edge after the pulse. The spine holds at most two
+timeouts, and its pulse comes no earlier than three cycles after the take,
+so three entries are enough, and assertions check both the overflow and a
+pulse with the list empty. The oldest waiting deadline is the list's head,
+or the queue's head when the list is empty.
 
 Reset and clearing
 ==================

@@ -154,8 +154,8 @@ ignored.
      - illegal
      - none, answered ILLEGAL whether the key is present or not
 
-Every opcode other than INSERT answers NOT_FOUND on a miss and changes
-nothing.
+Every defined opcode other than INSERT answers NOT_FOUND on a miss and
+changes nothing.
 
 Responses
 =========
@@ -185,8 +185,9 @@ A response is ``{status[3:0], key[31:0], slice[43:0]}``: ``status`` is
      - INSERT with both candidate buckets full; nothing was changed
    * - 0x4
      - RANGE
-     - ARM refused because the bank's backlog plus ``d`` would pass a full
-       wheel revolution; nothing was changed
+     - ARM refused because its deadline would pass a full wheel revolution
+       from the bank's pointers or from the deadline of a timeout of the
+       bank still waiting to leave (see `Timers`_); nothing was changed
    * - 0xF
      - ILLEGAL
      - the opcode is not defined; nothing was changed
@@ -244,7 +245,8 @@ The cases where requests meet on one resource are settled as follows.
        DISARM or DELETE has been answered, at most one timeout with the
        old deadline may still leave, and only if that deadline had been
        reached when the event was applied. A consumer that re-arms can
-       tell such a stale timeout by its deadline.
+       tell such a stale timeout by its deadline, because no ARM is given
+       the deadline of a timeout of its bank that still waits to leave.
    * - a response port and the timeout port
      - independent; no order between them
    * - register accesses
@@ -271,7 +273,10 @@ A prescaler divides ``clk`` into ticks of ``TICK_PERIOD + 1`` cycles while
 (``TICK_COUNT``). The prescaler is held while the core is in reset or
 ``TICK_EN`` is clear, so the first tick comes ``TICK_PERIOD + 1`` cycles after
 the release or the enable, and a new ``TICK_PERIOD`` applies from the tick
-after the one in progress. Every bank keeps its own time, its pointer time and a
+after the one in progress. Tick k, from which every timeout bound below
+counts, is the ``clk`` edge ``release + k(TICK_PERIOD + 1)``, at which the
+prescaler's tick register is loaded. The release is the fourth ``clk`` edge
+after ``rst_n`` rises, or the edge that sets ``TICK_EN``. Every bank keeps its own time, its pointer time and a
 backlog: a tick adds one to the bank's time, and the bank's list manager
 then steps its pointers, expiring the records due at each step. The backlog
 is the number of ticks the pointers still lag. It holds at most 4,095; a
@@ -280,17 +285,39 @@ bit in ``TICK_LOST``, and that bank's timers then run late by the dropped
 ticks but never early.
 
 An ARM with delay ``d`` on a record in a bank whose time is ``t`` and backlog
-``b`` sets ``deadline = (t + d + 1) mod 16384`` and is refused with RANGE if
-``b + d + 1 > 16383``. With no backlog, any ``d`` up to 16,382 is accepted. The
+``b`` sets ``deadline = (t + d + 1) mod 16384``. It is refused with RANGE if
+``b + d + 1 > 16383``, or if ``a + d + 1 > 16383``, where ``a`` is the number of
+ticks from the oldest deadline among the bank's waiting timeouts to ``t``. A
+timeout waits from its record's expiry until it is transferred on the timeout
+port, and the bank may still count it for four cycles after the transfer.
+While ``a`` is 16,383 or more, every ARM of the bank is refused until none of
+its timeouts waits. So an ARM is accepted for any ``d`` up to
+``16382 - max(b, a)``, and the new deadline never equals the deadline of a
+timeout of the bank that still waits. With no backlog and no timeout waiting,
+any ``d`` up to 16,382 is accepted. With ``tmo_ready`` high and ticks at least
+8 cycles apart, a bank that keeps up has ``b`` and ``a`` of at most
+``1 + floor((284 + 48n) / (TICK_PERIOD + 1))`` by the bound under timer jobs
+below, so with the reset value of ``TICK_PERIOD`` and n up to 14 it accepts
+any ``d`` up to 16,381. The
 record expires when the bank's pointers reach its deadline: never before
 the ``d + 1``-th tick after the ARM took effect, so at least ``d`` whole tick
-periods pass. Without backpressure on ``tmo_ready``, and while the bank
-receives no events, the timeout of a record is presented on ``tmo_valid`` at
-most 16 + 12n cycles after the tick that brings its deadline (12 cycles when
-n is 0), where n is the number of other records of the same bank that expire
-or move in a cascade at that tick or are still waiting from earlier ticks.
-A bank keeps up with ticks of 8 cycles or more (``TICK_PERIOD`` of 7 or more)
-when few records are due; with shorter ticks, or many records due, the
+periods pass. An event is applied in its bank at an edge between its
+acceptance and its response; which ticks it sees in that window is free.
+
+Without backpressure on ``tmo_ready``, and while no event or timer job is
+under way in the bank, the timeout of a record is presented on ``tmo_valid``
+at most 16 + 12n + 2m cycles after the tick that brings its deadline
+(12 + 2m cycles when n is 0). Here n counts the expiries of the bank's other
+records and every move, this record's own included, at that tick or still
+waiting from earlier ticks, and m is the number of timeouts of other banks
+that the port presents after that tick and before this one. No timer job is
+under way from the tick on when the bank's last event before the tick was
+answered at least 44 cycles before it, with no other timer job of the bank
+waiting then. With ticks of 8 cycles (``TICK_PERIOD`` of 7) a bank keeps up,
+without timer jobs, while its wheel's work averages at most 8 cycles a tick,
+at 13 cycles an expiry, 24 a move and 2 a step into a fine slot that is not
+known to be empty, for example one expiry in every second tick of records
+armed less than 256 ticks ahead. With shorter ticks, or more work, the
 backlog grows and timeouts leave later. Timer events delay timeouts further,
 as given below. In every case no timeout leaves before its
 deadline and none is lost or repeated. An ARM of an armed
@@ -320,11 +347,19 @@ be empty.
 
 While its ticks are at least 8 cycles apart and ``tmo_ready`` is high, every
 timeout of a bank is presented at most 280 + 48n cycles after the tick that
-brings its deadline, however many timer jobs the bank receives. Here n is the
-number of moves and expiries in the bank from the last time it owed no wheel
-work until this timeout. It counts the expiries of the bank's other records
-and every move, this record's own included, so a record that moves and then
-expires counts twice.
+brings its deadline, however many timer jobs the bank receives. Here n counts
+the expiries of the bank's other records and every move, this record's own
+included, from tick S until this timeout, so a record that moves and then
+expires counts twice. S is the latest tick, at or before the deadline, at
+which every timeout of the bank with an earlier deadline had been presented,
+and after the last of those timeouts no wrap of the bank's fine wheel had
+moved records. Each of these is known at the ports: the deadlines from the
+ARM responses, the moves from the delays (a record is moved once, at the wrap
+into its deadline's coarse slot, when its deadline lay 256 or more ticks
+after the bank's pointers at the ARM, which holds for every ``d`` of 255 or
+more and can hold for a smaller ``d`` while the bank has a backlog), and the
+ticks from the edges above. At tick S the bank owes no wheel
+work beyond pointer steps.
 
 The bound is derived as follows, counting from the cycle in which the bank
 accepts the tick that brings deadline T.
@@ -389,8 +424,12 @@ stable, the block raises ``reg_ack`` once the access is done (with
 lowers ``reg_ack``. The master must hold its outputs stable from raising
 ``reg_req`` until it sees ``reg_ack`` high, and raise ``reg_req`` again only
 after it sees ``reg_ack`` low. ``reg_rdata`` holds the read data from the
-rise of ``reg_ack`` until ``reg_req`` falls. The access itself happens in the
-core domain, so a transfer takes about ten ``reg_clk`` cycles.
+rise of ``reg_ack`` until ``reg_req`` falls. Each input may reach its pin up to
+4 ns after the ``reg_clk`` edge that launched it, in any order. The core
+synchronizes ``reg_req`` and makes the access at the sixth ``clk`` edge after
+the first edge that sees it, so the fields are settled by then. The access
+itself happens in the core domain, so a transfer takes about ten ``reg_clk``
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -471,23 +510,31 @@ Resets
      - 8 ``clk`` cycles
      - clears the core: every event and response in flight is dropped, the
        registers return to their reset values, every bank clears its tag
-       SRAM and both wheels (the table is empty afterwards). The event ports
-       keep ready low from the assertion until the clearing ends, about 265
-       cycles after the release. The response and timeout ports keep valid
-       low, and the valid outputs fall as soon as the reset is asserted. A
+       SRAM and both wheels (the table is empty afterwards). The event
+       ports' ready and the response and timeout ports' valid fall just
+       after the second or third ``clk`` edge after ``rst_n`` falls, and the
+       logic behind them is reset from the next edge. A transfer at an edge
+       where ready or valid was still high is made, and an event accepted
+       so is dropped with the others in flight. Ready rises again when the
+       clearing ends, just after the 264th ``clk`` edge after ``rst_n``
+       rises, and valid stays low until then. A
        register access not yet acknowledged waits until the core's reset has
        been released (``STATUS.READY`` then reads 0 until the clearing ends);
        an acknowledged read keeps its data until ``reg_req`` falls.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - clears the register port and the core end of its handshake:
-       ``reg_ack`` falls and any transfer in progress is abandoned (a write
-       may or may not have been done). The core keeps running with its
-       configuration and table. The master must be reset with it.
+       ``reg_ack`` falls just after the second or third ``reg_clk`` edge
+       after ``reg_rst_n`` falls, and any transfer in progress is abandoned
+       (a write may or may not have been done, and is then done whole).
+       The core keeps running with its configuration and table. The master
+       must be reset with it.
 
-Both resets may be asserted together, in either order and at any time. An
-event, a register access or a timeout may be transferred in the first cycle
-after the port's ready or valid rises again.
+Both resets may be asserted together, in either order and at any time. Every
+output changes only just after an edge of its port's clock, so neighbours that
+keep running need not be reset with the block. An event, a register access or
+a timeout may be transferred in the first cycle after the port's ready or
+valid rises again.
 
 Scan
 ====
@@ -496,8 +543,8 @@ Scan is full, one set of chains per clock. ``scan_in[2b+c]`` and
 ``scan_out[2b+c]`` are chain ``c`` (0 or 1) of bank ``b``, with ``b`` from 0 to 7
 for ``u_bank_w0`` to ``u_bank_w3`` and ``u_bank_e0`` to ``u_bank_e3``; bits 16
 and 17 are the spine's two ``clk`` chains, and bit 18 the ``reg_clk`` chain.
-``scan_en`` shifts; ``scan_mode`` makes the reset synchronizers follow their
-reset pins and holds the clock gates open through their test enable. Scan
+``scan_en`` shifts and holds the clock gates open through their test enable;
+``scan_mode`` makes the reset synchronizers follow their reset pins. Scan
 flops invert, so ``scan_out`` may carry the complement of the pattern,
 depending on the chain's length.
 
@@ -639,6 +686,11 @@ and lane B RDMA events; each lane is seen by the four banks of its side, and
      - 1
      - one-cycle pulse: the head was taken; the spine takes from the same
        bank again only from the fourth cycle after a pulse
+   * - ``exp_left``
+     - in
+     - 1
+     - one-cycle pulse: the bank's oldest timeout taken by the spine was
+       transferred on the timeout port
    * - ``tick_lost``
      - out
      - 1

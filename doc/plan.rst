@@ -188,7 +188,9 @@ levels. ``reg_clk`` (100 MHz, asynchronous) clocks only the register port's
 end of the register handshake. The register file lives in the core domain.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. The synchronized core reset reaches each bank
+synchronizer in its own domain, and the domain takes it from two more flops
+behind that, so the reset reaches every flop, clock gate and port handshake
+just after a clock edge. The synchronized core reset reaches each bank
 as a registered synchronous reset, so every other flop can be a scan flop
 (ASAP7 has no scan flop with an asynchronous reset). The core end of the
 register handshake is reset by ``reg_rst_n``, not by ``rst_n``, so a core reset

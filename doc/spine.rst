@@ -369,7 +369,9 @@ pulse so that its next head has passed the head register when it is taken
 again. The taken head goes into a holding
 register. From there the inverse hash of its side recovers the key from
 ``{row, bucket, quotient}``, and the timeout register is loaded with
-``{key, 2'b00, deadline}``.
+``{key, 2'b00, deadline}`` and the bank's number. When the timeout is
+transferred, a register pulses that bank's ``exp_left`` in the next cycle, so
+the bank can drop the deadline from its waiting timeouts.
 
 The inverse hash undoes the steps of the forward hash in reverse order.
 A step ``x ^ (x << s)`` is undone by ``y ^= y << s``, then ``y ^= y << 2s``,
@@ -379,7 +381,7 @@ is seven XOR levels deep.
 A head is only taken while the holding register is empty, or the timeout
 register is empty so that the holding register moves on. This keeps
 ``tmo_ready`` out of the take decision. The timeout port then carries at most
-one timeout every second cycle, which is far above the expiry rate of the
+two timeouts in any three cycles, which is far above the expiry rate of the
 wheels.
 
 Tick prescaler
@@ -396,16 +398,20 @@ Register block
 ==============
 
 The register file lives in the ``clk`` domain. ``reg_req`` crosses through a
-two-flop synchronizer. When the synchronized request is high, the
-acknowledge flop is low and the core is out of reset, the access is done in
-one cycle. A write updates the register, and a read loads the read-data hold
+two-flop synchronizer, and a four-flop shift register behind it waits until
+the fields have settled. When the last of these is high, the acknowledge
+flop is low and the core is out of reset, the access is done in one cycle,
+at the sixth ``clk`` edge after the first that saw ``reg_req``. A write updates the register, and a read loads the read-data hold
 register, which drives ``reg_rdata`` directly. The acknowledge flop is then
 set, and it crosses back through a two-flop synchronizer in ``reg_clk`` to
 ``reg_ack``. It clears when the synchronized request falls.
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` are used in the core without
 synchronizers, because the master holds them stable from the rise of
-``reg_req`` until it has seen ``reg_ack``. ``reg_rdata`` is likewise stable from
+``reg_req`` until it has seen ``reg_ack``. Each may reach its pin up to 4 ns
+after ``reg_req``, and its path inside is held to 1 ns, so at the access edge,
+at least 6 ns after ``reg_req`` reached its pin, it has settled with 1 ns to
+spare. ``reg_rdata`` is likewise stable from
 before the rise of the acknowledge until the next read.
 
 The configuration registers (``CONTROL`` and ``TICK_PERIOD``) sit behind one
@@ -421,13 +427,20 @@ Resets
 ======
 
 Both reset pins are asserted asynchronously and released through a reset
-synchronizer of two flops. ``rst_n`` has one synchronizer in ``clk``, and
-``reg_rst_n`` has one in ``reg_clk`` and another in ``clk``. The pin clears
-both flops asynchronously, so the domain's reset, taken from the second flop,
-is asserted as soon as the pin falls, and it is released on the second clock
-edge after the pin rises. In ``scan_mode`` the output follows the pin alone.
-The pin reaches the domain's logic only through the flops' clear, as
-sign-off's reset crossing check requires.
+synchronizer. ``rst_n`` has one synchronizer in ``clk``, and ``reg_rst_n``
+has one in ``reg_clk`` and another in ``clk``. The pin clears the first two
+flops asynchronously, and they are released on the second clock edge after
+the pin rises. The domain takes its reset from two plain flops behind them,
+so the reset reaches it at the second or third edge after the pin falls and
+is released at the fourth edge after the pin rises. The first plain flop is
+the only one that sees the asynchronous edge, and it is a synchronizer
+stage. Every flop, clock gate enable and port handshake of the domain then
+sees the reset change just after a clock edge, including those that the
+reset does not clear (the register handshake's acknowledge and read data
+under a core reset, the configuration registers under a register-port reset).
+In ``scan_mode`` the output follows the pin alone. The pin reaches the
+domain's logic only through the flops' clear, as sign-off's reset crossing
+check requires.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +462,9 @@ flop but those of the synchronizers can be a scan flop. The banks come out
 of reset one cycle after the spine. The event ports keep ``ev_ready`` low
 until every bank reports ``ready``, and ``ev_ready``, ``rsp_valid``,
 ``tmo_valid`` and ``reg_ack`` are also gated by the synchronizer outputs, so
-they fall as soon as a reset is asserted instead of at the next edge.
+they fall just after the edge at which the domain's reset is asserted, one
+edge before the logic behind them is reset. A transfer at that edge is
+therefore taken by logic that is not yet in reset.
 
 A core reset alone clears the table and every event in flight, but an
 acknowledged register read keeps its data and acknowledge until ``reg_req``

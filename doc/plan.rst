@@ -180,6 +180,19 @@ four ways and the write-backs of updates, arms and disarms, about
 at 1.5 events per cycle, which leaves the list manager at least one cycle in
 four.
 
+The figure of 1.669 events per cycle is measured by ``test=workload`` (run 031)
+on 2,800 records present and none armed at the start, with the mix above,
+ARM delays of 0 to 699 ticks and ticks of 16 cycles (``TICK_PERIOD`` 15), over
+14,000 events. The timer jobs then come only from the mix's ARMs and from
+DISARMs and DELETEs of records that those armed. A table whose records are
+all armed makes every ARM, DISARM and DELETE a timer job, and the list
+manager then holds the banks' queues more often. Scratch variants of the run
+(not kept in the bench) measured 1.356 events per cycle with 6,000 records
+all armed 2,000 to 10,000 ticks ahead and the mix's ARMs alike, 1.301 with
+the same table and the mix's ARMs 0 to 699 ticks ahead, and 1.554 with 4,096
+records of which half were armed, each over about 30,000 cycles. A fully
+armed table therefore falls short of 1.5 events per cycle.
+
 Clocks, resets and scan
 =======================
 

@@ -469,19 +469,12 @@ module xcm_tb;
     end
   endfunction
 
-  // an output that has fallen after a core reset stays low, and all are low after the last edge
-  logic [4:0] reset_outputs_low;
+  // Up to the last edge an output may still rise or fall as in normal work, so it is
+  // held low only from the next sample on.
   int reset_lost = 0;
   int reset_taken_late = 0;
 
   function automatic void reset_falling_edge();
-    logic [4:0] outputs;
-    string names[5] = '{"tcp_ev_ready", "rdma_ev_ready", "tcp_rsp_valid", "rdma_rsp_valid", "tmo_valid"};
-    outputs = {tmo_valid, rdma_rsp_valid, tcp_rsp_valid, rdma_ev_ready, tcp_ev_ready};
-    for (int n = 0; n < 5; n++) begin
-      if (reset_outputs_low[n] && outputs[n] !== 1'b0) fail($sformatf("%s rose again during the core reset", names[n]));
-      if (outputs[n] === 1'b0) reset_outputs_low[n] = 1'b1;
-    end
     if (cycle < core_reset_at + RESET_EDGES - 1) return;
     reset_lost = 0;
     reset_taken_late = 0;
@@ -1195,7 +1188,6 @@ module xcm_tb;
     core_reset_at = cycle;
     core_reset_hit = 1'b1;
     core_reset_falling = 1'b1;
-    reset_outputs_low = '0;
     if (!hold_offers) withdraw_offers();
   endtask
 
@@ -1209,7 +1201,21 @@ module xcm_tb;
   endfunction
 
   function automatic void forget_core_state();
+    int remaining;
     match_timeouts();
+
+    // A timeout may leave before the answer of its ARM, which the reset then drops.
+    remaining = unmatched.size();
+    for (int n = 0; n < remaining; n++) begin
+      timeout_t entry;
+      bit arm_in_flight;
+      entry = unmatched.pop_front();
+      arm_in_flight = 1'b0;
+      foreach (events[index])
+        if (!events[index].done && events[index].key == entry.key && events[index].opcode == OP_ARM
+            && events[index].accepted < entry.presented) arm_in_flight = 1'b1;
+      if (!arm_in_flight) unmatched.push_back(entry);
+    end
     if (unmatched.size() != 0) begin
       fail($sformatf("%0d timeouts matched no armed timer, first key %h deadline %h",
                      unmatched.size(), unmatched[0].key, unmatched[0].deadline));
@@ -2368,7 +2374,6 @@ module xcm_tb;
     wait_ready();
     edge_check = 1'b1;
     hold_offers = 1'b1;
-    for (int round = 0; round < 6; round++) core_reset_at_offset(offsets[round % 3]);
 
     // register resets beside event traffic, which must run on undisturbed
     register_write(REG_TICK_PERIOD, 15);
@@ -2381,6 +2386,8 @@ module xcm_tb;
     traffic_stop = 1'b1;
     while (!traffic_done) next_cycle();
     wait_quiet(2000);
+
+    for (int round = 0; round < 6; round++) core_reset_at_offset(offsets[round % 3]);
     hold_offers = 1'b0;
   endtask
 

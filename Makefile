@@ -41,6 +41,11 @@ signoff-bank-rtl:
 signoff-top-rtl:
 	$(SIGNOFF) run signoff/xcm.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/xcm.rtl
 
+# every endpoint that a reset pin reaches lies in a reset synchronizer
+reset-reach: xcm-synth
+	FLOW_DIR=flow LEVEL_DIR=build/xcm LEVEL_CONFIG=flow/config/xcm.mk NETLIST=build/xcm/synth.v \
+	  $(RUN_PINNED) sta -no_init -no_splash -exit scripts/reset_reach.tcl
+
 # constraints and taps before routing
 early-bank: xcm_bank-gplace sram-libs
 	$(SIGNOFF) run signoff/xcm_bank.toml -j $(SIGNOFF_CORES) --early build/xcm_bank/gplace.odb
@@ -118,6 +123,6 @@ handoff: flow-all
 	@echo "hand-off in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/index.txt"
 
 # what every landing runs
-ci: model-test cases-check bench-extra signoff-top-rtl signoff-bank-rtl flow-ci early-bank early-top
+ci: model-test cases-check bench-extra signoff-top-rtl signoff-bank-rtl flow-ci early-bank early-top reset-reach
 
 .PHONY: bench-extra signoff handoff power-sources sram-libs model-test cases cases-check signoff-bank-rtl signoff-top-rtl early-bank early-top ci

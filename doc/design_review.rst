@@ -733,3 +733,113 @@ own, listed in the verification plan.
        cycles, not 44.
      - None needed: both figures are conservative, so the bound stands.
      - By the state sequences.
+
+Defects found on the laid-out design
+====================================
+
+These defects were found after the design had been laid out, by working
+cases through the interface specification, the RTL and the constraints. All
+five were mended at their causes in one change and the design was laid out
+again (run 031).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - With ``tmo_ready`` low, the timeout (K, 3) waits at the port. At bank
+       time 4 an ARM of K with d = 16,382 is accepted and given deadline
+       (4 + 16,382 + 1) mod 16,384 = 3, and the waiting timeout then leaves
+       after that answer. A consumer that compares deadlines takes it for the
+       new timer's expiry and later drops the real one as a repeat. The same
+       holds for any re-arm with d = 16,383 - (t - D) while the old timeout
+       waits, and for DELETE, INSERT and ARM of the key.
+     - Each bank keeps the deadlines of its timeouts until the port has sent
+       them (``exp_left`` from the timeout unit) and refuses an ARM when
+       ``a + d + 1 > 16383``, with ``a`` the age of the oldest waiting
+       deadline, or every ARM once that age reaches 16,383. The
+       specification's RANGE row and Ordering table state the rule.
+     - ``test=tmorearm``: re-arms at a = 1, 2 and 40 ticks, alone and after
+       DELETE and INSERT; RANGE at the aliasing delay, OK one tick less,
+       (K, 3) exactly once. It fails on the RTL before the change.
+   * - D2
+     - serious
+     - The master drives ``reg_req`` and the fields from one ``reg_clk``
+       edge, and the fields reach their pins 2.5 ns after ``reg_req``, inside
+       their 4 ns budget. The core used them at the third ``clk`` edge after
+       the first that saw ``reg_req``, so a write of ``TICK_PERIOD`` was done
+       as a read of ``ID``, and the next read returned the write's fields.
+       The constraints gave the fields no input delay, so no timing check
+       saw the skew.
+     - A four-flop shift register behind the request synchronizer moves the
+       access to the sixth edge, at least 6 ns after ``reg_req`` reached its
+       pin. The fields have their 4 ns input delay on ``reg_clk`` and a
+       5 ns bound from the launching edge, so 1 ns inside.
+     - ``test=regskew``: fields up to 4 ns after ``reg_req`` and the
+       reverse, at eight phases of ``reg_clk`` against ``clk``, every write
+       read back. It fails on the RTL before the change.
+   * - D3
+     - serious
+     - Case A: a read is in its access cycle and ``rst_n`` falls so that the
+       core reset reaches ``access = request & ~ack & rst_n`` within the
+       setup and hold window of the next edge. ``ack`` and the read data,
+       which the core reset does not clear, can then take the access in part
+       or go metastable, and ``reg_ack`` can rise with mixed data. Case B:
+       ``reg_rst_n`` alone falls into the synchronous reset of the request
+       synchronizer, whose output drives the clock gate and data select of
+       ``CONTROL`` and ``TICK_PERIOD``, which that reset must leave alone,
+       so ``TICK_PERIOD`` can be written in part. The same pattern held at
+       every clock gate enable and port handshake that used a synchronizer's
+       output.
+     - Every reset synchronizer passes its asynchronously cleared stages
+       through two plain flops, and the domain takes its reset from the
+       second of them. The asynchronous edge then stops at the first plain
+       flop, which is a synchronizer stage, and every other flop, gate
+       enable and output sees the reset change just after a clock edge.
+     - A two-state simulation cannot show it. ``make reset-reach`` times
+       the top's synthesized netlist in the functional mode, with the clear
+       arcs followed, and fails if a reset pin reaches any endpoint outside
+       a reset synchronizer. On the netlist before the change ``rst_n``
+       reached 740 such endpoints (among them the read data flops
+       ``u_regs/rdata``) and ``reg_rst_n`` 37. On run 031's netlist each
+       reaches only its synchronizers' stage clears, their second stage and
+       the first plain flop (4 and 8 endpoints), and the check passes.
+   * - D4
+     - serious
+     - ``rst_n`` alone, while the engines and the completion block keep
+       running: the event ports' ready and the response and timeout ports'
+       valid fell at any point of the cycle, so a neighbour's flops could see
+       one transfer both done and not done. The constraints hid these paths
+       behind a false path whose reason, that the neighbours are reset with
+       the block, no document asked of the chip.
+     - With D3's synchronizers, ready and valid fall just after the second or
+       third ``clk`` edge after the pin falls and the logic behind them is
+       reset one edge later, so a transfer up to then is taken by logic not
+       yet in reset. The false path stays only where ``scan_mode`` bypasses
+       the synchronizers (shift mode and the flow), for the tester holds the
+       resets steady there. The specification and the integration notes
+       state the edges.
+     - ``test=resetedge``: ``rst_n`` 0.2, 0.5 and 0.8 ns after an edge in
+       mid-traffic and ``reg_rst_n`` 2, 5 and 8 ns after a ``reg_clk`` edge,
+       failing on any handshake output or ``reg_ack`` that changes off its
+       clock edge. It fails on the RTL before the change.
+   * - D5
+     - moderate
+     - Shift mode held ``scan_en`` at 1, and OpenSTA passes no clock edge
+       through an ICG whose SE is held at 1, so no flop behind a clock gate
+       had a timing path in shift mode at either level, and sign-off's shift
+       checks left them out.
+     - Shift mode holds the scan flops' SE pins at 1 instead and leaves the
+       gates' SE on ``scan_en``, which is timed as an input with the scan
+       ports' 2 ns budget.
+     - The bank's placed database of run 031 in shift mode: with the old
+       constraints 2,614 endpoints are unconstrained and an op queue entry's
+       SI has no path; with the new ones none is unconstrained, and the same
+       SI has 9,880 ps of setup and 40.8 ps of hold slack (ideal clocks).
+       Sign-off's shift mode at both levels in run 031.

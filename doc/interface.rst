@@ -517,7 +517,8 @@ Resets
        where ready or valid was still high is made, and an event accepted
        so is dropped with the others in flight. Ready rises again when the
        clearing ends, just after the 264th ``clk`` edge after ``rst_n``
-       rises, and valid stays low until then. A
+       rises, and valid stays low until then. A response or timeout whose
+       valid the reset takes back is dropped without a transfer. A
        register access not yet acknowledged waits until the core's reset has
        been released (``STATUS.READY`` then reads 0 until the clearing ends);
        an acknowledged read keeps its data until ``reg_req`` falls.

@@ -415,15 +415,60 @@ and a combined run counts both parts.
      - T8
      - 16,100
      - 0.8
+   * - ``test=tmorearm``
+     - ticks of 50 cycles, one record armed with d = 2 and its timeout held
+       at the port by ``tmo_ready``; re-arms at a = 1, 2 and 40 ticks after
+       its deadline, alone and after DELETE and INSERT, each from a fresh
+       core reset. The delay that would give the waiting deadline again
+       must be answered RANGE with the record unchanged, one tick less OK,
+       and the timeout must leave exactly once and never after an ARM
+       answered OK with its deadline. Each ARM's window from acceptance to
+       answer lies 10 to 36 cycles into a tick, so the bench knows a
+       exactly
+     - D1
+     - 10,000
+     - 0.7
+   * - ``test=regskew``
+     - register fields reaching their pins 2.5, 3 and 4 ns after
+       ``reg_req``, ``reg_req`` 4 ns after the fields, and two mixed orders,
+       each at eight phases of ``reg_clk`` against ``clk`` 0.125 ns apart;
+       a write of ``TICK_PERIOD`` after a read of ``ID`` and nine writes and
+       read-backs of ``CONTROL``, ``TICK_PERIOD`` and ``TICK_LOST``
+     - D2
+     - 42,000
+     - 2.7
+   * - ``test=resetedge``
+     - ``reg_rst_n`` 2, 5 and 8 ns after a ``reg_clk`` edge, with
+       ``reg_ack`` high and with a request waiting, and ``rst_n`` 0.2, 0.5
+       and 0.8 ns after a ``clk`` edge, twice each, in mid-traffic. A
+       monitor fails any change of the five handshake outputs or of
+       ``reg_ack`` more than 0.1 ns after its clock's rising edge. Each reset
+       is followed by a fresh LOOKUP, INSERT and LOOKUP or by a register read
+       and write
+     - D4
+     - 8,300
+     - 0.6
 
-The first twenty-one runs take about 19 seconds together, and the two
-added last take 3.5 seconds more. The random start state of
+The first twenty-one runs take about 19 seconds together, and the five
+added last take 6.5 seconds more. Every run checks the resets it makes in
+the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
+work as usual and a transfer there is a normal one, from the fourth edge
+every ready and valid must be low, a response or timeout whose valid the
+reset takes back is not an error, and ``reg_ack`` follows the same rule on
+``reg_clk``. Not tested: the refusal of every ARM once a reaches 16,383
+(about 16,000 ticks of stall), the four cycles after a transfer in which a
+bank may still count the timeout, and the data outputs (``rsp_data``,
+``tmo_data``, ``reg_rdata``) against the clock edge, which the monitor of
+``test=resetedge`` leaves out. The reference model refuses an ARM on the
+backlog only, so only ``test=tmorearm`` checks the rule on a waiting
+timeout; no generated case arms near that limit while a timeout waits. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
-The last eleven runs (``test=tmobound``, ``test=tmoload``, ``test=tmoflood``,
-``test=tmowindow``, ``test=tmohold``, ``test=tmostarve``,
-``test=tmocascade``, ``test=reorder``, ``test=tmofar``, ``test=tmoguard``
-and ``test=tmolong``) are run by ``tb/run.sh`` and by
+The last fourteen runs (``test=tmobound``, ``test=tmoload``,
+``test=tmoflood``, ``test=tmowindow``, ``test=tmohold``, ``test=tmostarve``,
+``test=tmocascade``, ``test=reorder``, ``test=tmofar``, ``test=tmoguard``,
+``test=tmolong``, ``test=tmorearm``, ``test=regskew`` and
+``test=resetedge``) are run by ``tb/run.sh`` and by
 ``make bench-extra`` on every landing, since sign-off takes twelve runs at
 most.
 

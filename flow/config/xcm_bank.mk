@@ -51,6 +51,15 @@ CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 CLOCK_FEED_CANDIDATES = 2
 HOLD_MARGIN = 10
 
+# timing ECO
+# Sign-off's extraction read a lane input path 17 ps slower than the flow's
+# (run 031: lane_a_op[1] +10.2 ps in the flow, -7.0 ps in sign-off), so the
+# ECO stage repairs every endpoint under 20 ps of setup slack, to 25 ps, and
+# fixes hold only below 5 ps, which keeps the nets it routes again few.
+ECO_SETUP_SLACK = 20
+ECO_SETUP_MARGIN = 25
+ECO_HOLD_MARGIN = 5
+
 # routing
 ROUTE_ADJUSTMENT = M2-M6 0.25
 ROUTE_ITERATIONS = 64

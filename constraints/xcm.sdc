@@ -141,23 +141,17 @@ set_output_delay {*}$register_outside -max $register_budget [get_ports reg_ack]
 set_output_delay {*}$register_outside -min 0 [get_ports reg_ack]
 
 # register port request and fields
-# reg_req enters a two-flop synchronizer in clk, so it has no input delay and
-# no hold check, and its path is held to one core period with the clock
-# latency left out.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_req]
-
-# The master launches reg_we, reg_addr and reg_wdata with reg_req from one
-# reg_clk edge and holds them until it sees the acknowledge. Each may reach
-# its pin up to 4 ns after that edge, which is its input delay, and the bound
-# of 5 ns from the edge leaves 1 ns inside. The core uses them at the sixth
-# clk edge after the first that saw reg_req, at least 6 ns after that edge,
-# so a field is settled 1 ns before it. Hold between the two clocks means
-# nothing and is not checked.
-set register_fields [get_ports {reg_we reg_addr* reg_wdata*}]
-set_input_delay {*}$register_outside -max 4000 $register_fields
-set_input_delay {*}$register_outside -min 0 $register_fields
-set_max_delay 5000 -ignore_clock_latency -from $register_fields
-set_false_path -hold -from $register_fields
+# reg_req enters a two-flop synchronizer in clk, and the master holds reg_we,
+# reg_addr and reg_wdata stable from the request until it sees the
+# acknowledge. Each of them may reach its pin up to 4 ns after the reg_clk
+# edge that launched the request, in any order. The core uses the fields at
+# the sixth clk edge after the first that saw reg_req, at least 6 ns after
+# that edge, so with each path inside held to one core period a field is
+# settled 1 ns before it. No reg_clk flop samples these ports, so they have
+# no input delay and no hold check, and the bound leaves the clock latency
+# out.
+set register_fields [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_max_delay 1000 -ignore_clock_latency -from $register_fields
 
 # register port read data
 # The read data is loaded in clk no later than the acknowledge flop, whose

@@ -779,8 +779,8 @@ again (run 031).
        saw the skew.
      - A four-flop shift register behind the request synchronizer moves the
        access to the sixth edge, at least 6 ns after ``reg_req`` reached its
-       pin. The fields have their 4 ns input delay on ``reg_clk`` and a
-       5 ns bound from the launching edge, so 1 ns inside.
+       pin. The constraints hold each field's path inside to 1 ns, which
+       with the 4 ns budget settles it 1 ns before that edge.
      - ``test=regskew``: fields up to 4 ns after ``reg_req`` and the
        reverse, at eight phases of ``reg_clk`` against ``clk``, every write
        read back. It fails on the RTL before the change.

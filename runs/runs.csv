@@ -185,3 +185,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 030,2026-12-27,ed831cd,xcm,final trial N4 (extracted parasitics; flow's timing; worst u_bank_e1/tick_lost to u_r0/tick_lost[5]),-142.7,-7541.8,-15.9,,19,,
 030,2026-12-27,51bfa37,xcm,cts trial N5 (N4's placement; 21 last nets split or moved: 14 buffers added 9 moved 11 dummy loads removed; spine registers 498.7 to 545.8 ps; 14 threads),-3.8,-5.1,9.8,,,6512.2,40089
 030,2026-12-27,51bfa37,xcm,groute trial N5 (worst u_bank_e1/tick_lost to u_r0; 17 slew pins),-71.6,-201.8,-12.1,635,,6961.3,43849
+031,2026-12-28,43ef81e,xcm_bank,gplace (clean checkout; mended RTL and constraints; 12 threads; exp_left not yet in the SDC's spine inputs),47.6,0.0,,,,3237.7,21552
+031,2026-12-28,43ef81e,xcm_bank,place,12.8,0.0,,,,3240.6,21614
+031,2026-12-28,43ef81e,xcm_bank,cts,5.8,0.0,9.8,,,3657.2,26367
+031,2026-12-28,43ef81e,xcm_bank,groute,27.6,0.0,14.7,0,,3748.2,27595
+031,2026-12-28,43ef81e,xcm_bank,droute (8677 then 1331 970 27 18 18; 0 after the stubborn-tile passes),,,,,0,,
+031,2026-12-28,43ef81e,xcm_bank,final (extracted; eco check found nothing under 0 ps; sign-off -7.0 ps on lane_a_op[1] at SS),10.2,0.0,4.8,,0,,

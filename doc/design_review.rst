@@ -684,9 +684,10 @@ own, listed in the verification plan.
        cannot be seen at the pins. The testbench counts it over the 24
        ticks before the deadline instead, which fails a legal run whose
        cascade keeps the wheel busy longer than that.
-     - None in the RTL. The verification plan states how the testbench
-       counts n over the 24 ticks up to the deadline and where that count
-       differs from the specification's.
+     - None in the RTL. The specification now counts n from a tick that
+       the ports show (tick S). The verification plan states how the
+       testbench counts n over the 24 ticks up to the deadline instead and
+       where that count differs from the specification's.
      - ``test=tmolong``: 120 records moved by one wrap keep bank w2's
        wheel busy for about 98 ticks before the first timeout. With n
        counted from the core reset, which is never below the

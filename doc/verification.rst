@@ -731,8 +731,10 @@ Timeout lateness
 
 The bound for timeouts under timer jobs (specification, section Timers) is
 checked from the earliest edge of the deadline's tick on the calibrated grid.
-The testbench cannot see when a bank last owed no wheel work, so it counts n
-over the 24 ticks up to the deadline. It counts the other records of the
+The specification counts n from tick S, the latest tick by which the bank
+had presented every earlier timeout and moved no records since. The
+testbench does not track S and counts n over the 24 ticks up to the deadline
+instead. It counts the other records of the
 bank that have left with a deadline in those ticks. When a fine wrap lies in
 them, it also counts as moved every record of the bank armed before the wrap
 with a deadline in the new revolution at least 232 ticks (256 less the
@@ -752,8 +754,8 @@ its n is only an approximation.
 
 A run can have n counted from the last core reset instead
 (``BOUND_SINCE_RESET``, a window of 0). The wheel owes nothing at a reset,
-so the last time it owed nothing comes after it, and the count can only come
-out above the specification's n. The testbench then counts every earlier
+so tick S comes after it, and the count can only come out above the
+specification's n. The testbench then counts every earlier
 timeout of the bank, and as a move every ARM of the bank whose wrap (the
 first tick of its deadline's revolution) came before the timeout, since a
 backlog could have sent any ARM to the coarse wheel. In a run that keeps

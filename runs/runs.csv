@@ -191,3 +191,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 031,2026-12-28,43ef81e,xcm_bank,groute,27.6,0.0,14.7,0,,3748.2,27595
 031,2026-12-28,43ef81e,xcm_bank,droute (8677 then 1331 970 27 18 18; 0 after the stubborn-tile passes),,,,,0,,
 031,2026-12-28,43ef81e,xcm_bank,final (extracted; eco check found nothing under 0 ps; sign-off -7.0 ps on lane_a_op[1] at SS),10.2,0.0,4.8,,0,,
+031,2026-12-28,996b429,xcm_bank,place (second build; exp_left in the SDC's spine inputs; 3 threads to global route then 12),12.8,0.0,,,,3240.6,21614
+031,2026-12-28,996b429,xcm_bank,cts,5.8,0.0,9.8,,,3657.6,26372
+031,2026-12-28,996b429,xcm_bank,groute,27.6,0.0,14.4,0,,3748.7,27602
+031,2026-12-28,996b429,xcm_bank,droute (8665 then 1297 902 23 0),,,,,0,,
+031,2026-12-28,996b429,xcm_bank,eco (check +10.2 ps under the 20 ps target; 6 hold buffers of lane_a_op[1] swapped in threshold voltage and 6 slew buffers; 19 nets routed again),27.5,0.0,7.0,,0,,

@@ -41,8 +41,8 @@ whole at commit CI_COMMIT.
 | uncontended latency, worst bank | at most 13 cycles | 9 cycles on every bank (table in the verification plan) | bench `test=latency` |
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
 | lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
-| line and branch coverage | at least 90% | COVERAGE | COVERAGE_FROM |
-| mutants caught | 26 of 30, 14 of 20 | MUTANTS | MUTANTS_FROM |
+| line and branch coverage | at least 90% | lines 100% (1,302 of 1,302), branches 99.6% (497 of 499: the reset synchronizer's `scan_mode` branch and one else of the list manager) | signoff coverage at the top, clean clone of commit 9439b2c |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors 29, 31, 105 and 106, argued in the verification plan) | signoff mutants at the top, clean clone of commit 9439b2c |
 | bank cells | about 22,000 (queue depth set to 12) | 21,552 at placement | run 031 |
 | spine cells | about 15,000 | 30,174 at synthesis, not met | run 031 |
 | bank, routed, SS setup and FF hold on extracted parasitics | met | BANK_TIMING | run 031 |

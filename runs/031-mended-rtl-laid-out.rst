@@ -69,7 +69,38 @@ the same commit lets the bank's ECO stage repair every endpoint under
 Bank, second build
 ==================
 
-BANK2
+The bank was built again from synthesis at commit 996b429 in a second
+clone, on 3 threads to the global route and 12 threads from the detailed
+route on. Every stage to the global route repeated the first build to the
+digit (placement +12.8 ps, tree +5.8 / +9.8 ps, global route +27.6 ps with
+hold +14.4 ps), since ``exp_left`` only gained its input delay. The
+detailed route needed five passes (8,665, 1,297, 902, 23, 0). The ECO
+stage's check found one endpoint under its new 20 ps target (+10.2 ps) and
+repaired it: six of the lane input's hold buffers were swapped to a faster
+threshold voltage and six buffers went on slew, 19 nets were routed again
+with no violation, and the flow's extracted timing rose to +27.5 ps setup
+and +7.0 ps hold.
+
+Sign-off of the second build (``signoff run signoff/xcm_bank.toml
+--record``, 12 cores):
+
+.. code-block:: text
+
+   PASS  crossings    2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS xcm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +10.7 ps at SS (``lane_b_arg[20]`` into its pin register), hold
++7.0 ps at FF, IR drop 0.48% on VDD and 0.87% on VSS, clock slew 36.2 ps
+at TT, port skew 20.7 ps at SS, no router, DRC or LVS violation. In shift
+mode the clock gates' SE pins are now timed from ``scan_en`` (+6,964 ps
+at SS) and the gated flops' scan inputs are among the hold endpoints (the
+worst, +7.0 ps at FF, is a pending-insert slot's SI). The mutation check
+caught 26 of 30 and 17 of 20 control mutants; the survivors are listed in
+the README and in ``signoff/pending``, one of them (bit 6 of the deadline
+kept for a timeout that the spine holds) in the new logic.
 
 Top
 ===

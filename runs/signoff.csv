@@ -24,15 +24,15 @@ xcm_bank,bench_cycles,8389
 xcm_bank,bench_peak_events_per_cycle,2
 xcm_bank,bench_sustained_events_per_cycle,1.669
 xcm_bank,bench_uncontended_latency_cycles,9
-xcm_bank,cell_area_um2,3641.18
+xcm_bank,cell_area_um2,3715.77
 xcm_bank,core_area_um2,14865.5
 xcm_bank,die_area_um2,15137.5
 xcm_bank,excepted_endpoints,4
 xcm_bank,exceptions,4
-xcm_bank,hold_slack_ns,0.008049
+xcm_bank,hold_slack_ns,0.007046
 xcm_bank,period_ns,1
-xcm_bank,power_mw,13.5635
-xcm_bank,setup_slack_ns,0.002348
-xcm_bank,synth_cells,21769
-xcm_bank,timed_endpoints,16264
-xcm_bank,wire_length_um,212045
+xcm_bank,power_mw,13.6311
+xcm_bank,setup_slack_ns,0.010688
+xcm_bank,synth_cells,22326
+xcm_bank,timed_endpoints,16533
+xcm_bank,wire_length_um,212227

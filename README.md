@@ -18,7 +18,7 @@ partition of run 026.
 
 ## Status
 
-The design is **not signed off**. STATUS_LINE
+The design is **not signed off**. The bank partition `xcm_bank` is signed off on the mended RTL (SIGNOFF PASS, 28 checks, run 031). The top level `xcm` is not: run 031 took it on the bank's first build through its clock tree and a global route on 3 threads, and its routed sign-off figures are still those of run 030's trial N4, on the RTL before the mends.
 
 The figures come from run 031 (`runs/031-mended-rtl-laid-out.rst`), which
 laid out the mends of review rows D1 to D5 (design review, section Defects
@@ -28,7 +28,7 @@ block uses the fields at the sixth `clk` edge after the request, every reset
 reaches its domain through two plain flops after the synchronizer, the
 reset pins' false path to the outputs stays only where `scan_mode` bypasses
 the synchronizers, and shift mode holds the scan flops' SE pins instead of
-`scan_en`, so that flops behind clock gates are timed. RUN_LINE Rows that
+`scan_en`, so that flops behind clock gates are timed. Run 031 is `make flow-all` from a clean clone started at commit 43ef81e on 12 threads. Its bank's first sign-off failed on the new pin, which the SDC had left without an input delay, so the bank was built again at commit 996b429 (the same stages to the digit up to the global route, then an ECO repair of one lane input) and signed off with `--record`; the top was stopped after its global route, which ran again on 3 threads. Rows that
 name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
 is the last release; each run's record is in `runs/`, stage figures in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`. `make ci` passed
@@ -45,24 +45,24 @@ whole at commit CI_COMMIT.
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors 29, 31, 105 and 106, argued in the verification plan) | signoff mutants at the top, clean clone of commit 9439b2c |
 | bank cells | about 22,000 (queue depth set to 12) | 21,552 at placement | run 031 |
 | spine cells | about 15,000 | 30,174 at synthesis, not met | run 031 |
-| bank, routed, SS setup and FF hold on extracted parasitics | met | BANK_TIMING | run 031 |
-| bank routing, DRC, LVS, slew | no violation | BANK_ROUTING | run 031 |
+| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +10.7 ps at SS, hold +7.0 ps at FF in sign-off (the flow's extraction +27.5 and +7.0 ps); both modes, shift now with the gated flops timed | run 031, second build |
+| bank routing, DRC, LVS, slew | no violation | 0 router violations; sign-off routing, drc, lvs and electrical pass | run 031, second build |
 | top placed worst slack, SS | no worse than -50 ps | -2.8 ps | run 031 |
 | top after the clock tree, SS setup and FF hold | met | setup -26.4 ps (clock gate enables in the reorder buffer and ingress), hold +9.9 ps, not met | run 031 |
-| top after global route, SS setup and FF hold | met | TOP_GROUTE | run 031 |
-| top GDS, setup at SS and hold at FF on extracted parasitics | met | TOP_FINAL | run 031 |
-| top routing, DRC, LVS | no violation | TOP_ROUTING | run 031 |
-| top global route | no overflow in strip and channels | TOP_OVERFLOW | run 031 |
+| top after global route, SS setup and FF hold | met | TOP_GROUTE_TEXT | run 031 (3 threads; run 030's trial N4: -38.7 ps, TNS -322.4 ps, hold -8.6 ps, 7 threads) |
+| top GDS, setup at SS and hold at FF on extracted parasitics | met | setup -142.7 ps (197 of 13,930 endpoints: a bank output and the lanes detoured over the banks, R0's answer status), hold -15.9 ps, not met; not yet measured on the mended RTL | run 030, trial N4 sign-off |
+| top routing, DRC, LVS | no violation | 19 router violations after 24 passes, all on M6; sign-off reads 21 on M6, LVS 2 shorts to the supplies, DRC passes; not met; not yet routed on the mended RTL | run 030, trial N4 |
+| top global route | no overflow in strip and channels | 479 at the first global route, at the channel 0/1 crossing, not met (run 030's trial N4: 475 on 7 threads) | run 031 (12 threads) |
 | partition utilization | 53% at first placement | 53.1% placed, 56.5% after global route (the flow's stage metrics) | run 031 |
 | die | 159,000 um2 (outline at RTL freeze) | 326.54 x 486.27 um, 158,786 um2 | run 027, sign-off goals |
 | SLVT share | at most 28% of cells | 6.64% in the routed bank, 5.96% at the top, 6.53% over both levels | run 027, `metrics.py` |
-| clock skew across both levels | at most 100 ps | SKEW | SKEW_FROM |
-| clock insertion | at most 600 ps, 30 ps kept | INSERTION | INSERTION_FROM |
-| clock slew at the top | at most 60 ps | CLOCK_SLEW | CLOCK_SLEW_FROM |
+| clock skew across both levels | at most 100 ps | 51.3 ps at SS by the tree stage's own estimate after the tree (spine registers 503.6 to 554.9 ps, banks' about 515.4 ps); 107.9 ps flat on extracted parasitics in run 030's trial N4, not met there | run 031 tree stage; run 030, trial N4, `clock_skew.py` |
+| clock insertion | at most 600 ps, 30 ps kept | 554.9 ps at SS at the latest spine register by the tree stage's estimate; 595.9 ps flat in run 030's trial N4, without the 30 ps | run 031 tree stage; run 030, trial N4, `clock_skew.py` |
+| clock slew at the top | at most 60 ps | 70.24 ps at TT, 28 pins over, not met; the buffer move of commit 7348e54 is not yet routed | run 030, trial N4 sign-off |
 | static IR drop | 1% partition, 2% top | both pass in sign-off; bank 0.89% and top 1.54% on VSS (6.3 and 10.8 mV) | run 027 sign-off |
 | band density, worst 24 um tile | at most the routed bank's (8,908 signal pins, 59.6% cell area) | 7,775 pins, 53.5%, met | run 027, `band_density.py` |
-| flat timing, joined parasitics | met at SS and FF | FLAT | FLAT_FROM |
-| partition port budgets, all eight instances | 650 ps outside (func), 2,000 ps (shift) | PORTS | PORTS_FROM |
+| flat timing, joined parasitics | met at SS and FF | setup -217.0 ps at SS (the lanes into `u_bank_w1`), hold -15.9 ps at FF, not met | run 030, trial N4, `flat_timing.py` |
+| partition port budgets, all eight instances | 650 ps outside (func), 2,000 ps (shift) | 284 pins over at SS on all eight instances (worst `u_bank_w3/lane_b_arg[12]`, 866.8 ps), none at FF, 32 scan pins in shift, not met | run 030, trial N4, `port_budgets.py` |
 | timeout lateness | a bound | 280 + 48n cycles after the deadline's tick at any rate of timer jobs; met in every bound run | bench `test=tmobound`, `tmoload`, `tmoflood`, `tmohold`, `tmostarve`, `tmocascade`, `workload` |
 
 The RTL of both levels was frozen at commit 5fe888e. It has changed since
@@ -82,7 +82,38 @@ band was raised to 45 um for the measured spine.
 
 Open, each with its figure in `signoff/pending`:
 
-OPEN_LIST
+- The top on the mended RTL: run 031 stopped after its global route, so
+  the routed top's figures are still run 030's trial N4 (RTL before the
+  mends): 19 router violations on M6 and 2 LVS shorts to the supplies at
+  the banks' edges by channel 0/1, setup -142.7 ps at SS (the lanes and bank
+  outputs detoured over the banks at the channel 0/1 crossing, R0's answer
+  status into the TCP reorder buffer), hold -15.9 ps at FF, 106 slew pins,
+  clock slew 70.24 ps at TT, skew across both levels 107.9 ps and the
+  latest sink at 595.9 ps without the 30 ps margin, flat timing and the
+  port budgets. The next step is a release run (`make signoff` from a
+  clean checkout), which rebuilds the bank as signed off here and the top
+  on it.
+- Sustained throughput on a fully armed table: 1.356 events per cycle on
+  6,000 records all armed (scratch variants of `test=workload`, run 031),
+  against at least 1.5; every ARM, DISARM and DELETE is then a timer job of
+  the bank's list manager. `test=workload`, with none of its records armed
+  at the start, gives 1.669.
+- Bank mutants that survived run 031's sign-off: BANK_SURVIVORS
+- The ARM limit by the oldest waiting timeout is tested at a = 1, 2 and 40
+  ticks only; the refusal of every ARM once a reaches 16,383, the four
+  cycles after a transfer in which a bank may still count a timeout, and
+  the data outputs against the clock edge under a reset are not tested.
+- The testbench counts the timeout bound's n over the 24 ticks up to the
+  deadline in every run but `test=tmolong` (review row T8), the reorder
+  buffer's commit order (review row R10), and the spine's size.
+- The `eco` stage stays off at the top (ECO = 0), since its detailed route
+  takes the whole top again (run 029).
+- Not run on the mended RTL: the top's detailed route and sign-off, flat
+  timing, the port budgets and the clock script; the scan shift and
+  four-state checks ran on the top placed on the bank's first build and
+  pass (ports open 264 cycles after reset). No `--release` sign-off has
+  been run.
+- No locked limit was found to misstate the requirements.
 
 `make signoff` builds both levels to GDS, runs the command on each and the
 project's own checks; `make handoff` collects GDS, LEF, Liberty, netlist,

@@ -45,8 +45,8 @@ Bank, first build
 
 The placed worst path is the list manager's state into the fine wheel's
 write data (+12.8 ps), not the new compare. The bank's sign-off
-(``signoff run signoff/xcm_bank.toml --record``) passed 25 checks and
-failed three:
+(``signoff run signoff/xcm_bank.toml --record``) passed 24 checks and
+failed four (``constrained`` as well, on the same missing input delay):
 
 .. code-block:: text
 
@@ -105,7 +105,50 @@ kept for a timeout that the spine holds) in the new logic.
 Top
 ===
 
-TOP
+The top was built on the bank's first build, with the flow inputs of
+commit 28fdf76, whose SDC bounded the register fields to 5 ns from an input
+delay of 4 ns; sign-off's early run later refused any bound over 1 ns, and
+commit 014effd took the fields back to 1 ns inside, so this top is a trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup / TNS, hold (ps)
+     - cells
+   * - global placement
+     - -350.5 / -15,107.1
+     - 31,722
+   * - placement
+     - -2.8 / -2.8 (run 029: -1.4)
+     - 32,970
+   * - clock tree
+     - -26.4 / -249.7, +9.9 (run 030's trial N5: -3.8 / -5.1, +9.8)
+     - 40,424
+   * - global route (3 threads)
+     - -39.5 / -164.9, -22.6 (trial N4: -38.7 / -322.4, -8.6)
+     - 44,076
+
+After the tree the trunk reaches the eight bank pins at 330.3 to 330.5 ps
+at SS and the spine's registers at 503.6 to 554.9 ps (mean 521.0 ps), with
+the banks' registers at about 515.4 ps, so the stage estimates 51.3 ps of
+skew across both levels (run 030's trial N4 measured 107.9 ps flat on its
+extracted layout). The worst paths after the tree end on clock gate
+enables (the TCP reorder buffer's staging gate, the RDMA ingress slots).
+
+The make was stopped while its global route stage repaired, to give the
+bank's second build the cores, and the stage ran again alone on 3 threads
+from the tree's database (2 h 1 min). Its first global route overflows by
+479 (M6 210, M7 263) at the channel 0/1 crossing. It ends at -39.5 ps on the
+lanes from S0 to row 3 (``u_s0/lane_arg[93]_reg`` into ``u_bank_w3``), then
+the RDMA event inputs into the ingress hash (-18.2 ps), and misses hold by
+22.6 ps at FF into the RDMA ingress's waiting-bucket registers from the
+reorder buffer and S0 (scan inputs). The top was not routed.
+
+The top's four-state run passed on its placed netlist (``xstate-check xcm:
+PASS outputs known from cycle 3, ports open 264 cycles after reset``), and
+the scan shift check passed through all 19 chains (chain 18 has four flops
+and does not end on a synchronizer's first flop).
 
 Checks on bad inputs
 ====================
@@ -170,4 +213,11 @@ the shortfall.
 Not run
 =======
 
-NOTRUN
+* The top's detailed route, GDS and sign-off on the mended RTL, flat
+  timing, the port budgets and the clock script; their latest figures are
+  run 030's trial N4, on the RTL before the mends.
+* The netlist checks of the bank's second build; those of the first build
+  were not run either, beyond the top's placed netlist above.
+* ``make handoff`` and a ``--release`` sign-off.
+* ``make ci`` ran whole in a clean clone of commit fefb5f0 and passed
+  (``.ci/run``'s settings, about 30 minutes beside the bank's sign-off).

@@ -196,3 +196,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 031,2026-12-28,996b429,xcm_bank,groute,27.6,0.0,14.4,0,,3748.7,27602
 031,2026-12-28,996b429,xcm_bank,droute (8665 then 1297 902 23 0),,,,,0,,
 031,2026-12-28,996b429,xcm_bank,eco (check +10.2 ps under the 20 ps target; 6 hold buffers of lane_a_op[1] swapped in threshold voltage and 6 slew buffers; 19 nets routed again),27.5,0.0,7.0,,0,,
+031,2026-12-28,28fdf76,xcm,gplace (clean checkout; mended RTL; on the bank's first build; 12 threads),-350.5,-15107.1,,,,5112.1,31722
+031,2026-12-28,28fdf76,xcm,place,-2.8,-2.8,,,,5865.9,32970
+031,2026-12-28,28fdf76,xcm,cts (trunk 330.3 to 330.5 ps; spine registers 503.6 to 554.9 ps; worst clock gate enables of u_tcp_rob and u_rdma_ingress),-26.4,-249.7,9.9,,,6584.0,40424
+031,2026-12-28,28fdf76,xcm,groute (3 threads after the 12-thread make was stopped in this stage; worst u_s0/lane_arg[93] to u_bank_w3; hold u_tcp_rob to u_rdma_ingress scan inputs),-39.5,-164.9,-22.6,479,,7032.7,44076

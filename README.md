@@ -32,7 +32,7 @@ the synchronizers, and shift mode holds the scan flops' SE pins instead of
 name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
 is the last release; each run's record is in `runs/`, stage figures in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`. `make ci` passed
-whole at commit CI_COMMIT.
+whole in a clean clone of commit fefb5f0; later commits change records and documents only.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -49,7 +49,7 @@ whole at commit CI_COMMIT.
 | bank routing, DRC, LVS, slew | no violation | 0 router violations; sign-off routing, drc, lvs and electrical pass | run 031, second build |
 | top placed worst slack, SS | no worse than -50 ps | -2.8 ps | run 031 |
 | top after the clock tree, SS setup and FF hold | met | setup -26.4 ps (clock gate enables in the reorder buffer and ingress), hold +9.9 ps, not met | run 031 |
-| top after global route, SS setup and FF hold | met | TOP_GROUTE_TEXT | run 031 (3 threads; run 030's trial N4: -38.7 ps, TNS -322.4 ps, hold -8.6 ps, 7 threads) |
+| top after global route, SS setup and FF hold | met | setup -39.5 ps (the lanes from S0 to row 3), TNS -164.9 ps, hold -22.6 ps at FF (scan inputs of the RDMA ingress), not met | run 031 (3 threads; run 030's trial N4: -38.7 ps, TNS -322.4 ps, hold -8.6 ps, 7 threads) |
 | top GDS, setup at SS and hold at FF on extracted parasitics | met | setup -142.7 ps (197 of 13,930 endpoints: a bank output and the lanes detoured over the banks, R0's answer status), hold -15.9 ps, not met; not yet measured on the mended RTL | run 030, trial N4 sign-off |
 | top routing, DRC, LVS | no violation | 19 router violations after 24 passes, all on M6; sign-off reads 21 on M6, LVS 2 shorts to the supplies, DRC passes; not met; not yet routed on the mended RTL | run 030, trial N4 |
 | top global route | no overflow in strip and channels | 479 at the first global route, at the channel 0/1 crossing, not met (run 030's trial N4: 475 on 7 threads) | run 031 (12 threads) |
@@ -98,7 +98,12 @@ Open, each with its figure in `signoff/pending`:
   against at least 1.5; every ARM, DISARM and DELETE is then a timer job of
   the bank's list manager. `test=workload`, with none of its records armed
   at the start, gives 1.669.
-- Bank mutants that survived run 031's sign-off: BANK_SURVIVORS
+- Bank mutants that survived run 031's sign-off: six of the seven have neither a better test nor an argument yet: 14 (bit
+  10 of the next pointer in the step-clash compare), 18 (`work == WORK_UNLINK`
+  in the job-cycle count), 29 (the in-flight clash of an access), 101 (a
+  pending slot's commit grant), 102 (the wheel-cycle count) and 111
+  (`ahead_empty`'s write term), all in the list manager or the
+  pending-insert slots. SURVIVOR0
 - The ARM limit by the oldest waiting timeout is tested at a = 1, 2 and 40
   ticks only; the refusal of every ARM once a reaches 16,383, the four
   cycles after a transfer in which a bank may still count a timeout, and

@@ -2018,18 +2018,23 @@ module xcm_tb;
 
   // a stale timeout against a re-armed timer
   //
-  // One record K is armed at bank time 0 with d = 2, so its timeout (K, 3) is presented
-  // at tick 3 and waits while tmo_ready is low. ARMs of K then come a ticks after that
-  // deadline, with no backlog, and each is refused with RANGE when a + d + 1 passes
-  // 16,383. An ARM that is taken gives K a deadline that the waiting timeout must not
-  // carry, since the run ends long before the bank time comes round to it again.
+  // One record K is armed at bank time 0 with d = D - 1, so its timeout (K, D) is
+  // presented at tick D and waits while tmo_ready is low. ARMs of K then come a ticks
+  // after that deadline, with no backlog, and each is refused with RANGE when a + d + 1
+  // passes 16,383. An ARM that is taken gives K a deadline that the waiting timeout must
+  // not carry, since the run ends long before the bank time comes round to it again.
+  //
+  // Far deadlines are reached on ticks of 8 cycles, and the period goes back to 50 cycles
+  // SWITCH_LEAD ticks ahead of D, so the ticks around D and the ARMs are on the slow grid.
 
   localparam int REARM_PERIOD = 50;
+  localparam int FAST_PERIOD = 8;
+  localparam int SWITCH_LEAD = 64;
   localparam int RANGE_LIMIT = 16383;
   localparam int EXPIRY_LEAD = 6;
   localparam int ARM_LEAD = 15;
 
-  task automatic rearm_round(int age, bit reinsert, int first_delay, int count);
+  task automatic rearm_round(int age, bit reinsert, int first_delay, int count, logic [13:0] deadline = 14'd3);
     logic [31:0] key;
     longint presented;
     longint deadline_tick;
@@ -2037,10 +2042,13 @@ module xcm_tb;
     int stale_count;
     logic [13:0] old_deadline;
     bit armed_now;
+    bit fast;
+    longint enabled;
 
     key = fresh_key();
+    fast = int'(deadline) > SWITCH_LEAD;
     register_write(REG_CONTROL, 0);
-    register_write(REG_TICK_PERIOD, REARM_PERIOD - 1);
+    register_write(REG_TICK_PERIOD, (fast ? FAST_PERIOD : REARM_PERIOD) - 1);
     register_read_check(REG_TICK_COUNT, 0, 0, 0);
     logging = 1'b1;
     answer_log.delete();
@@ -2048,29 +2056,40 @@ module xcm_tb;
 
     // armed at bank time 0, then the ticks start with tmo_ready low
     single(TCP, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
-    single(RDMA, key, OP_ARM, 60'd2, 0, 1'b1);
+    single(RDMA, key, OP_ARM, 60'(deadline - 14'd1), 0, 1'b1);
     wait_quiet(2000);
-    if (answer_log.size() != 2 || answer_log[1].data[79:76] !== ST_OK || answer_log[1].data[42:29] !== 14'd3)
-      fail($sformatf("ARM of %h with d 2 at bank time 0 not answered OK with deadline 3", key));
+    if (answer_log.size() != 2 || answer_log[1].data[79:76] !== ST_OK || answer_log[1].data[42:29] !== deadline)
+      fail($sformatf("ARM of %h with d %0d at bank time 0 not answered OK with deadline %h", key, deadline - 14'd1, deadline));
     tmo_mode = 2;
     next_cycle();
     register_write(REG_CONTROL, 1);
+    enabled = cycle;
+
+    // The enable took effect during the write, so when the wait ends tick D is still
+    // SWITCH_LEAD ticks away, less the few that the write took.
+    if (fast) begin
+      while (cycle < enabled + longint'(FAST_PERIOD) * (int'(deadline) - SWITCH_LEAD)) next_cycle();
+      if (tmo_seen) fail($sformatf("timeout of %h presented before tick %0d", key, int'(deadline) - SWITCH_LEAD));
+      register_write(REG_TICK_PERIOD, REARM_PERIOD - 1);
+    end
+
     while (!tmo_seen) begin
       next_cycle();
-      if (cycle > core_release_at + 20000) begin
+      if (cycle > enabled + longint'(FAST_PERIOD) * int'(deadline) + 20000) begin
         fail($sformatf("no timeout of %h presented", key));
         return;
       end
     end
     presented = tmo_first;
-    if (tmo_held !== {key, 16'd3}) fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 16'd3}));
+    if (tmo_held !== {key, 2'b00, deadline})
+      fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, deadline}));
 
-    // Tick 3 came 1 to 12 cycles before the timeout is presented, and an ARM takes its
+    // Tick D came 1 to 12 cycles before the timeout is presented, and an ARM takes its
     // bank time somewhere between its acceptance and its answer about 9 cycles later.
     // ARM_LEAD puts that window 10 to 36 cycles into the tick, so the bank time is known.
     deadline_tick = presented - EXPIRY_LEAD;
-    rearm_time = 3 + age;
-    old_deadline = 14'd3;
+    rearm_time = int'(deadline) + age;
+    old_deadline = deadline;
     if (reinsert) begin
       logic [9:0] west;
       while (cycle < deadline_tick + REARM_PERIOD + ARM_LEAD - 1) next_cycle();
@@ -2086,7 +2105,7 @@ module xcm_tb;
       event_t entry;
       int delay;
       delay = first_delay - n;
-      while (cycle < deadline_tick + longint'(rearm_time - 3) * REARM_PERIOD + ARM_LEAD + 6 * n - 1) next_cycle();
+      while (cycle < deadline_tick + longint'(age) * REARM_PERIOD + ARM_LEAD + 6 * n - 1) next_cycle();
       entry = make_event(n % 2, key, OP_ARM, 60'(delay), 0);
       if (age + delay + 1 > RANGE_LIMIT) entry.status = ST_RANGE;
       else armed_now = 1'b1;
@@ -2129,16 +2148,17 @@ module xcm_tb;
     end
     stale_count = 0;
     foreach (timeout_log[index]) begin
-      if (timeout_log[index].key == key && timeout_log[index].deadline == 14'd3) stale_count++;
-      else fail($sformatf("timeout of %h deadline %h, expected only %h deadline 3", timeout_log[index].key,
-                          timeout_log[index].deadline, key));
+      if (timeout_log[index].key == key && timeout_log[index].deadline == deadline) stale_count++;
+      else fail($sformatf("timeout of %h deadline %h, expected only %h deadline %h", timeout_log[index].key,
+                          timeout_log[index].deadline, key, deadline));
     end
-    if (stale_count != 1) fail($sformatf("timeout of %h deadline 3 transferred %0d times, expected once", key, stale_count));
+    if (stale_count != 1)
+      fail($sformatf("timeout of %h deadline %h transferred %0d times, expected once", key, deadline, stale_count));
     begin
       string how;
       how = reinsert ? " after DELETE and INSERT" : "";
-      $display("tmorearm: ARMs of d %0d down to %0d at bank time %0d (a = %0d)%s, timeout presented at %0d",
-               first_delay, first_delay - count + 1, rearm_time, age, how, presented);
+      $display("tmorearm: deadline %h, ARMs of d %0d down to %0d at bank time %0d (a = %0d)%s, timeout presented at %0d",
+               deadline, first_delay, first_delay - count + 1, rearm_time, age, how, presented);
     end
     logging = 1'b0;
 
@@ -2156,6 +2176,10 @@ module xcm_tb;
     rearm_round(2, 1'b1, RANGE_LIMIT - 3, 1);
     rearm_round(40, 1'b0, RANGE_LIMIT - 40, 2);
     rearm_round(40, 1'b1, RANGE_LIMIT - 40, 2);
+
+    // far deadlines whose bits cover all 14
+    rearm_round(1, 1'b0, RANGE_LIMIT - 1, 2, 14'h1555);
+    rearm_round(3, 1'b1, RANGE_LIMIT - 3, 2, 14'h2AAA);
   endtask
 
   // register fields that reach their pins after the request

@@ -424,10 +424,15 @@ and a combined run counts both parts.
        and the timeout must leave exactly once and never after an ARM
        answered OK with its deadline. Each ARM's window from acceptance to
        answer lies 10 to 36 cycles into a tick, so the bench knows a
-       exactly
+       exactly. Two more rounds hold timeouts with deadlines 0x1555 (a = 1)
+       and 0x2AAA (a = 3, after DELETE and INSERT), which together set every
+       deadline bit, with ticks of 8 cycles until 64 ticks before the
+       deadline. Copies of the RTL whose kept deadline of a held timeout has
+       bit 6, 0 or 13 stuck at 0 (the bank's surviving mutant 0 of run 031)
+       fail it
      - D1
-     - 10,000
-     - 0.7
+     - 147,000
+     - 7.6
    * - ``test=regskew``
      - register fields reaching their pins 2.5, 3 and 4 ns after
        ``reg_req``, ``reg_req`` 4 ns after the fields, and two mixed orders,
@@ -450,7 +455,7 @@ and a combined run counts both parts.
      - 0.6
 
 The first twenty-one runs take about 19 seconds together, and the five
-added last take 6.5 seconds more. Every run checks the resets it makes in
+added last take about 14 seconds more. Every run checks the resets it makes in
 the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
 work as usual and a transfer there is a normal one, from the fourth edge
 every ready and valid must be low, a response or timeout whose valid the

@@ -32,7 +32,7 @@ the synchronizers, and shift mode holds the scan flops' SE pins instead of
 name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
 is the last release; each run's record is in `runs/`, stage figures in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`. `make ci` passed
-whole in a clean clone of commit fefb5f0; later commits change records and documents only.
+whole in a clean clone of commit fefb5f0; later commits change records, documents and `test=tmorearm`, whose runs beyond sign-off's twelve passed again at commit CI2.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -98,14 +98,19 @@ Open, each with its figure in `signoff/pending`:
   against at least 1.5; every ARM, DISARM and DELETE is then a timer job of
   the bank's list manager. `test=workload`, with none of its records armed
   at the start, gives 1.669.
-- Bank mutants that survived run 031's sign-off: six of the seven have neither a better test nor an argument yet: 14 (bit
-  10 of the next pointer in the step-clash compare), 18 (`work == WORK_UNLINK`
-  in the job-cycle count), 29 (the in-flight clash of an access), 101 (a
-  pending slot's commit grant), 102 (the wheel-cycle count) and 111
-  (`ahead_empty`'s write term), all in the list manager or the
-  pending-insert slots. SURVIVOR0
-- The ARM limit by the oldest waiting timeout is tested at a = 1, 2 and 40
-  ticks only; the refusal of every ARM once a reaches 16,383, the four
+- Bank mutants that survived run 031's sign-off (26 of 30 and 17 of 20
+  caught): six have neither a better test nor an argument yet, 14 (bit 10
+  of the next pointer in the step-clash compare), 18 (`work ==
+  WORK_UNLINK` in the job-cycle count), 29 (the in-flight clash of an
+  access), 101 (a pending slot's commit grant), 102 (the wheel-cycle count)
+  and 111 (`ahead_empty`'s write term), all in the list manager or the
+  pending-insert slots. Survivor 0 (bit 6 of the deadline kept for a
+  timeout that the spine holds, in the new logic) is now caught by
+  `test=tmorearm`'s rounds with deadlines 0x1555 and 0x2AAA, shown on
+  copies of the RTL with bit 6, 0 or 13 stuck at 0; the bank's mutation
+  check has not been run again.
+- The ARM limit by the oldest waiting timeout is tested at a = 1, 2, 3 and
+  40 ticks only; the refusal of every ARM once a reaches 16,383, the four
   cycles after a transfer in which a bank may still count a timeout, and
   the data outputs against the clock edge under a reset are not tested.
 - The testbench counts the timeout bound's n over the 24 ticks up to the

@@ -18,21 +18,32 @@ partition of run 026.
 
 ## Status
 
-The design is **not signed off**. The bank partition `xcm_bank` is signed off on the mended RTL (SIGNOFF PASS, 28 checks, run 031). The top level `xcm` is not: run 031 took it on the bank's first build through its clock tree and a global route on 3 threads, and its routed sign-off figures are still those of run 030's trial N4, on the RTL before the mends.
+The design is **not signed off**. The bank partition `xcm_bank` is signed
+off on the mended RTL (SIGNOFF PASS, 28 checks, run 031). The top level
+`xcm` is not: run 031 took it on the bank's first build through its clock
+tree and a global route on 3 threads, and its routed sign-off figures are
+still those of run 030's trial N4, on the RTL before the mends.
 
 The figures come from run 031 (`runs/031-mended-rtl-laid-out.rst`), which
 laid out the mends of review rows D1 to D5 (design review, section Defects
 found on the laid-out design): each bank limits ARM delays by the oldest
 timeout still waiting at the port (new bank pin `exp_left`), the register
 block uses the fields at the sixth `clk` edge after the request, every reset
-reaches its domain through two plain flops after the synchronizer, the
-reset pins' false path to the outputs stays only where `scan_mode` bypasses
-the synchronizers, and shift mode holds the scan flops' SE pins instead of
-`scan_en`, so that flops behind clock gates are timed. Run 031 is `make flow-all` from a clean clone started at commit 43ef81e on 12 threads. Its bank's first sign-off failed on the new pin, which the SDC had left without an input delay, so the bank was built again at commit 996b429 (the same stages to the digit up to the global route, then an ECO repair of one lane input) and signed off with `--record`; the top was stopped after its global route, which ran again on 3 threads. Rows that
-name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
-is the last release; each run's record is in `runs/`, stage figures in
-`runs/runs.csv` and sign-off figures in `runs/signoff.csv`. `make ci` passed
-whole in a clean clone of commit fefb5f0; later commits change records, documents and `test=tmorearm`, whose runs beyond sign-off's twelve passed again at commit CI2.
+reaches its domain through two plain flops after the synchronizer, the reset
+pins' false path to the outputs stays only where `scan_mode` bypasses the
+synchronizers, and shift mode holds the scan flops' SE pins instead of
+`scan_en`, so that flops behind clock gates are timed. Run 031 is `make
+flow-all` from a clean clone started at commit 43ef81e on 12 threads. Its
+bank's first sign-off failed on the new pin, which the SDC had left without
+an input delay, so the bank was built again at commit 996b429 (the same
+stages to the digit up to the global route, then an ECO repair of one lane
+input) and signed off with `--record`; the top was stopped after its global
+route, which ran again on 3 threads. Rows that name an earlier run come from
+it, and release 1.1 (commit c60179d, run 027) is the last release; each
+run's record is in `runs/`, stage figures in `runs/runs.csv` and sign-off
+figures in `runs/signoff.csv`. `make ci` passed whole in a clean clone of
+commit fefb5f0; later commits change records, documents and `test=tmorearm`,
+whose runs beyond sign-off's twelve and the bank's sign-off bench passed again in a clean clone of commit 3f74eb5.
 
 | target | limit | measured | from |
 |---|---|---|---|

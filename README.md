@@ -43,7 +43,8 @@ it, and release 1.1 (commit c60179d, run 027) is the last release; each
 run's record is in `runs/`, stage figures in `runs/runs.csv` and sign-off
 figures in `runs/signoff.csv`. `make ci` passed whole in a clean clone of
 commit fefb5f0; later commits change records, documents and `test=tmorearm`,
-whose runs beyond sign-off's twelve and the bank's sign-off bench passed again in a clean clone of commit 3f74eb5.
+whose runs beyond sign-off's twelve and the bank's sign-off bench passed
+again in a clean clone of commit 3f74eb5.
 
 | target | limit | measured | from |
 |---|---|---|---|

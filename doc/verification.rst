@@ -240,10 +240,12 @@ and a combined run counts both parts.
        tail and the rest); two neighbours of one list removed in one cycle;
        an update of a neighbour in each cycle from two before to six after
        the disarm. Then the steps of ``tmoclaim`` and ``tmoshare`` (see
-       `Mutants of the list manager with turns`_)
+       `Mutants of the list manager with turns`_) and of ``tmoqueue`` and
+       ``tmounlink`` (see `Mutants of the bank after the waiting-timeout
+       limit`_)
      - N1, N2, N3, L5, S4
-     - 115,200
-     - 3.9
+     - 188,100
+     - 12.4
    * - ``test=tmostall``
      - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
        with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
@@ -1054,6 +1056,191 @@ after the record's deadline, because an expiry gives way to a job queued
 before it. Four disarmed heads time out in ``test=tmohold``, but the
 testbench cannot see whether any of their DISARMs had queued a job before
 the expiry, so the branch may or may not be reached.
+
+Mutants of the bank after the waiting-timeout limit
+===================================================
+
+Sign-off's mutation check of the bank partition in run 031 (second build,
+with the ARM limit by the oldest waiting timeout) caught 26 of 30 mutants and
+17 of 20 control mutants. Survivor 0 is now caught by ``test=tmorearm``, and
+the other six are below. The bank's check builds one mutated netlist of
+``xcm_bank`` (``mutated.v``) and runs the top's testbench and its twelve
+sign-off runs on it, so all eight bank instances carry the change. Where the
+change sits in a loop, only one unrolled copy has it. We found that copy by
+following the mutant's select signal in ``mutated.v`` to its operands: job
+entry 2 for mutant 14, record 1 of the access against the stage-2 op for
+mutant 29, and pending slot 2 for mutant 101. We then made all six changes in
+one scratch copy of the RTL, each enabled by a plusarg of the simulation, in
+the same unrolled copy and in every bank, and ran every run of
+``tb/runs.txt`` and ``BENCH_EXTRA`` with ``+verilator+noassert``. Only
+mutants 14 and 111 failed a run, both ``test=tmoguard``, which is not one of
+the twelve, and mutant 111 only in the run's probe step. Separate copies
+with only the change of mutant 14 or 18 fail the new cases with the same
+first errors as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 44 36
+
+   * - mutant
+     - bank
+     - change
+     - caught now by
+   * - 14
+     - every bank
+     - job entry 2 compared in the step-clash check with the next pointer
+       with bit 10 cleared (``clash_now``)
+     - ``test=timers``, steps of ``tmoqueue``
+   * - 18
+     - every bank
+     - cycles of an unlink job not counted as job cycles in the credit
+       (``job_cycle``), apart from the cycle in which it starts
+     - ``test=timers``, steps of ``tmounlink``
+   * - 29
+     - every bank
+     - record 1 of an access does not wait for an op in stage 2 on its
+       bucket (``inflight_clash``)
+     - nothing, see the arguments below
+   * - 101
+     - every bank
+     - pending slot 2 stays committing in the cycle after its grant instead
+       of going to writing
+     - nothing, see the arguments below
+   * - 102
+     - every bank
+     - every cycle of a busy manager counts as a wheel cycle
+       (``wheel_cycle``)
+     - nothing, see the arguments below
+   * - 111
+     - every bank
+     - the read-ahead never marks the next fine slot empty
+       (``ahead_empty``), so every step is a full step
+     - nothing, see the arguments below
+
+The two new cases run alone (``+test=tmoqueue``, ``+test=tmounlink``) and
+after ``tmoclaim`` and ``tmoshare`` at the end of ``test=timers``, so that
+sign-off's runs include them. Both cover every bank.
+
+* ``tmoqueue``: in each bank, an ARM of delay 0 is applied just before a
+  tick, behind one to four re-arms with both neighbours. The first re-arm
+  runs through the tick, so the ARM waits in job entry 0, 1, 2 or 3 when
+  the step to its deadline is owed, and the step must wait until the ARM
+  is linked. ``ALIGN`` takes a span for this case, and its ticks lie between
+  1,064 and 1,808 modulo 2,048, where bit 10 of the pointer is set. With
+  mutant 14 the step passes the ARM in entry 2. The ARM then finds its
+  deadline at the pointer, is linked into the coarse slot at the pointer as
+  if it were a revolution ahead, and would leave 16,384 ticks late. The
+  ARMs queued third and fourth are lost in every bank, because the fourth
+  moves up to entry 2 when the second re-arm starts. On the unchanged RTL
+  the worst timeout leaves 90 cycles after its tick (least margin 238
+  cycles). ``test=tmoguard`` also reaches entry 2 with a pointer of this
+  kind, but it is outside the twelve.
+* ``tmounlink``: in each bank, 96 records, each alone on way 0 of its
+  bucket, are armed 7,000 ticks ahead, so every DISARM of them is an
+  unlink whose neighbours take SRAM passes of their own. Four ARMs with
+  d = 5 are followed by the 96 DISARMs back to back, odd records first
+  while both their neighbours are still listed. The job queue stays full
+  for the whole stream, and the bank holds the rest of the DISARMs at its
+  queue head. Every timeout is held to the bound. On the unchanged RTL the
+  worst timeout leaves 56 cycles after its tick (least margin 249 cycles).
+  With mutant 18 an unlink adds one to the credit instead of its length,
+  so the wheel's overruns are repaid at one cycle a job. The third and
+  fourth records of a bank leave up to 568 cycles after their tick against
+  bounds of 376 and 424 cycles, in every bank.
+
+We tried larger groups while writing ``tmounlink``. With twelve records due
+at once the mutant passed (536 cycles against 808 with n = 11), because the
+bound grows by 48 cycles a record, while the mutant's latest timeout came no
+later than with four. With a pool of 56 or 64 records, one bank of the eight
+passed. Only ``test=timers`` gets longer, from 115,200 to 188,058 cycles,
+most of it the wait of ``tmoqueue`` for its span. Its time in the run table was measured on
+a slower machine than the other rows. There the unchanged ``test=timers``
+took 7.9 seconds before the change and 12.4 after, and the twelve sign-off
+runs 30.7 and 34.8 seconds together.
+
+.. list-table:: Runs on the unchanged RTL and on each mutant, port checks only
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - RTL
+     - runs that fail
+     - first error
+   * - unchanged
+     - none
+     -
+   * - mutant 14
+     - ``test=timers``, ``test=tmoguard``, ``test=tmoqueue``
+     - timeout of b928cf87 deadline 2458 lost (armed at 149847 with d 0)
+   * - mutant 18
+     - ``test=timers``, ``test=tmounlink``
+     - timeout of ebf47873 deadline 289b at 167773, 459 cycles after its
+       tick, over the bound of 424 with n = 3
+   * - mutant 29
+     - none
+     -
+   * - mutant 101
+     - none
+     -
+   * - mutant 102
+     - none
+     -
+   * - mutant 111
+     - ``test=tmoguard`` (probe step only)
+     - stepped guard of bank 0 held 0 steps with an arm due, expected at
+       least 1
+
+The failure of ``test=tmoguard`` on mutant 111 comes from the probe of the
+list manager's ``stepped`` guard (see `Timeout lateness`_), which reads RTL
+signals and is not a check at the ports. Sign-off's bench builds leave the
+probe out. Every timeout of that run stays within the bound.
+
+The remaining four changes cannot be seen at the ports, for the reasons
+below. Mutants 29 and 102 gave the same latency, lateness and throughput
+figures as the unchanged RTL in all twenty-eight runs.
+
+- Mutant 29. The access engine waits while an op in stage 1 or stage 2 is
+  on one of its buckets, and the change drops the check of record 1 (a
+  neighbour or the head of the new list) against stage 2. An op in stage 2
+  that writes back (an UPDATE or DELETE that hits) owns that SRAM slot, so
+  the list manager gets no grant in it, and its write lands at the next
+  edge, before any access granted later. Every other op in stage 2 writes
+  nothing and has already read its record at the edge before stage 2,
+  while the manager's access reaches the context SRAMs two edges after its
+  grant. The answers carry the armed bit and deadline, which a neighbour's
+  link write does not change. So both designs read and write the same words
+  in the same order, and the manager can only be granted a cycle earlier.
+- Mutant 101. Pending slot 2 stays committing in the cycle after its grant,
+  and the write that follows the grant still frees it at the next edge. In
+  that one cycle it can be the lowest committing slot again, so the choice
+  registered for the next cycle asks for it once more. If that request is
+  granted, the commit writes the same tag word and the same initial record
+  into the same bucket and way a second time, two edges after the first
+  writes. Nothing can have changed them in between, because the bucket is
+  held through the cycle after the grant, and the repeated request holds
+  issue in the cycle after that, so no op on the bucket and no claim of the
+  freed slot can come first. If a write-back or the list manager's slot
+  takes that cycle, the request moves to another slot at the next edge.
+  The answers and timeouts stay the same, and an op behind a commit of slot
+  2 can issue one cycle later. ``test=workload`` took 12,221 cycles against
+  12,165 and measured the same 1.669 events per cycle.
+- Mutant 102. The credit update gives a job cycle precedence, so the only
+  cycles that change are job cycles at the credit's limit of 63, where the
+  credit now drops to 62 instead of holding. The wheel's next turn can
+  therefore end one cycle sooner. The derivation of the bound in the
+  interface specification leaves the wheel 51 cycles in hand (63 less 12
+  cycles of giving way). With 50 the sum is 273 + 48n, still within
+  280 + 48n. The credit reaches 63 only while jobs run for more than 63
+  cycles and the wheel owes work that it cannot start.
+- Mutant 111. Without the read-ahead every pointer step is a full step in
+  ``IDLE`` with a walk of its slot, 2 cycles of the wheel taken in its
+  turns, instead of a count beside the running job. The bound's derivation
+  already counts each step at 4 cycles with jobs beside it, against ticks at
+  least 8 cycles apart, and jobs still get half of the manager, so the
+  bound holds. The latest timeouts leave later on the mutant (406 to 430
+  cycles after the tick in ``test=workload``, 69 to 92 in
+  ``test=tmoflood``), the least margin of any run is 156 cycles, and
+  ``test=workload`` measures 1.632 events per cycle against 1.669, above
+  the 1.5 required.
 
 Power of the routed levels
 ==========================

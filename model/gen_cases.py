@@ -256,10 +256,10 @@ class Case:
         self.add(CALIBRATE, p0=key, p1=probes, tcp_expect=expect)
         record.armed = 0
 
-    def align(self, tick, offset):
+    def align(self, tick, offset, span=0):
         """Wait until an event accepted next lands at the given fine-wheel tick
-        (modulo 256) plus an offset in cycles."""
-        self.add(ALIGN, p0=tick, p1=offset & 0xFFFFFFFF)
+        (modulo 256, or modulo span when given) plus an offset in cycles."""
+        self.add(ALIGN, p0=tick, p1=offset & 0xFFFFFFFF, p2=span)
 
     def measure(self, what, start):
         self.add(MEASURE, p0=what, p1=1 if start else 0)
@@ -970,6 +970,8 @@ def timers(case):
     case.late_check(False)
     tmoclaim(case)
     tmoshare(case)
+    tmoqueue(case)
+    tmounlink(case)
 
 
 @run
@@ -1940,6 +1942,92 @@ def tmoshare(case):
             case.expect_timeout(key)
         case.quiet(limit=SHARE_LIMIT)
     case.drain(limit=40000, count=8 * (SHARE_RECORDS + SHARE_ARMS))
+
+
+# ARMs due at the next pointer in each place of the job queue
+
+QUEUE_SPAN = 2048
+QUEUE_FIRST = 1024 + 40
+QUEUE_PLACES = 4
+QUEUE_LEAD = 14
+QUEUE_GAP = 24
+
+
+@run
+def tmoqueue(case):
+    """ARMs of delay 0 waiting in each place of the job queue when their tick comes, at pointers with bit 10 set, in every bank"""
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+    streams = [TimerStream(case, bank, 1) for bank in range(8)]
+    keys = [[case.record_in_bank(bank) for _ in range(QUEUE_PLACES)] for bank in range(8)]
+    case.quiet()
+
+    # An ARM of delay 0 applied just before a tick is due at the pointer that the tick
+    # owes, so the step must wait until the ARM is linked. One to four re-arms go
+    # first, and the first of them runs through the tick, so the ARM waits in job
+    # entry 0 to 3 when the step is owed. The ticks lie in the upper half of a span of
+    # 2,048, where bit 10 of the pointer is set.
+    case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
+    tick = QUEUE_FIRST
+    for bank in range(8):
+        stream = streams[bank]
+        case.align(tick - 8, 2, QUEUE_SPAN)
+        stream.start(period)
+        for place, key in enumerate(keys[bank]):
+            case.quiet()
+            case.align(tick, -QUEUE_LEAD, QUEUE_SPAN)
+            for _ in range(place + 1):
+                stream.job()
+            case.single((bank + place) % 2, key, xm.OP_ARM, 0, exact=True)
+            case.expect_timeout(key)
+            tick += QUEUE_GAP
+    case.drain(limit=20000)
+    case.late_bound(False)
+
+
+# timeouts under a stream of unlinks
+
+UNLINK_POOL = 96
+UNLINK_DUE = 4
+UNLINK_FAR = 7000
+
+
+@run
+def tmounlink(case):
+    """Timeout lateness under back-to-back DISARMs of listed records, faster than the list manager takes them, in every bank"""
+    period = 16
+    case.reg_write(REG_TICK_PERIOD, period - 1)
+    probe = case.record_in_bank(6)
+    case.quiet()
+    case.calibrate(probe, period + 1)
+
+    # The pool is armed far ahead into the coarse wheel, each record alone on way 0 of
+    # its bucket, so every DISARM is an unlink whose neighbours take passes of their
+    # own. The odd records go first, while both their neighbours are still listed, then
+    # the even ones. The job queue stays full for the whole stream, and four records
+    # fall due six ticks into it, so only the wheel's turns bring their timeouts out
+    # within the bound.
+    case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
+    for bank in range(8):
+        buckets = case.rng.sample(range(256), UNLINK_POOL)
+        pool = [case.record_in_bank(bank, bucket=bucket) for bucket in buckets]
+        due = [case.record_in_bank(bank) for _ in range(UNLINK_DUE)]
+        case.quiet()
+        for key in pool:
+            case.single(TCP, key, xm.OP_ARM, UNLINK_FAR)
+            case.expect_timeout(key, False)
+        case.quiet()
+        case.align(ANY_TICK, 1)
+        for n, key in enumerate(due):
+            case.single(n % 2, key, xm.OP_ARM, 5, exact=True)
+            case.expect_timeout(key)
+        for n, key in enumerate(pool[1::2] + pool[0::2]):
+            case.single(n % 2, key, xm.OP_DISARM, exact=True)
+        case.drain(limit=20000)
+    case.late_bound(False)
 
 
 # a DISARM of a record armed far ahead, queued while the walk expires its bucket neighbour

@@ -1525,19 +1525,21 @@ module xcm_tb;
     wait_quiet(2000);
   endtask
 
-  task automatic align(int tick, int offset);
+  task automatic align(int tick, int offset, int span);
     longint target;
     int count;
     if (!grid_valid) begin
       fail("bench: ALIGN without a calibrated tick grid");
       return;
     end
+    // ticks modulo the fine wheel unless a longer span is given
+    if (span == 0) span = 256;
     count = grid_tick(cycle + 4, grid_low);
-    // a tick above 255 takes the next tick boundary
-    if (tick < 256) count = count + ((tick - count) % 256 + 256) % 256;
+    // a tick above the span takes the next tick boundary
+    if (tick < span) count = count + ((tick - count) % span + span) % span;
     target = grid_low + longint'(count - grid_base) * grid_period + offset;
     while (target <= cycle + 2) begin
-      count += tick < 256 ? 256 : 1;
+      count += tick < span ? span : 1;
       target = grid_low + longint'(count - grid_base) * grid_period + offset;
     end
     // an event driven in cycle n is accepted at edge n + 1
@@ -2476,7 +2478,7 @@ module xcm_tb;
           rsp_mode[RDMA] = 0;
           tmo_mode = 0;
         end
-        ALIGN: align(int'(step[495:464]), int'($signed(step[463:432])));
+        ALIGN: align(int'(step[495:464]), int'($signed(step[463:432])), int'(step[431:416]));
         GAPS: gap_percent = int'(step[495:464]);
         MEASURE: measure(int'(step[495:464]), step[432]);
         LATENCY_REPORT: latency_report();

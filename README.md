@@ -111,12 +111,13 @@ Open, each with its figure in `signoff/pending`:
   the bank's list manager. `test=workload`, with none of its records armed
   at the start, gives 1.669.
 - Bank mutants that survived run 031's sign-off (26 of 30 and 17 of 20
-  caught): six have neither a better test nor an argument yet, 14 (bit 10
-  of the next pointer in the step-clash compare), 18 (`work ==
-  WORK_UNLINK` in the job-cycle count), 29 (the in-flight clash of an
-  access), 101 (a pending slot's commit grant), 102 (the wheel-cycle count)
-  and 111 (`ahead_empty`'s write term), all in the list manager or the
-  pending-insert slots. Survivor 0 (bit 6 of the deadline kept for a
+  caught): 14 (bit 10 of the next pointer in the step-clash compare) and
+  18 (`work == WORK_UNLINK` in the job-cycle count) now fail
+  `test=timers`, through its new steps `tmoqueue` and `tmounlink`, on a
+  copy of the RTL with the change. The verification plan argues that 29
+  (the in-flight clash of an access), 101 (a pending slot's commit grant),
+  102 (the wheel-cycle count) and 111 (`ahead_empty`'s write term) cannot
+  be seen at the ports. Survivor 0 (bit 6 of the deadline kept for a
   timeout that the spine holds, in the new logic) is now caught by
   `test=tmorearm`'s rounds with deadlines 0x1555 and 0x2AAA, shown on
   copies of the RTL with bit 6, 0 or 13 stuck at 0; the bank's mutation

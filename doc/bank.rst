@@ -523,9 +523,11 @@ The manager reads the fine word one slot ahead of the pointer in cycles that
 leave the fine SRAM free (ACCESS, ACCESS_WAIT, LINK_WAIT and EXPIRE_HEAD) and
 keeps a flag (``ahead_empty``) while that slot is empty. A step into a slot
 known to be empty is only a count. It takes no cycle of the manager and may
-run beside a job, even one that starts in the same cycle. Any fine write or
-step clears the flag, and a wrap always takes the full step, which reads the
-coarse word. The read-ahead is never captured into the wheel word that jobs
+run beside a job, even one that starts in the same cycle. A step clears the
+flag, and so does every write cycle of a link or an unlink, since the fine
+write strobe is raised there even when only the coarse word is written. That
+costs a read-ahead now and then but never gives a wrong count. A wrap always
+takes the full step, which reads the coarse word. The read-ahead is never captured into the wheel word that jobs
 and walks use. Because of ``stepped``, the pointer advances at most once in
 two cycles.
 

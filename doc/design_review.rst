@@ -769,6 +769,8 @@ again (run 031).
      - ``test=tmorearm``: re-arms at a = 1, 2 and 40 ticks, alone and after
        DELETE and INSERT; RANGE at the aliasing delay, OK one tick less,
        (K, 3) exactly once. It fails on the RTL before the change.
+       ``test=tmoblock``: every ARM of the bank refused from a = 16,383 until
+       the timeouts have left, and the four cycles after a transfer.
    * - D2
      - serious
      - The master drives ``reg_req`` and the fields from one ``reg_clk``
@@ -828,8 +830,8 @@ again (run 031).
        state the edges.
      - ``test=resetedge``: ``rst_n`` 0.2, 0.5 and 0.8 ns after an edge in
        mid-traffic and ``reg_rst_n`` 2, 5 and 8 ns after a ``reg_clk`` edge,
-       failing on any handshake output or ``reg_ack`` that changes off its
-       clock edge. It fails on the RTL before the change.
+       failing on any handshake output, data output or ``reg_ack`` that
+       changes off its clock edge. It fails on the RTL before the change.
    * - D5
      - moderate
      - Shift mode held ``scan_en`` at 1, and OpenSTA passes no clock edge

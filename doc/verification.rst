@@ -433,6 +433,23 @@ and a combined run counts both parts.
      - D1
      - 147,000
      - 7.6
+   * - ``test=tmoblock``
+     - a timeout of deadline 3 held at the port with ticks of 8 cycles until
+       its age a is 16,347 to 16,373 ticks, then ticks of 50 cycles from a
+       stopped prescaler, so the bench knows a for every ARM. At a = 16,382 an
+       ARM of d = 0 is accepted and one of d = 1 refused; at a = 16,383,
+       16,384, 16,385, 16,390 and 16,400 every ARM of the bank (d = 0 and
+       16,000) is refused with the record unchanged, while an ARM of d = 0 on
+       another bank is accepted. After the port opens the three timeouts
+       leave once each and the bank accepts d = 16,382 again. Then 17 rounds
+       with a = 3 move the transfer of the held timeout from 10 cycles after
+       to 6 cycles before the acceptance of an ARM of d = 16,383 - a, which
+       must be refused when its answer comes before the transfer, accepted
+       when it is accepted more than four cycles after it, and may get either
+       answer between
+     - D1
+     - 152,700
+     - 9.8
    * - ``test=regskew``
      - register fields reaching their pins 2.5, 3 and 4 ns after
        ``reg_req``, ``reg_req`` 4 ns after the fields, and two mixed orders,
@@ -446,33 +463,34 @@ and a combined run counts both parts.
      - ``reg_rst_n`` 2, 5 and 8 ns after a ``reg_clk`` edge, with
        ``reg_ack`` high and with a request waiting, and ``rst_n`` 0.2, 0.5
        and 0.8 ns after a ``clk`` edge, twice each, in mid-traffic. A
-       monitor fails any change of the five handshake outputs or of
-       ``reg_ack`` more than 0.1 ns after its clock's rising edge. Each reset
-       is followed by a fresh LOOKUP, INSERT and LOOKUP or by a register read
-       and write
+       monitor fails any change of the five handshake outputs, of
+       ``reg_ack``, ``tcp_rsp_data``, ``rdma_rsp_data`` or ``tmo_data`` more
+       than 0.1 ns after its clock's rising edge, and any change of
+       ``reg_rdata`` during an acknowledged read or more than 0.1 ns after the
+       rising edges of both clocks. Each reset is followed by a fresh LOOKUP,
+       INSERT and LOOKUP or by a register read and write
      - D4
      - 8,300
      - 0.6
 
-The first twenty-one runs take about 19 seconds together, and the five
-added last take about 14 seconds more. Every run checks the resets it makes in
+The first twenty-one runs take about 19 seconds together, and the six
+added last take about 24 seconds more. Every run checks the resets it makes in
 the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
 work as usual and a transfer there is a normal one, from the fourth edge
 every ready and valid must be low, a response or timeout whose valid the
 reset takes back is not an error, and ``reg_ack`` follows the same rule on
-``reg_clk``. Not tested: the refusal of every ARM once a reaches 16,383
-(about 16,000 ticks of stall), the four cycles after a transfer in which a
-bank may still count the timeout, and the data outputs (``rsp_data``,
-``tmo_data``, ``reg_rdata``) against the clock edge, which the monitor of
-``test=resetedge`` leaves out. The reference model refuses an ARM on the
-backlog only, so only ``test=tmorearm`` checks the rule on a waiting
-timeout; no generated case arms near that limit while a timeout waits. The random start state of
+``reg_clk``. The reference model refuses an ARM on the backlog only, so the
+rule on a waiting timeout is checked by ``test=tmorearm`` and
+``test=tmoblock`` alone, and no generated case arms near that limit while a
+timeout waits. Not tested: ages beyond 16,400 ticks (past 24,576 the age
+modulo 16384 is above 8,192 again), and an ARM against the next waiting
+timeout of a bank after its oldest has left. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
-The last fourteen runs (``test=tmobound``, ``test=tmoload``,
+The last fifteen runs (``test=tmobound``, ``test=tmoload``,
 ``test=tmoflood``, ``test=tmowindow``, ``test=tmohold``, ``test=tmostarve``,
 ``test=tmocascade``, ``test=reorder``, ``test=tmofar``, ``test=tmoguard``,
-``test=tmolong``, ``test=tmorearm``, ``test=regskew`` and
+``test=tmolong``, ``test=tmorearm``, ``test=tmoblock``, ``test=regskew`` and
 ``test=resetedge``) are run by ``tb/run.sh`` and by
 ``make bench-extra`` on every landing, since sign-off takes twelve runs at
 most.
@@ -705,6 +723,17 @@ either outcome or takes the reading below.
   on that port has left. It is held to 13 cycles from that transfer, and
   must not wait for the other port, even when a younger event of the other
   port shares its buckets.
+- ``test=tmoblock`` takes the release of the 50-cycle ticks from the
+  register request of the ``CONTROL`` write, as the access edge stated in the
+  specification, and checks it with two ARMs early and late in the first
+  tick. The bank time of an ARM is any edge from its acceptance to the edge
+  that presents its answer, and the held timeout counts from its transfer
+  edge to four edges after it.
+- ``reg_rdata`` is loaded by the core clock, so it changes just after a
+  ``clk`` edge while ``reg_ack`` is low, not after a ``reg_clk`` edge as the
+  specification's Resets section says of every output (30 such changes in
+  ``test=resetedge``). The monitor takes a ``clk`` edge as well, and a read
+  that is acknowledged must keep its data until ``reg_req`` falls.
 - Writes to read-only registers are ignored, and byte addresses that are not
   register addresses (for example ``0x0001``) count as unmapped.
 

@@ -2266,6 +2266,24 @@ module xcm_tb;
   always @(rdma_rsp_valid) edge_change("rdma_rsp_valid", clk_edge_at, "clk");
   always @(tmo_valid) edge_change("tmo_valid", clk_edge_at, "clk");
   always @(reg_ack) edge_change("reg_ack", reg_clk_edge_at, "reg_clk");
+  always @(tcp_rsp_data) edge_change("tcp_rsp_data", clk_edge_at, "clk");
+  always @(rdma_rsp_data) edge_change("rdma_rsp_data", clk_edge_at, "clk");
+  always @(tmo_data) edge_change("tmo_data", clk_edge_at, "clk");
+
+  // reg_rdata is loaded in the core domain, so it may move just after a clk edge while
+  // reg_ack is low. From a reg_clk edge that sees reg_ack high after a read until
+  // reg_req falls it must not move at all.
+  int rdata_off_reg_clk = 0;
+
+  always @(reg_rdata) begin
+    if (edge_check) begin
+      if ($realtime - clk_edge_at > EDGE_WINDOW_NS && $realtime - reg_clk_edge_at > EDGE_WINDOW_NS)
+        fail($sformatf("reg_rdata changed %0.3f ns after the rising edge of clk and %0.3f ns after that of reg_clk",
+                       $realtime - clk_edge_at, $realtime - reg_clk_edge_at));
+      if ($realtime - reg_clk_edge_at > EDGE_WINDOW_NS) rdata_off_reg_clk++;
+      if (reg_read_held && reg_req === 1'b1) fail("reg_rdata changed while a read was acknowledged");
+    end
+  end
 
   // each reset alone at points inside a cycle of its clock, in mid-traffic
   //
@@ -2413,6 +2431,363 @@ module xcm_tb;
 
     for (int round = 0; round < 6; round++) core_reset_at_offset(offsets[round % 3]);
     hold_offers = 1'b0;
+    $display("resetedge: reg_rdata changed %0d times more than %0.1f ns after a reg_clk edge", rdata_off_reg_clk, EDGE_WINDOW_NS);
+  endtask
+
+  // ARMs of a bank whose oldest waiting timeout has reached the age limit
+  //
+  // A timeout of deadline 3 is held at the port with ticks of 8 cycles until its age
+  // is about 40 ticks short of 16,383. There the prescaler is stopped, an ARM on
+  // another bank reads the bank time, and ticks of 50 cycles start from a release
+  // edge that we take from the register request. Every ARM after that is accepted
+  // 15 to 31 cycles into its tick and answered before the tick ends, so the bench
+  // knows the age of the waiting timeout for each of them.
+
+  localparam int BLOCK_FAST_PERIOD = 8;
+  localparam int BLOCK_PERIOD = 50;
+  localparam int BLOCK_LEAD = 15;
+  localparam int BLOCK_STOP_AGE = RANGE_LIMIT - 45;
+  localparam int RELEASE_EDGES = 7;
+  localparam int TRANSFER_TAIL = 4;
+  localparam logic [13:0] BLOCK_DEADLINE = 14'd3;
+
+  typedef struct {
+    logic [31:0] key;
+    int delay;
+    int age;
+    logic [3:0] status;
+    bit either;
+    logic armed;
+    logic [13:0] deadline;
+    longint accepted;
+  } block_arm_t;
+
+  block_arm_t block_arms[$];
+
+  // age of the waiting timeout at the release edge of the 50-cycle ticks
+  longint block_release = 0;
+  int block_base = 0;
+
+  // a key that inserts into the given west bank, on a bucket of its own
+  function automatic logic [31:0] key_in_bank(int row);
+    logic [31:0] key;
+    do key = fresh_key(); while (place(key, 0) / 256 != row || table_load[0][place(key, 0)] != 0);
+    return key;
+  endfunction
+
+  function automatic longint block_tick(int age);
+    return block_release + longint'(age - block_base) * BLOCK_PERIOD;
+  endfunction
+
+  task automatic wait_edge(longint edge_number);
+    if (cycle > edge_number - 1) fail($sformatf("bench: edge %0d already passed at %0d", edge_number, cycle));
+    while (cycle < edge_number - 1) next_cycle();
+  endtask
+
+  // One ARM accepted at the given edge. The record as it stands goes along for the
+  // check of a RANGE answer.
+  task automatic block_arm(int port, logic [31:0] key, int delay, int age, logic [3:0] status, bit either,
+                           logic armed, logic [13:0] deadline, longint accepted);
+    event_t entry;
+    block_arm_t plan;
+    wait_edge(accepted);
+    entry = make_event(port, key, OP_ARM, 60'(delay), 0);
+    entry.status = either ? ST_OK : status;
+    entry.range_alternative = either;
+    entry.armed = armed;
+    if (port == TCP) present(entry, 1'b1, entry, 1'b0, 1'b1);
+    else present(entry, 1'b0, entry, 1'b1, 1'b1);
+    if (cycle != accepted) fail($sformatf("bench: ARM of %h accepted at %0d, planned for %0d", key, cycle, accepted));
+    plan.key = key;
+    plan.delay = delay;
+    plan.age = age;
+    plan.status = status;
+    plan.either = either;
+    plan.armed = armed;
+    plan.deadline = deadline;
+    plan.accepted = cycle;
+    block_arms.push_back(plan);
+  endtask
+
+  function automatic void block_check_arms(logic [13:0] waiting_deadline);
+    foreach (block_arms[n]) begin
+      block_arm_t plan;
+      bit found;
+      plan = block_arms[n];
+      found = 1'b0;
+      foreach (answer_log[index]) begin
+        event_t answer;
+        logic [3:0] status;
+        logic [13:0] expected_deadline;
+        answer = answer_log[index];
+        if (answer.opcode != OP_ARM || answer.key != plan.key || answer.accepted != plan.accepted) continue;
+        found = 1'b1;
+        status = answer.data[79:76];
+        if (plan.either ? (status !== ST_OK && status !== ST_RANGE) : status !== plan.status)
+          fail($sformatf("ARM of %h with d %0d at a = %0d accepted at %0d answered %h, expected %s",
+                         plan.key, plan.delay, plan.age, plan.accepted, status,
+                         plan.either ? "OK or RANGE" : (plan.status == ST_OK ? "OK" : "RANGE")));
+        if (status === ST_RANGE && (answer.data[43] !== plan.armed || answer.data[42:29] !== plan.deadline))
+          fail($sformatf("RANGE answer %h of %h changed the record, expected armed %b deadline %h",
+                         answer.data, plan.key, plan.armed, plan.deadline));
+        expected_deadline = 14'((int'(waiting_deadline) + plan.age + plan.delay + 1) % 16384);
+        if (status === ST_OK && answer.data[42:29] !== expected_deadline)
+          fail($sformatf("ARM of %h with d %0d at a = %0d answered deadline %h, expected %h",
+                         plan.key, plan.delay, plan.age, answer.data[42:29], expected_deadline));
+        if (verbose) $display("%0d: ARM of %h d %0d at a = %0d accepted at %0d, presented at %0d, answered %h",
+                              cycle, plan.key, plan.delay, plan.age, plan.accepted, answer.presented, status);
+      end
+      if (!found) fail($sformatf("bench: no answer logged for the ARM of %h accepted at %0d", plan.key, plan.accepted));
+    end
+  endfunction
+
+  // the timeouts of a round, each transferred exactly once
+  function automatic void block_check_timeouts(logic [31:0] keys[$], logic [13:0] deadlines[$]);
+    foreach (keys[n]) begin
+      int count;
+      count = 0;
+      foreach (timeout_log[index]) if (timeout_log[index].key == keys[n] && timeout_log[index].deadline == deadlines[n]) count++;
+      if (count != 1) fail($sformatf("timeout of %h deadline %h transferred %0d times, expected once", keys[n], deadlines[n], count));
+    end
+    foreach (timeout_log[index]) begin
+      bit known;
+      known = 1'b0;
+      foreach (keys[n]) if (timeout_log[index].key == keys[n] && timeout_log[index].deadline == deadlines[n]) known = 1'b1;
+      if (!known) fail($sformatf("timeout of %h deadline %h, which no ARM of the round gave", timeout_log[index].key,
+                                 timeout_log[index].deadline));
+    end
+  endfunction
+
+  // Prescaler enable with the release edge of its ticks. The access is made at the
+  // sixth clk edge after the first one that sees reg_req.
+  task automatic block_enable();
+    logic [31:0] ignored;
+    bit completed;
+    longint request_core, ack_core;
+    register_access(1'b1, REG_CONTROL, 32'h1, ignored, completed, request_core, ack_core);
+    if (!completed) fail("register write to CONTROL abandoned");
+    written(REG_CONTROL, 32'h1, request_core, ack_core);
+    block_release = request_core + RELEASE_EDGES;
+  endtask
+
+  task automatic block_reset();
+    logging = 1'b0;
+    core_reset_pulse();
+    core_reset_hit = 1'b0;
+    wait_ready();
+    clear_table_model();
+  endtask
+
+  task automatic block_round();
+    logic [31:0] key, second, third, other;
+    logic [13:0] other_deadline, second_deadline;
+    logic [31:0] keys[$];
+    logic [13:0] deadlines[$];
+    int row, other_row;
+    int probe_delay;
+    longint enabled;
+    longint last_transfer;
+
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, BLOCK_FAST_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+    block_arms.delete();
+
+    // three records in one bank and one in another
+    row = int'(random_word() % 4);
+    other_row = (row + 1 + int'(random_word() % 3)) % 4;
+    key = key_in_bank(row);
+    single(TCP, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    second = key_in_bank(row);
+    single(RDMA, second, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    third = key_in_bank(row);
+    single(TCP, third, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    other = key_in_bank(other_row);
+    single(RDMA, other, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    single(RDMA, key, OP_ARM, 60'(BLOCK_DEADLINE - 14'd1), 0, 1'b1);
+    wait_quiet(2000);
+    if (answer_log[answer_log.size() - 1].data[42:29] !== BLOCK_DEADLINE)
+      fail($sformatf("ARM of %h at bank time 0 not answered with deadline %h", key, BLOCK_DEADLINE));
+
+    // the timeout waits at the port from tick 3 on
+    tmo_mode = 2;
+    next_cycle();
+    register_write(REG_CONTROL, 1);
+    enabled = cycle;
+    while (!tmo_seen) begin
+      next_cycle();
+      if (cycle > enabled + 2000) begin
+        fail($sformatf("no timeout of %h presented", key));
+        return;
+      end
+    end
+    if (tmo_held !== {key, 2'b00, BLOCK_DEADLINE})
+      fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, BLOCK_DEADLINE}));
+    $display("tmoblock: bank w%0d, timeout of %h deadline %h presented at %0d and held", row, key, BLOCK_DEADLINE, tmo_first);
+
+    // The enable took effect before the write ended, so the stop comes at an age of
+    // BLOCK_STOP_AGE to about 25 ticks more.
+    while (cycle < enabled + longint'(BLOCK_FAST_PERIOD) * (int'(BLOCK_DEADLINE) + BLOCK_STOP_AGE)) next_cycle();
+    register_write(REG_CONTROL, 0);
+    wait_cycles(100);
+    register_write(REG_TICK_PERIOD, BLOCK_PERIOD - 1);
+
+    // the bank time from an ARM on the other bank, with the prescaler stopped
+    probe_delay = 1000;
+    single(TCP, other, OP_ARM, 60'(probe_delay), 0, 1'b1);
+    wait_quiet(2000);
+    block_base = (int'(answer_log[answer_log.size() - 1].data[42:29]) - probe_delay - 1 - int'(BLOCK_DEADLINE) + 2 * 16384) % 16384;
+    $display("tmoblock: prescaler stopped at age %0d of the waiting timeout", block_base);
+    if (block_base < BLOCK_STOP_AGE || block_base > RANGE_LIMIT - 10) begin
+      fail($sformatf("bench: prescaler stopped at age %0d, expected %0d to %0d", block_base, BLOCK_STOP_AGE, RANGE_LIMIT - 10));
+      return;
+    end
+
+    // the usual rule just below the limit
+    block_arm(RDMA, key, RANGE_LIMIT - block_base, block_base, ST_RANGE, 1'b0, 1'b0, BLOCK_DEADLINE, cycle + 2);
+    block_arm(TCP, second, RANGE_LIMIT - 1 - block_base, block_base, ST_OK, 1'b0, 1'b0, 14'd0, cycle + 2);
+    wait_quiet(2000);
+
+    // ticks of 50 cycles, checked early and late in the first tick
+    block_enable();
+    block_arm(TCP, other, probe_delay, block_base + 1, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(block_base + 1) + BLOCK_LEAD);
+    block_arm(TCP, other, probe_delay, block_base + 1, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(block_base + 1) + 36 - 9);
+
+    // the last age at which d = 0 is accepted, then every ARM of the bank refused
+    second_deadline = 14'((int'(BLOCK_DEADLINE) + RANGE_LIMIT) % 16384);
+    block_arm(TCP, second, 0, RANGE_LIMIT - 1, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT - 1) + BLOCK_LEAD);
+    block_arm(RDMA, key, 1, RANGE_LIMIT - 1, ST_RANGE, 1'b0, 1'b0, BLOCK_DEADLINE, block_tick(RANGE_LIMIT - 1) + BLOCK_LEAD + 6);
+    block_arm(TCP, third, 0, RANGE_LIMIT, ST_RANGE, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT) + BLOCK_LEAD);
+    block_arm(RDMA, key, 0, RANGE_LIMIT, ST_RANGE, 1'b0, 1'b0, BLOCK_DEADLINE, block_tick(RANGE_LIMIT) + BLOCK_LEAD + 6);
+
+    // age 16,384, which is 0 modulo 16384, and an ARM of the other bank
+    block_arm(TCP, third, 0, RANGE_LIMIT + 1, ST_RANGE, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT + 1) + BLOCK_LEAD);
+    block_arm(RDMA, other, 0, RANGE_LIMIT + 1, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT + 1) + BLOCK_LEAD + 6);
+    other_deadline = 14'((int'(BLOCK_DEADLINE) + RANGE_LIMIT + 2) % 16384);
+    block_arm(TCP, second, 0, RANGE_LIMIT + 2, ST_RANGE, 1'b0, 1'b0, second_deadline, block_tick(RANGE_LIMIT + 2) + BLOCK_LEAD);
+    block_arm(RDMA, third, RANGE_LIMIT - 383, RANGE_LIMIT + 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
+              block_tick(RANGE_LIMIT + 2) + BLOCK_LEAD + 6);
+    block_arm(TCP, key, 0, RANGE_LIMIT + 7, ST_RANGE, 1'b0, 1'b0, BLOCK_DEADLINE, block_tick(RANGE_LIMIT + 7) + BLOCK_LEAD);
+    block_arm(TCP, third, 0, RANGE_LIMIT + 17, ST_RANGE, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT + 17) + BLOCK_LEAD);
+    block_arm(RDMA, second, 0, RANGE_LIMIT + 17, ST_RANGE, 1'b0, 1'b0, second_deadline, block_tick(RANGE_LIMIT + 17) + BLOCK_LEAD + 6);
+
+    // port open, then ARMs under the usual rule
+    if (timeout_log.size() != 0) fail("timeout transferred while tmo_ready was low");
+    wait_edge(block_tick(RANGE_LIMIT + 18) + 5);
+    tmo_mode = 0;
+    tmo_ready = 1'b1;
+    while (timeout_log.size() < 3 && cycle < block_tick(RANGE_LIMIT + 19)) next_cycle();
+    last_transfer = 0;
+    foreach (timeout_log[index]) if (timeout_log[index].transferred > last_transfer) last_transfer = timeout_log[index].transferred;
+    if (timeout_log.size() != 3) fail($sformatf("%0d timeouts left within a tick of the port opening, expected 3", timeout_log.size()));
+    else $display("tmoblock: port opened at %0d, last of three timeouts transferred at %0d", block_tick(RANGE_LIMIT + 18) + 5, last_transfer);
+    block_arm(TCP, third, RANGE_LIMIT - 1, RANGE_LIMIT + 19, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT + 19) + BLOCK_LEAD);
+    block_arm(RDMA, key, RANGE_LIMIT, RANGE_LIMIT + 19, ST_RANGE, 1'b0, 1'b0, BLOCK_DEADLINE, block_tick(RANGE_LIMIT + 19) + BLOCK_LEAD + 6);
+    wait_quiet(2000);
+    wait_cycles(200);
+
+    // answers and timeouts of the round
+    block_check_arms(BLOCK_DEADLINE);
+    keys = '{key, second, other};
+    deadlines = '{BLOCK_DEADLINE, second_deadline, other_deadline};
+    block_check_timeouts(keys, deadlines);
+    $display("tmoblock: %0d ARMs from age %0d to %0d, the limit's refusals at ages %0d to %0d", block_arms.size(), block_base,
+             RANGE_LIMIT + 19, RANGE_LIMIT, RANGE_LIMIT + 17);
+    block_reset();
+  endtask
+
+  // The held timeout is transferred at edge E, shift cycles after the acceptance of
+  // an ARM at the boundary d = 16383 - a. The ARM must be refused when its answer comes
+  // before E and accepted when it is accepted after E + 4; between them either answer
+  // is allowed. An ARM of d = 16382 - a before it and one at the boundary after
+  // E + 4 on other records of the bank have one answer.
+  task automatic window_round(int shift);
+    logic [31:0] key, steady, spare;
+    logic [31:0] keys[$];
+    logic [13:0] deadlines[$];
+    int row;
+    int age;
+    longint accepted;
+    longint transfer;
+    string outcome;
+
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, BLOCK_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+    block_arms.delete();
+
+    row = int'(random_word() % 4);
+    key = key_in_bank(row);
+    single(TCP, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    steady = key_in_bank(row);
+    single(RDMA, steady, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    spare = key_in_bank(row);
+    single(TCP, spare, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    single(RDMA, key, OP_ARM, 60'(BLOCK_DEADLINE - 14'd1), 0, 1'b1);
+    wait_quiet(2000);
+    tmo_mode = 2;
+    next_cycle();
+    block_base = -int'(BLOCK_DEADLINE);
+    block_enable();
+
+    age = 3;
+    accepted = block_tick(age) + BLOCK_LEAD;
+    transfer = accepted + shift;
+    block_arm(RDMA, steady, RANGE_LIMIT - 1 - age, age, ST_OK, 1'b0, 1'b0, 14'd0, accepted - 8);
+    if (!tmo_seen || tmo_held !== {key, 2'b00, BLOCK_DEADLINE} || tmo_first < block_tick(0) - 2)
+      fail($sformatf("bench: timeout of %h deadline %h not presented after tick %0d", key, BLOCK_DEADLINE, block_tick(0)));
+    if (transfer <= accepted) begin
+      wait_edge(transfer);
+      tmo_mode = 0;
+      tmo_ready = 1'b1;
+      block_arm(TCP, key, RANGE_LIMIT - age, age, ST_OK, 1'b1, 1'b0, BLOCK_DEADLINE, accepted);
+    end else begin
+      block_arm(TCP, key, RANGE_LIMIT - age, age, ST_OK, 1'b1, 1'b0, BLOCK_DEADLINE, accepted);
+      wait_edge(transfer);
+      tmo_mode = 0;
+      tmo_ready = 1'b1;
+    end
+    block_arm(RDMA, spare, RANGE_LIMIT - age, age, ST_OK, 1'b0, 1'b0, 14'd0,
+              (transfer > accepted ? transfer : accepted) + TRANSFER_TAIL + 2);
+    wait_quiet(2000);
+    wait_cycles(200);
+
+    // the answer that the edges allow
+    if (timeout_log.size() != 1 || timeout_log[0].transferred != transfer)
+      fail($sformatf("bench: held timeout not transferred at edge %0d", transfer));
+    outcome = "no answer";
+    foreach (answer_log[index]) begin
+      if (answer_log[index].key != key || answer_log[index].opcode != OP_ARM || answer_log[index].accepted != accepted) continue;
+      outcome = answer_log[index].data[79:76] === ST_OK ? "OK" : "RANGE";
+      foreach (block_arms[n]) if (block_arms[n].key == key) begin
+        if (answer_log[index].presented < transfer) begin
+          block_arms[n].either = 1'b0;
+          block_arms[n].status = ST_RANGE;
+        end else if (accepted > transfer + TRANSFER_TAIL) begin
+          block_arms[n].either = 1'b0;
+          block_arms[n].status = ST_OK;
+        end
+      end
+    end
+    block_check_arms(BLOCK_DEADLINE);
+    keys = '{key};
+    deadlines = '{BLOCK_DEADLINE};
+    block_check_timeouts(keys, deadlines);
+    $display("tmoblock: ARM of d %0d at a = %0d accepted at %0d, timeout transferred at %0d (%0d cycles later), answered %s",
+             RANGE_LIMIT - age, age, accepted, transfer, shift, outcome);
+    block_reset();
+  endtask
+
+  task automatic tmoblock();
+    wait_ready();
+    block_round();
+    for (int shift = 10; shift >= -6; shift--) window_round(shift);
   endtask
 
   // main sequence
@@ -2499,7 +2874,8 @@ module xcm_tb;
   endtask
 
   function automatic bit built_in(string name);
-    return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge";
+    return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge"
+           || name == "tmoblock";
   endfunction
 
   task automatic run_built_in(string name);
@@ -2508,6 +2884,7 @@ module xcm_tb;
       "older_odd": older_odd();
       "tmorearm": tmorearm();
       "regskew": regskew();
+      "tmoblock": tmoblock();
       default: resetedge();
     endcase
   endtask

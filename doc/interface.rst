@@ -533,7 +533,10 @@ Resets
 
 Both resets may be asserted together, in either order and at any time. Every
 output changes only just after an edge of its port's clock, so neighbours that
-keep running need not be reset with the block. An event, a register access or
+keep running need not be reset with the block. The one exception is
+``reg_rdata``, which is loaded in the core domain and may change just after a
+``clk`` edge while ``reg_ack`` is low. It holds from the rise of ``reg_ack``
+until ``reg_req`` falls, which is when the master samples it. An event, a register access or
 a timeout may be transferred in the first cycle after the port's ready or
 valid rises again.
 

@@ -486,7 +486,12 @@ rule on a waiting timeout is checked by ``test=tmorearm`` and
 ``test=tmoblock`` alone, and no generated case arms near that limit while a
 timeout waits. Not tested: ages beyond 16,400 ticks (past 24,576 the age
 modulo 16384 is above 8,192 again), and an ARM against the next waiting
-timeout of a bank after its oldest has left. The random start state of
+timeout of a bank after its oldest has left. A bank that stops counting a
+transferred timeout a few cycles later than it does now also passes: on a
+copy of the RTL with ``exp_left`` four cycles late every run passed, and
+eight cycles late failed ``test=tmoblock``. An ARM is applied somewhere
+between its acceptance and its answer, so the ports cannot place the end of
+the count more closely. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
 The last fifteen runs (``test=tmobound``, ``test=tmoload``,

@@ -123,9 +123,11 @@ Open, each with its figure in `signoff/pending`:
   copies of the RTL with bit 6, 0 or 13 stuck at 0; the bank's mutation
   check has not been run again.
 - The ARM limit by the oldest waiting timeout is tested at a = 1, 2, 3 and
-  40 ticks only; the refusal of every ARM once a reaches 16,383, the four
-  cycles after a transfer in which a bank may still count a timeout, and
-  the data outputs against the clock edge under a reset are not tested.
+  40 ticks (`test=tmorearm`) and from 16,347 to 16,400 ticks with the four
+  cycles after a transfer (`test=tmoblock`). Ages beyond 16,400 ticks and an
+  ARM against a bank's next waiting timeout after its oldest has left are
+  not tested, and a bank that stops counting a transferred timeout four
+  cycles late passes every run.
 - The testbench counts the timeout bound's n over the 24 ticks up to the
   deadline in every run but `test=tmolong` (review row T8), the reorder
   buffer's commit order (review row R10), and the spine's size.

@@ -200,3 +200,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 031,2026-12-28,28fdf76,xcm,place,-2.8,-2.8,,,,5865.9,32970
 031,2026-12-28,28fdf76,xcm,cts (trunk 330.3 to 330.5 ps; spine registers 503.6 to 554.9 ps; worst clock gate enables of u_tcp_rob and u_rdma_ingress),-26.4,-249.7,9.9,,,6584.0,40424
 031,2026-12-28,28fdf76,xcm,groute (3 threads after the 12-thread make was stopped in this stage; worst u_s0/lane_arg[93] to u_bank_w3; hold u_tcp_rob to u_rdma_ingress scan inputs),-39.5,-164.9,-22.6,479,,7032.7,44076
+032,2026-12-28,d6a26cd,xcm,gplace (on run 031's second bank build; 12 threads),-432.3,-18519.7,,,,5085.2,31450
+032,2026-12-28,d6a26cd,xcm,place,0.3,0.0,,,,5841.1,32689
+032,2026-12-28,d6a26cd,xcm,cts (trunk 330.6 to 330.8 ps; spine registers 500.7 to 550.1 ps; worst rdma_rsp_ready into the RDMA reorder buffer's staging gate; hold u_rdma_rob internal),-18.3,-341.4,-10.7,,,6547.7,39999
+032,2026-12-28,d6a26cd,xcm,groute (worst u_s0/lane_west_bucket[3] to u_bank_w3; hold u_bank_w0 to u_r0/ans_slice),-107.9,-787.9,-7.4,492,,6976.5,43679
+032,2026-12-28,d6a26cd,xcm,route (25 passes; 46 shorts on M6 over u_bank_e0 and u_bank_e1),,,,,46,,
+032,2026-12-28,d6a26cd,xcm,final (worst u_s0/lane_east_bucket[11] to u_bank_e3; hold u_s0 lanes to u_rdma_ingress scan inputs; 131 slew pins),-208.1,-11784.6,-22.1,,46,,

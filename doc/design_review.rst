@@ -740,8 +740,9 @@ Defects found on the laid-out design
 
 These defects were found after the design had been laid out, by working
 cases through the interface specification, the RTL and the constraints. All
-five were mended at their causes in one change and the design was laid out
-again (run 031).
+five were mended at their causes in one change. Run 031 laid out and signed
+off the bank on it, and took the top only through its clock tree and global
+route; run 032 routed the top to GDS on that bank and did not sign it off.
 
 .. list-table::
    :header-rows: 1
@@ -845,4 +846,4 @@ again (run 031).
        constraints 2,614 endpoints are unconstrained and an op queue entry's
        SI has no path; with the new ones none is unconstrained, and the same
        SI has 9,880 ps of setup and 40.8 ps of hold slack (ideal clocks).
-       Sign-off's shift mode at both levels in run 031.
+       The bank's sign-off in shift mode in run 031.

@@ -27,6 +27,7 @@
   "rtl/xcm_commit.sv",
   "rtl/xcm_timeout.sv",
   "rtl/xcm_prescaler.sv",
+  "rtl/xcm_timebase.sv",
   "rtl/xcm_regs.sv",
   "rtl/xcm.sv"
  ],

@@ -99,7 +99,12 @@ module xcm import xcm_pkg::*; (
   logic [7:0][13:0] exp_deadline;
   logic [7:0]       exp_take;
   logic [7:0]       exp_left;
-  logic [7:0]       bank_tick_lost;
+  logic [7:0]       bank_tick_hold;
+  logic [7:0][13:0] bank_live_deadline;
+  logic [7:0]       bank_live_block;
+  logic             bank_tick;
+  logic [1:0][13:0] other_deadline;
+  logic [1:0]       other_block;
   logic [7:0]       bank_ready;
   logic             banks_ready;
 
@@ -250,7 +255,6 @@ module xcm import xcm_pkg::*; (
     .bank_ans_slot(bank_ans_slot),
     .bank_ans_slice(bank_ans_slice),
     .bank_credit(bank_credit),
-    .bank_tick_lost(bank_tick_lost),
     .ans_valid(ans_valid),
     .ans_port(ans_port),
     .ans_tag(ans_tag),
@@ -258,8 +262,7 @@ module xcm import xcm_pkg::*; (
     .ans_load(ans_load),
     .ans_slot(ans_slot),
     .ans_slice(ans_slice),
-    .credit_return(credit_return),
-    .tick_lost(tick_lost)
+    .credit_return(credit_return)
   );
 
   xcm_combiner u_combiner (
@@ -412,6 +415,19 @@ module xcm import xcm_pkg::*; (
     .tick_count(tick_count)
   );
 
+  xcm_timebase u_timebase (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .tick(tick),
+    .bank_tick_hold(bank_tick_hold),
+    .bank_live_deadline(bank_live_deadline),
+    .bank_live_block(bank_live_block),
+    .bank_tick(bank_tick),
+    .other_deadline(other_deadline),
+    .other_block(other_block),
+    .tick_lost(tick_lost)
+  );
+
   xcm_regs u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -472,7 +488,7 @@ module xcm import xcm_pkg::*; (
     .cmt_b_valid(cmt_b_valid[0]),
     .cmt_b_commit(cmt_b_commit[0]),
     .cmt_b_slot(cmt_b_slot[0]),
-    .tick(tick),
+    .tick(bank_tick),
     .credit(bank_credit[0]),
     .ans_valid(bank_ans_valid[0]),
     .ans_port(bank_ans_port[0]),
@@ -487,7 +503,11 @@ module xcm import xcm_pkg::*; (
     .exp_deadline(exp_deadline[0]),
     .exp_take(exp_take[0]),
     .exp_left(exp_left[0]),
-    .tick_lost(bank_tick_lost[0]),
+    .tick_hold(bank_tick_hold[0]),
+    .live_deadline(bank_live_deadline[0]),
+    .live_block(bank_live_block[0]),
+    .other_deadline(other_deadline[1]),
+    .other_block(other_block[1]),
     .ready(bank_ready[0])
   );
 
@@ -516,7 +536,7 @@ module xcm import xcm_pkg::*; (
     .cmt_b_valid(cmt_b_valid[1]),
     .cmt_b_commit(cmt_b_commit[1]),
     .cmt_b_slot(cmt_b_slot[1]),
-    .tick(tick),
+    .tick(bank_tick),
     .credit(bank_credit[1]),
     .ans_valid(bank_ans_valid[1]),
     .ans_port(bank_ans_port[1]),
@@ -531,7 +551,11 @@ module xcm import xcm_pkg::*; (
     .exp_deadline(exp_deadline[1]),
     .exp_take(exp_take[1]),
     .exp_left(exp_left[1]),
-    .tick_lost(bank_tick_lost[1]),
+    .tick_hold(bank_tick_hold[1]),
+    .live_deadline(bank_live_deadline[1]),
+    .live_block(bank_live_block[1]),
+    .other_deadline(other_deadline[1]),
+    .other_block(other_block[1]),
     .ready(bank_ready[1])
   );
 
@@ -560,7 +584,7 @@ module xcm import xcm_pkg::*; (
     .cmt_b_valid(cmt_b_valid[2]),
     .cmt_b_commit(cmt_b_commit[2]),
     .cmt_b_slot(cmt_b_slot[2]),
-    .tick(tick),
+    .tick(bank_tick),
     .credit(bank_credit[2]),
     .ans_valid(bank_ans_valid[2]),
     .ans_port(bank_ans_port[2]),
@@ -575,7 +599,11 @@ module xcm import xcm_pkg::*; (
     .exp_deadline(exp_deadline[2]),
     .exp_take(exp_take[2]),
     .exp_left(exp_left[2]),
-    .tick_lost(bank_tick_lost[2]),
+    .tick_hold(bank_tick_hold[2]),
+    .live_deadline(bank_live_deadline[2]),
+    .live_block(bank_live_block[2]),
+    .other_deadline(other_deadline[1]),
+    .other_block(other_block[1]),
     .ready(bank_ready[2])
   );
 
@@ -604,7 +632,7 @@ module xcm import xcm_pkg::*; (
     .cmt_b_valid(cmt_b_valid[3]),
     .cmt_b_commit(cmt_b_commit[3]),
     .cmt_b_slot(cmt_b_slot[3]),
-    .tick(tick),
+    .tick(bank_tick),
     .credit(bank_credit[3]),
     .ans_valid(bank_ans_valid[3]),
     .ans_port(bank_ans_port[3]),
@@ -619,7 +647,11 @@ module xcm import xcm_pkg::*; (
     .exp_deadline(exp_deadline[3]),
     .exp_take(exp_take[3]),
     .exp_left(exp_left[3]),
-    .tick_lost(bank_tick_lost[3]),
+    .tick_hold(bank_tick_hold[3]),
+    .live_deadline(bank_live_deadline[3]),
+    .live_block(bank_live_block[3]),
+    .other_deadline(other_deadline[1]),
+    .other_block(other_block[1]),
     .ready(bank_ready[3])
   );
 
@@ -648,7 +680,7 @@ module xcm import xcm_pkg::*; (
     .cmt_b_valid(cmt_b_valid[4]),
     .cmt_b_commit(cmt_b_commit[4]),
     .cmt_b_slot(cmt_b_slot[4]),
-    .tick(tick),
+    .tick(bank_tick),
     .credit(bank_credit[4]),
     .ans_valid(bank_ans_valid[4]),
     .ans_port(bank_ans_port[4]),
@@ -663,7 +695,11 @@ module xcm import xcm_pkg::*; (
     .exp_deadline(exp_deadline[4]),
     .exp_take(exp_take[4]),
     .exp_left(exp_left[4]),
-    .tick_lost(bank_tick_lost[4]),
+    .tick_hold(bank_tick_hold[4]),
+    .live_deadline(bank_live_deadline[4]),
+    .live_block(bank_live_block[4]),
+    .other_deadline(other_deadline[0]),
+    .other_block(other_block[0]),
     .ready(bank_ready[4])
   );
 
@@ -692,7 +728,7 @@ module xcm import xcm_pkg::*; (
     .cmt_b_valid(cmt_b_valid[5]),
     .cmt_b_commit(cmt_b_commit[5]),
     .cmt_b_slot(cmt_b_slot[5]),
-    .tick(tick),
+    .tick(bank_tick),
     .credit(bank_credit[5]),
     .ans_valid(bank_ans_valid[5]),
     .ans_port(bank_ans_port[5]),
@@ -707,7 +743,11 @@ module xcm import xcm_pkg::*; (
     .exp_deadline(exp_deadline[5]),
     .exp_take(exp_take[5]),
     .exp_left(exp_left[5]),
-    .tick_lost(bank_tick_lost[5]),
+    .tick_hold(bank_tick_hold[5]),
+    .live_deadline(bank_live_deadline[5]),
+    .live_block(bank_live_block[5]),
+    .other_deadline(other_deadline[0]),
+    .other_block(other_block[0]),
     .ready(bank_ready[5])
   );
 
@@ -736,7 +776,7 @@ module xcm import xcm_pkg::*; (
     .cmt_b_valid(cmt_b_valid[6]),
     .cmt_b_commit(cmt_b_commit[6]),
     .cmt_b_slot(cmt_b_slot[6]),
-    .tick(tick),
+    .tick(bank_tick),
     .credit(bank_credit[6]),
     .ans_valid(bank_ans_valid[6]),
     .ans_port(bank_ans_port[6]),
@@ -751,7 +791,11 @@ module xcm import xcm_pkg::*; (
     .exp_deadline(exp_deadline[6]),
     .exp_take(exp_take[6]),
     .exp_left(exp_left[6]),
-    .tick_lost(bank_tick_lost[6]),
+    .tick_hold(bank_tick_hold[6]),
+    .live_deadline(bank_live_deadline[6]),
+    .live_block(bank_live_block[6]),
+    .other_deadline(other_deadline[0]),
+    .other_block(other_block[0]),
     .ready(bank_ready[6])
   );
 
@@ -780,7 +824,7 @@ module xcm import xcm_pkg::*; (
     .cmt_b_valid(cmt_b_valid[7]),
     .cmt_b_commit(cmt_b_commit[7]),
     .cmt_b_slot(cmt_b_slot[7]),
-    .tick(tick),
+    .tick(bank_tick),
     .credit(bank_credit[7]),
     .ans_valid(bank_ans_valid[7]),
     .ans_port(bank_ans_port[7]),
@@ -795,7 +839,11 @@ module xcm import xcm_pkg::*; (
     .exp_deadline(exp_deadline[7]),
     .exp_take(exp_take[7]),
     .exp_left(exp_left[7]),
-    .tick_lost(bank_tick_lost[7]),
+    .tick_hold(bank_tick_hold[7]),
+    .live_deadline(bank_live_deadline[7]),
+    .live_block(bank_live_block[7]),
+    .other_deadline(other_deadline[0]),
+    .other_block(other_block[0]),
     .ready(bank_ready[7])
   );
 

@@ -56,7 +56,13 @@ module xcm_bank
   input  logic                   exp_take,
   input  logic                   exp_left,
 
-  output logic                   tick_lost,
+  // time shared with the other banks
+  output logic                   tick_hold,
+  output logic [TIME_BITS-1:0]   live_deadline,
+  output logic                   live_block,
+  input  logic [TIME_BITS-1:0]   other_deadline,
+  input  logic                   other_block,
+
   output logic                   ready
 );
 
@@ -88,6 +94,8 @@ module xcm_bank
   logic tick_q;
   logic exp_take_q;
   logic exp_left_q;
+  logic [TIME_BITS-1:0] other_deadline_q;
+  logic other_block_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,6 +107,7 @@ module xcm_bank
       tick_q <= 1'b0;
       exp_take_q <= 1'b0;
       exp_left_q <= 1'b0;
+      other_block_q <= 1'b0;
     end
     else begin
       lane_a_valid_q <= lane_a_valid;
@@ -109,6 +118,7 @@ module xcm_bank
       tick_q <= tick;
       exp_take_q <= exp_take;
       exp_left_q <= exp_left;
+      other_block_q <= other_block;
     end
   end
 
@@ -119,6 +129,7 @@ module xcm_bank
     cmt_a_slot_q <= cmt_a_slot;
     cmt_b_commit_q <= cmt_b_commit;
     cmt_b_slot_q <= cmt_b_slot;
+    other_deadline_q <= other_deadline;
   end
 
   // table clearing after reset
@@ -336,13 +347,17 @@ module xcm_bank
     .scan_en(scan_en),
     .ready(ready),
     .tick(tick_q),
-    .tick_lost(tick_lost),
     .bank_time(bank_time),
     .arm_limit(arm_limit),
     .waiting(waiting),
     .waiting_deadline(waiting_deadline),
     .wait_limit(wait_limit),
     .wait_block(wait_block),
+    .tick_hold(tick_hold),
+    .live_deadline(live_deadline),
+    .live_block(live_block),
+    .other_deadline(other_deadline_q),
+    .other_block(other_block_q),
     .job_push(job_push),
     .job_in(job),
     .job_free(job_free),

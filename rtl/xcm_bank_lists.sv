@@ -18,13 +18,17 @@ module xcm_bank_lists
 
   // time
   input  logic                              tick,
-  output logic                              tick_lost,
   output logic [TIME_BITS-1:0]              bank_time,
   output logic [TIME_BITS-1:0]              arm_limit,
   input  logic                              waiting,
   input  logic [TIME_BITS-1:0]              waiting_deadline,
   output logic [TIME_BITS-1:0]              wait_limit,
   output logic                              wait_block,
+  output logic                              tick_hold,
+  output logic [TIME_BITS-1:0]              live_deadline,
+  output logic                              live_block,
+  input  logic [TIME_BITS-1:0]              other_deadline,
+  input  logic                              other_block,
 
   // jobs from the op pipeline
   input  logic                              job_push,
@@ -128,7 +132,6 @@ module xcm_bank_lists
       backlog <= '0;
       ticks_owed <= 1'b0;
       arm_limit <= TIME_BITS'((1 << TIME_BITS) - 2);
-      tick_lost <= 1'b0;
     end
     else begin
       bank_time <= bank_time + TIME_BITS'(tick_accept);
@@ -142,7 +145,6 @@ module xcm_bank_lists
         ticks_owed <= (backlog != BACKLOG_BITS'(1));
         arm_limit <= arm_limit + 1'b1;
       end
-      tick_lost <= tick & (&backlog);
     end
   end
 
@@ -153,18 +155,76 @@ module xcm_bank_lists
   // for the expiry's record write. Once the age reaches 16383 it can no
   // longer be told from a young one, so every ARM is refused until no
   // timeout waits.
+  //
+  // A key has one bucket in each subtable, so a DELETE and an INSERT can move
+  // it to a bank of the other subtable while its old timeout still waits in or
+  // behind the bank it left. The spine therefore sends us the oldest live
+  // deadline of the other subtable's four banks, and the same rule applies to
+  // it. That deadline only moves forward, so its delay through the spine only
+  // makes the limit tighter.
   logic [TIME_BITS-1:0] wait_age;
+  logic [TIME_BITS-1:0] other_age;
+  logic [TIME_BITS-1:0] own_wait_limit;
+  logic [TIME_BITS-1:0] other_limit;
+  logic own_wait_block;
 
   assign wait_age = bank_time + TIME_BITS'(tick_accept) - waiting_deadline;
+  assign other_age = bank_time + TIME_BITS'(tick_accept) - other_deadline;
+  assign own_wait_limit = waiting ? TIME_BITS'((1 << TIME_BITS) - 2) - wait_age : TIME_BITS'((1 << TIME_BITS) - 1);
+  assign other_limit = TIME_BITS'((1 << TIME_BITS) - 2) - other_age;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_limit <= TIME_BITS'((1 << TIME_BITS) - 1);
+      own_wait_block <= 1'b0;
       wait_block <= 1'b0;
     end
     else begin
-      wait_limit <= waiting ? TIME_BITS'((1 << TIME_BITS) - 2) - wait_age : TIME_BITS'((1 << TIME_BITS) - 1);
-      wait_block <= waiting & (wait_block | (&wait_age));
+      wait_limit <= (other_limit < own_wait_limit) ? other_limit : own_wait_limit;
+      own_wait_block <= waiting & (own_wait_block | (&wait_age));
+      wait_block <= (waiting & (own_wait_block | (&wait_age))) | other_block;
+    end
+  end
+
+  // live deadline for the other subtable
+  //
+  // The oldest deadline whose timeout may still leave: the oldest waiting one,
+  // or the pointer, since records from the pointer to the bank time may be due
+  // but not yet expired. A step in this cycle is left out, which only makes
+  // the deadline older. Its age only grows by ticks, so the block flag is raised
+  // LIVE_MARGIN ticks before the age can no longer be told, which covers the
+  // ticks that pass while the deadline travels to the other banks.
+  localparam int LIVE_MARGIN = 16;
+
+  logic [TIME_BITS-1:0] pointer_age;
+  logic live_waiting;
+
+  assign pointer_age = TIME_BITS'(backlog) + TIME_BITS'(tick_accept);
+  assign live_waiting = waiting & (wait_age > pointer_age);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live_deadline <= '0;
+      live_block <= 1'b0;
+    end
+    else begin
+      live_deadline <= live_waiting ? waiting_deadline : pointer;
+      live_block <= waiting & (live_block | (wait_age >= TIME_BITS'((1 << TIME_BITS) - 1 - LIVE_MARGIN)));
+    end
+  end
+
+  // A bank whose backlog is nearly full holds the ticks of every bank, so the
+  // banks keep one time. The hold reaches the prescaler's gate two cycles
+  // later, so at most two more ticks arrive and the backlog never reaches the
+  // level at which a tick is dropped here.
+  localparam int HOLD_LEVEL = (1 << BACKLOG_BITS) - 6;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tick_hold <= 1'b0;
+    end
+    else begin
+      tick_hold <= (backlog >= BACKLOG_BITS'(HOLD_LEVEL));
     end
   end
 
@@ -1011,6 +1071,8 @@ module xcm_bank_lists
     if (checking & ~reset) begin
       assert (arm_limit == TIME_BITS'((1 << TIME_BITS) - 2) - TIME_BITS'(backlog))
         else $error("ARM limit does not match the backlog");
+      assert (~(tick & (&backlog)))
+        else $error("tick dropped at a full backlog while the ticks were held");
       assert (ticks_owed == (backlog != '0))
         else $error("backlog flag does not match the backlog");
       assert (credit_left == (credit > 0))

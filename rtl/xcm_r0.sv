@@ -1,4 +1,4 @@
-// Response station R0: registers every bank's answer bus and its credit and tick-lost pulses
+// Response station R0: registers every bank's answer bus and its credit pulse
 module xcm_r0 import xcm_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,7 +10,6 @@ module xcm_r0 import xcm_pkg::*; (
   input  logic [7:0][2:0]  bank_ans_slot,
   input  logic [7:0][43:0] bank_ans_slice,
   input  logic [7:0]       bank_credit,
-  input  logic [7:0]       bank_tick_lost,
   output logic [7:0]       ans_valid,
   output logic [7:0]       ans_port,
   output logic [7:0][3:0]  ans_tag,
@@ -18,19 +17,16 @@ module xcm_r0 import xcm_pkg::*; (
   output logic [7:0][2:0]  ans_load,
   output logic [7:0][2:0]  ans_slot,
   output logic [7:0][43:0] ans_slice,
-  output logic [7:0]       credit_return,
-  output logic [7:0]       tick_lost
+  output logic [7:0]       credit_return
 );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ans_valid <= '0;
       credit_return <= '0;
-      tick_lost <= '0;
     end else begin
       ans_valid <= bank_ans_valid;
       credit_return <= bank_credit;
-      tick_lost <= bank_tick_lost;
     end
   end
 

@@ -96,8 +96,8 @@ if {$timing_mode eq "shift"} {
 } else {
     set port_budget 650
 }
-set spine_inputs [get_ports {rst_n lane_* cmt_* tick exp_take exp_left}]
-set spine_outputs [get_ports {credit ans_* exp_valid exp_bucket* exp_quot* exp_deadline* tick_lost ready}]
+set spine_inputs [get_ports {rst_n lane_* cmt_* tick exp_take exp_left other_*}]
+set spine_outputs [get_ports {credit ans_* exp_valid exp_bucket* exp_quot* exp_deadline* tick_hold live_* ready}]
 set_input_delay {*}$outside -max $port_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max $port_budget $spine_outputs

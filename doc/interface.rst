@@ -186,8 +186,9 @@ A response is ``{status[3:0], key[31:0], slice[43:0]}``: ``status`` is
    * - 0x4
      - RANGE
      - ARM refused because its deadline would pass a full wheel revolution
-       from the bank's pointers or from the deadline of a timeout of the
-       bank still waiting to leave (see `Timers`_); nothing was changed
+       from the bank's pointers, or from the oldest deadline still waiting
+       to leave or due in the bank or in the banks of the other subtable
+       (see `Timers`_); nothing was changed
    * - 0xF
      - ILLEGAL
      - the opcode is not defined; nothing was changed
@@ -246,7 +247,9 @@ The cases where requests meet on one resource are settled as follows.
        old deadline may still leave, and only if that deadline had been
        reached when the event was applied. A consumer that re-arms can
        tell such a stale timeout by its deadline, because no ARM is given
-       the deadline of a timeout of its bank that still waits to leave.
+       the deadline of a timeout that still waits to leave, or of a record
+       due and not yet expired, in its own bank or in a bank of the other
+       subtable, which holds the key's other bucket.
    * - a response port and the timeout port
      - independent; no order between them
    * - register accesses
@@ -269,36 +272,49 @@ Timers
 ======
 
 A prescaler divides ``clk`` into ticks of ``TICK_PERIOD + 1`` cycles while
-``CONTROL.TICK_EN`` is set, and a 14-bit count of ticks is the time
-(``TICK_COUNT``). The prescaler is held while the core is in reset or
+``CONTROL.TICK_EN`` is set, and a 14-bit count of the ticks that the banks
+take is the time t (``TICK_COUNT``). The prescaler is held while the core is in reset or
 ``TICK_EN`` is clear, so the first tick comes ``TICK_PERIOD + 1`` cycles after
 the release or the enable, and a new ``TICK_PERIOD`` applies from the tick
 after the one in progress. Tick k, from which every timeout bound below
 counts, is the ``clk`` edge ``release + k(TICK_PERIOD + 1)``, at which the
 prescaler's tick register is loaded. The release is the fourth ``clk`` edge
-after ``rst_n`` rises, or the edge that sets ``TICK_EN``. Every bank keeps its own time, its pointer time and a
-backlog: a tick adds one to the bank's time, and the bank's list manager
-then steps its pointers, expiring the records due at each step. The backlog
-is the number of ticks the pointers still lag. It holds at most 4,095; a
-tick that arrives at a full backlog is dropped by that bank, which sets its
-bit in ``TICK_LOST``, and that bank's timers then run late by the dropped
-ticks but never early.
+after ``rst_n`` rises, or the edge that sets ``TICK_EN``. The banks share
+the time, and each bank keeps its own pointer time and a backlog: a tick
+adds one to the time, and each bank's list manager then steps its pointers,
+expiring the records due at each step. The backlog is the number of ticks a
+bank's pointers still lag. A bank whose backlog has reached 4,090 holds the
+ticks: a tick that comes while any bank holds them is dropped by every bank
+and not counted, each holding bank sets its bit in ``TICK_LOST``, and every
+timer then runs late by the dropped ticks but never early. A backlog never
+exceeds 4,093.
 
-An ARM with delay ``d`` on a record in a bank whose time is ``t`` and backlog
-``b`` sets ``deadline = (t + d + 1) mod 16384``. It is refused with RANGE if
+An ARM with delay ``d`` on a record in a bank with backlog ``b`` sets
+``deadline = (t + d + 1) mod 16384``. It is refused with RANGE if
 ``b + d + 1 > 16383``, or if ``a + d + 1 > 16383``, where ``a`` is the number of
 ticks from the oldest deadline among the bank's waiting timeouts to ``t``. A
 timeout waits from its record's expiry until it is transferred on the timeout
 port, and the bank may still count it for four cycles after the transfer.
 While ``a`` is 16,383 or more, every ARM of the bank is refused until none of
-its timeouts waits. So an ARM is accepted for any ``d`` up to
-``16382 - max(b, a)``, and the new deadline never equals the deadline of a
-timeout of the bank that still waits. With no backlog and no timeout waiting,
-any ``d`` up to 16,382 is accepted. With ``tmo_ready`` high and ticks at least
+its timeouts waits.
+
+A key has one bucket in each subtable, and a DELETE and an INSERT can move it
+to the other one while a timeout of its old record still waits, or while its
+old record is due and not yet expired. So the rule extends to the four banks
+of the other subtable: the ARM is also refused if ``m + d + 1 > 16383``, where
+``m`` is the largest of those banks' backlogs and ages ``a``, and every ARM is
+refused while one of them has a waiting timeout of age 16,367 or more. Those
+banks' figures reach the ARM up to 12 cycles late, which can only refuse
+more. So an ARM is accepted for any ``d`` up to ``16382 - max(b, a, m)``, and
+its deadline never equals the deadline of a timeout that can still leave for
+the same key. For example, with the timeout (K, 3) waiting behind a west bank
+at time 5 and K inserted again into an east bank, an ARM of K there is
+refused for ``d`` = 16,381 (deadline 3) and accepted for 16,380 (deadline 2).
+With no backlog and no timeout waiting, any ``d`` up to 16,382 is accepted. With ``tmo_ready`` high and ticks at least
 8 cycles apart, a bank that keeps up has ``b`` and ``a`` of at most
 ``1 + floor((284 + 48n) / (TICK_PERIOD + 1))`` by the bound under timer jobs
-below, so with the reset value of ``TICK_PERIOD`` and n up to 14 it accepts
-any ``d`` up to 16,381. The
+below, so with the reset value of ``TICK_PERIOD``, n up to 14 and every
+bank keeping up, an ARM is accepted for any ``d`` up to 16,381. The
 record expires when the bank's pointers reach its deadline: never before
 the ``d + 1``-th tick after the ARM took effect, so at least ``d`` whole tick
 periods pass. An event is applied in its bank at an edge between its
@@ -466,12 +482,12 @@ cycles.
      - W1C
      - 0x00000000
      - bits 3 to 0: banks w0 to w3, bits 7 to 4: banks e0 to e3; set
-       when the bank dropped a tick
+       when a tick was dropped while the bank held the ticks
    * - 0x0014
      - ``TICK_COUNT``
      - RO
      - 0x00000000
-     - bits 13 to 0: ticks since reset, modulo 16384
+     - bits 13 to 0: ticks taken by the banks since reset, modulo 16384
    * - 0x0020
      - ``TCP_EVENTS``
      - RO
@@ -643,7 +659,8 @@ and lane B RDMA events; each lane is seen by the four banks of its side, and
    * - ``tick``
      - in
      - 1
-     - one-cycle tick pulse, the same cycle in every bank
+     - one-cycle tick pulse, the same cycle in every bank, and none while
+       a bank holds the ticks
    * - ``credit``
      - out
      - 1
@@ -695,10 +712,24 @@ and lane B RDMA events; each lane is seen by the four banks of its side, and
      - 1
      - one-cycle pulse: the bank's oldest timeout taken by the spine was
        transferred on the timeout port
-   * - ``tick_lost``
+   * - ``tick_hold``
      - out
      - 1
-     - one-cycle pulse: a tick was dropped at a full backlog
+     - the backlog has reached 4,090: hold the ticks of every bank
+   * - ``live_deadline``
+     - out
+     - 14
+     - the oldest deadline whose timeout may still leave: the oldest
+       waiting deadline, or the pointer time when that is older
+   * - ``live_block``
+     - out
+     - 1
+     - a timeout of age 16,367 ticks or more waits
+   * - ``other_deadline``, ``other_block``
+     - in
+     - 14, 1
+     - the oldest ``live_deadline`` of the other subtable's four banks and
+       the OR of their ``live_block``
    * - ``ready``
      - out
      - 1

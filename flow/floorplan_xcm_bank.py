@@ -82,7 +82,7 @@ print(f"cluster keep-out {stage.um(keepout[2] - keepout[0]):.3f} x {stage.um(kee
 # south part, the clock sits at mid-height, the rest stand above it.
 # MY keeps every pin's height, so both columns see this order.
 south_groups = [r"ans_.*", r"credit", r"lane_a_.*", r"lane_b_.*", r"cmt_.*"]
-north_groups = [r"tick", r"tick_lost", r"exp_.*", r"ready", r"rst_n", r"scan_.*"]
+north_groups = [r"tick", r"tick_hold", r"live_.*", r"other_.*", r"exp_.*", r"ready", r"rst_n", r"scan_.*"]
 groups = {pattern: [] for pattern in south_groups + north_groups}
 clock = None
 for bterm in block.getBTerms():

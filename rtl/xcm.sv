@@ -411,8 +411,7 @@ module xcm import xcm_pkg::*; (
     .rst_n(core_rst_n),
     .tick_enable(tick_enable),
     .tick_period(tick_period),
-    .tick(tick),
-    .tick_count(tick_count)
+    .tick(tick)
   );
 
   xcm_timebase u_timebase (
@@ -425,7 +424,8 @@ module xcm import xcm_pkg::*; (
     .bank_tick(bank_tick),
     .other_deadline(other_deadline),
     .other_block(other_block),
-    .tick_lost(tick_lost)
+    .tick_lost(tick_lost),
+    .tick_count(tick_count)
   );
 
   xcm_regs u_regs (

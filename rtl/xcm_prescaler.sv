@@ -1,11 +1,10 @@
-// Tick prescaler and tick count
+// Tick prescaler
 module xcm_prescaler (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        tick_enable,
   input  logic [15:0] tick_period,
-  output logic        tick,
-  output logic [13:0] tick_count
+  output logic        tick
 );
 
   logic [15:0] remaining;
@@ -21,14 +20,6 @@ module xcm_prescaler (
     end else begin
       remaining <= remaining - 16'd1;
       tick <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tick_count <= 14'd0;
-    end else if (tick) begin
-      tick_count <= tick_count + 14'd1;
     end
   end
 

@@ -13,7 +13,8 @@ module xcm_timebase (
   output logic             bank_tick,
   output logic [1:0][13:0] other_deadline,
   output logic [1:0]       other_block,
-  output logic [7:0]       tick_lost
+  output logic [7:0]       tick_lost,
+  output logic [13:0]      tick_count
 );
 
   // bank outputs, registered at the spine
@@ -40,6 +41,8 @@ module xcm_timebase (
   // The banks' time, counted here one edge ahead of the banks, so no live
   // deadline lies after it and every age below is below 16,384.
   logic [13:0] time_now;
+
+  assign tick_count = time_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

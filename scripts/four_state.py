@@ -348,7 +348,9 @@ module xstate_tb;
   wire [7:0] exp_bucket;
   wire [21:0] exp_quot;
   wire [13:0] exp_deadline;
-  wire tick_lost;
+  wire tick_hold;
+  wire [13:0] live_deadline;
+  wire live_block;
   wire ready;
   wire [1:0] scan_out;
 
@@ -364,7 +366,8 @@ module xstate_tb;
     .ans_valid(ans_valid), .ans_port(ans_port), .ans_tag(ans_tag), .ans_status(ans_status), .ans_load(ans_load),
     .ans_slot(ans_slot), .ans_slice(ans_slice),
     .exp_valid(exp_valid), .exp_bucket(exp_bucket), .exp_quot(exp_quot), .exp_deadline(exp_deadline),
-    .exp_take(1'b0), .exp_left(1'b0), .tick_lost(tick_lost), .ready(ready)
+    .exp_take(1'b0), .exp_left(1'b0), .tick_hold(tick_hold), .live_deadline(live_deadline),
+    .live_block(live_block), .other_deadline(14'd0), .other_block(1'b0), .ready(ready)
   );
 
   always #0.5 clk = ~clk;
@@ -404,16 +407,16 @@ module xstate_tb;
     cycle = cycle + 1;
     if (rst_n && released == 0)
       released = cycle;
-    if (known < 0 && ^{credit, ans_valid, exp_valid, tick_lost, ready} !== 1'bx)
+    if (known < 0 && ^{credit, ans_valid, exp_valid, tick_hold, live_block, ready} !== 1'bx)
       known = cycle;
     if (rst_n) begin
-      if (^{credit, ans_valid, exp_valid, tick_lost, ready} === 1'bx)
-        error($sformatf("unknown control output: credit %b ans_valid %b exp_valid %b tick_lost %b ready %b",
-                        credit, ans_valid, exp_valid, tick_lost, ready));
+      if (^{credit, ans_valid, exp_valid, tick_hold, live_block, ready} === 1'bx)
+        error($sformatf("unknown control output: credit %b ans_valid %b exp_valid %b tick_hold %b live_block %b ready %b",
+                        credit, ans_valid, exp_valid, tick_hold, live_block, ready));
       if (exp_valid === 1'b1)
         error("expiry with no timer armed");
-      if (tick_lost === 1'b1)
-        error("tick lost");
+      if (tick_hold === 1'b1)
+        error("ticks held");
       if (credit === 1'b1)
         credits = credits + 1;
       if (ans_valid === 1'b1)

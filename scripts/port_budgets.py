@@ -15,7 +15,7 @@ GROUPS = (
     ("answers", ("ans_*",)),
     ("credits", ("credit*",)),
     ("expiry", ("exp_*",)),
-    ("tick", ("tick", "tick_lost")),
+    ("time", ("tick", "tick_hold", "live_*", "other_*")),
     ("reset", ("rst_n", "ready")),
     ("scan", ("scan_in*", "scan_out*")),
 )

@@ -209,11 +209,14 @@ write, and the job's bucket lock keeps every later op away until it has.
 Bank time and ARM
 -----------------
 
-The bank counts its own time (14 bits) and a backlog (12 bits). A tick
-advances the time and the backlog by one. A tick that finds the backlog at
-4,095 is dropped, the time does not advance and ``tick_lost`` pulses. Every
-pointer step takes one from the backlog, so the pointer time is always the
-bank time minus the backlog.
+The bank counts the time (14 bits) and a backlog (12 bits). A tick advances
+the time and the backlog by one. Every pointer step takes one from the
+backlog, so the pointer time is always the bank time minus the backlog. All
+banks see the same ticks, so they keep the same time. Once the backlog
+reaches 4,090 the bank raises ``tick_hold``, and the spine stops the ticks
+of every bank until it falls. Two more ticks may arrive before the hold
+takes effect. A tick that found the backlog at 4,095 would be dropped by
+this bank alone, and an assertion checks that it never happens.
 
 An ARM in stage 2 reads the time *t* and backlog *b* of that cycle. With
 ``d = arg[13:0]`` it is refused when ``b + d + 1 > 16383``, else the new
@@ -232,7 +235,23 @@ longer be told once it reaches 16,383, a sticky flag then refuses every ARM
 until no timeout waits. The oldest deadline comes from the expiry queue (see
 `Expiry queue`_) a cycle late after a push, which is safe because an ARM of
 the expired record waits behind the expiry's bucket lock until the record is
-written. For example, at *t* = 0x5FF with
+written.
+
+A third compare does the same for the other subtable. A key has one bucket
+there, and a DELETE and an INSERT can move the key across while its old
+timeout still waits in or behind that bank, or while its old record is due
+but not yet expired, which the expiry may still pick up. The bank shows its
+live deadline, the older of its oldest waiting deadline and its pointer
+time, which is older than every deadline whose timeout can still leave it.
+The spine sends back the oldest live deadline of the other subtable's four
+banks (``other_deadline``), and the list manager folds ``16382`` less its age
+into the same limit register. The value is five edges old when an ARM uses
+it, but live deadlines only move forward, so it can only be older than the
+true one and refuse more. Its age can no longer be told beyond 16,383 either.
+The owning bank therefore raises ``live_block`` once its oldest waiting
+timeout is 16,367 ticks old, and the spine passes the OR of those flags with
+the deadline, so the 16 ticks of margin cover any ticks during the delay. For
+example, at *t* = 0x5FF with
 *b* = 0, ``d`` = 4 gives *T* = 0x604. The pointer time *P* is ``t - b`` at
 the ARM and only grows, so ``T - P`` is at most ``b + d + 1``, which is
 16,383 or less. Pointer steps may pass a queued arm, so *P* can move closer

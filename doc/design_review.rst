@@ -847,3 +847,45 @@ route; run 032 routed the top to GDS on that bank and did not sign it off.
        SI has no path; with the new ones none is unconstrained, and the same
        SI has 9,880 ps of setup and 40.8 ps of hold slack (ideal clocks).
        The bank's sign-off in shift mode in run 031.
+
+Defects found after the mends
+=============================
+
+Two more defects were found on the mended RTL by working cases through the
+interface specification. Both were mended at their causes in one change,
+which changes the timer architecture, and that change was reviewed as the
+plan was (section Review of the timer changes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D6
+     - serious
+     - D1's limit counted only the bank's own waiting timeouts. Key K is
+       armed in ``u_bank_w2`` with deadline 3, expires, and its timeout waits
+       behind a stalled ``tmo_ready``. DELETE K, INSERT M into K's old
+       bucket, and INSERT K, which goes east into ``u_bank_e0``. There, at
+       time 5, an ARM of K with d = 16,381 is accepted with deadline 3, and
+       the waiting (K, 3) then leaves after that answer. A key deleted while
+       its record is due but not yet expired can do the same, since the
+       expiry may still pick the record up after the DELETE. The banks also
+       kept separate times once one of them had dropped ticks, so a
+       deadline from one bank could not be compared with another's.
+     - The banks share one time: a bank with a nearly full backlog holds
+       the ticks of every bank. Each bank shows its live deadline (the older
+       of its oldest waiting deadline and its pointer time), the spine sends
+       each bank the oldest of the other subtable, and the bank refuses an
+       ARM whose deadline would reach it. The specification's RANGE row,
+       ARM rule, Ordering row and ``TICK_LOST`` state the rule.
+     - ``test=tmomove``: the case above, RANGE at d = 16,381 and OK at
+       16,380, (K, 3) leaving exactly once. It fails on the RTL before the
+       change. The case of a record due but not yet expired needs an
+       expiry to start between a DELETE's answer and its job, which the
+       ports cannot time, and rests on the argument in the bank
+       micro-architecture, section Bank time and ARM.

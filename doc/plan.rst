@@ -154,11 +154,14 @@ Timer wheel
 ===========
 
 A prescaler makes a tick every ``TICK_PERIOD + 1`` cycles, seen by every bank
-in the same cycle. Each bank keeps its own time, a fine pointer over 256 slots
-and a coarse pointer over 64 slots, and the backlog between them (at most
-4,095 ticks). The fine and coarse wheels together span 16,384 ticks. An ARM
-computes its deadline from the bank's own time, so ticks a bank had to drop
-make its timers late, never early.
+in the same cycle. The banks share one time, and each keeps a fine pointer
+over 256 slots and a coarse pointer over 64 slots, and the backlog between
+them and the time (at most 4,093 ticks). The fine and coarse wheels together
+span 16,384 ticks. A bank whose backlog is nearly full holds the ticks of all
+banks, so ticks are dropped by every bank at once and timers run late, never
+early. An ARM is refused when its deadline would reach a deadline whose
+timeout can still leave, in its own bank or in the other subtable, where the
+key's other bucket lies.
 
 The list manager makes one list change at a time: an arm, an unlink, the
 expiry of one record, a pointer step, or the move of one record in a cascade.

@@ -38,7 +38,10 @@ given in the interface specification and are not repeated here.
    * - ``xcm_timeout``
      - expiry arbiter, inverse hash and timeout register
    * - ``xcm_prescaler``
-     - tick prescaler and tick count
+     - tick prescaler
+   * - ``xcm_timebase``
+     - tick gate and tick count of the shared time, and the oldest live
+       deadline of each subtable
    * - ``xcm_regs``
      - register block and the core end of the register handshake
    * - ``xcm_sync``, ``xcm_reset_sync``
@@ -391,8 +394,33 @@ The prescaler counts down from ``TICK_PERIOD`` and loads it again at every
 tick, so a tick comes every ``TICK_PERIOD + 1`` cycles and a new period
 applies from the tick after the one in progress. While ``CONTROL.TICK_EN`` is
 clear, or in reset, the counter is held at ``TICK_PERIOD``, so the first tick
-comes ``TICK_PERIOD + 1`` cycles after the release or the enable. The tick is one register driving all eight banks, so every
-bank sees it in the same cycle. ``TICK_COUNT`` counts the ticks.
+comes ``TICK_PERIOD + 1`` cycles after the release or the enable. The tick is one register driving all eight banks through one AND
+gate, so every bank sees it in the same cycle.
+
+Shared time
+===========
+
+The banks keep one time, so that a deadline means the same in every bank.
+A bank raises ``tick_hold`` once its backlog reaches 4,090. The spine
+registers the eight flags and gates the tick with their OR, so every bank
+drops the same ticks, and sets the ``TICK_LOST`` bits of the holding banks
+for each dropped tick. A flag takes two edges to close the gate, so the
+backlog that raised it grows by two ticks at most and never reaches the
+bank's full level of 4,095. ``TICK_COUNT`` counts the ticks that pass the
+gate, one edge ahead of the banks' own count.
+
+Each bank also shows ``live_deadline``, the oldest deadline whose timeout
+can still leave it: its oldest waiting timeout, or its pointer time when
+records up to the time are still due. The spine registers the eight values,
+picks for each subtable the one farthest behind ``TICK_COUNT`` and registers
+it again, and sends it with the OR of the subtable's ``live_block`` flags to
+the four banks of the other subtable. A bank refuses an ARM whose deadline
+would reach that deadline, as it does for its own waiting timeouts (see the
+bank micro-architecture, section Bank time and ARM). From a bank's state to
+the ARM that uses it takes five edges. The live deadlines only move forward,
+so the delay makes the limit tighter and never looser. ``TICK_COUNT`` is at
+or ahead of every live deadline, so the ages compared stay below 16,384
+while no ``live_block`` is raised.
 
 Register block
 ==============
@@ -417,8 +445,8 @@ before the rise of the acknowledge until the next read.
 The configuration registers (``CONTROL`` and ``TICK_PERIOD``) sit behind one
 clock gate that opens for a write to either of them and during core reset.
 The counters, ``TICK_LOST`` and ``STATUS`` are plain registers. ``TICK_LOST``
-collects the banks' ``tick_lost`` pulses (a set wins over a clear in the
-same cycle), ``FULL_INSERTS`` counts FULL responses as they enter the
+collects the bits of the holding banks at each dropped tick (a set wins over
+a clear in the same cycle), ``FULL_INSERTS`` counts FULL responses as they enter the
 response registers, and ``TIMEOUTS`` counts transfers on the timeout port.
 Every counter takes its pulse one cycle late from a register, which keeps the
 port handshakes and the reorder-buffer head out of the 32-bit carry chains.

@@ -5,8 +5,8 @@
 // the wheel take turns: while the wheel owes work, a signed credit counts the
 // cycles the jobs have used less those the wheel has used, so the wheel's
 // overruns are repaid. Record reads and writes go through an access engine that
-// waits for an SRAM slot of the op pipeline; the wheel SRAMs belong to the list
-// manager alone.
+// takes SRAM slots of the op pipeline ahead of the queue head, one pass a slot;
+// the wheel SRAMs belong to the list manager alone.
 module xcm_bank_lists
   import xcm_pkg::*;
   import xcm_bank_pkg::*;
@@ -73,7 +73,6 @@ module xcm_bank_lists
     IDLE,
     ACCESS,
     ACCESS_HOLD,
-    ACCESS_WAIT,
     UNLINK_DECIDE,
     UNLINK_WRITE,
     LINK_START,
@@ -173,6 +172,7 @@ module xcm_bank_lists
   job_t [JOB_DEPTH-1:0] jobs;
   logic [2:0] job_count;
   logic job_pop;
+  logic idle_job;
   logic [2:0] kept;
   logic head_job;
   logic jobs_clk;
@@ -234,6 +234,7 @@ module xcm_bank_lists
 
   logic [ENTRIES-1:0] access_pending;
   logic [ENTRIES-1:0] access_selected;
+  logic [ENTRIES-1:0] access_captured;
   logic access_writes;
   logic access_tag;
   link_t [ENTRIES-1:0] access_record;
@@ -241,6 +242,7 @@ module xcm_bank_lists
   logic writing_link;
   state_t access_return;
   record_t [ENTRIES-1:0] words;
+  record_t [ENTRIES-1:0] words_now;
   logic [QUOT_BITS-1:0] expiry_quot;
   logic [ENTRIES-1:0] lock_held;
   logic [ENTRIES-1:0][BUCKET_BITS-1:0] lock_held_bucket;
@@ -284,7 +286,7 @@ module xcm_bank_lists
       ctx_data[w] = write_word[0];
       for (int k = ENTRIES - 1; k >= 0; k--) begin
         if (access_selected[k] & (access_record[k].way == WAY_BITS'(w))) begin
-          ctx_enable[w] = (state == ACCESS_HOLD);
+          ctx_enable[w] = 1'b1;
           ctx_bucket[w] = access_record[k].bucket;
           ctx_data[w] = write_word[k];
         end
@@ -342,7 +344,7 @@ module xcm_bank_lists
   logic ahead_empty;
 
   assign prefetch = ready & ~ahead_empty & (pointer_next[7:0] != 8'd0)
-                  & ((state == ACCESS) | (state == ACCESS_WAIT) | (state == LINK_WAIT) | (state == EXPIRE_HEAD));
+                  & ((state == ACCESS) | ((state == ACCESS_HOLD) & ~access_writes) | (state == LINK_WAIT) | (state == EXPIRE_HEAD));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -370,7 +372,7 @@ module xcm_bank_lists
 
   // The running arm drops out in its last write cycle, so that the flag is
   // clear when the manager is back in IDLE and the step can go first.
-  assign finishing = (state == ACCESS_HOLD) & access_writes & (access_pending == '0) & (access_return == IDLE);
+  assign finishing = (state == ACCESS_HOLD) & access_writes & (access_return == IDLE);
 
   always_comb begin
     clash_now = job_push & (job_in.kind == JOB_ARM) & (job_in.target == pointer_next);
@@ -451,7 +453,15 @@ module xcm_bank_lists
   link_t link_now_head;
   wheel_t link_word;
 
-  assign record = words[0];
+  // The return state of a read uses the data as it leaves the SRAM, and the
+  // write passes use the copy kept in words.
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      words_now[k] = access_captured[k] ? ctx_read_data[access_record[k].way] : words[k];
+    end
+  end
+
+  assign record = words_now[0];
 
   // A record is the head (tail) of its list exactly when it is the head (tail)
   // of one of the three lists its deadline can be in; otherwise its previous
@@ -545,20 +555,17 @@ module xcm_bank_lists
 
   // choice of work
 
-  logic idle_job;
   logic idle_move;
   logic idle_walk;
   logic idle_step;
   logic fast_step;
   logic walk_ready;
   logic wheel_owed;
-  logic wheel_ready;
   logic wheel_turn;
   logic wheel_first;
 
   assign walk_ready = walk_pending & ~detached_valid & expiry_room & ~yielded;
   assign wheel_owed = ticks_owed | walk_pending | detached_valid;
-  assign wheel_ready = detached_valid | walk_ready | (step_ready & ~ahead_empty);
   assign wheel_first = ~head_job | wheel_turn;
 
   assign idle_job = (state == IDLE) & ready & head_job & ~wheel_turn;
@@ -624,7 +631,7 @@ module xcm_bank_lists
   assign link_read = (state == LINK_START)
                    | (state == MOVE_DECIDE)
                    | ((state == UNLINK_DECIDE) & ~record.armed & (work == WORK_ARM))
-                   | ((state == ACCESS_HOLD) & access_writes & (access_pending == '0) & (access_return == LINK_START));
+                   | ((state == ACCESS_HOLD) & access_writes & (access_return == LINK_START));
 
   // wheel SRAM ports
 
@@ -705,7 +712,8 @@ module xcm_bank_lists
   assign expiry_push = (state == EXPIRE_DECIDE);
   assign expiry_entry = {subject.bucket, expiry_quot, record.deadline};
 
-  assign busy = (state != IDLE) | head_job | wheel_ready;
+  // a pass waits for its slot
+  assign busy = (state == ACCESS);
 
   // sequencer
 
@@ -718,6 +726,7 @@ module xcm_bank_lists
       walk_pending <= 1'b0;
       access_pending <= '0;
       access_selected <= '0;
+      access_captured <= '0;
       access_writes <= 1'b0;
       access_tag <= 1'b0;
       access_return <= IDLE;
@@ -733,6 +742,10 @@ module xcm_bank_lists
         link_fine <= to_fine;
         target <= link_deadline;
       end
+
+      // pass at the SRAMs, then read data to capture
+      access_selected <= (state == ACCESS) & grant ? select : '0;
+      access_captured <= access_writes ? '0 : access_selected;
 
       case (state)
         IDLE: begin
@@ -799,48 +812,30 @@ module xcm_bank_lists
             state <= IDLE;
           end
           else if (grant) begin
-            access_selected <= select;
             access_pending <= access_pending & ~select;
             for (int k = 1; k < ENTRIES; k++) begin
               if (select[k] & access_writes) begin
                 lock_held[k] <= 1'b0;
               end
             end
-            state <= ACCESS_HOLD;
+            if ((access_pending & ~select) == '0) begin
+              state <= ACCESS_HOLD;
+            end
           end
         end
 
+        // last pass at the SRAMs; a read's data arrives in the return state
         ACCESS_HOLD: begin
           if (access_tag & access_selected[0]) begin
             expiry_quot <= read_tag[access_record[0].way].quot;
           end
-          if (~access_writes) begin
-            state <= ACCESS_WAIT;
-          end
-          else if (access_pending != '0) begin
-            state <= ACCESS;
-          end
-          else if (access_return == LINK_START) begin
+          if (access_writes & (access_return == LINK_START)) begin
             state <= LINK_WAIT;
           end
           else begin
-            if (access_return == IDLE) begin
+            if (access_writes & (access_return == IDLE)) begin
               lock_held[0] <= 1'b0;
             end
-            state <= access_return;
-          end
-        end
-
-        ACCESS_WAIT: begin
-          for (int k = 0; k < ENTRIES; k++) begin
-            if (access_selected[k]) begin
-              words[k] <= ctx_read_data[access_record[k].way];
-            end
-          end
-          if (access_pending != '0) begin
-            state <= ACCESS;
-          end
-          else begin
             state <= access_return;
           end
         end
@@ -982,6 +977,15 @@ module xcm_bank_lists
     end
   end
 
+  // records read
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (access_captured[k]) begin
+        words[k] <= ctx_read_data[access_record[k].way];
+      end
+    end
+  end
+
   // Checks start with the first reset, since the flops hold random values
   // before it.
   logic checking;
@@ -1015,12 +1019,12 @@ module xcm_bank_lists
         else $error("backlog flag does not match the backlog");
       assert (credit_left == (credit > 0))
         else $error("credit flag does not match the credit");
-      assert (credit > -CREDIT_BITS'(24))
+      assert (credit > -CREDIT_BITS'(17))
         else $error("credit %0d below the longest overrun", credit);
       assert (~job_push | (kept < 3'(JOB_DEPTH)))
         else $error("list-manager job queue overflow");
-      assert (~((state == ACCESS) & ~grant & ~abort & (access_wait == 3'd5)))
-        else $error("list-manager pass waited past its second reserved slot");
+      assert (~((state == ACCESS) & ~grant & ~abort & (access_wait == 3'd2)))
+        else $error("list-manager pass waited more than two slots");
       assert (~(idle_job & credit_left & step_base))
         else $error("job started while the wheel had credit and a step was owed");
       assert (~((state == UNLINK_DECIDE) & record.armed & (record.deadline != old_deadline)))

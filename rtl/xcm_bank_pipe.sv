@@ -1,10 +1,10 @@
 // Arbiter and op pipeline of the bank.
 // Every cycle is an SRAM slot: its owner uses the tag SRAM at the next edge and
 // the context SRAMs at the edge after. The owner is, in priority order, the
-// write-back of the op two slots ahead, the list manager in its reserved slot,
-// a commit, the op at the queue head, and the list manager again. An op reads
-// the tag word, compares the four ways in the same cycle, reads the hit way's
-// record, and is answered three edges after it left the queue.
+// write-back of the op two slots ahead, the list manager, a commit and the op
+// at the queue head. An op reads the tag word, compares the four ways in the
+// same cycle, reads the hit way's record, and is answered three edges after it
+// left the queue.
 module xcm_bank_pipe
   import xcm_pkg::*;
   import xcm_bank_pkg::*;
@@ -113,18 +113,6 @@ module xcm_bank_pipe
     return op_is(op, OP_ARM) | op_is(op, OP_DISARM) | op_is(op, OP_DELETE);
   endfunction
 
-  // list-manager slot, one in four
-  logic [1:0] phase;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      phase <= '0;
-    end
-    else begin
-      phase <= phase + 1'b1;
-    end
-  end
-
   // write-back of stage 2
   logic write_update;
   logic write_delete;
@@ -145,12 +133,8 @@ module xcm_bank_pipe
 
   // head hazards, for each of the three head candidates
   logic job_room;
-  logic writer_blocked;
 
   assign job_room = (job_free > 3'(inflight_jobs));
-
-  // An UPDATE or DELETE issued here would write back in the list manager's slot.
-  assign writer_blocked = (phase == 2'd1) & lists_busy;
 
   logic [2:0] candidate_ready;
   logic head_ready;
@@ -163,7 +147,6 @@ module xcm_bank_pipe
       logic lock_match;
       logic is_insert;
       logic is_job;
-      logic is_writer;
       pending_match = 1'b0;
       for (int i = 0; i < PENDING_SLOTS; i++) begin
         pending_match |= slot_valid[i] & (slot_bucket[i] == head_bucket[c]);
@@ -178,9 +161,8 @@ module xcm_bank_pipe
       end
       is_insert = op_is(head_op[c], OP_INSERT);
       is_job = may_request_job(head_op[c]);
-      is_writer = op_is(head_op[c], OP_UPDATE) | op_is(head_op[c], OP_DELETE);
       candidate_ready[c] = ~pending_match & ~inflight_match & ~lock_match & (~is_insert | free_valid)
-                         & (~is_job | job_room) & ~(is_writer & writer_blocked);
+                         & (~is_job | job_room);
     end
   end
 
@@ -198,14 +180,13 @@ module xcm_bank_pipe
     end
   end
 
-  // slot owner
-  logic lists_first;
+  // Slot owner. The head op also waits while the list manager waits for a slot,
+  // so that the manager is granted within two slots.
   logic issue;
 
-  assign lists_first = ~write_back & lists_request & (phase == 2'd3);
-  assign commit_grant = ~write_back & ~lists_first & commit_request;
-  assign issue = ~write_back & ~lists_first & ~commit_request & head_ready;
-  assign lists_grant = lists_first | (~write_back & ~commit_request & ~head_ready & lists_request);
+  assign lists_grant = ~write_back & lists_request;
+  assign commit_grant = ~write_back & ~lists_request & commit_request;
+  assign issue = ~write_back & ~lists_busy & ~commit_request & head_ready;
 
   assign pop = issue;
   assign claim = issue & head_insert;
@@ -225,7 +206,7 @@ module xcm_bank_pipe
     if (write_delete) begin
       other_address = s2_op.bucket;
     end
-    else if (commit_request & ~lists_first) begin
+    else if (~lists_request) begin
       other_address = commit_bucket;
     end
     else begin

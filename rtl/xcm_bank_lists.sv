@@ -486,13 +486,13 @@ module xcm_bank_lists
   // A moved record goes to the fine wheel. An armed one goes there when its
   // deadline lies within the 255 ticks after the pointer, else to the coarse
   // wheel. A deadline 256 ticks ahead would land in the slot at the pointer,
-  // whose walk may still be waiting. The distance is registered: the arm's
-  // deadline is loaded when the job starts, and the steps since then stay
-  // within one coarse slot, which leaves the choice valid.
+  // whose walk may still be waiting. The distance is registered from the
+  // job's deadline when the job starts, and the steps since then stay within
+  // one coarse slot, which leaves the choice valid.
   logic [TIME_BITS-1:0] distance;
   logic near;
 
-  assign distance = target - pointer - 1'b1;
+  assign distance = (idle_job ? jobs[0].target : target) - pointer - 1'b1;
 
   always_ff @(posedge clk) begin
     near <= (distance < TIME_BITS'(255));
@@ -555,6 +555,7 @@ module xcm_bank_lists
 
   // choice of work
 
+  logic fresh;
   logic idle_move;
   logic idle_walk;
   logic idle_step;
@@ -575,6 +576,7 @@ module xcm_bank_lists
   assign fast_step = step_ready & ahead_empty;
   assign step_now = idle_step | fast_step;
   assign job_pop = idle_job;
+  assign fresh = (work == WORK_ARM) & ~old_armed;
 
   // Turns. While the wheel owes work, each cycle of a job adds one to a signed
   // credit (held at 63) and each cycle of the wheel's turn takes one off, and
@@ -767,7 +769,14 @@ module xcm_bank_lists
             access_tag <= 1'b0;
             access_record[0] <= jobs[0].record;
             access_return <= UNLINK_DECIDE;
-            state <= ACCESS;
+            // An arm of a record that is not armed reads it together with
+            // the head of its new list.
+            if ((jobs[0].kind == JOB_ARM) & ~jobs[0].armed) begin
+              state <= LINK_START;
+            end
+            else begin
+              state <= ACCESS;
+            end
           end
           else if (idle_move) begin
             work <= WORK_MOVE;
@@ -899,18 +908,19 @@ module xcm_bank_lists
           end
         end
 
-        // arm after an UNLINK_WRITE: the wheel word of the new list
+        // the wheel word of the new list, after an UNLINK_WRITE or for an arm
+        // of a record that is not armed
         LINK_START: begin
           state <= LINK_WAIT;
         end
 
         LINK_WAIT: begin
-          if (link_now_nonempty) begin
-            access_pending <= 3'b010;
+          if (link_now_nonempty | fresh) begin
+            access_pending <= {1'b0, link_now_nonempty, fresh};
             access_writes <= 1'b0;
             access_tag <= 1'b0;
             access_record[1] <= link_now_head;
-            lock_held[1] <= 1'b1;
+            lock_held[1] <= link_now_nonempty;
             lock_held_bucket[1] <= link_now_head.bucket;
             access_return <= LINK_WRITE;
             state <= ACCESS;
@@ -1031,6 +1041,8 @@ module xcm_bank_lists
         else $error("record %0d.%0d changed its deadline before its job", subject.bucket, subject.way);
       assert (~((state == EXPIRE_DECIDE) & (~record.armed | (record.deadline != pointer))))
         else $error("record %0d.%0d in the fine slot at the pointer is not due", subject.bucket, subject.way);
+      assert (~((state == LINK_WRITE) & fresh & record.armed))
+        else $error("record %0d.%0d armed before its arm", subject.bucket, subject.way);
       assert (~((state == LINK_WRITE) & (work == WORK_ARM) & (target == pointer)))
         else $error("record %0d.%0d linked at the pointer", subject.bucket, subject.way);
       assert (~((state == MOVE_DECIDE) & (~record.armed | (record.deadline[13:8] != pointer[13:8]))))

@@ -122,17 +122,20 @@ Arbiter
 The slot goes to the first of these that wants it:
 
 #. the write-back of the op in stage 2 (an UPDATE or DELETE that hit),
-#. the list manager, in every fourth slot (a free-running two-bit count
-   of 3),
+#. the list manager,
 #. a commit,
-#. the head op, when no stall rule holds,
-#. the list manager, in any other slot.
+#. the head op, when no stall rule holds.
 
-An UPDATE or DELETE is not issued in the slot two before the list
-manager's slot while the list manager has work, because its write-back
-would take that slot. The list manager therefore gets at least one slot in
-four while it has work. A commit waits only for write-backs and for the
-list manager's slot.
+The list manager is the bank's scarce resource on a table whose records are
+armed, so it goes ahead of the queue. It asks for a slot only in state
+ACCESS, and while it is there the head op is held even in cycles in which
+the manager cannot take the slot yet (``busy``). An op issued then could
+write back into the slot the manager wants next. A pass is therefore
+granted within two slots of entering ACCESS: the ops in flight on its
+buckets have left by then, and so have the write-backs of the ops issued
+before it. A commit never writes back later, so it may take a slot that
+the manager cannot use. It waits only for write-backs and for the list
+manager.
 
 .. list-table:: Stall rules for the head op
    :header-rows: 1
@@ -145,16 +148,16 @@ list manager's slot.
    * - op in flight
      - the op in stage 1 or stage 2 is on the head's bucket
    * - list-manager lock
-     - one of the seven locks holds the head's bucket (see `Locks`_)
+     - one of the nine locks holds the head's bucket (see `Locks`_)
    * - INSERT
      - no pending-insert slot is free
    * - ARM, DISARM, DELETE
      - the job queue has no entry left after the jobs of the ops in
        stages 1 and 2
-   * - UPDATE, DELETE
-     - the list manager has work and its slot is two slots ahead
+   * - every op
+     - the list manager waits for a slot
 
-The bucket compares (8 pending slots, 2 stages, 7 locks, for each of the
+The bucket compares (8 pending slots, 2 stages, 9 locks, for each of the
 three head candidates) start from registers: the head key and lane
 registers, the slot and lock registers and the stage registers. This is
 the longest logic of the bank, together with the issue decision's fanout
@@ -296,7 +299,7 @@ List manager
 ============
 
 The list manager makes one list change at a time. Its work comes from two
-places: a job queue of four entries, written by ops in their answer cycle
+places: a job queue of six entries, written by ops in their answer cycle
 (arm, unlink), and the wheel, which owes a pointer step for every tick in the
 backlog, a cascade while the detached list is not empty, and a fine-slot walk
 in progress.
@@ -313,7 +316,9 @@ in progress.
      - read the record and both wheel words at its old deadline. If armed,
        unlink it as below. Then read the wheel word of the new list and
        its head H, write H with ``prev = R``, write R with armed 1, the new
-       deadline and ``next = H``, and write the wheel word with head R
+       deadline and ``next = H``, and write the wheel word with head R.
+       When the op saw R not armed, read the new list's wheel word first
+       and then R and H in the same pass
    * - unlink
      - DISARM or DELETE of an armed record
      - read the record and both wheel words, read the previous record P
@@ -348,14 +353,14 @@ manager is idle, the wheel goes first if the credit is above zero and it has
 work that it can start. Otherwise the job at the head of the queue goes
 first, and the wheel takes every cycle that no job wants. Work once started
 runs to its end, so a turn can take the credit below zero by the rest of its
-unit (at most 23 cycles), and the jobs get those cycles back before the
+unit (at most 16 cycles), and the jobs get those cycles back before the
 wheel's next turn. Wheel work that starts with no job waiting is not a turn
 and is charged only down to zero. The credit is dropped when the wheel owes
-nothing. For example, a re-arm of 30 cycles followed by a queued unlink lets
-the wheel run moves and expiries for at least 30 cycles before the unlink
+nothing. For example, a re-arm of 20 cycles followed by a queued unlink lets
+the wheel run moves and expiries for at least 20 cycles before the unlink
 starts, if the wheel has that much work. If the last of them is a move that
-starts at a credit of 2 and takes 24 cycles, the credit ends at -22, and the
-jobs run for at least 23 cycles before the wheel goes first again. Among its
+starts at a credit of 2 and takes 17 cycles, the credit ends at -15, and the
+jobs run for at least 16 cycles before the wheel goes first again. Among its
 own work the wheel takes moves first, then expiries, then steps, so fine slot
 0 of a new revolution is walked only after the cascade, and a step only after
 the walk.
@@ -391,11 +396,58 @@ Access engine
 
 Record reads and writes go through an access engine. It takes up to three
 records at once (the subject R and up to two neighbours, P and N or H),
-and in one slot reads or writes one record per context SRAM. Records on the same way
-go in successive slots. The engine asks for a slot only when no op in
-stage 1 or stage 2 is on one of its buckets, holds its SRAM signals in the
-cycle after the grant (the slot's context edge), and captures read data in
-the cycle after that. A read pass takes three cycles, a write pass two.
+and in one slot reads or writes one record per context SRAM. Records on the
+same way go in successive slots, and the engine asks for the next one in the
+cycle after a grant. It asks only when no op in stage 1 or stage 2 is on one
+of its buckets. Each pass drives its SRAM signals in the cycle after its
+grant (the slot's context edge), and a read's data leave the SRAM in the
+cycle after that.
+
+The state that follows a read (UNLINK_DECIDE, UNLINK_WRITE, LINK_WRITE,
+MOVE_DECIDE or EXPIRE_DECIDE) works on the data as they leave the SRAM and
+keeps a copy in ``words`` for the write passes. A read therefore costs the
+grant, the SRAM cycle and the decision, and a write the grant and the SRAM
+cycle. Note that this puts a context SRAM output, a way select and a few
+gates in front of the wheel SRAM address in MOVE_DECIDE and in front of the
+wheel enables in UNLINK_DECIDE.
+
+For example, a DISARM of a record R whose neighbours P and N sit on two
+other ways, with no slot taken by others, runs as follows.
+
+.. list-table:: Unlink with two neighbours, uncontended
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - cycle
+     - state
+     - what happens
+   * - 1
+     - IDLE
+     - job taken from the queue, both wheel words at the old deadline read
+   * - 2
+     - ACCESS
+     - slot granted for R
+   * - 3
+     - ACCESS_HOLD
+     - context SRAM of R's way read
+   * - 4
+     - UNLINK_DECIDE
+     - R's links and the heads and tails of its three lists compared
+   * - 5
+     - ACCESS
+     - slot granted for P and N together
+   * - 6
+     - ACCESS_HOLD
+     - P and N read
+   * - 7
+     - UNLINK_WRITE
+     - wheel word or detached list fixed, write passes set up
+   * - 8
+     - ACCESS
+     - slot granted for R, P and N, neighbour locks dropped
+   * - 9
+     - ACCESS_HOLD
+     - R, P and N written, own lock dropped
 
 The fine and coarse wheel words are read when a job starts, in parallel
 with the record. The wheel word of the new list is read in the last cycle
@@ -406,12 +458,12 @@ words from the records read, which stay in place until the passes are over,
 so no second copy of the records is kept.
 
 A pass locks the buckets it reads before it waits for a slot (see
-`Locks`_), so it misses at most one reserved slot. With every pass granted
-as late as that allows, a job takes at most 42 cycles (a re-arm of a record
-with both neighbours into a non-empty list, all on one way), a move 24, an
-expiry 13 and a step 2. A job that starts right after the manager had no
-work can take 44, since an UPDATE or DELETE issued two slots earlier may
-write back in its first reserved slot.
+`Locks`_), and the first pass of a sequence waits at most two slots (see
+`Arbiter`_). The passes after it are granted in consecutive slots, because
+no op has issued since the sequence began to wait. With every sequence
+waiting its two slots, a job takes at most 28 cycles (a re-arm of a record
+with both neighbours into a non-empty list, all on one way), a move 17, an
+expiry 11 and a step 2.
 
 An expiry that has not read its record yet gives way when a job whose op was
 applied before the record fell due is queued on the same record
@@ -425,7 +477,7 @@ credit, and the walk waits until a job has left the queue. A job applied at
 or after the deadline does not stop the expiry. The timeout then leaves, and
 the job finds the record disarmed. An unlink then ends after reading the
 record, and an arm links it as a new one. This limits the giving way after
-any tick to the four jobs that were queued or in flight when the tick came.
+any tick to the six jobs that were queued or in flight when the tick came.
 Jobs on other records do not stop the expiry either, because it changes only
 its own record and the head of its slot, and every job finds the heads by
 comparing with the wheel words it reads when it starts.
@@ -441,7 +493,7 @@ Locks
      - bucket
      - from
      - until
-   * - queued job (4)
+   * - queued job (6)
      - the record's
      - the edge the job is queued
      - the job starts (own lock)
@@ -457,10 +509,10 @@ Locks
 
 A pass takes its locks in the cycle before it enters ACCESS, not at its
 grant. An op on the same bucket that issued before then stays in flight for
-at most two more slots, and no later one issues, so the pass is granted by
-the first reserved slot after those two slots. With the lock taken at the
-grant, a stream of ops on the bucket would keep the manager from asking for
-its slot for as long as the stream lasted.
+at most two more slots, and no later one issues, so the pass asks for its
+slot within those two slots. With the lock taken at the grant, a stream of
+ops on the bucket would keep the manager from asking for its slot for as
+long as the stream lasted.
 
 The own lock ends one cycle after the last SRAM write has been driven, like
 the neighbour locks, so an op issued in the next slot reads after the write.
@@ -520,7 +572,7 @@ one, because a linked deadline is always at least one tick ahead of the
 pointer. The next step is only taken when the walk is over.
 
 The manager reads the fine word one slot ahead of the pointer in cycles that
-leave the fine SRAM free (ACCESS, ACCESS_WAIT, LINK_WAIT and EXPIRE_HEAD) and
+leave the fine SRAM free (ACCESS, ACCESS_HOLD of a read, LINK_WAIT and EXPIRE_HEAD) and
 keeps a flag (``ahead_empty``) while that slot is empty. A step into a slot
 known to be empty is only a count. It takes no cycle of the manager and may
 run beside a job, even one that starts in the same cycle. A step clears the
@@ -599,6 +651,9 @@ parentheses check them in simulation.
   other ops away and an expiry gives way to a job queued on its record,
   unless the op was applied after the record fell due. The expiry may then
   disarm the record first (record changed its timer state before its job).
+  A record that the op saw not armed is still not armed, because only a job
+  arms it and the bucket lock keeps the next ARM out until this job is done
+  (record armed before its arm).
   The bank time wraps every 16,384 ticks and cannot tell a deadline just
   passed from one nearly a revolution ahead, so that assertion keeps its own
   tick count without a wrap, in simulation only. For every record it notes
@@ -611,8 +666,8 @@ parentheses check them in simulation.
   after the pointer when its record is linked (record linked at the
   pointer).
 * No pass waits without limit. A pass locks its buckets before it asks for
-  a slot, so it is granted by its second reserved slot at the latest (pass
-  waited past its second reserved slot).
+  a slot, and no op issues while it waits, so it is granted within two
+  slots (pass waited more than two slots).
 * No record in two lists. Every list change is one job, and a record is
   unlinked before it is linked again.
 * No overflow: op queue (credits), job queue (issue rule), expiry queue
@@ -645,10 +700,54 @@ Figures
 
 The two rows of the measurement mix were taken with the list manager that
 queued its pointer steps behind the jobs, and have not been measured again
-since the turns were added.
+since the turns were added or since the manager went ahead of the queue.
+
+The list manager was measured in the project testbench on a table whose
+6,000 records are all armed, with the measurement mix and ARM delays of
+2,000 to 9,999 ticks (a scratch variant of ``test=workload``, first seed),
+from probes of the manager's states. The figures are means over the eight
+banks. Before is the arbiter that gave the manager one slot in four ahead of
+the queue, with read passes of three cycles before the decision.
+
+.. list-table:: List manager on a fully armed table
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - before
+     - after
+   * - events per cycle
+     - 1.331
+     - 1.643
+   * - cycles per arm (62% of them re-arms)
+     - 18.3
+     - 12.6
+   * - cycles per unlink
+     - 14.4
+     - 9.6
+   * - cycles per move
+     - 8.9
+     - 7.2
+   * - timer jobs per bank and 1,000 cycles
+     - 35.4
+     - 43.7
+   * - manager busy, share of cycles
+     - 59%
+     - 49%
+   * - SRAM slots taken by the manager, share of cycles
+     - 16.1%
+     - 19.3%
+   * - cycles a pass waits for its slot, mean
+     - 0.40
+     - 0.10
+   * - job queue full, share of cycles
+     - 2.9%
+     - 0.1%
 
 The list manager's capacity is the limit of the bank. When jobs come faster
 than it takes them, the bank holds ARM, DISARM and DELETE ops at its queue
-head. When the wheel owes more than its turns cover, the backlog grows and
+head. On the fully armed table above this now happens in 0.1% of cycles,
+and the head op waits more often for the slots the manager takes (13% of
+cycles) than for room in the job queue. When the wheel owes more than its turns cover, the backlog grows and
 timers leave late (never early). At the default tick period of 1,000 cycles
 the manager is idle most of the time.

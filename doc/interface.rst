@@ -312,10 +312,10 @@ records and every move, this record's own included, at that tick or still
 waiting from earlier ticks, and m is the number of timeouts of other banks
 that the port presents after that tick and before this one. No timer job is
 under way from the tick on when the bank's last event before the tick was
-answered at least 44 cycles before it, with no other timer job of the bank
+answered at least 28 cycles before it, with no other timer job of the bank
 waiting then. With ticks of 8 cycles (``TICK_PERIOD`` of 7) a bank keeps up,
 without timer jobs, while its wheel's work averages at most 8 cycles a tick,
-at 13 cycles an expiry, 24 a move and 2 a step into a fine slot that is not
+at 11 cycles an expiry, 17 a move and 2 a step into a fine slot that is not
 known to be empty, for example one expiry in every second tick of records
 armed less than 256 ticks ahead. With shorter ticks, or more work, the
 backlog grows and timeouts leave later. Timer events delay timeouts further,
@@ -338,12 +338,11 @@ expiries. Jobs and the wheel take turns. While the wheel owes work, the
 cycles taken by jobs less those taken by the wheel are counted, and the wheel
 goes ahead of waiting jobs while the count is above zero. Work once started
 runs to its end, and the jobs get any overrun back before the wheel's next
-turn. A job takes at most 42 cycles (a re-arm of a record with both
+turn. A job takes at most 28 cycles (a re-arm of a record with both
 neighbours into a non-empty list, all on one way, with every SRAM pass
-granted as late as the bank's slots allow), or 44 when it starts right after
-the manager was idle. A move takes at most 24 cycles, an expiry 13 and a
-pointer step 2, or none when the manager already knows the next fine slot to
-be empty.
+granted as late as the bank's slots allow). A move takes at most 17 cycles,
+an expiry 11 and a pointer step 2, or none when the manager already knows
+the next fine slot to be empty.
 
 While its ticks are at least 8 cycles apart and ``tmo_ready`` is high, every
 timeout of a bank is presented at most 280 + 48n cycles after the tick that
@@ -367,33 +366,36 @@ accepts the tick that brings deadline T.
 * Only jobs whose events were applied before that tick can hold up the
   wheel's work up to T. An ARM due at a pointer value up to T holds the step
   to that value, and a job on a record due by T makes its expiry give way if
-  the event came before the deadline. At most four such jobs are queued or
-  in flight, and one more may be running with up to 43 cycles left, so
-  they take 43 + 4 x 42 = 211 cycles. The walk gives way at most once for
-  each of the four, 3 cycles each.
+  the event came before the deadline. At most six such jobs are queued or
+  in flight, and one more may be running with up to 27 cycles left, so
+  they take 27 + 6 x 28 = 195 cycles. The walk gives way at most once for
+  each of the six, 3 cycles each.
 * The wheel's own work is the step into T and one earlier step (2 cycles
-  each), the n moves and expiries (24 cycles at most each) and the timeout's
-  expiry (13), so W = 17 + 24n. Further steps for earlier ticks are covered
+  each), the n moves and expiries (17 cycles at most each) and the timeout's
+  expiry (11), so W = 15 + 17n. Further steps for earlier ticks are covered
   by the tick spacing, since each costs at most 4 cycles with the jobs
   beside it and its tick came at least 8 cycles earlier.
 * Every other job starts only when the count is at zero or below. The
-  five jobs above leave the wheel at least 51 cycles in hand (the count's
-  limit of 63, less the 12 cycles of giving way). Beyond those the jobs
-  take at most as many cycles as the wheel, plus one last job of 44 cycles.
+  seven jobs above leave the wheel at least 45 cycles in hand (the count's
+  limit of 63, less the 18 cycles of giving way). Beyond those the jobs
+  take at most as many cycles as the wheel, plus one last job of 28 cycles.
 * 22 cycles cover the tick and timeout pipelines, a wrap and the other banks
   at the timeout port.
 
-When W is above 51 cycles this gives 22 + 211 + 12 + W + (W - 51) + 44 =
-272 + 48n, which is rounded up to 280 + 48n. For n = 0 the wheel's work fits
-in the cycles in hand, and the sum is 22 + 211 + 12 + 17 = 262 cycles. That
-case is the job under way and the step into T, after which the walk gives
-way in turn to four long jobs on records due at T ahead of this one, and then
-the expiry. Without jobs that hold the wheel the bound is 166 + 48n.
+When W is above 45 cycles this gives 22 + 195 + 18 + W + (W - 45) + 28 =
+248 + 34n. For n up to 1 the wheel's work fits in the cycles in hand, and
+the sum is at most 22 + 195 + 18 + 32 = 267 cycles. The case n = 0 (250
+cycles) is the job under way and the step into T, after which the walk
+gives way in turn to six long jobs on records due at T ahead of this one,
+and then the expiry. Both lie within the bound of 280 + 48n stated above.
+Without jobs that hold the wheel the sum is 22 + 27 + 16 + 2W + 28 =
+123 + 34n, where 16 is the overrun of the wheel's last turn, which the jobs
+take back first.
 
 Jobs get every cycle that the wheel does not owe, and at least half of the
 manager while the wheel owes work and a job waits, less one overrun of at
-most 23 cycles. With ticks of 16 cycles and few records due, a bank takes one
-job of 42 cycles every 48 cycles. When timer jobs come faster than the
+most 16 cycles. With ticks of 16 cycles and few records due, a bank takes one
+job of 28 cycles every 32 cycles. When timer jobs come faster than the
 manager takes them, its job queue fills and the bank holds ARM, DISARM and
 DELETE ops at its queue head, which backs up the spine's credits and then the
 event ports. The wheel keeps its turns, so timeouts stay within the bound.
@@ -403,10 +405,10 @@ early.
 
 The sustained workload at 1.5 events per cycle gives each bank about one
 timer job in 40 cycles, and a west bank one in 34 because inserts that tie go
-west. The latest timeout of ``test=workload`` leaves 406 cycles after the
+west. The latest timeout of ``test=workload`` leaves 305 cycles after the
 tick that brings its deadline, behind a cascade, within the bound. During a
 cascade of 104 records, ``test=tmocascade`` sees the bank take one short ARM
-in about 28 cycles, against one in about 14 cycles without the cascade.
+in about 19 cycles, against one in about 9 cycles without the cascade.
 ``test=tmobound`` holds every timeout to the bound with one timer job in 84
 cycles to one bank, mostly re-arms of a record with both neighbours, alone
 and with a lookup or an update in every second cycle. ``test=tmoload`` does

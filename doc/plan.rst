@@ -176,22 +176,52 @@ by every op (0.375) and written by commits and deletes (0.375 x 0.2 / 2, since
 half of the inserting banks lose), about 0.41 of its cycles. A context SRAM
 serves one way, so it sees the hit reads of about half the ops spread over
 four ways and the write-backs of updates, arms and disarms, about
-0.05 + 0.02 of its cycles, plus the list manager's link updates. The tag SRAM therefore stays below 75%
-at 1.5 events per cycle, which leaves the list manager at least one cycle in
-four.
+0.05 + 0.02 of its cycles, plus the list manager's link updates. The tag
+SRAM therefore stays below 75% at 1.5 events per cycle, and the context
+SRAMs leave most of their cycles to the list manager.
 
-The figure of 1.669 events per cycle is measured by ``test=workload`` (run 031)
-on 2,800 records present and none armed at the start, with the mix above,
-ARM delays of 0 to 699 ticks and ticks of 16 cycles (``TICK_PERIOD`` 15), over
-14,000 events. The timer jobs then come only from the mix's ARMs and from
-DISARMs and DELETEs of records that those armed. A table whose records are
-all armed makes every ARM, DISARM and DELETE a timer job, and the list
-manager then holds the banks' queues more often. Scratch variants of the run
-(not kept in the bench) measured 1.356 events per cycle with 6,000 records
-all armed 2,000 to 10,000 ticks ahead and the mix's ARMs alike, 1.301 with
-the same table and the mix's ARMs 0 to 699 ticks ahead, and 1.554 with 4,096
-records of which half were armed, each over about 30,000 cycles. A fully
-armed table therefore falls short of 1.5 events per cycle.
+On a table whose records are all armed, every ARM, DISARM and DELETE is a
+timer job, about one in 23 cycles for each bank at 1.64 events per cycle.
+The list manager must take them faster than that, or its job queue fills
+and the bank holds those ops at its queue head, which backs up the spine's
+credits and then both event ports. The bank therefore gives the manager
+every SRAM slot it asks for ahead of the queue head, and holds the head
+while the manager waits for a slot. A record read costs the manager three
+cycles and a write two, passes on the same way follow in consecutive slots,
+and an arm of a record that is not armed reads the record and the head of
+its new list together. Its job queue holds six jobs. A job then takes at
+most 28 cycles, and 10 to 13 on average on an armed table (bank
+micro-architecture, sections Arbiter and Access engine).
+
+.. list-table:: Sustained events per cycle, before and after the list-manager change
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - workload
+     - before
+     - after
+   * - ``test=workload``: 2,800 records, none armed at the start, ARM delays
+       0 to 699 ticks, 14,000 events
+     - 1.669
+     - 1.819
+   * - 6,000 records all armed 2,000 to 9,999 ticks ahead, ARM delays of the
+       mix alike, 44,000 events, two seeds
+     - 1.331, 1.370
+     - 1.643, 1.653
+   * - the same table, ARM delays of the mix 0 to 699 ticks, two seeds
+     - 1.303, 1.292
+     - 1.614, 1.616
+
+Every row uses the measurement mix above and ticks of 16 cycles
+(``TICK_PERIOD`` 15). The two armed rows are scratch runs, variants of
+``test=workload`` that are not kept in the bench, each measured over 26,600
+to 34,100 cycles. The bench's lateness check, which counts n over the 24
+ticks before each deadline, flagged one timeout of the first short-delay
+seed at 515 cycles after its tick (bound 424 with n = 3). Its deadline lay 28
+ticks after a fine-wheel wrap whose moves fall outside that window. The
+interface specification counts n from a tick before that wrap, so its n
+includes those moves and its bound is far larger. The same check had a
+least margin of 24 cycles before the change.
 
 Clocks, resets and scan
 =======================

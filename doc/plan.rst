@@ -205,12 +205,12 @@ micro-architecture, sections Arbiter and Access engine).
      - 1.669
      - 1.819
    * - 6,000 records all armed 2,000 to 9,999 ticks ahead, ARM delays of the
-       mix alike, 44,000 events, two seeds
-     - 1.331, 1.370
-     - 1.643, 1.653
-   * - the same table, ARM delays of the mix 0 to 699 ticks, two seeds
-     - 1.303, 1.292
-     - 1.614, 1.616
+       mix alike, 44,000 events, three seeds
+     - 1.331, 1.370, 1.325
+     - 1.643, 1.653, 1.625
+   * - the same table, ARM delays of the mix 0 to 699 ticks, three seeds
+     - 1.303, 1.292, 1.316
+     - 1.614, 1.616, 1.611
 
 Every row uses the measurement mix above and ticks of 16 cycles
 (``TICK_PERIOD`` 15). The two armed rows are scratch runs, variants of
@@ -220,8 +220,10 @@ ticks before each deadline, flagged one timeout of the first short-delay
 seed at 515 cycles after its tick (bound 424 with n = 3). Its deadline lay 28
 ticks after a fine-wheel wrap whose moves fall outside that window. The
 interface specification counts n from a tick before that wrap, so its n
-includes those moves and its bound is far larger. The same check had a
-least margin of 24 cycles before the change.
+includes those moves and its bound is far larger. Before the change the
+same check flagged two timeouts of the third short-delay seed in the same
+way (488 and 482 cycles against 472), and passed the other seeds with a
+least margin of 24 cycles.
 
 Clocks, resets and scan
 =======================

@@ -5,8 +5,8 @@
 // the wheel take turns: while the wheel owes work, a signed credit counts the
 // cycles the jobs have used less those the wheel has used, so the wheel's
 // overruns are repaid. Record reads and writes go through an access engine that
-// waits for an SRAM slot of the op pipeline; the wheel SRAMs belong to the list
-// manager alone.
+// takes SRAM slots of the op pipeline ahead of the queue head, one pass a slot;
+// the wheel SRAMs belong to the list manager alone.
 module xcm_bank_lists
   import xcm_pkg::*;
   import xcm_bank_pkg::*;
@@ -77,7 +77,6 @@ module xcm_bank_lists
     IDLE,
     ACCESS,
     ACCESS_HOLD,
-    ACCESS_WAIT,
     UNLINK_DECIDE,
     UNLINK_WRITE,
     LINK_START,
@@ -233,6 +232,7 @@ module xcm_bank_lists
   job_t [JOB_DEPTH-1:0] jobs;
   logic [2:0] job_count;
   logic job_pop;
+  logic idle_job;
   logic [2:0] kept;
   logic head_job;
   logic jobs_clk;
@@ -294,6 +294,7 @@ module xcm_bank_lists
 
   logic [ENTRIES-1:0] access_pending;
   logic [ENTRIES-1:0] access_selected;
+  logic [ENTRIES-1:0] access_captured;
   logic access_writes;
   logic access_tag;
   link_t [ENTRIES-1:0] access_record;
@@ -301,6 +302,7 @@ module xcm_bank_lists
   logic writing_link;
   state_t access_return;
   record_t [ENTRIES-1:0] words;
+  record_t [ENTRIES-1:0] words_now;
   logic [QUOT_BITS-1:0] expiry_quot;
   logic [ENTRIES-1:0] lock_held;
   logic [ENTRIES-1:0][BUCKET_BITS-1:0] lock_held_bucket;
@@ -344,7 +346,7 @@ module xcm_bank_lists
       ctx_data[w] = write_word[0];
       for (int k = ENTRIES - 1; k >= 0; k--) begin
         if (access_selected[k] & (access_record[k].way == WAY_BITS'(w))) begin
-          ctx_enable[w] = (state == ACCESS_HOLD);
+          ctx_enable[w] = 1'b1;
           ctx_bucket[w] = access_record[k].bucket;
           ctx_data[w] = write_word[k];
         end
@@ -402,7 +404,7 @@ module xcm_bank_lists
   logic ahead_empty;
 
   assign prefetch = ready & ~ahead_empty & (pointer_next[7:0] != 8'd0)
-                  & ((state == ACCESS) | (state == ACCESS_WAIT) | (state == LINK_WAIT) | (state == EXPIRE_HEAD));
+                  & ((state == ACCESS) | ((state == ACCESS_HOLD) & ~access_writes) | (state == LINK_WAIT) | (state == EXPIRE_HEAD));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -430,7 +432,7 @@ module xcm_bank_lists
 
   // The running arm drops out in its last write cycle, so that the flag is
   // clear when the manager is back in IDLE and the step can go first.
-  assign finishing = (state == ACCESS_HOLD) & access_writes & (access_pending == '0) & (access_return == IDLE);
+  assign finishing = (state == ACCESS_HOLD) & access_writes & (access_return == IDLE);
 
   always_comb begin
     clash_now = job_push & (job_in.kind == JOB_ARM) & (job_in.target == pointer_next);
@@ -511,7 +513,15 @@ module xcm_bank_lists
   link_t link_now_head;
   wheel_t link_word;
 
-  assign record = words[0];
+  // The return state of a read uses the data as it leaves the SRAM, and the
+  // write passes use the copy kept in words.
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      words_now[k] = access_captured[k] ? ctx_read_data[access_record[k].way] : words[k];
+    end
+  end
+
+  assign record = words_now[0];
 
   // A record is the head (tail) of its list exactly when it is the head (tail)
   // of one of the three lists its deadline can be in; otherwise its previous
@@ -536,13 +546,13 @@ module xcm_bank_lists
   // A moved record goes to the fine wheel. An armed one goes there when its
   // deadline lies within the 255 ticks after the pointer, else to the coarse
   // wheel. A deadline 256 ticks ahead would land in the slot at the pointer,
-  // whose walk may still be waiting. The distance is registered: the arm's
-  // deadline is loaded when the job starts, and the steps since then stay
-  // within one coarse slot, which leaves the choice valid.
+  // whose walk may still be waiting. The distance is registered from the
+  // job's deadline when the job starts, and the steps since then stay within
+  // one coarse slot, which leaves the choice valid.
   logic [TIME_BITS-1:0] distance;
   logic near;
 
-  assign distance = target - pointer - 1'b1;
+  assign distance = (idle_job ? jobs[0].target : target) - pointer - 1'b1;
 
   always_ff @(posedge clk) begin
     near <= (distance < TIME_BITS'(255));
@@ -605,20 +615,18 @@ module xcm_bank_lists
 
   // choice of work
 
-  logic idle_job;
+  logic fresh;
   logic idle_move;
   logic idle_walk;
   logic idle_step;
   logic fast_step;
   logic walk_ready;
   logic wheel_owed;
-  logic wheel_ready;
   logic wheel_turn;
   logic wheel_first;
 
   assign walk_ready = walk_pending & ~detached_valid & expiry_room & ~yielded;
   assign wheel_owed = ticks_owed | walk_pending | detached_valid;
-  assign wheel_ready = detached_valid | walk_ready | (step_ready & ~ahead_empty);
   assign wheel_first = ~head_job | wheel_turn;
 
   assign idle_job = (state == IDLE) & ready & head_job & ~wheel_turn;
@@ -628,6 +636,7 @@ module xcm_bank_lists
   assign fast_step = step_ready & ahead_empty;
   assign step_now = idle_step | fast_step;
   assign job_pop = idle_job;
+  assign fresh = (work == WORK_ARM) & ~old_armed;
 
   // Turns. While the wheel owes work, each cycle of a job adds one to a signed
   // credit (held at 63) and each cycle of the wheel's turn takes one off, and
@@ -684,7 +693,7 @@ module xcm_bank_lists
   assign link_read = (state == LINK_START)
                    | (state == MOVE_DECIDE)
                    | ((state == UNLINK_DECIDE) & ~record.armed & (work == WORK_ARM))
-                   | ((state == ACCESS_HOLD) & access_writes & (access_pending == '0) & (access_return == LINK_START));
+                   | ((state == ACCESS_HOLD) & access_writes & (access_return == LINK_START));
 
   // wheel SRAM ports
 
@@ -765,7 +774,8 @@ module xcm_bank_lists
   assign expiry_push = (state == EXPIRE_DECIDE);
   assign expiry_entry = {subject.bucket, expiry_quot, record.deadline};
 
-  assign busy = (state != IDLE) | head_job | wheel_ready;
+  // a pass waits for its slot
+  assign busy = (state == ACCESS);
 
   // sequencer
 
@@ -778,6 +788,7 @@ module xcm_bank_lists
       walk_pending <= 1'b0;
       access_pending <= '0;
       access_selected <= '0;
+      access_captured <= '0;
       access_writes <= 1'b0;
       access_tag <= 1'b0;
       access_return <= IDLE;
@@ -793,6 +804,10 @@ module xcm_bank_lists
         link_fine <= to_fine;
         target <= link_deadline;
       end
+
+      // pass at the SRAMs, then read data to capture
+      access_selected <= (state == ACCESS) & grant ? select : '0;
+      access_captured <= access_writes ? '0 : access_selected;
 
       case (state)
         IDLE: begin
@@ -814,7 +829,14 @@ module xcm_bank_lists
             access_tag <= 1'b0;
             access_record[0] <= jobs[0].record;
             access_return <= UNLINK_DECIDE;
-            state <= ACCESS;
+            // An arm of a record that is not armed reads it together with
+            // the head of its new list.
+            if ((jobs[0].kind == JOB_ARM) & ~jobs[0].armed) begin
+              state <= LINK_START;
+            end
+            else begin
+              state <= ACCESS;
+            end
           end
           else if (idle_move) begin
             work <= WORK_MOVE;
@@ -859,48 +881,30 @@ module xcm_bank_lists
             state <= IDLE;
           end
           else if (grant) begin
-            access_selected <= select;
             access_pending <= access_pending & ~select;
             for (int k = 1; k < ENTRIES; k++) begin
               if (select[k] & access_writes) begin
                 lock_held[k] <= 1'b0;
               end
             end
-            state <= ACCESS_HOLD;
+            if ((access_pending & ~select) == '0) begin
+              state <= ACCESS_HOLD;
+            end
           end
         end
 
+        // last pass at the SRAMs; a read's data arrives in the return state
         ACCESS_HOLD: begin
           if (access_tag & access_selected[0]) begin
             expiry_quot <= read_tag[access_record[0].way].quot;
           end
-          if (~access_writes) begin
-            state <= ACCESS_WAIT;
-          end
-          else if (access_pending != '0) begin
-            state <= ACCESS;
-          end
-          else if (access_return == LINK_START) begin
+          if (access_writes & (access_return == LINK_START)) begin
             state <= LINK_WAIT;
           end
           else begin
-            if (access_return == IDLE) begin
+            if (access_writes & (access_return == IDLE)) begin
               lock_held[0] <= 1'b0;
             end
-            state <= access_return;
-          end
-        end
-
-        ACCESS_WAIT: begin
-          for (int k = 0; k < ENTRIES; k++) begin
-            if (access_selected[k]) begin
-              words[k] <= ctx_read_data[access_record[k].way];
-            end
-          end
-          if (access_pending != '0) begin
-            state <= ACCESS;
-          end
-          else begin
             state <= access_return;
           end
         end
@@ -964,18 +968,19 @@ module xcm_bank_lists
           end
         end
 
-        // arm after an UNLINK_WRITE: the wheel word of the new list
+        // the wheel word of the new list, after an UNLINK_WRITE or for an arm
+        // of a record that is not armed
         LINK_START: begin
           state <= LINK_WAIT;
         end
 
         LINK_WAIT: begin
-          if (link_now_nonempty) begin
-            access_pending <= 3'b010;
+          if (link_now_nonempty | fresh) begin
+            access_pending <= {1'b0, link_now_nonempty, fresh};
             access_writes <= 1'b0;
             access_tag <= 1'b0;
             access_record[1] <= link_now_head;
-            lock_held[1] <= 1'b1;
+            lock_held[1] <= link_now_nonempty;
             lock_held_bucket[1] <= link_now_head.bucket;
             access_return <= LINK_WRITE;
             state <= ACCESS;
@@ -1042,6 +1047,15 @@ module xcm_bank_lists
     end
   end
 
+  // records read
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (access_captured[k]) begin
+        words[k] <= ctx_read_data[access_record[k].way];
+      end
+    end
+  end
+
   // Checks start with the first reset, since the flops hold random values
   // before it.
   logic checking;
@@ -1077,18 +1091,20 @@ module xcm_bank_lists
         else $error("backlog flag does not match the backlog");
       assert (credit_left == (credit > 0))
         else $error("credit flag does not match the credit");
-      assert (credit > -CREDIT_BITS'(24))
+      assert (credit > -CREDIT_BITS'(17))
         else $error("credit %0d below the longest overrun", credit);
       assert (~job_push | (kept < 3'(JOB_DEPTH)))
         else $error("list-manager job queue overflow");
-      assert (~((state == ACCESS) & ~grant & ~abort & (access_wait == 3'd5)))
-        else $error("list-manager pass waited past its second reserved slot");
+      assert (~((state == ACCESS) & ~grant & ~abort & (access_wait == 3'd2)))
+        else $error("list-manager pass waited more than two slots");
       assert (~(idle_job & credit_left & step_base))
         else $error("job started while the wheel had credit and a step was owed");
       assert (~((state == UNLINK_DECIDE) & record.armed & (record.deadline != old_deadline)))
         else $error("record %0d.%0d changed its deadline before its job", subject.bucket, subject.way);
       assert (~((state == EXPIRE_DECIDE) & (~record.armed | (record.deadline != pointer))))
         else $error("record %0d.%0d in the fine slot at the pointer is not due", subject.bucket, subject.way);
+      assert (~((state == LINK_WRITE) & fresh & record.armed))
+        else $error("record %0d.%0d armed before its arm", subject.bucket, subject.way);
       assert (~((state == LINK_WRITE) & (work == WORK_ARM) & (target == pointer)))
         else $error("record %0d.%0d linked at the pointer", subject.bucket, subject.way);
       assert (~((state == MOVE_DECIDE) & (~record.armed | (record.deadline[13:8] != pointer[13:8]))))

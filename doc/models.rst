@@ -293,7 +293,7 @@ again. An expiry that gives way keeps the credit, and the walk waits until
 a job has left the queue.
 
 The RTL counts cycles and holds the credit at 63, above its longest job of
-42 cycles. The model counts micro-ops, because its waits have no bound,
+28 cycles. The model counts micro-ops, because its waits have no bound,
 and holds the credit at 3 to keep the state count down, which still gives
 the wheel at least one unit after every job. A turn that starts at 1
 ends at -4 at worst, after the four micro-ops of a move that follow its
@@ -958,5 +958,5 @@ or the architecture plan should state.
    later lock does not, but without it an op stream on one bucket can
    hold a pass for as long as the stream lasts (section
    `Lock taken at the read`_). The bound on lateness depends on it, and
-   the RTL checks it with the assertion that no pass waits past its
-   second reserved slot.
+   the RTL checks it with the assertion that every pass is granted within
+   two slots.

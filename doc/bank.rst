@@ -217,8 +217,9 @@ the time and the backlog by one. Every pointer step takes one from the
 backlog, so the pointer time is always the bank time minus the backlog. All
 banks see the same ticks, so they keep the same time. Once the backlog
 reaches 4,090 the bank raises ``tick_hold``, and the spine stops the ticks
-of every bank until it falls. Two more ticks may arrive before the hold
-takes effect. A tick that found the backlog at 4,095 would be dropped by
+of every bank until it falls. The spine registers the flag and closes its
+gate from the second edge after the flag rises, so up to three ticks already
+past the gate still arrive, and the backlog reaches 4,093 at most. A tick that found the backlog at 4,095 would be dropped by
 this bank alone, and an assertion checks that it never happens.
 
 An ARM in stage 2 reads the time *t* and backlog *b* of that cycle. With
@@ -478,9 +479,10 @@ so no second copy of the records is kept.
 
 A pass locks the buckets it reads before it waits for a slot (see
 `Locks`_), and the first pass of a sequence waits at most two slots (see
-`Arbiter`_). The passes after it are granted in consecutive slots, because
-no op has issued since the sequence began to wait. With every sequence
-waiting its two slots, a job takes at most 28 cycles (a re-arm of a record
+`Arbiter`_). An op issued just before the sequence began to wait can still
+write back in one of its slots, so the sequence's last pass is granted at
+most two slots after the slot it would take with every grant at once. With
+every sequence waiting its two slots, a job takes at most 28 cycles (a re-arm of a record
 with both neighbours into a non-empty list, all on one way), a move 17, an
 expiry 11 and a step 2.
 
@@ -602,12 +604,13 @@ takes the full step, which reads the coarse word. The read-ahead is never captur
 and walks use. Because of ``stepped``, the pointer advances at most once in
 two cycles.
 
-A full expiry queue pauses the walk. The backlog then grows, and ticks are
-dropped once it reaches 4,095. Arms, unlinks and moves continue meanwhile,
+A full expiry queue pauses the walk. The backlog then grows, and once it
+reaches 4,090 the bank holds the ticks of every bank (see `Bank time and
+ARM`_). Arms, unlinks and moves continue meanwhile,
 so an arm behind a stalled walk never holds its bucket lock for long. A
 timer is never early, because its deadline counts the ticks the bank
 accepted and it expires only when the pointer reaches it. Dropped ticks
-make every timer of the bank late by the number dropped.
+make every timer of every bank late by the number dropped.
 
 Expiry queue
 ============

@@ -889,3 +889,79 @@ plan was (section Review of the timer changes).
        expiry to start between a DELETE's answer and its job, which the
        ports cannot time, and rests on the argument in the bank
        micro-architecture, section Bank time and ARM.
+   * - D7
+     - serious
+     - On a table whose records are all armed, every ARM, DISARM and DELETE
+       of the measurement mix is a timer job, about one in 18 cycles per
+       bank at 1.5 events per cycle. The list manager took a re-arm in 18
+       cycles and an unlink in 14 on average, so its job queue filled and
+       the banks held those ops at their queue heads. 6,000 records armed
+       2,000 to 9,999 ticks ahead gave 1.325 to 1.370 events per cycle.
+     - The manager goes ahead of the commit and the queue head and holds
+       the head while it waits for a slot, decides on read data as they
+       leave the SRAM, runs passes on one way in back-to-back slots, reads
+       an unarmed record together with its new list's head, and queues six
+       jobs. A job takes at most 28 cycles, and the timeout bound was
+       derived again from the new counts (248 + 34n, within 280 + 48n).
+     - ``test=armedload``: the case above, failing below 1.5 events per
+       cycle. It fails on the RTL before the change.
+
+Review of the timer changes
+===========================
+
+The shared time, the limit by the other subtable and the list manager's
+new arbitration and access engine were reviewed like the plan, by working
+cases through the plan, the bank and spine documents and the RTL. All four
+findings were fixed in the documents. The review found the rule against a
+stale deadline sound for moves between subtables, records due but not yet
+expired, held ticks, the five-edge delay and ages near 16,383, and the new
+job counts and timeout bound right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - moderate
+     - 1,500 records armed into one coarse slot, and 200 INSERT and LOOKUP
+       pairs on fresh keys during its cascade at time 256: 12 lookups take
+       more than 20 cycles, the worst 26, since the list manager goes ahead
+       of the commit and the lookup. The specification promised 20 cycles
+       on otherwise idle ports.
+     - The 20-cycle bound is stated for banks whose list managers have no
+       work, and the specification says that the manager's work can add to
+       it. The requirement's latency bound is the uncontended one, 13
+       cycles, which stays at 9.
+     - ``test=latency`` for the idle case. No run checks a figure for the
+       case during a cascade, since none is stated.
+   * - S2
+     - minor
+     - With ``TICK_PERIOD`` 0 and a bank that cannot step, three ticks past
+       the gate still reach the bank after its backlog has reached 4,090,
+       not two as the documents said, and the specification did not say
+       which ticks are dropped.
+     - The documents give three ticks and the cycles from which ticks are
+       held. A backlog stays at 4,093 or below, as stated.
+     - The list manager's assertion that no bank drops a tick at a full
+       backlog, in every run.
+   * - S3
+     - minor
+     - An UPDATE issued just before a pass sequence starts to wait can write
+       back in the middle of it, so its passes are not always granted in
+       consecutive slots as the bank document said.
+     - The sentence now says what the 28-cycle count uses, that the last
+       pass is granted at most two slots late.
+     - By the state sequences.
+   * - S4
+     - minor
+     - The specification said that the other subtable's figures reach an
+       ARM up to 12 cycles late. The path is five edges, and every ARM is
+       applied at least five cycles after its acceptance.
+     - The specification says that those figures are taken five cycles
+       before the ARM is applied, never before its acceptance.
+     - ``test=tmomove`` checks both sides of the limit in a steady state.

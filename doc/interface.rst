@@ -266,7 +266,9 @@ bank, against a bound of 13. An event is contended when it waits for a port,
 a credit, a reorder-buffer entry, a bank SRAM cycle, the other lane's op in
 the same bank, or a bucket held by an older event. A lookup accepted one to
 three cycles after an INSERT that reserved the same bucket is answered within
-20 cycles on otherwise idle ports.
+20 cycles on otherwise idle ports while the list managers of both the
+insert's banks have no work. A list manager goes ahead of the commit and
+the lookup, so its work can add to that.
 
 Timers
 ======
@@ -284,8 +286,10 @@ the time, and each bank keeps its own pointer time and a backlog: a tick
 adds one to the time, and each bank's list manager then steps its pointers,
 expiring the records due at each step. The backlog is the number of ticks a
 bank's pointers still lag. A bank whose backlog has reached 4,090 holds the
-ticks: a tick that comes while any bank holds them is dropped by every bank
-and not counted, each holding bank sets its bit in ``TICK_LOST``, and every
+ticks from the third cycle after that edge to the third cycle after the
+backlog falls below 4,090 again:
+a tick that comes while any bank holds them is dropped by every bank and not
+counted, each holding bank sets its bit in ``TICK_LOST``, and every
 timer then runs late by the dropped ticks but never early. A backlog never
 exceeds 4,093.
 
@@ -304,8 +308,8 @@ old record is due and not yet expired. So the rule extends to the four banks
 of the other subtable: the ARM is also refused if ``m + d + 1 > 16383``, where
 ``m`` is the largest of those banks' backlogs and ages ``a``, and every ARM is
 refused while one of them has a waiting timeout of age 16,367 or more. Those
-banks' figures reach the ARM up to 12 cycles late, which can only refuse
-more. So an ARM is accepted for any ``d`` up to ``16382 - max(b, a, m)``, and
+banks' figures are taken five cycles before the ARM is applied, which is
+never before the ARM was accepted. So an ARM is accepted for any ``d`` up to ``16382 - max(b, a, m)``, and
 its deadline never equals the deadline of a timeout that can still leave for
 the same key. For example, with the timeout (K, 3) waiting behind a west bank
 at time 5 and K inserted again into an east bank, an ARM of K there is

@@ -129,7 +129,7 @@ at t0+7 of the insert, reaches the bank's commit register one cycle later and
 writes the tag word in the following SRAM cycle, after which the held bucket
 is released. A lookup accepted one to three cycles after such an insert is
 therefore answered at most 20 cycles after its own acceptance, with idle
-ports. The testbench measures this case separately (figure
+ports and no work for the list managers of the insert's banks. The testbench measures this case separately (figure
 ``contended_latency_cycles``).
 
 Ordering

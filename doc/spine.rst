@@ -404,9 +404,9 @@ The banks keep one time, so that a deadline means the same in every bank.
 A bank raises ``tick_hold`` once its backlog reaches 4,090. The spine
 registers the eight flags and gates the tick with their OR, so every bank
 drops the same ticks, and sets the ``TICK_LOST`` bits of the holding banks
-for each dropped tick. A flag takes two edges to close the gate, so the
-backlog that raised it grows by two ticks at most and never reaches the
-bank's full level of 4,095. ``TICK_COUNT`` counts the ticks that pass the
+for each dropped tick. The gate is closed from the second edge after a flag
+rises, so up to three ticks already past it still reach the bank, whose
+backlog stays at 4,093 or below, short of its full level of 4,095. ``TICK_COUNT`` counts the ticks that pass the
 gate, one edge ahead of the banks' own count.
 
 Each bank also shows ``live_deadline``, the oldest deadline whose timeout

@@ -166,7 +166,7 @@ class Case:
         word |= rdma << 182 | rdma_expect << 140
         self.steps.append(word)
 
-    def event(self, tcp=None, rdma=None, exact=False, tag=0, tags=None, backlog_possible=False, backlog=None):
+    def event(self, tcp=None, rdma=None, exact=False, tag=0, tags=None, backlog_possible=False, backlog=None, reach=None):
         """One step: a TCP event, an RDMA event or both in one cycle, as
         (key, opcode, argument). The latency class is tag for both events, or
         tags=(TCP class, RDMA class). Returns the model's answers."""
@@ -178,7 +178,7 @@ class Case:
             if item is None:
                 continue
             key, opcode, argument = item
-            answer = self.model.apply(key, opcode, argument, backlog_possible, backlog)
+            answer = self.model.apply(key, opcode, argument, backlog_possible, backlog, reach)
             answers[port] = answer
             words[port] = xm.make_event(key, opcode, argument)
             expects[port] = pack_expect(answer, EXP_RANGE_ALT if answer.range_possible else 0)
@@ -976,10 +976,11 @@ def timers(case):
 
 @run
 def tmostall(case):
-    """tmo_ready held low for 300 and for 20,000 ticks, backlogs, lost ticks and RANGE"""
+    """tmo_ready held low for 300 and for 20,000 ticks, backlogs, held ticks and RANGE"""
     rng = case.rng
     stalled_bank = 1
     free_bank = 6
+    same_side_bank = 3
     period = 4
     first_access(case)
 
@@ -997,6 +998,7 @@ def tmostall(case):
     case.reg_read(REG_TICK_LOST, 0)
     filling = [case.record_in_bank(stalled_bank) for _ in range(24)]
     spare = {bank: [case.record_in_bank(bank) for _ in range(4)] for bank in (stalled_bank, free_bank)}
+    steady = case.record_in_bank(same_side_bank)
     case.quiet()
     case.tmo_stall(3, 300 * period)
     for key in filling:
@@ -1015,7 +1017,7 @@ def tmostall(case):
     for keys in spare.values():
         case.single(TCP, keys[2], xm.OP_DISARM)
 
-    # 20,000 ticks: w1 fills its backlog and drops ticks, e2 has no expiries and keeps stepping
+    # 20,000 ticks: w1's backlog reaches the hold level, and every bank drops the ticks from then on
     case.quiet()
     case.tmo_stall(2)
     for key in filling:
@@ -1029,19 +1031,35 @@ def tmostall(case):
         case.single(TCP, case.claim(neighbour), xm.OP_LOOKUP)
     case.quiet(limit=500)
     for key, delay in zip(spare[stalled_bank], (0, 100, 16000, 16300)):
-        answer = case.single(RDMA, key, xm.OP_ARM, delay, backlog=xm.BACKLOG_LIMIT)
+        answer = case.single(RDMA, key, xm.OP_ARM, delay, backlog=xm.TICK_HOLD)
         assert answer.status == (xm.ST_RANGE if delay >= 16000 else xm.ST_OK)
-    for key, delay in zip(spare[free_bank], (0, 100, 12000, 16000)):
-        case.single(RDMA, key, xm.OP_ARM, delay, backlog_possible=delay > 12000)
+
+    # e2 is in the other subtable, so it counts w1's backlog and the age of w1's oldest
+    # waiting timeout. Both are at least the hold level, and the age at most a few ticks
+    # more, since the filling deadlines lie within 7 ticks of each other.
+    delays = (0, 100, 12000, 16000, 12250, xm.RANGE_LIMIT - xm.TICK_HOLD)
+    for key, delay in zip(spare[free_bank] + spare[free_bank][2:], delays):
+        answer = case.single(RDMA, key, xm.OP_ARM, delay, reach=xm.TICK_HOLD)
+        assert answer.status == (xm.ST_RANGE if delay > 12250 else xm.ST_OK)
+
+    # w3 counts neither its own subtable nor w1
+    case.single(TCP, steady, xm.OP_ARM, xm.RANGE_LIMIT - 1)
     case.quiet(limit=500)
     case.wait(4000 * period)
     case.reg_read(REG_TICK_LOST, 1 << stalled_bank)
 
-    # stop the ticks so the backlog can drain, then let every timer due in w1 run out
+    # Stop the ticks so the backlog can drain, then let every timer due in w1 run out.
+    # The time stopped when w1 began to hold the ticks, so the ARMs of 0 and 100 ticks in
+    # e2 are not due until the ticks start again.
     case.reg_write(REG_CONTROL, 0)
     case.tmo_stall(0)
+    for key in spare[free_bank][:2]:
+        case.expect_timeout(key, False)
     case.drain(limit=30000, due=False)
     case.wait(24000)
+    for key in spare[free_bank][:2]:
+        case.expect_timeout(key, False)
+    case.drain(limit=100, due=False)
     case.reg_write(REG_TICK_LOST, 0xFF ^ (1 << stalled_bank))
     case.reg_read(REG_TICK_LOST, 1 << stalled_bank)
     case.reg_write(REG_TICK_LOST, 1 << stalled_bank)
@@ -1049,7 +1067,7 @@ def tmostall(case):
     case.reg_write(REG_TICK_PERIOD, 7)
     case.reg_write(REG_CONTROL, 1)
     case.wait(200 * 8)
-    for key in spare[stalled_bank][:2]:
+    for key in spare[stalled_bank][:2] + spare[free_bank][:2]:
         case.expect_timeout(key)
     case.drain(limit=4000, due=False)
 

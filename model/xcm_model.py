@@ -3,8 +3,8 @@
 The model holds the table as two sides of four banks, each bank 256 buckets
 of four ways, and applies events one at a time in acceptance order. Bank time
 is not visible at the ports, so the model leaves the deadline of an ARM open
-unless the caller passes the bank's time and backlog. Timers then advance with
-tick() and expire records in deadline order.
+unless it runs timed. Timers then advance with tick() and expire records in
+deadline order.
 """
 
 from dataclasses import dataclass, field
@@ -15,7 +15,7 @@ BANKS_PER_SIDE = 4
 BUCKETS = 256
 WAYS = 4
 TIME_MODULUS = 1 << 14
-BACKLOG_LIMIT = 4095
+TICK_HOLD = 4090
 RANGE_LIMIT = 16383
 
 OP_LOOKUP = 0x0
@@ -187,12 +187,17 @@ class XcmModel:
                                                  for _ in range(BANKS_PER_SIDE)] for _ in range(2)])
     records: dict = field(default_factory=dict)
     full_inserts: int = 0
-    # bank time, pointer time and backlog, used only when timed is set
+    # time and pointer time of each bank, used only when timed is set. The banks
+    # share the time, so every entry of time is the same. Times count on without
+    # a wrap, and deadlines are compared modulo TIME_MODULUS.
     timed: bool = False
     time: list = field(default_factory=lambda: [0] * 8)
     pointer: list = field(default_factory=lambda: [0] * 8)
     tick_lost: int = 0
     expiry_stalled: list = field(default_factory=lambda: [False] * 8)
+    # with the timeout port stalled, expired timeouts wait with their deadline's time
+    port_stalled: bool = False
+    waiting: list = field(default_factory=lambda: [[] for _ in range(8)])
 
     def reset(self):
         self.__init__(timed=self.timed)
@@ -211,10 +216,12 @@ class XcmModel:
         return Response(status, record.key, record.armed, record.deadline, record.context,
                         record.bank, record.deadline_known)
 
-    def apply(self, key, opcode, argument=0, backlog_possible=False, backlog=None):
+    def apply(self, key, opcode, argument=0, backlog_possible=False, backlog=None, reach=None):
         """Apply one event and return its response. An untimed model takes the
-        bank's backlog from the caller, zero unless given; backlog_possible marks
-        an ARM whose backlog the caller does not know, so RANGE is possible."""
+        bank's backlog from the caller, and as reach the largest of its own age
+        and the other subtable's backlogs and ages, each zero unless given;
+        backlog_possible marks an ARM whose figures the caller does not know, so
+        RANGE is possible."""
         key &= MASK32
         if opcode > OP_DISARM:
             return Response(ST_ILLEGAL, key)
@@ -237,7 +244,7 @@ class XcmModel:
             del self.records[key]
             return self._answer(ST_OK, record)
         if opcode == OP_ARM:
-            return self._arm(record, argument & 0x3FFF, backlog_possible, backlog)
+            return self._arm(record, argument & 0x3FFF, backlog_possible, backlog, reach)
         record.armed = 0
         return self._answer(ST_OK, record)
 
@@ -255,13 +262,14 @@ class XcmModel:
         self.records[key] = record
         return self._answer(ST_OK, record)
 
-    def _arm(self, record, delay, backlog_possible, backlog):
+    def _arm(self, record, delay, backlog_possible, backlog, reach):
         bank = record.bank
-        if backlog is None:
-            backlog = self.time[bank] - self.pointer[bank] if self.timed else 0
-        if backlog + delay + 1 > RANGE_LIMIT:
-            answer = self._answer(ST_RANGE, record)
-            return answer
+        if self.timed:
+            backlog = self.backlog(bank)
+            reach = max([self.age(bank)] + [max(self.backlog(other), self.age(other))
+                                            for other in self.other_banks(bank)])
+        if (backlog or 0) + delay + 1 > RANGE_LIMIT or (reach or 0) + delay + 1 > RANGE_LIMIT:
+            return self._answer(ST_RANGE, record)
         record.armed = 1
         if self.timed:
             record.deadline = (self.time[bank] + delay + 1) % TIME_MODULUS
@@ -274,15 +282,33 @@ class XcmModel:
 
     # timers, for a caller that knows the banks' time
 
+    def backlog(self, bank):
+        return self.time[bank] - self.pointer[bank]
+
+    def age(self, bank):
+        """Ticks from the oldest deadline among the bank's waiting timeouts to its time."""
+        if not self.waiting[bank]:
+            return 0
+        return self.time[bank] - min(deadline for _, deadline in self.waiting[bank])
+
+    @staticmethod
+    def other_banks(bank):
+        side = bank // BANKS_PER_SIDE
+        return [bank_index(1 - side, row) for row in range(BANKS_PER_SIDE)]
+
     def tick(self, count=1):
-        """Advance every bank by count ticks and return the timeouts in order."""
+        """Advance the time by count ticks and return the timeouts transferred, in
+        order. A tick that comes while a bank's backlog has reached TICK_HOLD is
+        dropped by every bank, and each holding bank sets its TICK_LOST bit."""
         expired = []
         for _ in range(count):
-            for bank in range(8):
-                if self.time[bank] - self.pointer[bank] >= BACKLOG_LIMIT:
+            holding = [bank for bank in range(8) if self.backlog(bank) >= TICK_HOLD]
+            if holding:
+                for bank in holding:
                     self.tick_lost |= 1 << bank
-                    continue
-                self.time[bank] += 1
+            else:
+                for bank in range(8):
+                    self.time[bank] += 1
             expired += self.step_pointers()
         return expired
 
@@ -296,5 +322,17 @@ class XcmModel:
                        if r.bank == bank and r.armed and r.deadline == now]
                 for record in due:
                     record.armed = 0
-                    expired.append(Timeout(record.key, record.deadline))
+                    timeout = Timeout(record.key, record.deadline)
+                    if self.port_stalled:
+                        self.waiting[bank].append((timeout, self.pointer[bank]))
+                    else:
+                        expired.append(timeout)
         return expired
+
+    def transfer(self):
+        """Open the timeout port: the waiting timeouts leave, oldest deadline first."""
+        self.port_stalled = False
+        waiting = sorted((deadline, bank, n, timeout) for bank in range(8)
+                         for n, (timeout, deadline) in enumerate(self.waiting[bank]))
+        self.waiting = [[] for _ in range(8)]
+        return [timeout for _, _, _, timeout in waiting]

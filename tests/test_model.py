@@ -238,16 +238,71 @@ def test_untimed_arm_leaves_deadline_open():
     assert model.apply(1, xm.OP_ARM, 16383).status == xm.ST_RANGE
 
 
-def test_backlog_saturates_and_drops_ticks():
+def test_backlog_holds_the_ticks_of_every_bank():
     model = fresh(timed=True)
     key = xm.key_at(0, 1, 3, 3)
-    model.apply(key, xm.OP_INSERT, 0)
-    model.apply(key, xm.OP_ARM, 10)
+    other = xm.key_at(0, 2, 7, 5)
+    for name in (key, other):
+        model.apply(name, xm.OP_INSERT, 0)
+        model.apply(name, xm.OP_ARM, 10)
     bank = model.records[key].bank
+    assert model.records[other].bank != bank
     model.expiry_stalled[bank] = True
-    assert model.tick(5000) == []
-    assert model.time[bank] - model.pointer[bank] == xm.BACKLOG_LIMIT
+    assert model.tick(5) == []
+    assert model.tick(5000) == [xm.Timeout(other, 11)]
+    assert model.backlog(bank) == xm.TICK_HOLD
+    assert model.time == [xm.TICK_HOLD] * 8
     assert model.tick_lost == 1 << bank
     model.expiry_stalled[bank] = False
     # the dropped ticks make the timer late, never early
     assert model.step_pointers() == [xm.Timeout(key, 11)]
+
+
+def test_waiting_timeout_counts_in_the_other_subtable():
+    # K ties into w2 and times out at 3; M takes K's old bucket, so K goes to e0
+    key, sharer = 0x6D6A5C45, 0x0227673C
+    model = fresh(timed=True)
+    model.port_stalled = True
+    model.apply(key, xm.OP_INSERT, 0)
+    assert model.records[key].bank == xm.bank_index(0, 2)
+    model.apply(key, xm.OP_ARM, 2)
+    assert model.tick(5) == []
+    assert model.age(xm.bank_index(0, 2)) == 2
+    model.apply(key, xm.OP_DELETE)
+    model.apply(sharer, xm.OP_INSERT, 0)
+    model.apply(key, xm.OP_INSERT, 0)
+    assert model.records[key].bank == xm.bank_index(1, 0)
+    refused = model.apply(key, xm.OP_ARM, 16381)
+    assert (refused.status, refused.armed, refused.deadline) == (xm.ST_RANGE, 0, 0)
+    accepted = model.apply(key, xm.OP_ARM, 16380)
+    assert (accepted.status, accepted.deadline) == (xm.ST_OK, 2)
+    # a bank of the same subtable does not count
+    steady = xm.key_at(0, 3, 9, 1)
+    model.apply(steady, xm.OP_INSERT, 0)
+    assert model.apply(steady, xm.OP_ARM, 16381).status == xm.ST_OK
+    assert model.transfer() == [xm.Timeout(key, 3)]
+    assert model.apply(key, xm.OP_ARM, 16382).status == xm.ST_OK
+
+
+def test_other_backlog_counts():
+    model = fresh(timed=True)
+    stalled = xm.key_at(0, 1, 3, 3)
+    east = xm.key_at(1, 2, 7, 5)
+    west = xm.key_at(0, 2, 7, 5)
+    # a key in east's west bucket sends east to the east side
+    filler = xm.key_at(0, *xm.place(east, 0)[:2], 1)
+    for name in (stalled, filler, east, west):
+        model.apply(name, xm.OP_INSERT, 0)
+    assert model.records[east].bank == xm.bank_index(1, 2)
+    model.expiry_stalled[model.records[stalled].bank] = True
+    model.tick(100)
+    assert model.apply(east, xm.OP_ARM, 16283).status == xm.ST_RANGE
+    assert model.apply(east, xm.OP_ARM, 16282).status == xm.ST_OK
+    assert model.apply(west, xm.OP_ARM, 16382).status == xm.ST_OK
+
+
+def test_untimed_reach():
+    model = fresh()
+    model.apply(1, xm.OP_INSERT, 0)
+    assert model.apply(1, xm.OP_ARM, 12293, reach=xm.TICK_HOLD).status == xm.ST_RANGE
+    assert model.apply(1, xm.OP_ARM, 12292, reach=xm.TICK_HOLD).status == xm.ST_OK

@@ -364,9 +364,12 @@ module xcm_tb;
     longint cancel_answered;
     bit consumed;
     longint timed_out;
+    longint answered;
+    longint timeout_presented;
   } arm_t;
 
   arm_t arms[$];
+  int arms_of_key[logic [31:0]][$];
   int latest_arm[logic [31:0]];
   logic [13:0] deadline_of[logic [31:0]];
 
@@ -653,6 +656,8 @@ module xcm_tb;
     if (key !== entry.key) fail($sformatf("response key %h for %s", key, describe(entry)));
     if (status !== entry.status && !(entry.range_alternative && status == ST_RANGE)) begin
       fail($sformatf("status %0h, expected %0h, for %s", status, entry.status, describe(entry)));
+      // an ARM taken where RANGE was expected still starts the timer that the timeout checks follow
+      if (entry.opcode == OP_ARM && status == ST_OK) new_arm(entry, deadline);
       return;
     end
     if (status == ST_FULL) answered_full++;
@@ -731,6 +736,8 @@ module xcm_tb;
     arm.cancelled = 1'b0;
     arm.consumed = 1'b0;
     arm.timed_out = NEVER;
+    arm.answered = entry.answered;
+    arm.timeout_presented = NEVER;
     if (grid_valid && !entry.probe) begin
       int low, high;
       low = grid_tick(entry.accepted, grid_high);
@@ -740,9 +747,15 @@ module xcm_tb;
                        deadline, start, low, high, describe(entry)));
     end
     arms.push_back(arm);
+    arms_of_key[entry.key].push_back(arms.size() - 1);
     record_bank[entry.key] = entry.bank;
     latest_arm[entry.key] = arms.size() - 1;
     deadline_of[entry.key] = deadline;
+    foreach (arms_of_key[entry.key][n]) begin
+      int older;
+      older = arms_of_key[entry.key][n];
+      if (arms[older].consumed && arms[older].deadline == deadline) stale_check(arms.size() - 1, arms[older].timeout_presented, arms[older].timed_out);
+    end
     match_timeouts();
   endfunction
 
@@ -758,6 +771,21 @@ module xcm_tb;
   endfunction
 
   // timeout checks
+
+  // A timeout that leaves after an ARM of its key was answered OK with its deadline
+  // looks like the expiry of that ARM, though it came from an older timer (interface
+  // specification, section Ordering). The banks of the other subtable may count a
+  // waiting timeout up to STALE_COUNT_LAG cycles late, so an ARM accepted that soon
+  // after the timeout was presented is let pass.
+  localparam int STALE_COUNT_LAG = 12;
+
+  function automatic void stale_check(int later, longint presented, longint transferred);
+    arm_t arm;
+    arm = arms[later];
+    if (arm.accepted < presented + STALE_COUNT_LAG || arm.answered > transferred) return;
+    fail($sformatf("timeout of %h deadline %h presented at %0d and transferred at %0d, after an ARM accepted at %0d was answered with that deadline at %0d",
+                   arm.key, arm.deadline, presented, transferred, arm.accepted, arm.answered));
+  endfunction
 
   function automatic void match_timeouts();
     int remaining;
@@ -819,6 +847,12 @@ module xcm_tb;
     if (recent_timeouts.size() > 64) void'(recent_timeouts.pop_front());
     arms[index].consumed = 1'b1;
     arms[index].timed_out = entry.transferred;
+    arms[index].timeout_presented = entry.presented;
+    foreach (arms_of_key[entry.key][n]) begin
+      int later;
+      later = arms_of_key[entry.key][n];
+      if (later != index && arms[later].deadline == entry.deadline) stale_check(later, entry.presented, entry.transferred);
+    end
     if (seen_timeout.exists(entry.key)) seen_timeout[entry.key]++;
     else seen_timeout[entry.key] = 1;
     drained++;
@@ -1233,6 +1267,7 @@ module xcm_tb;
     events.delete();
     next_check = next_sequence;
     arms.delete();
+    arms_of_key.delete();
     latest_arm.delete();
     deadline_of.delete();
     accepted_count[TCP] = 0;

@@ -2827,6 +2827,179 @@ module xcm_tb;
     for (int shift = 10; shift >= -6; shift--) window_round(shift);
   endtask
 
+  // a stale timeout of a key that moved to the other subtable
+  //
+  // K is armed at bank time 0 with d = 2, so its timeout (K, 3) is presented at tick 3
+  // and waits while tmo_ready is low. K is then deleted and inserted again into the
+  // other subtable: from west to east a key M that shares K's west bucket takes it
+  // first, and from east to west the key that had pushed K east is deleted with it.
+  // ARMs of K at tick 3 + a must count the age a of the waiting timeout, though it
+  // waits in a bank of the other subtable, so d = 16383 - a is refused and one less is
+  // accepted. A third kind of round holds the timeout of a key J in a west bank and
+  // arms a record R that never moved in an east bank, and a record S in another west
+  // bank, whose subtable does not count.
+
+  localparam int MOVE_TO_EAST = 0;
+  localparam int MOVE_TO_WEST = 1;
+  localparam int MOVE_NONE = 2;
+  localparam logic [13:0] MOVE_DEADLINE = 14'd3;
+
+  // a key on the given west bucket, with an east bucket of its own
+  function automatic logic [31:0] key_on_west(logic [9:0] west);
+    for (int attempt = 0; attempt < SEARCH_LIMIT; attempt++) begin
+      logic [31:0] key;
+      key = unhash0({west, 22'(random_word())});
+      if (table_load[1][place(key, 1)] == 0 && claim(key)) return key;
+    end
+    fail($sformatf("bench: no free key on west %h", west));
+    return '0;
+  endfunction
+
+  function automatic void forget_record(logic [31:0] key, int side);
+    table_context.delete(key);
+    table_load[side][place(key, side)]--;
+  endfunction
+
+  function automatic string bank_name(logic [31:0] key, int side);
+    logic [9:0] bucket;
+    bucket = place(key, side);
+    return $sformatf("%s%0d", side == 0 ? "w" : "e", bucket[9:8]);
+  endfunction
+
+  // The bench inlines every task at each call, so a round makes its events in loops
+  // and tmomove calls it once.
+  task automatic move_round(int mode, int age, logic [31:0] given_key, logic [31:0] given_sharer);
+    logic [31:0] key, sharer, moved, steady, other;
+    logic [31:0] setup[$];
+    logic [31:0] move_keys[$];
+    logic [3:0] move_opcodes[$];
+    logic [31:0] arm_keys[$];
+    int arm_delays[$];
+    logic [3:0] arm_status[$];
+    logic [31:0] keys[$];
+    logic [13:0] deadlines[$];
+    longint presented;
+    longint deadline_tick;
+    longint arm_edge;
+    string banks;
+
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, REARM_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+    block_arms.delete();
+
+    // the records, in the order of their inserts
+    if (given_key != '0) begin
+      key = given_key;
+      sharer = given_sharer;
+      if (!claim(key) || !claim(sharer)) fail("bench: given keys already used");
+    end else begin
+      key = mode == MOVE_NONE ? key_in_bank(int'(random_word() % 4)) : fresh_key();
+      if (mode != MOVE_NONE) sharer = key_on_west(place(key, 0));
+    end
+    case (mode)
+      MOVE_TO_EAST: begin
+        setup = '{key};
+        move_keys = '{key, sharer, key};
+        move_opcodes = '{OP_DELETE, OP_INSERT, OP_INSERT};
+        arm_keys = '{key, key};
+        banks = $sformatf("%h from %s to %s", key, bank_name(key, 0), bank_name(key, 1));
+      end
+      MOVE_TO_WEST: begin
+        setup = '{sharer, key};
+        move_keys = '{key, sharer, key};
+        move_opcodes = '{OP_DELETE, OP_DELETE, OP_INSERT};
+        arm_keys = '{key, key};
+        banks = $sformatf("%h from %s to %s", key, bank_name(key, 1), bank_name(key, 0));
+      end
+      default: begin
+        do moved = fresh_key(); while (table_load[0][place(moved, 0)] != 0 || table_load[1][place(moved, 1)] != 0
+                                       || place(moved, 0) == place(key, 0));
+        other = key_on_west(place(moved, 0));
+        do steady = key_in_bank(int'(random_word() % 4)); while (place(steady, 0) / 256 == place(key, 0) / 256);
+        setup = '{key, other, moved, steady};
+        arm_keys = '{moved, moved, steady};
+        banks = $sformatf("timeout of %h waits in %s, ARMs of %h in %s and %h in %s", key, bank_name(key, 0), moved,
+                          bank_name(moved, 1), steady, bank_name(steady, 0));
+      end
+    endcase
+    arm_delays = '{RANGE_LIMIT - age, RANGE_LIMIT - 1 - age, RANGE_LIMIT - age};
+    arm_status = '{ST_RANGE, ST_OK, ST_OK};
+    foreach (setup[n]) single(n % 2, setup[n], OP_INSERT, 60'(random_word()), 0, 1'b1);
+    single(RDMA, key, OP_ARM, 60'(MOVE_DEADLINE - 14'd1), 0, 1'b1);
+    wait_quiet(2000);
+    foreach (answer_log[index])
+      if (answer_log[index].key == key && answer_log[index].opcode == OP_ARM
+          && (answer_log[index].data[79:76] !== ST_OK || answer_log[index].data[42:29] !== MOVE_DEADLINE))
+        fail($sformatf("ARM of %h at bank time 0 not answered OK with deadline %h", key, MOVE_DEADLINE));
+
+    // the timeout waits at the port from tick 3 on
+    tmo_mode = 2;
+    next_cycle();
+    register_write(REG_CONTROL, 1);
+    while (!tmo_seen) begin
+      next_cycle();
+      if (cycle > core_release_at + 20000) begin
+        fail($sformatf("no timeout of %h presented", key));
+        return;
+      end
+    end
+    presented = tmo_first;
+    if (tmo_held !== {key, 2'b00, MOVE_DEADLINE})
+      fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, MOVE_DEADLINE}));
+    deadline_tick = presented - EXPIRY_LEAD;
+
+    // K to the other subtable in the next tick
+    if (move_keys.size() != 0) while (cycle < deadline_tick + REARM_PERIOD + ARM_LEAD - 1) next_cycle();
+    foreach (move_keys[n]) begin
+      single(n % 2, move_keys[n], move_opcodes[n], 60'(random_word()), 0, 1'b1);
+      if (move_opcodes[n] == OP_DELETE) forget_record(move_keys[n], move_keys[n] == key && mode == MOVE_TO_WEST ? 1 : 0);
+    end
+
+    // ARMs a ticks after the deadline, on the boundary and one below
+    arm_edge = deadline_tick + longint'(age) * REARM_PERIOD + ARM_LEAD;
+    foreach (arm_keys[n])
+      block_arm(1 - n % 2, arm_keys[n], arm_delays[n], age, arm_status[n], 1'b0, 1'b0, 14'd0, arm_edge + 6 * n);
+    if (mode != MOVE_NONE) begin
+      event_t entry;
+      entry = make_event(TCP, key, OP_LOOKUP, '0, 0);
+      entry.armed = 1'b1;
+      present(entry, 1'b1, entry, 1'b0, 1'b1);
+    end
+    wait_quiet(2000);
+    tmo_mode = 0;
+    wait_cycles(200);
+
+    // answers against the rule, the waiting timeout once, and never after an ARM answer with its deadline
+    block_check_arms(MOVE_DEADLINE);
+    keys = '{key};
+    deadlines = '{MOVE_DEADLINE};
+    block_check_timeouts(keys, deadlines);
+    foreach (answer_log[index]) begin
+      event_t answer;
+      answer = answer_log[index];
+      if (answer.opcode != OP_ARM || answer.key != key || answer.accepted < presented || answer.data[79:76] !== ST_OK) continue;
+      foreach (timeout_log[other_index])
+        if (timeout_log[other_index].key == key && timeout_log[other_index].deadline == answer.data[42:29]
+            && timeout_log[other_index].transferred >= answer.answered)
+          fail($sformatf("timeout of %h deadline %h transferred at %0d, after an ARM of d %0d answered at %0d gave that deadline",
+                         key, timeout_log[other_index].deadline, timeout_log[other_index].transferred,
+                         int'(answer.argument[13:0]), answer.answered));
+    end
+    $display("tmomove: %s, ARMs at a = %0d, timeout presented at %0d", banks, age, presented);
+    block_reset();
+  endtask
+
+  task automatic tmomove();
+    int modes[7] = '{MOVE_TO_EAST, MOVE_TO_EAST, MOVE_TO_WEST, MOVE_TO_EAST, MOVE_TO_WEST, MOVE_NONE, MOVE_NONE};
+    int ages[7] = '{2, 2, 2, 40, 40, 2, 40};
+    wait_ready();
+    for (int n = 0; n < 7; n++) move_round(modes[n], ages[n], n == 0 ? 32'h6D6A5C45 : '0, n == 0 ? 32'h0227673C : '0);
+  endtask
+
   // main sequence
 
   task automatic run_steps();
@@ -2912,7 +3085,7 @@ module xcm_tb;
 
   function automatic bit built_in(string name);
     return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge"
-           || name == "tmoblock";
+           || name == "tmoblock" || name == "tmomove";
   endfunction
 
   task automatic run_built_in(string name);
@@ -2922,6 +3095,7 @@ module xcm_tb;
       "tmorearm": tmorearm();
       "regskew": regskew();
       "tmoblock": tmoblock();
+      "tmomove": tmomove();
       default: resetedge();
     endcase
   endtask

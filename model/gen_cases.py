@@ -41,6 +41,7 @@ WAIT = 0x14
 PORT_QUIET = 0x15
 LATE_BOUND = 0x1C
 GUARD_REACH = 0x1D
+WINDOW = 0x1E
 END = 0xFF
 
 # event step flags
@@ -261,8 +262,15 @@ class Case:
         (modulo 256, or modulo span when given) plus an offset in cycles."""
         self.add(ALIGN, p0=tick, p1=offset & 0xFFFFFFFF, p2=span)
 
-    def measure(self, what, start):
-        self.add(MEASURE, p0=what, p1=1 if start else 0)
+    def measure(self, what, start, minimum=0):
+        """what: 1 sustained, 2 peak, 3 no figure, 4 armed. At the stop, a rate below minimum
+        (in thousandths of an event per cycle) fails the run."""
+        self.add(MEASURE, p0=what, p1=1 if start else 0, p2=minimum)
+
+    def window(self, warm_up, length):
+        """Count the events accepted over length cycles from warm_up cycles on, for the
+        next MEASURE stop. Event steps that come after the window has closed are skipped."""
+        self.add(WINDOW, p0=warm_up, p1=length)
 
     def latency_report(self):
         self.add(LATENCY_REPORT)
@@ -544,6 +552,83 @@ def workload(case):
     case.quiet()
     case.drain(limit=6000)
     case.late_bound(False)
+
+
+# a table of records that are all armed, under the measurement mix
+
+ARMED_RECORDS = 6000
+ARMED_DELAYS = (2000, 10000)
+ARMED_WARM_UP = 2000
+ARMED_WINDOW = 30000
+# two events a cycle over the warm-up and the window, and a little over
+ARMED_PAIRS = ARMED_WARM_UP + ARMED_WINDOW + 200
+ARMED_NEW_KEYS = 0.02
+ARMED_MINIMUM = 1500
+
+
+@run
+def armedload(case):
+    """Sustained mix on 6,000 records, each armed 2,000 to 9,999 ticks ahead, with cascades running"""
+    rng = case.rng
+    case.reg_write(REG_TICK_PERIOD, 15)
+    present = []
+    where = {}
+
+    def add(key):
+        where[key] = len(present)
+        present.append(key)
+
+    def remove(key):
+        index = where.pop(key)
+        last = present.pop()
+        if last != key:
+            present[index] = last
+            where[last] = index
+
+    while len(present) < ARMED_RECORDS:
+        count = min(2, ARMED_RECORDS - len(present))
+        items = [(case.fresh_key(), xm.OP_INSERT, rng.getrandbits(29)) for _ in range(count)]
+        answers = case.event(*items)
+        for (key, _, _), answer in zip(items, answers):
+            if answer.status == xm.ST_OK:
+                add(key)
+    case.quiet()
+    for n in range(0, len(present), 2):
+        items = [(key, xm.OP_ARM, rng.randrange(*ARMED_DELAYS)) for key in present[n:n + 2]]
+        case.event(*items)
+    case.quiet()
+
+    # Every event takes a key of the table, or a new key at the given share. An INSERT
+    # takes a key that an earlier DELETE removed, so the table keeps its size.
+    case.gaps(0)
+    case.window(ARMED_WARM_UP, ARMED_WINDOW)
+    mix = ([xm.OP_LOOKUP] * 40 + [xm.OP_UPDATE] * 20 + [xm.OP_INSERT] * 10 + [xm.OP_DELETE] * 10
+           + [xm.OP_ARM] * 10 + [xm.OP_DISARM] * 10)
+    removed = []
+    for _ in range(ARMED_PAIRS):
+        items = []
+        for _ in range(2):
+            opcode = rng.choice(mix)
+            if rng.random() < ARMED_NEW_KEYS:
+                key = case.fresh_key()
+            elif opcode == xm.OP_INSERT:
+                key = removed.pop(rng.randrange(len(removed))) if removed else case.fresh_key()
+            else:
+                key = present[rng.randrange(len(present))]
+            argument = {xm.OP_INSERT: rng.getrandbits(29), xm.OP_UPDATE: update_arg(rng),
+                        xm.OP_ARM: rng.randrange(*ARMED_DELAYS)}.get(opcode, 0)
+            items.append((key, opcode, argument))
+        answers = case.pair(*items)
+        for (key, opcode, _), answer in zip(items, answers):
+            if answer.status != xm.ST_OK:
+                continue
+            if opcode == xm.OP_INSERT:
+                add(key)
+            elif opcode == xm.OP_DELETE:
+                remove(key)
+                removed.append(key)
+    case.measure(4, False, ARMED_MINIMUM)
+    case.quiet()
 
 
 def keys_on_row(case, side, row, count):

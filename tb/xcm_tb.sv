@@ -33,9 +33,10 @@ module xcm_tb;
   localparam int PORT_QUIET = 8'h15;
   localparam int LATE_BOUND = 8'h1C;
   localparam int GUARD_REACH = 8'h1D;
+  localparam int WINDOW = 8'h1E;
   localparam int END = 8'hFF;
 
-  localparam int MAX_STEPS = 32768;
+  localparam int MAX_STEPS = 65536;
   localparam int TCP = 0;
   localparam int RDMA = 1;
 
@@ -1411,6 +1412,7 @@ module xcm_tb;
 
   task automatic event_step(logic [511:0] step);
     event_t tcp_event, rdma_event;
+    if (window_state == 2) return;
     tcp_event = unpack_event(step, TCP);
     rdma_event = unpack_event(step, RDMA);
     present(tcp_event, step[496], rdma_event, step[497], step[498]);
@@ -1586,22 +1588,64 @@ module xcm_tb;
   longint window_start = 0;
   int window_events = 0;
 
-  task automatic measure(int what, bit start);
+  // A window counts the events accepted over a fixed span of cycles that starts a
+  // warm-up after its step. Event steps that come once it has closed are skipped, so
+  // the steps after the stream must not depend on their answers.
+  int window_state = 0;
+  longint window_end = 0;
+  int window_count = 0;
+
+  // kind 3 has no figure and prints only its throughput line
+  function automatic string figure_name(int what);
+    case (what)
+      1: return "sustained_events_per_cycle";
+      2: return "peak_events_per_cycle";
+      4: return "armed_events_per_cycle";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic open_window(int warm_up, int length);
+    window_state = 1;
+    fork
+      begin
+        wait_cycles(warm_up);
+        window_start = cycle;
+        window_events = accepted_count[TCP] + accepted_count[RDMA];
+        wait_cycles(length);
+        window_end = cycle;
+        window_count = accepted_count[TCP] + accepted_count[RDMA] - window_events;
+        window_state = 2;
+      end
+    join_none
+  endtask
+
+  // minimum in thousandths of an event per cycle, none when 0
+  task automatic measure(int what, bit start, int minimum);
+    real rate;
+    int count;
+    longint cycles;
     if (start) begin
       window_start = cycle;
       window_events = accepted_count[TCP] + accepted_count[RDMA];
-    end else begin
-      real rate;
-      int count;
-      count = accepted_count[TCP] + accepted_count[RDMA] - window_events;
-      rate = real'(count) / real'(cycle - window_start);
-      if (what == 1) begin
-        $display("FIGURE sustained_events_per_cycle %0.3f", rate);
-        $display("FIGURE cycles %0d", cycle - window_start);
-      end
-      if (what == 2) $display("FIGURE peak_events_per_cycle %0.3f", rate);
-      $display("throughput: %0d events in %0d cycles", count, cycle - window_start);
+      return;
     end
+    if (window_state == 1) fail("events ran out before the measurement window closed");
+    while (window_state == 1) next_cycle();
+    if (window_state == 2) begin
+      count = window_count;
+      cycles = window_end - window_start;
+      window_state = 0;
+    end else begin
+      count = accepted_count[TCP] + accepted_count[RDMA] - window_events;
+      cycles = cycle - window_start;
+    end
+    rate = real'(count) / real'(cycles);
+    if (figure_name(what) != "") $display("FIGURE %s %0.3f", figure_name(what), rate);
+    if (what == 1) $display("FIGURE cycles %0d", cycles);
+    $display("throughput: %0d events in %0d cycles", count, cycles);
+    if (minimum > 0 && rate * 1000.0 < real'(minimum))
+      fail($sformatf("%0.3f events per cycle, below the minimum of %0.3f", rate, real'(minimum) / 1000.0));
   endtask
 
   task automatic latency_report();
@@ -3063,7 +3107,8 @@ module xcm_tb;
         end
         ALIGN: align(int'(step[495:464]), int'($signed(step[463:432])), int'(step[431:416]));
         GAPS: gap_percent = int'(step[495:464]);
-        MEASURE: measure(int'(step[495:464]), step[432]);
+        MEASURE: measure(int'(step[495:464]), step[432], int'(step[431:416]));
+        WINDOW: open_window(int'(step[495:464]), int'(step[463:432]));
         LATENCY_REPORT: latency_report();
         SWEEP: sweep(int'(step[495:464]), step[463:432]);
         EXPECT_TMO: expect_timeout[step[495:464]] = int'(step[463:432]);

@@ -41,6 +41,7 @@ WAIT = 0x14
 PORT_QUIET = 0x15
 LATE_BOUND = 0x1C
 GUARD_REACH = 0x1D
+WINDOW = 0x1E
 END = 0xFF
 
 # event step flags
@@ -166,7 +167,7 @@ class Case:
         word |= rdma << 182 | rdma_expect << 140
         self.steps.append(word)
 
-    def event(self, tcp=None, rdma=None, exact=False, tag=0, tags=None, backlog_possible=False, backlog=None):
+    def event(self, tcp=None, rdma=None, exact=False, tag=0, tags=None, backlog_possible=False, backlog=None, reach=None):
         """One step: a TCP event, an RDMA event or both in one cycle, as
         (key, opcode, argument). The latency class is tag for both events, or
         tags=(TCP class, RDMA class). Returns the model's answers."""
@@ -178,7 +179,7 @@ class Case:
             if item is None:
                 continue
             key, opcode, argument = item
-            answer = self.model.apply(key, opcode, argument, backlog_possible, backlog)
+            answer = self.model.apply(key, opcode, argument, backlog_possible, backlog, reach)
             answers[port] = answer
             words[port] = xm.make_event(key, opcode, argument)
             expects[port] = pack_expect(answer, EXP_RANGE_ALT if answer.range_possible else 0)
@@ -261,8 +262,15 @@ class Case:
         (modulo 256, or modulo span when given) plus an offset in cycles."""
         self.add(ALIGN, p0=tick, p1=offset & 0xFFFFFFFF, p2=span)
 
-    def measure(self, what, start):
-        self.add(MEASURE, p0=what, p1=1 if start else 0)
+    def measure(self, what, start, minimum=0):
+        """what: 1 sustained, 2 peak, 3 no figure, 4 armed. At the stop, a rate below minimum
+        (in thousandths of an event per cycle) fails the run."""
+        self.add(MEASURE, p0=what, p1=1 if start else 0, p2=minimum)
+
+    def window(self, warm_up, length):
+        """Count the events accepted over length cycles from warm_up cycles on, for the
+        next MEASURE stop. Event steps that come after the window has closed are skipped."""
+        self.add(WINDOW, p0=warm_up, p1=length)
 
     def latency_report(self):
         self.add(LATENCY_REPORT)
@@ -544,6 +552,83 @@ def workload(case):
     case.quiet()
     case.drain(limit=6000)
     case.late_bound(False)
+
+
+# a table of records that are all armed, under the measurement mix
+
+ARMED_RECORDS = 6000
+ARMED_DELAYS = (2000, 10000)
+ARMED_WARM_UP = 2000
+ARMED_WINDOW = 30000
+# two events a cycle over the warm-up and the window, and a little over
+ARMED_PAIRS = ARMED_WARM_UP + ARMED_WINDOW + 200
+ARMED_NEW_KEYS = 0.02
+ARMED_MINIMUM = 1500
+
+
+@run
+def armedload(case):
+    """Sustained mix on 6,000 records, each armed 2,000 to 9,999 ticks ahead, with cascades running"""
+    rng = case.rng
+    case.reg_write(REG_TICK_PERIOD, 15)
+    present = []
+    where = {}
+
+    def add(key):
+        where[key] = len(present)
+        present.append(key)
+
+    def remove(key):
+        index = where.pop(key)
+        last = present.pop()
+        if last != key:
+            present[index] = last
+            where[last] = index
+
+    while len(present) < ARMED_RECORDS:
+        count = min(2, ARMED_RECORDS - len(present))
+        items = [(case.fresh_key(), xm.OP_INSERT, rng.getrandbits(29)) for _ in range(count)]
+        answers = case.event(*items)
+        for (key, _, _), answer in zip(items, answers):
+            if answer.status == xm.ST_OK:
+                add(key)
+    case.quiet()
+    for n in range(0, len(present), 2):
+        items = [(key, xm.OP_ARM, rng.randrange(*ARMED_DELAYS)) for key in present[n:n + 2]]
+        case.event(*items)
+    case.quiet()
+
+    # Every event takes a key of the table, or a new key at the given share. An INSERT
+    # takes a key that an earlier DELETE removed, so the table keeps its size.
+    case.gaps(0)
+    case.window(ARMED_WARM_UP, ARMED_WINDOW)
+    mix = ([xm.OP_LOOKUP] * 40 + [xm.OP_UPDATE] * 20 + [xm.OP_INSERT] * 10 + [xm.OP_DELETE] * 10
+           + [xm.OP_ARM] * 10 + [xm.OP_DISARM] * 10)
+    removed = []
+    for _ in range(ARMED_PAIRS):
+        items = []
+        for _ in range(2):
+            opcode = rng.choice(mix)
+            if rng.random() < ARMED_NEW_KEYS:
+                key = case.fresh_key()
+            elif opcode == xm.OP_INSERT:
+                key = removed.pop(rng.randrange(len(removed))) if removed else case.fresh_key()
+            else:
+                key = present[rng.randrange(len(present))]
+            argument = {xm.OP_INSERT: rng.getrandbits(29), xm.OP_UPDATE: update_arg(rng),
+                        xm.OP_ARM: rng.randrange(*ARMED_DELAYS)}.get(opcode, 0)
+            items.append((key, opcode, argument))
+        answers = case.pair(*items)
+        for (key, opcode, _), answer in zip(items, answers):
+            if answer.status != xm.ST_OK:
+                continue
+            if opcode == xm.OP_INSERT:
+                add(key)
+            elif opcode == xm.OP_DELETE:
+                remove(key)
+                removed.append(key)
+    case.measure(4, False, ARMED_MINIMUM)
+    case.quiet()
 
 
 def keys_on_row(case, side, row, count):
@@ -976,10 +1061,11 @@ def timers(case):
 
 @run
 def tmostall(case):
-    """tmo_ready held low for 300 and for 20,000 ticks, backlogs, lost ticks and RANGE"""
+    """tmo_ready held low for 300 and for 20,000 ticks, backlogs, held ticks and RANGE"""
     rng = case.rng
     stalled_bank = 1
     free_bank = 6
+    same_side_bank = 3
     period = 4
     first_access(case)
 
@@ -997,6 +1083,7 @@ def tmostall(case):
     case.reg_read(REG_TICK_LOST, 0)
     filling = [case.record_in_bank(stalled_bank) for _ in range(24)]
     spare = {bank: [case.record_in_bank(bank) for _ in range(4)] for bank in (stalled_bank, free_bank)}
+    steady = case.record_in_bank(same_side_bank)
     case.quiet()
     case.tmo_stall(3, 300 * period)
     for key in filling:
@@ -1015,7 +1102,7 @@ def tmostall(case):
     for keys in spare.values():
         case.single(TCP, keys[2], xm.OP_DISARM)
 
-    # 20,000 ticks: w1 fills its backlog and drops ticks, e2 has no expiries and keeps stepping
+    # 20,000 ticks: w1's backlog reaches the hold level, and every bank drops the ticks from then on
     case.quiet()
     case.tmo_stall(2)
     for key in filling:
@@ -1029,19 +1116,35 @@ def tmostall(case):
         case.single(TCP, case.claim(neighbour), xm.OP_LOOKUP)
     case.quiet(limit=500)
     for key, delay in zip(spare[stalled_bank], (0, 100, 16000, 16300)):
-        answer = case.single(RDMA, key, xm.OP_ARM, delay, backlog=xm.BACKLOG_LIMIT)
+        answer = case.single(RDMA, key, xm.OP_ARM, delay, backlog=xm.TICK_HOLD)
         assert answer.status == (xm.ST_RANGE if delay >= 16000 else xm.ST_OK)
-    for key, delay in zip(spare[free_bank], (0, 100, 12000, 16000)):
-        case.single(RDMA, key, xm.OP_ARM, delay, backlog_possible=delay > 12000)
+
+    # e2 is in the other subtable, so it counts w1's backlog and the age of w1's oldest
+    # waiting timeout. Both are at least the hold level, and the age at most a few ticks
+    # more, since the filling deadlines lie within 7 ticks of each other.
+    delays = (0, 100, 12000, 16000, 12250, xm.RANGE_LIMIT - xm.TICK_HOLD)
+    for key, delay in zip(spare[free_bank] + spare[free_bank][2:], delays):
+        answer = case.single(RDMA, key, xm.OP_ARM, delay, reach=xm.TICK_HOLD)
+        assert answer.status == (xm.ST_RANGE if delay > 12250 else xm.ST_OK)
+
+    # w3 counts neither its own subtable nor w1
+    case.single(TCP, steady, xm.OP_ARM, xm.RANGE_LIMIT - 1)
     case.quiet(limit=500)
     case.wait(4000 * period)
     case.reg_read(REG_TICK_LOST, 1 << stalled_bank)
 
-    # stop the ticks so the backlog can drain, then let every timer due in w1 run out
+    # Stop the ticks so the backlog can drain, then let every timer due in w1 run out.
+    # The time stopped when w1 began to hold the ticks, so the ARMs of 0 and 100 ticks in
+    # e2 are not due until the ticks start again.
     case.reg_write(REG_CONTROL, 0)
     case.tmo_stall(0)
+    for key in spare[free_bank][:2]:
+        case.expect_timeout(key, False)
     case.drain(limit=30000, due=False)
     case.wait(24000)
+    for key in spare[free_bank][:2]:
+        case.expect_timeout(key, False)
+    case.drain(limit=100, due=False)
     case.reg_write(REG_TICK_LOST, 0xFF ^ (1 << stalled_bank))
     case.reg_read(REG_TICK_LOST, 1 << stalled_bank)
     case.reg_write(REG_TICK_LOST, 1 << stalled_bank)
@@ -1049,7 +1152,7 @@ def tmostall(case):
     case.reg_write(REG_TICK_PERIOD, 7)
     case.reg_write(REG_CONTROL, 1)
     case.wait(200 * 8)
-    for key in spare[stalled_bank][:2]:
+    for key in spare[stalled_bank][:2] + spare[free_bank][:2]:
         case.expect_timeout(key)
     case.drain(limit=4000, due=False)
 

@@ -33,9 +33,10 @@ module xcm_tb;
   localparam int PORT_QUIET = 8'h15;
   localparam int LATE_BOUND = 8'h1C;
   localparam int GUARD_REACH = 8'h1D;
+  localparam int WINDOW = 8'h1E;
   localparam int END = 8'hFF;
 
-  localparam int MAX_STEPS = 32768;
+  localparam int MAX_STEPS = 65536;
   localparam int TCP = 0;
   localparam int RDMA = 1;
 
@@ -364,9 +365,12 @@ module xcm_tb;
     longint cancel_answered;
     bit consumed;
     longint timed_out;
+    longint answered;
+    longint timeout_presented;
   } arm_t;
 
   arm_t arms[$];
+  int arms_of_key[logic [31:0]][$];
   int latest_arm[logic [31:0]];
   logic [13:0] deadline_of[logic [31:0]];
 
@@ -653,6 +657,8 @@ module xcm_tb;
     if (key !== entry.key) fail($sformatf("response key %h for %s", key, describe(entry)));
     if (status !== entry.status && !(entry.range_alternative && status == ST_RANGE)) begin
       fail($sformatf("status %0h, expected %0h, for %s", status, entry.status, describe(entry)));
+      // an ARM taken where RANGE was expected still starts the timer that the timeout checks follow
+      if (entry.opcode == OP_ARM && status == ST_OK) new_arm(entry, deadline);
       return;
     end
     if (status == ST_FULL) answered_full++;
@@ -731,6 +737,8 @@ module xcm_tb;
     arm.cancelled = 1'b0;
     arm.consumed = 1'b0;
     arm.timed_out = NEVER;
+    arm.answered = entry.answered;
+    arm.timeout_presented = NEVER;
     if (grid_valid && !entry.probe) begin
       int low, high;
       low = grid_tick(entry.accepted, grid_high);
@@ -740,9 +748,15 @@ module xcm_tb;
                        deadline, start, low, high, describe(entry)));
     end
     arms.push_back(arm);
+    arms_of_key[entry.key].push_back(arms.size() - 1);
     record_bank[entry.key] = entry.bank;
     latest_arm[entry.key] = arms.size() - 1;
     deadline_of[entry.key] = deadline;
+    foreach (arms_of_key[entry.key][n]) begin
+      int older;
+      older = arms_of_key[entry.key][n];
+      if (arms[older].consumed && arms[older].deadline == deadline) stale_check(arms.size() - 1, arms[older].timeout_presented, arms[older].timed_out);
+    end
     match_timeouts();
   endfunction
 
@@ -758,6 +772,21 @@ module xcm_tb;
   endfunction
 
   // timeout checks
+
+  // A timeout that leaves after an ARM of its key was answered OK with its deadline
+  // looks like the expiry of that ARM, though it came from an older timer (interface
+  // specification, section Ordering). The banks of the other subtable may count a
+  // waiting timeout up to STALE_COUNT_LAG cycles late, so an ARM accepted that soon
+  // after the timeout was presented is let pass.
+  localparam int STALE_COUNT_LAG = 12;
+
+  function automatic void stale_check(int later, longint presented, longint transferred);
+    arm_t arm;
+    arm = arms[later];
+    if (arm.accepted < presented + STALE_COUNT_LAG || arm.answered > transferred) return;
+    fail($sformatf("timeout of %h deadline %h presented at %0d and transferred at %0d, after an ARM accepted at %0d was answered with that deadline at %0d",
+                   arm.key, arm.deadline, presented, transferred, arm.accepted, arm.answered));
+  endfunction
 
   function automatic void match_timeouts();
     int remaining;
@@ -819,6 +848,12 @@ module xcm_tb;
     if (recent_timeouts.size() > 64) void'(recent_timeouts.pop_front());
     arms[index].consumed = 1'b1;
     arms[index].timed_out = entry.transferred;
+    arms[index].timeout_presented = entry.presented;
+    foreach (arms_of_key[entry.key][n]) begin
+      int later;
+      later = arms_of_key[entry.key][n];
+      if (later != index && arms[later].deadline == entry.deadline) stale_check(later, entry.presented, entry.transferred);
+    end
     if (seen_timeout.exists(entry.key)) seen_timeout[entry.key]++;
     else seen_timeout[entry.key] = 1;
     drained++;
@@ -1233,6 +1268,7 @@ module xcm_tb;
     events.delete();
     next_check = next_sequence;
     arms.delete();
+    arms_of_key.delete();
     latest_arm.delete();
     deadline_of.delete();
     accepted_count[TCP] = 0;
@@ -1376,6 +1412,7 @@ module xcm_tb;
 
   task automatic event_step(logic [511:0] step);
     event_t tcp_event, rdma_event;
+    if (window_state == 2) return;
     tcp_event = unpack_event(step, TCP);
     rdma_event = unpack_event(step, RDMA);
     present(tcp_event, step[496], rdma_event, step[497], step[498]);
@@ -1551,22 +1588,64 @@ module xcm_tb;
   longint window_start = 0;
   int window_events = 0;
 
-  task automatic measure(int what, bit start);
+  // A window counts the events accepted over a fixed span of cycles that starts a
+  // warm-up after its step. Event steps that come once it has closed are skipped, so
+  // the steps after the stream must not depend on their answers.
+  int window_state = 0;
+  longint window_end = 0;
+  int window_count = 0;
+
+  // kind 3 has no figure and prints only its throughput line
+  function automatic string figure_name(int what);
+    case (what)
+      1: return "sustained_events_per_cycle";
+      2: return "peak_events_per_cycle";
+      4: return "armed_events_per_cycle";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic open_window(int warm_up, int length);
+    window_state = 1;
+    fork
+      begin
+        wait_cycles(warm_up);
+        window_start = cycle;
+        window_events = accepted_count[TCP] + accepted_count[RDMA];
+        wait_cycles(length);
+        window_end = cycle;
+        window_count = accepted_count[TCP] + accepted_count[RDMA] - window_events;
+        window_state = 2;
+      end
+    join_none
+  endtask
+
+  // minimum in thousandths of an event per cycle, none when 0
+  task automatic measure(int what, bit start, int minimum);
+    real rate;
+    int count;
+    longint cycles;
     if (start) begin
       window_start = cycle;
       window_events = accepted_count[TCP] + accepted_count[RDMA];
-    end else begin
-      real rate;
-      int count;
-      count = accepted_count[TCP] + accepted_count[RDMA] - window_events;
-      rate = real'(count) / real'(cycle - window_start);
-      if (what == 1) begin
-        $display("FIGURE sustained_events_per_cycle %0.3f", rate);
-        $display("FIGURE cycles %0d", cycle - window_start);
-      end
-      if (what == 2) $display("FIGURE peak_events_per_cycle %0.3f", rate);
-      $display("throughput: %0d events in %0d cycles", count, cycle - window_start);
+      return;
     end
+    if (window_state == 1) fail("events ran out before the measurement window closed");
+    while (window_state == 1) next_cycle();
+    if (window_state == 2) begin
+      count = window_count;
+      cycles = window_end - window_start;
+      window_state = 0;
+    end else begin
+      count = accepted_count[TCP] + accepted_count[RDMA] - window_events;
+      cycles = cycle - window_start;
+    end
+    rate = real'(count) / real'(cycles);
+    if (figure_name(what) != "") $display("FIGURE %s %0.3f", figure_name(what), rate);
+    if (what == 1) $display("FIGURE cycles %0d", cycles);
+    $display("throughput: %0d events in %0d cycles", count, cycles);
+    if (minimum > 0 && rate * 1000.0 < real'(minimum))
+      fail($sformatf("%0.3f events per cycle, below the minimum of %0.3f", rate, real'(minimum) / 1000.0));
   endtask
 
   task automatic latency_report();
@@ -2792,6 +2871,179 @@ module xcm_tb;
     for (int shift = 10; shift >= -6; shift--) window_round(shift);
   endtask
 
+  // a stale timeout of a key that moved to the other subtable
+  //
+  // K is armed at bank time 0 with d = 2, so its timeout (K, 3) is presented at tick 3
+  // and waits while tmo_ready is low. K is then deleted and inserted again into the
+  // other subtable: from west to east a key M that shares K's west bucket takes it
+  // first, and from east to west the key that had pushed K east is deleted with it.
+  // ARMs of K at tick 3 + a must count the age a of the waiting timeout, though it
+  // waits in a bank of the other subtable, so d = 16383 - a is refused and one less is
+  // accepted. A third kind of round holds the timeout of a key J in a west bank and
+  // arms a record R that never moved in an east bank, and a record S in another west
+  // bank, whose subtable does not count.
+
+  localparam int MOVE_TO_EAST = 0;
+  localparam int MOVE_TO_WEST = 1;
+  localparam int MOVE_NONE = 2;
+  localparam logic [13:0] MOVE_DEADLINE = 14'd3;
+
+  // a key on the given west bucket, with an east bucket of its own
+  function automatic logic [31:0] key_on_west(logic [9:0] west);
+    for (int attempt = 0; attempt < SEARCH_LIMIT; attempt++) begin
+      logic [31:0] key;
+      key = unhash0({west, 22'(random_word())});
+      if (table_load[1][place(key, 1)] == 0 && claim(key)) return key;
+    end
+    fail($sformatf("bench: no free key on west %h", west));
+    return '0;
+  endfunction
+
+  function automatic void forget_record(logic [31:0] key, int side);
+    table_context.delete(key);
+    table_load[side][place(key, side)]--;
+  endfunction
+
+  function automatic string bank_name(logic [31:0] key, int side);
+    logic [9:0] bucket;
+    bucket = place(key, side);
+    return $sformatf("%s%0d", side == 0 ? "w" : "e", bucket[9:8]);
+  endfunction
+
+  // The bench inlines every task at each call, so a round makes its events in loops
+  // and tmomove calls it once.
+  task automatic move_round(int mode, int age, logic [31:0] given_key, logic [31:0] given_sharer);
+    logic [31:0] key, sharer, moved, steady, other;
+    logic [31:0] setup[$];
+    logic [31:0] move_keys[$];
+    logic [3:0] move_opcodes[$];
+    logic [31:0] arm_keys[$];
+    int arm_delays[$];
+    logic [3:0] arm_status[$];
+    logic [31:0] keys[$];
+    logic [13:0] deadlines[$];
+    longint presented;
+    longint deadline_tick;
+    longint arm_edge;
+    string banks;
+
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, REARM_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+    block_arms.delete();
+
+    // the records, in the order of their inserts
+    if (given_key != '0) begin
+      key = given_key;
+      sharer = given_sharer;
+      if (!claim(key) || !claim(sharer)) fail("bench: given keys already used");
+    end else begin
+      key = mode == MOVE_NONE ? key_in_bank(int'(random_word() % 4)) : fresh_key();
+      if (mode != MOVE_NONE) sharer = key_on_west(place(key, 0));
+    end
+    case (mode)
+      MOVE_TO_EAST: begin
+        setup = '{key};
+        move_keys = '{key, sharer, key};
+        move_opcodes = '{OP_DELETE, OP_INSERT, OP_INSERT};
+        arm_keys = '{key, key};
+        banks = $sformatf("%h from %s to %s", key, bank_name(key, 0), bank_name(key, 1));
+      end
+      MOVE_TO_WEST: begin
+        setup = '{sharer, key};
+        move_keys = '{key, sharer, key};
+        move_opcodes = '{OP_DELETE, OP_DELETE, OP_INSERT};
+        arm_keys = '{key, key};
+        banks = $sformatf("%h from %s to %s", key, bank_name(key, 1), bank_name(key, 0));
+      end
+      default: begin
+        do moved = fresh_key(); while (table_load[0][place(moved, 0)] != 0 || table_load[1][place(moved, 1)] != 0
+                                       || place(moved, 0) == place(key, 0));
+        other = key_on_west(place(moved, 0));
+        do steady = key_in_bank(int'(random_word() % 4)); while (place(steady, 0) / 256 == place(key, 0) / 256);
+        setup = '{key, other, moved, steady};
+        arm_keys = '{moved, moved, steady};
+        banks = $sformatf("timeout of %h waits in %s, ARMs of %h in %s and %h in %s", key, bank_name(key, 0), moved,
+                          bank_name(moved, 1), steady, bank_name(steady, 0));
+      end
+    endcase
+    arm_delays = '{RANGE_LIMIT - age, RANGE_LIMIT - 1 - age, RANGE_LIMIT - age};
+    arm_status = '{ST_RANGE, ST_OK, ST_OK};
+    foreach (setup[n]) single(n % 2, setup[n], OP_INSERT, 60'(random_word()), 0, 1'b1);
+    single(RDMA, key, OP_ARM, 60'(MOVE_DEADLINE - 14'd1), 0, 1'b1);
+    wait_quiet(2000);
+    foreach (answer_log[index])
+      if (answer_log[index].key == key && answer_log[index].opcode == OP_ARM
+          && (answer_log[index].data[79:76] !== ST_OK || answer_log[index].data[42:29] !== MOVE_DEADLINE))
+        fail($sformatf("ARM of %h at bank time 0 not answered OK with deadline %h", key, MOVE_DEADLINE));
+
+    // the timeout waits at the port from tick 3 on
+    tmo_mode = 2;
+    next_cycle();
+    register_write(REG_CONTROL, 1);
+    while (!tmo_seen) begin
+      next_cycle();
+      if (cycle > core_release_at + 20000) begin
+        fail($sformatf("no timeout of %h presented", key));
+        return;
+      end
+    end
+    presented = tmo_first;
+    if (tmo_held !== {key, 2'b00, MOVE_DEADLINE})
+      fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, MOVE_DEADLINE}));
+    deadline_tick = presented - EXPIRY_LEAD;
+
+    // K to the other subtable in the next tick
+    if (move_keys.size() != 0) while (cycle < deadline_tick + REARM_PERIOD + ARM_LEAD - 1) next_cycle();
+    foreach (move_keys[n]) begin
+      single(n % 2, move_keys[n], move_opcodes[n], 60'(random_word()), 0, 1'b1);
+      if (move_opcodes[n] == OP_DELETE) forget_record(move_keys[n], move_keys[n] == key && mode == MOVE_TO_WEST ? 1 : 0);
+    end
+
+    // ARMs a ticks after the deadline, on the boundary and one below
+    arm_edge = deadline_tick + longint'(age) * REARM_PERIOD + ARM_LEAD;
+    foreach (arm_keys[n])
+      block_arm(1 - n % 2, arm_keys[n], arm_delays[n], age, arm_status[n], 1'b0, 1'b0, 14'd0, arm_edge + 6 * n);
+    if (mode != MOVE_NONE) begin
+      event_t entry;
+      entry = make_event(TCP, key, OP_LOOKUP, '0, 0);
+      entry.armed = 1'b1;
+      present(entry, 1'b1, entry, 1'b0, 1'b1);
+    end
+    wait_quiet(2000);
+    tmo_mode = 0;
+    wait_cycles(200);
+
+    // answers against the rule, the waiting timeout once, and never after an ARM answer with its deadline
+    block_check_arms(MOVE_DEADLINE);
+    keys = '{key};
+    deadlines = '{MOVE_DEADLINE};
+    block_check_timeouts(keys, deadlines);
+    foreach (answer_log[index]) begin
+      event_t answer;
+      answer = answer_log[index];
+      if (answer.opcode != OP_ARM || answer.key != key || answer.accepted < presented || answer.data[79:76] !== ST_OK) continue;
+      foreach (timeout_log[other_index])
+        if (timeout_log[other_index].key == key && timeout_log[other_index].deadline == answer.data[42:29]
+            && timeout_log[other_index].transferred >= answer.answered)
+          fail($sformatf("timeout of %h deadline %h transferred at %0d, after an ARM of d %0d answered at %0d gave that deadline",
+                         key, timeout_log[other_index].deadline, timeout_log[other_index].transferred,
+                         int'(answer.argument[13:0]), answer.answered));
+    end
+    $display("tmomove: %s, ARMs at a = %0d, timeout presented at %0d", banks, age, presented);
+    block_reset();
+  endtask
+
+  task automatic tmomove();
+    int modes[7] = '{MOVE_TO_EAST, MOVE_TO_EAST, MOVE_TO_WEST, MOVE_TO_EAST, MOVE_TO_WEST, MOVE_NONE, MOVE_NONE};
+    int ages[7] = '{2, 2, 2, 40, 40, 2, 40};
+    wait_ready();
+    for (int n = 0; n < 7; n++) move_round(modes[n], ages[n], n == 0 ? 32'h6D6A5C45 : '0, n == 0 ? 32'h0227673C : '0);
+  endtask
+
   // main sequence
 
   task automatic run_steps();
@@ -2855,7 +3107,8 @@ module xcm_tb;
         end
         ALIGN: align(int'(step[495:464]), int'($signed(step[463:432])), int'(step[431:416]));
         GAPS: gap_percent = int'(step[495:464]);
-        MEASURE: measure(int'(step[495:464]), step[432]);
+        MEASURE: measure(int'(step[495:464]), step[432], int'(step[431:416]));
+        WINDOW: open_window(int'(step[495:464]), int'(step[463:432]));
         LATENCY_REPORT: latency_report();
         SWEEP: sweep(int'(step[495:464]), step[463:432]);
         EXPECT_TMO: expect_timeout[step[495:464]] = int'(step[463:432]);
@@ -2877,7 +3130,7 @@ module xcm_tb;
 
   function automatic bit built_in(string name);
     return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge"
-           || name == "tmoblock";
+           || name == "tmoblock" || name == "tmomove";
   endfunction
 
   task automatic run_built_in(string name);
@@ -2887,6 +3140,7 @@ module xcm_tb;
       "tmorearm": tmorearm();
       "regskew": regskew();
       "tmoblock": tmoblock();
+      "tmomove": tmomove();
       default: resetedge();
     endcase
   endtask

@@ -17,6 +17,8 @@ WAYS = 4
 TIME_MODULUS = 1 << 14
 TICK_HOLD = 4090
 RANGE_LIMIT = 16383
+# a waiting timeout this old in the other subtable refuses every ARM
+OTHER_BLOCK_AGE = 16367
 
 OP_LOOKUP = 0x0
 OP_INSERT = 0x1
@@ -268,6 +270,8 @@ class XcmModel:
             backlog = self.backlog(bank)
             reach = max([self.age(bank)] + [max(self.backlog(other), self.age(other))
                                             for other in self.other_banks(bank)])
+            if any(self.age(other) >= OTHER_BLOCK_AGE for other in self.other_banks(bank)):
+                reach = RANGE_LIMIT
         if (backlog or 0) + delay + 1 > RANGE_LIMIT or (reach or 0) + delay + 1 > RANGE_LIMIT:
             return self._answer(ST_RANGE, record)
         record.armed = 1

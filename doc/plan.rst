@@ -190,43 +190,37 @@ and the bank holds those ops at its queue head, which backs up the spine's
 credits and then both event ports. The bank therefore gives the manager
 every SRAM slot it asks for ahead of the queue head, and holds the head
 while the manager waits for a slot. A record read costs the manager three
-cycles and a write two, passes on the same way follow in consecutive slots,
+cycles and a write two, passes on the same way go in back-to-back slots,
 and an arm of a record that is not armed reads the record and the head of
 its new list together. Its job queue holds six jobs. A job then takes at
 most 28 cycles, and 10 to 13 on average on an armed table (bank
 micro-architecture, sections Arbiter and Access engine).
 
-.. list-table:: Sustained events per cycle, before and after the list-manager change
+.. list-table:: Sustained events per cycle
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 70 30
 
    * - workload
-     - before
-     - after
+     - events per cycle
    * - ``test=workload``: 2,800 records, none armed at the start, ARM delays
        0 to 699 ticks, 14,000 events
-     - 1.669
      - 1.819
-   * - 6,000 records all armed 2,000 to 9,999 ticks ahead, ARM delays of the
-       mix alike, 44,000 events, three seeds
-     - 1.331, 1.370, 1.325
+   * - ``test=armedload``: 6,000 records all armed 2,000 to 9,999 ticks
+       ahead, ARM delays of the mix alike, 30,000 cycles after the first 2,000
+     - 1.627
+   * - scratch variants of ``test=workload`` on 6,000 records all armed,
+       44,000 events, three seeds: ARM delays of the mix 2,000 to 9,999 ticks
      - 1.643, 1.653, 1.625
-   * - the same table, ARM delays of the mix 0 to 699 ticks, three seeds
-     - 1.303, 1.292, 1.316
+   * - the same with ARM delays of the mix 0 to 699 ticks
      - 1.614, 1.616, 1.611
 
 Every row uses the measurement mix above and ticks of 16 cycles
-(``TICK_PERIOD`` 15). The two armed rows are scratch runs, variants of
-``test=workload`` that are not kept in the bench, each measured over 26,600
-to 34,100 cycles. The bench's lateness check, which counts n over the 24
-ticks before each deadline, flagged one timeout of the first short-delay
-seed at 515 cycles after its tick (bound 424 with n = 3). Its deadline lay 28
-ticks after a fine-wheel wrap whose moves fall outside that window. The
-interface specification counts n from a tick before that wrap, so its n
-includes those moves and its bound is far larger. Before the change the
-same check flagged two timeouts of the third short-delay seed in the same
-way (488 and 482 cycles against 472), and passed the other seeds with a
-least margin of 24 cycles.
+(``TICK_PERIOD`` 15). On the first short-delay scratch seed the bench's
+lateness check flagged one timeout at 515 cycles after its tick (bound 424
+with n = 3), because the check counts n over the 24 ticks before each
+deadline and the deadline lay 28 ticks after a fine-wheel wrap whose moves
+it therefore missed. The interface specification counts n from a tick
+before that wrap, and its bound is far larger.
 
 Clocks, resets and scan
 =======================

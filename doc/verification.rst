@@ -249,9 +249,11 @@ and a combined run counts both parts.
    * - ``test=tmostall``
      - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
        with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
-       bank and in a bank with no expiries, lookups in the buckets of the
-       waiting expiries, ``TICK_LOST`` and its W1C, the backlog draining, and
-       a later arm of 16,300 ticks; a short timer in every bank before the
+       bank w1, and in e2, a bank of the other subtable with no expiries,
+       which stops with w1's hold and refuses past 16,382 less w1's backlog
+       (12,250 OK, 12,293 RANGE), while w3 of w1's own subtable accepts
+       16,382; lookups in the buckets of the waiting expiries, ``TICK_LOST``
+       and its W1C, the backlog draining, and a later arm of 16,300 ticks; a short timer in every bank before the
        stall, so that the wheel later comes round to the revolution in which
        it was linked; arms of 16,382 ticks in every bank, whose deadline lies
        in the pointer's own coarse slot but behind the pointer
@@ -474,17 +476,46 @@ and a combined run counts both parts.
      - D4
      - 8,300
      - 0.6
+   * - ``test=tmomove``
+     - ticks of 50 cycles; a key armed with d = 2 whose timeout is held at
+       the port, then DELETE, an INSERT of a key that takes its old bucket
+       and an INSERT of the key, which goes to the other subtable. An ARM of
+       d = 16,383 - a there must be answered RANGE with the record unchanged
+       and one less OK, and the held timeout must leave exactly once and
+       never after an ARM answered OK with its deadline. Seven rounds: keys
+       0x6D6A5C45 and 0x0227673C from w2 to e0 at a = 2, random keys west
+       to east and east to west at a = 2 and 40, and a timeout of an
+       unrelated key held in a west bank against an ARM in an east bank
+       (limited) and in another west bank (not limited)
+     - D6
+     - 13,100
+     - 0.5
+   * - ``test=armedload``
+     - 6,000 records inserted and each armed 2,000 to 9,999 ticks ahead with
+       ticks of 16 cycles, then both ports offer the measurement mix in
+       every cycle (ARM delays alike), each event on a present key except 2%
+       on new keys, and an INSERT on a key that an earlier DELETE removed.
+       A window step counts the events over 30,000 cycles after the first
+       2,000 and the run fails below 1.5 events per cycle
+       (``armed_events_per_cycle``)
+     - D7
+     - 45,800
+     - 2.5
 
-The first twenty-one runs take about 19 seconds together, and the six
-added last take about 24 seconds more. Every run checks the resets it makes in
+The first twenty-one runs take about 19 seconds together, and the eight
+added last about 17 seconds more. Every run checks the resets it makes in
 the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
 work as usual and a transfer there is a normal one, from the fourth edge
 every ready and valid must be low, a response or timeout whose valid the
 reset takes back is not an error, and ``reg_ack`` follows the same rule on
-``reg_clk``. The reference model refuses an ARM on the backlog only, so the
-rule on a waiting timeout is checked by ``test=tmorearm`` and
-``test=tmoblock`` alone, and no generated case arms near that limit while a
-timeout waits. Not tested: ages beyond 16,400 ticks (past 24,576 the age
+``reg_clk``. The reference model keeps one time for all banks and refuses
+an ARM by the backlog, by the age of the bank's oldest waiting timeout and by
+the backlogs and ages of the other subtable's banks, but only
+``test=tmostall`` arms near those limits in a generated case. The rule on a
+waiting timeout is checked by ``test=tmorearm``, ``test=tmoblock`` and
+``test=tmomove``. Every run also fails a timeout that leaves after an ARM
+of its key was answered OK with its deadline, unless that ARM was accepted
+within 12 cycles of the timeout. Not tested: ages beyond 16,400 ticks (past 24,576 the age
 modulo 16384 is above 8,192 again), and an ARM against the next waiting
 timeout of a bank after its oldest has left. A bank that stops counting a
 transferred timeout a few cycles later than it does now also passes: on a
@@ -494,11 +525,11 @@ between its acceptance and its answer, so the ports cannot place the end of
 the count more closely. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
-The last fifteen runs (``test=tmobound``, ``test=tmoload``,
+The last seventeen runs (``test=tmobound``, ``test=tmoload``,
 ``test=tmoflood``, ``test=tmowindow``, ``test=tmohold``, ``test=tmostarve``,
 ``test=tmocascade``, ``test=reorder``, ``test=tmofar``, ``test=tmoguard``,
-``test=tmolong``, ``test=tmorearm``, ``test=tmoblock``, ``test=regskew`` and
-``test=resetedge``) are run by ``tb/run.sh`` and by
+``test=tmolong``, ``test=tmorearm``, ``test=tmoblock``, ``test=regskew``,
+``test=resetedge``, ``test=tmomove`` and ``test=armedload``) are run by ``tb/run.sh`` and by
 ``make bench-extra`` on every landing, since sign-off takes twelve runs at
 most.
 
@@ -514,9 +545,13 @@ Figures
      - goal
      - run
    * - ``sustained_events_per_cycle``
-     - 1.669
+     - 1.819
      - at least 1.5
      - ``test=workload``
+   * - ``armed_events_per_cycle``
+     - 1.627
+     - at least 1.5
+     - ``test=armedload``
    * - ``peak_events_per_cycle``
      - 2.000
      - at least 2.0
@@ -534,8 +569,10 @@ Figures
      - at most 20 (the plan, section Contention)
      - ``test=latency``
 
-These are the figures that the bank's sign-off recorded in runs 026 and 027
-on the list manager of change C8, through the top's bench. The release run 024
+The two rates are from ``tb/run.sh`` on the RTL with the shared time and the
+list manager of review row D7. The other figures are those that the bank's
+sign-off recorded in runs 026 and 027 on the list manager of change C8,
+through the top's bench, and the same runs give them on the present RTL. The release run 024
 recorded the same latencies and 1.636 events per cycle sustained, on the
 list manager before the change.
 

@@ -18,37 +18,32 @@ partition of run 026.
 
 ## Status
 
-The design is **not signed off**. The bank partition `xcm_bank` is signed
-off on the mended RTL (SIGNOFF PASS, 28 checks, run 031). The top level
-`xcm` is not: run 031 took it on the bank's first build through its clock
-tree and a global route on 3 threads, and its routed sign-off figures are
-still those of run 030's trial N4, on the RTL before the mends.
+The design is **not signed off**. The RTL of both levels changed after the
+last layout, for review rows D6 and D7 (design review, section Defects found
+after the mends): the banks now share one time and each bank refuses an ARM
+whose deadline would reach a timeout that can still leave in the other
+subtable, and the bank's list manager goes ahead of the queue head with a
+faster access engine and six queued jobs, so that a fully armed table
+sustains the required rate. Both levels are therefore laid out again in run
+033 (`make flow-all` from a clean clone of commit b9353f1, 10 threads),
+which has not finished; no layout or sign-off figure below is of this RTL
+yet.
 
-The figures come from run 031 (`runs/031-mended-rtl-laid-out.rst`), which
-laid out the mends of review rows D1 to D5 (design review, section Defects
-found on the laid-out design): each bank limits ARM delays by the oldest
-timeout still waiting at the port (new bank pin `exp_left`), the register
-block uses the fields at the sixth `clk` edge after the request, every reset
-reaches its domain through two plain flops after the synchronizer, the reset
-pins' false path to the outputs stays only where `scan_mode` bypasses the
-synchronizers, and shift mode holds the scan flops' SE pins instead of
-`scan_en`, so that flops behind clock gates are timed. Run 031 is `make
-flow-all` from a clean clone started at commit 43ef81e on 12 threads. Its
-bank's first sign-off failed on the new pin, which the SDC had left without
-an input delay, so the bank was built again at commit 996b429 (the same
-stages to the digit up to the global route, then an ECO repair of one lane
-input) and signed off with `--record`; the top was stopped after its global
-route, which ran again on 3 threads. Rows that name an earlier run come from
-it, and release 1.1 (commit c60179d, run 027) is the last release; each
-run's record is in `runs/`, stage figures in `runs/runs.csv` and sign-off
-figures in `runs/signoff.csv`. `make ci` passed whole in a clean clone of
-commit fefb5f0; later commits change records, documents and `test=tmorearm`,
-whose runs beyond sign-off's twelve and the bank's sign-off bench passed
-again in a clean clone of commit 3f74eb5.
+The layout and sign-off figures below come from the RTL before that change.
+The bank of run 031 (`runs/031-mended-rtl-laid-out.rst`, second build at
+commit 996b429) was signed off (SIGNOFF PASS, 28 checks) and passed its
+sign-off again with the bench of run 032. Run 032
+(`runs/032-top-on-the-signed-off-bank.rst`) routed the top on that bank to
+GDS and did not sign it off: 46 router shorts on M6, setup -208.1 ps at SS
+and hold -22.1 ps at FF by the flow's extraction. Rows that name an earlier
+run come from it, and release 1.1 (commit c60179d, run 027) is the last
+release; each run's record is in `runs/`, stage figures in `runs/runs.csv`
+and sign-off figures in `runs/signoff.csv`. The bench and model figures come
+from `tb/run.sh` on the present RTL.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained throughput, uniform keys, cascades running | at least 1.5 events/cycle | 1.669 with none of 2,800 records armed at the start; 1.356 on 6,000 records all armed, not met there (plan, section Throughput) | bench `test=workload`; scratch variants, run 031 |
+| sustained throughput, uniform keys, cascades running | at least 1.5 events/cycle | 1.819 with none of 2,800 records armed at the start; 1.627 on 6,000 records all armed | bench `test=workload`, `test=armedload` |
 | peak throughput | at least 2.0 events/cycle | 2.000 | bench `test=peak` |
 | uncontended latency, worst bank | at most 13 cycles | 9 cycles on every bank (table in the verification plan) | bench `test=latency` |
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
@@ -94,50 +89,38 @@ band was raised to 45 um for the measured spine.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top on the mended RTL: run 031 stopped after its global route, so
-  the routed top's figures are still run 030's trial N4 (RTL before the
-  mends): 19 router violations on M6 and 2 LVS shorts to the supplies at
-  the banks' edges by channel 0/1, setup -142.7 ps at SS (the lanes and bank
-  outputs detoured over the banks at the channel 0/1 crossing, R0's answer
-  status into the TCP reorder buffer), hold -15.9 ps at FF, 106 slew pins,
-  clock slew 70.24 ps at TT, skew across both levels 107.9 ps and the
-  latest sink at 595.9 ps without the 30 ps margin, flat timing and the
-  port budgets. The next step is a release run (`make signoff` from a
-  clean checkout), which rebuilds the bank as signed off here and the top
-  on it.
-- Sustained throughput on a fully armed table: 1.356 events per cycle on
-  6,000 records all armed (scratch variants of `test=workload`, run 031),
-  against at least 1.5; every ARM, DISARM and DELETE is then a timer job of
-  the bank's list manager. `test=workload`, with none of its records armed
-  at the start, gives 1.669.
-- Bank mutants that survived run 031's sign-off (26 of 30 and 17 of 20
-  caught): 14 (bit 10 of the next pointer in the step-clash compare) and
-  18 (`work == WORK_UNLINK` in the job-cycle count) now fail
-  `test=timers`, through its new steps `tmoqueue` and `tmounlink`, on a
-  copy of the RTL with the change. The verification plan argues that 29
-  (the in-flight clash of an access), 101 (a pending slot's commit grant),
-  102 (the wheel-cycle count) and 111 (`ahead_empty`'s write term) cannot
-  be seen at the ports. Survivor 0 (bit 6 of the deadline kept for a
-  timeout that the spine holds, in the new logic) is now caught by
-  `test=tmorearm`'s rounds with deadlines 0x1555 and 0x2AAA, shown on
-  copies of the RTL with bit 6, 0 or 13 stuck at 0; the bank's mutation
-  check has not been run again.
+- Both levels on the present RTL: run 033 lays them out; until it has, the
+  routed top's latest figures are run 032's (RTL before rows D6 and D7): 46
+  router shorts on M6 over `u_bank_e0` and `u_bank_e1`, setup -208.1 ps at
+  SS (the lanes from S0 into the row-3 banks, detoured at the channel 0/1
+  crossing, and R0's answer status into the TCP reorder buffer), hold
+  -22.1 ps at FF and 131 slew pins; the top's sign-off, flat timing, the
+  port budgets and the clock script were last run on run 030's trial N4.
+- Bank mutants: the bank's mutation check last ran on run 031's layout
+  (28 of 30 and 17 of 20 caught with the bench of run 032), on the list
+  manager before row D7. The verification plan argues survivors 29, 101,
+  102 and 111 of that run. The check runs again with the bank's sign-off of
+  run 033.
 - The ARM limit by the oldest waiting timeout is tested at a = 1, 2, 3 and
-  40 ticks (`test=tmorearm`) and from 16,347 to 16,400 ticks with the four
-  cycles after a transfer (`test=tmoblock`). Ages beyond 16,400 ticks and an
-  ARM against a bank's next waiting timeout after its oldest has left are
-  not tested, and a bank that stops counting a transferred timeout four
-  cycles late passes every run.
+  40 ticks (`test=tmorearm`), from 16,347 to 16,400 ticks with the four
+  cycles after a transfer (`test=tmoblock`), and across subtables at a = 2
+  and 40 (`test=tmomove`). Ages beyond 16,400 ticks, the other subtable's
+  block at 16,367 ticks, a backlog of the other subtable without a waiting
+  timeout, an ARM against a bank's next waiting timeout after its oldest
+  has left, and a DELETE of a record due but not yet expired (the ports
+  cannot time it) are not tested, and a bank that stops counting a
+  transferred timeout four cycles late passes every run.
+- The 20-cycle bound for a lookup behind an insert on its bucket holds only
+  while the insert's banks have no list-manager work (review row S1): during
+  a cascade the review measured up to 26 cycles. No run checks that case.
 - The testbench counts the timeout bound's n over the 24 ticks up to the
   deadline in every run but `test=tmolong` (review row T8), the reorder
   buffer's commit order (review row R10), and the spine's size.
 - The `eco` stage stays off at the top (ECO = 0), since its detailed route
   takes the whole top again (run 029).
-- Not run on the mended RTL: the top's detailed route and sign-off, flat
-  timing, the port budgets and the clock script; the scan shift and
-  four-state checks ran on the top placed on the bank's first build and
-  pass (ports open 264 cycles after reset). No `--release` sign-off has
-  been run.
+- The Murphi pipeline model keeps the list manager's micro-ops of the design
+  before row D7 and was not run again after it.
+- No `--release` sign-off has been run.
 - No locked limit was found to misstate the requirements.
 
 `make signoff` builds both levels to GDS, runs the command on each and the

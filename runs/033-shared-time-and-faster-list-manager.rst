@@ -45,6 +45,6 @@ Early trial
 Before the run, the bank was taken through placement in a scratch clone of
 the same RTL on 4 threads, and stopped in its clock-tree stage. It
 synthesized to 23,601 standard cells (22,326 before the change; 3,981 flops)
-and placed at 54.3% utilization with +1.9 ps of setup slack at SS. The
-early sign-off checks of the bank's placement (``make early-bank``) passed
-with the new pins.
+and placed at 54.3% utilization with +1.9 ps of setup slack at SS. The early
+sign-off checks of the bank's placement (``make early-bank``) passed on the
+RTL with the new pins and the list manager before row D7.

@@ -148,7 +148,7 @@ manager.
    * - op in flight
      - the op in stage 1 or stage 2 is on the head's bucket
    * - list-manager lock
-     - one of the nine locks holds the head's bucket (see `Locks`_)
+     - one of the seven locks holds the head's bucket (see `Locks`_)
    * - INSERT
      - no pending-insert slot is free
    * - ARM, DISARM, DELETE
@@ -319,7 +319,7 @@ List manager
 ============
 
 The list manager makes one list change at a time. Its work comes from two
-places: a job queue of six entries, written by ops in their answer cycle
+places: a job queue of four entries, written by ops in their answer cycle
 (arm, unlink), and the wheel, which owes a pointer step for every tick in the
 backlog, a cascade while the detached list is not empty, and a fine-slot walk
 in progress.
@@ -498,7 +498,7 @@ credit, and the walk waits until a job has left the queue. A job applied at
 or after the deadline does not stop the expiry. The timeout then leaves, and
 the job finds the record disarmed. An unlink then ends after reading the
 record, and an arm links it as a new one. This limits the giving way after
-any tick to the six jobs that were queued or in flight when the tick came.
+any tick to the four jobs that were queued or in flight when the tick came.
 Jobs on other records do not stop the expiry either, because it changes only
 its own record and the head of its slot, and every job finds the heads by
 comparing with the wheel words it reads when it starts.
@@ -514,7 +514,7 @@ Locks
      - bucket
      - from
      - until
-   * - queued job (6)
+   * - queued job (4)
      - the record's
      - the edge the job is queued
      - the job starts (own lock)
@@ -724,52 +724,9 @@ The two rows of the measurement mix were taken with the list manager that
 queued its pointer steps behind the jobs, and have not been measured again
 since the turns were added or since the manager went ahead of the queue.
 
-The list manager was measured in the project testbench on a table whose
-6,000 records are all armed, with the measurement mix and ARM delays of
-2,000 to 9,999 ticks (a scratch variant of ``test=workload``, first seed),
-from probes of the manager's states. The figures are means over the eight
-banks. Before is the arbiter that gave the manager one slot in four ahead of
-the queue, with read passes of three cycles before the decision.
-
-.. list-table:: List manager on a fully armed table
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - figure
-     - before
-     - after
-   * - events per cycle
-     - 1.331
-     - 1.643
-   * - cycles per arm (62% of them re-arms)
-     - 18.3
-     - 12.6
-   * - cycles per unlink
-     - 14.4
-     - 9.6
-   * - cycles per move
-     - 8.9
-     - 7.2
-   * - timer jobs per bank and 1,000 cycles
-     - 35.4
-     - 43.7
-   * - manager busy, share of cycles
-     - 59%
-     - 49%
-   * - SRAM slots taken by the manager, share of cycles
-     - 16.1%
-     - 19.3%
-   * - cycles a pass waits for its slot, mean
-     - 0.40
-     - 0.10
-   * - job queue full, share of cycles
-     - 2.9%
-     - 0.1%
-
 The list manager's capacity is the limit of the bank. When jobs come faster
 than it takes them, the bank holds ARM, DISARM and DELETE ops at its queue
-head. On the fully armed table above this now happens in 0.1% of cycles,
-and the head op waits more often for the slots the manager takes (13% of
-cycles) than for room in the job queue. When the wheel owes more than its turns cover, the backlog grows and
+head. On a fully armed table (``test=armedload``) the bank sustains 1.617
+events per cycle. When the wheel owes more than its turns cover, the backlog grows and
 timers leave late (never early). At the default tick period of 1,000 cycles
 the manager is idle most of the time.

@@ -899,10 +899,12 @@ plan was (section Review of the timer changes).
        2,000 to 9,999 ticks ahead gave 1.325 to 1.370 events per cycle.
      - The manager goes ahead of the commit and the queue head and holds
        the head while it waits for a slot, decides on read data as they
-       leave the SRAM, runs passes on one way in back-to-back slots, reads
-       an unarmed record together with its new list's head, and queues six
-       jobs. A job takes at most 28 cycles, and the timeout bound was
-       derived again from the new counts (248 + 34n, within 280 + 48n).
+       leave the SRAM, runs passes on one way in back-to-back slots, and
+       reads an unarmed record together with its new list's head. A job
+       takes at most 28 cycles, and the timeout bound was derived again from
+       the new counts (180 + 34n, within 280 + 48n). A job queue of six
+       entries gained 0.01 events per cycle and cost 0.8 points of the
+       bank's utilization, so it stays at four.
      - ``test=armedload``: the case above, failing below 1.5 events per
        cycle. It fails on the RTL before the change.
 

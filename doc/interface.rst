@@ -386,27 +386,27 @@ accepts the tick that brings deadline T.
 * Only jobs whose events were applied before that tick can hold up the
   wheel's work up to T. An ARM due at a pointer value up to T holds the step
   to that value, and a job on a record due by T makes its expiry give way if
-  the event came before the deadline. At most six such jobs are queued or
+  the event came before the deadline. At most four such jobs are queued or
   in flight, and one more may be running with up to 27 cycles left, so
-  they take 27 + 6 x 28 = 195 cycles. The walk gives way at most once for
-  each of the six, 3 cycles each.
+  they take 27 + 4 x 28 = 139 cycles. The walk gives way at most once for
+  each of the four, 3 cycles each.
 * The wheel's own work is the step into T and one earlier step (2 cycles
   each), the n moves and expiries (17 cycles at most each) and the timeout's
   expiry (11), so W = 15 + 17n. Further steps for earlier ticks are covered
   by the tick spacing, since each costs at most 4 cycles with the jobs
   beside it and its tick came at least 8 cycles earlier.
 * Every other job starts only when the count is at zero or below. The
-  seven jobs above leave the wheel at least 45 cycles in hand (the count's
-  limit of 63, less the 18 cycles of giving way). Beyond those the jobs
+  five jobs above leave the wheel at least 51 cycles in hand (the count's
+  limit of 63, less the 12 cycles of giving way). Beyond those the jobs
   take at most as many cycles as the wheel, plus one last job of 28 cycles.
 * 22 cycles cover the tick and timeout pipelines, a wrap and the other banks
   at the timeout port.
 
-When W is above 45 cycles this gives 22 + 195 + 18 + W + (W - 45) + 28 =
-248 + 34n. For n up to 1 the wheel's work fits in the cycles in hand, and
-the sum is at most 22 + 195 + 18 + 32 = 267 cycles. The case n = 0 (250
+When W is above 51 cycles this gives 22 + 139 + 12 + W + (W - 51) + 28 =
+180 + 34n. For n up to 2 the wheel's work fits in the cycles in hand, and
+the sum is at most 22 + 139 + 12 + 49 = 222 cycles. The case n = 0 (188
 cycles) is the job under way and the step into T, after which the walk
-gives way in turn to six long jobs on records due at T ahead of this one,
+gives way in turn to four long jobs on records due at T ahead of this one,
 and then the expiry. Both lie within the bound of 280 + 48n stated above.
 Without jobs that hold the wheel the sum is 22 + 27 + 16 + 2W + 28 =
 123 + 34n, where 16 is the overrun of the wheel's last turn, which the jobs

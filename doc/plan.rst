@@ -184,7 +184,7 @@ SRAM therefore stays below 75% at 1.5 events per cycle, and the context
 SRAMs leave most of their cycles to the list manager.
 
 On a table whose records are all armed, every ARM, DISARM and DELETE is a
-timer job, about one in 23 cycles for each bank at 1.64 events per cycle.
+timer job, about one in 23 cycles for each bank at 1.6 events per cycle.
 The list manager must take them faster than that, or its job queue fills
 and the bank holds those ops at its queue head, which backs up the spine's
 credits and then both event ports. The bank therefore gives the manager
@@ -192,7 +192,7 @@ every SRAM slot it asks for ahead of the queue head, and holds the head
 while the manager waits for a slot. A record read costs the manager three
 cycles and a write two, passes on the same way go in back-to-back slots,
 and an arm of a record that is not armed reads the record and the head of
-its new list together. Its job queue holds six jobs. A job then takes at
+its new list together. Its job queue holds four jobs. A job then takes at
 most 28 cycles, and 10 to 13 on average on an armed table (bank
 micro-architecture, sections Arbiter and Access engine).
 
@@ -207,20 +207,10 @@ micro-architecture, sections Arbiter and Access engine).
      - 1.819
    * - ``test=armedload``: 6,000 records all armed 2,000 to 9,999 ticks
        ahead, ARM delays of the mix alike, 30,000 cycles after the first 2,000
-     - 1.627
-   * - scratch variants of ``test=workload`` on 6,000 records all armed,
-       44,000 events, three seeds: ARM delays of the mix 2,000 to 9,999 ticks
-     - 1.643, 1.653, 1.625
-   * - the same with ARM delays of the mix 0 to 699 ticks
-     - 1.614, 1.616, 1.611
+     - 1.617
 
-Every row uses the measurement mix above and ticks of 16 cycles
-(``TICK_PERIOD`` 15). On the first short-delay scratch seed the bench's
-lateness check flagged one timeout at 515 cycles after its tick (bound 424
-with n = 3), because the check counts n over the 24 ticks before each
-deadline and the deadline lay 28 ticks after a fine-wheel wrap whose moves
-it therefore missed. The interface specification counts n from a tick
-before that wrap, and its bound is far larger.
+Both runs use the measurement mix above and ticks of 16 cycles
+(``TICK_PERIOD`` 15).
 
 Clocks, resets and scan
 =======================

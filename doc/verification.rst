@@ -549,7 +549,7 @@ Figures
      - at least 1.5
      - ``test=workload``
    * - ``armed_events_per_cycle``
-     - 1.627
+     - 1.617
      - at least 1.5
      - ``test=armedload``
    * - ``peak_events_per_cycle``

@@ -6,8 +6,8 @@ package xcm_bank_pkg;
   localparam int BUCKET_BITS = $clog2(BUCKETS);
   localparam int WAY_BITS = $clog2(WAYS);
   localparam int SLOT_BITS = $clog2(PENDING_SLOTS);
-  localparam int LOCKS = 9;
-  localparam int JOB_DEPTH = 6;
+  localparam int LOCKS = 7;
+  localparam int JOB_DEPTH = 4;
 
   // a record of the bank, {bucket, way}
   typedef struct packed {

@@ -8,9 +8,24 @@ refuse an ARM whose deadline would reach a timeout that can still leave in
 the other subtable, which adds 30 pins to the bank (``tick_hold``,
 ``live_deadline``, ``live_block``, ``other_deadline`` and ``other_block`` in
 place of ``tick_lost``) and the spine unit ``xcm_timebase``. The bank's list
-manager goes ahead of the queue head, decides on read data as they leave the
-SRAM and queues six jobs. The run is ``make flow-all`` from a clean clone of
-commit b9353f1 on 10 threads (cores 0 to 9).
+manager goes ahead of the queue head and decides on read data as they leave
+the SRAM.
+
+The first attempt, ``make flow-all`` from a clean clone of commit b9353f1 on
+10 threads, also had a job queue of six entries. It was stopped in the
+bank's detailed route, because the landing check of the floorplan failed on
+the bank's utilization at first placement:
+
+.. code-block:: text
+
+   metrics: gplace 22797 cells (7.9% SLVT), cells and taps 3415.9 um2, macros 4652.3 um2, core 14865.5 um2, utilization 54.27%
+   FAIL utilization at first placement: 54.27% against 53.0%
+
+The plan sizes the bank for 53% at first placement, within one point, and
+the outline is a locked goal. The shared time had added 61 um2 of cells
+(53.49%) and the six-entry job queue most of the other 117 um2. With four
+entries the bank places at 53.48%, and ``test=armedload`` measures 1.617
+events per cycle against 1.627, so the queue stays at four.
 
 Bench before and after
 ======================
@@ -28,7 +43,7 @@ Bench before and after
      - 1.819
    * - ``test=armedload`` (6,000 records all armed)
      - 1.304, fails
-     - 1.627
+     - 1.617
    * - ``test=tmomove``
      - fails: an ARM of d = 16,381 answered OK with deadline 3, then the
        waiting (K, 3) leaves after that answer
@@ -42,9 +57,10 @@ Every other run of ``tb/runs.txt`` passes on both.
 Early trial
 ===========
 
-Before the run, the bank was taken through placement in a scratch clone of
-the same RTL on 4 threads, and stopped in its clock-tree stage. It
-synthesized to 23,601 standard cells (22,326 before the change; 3,981 flops)
-and placed at 54.3% utilization with +1.9 ps of setup slack at SS. The early
+Before the first attempt, the bank with the six-entry job queue was taken
+through placement in a scratch clone on 4 threads, and stopped in its
+clock-tree stage. It synthesized to 23,601 standard cells (22,326 before the
+change; 3,981 flops) and placed with +1.9 ps of setup slack at SS. With four
+entries it synthesizes to 22,669 cells (3,871 flops). The early
 sign-off checks of the bank's placement (``make early-bank``) passed on the
 RTL with the new pins and the list manager before row D7.

@@ -23,7 +23,7 @@ last layout, for review rows D6 and D7 (design review, section Defects found
 after the mends): the banks now share one time and each bank refuses an ARM
 whose deadline would reach a timeout that can still leave in the other
 subtable, and the bank's list manager goes ahead of the queue head with a
-faster access engine and six queued jobs, so that a fully armed table
+faster access engine, so that a fully armed table
 sustains the required rate. Both levels are therefore laid out again in run
 033 (`make flow-all` from a clean clone of commit b9353f1, 10 threads),
 which has not finished; no layout or sign-off figure below is of this RTL
@@ -43,7 +43,7 @@ from `tb/run.sh` on the present RTL.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained throughput, uniform keys, cascades running | at least 1.5 events/cycle | 1.819 with none of 2,800 records armed at the start; 1.627 on 6,000 records all armed | bench `test=workload`, `test=armedload` |
+| sustained throughput, uniform keys, cascades running | at least 1.5 events/cycle | 1.819 with none of 2,800 records armed at the start; 1.617 on 6,000 records all armed | bench `test=workload`, `test=armedload` |
 | peak throughput | at least 2.0 events/cycle | 2.000 | bench `test=peak` |
 | uncontended latency, worst bank | at most 13 cycles | 9 cycles on every bank (table in the verification plan) | bench `test=latency` |
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |

@@ -25,7 +25,9 @@ The plan sizes the bank for 53% at first placement, within one point, and
 the outline is a locked goal. The shared time had added 61 um2 of cells
 (53.49%) and the six-entry job queue most of the other 117 um2. With four
 entries the bank places at 53.48%, and ``test=armedload`` measures 1.617
-events per cycle against 1.627, so the queue stays at four.
+events per cycle against 1.627, so the queue stays at four. The second
+attempt is ``make flow-all`` from a clean clone of commit 407887a on 10
+threads (cores 0 to 9).
 
 Bench before and after
 ======================

@@ -25,7 +25,7 @@ whose deadline would reach a timeout that can still leave in the other
 subtable, and the bank's list manager goes ahead of the queue head with a
 faster access engine, so that a fully armed table
 sustains the required rate. Both levels are therefore laid out again in run
-033 (`make flow-all` from a clean clone of commit b9353f1, 10 threads),
+033 (`make flow-all` from a clean clone of commit 407887a, 10 threads),
 which has not finished; no layout or sign-off figure below is of this RTL
 yet.
 

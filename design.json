@@ -68,8 +68,8 @@
   "seconds": 40,
   "plusargs": [
    "+test=opcodes +also=rob_east",
-   "+test=latency",
-   "+test=peak",
+   "+test=latency +also=tmooldest",
+   "+test=peak +also=tmoblock",
    "+test=workload",
    "+test=tables",
    "+test=backpressure +also=older_odd",

@@ -57,8 +57,8 @@
   "instance": "dut.u_bank_w0",
   "plusargs": [
    "+test=opcodes +also=rob_east",
-   "+test=latency",
-   "+test=peak",
+   "+test=latency +also=tmooldest",
+   "+test=peak +also=tmoblock",
    "+test=workload",
    "+test=tables",
    "+test=backpressure +also=older_odd",

@@ -2527,7 +2527,8 @@ module xcm_tb;
   localparam int BLOCK_FAST_PERIOD = 8;
   localparam int BLOCK_PERIOD = 50;
   localparam int BLOCK_LEAD = 15;
-  localparam int BLOCK_STOP_AGE = RANGE_LIMIT - 45;
+  localparam int BLOCK_STOP_AGE = RANGE_LIMIT - 60;
+  localparam int BLOCK_EDGE = RANGE_LIMIT - 16;
   localparam int RELEASE_EDGES = 7;
   localparam int TRANSFER_TAIL = 4;
   localparam logic [13:0] BLOCK_DEADLINE = 14'd3;
@@ -2555,6 +2556,17 @@ module xcm_tb;
     do key = fresh_key(); while (place(key, 0) / 256 != row || table_load[0][place(key, 0)] != 0);
     return key;
   endfunction
+
+  // A key that inserts into the given east bank, on a bucket of its own. A key
+  // on its west bucket goes in first, so the d-left choice sends it east.
+  task automatic east_record(int row, output logic [31:0] key);
+    logic [31:0] sharer;
+    do key = fresh_key();
+    while (place(key, 1) / 256 != row || table_load[0][place(key, 0)] != 0 || table_load[1][place(key, 1)] != 0);
+    sharer = key_on_west(place(key, 0));
+    single(TCP, sharer, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    single(RDMA, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
+  endtask
 
   function automatic longint block_tick(int age);
     return block_release + longint'(age - block_base) * BLOCK_PERIOD;
@@ -2664,6 +2676,9 @@ module xcm_tb;
     logic [13:0] other_deadline, second_deadline;
     logic [31:0] keys[$];
     logic [13:0] deadlines[$];
+    logic [31:0] east_taken[4];
+    logic [31:0] east_refused[4];
+    logic [13:0] east_deadline;
     int row, other_row;
     int probe_delay;
     longint enabled;
@@ -2688,6 +2703,10 @@ module xcm_tb;
     single(TCP, third, OP_INSERT, 60'(random_word()), 0, 1'b1);
     other = key_in_bank(other_row);
     single(RDMA, other, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    for (int east = 0; east < 4; east++) begin
+      east_record(east, east_taken[east]);
+      east_record(east, east_refused[east]);
+    end
     single(RDMA, key, OP_ARM, 60'(BLOCK_DEADLINE - 14'd1), 0, 1'b1);
     wait_quiet(2000);
     if (answer_log[answer_log.size() - 1].data[42:29] !== BLOCK_DEADLINE)
@@ -2722,8 +2741,8 @@ module xcm_tb;
     wait_quiet(2000);
     block_base = (int'(answer_log[answer_log.size() - 1].data[42:29]) - probe_delay - 1 - int'(BLOCK_DEADLINE) + 2 * 16384) % 16384;
     $display("tmoblock: prescaler stopped at age %0d of the waiting timeout", block_base);
-    if (block_base < BLOCK_STOP_AGE || block_base > RANGE_LIMIT - 10) begin
-      fail($sformatf("bench: prescaler stopped at age %0d, expected %0d to %0d", block_base, BLOCK_STOP_AGE, RANGE_LIMIT - 10));
+    if (block_base < BLOCK_STOP_AGE || block_base > BLOCK_EDGE - 4) begin
+      fail($sformatf("bench: prescaler stopped at age %0d, expected %0d to %0d", block_base, BLOCK_STOP_AGE, BLOCK_EDGE - 4));
       return;
     end
 
@@ -2736,6 +2755,20 @@ module xcm_tb;
     block_enable();
     block_arm(TCP, other, probe_delay, block_base + 1, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(block_base + 1) + BLOCK_LEAD);
     block_arm(TCP, other, probe_delay, block_base + 1, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(block_base + 1) + 36 - 9);
+
+    // In the east banks the largest d just below the block, then none at all
+    block_arm(TCP, east_taken[0], RANGE_LIMIT - BLOCK_EDGE + 1, BLOCK_EDGE - 2, ST_OK, 1'b0, 1'b0, 14'd0,
+              block_tick(BLOCK_EDGE - 2) + BLOCK_LEAD);
+    block_arm(RDMA, east_taken[1], RANGE_LIMIT - BLOCK_EDGE + 1, BLOCK_EDGE - 2, ST_OK, 1'b0, 1'b0, 14'd0,
+              block_tick(BLOCK_EDGE - 2) + BLOCK_LEAD + 6);
+    block_arm(TCP, east_taken[2], RANGE_LIMIT - BLOCK_EDGE, BLOCK_EDGE - 1, ST_OK, 1'b0, 1'b0, 14'd0,
+              block_tick(BLOCK_EDGE - 1) + BLOCK_LEAD);
+    block_arm(RDMA, east_taken[3], RANGE_LIMIT - BLOCK_EDGE, BLOCK_EDGE - 1, ST_OK, 1'b0, 1'b0, 14'd0,
+              block_tick(BLOCK_EDGE - 1) + BLOCK_LEAD + 6);
+    east_deadline = 14'((int'(BLOCK_DEADLINE) + RANGE_LIMIT) % 16384);
+    for (int east = 0; east < 4; east++)
+      block_arm(east % 2, east_refused[east], 0, BLOCK_EDGE + east / 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
+                block_tick(BLOCK_EDGE + east / 2) + BLOCK_LEAD + 6 * (east % 2));
 
     // the last age at which d = 0 is accepted, then every ARM of the bank refused
     second_deadline = 14'((int'(BLOCK_DEADLINE) + RANGE_LIMIT) % 16384);
@@ -2751,6 +2784,9 @@ module xcm_tb;
     block_arm(TCP, second, 0, RANGE_LIMIT + 2, ST_RANGE, 1'b0, 1'b0, second_deadline, block_tick(RANGE_LIMIT + 2) + BLOCK_LEAD);
     block_arm(RDMA, third, RANGE_LIMIT - 383, RANGE_LIMIT + 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
               block_tick(RANGE_LIMIT + 2) + BLOCK_LEAD + 6);
+    for (int east = 0; east < 4; east++)
+      block_arm(east % 2, east_refused[east], 0, RANGE_LIMIT + 3 + east / 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
+                block_tick(RANGE_LIMIT + 3 + east / 2) + BLOCK_LEAD + 6 * (east % 2));
     block_arm(TCP, key, 0, RANGE_LIMIT + 7, ST_RANGE, 1'b0, 1'b0, BLOCK_DEADLINE, block_tick(RANGE_LIMIT + 7) + BLOCK_LEAD);
     block_arm(TCP, third, 0, RANGE_LIMIT + 17, ST_RANGE, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT + 17) + BLOCK_LEAD);
     block_arm(RDMA, second, 0, RANGE_LIMIT + 17, ST_RANGE, 1'b0, 1'b0, second_deadline, block_tick(RANGE_LIMIT + 17) + BLOCK_LEAD + 6);
@@ -2760,11 +2796,11 @@ module xcm_tb;
     wait_edge(block_tick(RANGE_LIMIT + 18) + 5);
     tmo_mode = 0;
     tmo_ready = 1'b1;
-    while (timeout_log.size() < 3 && cycle < block_tick(RANGE_LIMIT + 19)) next_cycle();
+    while (timeout_log.size() < 7 && cycle < block_tick(RANGE_LIMIT + 19)) next_cycle();
     last_transfer = 0;
     foreach (timeout_log[index]) if (timeout_log[index].transferred > last_transfer) last_transfer = timeout_log[index].transferred;
-    if (timeout_log.size() != 3) fail($sformatf("%0d timeouts left within a tick of the port opening, expected 3", timeout_log.size()));
-    else $display("tmoblock: port opened at %0d, last of three timeouts transferred at %0d", block_tick(RANGE_LIMIT + 18) + 5, last_transfer);
+    if (timeout_log.size() != 7) fail($sformatf("%0d timeouts left within a tick of the port opening, expected 7", timeout_log.size()));
+    else $display("tmoblock: port opened at %0d, last of seven timeouts transferred at %0d", block_tick(RANGE_LIMIT + 18) + 5, last_transfer);
     block_arm(TCP, third, RANGE_LIMIT - 1, RANGE_LIMIT + 19, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT + 19) + BLOCK_LEAD);
     block_arm(RDMA, key, RANGE_LIMIT, RANGE_LIMIT + 19, ST_RANGE, 1'b0, 1'b0, BLOCK_DEADLINE, block_tick(RANGE_LIMIT + 19) + BLOCK_LEAD + 6);
     wait_quiet(2000);
@@ -2772,11 +2808,11 @@ module xcm_tb;
 
     // answers and timeouts of the round
     block_check_arms(BLOCK_DEADLINE);
-    keys = '{key, second, other};
-    deadlines = '{BLOCK_DEADLINE, second_deadline, other_deadline};
+    keys = '{key, second, other, east_taken[0], east_taken[1], east_taken[2], east_taken[3]};
+    deadlines = '{BLOCK_DEADLINE, second_deadline, other_deadline, east_deadline, east_deadline, east_deadline, east_deadline};
     block_check_timeouts(keys, deadlines);
-    $display("tmoblock: %0d ARMs from age %0d to %0d, the limit's refusals at ages %0d to %0d", block_arms.size(), block_base,
-             RANGE_LIMIT + 19, RANGE_LIMIT, RANGE_LIMIT + 17);
+    $display("tmoblock: %0d ARMs from age %0d to %0d, the limit's refusals at ages %0d to %0d, in the east banks from %0d",
+             block_arms.size(), block_base, RANGE_LIMIT + 19, RANGE_LIMIT, RANGE_LIMIT + 17, BLOCK_EDGE);
     block_reset();
   endtask
 
@@ -3044,6 +3080,89 @@ module xcm_tb;
     for (int n = 0; n < 7; n++) move_round(modes[n], ages[n], n == 0 ? 32'h6D6A5C45 : '0, n == 0 ? 32'h0227673C : '0);
   endtask
 
+  // the oldest waiting timeout of a subtable
+  //
+  // Two banks of one subtable hold timeouts a few ticks apart, the older one (deadline
+  // 3) in the given row. An ARM in a bank of the other subtable a ticks after that
+  // deadline must count the older one: d = 16383 - a is refused and one less accepted.
+  // Each row of each subtable is the oldest in turn, against a younger timeout in the
+  // other row of its pair and in a row of the other pair.
+
+  localparam int OLDEST_AGE = 7;
+
+  task automatic oldest_round(int side, int row, int younger_row, int gap);
+    logic [31:0] key, younger, target;
+    logic [31:0] keys[$];
+    logic [13:0] deadlines[$];
+    longint presented;
+    longint arm_edge;
+
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, REARM_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+    block_arms.delete();
+
+    if (side == 0) begin
+      key = key_in_bank(row);
+      single(TCP, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
+      younger = key_in_bank(younger_row);
+      single(RDMA, younger, OP_INSERT, 60'(random_word()), 0, 1'b1);
+      east_record(int'(random_word() % 4), target);
+    end else begin
+      east_record(row, key);
+      east_record(younger_row, younger);
+      target = key_in_bank(int'(random_word() % 4));
+      single(TCP, target, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    end
+    single(RDMA, key, OP_ARM, 60'(MOVE_DEADLINE - 14'd1), 0, 1'b1);
+    single(TCP, younger, OP_ARM, 60'(int'(MOVE_DEADLINE) - 1 + gap), 0, 1'b1);
+    wait_quiet(2000);
+
+    // the older timeout is presented first and held, the younger waits in its bank
+    tmo_mode = 2;
+    next_cycle();
+    register_write(REG_CONTROL, 1);
+    while (!tmo_seen) begin
+      next_cycle();
+      if (cycle > core_release_at + 20000) begin
+        fail($sformatf("no timeout of %h presented", key));
+        return;
+      end
+    end
+    presented = tmo_first;
+    if (tmo_held !== {key, 2'b00, MOVE_DEADLINE})
+      fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, MOVE_DEADLINE}));
+
+    arm_edge = presented - EXPIRY_LEAD + longint'(OLDEST_AGE) * REARM_PERIOD + ARM_LEAD;
+    block_arm(TCP, target, RANGE_LIMIT - OLDEST_AGE, OLDEST_AGE, ST_RANGE, 1'b0, 1'b0, 14'd0, arm_edge);
+    block_arm(RDMA, target, RANGE_LIMIT - 1 - OLDEST_AGE, OLDEST_AGE, ST_OK, 1'b0, 1'b0, 14'd0, arm_edge + 6);
+    wait_quiet(2000);
+    tmo_mode = 0;
+    wait_cycles(200);
+
+    block_check_arms(MOVE_DEADLINE);
+    keys = '{key, younger};
+    deadlines = '{MOVE_DEADLINE, 14'(int'(MOVE_DEADLINE) + gap)};
+    block_check_timeouts(keys, deadlines);
+    $display("tmooldest: timeouts in %s%0d (a = %0d) and %s%0d (a = %0d), ARMs of %h in %s, timeout presented at %0d",
+             side == 0 ? "w" : "e", row, OLDEST_AGE, side == 0 ? "w" : "e", younger_row, OLDEST_AGE - gap,
+             target, side == 0 ? "the east" : "the west", presented);
+    block_reset();
+  endtask
+
+  task automatic tmooldest();
+    wait_ready();
+    for (int n = 0; n < 16; n++) begin
+      int side, row;
+      side = n / 8;
+      row = n / 2 % 4;
+      oldest_round(side, row, n % 2 == 0 ? row ^ 1 : row ^ 2, n % 2 == 0 ? 1 : 1 + (row + side) % 4);
+    end
+  endtask
+
   // main sequence
 
   task automatic run_steps();
@@ -3130,7 +3249,7 @@ module xcm_tb;
 
   function automatic bit built_in(string name);
     return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge"
-           || name == "tmoblock" || name == "tmomove";
+           || name == "tmoblock" || name == "tmomove" || name == "tmooldest";
   endfunction
 
   task automatic run_built_in(string name);
@@ -3141,6 +3260,7 @@ module xcm_tb;
       "regskew": regskew();
       "tmoblock": tmoblock();
       "tmomove": tmomove();
+      "tmooldest": tmooldest();
       default: resetedge();
     endcase
   endtask

@@ -8,6 +8,7 @@ applies the steps in order, so the acceptance order is the model's order.
 """
 
 import argparse
+import collections
 import random
 import zlib
 import sys
@@ -1958,40 +1959,46 @@ def tmocascade(case):
 
 CLAIM_DELAY = 5
 CLAIM_LEAD = 20
+CLAIM_FIRST = 100
+CLAIM_GAP = 24
+CLAIM_PLACES = 6
 
 
 @run
 def tmoclaim(case):
-    """A DISARM answered before its record falls due, whose job is last in a full job queue when the walk reaches the record, in every bank"""
+    """DISARMs answered before their record falls due, whose jobs wait behind one to six re-arms when the walk reaches the record, in every bank"""
     period = 16
     case.reg_write(REG_TICK_PERIOD, period - 1)
     probe = case.record_in_bank(6)
     case.quiet()
     case.calibrate(probe, period + 1)
 
-    # The record is alone in its slot and so the head the walk takes. Its DISARM comes
-    # CLAIM_LEAD cycles before the tick that brings the deadline, behind four re-arms, so
-    # it is the last of four queued jobs. The first re-arm is still running at the tick
-    # and gives the wheel credit, so the walk reaches the record before any queued job
-    # starts and must give way to the last entry of the queue.
+    # Each record is alone in its slot and so the head the walk takes. Its DISARM comes
+    # CLAIM_LEAD cycles before the tick that brings the deadline, behind one to six
+    # re-arms. The first re-arm is still running at the tick and gives the wheel credit,
+    # so the walk reaches the record before any queued job starts and must give way to
+    # the DISARM in whichever place of the job queue it waits.
     for bank in range(8):
         stream = TimerStream(case, bank, 1)
-        record = case.record_in_bank(bank)
+        records = [case.record_in_bank(bank) for _ in range(CLAIM_PLACES)]
         case.quiet()
-        case.align(90, 2)
+        case.align(CLAIM_FIRST - 10, 2)
         stream.start(period)
+        for place, record in enumerate(records):
+            tick = CLAIM_FIRST + place * CLAIM_GAP
+            case.quiet()
+            case.align(tick, 1)
+            case.single((bank + place) % 2, record, xm.OP_ARM, CLAIM_DELAY, exact=True)
+            case.expect_timeout(record, False)
+            case.align(tick + CLAIM_DELAY + 1, -CLAIM_LEAD)
+            for _ in range(place + 1):
+                stream.job()
+            case.single(1 - (bank + place) % 2, record, xm.OP_DISARM, exact=True)
         case.quiet()
-        case.align(100, 1)
-        case.single(bank % 2, record, xm.OP_ARM, CLAIM_DELAY, exact=True)
-        case.expect_timeout(record, False)
-        case.align(100 + CLAIM_DELAY + 1, -CLAIM_LEAD)
-        for _ in range(4):
-            stream.job()
-        case.single(1 - bank % 2, record, xm.OP_DISARM, exact=True)
-        case.quiet()
-        case.align(120, 0)
         case.drain(limit=2000)
-        case.single(TCP, record, xm.OP_LOOKUP)
+        for record in records:
+            case.single(TCP, record, xm.OP_LOOKUP)
+            case.single(RDMA, record, xm.OP_DELETE)
 
 
 # the jobs' share of the list manager during a cascade, bank by bank
@@ -2115,7 +2122,8 @@ def tmounlink(case):
     # within the bound.
     case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
     for bank in range(8):
-        buckets = case.rng.sample(range(256), UNLINK_POOL)
+        loads = collections.Counter(record.bucket for record in case.model.records.values() if record.bank == bank)
+        buckets = case.rng.sample([number for number in range(256) if loads[number] <= 1], UNLINK_POOL)
         pool = [case.record_in_bank(bank, bucket=bucket) for bucket in buckets]
         due = [case.record_in_bank(bank) for _ in range(UNLINK_DUE)]
         case.quiet()

@@ -2517,17 +2517,17 @@ module xcm_tb;
 
   // ARMs of a bank whose oldest waiting timeout has reached the age limit
   //
-  // A timeout of deadline 3 is held at the port with ticks of 8 cycles until its age
-  // is about 40 ticks short of 16,383. There the prescaler is stopped, an ARM on
+  // A timeout of deadline 3 is held at the port with ticks of 4 cycles until its age
+  // is about 50 ticks short of 16,383. There the prescaler is stopped, an ARM on
   // another bank reads the bank time, and ticks of 50 cycles start from a release
   // edge that we take from the register request. Every ARM after that is accepted
   // 15 to 31 cycles into its tick and answered before the tick ends, so the bench
   // knows the age of the waiting timeout for each of them.
 
-  localparam int BLOCK_FAST_PERIOD = 8;
+  localparam int BLOCK_FAST_PERIOD = 4;
   localparam int BLOCK_PERIOD = 50;
   localparam int BLOCK_LEAD = 15;
-  localparam int BLOCK_STOP_AGE = RANGE_LIMIT - 60;
+  localparam int BLOCK_STOP_AGE = RANGE_LIMIT - 70;
   localparam int BLOCK_EDGE = RANGE_LIMIT - 16;
   localparam int RELEASE_EDGES = 7;
   localparam int TRANSFER_TAIL = 4;
@@ -2729,7 +2729,7 @@ module xcm_tb;
     $display("tmoblock: bank w%0d, timeout of %h deadline %h presented at %0d and held", row, key, BLOCK_DEADLINE, tmo_first);
 
     // The enable took effect before the write ended, so the stop comes at an age of
-    // BLOCK_STOP_AGE to about 25 ticks more.
+    // BLOCK_STOP_AGE to about 50 ticks more.
     while (cycle < enabled + longint'(BLOCK_FAST_PERIOD) * (int'(BLOCK_DEADLINE) + BLOCK_STOP_AGE)) next_cycle();
     register_write(REG_CONTROL, 0);
     wait_cycles(100);

@@ -184,20 +184,44 @@ and a combined run counts both parts.
      -
      - 23,900
      - 0.8
-   * - ``test=latency``
+   * - ``test=latency also=tmooldest``
      - uncontended INSERT, LOOKUP, UPDATE, ARM, DISARM, DELETE and illegal
        events on all 16 pairs of a west and an east bank, with records on
        either side; a lookup one to three cycles after an insert on its
-       bucket
-     - N5
-     - 5,300
-     - 0.2
-   * - ``test=peak``
+       bucket. Then ``tmooldest``, 16 rounds with ticks of 50 cycles in
+       which two banks of one subtable hold timeouts at the port, the older
+       (deadline 3) in each row of each subtable in turn and the younger 1
+       to 4 ticks later in the other row of its pair or in a row of the
+       other pair. Seven ticks after the older deadline an ARM in the other
+       subtable must be answered RANGE for d = 16,376 and OK for 16,375,
+       so the choice of the subtable's oldest deadline is seen for every
+       row
+     - N5, D6
+     - 25,600
+     - 1.3
+   * - ``test=peak also=tmoblock``
      - 300 cycles of two events a cycle, each cycle's pair on four different
-       banks
-     -
-     - 800
-     - < 0.1
+       banks. Then ``tmoblock``, a timeout of deadline 3 held at the port
+       in a west bank with ticks of 4 cycles until its age a is 16,313 to
+       about 16,360 ticks, then ticks of 50 cycles from a stopped prescaler,
+       so the bench knows a for every ARM. In every east bank an ARM of
+       d = 16,382 - a is accepted at a = 16,365 or 16,366, and one of d = 0
+       is refused at a = 16,367 or 16,368 and again at 16,386 or 16,387,
+       where only the other subtable's block refuses it. At a = 16,382 an
+       ARM of d = 0 in the bank of the timeout is accepted and one of d = 1
+       refused; at a = 16,383, 16,384, 16,385, 16,390 and 16,400 every ARM
+       of that bank (d = 0 and 16,000) is refused with the record
+       unchanged, while an ARM of d = 0 on another west bank is accepted.
+       After the port opens the seven timeouts leave once each and the bank
+       accepts d = 16,382 again. Then 17 rounds with a = 3 move the
+       transfer of the held timeout from 10 cycles after to 6 cycles before
+       the acceptance of an ARM of d = 16,383 - a, which must be refused
+       when its answer comes before the transfer, accepted when it is
+       accepted more than four cycles after it, and may get either answer
+       between
+     - D1
+     - 88,900
+     - 3.4
    * - ``test=workload``
      - 2,800 inserts, then 14,000 events in pairs on uniformly hashed keys
        (40% LOOKUP, 20% UPDATE, 10% each INSERT, DELETE, ARM and DISARM, ARM
@@ -244,8 +268,8 @@ and a combined run counts both parts.
        ``tmounlink`` (see `Mutants of the bank after the waiting-timeout
        limit`_)
      - N1, N2, N3, L5, S4
-     - 188,100
-     - 12.4
+     - 181,400
+     - 7.6
    * - ``test=tmostall``
      - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
        with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
@@ -437,23 +461,6 @@ and a combined run counts both parts.
      - D1
      - 147,000
      - 7.6
-   * - ``test=tmoblock``
-     - a timeout of deadline 3 held at the port with ticks of 8 cycles until
-       its age a is 16,347 to 16,373 ticks, then ticks of 50 cycles from a
-       stopped prescaler, so the bench knows a for every ARM. At a = 16,382 an
-       ARM of d = 0 is accepted and one of d = 1 refused; at a = 16,383,
-       16,384, 16,385, 16,390 and 16,400 every ARM of the bank (d = 0 and
-       16,000) is refused with the record unchanged, while an ARM of d = 0 on
-       another bank is accepted. After the port opens the three timeouts
-       leave once each and the bank accepts d = 16,382 again. Then 17 rounds
-       with a = 3 move the transfer of the held timeout from 10 cycles after
-       to 6 cycles before the acceptance of an ARM of d = 16,383 - a, which
-       must be refused when its answer comes before the transfer, accepted
-       when it is accepted more than four cycles after it, and may get either
-       answer between
-     - D1
-     - 152,700
-     - 9.8
    * - ``test=regskew``
      - register fields reaching their pins 2.5, 3 and 4 ns after
        ``reg_req``, ``reg_req`` 4 ns after the fields, and two mixed orders,
@@ -502,8 +509,8 @@ and a combined run counts both parts.
      - 45,800
      - 2.5
 
-The first twenty-one runs take about 19 seconds together, and the eight
-added last about 17 seconds more. Every run checks the resets it makes in
+The twelve sign-off runs take about 27 seconds together, and the others
+about 22 seconds more. Every run checks the resets it makes in
 the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
 work as usual and a transfer there is a normal one, from the fourth edge
 every ready and valid must be low, a response or timeout whose valid the
@@ -512,26 +519,27 @@ reset takes back is not an error, and ``reg_ack`` follows the same rule on
 an ARM by the backlog, by the age of the bank's oldest waiting timeout and by
 the backlogs and ages of the other subtable's banks, but only
 ``test=tmostall`` arms near those limits in a generated case. The rule on a
-waiting timeout is checked by ``test=tmorearm``, ``test=tmoblock`` and
-``test=tmomove``. Every run also fails a timeout that leaves after an ARM
+waiting timeout is checked by ``test=tmorearm``, ``tmoblock``, ``test=tmomove``
+and ``tmooldest``. Every run also fails a timeout that leaves after an ARM
 of its key was answered OK with its deadline, unless that ARM was accepted
 within 12 cycles of the timeout. Not tested: ages beyond 16,400 ticks (past 24,576 the age
 modulo 16384 is above 8,192 again), and an ARM against the next waiting
 timeout of a bank after its oldest has left. A bank that stops counting a
 transferred timeout a few cycles later than it does now also passes: on a
 copy of the RTL with ``exp_left`` four cycles late every run passed, and
-eight cycles late failed ``test=tmoblock``. An ARM is applied somewhere
+eight cycles late failed ``tmoblock``. An ARM is applied somewhere
 between its acceptance and its answer, so the ports cannot place the end of
 the count more closely. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
-The last seventeen runs (``test=tmobound``, ``test=tmoload``,
+The last sixteen runs (``test=tmobound``, ``test=tmoload``,
 ``test=tmoflood``, ``test=tmowindow``, ``test=tmohold``, ``test=tmostarve``,
 ``test=tmocascade``, ``test=reorder``, ``test=tmofar``, ``test=tmoguard``,
-``test=tmolong``, ``test=tmorearm``, ``test=tmoblock``, ``test=regskew``,
+``test=tmolong``, ``test=tmorearm``, ``test=regskew``,
 ``test=resetedge``, ``test=tmomove`` and ``test=armedload``) are run by ``tb/run.sh`` and by
 ``make bench-extra`` on every landing, since sign-off takes twelve runs at
-most.
+most. ``tmoblock`` and ``tmooldest`` follow ``test=peak`` and
+``test=latency`` so that sign-off's mutation check sees them.
 
 Figures
 =======
@@ -947,18 +955,29 @@ catch. Each comes with a sketch of the argument, not a proof.
   while ``ans_valid`` is low. R0 copies the tag beside the valid bit, and the
   combiner and the reorder buffer use the copy only together with it (the
   same-cycle pairing and the entry write), so no port sees the change.
-- A finishing ARM kept in the step check for one more cycle (``finishing``
-  true outside ``ACCESS_HOLD`` in ``xcm_bank_lists.sv``). In every other
-  state the term is false anyway, so the only change is in the last write
-  cycle of an ARM that is due at the next pointer. The step it held is then
-  masked in the first ``IDLE`` cycle, and the job at the queue head can start
-  there even while the wheel has credit. The timeout at that pointer leaves
-  up to one job (44 cycles) later. When four jobs from before the tick are
-  queued, that job is one of them and the bound of 280 + 48n already counts
-  it. With fewer, it takes the place of one that the bound counts. The
-  specification says nothing more exact about when a timeout leaves, so no
-  test at the ports can tell the two apart. Every lateness figure of the
-  twenty runs is the same on both designs.
+- A running ARM taken out of the step check outside its last write cycle
+  instead of in it (``finishing`` with ``state == ACCESS_HOLD`` inverted in
+  ``xcm_bank_lists.sv``, mutant 29 on the list manager with turns and
+  mutant 30 of the top's check in run 033). Only an ARM due at the next
+  pointer is affected, in two places. While the ARM waits in ``ACCESS`` for
+  the grants of its last write, the mutant drops it from the check, but no
+  step can pass it there. A full step needs ``IDLE``, and a counted step
+  needs the read-ahead to know the next fine slot empty, which the ARM's
+  fine write in ``LINK_WRITE`` has made stale. The read-ahead in ``ACCESS``
+  then finds the slot taken. In ``ACCESS_HOLD`` the mutant keeps the ARM in
+  the check, so the step is still masked in the first ``IDLE`` cycle and
+  the job at the queue head can start there even while the wheel has
+  credit. The timeout at that pointer leaves up to one job (28 cycles)
+  later. When six jobs from before the tick are queued, that job is one of
+  them and the bound of 280 + 48n already counts it. With fewer, it takes
+  the place of one that the bound counts. The specification says nothing
+  more exact about when a timeout leaves, so no test at the ports can tell
+  the two apart. With the change in bank e2 every run of ``tb/runs.txt``
+  and ``make bench-extra`` passes with port checks only. The worst timeout
+  leaves one cycle later in ``test=timers`` (70 against 69 cycles after
+  its tick) and in ``test=tmoguard`` (107 against 106), with the same least
+  margins, and ``test=resetedge`` sees a worst event latency of 28 cycles
+  against 39.
 - Job entry 3 written with the new job in a cycle that leaves it outside the
   queue (mutants 105 and 106, one unrolled copy of ``push_below`` or
   ``push_here`` in ``xcm_bank_lists.sv``). With a pop the queue ends the cycle
@@ -1051,13 +1070,14 @@ The two new cases run alone (``+test=tmoclaim``, ``+test=tmoshare``) and at the
 end of ``test=timers``, since ``+also`` takes only the built-in tests. Both
 cover every bank, because the mutation check draws its instance at random.
 
-* ``tmoclaim``: in each bank, a record alone in its fine slot is armed 5
-  ticks ahead. Four re-arms with both neighbours and then its DISARM come 20
-  cycles before the tick that brings the deadline, so the DISARM is the last
-  of four queued jobs while the first re-arm runs through the tick. The
-  wheel then has credit, the walk reaches the record before any queued job
-  starts, and it must give way. No timeout may leave. With mutant 97 the
-  timeout leaves 22 cycles after the DISARM was answered.
+* ``tmoclaim``: in each bank, six records, each alone in its fine slot and
+  24 ticks apart, are armed 5 ticks ahead. Each record's DISARM comes 20
+  cycles before the tick that brings its deadline, behind one to six
+  re-arms with both neighbours. The re-arms give the wheel credit, so the
+  walk reaches the record while the DISARM still waits in the job queue,
+  and it must give way. No timeout may leave. The case
+  first had one record behind four re-arms, and with mutant 97 its timeout
+  left 22 cycles after the DISARM was answered.
 * ``tmoshare``: each bank in turn holds 150 records in the coarse slot of one
   wrap and gets 12 ARMs 4 cycles after it. The last of them is answered once
   eight jobs have started. With at least half of the manager for the jobs,
@@ -1312,6 +1332,98 @@ figures as the unchanged RTL in all twenty-eight runs.
   ``test=tmoflood``), the least margin of any run is 156 cycles, and
   ``test=workload`` measures 1.632 events per cycle against 1.669, above
   the 1.5 required.
+
+Mutants of the shared time
+==========================
+
+Sign-off's mutation check of the top in run 033, on the shared time and the
+list manager of review row D7 with its six-entry job queue, left mutants 18
+and 30 and control mutants 96 and 101. The check draws one bank instance
+(or the timebase) and, in a loop, one unrolled copy. For mutant 96 we read
+the copy from the check's netlist (``mutated.v``), where its select signal
+gates ``2'h3 < job_count`` of bank e1. We made the four changes in one
+scratch copy of the RTL, each enabled by a plusarg, and ran with
+``+verilator+noassert``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 42 36
+
+   * - mutant
+     - instance
+     - change
+     - caught now by
+   * - 18
+     - ``u_timebase``
+     - bit 2 of bank e3's age stuck at 0 where the east subtable picks its
+       oldest live deadline
+     - ``test=latency also=tmooldest``
+   * - 30
+     - ``u_bank_e2``
+     - ``finishing`` true outside ``ACCESS_HOLD`` instead of in it
+     - nothing, see `Mutants that no test can reach`_
+   * - 96
+     - ``u_bank_e1``
+     - ``claimed_now`` ignores job entry 3
+     - ``test=timers``, steps of ``tmoclaim``
+   * - 101
+     - ``u_bank_e0``
+     - ``other_block_q`` stuck at 0, so the west subtable's block never
+       reaches the bank
+     - ``test=peak also=tmoblock``
+
+Mutant 18 needs the oldest waiting timeout of the east subtable in e3 with
+bit 2 of its age set, and another east bank within 4 ticks of it, so that
+the mutated age loses a comparison. No run armed at the boundary while two
+banks of one subtable held timeouts. ``tmooldest`` (see the runs table) puts the older timeout in each
+of the eight rows in turn, at a = 7, against a younger one in another row
+of the same subtable. With the mutant the two rounds with the older timeout
+in e3 accept the ARM of d = 16,376.
+
+Mutant 101 needs a west timeout aged 16,367 ticks or more and an ARM in e0.
+Before, ``tmoblock`` armed only west banks and ran outside the twelve. It
+now arms every east bank and follows ``test=peak``. The mutant accepts the
+ARMs of d = 0 in e0 at a = 16,367 and 16,386.
+
+Mutant 96 survived the earlier ``tmoclaim``, whose DISARM behind four
+re-arms waited in entry 2 when the walk reached its record. The case now
+puts the DISARM behind one to six re-arms in every bank. A copy of the RTL
+that prints the entries matched by the claim check shows the DISARM behind
+n re-arms first in entry n - 2 and then in each entry below, since the walk
+gives way again each time a re-arm ahead of it starts. Behind one re-arm
+the DISARM has started before the walk reaches its record, and no case
+reaches entry 5. With mutant 96 the DISARMs behind five and six re-arms in
+e1 lose to the walk. In ``test=timers`` the table is fuller at the end, so
+``tmounlink`` there takes its 96 buckets among those that hold at most one
+record of the bank.
+
+.. list-table:: Runs on the unchanged RTL and on each mutant, port checks only
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - RTL
+     - runs that fail
+     - first error
+   * - unchanged
+     - none
+     -
+   * - mutant 18
+     - ``test=latency also=tmooldest``
+     - ARM of 8f1fd2b5 with d 16376 at a = 7 accepted at 23879 answered 0,
+       expected RANGE (timeouts in e3, a = 7, and e2, a = 6)
+   * - mutant 30
+     - none
+     -
+   * - mutant 96
+     - ``test=timers``, ``test=tmoclaim``
+     - timeout of e3130b3a deadline 0eca after its timer was removed at 61565
+   * - mutant 101
+     - ``test=peak also=tmoblock``
+     - ARM of 9c4f5814 with d 0 at a = 16367 accepted at 134045 answered 0,
+       expected RANGE
+
+Not done: the east subtable's block against ARMs in west banks, which would
+need a second aging of about 65,000 cycles in ``tmoblock``.
 
 Power of the routed levels
 ==========================

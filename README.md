@@ -102,12 +102,14 @@ Open, each with its figure in `signoff/pending`:
   102 and 111 of that run. The check runs again with the bank's sign-off of
   run 033.
 - The ARM limit by the oldest waiting timeout is tested at a = 1, 2, 3 and
-  40 ticks (`test=tmorearm`), from 16,347 to 16,400 ticks with the four
-  cycles after a transfer (`test=tmoblock`), and across subtables at a = 2
-  and 40 (`test=tmomove`). Ages beyond 16,400 ticks, the other subtable's
-  block at 16,367 ticks, a backlog of the other subtable without a waiting
-  timeout, an ARM against a bank's next waiting timeout after its oldest
-  has left, and a DELETE of a record due but not yet expired (the ports
+  40 ticks (`test=tmorearm`), from about 16,330 to 16,400 ticks with the
+  four cycles after a transfer and the other subtable's block at 16,367
+  ticks in every east bank (`tmoblock`), and across subtables at a = 2 and
+  40 (`test=tmomove`) and at a = 7 with the oldest of two timeouts in each
+  row of either subtable (`tmooldest`). Ages beyond 16,400 ticks, the
+  block of the east subtable against west ARMs, a backlog of the other
+  subtable without a waiting timeout, an ARM against a bank's next waiting
+  timeout after its oldest has left, and a DELETE of a record due but not yet expired (the ports
   cannot time it) are not tested, and a bank that stops counting a
   transferred timeout four cycles late passes every run.
 - The 20-cycle bound for a lookup behind an insert on its bucket holds only
@@ -156,7 +158,7 @@ It runs the model's unit tests, regenerates the bench cases and compares them
 with the committed ones, runs the bench runs beyond sign-off's twelve
 (`make bench-extra`: `test=reorder`, the timeout runs `tmobound`,
 `tmoload`, `tmoflood`, `tmowindow`, `tmohold`, `tmostarve`, `tmocascade`,
-`tmofar`, `tmoguard`, `tmolong`, `tmorearm` and `tmoblock`, and `regskew` and
+`tmofar`, `tmoguard`, `tmolong` and `tmorearm`, and `regskew` and
 `resetedge`), runs `signoff run --only lock,design,bench` on both
 levels (with coverage and mutants at the top, whose bench tests every bank),
 takes the bank through global placement with the flow's checks, runs

@@ -1975,9 +1975,8 @@ def tmoclaim(case):
 
     # Each record is alone in its slot and so the head the walk takes. Its DISARM comes
     # CLAIM_LEAD cycles before the tick that brings the deadline, behind one to six
-    # re-arms. The first re-arm is still running at the tick and gives the wheel credit,
-    # so the walk reaches the record before any queued job starts and must give way to
-    # the DISARM in whichever place of the job queue it waits.
+    # re-arms. The re-arms give the wheel credit, so the walk reaches the record while
+    # the DISARM still waits, in entry 0 to 4 of the job queue, and must give way.
     for bank in range(8):
         stream = TimerStream(case, bank, 1)
         records = [case.record_in_bank(bank) for _ in range(CLAIM_PLACES)]

@@ -2568,6 +2568,15 @@ module xcm_tb;
     single(RDMA, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
   endtask
 
+  task automatic side_record(int side, int row, output logic [31:0] key);
+    if (side == 0) begin
+      key = key_in_bank(row);
+      single(TCP, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
+    end else begin
+      east_record(row, key);
+    end
+  endtask
+
   function automatic longint block_tick(int age);
     return block_release + longint'(age - block_base) * BLOCK_PERIOD;
   endfunction
@@ -2671,14 +2680,15 @@ module xcm_tb;
     clear_table_model();
   endtask
 
-  task automatic block_round();
+  task automatic block_round(int side);
     logic [31:0] key, second, third, other;
     logic [13:0] other_deadline, second_deadline;
     logic [31:0] keys[$];
     logic [13:0] deadlines[$];
-    logic [31:0] east_taken[4];
-    logic [31:0] east_refused[4];
-    logic [13:0] east_deadline;
+    logic [31:0] held[4];
+    logic [31:0] cross_taken[4];
+    logic [31:0] cross_refused[4];
+    logic [13:0] cross_deadline;
     int row, other_row;
     int probe_delay;
     longint enabled;
@@ -2692,25 +2702,26 @@ module xcm_tb;
     timeout_log.delete();
     block_arms.delete();
 
-    // three records in one bank and one in another
+    // three records in one bank and one in another of its subtable, two in each bank
+    // of the other subtable
     row = int'(random_word() % 4);
     other_row = (row + 1 + int'(random_word() % 3)) % 4;
-    key = key_in_bank(row);
-    single(TCP, key, OP_INSERT, 60'(random_word()), 0, 1'b1);
-    second = key_in_bank(row);
-    single(RDMA, second, OP_INSERT, 60'(random_word()), 0, 1'b1);
-    third = key_in_bank(row);
-    single(TCP, third, OP_INSERT, 60'(random_word()), 0, 1'b1);
-    other = key_in_bank(other_row);
-    single(RDMA, other, OP_INSERT, 60'(random_word()), 0, 1'b1);
-    for (int east = 0; east < 4; east++) begin
-      east_record(east, east_taken[east]);
-      east_record(east, east_refused[east]);
+    for (int n = 0; n < 12; n++) begin
+      logic [31:0] made;
+      side_record(n < 4 ? side : 1 - side, n < 3 ? row : n == 3 ? other_row : (n - 4) / 2, made);
+      if (n < 4) held[n] = made;
+      else if (n % 2 == 0) cross_taken[(n - 4) / 2] = made;
+      else cross_refused[(n - 4) / 2] = made;
     end
+    key = held[0];
+    second = held[1];
+    third = held[2];
+    other = held[3];
     single(RDMA, key, OP_ARM, 60'(BLOCK_DEADLINE - 14'd1), 0, 1'b1);
     wait_quiet(2000);
-    if (answer_log[answer_log.size() - 1].data[42:29] !== BLOCK_DEADLINE)
-      fail($sformatf("ARM of %h at bank time 0 not answered with deadline %h", key, BLOCK_DEADLINE));
+    foreach (answer_log[index])
+      if (answer_log[index].key == key && answer_log[index].opcode == OP_ARM && answer_log[index].data[42:29] !== BLOCK_DEADLINE)
+        fail($sformatf("ARM of %h at bank time 0 not answered with deadline %h", key, BLOCK_DEADLINE));
 
     // the timeout waits at the port from tick 3 on
     tmo_mode = 2;
@@ -2726,7 +2737,8 @@ module xcm_tb;
     end
     if (tmo_held !== {key, 2'b00, BLOCK_DEADLINE})
       fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, BLOCK_DEADLINE}));
-    $display("tmoblock: bank w%0d, timeout of %h deadline %h presented at %0d and held", row, key, BLOCK_DEADLINE, tmo_first);
+    $display("tmoblock: bank %s%0d, timeout of %h deadline %h presented at %0d and held", side == 0 ? "w" : "e", row, key,
+             BLOCK_DEADLINE, tmo_first);
 
     // The enable took effect before the write ended, so the stop comes at an age of
     // BLOCK_STOP_AGE to about 50 ticks more.
@@ -2756,19 +2768,19 @@ module xcm_tb;
     block_arm(TCP, other, probe_delay, block_base + 1, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(block_base + 1) + BLOCK_LEAD);
     block_arm(TCP, other, probe_delay, block_base + 1, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(block_base + 1) + 36 - 9);
 
-    // In the east banks the largest d just below the block, then none at all
-    block_arm(TCP, east_taken[0], RANGE_LIMIT - BLOCK_EDGE + 1, BLOCK_EDGE - 2, ST_OK, 1'b0, 1'b0, 14'd0,
+    // In the other subtable the largest d just below the block, then none at all
+    block_arm(TCP, cross_taken[0], RANGE_LIMIT - BLOCK_EDGE + 1, BLOCK_EDGE - 2, ST_OK, 1'b0, 1'b0, 14'd0,
               block_tick(BLOCK_EDGE - 2) + BLOCK_LEAD);
-    block_arm(RDMA, east_taken[1], RANGE_LIMIT - BLOCK_EDGE + 1, BLOCK_EDGE - 2, ST_OK, 1'b0, 1'b0, 14'd0,
+    block_arm(RDMA, cross_taken[1], RANGE_LIMIT - BLOCK_EDGE + 1, BLOCK_EDGE - 2, ST_OK, 1'b0, 1'b0, 14'd0,
               block_tick(BLOCK_EDGE - 2) + BLOCK_LEAD + 6);
-    block_arm(TCP, east_taken[2], RANGE_LIMIT - BLOCK_EDGE, BLOCK_EDGE - 1, ST_OK, 1'b0, 1'b0, 14'd0,
+    block_arm(TCP, cross_taken[2], RANGE_LIMIT - BLOCK_EDGE, BLOCK_EDGE - 1, ST_OK, 1'b0, 1'b0, 14'd0,
               block_tick(BLOCK_EDGE - 1) + BLOCK_LEAD);
-    block_arm(RDMA, east_taken[3], RANGE_LIMIT - BLOCK_EDGE, BLOCK_EDGE - 1, ST_OK, 1'b0, 1'b0, 14'd0,
+    block_arm(RDMA, cross_taken[3], RANGE_LIMIT - BLOCK_EDGE, BLOCK_EDGE - 1, ST_OK, 1'b0, 1'b0, 14'd0,
               block_tick(BLOCK_EDGE - 1) + BLOCK_LEAD + 6);
-    east_deadline = 14'((int'(BLOCK_DEADLINE) + RANGE_LIMIT) % 16384);
-    for (int east = 0; east < 4; east++)
-      block_arm(east % 2, east_refused[east], 0, BLOCK_EDGE + east / 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
-                block_tick(BLOCK_EDGE + east / 2) + BLOCK_LEAD + 6 * (east % 2));
+    cross_deadline = 14'((int'(BLOCK_DEADLINE) + RANGE_LIMIT) % 16384);
+    for (int bank = 0; bank < 4; bank++)
+      block_arm(bank % 2, cross_refused[bank], 0, BLOCK_EDGE + bank / 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
+                block_tick(BLOCK_EDGE + bank / 2) + BLOCK_LEAD + 6 * (bank % 2));
 
     // the last age at which d = 0 is accepted, then every ARM of the bank refused
     second_deadline = 14'((int'(BLOCK_DEADLINE) + RANGE_LIMIT) % 16384);
@@ -2784,9 +2796,9 @@ module xcm_tb;
     block_arm(TCP, second, 0, RANGE_LIMIT + 2, ST_RANGE, 1'b0, 1'b0, second_deadline, block_tick(RANGE_LIMIT + 2) + BLOCK_LEAD);
     block_arm(RDMA, third, RANGE_LIMIT - 383, RANGE_LIMIT + 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
               block_tick(RANGE_LIMIT + 2) + BLOCK_LEAD + 6);
-    for (int east = 0; east < 4; east++)
-      block_arm(east % 2, east_refused[east], 0, RANGE_LIMIT + 3 + east / 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
-                block_tick(RANGE_LIMIT + 3 + east / 2) + BLOCK_LEAD + 6 * (east % 2));
+    for (int bank = 0; bank < 4; bank++)
+      block_arm(bank % 2, cross_refused[bank], 0, RANGE_LIMIT + 3 + bank / 2, ST_RANGE, 1'b0, 1'b0, 14'd0,
+                block_tick(RANGE_LIMIT + 3 + bank / 2) + BLOCK_LEAD + 6 * (bank % 2));
     block_arm(TCP, key, 0, RANGE_LIMIT + 7, ST_RANGE, 1'b0, 1'b0, BLOCK_DEADLINE, block_tick(RANGE_LIMIT + 7) + BLOCK_LEAD);
     block_arm(TCP, third, 0, RANGE_LIMIT + 17, ST_RANGE, 1'b0, 1'b0, 14'd0, block_tick(RANGE_LIMIT + 17) + BLOCK_LEAD);
     block_arm(RDMA, second, 0, RANGE_LIMIT + 17, ST_RANGE, 1'b0, 1'b0, second_deadline, block_tick(RANGE_LIMIT + 17) + BLOCK_LEAD + 6);
@@ -2808,10 +2820,10 @@ module xcm_tb;
 
     // answers and timeouts of the round
     block_check_arms(BLOCK_DEADLINE);
-    keys = '{key, second, other, east_taken[0], east_taken[1], east_taken[2], east_taken[3]};
-    deadlines = '{BLOCK_DEADLINE, second_deadline, other_deadline, east_deadline, east_deadline, east_deadline, east_deadline};
+    keys = '{key, second, other, cross_taken[0], cross_taken[1], cross_taken[2], cross_taken[3]};
+    deadlines = '{BLOCK_DEADLINE, second_deadline, other_deadline, cross_deadline, cross_deadline, cross_deadline, cross_deadline};
     block_check_timeouts(keys, deadlines);
-    $display("tmoblock: %0d ARMs from age %0d to %0d, the limit's refusals at ages %0d to %0d, in the east banks from %0d",
+    $display("tmoblock: %0d ARMs from age %0d to %0d, the limit's refusals at ages %0d to %0d, in the other subtable from %0d",
              block_arms.size(), block_base, RANGE_LIMIT + 19, RANGE_LIMIT, RANGE_LIMIT + 17, BLOCK_EDGE);
     block_reset();
   endtask
@@ -2903,7 +2915,7 @@ module xcm_tb;
 
   task automatic tmoblock();
     wait_ready();
-    block_round();
+    for (int side = 0; side < 2; side++) block_round(side);
     for (int shift = 10; shift >= -6; shift--) window_round(shift);
   endtask
 

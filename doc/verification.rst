@@ -198,30 +198,31 @@ and a combined run counts both parts.
        row
      - N5, D6
      - 25,600
-     - 1.3
+     - 1.7
    * - ``test=peak also=tmoblock``
      - 300 cycles of two events a cycle, each cycle's pair on four different
-       banks. Then ``tmoblock``, a timeout of deadline 3 held at the port
-       in a west bank with ticks of 4 cycles until its age a is 16,313 to
-       about 16,360 ticks, then ticks of 50 cycles from a stopped prescaler,
-       so the bench knows a for every ARM. In every east bank an ARM of
-       d = 16,382 - a is accepted at a = 16,365 or 16,366, and one of d = 0
-       is refused at a = 16,367 or 16,368 and again at 16,386 or 16,387,
-       where only the other subtable's block refuses it. At a = 16,382 an
-       ARM of d = 0 in the bank of the timeout is accepted and one of d = 1
-       refused; at a = 16,383, 16,384, 16,385, 16,390 and 16,400 every ARM
-       of that bank (d = 0 and 16,000) is refused with the record
-       unchanged, while an ARM of d = 0 on another west bank is accepted.
-       After the port opens the seven timeouts leave once each and the bank
-       accepts d = 16,382 again. Then 17 rounds with a = 3 move the
+       banks. Then ``tmoblock``, first in a west and then in an east bank, a
+       timeout of deadline 3 held at the port with ticks of 4 cycles until
+       its age a is 16,313 to about 16,360 ticks, then ticks of 50 cycles
+       from a stopped prescaler, so the bench knows a for every ARM. In
+       every bank of the other subtable an ARM of d = 16,382 - a is
+       accepted at a = 16,365 or 16,366, and one of d = 0 is refused at
+       a = 16,367 or 16,368 and again at 16,386 or 16,387, where only the
+       block refuses it. At a = 16,382 an ARM of d = 0 in the bank of the
+       timeout is accepted and one of d = 1 refused; at a = 16,383, 16,384,
+       16,385, 16,390 and 16,400 every ARM of that bank (d = 0 and 16,000)
+       is refused with the record unchanged, while an ARM of d = 0 on
+       another bank of its subtable is accepted. After the port opens the
+       seven timeouts leave once each and the bank accepts d = 16,382
+       again. Then 17 rounds with a = 3 move the
        transfer of the held timeout from 10 cycles after to 6 cycles before
        the acceptance of an ARM of d = 16,383 - a, which must be refused
        when its answer comes before the transfer, accepted when it is
        accepted more than four cycles after it, and may get either answer
        between
      - D1
-     - 88,900
-     - 3.4
+     - 159,000
+     - 7.9
    * - ``test=workload``
      - 2,800 inserts, then 14,000 events in pairs on uniformly hashed keys
        (40% LOOKUP, 20% UPDATE, 10% each INSERT, DELETE, ARM and DISARM, ARM
@@ -269,7 +270,7 @@ and a combined run counts both parts.
        limit`_)
      - N1, N2, N3, L5, S4
      - 181,400
-     - 7.6
+     - 8.8
    * - ``test=tmostall``
      - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
        with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
@@ -509,8 +510,8 @@ and a combined run counts both parts.
      - 45,800
      - 2.5
 
-The twelve sign-off runs take about 27 seconds together, and the others
-about 22 seconds more. Every run checks the resets it makes in
+The twelve sign-off runs take about 32 seconds together, and the others
+about 19 seconds more. Every run checks the resets it makes in
 the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
 work as usual and a transfer there is a normal one, from the fourth edge
 every ready and valid must be low, a response or timeout whose valid the
@@ -1381,9 +1382,11 @@ of the same subtable. With the mutant the two rounds with the older timeout
 in e3 accept the ARM of d = 16,376.
 
 Mutant 101 needs a west timeout aged 16,367 ticks or more and an ARM in e0.
-Before, ``tmoblock`` armed only west banks and ran outside the twelve. It
-now arms every east bank and follows ``test=peak``. The mutant accepts the
-ARMs of d = 0 in e0 at a = 16,367 and 16,386.
+Before, ``tmoblock`` held a timeout only in a west bank, armed only west
+banks and ran outside the twelve. It now holds one in each subtable in
+turn, arms every bank of the other subtable and follows ``test=peak``. The
+mutant accepts the ARMs of d = 0 in e0 at a = 16,367 and 16,386. On each of mutants 18, 96
+and 101 every other run of ``tb/runs.txt`` and ``make bench-extra`` passes.
 
 Mutant 96 survived the earlier ``tmoclaim``, whose DISARM behind four
 re-arms waited in entry 2 when the walk reached its record. The case now
@@ -1419,11 +1422,8 @@ record of the bank.
      - timeout of e3130b3a deadline 0eca after its timer was removed at 61565
    * - mutant 101
      - ``test=peak also=tmoblock``
-     - ARM of 9c4f5814 with d 0 at a = 16367 accepted at 134045 answered 0,
+     - ARM of 9c4f5814 with d 0 at a = 16367 accepted at 68845 answered 0,
        expected RANGE
-
-Not done: the east subtable's block against ARMs in west banks, which would
-need a second aging of about 65,000 cycles in ``tmoblock``.
 
 Power of the routed levels
 ==========================

@@ -104,12 +104,12 @@ Open, each with its figure in `signoff/pending`:
 - The ARM limit by the oldest waiting timeout is tested at a = 1, 2, 3 and
   40 ticks (`test=tmorearm`), from about 16,330 to 16,400 ticks with the
   four cycles after a transfer and the other subtable's block at 16,367
-  ticks in every east bank (`tmoblock`), and across subtables at a = 2 and
-  40 (`test=tmomove`) and at a = 7 with the oldest of two timeouts in each
-  row of either subtable (`tmooldest`). Ages beyond 16,400 ticks, the
-  block of the east subtable against west ARMs, a backlog of the other
-  subtable without a waiting timeout, an ARM against a bank's next waiting
-  timeout after its oldest has left, and a DELETE of a record due but not yet expired (the ports
+  ticks in every bank of either subtable (`tmoblock`), and across
+  subtables at a = 2 and 40 (`test=tmomove`) and at a = 7 with the oldest
+  of two timeouts in each row of either subtable (`tmooldest`). Ages
+  beyond 16,400 ticks, a backlog of the other subtable without a waiting
+  timeout, an ARM against a bank's next waiting timeout after its oldest
+  has left, and a DELETE of a record due but not yet expired (the ports
   cannot time it) are not tested, and a bank that stops counting a
   transferred timeout four cycles late passes every run.
 - The 20-cycle bound for a lookup behind an insert on its bucket holds only

@@ -158,8 +158,8 @@ It runs the model's unit tests, regenerates the bench cases and compares them
 with the committed ones, runs the bench runs beyond sign-off's twelve
 (`make bench-extra`: `test=reorder`, the timeout runs `tmobound`,
 `tmoload`, `tmoflood`, `tmowindow`, `tmohold`, `tmostarve`, `tmocascade`,
-`tmofar`, `tmoguard`, `tmolong` and `tmorearm`, and `regskew` and
-`resetedge`), runs `signoff run --only lock,design,bench` on both
+`tmofar`, `tmoguard`, `tmolong`, `tmorearm` and `tmomove`, `regskew`,
+`resetedge` and `armedload`), runs `signoff run --only lock,design,bench` on both
 levels (with coverage and mutants at the top, whose bench tests every bank),
 takes the bank through global placement with the flow's checks, runs
 `signoff run --early` on the placed bank and on the top's netlist, and holds

@@ -1071,9 +1071,9 @@ The two new cases run alone (``+test=tmoclaim``, ``+test=tmoshare``) and at the
 end of ``test=timers``, since ``+also`` takes only the built-in tests. Both
 cover every bank, because the mutation check draws its instance at random.
 
-* ``tmoclaim``: in each bank, six records, each alone in its fine slot and
+* ``tmoclaim``: in each bank, four records, each alone in its fine slot and
   24 ticks apart, are armed 5 ticks ahead. Each record's DISARM comes 20
-  cycles before the tick that brings its deadline, behind one to six
+  cycles before the tick that brings its deadline, behind one to four
   re-arms with both neighbours. The re-arms give the wheel credit, so the
   walk reaches the record while the DISARM still waits in the job queue,
   and it must give way. No timeout may leave. The case
@@ -1390,13 +1390,18 @@ and 101 every other run of ``tb/runs.txt`` and ``make bench-extra`` passes.
 
 Mutant 96 survived the earlier ``tmoclaim``, whose DISARM behind four
 re-arms waited in entry 2 when the walk reached its record. The case now
-puts the DISARM behind one to six re-arms in every bank. A copy of the RTL
+puts the DISARM behind one to four re-arms in every bank. A copy of the RTL
 that prints the entries matched by the claim check shows the DISARM behind
 n re-arms first in entry n - 2 and then in each entry below, since the walk
 gives way again each time a re-arm ahead of it starts. Behind one re-arm
-the DISARM has started before the walk reaches its record, and no case
-reaches entry 5. With mutant 96 the DISARMs behind five and six re-arms in
-e1 lose to the walk. In ``test=timers`` the table is fuller at the end, so
+the DISARM has started before the walk reaches its record. This was shown
+with the job queue of six entries, where the mutant's entry was 3 and the
+DISARMs behind five and six re-arms in e1 lost to the walk with mutant 96.
+The queue now holds four. Behind five re-arms the DISARM waits at the op
+queue head for a free entry and, in ``test=timers``, was applied after its
+deadline's tick (accepted 31 cycles before the tick, answered 6 cycles
+after it), when the timeout may leave, so the case stops at four re-arms
+and no case reaches entry 3. In ``test=timers`` the table is fuller at the end, so
 ``tmounlink`` there takes its 96 buckets among those that hold at most one
 record of the bank.
 

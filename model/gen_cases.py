@@ -1961,12 +1961,12 @@ CLAIM_DELAY = 5
 CLAIM_LEAD = 20
 CLAIM_FIRST = 100
 CLAIM_GAP = 24
-CLAIM_PLACES = 6
+CLAIM_PLACES = 4
 
 
 @run
 def tmoclaim(case):
-    """DISARMs answered before their record falls due, whose jobs wait behind one to six re-arms when the walk reaches the record, in every bank"""
+    """DISARMs answered before their record falls due, whose jobs wait behind one to four re-arms when the walk reaches the record, in every bank"""
     period = 16
     case.reg_write(REG_TICK_PERIOD, period - 1)
     probe = case.record_in_bank(6)
@@ -1974,9 +1974,9 @@ def tmoclaim(case):
     case.calibrate(probe, period + 1)
 
     # Each record is alone in its slot and so the head the walk takes. Its DISARM comes
-    # CLAIM_LEAD cycles before the tick that brings the deadline, behind one to six
+    # CLAIM_LEAD cycles before the tick that brings the deadline, behind one to four
     # re-arms. The re-arms give the wheel credit, so the walk reaches the record while
-    # the DISARM still waits, in entry 0 to 4 of the job queue, and must give way.
+    # the DISARM still waits, in entry 0 to 2 of the job queue, and must give way.
     for bank in range(8):
         stream = TimerStream(case, bank, 1)
         records = [case.record_in_bank(bank) for _ in range(CLAIM_PLACES)]

@@ -115,6 +115,10 @@ Open, each with its figure in `signoff/pending`:
 - The 20-cycle bound for a lookup behind an insert on its bucket holds only
   while the insert's banks have no list-manager work (review row S1): during
   a cascade the review measured up to 26 cycles. No run checks that case.
+- An expiry's give-way check over the last entry of the four-entry job
+  queue is not reached by any run: `tmoclaim` (in `test=timers`) stops at
+  four re-arms ahead of the DISARM, since behind five the DISARM is applied
+  after its deadline's tick there.
 - The testbench counts the timeout bound's n over the 24 ticks up to the
   deadline in every run but `test=tmolong` (review row T8), the reorder
   buffer's commit order (review row R10), and the spine's size.

@@ -66,3 +66,57 @@ change; 3,981 flops) and placed with +1.9 ps of setup slack at SS. With four
 entries it synthesizes to 22,669 cells (3,871 flops). The early
 sign-off checks of the bank's placement (``make early-bank``) passed on the
 RTL with the new pins and the list manager before row D7.
+
+Bank
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup / TNS, hold (ps)
+     - cells
+     - utilization
+   * - global placement
+     - -16.9 / -32.9
+     - 21,967
+     - 53.48%
+   * - placement
+     - +1.9 / 0.0
+     - 22,037
+     - 53.51%
+   * - clock tree
+     - +0.4 / 0.0, +9.5
+     - 27,009
+     - 56.42%
+   * - global route
+     - +15.6 / 0.0, +14.8
+     - 28,330
+     - 57.08%
+   * - detailed route
+     - -0.9 / -0.9, +7.4 (flow's extraction)
+     - 
+     - 0 violations
+   * - ECO and final
+     - +26.6 / 0.0, +9.8
+     - 
+     - 230 violations
+
+The detailed route ended with no violation. The ECO stage repaired the 11
+setup endpoints under its target (12 cells added, 7 resized, 41 nets routed
+again), but its incremental detailed route stopped at 233 violations, then
+hit DRT-1231 on ``u_expiry/entries[116]_reg/SE``, routed that net again and
+ended at 230 after 64 iterations:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_expiry/entries\[116\]_reg/SE does not have access point
+   eco: DRT-1231 on 1 nets, routing again without their wires
+   eco: route violations                            230
+
+They are 201 metal spacing, 18 end-of-line keep-out, 4 end-of-line spacing
+and 7 shorts, on M1 (79), M2 (141) and M3 (10), many between gated clock
+nets (for example ``u_expiry/gated_clk``) and VSS. The cause was not found
+in this run. The bank's final database, GDS and timing views carry them, and
+the top was started on that abstract. Not run yet: the bank's sign-off, and
+every top stage.

@@ -26,8 +26,11 @@ subtable, and the bank's list manager goes ahead of the queue head with a
 faster access engine, so that a fully armed table
 sustains the required rate. Both levels are therefore laid out again in run
 033 (`make flow-all` from a clean clone of commit 407887a, 10 threads),
-which has not finished; no layout or sign-off figure below is of this RTL
-yet.
+which has not finished. Its bank placed at 53.48% and routed with no
+violation, but the ECO stage that repaired its last setup endpoints (-0.9 to
++26.6 ps at SS, hold +9.8 ps at FF) left 230 router violations on M1 to M3,
+whose cause is not yet known. No other layout or sign-off figure below is of
+this RTL.
 
 The layout and sign-off figures below come from the RTL before that change.
 The bank of run 031 (`runs/031-mended-rtl-laid-out.rst`, second build at

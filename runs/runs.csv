@@ -206,3 +206,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 032,2026-12-28,d6a26cd,xcm,groute (worst u_s0/lane_west_bucket[3] to u_bank_w3; hold u_bank_w0 to u_r0/ans_slice),-107.9,-787.9,-7.4,492,,6976.5,43679
 032,2026-12-28,d6a26cd,xcm,route (25 passes; 46 shorts on M6 over u_bank_e0 and u_bank_e1),,,,,46,,
 032,2026-12-28,d6a26cd,xcm,final (worst u_s0/lane_east_bucket[11] to u_bank_e3; hold u_s0 lanes to u_rdma_ingress scan inputs; 131 slew pins),-208.1,-11784.6,-22.1,,46,,
+033,2026-12-28,b9353f1,xcm_bank,gplace (first attempt; job queue of six entries; 10 threads; stopped in the detailed route),-18.4,-40.3,,,,3415.9,22797
+033,2026-12-28,407887a,xcm_bank,gplace (job queue of four entries; 10 threads),-16.9,-32.9,,,,3298.1,21967
+033,2026-12-28,407887a,xcm_bank,place,1.9,0.0,,,,3302.2,22037
+033,2026-12-28,407887a,xcm_bank,cts,0.4,0.0,9.5,,,3734.8,27009
+033,2026-12-28,407887a,xcm_bank,groute,15.6,0.0,14.8,,,3832.8,28330
+033,2026-12-28,407887a,xcm_bank,route (flow's extraction),-0.9,-0.9,7.4,,0,,
+033,2026-12-28,407887a,xcm_bank,eco and final (230 router violations on M1 to M3 after a DRT-1231 reroute),26.6,0.0,9.8,,230,,

@@ -42,7 +42,8 @@ and hold -22.1 ps at FF by the flow's extraction. Rows that name an earlier
 run come from it, and release 1.1 (commit c60179d, run 027) is the last
 release; each run's record is in `runs/`, stage figures in `runs/runs.csv`
 and sign-off figures in `runs/signoff.csv`. The bench and model figures come
-from `tb/run.sh` on the present RTL.
+from `tb/run.sh` on the present RTL. `make ci` passed whole in a clean clone
+of commit e5b37cf; later commits change records and documents only.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -51,9 +52,9 @@ from `tb/run.sh` on the present RTL.
 | uncontended latency, worst bank | at most 13 cycles | 9 cycles on every bank (table in the verification plan) | bench `test=latency` |
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
 | lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
-| line and branch coverage | at least 90% | lines 100% (1,302 of 1,302), branches 99.6% (497 of 499: the reset synchronizer's `scan_mode` branch and one else of the list manager) | signoff coverage at the top, clean clone of commit 9439b2c |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors 29, 31, 105 and 106, argued in the verification plan) | signoff mutants at the top, clean clone of commit 9439b2c |
-| bank cells | about 22,000 (queue depth set to 12) | 21,552 at placement | run 031 |
+| line and branch coverage | at least 90% | lines 100% (1,332 of 1,332), branches 99.8% (525 of 526: the reset synchronizer's `scan_mode` branch) | signoff coverage at the top, clean clone of commit e5b37cf |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30, argued in the verification plan, and 96, the give-way check over the job queue's last entry, which no run reaches) | signoff mutants at the top, clean clone of commit e5b37cf |
+| bank cells | about 22,000 (queue depth set to 12) | 21,967 at first placement | run 033 |
 | spine cells | about 15,000 | 30,174 at synthesis, not met | run 031 |
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +10.7 ps at SS, hold +7.0 ps at FF in sign-off (the flow's extraction +27.5 and +7.0 ps); both modes, shift now with the gated flops timed | run 031, second build |
 | bank routing, DRC, LVS, slew | no violation | 0 router violations; sign-off routing, drc, lvs and electrical pass | run 031, second build |
@@ -63,7 +64,7 @@ from `tb/run.sh` on the present RTL.
 | top GDS, setup at SS and hold at FF on extracted parasitics | met | setup -142.7 ps (197 of 13,930 endpoints: a bank output and the lanes detoured over the banks, R0's answer status), hold -15.9 ps, not met; not yet measured on the mended RTL | run 030, trial N4 sign-off |
 | top routing, DRC, LVS | no violation | 19 router violations after 24 passes, all on M6; sign-off reads 21 on M6, LVS 2 shorts to the supplies, DRC passes; not met; not yet routed on the mended RTL | run 030, trial N4 |
 | top global route | no overflow in strip and channels | 479 at the first global route, at the channel 0/1 crossing, not met (run 030's trial N4: 475 on 7 threads) | run 031 (12 threads) |
-| partition utilization | 53% at first placement | 53.1% placed, 56.5% after global route (the flow's stage metrics) | run 031 |
+| partition utilization | 53% at first placement | 53.48% at first placement, 57.08% after global route (the flow's stage metrics) | run 033 |
 | die | 159,000 um2 (outline at RTL freeze) | 326.54 x 486.27 um, 158,786 um2 | run 027, sign-off goals |
 | SLVT share | at most 28% of cells | 6.64% in the routed bank, 5.96% at the top, 6.53% over both levels | run 027, `metrics.py` |
 | clock skew across both levels | at most 100 ps | 51.3 ps at SS by the tree stage's own estimate after the tree (spine registers 503.6 to 554.9 ps, banks' about 515.4 ps); 107.9 ps flat on extracted parasitics in run 030's trial N4, not met there | run 031 tree stage; run 030, trial N4, `clock_skew.py` |

@@ -69,7 +69,7 @@ proc write_summary {action before after changes} {
     lappend lines [format "%-36s %10d %10d" $label [dict get $before violations $key] [dict get $after violations $key]]
   }
   foreach {key label} {added "cells added" resized "cells resized" removed "cells removed"
-      moved "cells moved" nets "nets routed again" access "nets routed again for DRT-1231"
+      moved "cells moved" nets "nets changed" wires "nets routed again"
       drc "route violations"} {
     lappend lines [format "%-36s %10d" $label [dict get $changes $key]]
   }
@@ -94,7 +94,7 @@ proc keep_routed_database {action before} {
   file mtime $level_dir/eco.odb [clock seconds]
   set after [judge eco]
   report_metrics eco [dict get $after wns] [dict get $after tns] [dict get $after hold]
-  write_summary $action $before $after [dict create added 0 resized 0 removed 0 moved 0 nets 0 access 0 drc 0]
+  write_summary $action $before $after [dict create added 0 resized 0 removed 0 moved 0 nets 0 wires 0 drc 0]
 }
 
 # check pass: timing of the routed level
@@ -184,7 +184,7 @@ foreach inst $locked {
 }
 
 # changed cells and the nets to route again
-set changes [dict create added 0 resized 0 removed 0 moved 0 nets 0 access 0 drc 0]
+set changes [dict create added 0 resized 0 removed 0 moved 0 nets 0 wires 0 drc 0]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -221,16 +221,28 @@ foreach inst $changed {
     }
   }
 }
-dict for {name net} $reroute {
+dict set changes nets [dict size $reroute]
+puts "eco: [dict get $changes added] cells added, [dict get $changes resized] resized,\
+  [dict get $changes removed] removed, [dict size $reroute] nets changed"
+global_route -end_incremental -congestion_report_file $level_dir/reports/eco_congestion.rpt
+
+# The detailed route starts again from the guides on every net. Routed
+# incrementally over the router's own wires, the first pass read the
+# untouched clock wires at the bank's clock gates as too close to the rails on
+# M1 and M2 and left 230 violations (run 033: 41 nets changed; run 025: 955).
+# The guides of the unchanged nets stay as the level's global route left
+# them, so only the changed nets' paths move.
+set wired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr wired
   }
 }
-dict set changes nets [dict size $reroute]
-puts "eco: [dict get $changes added] cells added, [dict get $changes resized] resized,\
-  [dict get $changes removed] removed, [dict size $reroute] nets to route again"
-global_route -end_incremental -congestion_report_file $level_dir/reports/eco_congestion.rpt
+dict set changes wires $wired
+puts "eco: every net's wire removed ($wired), detailed route from the guides"
 
 # obstructions that a level set for the global route alone
 if {[info exists route_obstructions]} {
@@ -239,7 +251,7 @@ if {[info exists route_obstructions]} {
   }
 }
 
-# detailed route of the nets without wires, on the level's own layers
+# detailed route of every net, on the level's own layers
 # The top's global-route settings open the guard layer above M7, and with
 # them the ECO's detailed route on trial Y2 put signal wires on M8 beside
 # the supply mesh (run 026).
@@ -250,39 +262,7 @@ if {[info exists cfg(ROUTE_ITERATIONS)]} {
   lappend route_args -droute_end_iter $cfg(ROUTE_ITERATIONS)
 }
 
-# On a routed level the router can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch. Those nets lose their
-# wires as well, and the route runs once more.
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_args} message]
-set text [utl::teeStringEnd]
-if {$failed} {
-  set access {}
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin]
-    set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [$block findNet $pin]}]
-    if {$net eq "NULL"} {
-      utl::error FLW 61 "DRT-1231 names pin $pin, which is on no net"
-    }
-    dict set access [$net getName] $net
-  }
-  if {[dict size $access] == 0} {
-    utl::error FLW 62 "detailed route failed: $message"
-  }
-
-  # A net that the ECO routed again has no wire left to remove, and a second
-  # route would stop at the same pin.
-  dict for {name net} $access {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      utl::error FLW 65 "DRT-1231 on net $name, which the ECO routes again"
-    }
-    odb::dbWire_destroy $wire
-  }
-  dict set changes access [dict size $access]
-  puts "eco: DRT-1231 on [dict size $access] nets, routing again without their wires"
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 
 # Each antenna repair reroutes the nets it touched.
 set round 0

@@ -573,15 +573,18 @@ routed or written out. The session removes the fillers and repairs under an
 incremental global route with the global-route stage's margins (slew 25%,
 load 10%, setup 15 ps, hold ``HOLD_MARGIN`` plus 5 ps). Every cell that kept
 its master is locked during legalization, so only new and resized cells move.
-The nets whose pins changed or moved lose their wires, and the detailed
-route (bounded by ``ROUTE_ITERATIONS``) routes them around the existing
-wires. Its first three passes visit the whole level however few nets are
-open (about 35 CPU minutes each on the bank), and only the later passes
-reroute other nets, near the violations that are left. If the router stops
-with DRT-1231 (a pin without an access point) on a net that the ECO did not
-change, that net's wires are removed too and the route runs once more.
-Antennas are repaired as in the route stage, the fillers go back, and the
-stage extracts once more for its reports.
+Then every net loses its wires, and the detailed route (bounded by
+``ROUTE_ITERATIONS``) routes the whole level again from the guides. The
+guides of the nets that the ECO did not change are those of the level's own
+global route, so only the changed nets take new paths. An incremental
+detailed route around the existing wires did not converge on the bank: its
+first pass read the untouched clock wires at the clock gates as too close to
+the rails on M1 and M2, and it stopped at 230 violations after 41 changed
+nets (run 033) and at 289 after 955 (run 025). Routed from the guides, run
+034's bank ECO (41 changed nets, 28,766 nets routed) ended with none, after
+19 minutes of detailed routing on 12 threads. Antennas are repaired as in
+the route stage, the fillers go back, and the stage extracts once more for
+its reports.
 
 .. list-table::
    :header-rows: 1
@@ -591,22 +594,22 @@ stage extracts once more for its reports.
      - meaning
    * - ``ECO``
      - 1
-     - 0 keeps the extraction and the reports but never repairs (the top, whose ECO route does not converge yet)
+     - 0 keeps the extraction and the reports but never repairs (the top, where the ECO's route would take as long as the route stage)
    * - ``ECO_SETUP_SLACK``, ``ECO_HOLD_SLACK``
      - 0
      - setup and hold slack in ps under which an endpoint counts as failing
 
 ``reports/eco_summary.txt`` lists timing and violations before and after,
-the cells added, resized, removed and moved, the nets routed again and the
-router's remaining violations. The timing reports of the routed level are
-``eco_before_*.txt``, those after the ECO ``eco_*.txt``.
+the cells added, resized, removed and moved, the nets changed, the nets
+routed again and the router's remaining violations. The timing reports of
+the routed level are ``eco_before_*.txt``, those after the ECO
+``eco_*.txt``.
 
-The repair path has run to its end twice, and its incremental route has
-not converged either time. On run 024's bank with a hold target of 20 ps it
-added 481 hold buffers and raised hold at FF from 7.7 to 13.4 ps, but the
-route stayed at 289 violations (run 025, trial E). On trial Y2's routed top
-it took setup from -101.4 to -77.2 ps at SS and hold from -7.6 to +6.9 ps at
+On the top the repair path has run to its end once, when the stage still
+routed incrementally. On trial Y2's routed top it took setup from -101.4 to -77.2 ps at SS and hold from -7.6 to +6.9 ps at
 FF, and left 10 violations, all on M8, because its incremental global route
 put guides on the guard layer above M7 and its detailed route was not held
 to M7. Held to M7, the same repair left 601 violations after ten passes
-(run 026). The top therefore keeps ``ECO`` = 0.
+(run 026). A route of the whole top from its guides takes as long as the
+route stage (2 hours 36 minutes on 12 threads in run 032), so the top keeps
+``ECO`` = 0.

@@ -213,3 +213,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 033,2026-12-28,407887a,xcm_bank,groute,15.6,0.0,14.8,,,3832.8,28330
 033,2026-12-28,407887a,xcm_bank,route (flow's extraction),-0.9,-0.9,7.4,,0,,
 033,2026-12-28,407887a,xcm_bank,eco and final (230 router violations on M1 to M3 after a DRT-1231 reroute),26.6,0.0,9.8,,230,,
+034,2026-12-28,5b22213,xcm_bank,eco and final (every net routed again from its guides after the repair; 41 nets changed; sign-off +3.9 ps at SS),20.6,0.0,7.2,,0,,
+034,2026-12-28,5b22213,xcm,gplace (on the bank's ECO of run 034; 12 threads),-311.1,-13436.5,,,,5561.7,34956
+034,2026-12-28,5b22213,xcm,place,-22.3,-361.3,,,,6242.9,35873
+034,2026-12-28,5b22213,xcm,cts (trunk 330.8 to 331.0 ps; spine registers 485.6 to 552.1 ps; worst tcp_rsp_ready into the TCP reorder buffer's staging gate),-53.5,-578.4,9.3,,,6964.3,43302

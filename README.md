@@ -14,7 +14,7 @@ The top level of run 030's trial N4 after its detailed route: the eight
 bank partitions in two columns about the spine strip, the spine's logic in
 the 45 um band along the south edge, and the crossbar's M7 wires (pink)
 over the banks. `doc/images/xcm_bank_final.png` shows the routed bank
-partition of run 026.
+partition of run 034, which is signed off on the present RTL.
 
 ## Status
 

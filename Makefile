@@ -57,7 +57,7 @@ early-top: xcm-synth
 # landing and by make signoff
 BENCH_EXTRA_CPUS ?= 0
 BENCH_EXTRA := +test=reorder +test=tmobound +test=tmoload +test=tmoflood +test=tmowindow +test=tmohold +test=tmostarve +test=tmocascade +test=tmofar +test=tmoguard +test=tmolong \
-  +test=tmorearm +test=regskew +test=resetedge +test=tmomove +test=armedload
+  +test=tmorearm +test=regskew +test=resetedge +test=tmomove +test=armedload +test=tmoage +test=tmolag +test=tmonext
 bench-extra:
 	BENCH_CPUS=$(BENCH_EXTRA_CPUS) BENCH_OUT=build/bench_extra tb/run.sh $(BENCH_EXTRA)
 

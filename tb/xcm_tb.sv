@@ -3175,6 +3175,382 @@ module xcm_tb;
     end
   endtask
 
+  // stopped prescaler and known time
+  //
+  // We stop the prescaler and read TICK_COUNT, which then holds still. approach runs
+  // ticks of 4 cycles until the count, bank time less origin, is about 40 ticks short of
+  // the target, and starts ticks of 50 cycles from a release edge known to the cycle,
+  // with block_base at the count reached, so block_tick gives the edge of each later tick.
+
+  localparam int APPROACH_LEAD = 60;
+
+  task automatic stopped_time(output int count);
+    logic [31:0] data;
+    bit completed;
+    longint request_core, ack_core;
+    register_write(REG_CONTROL, 0);
+    wait_cycles(100);
+    register_access(1'b0, REG_TICK_COUNT, '0, data, completed, request_core, ack_core);
+    if (!completed) fail("register read of TICK_COUNT abandoned");
+    count = int'(data[13:0]);
+  endtask
+
+  task automatic approach(int target, int estimate, int origin);
+    int count;
+    int reached;
+    stopped_time(count);
+    reached = unwrap(count - origin, estimate);
+    while (target - reached > APPROACH_LEAD) begin
+      longint started;
+      register_write(REG_TICK_PERIOD, BLOCK_FAST_PERIOD - 1);
+      register_write(REG_CONTROL, 1);
+      started = cycle;
+      while (cycle < started + longint'(BLOCK_FAST_PERIOD) * (target - reached - APPROACH_LEAD)) next_cycle();
+      estimate = reached + int'((cycle - started) / BLOCK_FAST_PERIOD);
+      stopped_time(count);
+      reached = unwrap(count - origin, estimate);
+    end
+    if (target - reached < 3) fail($sformatf("bench: stopped at %0d, too close to %0d", reached, target));
+    register_write(REG_TICK_PERIOD, BLOCK_PERIOD - 1);
+    block_base = reached;
+    block_enable();
+  endtask
+
+  // ARMs while a timeout waits past a whole revolution of its age
+  //
+  // The timeout of deadline 3 is held at the port for 25,000 ticks, past the age of
+  // 16,384, where a 14-bit age comes round to 0, and past 24,576, beyond which the
+  // wrapped age lies above 8,192 again. At each checkpoint the bank and a bank of the
+  // other subtable must refuse d = 0 and the largest d that the wrapped age would
+  // allow, while another bank of the own subtable takes d = 16,382 and drops it again
+  // at once, so that no second timeout joins the held one. After the port opens, both
+  // subtables take d = 16,382 again.
+
+  localparam int AGE_RELEASE = 25001;
+
+  task automatic age_round(int side, int row);
+    logic [31:0] key, mate;
+    logic [31:0] own[2];
+    logic [31:0] others[4];
+    logic [31:0] keys[$];
+    logic [13:0] deadlines[$];
+    int points[5];
+    int mate_row;
+    longint enabled;
+    longint opened;
+
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, BLOCK_FAST_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+    block_arms.delete();
+
+    // the held record and two more in its bank, one in another bank of its subtable,
+    // one in each bank of the other subtable
+    mate_row = (row + 1 + int'(random_word() % 3)) % 4;
+    for (int n = 0; n < 8; n++) begin
+      logic [31:0] made;
+      side_record(n < 4 ? side : 1 - side, n < 3 ? row : n == 3 ? mate_row : n - 4, made);
+      if (n == 0) key = made;
+      else if (n < 3) own[n - 1] = made;
+      else if (n == 3) mate = made;
+      else others[n - 4] = made;
+    end
+    single(RDMA, key, OP_ARM, 60'(BLOCK_DEADLINE - 14'd1), 0, 1'b1);
+    wait_quiet(2000);
+    foreach (answer_log[index])
+      if (answer_log[index].key == key && answer_log[index].opcode == OP_ARM && answer_log[index].data[42:29] !== BLOCK_DEADLINE)
+        fail($sformatf("ARM of %h at bank time 0 not answered with deadline %h", key, BLOCK_DEADLINE));
+
+    // held at the port from tick 3 on
+    tmo_mode = 2;
+    next_cycle();
+    register_write(REG_CONTROL, 1);
+    enabled = cycle;
+    while (!tmo_seen) begin
+      next_cycle();
+      if (cycle > enabled + 2000) begin
+        fail($sformatf("no timeout of %h presented", key));
+        return;
+      end
+    end
+    if (tmo_held !== {key, 2'b00, BLOCK_DEADLINE})
+      fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, BLOCK_DEADLINE}));
+
+    // five checkpoints, then the port opens
+    points = '{16384, 16400, 20000, 24600, AGE_RELEASE - 1};
+    opened = 0;
+    for (int n = 0; n < 6; n++) begin
+      logic [31:0] arm_keys[5];
+      int arm_delays[5];
+      logic [3:0] arm_status[5];
+      logic [13:0] arm_deadlines[5];
+      int age;
+      int wrapped;
+      longint start;
+      if (n < 5) begin
+        age = points[n];
+        approach(age, n == 0 ? int'((cycle - enabled) / BLOCK_FAST_PERIOD)
+                             : block_base + int'((cycle - block_release) / BLOCK_PERIOD), int'(BLOCK_DEADLINE));
+        if (!tmo_seen || tmo_held !== {key, 2'b00, BLOCK_DEADLINE} || timeout_log.size() != 0)
+          fail($sformatf("bench: timeout of %h not held at the port at age %0d", key, age));
+        wrapped = age % 16384;
+        arm_keys = '{own[0], others[n % 4], key, others[n % 4], mate};
+        arm_delays = '{0, 0, RANGE_LIMIT - 1 - wrapped, RANGE_LIMIT - 1 - wrapped, RANGE_LIMIT - 1};
+        arm_status = '{ST_RANGE, ST_RANGE, ST_RANGE, ST_RANGE, ST_OK};
+        arm_deadlines = '{14'd0, 14'd0, BLOCK_DEADLINE, 14'd0, 14'd0};
+      end else begin
+        wait_edge(block_tick(AGE_RELEASE) + 5);
+        tmo_mode = 0;
+        tmo_ready = 1'b1;
+        opened = cycle + 1;
+        age = AGE_RELEASE + 1;
+        arm_keys = '{own[1], others[0], own[0], others[1], key};
+        arm_delays = '{RANGE_LIMIT - 1, RANGE_LIMIT - 1, RANGE_LIMIT, RANGE_LIMIT - 1, RANGE_LIMIT - 1};
+        arm_status = '{ST_OK, ST_OK, ST_RANGE, ST_OK, ST_OK};
+        arm_deadlines = '{14'd0, 14'd0, 14'd0, 14'd0, BLOCK_DEADLINE};
+      end
+      start = block_tick(age) + BLOCK_LEAD;
+      for (int m = 0; m < 5; m++)
+        block_arm(m % 2, arm_keys[m], arm_delays[m], age, arm_status[m], 1'b0, 1'b0, arm_deadlines[m], start + 3 * m);
+      if (n < 5) single(RDMA, mate, OP_DISARM, '0, 0, 1'b1);
+    end
+    wait_quiet(2000);
+    wait_cycles(200);
+
+    // answers, and the held timeout once, well before the ARMs after it
+    block_check_arms(BLOCK_DEADLINE);
+    keys = '{key};
+    deadlines = '{BLOCK_DEADLINE};
+    block_check_timeouts(keys, deadlines);
+    if (timeout_log.size() != 0 && timeout_log[0].transferred > opened + 12)
+      fail($sformatf("held timeout of %h transferred at %0d, %0d cycles after the port opened", key,
+                     timeout_log[0].transferred, timeout_log[0].transferred - opened));
+    $display("tmoage: bank %s%0d, timeout of %h held to age %0d and transferred at %0d, %0d ARMs",
+             side == 0 ? "w" : "e", row, key, AGE_RELEASE, timeout_log.size() != 0 ? timeout_log[0].transferred : 0,
+             block_arms.size());
+    block_reset();
+  endtask
+
+  task automatic tmoage();
+    wait_ready();
+    for (int side = 0; side < 2; side++) age_round(side, 2 - side);
+  endtask
+
+  // ARMs against a lagging bank of the other subtable
+  //
+  // The wrap at tick 256 moves the records of coarse slot 1 into the fine wheel one at a
+  // time, and the pointer steps on only after the last move. A bank with LAG_RECORDS
+  // records in that slot therefore lags one more tick at every tick of the cascade,
+  // b = t - 256, while no timeout waits anywhere, because the records are due 200 to 249
+  // ticks after the wrap. At each point of b the bank refuses d = 16,383 - b and takes
+  // one less, and so does a bank of the other subtable, each of the four in turn. Once
+  // the cascade is long over both take d = 16,382.
+
+  localparam int LAG_RECORDS = 240;
+  localparam int LAG_WRAP = 256;
+  localparam int LAG_POINTS = 7;
+  localparam int LAG_AFTER = 150;
+
+  task automatic lag_round(int side, int row);
+    logic [31:0] lagging[LAG_RECORDS];
+    logic [31:0] own_refused;
+    logic [31:0] cross_refused[4];
+    logic [31:0] own_taken[LAG_POINTS + 1];
+    logic [31:0] cross_taken[LAG_POINTS + 1];
+    logic [31:0] keys[$];
+    logic [13:0] deadlines[$];
+    int points[LAG_POINTS];
+    int wrong;
+
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, BLOCK_FAST_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+    block_arms.delete();
+
+    // the lagging records and the probes of their bank, then probes in every bank of
+    // the other subtable
+    for (int n = 0; n < LAG_RECORDS + 2 * LAG_POINTS + 7; n++) begin
+      logic [31:0] made;
+      int probe;
+      probe = n - LAG_RECORDS - LAG_POINTS - 2;
+      side_record(probe < 0 ? side : 1 - side, probe < 0 ? row : probe % 4, made);
+      if (n < LAG_RECORDS) lagging[n] = made;
+      else if (n == LAG_RECORDS) own_refused = made;
+      else if (probe < 0) own_taken[n - LAG_RECORDS - 1] = made;
+      else if (probe < 4) cross_refused[probe] = made;
+      else cross_taken[probe - 4] = made;
+    end
+
+    // all due after the wrap into 256, with the prescaler stopped at bank time 0
+    for (int n = 0; n < LAG_RECORDS; n++)
+      single(n % 2, lagging[n], OP_ARM, 60'(LAG_WRAP + 199 + n % 50), 0, 1'b1);
+    wait_quiet(20000);
+    wait_cycles(300);
+    wrong = 0;
+    foreach (answer_log[index])
+      if (answer_log[index].opcode == OP_ARM && (answer_log[index].data[79:76] !== ST_OK
+          || answer_log[index].data[42:29] !== 14'(answer_log[index].argument[13:0] + 1))) wrong++;
+    if (wrong != 0) fail($sformatf("bench: %0d ARMs at bank time 0 not answered OK with deadline d + 1", wrong));
+
+    points = '{2, 5, 9, 14, 20, 27, 35};
+    approach(LAG_WRAP - 10, 0, 0);
+    for (int n = 0; n <= LAG_POINTS; n++) begin
+      logic [31:0] arm_keys[4];
+      int arm_delays[4];
+      logic [3:0] arm_status[4];
+      int backlog;
+      int bank_time;
+      longint start;
+      if (n < LAG_POINTS) begin
+        backlog = points[n];
+        bank_time = LAG_WRAP + backlog;
+        arm_keys = '{own_refused, own_taken[n], cross_refused[n % 4], cross_taken[n]};
+        arm_delays = '{RANGE_LIMIT - backlog, RANGE_LIMIT - 1 - backlog, RANGE_LIMIT - backlog, RANGE_LIMIT - 1 - backlog};
+      end else begin
+        wait_quiet(2000);
+        block_check_arms(14'(LAG_WRAP));
+        block_arms.delete();
+        backlog = 0;
+        bank_time = LAG_WRAP + LAG_AFTER;
+        arm_keys = '{own_refused, own_taken[n], cross_refused[0], cross_taken[n]};
+        arm_delays = '{RANGE_LIMIT, RANGE_LIMIT - 1, RANGE_LIMIT, RANGE_LIMIT - 1};
+      end
+      arm_status = '{ST_RANGE, ST_OK, ST_RANGE, ST_OK};
+      start = block_tick(bank_time) + BLOCK_LEAD;
+      for (int m = 0; m < 4; m++)
+        block_arm(m % 2, arm_keys[m], arm_delays[m], backlog, arm_status[m], 1'b0, 1'b0, 14'd0, start + 3 * m);
+    end
+    wait_quiet(2000);
+    wait_cycles(200);
+
+    // answers, and no timeout at all
+    block_check_arms(14'(LAG_WRAP + LAG_AFTER));
+    block_check_timeouts(keys, deadlines);
+    $display("tmolag: bank %s%0d with %0d records due after the wrap into %0d, ARMs at b = %0d to %0d and at %0d ticks after the wrap",
+             side == 0 ? "w" : "e", row, LAG_RECORDS, LAG_WRAP, points[0], points[LAG_POINTS - 1], LAG_AFTER);
+    block_reset();
+  endtask
+
+  task automatic tmolag();
+    wait_ready();
+    for (int n = 0; n < 2; n++) lag_round(n, 1 + n);
+  endtask
+
+  // ARMs against the next waiting timeout
+  //
+  // Three timeouts of one bank, with deadlines 3, 3 + g1 and 3 + g1 + g2, wait at the port.
+  // They are let through one at a time, NEXT_TRANSFER cycles into a tick, and in the next
+  // tick the bank and a bank of the other subtable must refuse d = 16,383 - a and take
+  // one less, where a is the age of the oldest timeout still waiting. Once the last has
+  // left, both take d = 16,382.
+
+  localparam int NEXT_TRANSFER = 38;
+
+  task automatic next_round(int side, int row, int cross_row, int first_gap, int second_gap);
+    logic [31:0] held[3];
+    logic [13:0] held_deadlines[3];
+    logic [31:0] own_refused;
+    logic [31:0] cross_refused;
+    logic [31:0] own_taken[4];
+    logic [31:0] cross_taken[4];
+    logic [31:0] keys[$];
+    logic [13:0] deadlines[$];
+    int first_age;
+
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, BLOCK_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+    block_arms.delete();
+
+    for (int n = 0; n < 13; n++) begin
+      logic [31:0] made;
+      side_record(n < 8 ? side : 1 - side, n < 8 ? row : cross_row, made);
+      if (n < 3) held[n] = made;
+      else if (n == 3) own_refused = made;
+      else if (n < 8) own_taken[n - 4] = made;
+      else if (n == 8) cross_refused = made;
+      else cross_taken[n - 9] = made;
+    end
+    held_deadlines = '{BLOCK_DEADLINE, 14'(int'(BLOCK_DEADLINE) + first_gap), 14'(int'(BLOCK_DEADLINE) + first_gap + second_gap)};
+    for (int n = 0; n < 3; n++) single(n % 2, held[n], OP_ARM, 60'(held_deadlines[n] - 14'd1), 0, 1'b1);
+    wait_quiet(2000);
+    foreach (answer_log[index])
+      for (int n = 0; n < 3; n++)
+        if (answer_log[index].key == held[n] && answer_log[index].opcode == OP_ARM
+            && answer_log[index].data[42:29] !== held_deadlines[n])
+          fail($sformatf("ARM of %h at bank time 0 not answered with deadline %h", held[n], held_deadlines[n]));
+
+    tmo_mode = 2;
+    next_cycle();
+    block_base = -int'(BLOCK_DEADLINE);
+    block_enable();
+
+    // in each phase block_tick(oldest) is the tick at which the first timeout has age oldest
+    first_age = first_gap + second_gap + 3;
+    for (int phase = 0; phase < 4; phase++) begin
+      logic [31:0] arm_keys[4];
+      int arm_delays[4];
+      logic [3:0] arm_status[4];
+      int oldest;
+      int age;
+      longint start;
+      oldest = first_age + phase;
+      if (phase < 3) begin
+        age = oldest - int'(held_deadlines[phase] - BLOCK_DEADLINE);
+        arm_delays = '{RANGE_LIMIT - age, RANGE_LIMIT - 1 - age, RANGE_LIMIT - age, RANGE_LIMIT - 1 - age};
+      end else begin
+        age = 0;
+        arm_delays = '{RANGE_LIMIT, RANGE_LIMIT - 1, RANGE_LIMIT, RANGE_LIMIT - 1};
+      end
+      arm_keys = '{own_refused, own_taken[phase], cross_refused, cross_taken[phase]};
+      arm_status = '{ST_RANGE, ST_OK, ST_RANGE, ST_OK};
+      start = block_tick(oldest) + BLOCK_LEAD;
+      wait_edge(start);
+      if (timeout_log.size() != phase || (phase < 3 && (!tmo_seen || tmo_held !== {held[phase], 2'b00, held_deadlines[phase]})))
+        fail($sformatf("bench: %0d timeouts transferred and %h at the port before the ARMs of phase %0d", timeout_log.size(),
+                       tmo_held, phase));
+      for (int m = 0; m < 4; m++)
+        block_arm(m % 2, arm_keys[m], arm_delays[m], age, arm_status[m], 1'b0, 1'b0, 14'd0, start + 3 * m);
+      wait_quiet(200);
+      block_check_arms(phase < 3 ? held_deadlines[phase] : 14'(int'(BLOCK_DEADLINE) + oldest));
+      block_arms.delete();
+
+      // one transfer, a dozen cycles before the next tick
+      if (phase < 3) begin
+        wait_edge(block_tick(oldest) + NEXT_TRANSFER);
+        tmo_ready = 1'b1;
+        next_cycle();
+        if (timeout_log.size() != phase + 1 || timeout_log[phase].key != held[phase])
+          fail($sformatf("bench: timeout of %h not transferred alone at %0d", held[phase], block_tick(oldest) + NEXT_TRANSFER));
+      end
+    end
+    tmo_mode = 0;
+    wait_quiet(2000);
+    wait_cycles(200);
+
+    keys = '{held[0], held[1], held[2]};
+    deadlines = '{held_deadlines[0], held_deadlines[1], held_deadlines[2]};
+    block_check_timeouts(keys, deadlines);
+    $display("tmonext: bank %s%0d, timeouts of deadlines %0d, %0d and %0d let through one a tick from a = %0d, ARMs there and in %s%0d",
+             side == 0 ? "w" : "e", row, held_deadlines[0], held_deadlines[1], held_deadlines[2], first_age,
+             side == 0 ? "e" : "w", cross_row);
+    block_reset();
+  endtask
+
+  task automatic tmonext();
+    wait_ready();
+    for (int n = 0; n < 8; n++) next_round(n / 4, n % 4, (n % 4 + 1 + n / 4) % 4, 1 + n % 3, 1 + n / 2 % 3);
+  endtask
+
   // main sequence
 
   task automatic run_steps();
@@ -3261,7 +3637,8 @@ module xcm_tb;
 
   function automatic bit built_in(string name);
     return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge"
-           || name == "tmoblock" || name == "tmomove" || name == "tmooldest";
+           || name == "tmoblock" || name == "tmomove" || name == "tmooldest" || name == "tmoage" || name == "tmolag"
+           || name == "tmonext";
   endfunction
 
   task automatic run_built_in(string name);
@@ -3273,6 +3650,9 @@ module xcm_tb;
       "tmoblock": tmoblock();
       "tmomove": tmomove();
       "tmooldest": tmooldest();
+      "tmoage": tmoage();
+      "tmolag": tmolag();
+      "tmonext": tmonext();
       default: resetedge();
     endcase
   endtask

@@ -509,9 +509,47 @@ and a combined run counts both parts.
      - D7
      - 45,800
      - 2.5
+   * - ``test=tmoage``
+     - a timeout of deadline 3 held at the port for 25,001 ticks, first in
+       w2 and then in e1, past the age of 16,384, where a 14-bit age comes
+       round to 0, and past 24,576, beyond which the wrapped age lies above
+       8,192 again. Ticks of 4 cycles carry the age to about 36 ticks short
+       of each checkpoint, where the prescaler stops, ``TICK_COUNT`` gives
+       the exact age and ticks of 50 cycles take over. At a = 16,384,
+       16,400, 20,000, 24,600 and 25,000 the bank and a bank of the other
+       subtable (each of the four in turn) must refuse d = 0 and the largest
+       d that the wrapped age would allow, with the record unchanged, while
+       another bank of the own subtable takes d = 16,382 (and is disarmed at
+       once). Sixty cycles after the port opens both subtables take
+       d = 16,382 again, and the timeout has left exactly once
+     - D1
+     - 225,300
+     - 9.3
+   * - ``test=tmolag``
+     - no timeout anywhere, but one bank lags: 240 records of w1 (then e2)
+       are armed into coarse slot 1, due 200 to 249 ticks after the wrap
+       into tick 256, so the cascade holds the pointer at 256 and the backlog
+       is b = t - 256 for its whole length. At b = 2, 5, 9, 14, 20, 27 and 35,
+       on ticks of 50 cycles, the bank and a bank of the other subtable
+       (each of the four in turn) must refuse d = 16,383 - b and take one
+       less. At 150 ticks after the wrap both take d = 16,382
+     - D6
+     - 31,900
+     - 1.3
+   * - ``test=tmonext``
+     - three timeouts of one bank, deadlines 3, 3 + g1 and 3 + g1 + g2
+       (gaps of 1 to 3 ticks), wait at the port and are let through one at
+       a time, 38 cycles into a tick. In the tick before the first transfer
+       and after each, the bank and a bank of the other subtable must refuse
+       d = 16,383 - a and take one less, where a is the age of the oldest
+       timeout still waiting, and take d = 16,382 once none waits. Eight
+       rounds, one for each bank
+     - D1, D6
+     - 11,600
+     - 0.4
 
-The twelve sign-off runs take about 32 seconds together, and the others
-about 19 seconds more. Every run checks the resets it makes in
+The twelve sign-off runs take about 26 seconds together, and the others
+about 30 seconds more. Every run checks the resets it makes in
 the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
 work as usual and a transfer there is a normal one, from the fourth edge
 every ready and valid must be low, a response or timeout whose valid the
@@ -520,12 +558,15 @@ reset takes back is not an error, and ``reg_ack`` follows the same rule on
 an ARM by the backlog, by the age of the bank's oldest waiting timeout and by
 the backlogs and ages of the other subtable's banks, but only
 ``test=tmostall`` arms near those limits in a generated case. The rule on a
-waiting timeout is checked by ``test=tmorearm``, ``tmoblock``, ``test=tmomove``
-and ``tmooldest``. Every run also fails a timeout that leaves after an ARM
+waiting timeout is checked by ``test=tmorearm``, ``tmoblock``, ``test=tmomove``,
+``tmooldest``, ``test=tmoage`` and ``test=tmonext``, and the backlog of the
+other subtable by ``test=tmolag``. Every run also fails a timeout that leaves after an ARM
 of its key was answered OK with its deadline, unless that ARM was accepted
-within 12 cycles of the timeout. Not tested: ages beyond 16,400 ticks (past 24,576 the age
-modulo 16384 is above 8,192 again), and an ARM against the next waiting
-timeout of a bank after its oldest has left. A bank that stops counting a
+within 12 cycles of the timeout. Not tested: a DELETE of a record due but not yet expired,
+which the ports cannot time, and an ARM in the other subtable after a
+timeout of age 16,367 or more has left while a younger one of its bank
+still waits (see `ARMs past the age limit, behind a lagging bank and after
+a transfer`_). A bank that stops counting a
 transferred timeout a few cycles later than it does now also passes: on a
 copy of the RTL with ``exp_left`` four cycles late every run passed, and
 eight cycles late failed ``tmoblock``. An ARM is applied somewhere
@@ -533,11 +574,12 @@ between its acceptance and its answer, so the ports cannot place the end of
 the count more closely. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
-The last sixteen runs (``test=tmobound``, ``test=tmoload``,
+The last nineteen runs (``test=tmobound``, ``test=tmoload``,
 ``test=tmoflood``, ``test=tmowindow``, ``test=tmohold``, ``test=tmostarve``,
 ``test=tmocascade``, ``test=reorder``, ``test=tmofar``, ``test=tmoguard``,
 ``test=tmolong``, ``test=tmorearm``, ``test=regskew``,
-``test=resetedge``, ``test=tmomove`` and ``test=armedload``) are run by ``tb/run.sh`` and by
+``test=resetedge``, ``test=tmomove``, ``test=armedload``, ``test=tmoage``,
+``test=tmolag`` and ``test=tmonext``) are run by ``tb/run.sh`` and by
 ``make bench-extra`` on every landing, since sign-off takes twelve runs at
 most. ``tmoblock`` and ``tmooldest`` follow ``test=peak`` and
 ``test=latency`` so that sign-off's mutation check sees them.
@@ -1429,6 +1471,89 @@ record of the bank.
      - ``test=peak also=tmoblock``
      - ARM of 9c4f5814 with d 0 at a = 16367 accepted at 68845 answered 0,
        expected RANGE
+
+ARMs past the age limit, behind a lagging bank and after a transfer
+===================================================================
+
+``test=tmoage``, ``test=tmolag`` and ``test=tmonext`` check the ARM limit
+where the bank or the other subtable is in a state that holds still for
+many ticks. The bench needs the exact bank time of every ARM, so it stops
+the prescaler, reads ``TICK_COUNT`` and restarts it with ticks of 50 cycles
+from a release edge that it knows to the cycle, as ``tmoblock`` does. Every
+ARM is accepted 15 to 27 cycles into its tick and at least 27 cycles after
+the last transfer on the timeout port, so it is never near a tick, a
+transfer or a step of the backlog.
+
+``test=tmolag`` needs a backlog with no timeout waiting. We arm 240 records
+of one bank into coarse slot 1, with the prescaler stopped at bank time 0,
+so the wrap into tick 256 moves all of them one at a time. The pointer
+steps on only after the last move, so the backlog is t - 256 for the whole
+cascade. The bank's own answers confirm it: if the cascade ended before the
+last point (b = 35), the bank would take d = 16,383 - b there and the run
+would fail.
+
+To see that each check can fail, we made each change below in one scratch
+copy of the RTL, enabled by a plusarg, and ran the three runs on it. On the
+copy without a plusarg all three pass.
+
+.. list-table:: Runs on changed copies of the RTL
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - change
+     - run
+     - first error of the run's own check
+   * - the bank's block is not kept once the age passes 16,383
+       (``own_wait_block``)
+     - ``test=tmoage``
+     - ARM of b6466d94 with d 0 at a = 16384 accepted at 68695 answered
+       0, expected RANGE
+   * - ``live_block`` is not kept once the age passes 16,383
+     - ``test=tmoage``
+     - ARM of ccb39544 with d 0 at a = 16384 accepted at 68698 answered
+       0, expected RANGE
+   * - both blocks stay set after the last timeout has left
+     - ``test=tmoage``
+     - ARM of 910b5ad3 with d 16382 at a = 25002 accepted at 112265
+       answered 4, expected OK
+   * - ``live_deadline`` gives the bank time instead of the pointer, so
+       the backlog never reaches the other subtable
+     - ``test=tmolag``
+     - ARM of c010a2ad with d 16381 at a = 2 accepted at 7961 answered 0,
+       expected RANGE
+   * - the other subtable's age is counted one tick high
+     - ``test=tmolag``
+     - ARM of 68610e4d with d 16380 at a = 2 accepted at 7964 answered 4,
+       expected OK
+   * - after a transfer the bank counts none of its timeouts until none
+       waits
+     - ``test=tmonext``
+     - ARM of bf7b6e63 with d 16378 at a = 5 accepted at 1015 answered 0,
+       expected RANGE
+   * - the bank keeps counting the first deadline that waited until none
+       waits
+     - ``test=tmonext``
+     - ARM of fc2f1069 with d 16377 at a = 5 accepted at 1018 answered 4,
+       expected OK
+
+In ``test=tmoage`` the first change fails only the ARMs in the bank and
+the second only those in the other subtable. The two changes for
+``test=tmolag`` reach only what the other subtable sees, so only its ARMs
+fail, while in ``test=tmonext`` the bank and the other subtable fail in the
+same tick, from the first transfer on.
+
+One case stays open. The Timers section refuses every ARM in the other
+subtable while one of its banks has a waiting timeout of age 16,367 or more,
+and otherwise limits d by the ages that wait. On the present RTL the bank's
+``live_block`` stays set after that timeout has left, as long as any other
+timeout of the bank waits. We held two timeouts of w2, 40 ticks apart, and
+let the older one through at an age of 16,372 and of 16,390. In the next
+tick the younger one had a = 16,333 and 16,351, and e1 refused ARMs of
+d = 16,382 - a and of d = 0, which the wording would accept. The bank w2
+itself answered as the Timers section says in both cases (the limit by the
+younger one at 16,372, and every ARM refused at 16,390, since the age had
+reached 16,383). The refusal is on the safe side, but the specification and
+the RTL disagree, so this case is in no run until one of them is changed.
 
 Power of the routed levels
 ==========================

@@ -253,7 +253,9 @@ into the same limit register. The value is five edges old when an ARM uses
 it, but live deadlines only move forward, so it can only be older than the
 true one and refuse more. Its age can no longer be told beyond 16,383 either.
 The owning bank therefore raises ``live_block`` once its oldest waiting
-timeout is 16,367 ticks old, and the spine passes the OR of those flags with
+timeout is 16,367 ticks old and holds it until none of its timeouts waits,
+since the younger ones' ages are no longer told apart either. The spine
+passes the OR of those flags with
 the deadline, so the 16 ticks of margin cover any ticks during the delay. For
 example, at *t* = 0x5FF with
 *b* = 0, ``d`` = 4 gives *T* = 0x604. The pointer time *P* is ``t - b`` at

@@ -306,8 +306,9 @@ A key has one bucket in each subtable, and a DELETE and an INSERT can move it
 to the other one while a timeout of its old record still waits, or while its
 old record is due and not yet expired. So the rule extends to the four banks
 of the other subtable: the ARM is also refused if ``m + d + 1 > 16383``, where
-``m`` is the largest of those banks' backlogs and ages ``a``, and every ARM is
-refused while one of them has a waiting timeout of age 16,367 or more. Those
+``m`` is the largest of those banks' backlogs and ages ``a``. Once one of them
+has a waiting timeout of age 16,367 or more, every ARM is refused until none
+of that bank's timeouts waits, even after the old one has left. Those
 banks' figures are taken five cycles before the ARM is applied, which is
 never before the ARM was accepted. So an ARM is accepted for any ``d`` up to ``16382 - max(b, a, m)``, and
 its deadline never equals the deadline of a timeout that can still leave for
@@ -730,7 +731,7 @@ and lane B RDMA events; each lane is seen by the four banks of its side, and
    * - ``live_block``
      - out
      - 1
-     - a timeout of age 16,367 ticks or more waits
+     - a timeout of age 16,367 ticks or more has waited, and a timeout still waits
    * - ``other_deadline``, ``other_block``
      - in
      - 14, 1

@@ -565,8 +565,8 @@ of its key was answered OK with its deadline, unless that ARM was accepted
 within 12 cycles of the timeout. Not tested: a DELETE of a record due but not yet expired,
 which the ports cannot time, and an ARM in the other subtable after a
 timeout of age 16,367 or more has left while a younger one of its bank
-still waits (see `ARMs past the age limit, behind a lagging bank and after
-a transfer`_). A bank that stops counting a
+still waits, which was run only outside the bench (see `ARMs past the age
+limit, behind a lagging bank and after a transfer`_). A bank that stops counting a
 transferred timeout a few cycles later than it does now also passes: on a
 copy of the RTL with ``exp_left`` four cycles late every run passed, and
 eight cycles late failed ``tmoblock``. An ARM is applied somewhere
@@ -1542,18 +1542,13 @@ the second only those in the other subtable. The two changes for
 fail, while in ``test=tmonext`` the bank and the other subtable fail in the
 same tick, from the first transfer on.
 
-One case stays open. The Timers section refuses every ARM in the other
-subtable while one of its banks has a waiting timeout of age 16,367 or more,
-and otherwise limits d by the ages that wait. On the present RTL the bank's
-``live_block`` stays set after that timeout has left, as long as any other
-timeout of the bank waits. We held two timeouts of w2, 40 ticks apart, and
-let the older one through at an age of 16,372 and of 16,390. In the next
-tick the younger one had a = 16,333 and 16,351, and e1 refused ARMs of
-d = 16,382 - a and of d = 0, which the wording would accept. The bank w2
-itself answered as the Timers section says in both cases (the limit by the
-younger one at 16,372, and every ARM refused at 16,390, since the age had
-reached 16,383). The refusal is on the safe side, but the specification and
-the RTL disagree, so this case is in no run until one of them is changed.
+One more case was run once outside the bench and is in no run. We held two
+timeouts of w2, 40 ticks apart, and let the older one through at an age of
+16,372 and of 16,390. In the next tick the younger one had a = 16,333 and
+16,351, and e1 refused ARMs of d = 16,382 - a and of d = 0, since
+``live_block`` stays set until none of the bank's timeouts waits, as the
+Timers section states. The bank w2 itself refused by the younger one's age
+at 16,372, and every ARM at 16,390, since the age had reached 16,383.
 
 Power of the routed levels
 ==========================

@@ -2100,7 +2100,8 @@ def tmoqueue(case):
 # timeouts under a stream of unlinks
 
 UNLINK_POOL = 96
-UNLINK_DUE = 4
+UNLINK_DUE = 9
+UNLINK_DELAY = 8
 UNLINK_FAR = 7000
 
 
@@ -2116,9 +2117,11 @@ def tmounlink(case):
     # The pool is armed far ahead into the coarse wheel, each record alone on way 0 of
     # its bucket, so every DISARM is an unlink whose neighbours take passes of their
     # own. The odd records go first, while both their neighbours are still listed, then
-    # the even ones. The job queue stays full for the whole stream, and four records
-    # fall due six ticks into it, so only the wheel's turns bring their timeouts out
-    # within the bound.
+    # the even ones. The job queue stays full for the whole stream, and nine records
+    # fall due nine ticks into it, so only the wheel's turns bring their timeouts out
+    # within the bound. The group is this large because the bound grows by 48 cycles
+    # a record, while a manager that undercharges the unlinks spends about 100 cycles
+    # of jobs on each expiry after the first.
     case.late_bound(True, BOUND_BASE, BOUND_STEP, BOUND_WINDOW)
     for bank in range(8):
         loads = collections.Counter(record.bucket for record in case.model.records.values() if record.bank == bank)
@@ -2132,7 +2135,7 @@ def tmounlink(case):
         case.quiet()
         case.align(ANY_TICK, 1)
         for n, key in enumerate(due):
-            case.single(n % 2, key, xm.OP_ARM, 5, exact=True)
+            case.single(n % 2, key, xm.OP_ARM, UNLINK_DELAY, exact=True)
             case.expect_timeout(key)
         for n, key in enumerate(pool[1::2] + pool[0::2]):
             case.single(n % 2, key, xm.OP_DISARM, exact=True)

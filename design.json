@@ -74,7 +74,7 @@
    "+test=tables",
    "+test=backpressure +also=older_odd",
    "+test=timers",
-   "+test=tmostall",
+   "+test=tmostall +also=tmonext",
    "+test=regs",
    "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
    "+test=l1",

@@ -2263,6 +2263,117 @@ module xcm_tb;
     rearm_round(3, 1'b1, RANGE_LIMIT - 3, 2, 14'h2AAA);
   endtask
 
+  // an ARM against the second held timeout of a bank
+  //
+  // Two records of one bank are due at tick NEXT_DEADLINE while tmo_ready is low, so the
+  // spine takes both, the second into the holding register. One transfer lets the first
+  // go, and the bank then keeps the second's deadline in the entry that the first left.
+  // ARMs of the first key NEXT_AGE ticks after the deadline must count a from the second.
+  // The deadline has bit 6 set, as it is the bit that a mutant of that entry cleared.
+
+  localparam logic [13:0] NEXT_DEADLINE = 14'h0043;
+  localparam int NEXT_AGE = 2;
+  localparam int NEXT_TAKEN = 40;
+
+  task automatic tmonext();
+    logic [31:0] keys[2];
+    logic [31:0] gone;
+    logic [31:0] kept;
+    longint deadline_tick;
+    int row;
+    int rearm_time;
+
+    // The core reset also resets the registers, so the ticks are stopped after it, well
+    // before the first tick of the reset period, and bank time stays 0 until the enable.
+    core_reset_pulse();
+    core_reset_hit = 1'b0;
+    wait_ready();
+    clear_table_model();
+    register_write(REG_CONTROL, 0);
+    register_write(REG_TICK_PERIOD, REARM_PERIOD - 1);
+    register_read_check(REG_TICK_COUNT, 0, 0, 0);
+    logging = 1'b1;
+    answer_log.delete();
+    timeout_log.delete();
+
+    // two keys on one west row, on different buckets, so both inserts go west
+    row = int'(random_word() % 4);
+    keys[0] = key_on_row(0, row, -1);
+    bucket_used[0][place(keys[0], 0)] = 1'b1;
+    keys[1] = key_on_row(0, row, -1);
+    bucket_used[0][place(keys[1], 0)] = 1'b1;
+    foreach (keys[n]) single(n, keys[n], OP_INSERT, 60'(random_word()), 0, 1'b1);
+    foreach (keys[n]) single(n, keys[n], OP_ARM, 60'(NEXT_DEADLINE - 14'd1), 0, 1'b1);
+    wait_quiet(2000);
+    tmo_mode = 2;
+    next_cycle();
+    register_write(REG_CONTROL, 1);
+
+    // the first timeout is presented, and the second is taken behind it
+    while (!tmo_seen) begin
+      next_cycle();
+      if (cycle > core_release_at + longint'(REARM_PERIOD) * int'(NEXT_DEADLINE) + 20000) begin
+        fail("tmonext: no timeout presented");
+        return;
+      end
+    end
+    deadline_tick = tmo_first - EXPIRY_LEAD;
+    gone = tmo_held[47:16];
+    kept = gone == keys[0] ? keys[1] : keys[0];
+    if (tmo_held !== {gone, 2'b00, NEXT_DEADLINE} || (gone !== keys[0] && gone !== keys[1]))
+      fail($sformatf("tmonext: timeout %h presented, expected one of %h and %h with deadline %h",
+                     tmo_held, keys[0], keys[1], NEXT_DEADLINE));
+    while (cycle < deadline_tick + NEXT_TAKEN) next_cycle();
+
+    // tmo_ready high for exactly one edge
+    tmo_mode = 0;
+    next_cycle();
+    tmo_mode = 2;
+    wait_cycles(4);
+    if (!tmo_seen || tmo_held !== {kept, 2'b00, NEXT_DEADLINE})
+      fail($sformatf("tmonext: after one transfer the port shows %h, expected %h",
+                     tmo_held, {kept, 2'b00, NEXT_DEADLINE}));
+
+    // one ARM over the limit, one at it
+    rearm_time = int'(NEXT_DEADLINE) + NEXT_AGE;
+    for (int n = 0; n < 2; n++) begin
+      event_t entry;
+      int delay;
+      delay = RANGE_LIMIT - NEXT_AGE - n;
+      while (cycle < deadline_tick + longint'(NEXT_AGE) * REARM_PERIOD + ARM_LEAD + 6 * n - 1) next_cycle();
+      entry = make_event(n, gone, OP_ARM, 60'(delay), 0);
+      if (NEXT_AGE + delay + 1 > RANGE_LIMIT) entry.status = ST_RANGE;
+      if (n == TCP) present(entry, 1'b1, entry, 1'b0, 1'b1);
+      else present(entry, 1'b0, entry, 1'b1, 1'b1);
+    end
+    wait_quiet(2000);
+    tmo_mode = 0;
+    wait_cycles(200);
+
+    foreach (answer_log[index]) begin
+      event_t answer;
+      int delay;
+      answer = answer_log[index];
+      if (answer.opcode != OP_ARM || answer.accepted < deadline_tick) continue;
+      delay = int'(answer.argument[13:0]);
+      if (answer.data[79:76] === ST_OK && answer.data[42:29] !== 14'((rearm_time + delay + 1) % 16384))
+        fail($sformatf("tmonext: ARM of %h with d %0d at bank time %0d answered deadline %h, expected %h",
+                       gone, delay, rearm_time, answer.data[42:29], 14'((rearm_time + delay + 1) % 16384)));
+    end
+    if (timeout_log.size() != 2 || timeout_log[0].key !== gone || timeout_log[1].key !== kept
+        || timeout_log[0].deadline !== NEXT_DEADLINE || timeout_log[1].deadline !== NEXT_DEADLINE)
+      fail($sformatf("tmonext: %0d timeouts transferred, expected %h and then %h with deadline %h",
+                     timeout_log.size(), gone, kept, NEXT_DEADLINE));
+    $display("tmonext: bank w%0d, deadline %h, ARMs of d %0d and %0d at bank time %0d (a = %0d from the second timeout)",
+             row, NEXT_DEADLINE, RANGE_LIMIT - NEXT_AGE, RANGE_LIMIT - NEXT_AGE - 1, rearm_time, NEXT_AGE);
+    logging = 1'b0;
+
+    core_reset_pulse();
+    core_reset_hit = 1'b0;
+    wait_ready();
+    clear_table_model();
+  endtask
+
   // register fields that reach their pins after the request
   //
   // Every field of a transfer comes from the same reg_clk edge as reg_req, with its own
@@ -3261,7 +3372,7 @@ module xcm_tb;
 
   function automatic bit built_in(string name);
     return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge"
-           || name == "tmoblock" || name == "tmomove" || name == "tmooldest";
+           || name == "tmoblock" || name == "tmomove" || name == "tmooldest" || name == "tmonext";
   endfunction
 
   task automatic run_built_in(string name);
@@ -3273,6 +3384,7 @@ module xcm_tb;
       "tmoblock": tmoblock();
       "tmomove": tmomove();
       "tmooldest": tmooldest();
+      "tmonext": tmonext();
       default: resetedge();
     endcase
   endtask

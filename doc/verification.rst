@@ -269,9 +269,9 @@ and a combined run counts both parts.
        ``tmounlink`` (see `Mutants of the bank after the waiting-timeout
        limit`_)
      - N1, N2, N3, L5, S4
-     - 181,400
-     - 8.8
-   * - ``test=tmostall``
+     - 182,300
+     - 6.8
+   * - ``test=tmostall also=tmonext``
      - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
        with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
        bank w1, and in e2, a bank of the other subtable with no expiries,
@@ -281,10 +281,14 @@ and a combined run counts both parts.
        and its W1C, the backlog draining, and a later arm of 16,300 ticks; a short timer in every bank before the
        stall, so that the wheel later comes round to the revolution in which
        it was linked; arms of 16,382 ticks in every bank, whose deadline lies
-       in the pointer's own coarse slot but behind the pointer
-     - L4, S3, S6
-     - 113,000
-     - 3.5
+       in the pointer's own coarse slot but behind the pointer. Then
+       ``tmonext``, two timeouts of one west bank held by a low
+       ``tmo_ready``, one transfer, and ARMs at a = 2 that must count from
+       the second timeout (see `Mutants of the bank after the waiting-timeout
+       limit`_)
+     - L4, S3, S6, D1
+     - 117,900
+     - 4.1
    * - ``test=regs``
      - reset values, field widths, writes to read-only registers, W1C of
        ``TICK_LOST``, 16 unmapped addresses, a stopped prescaler, a new tick
@@ -456,9 +460,8 @@ and a combined run counts both parts.
        exactly. Two more rounds hold timeouts with deadlines 0x1555 (a = 1)
        and 0x2AAA (a = 3, after DELETE and INSERT), which together set every
        deadline bit, with ticks of 8 cycles until 64 ticks before the
-       deadline. Copies of the RTL whose kept deadline of a held timeout has
-       bit 6, 0 or 13 stuck at 0 (the bank's surviving mutant 0 of run 031)
-       fail it
+       deadline. Copies of the RTL whose deadline of the held timeout (sent
+       entry 0) has bit 6, 0 or 13 stuck at 0 fail it
      - D1
      - 147,000
      - 7.6
@@ -510,8 +513,9 @@ and a combined run counts both parts.
      - 45,800
      - 2.5
 
-The twelve sign-off runs take about 32 seconds together, and the others
-about 19 seconds more. Every run checks the resets it makes in
+The twelve sign-off runs take about 26 seconds together, as they did before
+``tmonext`` and the longer ``tmounlink`` on the same machine, and the other
+sixteen about 21 seconds more. Every run checks the resets it makes in
 the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
 work as usual and a transfer there is a normal one, from the fourth edge
 every ready and valid must be low, a response or timeout whose valid the
@@ -520,12 +524,13 @@ reset takes back is not an error, and ``reg_ack`` follows the same rule on
 an ARM by the backlog, by the age of the bank's oldest waiting timeout and by
 the backlogs and ages of the other subtable's banks, but only
 ``test=tmostall`` arms near those limits in a generated case. The rule on a
-waiting timeout is checked by ``test=tmorearm``, ``tmoblock``, ``test=tmomove``
-and ``tmooldest``. Every run also fails a timeout that leaves after an ARM
+waiting timeout is checked by ``test=tmorearm``, ``tmoblock``, ``test=tmomove``,
+``tmooldest`` and ``tmonext``. Every run also fails a timeout that leaves after an ARM
 of its key was answered OK with its deadline, unless that ARM was accepted
 within 12 cycles of the timeout. Not tested: ages beyond 16,400 ticks (past 24,576 the age
 modulo 16384 is above 8,192 again), and an ARM against the next waiting
-timeout of a bank after its oldest has left. A bank that stops counting a
+timeout of a bank after its oldest has left other than in ``tmonext``, which
+does this once in one west bank at a = 2. A bank that stops counting a
 transferred timeout a few cycles later than it does now also passes: on a
 copy of the RTL with ``exp_left`` four cycles late every run passed, and
 eight cycles late failed ``tmoblock``. An ARM is applied somewhere
@@ -889,7 +894,7 @@ that checks the reach fails when the probe is not built.
      - 23
      - 5 (bank w1)
    * - ``test=timers``
-     - 94
+     - 105
      - 0
    * - ``test=tmostall``
      - 76
@@ -1152,23 +1157,20 @@ the expiry, so the branch may or may not be reached.
 Mutants of the bank after the waiting-timeout limit
 ===================================================
 
-Sign-off's mutation check of the bank partition in run 031 (second build,
-with the ARM limit by the oldest waiting timeout) caught 26 of 30 mutants and
-17 of 20 control mutants. Survivor 0 is now caught by ``test=tmorearm``, and
-the other six are below. The bank's check builds one mutated netlist of
-``xcm_bank`` (``mutated.v``) and runs the top's testbench and its twelve
-sign-off runs on it, so all eight bank instances carry the change. Where the
-change sits in a loop, only one unrolled copy has it. We found that copy by
-following the mutant's select signal in ``mutated.v`` to its operands: job
-entry 2 for mutant 14, record 1 of the access against the stage-2 op for
-mutant 29, and pending slot 2 for mutant 101. We then made all six changes in
-one scratch copy of the RTL, each enabled by a plusarg of the simulation, in
-the same unrolled copy and in every bank, and ran every run of
-``tb/runs.txt`` and ``BENCH_EXTRA`` with ``+verilator+noassert``. Only
-mutants 14 and 111 failed a run, both ``test=tmoguard``, which is not one of
-the twelve, and mutant 111 only in the run's probe step. Separate copies
-with only the change of mutant 14 or 18 fail the new cases with the same
-first errors as the table below gives.
+Sign-off's mutation check of the bank partition in run 033, on the present
+RTL, caught 27 of 30 mutants and 18 of 20 control mutants. The bank's check
+builds one mutated netlist of ``xcm_bank`` (``mutated.v``) and runs the top's
+testbench and its twelve sign-off runs on it, so all eight bank instances
+carry the change. Where the change sits in a loop, only one unrolled copy has
+it. We found that copy by following the mutant's select signal in
+``mutated.v`` to its operands: sent entry 1 of the expiry queue for mutant 0,
+record 1 of the access against the stage-2 op for mutant 29, and pending slot
+2 for mutant 102. We then made the five changes in one scratch copy of the
+RTL, each enabled by a plusarg of the simulation, in the same unrolled copy
+and in every bank, and ran them with ``+verilator+noassert``, since the
+mutated netlist has no assertions. The same changes survived run 031's check
+as mutants 0, 18, 29, 101 and 102, when ``tmoqueue`` and ``tmounlink`` were
+written for its mutants 14 and 18.
 
 .. list-table::
    :header-rows: 1
@@ -1178,12 +1180,12 @@ first errors as the table below gives.
      - bank
      - change
      - caught now by
-   * - 14
+   * - 0
      - every bank
-     - job entry 2 compared in the step-clash check with the next pointer
-       with bit 10 cleared (``clash_now``)
-     - ``test=timers``, steps of ``tmoqueue``
-   * - 18
+     - bit 6 cleared in the deadline that the expiry queue keeps for the
+       second timeout the spine takes from the bank (sent entry 1)
+     - ``test=tmostall``, steps of ``tmonext``
+   * - 19
      - every bank
      - cycles of an unlink job not counted as job cycles in the credit
        (``job_cycle``), apart from the cycle in which it starts
@@ -1193,62 +1195,71 @@ first errors as the table below gives.
      - record 1 of an access does not wait for an op in stage 2 on its
        bucket (``inflight_clash``)
      - nothing, see the arguments below
-   * - 101
+   * - 102
      - every bank
      - pending slot 2 stays committing in the cycle after its grant instead
        of going to writing
      - nothing, see the arguments below
-   * - 102
+   * - 103
      - every bank
      - every cycle of a busy manager counts as a wheel cycle
        (``wheel_cycle``)
      - nothing, see the arguments below
-   * - 111
-     - every bank
-     - the read-ahead never marks the next fine slot empty
-       (``ahead_empty``), so every step is a full step
-     - nothing, see the arguments below
 
-The two new cases run alone (``+test=tmoqueue``, ``+test=tmounlink``) and
-after ``tmoclaim`` and ``tmoshare`` at the end of ``test=timers``, so that
-sign-off's runs include them. Both cover every bank.
+Mutant 0 passes ``test=tmorearm``. That run holds one timeout of a bank at the
+port, whose deadline always sits in sent entry 0, and the copies of the RTL
+that it was shown to fail had changed that entry. Entry 1 is filled only when
+the spine takes a second timeout of the bank before the first has left, and
+its deadline counts in the age only after the first has left.
 
+``tmonext`` runs after ``test=tmostall`` and alone (``+test=tmonext``).
+``tmounlink`` runs alone and after ``tmoclaim``, ``tmoshare`` and ``tmoqueue``
+at the end of ``test=timers``, so that sign-off's runs include them.
+
+* ``tmonext``: two records of one west bank are armed from bank time 0 with
+  deadline 0x43, which has bit 6 set, with ticks of 50 cycles and
+  ``tmo_ready`` low. The spine presents one timeout and takes the other into
+  its holding register. The testbench then raises ``tmo_ready`` for exactly
+  one edge, so the first leaves, and two ticks after the deadline arms the
+  first key with d = 16,381 and 16,380. The age now counts from the second
+  timeout, so the answers must be RANGE and OK, and the second timeout must
+  leave once ``tmo_ready`` is high again. With mutant 0 the bank keeps
+  deadline 0x03 for the second timeout, counts a = 66 and refuses both ARMs.
 * ``tmoqueue``: in each bank, an ARM of delay 0 is applied just before a
   tick, behind one to four re-arms with both neighbours. The first re-arm
   runs through the tick, so the ARM waits in job entry 0, 1, 2 or 3 when
   the step to its deadline is owed, and the step must wait until the ARM
   is linked. ``ALIGN`` takes a span for this case, and its ticks lie between
   1,064 and 1,808 modulo 2,048, where bit 10 of the pointer is set. With
-  mutant 14 the step passes the ARM in entry 2. The ARM then finds its
-  deadline at the pointer, is linked into the coarse slot at the pointer as
-  if it were a revolution ahead, and would leave 16,384 ticks late. The
-  ARMs queued third and fourth are lost in every bank, because the fourth
-  moves up to entry 2 when the second re-arm starts. On the unchanged RTL
-  the worst timeout leaves 90 cycles after its tick (least margin 238
-  cycles). ``test=tmoguard`` also reaches entry 2 with a pointer of this
-  kind, but it is outside the twelve.
+  run 031's mutant 14 the step passes the ARM in entry 2. The ARM then finds
+  its deadline at the pointer, is linked into the coarse slot at the pointer
+  as if it were a revolution ahead, and would leave 16,384 ticks late. In
+  ``test=timers`` the worst timeout of these steps leaves 69 cycles after
+  its tick (least margin 257 cycles).
 * ``tmounlink``: in each bank, 96 records, each alone on way 0 of its
   bucket, are armed 7,000 ticks ahead, so every DISARM of them is an
-  unlink whose neighbours take SRAM passes of their own. Four ARMs with
-  d = 5 are followed by the 96 DISARMs back to back, odd records first
+  unlink whose neighbours take SRAM passes of their own. Nine ARMs with
+  d = 8 are followed by the 96 DISARMs back to back, odd records first
   while both their neighbours are still listed. The job queue stays full
   for the whole stream, and the bank holds the rest of the DISARMs at its
   queue head. Every timeout is held to the bound. On the unchanged RTL the
-  worst timeout leaves 56 cycles after its tick (least margin 249 cycles).
-  With mutant 18 an unlink adds one to the credit instead of its length,
-  so the wheel's overruns are repaid at one cycle a job. The third and
-  fourth records of a bank leave up to 568 cycles after their tick against
-  bounds of 376 and 424 cycles, in every bank.
+  worst timeout of these steps leaves 99 cycles after its tick (least
+  margin 259 cycles). With mutant 19 an unlink adds one to the credit
+  instead of its length, so after each expiry of 11 cycles the wheel waits
+  for eleven unlinks, about 100 cycles, where the bound grows by 48 cycles
+  a record. The seventh to ninth records of a bank leave up to 772 cycles
+  after their tick against bounds of 568 to 664 cycles, in seven banks of
+  the eight in ``test=timers``. Alone, the case fails in each of the first
+  seven banks before the error limit stops the run.
 
-We tried larger groups while writing ``tmounlink``. With twelve records due
-at once the mutant passed (536 cycles against 808 with n = 11), because the
-bound grows by 48 cycles a record, while the mutant's latest timeout came no
-later than with four. With a pool of 56 or 64 records, one bank of the eight
-passed. Only ``test=timers`` gets longer, from 115,200 to 188,058 cycles,
-most of it the wait of ``tmoqueue`` for its span. Its time in the run table was measured on
-a slower machine than the other rows. There the unchanged ``test=timers``
-took 7.9 seconds before the change and 12.4 after, and the twelve sign-off
-runs 30.7 and 34.8 seconds together.
+The present list manager, with its shorter jobs, took ``tmounlink`` out of
+reach of mutant 19 with four records due, whose last left 334 cycles after
+its tick against a bound of 424. Run alone, seven to nine records due eight ticks
+ahead fail the mutant in every bank that the run reaches, seven by up to 29
+cycles and nine by up to 94. The mutant's lateness does not keep growing with the group: with
+twelve records due and a pool of 128 it passed (785 cycles against 808).
+With d = 2 the records fall due before the job queue has filled, and the
+mutant passed with eight and with ten records.
 
 .. list-table:: Runs on the unchanged RTL and on each mutant, port checks only
    :header-rows: 1
@@ -1260,35 +1271,30 @@ runs 30.7 and 34.8 seconds together.
    * - unchanged
      - none
      -
-   * - mutant 14
-     - ``test=timers``, ``test=tmoguard``, ``test=tmoqueue``
-     - timeout of b928cf87 deadline 2458 lost (armed at 149847 with d 0)
-   * - mutant 18
+   * - mutant 0
+     - ``test=tmostall also=tmonext``, ``test=tmonext``
+     - status 4, expected 0, for RDMA key e3fbc474 opcode 4 argument
+       000000000003ffc accepted at 117375 (the ARM with d = 16,380)
+   * - mutant 19
      - ``test=timers``, ``test=tmounlink``
-     - timeout of ebf47873 deadline 289b at 167773, 459 cycles after its
-       tick, over the bound of 424 with n = 3
+     - timeout of a000b88f deadline 27ae at 164171, 649 cycles after its
+       tick, over the bound of 616 with n = 7
    * - mutant 29
-     - none
-     -
-   * - mutant 101
      - none
      -
    * - mutant 102
      - none
      -
-   * - mutant 111
-     - ``test=tmoguard`` (probe step only)
-     - stepped guard of bank 0 held 0 steps with an arm due, expected at
-       least 1
+   * - mutant 103
+     - none
+     -
 
-The failure of ``test=tmoguard`` on mutant 111 comes from the probe of the
-list manager's ``stepped`` guard (see `Timeout lateness`_), which reads RTL
-signals and is not a check at the ports. Sign-off's bench builds leave the
-probe out. Every timeout of that run stays within the bound.
-
-The remaining four changes cannot be seen at the ports, for the reasons
-below. Mutants 29 and 102 gave the same latency, lateness and throughput
-figures as the unchanged RTL in all twenty-eight runs.
+We ran every run of ``tb/runs.txt`` and ``BENCH_EXTRA``, and ``tmonext``
+and ``tmounlink`` alone, on each change. The remaining three cannot be seen
+at the ports, for the reasons below. Mutant 103 gave the same figures as the
+unchanged RTL in every run. Mutants 29 and 102 gave the same answers, with
+latencies and lateness a few cycles apart in four and nine runs, and
+``test=armedload`` measured 1.619 and 1.617 events per cycle against 1.617.
 
 - Mutant 29. The access engine waits while an op in stage 1 or stage 2 is
   on one of its buckets, and the change drops the check of record 1 (a
@@ -1301,7 +1307,7 @@ figures as the unchanged RTL in all twenty-eight runs.
   grant. The answers carry the armed bit and deadline, which a neighbour's
   link write does not change. So both designs read and write the same words
   in the same order, and the manager can only be granted a cycle earlier.
-- Mutant 101. Pending slot 2 stays committing in the cycle after its grant,
+- Mutant 102. Pending slot 2 stays committing in the cycle after its grant,
   and the write that follows the grant still frees it at the next edge. In
   that one cycle it can be the lowest committing slot again, so the choice
   registered for the next cycle asks for it once more. If that request is
@@ -1310,29 +1316,24 @@ figures as the unchanged RTL in all twenty-eight runs.
   writes. Nothing can have changed them in between, because the bucket is
   held through the cycle after the grant, and the repeated request holds
   issue in the cycle after that, so no op on the bucket and no claim of the
-  freed slot can come first. If a write-back or the list manager's slot
-  takes that cycle, the request moves to another slot at the next edge.
-  The answers and timeouts stay the same, and an op behind a commit of slot
-  2 can issue one cycle later. ``test=workload`` took 12,221 cycles against
-  12,165 and measured the same 1.669 events per cycle.
-- Mutant 102. The credit update gives a job cycle precedence, so the only
+  freed slot can come first. The list manager writes no tag word and
+  touches only armed records and their neighbours, and the new record can
+  be armed only by an op that issues later. If a write-back or the list
+  manager's slot takes that cycle, the request moves to another slot at the
+  next edge. The answers and timeouts stay the same, and an op behind a
+  commit of slot 2 can issue one cycle later. On the mutant
+  ``test=workload`` took 7,681 cycles against 7,698 (1.823 events per
+  cycle against 1.819).
+- Mutant 103. The credit update gives a job cycle precedence, so the only
   cycles that change are job cycles at the credit's limit of 63, where the
   credit now drops to 62 instead of holding. The wheel's next turn can
   therefore end one cycle sooner. The derivation of the bound in the
   interface specification leaves the wheel 51 cycles in hand (63 less 12
-  cycles of giving way). With 50 the sum is 273 + 48n, still within
-  280 + 48n. The credit reaches 63 only while jobs run for more than 63
-  cycles and the wheel owes work that it cannot start.
-- Mutant 111. Without the read-ahead every pointer step is a full step in
-  ``IDLE`` with a walk of its slot, 2 cycles of the wheel taken in its
-  turns, instead of a count beside the running job. The bound's derivation
-  already counts each step at 4 cycles with jobs beside it, against ticks at
-  least 8 cycles apart, and jobs still get half of the manager, so the
-  bound holds. The latest timeouts leave later on the mutant (406 to 430
-  cycles after the tick in ``test=workload``, 69 to 92 in
-  ``test=tmoflood``), the least margin of any run is 156 cycles, and
-  ``test=workload`` measures 1.632 events per cycle against 1.669, above
-  the 1.5 required.
+  cycles of giving way). With 50 the sum is 181 + 34n instead of
+  180 + 34n, and for n up to 2 the wheel's work of at most 49 cycles still
+  fits in hand, so the bound of 280 + 48n holds. The credit reaches 63 only
+  while jobs run for more than 63 cycles and the wheel owes work that it
+  cannot start.
 
 Mutants of the shared time
 ==========================

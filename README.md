@@ -100,20 +100,22 @@ Open, each with its figure in `signoff/pending`:
   crossing, and R0's answer status into the TCP reorder buffer), hold
   -22.1 ps at FF and 131 slew pins; the top's sign-off, flat timing, the
   port budgets and the clock script were last run on run 030's trial N4.
-- Bank mutants: the bank's mutation check last ran on run 031's layout
-  (28 of 30 and 17 of 20 caught with the bench of run 032), on the list
-  manager before row D7. The verification plan argues survivors 29, 101,
-  102 and 111 of that run. The check runs again with the bank's sign-off of
-  run 033.
+- Bank mutants: the bank's mutation check of run 033 on the present RTL
+  caught 27 of 30 mutants and 18 of 20 control mutants. Survivor 0 now fails
+  `tmonext` (after `test=tmostall`) and survivor 19 `test=timers` (the steps
+  of `tmounlink`), on copies of the RTL with each change by hand. The
+  verification plan argues survivors 29, 102 and 103. The check has not run
+  again with the new tests.
 - The ARM limit by the oldest waiting timeout is tested at a = 1, 2, 3 and
   40 ticks (`test=tmorearm`), from about 16,330 to 16,400 ticks with the
   four cycles after a transfer and the other subtable's block at 16,367
   ticks in every bank of either subtable (`tmoblock`), and across
   subtables at a = 2 and 40 (`test=tmomove`) and at a = 7 with the oldest
-  of two timeouts in each row of either subtable (`tmooldest`). Ages
+  of two timeouts in each row of either subtable (`tmooldest`). An ARM
+  against a bank's second held timeout after the first has left is tested
+  once, in one west bank at a = 2 (`tmonext`). Ages
   beyond 16,400 ticks, a backlog of the other subtable without a waiting
-  timeout, an ARM against a bank's next waiting timeout after its oldest
-  has left, and a DELETE of a record due but not yet expired (the ports
+  timeout, and a DELETE of a record due but not yet expired (the ports
   cannot time it) are not tested, and a bank that stops counting a
   transferred timeout four cycles late passes every run.
 - The 20-cycle bound for a lookup behind an insert on its bucket holds only

@@ -74,7 +74,7 @@
    "+test=tables",
    "+test=backpressure +also=older_odd",
    "+test=timers",
-   "+test=tmostall +also=tmonext",
+   "+test=tmostall +also=tmotwin",
    "+test=regs",
    "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
    "+test=l1",

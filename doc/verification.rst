@@ -271,7 +271,7 @@ and a combined run counts both parts.
      - N1, N2, N3, L5, S4
      - 182,300
      - 6.8
-   * - ``test=tmostall also=tmonext``
+   * - ``test=tmostall also=tmotwin``
      - ``tmo_ready`` held low for 300 and for 20,000 ticks of 4 cycles, arms
        with ``d`` = 0, 100, 16,000 and 16,300 during the stall in the stalled
        bank w1, and in e2, a bank of the other subtable with no expiries,
@@ -282,7 +282,7 @@ and a combined run counts both parts.
        stall, so that the wheel later comes round to the revolution in which
        it was linked; arms of 16,382 ticks in every bank, whose deadline lies
        in the pointer's own coarse slot but behind the pointer. Then
-       ``tmonext``, two timeouts of one west bank held by a low
+       ``tmotwin``, two timeouts of one west bank held by a low
        ``tmo_ready``, one transfer, and ARMs at a = 2 that must count from
        the second timeout (see `Mutants of the bank after the waiting-timeout
        limit`_)
@@ -514,7 +514,7 @@ and a combined run counts both parts.
      - 2.5
 
 The twelve sign-off runs take about 26 seconds together, as they did before
-``tmonext`` and the longer ``tmounlink`` on the same machine, and the other
+``tmotwin`` and the longer ``tmounlink`` on the same machine, and the other
 sixteen about 21 seconds more. Every run checks the resets it makes in
 the same way: up to the third ``clk`` edge after ``rst_n`` falls the ports
 work as usual and a transfer there is a normal one, from the fourth edge
@@ -525,11 +525,11 @@ an ARM by the backlog, by the age of the bank's oldest waiting timeout and by
 the backlogs and ages of the other subtable's banks, but only
 ``test=tmostall`` arms near those limits in a generated case. The rule on a
 waiting timeout is checked by ``test=tmorearm``, ``tmoblock``, ``test=tmomove``,
-``tmooldest`` and ``tmonext``. Every run also fails a timeout that leaves after an ARM
+``tmooldest`` and ``tmotwin``. Every run also fails a timeout that leaves after an ARM
 of its key was answered OK with its deadline, unless that ARM was accepted
 within 12 cycles of the timeout. Not tested: ages beyond 16,400 ticks (past 24,576 the age
 modulo 16384 is above 8,192 again), and an ARM against the next waiting
-timeout of a bank after its oldest has left other than in ``tmonext``, which
+timeout of a bank after its oldest has left other than in ``tmotwin``, which
 does this once in one west bank at a = 2. A bank that stops counting a
 transferred timeout a few cycles later than it does now also passes: on a
 copy of the RTL with ``exp_left`` four cycles late every run passed, and
@@ -1184,7 +1184,7 @@ written for its mutants 14 and 18.
      - every bank
      - bit 6 cleared in the deadline that the expiry queue keeps for the
        second timeout the spine takes from the bank (sent entry 1)
-     - ``test=tmostall``, steps of ``tmonext``
+     - ``test=tmostall``, steps of ``tmotwin``
    * - 19
      - every bank
      - cycles of an unlink job not counted as job cycles in the credit
@@ -1212,11 +1212,11 @@ that it was shown to fail had changed that entry. Entry 1 is filled only when
 the spine takes a second timeout of the bank before the first has left, and
 its deadline counts in the age only after the first has left.
 
-``tmonext`` runs after ``test=tmostall`` and alone (``+test=tmonext``).
+``tmotwin`` runs after ``test=tmostall`` and alone (``+test=tmotwin``).
 ``tmounlink`` runs alone and after ``tmoclaim``, ``tmoshare`` and ``tmoqueue``
 at the end of ``test=timers``, so that sign-off's runs include them.
 
-* ``tmonext``: two records of one west bank are armed from bank time 0 with
+* ``tmotwin``: two records of one west bank are armed from bank time 0 with
   deadline 0x43, which has bit 6 set, with ticks of 50 cycles and
   ``tmo_ready`` low. The spine presents one timeout and takes the other into
   its holding register. The testbench then raises ``tmo_ready`` for exactly
@@ -1272,7 +1272,7 @@ mutant passed with eight and with ten records.
      - none
      -
    * - mutant 0
-     - ``test=tmostall also=tmonext``, ``test=tmonext``
+     - ``test=tmostall also=tmotwin``, ``test=tmotwin``
      - status 4, expected 0, for RDMA key e3fbc474 opcode 4 argument
        000000000003ffc accepted at 117375 (the ARM with d = 16,380)
    * - mutant 19
@@ -1289,7 +1289,7 @@ mutant passed with eight and with ten records.
      - none
      -
 
-We ran every run of ``tb/runs.txt`` and ``BENCH_EXTRA``, and ``tmonext``
+We ran every run of ``tb/runs.txt`` and ``BENCH_EXTRA``, and ``tmotwin``
 and ``tmounlink`` alone, on each change. The remaining three cannot be seen
 at the ports, for the reasons below. Mutant 103 gave the same figures as the
 unchanged RTL in every run. Mutants 29 and 102 gave the same answers, with

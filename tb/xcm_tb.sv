@@ -2275,7 +2275,7 @@ module xcm_tb;
   localparam int NEXT_AGE = 2;
   localparam int NEXT_TAKEN = 40;
 
-  task automatic tmonext();
+  task automatic tmotwin();
     logic [31:0] keys[2];
     logic [31:0] gone;
     logic [31:0] kept;
@@ -2313,7 +2313,7 @@ module xcm_tb;
     while (!tmo_seen) begin
       next_cycle();
       if (cycle > core_release_at + longint'(REARM_PERIOD) * int'(NEXT_DEADLINE) + 20000) begin
-        fail("tmonext: no timeout presented");
+        fail("tmotwin: no timeout presented");
         return;
       end
     end
@@ -2321,7 +2321,7 @@ module xcm_tb;
     gone = tmo_held[47:16];
     kept = gone == keys[0] ? keys[1] : keys[0];
     if (tmo_held !== {gone, 2'b00, NEXT_DEADLINE} || (gone !== keys[0] && gone !== keys[1]))
-      fail($sformatf("tmonext: timeout %h presented, expected one of %h and %h with deadline %h",
+      fail($sformatf("tmotwin: timeout %h presented, expected one of %h and %h with deadline %h",
                      tmo_held, keys[0], keys[1], NEXT_DEADLINE));
     while (cycle < deadline_tick + NEXT_TAKEN) next_cycle();
 
@@ -2331,7 +2331,7 @@ module xcm_tb;
     tmo_mode = 2;
     wait_cycles(4);
     if (!tmo_seen || tmo_held !== {kept, 2'b00, NEXT_DEADLINE})
-      fail($sformatf("tmonext: after one transfer the port shows %h, expected %h",
+      fail($sformatf("tmotwin: after one transfer the port shows %h, expected %h",
                      tmo_held, {kept, 2'b00, NEXT_DEADLINE}));
 
     // one ARM over the limit, one at it
@@ -2357,14 +2357,14 @@ module xcm_tb;
       if (answer.opcode != OP_ARM || answer.accepted < deadline_tick) continue;
       delay = int'(answer.argument[13:0]);
       if (answer.data[79:76] === ST_OK && answer.data[42:29] !== 14'((rearm_time + delay + 1) % 16384))
-        fail($sformatf("tmonext: ARM of %h with d %0d at bank time %0d answered deadline %h, expected %h",
+        fail($sformatf("tmotwin: ARM of %h with d %0d at bank time %0d answered deadline %h, expected %h",
                        gone, delay, rearm_time, answer.data[42:29], 14'((rearm_time + delay + 1) % 16384)));
     end
     if (timeout_log.size() != 2 || timeout_log[0].key !== gone || timeout_log[1].key !== kept
         || timeout_log[0].deadline !== NEXT_DEADLINE || timeout_log[1].deadline !== NEXT_DEADLINE)
-      fail($sformatf("tmonext: %0d timeouts transferred, expected %h and then %h with deadline %h",
+      fail($sformatf("tmotwin: %0d timeouts transferred, expected %h and then %h with deadline %h",
                      timeout_log.size(), gone, kept, NEXT_DEADLINE));
-    $display("tmonext: bank w%0d, deadline %h, ARMs of d %0d and %0d at bank time %0d (a = %0d from the second timeout)",
+    $display("tmotwin: bank w%0d, deadline %h, ARMs of d %0d and %0d at bank time %0d (a = %0d from the second timeout)",
              row, NEXT_DEADLINE, RANGE_LIMIT - NEXT_AGE, RANGE_LIMIT - NEXT_AGE - 1, rearm_time, NEXT_AGE);
     logging = 1'b0;
 
@@ -3372,7 +3372,7 @@ module xcm_tb;
 
   function automatic bit built_in(string name);
     return name == "rob_east" || name == "older_odd" || name == "tmorearm" || name == "regskew" || name == "resetedge"
-           || name == "tmoblock" || name == "tmomove" || name == "tmooldest" || name == "tmonext";
+           || name == "tmoblock" || name == "tmomove" || name == "tmooldest" || name == "tmotwin";
   endfunction
 
   task automatic run_built_in(string name);
@@ -3384,7 +3384,7 @@ module xcm_tb;
       "tmoblock": tmoblock();
       "tmomove": tmomove();
       "tmooldest": tmooldest();
-      "tmonext": tmonext();
+      "tmotwin": tmotwin();
       default: resetedge();
     endcase
   endtask

@@ -100,9 +100,9 @@ Open, each with its figure in `signoff/pending`:
   crossing, and R0's answer status into the TCP reorder buffer), hold
   -22.1 ps at FF and 131 slew pins; the top's sign-off, flat timing, the
   port budgets and the clock script were last run on run 030's trial N4.
-- Bank mutants: the bank's mutation check of run 033 on the present RTL
+- Bank mutants: the bank's mutation check of run 034 on the present RTL
   caught 27 of 30 mutants and 18 of 20 control mutants. Survivor 0 now fails
-  `tmonext` (after `test=tmostall`) and survivor 19 `test=timers` (the steps
+  `tmotwin` (after `test=tmostall`) and survivor 19 `test=timers` (the steps
   of `tmounlink`), on copies of the RTL with each change by hand. The
   verification plan argues survivors 29, 102 and 103. The check has not run
   again with the new tests.
@@ -113,7 +113,7 @@ Open, each with its figure in `signoff/pending`:
   subtables at a = 2 and 40 (`test=tmomove`) and at a = 7 with the oldest
   of two timeouts in each row of either subtable (`tmooldest`). An ARM
   against a bank's second held timeout after the first has left is tested
-  once, in one west bank at a = 2 (`tmonext`). Ages
+  once, in one west bank at a = 2 (`tmotwin`). Ages
   beyond 16,400 ticks, a backlog of the other subtable without a waiting
   timeout, and a DELETE of a record due but not yet expired (the ports
   cannot time it) are not tested, and a bank that stops counting a

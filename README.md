@@ -18,32 +18,28 @@ partition of run 034, which is signed off on the present RTL.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels changed after the
-last layout, for review rows D6 and D7 (design review, section Defects found
-after the mends): the banks now share one time and each bank refuses an ARM
-whose deadline would reach a timeout that can still leave in the other
-subtable, and the bank's list manager goes ahead of the queue head with a
-faster access engine, so that a fully armed table
-sustains the required rate. Both levels are therefore laid out again in run
-033 (`make flow-all` from a clean clone of commit 407887a, 10 threads),
-which has not finished. Its bank placed at 53.48% and routed with no
-violation, but the ECO stage that repaired its last setup endpoints (-0.9 to
-+26.6 ps at SS, hold +9.8 ps at FF) left 230 router violations on M1 to M3,
-whose cause is not yet known. No other layout or sign-off figure below is of
-this RTL.
+The design is **not signed off**. The RTL of both levels changed for review
+rows D6 and D7 (design review, section Defects found after the mends): the
+banks share one time and each bank refuses an ARM whose deadline would
+reach a timeout that can still leave in the other subtable, and the bank's
+list manager goes ahead of the queue head with a faster access engine, so
+that a fully armed table sustains the required rate.
 
-The layout and sign-off figures below come from the RTL before that change.
-The bank of run 031 (`runs/031-mended-rtl-laid-out.rst`, second build at
-commit 996b429) was signed off (SIGNOFF PASS, 28 checks) and passed its
-sign-off again with the bench of run 032. Run 032
-(`runs/032-top-on-the-signed-off-bank.rst`) routed the top on that bank to
-GDS and did not sign it off: 46 router shorts on M6, setup -208.1 ps at SS
-and hold -22.1 ps at FF by the flow's extraction. Rows that name an earlier
-run come from it, and release 1.1 (commit c60179d, run 027) is the last
-release; each run's record is in `runs/`, stage figures in `runs/runs.csv`
-and sign-off figures in `runs/signoff.csv`. The bench and model figures come
-from `tb/run.sh` on the present RTL. `make ci` passed whole in a clean clone
-of commit e5b37cf; later commits change records and documents only.
+On this RTL the bank is signed off. Run 034
+(`runs/034-eco-from-guides-and-top.rst`, commit 5b22213, the clone of run
+033) routed its ECO from the guides with no violation, and `signoff run
+signoff/xcm_bank.toml` gave SIGNOFF PASS with 28 checks: setup +3.9 ps at
+SS, hold +7.2 ps at FF. The top of run 034 has been taken through its global
+route (setup -296.8 ps at SS, hold -27.5 ps at FF, overflow 532) and has not
+been routed or signed off on this RTL. The routed top's latest
+figures are run 032's, on the RTL before rows D6 and D7
+(`runs/032-top-on-the-signed-off-bank.rst`): 46 router shorts on M6, setup
+-208.1 ps at SS and hold -22.1 ps at FF by the flow's extraction. Rows that
+name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
+is the last release. Each run's record is in `runs/`, stage figures in
+`runs/runs.csv` and sign-off figures in `runs/signoff.csv`. The bench and
+model figures come from `tb/run.sh` on the present RTL. `make ci` passed
+whole in a clean clone of commit CI_COMMIT.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -56,8 +52,8 @@ of commit e5b37cf; later commits change records and documents only.
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30, argued in the verification plan, and 96, the give-way check over the job queue's last entry, which no run reaches) | signoff mutants at the top, clean clone of commit e5b37cf |
 | bank cells | about 22,000 (queue depth set to 12) | 21,967 at first placement | run 033 |
 | spine cells | about 15,000 | 30,174 at synthesis, not met | run 031 |
-| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +10.7 ps at SS, hold +7.0 ps at FF in sign-off (the flow's extraction +27.5 and +7.0 ps); both modes, shift now with the gated flops timed | run 031, second build |
-| bank routing, DRC, LVS, slew | no violation | 0 router violations; sign-off routing, drc, lvs and electrical pass | run 031, second build |
+| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +3.9 ps at SS, hold +7.2 ps at FF in sign-off (the flow's extraction +20.6 and +7.2 ps), both modes | run 034 sign-off |
+| bank routing, DRC, LVS, slew | no violation | 0 router violations after the ECO; sign-off routing, drc, lvs and electrical pass | run 034 sign-off |
 | top placed worst slack, SS | no worse than -50 ps | -2.8 ps | run 031 |
 | top after the clock tree, SS setup and FF hold | met | setup -26.4 ps (clock gate enables in the reorder buffer and ingress), hold +9.9 ps, not met | run 031 |
 | top after global route, SS setup and FF hold | met | setup -39.5 ps (the lanes from S0 to row 3), TNS -164.9 ps, hold -22.6 ps at FF (scan inputs of the RDMA ingress), not met | run 031 (3 threads; run 030's trial N4: -38.7 ps, TNS -322.4 ps, hold -8.6 ps, 7 threads) |
@@ -93,31 +89,33 @@ band was raised to 45 um for the measured spine.
 
 Open, each with its figure in `signoff/pending`:
 
-- Both levels on the present RTL: run 033 lays them out; until it has, the
-  routed top's latest figures are run 032's (RTL before rows D6 and D7): 46
-  router shorts on M6 over `u_bank_e0` and `u_bank_e1`, setup -208.1 ps at
-  SS (the lanes from S0 into the row-3 banks, detoured at the channel 0/1
-  crossing, and R0's answer status into the TCP reorder buffer), hold
-  -22.1 ps at FF and 131 slew pins; the top's sign-off, flat timing, the
-  port budgets and the clock script were last run on run 030's trial N4.
+- The top on the present RTL: run 034 took it through its global route, at
+  -296.8 ps of setup at SS (the lanes from S0 into the row-3 banks, and
+  the bank outputs into `u_timebase`'s registers at -239.4 ps), hold
+  -27.5 ps at FF and an overflow of 532 at the channel 0/1 crossing. Its
+  detailed route was stopped in its first pass. The routed top's latest figures are run
+  032's (RTL before rows D6 and D7): 46 router shorts on M6 over
+  `u_bank_e0` and `u_bank_e1`, setup -208.1 ps at SS (the lanes from S0
+  into the row-3 banks, detoured at the channel 0/1 crossing, and R0's
+  answer status into the TCP reorder buffer), hold -22.1 ps at FF and 131
+  slew pins. The top's sign-off, flat timing, the port budgets and the
+  clock script were last run on run 030's trial N4.
 - Bank mutants: the bank's mutation check of run 034 on the present RTL
   caught 27 of 30 mutants and 18 of 20 control mutants. Survivor 0 now fails
   `tmotwin` (after `test=tmostall`) and survivor 19 `test=timers` (the steps
   of `tmounlink`), on copies of the RTL with each change by hand. The
   verification plan argues survivors 29, 102 and 103. The check has not run
   again with the new tests.
-- The ARM limit by the oldest waiting timeout is tested at a = 1, 2, 3 and
-  40 ticks (`test=tmorearm`), from about 16,330 to 16,400 ticks with the
-  four cycles after a transfer and the other subtable's block at 16,367
-  ticks in every bank of either subtable (`tmoblock`), and across
-  subtables at a = 2 and 40 (`test=tmomove`) and at a = 7 with the oldest
-  of two timeouts in each row of either subtable (`tmooldest`). An ARM
-  against a bank's second held timeout after the first has left is tested
-  once, in one west bank at a = 2 (`tmotwin`). Ages
-  beyond 16,400 ticks, a backlog of the other subtable without a waiting
-  timeout, and a DELETE of a record due but not yet expired (the ports
-  cannot time it) are not tested, and a bank that stops counting a
-  transferred timeout four cycles late passes every run.
+- The ARM limit is tested at ages of 1 to 40 ticks, from about 16,330 to
+  16,400 and at 16,384 to 25,000 ticks (`test=tmoage`), across subtables,
+  behind one lagging bank of the other subtable with no timeout waiting
+  (`test=tmolag`) and by the next waiting timeout after a transfer
+  (`test=tmonext`, and `tmotwin` with two timeouts of one deadline). Not
+  tested in the bench: two lagging banks with different backlogs, a DELETE of a record due but not yet expired (the
+  ports cannot time it), and an ARM in the other subtable after its old
+  timeout has left while a younger one waits (run once outside the bench).
+  A bank that stops counting a transferred timeout four cycles late passes
+  every run.
 - The 20-cycle bound for a lookup behind an insert on its bucket holds only
   while the insert's banks have no list-manager work (review row S1): during
   a cascade the review measured up to 26 cycles. No run checks that case.
@@ -168,7 +166,7 @@ It runs the model's unit tests, regenerates the bench cases and compares them
 with the committed ones, runs the bench runs beyond sign-off's twelve
 (`make bench-extra`: `test=reorder`, the timeout runs `tmobound`,
 `tmoload`, `tmoflood`, `tmowindow`, `tmohold`, `tmostarve`, `tmocascade`,
-`tmofar`, `tmoguard`, `tmolong`, `tmorearm` and `tmomove`, `regskew`,
+`tmofar`, `tmoguard`, `tmolong`, `tmorearm`, `tmomove`, `tmoage`, `tmolag` and `tmonext`, `regskew`,
 `resetedge` and `armedload`), runs `signoff run --only lock,design,bench` on both
 levels (with coverage and mutants at the top, whose bench tests every bank),
 takes the bank through global placement with the flow's checks, runs

@@ -98,8 +98,43 @@ The top ran ``make flow-all`` from its floorplan on 12 threads (cores 0 to
    * - clock tree
      - -53.5 / -578.4, +9.3
      - 43,302
+   * - global route, overflow 532
+     - -296.8 / -7,245.8, -27.5
+     - 47,918
 
 After the tree the trunk reaches the bank pins at 330.8 to 331.0 ps at SS
 and the spine's registers at 485.6 to 552.1 ps (mean 520.0 ps). The worst
 path after the tree runs from ``tcp_rsp_ready`` into the enable of the TCP
 reorder buffer's staging gate.
+
+The first global route took 63 minutes on one thread and overflowed by 532
+(M6 205, M7 312), against 492 in run 032, at the same channel 0/1
+crossing. The stage's repair on placement parasitics started from -414.3 ps
+and left these paths at the end of the stage:
+
+.. code-block:: text
+
+   -296.8 u_s0/lane_east_quot[1]_reg   u_bank_e3
+   -282.3 u_s0/lane_west_quot[23]_reg  u_bank_w3
+   -239.4 u_bank_e1                    u_timebase/live_deadline[71]_reg
+   -210.0 u_bank_e2                    u_timebase/live_deadline[86]_reg
+   -176.6 u_bank_e0                    banks_ready_reg
+
+The lanes into the row-3 banks miss as in run 032 (-107.9 ps there at the
+same stage). New on this RTL are the paths from the banks' ``live_deadline``
+outputs into the registers of ``u_timebase``. Those registers were placed
+in the band at the south edge (``live_deadline[71]_reg`` at x 124 um,
+y 8 um), while ``u_bank_e1``'s pins stand at y 218 um and a row-3 bank's
+about 435 um. The bank registers these outputs, so the whole cycle is wire
+and repeaters across the die. A register stage on the way would make the
+other subtable's figures one cycle older than the five cycles that the
+interface specification states, so it is an RTL change with its own
+review, and it was not made in this run. Hold misses by 27.5 ps at FF
+from the S0 lanes into the RDMA ingress's scan inputs, as in run 032.
+
+The detailed route was stopped in its first pass (3,204 violations at 20%),
+because it takes about two and a half hours and no sign-off of the top can
+follow it in this run. The top has therefore not been routed or signed off
+on this RTL. Not run: the top's detailed route, ECO check, GDS and
+sign-off, flat timing, the port budgets, the clock script and the band
+density check.

@@ -913,8 +913,9 @@ Review of the timer changes
 
 The shared time, the limit by the other subtable and the list manager's
 new arbitration and access engine were reviewed like the plan, by working
-cases through the plan, the bank and spine documents and the RTL. All four
-findings were fixed in the documents. The review found the rule against a
+cases through the plan, the bank and spine documents and the RTL. The four
+findings of that review were fixed in the documents. Row S5 came from the
+top's layout and is open. The review found the rule against a
 stale deadline sound for moves between subtables, records due but not yet
 expired, held ticks, the five-edge delay and ages near 16,383, and the new
 job counts and timeout bound right.
@@ -967,3 +968,15 @@ job counts and timeout bound right.
      - The specification says that those figures are taken five cycles
        before the ARM is applied, never before its acceptance.
      - ``test=tmomove`` checks both sides of the limit in a steady state.
+   * - S5
+     - major
+     - Found in layout (run 034). The banks' ``live_deadline`` outputs are
+       registered in the bank and again at the spine's entry to
+       ``u_timebase``, with one cycle of wire between them. The spine's
+       registers were placed in the band at the south edge, up to about
+       430 um from a row-3 bank's pins, and the top's global route ends at
+       -239.4 ps on them.
+     - Open. A register stage near the banks would take one more cycle, and
+       the five cycles of the specification would have to allow it.
+     - Nothing yet. The top's timing after global route shows it.
+

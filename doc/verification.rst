@@ -1197,8 +1197,11 @@ the expiry, so the branch may or may not be reached.
 Mutants of the bank after the waiting-timeout limit
 ===================================================
 
-Sign-off's mutation check of the bank partition in run 033, on the present
-RTL, caught 27 of 30 mutants and 18 of 20 control mutants. The bank's check
+Sign-off's mutation check of the bank partition in run 034, on the present
+RTL, caught 27 of 30 mutants and 18 of 20 control mutants. With the cases
+below it ran again on the same layout (``--only lock,design,bench,mutants``)
+and caught 29 of 30 and 18 of 20: mutant 0 in ``test=tmostall`` with
+``tmotwin`` and mutant 19 in ``test=timers``. The bank's check
 builds one mutated netlist of ``xcm_bank`` (``mutated.v``) and runs the top's
 testbench and its twelve sign-off runs on it, so all eight bank instances
 carry the change. Where the change sits in a loop, only one unrolled copy has

@@ -75,7 +75,20 @@ Setup is +3.9 ps at SS on ``lane_a_quot[4]`` into ``lane_a_q[62]_reg``,
 bench measured 1.819 events per cycle and 9 cycles of uncontended latency.
 The mutation check caught 27 of 30 mutants and 18 of 20 control mutants
 (90% each, against 85% and 70%). Its survivors are 0, 19 and 29, and the
-control mutants 102 and 103.
+control mutants 102 and 103. The bench then gained ``tmotwin`` (after
+``test=tmostall``) and a ``tmounlink`` with nine records due, for mutants 0
+and 19 (verification plan, section Mutants of the bank after the
+waiting-timeout limit), and the runs ``tmoage``, ``tmolag`` and
+``tmonext``. ``signoff run signoff/xcm_bank.toml -j 7 --only
+lock,design,bench,mutants`` on the same layout then passed its bench and
+caught 29 of 30 mutants and 18 of 20 control mutants in 676 seconds:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 676 s
+           note: survivor 29 (all): rtl/xcm_bank_lists.sv:330: ... inflight_clash
+           note: survivor 102 (control): rtl/xcm_bank_pending.sv:185: ... u_pending.state
+           note: survivor 103 (control): rtl/xcm_bank_lists.sv:661: ... u_lists.wheel_cycle
 
 Top
 ===

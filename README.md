@@ -39,7 +39,8 @@ name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
 is the last release. Each run's record is in `runs/`, stage figures in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`. The bench and
 model figures come from `tb/run.sh` on the present RTL. `make ci` passed
-whole in a clean clone of commit CI_COMMIT.
+whole in a clean clone of commit ec75be3; later commits change records and
+documents only.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -48,8 +49,8 @@ whole in a clean clone of commit CI_COMMIT.
 | uncontended latency, worst bank | at most 13 cycles | 9 cycles on every bank (table in the verification plan) | bench `test=latency` |
 | bank latency spread | 0 cycles | 0 | bench `test=latency` |
 | lookup behind an insert on its bucket | at most 20 cycles | 17 cycles | bench `test=latency` |
-| line and branch coverage | at least 90% | lines 100% (1,332 of 1,332), branches 99.8% (525 of 526: the reset synchronizer's `scan_mode` branch) | signoff coverage at the top, clean clone of commit e5b37cf |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30, argued in the verification plan, and 96, the give-way check over the job queue's last entry, which no run reaches) | signoff mutants at the top, clean clone of commit e5b37cf |
+| line and branch coverage | at least 90% | lines 100% (1,332 of 1,332), branches 99.8% (525 of 526: the reset synchronizer's `scan_mode` branch) | signoff coverage at the top, clean clone of commit ec75be3 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30, argued in the verification plan, and 96, the give-way check over the job queue's last entry, which no run reaches) | signoff mutants at the top, clean clone of commit ec75be3 |
 | bank cells | about 22,000 (queue depth set to 12) | 21,967 at first placement | run 033 |
 | spine cells | about 15,000 | 30,174 at synthesis, not met | run 031 |
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +3.9 ps at SS, hold +7.2 ps at FF in sign-off (the flow's extraction +20.6 and +7.2 ps), both modes | run 034 sign-off |

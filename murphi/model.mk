@@ -32,9 +32,11 @@ MURPHI_FAIL := \
 	murphi-pipeline-step-past-due-arm \
 	murphi-pipeline-back-to-back-steps \
 	murphi-pipeline-no-expiry-claim \
-	murphi-pipeline-lock-at-grant \
+	murphi-pipeline-no-head-hold \
 	murphi-pipeline-full-fine-window \
-	murphi-pipeline-no-turns
+	murphi-pipeline-no-turns \
+	murphi-pipeline-turn-without-pause \
+	murphi-pipeline-link-read-before-write
 
 murphi-insert-head-only-pass: MURPHI_MODEL := insert
 murphi-insert-head-only-pass: MURPHI_RULE := PASS_RULE 1
@@ -70,7 +72,7 @@ murphi-pipeline-no-neighbour-lock: MURPHI_EXPECT := op reads a record that a job
 
 murphi-pipeline-late-own-lock: MURPHI_MODEL := pipeline
 murphi-pipeline-late-own-lock: MURPHI_RULE := OWN_LOCK_AT_REQUEST 0
-murphi-pipeline-late-own-lock: MURPHI_EXPECT := invariant "lists are well formed between jobs" failed
+murphi-pipeline-late-own-lock: MURPHI_EXPECT := commit writes a record that a job has half written
 
 murphi-pipeline-links-from-op: MURPHI_MODEL := pipeline
 murphi-pipeline-links-from-op: MURPHI_RULE := LINKS_AT_START 0
@@ -90,7 +92,7 @@ murphi-pipeline-step-during-walk: MURPHI_EXPECT := invariant "lists are well for
 
 murphi-pipeline-step-past-due-arm: MURPHI_MODEL := pipeline
 murphi-pipeline-step-past-due-arm: MURPHI_RULE := STEP_CHECK 0
-murphi-pipeline-step-past-due-arm: MURPHI_EXPECT := invariant "lists are well formed between jobs" failed
+murphi-pipeline-step-past-due-arm: MURPHI_EXPECT := arm linked at or behind the pointer
 
 murphi-pipeline-back-to-back-steps: MURPHI_MODEL := pipeline
 murphi-pipeline-back-to-back-steps: MURPHI_RULE := STEP_SPACING 0
@@ -100,9 +102,9 @@ murphi-pipeline-no-expiry-claim: MURPHI_MODEL := pipeline
 murphi-pipeline-no-expiry-claim: MURPHI_RULE := EXPIRY_CLAIM 0
 murphi-pipeline-no-expiry-claim: MURPHI_EXPECT := old deadline expired after an event applied before it
 
-murphi-pipeline-lock-at-grant: MURPHI_MODEL := pipeline
-murphi-pipeline-lock-at-grant: MURPHI_RULE := EARLY_LOCK 0
-murphi-pipeline-lock-at-grant: MURPHI_EXPECT := op issued on a bucket that a waiting pass reads
+murphi-pipeline-no-head-hold: MURPHI_MODEL := pipeline
+murphi-pipeline-no-head-hold: MURPHI_RULE := HOLD_HEAD 0
+murphi-pipeline-no-head-hold: MURPHI_EXPECT := list-manager pass waited more than two slots
 
 murphi-pipeline-full-fine-window: MURPHI_MODEL := pipeline
 murphi-pipeline-full-fine-window: MURPHI_RULE := FINE_WINDOW 2
@@ -111,6 +113,14 @@ murphi-pipeline-full-fine-window: MURPHI_EXPECT := record expired before its dea
 murphi-pipeline-no-turns: MURPHI_MODEL := pipeline
 murphi-pipeline-no-turns: MURPHI_RULE := TURNS 0
 murphi-pipeline-no-turns: MURPHI_EXPECT := wheel waits behind two jobs in a row
+
+murphi-pipeline-turn-without-pause: MURPHI_MODEL := pipeline
+murphi-pipeline-turn-without-pause: MURPHI_RULE := STEP_PAUSE_TURN 0
+murphi-pipeline-turn-without-pause: MURPHI_EXPECT := wheel waits behind two jobs in a row
+
+murphi-pipeline-link-read-before-write: MURPHI_MODEL := pipeline
+murphi-pipeline-link-read-before-write: MURPHI_RULE := LINK_READ_AFTER_WRITE 0
+murphi-pipeline-link-read-before-write: MURPHI_EXPECT := record linked in front of itself
 
 # one run at a time, since each verifier takes two threads
 model:

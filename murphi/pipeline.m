@@ -1,15 +1,20 @@
--- One bank cycle by cycle, with op pipeline, pending inserts and list manager
+-- One bank cycle by cycle, with slot arbiter, op pipeline, pending insert and list manager
 
 -- Records 0 and 2 are ways 0 and 1 of bucket 0 and record 1 is way 0 of
 -- bucket 1, so a record in the middle of a list has its neighbours in the
--- other bucket. Time runs from 0 to TMAX without wrapping. The fine wheel
--- has two slots and the coarse wheel two. An arm due 1 to FINE_WINDOW ticks
--- after the pointer is linked into fine slot T mod 2, any other into coarse
--- slot T div 2, and a cascade moves coarse slot T div 2 to fine slot T mod 2.
+-- other bucket, and records 0 and 1 share a context SRAM. Time runs from 0 to
+-- TMAX without wrapping. The fine wheel has two slots and the coarse wheel two.
+-- An arm due 1 to FINE_WINDOW ticks after the pointer is linked into fine slot
+-- T mod 2, any other into coarse slot T div 2, and a cascade moves coarse slot
+-- T div 2 to fine slot T mod 2.
 
--- Every rule is one clock cycle. Within a cycle the list manager's
--- micro-op comes first, then the write-back stage, the context read and
--- arbitration. The environment comes last with a new op, a tick, a
+-- Every rule is one clock cycle, and its decisions are taken from the
+-- registers as they stand at the start of the cycle. Each cycle is an SRAM
+-- slot with one owner: the write-back of the op in stage 2, the list manager,
+-- a commit or the head op. The owner's tag and context accesses are made in
+-- the slot's own cycle. In the RTL they reach the SRAMs one and two edges
+-- later, but every slot keeps that same offset, so each SRAM sees its accesses
+-- in the same order. The environment comes last with a new op, a tick, a
 -- commit-bus message and the timeout port.
 
 const
@@ -21,12 +26,12 @@ const
   JOBS : 2;
   TMAX : 3;
   CHOICES : 16;
-  -- The credit counts micro-ops, not cycles, since the model's waits have no
-  -- bound. The RTL holds it at 63, and any top of 1 or more still repays a
-  -- job with a wheel unit. A turn that starts at 1 ends at -4 at worst, after
-  -- the four micro-ops of a move that follow its start.
-  CREDIT_TOP : 3;
-  CREDIT_LOW : -4;
+  -- The credit counts cycles as in the RTL, which holds it at 63. A top of 1
+  -- still repays a job with a wheel unit and keeps the run inside its time
+  -- limit. The low end is the RTL's own bound, a turn that starts at 1 and
+  -- runs a move of 17 cycles.
+  CREDIT_TOP : 1;
+  CREDIT_LOW : -16;
 
   -- design rules, each cleared by one failing run
   NEIGHBOUR_LOCK : 1;
@@ -40,27 +45,42 @@ const
   -- An expiry gives way to a job on its record applied before the deadline
   -- (1), to no job (0) or to any job on its record (2).
   EXPIRY_CLAIM : 1;
-  EARLY_LOCK : 1;
+  HOLD_HEAD : 1;
   TURNS : 1;
+  -- The wheel's turn also holds the jobs while its step waits for the pause
+  -- after the last step or is taken fast (1), or only while it has work that
+  -- it can start (0).
+  STEP_PAUSE_TURN : 1;
   -- With two fine slots a window of one tick plays the part of 255 ticks in
   -- 256 slots: a fine link never lands in the slot at the pointer.
   FINE_WINDOW : 1;
+  -- The new list's wheel word is read after the wheel write of the unlink
+  -- (1), or in the cycle of that write and so as it was before it (0).
+  LINK_READ_AFTER_WRITE : 1;
+  -- A pass locks its buckets as it enters ACCESS (1) or at its grant (0). With
+  -- the head op held in ACCESS both give the same runs, so no failing run
+  -- clears it.
+  EARLY_LOCK : 1;
 
 type
   rec_t : 0..RECORDS-1;
   link_t : 0..RECORDS;
   bucket_t : 0..BUCKETS-1;
+  way_t : 0..1;
   time_t : 0..TMAX;
   slot_t : 0..1;
   ctx_t : 0..OPS;
   choice_t : 0..CHOICES;
   config_t : 0..1;
+  entry_t : 0..2;
 
   op_kind_t : enum { UPDATE, DELETE, ARM, DISARM, INSERT };
-  job_kind_t : enum { J_ARM, J_UNLINK, J_EXPIRE, J_MOVE, J_STEP };
+  job_kind_t : enum { J_ARM, J_UNLINK };
+  work_t : enum { W_ARM, W_UNLINK, W_MOVE, W_EXPIRE };
   list_kind_t : enum { L_NONE, L_FINE, L_COARSE, L_DETACHED };
-  step_t : enum { S_READ_R, S_READ_P, S_WRITE_P, S_READ_N, S_WRITE_N, S_WRITE_R,
-                  S_READ_L, S_WRITE_L, S_LINK_R, S_EXPIRE_R };
+  state_t : enum { IDLE, ACCESS, ACCESS_HOLD, UNLINK_DECIDE, UNLINK_WRITE,
+                   LINK_START, LINK_WAIT, LINK_WRITE, MOVE_DECIDE,
+                   EXPIRE_HEAD, EXPIRE_DECIDE, STEP_WAIT };
   commit_choice_t : enum { C_NONE, C_COMMIT, C_RELEASE };
 
   -- context SRAM word of a record, with NIL for a link that is not read
@@ -92,32 +112,49 @@ type
     word : word_t;
   end;
 
+  -- armed and deadline as the op read them; prev, next and fine only for the
+  -- runs that take links or the wheel from the op
   job_t : record
     kind : job_kind_t;
     rec : rec_t;
+    armed : boolean;
     deadline : time_t;
+    target : time_t;
+    applied : time_t;
     prev : link_t;
     next : link_t;
-    list : list_kind_t;
-    applied : time_t;
+    fine : boolean;
   end;
 
+  -- list-manager sequencer and access engine (entry 0 the subject R, 1 and 2
+  -- its neighbours P and N, or H the head of its new list in entry 1)
   manager_t : record
-    active : boolean;
-    job : job_t;
-    step : step_t;
-    rec : rec_t;
-    word : word_t;
-    own_open : boolean;
+    state : state_t;
+    work : work_t;
+    subject : rec_t;
+    old_armed : boolean;
+    old_deadline : time_t;
+    old_reached : boolean;
+    target : time_t;
+    entry : array [entry_t] of link_t;
+    pending : array [entry_t] of boolean;
+    writes : boolean;
+    back : state_t;
+    words : array [entry_t] of word_t;
+    held : array [entry_t] of boolean;
+    lock : array [entry_t] of boolean;
     head_of : list_kind_t;
     tail_of : list_kind_t;
     prev : link_t;
     next : link_t;
-    neighbour : link_t;
-    neighbour_word : word_t;
-    target : list_kind_t;
-    target_slot : slot_t;
-    last : link_t;
+    link_fine : boolean;
+    link_word : wheel_t;
+    near : boolean;
+    claimed : boolean;
+    wait : 0..2;
+    job_prev : link_t;
+    job_next : link_t;
+    job_fine : boolean;
   end;
 
 var
@@ -131,8 +168,8 @@ var
   ops_left : 0..OPS;
   qcount : 0..QUEUE_DEPTH;
   queue : array [0..QUEUE_DEPTH-1] of op_t;
-  stage_c : stage_t;
-  stage_w : stage_t;
+  stage1 : stage_t;
+  stage2 : stage_t;
   pending_valid : boolean;
   pending_answered : boolean;
   pending_rec : rec_t;
@@ -148,23 +185,15 @@ var
   lm : manager_t;
   expiry_full : boolean;
 
-  -- turns, step check, read-ahead and claim
+  -- turns, step check, read-ahead and give-way
   credit : CREDIT_LOW..CREDIT_TOP;
   turn : boolean;
   passed : boolean;
   step_clash : boolean;
   stepped : boolean;
   ahead_empty : boolean;
-  claimed : boolean;
+  prefetched : boolean;
   yielded : boolean;
-
-  -- events of the current cycle, all false between cycles
-  clash_now : boolean;
-  step_now : boolean;
-  slow_step : boolean;
-  fine_written : boolean;
-  job_started : boolean;
-  wheel_started : boolean;
 
   -- reference state for the checks
   ref_armed : array [rec_t] of boolean;
@@ -182,30 +211,26 @@ begin
   return 0;
 end;
 
--- wheel words and detached registers by list kind
-function list_word(kind : list_kind_t; slot : slot_t) : wheel_t;
+function way_of(r : rec_t) : way_t;
 begin
-  switch kind
-  case L_FINE:
-    return fine[slot];
-  case L_COARSE:
-    return coarse[slot];
-  else
-    return detached;
-  endswitch;
+  if r = 2 then
+    return 1;
+  endif;
+  return 0;
 end;
 
-procedure set_list_word(kind : list_kind_t; slot : slot_t; w : wheel_t);
+function in_window(t : time_t; p : time_t) : boolean;
 begin
-  switch kind
-  case L_FINE:
-    fine[slot] := w;
-    fine_written := true;
-  case L_COARSE:
-    coarse[slot] := w;
-  else
-    detached := w;
-  endswitch;
+  return t > p & t - p <= FINE_WINDOW;
+end;
+
+-- wheel word of a deadline in the fine or the coarse wheel
+function list_word(fine_list : boolean; t : time_t) : wheel_t;
+begin
+  if fine_list then
+    return fine[t % 2];
+  endif;
+  return coarse[t / 2];
 end;
 
 procedure clear_wheel(var w : wheel_t);
@@ -215,61 +240,36 @@ begin
   undefine w.tail;
 end;
 
--- locks and interlocks
+-- interlocks
 function in_flight(b : bucket_t) : boolean;
 begin
-  return (stage_c.valid & bucket_of(stage_c.op.rec) = b)
-       | (stage_w.valid & bucket_of(stage_w.op.rec) = b);
+  return (stage1.valid & bucket_of(stage1.op.rec) = b)
+       | (stage2.valid & bucket_of(stage2.op.rec) = b);
 end;
 
--- neighbour that the manager is waiting to read
-function neighbour_wanted() : link_t;
+-- An entry waiting for its read grant locks nothing in the run that takes
+-- the locks at the grant, except the subject of an arm or unlink, which the
+-- queued job has held since its op.
+function lock_counts(k : entry_t) : boolean;
 begin
-  if !lm.active then
-    return NIL;
-  endif;
-  switch lm.step
-  case S_READ_P:
-    return lm.prev;
-  case S_READ_N:
-    return lm.next;
-  case S_READ_L:
-    return lm.last;
-  else
-    return NIL;
-  endswitch;
-end;
-
--- A pass locks the buckets it is about to read from the cycle before its
--- read, so that no op issued while it waits can hold it up again.
-function own_locked() : boolean;
-begin
-  if !lm.active | isundefined(lm.rec) then
+  if !lm.lock[k] then
     return false;
   endif;
-  if lm.job.kind = J_MOVE | lm.job.kind = J_EXPIRE then
-    return EARLY_LOCK = 1 | lm.own_open;
+  if EARLY_LOCK = 1 | lm.state != ACCESS | lm.writes | !lm.pending[k] then
+    return true;
   endif;
-  return true;
+  return k = 0 & (lm.work = W_ARM | lm.work = W_UNLINK);
 end;
 
 function manager_locks(b : bucket_t) : boolean;
 begin
-  if own_locked() then
-    if bucket_of(lm.rec) = b then
-      return true;
+  for k : entry_t do
+    if lock_counts(k) then
+      if bucket_of(lm.entry[k]) = b then
+        return true;
+      endif;
     endif;
-  endif;
-  if NEIGHBOUR_LOCK = 1 & lm.neighbour != NIL then
-    if bucket_of(lm.neighbour) = b then
-      return true;
-    endif;
-  endif;
-  if NEIGHBOUR_LOCK = 1 & EARLY_LOCK = 1 & neighbour_wanted() != NIL then
-    if bucket_of(neighbour_wanted()) = b then
-      return true;
-    endif;
-  endif;
+  endfor;
   if OWN_LOCK_AT_REQUEST = 1 then
     for i : 0..JOBS-1 do
       if i < jcount then
@@ -282,12 +282,118 @@ begin
   return false;
 end;
 
+-- a record that the manager has read and will write back
 function half_written(r : rec_t) : boolean;
 begin
-  if lm.active & lm.own_open & lm.rec = r then
+  for k : entry_t do
+    if lm.held[k] then
+      if lm.entry[k] = r then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- access engine: one record per context SRAM in a pass
+function selected(k : entry_t) : boolean;
+var first : boolean;
+begin
+  if lm.state != ACCESS | !lm.pending[k] then
+    return false;
+  endif;
+  if k = 0 then
     return true;
   endif;
-  return lm.neighbour = r;
+  if lm.pending[0] & way_of(lm.entry[k]) = way_of(lm.entry[0]) then
+    return false;
+  endif;
+  if k = 1 then
+    return true;
+  endif;
+  first := lm.pending[1] & !(lm.pending[0] & way_of(lm.entry[1]) = way_of(lm.entry[0]));
+  return !(first & way_of(lm.entry[2]) = way_of(lm.entry[1]));
+end;
+
+-- A pass asks for its slot only when no op in flight is on its buckets.
+function pass_clash() : boolean;
+begin
+  for k : entry_t do
+    if selected(k) then
+      if in_flight(bucket_of(lm.entry[k])) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function pass_waits_on(b : bucket_t) : boolean;
+begin
+  if lm.state != ACCESS then
+    return false;
+  endif;
+  for k : entry_t do
+    if lm.pending[k] then
+      if bucket_of(lm.entry[k]) = b then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function expiry_aborts() : boolean;
+begin
+  return lm.state = ACCESS & lm.work = W_EXPIRE & lm.back = EXPIRE_DECIDE & lm.claimed;
+end;
+
+function manager_requests() : boolean;
+begin
+  return lm.state = ACCESS & !pass_clash() & !expiry_aborts();
+end;
+
+-- op stage 2 writes back an UPDATE or DELETE that hit, and owns the slot
+function write_back() : boolean;
+begin
+  return stage2.valid & stage2.hit
+       & (stage2.op.kind = UPDATE | stage2.op.kind = DELETE);
+end;
+
+function job_op(s : stage_t) : boolean;
+begin
+  return s.valid & (s.op.kind = ARM | s.op.kind = DISARM | s.op.kind = DELETE);
+end;
+
+function head_ready() : boolean;
+var b : bucket_t;
+var jobs_in_flight : 0..2;
+begin
+  if qcount = 0 then
+    return false;
+  endif;
+  b := bucket_of(queue[0].rec);
+  if pending_valid & bucket_of(pending_rec) = b then
+    return false;
+  endif;
+  if in_flight(b) | manager_locks(b) then
+    return false;
+  endif;
+  if queue[0].kind = INSERT & pending_valid then
+    return false;
+  endif;
+  jobs_in_flight := 0;
+  if job_op(stage1) then
+    jobs_in_flight := jobs_in_flight + 1;
+  endif;
+  if job_op(stage2) then
+    jobs_in_flight := jobs_in_flight + 1;
+  endif;
+  if (queue[0].kind = ARM | queue[0].kind = DISARM | queue[0].kind = DELETE)
+     & JOBS - jcount <= jobs_in_flight then
+    return false;
+  endif;
+  return true;
 end;
 
 -- job queue
@@ -311,34 +417,50 @@ begin
   undefine jobs[jcount];
 end;
 
--- the wheel a deadline belongs to, from the manager's own pointers
-procedure choose_list(deadline : time_t; var kind : list_kind_t; var slot : slot_t);
+-- A queued job claims the record that the walk picks when its op was
+-- applied before the record fell due, which is at the pointer.
+function claims(r : rec_t) : boolean;
 begin
-  if deadline > pointer & deadline - pointer <= FINE_WINDOW then
-    kind := L_FINE;
-    slot := deadline % 2;
-  else
-    kind := L_COARSE;
-    slot := deadline / 2;
+  if EXPIRY_CLAIM = 0 then
+    return false;
   endif;
+  for i : 0..JOBS-1 do
+    if i < jcount then
+      if jobs[i].rec = r & (EXPIRY_CLAIM = 2 | jobs[i].applied < pointer) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
-procedure finish_job();
+-- an arm queued, being queued or running that is due at the next pointer
+function arm_due_next(push : boolean; pushed : job_t) : boolean;
+var finishing : boolean;
 begin
-  undefine lm;
-  lm.active := false;
-  lm.own_open := false;
-  lm.neighbour := NIL;
-  claimed := false;
-  turn := false;
+  if push then
+    if pushed.kind = J_ARM & pushed.target = pointer + 1 then
+      return true;
+    endif;
+  endif;
+  -- the running arm drops out in its last write cycle
+  finishing := lm.state = ACCESS_HOLD & lm.writes & lm.back = IDLE;
+  if lm.state != IDLE & !finishing & lm.work = W_ARM then
+    if lm.target = pointer + 1 then
+      return true;
+    endif;
+  endif;
+  for i : 0..JOBS-1 do
+    if i < jcount then
+      if jobs[i].kind = J_ARM & jobs[i].target = pointer + 1 then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- wheel work
-function move_ready() : boolean;
-begin
-  return detached.nonempty;
-end;
-
 function walk_ready() : boolean;
 begin
   return walk_pending & !detached.nonempty & !expiry_full & !yielded;
@@ -350,20 +472,14 @@ begin
        & (STEP_AFTER_WALK = 0 | !walk_pending);
 end;
 
-function step_owed() : boolean;
+function step_base() : boolean;
 begin
   return step_possible() & (STEP_CHECK = 0 | !step_clash);
 end;
 
 function step_ready() : boolean;
 begin
-  return step_owed() & (STEP_SPACING = 0 | !stepped);
-end;
-
--- a step into a slot known to be empty takes no manager cycle and no turn
-function wheel_ready() : boolean;
-begin
-  return move_ready() | walk_ready() | (step_ready() & !ahead_empty);
+  return step_base() & (STEP_SPACING = 0 | !stepped);
 end;
 
 function wheel_owes() : boolean;
@@ -374,167 +490,105 @@ end;
 -- wheel work that only a pause of one cycle keeps from starting
 function wheel_work() : boolean;
 begin
-  return move_ready() | walk_ready() | step_owed();
+  return detached.nonempty | walk_ready() | step_base();
 end;
 
 -- The wheel's turn holds the jobs while it has credit and work, even in a
 -- cycle where the step waits for the last step or is taken fast.
 function wheel_turn() : boolean;
 begin
+  if STEP_PAUSE_TURN = 0 then
+    return TURNS = 1 & credit > 0
+         & (detached.nonempty | walk_ready() | (step_ready() & !ahead_empty));
+  endif;
   return TURNS = 1 & credit > 0 & wheel_work();
 end;
 
--- queued or running arm due at the next pointer
-function arm_due_next(linking : boolean) : boolean;
+procedure leave_work();
 begin
-  if lm.active & !linking & lm.job.kind = J_ARM & lm.job.deadline = pointer + 1 then
-    return true;
-  endif;
-  for i : 0..JOBS-1 do
-    if i < jcount then
-      if jobs[i].kind = J_ARM & jobs[i].deadline = pointer + 1 then
-        return true;
-      endif;
+  for k : entry_t do
+    if lm.lock[k] then
+      error "list-manager lock left after its work";
     endif;
   endfor;
-  return false;
-end;
-
--- A queued job claims the record that the walk picks when its op was
--- applied before the record fell due, which is at the pointer.
-function claims(r : rec_t) : boolean;
-begin
-  for i : 0..JOBS-1 do
-    if i < jcount then
-      if jobs[i].rec = r & (EXPIRY_CLAIM = 2 | jobs[i].applied < pointer) then
-        return true;
-      endif;
-    endif;
+  undefine lm;
+  lm.state := IDLE;
+  lm.wait := 0;
+  for k : entry_t do
+    lm.pending[k] := false;
+    lm.held[k] := false;
+    lm.lock[k] := false;
   endfor;
-  return false;
 end;
 
--- link the record held in lm.word at the tail of lm.target
-procedure start_link();
+procedure expire_record();
+var r : word_t;
 var w : wheel_t;
 begin
-  w := list_word(lm.target, lm.target_slot);
-  if w.nonempty then
-    lm.last := w.tail;
-    lm.step := S_READ_L;
-  else
-    lm.last := NIL;
-    lm.step := S_LINK_R;
+  r := lm.words[0];
+  if !r.armed then
+    error "record in a fine list is not armed";
   endif;
+  if r.deadline > pointer then
+    error "record expired before its deadline";
+  endif;
+  if r.deadline < pointer then
+    error "record in the fine slot at the pointer is not due";
+  endif;
+  if ref_armed[lm.subject] & ref_deadline[lm.subject] = r.deadline then
+    ref_armed[lm.subject] := false;
+    undefine ref_deadline[lm.subject];
+  elsif stale_valid[lm.subject] & stale_deadline[lm.subject] = r.deadline then
+    cover "old deadline leaves after an event applied once it was due" true;
+    stale_valid[lm.subject] := false;
+    undefine stale_deadline[lm.subject];
+  else
+    error "old deadline expired after an event applied before it";
+  endif;
+  if expiry_full then
+    error "expiry queue overflow";
+  endif;
+  expiry_full := true;
+
+  -- the walk ends only when it finds the slot empty
+  w := fine[pointer % 2];
+  if w.tail = lm.subject then
+    clear_wheel(w);
+  else
+    w.head := r.next;
+  endif;
+  fine[pointer % 2] := w;
+
+  -- nothing reads the deadline or links of a disarmed record
+  r.armed := false;
+  r.deadline := 0;
+  r.prev := NIL;
+  r.next := NIL;
+  lm.words[0] := r;
 end;
 
--- a micro-op may read a record only when no op is in flight on its bucket
-function manager_blocked() : boolean;
-begin
-  if !lm.active then
-    return !(jcount > 0 & !wheel_turn()) & !wheel_ready();
-  endif;
-  switch lm.step
-  case S_READ_R:
-    if lm.job.kind = J_EXPIRE & claimed then
-      return false;
-    endif;
-    return in_flight(bucket_of(lm.rec));
-  case S_EXPIRE_R:
-    return in_flight(bucket_of(lm.rec));
-  case S_READ_P:
-    return in_flight(bucket_of(lm.prev));
-  case S_READ_N:
-    return in_flight(bucket_of(lm.next));
-  case S_READ_L:
-    return in_flight(bucket_of(lm.last));
-  else
-    return false;
-  endswitch;
-end;
-
--- Jobs and the wheel take turns. The job at the head of the queue starts
--- unless it is the wheel's turn, and the wheel takes every cycle that no job
--- wants.
-procedure start_work();
-var j : job_t;
-var s : slot_t;
-begin
-  lm.active := true;
-  lm.own_open := false;
-  lm.neighbour := NIL;
-
-  -- job of an op
-  if jcount > 0 & !wheel_turn() then
-    if passed & wheel_work() then
-      error "wheel waits behind two jobs in a row";
-    endif;
-    passed := wheel_work() & credit >= 0;
-    job_started := true;
-    yielded := false;
-    j := jobs[0];
-    pop_job();
-    lm.job := j;
-    lm.rec := j.rec;
-    lm.step := S_READ_R;
-    return;
-  endif;
-
-  cover "wheel goes ahead of a waiting job" jcount > 0;
-  passed := false;
-  wheel_started := true;
-  turn := jcount > 0;
-  undefine lm.job;
-
-  -- move, then expiry, then step
-  if move_ready() then
-    lm.job.kind := J_MOVE;
-    if detached.head = NIL then
-      error "detached list without a head";
-    endif;
-    lm.rec := detached.head;
-    lm.step := S_READ_R;
-  elsif walk_ready() & (STEP_AFTER_WALK = 1 | !step_ready() | ahead_empty) then
-    lm.job.kind := J_EXPIRE;
-    s := pointer % 2;
-    if !fine[s].nonempty then
-      walk_pending := false;
-      finish_job();
-    elsif fine[s].head = NIL then
-      error "fine list without a head";
-    else
-      lm.rec := fine[s].head;
-      lm.step := S_READ_R;
-      claimed := EXPIRY_CLAIM != 0 & claims(lm.rec);
-    endif;
-  else
-    lm.job.kind := J_STEP;
-    step_now := true;
-    slow_step := true;
-    finish_job();
-  endif;
-end;
-
--- unlink bookkeeping after reading the record itself
-procedure plan_unlink();
+-- heads and tails of the three lists the record's deadline can be in
+procedure find_ends();
 var w : wheel_t;
+var t : time_t;
 begin
+  t := lm.old_deadline;
   lm.head_of := L_NONE;
   lm.tail_of := L_NONE;
   for k : list_kind_t do
     if k != L_NONE & (k != L_DETACHED | DETACHED_REGISTERS = 1) then
       if k = L_FINE then
-        w := fine[lm.word.deadline % 2];
+        w := fine[t % 2];
       elsif k = L_COARSE then
-        w := coarse[lm.word.deadline / 2];
+        w := coarse[t / 2];
       else
         w := detached;
       endif;
       if w.nonempty then
-        if w.head = lm.rec then
+        if w.head = lm.subject then
           lm.head_of := k;
         endif;
-        if w.tail = lm.rec then
+        if w.tail = lm.subject then
           lm.tail_of := k;
         endif;
       endif;
@@ -542,11 +596,11 @@ begin
   endfor;
 
   if LINKS_AT_START = 1 then
-    lm.prev := lm.word.prev;
-    lm.next := lm.word.next;
+    lm.prev := lm.words[0].prev;
+    lm.next := lm.words[0].next;
   else
-    lm.prev := lm.job.prev;
-    lm.next := lm.job.next;
+    lm.prev := lm.job_prev;
+    lm.next := lm.job_next;
   endif;
   if lm.head_of != L_NONE then
     lm.prev := NIL;
@@ -554,251 +608,384 @@ begin
   if lm.tail_of != L_NONE then
     lm.next := NIL;
   endif;
+end;
 
-  cover "unlink of a record in the detached list"
-    lm.head_of = L_DETACHED | lm.tail_of = L_DETACHED;
-  cover "unlink of a record in the middle of a list"
-    lm.prev != NIL & lm.next != NIL;
-
-  if lm.prev != NIL then
-    lm.step := S_READ_P;
-  elsif lm.next != NIL then
-    lm.step := S_READ_N;
-  else
-    lm.step := S_WRITE_R;
+-- new head or tail of the list the record leaves
+procedure close_list(k : list_kind_t; var w : wheel_t);
+begin
+  if lm.head_of = k & lm.tail_of = k then
+    clear_wheel(w);
+  elsif lm.head_of = k then
+    w.head := lm.next;
+  elsif lm.tail_of = k then
+    w.tail := lm.prev;
   endif;
 end;
 
--- head and tail updates of the list the record leaves
-procedure close_unlink();
+procedure unlink_write();
 var w : wheel_t;
+var r : word_t;
+var t : time_t;
 begin
-  for k : list_kind_t do
-    if k != L_NONE & (lm.head_of = k | lm.tail_of = k) then
-      if k = L_FINE then
-        w := fine[lm.word.deadline % 2];
-      elsif k = L_COARSE then
-        w := coarse[lm.word.deadline / 2];
-      else
-        w := detached;
-      endif;
-      if lm.head_of = k & lm.tail_of = k then
-        clear_wheel(w);
-      elsif lm.head_of = k then
-        w.head := lm.next;
-      else
-        w.tail := lm.prev;
-      endif;
-      if k = L_FINE then
-        fine[lm.word.deadline % 2] := w;
-        fine_written := true;
-      elsif k = L_COARSE then
-        coarse[lm.word.deadline / 2] := w;
-      else
-        detached := w;
-      endif;
-    endif;
-  endfor;
-  lm.word.armed := false;
-  lm.word.prev := NIL;
-  lm.word.next := NIL;
-end;
+  t := lm.old_deadline;
+  if LINK_READ_AFTER_WRITE = 0 & lm.work = W_ARM & lm.head_of != L_NONE & lm.tail_of != L_NONE then
+    lm.link_word := list_word(lm.link_fine, lm.target);
+  endif;
+  if DETACHED_REGISTERS = 1 then
+    close_list(L_DETACHED, detached);
+  endif;
+  w := fine[t % 2];
+  close_list(L_FINE, w);
+  fine[t % 2] := w;
+  w := coarse[t / 2];
+  close_list(L_COARSE, w);
+  coarse[t / 2] := w;
 
-procedure after_unlink();
-begin
-  if lm.job.kind = J_ARM then
-    lm.word.deadline := lm.job.deadline;
-    if WHEEL_AT_LINK = 1 then
-      choose_list(lm.job.deadline, lm.target, lm.target_slot);
+  -- the words that the write pass takes from the records read
+  if lm.work = W_UNLINK then
+    r := lm.words[0];
+    r.armed := false;
+    r.deadline := 0;
+    r.prev := NIL;
+    r.next := NIL;
+    lm.words[0] := r;
+  endif;
+  lm.pending[0] := lm.work = W_UNLINK;
+  lm.pending[1] := lm.head_of = L_NONE & lm.prev != NIL;
+  lm.pending[2] := lm.tail_of = L_NONE & lm.next != NIL;
+  if lm.pending[1] then
+    lm.words[1].next := lm.next;
+  endif;
+  if lm.pending[2] then
+    lm.words[2].prev := lm.prev;
+  endif;
+  lm.writes := true;
+  if lm.work = W_ARM then
+    lm.back := LINK_START;
+  else
+    lm.back := IDLE;
+  endif;
+  if lm.work = W_ARM & lm.head_of != L_NONE & lm.tail_of != L_NONE then
+    if LINK_READ_AFTER_WRITE = 1 then
+      lm.state := LINK_START;
     else
-      lm.target := lm.job.list;
-      if lm.target = L_FINE then
-        lm.target_slot := lm.job.deadline % 2;
-      else
-        lm.target_slot := lm.job.deadline / 2;
-      endif;
+      lm.state := LINK_WAIT;
     endif;
-    start_link();
   else
-    words[lm.rec] := lm.word;
-    finish_job();
+    lm.state := ACCESS;
   endif;
 end;
 
-procedure expire_record();
-var s : slot_t;
+-- the new list's wheel word as the link reads it
+function link_list() : wheel_t;
 begin
-  s := pointer % 2;
-  if !lm.word.armed then
-    error "record in a fine list is not armed";
+  if LINK_READ_AFTER_WRITE = 0 & !isundefined(lm.link_word.nonempty) then
+    return lm.link_word;
   endif;
-  if lm.word.deadline > pointer then
-    error "record expired before its deadline";
-  endif;
-  if ref_armed[lm.rec] & ref_deadline[lm.rec] = lm.word.deadline then
-    ref_armed[lm.rec] := false;
-  elsif stale_valid[lm.rec] & stale_deadline[lm.rec] = lm.word.deadline then
-    cover "old deadline leaves after an event applied once it was due" true;
-    stale_valid[lm.rec] := false;
-    undefine stale_deadline[lm.rec];
-  else
-    error "old deadline expired after an event applied before it";
-  endif;
-
-  if fine[s].tail = lm.rec then
-    clear_wheel(fine[s]);
-    walk_pending := false;
-  else
-    fine[s].head := lm.word.next;
-  endif;
-  fine_written := true;
-  lm.word.armed := false;
-  lm.word.prev := NIL;
-  lm.word.next := NIL;
-  words[lm.rec] := lm.word;
-  expiry_full := true;
-  finish_job();
+  return list_word(lm.link_fine, lm.target);
 end;
 
-procedure manager_step();
+-- the record becomes the head of its new list, and the wheel word is written
+-- before the record and the old head
+procedure link_write();
 var w : wheel_t;
+var r : word_t;
 begin
-  if !lm.active then
-    start_work();
-    return;
+  if lm.work = W_ARM & !lm.old_armed & lm.words[0].armed then
+    error "record armed before its arm";
+  endif;
+  if lm.work = W_ARM & lm.target <= pointer then
+    error "arm linked at or behind the pointer";
+  endif;
+  cover "ARM links into the coarse wheel" lm.work = W_ARM & !lm.link_fine;
+  cover "ARM links into the fine wheel across a coarse boundary"
+    lm.work = W_ARM & lm.link_fine & lm.target / 2 != pointer / 2;
+
+  w := link_list();
+  if w.nonempty & w.head = lm.subject then
+    error "record linked in front of itself";
+  endif;
+  cover "cascade moves a record in front of another" lm.work = W_MOVE & w.nonempty;
+  r := lm.words[0];
+  r.armed := true;
+  r.deadline := lm.target;
+  r.prev := NIL;
+  if w.nonempty then
+    r.next := w.head;
+    lm.words[1].prev := lm.subject;
+    w.head := lm.subject;
+  else
+    r.next := NIL;
+    w.nonempty := true;
+    w.head := lm.subject;
+    w.tail := lm.subject;
+  endif;
+  lm.words[0] := r;
+  if lm.link_fine then
+    fine[lm.target % 2] := w;
+  else
+    coarse[lm.target / 2] := w;
   endif;
 
-  -- An expiry gives way before its read to a job that claims its record.
-  -- It keeps the credit, and the walk waits until a job has left the queue.
-  if lm.step = S_READ_R & lm.job.kind = J_EXPIRE & claimed then
-    cover "expiry gives way to a job on its record" true;
-    yielded := true;
-    finish_job();
-    return;
+  lm.pending[0] := true;
+  lm.pending[1] := r.next != NIL;
+  lm.pending[2] := false;
+  lm.writes := true;
+  lm.back := IDLE;
+  lm.state := ACCESS;
+end;
+
+-- one cycle of the sequencer
+procedure manager_cycle(grant : boolean; select : array [entry_t] of boolean;
+                        abort : boolean; start_job : boolean; start_move : boolean;
+                        start_walk : boolean; start_step : boolean; link_read : boolean;
+                        to_fine : boolean);
+var j : job_t;
+var r : word_t;
+var w : wheel_t;
+var left : boolean;
+begin
+  -- the new list and the deadline it is chosen by
+  if link_read then
+    lm.link_fine := to_fine;
+    if lm.work = W_MOVE then
+      lm.target := lm.words[0].deadline;
+    endif;
   endif;
 
-  switch lm.step
-  case S_READ_R:
-    lm.word := words[lm.rec];
-    lm.own_open := true;
-    switch lm.job.kind
-    case J_EXPIRE:
-      lm.step := S_EXPIRE_R;
-    case J_MOVE:
-      if detached.tail = lm.rec then
-        clear_wheel(detached);
+  switch lm.state
+  case IDLE:
+    if start_job then
+      j := jobs[0];
+      pop_job();
+      if j.kind = J_ARM then
+        lm.work := W_ARM;
+        lm.target := j.target;
       else
-        detached.head := lm.word.next;
+        lm.work := W_UNLINK;
       endif;
-      lm.word.prev := NIL;
-      lm.word.next := NIL;
-      lm.target := L_FINE;
-      lm.target_slot := lm.word.deadline % 2;
-      start_link();
-    else
-      if lm.word.armed then
-        cover "ARM restarts an armed record" lm.job.kind = J_ARM;
-        plan_unlink();
+      lm.subject := j.rec;
+      lm.old_armed := j.armed;
+      if j.armed then
+        lm.old_deadline := j.deadline;
+        lm.old_reached := j.applied >= j.deadline;
+      endif;
+      lm.lock[0] := true;
+      lm.entry[0] := j.rec;
+      lm.pending[0] := true;
+      lm.writes := false;
+      lm.back := UNLINK_DECIDE;
+      if LINKS_AT_START = 0 & j.armed then
+        lm.job_prev := j.prev;
+        lm.job_next := j.next;
+      endif;
+      if WHEEL_AT_LINK = 0 & j.kind = J_ARM then
+        lm.job_fine := j.fine;
+      endif;
+      -- an arm of a record that is not armed reads it with its new list's head
+      if j.kind = J_ARM & !j.armed then
+        lm.state := LINK_START;
       else
-        after_unlink();
+        lm.state := ACCESS;
       endif;
-    endswitch;
-
-  case S_EXPIRE_R:
-    expire_record();
-
-  case S_READ_P:
-    lm.neighbour := lm.prev;
-    lm.neighbour_word := words[lm.prev];
-    lm.step := S_WRITE_P;
-
-  case S_WRITE_P:
-    if lm.next = NIL then
-      lm.neighbour_word.next := NIL;
-    else
-      lm.neighbour_word.next := lm.next;
-    endif;
-    words[lm.prev] := lm.neighbour_word;
-    lm.neighbour := NIL;
-    undefine lm.neighbour_word;
-    if lm.next != NIL then
-      lm.step := S_READ_N;
-    else
-      lm.step := S_WRITE_R;
+    elsif start_move then
+      lm.work := W_MOVE;
+      lm.subject := detached.head;
+      lm.lock[0] := true;
+      lm.entry[0] := detached.head;
+      lm.pending[0] := true;
+      lm.writes := false;
+      lm.back := MOVE_DECIDE;
+      lm.state := ACCESS;
+    elsif start_walk then
+      lm.work := W_EXPIRE;
+      lm.state := EXPIRE_HEAD;
+    elsif start_step then
+      lm.work := W_EXPIRE;
+      walk_pending := true;
+      if (pointer + 1) % 2 = 0 then
+        lm.state := STEP_WAIT;
+      else
+        lm.state := EXPIRE_HEAD;
+      endif;
     endif;
 
-  case S_READ_N:
-    lm.neighbour := lm.next;
-    lm.neighbour_word := words[lm.next];
-    lm.step := S_WRITE_N;
-
-  case S_WRITE_N:
-    lm.neighbour_word.prev := lm.prev;
-    words[lm.next] := lm.neighbour_word;
-    lm.neighbour := NIL;
-    undefine lm.neighbour_word;
-    lm.step := S_WRITE_R;
-
-  case S_WRITE_R:
-    close_unlink();
-    after_unlink();
-
-  case S_READ_L:
-    lm.neighbour := lm.last;
-    lm.neighbour_word := words[lm.last];
-    lm.step := S_WRITE_L;
-
-  case S_WRITE_L:
-    lm.neighbour_word.next := lm.rec;
-    words[lm.last] := lm.neighbour_word;
-    lm.neighbour := NIL;
-    undefine lm.neighbour_word;
-    lm.step := S_LINK_R;
-
-  case S_LINK_R:
-    if lm.job.kind = J_ARM & lm.job.deadline <= pointer then
-      error "arm linked at or behind the pointer";
-    endif;
-    w := list_word(lm.target, lm.target_slot);
+  -- the next coarse slot becomes the detached list
+  case STEP_WAIT:
+    w := coarse[pointer / 2];
     if w.nonempty then
-      w.tail := lm.rec;
+      detached := w;
     else
-      w.nonempty := true;
-      w.head := lm.rec;
-      w.tail := lm.rec;
+      clear_wheel(detached);
     endif;
-    set_list_word(lm.target, lm.target_slot, w);
-    cover "ARM links into the coarse wheel" lm.job.kind = J_ARM & lm.target = L_COARSE;
-    cover "ARM links into the fine wheel across a coarse boundary"
-      lm.job.kind = J_ARM & lm.target = L_FINE & lm.job.deadline / 2 != pointer / 2;
-    cover "cascade moves a record behind another" lm.job.kind = J_MOVE & lm.last != NIL;
-    lm.word.armed := true;
-    lm.word.prev := lm.last;
-    lm.word.next := NIL;
-    words[lm.rec] := lm.word;
-    finish_job();
+    clear_wheel(coarse[pointer / 2]);
+    leave_work();
+
+  case ACCESS:
+    if abort then
+      cover "expiry gives way to a job on its record" true;
+      lm.lock[0] := false;
+      leave_work();
+    elsif grant then
+      cover "pass granted after two slots" lm.wait = 2;
+      for k : entry_t do
+        if select[k] then
+          if lm.writes then
+            words[lm.entry[k]] := lm.words[k];
+            lm.held[k] := false;
+            if k != 0 then
+              lm.lock[k] := false;
+            endif;
+          else
+            lm.words[k] := words[lm.entry[k]];
+            lm.held[k] := true;
+          endif;
+          lm.pending[k] := false;
+        endif;
+      endfor;
+      left := false;
+      for k : entry_t do
+        left := left | lm.pending[k];
+      endfor;
+      cover "records on one way take two passes" left;
+      if !left then
+        lm.state := ACCESS_HOLD;
+      endif;
+    endif;
+
+  -- the last pass reaches the SRAMs; a read's data leave them in the next state
+  case ACCESS_HOLD:
+    if lm.writes & lm.back = LINK_START then
+      lm.state := LINK_WAIT;
+    elsif lm.back = IDLE then
+      lm.lock[0] := false;
+      leave_work();
+    else
+      lm.state := lm.back;
+    endif;
+
+  -- arm and unlink: find the neighbours
+  case UNLINK_DECIDE:
+    r := lm.words[0];
+    if r.armed & r.deadline != lm.old_deadline then
+      error "record changed its deadline before its job";
+    endif;
+    if r.armed != lm.old_armed & !(lm.old_armed & lm.old_reached) then
+      error "record changed its timer state before its job";
+    endif;
+    if !r.armed & lm.work = W_ARM then
+      lm.state := LINK_WAIT;
+    elsif !r.armed then
+      lm.lock[0] := false;
+      leave_work();
+    else
+      cover "ARM restarts an armed record" lm.work = W_ARM;
+      find_ends();
+      cover "unlink of a record in the detached list"
+        lm.head_of = L_DETACHED | lm.tail_of = L_DETACHED;
+      cover "unlink of a record in the middle of a list"
+        lm.prev != NIL & lm.next != NIL;
+      if (lm.head_of = L_NONE & lm.prev != NIL) | (lm.tail_of = L_NONE & lm.next != NIL) then
+        lm.pending[1] := lm.head_of = L_NONE & lm.prev != NIL;
+        lm.pending[2] := lm.tail_of = L_NONE & lm.next != NIL;
+        if lm.pending[1] then
+          lm.entry[1] := lm.prev;
+          lm.lock[1] := NEIGHBOUR_LOCK = 1;
+        endif;
+        if lm.pending[2] then
+          lm.entry[2] := lm.next;
+          lm.lock[2] := NEIGHBOUR_LOCK = 1;
+        endif;
+        lm.writes := false;
+        lm.back := UNLINK_WRITE;
+        lm.state := ACCESS;
+      else
+        lm.state := UNLINK_WRITE;
+      endif;
+    endif;
+
+  -- join the neighbours and fix the list ends
+  case UNLINK_WRITE:
+    unlink_write();
+
+  -- the wheel word of the new list, after a wheel write or for an arm of a
+  -- record that is not armed
+  case LINK_START:
+    lm.state := LINK_WAIT;
+
+  case LINK_WAIT:
+    w := link_list();
+    if w.nonempty | (lm.work = W_ARM & !lm.old_armed) then
+      cover "ARM of a record not armed reads it with the head of its list"
+        w.nonempty & lm.work = W_ARM & !lm.old_armed;
+      lm.pending[0] := lm.work = W_ARM & !lm.old_armed;
+      lm.pending[1] := w.nonempty;
+      lm.pending[2] := false;
+      if w.nonempty then
+        lm.entry[1] := w.head;
+        lm.lock[1] := NEIGHBOUR_LOCK = 1;
+      endif;
+      lm.writes := false;
+      lm.back := LINK_WRITE;
+      lm.state := ACCESS;
+    else
+      lm.state := LINK_WRITE;
+    endif;
+
+  case LINK_WRITE:
+    link_write();
+
+  -- cascade: take the detached head
+  case MOVE_DECIDE:
+    r := lm.words[0];
+    if !r.armed | r.deadline / 2 != pointer / 2 then
+      error "record of the cascade belongs to another coarse slot";
+    endif;
+    if detached.tail = lm.subject then
+      clear_wheel(detached);
+    else
+      detached.head := r.next;
+    endif;
+    lm.state := LINK_WAIT;
+
+  -- walk: take the head of the fine slot at the pointer
+  case EXPIRE_HEAD:
+    w := fine[pointer % 2];
+    if !w.nonempty then
+      walk_pending := false;
+      leave_work();
+    else
+      lm.subject := w.head;
+      lm.lock[0] := true;
+      lm.entry[0] := w.head;
+      lm.pending[0] := true;
+      lm.writes := false;
+      lm.back := EXPIRE_DECIDE;
+      lm.claimed := claims(w.head);
+      lm.state := ACCESS;
+    endif;
+
+  case EXPIRE_DECIDE:
+    expire_record();
+    lm.pending[0] := true;
+    lm.writes := true;
+    lm.back := IDLE;
+    lm.state := ACCESS;
   endswitch;
 end;
 
--- write-back stage with answer, record write and job request
-procedure write_back();
+-- op stage 2: answer, write-back and job request
+procedure answer(push : boolean; j : job_t);
 var op : op_t;
-var j : job_t;
-var deadline : time_t;
+var word : word_t;
 begin
-  op := stage_w.op;
-  undefine j;
-  j.rec := op.rec;
-  j.list := L_NONE;
-  j.applied := now;
-
+  op := stage2.op;
   if op.kind = INSERT then
-    if stage_w.hit then
+    if stage2.hit then
       pending_answered := true;
     endif;
-  elsif stage_w.hit then
-    j.prev := stage_w.word.prev;
-    j.next := stage_w.word.next;
+  elsif stage2.hit then
+    word := stage2.word;
 
     -- a deadline already reached may still leave once after the answer
     if op.kind != UPDATE & ref_armed[op.rec] & ref_deadline[op.rec] <= now then
@@ -808,54 +995,63 @@ begin
 
     switch op.kind
     case UPDATE:
-      stage_w.word.ctx := op.id;
-      words[op.rec] := stage_w.word;
+      word.ctx := op.id;
+      words[op.rec] := word;
       ref_ctx[op.rec] := op.id;
     case DELETE:
       tag_valid[op.rec] := false;
       ref_armed[op.rec] := false;
-      if stage_w.word.armed then
-        j.kind := J_UNLINK;
-        push_job(j);
-      endif;
+      undefine ref_deadline[op.rec];
     case DISARM:
       ref_armed[op.rec] := false;
-      if stage_w.word.armed then
-        j.kind := J_UNLINK;
-        push_job(j);
-      endif;
+      undefine ref_deadline[op.rec];
     case ARM:
-      deadline := now + op.delay + 1;
       ref_armed[op.rec] := true;
-      ref_deadline[op.rec] := deadline;
-      j.kind := J_ARM;
-      j.deadline := deadline;
-      if deadline > pointer & deadline - pointer <= FINE_WINDOW then
-        j.list := L_FINE;
-      else
-        j.list := L_COARSE;
-      endif;
-      push_job(j);
-      if deadline = pointer + 1 then
-        clash_now := true;
-      endif;
+      ref_deadline[op.rec] := j.target;
     endswitch;
+    if push then
+      push_job(j);
+    endif;
   endif;
-  undefine stage_w;
-  stage_w.valid := false;
 end;
 
--- context read stage
-procedure context_read();
+-- the job an op in stage 2 requests
+procedure stage2_job(var push : boolean; var j : job_t);
+var op : op_t;
 begin
-  if stage_c.hit & stage_c.op.kind != INSERT then
-    if half_written(stage_c.op.rec) then
-      error "op reads a record that a job has half written";
+  undefine j;
+  push := false;
+  if !stage2.valid | !stage2.hit then
+    return;
+  endif;
+  op := stage2.op;
+  if op.kind = INSERT | op.kind = UPDATE then
+    return;
+  endif;
+  j.rec := op.rec;
+  j.applied := now;
+  j.armed := stage2.word.armed;
+  if j.armed then
+    j.deadline := stage2.word.deadline;
+    if LINKS_AT_START = 0 then
+      j.prev := stage2.word.prev;
+      j.next := stage2.word.next;
     endif;
-    stage_c.word := words[stage_c.op.rec];
-    cover "op reads a neighbour of a record under unlink"
-      lm.active & lm.job.kind = J_UNLINK & lm.own_open
-      & (stage_c.op.rec = lm.prev | stage_c.op.rec = lm.next);
+  endif;
+  switch op.kind
+  case ARM:
+    j.kind := J_ARM;
+    j.target := now + op.delay + 1;
+    if WHEEL_AT_LINK = 0 then
+      j.fine := in_window(j.target, pointer);
+    endif;
+    push := true;
+  else
+    j.kind := J_UNLINK;
+    push := j.armed;
+  endswitch;
+  if !push then
+    undefine j;
   endif;
 end;
 
@@ -870,39 +1066,8 @@ begin
   return NIL;
 end;
 
-function arbiter_stalls() : boolean;
-var b : bucket_t;
-begin
-  b := bucket_of(queue[0].rec);
-  if pending_valid & bucket_of(pending_rec) = b then
-    return true;
-  endif;
-  return in_flight(b) | manager_locks(b);
-end;
-
--- A pass waits only for the ops in flight when it asks for its read. The
--- run without neighbour locks checks the half-written read instead, so the
--- neighbour reads are left out of this check there.
-function pass_waits_on(b : bucket_t) : boolean;
-begin
-  if !lm.active | claimed then
-    return false;
-  endif;
-  if lm.step = S_READ_R & !isundefined(lm.rec) then
-    if bucket_of(lm.rec) = b then
-      return true;
-    endif;
-  endif;
-  if NEIGHBOUR_LOCK = 1 & neighbour_wanted() != NIL then
-    if bucket_of(neighbour_wanted()) = b then
-      return true;
-    endif;
-  endif;
-  return false;
-end;
-
--- arbitration and tag read
-procedure arbitrate();
+-- issue: tag read, and the hit record's context read of the same slot
+procedure issue_head();
 var op : op_t;
 var free : link_t;
 begin
@@ -918,24 +1083,33 @@ begin
   qcount := qcount - 1;
   undefine queue[qcount];
 
-  undefine stage_c;
-  stage_c.valid := true;
+  undefine stage1;
+  stage1.valid := true;
   if op.kind = INSERT then
     free := free_record();
     if free != NIL then
       op.rec := free;
-      stage_c.hit := true;
+      stage1.hit := true;
       pending_valid := true;
       pending_answered := false;
       pending_rec := free;
       pending_id := op.id;
     else
-      stage_c.hit := false;
+      stage1.hit := false;
     endif;
   else
-    stage_c.hit := tag_valid[op.rec];
+    stage1.hit := tag_valid[op.rec];
+    if stage1.hit then
+      if half_written(op.rec) then
+        error "op reads a record that a job has half written";
+      endif;
+      stage1.word := words[op.rec];
+      cover "op reads a neighbour of a record under unlink"
+        lm.state != IDLE & lm.work = W_UNLINK & lm.held[0]
+        & (op.rec = lm.words[0].prev | op.rec = lm.words[0].next);
+    endif;
   endif;
-  stage_c.op := op;
+  stage1.op := op;
 end;
 
 procedure commit_insert(choice : commit_choice_t);
@@ -955,6 +1129,7 @@ begin
     words[pending_rec].next := NIL;
     ref_ctx[pending_rec] := pending_id;
     ref_armed[pending_rec] := false;
+    undefine ref_deadline[pending_rec];
   endif;
   pending_valid := false;
   pending_answered := false;
@@ -1014,8 +1189,8 @@ begin
       endif;
     endif;
   endfor;
-  if stage_c.valid then
-    if stage_c.op.kind = ARM & now + stage_c.op.delay + 2 > TMAX then
+  if stage1.valid then
+    if stage1.op.kind = ARM & now + stage1.op.delay + 2 > TMAX then
       return false;
     endif;
   endif;
@@ -1029,7 +1204,14 @@ var cursor : rec_t;
 var before : link_t;
 var done : boolean;
 begin
-  w := list_word(kind, slot);
+  switch kind
+  case L_FINE:
+    w := fine[slot];
+  case L_COARSE:
+    w := coarse[slot];
+  else
+    w := detached;
+  endswitch;
   if !w.nonempty then
     return true;
   endif;
@@ -1108,8 +1290,8 @@ end;
 
 function quiet() : boolean;
 begin
-  return ops_left = 0 & qcount = 0 & !stage_c.valid & !stage_w.valid
-       & !pending_valid & jcount = 0 & !lm.active & !walk_pending
+  return ops_left = 0 & qcount = 0 & !stage1.valid & !stage2.valid
+       & !pending_valid & jcount = 0 & lm.state = IDLE & !walk_pending
        & !detached.nonempty & pointer = now & now = TMAX;
 end;
 
@@ -1129,26 +1311,26 @@ ruleset config : config_t do
   startstate "start"
   begin
     undefine queue;
-    undefine stage_c;
-    undefine stage_w;
+    undefine stage1;
+    undefine stage2;
     undefine jobs;
-    undefine lm;
     undefine ref_deadline;
     undefine pending_rec;
     undefine pending_id;
     ops_left := OPS;
     qcount := 0;
-    stage_c.valid := false;
-    stage_w.valid := false;
+    stage1.valid := false;
+    stage2.valid := false;
     pending_valid := false;
     pending_answered := false;
     now := 0;
     pointer := 0;
     walk_pending := false;
     jcount := 0;
-    lm.active := false;
-    lm.own_open := false;
-    lm.neighbour := NIL;
+    lm.lock[0] := false;
+    lm.lock[1] := false;
+    lm.lock[2] := false;
+    leave_work();
     expiry_full := false;
     credit := 0;
     turn := false;
@@ -1156,14 +1338,8 @@ ruleset config : config_t do
     step_clash := false;
     stepped := false;
     ahead_empty := false;
-    claimed := false;
+    prefetched := false;
     yielded := false;
-    clash_now := false;
-    step_now := false;
-    slow_step := false;
-    fine_written := false;
-    job_started := false;
-    wheel_started := false;
     undefine stale_deadline;
     for r : rec_t do
       stale_valid[r] := false;
@@ -1205,124 +1381,217 @@ ruleset config : config_t do
   end;
 end;
 
--- The fine slot after the pointer is read while the manager is busy, and
--- a wrap is never read ahead.
-function read_ahead_empty() : boolean;
-begin
-  return lm.active & pointer % 2 = 0 & pointer < TMAX
-       & !fine[(pointer + 1) % 2].nonempty;
-end;
-
 -- one clock cycle
-ruleset arrive : choice_t; tick : boolean; go : boolean; commit : commit_choice_t; take : boolean do
+ruleset arrive : choice_t; tick : boolean; commit : commit_choice_t; take : boolean do
   rule "cycle"
     (arrive = 0 | (ops_left > 0 & qcount < QUEUE_DEPTH & arm_fits(arrive, tick)))
     & (!tick | tick_fits())
-    & (!go | !manager_blocked())
     & (commit = C_NONE | (pending_valid & pending_answered))
+    & (commit != C_COMMIT | (!write_back() & !manager_requests()))
     & (!take | expiry_full)
   ==>
   var op : op_t;
-  var stall : boolean;
+  var select : array [entry_t] of boolean;
+  var wb : boolean;
+  var abort : boolean;
+  var request : boolean;
+  var grant : boolean;
+  var busy : boolean;
+  var issue : boolean;
+  var idle : boolean;
+  var head_job : boolean;
+  var turn_now : boolean;
+  var wheel_first : boolean;
+  var start_job : boolean;
+  var start_move : boolean;
+  var start_walk : boolean;
+  var start_step : boolean;
+  var fast_step : boolean;
+  var step_now : boolean;
   var owed : boolean;
-  var job_busy : boolean;
-  var wheel_busy : boolean;
-  var turned : boolean;
-  var looked : boolean;
+  var job_cycle : boolean;
+  var wheel_cycle : boolean;
+  var push : boolean;
+  var j : job_t;
+  var clash_now : boolean;
+  var prefetch : boolean;
+  var fine_write : boolean;
+  var ahead_next : boolean;
+  var link_read : boolean;
+  var to_fine : boolean;
+  var near_valid : boolean;
+  var near_next : boolean;
+  var was_access : boolean;
+  var moving : stage_t;
   begin
-    cover "job waits for an op in flight" lm.active & manager_blocked();
+    -- slot owner
+    wb := write_back();
+    for k : entry_t do
+      select[k] := selected(k);
+    endfor;
+    abort := expiry_aborts();
+    request := manager_requests();
+    grant := request & !wb;
+    busy := HOLD_HEAD = 1 & lm.state = ACCESS;
+    issue := !wb & !busy & !request & commit != C_COMMIT & head_ready();
+
+    if lm.state = ACCESS & !grant & !abort & lm.wait = 2 then
+      error "list-manager pass waited more than two slots";
+    endif;
+
+    cover "job waits for an op in flight"
+      lm.state = ACCESS & (lm.work = W_ARM | lm.work = W_UNLINK) & pass_clash();
+    cover "op write-back takes the slot the list manager asks for" request & wb;
+    cover "head op held while the list manager waits for its slot"
+      busy & !request & !wb & head_ready();
     cover "op waits for a neighbour lock"
-      qcount > 0 & lm.neighbour != NIL & bucket_of(lm.neighbour) = bucket_of(queue[0].rec)
-      & !in_flight(bucket_of(queue[0].rec));
+      qcount > 0 & !in_flight(bucket_of(queue[0].rec))
+      & ((lm.lock[1] & bucket_of(lm.entry[1]) = bucket_of(queue[0].rec))
+         | (lm.lock[2] & bucket_of(lm.entry[2]) = bucket_of(queue[0].rec)));
     cover "ticks wait in the backlog" now > pointer + 1;
-    cover "full expiry queue holds the walk" walk_pending & expiry_full & !lm.active;
+
+    -- choice of work
+    idle := lm.state = IDLE;
+    head_job := jcount > 0;
+    turn_now := wheel_turn();
+    wheel_first := !head_job | turn_now;
+    start_job := idle & head_job & !turn_now;
+    start_move := idle & detached.nonempty & wheel_first;
+    start_step := idle & step_ready() & !ahead_empty & wheel_first;
+    if STEP_AFTER_WALK = 1 then
+      start_walk := idle & walk_ready() & wheel_first;
+    else
+      start_walk := idle & walk_ready() & wheel_first & !start_step;
+    endif;
+    start_step := start_step & !start_move & !start_walk;
+    fast_step := step_ready() & ahead_empty;
+    step_now := start_step | fast_step;
+
+    cover "full expiry queue holds the walk" walk_pending & expiry_full & idle;
     cover "step held by an arm due at the next pointer"
       step_clash & pointer < now & !walk_pending & !detached.nonempty & !expiry_full & !stepped;
-    cover "job held while the step pauses" !lm.active & jcount > 0 & wheel_turn() & !wheel_ready();
+    cover "job held while the step pauses"
+      idle & head_job & turn_now & !start_move & !start_walk & !start_step;
     cover "turn overruns its credit" credit < 0;
+    cover "wheel goes ahead of a waiting job"
+      (start_move | start_walk | start_step) & head_job;
+    cover "step into an empty slot beside a job"
+      fast_step & (start_job | (lm.state != IDLE & (lm.work = W_ARM | lm.work = W_UNLINK)));
 
-    -- registered state that steers the cycle
+    -- the two turns, where a step taken fast beside the job does not wait
+    if start_job then
+      if passed & wheel_work() & !fast_step then
+        error "wheel waits behind two jobs in a row";
+      endif;
+      passed := wheel_work() & !fast_step & credit >= 0;
+    endif;
+    if start_move | start_walk | start_step then
+      passed := false;
+    endif;
     owed := wheel_owes();
-    job_busy := lm.active & (lm.job.kind = J_ARM | lm.job.kind = J_UNLINK);
-    wheel_busy := lm.active & !job_busy;
-    turned := turn;
-    clash_now := arm_due_next(go & lm.active & lm.step = S_LINK_R);
-    looked := read_ahead_empty();
-    if ahead_empty & step_ready() then
-      step_now := true;
-    endif;
+    job_cycle := start_job | (!idle & (lm.work = W_ARM | lm.work = W_UNLINK));
+    wheel_cycle := start_move | start_walk | start_step
+                 | (!idle & (lm.work = W_MOVE | lm.work = W_EXPIRE));
 
-    if go then
-      manager_step();
+    -- step check, read-ahead and the wheel choice of an arm
+    stage2_job(push, j);
+    clash_now := arm_due_next(push, j);
+    prefetch := !ahead_empty & pointer % 2 = 0 & pointer < TMAX
+              & (lm.state = ACCESS | (lm.state = ACCESS_HOLD & !lm.writes)
+                 | lm.state = LINK_WAIT | lm.state = EXPIRE_HEAD);
+    fine_write := lm.state = UNLINK_WRITE | lm.state = LINK_WRITE | lm.state = EXPIRE_DECIDE;
+    ahead_next := !step_now & !fine_write;
+    if ahead_next & !ahead_empty then
+      ahead_next := prefetched & !fine[(pointer + 1) % 2].nonempty;
     endif;
-    cover "step into an empty slot beside a job" step_now & !slow_step & (job_busy | job_started);
-
-    -- the arbiter sees the ops in both later stages and this cycle's locks
-    stall := true;
-    if qcount > 0 then
-      stall := arbiter_stalls();
-    endif;
-
-    if stage_w.valid then
-      write_back();
-    endif;
-
-    if stage_c.valid then
-      context_read();
-      stage_w := stage_c;
-      undefine stage_c;
-      stage_c.valid := false;
-    endif;
-
-    -- a commit-bus message takes the tag and context ports for the cycle
-    if commit != C_NONE then
-      commit_insert(commit);
-    elsif !stall then
-      arbitrate();
-    endif;
-
-    -- the pointer moves at the end of the cycle, and only a slow step walks
-    if step_now then
-      pointer := pointer + 1;
-      if slow_step then
-        walk_pending := true;
-        if pointer % 2 = 0 & coarse[pointer / 2].nonempty then
-          detached := coarse[pointer / 2];
-          clear_wheel(coarse[pointer / 2]);
-        endif;
+    link_read := lm.state = LINK_START | lm.state = MOVE_DECIDE
+               | (lm.state = UNLINK_DECIDE & lm.work = W_ARM & !lm.words[0].armed)
+               | (lm.state = ACCESS_HOLD & lm.writes & lm.back = LINK_START)
+               | (LINK_READ_AFTER_WRITE = 0 & lm.state = UNLINK_WRITE & lm.work = W_ARM
+                  & lm.head_of != L_NONE & lm.tail_of != L_NONE);
+    to_fine := false;
+    if link_read then
+      if lm.work = W_MOVE then
+        to_fine := true;
+      elsif WHEEL_AT_LINK = 1 then
+        to_fine := lm.near;
+      else
+        to_fine := lm.job_fine;
       endif;
     endif;
+    near_valid := false;
+    if start_job then
+      if jobs[0].kind = J_ARM then
+        near_valid := true;
+        near_next := in_window(jobs[0].target, pointer);
+      endif;
+    elsif !idle & lm.work = W_ARM then
+      near_valid := true;
+      near_next := in_window(lm.target, pointer);
+    endif;
 
-    -- credit for the turns, one per micro-op
-    if TURNS = 1 & go then
+    -- the slot's SRAM accesses and the units
+    was_access := lm.state = ACCESS;
+    moving := stage1;
+    if issue then
+      issue_head();
+    else
+      undefine stage1;
+      stage1.valid := false;
+    endif;
+    manager_cycle(grant, select, abort, start_job, start_move, start_walk, start_step,
+                  link_read, to_fine);
+    if stage2.valid then
+      answer(push, j);
+    endif;
+    if commit != C_NONE then
+      commit_insert(commit);
+    endif;
+
+    -- pipeline registers
+    stage2 := moving;
+    if !stage2.valid then
+      undefine stage2;
+      stage2.valid := false;
+    endif;
+
+    -- the pointer moves at the end of the cycle
+    if step_now then
+      pointer := pointer + 1;
+    endif;
+
+    -- credit for the turns, one per cycle
+    if TURNS = 1 then
       if !owed then
         credit := 0;
-      elsif job_busy | job_started then
+      elsif job_cycle then
         if credit < CREDIT_TOP then
           credit := credit + 1;
         endif;
-      elsif (wheel_busy | wheel_started) & (credit > 0 | (wheel_busy & turned)) then
+      elsif wheel_cycle & (credit > 0 | (!idle & turn)) then
         if credit = CREDIT_LOW then
           error "credit below the longest overrun";
         endif;
         credit := credit - 1;
       endif;
     endif;
+    if start_move | start_walk | start_step then
+      turn := head_job;
+    endif;
 
     step_clash := clash_now;
     stepped := step_now;
-    if step_now | fine_written then
-      ahead_empty := false;
-    elsif looked then
-      ahead_empty := true;
+    ahead_empty := ahead_next;
+    prefetched := prefetch;
+    yielded := !start_job & (yielded | abort);
+    if lm.state = ACCESS & was_access & !grant & !abort then
+      lm.wait := lm.wait + 1;
+    else
+      lm.wait := 0;
     endif;
-
-    clash_now := false;
-    step_now := false;
-    slow_step := false;
-    fine_written := false;
-    job_started := false;
-    wheel_started := false;
+    if near_valid & lm.state != IDLE then
+      lm.near := near_next;
+    endif;
 
     if tick then
       now := now + 1;
@@ -1344,6 +1613,9 @@ ruleset arrive : choice_t; tick : boolean; go : boolean; commit : commit_choice_
       credit := 0;
       passed := false;
     endif;
+    if lm.state = IDLE | lm.work = W_ARM | lm.work = W_UNLINK then
+      turn := false;
+    endif;
     if !step_possible() then
       step_clash := false;
       stepped := false;
@@ -1353,7 +1625,7 @@ end;
 
 -- properties
 invariant "lists are well formed between jobs"
-  lm.active | lists_ok();
+  lm.state != IDLE | lists_ok();
 
 invariant "every record holds the context of its last write"
   forall r : rec_t do

@@ -2,11 +2,13 @@
 Protocol models
 ===============
 
-Two Murphi models check the ordering protocol of the block before its RTL
-is written. ``murphi/insert.m`` follows events at message level through the
-issue stage, two banks, the commit bus and the combiner. ``murphi/pipeline.m``
-follows one bank cycle by cycle, with its op pipeline, pending-insert slots
-and list manager. Both are built at the smallest size at which requests
+Two Murphi models check the ordering protocol of the block. Both were
+written before its RTL, and the pipeline model has since been brought to
+the bank's RTL of review row D7. ``murphi/insert.m`` follows events at
+message level through the issue stage, two banks, the commit bus and the
+combiner. ``murphi/pipeline.m`` follows one bank cycle by cycle, with its
+slot arbiter, op pipeline, pending-insert slots and list manager. Both are
+built at the smallest size at which requests
 collide, and both hold every design rule that they check as a constant, so
 that the rule can be taken out and the failure seen.
 
@@ -162,8 +164,10 @@ What it holds
 The model is one bank with three records in two buckets. Records 0 and 2
 are ways 0 and 1 of bucket 0, and record 1 is way 0 of bucket 1, so the
 middle record of a list has both neighbours in the other bucket. The
-bucket rule cannot hide the neighbour cases then. Time runs from 0 to 3
-without wrapping. The fine wheel has two slots and the coarse wheel two.
+bucket rule cannot hide the neighbour cases then. Records 0 and 1 share a
+context SRAM, so a pass that needs both of them takes two slots. Time runs
+from 0 to 3 without wrapping. The fine wheel has two slots and the coarse
+wheel two.
 
 An ARM whose deadline ``T`` lies 1 to ``FINE_WINDOW`` ticks after the
 pointer ``P`` is linked into fine slot ``T mod 2``, and any other into
@@ -185,12 +189,17 @@ Two start states are checked:
   deadlines 2 and 3 linked in coarse slot 1, which is cascaded at the wrap
   to time 2.
 
-Every rule is one clock cycle. In a cycle the environment may queue one
-op, raise a tick, deliver a commit or release, and take the head of the
-expiry queue, and the list manager may do its next micro-op or wait. A
-waiting list manager stands for every cycle that the op pipeline takes
-from it. A pointer step takes effect at the end of its cycle, so every op
-and micro-op of that cycle still sees the old pointer.
+Every rule is one clock cycle, and its decisions are taken from the
+registers as they stand at the start of the cycle, as in the RTL. The
+environment may queue one op, raise a tick, deliver a commit or release,
+and take the head of the expiry queue in each cycle. Everything else
+follows the RTL of the slot arbiter, the op pipeline and the list manager
+(bank micro-architecture, sections Arbiter and List manager) cycle by
+cycle, with no freedom left to the model. A slot's tag and context
+accesses are made in the slot's own cycle. The RTL makes them one and two
+edges later, but every slot keeps the same offset, so each SRAM sees the
+same accesses in the same order and every read is used in the same cycle
+as in the RTL. A pointer step takes effect at the end of its cycle.
 
 .. list-table::
    :header-rows: 1
@@ -203,115 +212,119 @@ and micro-op of that cycle still sees the old pointer.
        a record with a delay of 0 or 1, or an INSERT into bucket 0
    * - op queue
      - depth 2
-   * - stage A
-     - arbitration and tag read. An INSERT finds the lowest free way and
-       takes the pending-insert slot.
-   * - stage C
-     - context read of the hit record
-   * - stage W
-     - answer and write-back. An UPDATE writes the whole record word from
-       its own read, and a DELETE writes the tag. ARM, and DISARM or DELETE
-       of an armed record, queue a job. The op is applied here, so the
-       job keeps the bank's time of this cycle, and the ARM deadline is
-       that time plus ``d + 1``.
    * - arbiter
-     - stalls an op whose bucket has a pending insert, an op in stage C or
-       W, or a list-manager lock, and gives the cycle to a commit or
-       release
+     - one slot a cycle, to the first of: the write-back of the op in
+       stage 2, the list manager, a commit, the head op. The manager asks
+       in ACCESS when no op in stage 1 or 2 is on a bucket of its pass. The
+       head op is held while the manager is in ACCESS, and while its bucket
+       has a pending insert, an op in stage 1 or 2 or a list-manager lock,
+       or while an INSERT finds no free pending slot or a job op no job
+       entry left
+   * - stage 1
+     - the op has read the tag and the hit record in its slot. An INSERT
+       takes the lowest free way and the pending-insert slot.
+   * - stage 2
+     - answer, write-back and job request. An UPDATE writes the whole
+       record word from its own read and a DELETE writes the tag, both in
+       this cycle's slot. ARM, and DISARM or DELETE of an armed record,
+       queue a job with the armed bit and deadline as read and the bank
+       time of this cycle (``applied``). The ARM deadline is that time plus
+       ``d + 1``.
    * - job queue
-     - two entries, which two ops cannot overflow, holding ARM and unlink
-       jobs with the time at which their op was applied
+     - two entries. The RTL's four cannot be filled by two ops.
+   * - list manager
+     - the RTL's sequencer state by state, with its access engine of three
+       entries (the subject R, and its neighbours P and N or the head H of
+       its new list)
    * - wheel
      - owes work while the pointer lags the time, a walk is pending or the
        detached list is not empty. Its units are moves, expiries and
        steps, in that order.
-   * - list manager
-     - one unit at a time, a job or a unit of the wheel, chosen by turns.
-       A micro-op reads or writes one record word, with a wheel word in the
-       same cycle where it needs one.
    * - expiry queue
      - one entry, taken by the environment at any time
 
-The units run these micro-ops, each in its own cycle:
+The units run through these states of the sequencer. Each ACCESS is a pass
+of the access engine, which reads or writes one record per context SRAM in
+a slot and takes records on one way in successive slots. ACCESS_HOLD
+follows the last pass of each sequence, and a read's data are used in the
+state after it.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - unit
-     - micro-ops
+     - states
    * - unlink
-     - Read the record and compare it with the heads and tails of its fine
-       word, its coarse word and the detached registers. Read and write the
-       previous record, then the next record. Write the record disarmed,
-       with the head and tail updates.
+     - IDLE takes the job, locks R's bucket and reads both wheel words at
+       the old deadline. A pass reads R. UNLINK_DECIDE compares R with the
+       heads and tails of those words and of the detached registers, and
+       ends the job if R is no longer armed. Else P and N are locked and
+       read. UNLINK_WRITE writes the wheel word or the detached registers,
+       and a pass writes ``P.next``, ``N.prev`` and R disarmed.
    * - arm
-     - The unlink steps if the record is armed. Choose fine or coarse from
-       the manager's own pointer and read that wheel word. Read and write
-       the tail record, then write the record and the wheel word.
+     - For a record that the op saw armed, the unlink without the write of
+       R. The new list's wheel word is read in the last cycle before
+       LINK_WAIT (UNLINK_DECIDE when R was found disarmed, the ACCESS_HOLD
+       of the write pass, or LINK_START after an UNLINK_WRITE that wrote a
+       wheel word with no pass to follow). LINK_WAIT locks and reads the
+       head H, LINK_WRITE writes the wheel word with R as its head, and a
+       pass writes R (armed, deadline, ``next = H``) and ``H.prev = R``.
+       For a record that the op saw disarmed, IDLE goes to LINK_START, and
+       R is read together with H.
+   * - move
+     - IDLE locks the detached head R and a pass reads it. MOVE_DECIDE
+       makes ``R.next`` the detached head and reads the fine word at
+       ``T mod 2``, and R is linked there as in an arm.
+   * - expiry
+     - IDLE reads the fine word at the pointer. EXPIRE_HEAD ends the walk
+       if the slot is empty, else locks its head R and notes whether a
+       queued job claims R. A claimed expiry gives way in its first ACCESS
+       cycle. Otherwise a pass reads R, EXPIRE_DECIDE pushes the expiry and
+       writes the fine word, and a pass writes R disarmed.
    * - slow step
-     - One cycle. The pointer advances and the walk of the new slot is
-       pending. At a fine wrap, the next coarse word is read and cleared
-       into the detached head and tail registers.
+     - One cycle in IDLE. The pointer advances and EXPIRE_HEAD starts the
+       walk of the new slot, or at a fine wrap STEP_WAIT moves the coarse
+       word of the new coarse pointer into the detached registers and
+       clears it.
    * - fast step
      - No cycle of the manager. The pointer advances into a slot known to
-       be empty, with no walk, beside any unit and beside a job that starts
-       in the same cycle. A wrap is never fast.
-   * - move
-     - Take the detached head when the unit starts and lock its bucket.
-       Read it, advance the detached head and link it at the tail of its
-       fine slot as an arm does.
-   * - expiry
-     - Take the head of the fine slot at the pointer when the unit starts
-       and lock its bucket. If a queued job on that record was applied
-       before the pointer, which is the record's deadline, give way without
-       reading and release the lock. Else read it, then write it disarmed,
-       advance the slot head and push it to the expiry queue.
+       be empty, with no walk, beside any state and beside a job that
+       starts in the same cycle. A wrap is never fast.
 
-Locks follow the buckets that the manager is about to read. A job locks
-the bucket of its own record from its request (ARM, DISARM, DELETE) until
-it finishes, and a move or expiry from its start, which stands for the
-RTL's IDLE and EXPIRE_HEAD cycles. A neighbour's bucket (the previous, the
-next or the tail record of the new list) is locked from the micro-op that
-finds the neighbour, one cycle before its read, until it is written back.
-The arbiter sees a lock set in the same cycle. A micro-op that reads a
-record waits while an op on that bucket is in stage C or W, so every
-read waits only for ops that issued before its lock.
+The locks are the RTL's seven. Each queued job locks its record's bucket
+from the cycle after its op's stage 2. The list manager takes its own lock
+on the subject's bucket when a job starts, or in the cycle before the read
+pass of a move or expiry, and drops it in the ACCESS_HOLD after the last
+write. It takes a neighbour lock (P, N or H) in the cycle before the
+neighbour's read pass and drops it at the grant of the neighbour's write.
+The arbiter sees a lock from the cycle after the one in which it is taken
+or dropped.
 
-Jobs and the wheel take turns by a signed credit. While the wheel owes
-work, it goes up by one for every micro-op of a job, up to 3, and down by
-one for every micro-op of a wheel unit that started ahead of a waiting job.
-A unit that started with no job waiting is charged only while the credit
-is above zero. The credit is cleared when the wheel owes nothing. When the
-manager is free, the job at the head of the queue starts unless the
-credit is above zero and the wheel has a move, a walk or an owed step.
-In that case the wheel starts its unit, or the job waits for one cycle if
-the step is held only by the pause after the last step or is being taken
-fast. A unit once started runs to its end, so a turn can take the credit
-below zero, and the jobs earn it back before the wheel goes ahead of them
-again. An expiry that gives way keeps the credit, and the walk waits until
-a job has left the queue.
-
-The RTL counts cycles and holds the credit at 63, above its longest job of
-28 cycles. The model counts micro-ops, because its waits have no bound,
-and holds the credit at 3 to keep the state count down, which still gives
-the wheel at least one unit after every job. A turn that starts at 1
-ends at -4 at worst, after the four micro-ops of a move that follow its
-start.
+Jobs and the wheel take turns by the RTL's signed credit, counted in
+cycles. While the wheel owes work the credit goes up by one in each cycle
+of a job, and down by one in each cycle of a wheel unit that started ahead
+of a waiting job, or of any wheel unit while the credit is above zero. The
+RTL holds it at 63 and the model at 1, which still gives the wheel a unit
+after every job and keeps the run inside its time limit. In IDLE the job at the
+queue head starts unless the credit is above zero and the wheel has a
+move, a walk or an owed step, including a step that waits for the pause
+after the last step or is being taken fast. An expiry that gives way
+keeps the credit, and the walk waits until a job has left the queue.
 
 A step needs a backlog, no walk or cascade under way, room in the expiry
-queue and two registers clear. The first is set when, in the cycle before,
-a queued ARM, an ARM queued in that cycle or the ARM under way was due at
-the pointer plus one. The ARM under way is left out in the cycle in which
-it links its record. The second is set in the cycle after every step,
-because the first was computed against the pointer before that step.
+queue and two registers clear. ``step_clash`` holds the step when, in the
+cycle before, a queued ARM, the ARM being queued or the ARM under way was
+due at the pointer plus one. The ARM under way drops out in the
+ACCESS_HOLD of its last write pass. ``stepped`` holds the step in the
+cycle after every step.
 
-The model reads fine slot 1 ahead in every cycle in which the manager is
-busy and the pointer is even (0 or 2). If the slot is empty and no fine
-word is written and no step is taken in that cycle, the slot is known to
-be empty until the next fine write or step. The RTL reads ahead in four
-states of the sequencer, and the model counts every busy cycle as one of
-them.
+The fine word one slot ahead of the pointer is read in ACCESS, in the
+ACCESS_HOLD of a read pass, in LINK_WAIT and in EXPIRE_HEAD, while the
+pointer is even (no wrap ahead) and the slot is not already known to be
+empty. If the word read is empty, the slot is known to be empty from the
+next cycle on, until a step or a cycle of UNLINK_WRITE, LINK_WRITE or
+EXPIRE_DECIDE, in which the RTL raises the fine write strobe.
 
 What it checks
 --------------
@@ -323,18 +336,19 @@ What it checks
    * - property
      - check
    * - list shape
-     - Whenever no unit is under way, every list runs from its head to its
-       tail with consistent previous and next links, every armed record is
-       in exactly one list, and no disarmed record is in a list. A record
-       in fine slot ``s`` has ``T mod 2 = s`` and ``T`` not before ``P``,
-       and ``T = P`` only while the walk is pending. A record in coarse
-       slot ``c`` has ``T div 2 = c`` with ``c`` after the coarse pointer,
-       and a detached record has ``T div 2`` equal to the coarse pointer.
+     - Whenever the manager is in IDLE, every list runs from its head to
+       its tail with consistent previous and next links, every armed
+       record is in exactly one list, and no disarmed record is in a list.
+       A record in fine slot ``s`` has ``T mod 2 = s`` and ``T`` not before
+       ``P``, and ``T = P`` only while the walk is pending. A record in
+       coarse slot ``c`` has ``T div 2 = c`` with ``c`` after the coarse
+       pointer, and a detached record has ``T div 2`` equal to the coarse
+       pointer.
    * - data
      - every valid record holds the context of its last UPDATE or commit
    * - half-written records
-     - no op reads, and no commit writes, a record that a job has read and
-       not yet written back
+     - no op reads, and no commit writes, a record that the manager has
+       read and not yet written back
    * - expiry
      - A record leaves only while armed and never before its deadline. It
        leaves with the deadline of its last ARM, or with an older deadline
@@ -342,16 +356,25 @@ What it checks
        record was applied, and then at most once. This is the rule of the
        interface specification, section Ordering.
    * - waits
-     - no op issues on a bucket whose record a pass of the list manager is
-       waiting to read, so a pass waits only for the ops in flight when it
-       asked for its read
+     - No op issues on a bucket that a waiting pass is about to read or
+       write, and every pass is granted within two slots of asking, the
+       RTL's assertion that a pass waited more than two slots.
    * - arm link
-     - no ARM job links its record at or behind the pointer
+     - no ARM job links its record at or behind the pointer, and no record
+       is linked in front of itself
+   * - the list manager's assertions
+     - A record's deadline does not change before its job, and its timer
+       state only through an expiry that the ordering rule allows. A record
+       that the op saw disarmed is not armed before its arm. A record of the
+       cascade belongs to the coarse slot at the pointer, and a record in
+       the walked slot is due. No lock is left after its unit, and neither
+       the job queue nor the expiry queue overflows.
    * - turns
-     - While the wheel has a move, a walk or an owed step, two jobs never
-       start one after the other without a wheel unit between them, unless
-       the first started with the credit below zero. The credit never
-       goes below -4.
+     - While the wheel has a move, a walk or an owed step that is not being
+       taken fast, two jobs never start one after the other without a wheel
+       unit between them, unless the first started with the credit below
+       zero. The credit never goes below -16, the RTL's bound (a turn that
+       starts at 1 and runs a move of 17 cycles).
    * - every armed record leaves
      - once the time and the pointer reach 3 and all is idle, no record is
        armed in the reference
@@ -362,43 +385,56 @@ What it checks
 Its covers show that the model reaches an unlink of a middle record and of
 a record in the detached list, an op reading a neighbour while its
 neighbour is unlinked, an op held by a neighbour lock, a job waiting for
-an op in flight, a restart of an armed record, an ARM linked into the
-coarse wheel, an ARM linked into the fine wheel across a coarse boundary,
-a cascade that moves a record behind another, an INSERT committed into a
-way freed by DELETE, ticks waiting in the backlog, a full expiry queue
-holding the walk, the wheel going ahead of a waiting job, a turn taking
-the credit below zero, a job held while the step pauses, an expiry giving
-way to a job on its record, an old deadline leaving after an event
-applied once it was due, a step held by an arm due at the next pointer,
-and a fast step beside a job.
+an op in flight, the head op held while the manager waits for its slot,
+an op write-back taking the slot the manager asks for, a pass granted
+after two slots, records on one way taking two passes, a restart of an
+armed record, an ARM of a disarmed record reading it with the head of its
+list, an ARM linked into the coarse wheel, an ARM linked into the fine
+wheel across a coarse boundary, a cascade that moves a record in front of
+another, an INSERT committed into a way freed by DELETE, ticks waiting in
+the backlog, a full expiry queue holding the walk, the wheel going ahead
+of a waiting job, a turn taking the credit below zero, a job held while the
+step pauses, an expiry giving way to a job on its record, an old deadline
+leaving after an event applied once it was due, a step held by an arm due
+at the next pointer, and a fast step beside a job.
 
 What it leaves out
 ------------------
 
-The SRAM ports are not arbitrated. Every record access is one word in one
-cycle, and the list manager's freedom to wait covers any share that the
-arbiter gives it, including the one cycle in four. The micro-ops are
-those of one record access each, so the RTL's shorter sequences (the
-wheel word read one state earlier, no DONE cycle, the write words taken
-from the records read, the previous and next records read in one access)
-are not in the model. The fine wheel wraps once and the coarse wheel not
-at all, so backlog saturation, TICK_LOST and the RANGE answer are not in
-the model. There is one pending-insert slot and one expiry-queue entry.
+The tag word holds only a valid bit per way, so the quotients, the
+expiry's tag read and the answers' contents are not in the model. The
+fine wheel wraps once and the coarse wheel not at all, so backlog
+saturation, ``TICK_LOST``, the limits of an ARM and the RANGE answer are
+not in the model, nor are the other subtable's deadlines. There is one
+pending-insert slot and one expiry-queue entry. A commit frees its pending
+slot in its own cycle, where the RTL frees it one cycle later, which only
+lets an op on the bucket issue sooner. The model clears the deadline and
+links of a record that is disarmed, which the RTL leaves as they were,
+and the reference's deadline of a disarmed record, since nothing reads
+them. It reads the wheel words where the RTL uses the copies it
+registered from its reads. Only the list manager writes the wheels, one
+unit at a time, so the copies hold the same words.
 
-The model counts no cycles, so it does not check the bound of 280 + 48n
-cycles on lateness. With two ops a job stream ends after two jobs, so no
-run can show a wheel starved by jobs or a pass starved by ops. The model
-checks the bounded forms of both rules instead: a wheel with work waits
-for at most one job beyond an overrun, and a pass waits only for the ops
-in flight when it asked for its read. Two parts of the list manager act on
-lateness only, and the model reaches them without showing what they
-prevent. The job held while the step pauses is reached, but with the
-turn taken from the wheel's readiness alone no job
-passes the wheel at this size. The signed credit goes below zero, but
-repaying the overrun only moves cycles between jobs and the wheel. Two
-ops are enough for every collision of two events that the design review
-lists. With the earlier list manager a third op had not finished after
-five minutes and six million states, and this model is larger.
+The model has the RTL's cycles but not its sizes, so it checks the
+two-slot grant of a pass and no more of the bound of 280 + 48n cycles on
+lateness or of the 28 cycles of a job. With two ops a job stream ends
+after two jobs, so no run can show a wheel starved by jobs or a pass
+starved by ops. The model checks the bounded forms of both rules instead:
+a wheel with work waits for at most one job beyond an overrun, and a pass
+is granted within two slots. For the same reason the wheel never has
+credit while both jobs wait, so the walk finds at most one queued job,
+and an expiry gives way only to the job at the head of the queue. Two ops
+are enough for every collision of two events that the design review
+lists. With an earlier list manager a third op had not finished after five
+minutes and six million states, and this model is larger.
+
+The credit is held at 1 to bound the run. A turn of the wheel then ends
+after one unit, so the model never runs two wheel units ahead of a
+waiting job. With a top of 3 and those deadlines kept, the model had
+877,888 states and took 258 to 274 seconds with both verifier threads on
+one core, most of it in rumur's liveness pass, too close to the limit of
+300 seconds. The top of 1 and the cleared deadlines bring it to 735,525
+states (see `Results`_).
 
 Decisions
 ---------
@@ -407,31 +443,34 @@ Decisions
   write-back stage, both included, so ops on one bucket enter the pipeline
   at least three cycles apart.
 - The ARM deadline and the time at which an op is applied are both taken
-  from the bank's time in stage W, the cycle that queues the job. While
+  from the bank's time in stage 2, the cycle that queues the job. While
   the backlog is above zero that time lies after the pointer, so the
   deadline lies at least two ticks after it, and an ARM in the pipeline
   can never be due at the next pointer. An ARM queued in the same cycle
   as a step is checked in the next cycle, which the pause after every
   step allows.
-- The expiry takes its claim from the queue when it starts, and a job
-  queued later never claims. Such a job was applied at a time at or after
-  the pointer, which is the record's deadline, so the specification lets
-  the timeout leave. The model checks this rather than assumes it.
+- The expiry takes its claim from the queue in EXPIRE_HEAD and gives way
+  in its first ACCESS cycle. A job queued later never claims. Such a job
+  was applied at a time at or after the pointer, which is the record's
+  deadline, so the specification lets the timeout leave. The model checks
+  this rather than assumes it.
 - The unlink finds out whether its record is a head or a tail by
   comparing it with the heads and tails of the fine word at ``T[7:0]``, the
   coarse word at ``T[13:8]`` and the detached registers, because the record
   word has no spare bit to say which list holds it.
-- An expiry does not rewrite the next record, because the previous link of
-  a head is not read.
-- A walk ends when its expiry removes the tail or finds the slot empty.
+- Records are linked at the head of their list, and an expiry or a move
+  does not rewrite the next record, because the previous link of a head is
+  not read.
+- A walk ends only when EXPIRE_HEAD finds its slot empty, so after the
+  expiry of the slot's tail it needs one more look, with room in the
+  expiry queue, before the next step.
 
 Results
 =======
 
-These are the figures of one ``make model`` run on this host, with two
-verifier threads per run, pinned with ``MURPHI_PIN="taskset -c 11,12"``.
-The full pipeline model's figures are those of run 026, which closed the
-bank on the list manager of change C8.
+These are the figures of one ``make model`` run on this host, with both
+verifier threads of every run on one core (``MURPHI_PIN="taskset -c 12"``).
+The pipeline model follows the list manager of review row D7.
 
 .. list-table::
    :header-rows: 1
@@ -445,115 +484,128 @@ bank on the list manager of change C8.
    * - ``murphi-insert``
      - 1,793,803
      - 5,542,520
-     - 39
+     - 74
      - no error
    * - ``murphi-pipeline``
-     - 731,938
-     - 3,071,214
-     - 173
+     - 735,525
+     - 1,879,894
+     - 235
      - no error
    * - ``murphi-insert-head-only-pass``
-     - 75,625
-     - 111,437
+     - 76,105
+     - 112,220
      - 1
      - order error
    * - ``murphi-insert-free-pass``
-     - 32,102
-     - 34,238
+     - 30,953
+     - 32,936
      - 0
      - order error
    * - ``murphi-insert-single-credit``
-     - 2,066
-     - 2,060
+     - 2,275
+     - 2,269
      - 0
      - queue overflow
    * - ``murphi-insert-late-commit``
      - 1,486,680
      - 4,435,225
-     - 33
+     - 63
      - RDMA liveness
    * - ``murphi-insert-no-release``
      - 1,784,960
      - 5,514,810
-     - 46
+     - 84
      - liveness
    * - ``murphi-insert-no-bucket-stall``
-     - 1,019,960
-     - 2,771,329
-     - 9
+     - 1,031,475
+     - 2,807,940
+     - 24
      - wrong response
    * - ``murphi-insert-no-slot-stall``
-     - 290,703
-     - 583,888
-     - 1
+     - 290,445
+     - 583,244
+     - 4
      - slot overflow
    * - ``murphi-pipeline-no-neighbour-lock``
-     - 134,391
-     - 456,667
-     - 3
+     - 106,718
+     - 255,656
+     - 4
      - half-written read
    * - ``murphi-pipeline-late-own-lock``
-     - 150,244
-     - 485,405
+     - 93,521
+     - 210,170
      - 3
-     - list shape
+     - half-written commit
    * - ``murphi-pipeline-links-from-op``
-     - 490,620
-     - 1,984,013
-     - 13
+     - 458,208
+     - 1,177,214
+     - 18
      - list shape
    * - ``murphi-pipeline-wheel-at-op``
-     - 211,731
-     - 815,792
-     - 5
+     - 359,004
+     - 936,426
+     - 14
      - list shape
    * - ``murphi-pipeline-no-detached-registers``
-     - 319,707
-     - 1,257,696
-     - 8
+     - 369,472
+     - 961,050
+     - 15
      - list shape
    * - ``murphi-pipeline-step-during-walk``
-     - 10,904
-     - 21,244
-     - 0
+     - 96,400
+     - 229,612
+     - 3
      - list shape
    * - ``murphi-pipeline-step-past-due-arm``
-     - 197,534
-     - 746,806
-     - 4
-     - list shape
+     - 354,894
+     - 918,997
+     - 14
+     - arm linked at the pointer
    * - ``murphi-pipeline-back-to-back-steps``
-     - 612,325
-     - 2,501,233
-     - 16
+     - 425,668
+     - 1,104,763
+     - 17
      - arm linked at the pointer
    * - ``murphi-pipeline-no-expiry-claim``
-     - 383,596
-     - 1,542,854
-     - 9
+     - 323,752
+     - 842,708
+     - 13
      - old deadline after an earlier event
-   * - ``murphi-pipeline-lock-at-grant``
-     - 2,613
-     - 3,321
-     - 0
-     - op ahead of a waiting pass
+   * - ``murphi-pipeline-no-head-hold``
+     - 32,812
+     - 63,511
+     - 1
+     - pass waited three slots
    * - ``murphi-pipeline-full-fine-window``
-     - 316,909
-     - 1,240,096
-     - 7
+     - 384,430
+     - 1,001,479
+     - 15
      - early expiry
    * - ``murphi-pipeline-no-turns``
-     - 120,370
-     - 443,517
-     - 3
+     - 181,646
+     - 461,474
+     - 8
      - wheel passed twice
+   * - ``murphi-pipeline-turn-without-pause``
+     - 188,699
+     - 476,937
+     - 8
+     - wheel passed twice
+   * - ``murphi-pipeline-link-read-before-write``
+     - 196,132
+     - 494,755
+     - 8
+     - record linked in front of itself
 
 The seconds are the verifier's own count, which includes the liveness
-pass. The whole target took 9 minutes 10 seconds. Neither full model
+pass. The whole target took 15 minutes 26 seconds. Neither full model
 found an error with every rule in place. Each run with a rule removed
 fails with the error listed, so each rule is needed at the size modelled.
-The pipeline model leaves about two minutes below the limit of 300
-seconds.
+The pipeline model leaves about a minute below the limit of 300 seconds.
+Two pairs of pipeline runs share an error message, with different traces
+(see `Counterexamples and bench cases`_). A step with no check and a step
+right after a step both pass an ARM that is due, and both turn rules guard
+the same property.
 
 .. list-table:: Rules of the pipeline model and their runs
    :header-rows: 1
@@ -563,8 +615,8 @@ seconds.
      - rule
      - run with the rule removed
    * - ``NEIGHBOUR_LOCK``
-     - a job locks a neighbour's bucket from the cycle before its read to
-       its write
+     - a job locks a neighbour's bucket from the cycle before its read pass
+       to the grant of its write
      - ``no-neighbour-lock``
    * - ``OWN_LOCK_AT_REQUEST``
      - a queued job locks its record's bucket
@@ -592,16 +644,25 @@ seconds.
      - an expiry gives way to a job on its record applied before its
        deadline (1), to no job (0) or to any job on its record (2)
      - ``no-expiry-claim`` (0)
-   * - ``EARLY_LOCK``
-     - a pass locks the buckets it is about to read in the cycle before
-       its read, not at the read
-     - ``lock-at-grant``
+   * - ``HOLD_HEAD``
+     - the head op is held while the list manager is in ACCESS
+     - ``no-head-hold``
    * - ``FINE_WINDOW``
      - fine links lie 1 tick ahead (2 in the failing run)
      - ``full-fine-window``
    * - ``TURNS``
      - the wheel goes ahead of waiting jobs while it has credit
      - ``no-turns``
+   * - ``STEP_PAUSE_TURN``
+     - the wheel's turn counts a step that waits for the pause after the
+       last step or is taken fast
+     - ``turn-without-pause``
+   * - ``LINK_READ_AFTER_WRITE``
+     - the new list's wheel word is read after the unlink's wheel write
+     - ``link-read-before-write``
+   * - ``EARLY_LOCK``
+     - a pass locks its buckets as it enters ACCESS, not at its grant
+     - none, see below
 
 We also ran these variants by hand, with the same flags and pinning:
 
@@ -614,31 +675,33 @@ We also ran these variants by hand, with the same flags and pinning:
      - seconds
      - result
    * - expiry gives way to any job on its record (``EXPIRY_CLAIM`` = 2)
-     - 730,424
-     - 171
+     - 795,671
+     - 243
      - no error
-   * - locks taken at the read, with the wait check removed
-     - 753,902
-     - 179
+   * - locks taken at the grant (``EARLY_LOCK`` = 0)
+     - 735,525
+     - 240
      - no error
-   * - a stricter expiry check, with no old deadline after an answer
-     - 56,589
+   * - locks taken at the grant, and the head op not held
+     - 32,812
      - 1
+     - pass waited three slots
+   * - a stricter expiry check, with no old deadline after an answer
+     - 48,297
+     - 2
      - old deadline after an earlier event
-   * - turn taken from the wheel's readiness, without the job held while
-       the step pauses
-     - 731,978
-     - 20
-     - no error, but its cover is not reached
 
-The first two show that neither rule is needed for safety. Giving way to
-a job applied after the deadline only makes the timeout later (or lets
-the job remove it), and the earlier lock only bounds the wait of a pass.
-The third shows that the design relies on the allowance of the
-specification. Its trace is a DELETE of record 0 applied at time 1 in the
-cycle in which the walk of slot 1 picked record 0. The job of the DELETE
-does not claim the record, and the timeout with deadline 1 leaves after
-the DELETE has been answered.
+The first shows that giving way to a job applied after the deadline is not
+needed for safety. It only makes the timeout later, or lets the job remove
+it. The second gives the same states as the full model, because no op
+issues while a pass is in ACCESS, so the lock of a waiting pass holds back
+nothing. That is why no failing run clears ``EARLY_LOCK``. The third shows
+that the hold of the head op does the work that the early lock did in the
+earlier model. The fourth shows that the design relies on the allowance of
+the specification. Its trace is a DELETE of record 0 applied at time 1 in
+the cycle in which the walk of slot 1 picked record 0. The job of the
+DELETE does not claim the record, and the timeout with deadline 1 leaves
+after the DELETE has been answered.
 
 Counterexamples and bench cases
 ===============================
@@ -739,10 +802,10 @@ Neighbour lock missing (finding N2)
 
 Start with records 0, 1 and 2 in one fine list. DELETE of record 0 (the
 head) starts its unlink, which reads record 1 to clear its previous link.
-An UPDATE of record 1 issued in that cycle read the record the job held,
-and its write-back would restore the old link or the job's write would
-lose the update. The design locks the neighbour's bucket from the cycle
-before its read to its write-back. Bench case, as in N2: three keys of
+An UPDATE of record 1 issued in the cycle after that read took the record
+the job held, and its write-back would restore the old link or the job's
+write would lose the update. The design locks the neighbour's bucket from
+the cycle before its read pass to the grant of its write. Bench case, as in N2: three keys of
 one bank armed with the same delay, the middle one in another bucket,
 with an UPDATE of a neighbour in each cycle from two before to six after
 the DELETE or DISARM. The updated contexts must read back, and the other
@@ -754,8 +817,10 @@ Own lock taken at job start
 Start with records 0, 1 and 2 in one fine list. With the record's bucket
 locked only when its job starts, DELETE of record 0 (the head) and an
 INSERT of a new key into the same bucket right behind it let the insert
-reuse the deleted way and commit before the unlink. The unlink then found
-a disarmed record and left the list pointing at it. Bench case: arm keys P
+issue in the cycle in which the unlink started, and reserve the deleted
+way. The unlink read record 0 in its first pass, and the commit then wrote
+the new record over it. The unlink's write of record 0 would have put the
+old record back, disarmed, over the new one. Bench case: arm keys P
 and Q with the same deadline in one list of one bank, DELETE P, and in the
 next cycle INSERT a new key R whose less-loaded bucket is P's. R must be
 answered OK, Q must time out once at its deadline, and R must never time
@@ -764,10 +829,12 @@ out.
 Links taken from the op's read (finding N1)
 -------------------------------------------
 
-Start with records 0 and 1 in coarse slot 1. ARM of record 0 (same coarse
-slot) moved it behind record 1, and a DELETE of record 1 read in the next
-cycles used the links of its own read, made before the move. The unlink
-then treated record 1 as the tail and lost record 0. The design reads the
+Start with records 0, 1 and 2 in one fine list. DELETE of record 1 and
+DELETE of record 2 were answered one cycle apart, and the second op read
+record 2 while the unlink of record 1 was still queued, so its links named
+record 1 as the previous record. The unlink of record 1 then linked record
+2 to record 0. Taking the links of its op's read, the unlink of record 2
+made record 1, already removed, the tail of the list. The design reads the
 links when the job starts. Bench case, as in N1 and for a re-arm: keys A
 and B in one list, ARM A again with a deadline in the same slot and
 DELETE B one cycle later, and also DISARM of two neighbours from both ports
@@ -778,7 +845,7 @@ Wheel chosen at the op (findings N3 and L5)
 
 Start with record 2 due at 1 in fine slot 1 and records 0 and 1 in coarse
 slot 1. After the walk of slot 1, an ARM of record 2 with deadline 3
-reached stage W at pointer 1 and chose the coarse wheel (two ticks ahead).
+reached stage 2 at pointer 1 and chose the coarse wheel (two ticks ahead).
 The step to 2, a wrap, ran in the same cycle and cascaded coarse slot 1.
 The ARM then linked into that slot behind the cascade, a full revolution
 late. Chosen at the link, from pointer 2, the record goes to fine slot 1.
@@ -815,30 +882,33 @@ stay on time.
 Step past the running arm
 -------------------------
 
-Start with record 2 alone in fine slot 1, due at 1. ARM of record 2 with
-delay 0 (deadline 1) unlinked it, which left slot 1 empty, and the
-read-ahead marked the slot empty. A tick arrived while the job ran.
-Without the step check, a fast step moved the pointer to 1 in the cycle
-in which the job linked record 2 back into slot 1, so the slot was never
-walked and the record was left a revolution late. The check holds the
-step while the ARM under way is due at the next pointer, up to the cycle
-in which it links. Bench case: a key alone in its fine slot, due at the
-next tick, is armed again with delay 0 and a tick arrives during its job.
-It must time out once, at its new deadline.
+Start with record 2 alone in fine slot 1, due at 1. DISARM of record 2
+left slot 1 empty, and the read-ahead marked the slot empty. ARM of record
+2 with delay 0 (deadline 1) then read the record together with the empty
+slot's word, and a tick arrived during that pass. Without the step check,
+a fast step moved the pointer to 1 in the ACCESS_HOLD of the pass, and
+LINK_WRITE linked the record into slot 1 at the pointer, behind its walk,
+so the record would be left a revolution late. The check holds the step
+while the ARM under way is due at the next pointer, up to its last write
+pass. An ARM of an armed record cannot show this, because its unlink
+writes a wheel word, which ends what the read-ahead knew. Bench case: a
+key alone in its fine slot, due at the next tick, is disarmed and armed
+again with delay 0, and a tick arrives during the ARM's job. It must time
+out once, at its new deadline.
 
 Fast step followed by a wrap
 ----------------------------
 
 Start with record 2 due at 1 in fine slot 1 and records 0 and 1 in coarse
-slot 1. ARM of record 2 with delay 1 (deadline 2) unlinked it from slot 1,
-which the read-ahead then knew to be empty, and linked it into coarse
-slot 1. An ARM of record 1 with deadline 2 was queued meanwhile, and two
-ticks arrived. A fast step to 1 ran beside the last micro-op of the first
-job. Without the pause after a step, the wrap step to 2 followed in the
-next cycle, ahead of the queued ARM because the wheel had credit, and
-passed it, since the registered check had compared its deadline with
-pointer 1. The cascade took record 1 into the detached list, and its ARM
-then linked it into coarse slot 1 with deadline 2 at pointer 2. Bench
+slot 1. DELETE of record 2 emptied slot 1, which the read-ahead then knew
+to be empty. An ARM of record 1 applied at time 1 (deadline 2) was queued
+meanwhile, and a second tick arrived. A fast step to 1 ran in the first
+cycle after the unlink, while the wheel's turn held the ARM. Without the
+pause after a step, the wrap step to 2 followed in the next cycle, ahead
+of the queued ARM because the wheel had credit, and passed it, since the
+registered check had compared its deadline with pointer 1. The cascade
+took record 1 into the detached list, and its ARM then linked it with
+deadline 2 at pointer 2. Bench
 case: at a full-size pointer of ``{c, 254}`` with fine slot 255 known to
 be empty and a backlog of two, an ARM due at ``{c + 1, 0}`` is queued
 behind a job. It must time out once, at its deadline.
@@ -861,43 +931,74 @@ while the job waits. Every event answered before the tick must stop the
 timeout. An event answered at or after the tick may be followed by the
 timeout with the old deadline, once.
 
-Lock taken at the read
-----------------------
+Head op not held while a pass waits
+-----------------------------------
 
-Start with records 0, 1 and 2 due at 1 in fine slot 1. A tick arrived,
-and an UPDATE of record 0 was queued in the cycle of the step to 1. In the
-next cycle the walk picked record 0. With the lock taken only at the read,
-the UPDATE issued in that same cycle on bucket 0, and the expiry's read
-then had to wait for it. A steady stream of ops on that bucket repeats this
-without end, which is the starvation of review finding T1 (``test=tmostarve``). No other check fails without the earlier lock, so the
-lock is needed for lateness, not for safety. The design locks the bucket
-in the cycle before the read, so the read waits only for the ops already
-in flight. Bench case: ``test=tmostarve``, a lookup stream at one op per
-cycle to one bank in which every fourth op hits the bucket of a record
-due at the next tick. The timeout must leave within the bound.
+Start with record 2 due at 1 in fine slot 1 and records 0 and 1 in coarse
+slot 1. A tick arrived, and the step to 1 started the walk. In the cycle in
+which the walk picked record 2, an UPDATE of record 0 issued on the same
+bucket, so the expiry's read pass waited for it. Without the hold of the
+head op, an UPDATE of record 1, in the other bucket, issued in the first
+cycle of that wait, and its write-back took the third slot, for which the
+pass was asking. The pass waited three slots, one more than the job counts
+of the bank micro-architecture (section List manager) allow, and the RTL
+asserts that no pass waits longer than two. With the hold, taking the locks
+at the grant instead of as the pass enters ACCESS changes no run (see
+`Results`_). Bench case: UPDATEs to one bank at one op per cycle, every
+other one on the bucket of a record due at the next tick and the rest on
+other buckets, in each alignment to the tick. No assertion may fire, and
+the timeout must leave within the bound.
 
 Fine window of a full revolution
 --------------------------------
 
 Start with record 2 due at 1 in fine slot 1. An ARM of record 2 with
 delay 0, answered at time 2 (deadline 3), queued its job in the cycle of
-the step to 1, which left the walk of slot 1 pending. The job had no credit
-to wait for, so it ran first and, with a window of two ticks, linked the
-record into slot 1, the slot at the pointer. The walk then expired it at
-1, two ticks early. Bench case: a storm of ARMs with deadlines 248 to 262
+the step to 1. The walk expired record 2 first. The job then found it
+disarmed and, with a window of two ticks, linked it into slot 1, the slot
+at the pointer, whose walk was still pending because a walk ends only on
+an empty slot. The walk expired it again at 1, two ticks early. Bench case: a storm of ARMs with deadlines 248 to 262
 ticks after the pointer on one bank, with ticks 4 cycles apart. No timeout
 may come before its deadline.
 
 Jobs without turns
 ------------------
 
-Start with record 2 due at 1 in fine slot 1. DELETE of record 2, then
-DELETE of record 1 together with a tick. The step to 1 was ready, but
+Start with record 2 due at 1 in fine slot 1. DELETE of record 2, a tick
+during its unlink, then DELETE of record 1. The step to 1 was ready, but
 both unlinks ran before it. Two ops give no longer wait, so the model
 shows the second job passing the wheel, not the starvation that a steady
 job stream brings. Bench case: the ``test=tmoflood`` stream at one job in
 12 cycles to one bank, which fails without the turns (a timeout 1,661 cycles
 after its tick on the list manager before change C8, run 026).
+
+Turn without the paused step
+----------------------------
+
+Start with record 2 due at 1 in fine slot 1. DELETE of record 2 emptied
+the slot, which the read-ahead then knew to be empty, and two ticks
+arrived during the unlink. A DELETE of record 1 was queued meanwhile. A
+fast step to 1 ran in the last cycle of the unlink, so in the next cycle
+the step to 2 waited for the pause after a step. With a turn that counts
+only work that can start, the queued unlink started in that cycle, and the
+wheel waited behind both jobs. The earlier model passed without this
+rule and never reached the job held while the step pauses. Bench case: as for the
+turns, the ``test=tmoflood`` stream, whose timeouts must stay within the
+bound.
+
+Link word read before the unlink's write
+----------------------------------------
+
+Start with record 2 alone in fine slot 1, due at 1. An ARM of record 2
+with delay 0 keeps its deadline, and so its list. The unlink found record
+2 both head and tail of slot 1 and wrote the slot empty in UNLINK_WRITE.
+With the new list's wheel word read in that same cycle, the link saw the
+word from before the write, which still held record 2, and linked the
+record in front of itself. The design reads the word in LINK_START, the
+cycle after the write. Bench case: a key alone in its fine slot armed
+again with the same deadline, and a key alone in its coarse slot armed
+again with another deadline in the same slot. Each must time out once, at
+its new deadline.
 
 Findings for the specification
 ==============================
@@ -923,9 +1024,9 @@ or the architecture plan should state.
    only to a job whose op was applied before the record fell due, so a
    DELETE applied in the cycle of the deadline's step is answered and
    then followed by the timeout. With a stricter check that allows no old
-   deadline after the answer the model fails in that case (see `Results`_). Giving way to
-   jobs applied later is not needed for the rule, and the model passes
-   with and without it.
+   deadline after the answer the model fails in that case (see
+   `Results`_). Giving way to jobs applied later is not needed for the
+   rule, and the model passes with and without it.
 4. The interface specification (section Timers) computes the deadline
    from "a bank whose time is t" and reads ``t`` "when the ARM is applied
    to the record". The model takes that time in the cycle in which the op
@@ -941,10 +1042,12 @@ or the architecture plan should state.
    specification (section SRAM words) already says that the head's
    previous and the tail's next links are not read, and this is
    consistent with it.
-6. Outside the models, the context SRAMs are single-port, and an UPDATE's
-   write-back in stage W can meet the context read of the next op in
-   stage C on the same macro. The plan does not say which one waits. The
-   RTL has to stall one of them, and the latency bound must allow for it.
+6. The context SRAMs are single-port, and an UPDATE's write-back can meet
+   the context read of a later op on the same macro. The plan does not
+   say which one waits. The RTL gives every cycle one slot owner, and the
+   write-back takes its slot ahead of the list manager, a commit and the
+   head op (bank micro-architecture, section Arbiter). The pipeline model
+   now arbitrates the slots in the same way.
 7. The step check of the list manager needs all of its parts. The ARM
    under way must be compared as well as the queued and pushed ones,
    because a fast step can run beside its link, and no step may follow
@@ -952,11 +1055,25 @@ or the architecture plan should state.
    testbench run fails without the pause, and the model gives a case for
    each (sections `Step past the running arm`_ and
    `Fast step followed by a wrap`_). The ARM under way may leave the check
-   in the cycle in which it links, as the RTL does.
-8. A pass of the list manager must lock the buckets it is about to read
-   before it waits for its slot. The lock protects no data that the
-   later lock does not, but without it an op stream on one bucket can
-   hold a pass for as long as the stream lasts (section
-   `Lock taken at the read`_). The bound on lateness depends on it, and
-   the RTL checks it with the assertion that every pass is granted within
-   two slots.
+   in the ACCESS_HOLD of its last write pass, as the RTL does.
+8. No op may issue while a pass of the list manager waits for its slot,
+   or a write-back of that op can take the slot that the pass asks for
+   (section `Head op not held while a pass waits`_). The bound on lateness
+   depends on the grant within two slots, and the RTL checks it with an
+   assertion. The RTL holds the head op while the manager is in ACCESS.
+   With that hold, the locks that a pass takes as it enters ACCESS change
+   no run of the model against locks taken at the grant, although the bank
+   micro-architecture (section Locks) still gives the early lock as what
+   keeps an op stream from holding a pass.
+9. The wheel word of the new list must be read after the wheel write of
+   the unlink, which the RTL does in LINK_START, one cycle after
+   UNLINK_WRITE (section `Link word read before the unlink's write`_). The
+   bank micro-architecture (section List manager) says that only an
+   UNLINK_WRITE that writes a wheel word leads through LINK_START. The RTL
+   also goes through it for an ARM of a record that the op saw disarmed,
+   which reads the wheel word there before it reads the record and the
+   head together.
+10. The wheel's turn must also hold a job while its owed step waits for
+    the pause after the last step or is taken fast. A fast step can run in
+    the last cycle of a job, and a job that starts in the pause then passes
+    the wheel (section `Turn without the paused step`_).

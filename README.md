@@ -127,8 +127,12 @@ Open, each with its figure in `signoff/pending`:
   buffer's commit order (review row R10), and the spine's size.
 - The `eco` stage stays off at the top (ECO = 0), since its detailed route
   takes the whole top again (run 029).
-- The Murphi pipeline model keeps the list manager's micro-ops of the design
-  before row D7 and was not run again after it.
+- The Murphi pipeline model follows the list manager of row D7 state by
+  state and passes `make model` (735,525 states in 235 of its 300 seconds
+  on one core, with the turn credit held at 1 to stay inside them). With
+  two ops it cannot show starvation, and with the head op held in ACCESS
+  the lock that a pass takes before its grant changes no run, though the
+  bank micro-architecture (section Locks) still gives it as the reason.
 - No `--release` sign-off has been run.
 - No locked limit was found to misstate the requirements.
 

@@ -101,7 +101,79 @@ if {[info exists cfg(PLACE_MODULE_AT)]} {
   }
 }
 
+# A unit, or a unit's registers, can start legalization in a box of the
+# core (PLACE_BOXES: instance pattern and x0 y0 x1 y1 in um). The cells keep
+# their order from global placement, scaled into the box, and a moved
+# register takes with it the inverters and buffers of its unit that it
+# drives directly, so that its output leaves from the box.
+proc move_into_box {pattern x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set module [lindex [split $pattern /] 0]
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[string match $pattern [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  if {[llength $insts] == 0} {
+    utl::error FLW 52 "place: no cells match $pattern"
+  }
+  set followers [dict create]
+  foreach inst $insts {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {$cell eq $inst || ![$load isInputSignal]} continue
+        if {[lindex [split [$cell getName] /] 0] ne $module} continue
+        if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+        if {[lsearch -exact $insts $cell] >= 0} continue
+        dict set followers $cell $inst
+      }
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xlo [tcl::mathfunc::min {*}$xs]
+  set xhi [tcl::mathfunc::max {*}$xs]
+  set ylo [tcl::mathfunc::min {*}$ys]
+  set yhi [tcl::mathfunc::max {*}$ys]
+  set bx0 [expr {round($x0 * $dbu)}]
+  set by0 [expr {round($y0 * $dbu)}]
+  set bw [expr {round(($x1 - $x0) * $dbu)}]
+  set bh [expr {round(($y1 - $y0) * $dbu)}]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set nx [expr {$bx0 + ($xhi > $xlo ? round(double($x - $xlo) / ($xhi - $xlo) * $bw) : $bw / 2)}]
+    set ny [expr {$by0 + ($yhi > $ylo ? round(double($y - $ylo) / ($yhi - $ylo) * $bh) : $bh / 2)}]
+    $inst setLocation $nx $ny
+  }
+  dict for {cell reg} $followers {
+    $cell setLocation {*}[$reg getLocation]
+  }
+  puts "place: [llength $insts] cells matching $pattern and [dict size $followers] of their\
+    inverters and buffers moved into ($x0, $y0) - ($x1, $y1)"
+}
+set boxed {}
+if {[info exists cfg(PLACE_BOXES)]} {
+  foreach {pattern x0 y0 x1 y1} $cfg(PLACE_BOXES) {
+    move_into_box $pattern $x0 $y0 $x1 $y1
+    lappend boxed [lindex [split $pattern /] 0]
+  }
+}
+
 set moved {}
+if {[llength $boxed] > 0} {
+  lappend moved {*}[lsort -unique $boxed]
+}
 if {[info exists cfg(PLACE_BAND_MODULES)]} {
   lappend moved {*}$cfg(PLACE_BAND_MODULES)
 }
@@ -111,7 +183,7 @@ if {[info exists cfg(PLACE_MODULE_AT)]} {
   }
 }
 if {[llength $moved] > 0} {
-  remove_moved_repair_buffers $moved
+  remove_moved_repair_buffers [lsort -unique $moved]
 }
 
 if {[info exists cfg(PLACE_CLEAR_STRIP)]} {
@@ -222,13 +294,20 @@ repair_design {*}$wire_args
 # Repair's repeaters for the rows' long nets land beside the strip, where
 # legalization piled about 600 a side into 18 um of channel 0/1 (trial L).
 # Padded, they spread along the channels.
+# A unit boxed into a channel (CHANNEL_PADDING_SKIP) keeps its own spread.
 proc pad_channel_cells {sites} {
+  global cfg
+  set skip {}
+  if {[info exists cfg(CHANNEL_PADDING_SKIP)]} {
+    set skip $cfg(CHANNEL_PADDING_SKIP)
+  }
   set block [ord::get_db_block]
   set low [[[$block findInst u_bank_w0] getBBox] yMin]
   set count 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
     if {[is_station $inst]} continue
+    if {[lindex [split [$inst getName] /] 0] in $skip} continue
     if {[lindex [$inst getLocation] 1] >= $low} {
       dpl::set_padding_inst $inst $sites $sites
       incr count

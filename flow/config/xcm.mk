@@ -118,6 +118,13 @@ PLACE_BAND_MODULES = u_timeout u_r0 u_s0 u_commit
 # the core's reset synchronizer at the strip's foot, x and y in um
 PLACE_MODULE_AT = u_core_reset_sync 160 40
 CHANNEL_PADDING = 20
+# PLACE_BOXES (place.tcl) can start a unit, or a unit's registers, in a box
+# of the core. The top sets none. With the shared time (u_timebase) boxed
+# into channel 1/2, where every bank pin is within about 210 um, its own age
+# compare from the time register to other_deadline, about 25 cells deep,
+# missed by 398.9 ps at placement when spread over 126 um of the channel and
+# by 451.4 ps when packed into 60 um west of the strip (run 035, trials A
+# and B, with S0's lane registers boxed at the strip's foot in both).
 FIRST_ROW_SPLIT = 24
 FIRST_ROW_BUFFER = BUFx6f_ASAP7_75t_R
 # how far legalization may move a cell, x and y in um: out of the strip, and

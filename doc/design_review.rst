@@ -976,7 +976,11 @@ job counts and timeout bound right.
        registers were placed in the band at the south edge, up to about
        430 um from a row-3 bank's pins, and the top's global route ends at
        -239.4 ps on them.
-     - Open. A register stage near the banks would take one more cycle, and
-       the five cycles of the specification would have to allow it.
+     - Open. Placing ``u_timebase`` in channel 1/2, within about 210 um
+       of every bank pin, moved the miss into its own age compare, which
+       takes the whole cycle (-398.9 and -451.4 ps at placement, run 035).
+       A register stage near the banks, or a compare over two cycles, takes
+       one more cycle, and the five cycles of the specification would have
+       to allow it.
      - Nothing yet. The top's timing after global route shows it.
 

@@ -410,6 +410,13 @@ them: in three trials of run 025 the crossing at channel 0/1 overflowed
 more, the lanes detoured round it, and setup at global route came out
 between -529.4 and -690.7 ps.
 
+``place.tcl`` can also start a unit in a box of the core
+(``PLACE_BOXES``). The top sets none. With the shared time (``u_timebase``)
+boxed into channel 1/2, near every bank pin, its own age compare from the
+time register into ``other_deadline`` missed by 398.9 ps at placement, and
+by 451.4 ps packed west of the strip (run 035), against -2.9 ps for the
+same path in the band.
+
 Row 0's upper pins, more than 24 um above the bank's south edge, are
 reached from channel 0/1. Placement puts a buffer there on each of their 259
 nets, whose wire then runs down the strip to the pin, so the strip's foot

@@ -217,4 +217,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 034,2026-12-28,5b22213,xcm,gplace (on the bank's ECO of run 034; 12 threads),-311.1,-13436.5,,,,5561.7,34956
 034,2026-12-28,5b22213,xcm,place,-22.3,-361.3,,,,6242.9,35873
 034,2026-12-28,5b22213,xcm,cts (trunk 330.8 to 331.0 ps; spine registers 485.6 to 552.1 ps; worst tcp_rsp_ready into the TCP reorder buffer's staging gate),-53.5,-578.4,9.3,,,6964.3,43302
-034,2026-12-28,5b22213,xcm,groute (overflow 532 at the first global route, M6 205 and M7 312; worst u_s0/lane_east_quot[1] to u_bank_e3; bank outputs into u_timebase -239.4 ps; hold u_s0 lanes to u_rdma_ingress; detailed route stopped in its first pass),-296.8,-7245.8,-27.5,532,,7627.7,47918
+034,2026-12-28,5b22213,xcm,groute (overflow 532 at the first global route; M6 205 and M7 312; worst u_s0/lane_east_quot[1] to u_bank_e3; bank outputs into u_timebase -239.4 ps; hold u_s0 lanes to u_rdma_ingress; detailed route stopped in its first pass),-296.8,-7245.8,-27.5,532,,7627.7,47918
+035,2026-12-29,c795a52 with the placement boxes,xcm,place (trial A: u_timebase boxed in channel 1/2 over x 100 to 226 um and S0's lane registers at the strip's foot; worst the age compare of u_timebase; 8 threads),-398.9,-10643.0,,,,6287.4,35803
+035,2026-12-29,c795a52 with the placement boxes,xcm,place (trial B: u_timebase boxed in channel 1/2 over x 82 to 142 um; worst the age compare of u_timebase),-451.4,-9487.0,,,,6268.4,35689
+035,2026-12-29,c795a52 with the placement boxes,xcm,cts (trial B; worst tick_count into other_deadline inside u_timebase),-359.8,-8470.6,9.7,,,6976.4,42866

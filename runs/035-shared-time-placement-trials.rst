@@ -66,11 +66,16 @@ That path already stood at -2.9 ps in run 034's band placement, so the
 compare takes the whole cycle on its own, and in a channel about 9 um high
 its cells spread along the channel and legalization pushes them away from
 the strip and round the padded repeaters there. Placement cannot move the
-registers towards the banks without lengthening the compare. The top
-therefore sets no box, and review row S5 stays open: its fix is in the RTL,
-a register stage near the banks or a compare split over two cycles, and
-either one makes the other subtable's figures older than the five cycles
-the interface specification states.
+registers towards the banks without lengthening the compare, so the top
+sets no box.
+
+The unit now registers each bank's age beside its deadline (commit
+b9346b9). The age is the time that the same edge loads less the bank's
+output, so every age is the one the old compare computed from its
+registers in the next cycle, and the subtraction moves into the input
+path, where the bank's output has slack once the unit stands near it. No
+cycle count changes, and the bench runs that read the other subtable's
+limit pass as before.
 
 Trial B's global route was started and had not ended when the records were
 written, and nothing after it ran. Not run in this run: the top's global

@@ -17,48 +17,38 @@ module xcm_timebase (
   output logic [13:0]      tick_count
 );
 
-  // tick gate
-  logic [7:0] hold;
-
-  assign bank_tick = tick & ~(|hold);
-  assign tick_lost = tick ? hold : 8'd0;
-
-  // The banks' time, counted here one edge ahead of the banks, so no live
-  // deadline lies after it and every age below is below 16,384.
-  logic [13:0] time_now;
-  logic [13:0] time_next;
-
-  assign tick_count = time_now;
-  assign time_next = time_now + {13'd0, bank_tick};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      time_now <= '0;
-    end else begin
-      time_now <= time_next;
-    end
-  end
-
-  // Bank outputs, registered at the spine with their ages. The age is taken
-  // from the time that the same edge loads, so that the compare below starts
-  // from registers; after the subtraction it alone fills the cycle.
+  // bank outputs, registered at the spine
+  logic [7:0]       hold;
   logic [7:0][13:0] live_deadline;
-  logic [7:0][13:0] live_age;
   logic [7:0]       live_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= '0;
       live_deadline <= '0;
-      live_age <= '0;
       live_block <= '0;
     end else begin
       hold <= bank_tick_hold;
       live_deadline <= bank_live_deadline;
-      for (int bank = 0; bank < 8; bank++) begin
-        live_age[bank] <= time_next - bank_live_deadline[bank];
-      end
       live_block <= bank_live_block;
+    end
+  end
+
+  // tick gate
+  assign bank_tick = tick & ~(|hold);
+  assign tick_lost = tick ? hold : 8'd0;
+
+  // The banks' time, counted here one edge ahead of the banks, so no live
+  // deadline lies after it and every age below is below 16,384.
+  logic [13:0] time_now;
+
+  assign tick_count = time_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      time_now <= '0;
+    end else if (bank_tick) begin
+      time_now <= time_now + 14'd1;
     end
   end
 
@@ -70,7 +60,9 @@ module xcm_timebase (
     logic [13:0] age_low;
     logic [13:0] age_high;
 
-    assign age = live_age[4 * side +: 4];
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      assign age[row] = time_now - live_deadline[4 * side + row];
+    end
 
     assign older_low = (age[1] > age[0]) ? live_deadline[4 * side + 1] : live_deadline[4 * side];
     assign age_low = (age[1] > age[0]) ? age[1] : age[0];

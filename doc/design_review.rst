@@ -978,13 +978,12 @@ job counts and timeout bound right.
        -239.4 ps on them.
      - Open. Placing ``u_timebase`` in channel 1/2, within about 210 um
        of every bank pin, moved the miss into its own age compare, which
-       took the whole cycle (-398.9 and -451.4 ps at placement, run 035).
-       The unit now registers each bank's age with its deadline, taken
-       from the time that the same edge loads, so the compare starts from
-       registers and the cycle counts are unchanged. The layout with the
-       unit near the banks has not been timed through its global route.
-     - The bench runs that read the other subtable's limit
-       (``tmooldest``, ``tmoblock``, ``tmomove``, ``tmolag``, ``tmoage``,
-       ``tmonext``) pass unchanged, since every age is the same in every
-       cycle.
+       takes the whole cycle (-398.9 and -451.4 ps at placement, run 035).
+       Registering each bank's age with its deadline instead moved the
+       tick, the time's increment and the subtraction into the input path,
+       -707.5 ps at placement near the banks (run 035, trial C), and was
+       taken back. A register stage near the banks, or a compare over two
+       cycles, takes one more cycle, and the five cycles of the
+       specification would have to allow it.
+     - Nothing yet. The top's timing after global route shows it.
 

@@ -49,6 +49,10 @@ Global placement came out as in run 034 (-311.1 ps).
      - channel 1/2, x 82 to 142 um (west of the strip)
      - -451.4 ps
      - -359.8 ps
+   * - C
+     - as A, ages registered (RTL taken back)
+     - -707.5 ps
+     - not run
 
 In both trials the bank outputs no longer led. The unit's own age compare
 did, from the time register (``tick_count``) through the subtractions and
@@ -69,14 +73,20 @@ the strip and round the padded repeaters there. Placement cannot move the
 registers towards the banks without lengthening the compare, so the top
 sets no box.
 
-The unit now registers each bank's age beside its deadline (commit
-b9346b9). The age is the time that the same edge loads less the bank's
-output, so every age is the one the old compare computed from its
-registers in the next cycle, and the subtraction moves into the input
-path, where the bank's output has slack once the unit stands near it. No
-cycle count changes, and the bench runs that read the other subtable's
-limit pass as before.
+Trial C registered each bank's age beside its deadline (commit b9346b9),
+as the time that the same edge loads less the bank's output, so that the
+compare would start from registers with no cycle count changed. The bench
+runs that read the other subtable's limit passed unchanged. With the same
+boxes the input path then missed: the prescaler's tick, the time's
+increment and the subtraction came to -707.5 ps at placement (TNS
+-52,927.1 ps), and a row-0 bank's output into its age register to
+-608.6 ps. The RTL change was taken back (commit fc5972b).
 
-Trial B's global route was started and had not ended when the records were
-written, and nothing after it ran. Not run in this run: the top's global
+.. code-block:: text
+
+   u_prescaler/tick_reg -> u_timebase/g_side[0].age[55]_reg   -707.5
+   u_bank_w0 -> u_timebase/g_side[0].age[12]_reg              -608.6
+
+Trial B's global route was stopped before its end, and trial C's clock
+tree was stopped. Not run in this run: the top's global
 and detailed route, GDS, sign-off and the project's layout checks.

@@ -221,3 +221,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 035,2026-12-29,c795a52 with the placement boxes,xcm,place (trial A: u_timebase boxed in channel 1/2 over x 100 to 226 um and S0's lane registers at the strip's foot; worst the age compare of u_timebase; 8 threads),-398.9,-10643.0,,,,6287.4,35803
 035,2026-12-29,c795a52 with the placement boxes,xcm,place (trial B: u_timebase boxed in channel 1/2 over x 82 to 142 um; worst the age compare of u_timebase),-451.4,-9487.0,,,,6268.4,35689
 035,2026-12-29,c795a52 with the placement boxes,xcm,cts (trial B; worst tick_count into other_deadline inside u_timebase),-359.8,-8470.6,9.7,,,6976.4,42866
+035,2026-12-29,b9346b9 with the placement boxes,xcm,place (trial C: as trial A with each bank's age registered in u_timebase; worst u_prescaler/tick into the age registers; RTL taken back),-707.5,-52927.1,,,,6340.1,35876

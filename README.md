@@ -33,10 +33,9 @@ SS, hold +7.2 ps at FF. The top of run 034 has been taken through its global
 route (setup -296.8 ps at SS, hold -27.5 ps at FF, overflow 532) and has not
 been routed or signed off on this RTL. Run 035
 (`runs/035-shared-time-placement-trials.rst`) placed `u_timebase` in
-channel 1/2 near every bank pin in two trials, and its own age compare
-then missed by 398.9 and 451.4 ps at placement. The unit now registers
-each bank's age with its deadline (review row S5), which changes no cycle
-count, and the top has not been laid out with it. The routed top's latest
+channel 1/2 near every bank pin in three trials, and it missed by 398.9
+to 707.5 ps at placement, so the top keeps it in the band and review row
+S5 needs an RTL change that the specification allows. The routed top's latest
 figures are run 032's, on the RTL before rows D6 and D7
 (`runs/032-top-on-the-signed-off-bank.rst`): 46 router shorts on M6, setup
 -208.1 ps at SS and hold -22.1 ps at FF by the flow's extraction. Rows that
@@ -101,8 +100,9 @@ Open, each with its figure in `signoff/pending`:
   -27.5 ps at FF and an overflow of 532 at the channel 0/1 crossing. Its
   detailed route was stopped in its first pass. Review row S5 is open:
   `u_timebase` boxed near the banks missed its own age compare at
-  placement (run 035), and the unit now registers the ages so that the
-  compare starts from registers, which no layout has timed yet. The routed top's latest figures are run
+  placement (run 035), also with the ages registered, so the fix needs a
+  register stage or a two-cycle compare, and the specification's five
+  cycles for the other subtable's figures would have to allow it. The routed top's latest figures are run
   032's (RTL before rows D6 and D7): 46 router shorts on M6 over
   `u_bank_e0` and `u_bank_e1`, setup -208.1 ps at SS (the lanes from S0
   into the row-3 banks, detoured at the channel 0/1 crossing, and R0's

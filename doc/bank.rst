@@ -249,9 +249,11 @@ live deadline, the older of its oldest waiting deadline and its pointer
 time, which is older than every deadline whose timeout can still leave it.
 The spine sends back the oldest live deadline of the other subtable's four
 banks (``other_deadline``), and the list manager folds ``16382`` less its age
-into the same limit register. The value is five edges old when an ARM uses
+into the same limit register. The value is six edges old when an ARM uses
 it, but live deadlines only move forward, so it can only be older than the
-true one and refuse more. Its age can no longer be told beyond 16,383 either.
+true one and refuse more. That still holds when the value was taken a cycle
+before the ARM was accepted: a record armed later in the other bank gets a
+deadline after that bank's pointer time, which only grows. Its age can no longer be told beyond 16,383 either.
 The owning bank therefore raises ``live_block`` once its oldest waiting
 timeout is 16,367 ticks old and holds it until none of its timeouts waits,
 since the younger ones' ages are no longer told apart either. The spine

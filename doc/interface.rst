@@ -309,8 +309,8 @@ of the other subtable: the ARM is also refused if ``m + d + 1 > 16383``, where
 ``m`` is the largest of those banks' backlogs and ages ``a``. Once one of them
 has a waiting timeout of age 16,367 or more, every ARM is refused until none
 of that bank's timeouts waits, even after the old one has left. Those
-banks' figures are taken five cycles before the ARM is applied, which is
-never before the ARM was accepted. So an ARM is accepted for any ``d`` up to ``16382 - max(b, a, m)``, and
+banks' figures are taken six cycles before the ARM is applied, which is
+at most one cycle before the ARM was accepted. So an ARM is accepted for any ``d`` up to ``16382 - max(b, a, m)``, and
 its deadline never equals the deadline of a timeout that can still leave for
 the same key. For example, with the timeout (K, 3) waiting behind a west bank
 at time 5 and K inserted again into an east bank, an ARM of K there is

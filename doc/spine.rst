@@ -411,13 +411,17 @@ gate, one edge ahead of the banks' own count.
 
 Each bank also shows ``live_deadline``, the oldest deadline whose timeout
 can still leave it: its oldest waiting timeout, or its pointer time when
-records up to the time are still due. The spine registers the eight values,
-picks for each subtable the one farthest behind ``TICK_COUNT`` and registers
+records up to the time are still due. The spine registers the eight values
+and their ``live_block`` flags twice, first in registers placed on the way
+from each bank and then at the compare, which takes the whole cycle, so that
+neither register-to-register path crosses the whole die (design review,
+row S5). It then
+picks for each subtable the one farthest behind ``TICK_COUNT``, registers
 it again, and sends it with the OR of the subtable's ``live_block`` flags to
 the four banks of the other subtable. A bank refuses an ARM whose deadline
 would reach that deadline, as it does for its own waiting timeouts (see the
 bank micro-architecture, section Bank time and ARM). From a bank's state to
-the ARM that uses it takes five edges. The live deadlines only move forward,
+the ARM that uses it takes six edges. The live deadlines only move forward,
 so the delay makes the limit tighter and never looser. ``TICK_COUNT`` is at
 or ahead of every live deadline, so the ages compared stay below 16,384
 while no ``live_block`` is raised.

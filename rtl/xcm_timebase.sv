@@ -17,20 +17,29 @@ module xcm_timebase (
   output logic [13:0]      tick_count
 );
 
-  // bank outputs, registered at the spine
+  // Bank outputs, registered at the spine. The live deadlines and blocks pass
+  // two registers: the first (near_*) is placed on the way from the bank, up
+  // to about 430 um from the band, and the second feeds the age compare, which
+  // takes the whole cycle. The hold flags pass one.
   logic [7:0]       hold;
+  logic [7:0][13:0] near_deadline;
+  logic [7:0]       near_block;
   logic [7:0][13:0] live_deadline;
   logic [7:0]       live_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= '0;
+      near_deadline <= '0;
+      near_block <= '0;
       live_deadline <= '0;
       live_block <= '0;
     end else begin
       hold <= bank_tick_hold;
-      live_deadline <= bank_live_deadline;
-      live_block <= bank_live_block;
+      near_deadline <= bank_live_deadline;
+      near_block <= bank_live_block;
+      live_deadline <= near_deadline;
+      live_block <= near_block;
     end
   end
 

@@ -43,8 +43,9 @@ name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
 is the last release. Each run's record is in `runs/`, stage figures in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`. The bench and
 model figures come from `tb/run.sh` on the present RTL. `make ci` passed
-whole in a clean clone of commit ec75be3; later commits change records and
-documents only.
+whole in a clean clone of commit ec75be3. Later commits change the placement
+stage's `PLACE_BOXES` (set at neither level), the Murphi pipeline model, the
+shared time's RTL (commit 0d7571c), records and documents.
 
 | target | limit | measured | from |
 |---|---|---|---|

@@ -2270,16 +2270,22 @@ module xcm_tb;
   // go, and the bank then keeps the second's deadline in the entry that the first left.
   // ARMs of the first key NEXT_AGE ticks after the deadline must count a from the second.
   // The deadline has bit 6 set, as it is the bit that a mutant of that entry cleared.
+  // The other subtable must count the second timeout from the first cycle after the
+  // first transfer that can show it, and stop at the cycle that its own transfer reaches.
 
   localparam logic [13:0] NEXT_DEADLINE = 14'h0043;
   localparam int NEXT_AGE = 2;
-  localparam int NEXT_TAKEN = 40;
+  localparam int NEXT_TAKEN = 88;
+  localparam int TWIN_TRANSFER = 38;
 
   task automatic tmotwin();
     logic [31:0] keys[2];
     logic [31:0] gone;
     logic [31:0] kept;
+    logic [31:0] cross_keys[3];
     longint deadline_tick;
+    longint first_transfer;
+    longint second_transfer;
     int row;
     int rearm_time;
 
@@ -2295,6 +2301,7 @@ module xcm_tb;
     logging = 1'b1;
     answer_log.delete();
     timeout_log.delete();
+    block_arms.delete();
 
     // two keys on one west row, on different buckets, so both inserts go west
     row = int'(random_word() % 4);
@@ -2303,11 +2310,13 @@ module xcm_tb;
     keys[1] = key_on_row(0, row, -1);
     bucket_used[0][place(keys[1], 0)] = 1'b1;
     foreach (keys[n]) single(n, keys[n], OP_INSERT, 60'(random_word()), 0, 1'b1);
+    foreach (cross_keys[n]) east_record(int'(random_word() % 4), cross_keys[n]);
     foreach (keys[n]) single(n, keys[n], OP_ARM, 60'(NEXT_DEADLINE - 14'd1), 0, 1'b1);
     wait_quiet(2000);
     tmo_mode = 2;
     next_cycle();
-    register_write(REG_CONTROL, 1);
+    block_base = -int'(NEXT_DEADLINE);
+    block_enable();
 
     // the first timeout is presented, and the second is taken behind it
     while (!tmo_seen) begin
@@ -2317,22 +2326,26 @@ module xcm_tb;
         return;
       end
     end
-    deadline_tick = tmo_first - EXPIRY_LEAD;
+    deadline_tick = block_tick(0);
     gone = tmo_held[47:16];
     kept = gone == keys[0] ? keys[1] : keys[0];
     if (tmo_held !== {gone, 2'b00, NEXT_DEADLINE} || (gone !== keys[0] && gone !== keys[1]))
       fail($sformatf("tmotwin: timeout %h presented, expected one of %h and %h with deadline %h",
                      tmo_held, keys[0], keys[1], NEXT_DEADLINE));
-    while (cycle < deadline_tick + NEXT_TAKEN) next_cycle();
 
     // tmo_ready high for exactly one edge
-    tmo_mode = 0;
+    first_transfer = deadline_tick + NEXT_TAKEN;
+    wait_edge(first_transfer);
+    tmo_ready = 1'b1;
     next_cycle();
-    tmo_mode = 2;
-    wait_cycles(4);
+    wait_cycles(3);
     if (!tmo_seen || tmo_held !== {kept, 2'b00, NEXT_DEADLINE})
       fail($sformatf("tmotwin: after one transfer the port shows %h, expected %h",
                      tmo_held, {kept, 2'b00, NEXT_DEADLINE}));
+
+    // the other subtable still counts a = 1 from the second timeout
+    block_arm(TCP, cross_keys[0], RANGE_LIMIT - 1, 1, ST_RANGE, 1'b0, 1'b0, 14'd0, first_transfer + COUNTED_LAST + 1,
+              "first transfer", first_transfer);
 
     // one ARM over the limit, one at it
     rearm_time = int'(NEXT_DEADLINE) + NEXT_AGE;
@@ -2346,15 +2359,26 @@ module xcm_tb;
       if (n == TCP) present(entry, 1'b1, entry, 1'b0, 1'b1);
       else present(entry, 1'b0, entry, 1'b1, 1'b1);
     end
+
+    // the second transfer, after which nothing waits and d = 16,382 is the limit
+    second_transfer = block_tick(NEXT_AGE) + TWIN_TRANSFER;
+    wait_edge(second_transfer);
+    tmo_ready = 1'b1;
+    next_cycle();
+    block_arm(TCP, cross_keys[1], RANGE_LIMIT - 1, NEXT_AGE, ST_RANGE, 1'b0, 1'b0, 14'd0, second_transfer + COUNTED_LAST,
+              "second transfer", second_transfer);
+    block_arm(TCP, cross_keys[2], RANGE_LIMIT - 1, NEXT_AGE, ST_OK, 1'b0, 1'b0, 14'd0, second_transfer + COUNTED_LAST + 1,
+              "second transfer", second_transfer);
     wait_quiet(2000);
     tmo_mode = 0;
     wait_cycles(200);
 
+    block_check_arms(NEXT_DEADLINE);
     foreach (answer_log[index]) begin
       event_t answer;
       int delay;
       answer = answer_log[index];
-      if (answer.opcode != OP_ARM || answer.accepted < deadline_tick) continue;
+      if (answer.opcode != OP_ARM || answer.key != gone || answer.accepted < deadline_tick) continue;
       delay = int'(answer.argument[13:0]);
       if (answer.data[79:76] === ST_OK && answer.data[42:29] !== 14'((rearm_time + delay + 1) % 16384))
         fail($sformatf("tmotwin: ARM of %h with d %0d at bank time %0d answered deadline %h, expected %h",
@@ -2364,8 +2388,12 @@ module xcm_tb;
         || timeout_log[0].deadline !== NEXT_DEADLINE || timeout_log[1].deadline !== NEXT_DEADLINE)
       fail($sformatf("tmotwin: %0d timeouts transferred, expected %h and then %h with deadline %h",
                      timeout_log.size(), gone, kept, NEXT_DEADLINE));
-    $display("tmotwin: bank w%0d, deadline %h, ARMs of d %0d and %0d at bank time %0d (a = %0d from the second timeout)",
-             row, NEXT_DEADLINE, RANGE_LIMIT - NEXT_AGE, RANGE_LIMIT - NEXT_AGE - 1, rearm_time, NEXT_AGE);
+    else if (timeout_log[0].transferred != first_transfer || timeout_log[1].transferred != second_transfer)
+      fail($sformatf("bench: tmotwin timeouts transferred at %0d and %0d, planned for %0d and %0d",
+                     timeout_log[0].transferred, timeout_log[1].transferred, first_transfer, second_transfer));
+    $display("tmotwin: bank w%0d, deadline %h, ARMs of d %0d and %0d at bank time %0d (a = %0d from the second timeout), transfers at %0d and %0d",
+             row, NEXT_DEADLINE, RANGE_LIMIT - NEXT_AGE, RANGE_LIMIT - NEXT_AGE - 1, rearm_time, NEXT_AGE, first_transfer,
+             second_transfer);
     logging = 1'b0;
 
     core_reset_pulse();
@@ -2644,6 +2672,16 @@ module xcm_tb;
   localparam int TRANSFER_TAIL = 4;
   localparam logic [13:0] BLOCK_DEADLINE = 14'd3;
 
+  // The other subtable's figures reach an ARM six edges after the bank's state, and an
+  // uncontended ARM accepted at edge c is applied at c + 5. A bank drops a timeout
+  // transferred at edge E from its figures at E + 2, so an ARM of the other subtable
+  // accepted at E + 3 still counts it and one at E + 4 does not. The banks' time steps at
+  // T + 2 after a tick at edge T, so after the tick that brings a waiting timeout to the
+  // age of 16,367 an ARM of the other subtable accepted at T + 2 is still taken and one
+  // at T + 3 is refused.
+  localparam int COUNTED_LAST = 3;
+  localparam int UNBLOCKED_LAST = 2;
+
   typedef struct {
     logic [31:0] key;
     int delay;
@@ -2653,6 +2691,8 @@ module xcm_tb;
     logic armed;
     logic [13:0] deadline;
     longint accepted;
+    string origin;
+    longint origin_edge;
   } block_arm_t;
 
   block_arm_t block_arms[$];
@@ -2700,7 +2740,8 @@ module xcm_tb;
   // One ARM accepted at the given edge. The record as it stands goes along for the
   // check of a RANGE answer.
   task automatic block_arm(int port, logic [31:0] key, int delay, int age, logic [3:0] status, bit either,
-                           logic armed, logic [13:0] deadline, longint accepted);
+                           logic armed, logic [13:0] deadline, longint accepted, string origin = "",
+                           longint origin_edge = 0);
     event_t entry;
     block_arm_t plan;
     wait_edge(accepted);
@@ -2719,6 +2760,8 @@ module xcm_tb;
     plan.armed = armed;
     plan.deadline = deadline;
     plan.accepted = cycle;
+    plan.origin = origin;
+    plan.origin_edge = origin_edge;
     block_arms.push_back(plan);
   endtask
 
@@ -2726,8 +2769,11 @@ module xcm_tb;
     foreach (block_arms[n]) begin
       block_arm_t plan;
       bit found;
+      string where;
       plan = block_arms[n];
       found = 1'b0;
+      where = plan.origin == "" ? ""
+              : $sformatf(", %0d cycles after the %s at %0d", plan.accepted - plan.origin_edge, plan.origin, plan.origin_edge);
       foreach (answer_log[index]) begin
         event_t answer;
         logic [3:0] status;
@@ -2737,8 +2783,8 @@ module xcm_tb;
         found = 1'b1;
         status = answer.data[79:76];
         if (plan.either ? (status !== ST_OK && status !== ST_RANGE) : status !== plan.status)
-          fail($sformatf("ARM of %h with d %0d at a = %0d accepted at %0d answered %h, expected %s",
-                         plan.key, plan.delay, plan.age, plan.accepted, status,
+          fail($sformatf("ARM of %h with d %0d at a = %0d accepted at %0d%s answered %h, expected %s",
+                         plan.key, plan.delay, plan.age, plan.accepted, where, status,
                          plan.either ? "OK or RANGE" : (plan.status == ST_OK ? "OK" : "RANGE")));
         if (status === ST_RANGE && (answer.data[43] !== plan.armed || answer.data[42:29] !== plan.deadline))
           fail($sformatf("RANGE answer %h of %h changed the record, expected armed %b deadline %h",
@@ -3040,12 +3086,15 @@ module xcm_tb;
   // waits in a bank of the other subtable, so d = 16383 - a is refused and one less is
   // accepted. A third kind of round holds the timeout of a key J in a west bank and
   // arms a record R that never moved in an east bank, and a record S in another west
-  // bank, whose subtable does not count.
+  // bank, whose subtable does not count. In the tick after those ARMs the timeout is
+  // transferred, and the subtable of the ARMs must refuse d = 16383 - a on a fresh record
+  // at the last cycle that still counts it and take it on K (or R) at the next.
 
   localparam int MOVE_TO_EAST = 0;
   localparam int MOVE_TO_WEST = 1;
   localparam int MOVE_NONE = 2;
   localparam logic [13:0] MOVE_DEADLINE = 14'd3;
+  localparam int MOVE_TRANSFER = 38;
 
   // a key on the given west bucket, with an east bucket of its own
   function automatic logic [31:0] key_on_west(logic [9:0] west);
@@ -3072,7 +3121,7 @@ module xcm_tb;
   // The bench inlines every task at each call, so a round makes its events in loops
   // and tmomove calls it once.
   task automatic move_round(int mode, int age, logic [31:0] given_key, logic [31:0] given_sharer);
-    logic [31:0] key, sharer, moved, steady, other;
+    logic [31:0] key, sharer, moved, steady, other, fresh;
     logic [31:0] setup[$];
     logic [31:0] move_keys[$];
     logic [3:0] move_opcodes[$];
@@ -3084,6 +3133,8 @@ module xcm_tb;
     longint presented;
     longint deadline_tick;
     longint arm_edge;
+    longint transfer;
+    int arm_side;
     string banks;
 
     register_write(REG_CONTROL, 0);
@@ -3142,7 +3193,8 @@ module xcm_tb;
     // the timeout waits at the port from tick 3 on
     tmo_mode = 2;
     next_cycle();
-    register_write(REG_CONTROL, 1);
+    block_base = -int'(MOVE_DEADLINE);
+    block_enable();
     while (!tmo_seen) begin
       next_cycle();
       if (cycle > core_release_at + 20000) begin
@@ -3153,7 +3205,7 @@ module xcm_tb;
     presented = tmo_first;
     if (tmo_held !== {key, 2'b00, MOVE_DEADLINE})
       fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, MOVE_DEADLINE}));
-    deadline_tick = presented - EXPIRY_LEAD;
+    deadline_tick = block_tick(0);
 
     // K to the other subtable in the next tick
     if (move_keys.size() != 0) while (cycle < deadline_tick + REARM_PERIOD + ARM_LEAD - 1) next_cycle();
@@ -3161,6 +3213,10 @@ module xcm_tb;
       single(n % 2, move_keys[n], move_opcodes[n], 60'(random_word()), 0, 1'b1);
       if (move_opcodes[n] == OP_DELETE) forget_record(move_keys[n], move_keys[n] == key && mode == MOVE_TO_WEST ? 1 : 0);
     end
+
+    // a fresh record in the subtable of the ARMs, made once K has settled
+    arm_side = mode == MOVE_TO_WEST ? 0 : 1;
+    side_record(arm_side, int'(random_word() % 4), fresh);
 
     // ARMs a ticks after the deadline, on the boundary and one below
     arm_edge = deadline_tick + longint'(age) * REARM_PERIOD + ARM_LEAD;
@@ -3172,9 +3228,21 @@ module xcm_tb;
       entry.armed = 1'b1;
       present(entry, 1'b1, entry, 1'b0, 1'b1);
     end
+
+    // the transfer, a tick later so that the job of the ARM taken above has ended
+    transfer = block_tick(age + 1) + MOVE_TRANSFER;
+    wait_edge(transfer);
+    tmo_ready = 1'b1;
+    next_cycle();
+    block_arm(TCP, fresh, RANGE_LIMIT - age - 1, age + 1, ST_RANGE, 1'b0, 1'b0, 14'd0, transfer + COUNTED_LAST,
+              "transfer", transfer);
+    block_arm(TCP, arm_keys[0], RANGE_LIMIT - age - 1, age + 1, ST_OK, 1'b0, 1'b0, 14'd0, transfer + COUNTED_LAST + 1,
+              "transfer", transfer);
     wait_quiet(2000);
     tmo_mode = 0;
     wait_cycles(200);
+    if (timeout_log.size() == 0 || timeout_log[0].transferred != transfer)
+      fail($sformatf("bench: timeout of %h not transferred at %0d", key, transfer));
 
     // answers against the rule, the waiting timeout once, and never after an ARM answer with its deadline
     block_check_arms(MOVE_DEADLINE);
@@ -3192,7 +3260,8 @@ module xcm_tb;
                          key, timeout_log[other_index].deadline, timeout_log[other_index].transferred,
                          int'(answer.argument[13:0]), answer.answered));
     end
-    $display("tmomove: %s, ARMs at a = %0d, timeout presented at %0d", banks, age, presented);
+    $display("tmomove: %s, ARMs at a = %0d, timeout presented at %0d and transferred at %0d", banks, age, presented,
+             transfer);
     block_reset();
   endtask
 
@@ -3335,14 +3404,18 @@ module xcm_tb;
   // other subtable must refuse d = 0 and the largest d that the wrapped age would
   // allow, while another bank of the own subtable takes d = 16,382 and drops it again
   // at once, so that no second timeout joins the held one. After the port opens, both
-  // subtables take d = 16,382 again.
+  // subtables take d = 16,382 again. Around the tick that brings the age to 16,367 and
+  // around the transfer, two banks of the other subtable pin the cycle at which the
+  // block reaches them and the cycle at which it leaves.
 
   localparam int AGE_RELEASE = 25001;
+  localparam int AGE_OPEN = 20;
 
   task automatic age_round(int side, int row);
     logic [31:0] key, mate;
     logic [31:0] own[2];
     logic [31:0] others[4];
+    logic [31:0] edge_keys[2];
     logic [31:0] keys[$];
     logic [13:0] deadlines[$];
     int points[5];
@@ -3359,15 +3432,16 @@ module xcm_tb;
     block_arms.delete();
 
     // the held record and two more in its bank, one in another bank of its subtable,
-    // one in each bank of the other subtable
+    // one in each bank of the other subtable and two more there for the tick of the block
     mate_row = (row + 1 + int'(random_word() % 3)) % 4;
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 10; n++) begin
       logic [31:0] made;
-      side_record(n < 4 ? side : 1 - side, n < 3 ? row : n == 3 ? mate_row : n - 4, made);
+      side_record(n < 4 ? side : 1 - side, n < 3 ? row : n == 3 ? mate_row : n < 8 ? n - 4 : 2 * (n - 8), made);
       if (n == 0) key = made;
       else if (n < 3) own[n - 1] = made;
       else if (n == 3) mate = made;
-      else others[n - 4] = made;
+      else if (n < 8) others[n - 4] = made;
+      else edge_keys[n - 8] = made;
     end
     single(RDMA, key, OP_ARM, 60'(BLOCK_DEADLINE - 14'd1), 0, 1'b1);
     wait_quiet(2000);
@@ -3390,6 +3464,17 @@ module xcm_tb;
     if (tmo_held !== {key, 2'b00, BLOCK_DEADLINE})
       fail($sformatf("timeout %h presented, expected %h", tmo_held, {key, 2'b00, BLOCK_DEADLINE}));
 
+    // the tick at which the block is raised
+    approach(BLOCK_EDGE, int'((cycle - enabled) / BLOCK_FAST_PERIOD), int'(BLOCK_DEADLINE));
+    if (!tmo_seen || tmo_held !== {key, 2'b00, BLOCK_DEADLINE} || timeout_log.size() != 0)
+      fail($sformatf("bench: timeout of %h not held at the port at age %0d", key, BLOCK_EDGE));
+    block_arm(TCP, edge_keys[0], 0, BLOCK_EDGE, ST_OK, 1'b0, 1'b0, 14'd0, block_tick(BLOCK_EDGE) + UNBLOCKED_LAST,
+              "tick", block_tick(BLOCK_EDGE));
+    block_arm(TCP, edge_keys[1], 0, BLOCK_EDGE, ST_RANGE, 1'b0, 1'b0, 14'd0, block_tick(BLOCK_EDGE) + UNBLOCKED_LAST + 1,
+              "tick", block_tick(BLOCK_EDGE));
+    wait_quiet(200);
+    single(RDMA, edge_keys[0], OP_DISARM, '0, 0, 1'b1);
+
     // five checkpoints, then the port opens
     points = '{16384, 16400, 20000, 24600, AGE_RELEASE - 1};
     opened = 0;
@@ -3403,8 +3488,7 @@ module xcm_tb;
       longint start;
       if (n < 5) begin
         age = points[n];
-        approach(age, n == 0 ? int'((cycle - enabled) / BLOCK_FAST_PERIOD)
-                             : block_base + int'((cycle - block_release) / BLOCK_PERIOD), int'(BLOCK_DEADLINE));
+        approach(age, block_base + int'((cycle - block_release) / BLOCK_PERIOD), int'(BLOCK_DEADLINE));
         if (!tmo_seen || tmo_held !== {key, 2'b00, BLOCK_DEADLINE} || timeout_log.size() != 0)
           fail($sformatf("bench: timeout of %h not held at the port at age %0d", key, age));
         wrapped = age % 16384;
@@ -3413,10 +3497,14 @@ module xcm_tb;
         arm_status = '{ST_RANGE, ST_RANGE, ST_RANGE, ST_RANGE, ST_OK};
         arm_deadlines = '{14'd0, 14'd0, BLOCK_DEADLINE, 14'd0, 14'd0};
       end else begin
-        wait_edge(block_tick(AGE_RELEASE) + 5);
+        wait_edge(block_tick(AGE_RELEASE) + AGE_OPEN);
         tmo_mode = 0;
         tmo_ready = 1'b1;
         opened = cycle + 1;
+        block_arm(TCP, others[2], RANGE_LIMIT - 1, AGE_RELEASE, ST_RANGE, 1'b0, 1'b0, 14'd0, opened + COUNTED_LAST,
+                  "transfer", opened);
+        block_arm(TCP, others[3], RANGE_LIMIT - 1, AGE_RELEASE, ST_OK, 1'b0, 1'b0, 14'd0, opened + COUNTED_LAST + 1,
+                  "transfer", opened);
         age = AGE_RELEASE + 1;
         arm_keys = '{own[1], others[0], own[0], others[1], key};
         arm_delays = '{RANGE_LIMIT - 1, RANGE_LIMIT - 1, RANGE_LIMIT, RANGE_LIMIT - 1, RANGE_LIMIT - 1};
@@ -3459,11 +3547,19 @@ module xcm_tb;
   // ticks after the wrap. At each point of b the bank refuses d = 16,383 - b and takes
   // one less, and so does a bank of the other subtable, each of the four in turn. Once
   // the cascade is long over both take d = 16,382.
+  //
+  // The steps of the cascade cannot be timed from the ports, but the ticks can. The spine
+  // sends the lagging bank's pointer, and each bank counts its age at its own time, so
+  // at the tick after LAG_TICK_POINT the other subtable's limit falls at the cycle at which
+  // the bank time of an ARM steps, with no lag. An ARM accepted at T - TICK_SEEN after a
+  // tick at edge T has the new time.
 
   localparam int LAG_RECORDS = 240;
   localparam int LAG_WRAP = 256;
   localparam int LAG_POINTS = 7;
   localparam int LAG_AFTER = 150;
+  localparam int LAG_TICK_POINT = 2;
+  localparam int TICK_SEEN = 2;
 
   task automatic lag_round(int side, int row);
     logic [31:0] lagging[LAG_RECORDS];
@@ -3471,6 +3567,7 @@ module xcm_tb;
     logic [31:0] cross_refused[4];
     logic [31:0] own_taken[LAG_POINTS + 1];
     logic [31:0] cross_taken[LAG_POINTS + 1];
+    logic [31:0] tick_keys[2];
     logic [31:0] keys[$];
     logic [13:0] deadlines[$];
     int points[LAG_POINTS];
@@ -3486,7 +3583,7 @@ module xcm_tb;
 
     // the lagging records and the probes of their bank, then probes in every bank of
     // the other subtable
-    for (int n = 0; n < LAG_RECORDS + 2 * LAG_POINTS + 7; n++) begin
+    for (int n = 0; n < LAG_RECORDS + 2 * LAG_POINTS + 9; n++) begin
       logic [31:0] made;
       int probe;
       probe = n - LAG_RECORDS - LAG_POINTS - 2;
@@ -3495,7 +3592,8 @@ module xcm_tb;
       else if (n == LAG_RECORDS) own_refused = made;
       else if (probe < 0) own_taken[n - LAG_RECORDS - 1] = made;
       else if (probe < 4) cross_refused[probe] = made;
-      else cross_taken[probe - 4] = made;
+      else if (probe < LAG_POINTS + 5) cross_taken[probe - 4] = made;
+      else tick_keys[probe - LAG_POINTS - 5] = made;
     end
 
     // all due after the wrap into 256, with the prescaler stopped at bank time 0
@@ -3536,6 +3634,17 @@ module xcm_tb;
       start = block_tick(bank_time) + BLOCK_LEAD;
       for (int m = 0; m < 4; m++)
         block_arm(m % 2, arm_keys[m], arm_delays[m], backlog, arm_status[m], 1'b0, 1'b0, 14'd0, start + 3 * m);
+
+      // Both tick ARMs go to banks of the other subtable whose jobs have ended. The
+      // taken one has the old time and the refused one the new.
+      if (n == LAG_TICK_POINT) begin
+        longint tick_edge;
+        tick_edge = block_tick(bank_time + 1);
+        block_arm(TCP, tick_keys[0], RANGE_LIMIT - 1 - backlog, backlog, ST_OK, 1'b0, 1'b0, 14'd0,
+                  tick_edge - TICK_SEEN - 1, "tick", tick_edge);
+        block_arm(TCP, tick_keys[1], RANGE_LIMIT - 1 - backlog, backlog + 1, ST_RANGE, 1'b0, 1'b0, 14'd0,
+                  tick_edge - TICK_SEEN, "tick", tick_edge);
+      end
     end
     wait_quiet(2000);
     wait_cycles(200);
@@ -3559,7 +3668,9 @@ module xcm_tb;
   // They are let through one at a time, NEXT_TRANSFER cycles into a tick, and in the next
   // tick the bank and a bank of the other subtable must refuse d = 16,383 - a and take
   // one less, where a is the age of the oldest timeout still waiting. Once the last has
-  // left, both take d = 16,382.
+  // left, both take d = 16,382. Right after each transfer, two more banks of the other
+  // subtable pin the cycle at which the transferred timeout stops counting there, with
+  // the largest d that the timeouts left allow.
 
   localparam int NEXT_TRANSFER = 38;
 
@@ -3570,6 +3681,8 @@ module xcm_tb;
     logic [31:0] cross_refused;
     logic [31:0] own_taken[4];
     logic [31:0] cross_taken[4];
+    logic [31:0] edge_refused[3];
+    logic [31:0] edge_taken[3];
     logic [31:0] keys[$];
     logic [13:0] deadlines[$];
     int first_age;
@@ -3582,14 +3695,21 @@ module xcm_tb;
     timeout_log.delete();
     block_arms.delete();
 
-    for (int n = 0; n < 13; n++) begin
+    // The banks of the edge ARMs leave out cross_row, whose job from cross_taken may
+    // still run, and the bank that took the edge ARM after the transfer before.
+    for (int n = 0; n < 19; n++) begin
       logic [31:0] made;
-      side_record(n < 8 ? side : 1 - side, n < 8 ? row : cross_row, made);
+      int transfer_index;
+      transfer_index = (n - 13) / 2;
+      if (n < 13) side_record(n < 8 ? side : 1 - side, n < 8 ? row : cross_row, made);
+      else side_record(1 - side, (cross_row + 1 + (n % 2 == 1 ? (transfer_index + 1) % 3 : transfer_index)) % 4, made);
       if (n < 3) held[n] = made;
       else if (n == 3) own_refused = made;
       else if (n < 8) own_taken[n - 4] = made;
       else if (n == 8) cross_refused = made;
-      else cross_taken[n - 9] = made;
+      else if (n < 13) cross_taken[n - 9] = made;
+      else if (n % 2 == 1) edge_refused[transfer_index] = made;
+      else edge_taken[transfer_index] = made;
     end
     held_deadlines = '{BLOCK_DEADLINE, 14'(int'(BLOCK_DEADLINE) + first_gap), 14'(int'(BLOCK_DEADLINE) + first_gap + second_gap)};
     for (int n = 0; n < 3; n++) single(n % 2, held[n], OP_ARM, 60'(held_deadlines[n] - 14'd1), 0, 1'b1);
@@ -3637,11 +3757,25 @@ module xcm_tb;
 
       // one transfer, a dozen cycles before the next tick
       if (phase < 3) begin
-        wait_edge(block_tick(oldest) + NEXT_TRANSFER);
+        longint transfer;
+        int left_age;
+        transfer = block_tick(oldest) + NEXT_TRANSFER;
+        wait_edge(transfer);
         tmo_ready = 1'b1;
         next_cycle();
         if (timeout_log.size() != phase + 1 || timeout_log[phase].key != held[phase])
-          fail($sformatf("bench: timeout of %h not transferred alone at %0d", held[phase], block_tick(oldest) + NEXT_TRANSFER));
+          fail($sformatf("bench: timeout of %h not transferred alone at %0d", held[phase], transfer));
+
+        // the age that the other subtable counts once the transfer reaches it, 0 when
+        // none waits and the bank shows its pointer
+        left_age = phase < 2 ? oldest - int'(held_deadlines[phase + 1] - BLOCK_DEADLINE) : 0;
+        block_arm(TCP, edge_refused[phase], RANGE_LIMIT - 1 - left_age, left_age, ST_RANGE, 1'b0, 1'b0, 14'd0,
+                  transfer + COUNTED_LAST, "transfer", transfer);
+        block_arm(TCP, edge_taken[phase], RANGE_LIMIT - 1 - left_age, left_age, ST_OK, 1'b0, 1'b0, 14'd0,
+                  transfer + COUNTED_LAST + 1, "transfer", transfer);
+        wait_quiet(200);
+        block_check_arms(14'(int'(BLOCK_DEADLINE) + oldest - left_age));
+        block_arms.delete();
       end
     end
     tmo_mode = 0;

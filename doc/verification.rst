@@ -284,11 +284,13 @@ and a combined run counts both parts.
        in the pointer's own coarse slot but behind the pointer. Then
        ``tmotwin``, two timeouts of one west bank held by a low
        ``tmo_ready``, one transfer, and ARMs at a = 2 that must count from
-       the second timeout (see `Mutants of the bank after the waiting-timeout
+       the second timeout, in the bank and in the east subtable, where the
+       limit must hold after the first transfer and move at the cycle that
+       the second reaches (see `Mutants of the bank after the waiting-timeout
        limit`_)
      - L4, S3, S6, D1
      - 117,900
-     - 4.1
+     - 2.2
    * - ``test=regs``
      - reset values, field widths, writes to read-only registers, W1C of
        ``TICK_LOST``, 16 unmapped addresses, a stopped prescaler, a new tick
@@ -493,14 +495,18 @@ and a combined run counts both parts.
        and an INSERT of the key, which goes to the other subtable. An ARM of
        d = 16,383 - a there must be answered RANGE with the record unchanged
        and one less OK, and the held timeout must leave exactly once and
-       never after an ARM answered OK with its deadline. Seven rounds: keys
+       never after an ARM answered OK with its deadline. The timeout is
+       transferred 38 cycles into the next tick, and the subtable of the
+       ARMs must refuse d = 16,383 - a on a fresh record accepted 3 cycles
+       after the transfer and take it on the moved key 4 cycles after.
+       Seven rounds: keys
        0x6D6A5C45 and 0x0227673C from w2 to e0 at a = 2, random keys west
        to east and east to west at a = 2 and 40, and a timeout of an
        unrelated key held in a west bank against an ARM in an east bank
        (limited) and in another west bank (not limited)
      - D6
-     - 13,100
-     - 0.5
+     - 13,500
+     - 0.4
    * - ``test=armedload``
      - 6,000 records inserted and each armed 2,000 to 9,999 ticks ahead with
        ticks of 16 cycles, then both ports offer the measurement mix in
@@ -523,11 +529,16 @@ and a combined run counts both parts.
        subtable (each of the four in turn) must refuse d = 0 and the largest
        d that the wrapped age would allow, with the record unchanged, while
        another bank of the own subtable takes d = 16,382 (and is disarmed at
-       once). Sixty cycles after the port opens both subtables take
-       d = 16,382 again, and the timeout has left exactly once
+       once). At a = 16,367 a bank of the other subtable must take d = 0
+       when accepted 2 cycles after the tick, and another must refuse it 3
+       cycles after. The port opens 20 cycles into the tick of
+       a = 25,001, and the other subtable must refuse d = 16,382 3 cycles
+       after the transfer and take it 4 cycles after. 45 cycles later both
+       subtables take d = 16,382 again, and the timeout has left exactly
+       once
      - D1
-     - 225,300
-     - 9.3
+     - 227,500
+     - 6.7
    * - ``test=tmolag``
      - no timeout anywhere, but one bank lags: 240 records of w1 (then e2)
        are armed into coarse slot 1, due 200 to 249 ticks after the wrap
@@ -535,21 +546,27 @@ and a combined run counts both parts.
        is b = t - 256 for its whole length. At b = 2, 5, 9, 14, 20, 27 and 35,
        on ticks of 50 cycles, the bank and a bank of the other subtable
        (each of the four in turn) must refuse d = 16,383 - b and take one
-       less. At 150 ticks after the wrap both take d = 16,382
+       less. At the tick that takes b from 9 to 10, two more banks of the
+       other subtable must take d = 16,373 when accepted 3 cycles before
+       the tick and refuse it 2 cycles before. At 150 ticks after the wrap
+       both take d = 16,382
      - D6
-     - 31,900
-     - 1.3
+     - 31,800
+     - 0.7
    * - ``test=tmonext``
      - three timeouts of one bank, deadlines 3, 3 + g1 and 3 + g1 + g2
        (gaps of 1 to 3 ticks), wait at the port and are let through one at
        a time, 38 cycles into a tick. In the tick before the first transfer
        and after each, the bank and a bank of the other subtable must refuse
        d = 16,383 - a and take one less, where a is the age of the oldest
-       timeout still waiting, and take d = 16,382 once none waits. Eight
-       rounds, one for each bank
+       timeout still waiting, and take d = 16,382 once none waits. Right
+       after each transfer two more banks of the other subtable must refuse
+       d = 16,382 - a', where a' is the age of the oldest timeout left (0
+       once none waits), when accepted 3 cycles after the transfer and take
+       it 4 cycles after. Eight rounds, one for each bank
      - D1, D6
-     - 11,600
-     - 0.4
+     - 11,700
+     - 0.2
 
 The twelve sign-off runs take about 26 seconds together, and the others
 about 30 seconds more. Every run checks the resets it makes in
@@ -569,12 +586,14 @@ within 12 cycles of the timeout. Not tested: a DELETE of a record due but not ye
 which the ports cannot time, and an ARM in the other subtable after a
 timeout of age 16,367 or more has left while a younger one of its bank
 still waits, which was run only outside the bench (see `ARMs past the age
-limit, behind a lagging bank and after a transfer`_). A bank that stops counting a
-transferred timeout a few cycles later than it does now also passes: on a
-copy of the RTL with ``exp_left`` four cycles late every run passed, and
-eight cycles late failed ``tmoblock``. An ARM is applied somewhere
-between its acceptance and its answer, so the ports cannot place the end of
-the count more closely. The random start state of
+limit, behind a lagging bank and after a transfer`_). The end of a
+transferred timeout's count is pinned to the cycle in the other subtable
+(see `The other subtable's figures at the cycle`_). On a copy of the RTL
+with ``exp_left`` one cycle late, ``test=tmomove``, ``test=tmoage``,
+``test=tmonext`` and ``tmotwin`` fail at the ARM four cycles after the
+transfer, which the copy refuses, while ``test=peak also=tmoblock`` and
+``test=tmolag`` pass. In the bank itself ``tmoblock`` allows either answer
+up to four cycles after the transfer, as the specification does. The random start state of
 ``test=resets`` comes from Verilator's ``+verilator+rand+reset+2``.
 
 The last nineteen runs (``test=tmobound``, ``test=tmoload``,
@@ -1263,11 +1282,15 @@ at the end of ``test=timers``, so that sign-off's runs include them.
   deadline 0x43, which has bit 6 set, with ticks of 50 cycles and
   ``tmo_ready`` low. The spine presents one timeout and takes the other into
   its holding register. The testbench then raises ``tmo_ready`` for exactly
-  one edge, so the first leaves, and two ticks after the deadline arms the
-  first key with d = 16,381 and 16,380. The age now counts from the second
-  timeout, so the answers must be RANGE and OK, and the second timeout must
-  leave once ``tmo_ready`` is high again. With mutant 0 the bank keeps
-  deadline 0x03 for the second timeout, counts a = 66 and refuses both ARMs.
+  one edge, 38 cycles into the tick after the deadline, so the first leaves.
+  An east bank must still refuse d = 16,382 four cycles later, since the
+  second timeout has the same deadline. Two ticks after the deadline the
+  testbench arms the first key with d = 16,381 and 16,380. The age now counts
+  from the second timeout, so the answers must be RANGE and OK. The second
+  timeout is let through 38 cycles into that tick, and east banks must
+  refuse d = 16,382 three cycles after its transfer and take it four cycles
+  after. With mutant 0 the bank keeps deadline 0x03 for the second timeout,
+  counts a = 66 and refuses both ARMs.
 * ``tmoqueue``: in each bank, an ARM of delay 0 is applied just before a
   tick, behind one to four re-arms with both neighbours. The first re-arm
   runs through the tick, so the ARM waits in job entry 0, 1, 2 or 3 when
@@ -1481,10 +1504,12 @@ ARMs past the age limit, behind a lagging bank and after a transfer
 where the bank or the other subtable is in a state that holds still for
 many ticks. The bench needs the exact bank time of every ARM, so it stops
 the prescaler, reads ``TICK_COUNT`` and restarts it with ticks of 50 cycles
-from a release edge that it knows to the cycle, as ``tmoblock`` does. Every
-ARM is accepted 15 to 27 cycles into its tick and at least 27 cycles after
-the last transfer on the timeout port, so it is never near a tick, a
-transfer or a step of the backlog.
+from a release edge that it knows to the cycle, as ``tmoblock`` does. These
+ARMs are accepted 15 to 27 cycles into their tick and at least 27 cycles
+after the last transfer on the timeout port, so they are never near a tick,
+a transfer or a step of the backlog. The ARMs that pin the cycle at which
+the other subtable's figures change are described in `The other
+subtable's figures at the cycle`_.
 
 ``test=tmolag`` needs a backlog with no timeout waiting. We arm 240 records
 of one bank into coarse slot 1, with the prescaler stopped at bank time 0,
@@ -1551,6 +1576,113 @@ timeouts of w2, 40 ticks apart, and let the older one through at an age of
 ``live_block`` stays set until none of the bank's timeouts waits, as the
 Timers section states. The bank w2 itself refused by the younger one's age
 at 16,372, and every ARM at 16,390, since the age had reached 16,383.
+
+The other subtable's figures at the cycle
+=========================================
+
+The runs of the section above, and ``tmotwin``, also place ARMs of the other
+subtable on the cycles around the moments at which its figures change, so
+that the path of six edges from a bank's state to an ARM is seen at the
+ports. An uncontended ARM accepted at edge c is applied at c + 5, where the
+bank answer register is loaded (spine micro-architecture, section
+Pipeline), and the interface specification takes the other subtable's
+figures six cycles before that, at c - 1. It says that a bank may count a
+transferred timeout for up to four cycles after the transfer and leaves
+free which tick an event sees, so at each moment it allows a window of
+several cycles, and the RTL with five edges lies inside that window too. We
+therefore hold the runs to the cycles of the present RTL, which follow from
+its registers. ``exp_left`` is loaded at the transfer edge E, the bank drops
+the timeout at E + 2 and shows the new live deadline and block at E + 3,
+and the spine and the bank's limit registers add five edges. After a tick
+at edge T the bank time and the block step at T + 2.
+
+.. list-table:: Boundary cycles, as acceptance edges of uncontended ARMs
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - moment
+     - last ARM with the old figures
+     - first ARM with the new
+     - runs
+   * - transfer at E of the only or the oldest waiting timeout
+     - E + 3
+     - E + 4
+     - ``test=tmonext`` (each transfer), ``tmotwin`` (the second),
+       ``test=tmomove``, ``test=tmoage`` (the port opening)
+   * - tick at T that brings a waiting timeout to age 16,367
+     - T + 2 (d = 0 taken)
+     - T + 3 (d = 0 refused)
+     - ``test=tmoage``
+   * - tick at T during the cascade of a lagging bank
+     - T - 3
+     - T - 2
+     - ``test=tmolag``
+
+At a transfer both ARMs ask for d = 16,382 - a', the largest delay that the
+timeouts left allow, where a' is the age of the oldest of them, or 0 once
+none waits and the bank shows its pointer. The ARM at E + 3 must be refused
+and the one at E + 4 taken. Both go to banks of the other subtable with no
+timer job in progress, since a job can delay an op by a few cycles and move
+the boundary. In ``tmotwin`` the first transfer leaves the second timeout
+with the same deadline, so an ARM accepted at E + 4 must still be refused.
+
+The tick in ``test=tmolag`` shows no lag at all. The spine sends the lagging
+bank's pointer, not its backlog, and every bank counts the age at its own
+bank time, so the other subtable's limit tightens at the cycle at which the
+bank time of the ARM steps, as the bank's own limit does. Note that a
+literal reading of the specification, with backlogs and ages taken six cycles
+before the ARM is applied, would accept d = 16,373 there up to T + 2. The
+steps of the pointer at the end of the cascade cannot be timed from the
+ports. The bank's own ARMs show a step only when they are answered, nine
+cycles after acceptance, which is too late to place an ARM of the other
+subtable on it. With one ARM a cycle, an ARM of the bank and one of the
+other subtable six cycles later would tell the lag only when a step falls on
+one of two edges, so we left the end of the cascade to the steady state at
+150 ticks after the wrap.
+
+We ran the five runs on a scratch copy of the RTL with ``xcm_timebase.sv``
+from before the second register stage, where the figures reach an ARM after
+five edges. Every boundary at a transfer or at the block comes a cycle
+earlier there, so the ARM at E + 3 or T + 2 gets the other answer.
+``test=tmolag`` passes, since its tick boundary does not pass through the
+spine.
+
+.. list-table:: Runs on the RTL with five edges to the other subtable
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - run
+     - result
+     - first error
+   * - ``test=tmonext``
+     - fails
+     - status 0, expected 4, for TCP key 26d45875 opcode 4 argument
+       000000000003ffa accepted at 1011 (the ARM of d = 16,378 three
+       cycles after the transfer at 1008)
+   * - ``test=tmotwin``
+     - fails
+     - status 0, expected 4, for TCP key 2d1745f7 opcode 4 argument
+       000000000003ffe accepted at 4071 (three cycles after the second
+       transfer at 4068)
+   * - ``test=tmomove``
+     - fails
+     - status 0, expected 4, for TCP key 713ba4dc opcode 4 argument
+       000000000003ffc accepted at 851 (three cycles after the transfer at
+       848)
+   * - ``test=tmoage``
+     - fails
+     - status 4, expected 0, for TCP key 66a1b198 opcode 4 argument
+       000000000000000 accepted at 68622 (two cycles after the tick of age
+       16,367 at 68620)
+   * - ``test=tmolag``
+     - passes
+     -
+
+The first error of each failing run is the response check, and the run's own
+check follows with the cycle count, for example ``ARM of 26d45875 with d
+16378 at a = 4 accepted at 1011, 3 cycles after the transfer at 1008
+answered 0, expected RANGE``. ``test=tmoage`` fails again at the port
+opening, where the ARM three cycles after the transfer is taken.
 
 Power of the routed levels
 ==========================

@@ -121,8 +121,11 @@ Open, each with its figure in `signoff/pending`:
   tested in the bench: two lagging banks with different backlogs, a DELETE of a record due but not yet expired (the
   ports cannot time it), and an ARM in the other subtable after its old
   timeout has left while a younger one waits (run once outside the bench).
-  A bank that stops counting a transferred timeout four cycles late passes
-  every run.
+  ARMs of the other subtable pin the cycle at which its figures change after
+  a transfer and after the tick of age 16,367, so the copy of the RTL with
+  five edges through the spine fails `tmonext`, `tmotwin`, `tmomove` and
+  `tmoage`, and so does one whose bank stops counting a transferred timeout
+  a cycle late.
 - The 20-cycle bound for a lookup behind an insert on its bucket holds only
   while the insert's banks have no list-manager work (review row S1): during
   a cascade the review measured up to 26 cycles. No run checks that case.

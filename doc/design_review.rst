@@ -914,11 +914,11 @@ Review of the timer changes
 The shared time, the limit by the other subtable and the list manager's
 new arbitration and access engine were reviewed like the plan, by working
 cases through the plan, the bank and spine documents and the RTL. The four
-findings of that review were fixed in the documents. Row S5 came from the
-top's layout and is open. The review found the rule against a
+findings of that review were fixed in the documents, and row S5, which came
+from the top's layout, in the RTL. The review found the rule against a
 stale deadline sound for moves between subtables, records due but not yet
-expired, held ticks, the five-edge delay and ages near 16,383, and the new
-job counts and timeout bound right.
+expired, held ticks, the delay of the other subtable's figures and ages
+near 16,383, and the new job counts and timeout bound right.
 
 .. list-table::
    :header-rows: 1
@@ -965,8 +965,8 @@ job counts and timeout bound right.
      - The specification said that the other subtable's figures reach an
        ARM up to 12 cycles late. The path is five edges, and every ARM is
        applied at least five cycles after its acceptance.
-     - The specification says that those figures are taken five cycles
-       before the ARM is applied, never before its acceptance.
+     - The specification states the delay in cycles before the ARM is
+       applied (six since row S5).
      - ``test=tmomove`` checks both sides of the limit in a steady state.
    * - S5
      - major
@@ -975,15 +975,20 @@ job counts and timeout bound right.
        ``u_timebase``, with one cycle of wire between them. The spine's
        registers were placed in the band at the south edge, up to about
        430 um from a row-3 bank's pins, and the top's global route ends at
-       -239.4 ps on them.
-     - Open. Placing ``u_timebase`` in channel 1/2, within about 210 um
-       of every bank pin, moved the miss into its own age compare, which
-       takes the whole cycle (-398.9 and -451.4 ps at placement, run 035).
-       Registering each bank's age with its deadline instead moved the
-       tick, the time's increment and the subtraction into the input path,
-       -707.5 ps at placement near the banks (run 035, trial C), and was
-       taken back. A register stage near the banks, or a compare over two
-       cycles, takes one more cycle, and the five cycles of the
-       specification would have to allow it.
-     - Nothing yet. The top's timing after global route shows it.
+       -239.4 ps on them. Placing ``u_timebase`` near the banks moved the
+       miss into its own age compare, which takes the whole cycle, and
+       registering each bank's age instead moved the tick and the
+       subtraction into the input path (run 035).
+     - The spine registers each bank's ``live_deadline`` and ``live_block``
+       twice, first on the way from the bank and then at the compare. The
+       figures reach an ARM six edges after the bank's state, at most one
+       cycle before the ARM's acceptance, and the specification says so.
+       Live deadlines only move forward, and a record armed after the
+       figures were taken gets a deadline after its bank's pointer time,
+       so the older figures refuse more, never less. At ``TICK_PERIOD`` 0
+       up to six ticks pass in the delay, inside the 16 ticks of
+       ``live_block``'s margin, so the age of 16,367 stays.
+     - The lag checks of ``test=tmomove``, ``tmonext``, ``tmoage`` and
+       ``tmotwin`` (verification plan), which fail on the RTL before the
+       change, and the top's timing (run 036).
 

@@ -309,8 +309,9 @@ of the other subtable: the ARM is also refused if ``m + d + 1 > 16383``, where
 ``m`` is the largest of those banks' backlogs and ages ``a``. Once one of them
 has a waiting timeout of age 16,367 or more, every ARM is refused until none
 of that bank's timeouts waits, even after the old one has left. Those
-banks' figures are taken six cycles before the ARM is applied, which is
-at most one cycle before the ARM was accepted. So an ARM is accepted for any ``d`` up to ``16382 - max(b, a, m)``, and
+banks' pointer times and oldest waiting deadlines are taken six cycles
+before the ARM is applied, at most one cycle before the ARM was accepted,
+and their backlogs and ages are counted from them at the ARM's time ``t``. So an ARM is accepted for any ``d`` up to ``16382 - max(b, a, m)``, and
 its deadline never equals the deadline of a timeout that can still leave for
 the same key. For example, with the timeout (K, 3) waiting behind a west bank
 at time 5 and K inserted again into an east bank, an ARM of K there is
@@ -324,6 +325,14 @@ record expires when the bank's pointers reach its deadline: never before
 the ``d + 1``-th tick after the ARM took effect, so at least ``d`` whole tick
 periods pass. An event is applied in its bank at an edge between its
 acceptance and its response; which ticks it sees in that window is free.
+
+For an ARM that waits for nothing these delays are exact. Accepted at edge
+``c``, it is applied at edge ``c + 5`` with the time of the last tick whose
+edge is ``c + 2`` or earlier. It counts a timeout of the other subtable that
+was transferred at edge ``E`` if ``c`` is ``E + 3`` or earlier, and not if
+``c`` is ``E + 4`` or later. Once the tick at edge ``T`` brings a waiting
+timeout of the other subtable to the age of 16,367, it is refused if ``c``
+is ``T + 3`` or later.
 
 Without backpressure on ``tmo_ready``, and while no event or timer job is
 under way in the bank, the timeout of a record is presented on ``tmo_valid``

@@ -31,7 +31,7 @@ xcm_bank,excepted_endpoints,4
 xcm_bank,exceptions,4
 xcm_bank,hold_slack_ns,0.007213
 xcm_bank,period_ns,1
-xcm_bank,power_mw,13.7766
+xcm_bank,power_mw,13.7765
 xcm_bank,setup_slack_ns,0.003915
 xcm_bank,synth_cells,22669
 xcm_bank,timed_endpoints,16711

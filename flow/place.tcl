@@ -103,9 +103,11 @@ if {[info exists cfg(PLACE_MODULE_AT)]} {
 
 # A unit, or a unit's registers, can start legalization in a box of the
 # core (PLACE_BOXES: instance pattern and x0 y0 x1 y1 in um). The cells keep
-# their order from global placement, scaled into the box, and a moved
-# register takes with it the inverters and buffers of its unit that it
-# drives directly, so that its output leaves from the box.
+# their order from global placement, scaled into the box. A moved register
+# takes with it the inverters and buffers of its unit that it drives
+# directly, so that its output leaves from the box, and the gate of its unit
+# that drives its input alone (such as a synchronous reset's AND), so that
+# the input net does not run back to where global placement left that gate.
 proc move_into_box {pattern x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -130,6 +132,19 @@ proc move_into_box {pattern x0 y0 x1 y1} {
         if {$cell eq $inst || ![$load isInputSignal]} continue
         if {[lindex [split [$cell getName] /] 0] ne $module} continue
         if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+        if {[lsearch -exact $insts $cell] >= 0} continue
+        dict set followers $cell $inst
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {$cell eq $inst || ![$driver isOutputSignal]} continue
+        if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} continue
+        if {[lindex [split [$cell getName] /] 0] ne $module} continue
         if {[lsearch -exact $insts $cell] >= 0} continue
         dict set followers $cell $inst
       }
@@ -160,7 +175,7 @@ proc move_into_box {pattern x0 y0 x1 y1} {
     $cell setLocation {*}[$reg getLocation]
   }
   puts "place: [llength $insts] cells matching $pattern and [dict size $followers] of their\
-    inverters and buffers moved into ($x0, $y0) - ($x1, $y1)"
+    inverters, buffers and input gates moved into ($x0, $y0) - ($x1, $y1)"
 }
 set boxed {}
 if {[info exists cfg(PLACE_BOXES)]} {

@@ -118,13 +118,18 @@ PLACE_BAND_MODULES = u_timeout u_r0 u_s0 u_commit
 # the core's reset synchronizer at the strip's foot, x and y in um
 PLACE_MODULE_AT = u_core_reset_sync 160 40
 CHANNEL_PADDING = 20
-# PLACE_BOXES (place.tcl) can start a unit, or a unit's registers, in a box
-# of the core. The top sets none. With the shared time (u_timebase) boxed
-# into channel 1/2, where every bank pin is within about 210 um, its own age
-# compare from the time register to other_deadline, about 25 cells deep,
-# missed by 398.9 ps at placement when spread over 126 um of the channel and
-# by 451.4 ps when packed into 60 um west of the strip (run 035, trials A
-# and B, with S0's lane registers boxed at the strip's foot in both).
+# Registers started in boxes of the core (place.tcl, PLACE_BOXES: pattern
+# and x0 y0 x1 y1 in um). S0's 274 lane registers go to the strip's foot,
+# since global placement left the east lanes' registers about 110 um west of
+# it with 630 ps of slack on their inputs (run 035). The first register of
+# each row-2 and row-3 bank's live deadline and block goes into the channel
+# about halfway to the band (channel 0/1 for row 2, channel 1/2 for row 3),
+# outside the strip's shoulders: left to global placement, those of
+# u_bank_e3 sat at the band's south edge, so that the bank's output still
+# crossed the whole die in one cycle (run 036). The patterns pick each
+# bank's 14 bits by index (bank n holds bits 14n to 14n + 13); '?' stands for
+# the backslashes and the closing bracket of the escaped names.
+PLACE_BOXES = u_s0/lane_* 140 30 186 46 u_timebase/near_deadline?[[]4[2-9]??_reg 118 266 142 276 u_timebase/near_deadline?[[]5[0-5]??_reg 118 266 142 276 u_timebase/near_block?[[]3??_reg 118 266 142 276 u_timebase/near_deadline?[[]9[89]??_reg 185 266 209 276 u_timebase/near_deadline?[[]10???_reg 185 266 209 276 u_timebase/near_deadline?[[]11[01]??_reg 185 266 209 276 u_timebase/near_block?[[]7??_reg 185 266 209 276 u_timebase/near_deadline?[[]2[89]??_reg 118 157 142 167 u_timebase/near_deadline?[[]3???_reg 118 157 142 167 u_timebase/near_deadline?[[]4[01]??_reg 118 157 142 167 u_timebase/near_block?[[]2??_reg 118 157 142 167 u_timebase/near_deadline?[[]8[4-9]??_reg 185 157 209 167 u_timebase/near_deadline?[[]9[0-7]??_reg 185 157 209 167 u_timebase/near_block?[[]6??_reg 185 157 209 167
 FIRST_ROW_SPLIT = 24
 FIRST_ROW_BUFFER = BUFx6f_ASAP7_75t_R
 # how far legalization may move a cell, x and y in um: out of the strip, and

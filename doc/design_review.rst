@@ -990,5 +990,7 @@ near 16,383, and the new job counts and timeout bound right.
        ``live_block``'s margin, so the age of 16,367 stays.
      - The lag checks of ``test=tmomove``, ``tmonext``, ``tmoage`` and
        ``tmotwin`` (verification plan), which fail on the RTL before the
-       change, and the top's timing (run 036).
+       change. At the top no path of the figures is among the worst after
+       the clock tree (run 036, trial T3b); the global route and sign-off
+       are still to run.
 

@@ -222,3 +222,15 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 035,2026-12-29,c795a52 with the placement boxes,xcm,place (trial B: u_timebase boxed in channel 1/2 over x 82 to 142 um; worst the age compare of u_timebase),-451.4,-9487.0,,,,6268.4,35689
 035,2026-12-29,c795a52 with the placement boxes,xcm,cts (trial B; worst tick_count into other_deadline inside u_timebase),-359.8,-8470.6,9.7,,,6976.4,42866
 035,2026-12-29,b9346b9 with the placement boxes,xcm,place (trial C: as trial A with each bank's age registered in u_timebase; worst u_prescaler/tick into the age registers; RTL taken back),-707.5,-52927.1,,,,6340.1,35876
+036,2026-12-30,b17a01d,xcm_bank,gplace (empty build directory; 10 threads; as run 033),-16.9,-32.9,,,,3298.1,21967
+036,2026-12-30,b17a01d,xcm_bank,groute (10 threads; as run 033),15.6,0.0,14.8,,,3832.8,28330
+036,2026-12-30,b17a01d,xcm_bank,eco and final (12 threads; 12 cells added and 7 resized as in run 034; sign-off on commit 7199b59 +3.9 ps at SS),20.6,0.0,7.2,,0,,
+036,2026-12-30,0d7571c,xcm,synth (second register for the other subtable's figures),,,,,,,32554
+036,2026-12-30,0d7571c,xcm,gplace (6 threads),-336.2,-16197.7,,,,5625.8,35301
+036,2026-12-30,0d7571c,xcm,place (trial T1: no boxes),-16.6,-23.9,,,,6300.8,36240
+036,2026-12-30,0d7571c,xcm,cts (trial T1),-50.3,-135.7,9.6,,,7011.1,43529
+036,2026-12-30,0d7571c,xcm,place (trial T2: S0's lane registers boxed at the strip's foot),-5.5,-19.6,,,,6305.2,36297
+036,2026-12-30,0d7571c,xcm,cts (trial T2),-23.6,-76.5,9.7,,,7003.1,43424
+036,2026-12-30,0d7571c,xcm,place (trial T3: as T2 and the near registers of rows 2 and 3 boxed in the channels; their reset gates left in the band),-307.8,-2496.2,,,,6359.6,36154
+036,2026-12-30,08ada1e,xcm,place (trial T3b: as T3 with each boxed register's input gate),-5.2,-30.3,,,,6327.9,36048
+036,2026-12-30,08ada1e,xcm,cts (trial T3b; worst the tick from u_prescaler into u_bank_w1),-74.7,-129.6,-5.6,,,7015.7,43029

@@ -14,7 +14,7 @@ The top level of run 030's trial N4 after its detailed route: the eight
 bank partitions in two columns about the spine strip, the spine's logic in
 the 45 um band along the south edge, and the crossbar's M7 wires (pink)
 over the banks. `doc/images/xcm_bank_final.png` shows the routed bank
-partition of run 034, which is signed off on the present RTL.
+partition of run 034, which run 036 rebuilt unchanged and signed off on the present RTL.
 
 ## Status
 
@@ -25,18 +25,23 @@ reach a timeout that can still leave in the other subtable, and the bank's
 list manager goes ahead of the queue head with a faster access engine, so
 that a fully armed table sustains the required rate.
 
-On this RTL the bank is signed off. Run 034
-(`runs/034-eco-from-guides-and-top.rst`, commit 5b22213, the clone of run
-033) routed its ECO from the guides with no violation, and `signoff run
-signoff/xcm_bank.toml` gave SIGNOFF PASS with 28 checks: setup +3.9 ps at
-SS, hold +7.2 ps at FF. The top of run 034 has been taken through its global
-route (setup -296.8 ps at SS, hold -27.5 ps at FF, overflow 532) and has not
-been routed or signed off on this RTL. Run 035
-(`runs/035-shared-time-placement-trials.rst`) placed `u_timebase` in
-channel 1/2 near every bank pin in three trials, and it missed by 398.9
-to 707.5 ps at placement, so the top keeps it in the band and review row
-S5 needs an RTL change that the specification allows. The routed top's latest
-figures are run 032's, on the RTL before rows D6 and D7
+On this RTL the bank is signed off. Run 036
+(`runs/036-second-register-for-the-shared-time.rst`) rebuilt it from an
+empty build directory with run 034's figures, and `signoff run
+signoff/xcm_bank.toml` on commit 7199b59 gave SIGNOFF PASS with 28 checks:
+setup +3.9 ps at SS, hold +7.2 ps at FF, 29 of 30 mutants and 18 of 20
+control mutants. Review row S5 is repaired in the RTL (commit 0d7571c): the
+spine registers each bank's live deadline twice, first on the way from the
+bank, so the other subtable's figures reach an ARM six edges after the
+bank's state, as the interface specification now states, and the bench pins
+those six edges. The top has not been laid out or signed off on this RTL.
+Run 036 took it through placement and the clock tree in three trials, the
+best at -23.6 ps of setup at SS after the tree (trial T2, S0's lane
+registers at the strip's foot). With the near registers also boxed halfway
+to the band (trial T3b, the committed settings of commit 08ada1e) it ends
+the tree at -74.7 ps on the tick into `u_bank_w1`, with hold -5.6 ps at FF;
+its global route was not run to its end. The routed top's latest figures
+are run 032's, on the RTL before rows D6 and D7
 (`runs/032-top-on-the-signed-off-bank.rst`): 46 router shorts on M6, setup
 -208.1 ps at SS and hold -22.1 ps at FF by the flow's extraction. Rows that
 name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
@@ -44,8 +49,9 @@ is the last release. Each run's record is in `runs/`, stage figures in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`. The bench and
 model figures come from `tb/run.sh` on the present RTL. `make ci` passed
 whole in a clean clone of commit ec75be3. Later commits change the placement
-stage's `PLACE_BOXES` (set at neither level), the Murphi pipeline model, the
-shared time's RTL (commit 0d7571c), records and documents.
+stage's `PLACE_BOXES` (set at the top since commit 08ada1e), the Murphi
+pipeline model, the shared time's RTL (commit 0d7571c), the bench, records
+and documents.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -58,14 +64,14 @@ shared time's RTL (commit 0d7571c), records and documents.
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 30, argued in the verification plan, and 96, the give-way check over the job queue's last entry, which no run reaches) | signoff mutants at the top, clean clone of commit ec75be3 |
 | bank cells | about 22,000 (queue depth set to 12) | 21,967 at first placement | run 033 |
 | spine cells | about 15,000 | 30,174 at synthesis, not met | run 031 |
-| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +3.9 ps at SS, hold +7.2 ps at FF in sign-off (the flow's extraction +20.6 and +7.2 ps), both modes | run 034 sign-off |
-| bank routing, DRC, LVS, slew | no violation | 0 router violations after the ECO; sign-off routing, drc, lvs and electrical pass | run 034 sign-off |
-| top placed worst slack, SS | no worse than -50 ps | -2.8 ps | run 031 |
-| top after the clock tree, SS setup and FF hold | met | setup -26.4 ps (clock gate enables in the reorder buffer and ingress), hold +9.9 ps, not met | run 031 |
-| top after global route, SS setup and FF hold | met | setup -39.5 ps (the lanes from S0 to row 3), TNS -164.9 ps, hold -22.6 ps at FF (scan inputs of the RDMA ingress), not met | run 031 (3 threads; run 030's trial N4: -38.7 ps, TNS -322.4 ps, hold -8.6 ps, 7 threads) |
+| bank, routed, SS setup and FF hold on extracted parasitics | met | setup +3.9 ps at SS, hold +7.2 ps at FF in sign-off (the flow's extraction +20.6 and +7.2 ps), both modes | run 036 sign-off (run 034 the same) |
+| bank routing, DRC, LVS, slew | no violation | 0 router violations after the ECO; sign-off routing, drc, lvs and electrical pass | run 036 sign-off (run 034 the same) |
+| top placed worst slack, SS | no worse than -50 ps | -5.2 ps | run 036, trial T3b (6 threads) |
+| top after the clock tree, SS setup and FF hold | met | setup -74.7 ps (the tick from `u_prescaler` into `u_bank_w1`), hold -5.6 ps (an RDMA event input into the ingress), not met; trial T2 without the near registers' boxes -23.6 ps and +9.7 ps | run 036, trial T3b (6 threads) |
+| top after global route, SS setup and FF hold | met | setup -39.5 ps (the lanes from S0 to row 3), TNS -164.9 ps, hold -22.6 ps at FF (scan inputs of the RDMA ingress), not met; not yet measured on the present RTL | run 031 (3 threads; run 030's trial N4: -38.7 ps, TNS -322.4 ps, hold -8.6 ps, 7 threads) |
 | top GDS, setup at SS and hold at FF on extracted parasitics | met | setup -142.7 ps (197 of 13,930 endpoints: a bank output and the lanes detoured over the banks, R0's answer status), hold -15.9 ps, not met; not yet measured on the mended RTL | run 030, trial N4 sign-off |
 | top routing, DRC, LVS | no violation | 19 router violations after 24 passes, all on M6; sign-off reads 21 on M6, LVS 2 shorts to the supplies, DRC passes; not met; not yet routed on the mended RTL | run 030, trial N4 |
-| top global route | no overflow in strip and channels | 479 at the first global route, at the channel 0/1 crossing, not met (run 030's trial N4: 475 on 7 threads) | run 031 (12 threads) |
+| top global route | no overflow in strip and channels | 526 at the first global route (M6 237, M7 230), at the channel 0/1 crossing (x 120 to 200 um, y 140 to 180 um), not met (run 031: 479 on the RTL before row D6) | run 036, trial T2 (6 threads) |
 | partition utilization | 53% at first placement | 53.48% at first placement, 57.08% after global route (the flow's stage metrics) | run 033 |
 | die | 159,000 um2 (outline at RTL freeze) | 326.54 x 486.27 um, 158,786 um2 | run 027, sign-off goals |
 | SLVT share | at most 28% of cells | 6.64% in the routed bank, 5.96% at the top, 6.53% over both levels | run 027, `metrics.py` |
@@ -95,25 +101,26 @@ band was raised to 45 um for the measured spine.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top on the present RTL: run 034 took it through its global route, at
-  -296.8 ps of setup at SS (the lanes from S0 into the row-3 banks, and
-  the bank outputs into `u_timebase`'s registers at -239.4 ps), hold
-  -27.5 ps at FF and an overflow of 532 at the channel 0/1 crossing. Its
-  detailed route was stopped in its first pass. Review row S5 is open:
-  `u_timebase` boxed near the banks missed its own age compare at
-  placement (run 035), also with the ages registered, so the fix needs a
-  register stage or a two-cycle compare, and the specification's five
-  cycles for the other subtable's figures would have to allow it. The routed top's latest figures are run
+- The top on the present RTL: run 036 took it through placement and the
+  clock tree only (trial T3b: -5.2 ps placed, -74.7 ps and hold -5.6 ps at
+  FF after the tree; trial T2 -23.6 ps). Run 034, on the RTL before row S5,
+  reached the end of its global route at -296.8 ps of setup at SS (the
+  lanes from S0 into the row-3 banks, and the bank outputs into
+  `u_timebase`'s registers at -239.4 ps), hold -27.5 ps at FF and an
+  overflow of 532 at the channel 0/1 crossing; T2's first global route
+  overflowed by 526 at the same crossing. So items of the layout of the mends stay
+  unchecked at the top: the register fields inside their 1 ns bound, the
+  reset synchronizers' outputs, the reset-pin outputs and `scan_en` into
+  the clock gates in shift mode. The routed top's latest figures are run
   032's (RTL before rows D6 and D7): 46 router shorts on M6 over
   `u_bank_e0` and `u_bank_e1`, setup -208.1 ps at SS (the lanes from S0
   into the row-3 banks, detoured at the channel 0/1 crossing, and R0's
   answer status into the TCP reorder buffer), hold -22.1 ps at FF and 131
   slew pins. The top's sign-off, flat timing, the port budgets and the
   clock script were last run on run 030's trial N4.
-- Bank mutants: the bank's mutation check on run 034's layout caught 29 of
-  30 mutants and 18 of 20 control mutants with the present bench (27 and 18
-  in its sign-off, before `tmotwin` and the stronger `tmounlink`). The
-  verification plan argues survivors 29, 102 and 103.
+- Bank mutants: the bank's sign-off of run 036 caught 29 of 30 mutants and
+  18 of 20 control mutants. The verification plan argues survivors 29, 102
+  and 103.
 - The ARM limit is tested at ages of 1 to 40 ticks, from about 16,330 to
   16,400 and at 16,384 to 25,000 ticks (`test=tmoage`), across subtables,
   behind one lagging bank of the other subtable with no timeout waiting

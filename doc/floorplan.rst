@@ -410,10 +410,17 @@ them: in three trials of run 025 the crossing at channel 0/1 overflowed
 more, the lanes detoured round it, and setup at global route came out
 between -529.4 and -690.7 ps.
 
-``place.tcl`` can also start a unit in a box of the core
-(``PLACE_BOXES``). The top sets none. With the shared time (``u_timebase``)
-boxed into channel 1/2, near every bank pin, its own age compare from the
-time register into ``other_deadline`` missed by 398.9 ps at placement, and
+``place.tcl`` can also start a unit, or some of its registers, in a box of
+the core (``PLACE_BOXES``). A boxed register takes along the inverters and
+buffers that it drives and the gate that drives its input alone. The top
+boxes two groups. S0's 274 lane registers start at the strip's foot, where
+their wires leave for the banks. The spine's first register of each row-2
+and row-3 bank's live deadline and block starts in the row channel about
+halfway from the bank's pins to the band, west or east of the strip's
+shoulders (channel 0/1 for row 2, channel 1/2 for row 3), so that neither
+of the two cycles on the way crosses the whole die. Row 0 and row 1 are
+close enough to the band. The shared time's age compare itself stays in
+the band: boxed into channel 1/2 it missed by 398.9 ps at placement, and
 by 451.4 ps packed west of the strip (run 035), against -2.9 ps for the
 same path in the band.
 

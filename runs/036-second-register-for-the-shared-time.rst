@@ -123,6 +123,22 @@ T2's first global route took 28 minutes and overflowed by 526 (M2 19, M4
 0/1 crossing: 1,297 congested tiles, most between x 120 and 200 um and y
 140 and 180 um.
 
+T2's global-route stage ran to its end (about 3 hours 20 minutes) at
+-456.8 ps of setup at SS, TNS -15,977.7 ps, hold -13.3 ps at FF. Its worst
+paths are the row-0 and row-1 east banks' outputs into their near registers,
+which T2 left in the band, and the lanes from S0 into rows 2 and 3:
+
+.. code-block:: text
+
+   -456.8 u_bank_e0               u_timebase/near_deadline[68]_reg
+   -453.5 u_bank_e1               u_timebase/near_deadline[80]_reg
+   -329.0 u_s0/lane_arg[87]_reg   u_bank_w3
+   -298.1 u_s0/lane_arg[87]_reg   u_bank_w2
+
+So a near register that global placement leaves in the band misses even
+for a row-0 bank once the route detours at the crossing, and T3b, which
+boxes only rows 2 and 3, may need boxes for rows 0 and 1 too.
+
 Not run in this run: the global route of T1 and T3b to its end, any
 detailed route, the GDS, the top's sign-off and the project's layout
 checks. The top is therefore not laid out or signed off on the RTL of

@@ -234,3 +234,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 036,2026-12-30,0d7571c,xcm,place (trial T3: as T2 and the near registers of rows 2 and 3 boxed in the channels; their reset gates left in the band),-307.8,-2496.2,,,,6359.6,36154
 036,2026-12-30,08ada1e,xcm,place (trial T3b: as T3 with each boxed register's input gate),-5.2,-30.3,,,,6327.9,36048
 036,2026-12-30,08ada1e,xcm,cts (trial T3b; worst the tick from u_prescaler into u_bank_w1),-74.7,-129.6,-5.6,,,7015.7,43029
+036,2026-12-30,0d7571c,xcm,groute (trial T2; worst u_bank_e0 into its near register left in the band),-456.8,-15977.7,-13.3,526,,,

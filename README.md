@@ -40,7 +40,9 @@ best at -23.6 ps of setup at SS after the tree (trial T2, S0's lane
 registers at the strip's foot). With the near registers also boxed halfway
 to the band (trial T3b, the committed settings of commit 08ada1e) it ends
 the tree at -74.7 ps on the tick into `u_bank_w1`, with hold -5.6 ps at FF;
-its global route was not run to its end. The routed top's latest figures
+its global route was not run to its end. Trial T2's global route ended
+at -456.8 ps, on row-0 and row-1 east banks' outputs into near registers
+that it had left in the band, and on the lanes into rows 2 and 3. The routed top's latest figures
 are run 032's, on the RTL before rows D6 and D7
 (`runs/032-top-on-the-signed-off-bank.rst`): 46 router shorts on M6, setup
 -208.1 ps at SS and hold -22.1 ps at FF by the flow's extraction. Rows that
@@ -48,10 +50,10 @@ name an earlier run come from it, and release 1.1 (commit c60179d, run 027)
 is the last release. Each run's record is in `runs/`, stage figures in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`. The bench and
 model figures come from `tb/run.sh` on the present RTL. `make ci` passed
-whole in a clean clone of commit ec75be3. Later commits change the placement
-stage's `PLACE_BOXES` (set at the top since commit 08ada1e), the Murphi
-pipeline model, the shared time's RTL (commit 0d7571c), the bench, records
-and documents.
+whole in a clean clone of commit d7989c0 (mutants at the top 29 of 30 and
+19 of 20, survivors 30 and 96 as before). Later commits change the placement
+stage (`place.tcl` and the top's `PLACE_BOXES`, commit 08ada1e), records and
+documents.
 
 | target | limit | measured | from |
 |---|---|---|---|

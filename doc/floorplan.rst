@@ -414,13 +414,17 @@ between -529.4 and -690.7 ps.
 the core (``PLACE_BOXES``). A boxed register takes along the inverters and
 buffers that it drives and the gate that drives its input alone. The top
 boxes two groups. S0's 274 lane registers start at the strip's foot, where
-their wires leave for the banks. The spine's first register of each row-2
-and row-3 bank's live deadline and block starts in the row channel about
-halfway from the bank's pins to the band, west or east of the strip's
-shoulders (channel 0/1 for row 2, channel 1/2 for row 3), so that neither
-of the two cycles on the way crosses the whole die. Row 0 and row 1 are
-close enough to the band. The shared time's age compare itself stays in
-the band: boxed into channel 1/2 it missed by 398.9 ps at placement, and
+their wires leave for the banks. The spine's first register of each bank's
+live deadline and block starts about halfway from the bank's pins to the
+band, west or east of the strip's shoulders: in channel 0/1 for rows 1 and
+2, in channel 1/2 for row 3, and at the band's top beside the lane box for
+row 0, so that neither of the two cycles on the way crosses the whole die.
+Row 0 needs its box too: its live-deadline pins stand 50 um above the
+bank's south edge, above ``FIRST_ROW_SPLIT``, so each of those nets first
+climbs to its entry buffer in channel 0/1, and with the near registers
+where global placement left them in the band, ``u_bank_e0``'s output ended
+the global route at -456.8 ps (run 036, trial T2). The shared time's age
+compare itself stays in the band: boxed into channel 1/2 it missed by 398.9 ps at placement, and
 by 451.4 ps packed west of the strip (run 035), against -2.9 ps for the
 same path in the band.
 

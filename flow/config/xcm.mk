@@ -122,14 +122,22 @@ CHANNEL_PADDING = 20
 # and x0 y0 x1 y1 in um). S0's 274 lane registers go to the strip's foot,
 # since global placement left the east lanes' registers about 110 um west of
 # it with 630 ps of slack on their inputs (run 035). The first register of
-# each row-2 and row-3 bank's live deadline and block goes into the channel
-# about halfway to the band (channel 0/1 for row 2, channel 1/2 for row 3),
-# outside the strip's shoulders: left to global placement, those of
-# u_bank_e3 sat at the band's south edge, so that the bank's output still
-# crossed the whole die in one cycle (run 036). The patterns pick each
-# bank's 14 bits by index (bank n holds bits 14n to 14n + 13); '?' stands for
-# the backslashes and the closing bracket of the escaped names.
-PLACE_BOXES = u_s0/lane_* 140 30 186 46 u_timebase/near_deadline?[[]4[2-9]??_reg 118 266 142 276 u_timebase/near_deadline?[[]5[0-5]??_reg 118 266 142 276 u_timebase/near_block?[[]3??_reg 118 266 142 276 u_timebase/near_deadline?[[]9[89]??_reg 185 266 209 276 u_timebase/near_deadline?[[]10???_reg 185 266 209 276 u_timebase/near_deadline?[[]11[01]??_reg 185 266 209 276 u_timebase/near_block?[[]7??_reg 185 266 209 276 u_timebase/near_deadline?[[]2[89]??_reg 118 157 142 167 u_timebase/near_deadline?[[]3???_reg 118 157 142 167 u_timebase/near_deadline?[[]4[01]??_reg 118 157 142 167 u_timebase/near_block?[[]2??_reg 118 157 142 167 u_timebase/near_deadline?[[]8[4-9]??_reg 185 157 209 167 u_timebase/near_deadline?[[]9[0-7]??_reg 185 157 209 167 u_timebase/near_block?[[]6??_reg 185 157 209 167
+# each bank's live deadline and block goes outside the strip's shoulders,
+# about halfway to the band: channel 0/1 for rows 1 and 2, channel 1/2 for
+# row 3, and the band's top beside the lane box for row 0, whose pins are
+# reached through a buffer in channel 0/1 (FIRST_ROW_SPLIT). Left to global
+# placement, those of u_bank_e3 sat at the band's south edge, so that the
+# bank's output still crossed the whole die in one cycle, and those of
+# u_bank_e0 and u_bank_e1 ended the global route at -456.8 and -453.5 ps
+# (run 036, trial T2). With every row boxed so, the top ends its clock tree
+# at -22.4 ps, against -37.2 ps with rows 2 and 3 one channel higher and
+# row 1 at the band's top, and -80.1 ps with only row 1 moved there (run
+# 037, trials T4a, T4c and T4b, whose worst path after the tree is in each
+# the tick into a bank, not a near register). The patterns pick each bank's
+# 14 bits by index (bank n holds bits 14n to 14n + 13, w0 to w3 then e0 to
+# e3); '?' stands for the backslashes and the closing bracket of the escaped
+# names.
+PLACE_BOXES = u_s0/lane_* 140 30 186 46 u_timebase/near_deadline?[[]4[2-9]??_reg 118 266 142 276 u_timebase/near_deadline?[[]5[0-5]??_reg 118 266 142 276 u_timebase/near_block?[[]3??_reg 118 266 142 276 u_timebase/near_deadline?[[]9[89]??_reg 185 266 209 276 u_timebase/near_deadline?[[]10???_reg 185 266 209 276 u_timebase/near_deadline?[[]11[01]??_reg 185 266 209 276 u_timebase/near_block?[[]7??_reg 185 266 209 276 u_timebase/near_deadline?[[]2[89]??_reg 118 157 142 167 u_timebase/near_deadline?[[]3???_reg 118 157 142 167 u_timebase/near_deadline?[[]4[01]??_reg 118 157 142 167 u_timebase/near_block?[[]2??_reg 118 157 142 167 u_timebase/near_deadline?[[]8[4-9]??_reg 185 157 209 167 u_timebase/near_deadline?[[]9[0-7]??_reg 185 157 209 167 u_timebase/near_block?[[]6??_reg 185 157 209 167 u_timebase/near_deadline?[[][0-9]??_reg 118 47 142 57 u_timebase/near_deadline?[[]1[0-3]??_reg 118 47 142 57 u_timebase/near_block?[[]0??_reg 118 47 142 57 u_timebase/near_deadline?[[]5[6-9]??_reg 185 47 209 57 u_timebase/near_deadline?[[]6[0-9]??_reg 185 47 209 57 u_timebase/near_block?[[]4??_reg 185 47 209 57 u_timebase/near_deadline?[[]1[4-9]??_reg 118 157 142 167 u_timebase/near_deadline?[[]2[0-7]??_reg 118 157 142 167 u_timebase/near_block?[[]1??_reg 118 157 142 167 u_timebase/near_deadline?[[]7[0-9]??_reg 185 157 209 167 u_timebase/near_deadline?[[]8[0-3]??_reg 185 157 209 167 u_timebase/near_block?[[]5??_reg 185 157 209 167
 FIRST_ROW_SPLIT = 24
 FIRST_ROW_BUFFER = BUFx6f_ASAP7_75t_R
 # how far legalization may move a cell, x and y in um: out of the strip, and

@@ -990,7 +990,9 @@ near 16,383, and the new job counts and timeout bound right.
        ``live_block``'s margin, so the age of 16,367 stays.
      - The lag checks of ``test=tmomove``, ``tmonext``, ``tmoage`` and
        ``tmotwin`` (verification plan), which fail on the RTL before the
-       change. At the top no path of the figures is among the worst after
-       the clock tree (run 036, trial T3b); the global route and sign-off
-       are still to run.
+       change. At the top, with the first registers of every row boxed
+       halfway to the band, neither register stage is among the 20 worst
+       paths after the clock tree, and the age compare into
+       ``other_deadline`` meets with 0.1 ps to spare (run 037, trial T4a);
+       the global route and sign-off are still to run.
 

@@ -235,3 +235,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 036,2026-12-30,08ada1e,xcm,place (trial T3b: as T3 with each boxed register's input gate),-5.2,-30.3,,,,6327.9,36048
 036,2026-12-30,08ada1e,xcm,cts (trial T3b; worst the tick from u_prescaler into u_bank_w1),-74.7,-129.6,-5.6,,,7015.7,43029
 036,2026-12-30,0d7571c,xcm,groute (trial T2; worst u_bank_e0 into its near register left in the band),-456.8,-15977.7,-13.3,526,,,
+037,2026-12-30,111be0c,xcm_bank,groute (empty build directory; 10 threads; as run 036),15.6,0.0,14.8,,,3832.8,28330
+037,2026-12-30,111be0c,xcm_bank,eco and final (12 threads; as run 036),20.6,0.0,7.2,,0,,
+037,2026-12-30,111be0c,xcm,gplace (6 threads; as run 036),-336.2,-16197.7,,,,5625.8,35301
+037,2026-12-30,d133fce,xcm,place (trial T4a: near registers of row 0 at the band's top and of row 1 in channel 0/1),-5.1,-26.3,,,,6332.9,36057
+037,2026-12-30,d133fce,xcm,cts (trial T4a; worst u_timebase/hold[7]_reg into u_bank_w2),-22.4,-74.0,-6.8,,,7026.6,43111
+037,2026-12-30,111be0c working tree,xcm,place (trial T4b: near registers of rows 0 and 1 at the band's top),-10.2,-33.1,,,,6324.9,36047
+037,2026-12-30,111be0c working tree,xcm,cts (trial T4b; worst the tick from u_prescaler into u_bank_w1),-80.1,-138.7,-4.7,,,7007.7,42953
+037,2026-12-30,111be0c working tree,xcm,place (trial T4c: as T4b with rows 2 and 3 one channel higher; 3 threads),-8.0,-28.7,,,,6336.2,36005
+037,2026-12-30,111be0c working tree,xcm,cts (trial T4c; worst the tick from u_prescaler into u_bank_w1),-37.2,-86.4,-4.7,,,7015.0,42849

@@ -35,14 +35,14 @@ spine registers each bank's live deadline twice, first on the way from the
 bank, so the other subtable's figures reach an ARM six edges after the
 bank's state, as the interface specification now states, and the bench pins
 those six edges. The top has not been laid out or signed off on this RTL.
-Run 036 took it through placement and the clock tree in three trials, the
-best at -23.6 ps of setup at SS after the tree (trial T2, S0's lane
-registers at the strip's foot). With the near registers also boxed halfway
-to the band (trial T3b, the committed settings of commit 08ada1e) it ends
-the tree at -74.7 ps on the tick into `u_bank_w1`, with hold -5.6 ps at FF;
-its global route was not run to its end. Trial T2's global route ended
-at -456.8 ps, on row-0 and row-1 east banks' outputs into near registers
-that it had left in the band, and on the lanes into rows 2 and 3. The routed top's latest figures
+Run 036's trial T2 ended its global route at -456.8 ps, on row-0 and row-1
+east banks' outputs into near registers that it had left in the band, and
+on the lanes into rows 2 and 3. Run 037
+(`runs/037-near-registers-of-every-row.rst`) rebuilt the bank with the same
+figures and boxed the near registers of every row halfway to the band
+(commit d133fce, trial T4a): the top places at -5.1 ps and ends its clock
+tree at -22.4 ps of setup at SS (the tick gate into `u_bank_w2`), hold
+-6.8 ps at FF; its global route was not run to its end. The routed top's latest figures
 are run 032's, on the RTL before rows D6 and D7
 (`runs/032-top-on-the-signed-off-bank.rst`): 46 router shorts on M6, setup
 -208.1 ps at SS and hold -22.1 ps at FF by the flow's extraction. Rows that
@@ -52,8 +52,8 @@ is the last release. Each run's record is in `runs/`, stage figures in
 model figures come from `tb/run.sh` on the present RTL. `make ci` passed
 whole in a clean clone of commit d7989c0 (mutants at the top 29 of 30 and
 19 of 20, survivors 30 and 96 as before). Later commits change the placement
-stage (`place.tcl` and the top's `PLACE_BOXES`, commit 08ada1e), records and
-documents.
+stage (`place.tcl` and the top's `PLACE_BOXES`, commits 08ada1e and
+d133fce), records and documents.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -68,8 +68,8 @@ documents.
 | spine cells | about 15,000 | 30,174 at synthesis, not met | run 031 |
 | bank, routed, SS setup and FF hold on extracted parasitics | met | setup +3.9 ps at SS, hold +7.2 ps at FF in sign-off (the flow's extraction +20.6 and +7.2 ps), both modes | run 036 sign-off (run 034 the same) |
 | bank routing, DRC, LVS, slew | no violation | 0 router violations after the ECO; sign-off routing, drc, lvs and electrical pass | run 036 sign-off (run 034 the same) |
-| top placed worst slack, SS | no worse than -50 ps | -5.2 ps | run 036, trial T3b (6 threads) |
-| top after the clock tree, SS setup and FF hold | met | setup -74.7 ps (the tick from `u_prescaler` into `u_bank_w1`), hold -5.6 ps (an RDMA event input into the ingress), not met; trial T2 without the near registers' boxes -23.6 ps and +9.7 ps | run 036, trial T3b (6 threads) |
+| top placed worst slack, SS | no worse than -50 ps | -5.1 ps | run 037, trial T4a (6 threads, commit d133fce) |
+| top after the clock tree, SS setup and FF hold | met | setup -22.4 ps (the tick gate's hold register in `u_timebase` into `u_bank_w2`), TNS -74.0 ps, hold -6.8 ps (the RDMA reorder buffer's head), not met; with only rows 2 and 3 boxed -74.7 ps and -5.6 ps (run 036, trial T3b) | run 037, trial T4a (6 threads, commit d133fce) |
 | top after global route, SS setup and FF hold | met | setup -39.5 ps (the lanes from S0 to row 3), TNS -164.9 ps, hold -22.6 ps at FF (scan inputs of the RDMA ingress), not met; not yet measured on the present RTL | run 031 (3 threads; run 030's trial N4: -38.7 ps, TNS -322.4 ps, hold -8.6 ps, 7 threads) |
 | top GDS, setup at SS and hold at FF on extracted parasitics | met | setup -142.7 ps (197 of 13,930 endpoints: a bank output and the lanes detoured over the banks, R0's answer status), hold -15.9 ps, not met; not yet measured on the mended RTL | run 030, trial N4 sign-off |
 | top routing, DRC, LVS | no violation | 19 router violations after 24 passes, all on M6; sign-off reads 21 on M6, LVS 2 shorts to the supplies, DRC passes; not met; not yet routed on the mended RTL | run 030, trial N4 |
@@ -103,9 +103,12 @@ band was raised to 45 um for the measured spine.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top on the present RTL: run 036 took it through placement and the
-  clock tree only (trial T3b: -5.2 ps placed, -74.7 ps and hold -5.6 ps at
-  FF after the tree; trial T2 -23.6 ps). Run 034, on the RTL before row S5,
+- The top on the present RTL: run 037 took it through placement and the
+  clock tree only (trial T4a, commit d133fce: -5.1 ps placed, -22.4 ps and
+  hold -6.8 ps at FF after the tree); its global route stopped in the first
+  route's rip-up rounds. Run 036's trial T2 ended its global route at
+  -456.8 ps with the near registers of rows 0 and 1 left in the band. Run
+  034, on the RTL before row S5,
   reached the end of its global route at -296.8 ps of setup at SS (the
   lanes from S0 into the row-3 banks, and the bank outputs into
   `u_timebase`'s registers at -239.4 ps), hold -27.5 ps at FF and an
